@@ -1,0 +1,160 @@
+Kilwinning-RRU design review
+============================
+
+The plan for Kilwinning-RRU was reviewed before design work by reviewers who
+had no part in it and had only the requirements and the plan. They worked
+concrete cases through it, recomputed its budgets, and reported each fault
+with a case that shows it. Findings R1 to R10 come from the first review and
+R11 to R14 from a second review of the plan. Every fix below is part of
+"Kilwinning-RRU specification". A later change to the architecture gets the
+same review before it is built.
+
+Severity is high for wrong data, a lost update, a count that wraps or a
+release that hangs, and medium for a missed target or a loss of rate.
+
+The bench runs are runs of the top-level testbench, named by their plusargs,
+and the sign-off bench check runs all of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - One retained page is read every cycle. Increments win over decrements,
+       so after 256 lookups the 8-bit count wraps to 0, and a release can be
+       granted while reads of the buffer are outstanding.
+     - high
+     - A bank raises ``cnt_high`` at a count of 240, and the top holds
+       ``lkup_req_ready`` low while it is up. A waiting decrement of the same
+       word joins the increment's read-modify-write.
+     - bench run ``+test=counts``
+   * - R2
+     - Every lookup goes to one bank. Its inserts, deletes, decrements and
+       release checks never get a slot, its credits run out, and the common
+       ``upd_ready`` and ``rdc_ready`` stop all eight banks, wordline state
+       updates included. The update rate falls to zero.
+     - high
+     - A bank requests a slot when its oldest waiting operation has made no
+       progress for eight cycles, and the top drops ``lkup_req_ready`` for one
+       cycle per request. Wordline state updates take no credit.
+     - bench run ``+test=hotbank``
+   * - R3
+     - A bank has one free credit and an insert for it is accepted at edge n.
+       The bank is known only after the hash, so the registered ``upd_ready``
+       is still high at n+1, a second insert for that bank is accepted, and
+       the queue overflows.
+     - high
+     - ``upd_ready`` and ``rdc_ready`` are high only while every bank has at
+       least three free credits.
+     - bench run ``+test=credits``
+   * - R4
+     - A core reset alone while host reads are outstanding clears the counts.
+       The read completes that follow decrement zero counts, which either wrap
+       (the buffer never releases and the chain blocks) or are lost (a release
+       is granted with reads in flight).
+     - high
+     - A decrement of a zero count is dropped and sets ``dec_zero``. Host reads
+       must be drained and the staging state sent again around a core reset
+       alone.
+     - bench run ``+test=core_reset``
+   * - R5
+     - The ring writes a new hash seed during traffic. Stored entries were
+       placed under the old seed and now miss or alias, and an update and a
+       lookup one cycle apart hash differently. A core reset alone also loses
+       the core's copy of the seed.
+     - high
+     - The core copies the seed from the ring only during the clear after a
+       core reset.
+     - bench run ``+test=ring``
+   * - R6
+     - Flops with an asynchronous reset map to ``DFFASRHQNx1``, and no ASAP7
+       scan flop has a reset pin, so either the reset is lost or the flops stay
+       off the chains. Shifting with a reset active would also clear flops.
+     - medium
+     - Synchronous resets everywhere except the two reset synchronizers, which
+       stay off the chains. Both reset ports are held deasserted in ``shift``.
+     - scan shift simulation through every chain on the final netlists, and
+       equivalence of the scan netlist in ``func``. **Open**: neither is
+       written yet.
+   * - R7
+     - A bank core sized at 56% from a netlist without scan reaches about 59%
+       once the ``SDFHx1`` flops (25% larger) are swapped in.
+     - medium
+     - The outline is sized from the netlist with scan flops in, measured at
+       global placement (about 113 um square).
+     - utilization check at global placement in CI. **Open**: not in CI yet.
+   * - R8
+     - A bank has 706 macro inputs, each needing about 20 ps more hold at FF
+       than a flop gives. At about five buffers a pin, hold cells take 8% of
+       the cell area before scan, release chain and port hold are counted, and
+       the total passes 10%.
+     - medium
+     - HB delay cells are allowed for hold repair, the macros' clock pins hang
+       on the register tree, and hold cells are budgeted by population.
+     - hold-cell area script after clock tree and repair, at both levels.
+       **Open**: not written yet.
+   * - R9
+     - A column of three regfiles (95 um tall) in the middle of a 110 um bank
+       leaves about 15 um for the 266 nets of the east SRAM, a detour of about
+       90 um on the bucket-to-descriptor path.
+     - medium
+     - The regfiles stand side by side along the bank's far edge, and each half
+       of the eight-way compare sits beside its SRAM.
+     - bank congestion map and placed timing of the bucket-to-descriptor path,
+       recorded in ``runs/``. **Open**: no bank placement recorded yet.
+   * - R10
+     - An insert that reads only one bucket half cannot see an entry with the
+       same key in the other half, so an LPN can be stored twice.
+     - medium
+     - Inserts and deletes read the whole bucket and write the half that
+       changes.
+     - bench run ``+test=order`` (same LPN inserted twice, first copy in ways
+       4 to 7)
+   * - R11
+     - LPN X is inserted in buffer 10 and then rewritten to buffer 20, which
+       overwrites the entry. A delete by LPN alone, meant for the old copy,
+       removes the new one, and lookups of X miss and go to the unfinished
+       QLC page.
+     - high
+     - A delete carries buffer and page and removes the entry only when key,
+       buffer and page all match. Otherwise the delete-miss counter counts it.
+     - bench run ``+test=order`` (rewritten page)
+   * - R12
+     - A wordline state update and a lookup of another buffer in the same
+       64-bit descriptor word arrive in one cycle. The regfile's read data is
+       undefined when the same edge writes the word being read.
+     - high
+     - The macro models return X in that case, so simulation shows it.
+       Descriptor writes are held in a merging write buffer that writes only
+       words not being read and forwards pending entries into reads.
+     - bench run ``+test=descriptor``
+   * - R13
+     - An insert whose entry encodes all ones (key 0x1FFFFF, buffer 511, page
+       3) reads as empty if written to a way, so the page is lost. Sent to the
+       stash instead, it leaves the old entry of the same key in a way, and
+       lookups find a stale copy.
+     - high
+     - The entry goes to the stash, and the way with the same key is emptied
+       in the same update. With the stash full, the insert is dropped and the
+       way keeps its entry.
+     - bench run ``+test=allones``
+   * - R14
+     - One hot bank with slot requests by age alone takes 18 cycles for each
+       insert or delete (two bucket accesses, each waiting eight cycles plus
+       its bubble). It receives one update in eight, so the update port is held
+       to 8/18 = 0.44 updates per cycle, below half rate.
+     - medium
+     - A bank also requests slots while its insert and delete queue holds five
+       or more operations, two per insert or delete. Lookups may stall under
+       this contention.
+     - bench run ``+test=hotbank``
+
+The other bench runs cover the plan as a whole rather than one finding.
+``+test=workload`` measures the sustained rate (one lookup per cycle) and the
+latency, and ``+test=stash``, ``+test=release`` and ``+test=random`` cover the
+stash, the release chain and a random mix of all operations.
