@@ -13,7 +13,9 @@ Severity is high for wrong data, a lost update, a count that wraps or a
 release that hangs, and medium for a missed target or a loss of rate.
 
 The bench runs are runs of the top-level testbench, named by their plusargs,
-and the sign-off bench check runs all of them.
+and the sign-off bench check runs all of them. The testbench is not in the
+repository yet, so none of these runs has been made, and every row below is
+open until its run passes.
 
 .. list-table::
    :header-rows: 1
