@@ -81,7 +81,7 @@ open until its run passes.
      - Synchronous resets everywhere except the two reset synchronizers, which
        stay off the chains. Both reset ports are held deasserted in ``shift``.
      - scan shift simulation through every chain on the final netlists, and
-       equivalence of the scan netlist in ``func``. **Open**: neither is
+       equivalence of the scan netlist in ``func``. **Open.** Neither is
        written yet.
    * - R7
      - A bank core sized at 56% from a netlist without scan reaches about 59%
@@ -89,7 +89,7 @@ open until its run passes.
      - medium
      - The outline is sized from the netlist with scan flops in, measured at
        global placement (about 113 um square).
-     - utilization check at global placement in CI. **Open**: not in CI yet.
+     - utilization check at global placement in CI. **Open.** It is not in CI yet.
    * - R8
      - A bank has 706 macro inputs, each needing about 20 ps more hold at FF
        than a flop gives. At about five buffers a pin, hold cells take 8% of
@@ -99,7 +99,7 @@ open until its run passes.
      - HB delay cells are allowed for hold repair, the macros' clock pins hang
        on the register tree, and hold cells are budgeted by population.
      - hold-cell area script after clock tree and repair, at both levels.
-       **Open**: not written yet.
+       **Open.** It is not written yet.
    * - R9
      - A column of three regfiles (95 um tall) in the middle of a 110 um bank
        leaves about 15 um for the 266 nets of the east SRAM, a detour of about
@@ -108,7 +108,7 @@ open until its run passes.
      - The regfiles stand side by side along the bank's far edge, and each half
        of the eight-way compare sits beside its SRAM.
      - bank congestion map and placed timing of the bucket-to-descriptor path,
-       recorded in ``runs/``. **Open**: no bank placement recorded yet.
+       recorded in ``runs/``. **Open.** No bank placement is recorded yet.
    * - R10
      - An insert that reads only one bucket half cannot see an entry with the
        same key in the other half, so an LPN can be stored twice.
