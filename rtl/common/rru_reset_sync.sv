@@ -1,0 +1,21 @@
+// Reset synchronizer: asserts with arst_n, releases on the second clk edge after it
+module rru_reset_sync (
+    input  logic clk,
+    input  logic arst_n,
+    output logic rst_n
+);
+
+    logic meta;
+
+    // These two flops keep their asynchronous clear and stay off the scan chains.
+    always_ff @(posedge clk or negedge arst_n) begin
+        if (!arst_n) begin
+            meta <= 1'b0;
+            rst_n <= 1'b0;
+        end else begin
+            meta <= 1'b1;
+            rst_n <= meta;
+        end
+    end
+
+endmodule
