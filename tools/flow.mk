@@ -1,0 +1,117 @@
+# Synthesis (gatesyn), layout through placement (laypnr running the stock flow) and equivalence
+# (eqcheck) for each level. Targets: bank-synth, bank-place, bank-check, bank-eqcheck,
+# bank-floorplan-check, bank-picture, and the same for the top.
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+BUILD_DIR := $(shell readlink -f $(PROJECT_DIR)/build)
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_THREADS ?= 6
+
+GATESYN ?= gatesyn
+LAYPNR := $(shell command -v laypnr)
+EQCHECK ?= eqcheck
+OPENROAD ?= openroad
+
+RTL_SOURCES = $(wildcard $(PROJECT_DIR)/rtl/*/*.sv $(PROJECT_DIR)/rtl/*/*.svh)
+FLOW_VARIABLES := VERILOG_FILES LIB_FILES TECH_LEF SC_LEF ADDITIONAL_LEFS DONT_USE_CELLS \
+                  SDC_FILE SYNTH_BLACKBOXES RESULTS_DIR REPORTS_DIR LOG_DIR PLATFORM_DIR
+
+synth_dir = $(BUILD_DIR)/synth/$(1)
+flow_results = $(BUILD_DIR)/flow/$(1)/results/asap7/$(1)/base
+flow_reports = $(BUILD_DIR)/flow/$(1)/reports/asap7/$(1)/base
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(PROJECT_DIR)/flow/common/stages.mk \
+  DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD_DIR)/flow/$(1) \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) SYNTH_NETLIST_FILES=$(call synth_dir,$(1))/synth.v
+
+# Flow variables of a level, for the steps outside the stock flow
+.PRECIOUS: $(BUILD_DIR)/synth/%/flow.env
+$(BUILD_DIR)/synth/%/flow.env: $(PROJECT_DIR)/flow/%/config.mk $(PROJECT_DIR)/flow/common/stages.mk
+	mkdir -p $(@D)
+	$(call orfs,$*) -s $(addprefix flow-variable-,$(FLOW_VARIABLES)) > $@.new
+	mv $@.new $@
+
+# Synthesis
+# The reference for eqcheck is written beside the netlist, without the scan outputs, which the
+# RTL ties low and the stitched netlist drives.
+$(BUILD_DIR)/synth/%/synth.v: $(PROJECT_DIR)/tools/synth.tcl $(BUILD_DIR)/synth/%/flow.env $(RTL_SOURCES) \
+    $(wildcard $(PROJECT_DIR)/constraints/*.sdc)
+	. $(@D)/flow.env && \
+	SYNTH_DESIGN=$* SYNTH_OUT=$(@D) SYNTH_THREADS=$(FLOW_THREADS) \
+	SYNTH_LIBS="$$LIB_FILES" SYNTH_LEFS="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" \
+	SYNTH_DONT_USE="$$DONT_USE_CELLS" SYNTH_BLACKBOXES="$$SYNTH_BLACKBOXES" \
+	SYNTH_RTL="$$VERILOG_FILES" SYNTH_SDC="$$SDC_FILE" SYNTH_SDC_DIR=/opt/signoff \
+	$(GATESYN) $(PROJECT_DIR)/tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	grep -h "FLOW-040\|PROOF-001" $(@D)/synth.log
+	mkdir -p $(@D)/ref
+	. $(@D)/flow.env && \
+	$(GATESYN) ref --top $* --threads $(FLOW_THREADS) --lib "$$LIB_FILES" \
+	  $$(for box in $$SYNTH_BLACKBOXES; do echo --blackbox $$box; done) \
+	  --remove-port scan_out --findings $(@D)/ref/findings.txt -o $(@D)/ref/reference.v \
+	  $$VERILOG_FILES > $(@D)/ref/reference.log 2>&1 || { tail -20 $(@D)/ref/reference.log; exit 1; }
+
+# Layout through placement
+# The netlist and constraints enter the stock flow only when their content changed; -o keeps the
+# flow from rebuilding them, so a change removes 1_synth.odb and every later stage follows.
+define place_level
+mkdir -p $(call flow_results,$(1)) $(call flow_reports,$(1))
+. $(call synth_dir,$(1))/flow.env && cd $(call flow_results,$(1)) && \
+if ! cmp -s $(call synth_dir,$(1))/synth.v 1_2_yosys.v || ! cmp -s "$$SDC_FILE" 1_2_yosys.sdc; then \
+  cp $(call synth_dir,$(1))/synth.v 1_2_yosys.v && cp "$$SDC_FILE" 1_2_yosys.sdc && rm -f 1_synth.odb; fi
+$(call orfs,$(1)) -o $(call flow_results,$(1))/1_2_yosys.v -o $(call flow_results,$(1))/1_2_yosys.sdc place
+cd $(call flow_results,$(1)) && for stage in 3_3_place_gp 3_place; do \
+  [ $$stage.def -nt $$stage.odb ] || STAGE=$$stage $(LAYPNR) -exit $(PROJECT_DIR)/flow/common/write_views.tcl \
+    > $(call flow_reports,$(1))/views_$$stage.log || exit 1; done
+endef
+
+# Checks of the placed design
+# Unconstrained endpoints, names that match nothing, macro placement and supply connections,
+# once for each mode of the constraints.
+define check_level
+. $(call synth_dir,$(1))/flow.env && cd $(call flow_results,$(1)) && \
+for mode in func shift; do \
+  SIGNOFF_MODE=$$mode CHECK_DB=3_place.odb $(LAYPNR) -exit $(PROJECT_DIR)/flow/common/check_place.tcl \
+    > $(call flow_reports,$(1))/check_place_$$mode.log 2>&1; status=$$?; \
+  grep "^Check" $(call flow_reports,$(1))/check_place_$$mode.log; \
+  [ $$status -eq 0 ] || { echo "Placed design checks failed in mode $$mode"; exit 1; }; \
+done
+endef
+
+# Equivalence of the placed netlist with the RTL
+# eqcheck refuses links and inputs in its own folder, so it runs in the real build folder with
+# its inputs one level down. Scan is held off by scan_en = 0.
+define eqcheck_level
+rm -rf $(BUILD_DIR)/eqcheck/$(1) && mkdir -p $(BUILD_DIR)/eqcheck/$(1)/golden $(BUILD_DIR)/eqcheck/$(1)/revised
+cp $(call synth_dir,$(1))/ref/reference.v* $(BUILD_DIR)/eqcheck/$(1)/golden/
+cp -r $(call synth_dir,$(1))/stages $(BUILD_DIR)/eqcheck/$(1)/stages
+cd $(call flow_results,$(1)) && CHECK_DB=3_place.odb EQ_NETLIST=$(BUILD_DIR)/eqcheck/$(1)/revised/netlist.v \
+  $(LAYPNR) -exit $(PROJECT_DIR)/tools/eqcheck_netlist.tcl > $(BUILD_DIR)/eqcheck/$(1)/netlist.log 2>&1
+. $(call synth_dir,$(1))/flow.env && EQ_DESIGN=$(1) EQ_LIBS="$$LIB_FILES" \
+  tclsh $(PROJECT_DIR)/tools/eqcheck_job.tcl > $(BUILD_DIR)/eqcheck/$(1)/job.yaml
+cd $(BUILD_DIR)/eqcheck/$(1) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+  tail -5 eqcheck.log; [ $$status -eq 0 ] || { echo "eqcheck exit $$status"; exit 1; }
+endef
+
+define level_targets
+.PHONY: $(1)-synth $(1)-place $(1)-check $(1)-eqcheck $(1)-picture
+$(1)-synth: $(BUILD_DIR)/synth/$(2)/synth.v $(BUILD_DIR)/synth/$(2)/flow.env
+$(1)-place: $(1)-synth
+	$$(call place_level,$(2))
+$(1)-check: $(1)-place
+	$$(call check_level,$(2))
+$(1)-eqcheck: $(1)-place
+	$$(call eqcheck_level,$(2))
+$(1)-picture: $(1)-place
+	. $(call synth_dir,$(2))/flow.env && cd $(call flow_results,$(2)) && QT_QPA_PLATFORM=offscreen \
+	  PICTURE_DEF=3_place.def PICTURE_DIR=$(call flow_reports,$(2)) \
+	  $(OPENROAD) -exit -no_init $(PROJECT_DIR)/flow/common/picture.tcl > $(call flow_reports,$(2))/picture.log 2>&1
+endef
+
+$(eval $(call level_targets,bank,rru_bank))
+$(eval $(call level_targets,top,rru_top))
+
+# Floorplan and scan targets of the bank, on the database after global placement
+.PHONY: bank-floorplan-check
+bank-floorplan-check: bank-place
+	cd $(call flow_results,rru_bank) && CHECK_DB=3_3_place_gp.odb FLOW_CONFIG=$(PROJECT_DIR)/flow/rru_bank/config.mk \
+	  $(LAYPNR) -exit $(PROJECT_DIR)/scripts/check_floorplan.tcl > $(call flow_reports,rru_bank)/check_floorplan.log 2>&1; \
+	  status=$$?; grep "^ok\|^MISS\|^Floorplan" $(call flow_reports,rru_bank)/check_floorplan.log; exit $$status
