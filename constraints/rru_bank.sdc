@@ -1,0 +1,104 @@
+# Kilwinning-RRU hash bank (rru_bank), modes func and shift. Times in ps, loads in fF.
+
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set sdc_mode $::env(SIGNOFF_MODE)
+} else {
+  set sdc_mode func
+}
+if {$sdc_mode ni {func shift}} {
+  error "rru_bank.sdc: unknown mode $sdc_mode"
+}
+
+# Clocks
+if {$sdc_mode eq "func"} {
+  set core_period 1176
+} else {
+  set core_period 10000
+}
+set ring_period 10000
+create_clock -name clk -period $core_period [get_ports clk]
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The SRAM and regfile views are typical only, so their own arcs get 10% each way.
+set macro_cells [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64 */fakeregfile_64x64}]
+set_timing_derate -cell_delay -early 0.90 $macro_cells
+set_timing_derate -cell_delay -late 1.10 $macro_cells
+
+# Clock crossings
+# clk and ring_clk are asynchronous. Every crossing ends in a two-flop synchronizer or in a
+# snapshot register enabled by one, so it keeps a bound of one core period, well inside the
+# synchronizer's two destination cycles, and has no hold check.
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# Mode
+if {$sdc_mode eq "func"} {
+  # Functional mode: the scan muxes select D.
+  set_case_analysis 0 [get_ports scan_en]
+} else {
+  # Shift mode: the scan muxes select SI.
+  set_case_analysis 1 [get_ports scan_en]
+  # Both resets are held off while shifting, so a shift never clears a flop.
+  set_case_analysis 1 [get_ports {core_rst_n ring_rst_n}]
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Port budgets
+# Every bank port is registered in the bank, and its other end is a register in the top's spine
+# column or in the neighbour bank across an 8 um channel. Each side gets 40% of the period:
+# the outside path (clock to Q, at most about 60 um of spine or channel wire and a repeater)
+# needs about 200 ps of the 470, and the inside path from the pin to its register crosses at
+# most half the bank in the remaining 600 ps after uncertainty and setup. These are starting
+# budgets, to be rebudgeted from flat timing of the assembly.
+source /opt/signoff/sdc.tcl
+set port_share 0.4
+set core_budget [expr {round($port_share * $core_period)}]
+set ring_budget [expr {round($port_share * $ring_period)}]
+set core_clock [at_mean_arrival clk]
+set ring_clock [at_mean_arrival ring_clk]
+
+proc bank_inputs {clock budget ports} {
+  set_input_delay {*}$clock -max $budget $ports
+  set_input_delay {*}$clock -min 0 $ports
+}
+
+proc bank_outputs {clock budget ports} {
+  set_output_delay {*}$clock -max $budget $ports
+  set_output_delay {*}$clock -min 0 $ports
+}
+
+# Lookup and result, spine edge
+bank_inputs $core_clock $core_budget [get_ports {lkup_valid lkup_bucket[*] lkup_key[*]}]
+bank_outputs $core_clock $core_budget [get_ports {rslt_kind[*] rslt_buf[*] rslt_page[*] rslt_slc[*]}]
+
+# Update and count decrement, spine edge
+bank_inputs $core_clock $core_budget [get_ports {upd_valid upd_data[*] dec_valid dec_buf[*]}]
+bank_outputs $core_clock $core_budget [get_ports {upd_credit dec_credit}]
+
+# Status and core reset, spine edge
+bank_inputs $core_clock $core_budget [get_ports core_rst_n]
+bank_outputs $core_clock $core_budget [get_ports {cnt_high slot_req init_done}]
+
+# Release chain, in on the east edge and out on the west edge
+bank_inputs $core_clock $core_budget [get_ports {chain_in_valid chain_in_buf[*]}]
+bank_outputs $core_clock $core_budget [get_ports {chain_out_valid chain_out_buf[*]}]
+
+# Configuration ring, in on the east edge and out on the west edge
+bank_inputs $ring_clock $ring_budget [get_ports {ring_in[*] ring_rst_n}]
+bank_outputs $ring_clock $ring_budget [get_ports {ring_out[*]}]
+
+# Scan, spine edge: chain 0 runs on clk and chain 1 on ring_clk
+bank_inputs $core_clock $core_budget [get_ports {scan_en scan_in[0]}]
+bank_outputs $core_clock $core_budget [get_ports {scan_out[0]}]
+bank_inputs $ring_clock $ring_budget [get_ports {scan_in[1]}]
+bank_outputs $ring_clock $ring_budget [get_ports {scan_out[1]}]

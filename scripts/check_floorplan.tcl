@@ -1,0 +1,395 @@
+# Holds the placed bank and its flow settings to the floorplan and scan targets.
+# Run on the database saved after global placement; any miss makes the exit status 1.
+
+set misses 0
+
+proc result {name ok detail} {
+  if {$ok} {
+    puts "ok    $name: $detail"
+  } else {
+    puts "MISS  $name: $detail"
+    incr ::misses
+  }
+}
+
+# Targets
+# The 56% bank utilization holds at global placement with the scan flops in. We allow one point
+# either way: the outline is snapped to whole rows and sites (0.3 point at most), and the sizing
+# and buffering inside global placement moves cell area by a few percent (about half a point).
+# A miss larger than that means the outline no longer follows the netlist.
+set utilization_target 56.0
+set utilization_tolerance 1.0
+set top_layer M5
+set supply_layers {M1 M2 M5}
+set chain_clocks {0 clk 1 ring_clk}
+set spine_ports {clk ring_clk core_rst_n ring_rst_n lkup_* rslt_* upd_* dec_* cnt_high slot_req init_done scan_*}
+set east_ports {chain_in_* ring_in*}
+set west_ports {chain_out_* ring_out*}
+set centre_ports {clk ring_clk core_rst_n ring_rst_n}
+set centre_window 0.05
+
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+proc um {value} {
+  expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+# Flow settings
+set settings {}
+set config_file [open $::env(FLOW_CONFIG)]
+foreach line [split [read $config_file] "\n"] {
+  if {[regexp {^\s*(?:override\s+)?(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
+    dict set settings $name $value
+  }
+}
+close $config_file
+proc setting {name} {
+  if {[dict exists $::settings $name]} { dict get $::settings $name } else { return "(unset)" }
+}
+result "flow top routing layer" [expr {[setting MAX_ROUTING_LAYER] eq $top_layer}] "MAX_ROUTING_LAYER [setting MAX_ROUTING_LAYER]"
+set pin_layers [list [setting IO_PLACER_H] [setting IO_PLACER_V]]
+set low_enough 1
+foreach layer $pin_layers {
+  set tech_layer [$tech findLayer $layer]
+  if {$tech_layer eq "NULL" || [$tech_layer getRoutingLevel] > [[$tech findLayer $top_layer] getRoutingLevel]} {
+    set low_enough 0
+  }
+}
+result "flow pin layers" $low_enough "IO_PLACER_H and IO_PLACER_V: $pin_layers"
+result "flow utilization setting" [expr {abs(100 * [setting BANK_UTILIZATION] - $utilization_target) < 0.01}] \
+  "BANK_UTILIZATION [setting BANK_UTILIZATION]"
+result "flow scan chains" [expr {[string map {: " "} [setting SCAN_CHAINS]] eq $chain_clocks}] "SCAN_CHAINS [setting SCAN_CHAINS]"
+
+# Utilization
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set used 0.0
+set plain_flops 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[regexp {^DFFHQ} [$master getName]]} {
+    incr plain_flops
+  }
+}
+set utilization [expr {100 * $used / $core_area}]
+result "utilization" [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
+  [format "%.2f%% of a %.1f x %.1f um core (target %.0f%% within %.1f)" $utilization [um [$core dx]] [um [$core dy]] \
+    $utilization_target $utilization_tolerance]
+result "scan flops in" [expr {$plain_flops == 0}] "$plain_flops plain flops left"
+
+# Macros
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict set macros [$inst getName] $inst
+  }
+}
+proc macros_of {master} {
+  set found {}
+  dict for {name inst} $::macros {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+set halo [expr {round([setting MACRO_ROWS_HALO_X] * $dbu)}]
+set slack [expr {round(0.5 * $dbu)}]
+dict for {name inst} $macros {
+  result "macro $name orientation" [expr {[$inst getOrient] in {R0 MY}}] [$inst getOrient]
+}
+
+set buckets [macros_of fakeram_256x128]
+set regfiles [concat [macros_of fakeregfile_128x64] [macros_of fakeregfile_64x64]]
+result "macro count" [expr {[llength $buckets] == 2 && [llength $regfiles] == 3}] \
+  "[llength $buckets] bucket SRAMs, [llength $regfiles] regfiles"
+set west_ok 0
+set east_ok 0
+foreach inst $buckets {
+  set box [$inst getBBox]
+  if {[$box xMin] - [$core xMin] <= $slack && [$inst getOrient] eq "MY"} {
+    set west_ok 1
+  }
+  if {[$core xMax] - [$box xMax] <= $slack && [$inst getOrient] eq "R0"} {
+    set east_ok 1
+  }
+}
+result "bucket SRAM on the west edge, pins east" $west_ok "MY within 0.5 um of the core's west edge"
+result "bucket SRAM on the east edge, pins west" $east_ok "R0 within 0.5 um of the core's east edge"
+set sram_x0 [tcl::mathfunc::min {*}[lmap inst $buckets { [$inst getBBox] xMax }]]
+set sram_x1 [tcl::mathfunc::max {*}[lmap inst $buckets { [$inst getBBox] xMin }]]
+foreach inst $regfiles {
+  set box [$inst getBBox]
+  set far_edge [expr {[$box yMin] - [$core yMin] <= $slack}]
+  set between [expr {[$box xMin] > $sram_x0 && [$box xMax] < $sram_x1}]
+  result "regfile [$inst getName] on the far edge" [expr {$far_edge && $between}] \
+    [format "south edge at %.2f um, x %.2f to %.2f um" [um [$box yMin]] [um [$box xMin]] [um [$box xMax]]]
+}
+set ordered [lsort -integer -index 0 [lmap inst $regfiles { list [[$inst getBBox] xMin] $inst }]]
+set channels {}
+for {set i 1} {$i < [llength $ordered]} {incr i} {
+  set left [lindex $ordered $i-1 1]
+  set right [lindex $ordered $i 1]
+  lappend channels [um [expr {[[$right getBBox] xMin] - [[$left getBBox] xMax]}]]
+}
+result "regfile pin channels" [expr {[llength $channels] == 2 && [tcl::mathfunc::min {*}$channels] >= 5.0}] \
+  "channels of [join [lmap width $channels { format %.2f $width }] { and }] um between the regfiles"
+
+# Keep-outs
+# No row comes within the halo of a macro, and a soft blockage lies along each macro's pin edge,
+# which global placement keeps free for the hold cells.
+set strips [lmap blockage [$block getBlockages] {
+  if {[$blockage isSoft]} { set blockage } else { continue }
+}]
+dict for {name inst} $macros {
+  set box [$inst getBBox]
+  set near_rows 0
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMin] < [$box xMax] + $halo && [$row_box xMax] > [$box xMin] - $halo
+        && [$row_box yMin] < [$box yMax] + $halo && [$row_box yMax] > [$box yMin] - $halo} {
+      incr near_rows
+    }
+  }
+  result "halo of $name" [expr {$near_rows == 0}] "$near_rows rows within [um $halo] um"
+  set pin_x [expr {[$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
+  set strip_found 0
+  foreach strip $strips {
+    set strip_box [$strip getBBox]
+    set touches [expr {abs([$strip_box xMin] - $pin_x) <= $halo + $slack || abs([$strip_box xMax] - $pin_x) <= $halo + $slack}]
+    if {$touches && [$strip_box yMin] <= [$box yMin] && [$strip_box yMax] >= [$box yMax]} {
+      set strip_found 1
+    }
+  }
+  result "hold-cell strip at the pins of $name" $strip_found "soft blockage along the pin edge"
+}
+
+# Pins
+proc pin_side {bterm} {
+  set box [$bterm getBBox]
+  set die [[ord::get_db_block] getDieArea]
+  if {[$box yMax] >= [$die yMax]} { return north }
+  if {[$box yMin] <= [$die yMin]} { return south }
+  if {[$box xMin] <= [$die xMin]} { return west }
+  if {[$box xMax] >= [$die xMax]} { return east }
+  return inside
+}
+proc matches {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} { return 1 }
+  }
+  return 0
+}
+set wrong {}
+set unplaced {}
+set high {}
+set supply_pin_layers {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set level [[$box getTechLayer] getRoutingLevel]
+      if {$level > [[$tech findLayer $top_layer] getRoutingLevel]} {
+        lappend high $name
+      }
+      if {[$bterm getSigType] in {POWER GROUND}} {
+        dict set supply_pin_layers [[$box getTechLayer] getName] 1
+      }
+    }
+  }
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {![llength [$bterm getBPins]]} {
+    lappend unplaced $name
+    continue
+  }
+  set side [pin_side $bterm]
+  if {[matches $name $east_ports]} {
+    set expected east
+  } elseif {[matches $name $west_ports]} {
+    set expected west
+  } elseif {[matches $name $spine_ports]} {
+    set expected north
+  } else {
+    set expected unknown
+  }
+  if {$side ne $expected} {
+    lappend wrong "$name $side"
+  }
+  if {$name in $centre_ports} {
+    set box [$bterm getBBox]
+    set middle [expr {([$die xMin] + [$die xMax]) / 2.0}]
+    if {abs(([$box xMin] + [$box xMax]) / 2.0 - $middle) > $centre_window * [$die dx]} {
+      lappend wrong "$name off the middle"
+    }
+  }
+}
+result "pins placed" [expr {![llength $unplaced]}] "[llength $unplaced] without a shape"
+result "pin sides" [expr {![llength $wrong]}] \
+  [expr {[llength $wrong] ? [join [lrange $wrong 0 9] {, }] : "spine ports north, clock and resets in the middle, chain and ring in east and out west"}]
+result "pin layers" [expr {![llength $high]}] [expr {[llength $high] ? "above $top_layer: [lrange $high 0 4]" : "all on $top_layer or below"}]
+result "supply pins" [expr {[dict keys $supply_pin_layers] eq $top_layer}] "on [dict keys $supply_pin_layers]"
+
+# Supply layers
+# Via stacks leave small fill patches on the layers that they pass, which are not straps.
+set grid_layers {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getWireShapeType] ne "DRCFILL"} {
+        dict set grid_layers [[$box getTechLayer] getName] 1
+      }
+    }
+  }
+}
+result "grid layers" [expr {[lsort [dict keys $grid_layers]] eq [lsort $supply_layers]}] "[lsort [dict keys $grid_layers]]"
+
+# Scan chains
+# Each chain is traced from scan_in[k] through the SI pins to scan_out[k], through buffers and
+# inverters, and every flop on it must be clocked from its chain's clock port.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+    set driver [driver_of $net]
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      set inputs [lmap term [$inst getITerms] { if {[$term isInputSignal]} { set term } else { continue } }]
+      set net [[lindex $inputs 0] getNet]
+    }
+  }
+  return ""
+}
+proc is_repeater {inst} {
+  regexp {^(BUF|INV|HB|CKBUF|CKINV)} [[$inst getMaster] getName]
+}
+proc is_inverter {inst} {
+  regexp {^(INV|CKINV)} [[$inst getMaster] getName]
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+# The next stage behind a net: an SI pin of a scan flop or the chain's scan_out port, searched
+# through repeaters. Returns {kind name inversions}, or an empty list.
+proc next_stage {net port} {
+  set nets [list [list $net 0]]
+  while {[llength $nets]} {
+    lassign [lindex $nets 0] net inversions
+    set nets [lrange $nets 1 end]
+    if {$port in [lmap bterm [$net getBTerms] { $bterm getName }]} {
+      return [list port $port $inversions]
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+        return [list flop [$inst getName] $inversions]
+      }
+      if {[is_repeater $inst]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend nets [list [$output getNet] [expr {$inversions + [is_inverter $inst]}]]
+          }
+        }
+      }
+    }
+  }
+  return {}
+}
+
+# Each scan flop inverts (QN), so a chain passes its input through unchanged only if the flops and
+# inverters on it add up to an even number.
+set chained 0
+foreach {index clock} $chain_clocks {
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set flops {}
+  set seen {}
+  set foreign {}
+  set inversions 0
+  set end ""
+  while {1} {
+    set stage [next_stage $net "scan_out\[$index\]"]
+    if {![llength $stage]} {
+      set end "open after [llength $flops] flops"
+      break
+    }
+    lassign $stage kind name passed
+    incr inversions $passed
+    if {$kind eq "port"} {
+      set end "reaches scan_out\[$index\]"
+      break
+    }
+    if {[dict exists $seen $name]} {
+      set end "loops at $name"
+      break
+    }
+    dict set seen $name 1
+    lappend flops $name
+    incr inversions
+    set inst [$block findInst $name]
+    if {[clock_port [$inst findITerm CLK]] ne $clock} {
+      lappend foreign $name
+    }
+    set net [[$inst findITerm QN] getNet]
+  }
+  incr chained [llength $flops]
+  set through [expr {$inversions % 2 == 0}]
+  set ok [expr {[string match reaches* $end] && [llength $flops] > 0 && ![llength $foreign] && $through}]
+  result "scan chain $index on $clock" $ok \
+    "[llength $flops] flops, $end, [llength $foreign] on another clock, [expr {$through ? "passes its input through" : "inverts"}]"
+}
+result "scan coverage" [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops on the chains"
+
+# Scan enable
+# Every scan flop and every clock gate takes SE from scan_en, through its buffer tree.
+set enable_nets [list [[$block findBTerm scan_en] getNet]]
+set reached {}
+set tree_buffers 0
+while {[llength $enable_nets]} {
+  set net [lindex $enable_nets 0]
+  set enable_nets [lrange $enable_nets 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_repeater $inst]} {
+      incr tree_buffers
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} { lappend enable_nets [$output getNet] }
+      }
+    } elseif {[[$iterm getMTerm] getName] eq "SE"} {
+      dict set reached [$inst getName] 1
+    }
+  }
+}
+set gates 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    incr gates
+  }
+}
+result "scan enable" [expr {[dict size $reached] == $scan_flops + $gates}] \
+  "[dict size $reached] of [expr {$scan_flops + $gates}] SE pins (flops and clock gates) on scan_en, $tree_buffers tree buffers"
+
+if {$misses} {
+  puts "Floorplan check: $misses misses"
+  exit 1
+}
+puts "Floorplan check: all targets held"
