@@ -89,7 +89,8 @@ open until its run passes.
      - medium
      - The outline is sized from the netlist with scan flops in, measured at
        global placement (about 113 um square).
-     - utilization check at global placement in CI. **Open.** It is not in CI yet.
+     - utilization check at global placement in CI. **Open.** The check is
+       written, but CI does not run it yet.
    * - R8
      - A bank has 706 macro inputs, each needing about 20 ps more hold at FF
        than a flop gives. At about five buffers a pin, hold cells take 8% of
