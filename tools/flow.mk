@@ -1,6 +1,6 @@
 # Synthesis (gatesyn), layout through placement (laypnr running the stock flow) and equivalence
 # (eqcheck) for each level. Targets: bank-synth, bank-place, bank-check, bank-eqcheck,
-# bank-floorplan-check, bank-picture, and the same for the top.
+# bank-picture and the same for the top, and bank-floorplan-check and bank-report.
 
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 BUILD_DIR := $(shell readlink -f $(PROJECT_DIR)/build)
@@ -14,7 +14,8 @@ OPENROAD ?= openroad
 
 RTL_SOURCES = $(wildcard $(PROJECT_DIR)/rtl/*/*.sv $(PROJECT_DIR)/rtl/*/*.svh)
 FLOW_VARIABLES := VERILOG_FILES LIB_FILES TECH_LEF SC_LEF ADDITIONAL_LEFS DONT_USE_CELLS \
-                  SDC_FILE SYNTH_BLACKBOXES RESULTS_DIR REPORTS_DIR LOG_DIR PLATFORM_DIR
+                  SDC_FILE SYNTH_BLACKBOXES RESULTS_DIR REPORTS_DIR LOG_DIR PLATFORM_DIR \
+                  FASTROUTE_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
 
 synth_dir = $(BUILD_DIR)/synth/$(1)
 flow_results = $(BUILD_DIR)/flow/$(1)/results/asap7/$(1)/base
@@ -24,11 +25,14 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(PROJECT_DIR)/f
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) SYNTH_NETLIST_FILES=$(call synth_dir,$(1))/synth.v
 
 # Flow variables of a level, for the steps outside the stock flow
+# They are read on every run, since the source list follows the files in rtl/, and the file is
+# replaced only when its content changes.
 .PRECIOUS: $(BUILD_DIR)/synth/%/flow.env
-$(BUILD_DIR)/synth/%/flow.env: $(PROJECT_DIR)/flow/%/config.mk $(PROJECT_DIR)/flow/common/stages.mk
+.PHONY: flow-variables
+$(BUILD_DIR)/synth/%/flow.env: flow-variables
 	mkdir -p $(@D)
 	$(call orfs,$*) -s $(addprefix flow-variable-,$(FLOW_VARIABLES)) > $@.new
-	mv $@.new $@
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Synthesis
 # The reference for eqcheck is written beside the netlist, without the scan outputs, which the
@@ -108,6 +112,13 @@ endef
 
 $(eval $(call level_targets,bank,rru_bank))
 $(eval $(call level_targets,top,rru_top))
+
+# Timing, utilization and routing estimate of the bank after global placement
+.PHONY: bank-report
+bank-report: bank-place
+	. $(call synth_dir,rru_bank)/flow.env && cd $(call flow_results,rru_bank) && CHECK_DB=3_3_place_gp.odb \
+	  REPORT_DIR=$(call flow_reports,rru_bank) $(LAYPNR) -exit $(PROJECT_DIR)/flow/rru_bank/report_place.tcl \
+	  > $(call flow_reports,rru_bank)/report_place.log 2>&1
 
 # Floorplan and scan targets of the bank, on the database after global placement
 .PHONY: bank-floorplan-check
