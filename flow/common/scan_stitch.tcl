@@ -209,6 +209,9 @@ foreach chain $::env(SCAN_CHAINS) {
     [$inverter findITerm Y] connect $net
     $inverter setLocation {*}[$last getLocation]
     $inverter setPlacementStatus PLACED
+    foreach supply {VDD VSS} {
+      [$inverter findITerm $supply] connect [$block findNet $supply]
+    }
   }
   $scan_out connect $net
   puts "Scan chain $index: $clock, [llength $order] flops, [expr {[llength $order] % 2 ? "inverter at the end" : "no inverter"}]"

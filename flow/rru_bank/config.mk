@@ -32,6 +32,10 @@ export GDS_ALLOW_EMPTY = fake.*
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
 # Floorplan
+# The floorplan step would otherwise resize gates by wire-load estimates before anything is
+# placed. Timing-driven global placement removes the synthesis buffers and repairs on placed
+# wires in any case.
+export REMOVE_ABC_BUFFERS = 1
 export PRE_FLOORPLAN_TCL = $(BANK_FLOW_DIR)/outline.tcl
 export BANK_UTILIZATION = 0.56
 export OUTLINE_MARGIN = 1.08
