@@ -69,11 +69,13 @@ endef
 
 # Checks of the placed design
 # Unconstrained endpoints, names that match nothing, macro placement and supply connections,
-# once for each mode of the constraints.
+# once for each mode, from constraints/<design>.<mode>.sdc where a level has one file per mode,
+# else from the flow's constraints with the mode as a variable.
 define check_level
 . $(call synth_dir,$(1))/flow.env && cd $(call flow_results,$(1)) && \
 for mode in func shift; do \
-  SIGNOFF_MODE=$$mode CHECK_DB=3_place.odb $(LAYPNR) -exit $(PROJECT_DIR)/flow/common/check_place.tcl \
+  sdc=$(PROJECT_DIR)/constraints/$(1).$$mode.sdc; [ -f $$sdc ] || sdc=$$SDC_FILE; \
+  SIGNOFF_MODE=$$mode SDC_FILE=$$sdc CHECK_DB=3_place.odb $(LAYPNR) -exit $(PROJECT_DIR)/flow/common/check_place.tcl \
     > $(call flow_reports,$(1))/check_place_$$mode.log 2>&1; status=$$?; \
   grep "^Check" $(call flow_reports,$(1))/check_place_$$mode.log; \
   [ $$status -eq 0 ] || { echo "Placed design checks failed in mode $$mode"; exit 1; }; \
