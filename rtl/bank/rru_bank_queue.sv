@@ -1,0 +1,180 @@
+// Insert and delete queue. Operations wait here in arrival order until the
+// bucket write (and stash write) of each has landed, and every lookup folds the
+// waiting operations on its own bucket and key into its result. Positions 0
+// and 1 can be applied; position 1 only while position 0 is already being
+// applied and works on another bucket.
+module rru_bank_queue (
+    input  logic         clk,
+    input  logic         rst_n,
+
+    input  logic         push,
+    input  logic         push_delete,
+    input  logic [7:0]   push_bucket,
+    input  logic [20:0]  push_key,
+    input  logic [10:0]  push_entry,
+
+    output logic         candidate_valid,
+    output logic         candidate_index,
+    output logic [7:0]   candidate_bucket,
+    output logic [20:0]  candidate_key,
+    input  logic         read_start,
+
+    input  logic         done_index,
+    input  logic         pop,
+    input  logic         retry,
+
+    input  logic         operation_index,
+    output logic         operation_delete,
+    output logic [7:0]   operation_bucket,
+    output logic [31:0]  operation_entry,
+
+    output logic         waiting,
+    output logic         crowded,
+
+    input  logic [7:0]   lookup_bucket,
+    input  logic [20:0]  lookup_key,
+    output logic         fold_insert,
+    output logic [10:0]  fold_insert_entry,
+    output logic         fold_insert_killed,
+    output logic [7:0]   fold_delete,
+    output logic [87:0]  fold_delete_entries
+);
+
+    localparam int DEPTH = 8;
+
+    logic [DEPTH-1:0] valid;
+    logic [DEPTH-1:0] started;
+    logic [DEPTH-1:0] is_delete;
+    logic [7:0]       bucket [DEPTH];
+    logic [20:0]      key [DEPTH];
+    logic [10:0]      entry [DEPTH];
+
+    logic [DEPTH-1:0] shift;
+    logic [DEPTH-1:0] kept_valid;
+    logic [DEPTH-1:0] load;
+
+    // Removal and append
+    always_comb begin
+        for (int index = 0; index < DEPTH; index++) begin
+            shift[index] = pop && index >= int'(done_index);
+        end
+        for (int index = 0; index < DEPTH; index++) begin
+            if (shift[index]) begin
+                kept_valid[index] = index < DEPTH - 1 ? valid[(index + 1) % DEPTH] : 1'b0;
+            end else begin
+                kept_valid[index] = valid[index];
+            end
+        end
+        for (int index = 0; index < DEPTH; index++) begin
+            load[index] = push && !kept_valid[index] && (index == 0 || kept_valid[(index + DEPTH - 1) % DEPTH]);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            valid <= '0;
+            started <= '0;
+        end else begin
+            for (int index = 0; index < DEPTH; index++) begin
+                if (load[index]) begin
+                    valid[index] <= 1'b1;
+                    started[index] <= 1'b0;
+                end else if (shift[index]) begin
+                    valid[index] <= kept_valid[index];
+                    started[index] <= index < DEPTH - 1 ? started[(index + 1) % DEPTH] : 1'b0;
+                end else if (read_start && index < 2 && candidate_index == (index == 1)) begin
+                    started[index] <= 1'b1;
+                end else if (retry && index < 2 && done_index == (index == 1)) begin
+                    started[index] <= 1'b0;
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int index = 0; index < DEPTH; index++) begin
+            if (load[index]) begin
+                is_delete[index] <= push_delete;
+                bucket[index] <= push_bucket;
+                key[index] <= push_key;
+                entry[index] <= push_entry;
+            end else if (shift[index] && index < DEPTH - 1) begin
+                is_delete[index] <= is_delete[(index + 1) % DEPTH];
+                bucket[index] <= bucket[(index + 1) % DEPTH];
+                key[index] <= key[(index + 1) % DEPTH];
+                entry[index] <= entry[(index + 1) % DEPTH];
+            end
+        end
+    end
+
+    assign waiting = valid[0];
+    assign crowded = valid[4];
+
+    // Next operation to read
+    logic first_ready;
+    logic second_ready;
+
+    assign first_ready = valid[0] && !started[0];
+    assign second_ready = valid[1] && !started[1] && started[0] && bucket[1] != bucket[0];
+    assign candidate_valid = first_ready || second_ready;
+    assign candidate_index = !first_ready;
+    assign candidate_bucket = first_ready ? bucket[0] : bucket[1];
+    assign candidate_key = first_ready ? key[0] : key[1];
+
+    // Operation being applied
+    assign operation_delete = operation_index ? is_delete[1] : is_delete[0];
+    assign operation_bucket = operation_index ? bucket[1] : bucket[0];
+    assign operation_entry = operation_index ? {key[1], entry[1]} : {key[0], entry[0]};
+
+    // Lookup snapshot, stage 4
+    logic [DEPTH-1:0] snapshot_insert;
+    logic [DEPTH-1:0] snapshot_delete;
+    logic [10:0]      snapshot_entry [DEPTH];
+
+    always_ff @(posedge clk) begin
+        for (int index = 0; index < DEPTH; index++) begin
+            snapshot_insert[index] <= valid[index] && !is_delete[index]
+                && bucket[index] == lookup_bucket && key[index] == lookup_key;
+            snapshot_delete[index] <= valid[index] && is_delete[index]
+                && bucket[index] == lookup_bucket && key[index] == lookup_key;
+            snapshot_entry[index] <= entry[index];
+        end
+    end
+
+    // Fold, stage 5
+    // Only the youngest insert and the deletes after it decide the outcome
+    // when the snapshot holds an insert. Without one, every delete is kept so
+    // that the stored entry can be checked against them at stage 6.
+    logic [DEPTH-1:0] youngest_insert;
+    logic [DEPTH-1:0] after_inserts;
+    logic [10:0]      insert_entry;
+    logic             insert_killed;
+
+    always_comb begin
+        insert_entry = '0;
+        insert_killed = 1'b0;
+        for (int index = 0; index < DEPTH; index++) begin
+            after_inserts[index] = (snapshot_insert >> index) == '0;
+            youngest_insert[index] = snapshot_insert[index] && (snapshot_insert >> index) == DEPTH'(1);
+            if (youngest_insert[index]) begin
+                insert_entry = insert_entry | snapshot_entry[index];
+            end
+        end
+        for (int index = 0; index < DEPTH; index++) begin
+            if (snapshot_delete[index] && after_inserts[index] && snapshot_entry[index] == insert_entry) begin
+                insert_killed = 1'b1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        fold_insert <= |snapshot_insert;
+        fold_insert_entry <= insert_entry;
+        fold_insert_killed <= insert_killed;
+        fold_delete <= snapshot_delete;
+        for (int index = 0; index < DEPTH; index++) begin
+            fold_delete_entries[11*index +: 11] <= snapshot_entry[index];
+        end
+    end
+
+endmodule
