@@ -242,12 +242,13 @@ the clear, so it takes no credit and never waits.
 
 The descriptor read port is used by lookups at edge 6 and by release checks in
 free cycles. To keep a read and a write from meeting on one regfile word, a
-bank holds descriptor writes in a small write buffer (two or three entries).
-Writes to the same 64-bit word merge into one entry. Each cycle the buffer
-writes one entry whose word is not being read in that cycle, and a descriptor
-read takes pending entries of its word from the buffer. Only one word is read
-per cycle, so at most one entry is blocked at a time, and a buffer of three
-entries cannot fill. A lookup that reaches the bank at edge k sees the state
+bank holds descriptor writes in a write buffer of two entries. Writes to the
+same 64-bit word merge into one entry. Each cycle the buffer writes one entry
+whose word is not being read in that cycle, and a descriptor read takes
+pending entries of its word from the buffer. Two entries are enough. They
+always hold different words and only one word is read per cycle, so with both
+full one of them is written, and the write arriving in that cycle finds a
+place. A lookup that reaches the bank at edge k sees the state
 updates that reached it before edge k.
 
 Order
@@ -760,5 +761,4 @@ flow reaches them.
 
 The following are not settled yet: the bank port budgets (set from flat timing
 after the first routed assembly), the number of edges from a bank's slot
-request to its bubble (set by the top RTL), the size of the descriptor write
-buffer (two or three entries), and the scan chain lengths.
+request to its bubble (set by the top RTL), and the scan chain lengths.
