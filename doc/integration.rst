@@ -45,7 +45,7 @@ the slow clock-to-output and hide hold misses at the chip level.
 
 The Makefile target that builds these views is not written yet, and none of
 the views exists. We plan to collect them under ``build/handoff/rru_top/`` and
-``build/handoff/rru_bank/``. The source SDC files are kept by level and mode
+``build/handoff/rru_bank/``. The SDC sources of both levels and both modes are
 in ``constraints/``.
 
 Clocks and resets
