@@ -1,0 +1,410 @@
+// Transaction-level reference model of Kilwinning-RRU
+
+`timescale 1ns / 1ps
+
+package rru_ref_pkg;
+
+  localparam int NUM_BANKS = 8;
+  localparam int NUM_BUCKETS = 256;
+  localparam int NUM_WAYS = 8;
+  localparam int STASH_ENTRIES = 32;
+  localparam int NUM_BUFFERS = 512;
+  localparam int LOOKUP_LATENCY = 12;
+  localparam int COUNT_STALL = 240;
+  localparam int COUNT_MAX = 255;
+
+  localparam bit [31:0] EMPTY_WORD = 32'hFFFF_FFFF;
+  localparam bit [20:0] ALL_ONES_KEY = 21'h1F_FFFF;
+
+  localparam bit [1:0] OP_INSERT = 2'd0;
+  localparam bit [1:0] OP_DELETE = 2'd1;
+  localparam bit [1:0] OP_STATE = 2'd2;
+  localparam bit [1:0] OP_RESERVED = 2'd3;
+
+  localparam bit [1:0] STATE_EMPTY = 2'd0;
+  localparam bit [1:0] STATE_RETAINED = 2'd1;
+  localparam bit [1:0] STATE_SLC = 2'd2;
+  localparam bit [1:0] STATE_DONE = 2'd3;
+
+  localparam bit [1:0] KIND_MISS = 2'd0;
+  localparam bit [1:0] KIND_RETAINED = 2'd1;
+  localparam bit [1:0] KIND_SLC = 2'd2;
+
+  // Hash and its inverse
+  function automatic bit [31:0] hash_lpn(bit [31:0] lpn, bit [31:0] seed);
+    bit [31:0] x;
+    x = lpn ^ seed;
+    x = x ^ (x << 13);
+    x = x ^ (x >> 17);
+    x = x ^ (x << 5);
+    return x;
+  endfunction
+
+  // Each left xor-shift is undone by iterating it until the shifted part runs out
+  function automatic bit [31:0] unhash_lpn(bit [31:0] h, bit [31:0] seed);
+    bit [31:0] x;
+    x = h;
+    repeat (7) x = h ^ (x << 5);
+    x = x ^ (x >> 17);
+    h = x;
+    repeat (3) x = h ^ (x << 13);
+    return x ^ seed;
+  endfunction
+
+  function automatic bit [2:0] hash_bank(bit [31:0] h);
+    return h[2:0];
+  endfunction
+
+  function automatic bit [7:0] hash_bucket(bit [31:0] h);
+    return h[10:3];
+  endfunction
+
+  function automatic bit [20:0] hash_key(bit [31:0] h);
+    return h[31:11];
+  endfunction
+
+  // Port words
+  function automatic bit [55:0] pack_result(bit [9:0] tag, bit [1:0] kind, bit [2:0] bank,
+                                            bit [8:0] buffer, bit [1:0] page, bit [29:0] slc);
+    return {slc, page, buffer, bank, kind, tag};
+  endfunction
+
+  function automatic bit [79:0] pack_update(bit [1:0] op, bit [29:0] slc, bit [1:0] state,
+                                            bit [1:0] page, bit [8:0] buffer, bit [31:0] lpn,
+                                            bit [2:0] unused = 3'd0);
+    return {op, unused, slc, state, page, buffer, lpn};
+  endfunction
+
+  function automatic string result_text(bit [55:0] r);
+    return $sformatf("tag %0d kind %0d bank %0d buf %0d page %0d slc %h",
+                     r[9:0], r[11:10], r[14:12], r[23:15], r[25:24], r[55:26]);
+  endfunction
+
+  function automatic string update_text(bit [79:0] u);
+    string ops[4] = '{"insert", "delete", "state", "reserved"};
+    return $sformatf("%s lpn %h buf %0d page %0d state %0d slc %h",
+                     ops[u[79:78]], u[31:0], u[40:32], u[42:41], u[44:43], u[74:45]);
+  endfunction
+
+  class rru_ref_model;
+
+    bit [31:0] seed;
+
+    bit [31:0] way_word [NUM_BANKS][NUM_BUCKETS][NUM_WAYS];
+    bit stash_valid [NUM_BANKS][STASH_ENTRIES];
+    bit [7:0] stash_bucket [NUM_BANKS][STASH_ENTRIES];
+    bit [31:0] stash_word [NUM_BANKS][STASH_ENTRIES];
+
+    bit [1:0] desc_state [NUM_BUFFERS];
+    bit [29:0] desc_slc [NUM_BUFFERS];
+
+    int count [NUM_BANKS][NUM_BUFFERS];
+    int high_counts;
+    int max_count;
+
+    bit stash_full [NUM_BANKS];
+    bit dec_zero [NUM_BANKS];
+    int delete_misses [NUM_BANKS];
+    bit bad_op;
+
+    int unsigned events [string];
+
+    function new();
+      reset(32'd0);
+      events.delete();
+    endfunction
+
+    function void note(string name);
+      if (events.exists(name))
+        events[name] = events[name] + 1;
+      else
+        events[name] = 1;
+    endfunction
+
+    function int unsigned seen(string name);
+      return events.exists(name) ? events[name] : 0;
+    endfunction
+
+    // Core reset: every structure back to empty, the seed from the ring
+    function void reset(bit [31:0] new_seed);
+      seed = new_seed;
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        for (int r = 0; r < NUM_BUCKETS; r++)
+          for (int w = 0; w < NUM_WAYS; w++)
+            way_word[b][r][w] = EMPTY_WORD;
+        for (int s = 0; s < STASH_ENTRIES; s++) begin
+          stash_valid[b][s] = 1'b0;
+          stash_bucket[b][s] = 8'd0;
+          stash_word[b][s] = 32'd0;
+        end
+        for (int f = 0; f < NUM_BUFFERS; f++)
+          count[b][f] = 0;
+        stash_full[b] = 1'b0;
+        dec_zero[b] = 1'b0;
+        delete_misses[b] = 0;
+      end
+      for (int f = 0; f < NUM_BUFFERS; f++) begin
+        desc_state[f] = STATE_EMPTY;
+        desc_slc[f] = 30'd0;
+      end
+      high_counts = 0;
+      max_count = 0;
+      bad_op = 1'b0;
+    endfunction
+
+    function bit [31:0] lpn_for(bit [2:0] bank, bit [7:0] bucket, bit [20:0] key);
+      return unhash_lpn({key, bucket, bank}, seed);
+    endfunction
+
+    function bit [2:0] bank_of(bit [31:0] lpn);
+      return hash_bank(hash_lpn(lpn, seed));
+    endfunction
+
+    // Where a key lives: way 0..7, NUM_WAYS + stash index, or -1
+    function int find(int bank, bit [7:0] bucket, bit [20:0] key);
+      for (int w = 0; w < NUM_WAYS; w++)
+        if (way_word[bank][bucket][w] != EMPTY_WORD && way_word[bank][bucket][w][31:11] == key)
+          return w;
+      for (int s = 0; s < STASH_ENTRIES; s++)
+        if (stash_valid[bank][s] && stash_bucket[bank][s] == bucket && stash_word[bank][s][31:11] == key)
+          return NUM_WAYS + s;
+      return -1;
+    endfunction
+
+    function bit [31:0] word_at(int bank, bit [7:0] bucket, int place);
+      if (place < NUM_WAYS)
+        return way_word[bank][bucket][place];
+      return stash_word[bank][place - NUM_WAYS];
+    endfunction
+
+    function int free_stash(int bank);
+      for (int s = 0; s < STASH_ENTRIES; s++)
+        if (!stash_valid[bank][s])
+          return s;
+      return -1;
+    endfunction
+
+    function int stash_used(int bank);
+      int used = 0;
+      for (int s = 0; s < STASH_ENTRIES; s++)
+        used += stash_valid[bank][s];
+      return used;
+    endfunction
+
+    function int ways_used(int bank, bit [7:0] bucket);
+      int used = 0;
+      for (int w = 0; w < NUM_WAYS; w++)
+        used += (way_word[bank][bucket][w] != EMPTY_WORD);
+      return used;
+    endfunction
+
+    function void put_stash(int bank, int slot, bit [7:0] bucket, bit [31:0] word);
+      stash_valid[bank][slot] = 1'b1;
+      stash_bucket[bank][slot] = bucket;
+      stash_word[bank][slot] = word;
+    endfunction
+
+    // Lookup accepted at this edge, before any update accepted at the same edge
+    function bit [55:0] lookup(bit [31:0] lpn, bit [9:0] tag);
+      bit [31:0] h;
+      int bank;
+      int place;
+      bit [31:0] word;
+      bit [8:0] buffer;
+      h = hash_lpn(lpn, seed);
+      bank = hash_bank(h);
+      place = find(bank, hash_bucket(h), hash_key(h));
+      if (place < 0) begin
+        note("lookup_miss");
+        return pack_result(tag, KIND_MISS, bank, 9'd0, 2'd0, 30'd0);
+      end
+      note(place < NUM_WAYS ? "lookup_hit_way" : "lookup_hit_stash");
+      if (place >= 4 && place < NUM_WAYS)
+        note("lookup_hit_upper_way");
+      word = word_at(bank, hash_bucket(h), place);
+      buffer = word[10:2];
+      case (desc_state[buffer])
+        STATE_RETAINED: begin
+          note("lookup_retained");
+          add_count(bank, buffer);
+          return pack_result(tag, KIND_RETAINED, bank, buffer, word[1:0], 30'd0);
+        end
+        STATE_SLC: begin
+          note("lookup_slc");
+          return pack_result(tag, KIND_SLC, bank, buffer, word[1:0], desc_slc[buffer]);
+        end
+        default: begin
+          note("lookup_idle_buffer");
+          return pack_result(tag, KIND_MISS, bank, 9'd0, 2'd0, 30'd0);
+        end
+      endcase
+    endfunction
+
+    function void add_count(int bank, int buffer);
+      count[bank][buffer]++;
+      if (count[bank][buffer] == 200)
+        high_counts++;
+      if (count[bank][buffer] > max_count)
+        max_count = count[bank][buffer];
+    endfunction
+
+    // Read complete; returns 0 when the count was zero and the decrement is dropped
+    function bit decrement(int bank, int buffer);
+      if (count[bank][buffer] == 0) begin
+        dec_zero[bank] = 1'b1;
+        note("decrement_of_zero");
+        return 1'b0;
+      end
+      if (count[bank][buffer] == 200)
+        high_counts--;
+      count[bank][buffer]--;
+      note("decrement");
+      return 1'b1;
+    endfunction
+
+    function void apply_update(bit [79:0] data);
+      bit [1:0] op;
+      op = data[79:78];
+      case (op)
+        OP_INSERT: insert(data[31:0], data[40:32], data[42:41]);
+        OP_DELETE: remove(data[31:0], data[40:32], data[42:41]);
+        OP_STATE: begin
+          desc_state[data[40:32]] = data[44:43];
+          desc_slc[data[40:32]] = data[74:45];
+          note("state_update");
+        end
+        default: begin
+          bad_op = 1'b1;
+          note("reserved_op");
+        end
+      endcase
+    endfunction
+
+    function void insert(bit [31:0] lpn, bit [8:0] buffer, bit [1:0] page);
+      bit [31:0] h;
+      int bank;
+      bit [7:0] bucket;
+      bit [20:0] key;
+      bit [31:0] word;
+      int place;
+      int slot;
+      h = hash_lpn(lpn, seed);
+      bank = hash_bank(h);
+      bucket = hash_bucket(h);
+      key = hash_key(h);
+      word = {key, buffer, page};
+      place = find(bank, bucket, key);
+
+      // Same key in the stash: overwrite in place
+      if (place >= NUM_WAYS) begin
+        stash_word[bank][place - NUM_WAYS] = word;
+        note("insert_overwrite_stash");
+        return;
+      end
+
+      // Same key in a way
+      if (place >= 0) begin
+        if (word != EMPTY_WORD) begin
+          way_word[bank][bucket][place] = word;
+          note("insert_overwrite_way");
+          return;
+        end
+        slot = free_stash(bank);
+        if (slot < 0) begin
+          stash_full[bank] = 1'b1;
+          note("insert_all_ones_dropped");
+          return;
+        end
+        put_stash(bank, slot, bucket, word);
+        way_word[bank][bucket][place] = EMPTY_WORD;
+        note("insert_all_ones_moved");
+        return;
+      end
+
+      // New key: lowest empty way, else lowest free stash entry
+      if (word != EMPTY_WORD) begin
+        for (int w = 0; w < NUM_WAYS; w++) begin
+          if (way_word[bank][bucket][w] == EMPTY_WORD) begin
+            way_word[bank][bucket][w] = word;
+            note("insert_way");
+            return;
+          end
+        end
+      end
+      slot = free_stash(bank);
+      if (slot < 0) begin
+        stash_full[bank] = 1'b1;
+        note("insert_dropped");
+        return;
+      end
+      put_stash(bank, slot, bucket, word);
+      note(word == EMPTY_WORD ? "insert_all_ones_stash" : "insert_stash");
+    endfunction
+
+    function void remove(bit [31:0] lpn, bit [8:0] buffer, bit [1:0] page);
+      bit [31:0] h;
+      int bank;
+      bit [7:0] bucket;
+      int place;
+      bit [31:0] word;
+      h = hash_lpn(lpn, seed);
+      bank = hash_bank(h);
+      bucket = hash_bucket(h);
+      place = find(bank, bucket, hash_key(h));
+      if (place >= 0) begin
+        word = word_at(bank, bucket, place);
+        if (word[10:2] == buffer && word[1:0] == page) begin
+          if (place < NUM_WAYS)
+            way_word[bank][bucket][place] = EMPTY_WORD;
+          else
+            stash_valid[bank][place - NUM_WAYS] = 1'b0;
+          note(place < NUM_WAYS ? "delete_way" : "delete_stash");
+          return;
+        end
+      end
+      if (delete_misses[bank] < 255)
+        delete_misses[bank]++;
+      note("delete_miss");
+    endfunction
+
+    // Release condition: marked in every replica and no count held in any bank
+    function bit buffer_clear(int buffer);
+      if (desc_state[buffer] == STATE_RETAINED)
+        return 1'b0;
+      for (int b = 0; b < NUM_BANKS; b++)
+        if (count[b][buffer] != 0)
+          return 1'b0;
+      return 1'b1;
+    endfunction
+
+    function int buffer_reads(int buffer);
+      int total = 0;
+      for (int b = 0; b < NUM_BANKS; b++)
+        total += count[b][buffer];
+      return total;
+    endfunction
+
+    function bit [7:0] bank_status(int bank);
+      return {6'd0, dec_zero[bank], stash_full[bank]};
+    endfunction
+
+    function bit [7:0] top_status();
+      return {7'd0, bad_op};
+    endfunction
+
+    // Value of a ring register that mirrors the core: valid for hop 0 address 4 and banks 0 to 2
+    function bit [7:0] ring_mirror(int hop, int address);
+      int bank;
+      if (hop == 0)
+        return top_status();
+      bank = (hop <= 4) ? 4 - hop : hop - 1;
+      case (address)
+        0: return bank_status(bank);
+        1: return 8'(delete_misses[bank]);
+        default: return 8'(stash_used(bank));
+      endcase
+    endfunction
+
+  endclass
+
+endpackage
