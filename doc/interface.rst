@@ -149,12 +149,12 @@ by every update accepted before it (see `Order`_). The result is:
    * - no
      - any
      - 0 (miss)
-     - buffer, page, SLC address 0
+     - buffer, page and SLC address all 0
      - unchanged
    * - yes
      - 1 (retained)
      - 1 (retained slot)
-     - buffer, page; SLC address 0
+     - buffer and page; SLC address 0
      - incremented
    * - yes
      - 2 (SLC copy)
@@ -164,7 +164,7 @@ by every update accepted before it (see `Order`_). The result is:
    * - yes
      - 0 (empty) or 3 (done)
      - 0 (miss)
-     - buffer, page, SLC address 0
+     - buffer, page and SLC address all 0
      - unchanged
 
 Kind 3 never appears.
