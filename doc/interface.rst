@@ -311,8 +311,9 @@ Configuration ring
 
 The ring is a chain of 8-bit registers on ``ring_clk``: the top's node, banks
 3, 2, 1 and 0, banks 4, 5, 6 and 7, and the top's output register. A byte on
-``ring_in`` at edge k appears on ``ring_out`` after edge k+10. Each node
-passes every byte on, changed only as below.
+``ring_in`` at edge k passes ten registers and appears on ``ring_out``
+after edge k+9. Each node passes every byte on, changed only as below. The
+data byte of a write passes unchanged.
 
 A command is three bytes on consecutive cycles: header, address, data. Between
 commands ``ring_in`` is 0x00. Bytes with bit 7 clear outside a command are
