@@ -127,15 +127,16 @@ module rru_bank #(
     // Insert and delete queue
     logic        candidate_valid;
     logic        candidate_index;
+    logic        candidate_delete;
     logic [7:0]  candidate_bucket;
-    logic [20:0] candidate_key;
+    logic [31:0] candidate_entry;
     logic        read_start;
     logic        apply_valid;
     logic        apply_index;
     logic        complete;
-    logic        operation_delete;
-    logic [7:0]  operation_bucket;
-    logic [31:0] operation_entry;
+    logic        head_done;
+    logic        remove;
+    logic        remove_index;
     logic        queue_waiting;
     logic        queue_crowded;
     logic        fold_insert;
@@ -154,16 +155,16 @@ module rru_bank #(
         .push_entry          ({update_buffer, update_page}),
         .candidate_valid     (candidate_valid),
         .candidate_index     (candidate_index),
+        .candidate_delete    (candidate_delete),
         .candidate_bucket    (candidate_bucket),
-        .candidate_key       (candidate_key),
+        .candidate_entry     (candidate_entry),
         .read_start          (read_start),
-        .done_index          (apply_index),
-        .pop                 (complete),
+        .apply_index         (apply_index),
+        .complete            (complete),
         .retry               (apply_valid && !complete),
-        .operation_index     (apply_index),
-        .operation_delete    (operation_delete),
-        .operation_bucket    (operation_bucket),
-        .operation_entry     (operation_entry),
+        .head_done           (head_done),
+        .remove              (remove),
+        .remove_index        (remove_index),
         .waiting             (queue_waiting),
         .crowded             (queue_crowded),
         .lookup_bucket       (in_bucket),
@@ -187,6 +188,8 @@ module rru_bank #(
     logic                     stash_overwrite;
     logic                     stash_allocate;
     logic                     stash_release;
+    logic                     stash_allocated;
+    logic                     stash_released;
 
     rru_bank_stash #(
         .ENTRIES (STASH_ENTRIES)
@@ -195,16 +198,18 @@ module rru_bank #(
         .rst_n          (core_reset_n),
         .scan_en        (scan_en),
         .compare_bucket (in_valid ? in_bucket : candidate_bucket),
-        .compare_key    (in_valid ? in_key : candidate_key),
+        .compare_key    (in_valid ? in_key : candidate_entry[31:11]),
         .hit            (stash_hit),
         .hit_select     (stash_hit_select),
         .hit_entry      (stash_hit_entry),
         .write_select   (stash_write_select),
         .write_valid    (!stash_release),
-        .write_bucket   (operation_bucket),
-        .write_entry    (operation_entry),
+        .write_bucket   (apply_bucket),
+        .write_entry    (apply_entry),
         .free           (stash_free),
         .free_select    (stash_free_select),
+        .allocated      (stash_allocated),
+        .released       (stash_released),
         .used           (stash_used)
     );
 
@@ -221,11 +226,22 @@ module rru_bank #(
     // Operation read and apply
     logic                     read_op_valid;
     logic                     read_op_index;
+    logic                     read_op_delete;
+    logic [7:0]               read_op_bucket;
+    logic [31:0]              read_op_entry;
+    logic                     apply_delete;
+    logic [7:0]               apply_bucket;
+    logic [31:0]              apply_entry;
     logic                     apply_stash_hit;
     logic [STASH_ENTRIES-1:0] apply_stash_select;
     logic [10:0]              apply_stash_entry;
+    logic                     index_shifts;
 
     assign read_start = init_done && !in_valid && !apply_valid && candidate_valid;
+
+    // An operation in flight at position 1 moves to position 0 when the
+    // applied operation at position 0 leaves.
+    assign index_shifts = remove && !remove_index;
 
     always_ff @(posedge clk) begin
         if (!core_reset_n) begin
@@ -237,11 +253,15 @@ module rru_bank #(
         end
     end
 
-    // The operation read one edge earlier moves to position 0 when the one
-    // being applied now leaves the queue.
     always_ff @(posedge clk) begin
-        read_op_index <= candidate_index;
-        apply_index <= read_op_index && !(complete && !apply_index);
+        read_op_index <= candidate_index && !index_shifts;
+        read_op_delete <= candidate_delete;
+        read_op_bucket <= candidate_bucket;
+        read_op_entry <= candidate_entry;
+        apply_index <= read_op_index && !index_shifts;
+        apply_delete <= read_op_delete;
+        apply_bucket <= read_op_bucket;
+        apply_entry <= read_op_entry;
         apply_stash_hit <= compare_hit;
         apply_stash_select <= compare_select;
         apply_stash_entry <= compare_entry;
@@ -260,7 +280,7 @@ module rru_bank #(
         end else if (in_valid) begin
             bucket_address = in_bucket;
         end else if (apply_valid) begin
-            bucket_address = operation_bucket;
+            bucket_address = apply_bucket;
         end else begin
             bucket_address = candidate_bucket;
         end
@@ -285,7 +305,7 @@ module rru_bank #(
     logic        stage4_valid;
     logic [20:0] stage4_key;
     logic        stage5_valid;
-    logic [20:0] stage5_key;
+    logic [20:0] match_key;
     logic        stage5_stash_hit;
     logic [10:0] stage5_stash_entry;
 
@@ -301,28 +321,30 @@ module rru_bank #(
 
     always_ff @(posedge clk) begin
         stage4_key <= in_key;
-        stage5_key <= stage4_key;
+        match_key <= read_op_valid ? read_op_entry[31:11] : stage4_key;
         stage5_stash_hit <= compare_hit;
         stage5_stash_entry <= compare_entry;
     end
 
     // Eight-way compare, for lookups and for the operation being applied
-    logic [20:0] match_key;
     logic [7:0]  key_hit;
     logic [7:0]  empty;
     logic [1:0]  half_hit;
     logic [10:0] half_entry [2];
-
-    assign match_key = apply_valid ? operation_entry[31:11] : stage5_key;
+    logic [1:0]  half_pending [2];
+    logic [1:0]  pending_valid;
+    logic [15:0] pending_words;
 
     for (genvar half = 0; half < 2; half++) begin : g_match
         rru_bank_match u_match (
-            .ways      (bucket_word[128*half +: 128]),
-            .key       (match_key),
-            .key_hit   (key_hit[4*half +: 4]),
-            .empty     (empty[4*half +: 4]),
-            .hit       (half_hit[half]),
-            .hit_entry (half_entry[half])
+            .ways          (bucket_word[128*half +: 128]),
+            .key           (match_key),
+            .pending_words (pending_words),
+            .key_hit       (key_hit[4*half +: 4]),
+            .empty         (empty[4*half +: 4]),
+            .hit           (half_hit[half]),
+            .hit_entry     (half_entry[half]),
+            .hit_pending   (half_pending[half])
         );
     end
 
@@ -334,12 +356,12 @@ module rru_bank #(
         .ways            (bucket_word),
         .key_hit         (key_hit),
         .empty           (empty),
-        .delete          (operation_delete),
-        .entry           (operation_entry),
+        .delete          (apply_delete),
+        .entry           (apply_entry),
         .stash_hit       (apply_stash_hit),
         .stash_entry     (apply_stash_entry),
         .stash_free      (stash_free),
-        .oldest          (!apply_index),
+        .oldest          (!apply_index || head_done),
         .slot_free       (!in_valid),
         .complete        (apply_complete),
         .half_write      (half_write),
@@ -365,20 +387,36 @@ module rru_bank #(
     // Stored entry and fold
     logic        stored_found;
     logic [10:0] stored_entry;
+    logic [1:0]  stored_pending;
     logic [10:0] lookup_entry;
+    logic        lookup_read;
+    logic [1:0]  lookup_pending;
 
     always_comb begin
         if (half_hit[0]) begin
             stored_entry = half_entry[0];
+            stored_pending = half_pending[0];
         end else if (half_hit[1]) begin
             stored_entry = half_entry[1];
+            stored_pending = half_pending[1];
         end else if (stage5_stash_hit) begin
             stored_entry = stage5_stash_entry;
+            stored_pending[0] = stage5_stash_entry[10:3] == pending_words[7:0];
+            stored_pending[1] = stage5_stash_entry[10:3] == pending_words[15:8];
         end else begin
             stored_entry = '0;
+            stored_pending = '0;
         end
         stored_found = |half_hit || stage5_stash_hit;
-        lookup_entry = fold_insert ? fold_insert_entry : stored_entry;
+        lookup_read = stage5_valid && (fold_insert || stored_found);
+        if (fold_insert) begin
+            lookup_entry = fold_insert_entry;
+            lookup_pending[0] = fold_insert_entry[10:3] == pending_words[7:0];
+            lookup_pending[1] = fold_insert_entry[10:3] == pending_words[15:8];
+        end else begin
+            lookup_entry = stored_entry;
+            lookup_pending = stored_pending;
+        end
     end
 
     // Descriptors
@@ -389,7 +427,20 @@ module rru_bank #(
     logic        arrival_valid;
     logic [8:0]  arrival_buffer;
 
+    logic [1:0]  read_conflict;
+
     assign descriptor_grant = init_done && descriptor_request && !stage5_valid;
+
+    always_comb begin
+        for (int slot = 0; slot < 2; slot++) begin
+            if (stage5_valid) begin
+                read_conflict[slot] = pending_valid[slot] && lookup_read && lookup_pending[slot];
+            end else begin
+                read_conflict[slot] = pending_valid[slot] && descriptor_grant
+                    && check_buffer[8:1] == pending_words[8*slot +: 8];
+            end
+        end
+    end
 
     rru_bank_desc u_desc (
         .clk               (clk),
@@ -401,8 +452,11 @@ module rru_bank #(
         .update_descriptor ({update_state, update_slc}),
         .arrival_valid     (arrival_valid),
         .arrival_buffer    (arrival_buffer),
-        .read_valid        (stage5_valid || descriptor_grant),
+        .read_valid        (lookup_read || descriptor_grant),
         .read_buffer       (stage5_valid ? lookup_entry[10:2] : check_buffer),
+        .read_conflict     (read_conflict),
+        .pending_valid     (pending_valid),
+        .pending_words     (pending_words),
         .descriptor        (descriptor)
     );
 
@@ -563,23 +617,35 @@ module rru_bank #(
     );
 
     // Credits and error bits
+    // The counters take the apply outcome one edge late, off the bucket
+    // compare path.
     logic       stash_full;
     logic       dec_zero;
     logic [7:0] delete_misses;
+    logic       dropped_held;
+    logic       delete_missed_held;
 
     always_ff @(posedge clk) begin
         if (!core_reset_n) begin
             upd_credit <= 1'b0;
             dec_credit <= 1'b0;
+            dropped_held <= 1'b0;
+            delete_missed_held <= 1'b0;
+            stash_allocated <= 1'b0;
+            stash_released <= 1'b0;
             stash_full <= 1'b0;
             dec_zero <= 1'b0;
             delete_misses <= '0;
         end else begin
-            upd_credit <= complete;
+            upd_credit <= remove;
             dec_credit <= decrement_pop;
-            stash_full <= stash_full || apply_valid && dropped;
+            dropped_held <= apply_valid && dropped;
+            delete_missed_held <= apply_valid && delete_missed;
+            stash_allocated <= apply_valid && stash_allocate;
+            stash_released <= apply_valid && stash_release;
+            stash_full <= stash_full || dropped_held;
             dec_zero <= dec_zero || decrement_zero;
-            if (apply_valid && delete_missed && delete_misses != 8'hFF) begin
+            if (delete_missed_held && delete_misses != 8'hFF) begin
                 delete_misses <= delete_misses + 8'd1;
             end
         end

@@ -96,6 +96,8 @@ module rru_bank_count (
     logic [2:0] increment_lane;
     logic [2:0] decrement_lane;
     logic [2:0] check_lane;
+    logic       follows_write;
+    logic       follows_last;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -114,15 +116,18 @@ module rru_bank_count (
         increment_lane <= increment_buffer[2:0];
         decrement_lane <= head_buffer[2:0];
         check_lane <= check_buffer[2:0];
+        follows_write <= read_word == read_word_held;
+        follows_last <= read_word == write_word;
     end
 
     // Stage 2: update
+    // The word compares for forwarding are made one edge ahead. A decrement
+    // that finds zero still writes its word back unchanged.
     logic        write_valid;
     logic [5:0]  write_word;
     logic [63:0] write_data;
     logic [7:0]  write_lanes;
     logic        last_valid;
-    logic [5:0]  last_word;
     logic [63:0] last_data;
 
     logic [63:0] regfile_data;
@@ -137,9 +142,9 @@ module rru_bank_count (
     logic        falls;
 
     always_comb begin
-        if (write_valid && write_word == read_word_held) begin
+        if (write_valid && follows_write) begin
             current = write_data;
-        end else if (last_valid && last_word == read_word_held) begin
+        end else if (last_valid && follows_last) begin
             current = last_data;
         end else begin
             current = regfile_data;
@@ -185,7 +190,7 @@ module rru_bank_count (
             high_counts <= '0;
             count_high <= 1'b0;
         end else begin
-            write_valid <= |lanes;
+            write_valid <= read_increment || read_decrement && !same_lane;
             last_valid <= write_valid;
             check_done <= read_check;
             decrement_zero <= read_decrement && !same_lane && decrement_value == 8'd0;
@@ -198,7 +203,6 @@ module rru_bank_count (
         write_word <= read_word_held;
         write_data <= updated;
         write_lanes <= lanes;
-        last_word <= write_word;
         last_data <= write_data;
         check_zero <= current[8*check_lane +: 8] == 8'd0;
     end

@@ -18,6 +18,9 @@ module rru_bank_desc (
 
     input  logic        read_valid,
     input  logic [8:0]  read_buffer,
+    input  logic [1:0]  read_conflict,
+    output logic [1:0]  pending_valid,
+    output logic [15:0] pending_words,
     output logic [31:0] descriptor
 );
 
@@ -65,6 +68,11 @@ module rru_bank_desc (
     logic [7:0]  read_word;
     logic [7:0]  arrival_word;
     logic        conflict [2];
+
+    // The reader compares each entry's word with every buffer it may read,
+    // ahead of the way select, and passes the result in read_conflict.
+    assign pending_valid = {entry_valid[1], entry_valid[0]};
+    assign pending_words = {entry_word[1], entry_word[0]};
     logic        written [2];
     logic        merge [2];
     logic        kept [2];
@@ -76,7 +84,7 @@ module rru_bank_desc (
 
     always_comb begin
         for (int slot = 0; slot < 2; slot++) begin
-            conflict[slot] = read_valid && entry_word[slot] == read_word;
+            conflict[slot] = read_conflict[slot];
             merge[slot] = arrival_valid && entry_valid[slot] && entry_word[slot] == arrival_word;
         end
         written[0] = !clearing && entry_valid[0] && !conflict[0];

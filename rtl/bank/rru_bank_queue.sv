@@ -1,7 +1,7 @@
 // Insert and delete queue. Operations wait here in arrival order until the
-// bucket write (and stash write) of each has landed, and every lookup folds the
+// bucket write and stash write of each have landed, and every lookup folds the
 // waiting operations on its own bucket and key into its result. Positions 0
-// and 1 can be applied; position 1 only while position 0 is already being
+// and 1 can be applied, position 1 only while position 0 is already being
 // applied and works on another bucket.
 module rru_bank_queue (
     input  logic         clk,
@@ -15,18 +15,17 @@ module rru_bank_queue (
 
     output logic         candidate_valid,
     output logic         candidate_index,
+    output logic         candidate_delete,
     output logic [7:0]   candidate_bucket,
-    output logic [20:0]  candidate_key,
+    output logic [31:0]  candidate_entry,
     input  logic         read_start,
 
-    input  logic         done_index,
-    input  logic         pop,
+    input  logic         apply_index,
+    input  logic         complete,
     input  logic         retry,
-
-    input  logic         operation_index,
-    output logic         operation_delete,
-    output logic [7:0]   operation_bucket,
-    output logic [31:0]  operation_entry,
+    output logic         head_done,
+    output logic         remove,
+    output logic         remove_index,
 
     output logic         waiting,
     output logic         crowded,
@@ -44,29 +43,55 @@ module rru_bank_queue (
 
     logic [DEPTH-1:0] valid;
     logic [DEPTH-1:0] started;
+    logic [DEPTH-1:0] done;
     logic [DEPTH-1:0] is_delete;
     logic [7:0]       bucket [DEPTH];
     logic [20:0]      key [DEPTH];
     logic [10:0]      entry [DEPTH];
 
+    // An applied operation stays one more edge and then leaves. Lookups that
+    // fold it in once more get the same result, because applying an insert or
+    // delete twice changes nothing.
+    assign head_done = done[0];
+    assign remove = done[0] || done[1];
+    assign remove_index = !done[0];
+
+    logic [DEPTH-1:0] started_marked;
+    logic [DEPTH-1:0] done_marked;
     logic [DEPTH-1:0] shift;
     logic [DEPTH-1:0] kept_valid;
     logic [DEPTH-1:0] load;
 
-    // Removal and append
     always_comb begin
-        for (int index = 0; index < DEPTH; index++) begin
-            shift[index] = pop && index >= int'(done_index);
+        started_marked = started;
+        done_marked = done;
+        if (read_start) begin
+            started_marked[3'(candidate_index)] = 1'b1;
         end
+        if (retry) begin
+            started_marked[3'(apply_index)] = 1'b0;
+        end
+        if (complete) begin
+            done_marked[3'(apply_index)] = 1'b1;
+        end
+
         for (int index = 0; index < DEPTH; index++) begin
-            if (shift[index]) begin
-                kept_valid[index] = index < DEPTH - 1 ? valid[(index + 1) % DEPTH] : 1'b0;
-            end else begin
+            shift[index] = remove && index >= int'(remove_index);
+            if (!shift[index]) begin
                 kept_valid[index] = valid[index];
+            end else if (index < DEPTH - 1) begin
+                kept_valid[index] = valid[index + 1];
+            end else begin
+                kept_valid[index] = 1'b0;
             end
         end
+
         for (int index = 0; index < DEPTH; index++) begin
-            load[index] = push && !kept_valid[index] && (index == 0 || kept_valid[(index + DEPTH - 1) % DEPTH]);
+            if (index == 0) begin
+                load[index] = push && !kept_valid[index];
+            end else begin
+                load[index] = push && !kept_valid[index] && kept_valid[index - 1];
+            end
         end
     end
 
@@ -74,18 +99,25 @@ module rru_bank_queue (
         if (!rst_n) begin
             valid <= '0;
             started <= '0;
+            done <= '0;
         end else begin
             for (int index = 0; index < DEPTH; index++) begin
                 if (load[index]) begin
                     valid[index] <= 1'b1;
                     started[index] <= 1'b0;
-                end else if (shift[index]) begin
+                    done[index] <= 1'b0;
+                end else if (!shift[index]) begin
                     valid[index] <= kept_valid[index];
-                    started[index] <= index < DEPTH - 1 ? started[(index + 1) % DEPTH] : 1'b0;
-                end else if (read_start && index < 2 && candidate_index == (index == 1)) begin
-                    started[index] <= 1'b1;
-                end else if (retry && index < 2 && done_index == (index == 1)) begin
+                    started[index] <= started_marked[index];
+                    done[index] <= done_marked[index];
+                end else if (index < DEPTH - 1) begin
+                    valid[index] <= kept_valid[index];
+                    started[index] <= started_marked[index + 1];
+                    done[index] <= done_marked[index + 1];
+                end else begin
+                    valid[index] <= 1'b0;
                     started[index] <= 1'b0;
+                    done[index] <= 1'b0;
                 end
             end
         end
@@ -99,10 +131,10 @@ module rru_bank_queue (
                 key[index] <= push_key;
                 entry[index] <= push_entry;
             end else if (shift[index] && index < DEPTH - 1) begin
-                is_delete[index] <= is_delete[(index + 1) % DEPTH];
-                bucket[index] <= bucket[(index + 1) % DEPTH];
-                key[index] <= key[(index + 1) % DEPTH];
-                entry[index] <= entry[(index + 1) % DEPTH];
+                is_delete[index] <= is_delete[index + 1];
+                bucket[index] <= bucket[index + 1];
+                key[index] <= key[index + 1];
+                entry[index] <= entry[index + 1];
             end
         end
     end
@@ -115,16 +147,12 @@ module rru_bank_queue (
     logic second_ready;
 
     assign first_ready = valid[0] && !started[0];
-    assign second_ready = valid[1] && !started[1] && started[0] && bucket[1] != bucket[0];
+    assign second_ready = valid[1] && !started[1] && started[0] && (bucket[1] != bucket[0] || done[0]);
     assign candidate_valid = first_ready || second_ready;
     assign candidate_index = !first_ready;
+    assign candidate_delete = first_ready ? is_delete[0] : is_delete[1];
     assign candidate_bucket = first_ready ? bucket[0] : bucket[1];
-    assign candidate_key = first_ready ? key[0] : key[1];
-
-    // Operation being applied
-    assign operation_delete = operation_index ? is_delete[1] : is_delete[0];
-    assign operation_bucket = operation_index ? bucket[1] : bucket[0];
-    assign operation_entry = operation_index ? {key[1], entry[1]} : {key[0], entry[0]};
+    assign candidate_entry = first_ready ? {key[0], entry[0]} : {key[1], entry[1]};
 
     // Lookup snapshot, stage 4
     logic [DEPTH-1:0] snapshot_insert;

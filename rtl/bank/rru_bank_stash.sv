@@ -19,6 +19,9 @@ module rru_bank_stash #(
 
     output logic               free,
     output logic [ENTRIES-1:0] free_select,
+
+    input  logic               allocated,
+    input  logic               released,
     output logic [7:0]         used
 );
 
@@ -92,9 +95,9 @@ module rru_bank_stash #(
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             used <= '0;
-        end else if (|(write_select & valid) && !write_valid) begin
+        end else if (released) begin
             used <= used - 8'd1;
-        end else if (|(write_select & ~valid) && write_valid) begin
+        end else if (allocated) begin
             used <= used + 8'd1;
         end
     end
