@@ -520,11 +520,14 @@ module rru_bank #(
     logic       result_hit;
     logic [1:0] result_state;
     logic       increment;
+    logic       slc_copy;
 
     assign result_hit = stage7_valid && stage7_found;
     assign result_state = descriptor[31:30];
     assign increment = result_hit && result_state == STATE_RETAINED;
+    assign slc_copy = result_hit && result_state == STATE_SLC_COPY;
 
+    // An entry whose buffer is empty or done reads as a miss, all fields 0.
     always_ff @(posedge clk) begin
         if (!core_reset_n) begin
             rslt_kind <= KIND_MISS;
@@ -534,14 +537,14 @@ module rru_bank #(
         end else begin
             if (increment) begin
                 rslt_kind <= KIND_RETAINED;
-            end else if (result_hit && result_state == STATE_SLC_COPY) begin
+            end else if (slc_copy) begin
                 rslt_kind <= KIND_SLC_COPY;
             end else begin
                 rslt_kind <= KIND_MISS;
             end
-            rslt_buf <= result_hit ? stage7_entry[10:2] : 9'd0;
-            rslt_page <= result_hit ? stage7_entry[1:0] : 2'd0;
-            rslt_slc <= result_hit && result_state == STATE_SLC_COPY ? descriptor[29:0] : 30'd0;
+            rslt_buf <= increment || slc_copy ? stage7_entry[10:2] : 9'd0;
+            rslt_page <= increment || slc_copy ? stage7_entry[1:0] : 2'd0;
+            rslt_slc <= slc_copy ? descriptor[29:0] : 30'd0;
         end
     end
 
