@@ -6,6 +6,12 @@ foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 read_def $::env(PICTURE_DEF)
 set name [file rootname [file tail $::env(PICTURE_DEF)]]
 
-save_image -width 1600 $::env(PICTURE_DIR)/$name.png
-save_image -width 1600 -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} \
+# The rows, the cell pins and the M1 and M2 rails would cover the cells, so only the cell
+# outlines and the M5 straps are left.
+set plain [list -display_option [list Rows/$::env(PLACE_SITE) false] -display_option {Misc/Instances/Pins false}]
+foreach layer {M1 M2} {
+  lappend plain -display_option [list Layers/$layer false]
+}
+save_image -width 900 {*}$plain $::env(PICTURE_DIR)/$name.png
+save_image -width 700 {*}$plain -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} \
   $::env(PICTURE_DIR)/${name}_congestion.png

@@ -18,14 +18,21 @@ report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -dig
 
 # Bucket read to descriptor read address
 # The bucket word is registered after the SRAMs, and the eight-way compare then picks the buffer
-# that addresses both descriptor regfiles, so both halves of the path are reported.
-puts "== Bucket SRAM outputs"
+# that addresses both descriptor regfiles, so the path is reported in its two cycles: SRAM to the
+# word registers, and from those registers through the compare to the read address.
+puts "== Bucket SRAM to word registers"
 set buckets [get_cells -hierarchical -filter "ref_name == fakeram_256x128"]
-report_checks -path_delay max -from $buckets -digits 3
-puts "== Descriptor read address"
+set bucket_outputs [get_pins -of_objects $buckets -filter "direction == output"]
+report_checks -path_delay max -through $bucket_outputs -digits 3
+puts "== Word registers to descriptor read address"
+set word_registers [lmap cell [get_fanout -from $bucket_outputs -endpoints_only -only_cells] {
+  if {[get_full_name $cell] eq "" || [get_property $cell is_macro]} { continue } else { set cell }
+}]
 set descriptors [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64"]
-set address [get_pins -of_objects $descriptors -filter "direction == input"]
-report_checks -path_delay max -to $address -fields {fanout cap} -digits 3
+set address [get_pins -of_objects $descriptors -filter "name =~ raddr_in*"]
+report_checks -path_delay max -from $word_registers -to $address -fields {fanout cap} -digits 3
+puts "== Any path to descriptor read address"
+report_checks -path_delay max -to $address -format end
 
 # Utilization
 set dbu [$block getDbUnitsPerMicron]
