@@ -1,6 +1,6 @@
 # Synthesis (gatesyn), layout through placement (laypnr running the stock flow) and equivalence
-# (eqcheck) for each level. Targets: bank-synth, bank-place, bank-check, bank-eqcheck,
-# bank-picture and the same for the top, and bank-floorplan-check and bank-report.
+# (eqcheck) for each level. Targets: bank-synth, bank-place, bank-check, bank-equiv (also
+# bank-eqcheck), bank-picture and the same for the top, and bank-floorplan-check and bank-report.
 
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 BUILD_DIR := $(shell readlink -f $(PROJECT_DIR)/build)
@@ -98,14 +98,15 @@ cd $(BUILD_DIR)/eqcheck/$(1) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1;
 endef
 
 define level_targets
-.PHONY: $(1)-synth $(1)-place $(1)-check $(1)-eqcheck $(1)-picture
+.PHONY: $(1)-synth $(1)-place $(1)-check $(1)-equiv $(1)-eqcheck $(1)-picture
 $(1)-synth: $(BUILD_DIR)/synth/$(2)/synth.v $(BUILD_DIR)/synth/$(2)/flow.env
 $(1)-place: $(1)-synth
 	$$(call place_level,$(2))
 $(1)-check: $(1)-place
 	$$(call check_level,$(2))
-$(1)-eqcheck: $(1)-place
+$(1)-equiv: $(1)-place
 	$$(call eqcheck_level,$(2))
+$(1)-eqcheck: $(1)-equiv
 $(1)-picture: $(1)-place
 	. $(call synth_dir,$(2))/flow.env && cd $(call flow_results,$(2)) && QT_QPA_PLATFORM=offscreen \
 	  PICTURE_DEF=3_place.def PICTURE_DIR=$(call flow_reports,$(2)) \
