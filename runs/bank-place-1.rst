@@ -3,7 +3,7 @@ Bank placement, run 1
 
 The first placement of the hash bank, from the bank RTL at commit faca508. We
 ran synthesis and the bank flow through detailed placement (``make
-bank-place``), then the CI checks (``bank-check``, ``bank-eqcheck``,
+bank-place``), then the CI checks (``bank-check``, ``bank-equiv``,
 ``bank-floorplan-check``) and the placed reports (``bank-report``,
 ``bank-picture``). Timing is at the slow corner only, with ideal clocks, 5%
 derates and 35 ps of setup uncertainty. The SRAM and regfile views are typical
