@@ -10,7 +10,15 @@ file mkdir $out_dir
 foreach lib $::env(SYNTH_LIBS) {
   read_liberty $lib
 }
-read_lef $::env(SYNTH_LEFS)
+# LEF files only improve the wire estimate. The top's bank abstract exists only once the bank
+# is laid out, and until then the bank is a black box without one.
+foreach lef $::env(SYNTH_LEFS) {
+  if {[file exists $lef]} {
+    read_lef $lef
+  } else {
+    flow_warning "no LEF $lef yet, left out of the wire estimate"
+  }
+}
 set_dont_use $::env(SYNTH_DONT_USE)
 set_thread_count $::env(SYNTH_THREADS)
 
