@@ -317,6 +317,30 @@ proc next_stage {net port} {
 
 # Each scan flop inverts (QN), so a chain passes its input through unchanged only if the flops and
 # inverters on it add up to an even number.
+# The flops that drive a pin through at most four gates
+proc source_flops {iterm} {
+  set found {}
+  set nets [list [$iterm getNet]]
+  for {set level 0} {$level < 4 && [llength $nets]} {incr level} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL"} continue
+      set driver [driver_of $net]
+      if {$driver eq ""} continue
+      set inst [$driver getInst]
+      if {[string match SDFH* [[$inst getMaster] getName]]} {
+        lappend found $inst
+      } elseif {![[$inst getMaster] isBlock]} {
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal]} { lappend next [$input getNet] }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+
 set chained 0
 foreach {index clock} $chain_clocks {
   set net [[$block findBTerm "scan_in\[$index\]"] getNet]
@@ -355,6 +379,20 @@ foreach {index clock} $chain_clocks {
   set ok [expr {[string match reaches* $end] && [llength $flops] > 0 && ![llength $foreign] && $through}]
   result "scan chain $index on $clock" $ok \
     "[llength $flops] flops, $end, [llength $foreign] on another clock, [expr {$through ? "passes its input through" : "inverts"}]"
+
+  # A chain must not end on a flop that takes data from the other clock, such as the first stage
+  # of a synchronizer, whose output would then also drive a port.
+  if {[llength $flops]} {
+    set last [$block findInst [lindex $flops end]]
+    set crossing 0
+    foreach source [source_flops [$last findITerm D]] {
+      if {[clock_port [$source findITerm CLK]] ne $clock} {
+        set crossing 1
+      }
+    }
+    result "scan chain $index end" [expr {!$crossing}] \
+      "[$last getName][expr {$crossing ? " takes data from the other clock" : ""}]"
+  }
 }
 result "scan coverage" [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops on the chains"
 
