@@ -148,6 +148,8 @@ the constraints or of a placed database from a trial run:
      - nine misses of the floorplan check
    * - a fifth of the cells removed
      - utilization (52.65%)
+   * - ``scan_out[1]`` moved onto the first stage of the request synchronizer
+     - scan chain end, scan coverage
    * - one inverter of the placed netlist made a buffer
      - equivalence (not equivalent, first at ``rslt_buf[4]``)
 
