@@ -1,0 +1,99 @@
+{
+  "top": "rru_bank",
+  "files": [
+    "rtl/common/rru_clock_gate.sv",
+    "rtl/common/rru_ram_bucket.sv",
+    "rtl/common/rru_reset_sync.sv",
+    "rtl/common/rru_rf_count.sv",
+    "rtl/common/rru_rf_desc.sv",
+    "rtl/common/rru_ring_node.sv",
+    "rtl/common/rru_sync_bit.sv",
+    "rtl/common/rru_sync_bus.sv",
+    "rtl/bank/rru_bank.sv",
+    "rtl/bank/rru_bank_apply.sv",
+    "rtl/bank/rru_bank_count.sv",
+    "rtl/bank/rru_bank_desc.sv",
+    "rtl/bank/rru_bank_match.sv",
+    "rtl/bank/rru_bank_queue.sv",
+    "rtl/bank/rru_bank_release.sv",
+    "rtl/bank/rru_bank_slots.sv",
+    "rtl/bank/rru_bank_stash.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "rru_tb",
+    "files": [
+      "rtl/top/rru_credit_counter.sv",
+      "rtl/top/rru_hash.sv",
+      "rtl/top/rru_top.sv",
+      "rtl/top/rru_top_column.sv",
+      "tb/rru_ref_model.sv",
+      "tb/rru_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_bank_0",
+    "plusargs": [
+      "+test=workload",
+      "+test=order",
+      "+test=allones",
+      "+test=stash",
+      "+test=counts",
+      "+test=release",
+      "+test=hotbank",
+      "+test=credits",
+      "+test=core_reset",
+      "+test=ring",
+      "+test=descriptor",
+      "+test=random +seed=7"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/rru_ref_model.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/rru_bank/config.mk",
+    "sdc": [
+      "constraints/rru_bank.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

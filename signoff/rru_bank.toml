@@ -1,0 +1,62 @@
+# Hash bank, hardened partition
+include = "signoff/rru_bank.limits.toml"
+design = "designs/rru_bank.json"
+
+[files]
+synth = "build/synth/rru_bank/synth.v"
+def = "build/flow/rru_bank/results/asap7/rru_bank/base/3_place.def"
+gds = "build/flow/rru_bank/results/asap7/rru_bank/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rru_bank.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rru_bank.sdc"]
+
+# Project-written models: the platform ships none with the macros' pins
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Bank port budgets
+# Every bank port is registered inside the bank and at its other end, so each side gets 40% of
+# the period (derived in the bank constraints). They are rebudgeted from flat timing.
+[[timing.port]]
+name = ["ring_*", "scan_in[1]", "scan_out[1]"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
