@@ -133,7 +133,14 @@ module rru_bank #(
     logic        read_start;
     logic        apply_valid;
     logic        apply_index;
+    logic        apply_delete;
+    logic [7:0]  apply_bucket;
+    logic [31:0] apply_entry;
     logic        complete;
+    logic        apply_accept;
+    logic        held_valid;
+    logic        held_index;
+    logic        held_write;
     logic        head_done;
     logic        remove;
     logic        remove_index;
@@ -161,7 +168,9 @@ module rru_bank #(
         .read_start          (read_start),
         .apply_index         (apply_index),
         .complete            (complete),
-        .retry               (apply_valid && !complete),
+        .retry               (apply_valid && !apply_accept),
+        .held_index          (held_index),
+        .held_complete       (held_write),
         .head_done           (head_done),
         .remove              (remove),
         .remove_index        (remove_index),
@@ -229,15 +238,12 @@ module rru_bank #(
     logic                     read_op_delete;
     logic [7:0]               read_op_bucket;
     logic [31:0]              read_op_entry;
-    logic                     apply_delete;
-    logic [7:0]               apply_bucket;
-    logic [31:0]              apply_entry;
     logic                     apply_stash_hit;
     logic [STASH_ENTRIES-1:0] apply_stash_select;
     logic [10:0]              apply_stash_entry;
     logic                     index_shifts;
 
-    assign read_start = init_done && !in_valid && !apply_valid && candidate_valid;
+    assign read_start = init_done && !in_valid && !apply_valid && !held_valid && candidate_valid;
 
     // An operation in flight at position 1 moves to position 0 when the
     // applied operation at position 0 leaves.
@@ -268,17 +274,47 @@ module rru_bank #(
     end
 
     // Bucket SRAMs
+    // A bucket write that meets a lookup is held here and written at the next
+    // edge without one. No operation is read meanwhile.
     logic [255:0] bucket_word;
     logic [255:0] bucket_read;
     logic [255:0] new_ways;
     logic [1:0]   half_write;
+    logic         write_half;
+    logic         apply_hold;
     logic [7:0]   bucket_address;
+    logic         held_half;
+    logic [7:0]   held_bucket;
+    logic [127:0] held_data;
+
+    assign held_write = held_valid && !in_valid;
+
+    always_ff @(posedge clk) begin
+        if (!core_reset_n) begin
+            held_valid <= 1'b0;
+        end else begin
+            held_valid <= held_valid ? in_valid : apply_valid && apply_hold;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (held_valid) begin
+            held_index <= held_index && !index_shifts;
+        end else begin
+            held_index <= apply_index && !index_shifts;
+            held_half <= write_half;
+            held_bucket <= apply_bucket;
+            held_data <= write_half ? new_ways[255:128] : new_ways[127:0];
+        end
+    end
 
     always_comb begin
         if (clearing) begin
             bucket_address = clear_row;
         end else if (in_valid) begin
             bucket_address = in_bucket;
+        end else if (held_valid) begin
+            bucket_address = held_bucket;
         end else if (apply_valid) begin
             bucket_address = apply_bucket;
         end else begin
@@ -287,12 +323,18 @@ module rru_bank #(
     end
 
     for (genvar half = 0; half < 2; half++) begin : g_half
+        logic write;
+        logic [127:0] data;
+
+        assign write = apply_valid && half_write[half] || held_write && held_half == half[0];
+        assign data = held_valid ? held_data : new_ways[128*half +: 128];
+
         rru_ram_bucket u_ram (
             .clk   (clk),
-            .ce    (clearing || in_valid || read_start || apply_valid && half_write[half]),
-            .we    (clearing || apply_valid && half_write[half]),
+            .ce    (clearing || in_valid || read_start || write),
+            .we    (clearing || write),
             .addr  (bucket_address),
-            .wdata (clearing ? '1 : new_ways[128*half +: 128]),
+            .wdata (clearing ? '1 : data),
             .rdata (bucket_read[128*half +: 128])
         );
     end
@@ -348,7 +390,6 @@ module rru_bank #(
         );
     end
 
-    logic apply_complete;
     logic dropped;
     logic delete_missed;
 
@@ -363,8 +404,11 @@ module rru_bank #(
         .stash_free      (stash_free),
         .oldest          (!apply_index || head_done),
         .slot_free       (!in_valid),
-        .complete        (apply_complete),
+        .write_busy      (held_valid),
+        .accept          (apply_accept),
+        .hold            (apply_hold),
         .half_write      (half_write),
+        .write_half      (write_half),
         .new_ways        (new_ways),
         .stash_overwrite (stash_overwrite),
         .stash_allocate  (stash_allocate),
@@ -373,7 +417,7 @@ module rru_bank #(
         .delete_missed   (delete_missed)
     );
 
-    assign complete = apply_valid && apply_complete;
+    assign complete = apply_valid && apply_accept && !apply_hold;
 
     always_comb begin
         stash_write_select = '0;
@@ -610,7 +654,7 @@ module rru_bank #(
         .clk                (clk),
         .rst_n              (core_reset_n),
         .update_waiting     (queue_waiting),
-        .update_progress    (complete),
+        .update_progress    (complete || held_write),
         .decrement_waiting  (decrement_waiting),
         .decrement_progress (decrement_pop),
         .check_waiting      (descriptor_request || count_request),

@@ -1,8 +1,9 @@
 // Decides how one insert or delete changes its bucket and the stash, from the
 // whole bucket as read and the stash compare made with the read. An operation
-// that touches the stash's free entries keeps arrival order by completing only
-// from queue position 0, and one that needs a bucket write completes only when
-// the write finds the SRAM free. Otherwise it is read again later.
+// that takes or frees a stash entry, or is dropped, keeps arrival order by
+// going ahead only from queue position 0. A bucket write goes to the SRAM at
+// once when no lookup needs it, else it is held for the next free edge. An
+// operation that cannot go ahead is read again later.
 module rru_bank_apply (
     input  logic [255:0] ways,
     input  logic [7:0]   key_hit,
@@ -15,9 +16,12 @@ module rru_bank_apply (
     input  logic         stash_free,
     input  logic         oldest,
     input  logic         slot_free,
+    input  logic         write_busy,
 
-    output logic         complete,
+    output logic         accept,
+    output logic         hold,
     output logic [1:0]   half_write,
+    output logic         write_half,
     output logic [255:0] new_ways,
     output logic         stash_overwrite,
     output logic         stash_allocate,
@@ -38,6 +42,7 @@ module rru_bank_apply (
     logic       missed;
     logic       needs_slot;
     logic       in_order;
+    logic       write_now;
 
     assign all_ones = &entry;
     assign way_found = |key_hit;
@@ -106,14 +111,17 @@ module rru_bank_apply (
 
     assign needs_slot = |target;
     assign in_order = oldest || !(allocate || release_entry || drop);
-    assign complete = in_order && (slot_free || !needs_slot);
+    assign accept = in_order && !(needs_slot && write_busy);
+    assign write_now = accept && needs_slot && slot_free;
+    assign hold = accept && needs_slot && !slot_free;
 
-    assign half_write[0] = complete && |target[3:0];
-    assign half_write[1] = complete && |target[7:4];
-    assign stash_overwrite = complete && overwrite;
-    assign stash_allocate = complete && allocate;
-    assign stash_release = complete && release_entry;
-    assign dropped = complete && drop;
-    assign delete_missed = complete && missed;
+    assign write_half = |target[7:4];
+    assign half_write[0] = write_now && |target[3:0];
+    assign half_write[1] = write_now && |target[7:4];
+    assign stash_overwrite = accept && overwrite;
+    assign stash_allocate = accept && allocate;
+    assign stash_release = accept && release_entry;
+    assign dropped = accept && drop;
+    assign delete_missed = accept && missed;
 
 endmodule

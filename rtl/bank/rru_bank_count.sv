@@ -89,6 +89,10 @@ module rru_bank_count (
     end
 
     // Stage 1: regfile read
+    logic        write_valid;
+    logic [5:0]  write_word;
+    logic [63:0] write_data;
+    logic [7:0]  write_lanes;
     logic       read_increment;
     logic       read_decrement;
     logic       read_check;
@@ -123,10 +127,6 @@ module rru_bank_count (
     // Stage 2: update
     // The word compares for forwarding are made one edge ahead. A decrement
     // that finds zero still writes its word back unchanged.
-    logic        write_valid;
-    logic [5:0]  write_word;
-    logic [63:0] write_data;
-    logic [7:0]  write_lanes;
     logic        last_valid;
     logic [63:0] last_data;
 

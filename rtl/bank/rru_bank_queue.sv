@@ -23,6 +23,8 @@ module rru_bank_queue (
     input  logic         apply_index,
     input  logic         complete,
     input  logic         retry,
+    input  logic         held_index,
+    input  logic         held_complete,
     output logic         head_done,
     output logic         remove,
     output logic         remove_index,
@@ -73,6 +75,9 @@ module rru_bank_queue (
         end
         if (complete) begin
             done_marked[3'(apply_index)] = 1'b1;
+        end
+        if (held_complete) begin
+            done_marked[3'(held_index)] = 1'b1;
         end
 
         for (int index = 0; index < DEPTH; index++) begin
