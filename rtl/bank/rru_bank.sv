@@ -82,9 +82,9 @@ module rru_bank #(
     end
 
     // Input registers
-    logic        in_valid;
-    logic [7:0]  in_bucket;
-    logic [20:0] in_key;
+    logic        lookup_valid;
+    logic [7:0]  lookup_bucket;
+    logic [20:0] lookup_key;
     logic        update_valid;
     logic [73:0] update_data;
     logic        decrement_valid;
@@ -94,12 +94,12 @@ module rru_bank #(
 
     always_ff @(posedge clk) begin
         if (!core_reset_n) begin
-            in_valid <= 1'b0;
+            lookup_valid <= 1'b0;
             update_valid <= 1'b0;
             decrement_valid <= 1'b0;
             token_valid <= 1'b0;
         end else begin
-            in_valid <= lkup_valid;
+            lookup_valid <= lkup_valid;
             update_valid <= upd_valid;
             decrement_valid <= dec_valid;
             token_valid <= chain_in_valid;
@@ -107,8 +107,8 @@ module rru_bank #(
     end
 
     always_ff @(posedge clk) begin
-        in_bucket <= lkup_bucket;
-        in_key <= lkup_key;
+        lookup_bucket <= lkup_bucket;
+        lookup_key <= lkup_key;
         update_data <= upd_data;
         decrement_buffer <= dec_buf;
         token_buffer <= chain_in_buf;
@@ -176,8 +176,8 @@ module rru_bank #(
         .remove_index        (remove_index),
         .waiting             (queue_waiting),
         .crowded             (queue_crowded),
-        .lookup_bucket       (in_bucket),
-        .lookup_key          (in_key),
+        .lookup_bucket       (lookup_bucket),
+        .lookup_key          (lookup_key),
         .fold_insert         (fold_insert),
         .fold_insert_entry   (fold_insert_entry),
         .fold_insert_killed  (fold_insert_killed),
@@ -185,7 +185,7 @@ module rru_bank #(
         .fold_delete_entries (fold_delete_entries)
     );
 
-    // Stash, compared by the lookup at the input register or else by the
+    // Stash, compared by the lookup in the input register, else by the
     // operation about to be read
     logic [STASH_ENTRIES-1:0] stash_hit_select;
     logic                     stash_hit;
@@ -206,8 +206,8 @@ module rru_bank #(
         .clk            (clk),
         .rst_n          (core_reset_n),
         .scan_en        (scan_en),
-        .compare_bucket (in_valid ? in_bucket : candidate_bucket),
-        .compare_key    (in_valid ? in_key : candidate_entry[31:11]),
+        .compare_bucket (lookup_valid ? lookup_bucket : candidate_bucket),
+        .compare_key    (lookup_valid ? lookup_key : candidate_entry[31:11]),
         .hit            (stash_hit),
         .hit_select     (stash_hit_select),
         .hit_entry      (stash_hit_entry),
@@ -243,7 +243,7 @@ module rru_bank #(
     logic [10:0]              apply_stash_entry;
     logic                     index_shifts;
 
-    assign read_start = init_done && !in_valid && !apply_valid && !held_valid && candidate_valid;
+    assign read_start = init_done && !lookup_valid && !apply_valid && !held_valid && candidate_valid;
 
     // An operation in flight at position 1 moves to position 0 when the
     // applied operation at position 0 leaves.
@@ -287,13 +287,13 @@ module rru_bank #(
     logic [7:0]   held_bucket;
     logic [127:0] held_data;
 
-    assign held_write = held_valid && !in_valid;
+    assign held_write = held_valid && !lookup_valid;
 
     always_ff @(posedge clk) begin
         if (!core_reset_n) begin
             held_valid <= 1'b0;
         end else begin
-            held_valid <= held_valid ? in_valid : apply_valid && apply_hold;
+            held_valid <= held_valid ? lookup_valid : apply_valid && apply_hold;
         end
     end
 
@@ -311,8 +311,8 @@ module rru_bank #(
     always_comb begin
         if (clearing) begin
             bucket_address = clear_row;
-        end else if (in_valid) begin
-            bucket_address = in_bucket;
+        end else if (lookup_valid) begin
+            bucket_address = lookup_bucket;
         end else if (held_valid) begin
             bucket_address = held_bucket;
         end else if (apply_valid) begin
@@ -331,7 +331,7 @@ module rru_bank #(
 
         rru_ram_bucket u_ram (
             .clk   (clk),
-            .ce    (clearing || in_valid || read_start || write),
+            .ce    (clearing || lookup_valid || read_start || write),
             .we    (clearing || write),
             .addr  (bucket_address),
             .wdata (clearing ? '1 : data),
@@ -356,13 +356,13 @@ module rru_bank #(
             stage4_valid <= 1'b0;
             stage5_valid <= 1'b0;
         end else begin
-            stage4_valid <= in_valid;
+            stage4_valid <= lookup_valid;
             stage5_valid <= stage4_valid;
         end
     end
 
     always_ff @(posedge clk) begin
-        stage4_key <= in_key;
+        stage4_key <= lookup_key;
         match_key <= read_op_valid ? read_op_entry[31:11] : stage4_key;
         stage5_stash_hit <= compare_hit;
         stage5_stash_entry <= compare_entry;
@@ -403,7 +403,7 @@ module rru_bank #(
         .stash_entry     (apply_stash_entry),
         .stash_free      (stash_free),
         .oldest          (!apply_index || head_done),
-        .slot_free       (!in_valid),
+        .slot_free       (!lookup_valid),
         .write_busy      (held_valid),
         .accept          (apply_accept),
         .hold            (apply_hold),
@@ -470,7 +470,6 @@ module rru_bank #(
     logic [31:0] descriptor;
     logic        arrival_valid;
     logic [8:0]  arrival_buffer;
-
     logic [1:0]  read_conflict;
 
     assign descriptor_grant = init_done && descriptor_request && !stage5_valid;

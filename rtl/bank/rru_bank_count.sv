@@ -89,19 +89,19 @@ module rru_bank_count (
     end
 
     // Stage 1: regfile read
+    logic        read_increment;
+    logic        read_decrement;
+    logic        read_check;
+    logic [5:0]  read_word_held;
+    logic [2:0]  increment_lane;
+    logic [2:0]  decrement_lane;
+    logic [2:0]  check_lane;
+    logic        follows_write;
+    logic        follows_last;
     logic        write_valid;
     logic [5:0]  write_word;
     logic [63:0] write_data;
     logic [7:0]  write_lanes;
-    logic       read_increment;
-    logic       read_decrement;
-    logic       read_check;
-    logic [5:0] read_word_held;
-    logic [2:0] increment_lane;
-    logic [2:0] decrement_lane;
-    logic [2:0] check_lane;
-    logic       follows_write;
-    logic       follows_last;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -129,7 +129,6 @@ module rru_bank_count (
     // that finds zero still writes its word back unchanged.
     logic        last_valid;
     logic [63:0] last_data;
-
     logic [63:0] regfile_data;
     logic [63:0] current;
     logic [63:0] updated;

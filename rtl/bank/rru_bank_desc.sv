@@ -67,12 +67,6 @@ module rru_bank_desc (
 
     logic [7:0]  read_word;
     logic [7:0]  arrival_word;
-    logic        conflict [2];
-
-    // The reader compares each entry's word with every buffer it may read,
-    // ahead of the way select, and passes the result in read_conflict.
-    assign pending_valid = {entry_valid[1], entry_valid[0]};
-    assign pending_words = {entry_word[1], entry_word[0]};
     logic        written [2];
     logic        merge [2];
     logic        kept [2];
@@ -82,13 +76,17 @@ module rru_bank_desc (
     assign read_word = read_buffer[8:1];
     assign arrival_word = arrival_buffer[8:1];
 
+    // The reader compares each entry's word with every buffer it may read,
+    // ahead of its way select, and passes the result in read_conflict.
+    assign pending_valid = {entry_valid[1], entry_valid[0]};
+    assign pending_words = {entry_word[1], entry_word[0]};
+
     always_comb begin
         for (int slot = 0; slot < 2; slot++) begin
-            conflict[slot] = read_conflict[slot];
             merge[slot] = arrival_valid && entry_valid[slot] && entry_word[slot] == arrival_word;
         end
-        written[0] = !clearing && entry_valid[0] && !conflict[0];
-        written[1] = !clearing && !written[0] && entry_valid[1] && !conflict[1];
+        written[0] = !clearing && entry_valid[0] && !read_conflict[0];
+        written[1] = !clearing && !written[0] && entry_valid[1] && !read_conflict[1];
         for (int slot = 0; slot < 2; slot++) begin
             kept[slot] = entry_valid[slot] && !written[slot];
         end

@@ -177,7 +177,9 @@ module rru_bank_queue (
     // Fold, stage 5
     // Only the youngest insert and the deletes after it decide the outcome
     // when the snapshot holds an insert. Without one, every delete is kept so
-    // that the stored entry can be checked against them at stage 6.
+    // that the stored entry can be checked against them at stage 6. A queued
+    // insert counts as stored: if a full stash drops it later, the lookups of
+    // its key in the cycles before that still see it.
     logic [DEPTH-1:0] youngest_insert;
     logic [DEPTH-1:0] after_inserts;
     logic [10:0]      insert_entry;
