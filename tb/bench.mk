@@ -1,0 +1,38 @@
+# Testbench build and runs in Verilator
+
+BENCH_DIR := build/tb
+BENCH_BIN := $(BENCH_DIR)/obj_dir/rru_tb
+BENCH_THREADS ?= 4
+BENCH_PERIOD_NS ?= 1.176
+
+# One run per entry, named as the sign-off bench check names them (plusargs joined by commas)
+BENCH_RUNS := test=workload test=order test=allones test=stash test=counts test=release \
+  test=hotbank test=credits test=core_reset test=ring test=descriptor test=random,seed=7
+
+BENCH_SOURCES := $(filter-out $$%,$(shell cat tb/files.f))
+
+.PHONY: bench bench-build
+
+bench-build: $(BENCH_BIN)
+
+$(BENCH_BIN): tb/files.f $(BENCH_SOURCES)
+	mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -j $(BENCH_THREADS) -f tb/files.f --top-module rru_tb \
+	  -Wno-fatal -Wno-lint -Wno-style --Mdir $(BENCH_DIR)/obj_dir -o rru_tb > $(BENCH_DIR)/build.log 2>&1 \
+	  || (tail -20 $(BENCH_DIR)/build.log; exit 1)
+
+# A run passes when its last bench line is BENCH PASS
+bench: $(BENCH_BIN)
+	@mkdir -p $(BENCH_DIR)/logs
+	@passed=0; failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  log=$(BENCH_DIR)/logs/$$run.log; \
+	  start=$$(date +%s.%N); \
+	  $(BENCH_BIN) $$(echo +$$run | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  end=$$(date +%s.%N); \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
+	  printf '%-24s %6.2f s  %s\n' $$run $$(echo "$$end - $$start" | bc) "$${verdict:-no verdict}"; \
+	  if [ "$$verdict" = "BENCH PASS" ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]

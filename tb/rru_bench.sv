@@ -1,0 +1,2070 @@
+// Stimulus, scoreboard and runs of the Kilwinning-RRU testbench
+
+`timescale 1ns / 1ps
+
+package rru_bench_pkg;
+
+  import rru_ref_pkg::*;
+
+  // Bounds the bench holds the design to
+  localparam int CLEAR_MIN_CYCLES = 256;
+  localparam int READY_AFTER_RESET = 1500;
+  localparam int STALL_BOUND = 300;
+  localparam int RING_LATENCY = 9;
+  localparam int MIRROR_DELAY = 48;
+  localparam int WATCHDOG_CYCLES = 40000;
+
+  // A token needs a free descriptor and count slot in each of the eight banks, and a
+  // slot request frees one after eight cycles of waiting, so 256 cycles is generous.
+  localparam int RELEASE_BOUND = 256;
+
+  localparam int PORT_LOOKUP = 0;
+  localparam int PORT_UPDATE = 1;
+  localparam int PORT_READ_COMPLETE = 2;
+  localparam int PORT_RELEASE = 3;
+
+  localparam int SOURCE_NONE = 0;
+  localparam int SOURCE_POOL = 1;
+  localparam int SOURCE_LIST = 2;
+
+  // Outputs of the design as sampled at a rising clock edge
+  typedef struct {
+    logic lkup_req_ready;
+    logic upd_ready;
+    logic rdc_ready;
+    logic rls_req_ready;
+    logic lkup_rsp_valid;
+    logic [55:0] lkup_rsp_data;
+    logic rls_gnt_valid;
+    logic [8:0] rls_gnt_buf;
+  } core_outputs_t;
+
+  typedef bit [31:0] word_queue_t[$];
+  typedef bit [79:0] update_queue_t[$];
+  typedef int int_queue_t[$];
+
+  typedef struct {
+    int serial;
+    longint not_before;
+    bit [31:0] lpn;
+  } lookup_item_t;
+
+  typedef struct {
+    int serial;
+    longint not_before;
+    bit [79:0] data;
+  } update_item_t;
+
+  typedef struct {
+    int serial;
+    longint not_before;
+    bit [2:0] bank;
+    bit [8:0] buffer;
+  } read_item_t;
+
+  typedef struct {
+    int serial;
+    longint not_before;
+    bit [8:0] buffer;
+  } release_item_t;
+
+  typedef struct {
+    longint accepted;
+    longint due;
+    bit [55:0] data;
+    bit [31:0] lpn;
+  } expect_t;
+
+  typedef struct {
+    int id;
+    bit write;
+    bit [3:0] hop;
+    bit [7:0] address;
+    bit [7:0] data;
+  } ring_command_t;
+
+  typedef struct {
+    longint due;
+    bit [7:0] value;
+    bit exact;
+    int id;
+  } ring_expect_t;
+
+  class rru_bench;
+
+    virtual rru_bench_if ports;
+
+    // Run settings
+    real period_ns = 1.176;
+    string test_name = "workload";
+    int unsigned run_seed = 1;
+
+    // Scoreboard state
+    rru_ref_model model;
+    bit [31:0] ring_seed = 32'd0;
+    longint cycle = 0;
+    longint rcycle = 0;
+    int errors = 0;
+    string first_error = "";
+    bit finished = 1'b0;
+    string figures[$];
+
+    // Random numbers, identical in every simulator for one seed
+    bit [63:0] rng_state = 64'h2545_F491_4F6C_DD1D;
+
+    function bit [31:0] rand32();
+      rng_state = rng_state ^ (rng_state >> 12);
+      rng_state = rng_state ^ (rng_state << 25);
+      rng_state = rng_state ^ (rng_state >> 27);
+      return 32'((rng_state * 64'h2545_F491_4F6C_DD1D) >> 32);
+    endfunction
+
+    function int below(int n);
+      return int'(rand32() % 32'(n));
+    endfunction
+
+    function int between(int low, int high);
+      return low + below(high - low + 1);
+    endfunction
+
+    function bit percent(int p);
+      return below(100) < p;
+    endfunction
+
+    // Failures and figures
+    function void fail(string message);
+      if (finished)
+        return;
+      errors++;
+      if (errors == 1)
+        first_error = message;
+      if (errors <= 40)
+        $display("ERROR cycle %0d: %s", cycle, message);
+    endfunction
+
+    function string ratio(longint numerator, longint denominator);
+      longint scaled;
+      if (denominator <= 0)
+        return "0.0000";
+      scaled = numerator * 10000 / denominator;
+      return $sformatf("%0d.%04d", scaled / 10000, scaled % 10000);
+    endfunction
+
+    function void figure(string name, string value);
+      figures.push_back($sformatf("FIGURE %s %s", name, value));
+    endfunction
+
+    function void require(string event_name, int minimum);
+      if (model.seen(event_name) < minimum)
+        fail($sformatf("run did not exercise %s (%0d seen, %0d wanted)", event_name, model.seen(event_name), minimum));
+    endfunction
+
+    // Port words with random values in every ignored field
+    function bit [79:0] insert_word(bit [31:0] lpn, int buffer, int page);
+      return pack_update(OP_INSERT, 30'(rand32()), 2'(rand32()), 2'(page), 9'(buffer), lpn, 3'(rand32()));
+    endfunction
+
+    function bit [79:0] delete_word(bit [31:0] lpn, int buffer, int page);
+      return pack_update(OP_DELETE, 30'(rand32()), 2'(rand32()), 2'(page), 9'(buffer), lpn, 3'(rand32()));
+    endfunction
+
+    function bit [79:0] state_word(int buffer, bit [1:0] state, bit [29:0] slc);
+      return pack_update(OP_STATE, slc, state, 2'(rand32()), 9'(buffer), rand32(), 3'(rand32()));
+    endfunction
+
+    function bit [79:0] reserved_word();
+      return pack_update(OP_RESERVED, 30'(rand32()), 2'(rand32()), 2'(rand32()), 9'(rand32()), rand32(), 3'(rand32()));
+    endfunction
+
+    // Request queues, one per port
+    int serial = 0;
+    longint accept_cycle[int];
+    lookup_item_t lookup_queue[$];
+    update_item_t update_queue[$];
+    read_item_t read_queue[$];
+    release_item_t release_queue[$];
+
+    function int push_lookup(bit [31:0] lpn, longint not_before = 0);
+      lookup_item_t item;
+      serial++;
+      item.serial = serial;
+      item.not_before = not_before;
+      item.lpn = lpn;
+      lookup_queue.push_back(item);
+      return serial;
+    endfunction
+
+    function int push_update(bit [79:0] data, longint not_before = 0);
+      update_item_t item;
+      serial++;
+      item.serial = serial;
+      item.not_before = not_before;
+      item.data = data;
+      update_queue.push_back(item);
+      return serial;
+    endfunction
+
+    function int push_read_complete(int bank, int buffer, longint not_before = 0);
+      read_item_t item;
+      serial++;
+      item.serial = serial;
+      item.not_before = not_before;
+      item.bank = 3'(bank);
+      item.buffer = 9'(buffer);
+      read_queue.push_back(item);
+      return serial;
+    endfunction
+
+    function int push_release(int buffer, longint not_before = 0);
+      release_item_t item;
+      serial++;
+      item.serial = serial;
+      item.not_before = not_before;
+      item.buffer = 9'(buffer);
+      release_queue.push_back(item);
+      return serial;
+    endfunction
+
+    // Traffic sources
+    int lookup_source = SOURCE_NONE;
+    int update_source = SOURCE_NONE;
+    int lookup_offer_pct = 100;
+    int update_offer_pct = 100;
+    int pool_lookup_pct = 85;
+    int insert_pct = 45;
+    int delete_pct = 20;
+    int reserved_pct = 0;
+    int delete_exact_pct = 85;
+    int buffer_low = 0;
+    int buffer_high = 63;
+    bit [31:0] pool[$];
+    bit [31:0] lookup_list[$];
+    bit [10:0] host_entry[bit [31:0]];
+    bit in_release[int];
+
+    // Host read pipeline: read completes for retained results
+    bit auto_read_complete = 1'b1;
+    int read_delay_min = 2;
+    int read_delay_max = 10;
+    read_item_t retained_reads[$];
+
+    function bit [1:0] pick_state();
+      int r;
+      r = below(100);
+      if (r < 35)
+        return STATE_RETAINED;
+      if (r < 70)
+        return STATE_SLC;
+      if (r < 90)
+        return STATE_DONE;
+      return STATE_EMPTY;
+    endfunction
+
+    function int open_buffer();
+      int buffer;
+      repeat (8) begin
+        buffer = between(buffer_low, buffer_high);
+        if (!in_release.exists(buffer) &&
+            (model.desc_state[buffer] == STATE_RETAINED || model.desc_state[buffer] == STATE_SLC))
+          return buffer;
+      end
+      return -1;
+    endfunction
+
+    function bit [31:0] gen_lookup();
+      if (lookup_source == SOURCE_LIST && lookup_list.size() != 0)
+        return lookup_list[below(lookup_list.size())];
+      if (pool.size() != 0 && percent(pool_lookup_pct))
+        return pool[below(pool.size())];
+      return rand32();
+    endfunction
+
+    function bit [79:0] gen_update();
+      int r;
+      int buffer;
+      bit [31:0] lpn;
+      bit [1:0] page;
+      bit [10:0] entry;
+      r = below(100);
+      if (pool.size() == 0)
+        r = 99;
+      if (r < insert_pct) begin
+        lpn = pool[below(pool.size())];
+        buffer = open_buffer();
+        page = 2'(rand32());
+        if (buffer >= 0) begin
+          host_entry[lpn] = {9'(buffer), page};
+          return insert_word(lpn, buffer, page);
+        end
+      end else if (r < insert_pct + delete_pct) begin
+        lpn = pool[below(pool.size())];
+        if (host_entry.exists(lpn) && percent(delete_exact_pct)) begin
+          entry = host_entry[lpn];
+          host_entry.delete(lpn);
+          return delete_word(lpn, entry[10:2], entry[1:0]);
+        end
+        return delete_word(lpn, below(NUM_BUFFERS), below(4));
+      end else if (r < insert_pct + delete_pct + reserved_pct) begin
+        return reserved_word();
+      end
+      repeat (8) begin
+        buffer = between(buffer_low, buffer_high);
+        if (!in_release.exists(buffer))
+          return state_word(buffer, pick_state(), 30'(rand32()));
+      end
+      return delete_word(rand32(), below(NUM_BUFFERS), below(4));
+    endfunction
+
+    // Driver: inputs change on the falling edge, away from the sampling edge
+    bit lookup_taken = 1'b0;
+    bit update_taken = 1'b0;
+    bit read_taken = 1'b0;
+    bit release_taken = 1'b0;
+    int offered_lookup = 0;
+    int offered_update = 0;
+    int offered_read = 0;
+    int offered_release = 0;
+    bit [9:0] next_tag = 10'd0;
+
+    function void drive_ports();
+      longint next_edge;
+      lookup_item_t lookup_item;
+      update_item_t update_item;
+      read_item_t read_item;
+      release_item_t release_item;
+      next_edge = cycle + 1;
+
+      // Lookup port
+      if (lookup_taken) begin
+        ports.lkup_req_valid = 1'b0;
+        lookup_taken = 1'b0;
+      end
+      if (!ports.lkup_req_valid) begin
+        if (lookup_queue.size() == 0 && lookup_source != SOURCE_NONE && percent(lookup_offer_pct))
+          void'(push_lookup(gen_lookup()));
+        if (lookup_queue.size() != 0 && lookup_queue[0].not_before <= next_edge) begin
+          lookup_item = lookup_queue.pop_front();
+          ports.lkup_req_valid = 1'b1;
+          ports.lkup_req_lpn = lookup_item.lpn;
+          ports.lkup_req_tag = next_tag;
+          next_tag++;
+          offered_lookup = lookup_item.serial;
+        end else begin
+          ports.lkup_req_lpn = rand32();
+          ports.lkup_req_tag = 10'(rand32());
+        end
+      end
+
+      // Update port
+      if (update_taken) begin
+        ports.upd_valid = 1'b0;
+        update_taken = 1'b0;
+      end
+      if (!ports.upd_valid) begin
+        if (update_queue.size() == 0 && update_source != SOURCE_NONE && percent(update_offer_pct))
+          void'(push_update(gen_update()));
+        if (update_queue.size() != 0 && update_queue[0].not_before <= next_edge) begin
+          update_item = update_queue.pop_front();
+          ports.upd_valid = 1'b1;
+          ports.upd_data = update_item.data;
+          offered_update = update_item.serial;
+        end else begin
+          ports.upd_data = {16'(rand32()), rand32(), rand32()};
+        end
+      end
+
+      // Read complete port
+      if (read_taken) begin
+        ports.rdc_valid = 1'b0;
+        read_taken = 1'b0;
+      end
+      if (!ports.rdc_valid) begin
+        if (read_queue.size() != 0 && read_queue[0].not_before <= next_edge) begin
+          read_item = read_queue.pop_front();
+          ports.rdc_valid = 1'b1;
+          ports.rdc_bank = read_item.bank;
+          ports.rdc_buf = read_item.buffer;
+          offered_read = read_item.serial;
+        end else begin
+          ports.rdc_bank = 3'(rand32());
+          ports.rdc_buf = 9'(rand32());
+        end
+      end
+
+      // Release port
+      if (release_taken) begin
+        ports.rls_req_valid = 1'b0;
+        release_taken = 1'b0;
+      end
+      if (!ports.rls_req_valid) begin
+        if (release_queue.size() != 0 && release_queue[0].not_before <= next_edge) begin
+          release_item = release_queue.pop_front();
+          ports.rls_req_valid = 1'b1;
+          ports.rls_req_buf = release_item.buffer;
+          offered_release = release_item.serial;
+        end else begin
+          ports.rls_req_buf = 9'(rand32());
+        end
+      end
+    endfunction
+
+    // Monitor and scoreboard state
+    core_outputs_t seen;
+    expect_t expect_queue[$];
+    bit in_reset = 1'b0;
+    bit init_done = 1'b0;
+    int reset_low_cycles = 0;
+    bit reset_asserted = 1'b0;
+    int since_release = 0;
+    bit reset_reported = 1'b0;
+    bit port_up[4];
+    longint first_ready[4];
+    bit first_offered[4];
+    int resets_seen = 0;
+
+    longint lookups_accepted = 0;
+    longint updates_accepted = 0;
+    longint reads_accepted = 0;
+    longint releases_accepted = 0;
+    longint responses_seen = 0;
+    longint grants_seen = 0;
+    int max_latency = 0;
+    int min_latency = 1000;
+
+    bit release_pending = 1'b0;
+    bit [8:0] release_buffer = 9'd0;
+    longint release_clear_since = -1;
+    bit release_ready_reported = 1'b0;
+    int max_release_wait = 0;
+
+    int low_run[4];
+    int low_run_max[4];
+    longint low_cycles[4];
+    bit unknown_reported = 1'b0;
+
+    function void retained_response(bit [55:0] data);
+      read_item_t read;
+      read.serial = 0;
+      read.not_before = 0;
+      read.bank = data[14:12];
+      read.buffer = data[23:15];
+      if (auto_read_complete)
+        void'(push_read_complete(read.bank, read.buffer, cycle + between(read_delay_min, read_delay_max)));
+      else
+        retained_reads.push_back(read);
+    endfunction
+
+    function void enter_reset();
+      in_reset = 1'b1;
+      for (int p = 0; p < 4; p++) begin
+        port_up[p] = 1'b0;
+        first_offered[p] = 1'b0;
+        low_run[p] = 0;
+      end
+      model.reset(ring_seed);
+      expect_queue.delete();
+      release_pending = 1'b0;
+      release_clear_since = -1;
+      in_release.delete();
+      host_entry.delete();
+    endfunction
+
+    function void reset_edge();
+      if (!reset_asserted) begin
+        reset_asserted = 1'b1;
+        reset_low_cycles = 0;
+        reset_reported = 1'b0;
+        resets_seen++;
+        if (!in_reset)
+          enter_reset();
+      end
+      reset_low_cycles++;
+      since_release = 0;
+
+      // Power-on state is judged only once the reset has had a few edges to act
+      if (!init_done && reset_low_cycles <= 8)
+        return;
+      if (reset_reported)
+        return;
+      if (seen.lkup_req_ready !== 1'b0 || seen.upd_ready !== 1'b0 || seen.rdc_ready !== 1'b0 || seen.rls_req_ready !== 1'b0) begin
+        fail($sformatf("ready not low in core reset (edge %0d of reset): lookup %b update %b read complete %b release %b",
+                       reset_low_cycles, seen.lkup_req_ready, seen.upd_ready, seen.rdc_ready, seen.rls_req_ready));
+        reset_reported = 1'b1;
+      end else if (seen.lkup_rsp_valid !== 1'b0 || seen.rls_gnt_valid !== 1'b0 || seen.lkup_rsp_data !== 56'd0) begin
+        fail($sformatf("output active in core reset (edge %0d of reset): lkup_rsp_valid %b rls_gnt_valid %b lkup_rsp_data %h",
+                       reset_low_cycles, seen.lkup_rsp_valid, seen.rls_gnt_valid, seen.lkup_rsp_data));
+        reset_reported = 1'b1;
+      end
+    endfunction
+
+    function void after_reset_edge();
+      logic [3:0] ready;
+      logic [3:0] valid;
+      since_release++;
+      if (since_release == 1)
+        model.seed = ring_seed;
+      ready = {seen.rls_req_ready, seen.rdc_ready, seen.upd_ready, seen.lkup_req_ready};
+      valid = {ports.rls_req_valid, ports.rdc_valid, ports.upd_valid, ports.lkup_req_valid};
+      for (int p = 0; p < 4; p++) begin
+        if (!port_up[p] && ready[p] === 1'b1) begin
+          port_up[p] = 1'b1;
+          first_ready[p] = cycle;
+          first_offered[p] = valid[p];
+          if (since_release <= CLEAR_MIN_CYCLES)
+            fail($sformatf("port %0d ready %0d cycles after core reset release, before the clear can finish", p, since_release));
+        end
+      end
+      if (port_up[0] && port_up[1] && port_up[2] && port_up[3]) begin
+        in_reset = 1'b0;
+        init_done = 1'b1;
+      end else if (since_release > READY_AFTER_RESET) begin
+        fail($sformatf("ports not ready %0d cycles after core reset release (lookup %b update %b read complete %b release %b)",
+                       since_release, port_up[0], port_up[1], port_up[2], port_up[3]));
+        in_reset = 1'b0;
+        init_done = 1'b1;
+      end
+    endfunction
+
+    function void check_unknown();
+      if (unknown_reported)
+        return;
+      if ($isunknown({seen.lkup_req_ready, seen.upd_ready, seen.rdc_ready, seen.rls_req_ready, seen.lkup_rsp_valid, seen.rls_gnt_valid})) begin
+        fail($sformatf("control output unknown: lkup_req_ready %b upd_ready %b rdc_ready %b rls_req_ready %b lkup_rsp_valid %b rls_gnt_valid %b",
+                       seen.lkup_req_ready, seen.upd_ready, seen.rdc_ready, seen.rls_req_ready, seen.lkup_rsp_valid, seen.rls_gnt_valid));
+        unknown_reported = 1'b1;
+      end
+    endfunction
+
+    function void check_responses();
+      expect_t expected;
+      int latency;
+      if (expect_queue.size() != 0 && expect_queue[0].due == cycle) begin
+        expected = expect_queue.pop_front();
+        if (seen.lkup_rsp_valid !== 1'b1) begin
+          fail($sformatf("no result for lookup of %h accepted at cycle %0d (lkup_rsp_valid %b)",
+                         expected.lpn, expected.accepted, seen.lkup_rsp_valid));
+        end else begin
+          responses_seen++;
+          latency = int'(cycle - expected.accepted - 1);
+          if (latency > max_latency)
+            max_latency = latency;
+          if (latency < min_latency)
+            min_latency = latency;
+          if (seen.lkup_rsp_data !== expected.data)
+            fail($sformatf("result for lpn %h accepted at cycle %0d: got %s, expected %s",
+                           expected.lpn, expected.accepted, result_text(seen.lkup_rsp_data), result_text(expected.data)));
+          if (expected.data[11:10] == KIND_RETAINED)
+            retained_response(expected.data);
+        end
+      end else if (seen.lkup_rsp_valid !== 1'b0) begin
+        fail($sformatf("lkup_rsp_valid %b with no lookup due (%0d waiting, next due at cycle %0d): %s",
+                       seen.lkup_rsp_valid, expect_queue.size(),
+                       expect_queue.size() != 0 ? expect_queue[0].due : 0, result_text(seen.lkup_rsp_data)));
+        if (expect_queue.size() != 0 && expect_queue[0].due > cycle && seen.lkup_rsp_data === expect_queue[0].data) begin
+          expected = expect_queue.pop_front();
+          latency = int'(cycle - expected.accepted - 1);
+          if (latency < min_latency)
+            min_latency = latency;
+        end
+      end
+      if (seen.lkup_rsp_valid !== 1'b1 && seen.lkup_rsp_data !== 56'd0)
+        fail($sformatf("lkup_rsp_data %h while lkup_rsp_valid is %b", seen.lkup_rsp_data, seen.lkup_rsp_valid));
+    endfunction
+
+    function void check_grant();
+      int wait_cycles;
+      if (seen.rls_gnt_valid !== 1'b1)
+        return;
+      grants_seen++;
+      if (!release_pending) begin
+        fail($sformatf("grant of buffer %0d with no release in progress", seen.rls_gnt_buf));
+        return;
+      end
+      if (seen.rls_gnt_buf !== release_buffer)
+        fail($sformatf("grant of buffer %0d, release in progress is for buffer %0d", seen.rls_gnt_buf, release_buffer));
+      else if (!model.buffer_clear(release_buffer))
+        fail($sformatf("grant of buffer %0d while its state is %0d and %0d reads are outstanding",
+                       release_buffer, model.desc_state[release_buffer], model.buffer_reads(release_buffer)));
+      wait_cycles = release_clear_since < 0 ? 0 : int'(cycle - release_clear_since);
+      if (wait_cycles > max_release_wait)
+        max_release_wait = wait_cycles;
+      release_pending = 1'b0;
+      in_release.delete(int'(release_buffer));
+    endfunction
+
+    function void take_requests();
+      bit [55:0] predicted;
+      expect_t entry;
+
+      // Lookups see only updates accepted at earlier edges
+      if (ports.lkup_req_valid && seen.lkup_req_ready === 1'b1) begin
+        predicted = model.lookup(ports.lkup_req_lpn, ports.lkup_req_tag);
+        entry.accepted = cycle;
+        entry.due = cycle + LOOKUP_LATENCY + 1;
+        entry.data = predicted;
+        entry.lpn = ports.lkup_req_lpn;
+        expect_queue.push_back(entry);
+        accept_cycle[offered_lookup] = cycle;
+        lookup_taken = 1'b1;
+        lookups_accepted++;
+        if (predicted[11:10] == KIND_RETAINED && model.count[predicted[14:12]][predicted[23:15]] > COUNT_MAX)
+          fail($sformatf("count of bank %0d buffer %0d would wrap: lookup accepted at %0d reads",
+                         predicted[14:12], predicted[23:15], model.count[predicted[14:12]][predicted[23:15]]));
+      end
+
+      if (ports.rdc_valid && seen.rdc_ready === 1'b1) begin
+        void'(model.decrement(ports.rdc_bank, ports.rdc_buf));
+        accept_cycle[offered_read] = cycle;
+        read_taken = 1'b1;
+        reads_accepted++;
+      end
+
+      if (ports.upd_valid && seen.upd_ready === 1'b1) begin
+        model.apply_update(ports.upd_data);
+        accept_cycle[offered_update] = cycle;
+        update_taken = 1'b1;
+        updates_accepted++;
+      end
+
+      if (release_pending && seen.rls_req_ready === 1'b1 && !release_ready_reported) begin
+        fail($sformatf("rls_req_ready high while the release of buffer %0d is in progress", release_buffer));
+        release_ready_reported = 1'b1;
+      end
+      if (ports.rls_req_valid && seen.rls_req_ready === 1'b1) begin
+        if (!release_pending) begin
+          release_pending = 1'b1;
+          release_buffer = ports.rls_req_buf;
+          release_clear_since = -1;
+          release_ready_reported = 1'b0;
+        end
+        accept_cycle[offered_release] = cycle;
+        release_taken = 1'b1;
+        releases_accepted++;
+      end
+    endfunction
+
+    function void watch_release();
+      if (!release_pending)
+        return;
+      if (!model.buffer_clear(release_buffer)) begin
+        release_clear_since = -1;
+      end else if (release_clear_since < 0) begin
+        release_clear_since = cycle;
+      end else if (cycle - release_clear_since == RELEASE_BOUND) begin
+        fail($sformatf("no grant for buffer %0d within %0d cycles of its last read complete and state update",
+                       release_buffer, RELEASE_BOUND));
+      end
+    endfunction
+
+    function void watch_stalls();
+      logic [3:0] ready;
+      bit [3:0] counted;
+      ready = {seen.rls_req_ready, seen.rdc_ready, seen.upd_ready, seen.lkup_req_ready};
+      counted = {!release_pending, 1'b1, 1'b1, model.high_counts == 0};
+      for (int p = 0; p < 4; p++) begin
+        if (ready[p] !== 1'b1)
+          low_cycles[p]++;
+        if (ready[p] !== 1'b1 && counted[p]) begin
+          low_run[p]++;
+          if (low_run[p] > low_run_max[p])
+            low_run_max[p] = low_run[p];
+          if (low_run[p] == STALL_BOUND)
+            fail($sformatf("port %0d ready low for %0d cycles", p, STALL_BOUND));
+        end else begin
+          low_run[p] = 0;
+        end
+      end
+    endfunction
+
+    function void monitor(core_outputs_t sample);
+      seen = sample;
+      cycle++;
+      if (ports.rst_n !== 1'b1) begin
+        reset_edge();
+        return;
+      end
+      reset_asserted = 1'b0;
+      if (in_reset)
+        after_reset_edge();
+      if (init_done && !in_reset)
+        check_unknown();
+      check_responses();
+      check_grant();
+      take_requests();
+      watch_release();
+      if (init_done && !in_reset)
+        watch_stalls();
+    endfunction
+
+    // Configuration ring: bytes change on the falling ring edge, ring_out is judged at the rising one
+    bit [7:0] ring_tx[$];
+    ring_command_t ring_sent[$];
+    ring_expect_t ring_expect[$];
+    bit [7:0] ring_result[int];
+    int ring_next_id = 0;
+    bit ring_armed = 1'b0;
+    int ring_phase = 0;
+    ring_command_t ring_current;
+    bit ring_reported = 1'b0;
+
+    function void ring_drive();
+      ports.ring_in = ring_tx.size() != 0 ? ring_tx.pop_front() : 8'h00;
+    endfunction
+
+    function void ring_predict(bit [7:0] value);
+      ring_expect_t next;
+      bit served;
+      next.due = rcycle + RING_LATENCY + 1;
+      next.value = value;
+      next.exact = 1'b1;
+      next.id = -1;
+      served = ring_current.hop <= 4'd8;
+      case (ring_phase)
+        0: begin
+          if (value[7]) begin
+            if (ring_sent.size() == 0) begin
+              fail("ring header with no command sent");
+            end else begin
+              ring_current = ring_sent.pop_front();
+              served = ring_current.hop <= 4'd8;
+              next.value = {1'b1, ring_current.write, served, 1'b0, ring_current.hop - 4'd9};
+              ring_phase = 1;
+            end
+          end
+        end
+        1: ring_phase = 2;
+        default: begin
+          ring_phase = 0;
+          next.id = ring_current.id;
+          if (served && ring_current.write) begin
+            if (ring_current.hop == 4'd0 && ring_current.address < 8'd4)
+              ring_seed[8 * ring_current.address[1:0] +: 8] = value;
+          end else if (served) begin
+            if (ring_current.hop == 4'd0 && ring_current.address < 8'd4)
+              next.value = ring_seed[8 * ring_current.address[1:0] +: 8];
+            else if ((ring_current.hop == 4'd0 && ring_current.address == 8'd4) ||
+                     (ring_current.hop != 4'd0 && ring_current.address < 8'd3))
+              next.exact = 1'b0;
+            else
+              next.value = 8'h00;
+          end
+        end
+      endcase
+      ring_expect.push_back(next);
+    endfunction
+
+    function void ring_monitor(logic [7:0] ring_out);
+      ring_expect_t due;
+      rcycle++;
+      if (ring_expect.size() != 0 && ring_expect[0].due == rcycle) begin
+        due = ring_expect.pop_front();
+        if (due.id >= 0)
+          ring_result[due.id] = ring_out;
+        if (ring_armed && due.exact && ring_out !== due.value && !ring_reported) begin
+          fail($sformatf("ring_out %h at ring cycle %0d, expected %h", ring_out, rcycle, due.value));
+          ring_reported = 1'b1;
+        end
+      end
+      ring_predict(ports.ring_in);
+    endfunction
+
+    // Stepping: the test thread runs a quarter period after each rising edge
+    task step(int count = 1);
+      repeat (count) begin
+        @(posedge ports.clk);
+        #(period_ns * 0.25);
+      end
+    endtask
+
+    task ring_step(int count);
+      longint target;
+      target = rcycle + count;
+      while (rcycle < target)
+        step();
+    endtask
+
+    function bit bench_idle();
+      return lookup_queue.size() == 0 && update_queue.size() == 0 && read_queue.size() == 0 &&
+             release_queue.size() == 0 && !ports.lkup_req_valid && !ports.upd_valid && !ports.rdc_valid && !ports.rls_req_valid &&
+             expect_queue.size() == 0 && !release_pending &&
+             lookup_source == SOURCE_NONE && update_source == SOURCE_NONE;
+    endfunction
+
+    task wait_idle(string what, int limit = 3000);
+      longint start;
+      start = cycle;
+      while (!bench_idle()) begin
+        step();
+        if (cycle - start > limit) begin
+          fail($sformatf("%s: traffic not drained after %0d cycles (release pending %b for buffer %0d, %0d reads held)",
+                         what, limit, release_pending, release_buffer, model.buffer_reads(release_buffer)));
+          return;
+        end
+      end
+    endtask
+
+    task wait_quiet(string what);
+      wait_idle(what);
+      step(24);
+    endtask
+
+    task wait_ports_up();
+      longint start;
+      start = cycle;
+      while (in_reset && cycle - start < READY_AFTER_RESET + 200)
+        step();
+    endtask
+
+    // Ring commands
+    function int ring_issue(bit write, int hop, int address, bit [7:0] data);
+      ring_command_t command;
+      command.id = ring_next_id;
+      command.write = write;
+      command.hop = 4'(hop);
+      command.address = 8'(address);
+      command.data = data;
+      ring_next_id++;
+      ring_sent.push_back(command);
+      ring_tx.push_back({1'b1, write, 2'b00, 4'(hop)});
+      ring_tx.push_back(8'(address));
+      ring_tx.push_back(data);
+      ring_tx.push_back(8'h00);
+      return command.id;
+    endfunction
+
+    task ring_wait(int id, output bit [7:0] value);
+      longint start;
+      start = rcycle;
+      while (!ring_result.exists(id)) begin
+        step();
+        if (rcycle - start > 400) begin
+          fail($sformatf("ring command %0d never came back", id));
+          value = 8'h00;
+          return;
+        end
+      end
+      value = ring_result[id];
+    endtask
+
+    task ring_write(int hop, int address, bit [7:0] data);
+      bit [7:0] value;
+      ring_wait(ring_issue(1'b1, hop, address, data), value);
+      if (value !== data)
+        fail($sformatf("ring write to hop %0d address %0d came back with data %h, sent %h", hop, address, value, data));
+    endtask
+
+    task ring_read(int hop, int address, output bit [7:0] value);
+      ring_wait(ring_issue(1'b0, hop, address, 8'h00), value);
+    endtask
+
+    task write_seed(bit [31:0] value);
+      int ids[4];
+      bit [7:0] back;
+      for (int i = 0; i < 4; i++)
+        ids[i] = ring_issue(1'b1, 0, i, value[8 * i +: 8]);
+      for (int i = 0; i < 4; i++)
+        ring_wait(ids[i], back);
+    endtask
+
+    // Seed bytes are predicted exactly by the ring monitor
+    task read_seed();
+      int ids[4];
+      bit [7:0] back;
+      for (int i = 0; i < 4; i++)
+        ids[i] = ring_issue(1'b0, 0, i, 8'(rand32()));
+      for (int i = 0; i < 4; i++)
+        ring_wait(ids[i], back);
+    endtask
+
+    function int bank_hop(int bank);
+      return bank <= 3 ? 4 - bank : bank + 1;
+    endfunction
+
+    // Registers that mirror the core are read until they match, within the settling time
+    task check_mirrors(int_queue_t hops, int_queue_t addresses, string what);
+      int ids[$];
+      bit [7:0] value;
+      bit [7:0] wanted;
+      int_queue_t retry_hops;
+      int_queue_t retry_addresses;
+      for (int round = 0; round < 2; round++) begin
+        ring_step(MIRROR_DELAY);
+        ids.delete();
+        foreach (hops[i])
+          ids.push_back(ring_issue(1'b0, hops[i], addresses[i], 8'(rand32())));
+        retry_hops.delete();
+        retry_addresses.delete();
+        foreach (ids[i]) begin
+          ring_wait(ids[i], value);
+          wanted = model.ring_mirror(hops[i], addresses[i]);
+          if (value !== wanted) begin
+            if (round == 0) begin
+              retry_hops.push_back(hops[i]);
+              retry_addresses.push_back(addresses[i]);
+            end else begin
+              fail($sformatf("%s: ring register hop %0d address %0d reads %h, expected %h",
+                             what, hops[i], addresses[i], value, wanted));
+            end
+          end
+        end
+        if (retry_hops.size() == 0)
+          return;
+        hops = retry_hops;
+        addresses = retry_addresses;
+      end
+    endtask
+
+    task check_all_mirrors(string what);
+      int_queue_t hops;
+      int_queue_t addresses;
+      hops.push_back(0);
+      addresses.push_back(4);
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        for (int address = 0; address < 3; address++) begin
+          hops.push_back(bank_hop(bank));
+          addresses.push_back(address);
+        end
+      end
+      check_mirrors(hops, addresses, what);
+    endtask
+
+    task check_bank_mirrors(int bank, string what);
+      int_queue_t hops;
+      int_queue_t addresses;
+      for (int address = 0; address < 3; address++) begin
+        hops.push_back(bank_hop(bank));
+        addresses.push_back(address);
+      end
+      check_mirrors(hops, addresses, what);
+    endtask
+
+    // Resets, asserted and released between clock edges
+    task core_reset(int hold = 6);
+      #(period_ns * 0.12);
+      ports.rst_n = 1'b0;
+      step(hold);
+      #(period_ns * 0.36);
+      ports.rst_n = 1'b1;
+      wait_ports_up();
+    endtask
+
+    task ring_reset();
+      longint start;
+      start = cycle;
+      while ((ring_tx.size() != 0 || ring_sent.size() != 0 || ring_phase != 0) && cycle - start < 2000)
+        step();
+      ring_step(RING_LATENCY + 4);
+      #(1.37);
+      ports.ring_rst_n = 1'b0;
+      ring_seed = 32'd0;
+      ring_step(4);
+      #(2.9);
+      ports.ring_rst_n = 1'b1;
+      ring_step(16);
+    endtask
+
+    task power_on();
+      #(0.4);
+      ports.rst_n = 1'b0;
+      ports.ring_rst_n = 1'b0;
+      ring_step(6);
+      ring_armed = 1'b1;
+      #(3.1);
+      ports.ring_rst_n = 1'b1;
+      step(9);
+      #(period_ns * 0.3);
+      ports.rst_n = 1'b1;
+      wait_ports_up();
+      if (!init_done)
+        fail("ports never came up after power-on reset");
+      step(4);
+    endtask
+
+    // Stimulus helpers
+    task mark(int buffer, bit [1:0] state);
+      void'(push_update(state_word(buffer, state, 30'(rand32()))));
+    endtask
+
+    function bit [31:0] lpn_at(int bank, int bucket, bit [20:0] key);
+      return model.lpn_for(3'(bank), 8'(bucket), key);
+    endfunction
+
+    // Keys new to a bucket, never the all-ones key
+    function word_queue_t fresh_keys(int bank, int bucket, int count);
+      word_queue_t keys;
+      bit [20:0] key;
+      bit taken;
+      while (keys.size() < count) begin
+        key = 21'(rand32());
+        taken = key == ALL_ONES_KEY || model.find(bank, 8'(bucket), key) >= 0;
+        foreach (keys[i])
+          if (keys[i][20:0] == key)
+            taken = 1'b1;
+        if (!taken)
+          keys.push_back({11'd0, key});
+      end
+      return keys;
+    endfunction
+
+    function word_queue_t lpns_in(int bank, int bucket, word_queue_t keys);
+      word_queue_t lpns;
+      foreach (keys[i])
+        lpns.push_back(lpn_at(bank, bucket, keys[i][20:0]));
+      return lpns;
+    endfunction
+
+    function word_queue_t same(bit [31:0] lpn, int count);
+      word_queue_t lpns;
+      repeat (count) lpns.push_back(lpn);
+      return lpns;
+    endfunction
+
+    function word_queue_t alternate(bit [31:0] first, bit [31:0] second, int count);
+      word_queue_t lpns;
+      for (int i = 0; i < count; i++)
+        lpns.push_back(i % 2 == 0 ? first : second);
+      return lpns;
+    endfunction
+
+    function void build_pool(int count);
+      pool.delete();
+      repeat (count) pool.push_back(rand32());
+    endfunction
+
+    function bit state_update_queued(int buffer);
+      if (ports.upd_valid && ports.upd_data[79:78] == OP_STATE && ports.upd_data[40:32] == 9'(buffer))
+        return 1'b1;
+      foreach (update_queue[i])
+        if (update_queue[i].data[79:78] == OP_STATE && update_queue[i].data[40:32] == 9'(buffer))
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    function void maybe_release();
+      int buffer;
+      if (release_pending || release_queue.size() != 0 || ports.rls_req_valid)
+        return;
+      repeat (8) begin
+        buffer = between(buffer_low, buffer_high);
+        if (!in_release.exists(buffer) && model.desc_state[buffer] != STATE_RETAINED && !state_update_queued(buffer)) begin
+          in_release[buffer] = 1'b1;
+          void'(push_release(buffer));
+          return;
+        end
+      end
+    endfunction
+
+    // Lookups on consecutive edges with updates placed among them; the alignment itself is checked
+    task train(word_queue_t lookups, update_queue_t updates, int_queue_t offsets, string what);
+      longint start;
+      int lookup_serials[$];
+      int update_serials[$];
+      wait_quiet(what);
+      start = cycle + 2;
+      foreach (lookups[i])
+        lookup_serials.push_back(push_lookup(lookups[i], start + i));
+      foreach (updates[i])
+        update_serials.push_back(push_update(updates[i], start + offsets[i]));
+      wait_idle(what);
+      foreach (lookup_serials[i])
+        if (!accept_cycle.exists(lookup_serials[i]) || accept_cycle[lookup_serials[i]] != start + i)
+          fail($sformatf("%s: lookup %0d not accepted at its planned edge", what, i));
+      foreach (update_serials[i])
+        if (!accept_cycle.exists(update_serials[i]) || accept_cycle[update_serials[i]] != start + offsets[i])
+          fail($sformatf("%s: update %0d not accepted at its planned edge", what, i));
+    endtask
+
+    task one_update_train(bit [31:0] lpn, bit [79:0] update, string what);
+      update_queue_t updates;
+      int_queue_t offsets;
+      updates.push_back(update);
+      offsets.push_back(3);
+      train(same(lpn, 7), updates, offsets, what);
+    endtask
+
+    function void complete_one_read();
+      read_item_t read;
+      if (retained_reads.size() == 0 || read_queue.size() != 0)
+        return;
+      read = retained_reads.pop_front();
+      void'(push_read_complete(read.bank, read.buffer));
+    endfunction
+
+    task take_reads(int count, int spacing, string what);
+      longint start;
+      longint next_time;
+      read_item_t read;
+      start = cycle;
+      next_time = cycle + 1;
+      while (count > 0) begin
+        if (retained_reads.size() != 0 && cycle + 1 >= next_time) begin
+          read = retained_reads.pop_front();
+          void'(push_read_complete(read.bank, read.buffer, next_time));
+          next_time = next_time + spacing;
+          count--;
+        end else begin
+          step();
+        end
+        if (cycle - start > 20000) begin
+          fail($sformatf("%s: reads to complete never arrived", what));
+          return;
+        end
+      end
+    endtask
+
+    // Tests
+
+    task test_workload();
+      longint window_start;
+      longint lookups_start;
+      longint updates_start;
+      longint time_start;
+      int window;
+      window = 3000;
+      build_pool(640);
+      for (int b = 0; b < 64; b++)
+        mark(b, pick_state());
+      lookup_source = SOURCE_POOL;
+      update_source = SOURCE_POOL;
+      step(700);
+
+      window_start = cycle;
+      lookups_start = lookups_accepted;
+      updates_start = updates_accepted;
+      time_start = longint'($realtime);
+      while (cycle < window_start + window) begin
+        step();
+        if (cycle % 150 == 0)
+          maybe_release();
+      end
+      figure("lookups_per_cycle", ratio(lookups_accepted - lookups_start, window));
+      figure("updates_per_cycle", ratio(updates_accepted - updates_start, window));
+      figure("window_start_ns", $sformatf("%0d", time_start));
+      figure("window_end_ns", $sformatf("%0d", longint'($realtime)));
+
+      lookup_source = SOURCE_NONE;
+      update_source = SOURCE_NONE;
+      wait_idle("workload");
+      figure("lookup_latency_cycles", $sformatf("%0d", max_latency));
+      require("lookup_retained", 100);
+      require("lookup_slc", 100);
+      require("lookup_idle_buffer", 20);
+      require("lookup_miss", 100);
+      require("insert_overwrite_way", 10);
+      require("delete_way", 20);
+      require("decrement", 100);
+      if (grants_seen < 5)
+        fail($sformatf("workload granted only %0d releases", grants_seen));
+    endtask
+
+    task test_order();
+      int bank;
+      int bucket;
+      word_queue_t keys;
+      word_queue_t lpns;
+      bit [31:0] x;
+      bit [31:0] y;
+      bit [31:0] z;
+      update_queue_t updates;
+      int_queue_t offsets;
+      int_queue_t hops;
+      int_queue_t addresses;
+      bank = 2;
+      bucket = between(0, 255);
+      keys = fresh_keys(bank, bucket, 8);
+      lpns = lpns_in(bank, bucket, keys);
+      x = lpns[0];
+      y = lpns[1];
+      z = lpns[2];
+      mark(10, STATE_SLC);
+      mark(20, STATE_SLC);
+      mark(30, STATE_SLC);
+      mark(31, STATE_RETAINED);
+
+      // One LPN, one update, lookups from three edges before to three after
+      one_update_train(x, insert_word(x, 10, 1), "insert beside lookups");
+      one_update_train(x, state_word(10, STATE_RETAINED, 30'(rand32())), "state to retained beside lookups");
+      one_update_train(x, state_word(10, STATE_SLC, 30'(rand32())), "state to SLC beside lookups");
+      one_update_train(x, insert_word(x, 20, 2), "overwrite beside lookups");
+      one_update_train(x, delete_word(x, 20, 2), "delete beside lookups");
+      one_update_train(x, delete_word(x, 20, 2), "delete of absent key beside lookups");
+
+      // Two updates to one bucket on consecutive edges
+      updates = '{insert_word(y, 30, 0), insert_word(z, 31, 3)};
+      offsets = '{3, 4};
+      train(alternate(y, z, 9), updates, offsets, "two inserts to one bucket");
+      updates = '{insert_word(x, 30, 1), delete_word(x, 30, 1)};
+      train(same(x, 8), updates, offsets, "insert then delete of one key");
+      updates = '{delete_word(y, 30, 0), insert_word(y, 31, 2)};
+      train(alternate(y, x, 9), updates, offsets, "delete then insert of one key");
+      updates = '{insert_word(z, 10, 0), insert_word(z, 20, 1)};
+      train(same(z, 8), updates, offsets, "two inserts of one key");
+      updates = '{delete_word(y, 31, 2), delete_word(z, 20, 1), insert_word(x, 30, 3)};
+      offsets = '{3, 4, 5};
+      train(alternate(y, z, 10), updates, offsets, "three updates to one bucket");
+
+      // Second copy with the first in ways 4 to 7
+      wait_quiet("upper ways");
+      for (int i = 0; i < 8; i++) begin
+        if (model.find(bank, 8'(bucket), keys[i][20:0]) >= 0) begin
+          bit [31:0] word;
+          word = model.word_at(bank, 8'(bucket), model.find(bank, 8'(bucket), keys[i][20:0]));
+          void'(push_update(delete_word(lpns[i], word[10:2], word[1:0])));
+        end
+      end
+      for (int i = 1; i <= 4; i++)
+        void'(push_update(insert_word(lpns[i], 30, i % 4)));
+      void'(push_update(insert_word(x, 10, 1)));
+      wait_quiet("upper ways fill");
+      if (model.find(bank, 8'(bucket), keys[0][20:0]) != 4)
+        fail("upper ways: first copy not in way 4");
+      void'(push_update(delete_word(lpns[1], 30, 1)));
+      wait_quiet("upper ways delete");
+      one_update_train(x, insert_word(x, 20, 2), "second insert with a free lower way");
+      one_update_train(x, delete_word(x, 20, 2), "delete of the only copy");
+      require("lookup_hit_upper_way", 3);
+
+      // The same with the lower way freed on the edge before the second insert
+      void'(push_update(insert_word(lpns[5], 30, 1)));
+      void'(push_update(insert_word(x, 10, 0)));
+      wait_quiet("upper ways refill");
+      if (model.find(bank, 8'(bucket), keys[0][20:0]) != 4)
+        fail("upper ways: refilled copy not in way 4");
+      updates = '{delete_word(lpns[2], 30, 2), insert_word(x, 20, 3)};
+      offsets = '{3, 4};
+      train(same(x, 8), updates, offsets, "second insert right after a lower way frees");
+      one_update_train(x, delete_word(x, 20, 3), "delete after back-to-back case");
+
+      // Rewritten page: the delete of the old copy must not remove the new one
+      updates = '{insert_word(y, 10, 0), insert_word(y, 20, 0), delete_word(y, 10, 0)};
+      offsets = '{2, 3, 4};
+      train(same(y, 9), updates, offsets, "rewritten page back to back");
+      void'(push_update(insert_word(z, 10, 2)));
+      wait_quiet("rewritten page");
+      void'(push_update(insert_word(z, 20, 2)));
+      wait_quiet("rewritten page");
+      one_update_train(z, delete_word(z, 10, 2), "delete of an older copy");
+
+      // Delete of one key beside lookups of another in the bucket
+      updates = '{delete_word(y, 20, 0)};
+      offsets = '{3};
+      train(alternate(z, y, 8), updates, offsets, "delete beside lookups of a neighbour");
+
+      hops = '{bank_hop(bank), bank_hop(bank)};
+      addresses = '{1, 2};
+      check_mirrors(hops, addresses, "order");
+      require("delete_miss", 3);
+    endtask
+
+    task test_allones();
+      int bank;
+      int bucket;
+      bit [31:0] k;
+      word_queue_t others;
+      int filler_bucket;
+      word_queue_t filler;
+      update_queue_t updates;
+      int_queue_t offsets;
+      bank = 5;
+      bucket = between(0, 200);
+      k = lpn_at(bank, bucket, ALL_ONES_KEY);
+      mark(7, STATE_SLC);
+      mark(9, STATE_RETAINED);
+      mark(511, STATE_SLC);
+
+      // Empty ways carry the all-ones key and must never match it
+      wait_quiet("all-ones setup");
+      void'(push_lookup(k));
+      void'(push_lookup(k));
+
+      // All-ones insert over a way holding the key
+      void'(push_update(insert_word(k, 7, 1)));
+      one_update_train(k, insert_word(k, 511, 3), "all-ones insert over a way");
+      check_bank_mirrors(bank, "all-ones moved");
+      one_update_train(k, delete_word(k, 511, 3), "delete of the all-ones entry");
+      void'(push_lookup(k));
+
+      // All-ones insert of a new key, then overwritten in the stash
+      one_update_train(k, insert_word(k, 511, 3), "all-ones insert of a new key");
+      one_update_train(k, insert_word(k, 9, 0), "overwrite of the all-ones entry");
+      check_bank_mirrors(bank, "all-ones overwritten in stash");
+      one_update_train(k, delete_word(k, 9, 0), "delete of the overwritten entry");
+
+      // The key in an upper way
+      others = lpns_in(bank, bucket, fresh_keys(bank, bucket, 6));
+      foreach (others[i])
+        void'(push_update(insert_word(others[i], 7, i % 4)));
+      void'(push_update(insert_word(k, 7, 2)));
+      wait_quiet("all-ones upper way");
+      if (model.find(bank, 8'(bucket), ALL_ONES_KEY) != 6)
+        fail("all-ones setup: key not in way 6");
+      one_update_train(k, insert_word(k, 511, 3), "all-ones insert over way 6");
+      one_update_train(k, delete_word(k, 511, 3), "delete leaves way 6 empty");
+
+      // Stash full: the all-ones insert is dropped and the way keeps its entry
+      filler_bucket = bucket + 1;
+      filler = lpns_in(bank, filler_bucket, fresh_keys(bank, filler_bucket, NUM_WAYS + STASH_ENTRIES - model.stash_used(bank)));
+      foreach (filler[i])
+        void'(push_update(insert_word(filler[i], 7, 0)));
+      void'(push_update(insert_word(k, 7, 3)));
+      wait_quiet("all-ones stash fill");
+      if (model.stash_used(bank) != STASH_ENTRIES)
+        fail("all-ones setup: stash not full");
+      one_update_train(k, insert_word(k, 511, 3), "all-ones insert with the stash full");
+      updates = '{insert_word(lpn_at(bank, bucket + 2, ALL_ONES_KEY), 511, 3)};
+      offsets = '{3};
+      train(alternate(lpn_at(bank, bucket + 2, ALL_ONES_KEY), k, 7), updates, offsets, "all-ones new key with the stash full");
+      check_bank_mirrors(bank, "all-ones dropped");
+      one_update_train(k, delete_word(k, 7, 3), "delete after the dropped insert");
+      require("insert_all_ones_moved", 2);
+      require("insert_all_ones_stash", 1);
+      require("insert_all_ones_dropped", 1);
+      require("insert_dropped", 1);
+      require("insert_overwrite_stash", 1);
+    endtask
+
+    task test_stash();
+      int bank;
+      int bucket;
+      int other_bucket;
+      word_queue_t keys;
+      word_queue_t lpns;
+      word_queue_t other;
+      int buffers[$];
+      int deleted[$];
+      bit [31:0] alias_lpn;
+      longint start;
+      bank = 6;
+      bucket = between(0, 250);
+      other_bucket = bucket + 1;
+      for (int b = 100; b < 116; b++)
+        mark(b, b % 3 == 0 ? STATE_RETAINED : STATE_SLC);
+      keys = fresh_keys(bank, bucket, 44);
+      lpns = lpns_in(bank, bucket, keys);
+      for (int i = 0; i < 44; i++)
+        buffers.push_back(100 + i % 16);
+
+      // Ways first, then the stash, each insert followed on the next edge by its lookup
+      wait_quiet("stash setup");
+      start = cycle + 2;
+      for (int i = 0; i < 40; i++) begin
+        void'(push_update(insert_word(lpns[i], buffers[i], i % 4), start + i));
+        void'(push_lookup(lpns[i], start + i + 1));
+      end
+      wait_quiet("stash fill");
+      if (model.stash_used(bank) != STASH_ENTRIES)
+        fail("stash fill: model stash not full");
+      check_bank_mirrors(bank, "stash full");
+
+      // One more is dropped
+      one_update_train(lpns[40], insert_word(lpns[40], buffers[40], 0), "insert with the stash full");
+      foreach (lpns[i])
+        void'(push_lookup(lpns[i]));
+      wait_quiet("stash lookups");
+      check_bank_mirrors(bank, "stash_full set");
+
+      // Deletes free stash entries, and inserts take the lowest free one
+      deleted = '{10, 15, 20, 30, 39};
+      foreach (deleted[i])
+        one_update_train(lpns[deleted[i]], delete_word(lpns[deleted[i]], buffers[deleted[i]], deleted[i] % 4), "stash delete");
+      check_bank_mirrors(bank, "stash after deletes");
+      one_update_train(lpns[40], insert_word(lpns[40], buffers[40], 1), "insert into a freed stash entry");
+      one_update_train(lpns[12], insert_word(lpns[12], 115, 3), "stash overwrite");
+      one_update_train(lpns[12], delete_word(lpns[12], 115, 2), "stash delete with the wrong page");
+
+      // A freed way is used before the stash
+      one_update_train(lpns[3], delete_word(lpns[3], buffers[3], 3), "way delete");
+      one_update_train(lpns[41], insert_word(lpns[41], buffers[41], 1), "insert into the freed way");
+      check_bank_mirrors(bank, "way preferred to stash");
+
+      // Another bucket shares the stash
+      other = lpns_in(bank, other_bucket, fresh_keys(bank, other_bucket, 10));
+      foreach (other[i])
+        void'(push_update(insert_word(other[i], 101, i % 4)));
+      alias_lpn = lpn_at(bank, other_bucket, keys[25][20:0]);
+      foreach (other[i])
+        void'(push_lookup(other[i]));
+      void'(push_lookup(alias_lpn));
+      void'(push_lookup(lpns[25]));
+      wait_quiet("second bucket");
+      check_bank_mirrors(bank, "stash shared by two buckets");
+
+      // Empty everything again
+      start = cycle + 2;
+      for (int i = 0; i < 44; i++) begin
+        int place;
+        place = model.find(bank, 8'(bucket), keys[i][20:0]);
+        if (place >= 0) begin
+          bit [31:0] word;
+          word = model.word_at(bank, 8'(bucket), place);
+          void'(push_update(delete_word(lpns[i], word[10:2], word[1:0])));
+          void'(push_lookup(lpns[i], start + i));
+        end
+      end
+      foreach (other[i])
+        void'(push_update(delete_word(other[i], 101, i % 4)));
+      wait_quiet("stash empty");
+      foreach (lpns[i])
+        void'(push_lookup(lpns[i]));
+      wait_quiet("stash empty lookups");
+      check_all_mirrors("stash end");
+      require("lookup_hit_stash", 60);
+      require("insert_stash", 34);
+      require("insert_dropped", 1);
+      require("delete_stash", 20);
+    endtask
+
+    task test_counts();
+      int bank;
+      bit [31:0] page;
+      bit [31:0] hot_page;
+      int hot_bank;
+      longint start;
+      longint stall_start;
+      int zero_bank;
+      auto_read_complete = 1'b0;
+      page = rand32();
+      bank = model.bank_of(page);
+      mark(40, STATE_RETAINED);
+      void'(push_update(insert_word(page, 40, 2)));
+      wait_quiet("counts setup");
+
+      // Back-to-back increments
+      start = cycle + 2;
+      for (int i = 0; i < 20; i++)
+        void'(push_lookup(page, start + i));
+      wait_quiet("back-to-back increments");
+      if (model.count[bank][40] != 20)
+        fail("counts: twenty increments not seen by the model");
+
+      // Increment and decrement of one buffer on the same edges, every offset inside the bank
+      start = cycle + 2;
+      for (int i = 0; i < 30; i++) begin
+        void'(push_lookup(page, start + i));
+        if (retained_reads.size() != 0) begin
+          read_item_t read;
+          read = retained_reads.pop_front();
+          void'(push_read_complete(read.bank, read.buffer, start + i));
+        end
+      end
+      while (lookup_queue.size() != 0 || ports.lkup_req_valid) begin
+        step();
+        if (retained_reads.size() != 0 && read_queue.size() == 0 && !ports.rdc_valid) begin
+          read_item_t read;
+          read = retained_reads.pop_front();
+          void'(push_read_complete(read.bank, read.buffer));
+        end
+      end
+      step(16);
+
+      // Back-to-back decrements until nothing is held
+      take_reads(retained_reads.size(), 1, "back-to-back decrements");
+      wait_quiet("decrements");
+      if (model.count[bank][40] != 0)
+        fail("counts: reads left over after the decrements");
+      mark(40, STATE_DONE);
+      void'(push_release(40));
+      wait_quiet("release after counts");
+      check_all_mirrors("no decrement of zero yet");
+
+      // Decrement of a zero count
+      zero_bank = (bank + 3) % NUM_BANKS;
+      void'(push_read_complete(zero_bank, 41));
+      wait_quiet("decrement of zero");
+      check_bank_mirrors(zero_bank, "dec_zero set");
+
+      // A hot retained page read every cycle with slow read completes
+      hot_page = rand32();
+      hot_bank = model.bank_of(hot_page);
+      mark(42, STATE_RETAINED);
+      void'(push_update(insert_word(hot_page, 42, 1)));
+      wait_quiet("hot page setup");
+      lookup_list = '{hot_page};
+      lookup_source = SOURCE_LIST;
+      start = cycle;
+      stall_start = 0;
+      while (cycle - start < 1200 && (stall_start == 0 || cycle - stall_start < 150)) begin
+        step();
+        if (stall_start == 0 && model.max_count >= COUNT_STALL)
+          stall_start = cycle;
+        if (cycle % 4 == 0)
+          complete_one_read();
+      end
+      if (stall_start == 0)
+        fail("hot page: count never reached the stall level");
+
+      // The release is asked for while the count is high, and lookups of the page go on
+      mark(42, STATE_DONE);
+      void'(push_release(42));
+      start = cycle;
+      while (cycle - start < 100) begin
+        step();
+        if (cycle % 4 == 0)
+          complete_one_read();
+      end
+      lookup_source = SOURCE_NONE;
+      if (model.max_count < COUNT_STALL || model.max_count > COUNT_MAX)
+        fail($sformatf("hot page count peaked at %0d, the stall must hold it between %0d and %0d",
+                       model.max_count, COUNT_STALL, COUNT_MAX));
+      figure("peak_count", $sformatf("%0d", model.max_count));
+      step(20);
+      take_reads(retained_reads.size(), 2, "hot page reads");
+      wait_quiet("hot page release");
+      check_all_mirrors("counts end");
+      require("decrement_of_zero", 1);
+    endtask
+
+    task test_release();
+      bit [31:0] lpn;
+      bit [31:0] lpns[3];
+      int banks[3];
+      longint start;
+
+      // Release with reads outstanding
+      auto_read_complete = 1'b0;
+      lpn = rand32();
+      mark(60, STATE_RETAINED);
+      void'(push_update(insert_word(lpn, 60, 0)));
+      wait_quiet("release setup");
+      repeat (6) void'(push_lookup(lpn));
+      wait_quiet("reads outstanding");
+      mark(60, STATE_DONE);
+      void'(push_release(60));
+      step(60);
+      take_reads(6, 10, "release with reads");
+      wait_quiet("release with reads");
+
+      // Release before its state update
+      mark(61, STATE_RETAINED);
+      wait_quiet("early release setup");
+      void'(push_release(61));
+      step(100);
+      if (!release_pending)
+        fail("release of a retained buffer did not wait");
+      mark(61, STATE_SLC);
+      wait_quiet("early release");
+
+      // State update and release accepted on one edge
+      mark(62, STATE_RETAINED);
+      wait_quiet("same-edge release setup");
+      void'(push_update(state_word(62, STATE_DONE, 30'(rand32())), cycle + 3));
+      void'(push_release(62, cycle + 3));
+      wait_quiet("same-edge release");
+
+      // Releases to different buffers back to back
+      for (int b = 63; b < 71; b++)
+        mark(b, b % 2 == 0 ? STATE_DONE : STATE_EMPTY);
+      for (int b = 63; b < 71; b++)
+        void'(push_release(b));
+      wait_quiet("back-to-back releases");
+
+      // Reads held at both ends of the chain
+      mark(72, STATE_RETAINED);
+      for (int i = 0; i < 3; i++) begin
+        do lpns[i] = rand32();
+        while (model.bank_of(lpns[i]) != (i == 0 ? 3 : i == 1 ? 0 : 7));
+        banks[i] = model.bank_of(lpns[i]);
+        void'(push_update(insert_word(lpns[i], 72, i)));
+      end
+      wait_quiet("chain setup");
+      for (int i = 0; i < 3; i++)
+        repeat (2) void'(push_lookup(lpns[i]));
+      wait_quiet("chain reads");
+      mark(72, STATE_SLC);
+      void'(push_release(72));
+      step(40);
+      for (int i = 2; i >= 0; i--)
+        take_reads(2, 15, "chain reads");
+      wait_quiet("chain release");
+
+      // Lookups of the buffer go on across its state change
+      auto_read_complete = 1'b1;
+      read_delay_min = 5;
+      read_delay_max = 30;
+      mark(73, STATE_RETAINED);
+      lpn = rand32();
+      void'(push_update(insert_word(lpn, 73, 3)));
+      wait_quiet("lookups across the mark");
+      start = cycle + 2;
+      for (int i = 0; i < 40; i++)
+        void'(push_lookup(lpn, start + i));
+      void'(push_update(state_word(73, STATE_DONE, 30'(rand32())), start + 20));
+      void'(push_release(73, start + 21));
+      wait_quiet("release across the mark");
+      if (grants_seen != 13)
+        fail($sformatf("release test saw %0d grants, 13 expected", grants_seen));
+    endtask
+
+    task test_hotbank();
+      longint window_start;
+      longint lookups_start;
+      longint updates_start;
+      int window;
+      window = 2500;
+      build_pool(640);
+      for (int b = 0; b < 64; b++)
+        mark(b, pick_state());
+      lookup_list.delete();
+      while (lookup_list.size() < 64) begin
+        bit [31:0] lpn;
+        lpn = rand32();
+        if (model.bank_of(lpn) == 0) begin
+          lookup_list.push_back(lpn);
+          void'(push_update(insert_word(lpn, below(16), below(4))));
+        end
+      end
+      wait_quiet("hot bank setup");
+      lookup_source = SOURCE_LIST;
+      update_source = SOURCE_POOL;
+      step(300);
+
+      window_start = cycle;
+      lookups_start = lookups_accepted;
+      updates_start = updates_accepted;
+      for (int p = 0; p < 4; p++)
+        low_run_max[p] = 0;
+      while (cycle < window_start + window) begin
+        step();
+        if (cycle % 200 == 0)
+          maybe_release();
+      end
+      figure("hot_lookups_per_cycle", ratio(lookups_accepted - lookups_start, window));
+      figure("hot_updates_per_cycle", ratio(updates_accepted - updates_start, window));
+      figure("hot_update_stall_cycles", $sformatf("%0d", low_run_max[PORT_UPDATE]));
+      if ((updates_accepted - updates_start) * 10 < window * 9)
+        fail($sformatf("update port took %0d updates in %0d cycles under one hot bank, below 0.9 per cycle",
+                       updates_accepted - updates_start, window));
+      lookup_source = SOURCE_NONE;
+      update_source = SOURCE_NONE;
+      wait_idle("hot bank");
+      check_all_mirrors("hot bank");
+      require("lookup_retained", 100);
+      require("decrement", 100);
+      if (grants_seen < 5)
+        fail($sformatf("hot bank run granted only %0d releases", grants_seen));
+    endtask
+
+    task test_credits();
+      word_queue_t lpns;
+      word_queue_t held;
+      read_item_t reads_90[$];
+      longint low_start;
+      bit [31:0] lpn;
+      int bank;
+      longint start;
+
+      // Back-to-back inserts to one bank
+      bank = 4;
+      mark(80, STATE_SLC);
+      mark(81, STATE_RETAINED);
+      while (lpns.size() < 160) begin
+        lpn = rand32();
+        if (model.bank_of(lpn) == bank)
+          lpns.push_back(lpn);
+      end
+      wait_quiet("credits setup");
+      low_start = low_cycles[PORT_UPDATE];
+      for (int i = 0; i < 80; i++)
+        void'(push_update(insert_word(lpns[i], 80, i % 4)));
+      wait_quiet("inserts to one bank");
+      if (low_cycles[PORT_UPDATE] == low_start)
+        fail("upd_ready never fell under back-to-back inserts to one bank");
+
+      // The same with every lookup going to that bank
+      low_start = low_cycles[PORT_UPDATE];
+      lookup_list = lpns;
+      lookup_source = SOURCE_LIST;
+      for (int i = 80; i < 160; i++)
+        void'(push_update(insert_word(lpns[i], i % 2 == 0 ? 80 : 81, i % 4)));
+      while (update_queue.size() != 0 || ports.upd_valid)
+        step();
+      lookup_source = SOURCE_NONE;
+      wait_quiet("inserts to a hot bank");
+      if (low_cycles[PORT_UPDATE] == low_start)
+        fail("upd_ready never fell under inserts to a hot bank");
+      foreach (lpns[i])
+        void'(push_lookup(lpns[i]));
+      wait_quiet("credits lookups");
+
+      // Read completes to one bank for one count word while its lookups increment another
+      auto_read_complete = 1'b0;
+      mark(90, STATE_RETAINED);
+      held.delete();
+      while (held.size() < 20) begin
+        lpn = rand32();
+        if (model.bank_of(lpn) == bank) begin
+          held.push_back(lpn);
+          void'(push_update(insert_word(lpn, 90, 0)));
+        end
+      end
+      wait_quiet("held reads setup");
+      for (int i = 0; i < 120; i++)
+        void'(push_lookup(held[i % 20]));
+      wait_quiet("held reads");
+      reads_90 = retained_reads;
+      retained_reads.delete();
+
+      low_start = low_cycles[PORT_READ_COMPLETE];
+      lookup_list.delete();
+      for (int i = 81; i < 160; i += 2)
+        lookup_list.push_back(lpns[i]);
+      lookup_source = SOURCE_LIST;
+      start = cycle;
+      while (cycle - start < 200) begin
+        step();
+        if (reads_90.size() != 0 && read_queue.size() < 2) begin
+          read_item_t read;
+          read = reads_90.pop_front();
+          void'(push_read_complete(read.bank, read.buffer));
+        end
+      end
+      lookup_source = SOURCE_NONE;
+      while (read_queue.size() != 0 || ports.rdc_valid)
+        step();
+      if (low_cycles[PORT_READ_COMPLETE] == low_start)
+        fail("rdc_ready never fell under read completes to one hot bank");
+      foreach (reads_90[i])
+        retained_reads.push_back(reads_90[i]);
+      step(20);
+      take_reads(retained_reads.size(), 1, "read completes to one bank");
+      wait_quiet("read completes to one bank");
+      mark(81, STATE_DONE);
+      mark(90, STATE_DONE);
+      void'(push_release(81));
+      void'(push_release(90));
+      wait_quiet("credits release");
+      check_bank_mirrors(bank, "credits");
+    endtask
+
+    task test_core_reset();
+      bit [31:0] seed;
+      int stale_banks;
+
+      // Seed from the ring, taken at a core reset without traffic
+      seed = rand32();
+      write_seed(seed);
+      core_reset();
+      read_seed();
+
+      build_pool(160);
+      buffer_high = 31;
+      for (int b = 0; b <= 31; b++)
+        mark(b, b % 4 == 3 ? STATE_SLC : STATE_RETAINED);
+      foreach (pool[i])
+        void'(push_update(insert_word(pool[i], i % 32, i % 4)));
+      wait_quiet("core reset preload");
+      read_delay_min = 20;
+      read_delay_max = 80;
+      pool_lookup_pct = 100;
+      lookup_source = SOURCE_POOL;
+      update_source = SOURCE_POOL;
+      step(300);
+
+      // Reset mid-traffic, with every port offering through it
+      if (read_queue.size() < 10)
+        fail($sformatf("core reset: only %0d read completes outstanding", read_queue.size()));
+      void'(push_release(100));
+      core_reset(9);
+      foreach (first_offered[p])
+        if (!first_offered[p])
+          fail($sformatf("core reset: port %0d had no request in its first ready cycle", p));
+      for (int b = 0; b <= 31; b++)
+        mark(b, b % 4 == 3 ? STATE_SLC : STATE_RETAINED);
+      step(400);
+
+      // A second reset while the clear of the first is still running
+      #(period_ns * 0.2);
+      ports.rst_n = 1'b0;
+      step(3);
+      #(period_ns * 0.45);
+      ports.rst_n = 1'b1;
+      step(120);
+      if (!in_reset)
+        fail("core reset: ports up within 120 cycles of the release");
+      #(period_ns * 0.3);
+      ports.rst_n = 1'b0;
+      step(2);
+      #(period_ns * 0.5);
+      ports.rst_n = 1'b1;
+      wait_ports_up();
+      for (int b = 0; b <= 31; b++)
+        mark(b, b % 4 == 3 ? STATE_SLC : STATE_RETAINED);
+      read_delay_min = 2;
+      read_delay_max = 10;
+      step(300);
+      lookup_source = SOURCE_NONE;
+      update_source = SOURCE_NONE;
+      wait_idle("core reset");
+      stale_banks = 0;
+      for (int b = 0; b < NUM_BANKS; b++)
+        stale_banks += model.dec_zero[b];
+      if (stale_banks == 0)
+        fail("core reset: no read complete arrived for a count the reset cleared");
+      check_all_mirrors("after core resets");
+      read_seed();
+      require("decrement_of_zero", 1);
+      if (resets_seen < 5)
+        fail("core reset: fewer resets than planned");
+    endtask
+
+    task test_ring();
+      bit [7:0] value;
+      bit [31:0] seed;
+      int ids[$];
+      int_queue_t hops;
+      int_queue_t addresses;
+
+      // Every node and register, served bit and hop count
+      read_seed();
+      for (int hop = 0; hop < 16; hop++)
+        for (int address = 0; address < 6; address++)
+          ids.push_back(ring_issue(1'b0, hop, address, 8'(rand32())));
+      ids.push_back(ring_issue(1'b0, 0, 200, 8'h5A));
+      ids.push_back(ring_issue(1'b0, 3, 77, 8'hA5));
+      foreach (ids[i])
+        ring_wait(ids[i], value);
+      ring_write(0, 4, 8'hFF);
+      ring_write(bank_hop(1), 0, 8'hFF);
+      ring_write(bank_hop(6), 9, 8'h3C);
+      ring_write(12, 1, 8'h77);
+      check_all_mirrors("ring after writes to read-only registers");
+
+      seed = rand32();
+      write_seed(seed);
+      read_seed();
+
+      // A seed written mid-traffic changes nothing until the next core reset
+      build_pool(300);
+      for (int b = 0; b < 64; b++)
+        mark(b, pick_state());
+      lookup_source = SOURCE_POOL;
+      update_source = SOURCE_POOL;
+      reserved_pct = 2;
+      step(300);
+      seed = rand32();
+      write_seed(seed);
+      read_seed();
+      step(200);
+      lookup_source = SOURCE_NONE;
+      update_source = SOURCE_NONE;
+      wait_idle("seed mid-traffic");
+      check_all_mirrors("seed mid-traffic");
+      core_reset();
+      foreach (pool[i])
+        void'(push_lookup(pool[i]));
+      wait_idle("entries gone after reset");
+      for (int b = 0; b < 64; b++)
+        mark(b, pick_state());
+      lookup_source = SOURCE_POOL;
+      update_source = SOURCE_POOL;
+      step(300);
+
+      // Ring reset mid-traffic: the core keeps its seed
+      ring_reset();
+      read_seed();
+      step(200);
+      lookup_source = SOURCE_NONE;
+      update_source = SOURCE_NONE;
+      wait_idle("ring reset");
+      hops = '{0, bank_hop(2), bank_hop(5)};
+      addresses = '{4, 1, 2};
+      check_mirrors(hops, addresses, "after ring reset");
+      core_reset();
+      for (int b = 0; b < 64; b++)
+        mark(b, pick_state());
+      lookup_source = SOURCE_POOL;
+      update_source = SOURCE_POOL;
+      step(200);
+      lookup_source = SOURCE_NONE;
+      update_source = SOURCE_NONE;
+      wait_idle("ring end");
+      check_all_mirrors("ring end");
+      require("reserved_op", 1);
+    endtask
+
+    task test_descriptor();
+      bit [31:0] a;
+      bit [31:0] b;
+      bit [31:0] c;
+      bit [31:0] d;
+      update_queue_t updates;
+      int_queue_t offsets;
+      longint start;
+      a = rand32();
+      b = rand32();
+      c = rand32();
+      d = rand32();
+      mark(4, STATE_SLC);
+      mark(5, STATE_SLC);
+      mark(510, STATE_RETAINED);
+      mark(511, STATE_SLC);
+      void'(push_update(insert_word(a, 5, 1)));
+      void'(push_update(insert_word(b, 4, 2)));
+      void'(push_update(insert_word(c, 510, 0)));
+      void'(push_update(insert_word(d, 511, 3)));
+
+      // A write to one descriptor of a word beside reads of the other, every offset
+      one_update_train(a, state_word(4, STATE_SLC, 30'(rand32())), "buffer 4 written, buffer 5 read");
+      one_update_train(b, state_word(5, STATE_SLC, 30'(rand32())), "buffer 5 written, buffer 4 read");
+      one_update_train(b, state_word(4, STATE_RETAINED, 30'(rand32())), "buffer 4 written and read");
+      one_update_train(c, state_word(511, STATE_DONE, 30'(rand32())), "buffer 511 written, buffer 510 read");
+      one_update_train(d, state_word(510, STATE_SLC, 30'(rand32())), "buffer 510 written, buffer 511 read");
+      updates = '{state_word(4, STATE_SLC, 30'(rand32())), state_word(5, STATE_RETAINED, 30'(rand32()))};
+      offsets = '{3, 4};
+      train(alternate(a, b, 9), updates, offsets, "both halves of one word");
+
+      // A state update every cycle to one word while lookups read it
+      start = cycle + 2;
+      for (int i = 0; i < 200; i++) begin
+        void'(push_update(state_word(4 + i % 2, i % 5 == 0 ? STATE_RETAINED : i % 5 == 1 ? STATE_DONE : STATE_SLC,
+                                     30'(rand32())), start + i));
+        void'(push_lookup(i % 3 == 0 ? b : a, start + i));
+      end
+      wait_quiet("descriptor word every cycle");
+
+      // Lookups across both words with the state of each buffer cycling
+      start = cycle + 2;
+      for (int i = 0; i < 200; i++) begin
+        void'(push_update(state_word(i % 2 == 0 ? 510 : 511, pick_state(), 30'(rand32())), start + i));
+        void'(push_lookup(i % 2 == 0 ? c : d, start + i));
+      end
+      wait_quiet("descriptor second word");
+      require("lookup_retained", 40);
+      require("lookup_slc", 100);
+      require("lookup_idle_buffer", 20);
+    endtask
+
+    task test_random();
+      int bank;
+      word_queue_t keys;
+      bit [7:0] value;
+      int action;
+      build_pool(200);
+      bank = below(NUM_BANKS);
+      for (int r = 0; r < 5; r++) begin
+        keys = fresh_keys(bank, 40 + r, 14);
+        foreach (keys[i])
+          pool.push_back(lpn_at(bank, 40 + r, keys[i][20:0]));
+      end
+      buffer_high = 39;
+      for (int b = 0; b <= 39; b++)
+        mark(b, pick_state());
+
+      for (int phase = 0; phase < 5; phase++) begin
+        lookup_offer_pct = between(40, 100);
+        update_offer_pct = between(30, 100);
+        insert_pct = between(40, 60);
+        delete_pct = between(15, 35);
+        reserved_pct = below(3);
+        read_delay_min = 1;
+        read_delay_max = between(4, 60);
+        lookup_source = SOURCE_POOL;
+        update_source = SOURCE_POOL;
+        repeat (600) begin
+          step();
+          if (percent(2))
+            maybe_release();
+          if (percent(1) && ring_tx.size() == 0)
+            ring_read(below(9), below(4), value);
+        end
+        action = below(4);
+        if (action == 1) begin
+          if (percent(50))
+            write_seed(rand32());
+          core_reset(between(1, 12));
+          for (int b = 0; b <= 39; b++)
+            mark(b, pick_state());
+        end else if (action == 2) begin
+          ring_reset();
+        end else if (action == 3) begin
+          lookup_source = SOURCE_NONE;
+          update_source = SOURCE_NONE;
+          wait_idle("random quiet point");
+          check_bank_mirrors(bank, "random quiet point");
+        end
+      end
+      lookup_source = SOURCE_NONE;
+      update_source = SOURCE_NONE;
+      wait_idle("random end");
+      check_all_mirrors("random end");
+      read_seed();
+    endtask
+
+    // Summary and verdict
+    task finish_run();
+      string names[$];
+      step(2);
+      if (expect_queue.size() != 0)
+        fail($sformatf("%0d lookups still without a result at the end", expect_queue.size()));
+      figures.push_back($sformatf("FIGURE cycles %0d", cycle));
+      if (responses_seen != 0 && min_latency != max_latency)
+        fail($sformatf("lookup latency varied from %0d to %0d cycles", min_latency, max_latency));
+      $display("lookups %0d, results %0d, updates %0d, read completes %0d, releases %0d, grants %0d, core resets %0d",
+               lookups_accepted, responses_seen, updates_accepted, reads_accepted, releases_accepted, grants_seen, resets_seen);
+      $display("ready low cycles: lookup %0d, update %0d, read complete %0d, release %0d; longest release wait %0d",
+               low_cycles[0], low_cycles[1], low_cycles[2], low_cycles[3], max_release_wait);
+      foreach (model.events[name])
+        names.push_back($sformatf("%s %0d", name, model.events[name]));
+      foreach (names[i])
+        $display("  %s", names[i]);
+      foreach (figures[i])
+        $display("%s", figures[i]);
+      finished = 1'b1;
+      if (errors == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL %0d errors, first: %s", errors, first_error);
+      $finish;
+    endtask
+
+    function new(virtual rru_bench_if ports);
+      this.ports = ports;
+      model = new();
+      for (int p = 0; p < 4; p++) begin
+        port_up[p] = 1'b0;
+        first_ready[p] = 0;
+        first_offered[p] = 1'b0;
+        low_run[p] = 0;
+        low_run_max[p] = 0;
+        low_cycles[p] = 0;
+      end
+    endfunction
+
+    function void configure();
+      void'($value$plusargs("period_ns=%f", period_ns));
+      void'($value$plusargs("test=%s", test_name));
+      void'($value$plusargs("seed=%d", run_seed));
+      rng_state = (64'(run_seed) + 64'd1) * 64'h9E37_79B9_7F4A_7C15;
+      $display("test %s seed %0d clock %f ns", test_name, run_seed, period_ns);
+    endfunction
+
+    task run();
+      power_on();
+      case (test_name)
+        "workload": test_workload();
+        "order": test_order();
+        "allones": test_allones();
+        "stash": test_stash();
+        "counts": test_counts();
+        "release": test_release();
+        "hotbank": test_hotbank();
+        "credits": test_credits();
+        "core_reset": test_core_reset();
+        "ring": test_ring();
+        "descriptor": test_descriptor();
+        "random": test_random();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+      finish_run();
+    endtask
+
+    function void watchdog_expired();
+      fail($sformatf("watchdog: run still going after %0d cycles", WATCHDOG_CYCLES));
+      finished = 1'b1;
+      $display("BENCH FAIL watchdog after %0d cycles, first error: %s", WATCHDOG_CYCLES, first_error);
+      $finish;
+    endfunction
+
+  endclass
+
+endpackage
