@@ -148,7 +148,7 @@ module rru_bank #(
     logic        queue_crowded;
     logic        fold_insert;
     logic [10:0] fold_insert_entry;
-    logic        fold_insert_killed;
+    logic        fold_insert_first;
     logic [7:0]  fold_delete;
     logic [87:0] fold_delete_entries;
 
@@ -180,7 +180,7 @@ module rru_bank #(
         .lookup_key          (lookup_key),
         .fold_insert         (fold_insert),
         .fold_insert_entry   (fold_insert_entry),
-        .fold_insert_killed  (fold_insert_killed),
+        .fold_insert_first   (fold_insert_first),
         .fold_delete         (fold_delete),
         .fold_delete_entries (fold_delete_entries)
     );
@@ -225,11 +225,13 @@ module rru_bank #(
     logic                     compare_hit;
     logic [STASH_ENTRIES-1:0] compare_select;
     logic [10:0]              compare_entry;
+    logic                     compare_free;
 
     always_ff @(posedge clk) begin
         compare_hit <= stash_hit;
         compare_select <= stash_hit_select;
         compare_entry <= stash_hit_entry;
+        compare_free <= stash_free;
     end
 
     // Operation read and apply
@@ -350,6 +352,7 @@ module rru_bank #(
     logic [20:0] match_key;
     logic        stage5_stash_hit;
     logic [10:0] stage5_stash_entry;
+    logic        stage5_stash_free;
 
     always_ff @(posedge clk) begin
         if (!core_reset_n) begin
@@ -366,6 +369,7 @@ module rru_bank #(
         match_key <= read_op_valid ? read_op_entry[31:11] : stage4_key;
         stage5_stash_hit <= compare_hit;
         stage5_stash_entry <= compare_entry;
+        stage5_stash_free <= compare_free;
     end
 
     // Eight-way compare, for lookups and for the operation being applied
@@ -429,9 +433,16 @@ module rru_bank #(
     end
 
     // Stored entry and fold
+    // A queued insert with nothing pending ahead of it meets exactly the
+    // bucket and stash that this lookup sees, so a drop by a full stash is
+    // known here. With other operations ahead, the insert counts as stored.
     logic        stored_found;
     logic [10:0] stored_entry;
     logic [1:0]  stored_pending;
+    logic        insert_all_ones;
+    logic        all_ones_dropped;
+    logic        insert_dropped;
+    logic        insert_kept;
     logic [10:0] lookup_entry;
     logic        lookup_read;
     logic [1:0]  lookup_pending;
@@ -452,8 +463,15 @@ module rru_bank #(
             stored_pending = '0;
         end
         stored_found = |half_hit || stage5_stash_hit;
+
+        insert_all_ones = &match_key && &fold_insert_entry;
+        all_ones_dropped = fold_insert_first && insert_all_ones && !stage5_stash_hit && !stage5_stash_free;
+        insert_dropped = all_ones_dropped || fold_insert_first && !insert_all_ones
+            && !stored_found && !(|empty) && !stage5_stash_free;
+        insert_kept = fold_insert && !insert_dropped;
+
         lookup_read = stage5_valid && (fold_insert || stored_found);
-        if (fold_insert) begin
+        if (fold_insert && !all_ones_dropped) begin
             lookup_entry = fold_insert_entry;
             lookup_pending[0] = fold_insert_entry[10:3] == pending_words[7:0];
             lookup_pending[1] = fold_insert_entry[10:3] == pending_words[15:8];
@@ -522,9 +540,9 @@ module rru_bank #(
     end
 
     always_ff @(posedge clk) begin
-        stage6_found <= fold_insert ? !fold_insert_killed : stored_found;
+        stage6_found <= insert_kept || stored_found;
         stage6_entry <= lookup_entry;
-        stage6_delete <= fold_insert ? 8'd0 : fold_delete;
+        stage6_delete <= fold_delete;
         stage6_delete_entries <= fold_delete_entries;
     end
 

@@ -36,7 +36,7 @@ module rru_bank_queue (
     input  logic [20:0]  lookup_key,
     output logic         fold_insert,
     output logic [10:0]  fold_insert_entry,
-    output logic         fold_insert_killed,
+    output logic         fold_insert_first,
     output logic [7:0]   fold_delete,
     output logic [87:0]  fold_delete_entries
 );
@@ -160,44 +160,43 @@ module rru_bank_queue (
     assign candidate_entry = first_ready ? {key[0], entry[0]} : {key[1], entry[1]};
 
     // Lookup snapshot, stage 4
+    // An operation marked done has landed in the bucket and the stash, so the
+    // lookup finds its effect there and leaves it out of the fold.
     logic [DEPTH-1:0] snapshot_insert;
     logic [DEPTH-1:0] snapshot_delete;
+    logic [DEPTH-1:0] snapshot_pending;
     logic [10:0]      snapshot_entry [DEPTH];
 
     always_ff @(posedge clk) begin
         for (int index = 0; index < DEPTH; index++) begin
-            snapshot_insert[index] <= valid[index] && !is_delete[index]
+            snapshot_insert[index] <= valid[index] && !done[index] && !is_delete[index]
                 && bucket[index] == lookup_bucket && key[index] == lookup_key;
-            snapshot_delete[index] <= valid[index] && is_delete[index]
+            snapshot_delete[index] <= valid[index] && !done[index] && is_delete[index]
                 && bucket[index] == lookup_bucket && key[index] == lookup_key;
+            snapshot_pending[index] <= valid[index] && !done[index];
             snapshot_entry[index] <= entry[index];
         end
     end
 
     // Fold, stage 5
-    // Only the youngest insert and the deletes after it decide the outcome
-    // when the snapshot holds an insert. Without one, every delete is kept so
-    // that the stored entry can be checked against them at stage 6. A queued
-    // insert counts as stored: if a full stash drops it later, the lookups of
-    // its key in the cycles before that still see it.
+    // The youngest insert decides the entry, and only the deletes after it can
+    // remove it again (or, without an insert, remove the stored entry). When
+    // nothing else is pending ahead of that insert, the lookup itself can tell
+    // whether a full stash will drop it, so the first flag is passed on.
     logic [DEPTH-1:0] youngest_insert;
     logic [DEPTH-1:0] after_inserts;
     logic [10:0]      insert_entry;
-    logic             insert_killed;
+    logic             insert_first;
 
     always_comb begin
         insert_entry = '0;
-        insert_killed = 1'b0;
+        insert_first = 1'b0;
         for (int index = 0; index < DEPTH; index++) begin
             after_inserts[index] = (snapshot_insert >> index) == '0;
             youngest_insert[index] = snapshot_insert[index] && (snapshot_insert >> index) == DEPTH'(1);
             if (youngest_insert[index]) begin
                 insert_entry = insert_entry | snapshot_entry[index];
-            end
-        end
-        for (int index = 0; index < DEPTH; index++) begin
-            if (snapshot_delete[index] && after_inserts[index] && snapshot_entry[index] == insert_entry) begin
-                insert_killed = 1'b1;
+                insert_first = (snapshot_pending & ((DEPTH'(1) << index) - DEPTH'(1))) == '0;
             end
         end
     end
@@ -205,8 +204,8 @@ module rru_bank_queue (
     always_ff @(posedge clk) begin
         fold_insert <= |snapshot_insert;
         fold_insert_entry <= insert_entry;
-        fold_insert_killed <= insert_killed;
-        fold_delete <= snapshot_delete;
+        fold_insert_first <= insert_first;
+        fold_delete <= snapshot_delete & after_inserts;
         for (int index = 0; index < DEPTH; index++) begin
             fold_delete_entries[11*index +: 11] <= snapshot_entry[index];
         end
