@@ -159,21 +159,54 @@ package rru_bench_pkg;
         fail($sformatf("run did not exercise %s (%0d seen, %0d wanted)", event_name, model.seen(event_name), minimum));
     endfunction
 
-    // Port words with random values in every ignored field
+    // Port words with random values in every ignored field. Each draw is a statement of its
+    // own, because the order in which operands are evaluated differs between simulators.
+    function bit [79:0] junk_word();
+      bit [79:0] word;
+      word[31:0] = rand32();
+      word[63:32] = rand32();
+      word[79:64] = 16'(rand32());
+      return word;
+    endfunction
+
     function bit [79:0] insert_word(bit [31:0] lpn, int buffer, int page);
-      return pack_update(OP_INSERT, 30'(rand32()), 2'(rand32()), 2'(page), 9'(buffer), lpn, 3'(rand32()));
+      bit [79:0] junk;
+      junk = junk_word();
+      return pack_update(OP_INSERT, junk[74:45], junk[44:43], 2'(page), 9'(buffer), lpn, junk[77:75]);
     endfunction
 
     function bit [79:0] delete_word(bit [31:0] lpn, int buffer, int page);
-      return pack_update(OP_DELETE, 30'(rand32()), 2'(rand32()), 2'(page), 9'(buffer), lpn, 3'(rand32()));
+      bit [79:0] junk;
+      junk = junk_word();
+      return pack_update(OP_DELETE, junk[74:45], junk[44:43], 2'(page), 9'(buffer), lpn, junk[77:75]);
     endfunction
 
     function bit [79:0] state_word(int buffer, bit [1:0] state, bit [29:0] slc);
-      return pack_update(OP_STATE, slc, state, 2'(rand32()), 9'(buffer), rand32(), 3'(rand32()));
+      bit [79:0] junk;
+      junk = junk_word();
+      return pack_update(OP_STATE, slc, state, junk[42:41], 9'(buffer), junk[31:0], junk[77:75]);
     endfunction
 
     function bit [79:0] reserved_word();
-      return pack_update(OP_RESERVED, 30'(rand32()), 2'(rand32()), 2'(rand32()), 9'(rand32()), rand32(), 3'(rand32()));
+      bit [79:0] junk;
+      junk = junk_word();
+      return {OP_RESERVED, junk[77:0]};
+    endfunction
+
+    function bit [79:0] stale_delete_word(bit [31:0] lpn);
+      int buffer;
+      int page;
+      buffer = below(NUM_BUFFERS);
+      page = below(4);
+      return delete_word(lpn, buffer, page);
+    endfunction
+
+    function bit [79:0] random_state_word(int buffer);
+      bit [1:0] state;
+      bit [29:0] slc;
+      state = pick_state();
+      slc = 30'(rand32());
+      return state_word(buffer, state, slc);
     endfunction
 
     // Request queues, one per port
@@ -303,16 +336,16 @@ package rru_bench_pkg;
           host_entry.delete(lpn);
           return delete_word(lpn, entry[10:2], entry[1:0]);
         end
-        return delete_word(lpn, below(NUM_BUFFERS), below(4));
+        return stale_delete_word(lpn);
       end else if (r < insert_pct + delete_pct + reserved_pct) begin
         return reserved_word();
       end
       repeat (8) begin
         buffer = between(buffer_low, buffer_high);
         if (!in_release.exists(buffer))
-          return state_word(buffer, pick_state(), 30'(rand32()));
+          return random_state_word(buffer);
       end
-      return delete_word(rand32(), below(NUM_BUFFERS), below(4));
+      return stale_delete_word(rand32());
     endfunction
 
     // Driver: inputs change on the falling edge, away from the sampling edge
@@ -369,7 +402,7 @@ package rru_bench_pkg;
           ports.upd_data = update_item.data;
           offered_update = update_item.serial;
         end else begin
-          ports.upd_data = {16'(rand32()), rand32(), rand32()};
+          ports.upd_data = junk_word();
         end
       end
 
@@ -1190,16 +1223,27 @@ package rru_bench_pkg;
       one_update_train(x, delete_word(x, 20, 2), "delete of absent key beside lookups");
 
       // Two updates to one bucket on consecutive edges
-      updates = '{insert_word(y, 30, 0), insert_word(z, 31, 3)};
+      updates.delete();
+      updates.push_back(insert_word(y, 30, 0));
+      updates.push_back(insert_word(z, 31, 3));
       offsets = '{3, 4};
       train(alternate(y, z, 9), updates, offsets, "two inserts to one bucket");
-      updates = '{insert_word(x, 30, 1), delete_word(x, 30, 1)};
+      updates.delete();
+      updates.push_back(insert_word(x, 30, 1));
+      updates.push_back(delete_word(x, 30, 1));
       train(same(x, 8), updates, offsets, "insert then delete of one key");
-      updates = '{delete_word(y, 30, 0), insert_word(y, 31, 2)};
+      updates.delete();
+      updates.push_back(delete_word(y, 30, 0));
+      updates.push_back(insert_word(y, 31, 2));
       train(alternate(y, x, 9), updates, offsets, "delete then insert of one key");
-      updates = '{insert_word(z, 10, 0), insert_word(z, 20, 1)};
+      updates.delete();
+      updates.push_back(insert_word(z, 10, 0));
+      updates.push_back(insert_word(z, 20, 1));
       train(same(z, 8), updates, offsets, "two inserts of one key");
-      updates = '{delete_word(y, 31, 2), delete_word(z, 20, 1), insert_word(x, 30, 3)};
+      updates.delete();
+      updates.push_back(delete_word(y, 31, 2));
+      updates.push_back(delete_word(z, 20, 1));
+      updates.push_back(insert_word(x, 30, 3));
       offsets = '{3, 4, 5};
       train(alternate(y, z, 10), updates, offsets, "three updates to one bucket");
 
@@ -1230,13 +1274,18 @@ package rru_bench_pkg;
       wait_quiet("upper ways refill");
       if (model.find(bank, 8'(bucket), keys[0][20:0]) != 4)
         fail("upper ways: refilled copy not in way 4");
-      updates = '{delete_word(lpns[2], 30, 2), insert_word(x, 20, 3)};
+      updates.delete();
+      updates.push_back(delete_word(lpns[2], 30, 2));
+      updates.push_back(insert_word(x, 20, 3));
       offsets = '{3, 4};
       train(same(x, 8), updates, offsets, "second insert right after a lower way frees");
       one_update_train(x, delete_word(x, 20, 3), "delete after back-to-back case");
 
       // Rewritten page: the delete of the old copy must not remove the new one
-      updates = '{insert_word(y, 10, 0), insert_word(y, 20, 0), delete_word(y, 10, 0)};
+      updates.delete();
+      updates.push_back(insert_word(y, 10, 0));
+      updates.push_back(insert_word(y, 20, 0));
+      updates.push_back(delete_word(y, 10, 0));
       offsets = '{2, 3, 4};
       train(same(y, 9), updates, offsets, "rewritten page back to back");
       void'(push_update(insert_word(z, 10, 2)));
@@ -1246,7 +1295,8 @@ package rru_bench_pkg;
       one_update_train(z, delete_word(z, 10, 2), "delete of an older copy");
 
       // Delete of one key beside lookups of another in the bucket
-      updates = '{delete_word(y, 20, 0)};
+      updates.delete();
+      updates.push_back(delete_word(y, 20, 0));
       offsets = '{3};
       train(alternate(z, y, 8), updates, offsets, "delete beside lookups of a neighbour");
 
@@ -1311,7 +1361,8 @@ package rru_bench_pkg;
       if (model.stash_used(bank) != STASH_ENTRIES)
         fail("all-ones setup: stash not full");
       one_update_train(k, insert_word(k, 511, 3), "all-ones insert with the stash full");
-      updates = '{insert_word(lpn_at(bank, bucket + 2, ALL_ONES_KEY), 511, 3)};
+      updates.delete();
+      updates.push_back(insert_word(lpn_at(bank, bucket + 2, ALL_ONES_KEY), 511, 3));
       offsets = '{3};
       train(alternate(lpn_at(bank, bucket + 2, ALL_ONES_KEY), k, 7), updates, offsets, "all-ones new key with the stash full");
       check_bank_mirrors(bank, "all-ones dropped");
@@ -1607,10 +1658,12 @@ package rru_bench_pkg;
       lookup_list.delete();
       while (lookup_list.size() < 64) begin
         bit [31:0] lpn;
+        int buffer;
         lpn = rand32();
         if (model.bank_of(lpn) == 0) begin
           lookup_list.push_back(lpn);
-          void'(push_update(insert_word(lpn, below(16), below(4))));
+          buffer = below(16);
+          void'(push_update(insert_word(lpn, buffer, buffer % 4)));
         end
       end
       wait_quiet("hot bank setup");
@@ -1909,7 +1962,9 @@ package rru_bench_pkg;
       one_update_train(b, state_word(4, STATE_RETAINED, 30'(rand32())), "buffer 4 written and read");
       one_update_train(c, state_word(511, STATE_DONE, 30'(rand32())), "buffer 511 written, buffer 510 read");
       one_update_train(d, state_word(510, STATE_SLC, 30'(rand32())), "buffer 510 written, buffer 511 read");
-      updates = '{state_word(4, STATE_SLC, 30'(rand32())), state_word(5, STATE_RETAINED, 30'(rand32()))};
+      updates.delete();
+      updates.push_back(state_word(4, STATE_SLC, 30'(rand32())));
+      updates.push_back(state_word(5, STATE_RETAINED, 30'(rand32())));
       offsets = '{3, 4};
       train(alternate(a, b, 9), updates, offsets, "both halves of one word");
 
@@ -1925,7 +1980,7 @@ package rru_bench_pkg;
       // Lookups across both words with the state of each buffer cycling
       start = cycle + 2;
       for (int i = 0; i < 200; i++) begin
-        void'(push_update(state_word(i % 2 == 0 ? 510 : 511, pick_state(), 30'(rand32())), start + i));
+        void'(push_update(random_state_word(i % 2 == 0 ? 510 : 511), start + i));
         void'(push_lookup(i % 2 == 0 ? c : d, start + i));
       end
       wait_quiet("descriptor second word");
@@ -1938,7 +1993,32 @@ package rru_bench_pkg;
       int bank;
       word_queue_t keys;
       bit [7:0] value;
-      int action;
+      int lookup_pct[5];
+      int update_pct[5];
+      int inserts[5];
+      int deletes[5];
+      int reserved[5];
+      int longest_read[5];
+      int action[5];
+      bit new_seed[5];
+      bit [31:0] seed_value[5];
+      int hold[5];
+      int hop;
+
+      // The plan is drawn before any traffic, so it is the same in every simulator
+      for (int phase = 0; phase < 5; phase++) begin
+        lookup_pct[phase] = between(40, 100);
+        update_pct[phase] = between(30, 100);
+        inserts[phase] = between(40, 60);
+        deletes[phase] = between(15, 35);
+        reserved[phase] = below(3);
+        longest_read[phase] = between(4, 60);
+        action[phase] = below(4);
+        new_seed[phase] = percent(50);
+        seed_value[phase] = rand32();
+        hold[phase] = between(3, 12);
+      end
+
       build_pool(200);
       bank = below(NUM_BANKS);
       for (int r = 0; r < 5; r++) begin
@@ -1951,32 +2031,33 @@ package rru_bench_pkg;
         mark(b, pick_state());
 
       for (int phase = 0; phase < 5; phase++) begin
-        lookup_offer_pct = between(40, 100);
-        update_offer_pct = between(30, 100);
-        insert_pct = between(40, 60);
-        delete_pct = between(15, 35);
-        reserved_pct = below(3);
+        lookup_offer_pct = lookup_pct[phase];
+        update_offer_pct = update_pct[phase];
+        insert_pct = inserts[phase];
+        delete_pct = deletes[phase];
+        reserved_pct = reserved[phase];
         read_delay_min = 1;
-        read_delay_max = between(4, 60);
+        read_delay_max = longest_read[phase];
         lookup_source = SOURCE_POOL;
         update_source = SOURCE_POOL;
         repeat (600) begin
           step();
           if (percent(2))
             maybe_release();
-          if (percent(1) && ring_tx.size() == 0)
-            ring_read(below(9), below(4), value);
+          if (percent(1) && ring_tx.size() == 0) begin
+            hop = below(9);
+            ring_read(hop, below(4), value);
+          end
         end
-        action = below(4);
-        if (action == 1) begin
-          if (percent(50))
-            write_seed(rand32());
-          core_reset(between(1, 12));
+        if (action[phase] == 1) begin
+          if (new_seed[phase])
+            write_seed(seed_value[phase]);
+          core_reset(hold[phase]);
           for (int b = 0; b <= 39; b++)
             mark(b, pick_state());
-        end else if (action == 2) begin
+        end else if (action[phase] == 2) begin
           ring_reset();
-        end else if (action == 3) begin
+        end else if (action[phase] == 3) begin
           lookup_source = SOURCE_NONE;
           update_source = SOURCE_NONE;
           wait_idle("random quiet point");

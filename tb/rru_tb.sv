@@ -85,14 +85,16 @@ module rru_tb;
     bench.watchdog_expired();
   end
 
-  // The ring clock starts off the core clock grid, and the periods are not in an integer ratio
+  // The periods are not in an integer ratio. The ring clock starts on an odd picosecond, so
+  // that no ring edge meets a core clock event, whose times are even, and the order of
+  // processes never depends on the simulator.
   initial begin : main
     bench = new(ports);
     bench.configure();
     fork
       forever #(bench.period_ns / 2.0) ports.clk = ~ports.clk;
       begin
-        #3.3;
+        #3.301;
         forever #5.0 ports.ring_clk = ~ports.ring_clk;
       end
     join_none
