@@ -10,6 +10,7 @@ package rru_bench_pkg;
   localparam int CLEAR_MIN_CYCLES = 256;
   localparam int READY_AFTER_RESET = 1500;
   localparam int STALL_BOUND = 300;
+  localparam int HOT_QUEUE_BOUND = 64;
   localparam int RING_LATENCY = 9;
   localparam int MIRROR_DELAY = 48;
   localparam int WATCHDOG_CYCLES = 40000;
@@ -22,6 +23,7 @@ package rru_bench_pkg;
   localparam int PORT_UPDATE = 1;
   localparam int PORT_READ_COMPLETE = 2;
   localparam int PORT_RELEASE = 3;
+  localparam string PORT_NAMES[4] = '{"lookup", "update", "read complete", "release"};
 
   localparam int SOURCE_NONE = 0;
   localparam int SOURCE_POOL = 1;
@@ -451,7 +453,6 @@ package rru_bench_pkg;
     int since_release = 0;
     bit reset_reported = 1'b0;
     bit port_up[4];
-    longint first_ready[4];
     bit first_offered[4];
     int resets_seen = 0;
 
@@ -519,13 +520,12 @@ package rru_bench_pkg;
         return;
       if (reset_reported)
         return;
-      if (seen.lkup_req_ready !== 1'b0 || seen.upd_ready !== 1'b0 || seen.rdc_ready !== 1'b0 || seen.rls_req_ready !== 1'b0) begin
-        fail($sformatf("ready not low in core reset (edge %0d of reset): lookup %b update %b read complete %b release %b",
-                       reset_low_cycles, seen.lkup_req_ready, seen.upd_ready, seen.rdc_ready, seen.rls_req_ready));
-        reset_reported = 1'b1;
-      end else if (seen.lkup_rsp_valid !== 1'b0 || seen.rls_gnt_valid !== 1'b0 || seen.lkup_rsp_data !== 56'd0) begin
-        fail($sformatf("output active in core reset (edge %0d of reset): lkup_rsp_valid %b rls_gnt_valid %b lkup_rsp_data %h",
-                       reset_low_cycles, seen.lkup_rsp_valid, seen.rls_gnt_valid, seen.lkup_rsp_data));
+      if (seen.lkup_req_ready !== 1'b0 || seen.upd_ready !== 1'b0 || seen.rdc_ready !== 1'b0 ||
+          seen.rls_req_ready !== 1'b0 || seen.lkup_rsp_valid !== 1'b0 || seen.rls_gnt_valid !== 1'b0 ||
+          seen.lkup_rsp_data !== 56'd0) begin
+        fail($sformatf("outputs not idle at edge %0d of core reset: ready lookup %b update %b read complete %b release %b, lkup_rsp_valid %b, rls_gnt_valid %b, lkup_rsp_data %h",
+                       reset_low_cycles, seen.lkup_req_ready, seen.upd_ready, seen.rdc_ready, seen.rls_req_ready,
+                       seen.lkup_rsp_valid, seen.rls_gnt_valid, seen.lkup_rsp_data));
         reset_reported = 1'b1;
       end
     endfunction
@@ -536,15 +536,18 @@ package rru_bench_pkg;
       since_release++;
       if (since_release == 1)
         model.seed = ring_seed;
-      ready = {seen.rls_req_ready, seen.rdc_ready, seen.upd_ready, seen.lkup_req_ready};
-      valid = {ports.rls_req_valid, ports.rdc_valid, ports.upd_valid, ports.lkup_req_valid};
+      ready = sampled_readies();
+      valid[PORT_LOOKUP] = ports.lkup_req_valid;
+      valid[PORT_UPDATE] = ports.upd_valid;
+      valid[PORT_READ_COMPLETE] = ports.rdc_valid;
+      valid[PORT_RELEASE] = ports.rls_req_valid;
       for (int p = 0; p < 4; p++) begin
         if (!port_up[p] && ready[p] === 1'b1) begin
           port_up[p] = 1'b1;
-          first_ready[p] = cycle;
           first_offered[p] = valid[p];
           if (since_release <= CLEAR_MIN_CYCLES)
-            fail($sformatf("port %0d ready %0d cycles after core reset release, before the clear can finish", p, since_release));
+            fail($sformatf("%s port ready %0d cycles after core reset release, before the clear can finish",
+                           PORT_NAMES[p], since_release));
         end
       end
       if (port_up[0] && port_up[1] && port_up[2] && port_up[3]) begin
@@ -556,6 +559,15 @@ package rru_bench_pkg;
         in_reset = 1'b0;
         init_done = 1'b1;
       end
+    endfunction
+
+    function logic [3:0] sampled_readies();
+      logic [3:0] ready;
+      ready[PORT_LOOKUP] = seen.lkup_req_ready;
+      ready[PORT_UPDATE] = seen.upd_ready;
+      ready[PORT_READ_COMPLETE] = seen.rdc_ready;
+      ready[PORT_RELEASE] = seen.rls_req_ready;
+      return ready;
     endfunction
 
     function void check_unknown();
@@ -692,8 +704,11 @@ package rru_bench_pkg;
     function void watch_stalls();
       logic [3:0] ready;
       bit [3:0] counted;
-      ready = {seen.rls_req_ready, seen.rdc_ready, seen.upd_ready, seen.lkup_req_ready};
-      counted = {!release_pending, 1'b1, 1'b1, model.high_counts == 0};
+      ready = sampled_readies();
+      counted[PORT_LOOKUP] = model.high_counts == 0;
+      counted[PORT_UPDATE] = 1'b1;
+      counted[PORT_READ_COMPLETE] = 1'b1;
+      counted[PORT_RELEASE] = !release_pending;
       for (int p = 0; p < 4; p++) begin
         if (ready[p] !== 1'b1)
           low_cycles[p]++;
@@ -702,7 +717,7 @@ package rru_bench_pkg;
           if (low_run[p] > low_run_max[p])
             low_run_max[p] = low_run[p];
           if (low_run[p] == STALL_BOUND)
-            fail($sformatf("port %0d ready low for %0d cycles", p, STALL_BOUND));
+            fail($sformatf("%s port ready low for %0d cycles", PORT_NAMES[p], STALL_BOUND));
         end else begin
           low_run[p] = 0;
         end
@@ -1684,6 +1699,11 @@ package rru_bench_pkg;
       figure("hot_lookups_per_cycle", ratio(lookups_accepted - lookups_start, window));
       figure("hot_updates_per_cycle", ratio(updates_accepted - updates_start, window));
       figure("hot_update_stall_cycles", $sformatf("%0d", low_run_max[PORT_UPDATE]));
+      // Each queued operation gets its slot within eight cycles and a queue holds eight
+      for (int p = PORT_UPDATE; p <= PORT_READ_COMPLETE; p++)
+        if (low_run_max[p] > HOT_QUEUE_BOUND)
+          fail($sformatf("%s port ready low for %0d cycles in a row under one hot bank, bound %0d",
+                         PORT_NAMES[p], low_run_max[p], HOT_QUEUE_BOUND));
       if ((updates_accepted - updates_start) * 10 < window * 9)
         fail($sformatf("update port took %0d updates in %0d cycles under one hot bank, below 0.9 per cycle",
                        updates_accepted - updates_start, window));
@@ -1820,7 +1840,7 @@ package rru_bench_pkg;
       core_reset(9);
       foreach (first_offered[p])
         if (!first_offered[p])
-          fail($sformatf("core reset: port %0d had no request in its first ready cycle", p));
+          fail($sformatf("core reset: %s port had no request in its first ready cycle", PORT_NAMES[p]));
       for (int b = 0; b <= 31; b++)
         mark(b, b % 4 == 3 ? STATE_SLC : STATE_RETAINED);
       step(400);
@@ -2103,7 +2123,6 @@ package rru_bench_pkg;
       model = new();
       for (int p = 0; p < 4; p++) begin
         port_up[p] = 1'b0;
-        first_ready[p] = 0;
         first_offered[p] = 1'b0;
         low_run[p] = 0;
         low_run_max[p] = 0;

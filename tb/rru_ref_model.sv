@@ -80,12 +80,6 @@ package rru_ref_pkg;
                      r[9:0], r[11:10], r[14:12], r[23:15], r[25:24], r[55:26]);
   endfunction
 
-  function automatic string update_text(bit [79:0] u);
-    string ops[4] = '{"insert", "delete", "state", "reserved"};
-    return $sformatf("%s lpn %h buf %0d page %0d state %0d slc %h",
-                     ops[u[79:78]], u[31:0], u[40:32], u[42:41], u[44:43], u[74:45]);
-  endfunction
-
   class rru_ref_model;
 
     bit [31:0] seed;
@@ -188,13 +182,6 @@ package rru_ref_pkg;
       int used = 0;
       for (int s = 0; s < STASH_ENTRIES; s++)
         used += stash_valid[bank][s];
-      return used;
-    endfunction
-
-    function int ways_used(int bank, bit [7:0] bucket);
-      int used = 0;
-      for (int w = 0; w < NUM_WAYS; w++)
-        used += (way_word[bank][bucket][w] != EMPTY_WORD);
       return used;
     endfunction
 
