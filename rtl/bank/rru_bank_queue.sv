@@ -51,9 +51,8 @@ module rru_bank_queue (
     logic [20:0]      key [DEPTH];
     logic [10:0]      entry [DEPTH];
 
-    // An applied operation stays one more edge and then leaves. Lookups that
-    // fold it in once more get the same result, because applying an insert or
-    // delete twice changes nothing.
+    // An applied operation is marked done and leaves one edge later, which
+    // keeps the queue shift off the apply path.
     assign head_done = done[0];
     assign remove = done[0] || done[1];
     assign remove_index = !done[0];
