@@ -1,19 +1,22 @@
 # Kilwinning-RRU hash bank (rru_bank), modes func and shift. Times in ps, loads in fF.
 
+# Sign-off and the placed checks name the mode. Synthesis and layout name none and get both
+# modes at once (layout): the functional clocks with scan_en and the resets left free, so that
+# repair also sees the shift paths, which need hold cells of their own.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set sdc_mode $::env(SIGNOFF_MODE)
 } else {
-  set sdc_mode func
+  set sdc_mode layout
 }
-if {$sdc_mode ni {func shift}} {
+if {$sdc_mode ni {func shift layout}} {
   error "rru_bank.sdc: unknown mode $sdc_mode"
 }
 
 # Clocks
-if {$sdc_mode eq "func"} {
-  set core_period 1176
-} else {
+if {$sdc_mode eq "shift"} {
   set core_period 10000
+} else {
+  set core_period 1176
 }
 set ring_period 10000
 create_clock -name clk -period $core_period [get_ports clk]
@@ -42,7 +45,7 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 if {$sdc_mode eq "func"} {
   # Functional mode: the scan muxes select D.
   set_case_analysis 0 [get_ports scan_en]
-} else {
+} elseif {$sdc_mode eq "shift"} {
   # Shift mode: the scan muxes select SI.
   set_case_analysis 1 [get_ports scan_en]
   # Both resets are held off while shifting, so a shift never clears a flop.
