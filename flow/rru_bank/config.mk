@@ -26,6 +26,13 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 export GDS_ALLOW_EMPTY = fake.*
 
+# Setup is repaired at SS and hold at FF, so every stage reads both corners, each with the
+# macros' typical views.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(COMMON_FLOW_DIR)/parasitics.tcl
+
 # DFFHQx4 has no scan twin, so it is barred and every flop maps to DFFHQN, which swaps to SDFH.
 # The scan flops themselves stay free for sizing. The platform file assigns this list
 # unconditionally, hence the override.
@@ -65,3 +72,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_FLOW_DIR)/scan_stitch.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60
+
+# Clock tree, routing and finishing
+# These stages depend on their own file, so a change there leaves the placement as it is.
+include $(BANK_FLOW_DIR)/backend.mk

@@ -1,0 +1,25 @@
+# Repair on the global routes
+#
+# The flow's own repair in this stage is skipped (SKIP_INCREMENTAL_REPAIR), because it bars the
+# HB delay cells from hold repair. The same steps run here with them freed. Each repair runs
+# inside an incremental session of the router, so that the nets it changes are routed again.
+
+source $::env(REPAIR_TCL)
+estimate_parasitics -global_routing
+report_repair "global route"
+
+# Slew, capacitance and fanout
+global_route -start_incremental
+repair_design_helper
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+
+# Setup and hold
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_setup_and_hold
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+
+estimate_parasitics -global_routing
+report_repair "global route after repair"
