@@ -1,0 +1,38 @@
+# Liberty view of the finished block at one corner
+#
+# Each corner is written in a session of its own. With several corners loaded, every view would
+# get the slow corner's clock to output and hide hold misses at the top.
+
+set corner $::env(VIEW_CORNER)
+foreach lib $::env(VIEW_LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(VIEW_DB)
+
+# Constraints without driving cells
+# write_timing_model would count the input driver into every arc, the clock port's too, which
+# makes hold at the top look about 25 ps better than flat timing gives.
+set sdc_in [open $::env(CONSTRAINTS_SDC)]
+set sdc_lines [split [read $sdc_in] "\n"]
+close $sdc_in
+set sdc_copy $::env(VIEW_DIR)/rru_bank_view_$corner.sdc
+set sdc_out [open $sdc_copy w]
+puts $sdc_out [join [lsearch -all -inline -not -regexp $sdc_lines {^\s*set_driving_cell\s}] "\n"]
+close $sdc_out
+set ::clock_tree_built 1
+read_sdc $sdc_copy
+file delete $sdc_copy
+set_propagated_clock [all_clocks]
+
+# Margins that the top applies
+# The top derates the view's arcs and adds its own clock uncertainty, so the view carries
+# neither. The macros keep the 5% that their typical-only views need beyond the top's derate.
+set_clock_uncertainty 0 [all_clocks]
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+set macro_cells [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64 */fakeregfile_64x64}]
+set_timing_derate -cell_delay -early 0.95 $macro_cells
+set_timing_derate -cell_delay -late 1.05 $macro_cells
+
+read_spef $::env(VIEW_SPEF)
+write_timing_model -library_name rru_bank_$corner -cell_name rru_bank $::env(VIEW_DIR)/rru_bank_$corner.lib
