@@ -253,8 +253,20 @@ n, applied in acceptance order, and none accepted at edge n or later. This
 holds for lookups and updates of one LPN in the same cycle (the lookup does
 not see the update) and in adjacent cycles (a lookup one cycle after the
 update sees it), and for two updates to one bucket (applied in acceptance
-order). Inserts and deletes of different LPNs commute, so their order of
+order). Inserts and deletes of different LPNs commute, except through the
+stash (an earlier insert can take its last free entry), so their order of
 application inside a bank is not visible.
+
+A full stash is an error state, and the rule is looser there. A bank cannot
+tell, at the time of a lookup, whether an insert still waiting in its queue
+will find a free stash entry while other operations that take or free stash
+entries wait ahead of it. A lookup of the key of an insert that is dropped,
+accepted after that insert and at most 64 cycles after it, may therefore
+return either the dropped entry or the entry that the key had before the
+insert. Every other lookup follows the order rule exactly. For example, with
+one stash entry free, inserts of keys A and B that both need the stash
+arrive back to back. B is dropped, and a lookup of B in the next few cycles
+can still return B's entry.
 
 Counts and read completes
 -------------------------
@@ -476,7 +488,7 @@ registered in the top.
    * - ``rslt_kind``, ``rslt_buf``, ``rslt_page``, ``rslt_slc``
      - out
      - 2, 9, 2, 30
-     - result, 8 edges after the lookup reaches the input register; 0 when
+     - result, loaded 5 edges after the lookup's input register; 0 when
        there is none
    * - ``upd_valid``, ``upd_data``
      - in
