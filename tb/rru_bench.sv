@@ -1352,8 +1352,9 @@ package rru_bench_pkg;
       // All-ones insert of a new key, then overwritten in the stash
       one_update_train(k, insert_word(k, 511, 3), "all-ones insert of a new key");
       one_update_train(k, insert_word(k, 9, 0), "overwrite of the all-ones entry");
+      one_update_train(k, insert_word(k, 511, 3), "all-ones insert over its key in the stash");
       check_bank_mirrors(bank, "all-ones overwritten in stash");
-      one_update_train(k, delete_word(k, 9, 0), "delete of the overwritten entry");
+      one_update_train(k, delete_word(k, 511, 3), "delete of the overwritten entry");
 
       // The key in an upper way
       others = lpns_in(bank, bucket, fresh_keys(bank, bucket, 6));
@@ -1386,7 +1387,7 @@ package rru_bench_pkg;
       require("insert_all_ones_stash", 1);
       require("insert_all_ones_dropped", 1);
       require("insert_dropped", 1);
-      require("insert_overwrite_stash", 1);
+      require("insert_overwrite_stash", 2);
     endtask
 
     task test_stash();
@@ -1454,6 +1455,18 @@ package rru_bench_pkg;
       void'(push_lookup(lpns[25]));
       wait_quiet("second bucket");
       check_bank_mirrors(bank, "stash shared by two buckets");
+
+      // The delete-miss counter saturates
+      for (int i = 0; i < 260; i++) begin
+        bit [31:0] absent;
+        do
+          absent = rand32();
+        while (model.bank_of(absent) != 3'(bank));
+        void'(push_update(delete_word(absent, 0, 0)));
+      end
+      wait_quiet("delete misses");
+      if (model.delete_misses[bank] != 255)
+        fail("stash: delete-miss counter of the model not saturated");
 
       // Empty everything again
       start = cycle + 2;
