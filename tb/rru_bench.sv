@@ -277,7 +277,7 @@ package rru_bench_pkg;
     bit [10:0] host_entry[bit [31:0]];
     bit in_release[int];
 
-    // Host read pipeline: read completes for retained results
+    // Read completes for retained results, as the host read pipeline sends them
     bit auto_read_complete = 1'b1;
     int read_delay_min = 2;
     int read_delay_max = 10;
@@ -350,7 +350,7 @@ package rru_bench_pkg;
       return stale_delete_word(rand32());
     endfunction
 
-    // Driver: inputs change on the falling edge, away from the sampling edge
+    // Driver, changing inputs on the falling edge away from the sampling edge
     bit lookup_taken = 1'b0;
     bit update_taken = 1'b0;
     bit read_taken = 1'b0;
@@ -744,7 +744,7 @@ package rru_bench_pkg;
         watch_stalls();
     endfunction
 
-    // Configuration ring: bytes change on the falling ring edge, ring_out is judged at the rising one
+    // Configuration ring, driven on the falling ring edge and judged on the rising one
     bit [7:0] ring_tx[$];
     ring_command_t ring_sent[$];
     ring_expect_t ring_expect[$];
@@ -1102,7 +1102,7 @@ package rru_bench_pkg;
       end
     endfunction
 
-    // Lookups on consecutive edges with updates placed among them; the alignment itself is checked
+    // Lookups on consecutive edges with updates placed among them, each checked to land on its edge
     task train(word_queue_t lookups, update_queue_t updates, int_queue_t offsets, string what);
       longint start;
       int lookup_serials[$];
@@ -1296,7 +1296,7 @@ package rru_bench_pkg;
       train(same(x, 8), updates, offsets, "second insert right after a lower way frees");
       one_update_train(x, delete_word(x, 20, 3), "delete after back-to-back case");
 
-      // Rewritten page: the delete of the old copy must not remove the new one
+      // A delete of the old copy of a rewritten page must not remove the new one
       updates.delete();
       updates.push_back(insert_word(y, 10, 0));
       updates.push_back(insert_word(y, 20, 0));
@@ -1367,7 +1367,7 @@ package rru_bench_pkg;
       one_update_train(k, insert_word(k, 511, 3), "all-ones insert over way 6");
       one_update_train(k, delete_word(k, 511, 3), "delete leaves way 6 empty");
 
-      // Stash full: the all-ones insert is dropped and the way keeps its entry
+      // With the stash full the all-ones insert is dropped and the way keeps its entry
       filler_bucket = bucket + 1;
       filler = lpns_in(bank, filler_bucket, fresh_keys(bank, filler_bucket, NUM_WAYS + STASH_ENTRIES - model.stash_used(bank)));
       foreach (filler[i])
@@ -1945,7 +1945,7 @@ package rru_bench_pkg;
       update_source = SOURCE_POOL;
       step(300);
 
-      // Ring reset mid-traffic: the core keeps its seed
+      // Ring reset mid-traffic, after which the core keeps its seed
       ring_reset();
       read_seed();
       step(200);

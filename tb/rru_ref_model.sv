@@ -119,7 +119,7 @@ package rru_ref_pkg;
       return events.exists(name) ? events[name] : 0;
     endfunction
 
-    // Core reset: every structure back to empty, the seed from the ring
+    // Core reset, with every structure emptied and the seed taken from the ring
     function void reset(bit [31:0] new_seed);
       seed = new_seed;
       for (int b = 0; b < NUM_BANKS; b++) begin
@@ -154,7 +154,7 @@ package rru_ref_pkg;
       return hash_bank(hash_lpn(lpn, seed));
     endfunction
 
-    // Where a key lives: way 0..7, NUM_WAYS + stash index, or -1
+    // Place of a key (way 0 to 7, NUM_WAYS plus the stash index, or -1)
     function int find(int bank, bit [7:0] bucket, bit [20:0] key);
       for (int w = 0; w < NUM_WAYS; w++)
         if (way_word[bank][bucket][w] != EMPTY_WORD && way_word[bank][bucket][w][31:11] == key)
@@ -235,7 +235,7 @@ package rru_ref_pkg;
         max_count = count[bank][buffer];
     endfunction
 
-    // Read complete; returns 0 when the count was zero and the decrement is dropped
+    // Read complete, returning 0 when the count was zero and the decrement is dropped
     function bit decrement(int bank, int buffer);
       if (count[bank][buffer] == 0) begin
         dec_zero[bank] = 1'b1;
@@ -282,7 +282,7 @@ package rru_ref_pkg;
       word = {key, buffer, page};
       place = find(bank, bucket, key);
 
-      // Same key in the stash: overwrite in place
+      // Same key in the stash, overwritten in place
       if (place >= NUM_WAYS) begin
         stash_word[bank][place - NUM_WAYS] = word;
         note("insert_overwrite_stash");
@@ -308,7 +308,7 @@ package rru_ref_pkg;
         return;
       end
 
-      // New key: lowest empty way, else lowest free stash entry
+      // New key to the lowest empty way, else the lowest free stash entry
       if (word != EMPTY_WORD) begin
         for (int w = 0; w < NUM_WAYS; w++) begin
           if (way_word[bank][bucket][w] == EMPTY_WORD) begin
@@ -379,7 +379,7 @@ package rru_ref_pkg;
       return {7'd0, bad_op};
     endfunction
 
-    // Value of a ring register that mirrors the core: valid for hop 0 address 4 and banks 0 to 2
+    // Value of a ring register that mirrors the core (top address 4, bank addresses 0 to 2)
     function bit [7:0] ring_mirror(int hop, int address);
       int bank;
       if (hop == 0)
