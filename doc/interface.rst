@@ -411,10 +411,15 @@ Core reset alone (``rst_n``)
   Every entry, stash entry, descriptor, count, queue, credit, error bit and
   counter returns to its empty or zero value, and lookups in flight are lost
   (no ``lkup_rsp_valid`` for them). ``lkup_req_ready``, ``upd_ready``,
-  ``rdc_ready`` and ``rls_req_ready`` are low from the assertion until the clear
-  has written all 256 bucket rows and the seed has been copied, which takes at
-  least 256 cycles after the release. ``lkup_rsp_valid`` and ``rls_gnt_valid``
-  stay low over the same time. The ring keeps its registers. The host read
+  ``rdc_ready`` and ``rls_req_ready`` are low from the first ``clk`` edge after
+  the assertion (visible after that edge) until the clear has written all 256
+  bucket rows and the seed has been copied, which takes at least 256 cycles
+  after the release. ``lkup_rsp_valid`` and ``rls_gnt_valid`` are low over the
+  same time. The outputs are registers with a synchronous reset, so in the
+  part of a cycle between the assertion and that first edge they still show
+  their old values, and a transfer offered at that edge is lost. Note that
+  the host and the staging manager must be idle around a core reset alone in
+  any case. The ring keeps its registers. The host read
   pipeline must be drained and the staging state sent again, because counts
   do not survive. A read complete for a zero count after the reset is dropped
   and sets ``dec_zero``.
