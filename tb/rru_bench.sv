@@ -75,6 +75,8 @@ package rru_bench_pkg;
     longint due;
     bit [55:0] data;
     bit [31:0] lpn;
+    bit has_alternative;
+    bit [55:0] alternative;
   } expect_t;
 
   typedef struct {
@@ -515,8 +517,11 @@ package rru_bench_pkg;
       reset_low_cycles++;
       since_release = 0;
 
-      // Power-on state is judged only once the reset has had a few edges to act
+      // Power-on state is judged only once the reset has had a few edges to act. Later, the
+      // outputs may still show their old values at the first edge after the assertion.
       if (!init_done && reset_low_cycles <= 8)
+        return;
+      if (reset_low_cycles == 1)
         return;
       if (reset_reported)
         return;
@@ -595,6 +600,10 @@ package rru_bench_pkg;
             max_latency = latency;
           if (latency < min_latency)
             min_latency = latency;
+          if (expected.has_alternative && seen.lkup_rsp_data === expected.alternative) begin
+            model.take_alternative(expected.data, expected.alternative);
+            expected.data = expected.alternative;
+          end
           if (seen.lkup_rsp_data !== expected.data)
             fail($sformatf("result for lpn %h accepted at cycle %0d: got %s, expected %s",
                            expected.lpn, expected.accepted, result_text(seen.lkup_rsp_data), result_text(expected.data)));
@@ -642,12 +651,15 @@ package rru_bench_pkg;
       expect_t entry;
 
       // Lookups see only updates accepted at earlier edges
+      model.now = cycle;
       if (ports.lkup_req_valid && seen.lkup_req_ready === 1'b1) begin
         predicted = model.lookup(ports.lkup_req_lpn, ports.lkup_req_tag);
         entry.accepted = cycle;
         entry.due = cycle + LOOKUP_LATENCY + 1;
         entry.data = predicted;
         entry.lpn = ports.lkup_req_lpn;
+        entry.has_alternative = model.alternative_valid;
+        entry.alternative = model.alternative;
         expect_queue.push_back(entry);
         accept_cycle[offered_lookup] = cycle;
         lookup_taken = 1'b1;

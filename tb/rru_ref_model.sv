@@ -12,6 +12,7 @@ package rru_ref_pkg;
   localparam int LOOKUP_LATENCY = 12;
   localparam int COUNT_STALL = 240;
   localparam int COUNT_MAX = 255;
+  localparam int DROP_WINDOW = 64;
 
   localparam bit [31:0] EMPTY_WORD = 32'hFFFF_FFFF;
   localparam bit [20:0] ALL_ONES_KEY = 21'h1F_FFFF;
@@ -80,9 +81,17 @@ package rru_ref_pkg;
                      r[9:0], r[11:10], r[14:12], r[23:15], r[25:24], r[55:26]);
   endfunction
 
+  typedef struct {
+    int bank;
+    bit [7:0] bucket;
+    bit [31:0] word;
+    longint accepted;
+  } dropped_insert_t;
+
   class rru_ref_model;
 
     bit [31:0] seed;
+    longint now;
 
     bit [31:0] way_word [NUM_BANKS][NUM_BUCKETS][NUM_WAYS];
     bit stash_valid [NUM_BANKS][STASH_ENTRIES];
@@ -100,6 +109,11 @@ package rru_ref_pkg;
     bit dec_zero [NUM_BANKS];
     int delete_misses [NUM_BANKS];
     bit bad_op;
+
+    // A lookup of a dropped insert's key shortly after it may also return the dropped entry
+    dropped_insert_t dropped[$];
+    bit alternative_valid;
+    bit [55:0] alternative;
 
     int unsigned events [string];
 
@@ -144,6 +158,8 @@ package rru_ref_pkg;
       high_counts = 0;
       max_count = 0;
       bad_op = 1'b0;
+      dropped.delete();
+      alternative_valid = 1'b0;
     endfunction
 
     function bit [31:0] lpn_for(bit [2:0] bank, bit [7:0] bucket, bit [20:0] key);
@@ -191,40 +207,70 @@ package rru_ref_pkg;
       stash_word[bank][slot] = word;
     endfunction
 
+    // Result of a stored word under the current descriptors, without counting
+    function bit [55:0] result_for(bit [9:0] tag, int bank, bit [31:0] word);
+      bit [8:0] buffer;
+      buffer = word[10:2];
+      case (desc_state[buffer])
+        STATE_RETAINED: return pack_result(tag, KIND_RETAINED, bank, buffer, word[1:0], 30'd0);
+        STATE_SLC: return pack_result(tag, KIND_SLC, bank, buffer, word[1:0], desc_slc[buffer]);
+        default: return pack_result(tag, KIND_MISS, bank, 9'd0, 2'd0, 30'd0);
+      endcase
+    endfunction
+
     // Lookup accepted at this edge, before any update accepted at the same edge
     function bit [55:0] lookup(bit [31:0] lpn, bit [9:0] tag);
       bit [31:0] h;
       int bank;
+      bit [7:0] bucket;
       int place;
-      bit [31:0] word;
-      bit [8:0] buffer;
+      bit [55:0] result;
       h = hash_lpn(lpn, seed);
       bank = hash_bank(h);
-      place = find(bank, hash_bucket(h), hash_key(h));
+      bucket = hash_bucket(h);
+      place = find(bank, bucket, hash_key(h));
       if (place < 0) begin
         note("lookup_miss");
-        return pack_result(tag, KIND_MISS, bank, 9'd0, 2'd0, 30'd0);
+        result = pack_result(tag, KIND_MISS, bank, 9'd0, 2'd0, 30'd0);
+      end else begin
+        note(place < NUM_WAYS ? "lookup_hit_way" : "lookup_hit_stash");
+        if (place >= 4 && place < NUM_WAYS)
+          note("lookup_hit_upper_way");
+        result = result_for(tag, bank, word_at(bank, bucket, place));
+        case (result[11:10])
+          KIND_RETAINED: note("lookup_retained");
+          KIND_SLC: note("lookup_slc");
+          default: note("lookup_idle_buffer");
+        endcase
+        if (result[11:10] == KIND_RETAINED)
+          add_count(bank, result[23:15]);
       end
-      note(place < NUM_WAYS ? "lookup_hit_way" : "lookup_hit_stash");
-      if (place >= 4 && place < NUM_WAYS)
-        note("lookup_hit_upper_way");
-      word = word_at(bank, hash_bucket(h), place);
-      buffer = word[10:2];
-      case (desc_state[buffer])
-        STATE_RETAINED: begin
-          note("lookup_retained");
-          add_count(bank, buffer);
-          return pack_result(tag, KIND_RETAINED, bank, buffer, word[1:0], 30'd0);
+
+      alternative_valid = 1'b0;
+      foreach (dropped[i]) begin
+        if (dropped[i].bank == bank && dropped[i].bucket == bucket && dropped[i].word[31:11] == hash_key(h) &&
+            dropped[i].accepted < now && now - dropped[i].accepted <= DROP_WINDOW) begin
+          alternative_valid = 1'b1;
+          alternative = result_for(tag, bank, dropped[i].word);
         end
-        STATE_SLC: begin
-          note("lookup_slc");
-          return pack_result(tag, KIND_SLC, bank, buffer, word[1:0], desc_slc[buffer]);
-        end
-        default: begin
-          note("lookup_idle_buffer");
-          return pack_result(tag, KIND_MISS, bank, 9'd0, 2'd0, 30'd0);
-        end
-      endcase
+      end
+      if (alternative_valid && alternative == result)
+        alternative_valid = 1'b0;
+      return result;
+    endfunction
+
+    // The design returned the alternative result, so its count follows that one
+    function void take_alternative(bit [55:0] expected, bit [55:0] returned);
+      int bank;
+      bank = expected[14:12];
+      if (expected[11:10] == KIND_RETAINED) begin
+        if (count[bank][expected[23:15]] == 200)
+          high_counts--;
+        count[bank][expected[23:15]]--;
+      end
+      if (returned[11:10] == KIND_RETAINED)
+        add_count(bank, returned[23:15]);
+      note("lookup_took_dropped_entry");
     endfunction
 
     function void add_count(int bank, int buffer);
@@ -267,6 +313,17 @@ package rru_ref_pkg;
       endcase
     endfunction
 
+    function void note_drop(int bank, bit [7:0] bucket, bit [31:0] word);
+      dropped_insert_t drop;
+      while (dropped.size() != 0 && now - dropped[0].accepted > DROP_WINDOW)
+        void'(dropped.pop_front());
+      drop.bank = bank;
+      drop.bucket = bucket;
+      drop.word = word;
+      drop.accepted = now;
+      dropped.push_back(drop);
+    endfunction
+
     function void insert(bit [31:0] lpn, bit [8:0] buffer, bit [1:0] page);
       bit [31:0] h;
       int bank;
@@ -299,6 +356,7 @@ package rru_ref_pkg;
         slot = free_stash(bank);
         if (slot < 0) begin
           stash_full[bank] = 1'b1;
+          note_drop(bank, bucket, word);
           note("insert_all_ones_dropped");
           return;
         end
@@ -321,6 +379,7 @@ package rru_ref_pkg;
       slot = free_stash(bank);
       if (slot < 0) begin
         stash_full[bank] = 1'b1;
+        note_drop(bank, bucket, word);
         note("insert_dropped");
         return;
       end
