@@ -108,7 +108,8 @@ placement only and are released before detailed placement.
 
 Two earlier placements with the port regions, on those earlier bank views,
 read -6.2 and -0.4 ps, so the worst slack moves by about 60 ps between
-runs. The worst paths
+runs. A rebuild from an empty build folder on the same views read +52.5 ps,
+with hold at +41.3 ps. The worst paths
 are of two kinds. One is the scan output of a corner bank, which crosses half
 the die to the south centre against the 530 ps output budget::
 
