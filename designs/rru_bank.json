@@ -52,6 +52,8 @@
       "rtl/top/rru_top.sv",
       "rtl/top/rru_top_column.sv",
       "tb/rru_ref_model.sv",
+      "tb/rru_bench_if.sv",
+      "tb/rru_bench.sv",
       "tb/rru_tb.sv"
     ],
     "inc": [],

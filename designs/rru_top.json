@@ -52,6 +52,8 @@
     "top": "rru_tb",
     "files": [
       "tb/rru_ref_model.sv",
+      "tb/rru_bench_if.sv",
+      "tb/rru_bench.sv",
       "tb/rru_tb.sv"
     ],
     "inc": [],
