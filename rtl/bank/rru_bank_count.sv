@@ -134,6 +134,7 @@ module rru_bank_count (
     logic [63:0] updated;
     logic [7:0]  lanes;
     logic [7:0]  increment_value;
+    logic [7:0]  check_value;
     logic [7:0]  decrement_value;
     logic        same_lane;
     logic        decrement_applies;
@@ -149,22 +150,34 @@ module rru_bank_count (
             current = regfile_data;
         end
 
-        increment_value = current[8*increment_lane +: 8];
-        decrement_value = current[8*decrement_lane +: 8];
+        increment_value = 8'd0;
+        decrement_value = 8'd0;
+        for (int lane = 0; lane < 8; lane++) begin
+            if (increment_lane == 3'(lane)) begin
+                increment_value = current[8*lane +: 8];
+            end
+            if (decrement_lane == 3'(lane)) begin
+                decrement_value = current[8*lane +: 8];
+            end
+        end
         same_lane = read_increment && read_decrement && increment_lane == decrement_lane;
         decrement_applies = read_decrement && !same_lane && decrement_value != 8'd0;
 
         // An increment and a decrement of one count cancel, so that lane is
         // left as it is.
+        // Lanes by constant index, since a variable part-select on the left
+        // is read differently by some tools.
         updated = current;
         lanes = '0;
-        if (read_increment && !same_lane) begin
-            updated[8*increment_lane +: 8] = increment_value + 8'd1;
-            lanes[increment_lane] = 1'b1;
-        end
-        if (decrement_applies) begin
-            updated[8*decrement_lane +: 8] = decrement_value - 8'd1;
-            lanes[decrement_lane] = 1'b1;
+        for (int lane = 0; lane < 8; lane++) begin
+            if (read_increment && !same_lane && increment_lane == 3'(lane)) begin
+                updated[8*lane +: 8] = increment_value + 8'd1;
+                lanes[lane] = 1'b1;
+            end
+            if (decrement_applies && decrement_lane == 3'(lane)) begin
+                updated[8*lane +: 8] = decrement_value - 8'd1;
+                lanes[lane] = 1'b1;
+            end
         end
 
         rises = read_increment && !same_lane && increment_value == HIGH_MARK - 8'd1;
@@ -198,12 +211,21 @@ module rru_bank_count (
         end
     end
 
+    always_comb begin
+        check_value = 8'd0;
+        for (int lane = 0; lane < 8; lane++) begin
+            if (check_lane == 3'(lane)) begin
+                check_value = current[8*lane +: 8];
+            end
+        end
+    end
+
     always_ff @(posedge clk) begin
         write_word <= read_word_held;
         write_data <= updated;
         write_lanes <= lanes;
         last_data <= write_data;
-        check_zero <= current[8*check_lane +: 8] == 8'd0;
+        check_zero <= check_value == 8'd0;
     end
 
     logic [63:0] write_mask;

@@ -107,12 +107,20 @@ module rru_bank_desc (
     always_ff @(posedge clk) begin
         for (int slot = 0; slot < 2; slot++) begin
             if (merge[slot]) begin
-                entry_half[slot][arrival_buffer[0]] <= 1'b1;
-                entry_data[slot][32*arrival_buffer[0] +: 32] <= arrival_descriptor;
+                for (int half = 0; half < 2; half++) begin
+                    if (arrival_buffer[0] == 1'(half)) begin
+                        entry_half[slot][half] <= 1'b1;
+                        entry_data[slot][32*half +: 32] <= arrival_descriptor;
+                    end
+                end
             end else if (place && (slot == 0 ? !kept[0] : kept[0] && !kept[1])) begin
                 entry_word[slot] <= arrival_word;
                 entry_half[slot] <= arrival_buffer[0] ? 2'b10 : 2'b01;
-                entry_data[slot][32*arrival_buffer[0] +: 32] <= arrival_descriptor;
+                for (int half = 0; half < 2; half++) begin
+                    if (arrival_buffer[0] == 1'(half)) begin
+                        entry_data[slot][32*half +: 32] <= arrival_descriptor;
+                    end
+                end
             end
         end
     end
