@@ -332,72 +332,316 @@ module rru_top (
     assign upd_refund = {upd_refund_north, upd_refund_south};
     assign dec_refund = {dec_refund_north, dec_refund_south};
 
+    // Bank inputs by bank
+    logic             bank_lkup_valid [BANKS];
+    logic [7:0]       bank_lkup_bucket [BANKS];
+    logic [20:0]      bank_lkup_key [BANKS];
+    logic             bank_upd_valid [BANKS];
+    logic [73:0]      bank_upd_data [BANKS];
+    logic             bank_dec_valid [BANKS];
+    logic [8:0]       bank_dec_buf [BANKS];
+    logic             bank_core_rst_n [BANKS];
+    logic             bank_chain_in_valid [BANKS];
+    logic [8:0]       bank_chain_in_buf [BANKS];
+    logic [7:0]       bank_ring_in [BANKS];
+    logic [1:0]       bank_rslt_kind [BANKS];
+    logic [8:0]       bank_rslt_buf [BANKS];
+    logic [1:0]       bank_rslt_page [BANKS];
+    logic [29:0]      bank_rslt_slc [BANKS];
+
     for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
         localparam int COLUMN = bank % COLUMNS;
         localparam bit NORTH = bank >= COLUMNS;
 
-        logic       chain_in_valid;
-        logic [8:0] chain_in_buf;
-        logic [7:0] ring_from;
-        logic [1:0] rslt_kind;
-        logic [8:0] rslt_buf;
-        logic [1:0] rslt_page;
-        logic [29:0] rslt_slc;
-
         // Release token and ring order: top, 3, 2, 1, 0, 4, 5, 6, 7
         if (bank == 3) begin : g_first
-            assign chain_in_valid = release_valid;
-            assign chain_in_buf = release_buf;
-            assign ring_from = node_ring_out;
+            assign bank_chain_in_valid[bank] = release_valid;
+            assign bank_chain_in_buf[bank] = release_buf;
+            assign bank_ring_in[bank] = node_ring_out;
         end else if (bank == 4) begin : g_turn
-            assign chain_in_valid = chain_valid[0];
-            assign chain_in_buf = chain_buf[0];
-            assign ring_from = bank_ring_out[0];
+            assign bank_chain_in_valid[bank] = chain_valid[0];
+            assign bank_chain_in_buf[bank] = chain_buf[0];
+            assign bank_ring_in[bank] = bank_ring_out[0];
         end else if (bank < 3) begin : g_south
-            assign chain_in_valid = chain_valid[bank + 1];
-            assign chain_in_buf = chain_buf[bank + 1];
-            assign ring_from = bank_ring_out[bank + 1];
+            assign bank_chain_in_valid[bank] = chain_valid[bank + 1];
+            assign bank_chain_in_buf[bank] = chain_buf[bank + 1];
+            assign bank_ring_in[bank] = bank_ring_out[bank + 1];
         end else begin : g_north
-            assign chain_in_valid = chain_valid[bank - 1];
-            assign chain_in_buf = chain_buf[bank - 1];
-            assign ring_from = bank_ring_out[bank - 1];
+            assign bank_chain_in_valid[bank] = chain_valid[bank - 1];
+            assign bank_chain_in_buf[bank] = chain_buf[bank - 1];
+            assign bank_ring_in[bank] = bank_ring_out[bank - 1];
         end
 
-        rru_bank u_bank (
-            .clk             (clk),
-            .ring_clk        (ring_clk),
-            .core_rst_n      (bank_rst_n[COLUMN]),
-            .ring_rst_n      (ring_reset_n),
-            .lkup_valid      (NORTH ? lkup_valid_north[COLUMN] : lkup_valid_south[COLUMN]),
-            .lkup_bucket     (lkup_bucket_col[COLUMN]),
-            .lkup_key        (lkup_key_col[COLUMN]),
-            .rslt_kind       (rslt_kind),
-            .rslt_buf        (rslt_buf),
-            .rslt_page       (rslt_page),
-            .rslt_slc        (rslt_slc),
-            .upd_valid       (NORTH ? upd_valid_north[COLUMN] : upd_valid_south[COLUMN]),
-            .upd_data        (upd_data_col[COLUMN]),
-            .upd_credit      (bank_upd_credit[bank]),
-            .dec_valid       (NORTH ? dec_valid_north[COLUMN] : dec_valid_south[COLUMN]),
-            .dec_buf         (dec_buf_col[COLUMN]),
-            .dec_credit      (bank_dec_credit[bank]),
-            .cnt_high        (bank_cnt_high[bank]),
-            .slot_req        (bank_slot_req[bank]),
-            .init_done       (bank_init_done[bank]),
-            .chain_in_valid  (chain_in_valid),
-            .chain_in_buf    (chain_in_buf),
-            .chain_out_valid (chain_valid[bank]),
-            .chain_out_buf   (chain_buf[bank]),
-            .ring_in         (ring_from),
-            .ring_out        (bank_ring_out[bank]),
-            .scan_en         (scan_en),
-            .scan_in         (scan_in[2*bank +: 2]),
-            .scan_out        (bank_scan_out[bank])
-        );
-
-        assign bank_result[bank] = {rslt_slc, rslt_page, rslt_buf, rslt_kind};
+        assign bank_core_rst_n[bank] = bank_rst_n[COLUMN];
+        assign bank_lkup_valid[bank] = NORTH ? lkup_valid_north[COLUMN] : lkup_valid_south[COLUMN];
+        assign bank_lkup_bucket[bank] = lkup_bucket_col[COLUMN];
+        assign bank_lkup_key[bank] = lkup_key_col[COLUMN];
+        assign bank_upd_valid[bank] = NORTH ? upd_valid_north[COLUMN] : upd_valid_south[COLUMN];
+        assign bank_upd_data[bank] = upd_data_col[COLUMN];
+        assign bank_dec_valid[bank] = NORTH ? dec_valid_north[COLUMN] : dec_valid_south[COLUMN];
+        assign bank_dec_buf[bank] = dec_buf_col[COLUMN];
+        assign bank_result[bank] = {bank_rslt_slc[bank], bank_rslt_page[bank], bank_rslt_buf[bank], bank_rslt_kind[bank]};
         assign scan_out[2*bank +: 2] = bank_scan_out[bank];
     end
+
+    // Banks
+    // Each bank is written out by name, so that the instances are u_bank_0 to u_bank_7 in every
+    // netlist and layout.
+    rru_bank u_bank_0 (
+        .clk             (clk),
+        .ring_clk        (ring_clk),
+        .core_rst_n      (bank_core_rst_n[0]),
+        .ring_rst_n      (ring_reset_n),
+        .lkup_valid      (bank_lkup_valid[0]),
+        .lkup_bucket     (bank_lkup_bucket[0]),
+        .lkup_key        (bank_lkup_key[0]),
+        .rslt_kind       (bank_rslt_kind[0]),
+        .rslt_buf        (bank_rslt_buf[0]),
+        .rslt_page       (bank_rslt_page[0]),
+        .rslt_slc        (bank_rslt_slc[0]),
+        .upd_valid       (bank_upd_valid[0]),
+        .upd_data        (bank_upd_data[0]),
+        .upd_credit      (bank_upd_credit[0]),
+        .dec_valid       (bank_dec_valid[0]),
+        .dec_buf         (bank_dec_buf[0]),
+        .dec_credit      (bank_dec_credit[0]),
+        .cnt_high        (bank_cnt_high[0]),
+        .slot_req        (bank_slot_req[0]),
+        .init_done       (bank_init_done[0]),
+        .chain_in_valid  (bank_chain_in_valid[0]),
+        .chain_in_buf    (bank_chain_in_buf[0]),
+        .chain_out_valid (chain_valid[0]),
+        .chain_out_buf   (chain_buf[0]),
+        .ring_in         (bank_ring_in[0]),
+        .ring_out        (bank_ring_out[0]),
+        .scan_en         (scan_en),
+        .scan_in         (scan_in[1:0]),
+        .scan_out        (bank_scan_out[0])
+    );
+
+    rru_bank u_bank_1 (
+        .clk             (clk),
+        .ring_clk        (ring_clk),
+        .core_rst_n      (bank_core_rst_n[1]),
+        .ring_rst_n      (ring_reset_n),
+        .lkup_valid      (bank_lkup_valid[1]),
+        .lkup_bucket     (bank_lkup_bucket[1]),
+        .lkup_key        (bank_lkup_key[1]),
+        .rslt_kind       (bank_rslt_kind[1]),
+        .rslt_buf        (bank_rslt_buf[1]),
+        .rslt_page       (bank_rslt_page[1]),
+        .rslt_slc        (bank_rslt_slc[1]),
+        .upd_valid       (bank_upd_valid[1]),
+        .upd_data        (bank_upd_data[1]),
+        .upd_credit      (bank_upd_credit[1]),
+        .dec_valid       (bank_dec_valid[1]),
+        .dec_buf         (bank_dec_buf[1]),
+        .dec_credit      (bank_dec_credit[1]),
+        .cnt_high        (bank_cnt_high[1]),
+        .slot_req        (bank_slot_req[1]),
+        .init_done       (bank_init_done[1]),
+        .chain_in_valid  (bank_chain_in_valid[1]),
+        .chain_in_buf    (bank_chain_in_buf[1]),
+        .chain_out_valid (chain_valid[1]),
+        .chain_out_buf   (chain_buf[1]),
+        .ring_in         (bank_ring_in[1]),
+        .ring_out        (bank_ring_out[1]),
+        .scan_en         (scan_en),
+        .scan_in         (scan_in[3:2]),
+        .scan_out        (bank_scan_out[1])
+    );
+
+    rru_bank u_bank_2 (
+        .clk             (clk),
+        .ring_clk        (ring_clk),
+        .core_rst_n      (bank_core_rst_n[2]),
+        .ring_rst_n      (ring_reset_n),
+        .lkup_valid      (bank_lkup_valid[2]),
+        .lkup_bucket     (bank_lkup_bucket[2]),
+        .lkup_key        (bank_lkup_key[2]),
+        .rslt_kind       (bank_rslt_kind[2]),
+        .rslt_buf        (bank_rslt_buf[2]),
+        .rslt_page       (bank_rslt_page[2]),
+        .rslt_slc        (bank_rslt_slc[2]),
+        .upd_valid       (bank_upd_valid[2]),
+        .upd_data        (bank_upd_data[2]),
+        .upd_credit      (bank_upd_credit[2]),
+        .dec_valid       (bank_dec_valid[2]),
+        .dec_buf         (bank_dec_buf[2]),
+        .dec_credit      (bank_dec_credit[2]),
+        .cnt_high        (bank_cnt_high[2]),
+        .slot_req        (bank_slot_req[2]),
+        .init_done       (bank_init_done[2]),
+        .chain_in_valid  (bank_chain_in_valid[2]),
+        .chain_in_buf    (bank_chain_in_buf[2]),
+        .chain_out_valid (chain_valid[2]),
+        .chain_out_buf   (chain_buf[2]),
+        .ring_in         (bank_ring_in[2]),
+        .ring_out        (bank_ring_out[2]),
+        .scan_en         (scan_en),
+        .scan_in         (scan_in[5:4]),
+        .scan_out        (bank_scan_out[2])
+    );
+
+    rru_bank u_bank_3 (
+        .clk             (clk),
+        .ring_clk        (ring_clk),
+        .core_rst_n      (bank_core_rst_n[3]),
+        .ring_rst_n      (ring_reset_n),
+        .lkup_valid      (bank_lkup_valid[3]),
+        .lkup_bucket     (bank_lkup_bucket[3]),
+        .lkup_key        (bank_lkup_key[3]),
+        .rslt_kind       (bank_rslt_kind[3]),
+        .rslt_buf        (bank_rslt_buf[3]),
+        .rslt_page       (bank_rslt_page[3]),
+        .rslt_slc        (bank_rslt_slc[3]),
+        .upd_valid       (bank_upd_valid[3]),
+        .upd_data        (bank_upd_data[3]),
+        .upd_credit      (bank_upd_credit[3]),
+        .dec_valid       (bank_dec_valid[3]),
+        .dec_buf         (bank_dec_buf[3]),
+        .dec_credit      (bank_dec_credit[3]),
+        .cnt_high        (bank_cnt_high[3]),
+        .slot_req        (bank_slot_req[3]),
+        .init_done       (bank_init_done[3]),
+        .chain_in_valid  (bank_chain_in_valid[3]),
+        .chain_in_buf    (bank_chain_in_buf[3]),
+        .chain_out_valid (chain_valid[3]),
+        .chain_out_buf   (chain_buf[3]),
+        .ring_in         (bank_ring_in[3]),
+        .ring_out        (bank_ring_out[3]),
+        .scan_en         (scan_en),
+        .scan_in         (scan_in[7:6]),
+        .scan_out        (bank_scan_out[3])
+    );
+
+    rru_bank u_bank_4 (
+        .clk             (clk),
+        .ring_clk        (ring_clk),
+        .core_rst_n      (bank_core_rst_n[4]),
+        .ring_rst_n      (ring_reset_n),
+        .lkup_valid      (bank_lkup_valid[4]),
+        .lkup_bucket     (bank_lkup_bucket[4]),
+        .lkup_key        (bank_lkup_key[4]),
+        .rslt_kind       (bank_rslt_kind[4]),
+        .rslt_buf        (bank_rslt_buf[4]),
+        .rslt_page       (bank_rslt_page[4]),
+        .rslt_slc        (bank_rslt_slc[4]),
+        .upd_valid       (bank_upd_valid[4]),
+        .upd_data        (bank_upd_data[4]),
+        .upd_credit      (bank_upd_credit[4]),
+        .dec_valid       (bank_dec_valid[4]),
+        .dec_buf         (bank_dec_buf[4]),
+        .dec_credit      (bank_dec_credit[4]),
+        .cnt_high        (bank_cnt_high[4]),
+        .slot_req        (bank_slot_req[4]),
+        .init_done       (bank_init_done[4]),
+        .chain_in_valid  (bank_chain_in_valid[4]),
+        .chain_in_buf    (bank_chain_in_buf[4]),
+        .chain_out_valid (chain_valid[4]),
+        .chain_out_buf   (chain_buf[4]),
+        .ring_in         (bank_ring_in[4]),
+        .ring_out        (bank_ring_out[4]),
+        .scan_en         (scan_en),
+        .scan_in         (scan_in[9:8]),
+        .scan_out        (bank_scan_out[4])
+    );
+
+    rru_bank u_bank_5 (
+        .clk             (clk),
+        .ring_clk        (ring_clk),
+        .core_rst_n      (bank_core_rst_n[5]),
+        .ring_rst_n      (ring_reset_n),
+        .lkup_valid      (bank_lkup_valid[5]),
+        .lkup_bucket     (bank_lkup_bucket[5]),
+        .lkup_key        (bank_lkup_key[5]),
+        .rslt_kind       (bank_rslt_kind[5]),
+        .rslt_buf        (bank_rslt_buf[5]),
+        .rslt_page       (bank_rslt_page[5]),
+        .rslt_slc        (bank_rslt_slc[5]),
+        .upd_valid       (bank_upd_valid[5]),
+        .upd_data        (bank_upd_data[5]),
+        .upd_credit      (bank_upd_credit[5]),
+        .dec_valid       (bank_dec_valid[5]),
+        .dec_buf         (bank_dec_buf[5]),
+        .dec_credit      (bank_dec_credit[5]),
+        .cnt_high        (bank_cnt_high[5]),
+        .slot_req        (bank_slot_req[5]),
+        .init_done       (bank_init_done[5]),
+        .chain_in_valid  (bank_chain_in_valid[5]),
+        .chain_in_buf    (bank_chain_in_buf[5]),
+        .chain_out_valid (chain_valid[5]),
+        .chain_out_buf   (chain_buf[5]),
+        .ring_in         (bank_ring_in[5]),
+        .ring_out        (bank_ring_out[5]),
+        .scan_en         (scan_en),
+        .scan_in         (scan_in[11:10]),
+        .scan_out        (bank_scan_out[5])
+    );
+
+    rru_bank u_bank_6 (
+        .clk             (clk),
+        .ring_clk        (ring_clk),
+        .core_rst_n      (bank_core_rst_n[6]),
+        .ring_rst_n      (ring_reset_n),
+        .lkup_valid      (bank_lkup_valid[6]),
+        .lkup_bucket     (bank_lkup_bucket[6]),
+        .lkup_key        (bank_lkup_key[6]),
+        .rslt_kind       (bank_rslt_kind[6]),
+        .rslt_buf        (bank_rslt_buf[6]),
+        .rslt_page       (bank_rslt_page[6]),
+        .rslt_slc        (bank_rslt_slc[6]),
+        .upd_valid       (bank_upd_valid[6]),
+        .upd_data        (bank_upd_data[6]),
+        .upd_credit      (bank_upd_credit[6]),
+        .dec_valid       (bank_dec_valid[6]),
+        .dec_buf         (bank_dec_buf[6]),
+        .dec_credit      (bank_dec_credit[6]),
+        .cnt_high        (bank_cnt_high[6]),
+        .slot_req        (bank_slot_req[6]),
+        .init_done       (bank_init_done[6]),
+        .chain_in_valid  (bank_chain_in_valid[6]),
+        .chain_in_buf    (bank_chain_in_buf[6]),
+        .chain_out_valid (chain_valid[6]),
+        .chain_out_buf   (chain_buf[6]),
+        .ring_in         (bank_ring_in[6]),
+        .ring_out        (bank_ring_out[6]),
+        .scan_en         (scan_en),
+        .scan_in         (scan_in[13:12]),
+        .scan_out        (bank_scan_out[6])
+    );
+
+    rru_bank u_bank_7 (
+        .clk             (clk),
+        .ring_clk        (ring_clk),
+        .core_rst_n      (bank_core_rst_n[7]),
+        .ring_rst_n      (ring_reset_n),
+        .lkup_valid      (bank_lkup_valid[7]),
+        .lkup_bucket     (bank_lkup_bucket[7]),
+        .lkup_key        (bank_lkup_key[7]),
+        .rslt_kind       (bank_rslt_kind[7]),
+        .rslt_buf        (bank_rslt_buf[7]),
+        .rslt_page       (bank_rslt_page[7]),
+        .rslt_slc        (bank_rslt_slc[7]),
+        .upd_valid       (bank_upd_valid[7]),
+        .upd_data        (bank_upd_data[7]),
+        .upd_credit      (bank_upd_credit[7]),
+        .dec_valid       (bank_dec_valid[7]),
+        .dec_buf         (bank_dec_buf[7]),
+        .dec_credit      (bank_dec_credit[7]),
+        .cnt_high        (bank_cnt_high[7]),
+        .slot_req        (bank_slot_req[7]),
+        .init_done       (bank_init_done[7]),
+        .chain_in_valid  (bank_chain_in_valid[7]),
+        .chain_in_buf    (bank_chain_in_buf[7]),
+        .chain_out_valid (chain_valid[7]),
+        .chain_out_buf   (chain_buf[7]),
+        .ring_in         (bank_ring_in[7]),
+        .ring_out        (bank_ring_out[7]),
+        .scan_en         (scan_en),
+        .scan_in         (scan_in[15:14]),
+        .scan_out        (bank_scan_out[7])
+    );
 
     // The top's own chains are stitched in layout.
     assign scan_out[17:16] = 2'b00;
