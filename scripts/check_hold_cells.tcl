@@ -20,6 +20,7 @@ set ports [dict get $def pins]
 set cell_area 0.0
 set cell_count 0
 set hold_cells {}
+set sized_cells {}
 set unknown_masters {}
 dict for {name component} $components {
   set master [lindex $component 0]
@@ -34,6 +35,8 @@ dict for {name component} $components {
   incr cell_count
   if {[regexp {^hold\d+$} $name] && [regexp {^(HB|BUF|DLY)} $master]} {
     dict set hold_cells $name $area
+  } elseif {[regexp {^(HB|DLY)} $master]} {
+    dict set sized_cells $name $area
   }
 }
 if {[dict size $unknown_masters]} {
@@ -187,6 +190,10 @@ dict for {name area} $hold_cells {
   dict incr masters [lindex [dict get $components $name] 0]
 }
 puts "info  [dict size $hold_cells] hold cells[expr {[dict size $masters] ? ": " : ""}][join [lmap {master count} [lsort -stride 2 -index 0 $masters] { format "%d %s" $count $master }] {, }]"
+# Repair may also size an existing cell, such as a port buffer, to a delay cell. Such a cell
+# would stand there anyway, so its area is shown and not counted.
+set sized_area [tcl::mathop::+ 0.0 {*}[dict values $sized_cells]]
+puts [format "info  %d other cells sized to delay cells, %.2f um² (not counted)" [dict size $sized_cells] $sized_area]
 set hold_area 0.0
 for {set kind 0} {$kind < [llength $populations]} {incr kind} {
   set cells [llength [value_of $population_cells $kind {}]]
