@@ -8,6 +8,7 @@ $(RESULTS_DIR)/2_3_floorplan_tapcell.odb: $(TAPCELL_TCL)
 $(RESULTS_DIR)/3_1_place_gp_skip_io.odb: $(POST_GLOBAL_PLACE_SKIP_IO_TCL)
 $(RESULTS_DIR)/4_1_cts.odb: $(BACKEND_CONFIG) $(PRE_CTS_TCL) $(POST_CTS_TCL) $(REPAIR_TCL)
 $(RESULTS_DIR)/5_1_grt.odb: $(BACKEND_CONFIG) $(POST_GLOBAL_ROUTE_TCL) $(REPAIR_TCL)
+$(RESULTS_DIR)/5_2_route.odb: $(POST_DETAIL_ROUTE_TCL) $(REPAIR_TCL)
 
 flow-variable-%:
 	@echo "export $*='$($*)'"

@@ -18,3 +18,9 @@ export HOLD_SLACK_MARGIN = 10
 # Global route
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW_DIR)/grt_post.tcl
+
+# Detailed route
+# Hold is checked once more on the extracted routes (drt_post.tcl). The flow unsets
+# HOLD_SLACK_MARGIN in this stage, so the margin goes under a name of its own.
+export POST_DETAIL_ROUTE_TCL = $(COMMON_FLOW_DIR)/drt_post.tcl
+export ROUTE_HOLD_MARGIN = 10
