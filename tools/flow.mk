@@ -1,11 +1,13 @@
-# Synthesis (gatesyn), layout through placement (laypnr running the stock flow) and equivalence
-# (eqcheck) for each level. Targets: bank-synth, bank-place, bank-check, bank-equiv (also
-# bank-eqcheck), bank-picture and the same for the top, and bank-floorplan-check and bank-report.
+# Synthesis (gatesyn), layout (laypnr running the stock flow) and equivalence (eqcheck) for
+# each level. Targets: bank-synth, bank-place, bank-check, bank-equiv (also bank-eqcheck),
+# bank-picture and the same for the top; bank-floorplan-check and bank-report; and for the bank
+# after placement bank-cts, bank-grt, bank-route, bank-final, bank-gds, bank-views, the stage
+# reports bank-cts-report, bank-grt-report and bank-final-report, and bank-route-picture.
 
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 BUILD_DIR := $(shell readlink -f $(PROJECT_DIR)/build)
 FLOW_HOME ?= /opt/orfs/flow
-FLOW_THREADS ?= 6
+FLOW_THREADS ?= 8
 
 GATESYN ?= gatesyn
 LAYPNR := $(shell command -v laypnr)
@@ -15,7 +17,9 @@ OPENROAD ?= openroad
 RTL_SOURCES = $(wildcard $(PROJECT_DIR)/rtl/*/*.sv $(PROJECT_DIR)/rtl/*/*.svh)
 FLOW_VARIABLES := VERILOG_FILES LIB_FILES TECH_LEF SC_LEF ADDITIONAL_LEFS DONT_USE_CELLS \
                   SDC_FILE SYNTH_BLACKBOXES RESULTS_DIR REPORTS_DIR LOG_DIR PLATFORM_DIR PLACE_SITE \
-                  FASTROUTE_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
+                  FASTROUTE_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
+                  SLOW_LIB_FILES FAST_LIB_FILES TC_NLDM_LIB_FILES ADDITIONAL_LIBS LAYER_PARASITICS_FILE \
+                  CONSTRAINTS_SDC
 
 synth_dir = $(BUILD_DIR)/synth/$(1)
 flow_results = $(BUILD_DIR)/flow/$(1)/results/asap7/$(1)/base
@@ -115,6 +119,74 @@ endef
 
 $(eval $(call level_targets,bank,rru_bank))
 $(eval $(call level_targets,top,rru_top))
+
+# Bank layout after placement
+# Each target runs the stock flow up to one stage; the flow redoes a stage only when its inputs
+# changed, and each stage leaves its database in the results folder.
+bank_stage = $(call orfs,rru_bank) -o $(call flow_results,rru_bank)/1_2_yosys.v \
+  -o $(call flow_results,rru_bank)/1_2_yosys.sdc $(1)
+
+.PHONY: bank-cts bank-grt bank-route bank-final
+bank-cts: bank-place
+	$(call bank_stage,cts)
+bank-grt: bank-cts
+	$(call bank_stage,grt)
+bank-route: bank-grt
+	$(call bank_stage,route)
+bank-final: bank-route
+	$(call bank_stage,finish)
+
+# Timing at SS and FF, clocks, hold-cell and SLVT shares of a saved stage
+# Each report reads the parasitics that its stage has: placement estimates after the tree,
+# global routes, and the extracted SPEF of the finished layout.
+define bank_stage_report
+. $(call synth_dir,rru_bank)/flow.env && cd $(call flow_results,rru_bank) && \
+STAGE_DB=$(1) STAGE_PARASITICS=$(2) $(LAYPNR) -exit $(PROJECT_DIR)/flow/common/report_stage.tcl \
+  > $(call flow_reports,rru_bank)/report_$(basename $(1)).log 2>&1; status=$$?; \
+grep -A2 "^== Slack" $(call flow_reports,rru_bank)/report_$(basename $(1)).log; \
+grep "^cells \|^hold cells\|^ok \|^MISS" $(call flow_reports,rru_bank)/report_$(basename $(1)).log; exit $$status
+endef
+
+.PHONY: bank-cts-report bank-grt-report bank-final-report
+bank-cts-report: bank-cts
+	$(call bank_stage_report,4_cts.odb,placement)
+bank-grt-report: bank-grt
+	$(call bank_stage_report,5_1_grt.odb,global_routing)
+bank-final-report: bank-final
+	$(call bank_stage_report,6_final.odb,6_final.spef)
+
+# Hand-off views of the bank
+# build/views/rru_bank/ gets the GDS, the LEF abstract, a Liberty view for each corner, each
+# written in a session with that corner alone, and the netlist, DEF, SPEF and constraints of the
+# finished layout. A view is written again only when the layout is newer.
+BANK_VIEWS = $(BUILD_DIR)/views/rru_bank
+
+.PHONY: bank-gds bank-views
+bank-gds: bank-final
+	mkdir -p $(BANK_VIEWS)
+	[ $(BANK_VIEWS)/rru_bank.gds -nt $(call flow_results,rru_bank)/6_final.gds ] || \
+	  cp $(call flow_results,rru_bank)/6_final.gds $(BANK_VIEWS)/rru_bank.gds
+bank-views: bank-gds
+	. $(call synth_dir,rru_bank)/flow.env && cd $(call flow_results,rru_bank) && \
+	export VIEW_DB=6_final.odb VIEW_SPEF=6_final.spef VIEW_DIR=$(BANK_VIEWS) && \
+	if [ ! $(BANK_VIEWS)/rru_bank.lef -nt 6_final.odb ]; then \
+	  $(LAYPNR) -exit $(PROJECT_DIR)/flow/common/abstract_lef.tcl > $(BANK_VIEWS)/rru_bank_lef.log 2>&1 || exit 1; fi && \
+	for corner in SS TT FF; do \
+	  [ ! $(BANK_VIEWS)/rru_bank_$$corner.lib -nt 6_final.odb ] || continue; \
+	  case $$corner in SS) libs="$$SLOW_LIB_FILES";; TT) libs="$$TC_NLDM_LIB_FILES $$ADDITIONAL_LIBS";; FF) libs="$$FAST_LIB_FILES";; esac; \
+	  VIEW_CORNER=$$corner VIEW_LIB_FILES="$$libs" $(LAYPNR) -exit $(PROJECT_DIR)/flow/common/timing_view.tcl \
+	    > $(BANK_VIEWS)/rru_bank_$$corner.log 2>&1 || exit 1; \
+	done && \
+	cp 6_final.v $(BANK_VIEWS)/rru_bank.v && cp 6_final.def $(BANK_VIEWS)/rru_bank.def && \
+	cp 6_final.spef $(BANK_VIEWS)/rru_bank.spef && cp $$CONSTRAINTS_SDC $(BANK_VIEWS)/rru_bank.sdc
+	ls $(BANK_VIEWS)
+
+# Picture of the routed bank
+.PHONY: bank-route-picture
+bank-route-picture: bank-final
+	. $(call synth_dir,rru_bank)/flow.env && cd $(call flow_results,rru_bank) && QT_QPA_PLATFORM=offscreen \
+	  PICTURE_DEF=6_final.def PICTURE_DIR=$(call flow_reports,rru_bank) PICTURE_ROUTED=1 \
+	  $(OPENROAD) -exit -no_init $(PROJECT_DIR)/flow/common/picture.tcl > $(call flow_reports,rru_bank)/picture_route.log 2>&1
 
 # Timing, utilization and routing estimate of the bank after global placement
 .PHONY: bank-report
