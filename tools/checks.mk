@@ -35,8 +35,9 @@ check-scan-top:
 	@$(call layout_views,$(basename $(SCAN_BANK_NETLIST)).def)
 	@$(call scan_shift,$(CHECKS_DIR)/scan/rru_top,rru_top,$(SCAN_TOP_NETLIST) $(SCAN_BANK_NETLIST))
 
-# Bad chains from the bank's netlist: one SI pin left open, one flop bypassed, two bypassed
-SCAN_FAULTS = open bypass-1 bypass-2
+# Bad chains from the bank's netlist: one SI pin left open, one or two flops bypassed, one flop
+# on the other clock
+SCAN_FAULTS = open bypass-1 bypass-2 clock
 check-scan-faults: bank-place
 	@$(call layout_views,$(basename $(SCAN_BANK_NETLIST)).def)
 	@for fault in $(SCAN_FAULTS); do \
