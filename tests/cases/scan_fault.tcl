@@ -2,6 +2,7 @@
 #
 #   tclsh scan_fault.tcl open IN OUT       the SI pin of one chain flop is left open
 #   tclsh scan_fault.tcl bypass N IN OUT   one SI pin takes the chain from N flops earlier
+#   tclsh scan_fault.tcl clock IN OUT      one flop of the clk chain is clocked by ring_clk
 #
 # Bypassing one flop leaves the chain one shorter and inverting, two flops two shorter and
 # still passing its input through. The flop is the 500th in the file whose SI comes from a flop.
@@ -16,12 +17,14 @@ close $file
 
 # SI net and QN net of every scan flop
 # Escaped names end in a blank, which the text keeps and the lookups drop.
+set statement_of {}
 set si_of {}
 set flop_driving {}
 set written {}
 foreach {statement name} [regexp -all -inline {SDFH\w+\s+(\\\S+|\S+)\s*\([^;]*;} $text] {
   regexp {\.SI\(([^()]*)\)} $statement -> si
   regexp {\.QN\(([^()]*)\)} $statement -> qn
+  dict set statement_of $name $statement
   dict set si_of $name [string trim $si]
   dict set flop_driving [string trim $qn] $name
   dict set written [string trim $si] $si
@@ -37,6 +40,17 @@ dict for {name si} $si_of {
 }
 if {$chosen eq ""} {
   error "fewer than 500 chain flops in $in_path"
+}
+
+if {$mode eq "clock"} {
+  set statement [dict get $statement_of $chosen]
+  regexp {\.CLK\([^()]*\)} $statement clock_pin
+  set new_text [string map [list $statement [string map [list $clock_pin ".CLK(ring_clk)"] $statement]] $text]
+  set file [open $out_path w]
+  puts -nonewline $file $new_text
+  close $file
+  puts "$chosen: $clock_pin to ring_clk"
+  exit
 }
 
 set net [dict get $si_of $chosen]
