@@ -1413,20 +1413,22 @@ package rru_bench_pkg;
       int deleted[$];
       bit [31:0] alias_lpn;
       longint start;
+      int fill;
       bank = 6;
+      fill = NUM_WAYS + STASH_ENTRIES;
       bucket = between(0, 250);
       other_bucket = bucket + 1;
       for (int b = 100; b < 116; b++)
         mark(b, b % 3 == 0 ? STATE_RETAINED : STATE_SLC);
-      keys = fresh_keys(bank, bucket, 44);
+      keys = fresh_keys(bank, bucket, fill + 4);
       lpns = lpns_in(bank, bucket, keys);
-      for (int i = 0; i < 44; i++)
+      for (int i = 0; i < fill + 4; i++)
         buffers.push_back(100 + i % 16);
 
       // Ways first, then the stash, each insert followed on the next edge by its lookup
       wait_quiet("stash setup");
       start = cycle + 2;
-      for (int i = 0; i < 40; i++) begin
+      for (int i = 0; i < fill; i++) begin
         void'(push_update(insert_word(lpns[i], buffers[i], i % 4), start + i));
         void'(push_lookup(lpns[i], start + i + 1));
       end
@@ -1436,7 +1438,7 @@ package rru_bench_pkg;
       check_bank_mirrors(bank, "stash full");
 
       // One more is dropped
-      one_update_train(lpns[40], insert_word(lpns[40], buffers[40], 0), "insert with the stash full");
+      one_update_train(lpns[fill], insert_word(lpns[fill], buffers[fill], 0), "insert with the stash full");
       foreach (lpns[i])
         void'(push_lookup(lpns[i]));
       wait_quiet("stash lookups");
@@ -1447,13 +1449,13 @@ package rru_bench_pkg;
       foreach (deleted[i])
         one_update_train(lpns[deleted[i]], delete_word(lpns[deleted[i]], buffers[deleted[i]], deleted[i] % 4), "stash delete");
       check_bank_mirrors(bank, "stash after deletes");
-      one_update_train(lpns[40], insert_word(lpns[40], buffers[40], 1), "insert into a freed stash entry");
+      one_update_train(lpns[fill], insert_word(lpns[fill], buffers[fill], 1), "insert into a freed stash entry");
       one_update_train(lpns[12], insert_word(lpns[12], 115, 3), "stash overwrite");
       one_update_train(lpns[12], delete_word(lpns[12], 115, 2), "stash delete with the wrong page");
 
       // A freed way is used before the stash
       one_update_train(lpns[3], delete_word(lpns[3], buffers[3], 3), "way delete");
-      one_update_train(lpns[41], insert_word(lpns[41], buffers[41], 1), "insert into the freed way");
+      one_update_train(lpns[fill + 1], insert_word(lpns[fill + 1], buffers[fill + 1], 1), "insert into the freed way");
       check_bank_mirrors(bank, "way preferred to stash");
 
       // Another bucket shares the stash
@@ -1482,7 +1484,7 @@ package rru_bench_pkg;
 
       // Empty everything again
       start = cycle + 2;
-      for (int i = 0; i < 44; i++) begin
+      for (int i = 0; i < fill + 4; i++) begin
         int place;
         place = model.find(bank, 8'(bucket), keys[i][20:0]);
         if (place >= 0) begin

@@ -7,7 +7,7 @@ package rru_ref_pkg;
   localparam int NUM_BANKS = 8;
   localparam int NUM_BUCKETS = 256;
   localparam int NUM_WAYS = 8;
-  localparam int STASH_ENTRIES = 32;
+  localparam int STASH_ENTRIES = 48;
   localparam int NUM_BUFFERS = 512;
   localparam int LOOKUP_LATENCY = 12;
   localparam int COUNT_STALL = 240;

@@ -5,7 +5,7 @@
 // still queued. Inserts, deletes, decrements and release checks use the edges
 // that no lookup needs, and slot requests make such edges when they run out.
 module rru_bank #(
-    parameter int STASH_ENTRIES = 32
+    parameter int STASH_ENTRIES = 48
 ) (
     input  logic        clk,
     input  logic        ring_clk,
