@@ -6,6 +6,8 @@ SIGNOFF ?= signoff
 SIGNOFF_OUT := build/signoff-ci
 
 include tools/flow.mk
+include tools/top.mk
+include scripts/checks.mk
 -include model/model.mk
 -include tb/bench.mk
 

@@ -16,6 +16,13 @@ sdc = ["constraints/rru_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/rru_top.shift.sdc"]
 
+# The hardened bank, from its own flow's views
+[[macro]]
+name = "rru_bank"
+lef = "build/views/rru_bank/rru_bank.lef"
+gds = "build/views/rru_bank/rru_bank.gds"
+lib = { slow = "build/views/rru_bank/rru_bank_SS.lib", typical = "build/views/rru_bank/rru_bank_TT.lib", fast = "build/views/rru_bank/rru_bank_FF.lib" }
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.sv"]
