@@ -2,10 +2,7 @@
 #
 # Setup is read at SS and hold at FF, with the parasitics that the stage has: placement
 # estimates, global routes, or the extracted SPEF of the finished layout. The hold-cell and SLVT
-# shares are held to the specification's limits, and a miss makes the exit status 1.
-
-set hold_share_limit 10.0
-set slvt_share_limit 32.0
+# figures are for the run records; scripts/ holds the checks against their limits.
 
 define_corners slow fast
 foreach corner {slow fast} {
@@ -90,16 +87,5 @@ puts [format "cells %d, area %.1f um2, utilization %.2f%% of a %.1f um2 core" \
   $cell_count $cell_area [expr {100 * $used_area / $core_area}] $core_area]
 report_cell_usage
 
-set misses 0
-proc limit {name value limit} {
-  set verdict [expr {$value <= $limit ? "ok" : "MISS"}]
-  puts [format "%-4s  %s %.2f%% (limit %.0f%%)" $verdict $name $value $limit]
-  if {$verdict ne "ok"} {
-    incr ::misses
-  }
-}
-puts [format "hold cells %d, %.1f um2" $hold_count $hold_area]
-limit "hold cells, share of cell area" $hold_share $hold_share_limit
-puts "SLVT cells $slvt_count"
-limit "SLVT cells, share of cells" $slvt_share $slvt_share_limit
-exit [expr {$misses ? 1 : 0}]
+puts [format "hold cells %d, %.1f um2, %.2f%% of cell area" $hold_count $hold_area $hold_share]
+puts [format "SLVT cells %d, %.2f%% of cells" $slvt_count $slvt_share]
