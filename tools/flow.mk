@@ -136,15 +136,15 @@ bank-route: bank-grt
 bank-final: bank-route
 	$(call bank_stage,finish)
 
-# Timing at SS and FF, clocks, hold-cell and SLVT shares of a saved stage
+# Timing at SS and FF, clocks, hold cells and SLVT cells of a saved stage
 # Each report reads the parasitics that its stage has: placement estimates after the tree,
 # global routes, and the extracted SPEF of the finished layout.
 define bank_stage_report
 . $(call synth_dir,rru_bank)/flow.env && cd $(call flow_results,rru_bank) && \
 STAGE_DB=$(1) STAGE_PARASITICS=$(2) $(LAYPNR) -exit $(PROJECT_DIR)/flow/common/report_stage.tcl \
-  > $(call flow_reports,rru_bank)/report_$(basename $(1)).log 2>&1; status=$$?; \
-grep -A2 "^== Slack" $(call flow_reports,rru_bank)/report_$(basename $(1)).log; \
-grep "^cells \|^hold cells\|^ok \|^MISS" $(call flow_reports,rru_bank)/report_$(basename $(1)).log; exit $$status
+  > $(call flow_reports,rru_bank)/report_$(basename $(1)).log 2>&1 && \
+grep -A2 "^== Slack" $(call flow_reports,rru_bank)/report_$(basename $(1)).log && \
+grep "^cells \|^hold cells\|^SLVT cells" $(call flow_reports,rru_bank)/report_$(basename $(1)).log
 endef
 
 .PHONY: bank-cts-report bank-grt-report bank-final-report
