@@ -12,30 +12,31 @@ include scripts/checks.mk
 -include tb/bench.mk
 
 # Function checks by the sign-off command
-# The bank is tested where it stands, by the top's bench.
+# The bank is tested where it stands, by the top's bench. Coverage and mutants run once, at the
+# top, whose RTL holds every bank module.
 .PHONY: function function-top function-bank
 function: function-top function-bank
 function-top:
-	$(SIGNOFF) run signoff/rru_top.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/rru_top
+	$(SIGNOFF) run signoff/rru_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/rru_top
 function-bank:
-	$(SIGNOFF) run signoff/rru_bank.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/rru_bank
-FUNCTION_CHECKS ?= lock,design,bench
+	$(SIGNOFF) run signoff/rru_bank.toml --only lock,design,bench --out $(SIGNOFF_OUT)/rru_bank
 
 # Early constraint checks
-# The bank on its placed DEF, the top on its synthesized netlist, since CI places only the bank.
+# The bank on its placed DEF, the top on its synthesized netlist with the bank's views.
 .PHONY: early early-bank early-top
 early: early-bank early-top
 early-bank: bank-place
 	$(SIGNOFF) run signoff/rru_bank.toml --early $(call flow_results,rru_bank)/3_place.def \
 	  --out $(SIGNOFF_OUT)/rru_bank.early
-early-top: top-synth
+early-top: top-synth bank-views
 	$(SIGNOFF) run signoff/rru_top.toml --early build/synth/rru_top/synth.v --out $(SIGNOFF_OUT)/rru_top.early
 
-# Bank layout through global placement
-.PHONY: place-checks
-place-checks: bank-check bank-eqcheck bank-floorplan-check
+# Bank layout through global placement, and the project's own checks on it
+.PHONY: place-checks own-checks
+place-checks: bank-check bank-equiv bank-floorplan-check
+own-checks: check-scan check-xprop check-slvt-bank check-faults
 
 # Continuous integration
 .PHONY: test
-test: function place-checks early
+test: function place-checks own-checks early
 	@echo "All CI checks passed"
