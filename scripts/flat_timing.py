@@ -1,0 +1,213 @@
+#!/usr/bin/env python3
+"""Inputs and verdict of the flat timing of the top with its eight banks.
+
+    flat_timing.py inputs BUILD_DIR FLAT_DIR   prints the inputs of the timing sessions as shell variables
+    flat_timing.py check FLAT_DIR              judges the reports of the sessions
+"""
+
+import os
+import shlex
+import sys
+
+MODES = ("func", "shift")
+CORNERS = ("SS", "FF")
+SECTIONS = ("Inputs", "Slack", "Setup endpoints", "Hold endpoints", "Worst setup paths",
+            "Worst hold paths", "Boundary paths", "Worst boundary hold paths")
+FUNC_SECTIONS = ("Clock taps",)
+RESULTS = "flow/{0}/results/asap7/{0}/base"
+
+
+def read_env(path):
+    """Variables of a flow.env file, which holds lines of the form: export NAME='value'."""
+    values = {}
+    with open(path) as lines:
+        for line in lines:
+            words = shlex.split(line)
+            if len(words) == 2 and words[0] == "export" and "=" in words[1]:
+                name, value = words[1].split("=", 1)
+                values[name] = value
+    return values
+
+
+def newer(path, than):
+    return os.path.exists(path) and (not os.path.exists(than) or os.path.getmtime(path) > os.path.getmtime(than))
+
+
+def signoff_views(build, design):
+    """Sign-off's netlist and extraction of a level, if they are newer than the flow's final layout."""
+    folder = os.path.join(build, "signoff", design)
+    netlist = os.path.join(folder, "layout", "final.v")
+    spefs = {corner: os.path.join(folder, "parasitics", corner + ".spef") for corner in CORNERS}
+    final = os.path.join(build, RESULTS.format(design), "6_final.odb")
+    if os.path.exists(netlist) and all(newer(spef, final) for spef in spefs.values()):
+        return netlist, spefs
+    return None
+
+
+def bank_inputs(build):
+    views = signoff_views(build, "rru_bank")
+    if views:
+        return views[0], views[1], "sign-off extraction"
+    for folder, name in (("views/rru_bank", "rru_bank"), (RESULTS.format("rru_bank"), "6_final")):
+        netlist = os.path.join(build, folder, name + ".v")
+        spef = os.path.join(build, folder, name + ".spef")
+        if os.path.exists(netlist) and os.path.exists(spef):
+            return netlist, dict.fromkeys(CORNERS, spef), "the flow's extraction ({})".format(name)
+    return None
+
+
+def top_inputs(build, flat):
+    """Netlist, parasitics, clock and, for an unrouted top, the database to estimate from."""
+    views = signoff_views(build, "rru_top")
+    if views:
+        return views[0], views[1], "tree", "", "sign-off extraction", "extracted"
+    results = os.path.join(build, RESULTS.format("rru_top"))
+    netlist = os.path.join(results, "6_final.v")
+    spef = os.path.join(results, "6_final.spef")
+    if os.path.exists(netlist) and os.path.exists(spef):
+        return netlist, dict.fromkeys(CORNERS, spef), "tree", "", "the flow's extraction (6_final)", "extracted"
+    for stage, clock in (("4_cts", "tree"), ("3_place", "ideal")):
+        database = os.path.join(results, stage + ".odb")
+        if os.path.exists(database):
+            base = os.path.join(flat, "top", stage)
+            return (base + ".v", dict.fromkeys(CORNERS, base + ".spef"), clock, database,
+                    "placement estimate ({})".format(stage), "estimated")
+    return None
+
+
+def liberty(*lists):
+    """Cell and macro libraries of a corner. The bank's own views are left out, since the bank is
+    read as its netlist."""
+    files = []
+    for names in lists:
+        for name in names.split():
+            if "rru_bank" not in os.path.basename(name) and name not in files:
+                files.append(name)
+    return " ".join(files)
+
+
+def inputs(build, flat):
+    bank_env = read_env(os.path.join(build, "synth", "rru_bank", "flow.env"))
+    top_env = read_env(os.path.join(build, "synth", "rru_top", "flow.env"))
+    bank = bank_inputs(build)
+    top = top_inputs(build, flat)
+    if not bank:
+        print("MISS  input: no routed bank with parasitics", file=sys.stderr)
+        return 1
+    if not top:
+        print("MISS  input: no placed top", file=sys.stderr)
+        return 1
+
+    values = {
+        "FLAT_BANK_NETLIST": bank[0],
+        "FLAT_TOP_NETLIST": top[0],
+        "FLAT_TOP_CLOCK": top[2],
+        "FLAT_TOP_DB": top[3],
+        "FLAT_TOP_PARASITICS": top[5],
+        "FLAT_SOURCES": "top: {}, bank: {}".format(top[4], bank[2]),
+        "FLAT_TOP_LEFS": " ".join(top_env.get(name, "") for name in ("TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS")),
+        "FLAT_TOP_RC": top_env.get("LAYER_PARASITICS_FILE") or os.path.join(top_env["PLATFORM_DIR"], "setRC.tcl"),
+        "FLAT_RC_RULES": os.path.join(top_env["PLATFORM_DIR"], "rcx_patterns.rules"),
+        "PLATFORM_DIR": top_env["PLATFORM_DIR"],
+    }
+    for corner, lists in (("SS", "SLOW_LIB_FILES"), ("FF", "FAST_LIB_FILES")):
+        values["FLAT_BANK_SPEF_" + corner] = bank[1][corner]
+        values["FLAT_TOP_SPEF_" + corner] = top[1][corner]
+        values["FLAT_LIBS_" + corner] = liberty(bank_env.get(lists, ""), top_env.get(lists, ""))
+    for name, value in values.items():
+        print("{}={}".format(name, shlex.quote(value)))
+    return 0
+
+
+def read_sections(path):
+    sections = {}
+    title = None
+    with open(path) as lines:
+        for line in lines:
+            if line.startswith("== "):
+                title = line[3:].strip()
+                sections[title] = []
+            elif title is not None and line.strip():
+                sections[title].append(line.rstrip("\n"))
+    return sections
+
+
+def read_figures(path):
+    with open(path) as lines:
+        return [line.rstrip("\n").split("\t") for line in lines if line.strip()]
+
+
+def check(flat):
+    misses = []
+    rows = []
+    crossings = []
+    sources = []
+
+    def miss(text):
+        misses.append(text)
+        print("MISS  " + text)
+
+    for mode in MODES:
+        for corner in CORNERS:
+            session = "{} {}".format(mode, corner)
+            base = os.path.join(flat, "{}_{}".format(mode, corner))
+            if not (os.path.exists(base + ".rpt") and os.path.exists(base + ".tsv")):
+                miss("{}: no report".format(session))
+                continue
+            sections = read_sections(base + ".rpt")
+            for title in SECTIONS + (FUNC_SECTIONS if mode == "func" else ()):
+                if not sections.get(title):
+                    miss("{}: section '{}' is missing or empty".format(session, title))
+
+            slack = {}
+            for figure in read_figures(base + ".tsv"):
+                if figure[0] == "sources" and not sources:
+                    sources.append(figure[1])
+                    print("info  parasitics: " + figure[1])
+                elif figure[0] == "slack":
+                    slack[figure[1]] = (float(figure[2]), float(figure[3]))
+                elif figure[0] == "boundary":
+                    crossings.append((mode, corner, figure[1], figure[2], figure[3], float(figure[4]),
+                                      figure[6], figure[7]))
+            for check_type in ("setup", "hold"):
+                if check_type not in slack:
+                    miss("{}: no {} slack".format(session, check_type))
+                    continue
+                wns, tns = slack[check_type]
+                rows.append((mode, corner, check_type, wns, tns))
+                if wns < 0:
+                    miss("{}: {} WNS {:.1f} ps, TNS {:.1f} ps".format(session, check_type, wns, tns))
+                else:
+                    print("ok    {}: {} WNS {:.1f} ps".format(session, check_type, wns))
+
+    for mode, corner, source, sink, check_type, slack, start, stop in crossings:
+        if slack < 0:
+            miss("{} {}: {} {} to {} {:.1f} ps ({} -> {})".format(
+                mode, corner, check_type, source, sink, slack, start, stop))
+
+    with open(os.path.join(flat, "summary.txt"), "w") as summary:
+        summary.write("{:<6} {:<6} {:<6} {:>9} {:>11}\n".format("mode", "corner", "check", "WNS", "TNS"))
+        for mode, corner, check_type, wns, tns in rows:
+            summary.write("{:<6} {:<6} {:<6} {:>9.1f} {:>11.1f}\n".format(mode, corner, check_type, wns, tns))
+        summary.write("\n")
+        for text in misses:
+            summary.write("MISS  " + text + "\n")
+
+    if misses:
+        print("Flat timing: {} misses".format(len(misses)))
+        return 1
+    print("Flat timing passed")
+    return 0
+
+
+def main(arguments):
+    if len(arguments) == 3 and arguments[0] == "inputs":
+        return inputs(arguments[1], arguments[2])
+    if len(arguments) == 2 and arguments[0] == "check":
+        return check(arguments[1])
+    print(__doc__.strip(), file=sys.stderr)
+    return 2
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))
