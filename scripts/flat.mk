@@ -30,7 +30,7 @@ flat_expect_miss = mkdir -p $(dir $(2)) && if ( $(1) ) > $(2) 2>&1; then cat $(2
 # One report loses its boundary section, and one tap moves 40 ps late. The copies for the tap
 # say that the top's tree is built, so that only the moved tap can fail the spread.
 .PHONY: flat-faults flat-fault-section tap-fault-spread
-flat-faults: flat-fault-bank flat-fault-period flat-fault-section tap-fault-spread
+flat-faults: flat-fault-input flat-fault-bank flat-fault-period flat-fault-section tap-fault-spread
 	@echo "Flat timing and tap report failed on every bad input"
 
 flat-fault-section: flat-sessions
