@@ -29,8 +29,15 @@ flat-sessions: flat-inputs
 	done; done
 
 # Bad inputs of the sessions
-# The top netlist loses bank 5, and the shift clocks run at 1 GHz against their 5 ns port budgets.
-.PHONY: flat-fault-bank flat-fault-period
+# The bank's parasitics are missing, the top netlist loses bank 5, and the shift clocks run at
+# 1 GHz against their 5 ns port budgets.
+.PHONY: flat-fault-input flat-fault-bank flat-fault-period
+flat-fault-input: flat-inputs
+	rm -rf $(FLAT_FAULTS)/input && mkdir -p $(FLAT_FAULTS)/input
+	@$(call flat_expect_miss,$(call flat_session,$(FLAT_FAULTS)/input,func,SS,$(PROJECT_DIR)/constraints/rru_top.func.sdc,\
+	  FLAT_BANK_SPEF=$(FLAT_FAULTS)/input/rru_bank.spef); status=$$?; cat $(FLAT_FAULTS)/input/func_SS.log; exit $$status,\
+	  $(FLAT_FAULTS)/input/check.log,input $(FLAT_FAULTS)/input/rru_bank.spef is missing)
+
 flat-fault-bank: flat-inputs
 	rm -rf $(FLAT_FAULTS)/bank && mkdir -p $(FLAT_FAULTS)/bank
 	. $(FLAT_DIR)/inputs.env && awk '/ rru_bank u_bank_5 / { skip = 1 } !skip { print } skip && /;$$/ { skip = 0 }' \
