@@ -9,6 +9,13 @@ package rru_bench_pkg;
   // Bounds the bench holds the design to
   localparam int CLEAR_MIN_CYCLES = 256;
   localparam int READY_AFTER_RESET = 1500;
+
+  // Edges from a core reset release to the four readies, the same at every reset. A
+  // synchronizer stage lost or added moves it by one.
+  localparam int READY_DELAY = 265;
+
+  // A port that has taken nothing for this long has empty queues behind it
+  localparam int QUIET_CYCLES = 200;
   localparam int STALL_BOUND = 300;
   localparam int HOT_QUEUE_BOUND = 64;
   localparam int RING_LATENCY = 9;
@@ -478,6 +485,10 @@ package rru_bench_pkg;
     longint low_cycles[4];
     bit unknown_reported = 1'b0;
 
+    longint last_charge[4];
+    longint last_activity = 0;
+    bit [3:0] quiet_reported = 4'b0000;
+
     function void retained_response(bit [55:0] data);
       read_item_t read;
       read.serial = 0;
@@ -498,6 +509,7 @@ package rru_bench_pkg;
         low_run[p] = 0;
       end
       model.reset(ring_seed);
+      note_activity();
       expect_queue.delete();
       release_pending = 1'b0;
       release_clear_since = -1;
@@ -553,6 +565,9 @@ package rru_bench_pkg;
           if (since_release <= CLEAR_MIN_CYCLES)
             fail($sformatf("%s port ready %0d cycles after core reset release, before the clear can finish",
                            PORT_NAMES[p], since_release));
+          else if (since_release != READY_DELAY)
+            fail($sformatf("%s port ready at edge %0d after core reset release, %0d at every other reset",
+                           PORT_NAMES[p], since_release, READY_DELAY));
         end
       end
       if (port_up[0] && port_up[1] && port_up[2] && port_up[3]) begin
@@ -643,6 +658,7 @@ package rru_bench_pkg;
       if (wait_cycles > max_release_wait)
         max_release_wait = wait_cycles;
       release_pending = 1'b0;
+      last_activity = cycle;
       in_release.delete(int'(release_buffer));
     endfunction
 
@@ -661,6 +677,7 @@ package rru_bench_pkg;
         entry.has_alternative = model.alternative_valid;
         entry.alternative = model.alternative;
         expect_queue.push_back(entry);
+        last_activity = cycle;
         accept_cycle[offered_lookup] = cycle;
         lookup_taken = 1'b1;
         lookups_accepted++;
@@ -671,6 +688,8 @@ package rru_bench_pkg;
 
       if (ports.rdc_valid && seen.rdc_ready === 1'b1) begin
         void'(model.decrement(ports.rdc_bank, ports.rdc_buf));
+        last_activity = cycle;
+        last_charge[PORT_READ_COMPLETE] = cycle;
         accept_cycle[offered_read] = cycle;
         read_taken = 1'b1;
         reads_accepted++;
@@ -678,6 +697,9 @@ package rru_bench_pkg;
 
       if (ports.upd_valid && seen.upd_ready === 1'b1) begin
         model.apply_update(ports.upd_data);
+        last_activity = cycle;
+        if (ports.upd_data[79:78] == OP_INSERT || ports.upd_data[79:78] == OP_DELETE)
+          last_charge[PORT_UPDATE] = cycle;
         accept_cycle[offered_update] = cycle;
         update_taken = 1'b1;
         updates_accepted++;
@@ -694,6 +716,7 @@ package rru_bench_pkg;
           release_clear_since = -1;
           release_ready_reported = 1'b0;
         end
+        last_activity = cycle;
         accept_cycle[offered_release] = cycle;
         release_taken = 1'b1;
         releases_accepted++;
@@ -710,6 +733,34 @@ package rru_bench_pkg;
       end else if (cycle - release_clear_since == RELEASE_BOUND) begin
         fail($sformatf("no grant for buffer %0d within %0d cycles of its last read complete and state update",
                        release_buffer, RELEASE_BOUND));
+      end
+    endfunction
+
+    function void note_activity();
+      last_activity = cycle;
+      for (int p = 0; p < 4; p++)
+        last_charge[p] = cycle;
+      quiet_reported = 4'b0000;
+    endfunction
+
+    // Readies of a quiet unit: queues drained, every count settled
+    function void watch_quiet();
+      logic [3:0] ready;
+      bit [3:0] wanted;
+      bit [3:0] judged;
+      ready = sampled_readies();
+      judged[PORT_UPDATE] = cycle - last_charge[PORT_UPDATE] > QUIET_CYCLES;
+      judged[PORT_READ_COMPLETE] = cycle - last_charge[PORT_READ_COMPLETE] > QUIET_CYCLES;
+      judged[PORT_LOOKUP] = cycle - last_activity > QUIET_CYCLES && !release_pending;
+      judged[PORT_RELEASE] = judged[PORT_LOOKUP];
+      wanted = 4'b1111;
+      wanted[PORT_LOOKUP] = model.stalled_counts == 0;
+      for (int p = 0; p < 4; p++) begin
+        if (judged[p] && !quiet_reported[p] && ready[p] !== wanted[p]) begin
+          fail($sformatf("%s ready %b after %0d quiet cycles, expected %b (%0d counts at %0d or more)",
+                         PORT_NAMES[p], ready[p], QUIET_CYCLES, wanted[p], model.stalled_counts, COUNT_STALL));
+          quiet_reported[p] = 1'b1;
+        end
       end
     endfunction
 
@@ -746,8 +797,10 @@ package rru_bench_pkg;
       reset_asserted = 1'b0;
       if (in_reset)
         after_reset_edge();
-      if (init_done && !in_reset)
+      if (init_done && !in_reset) begin
         check_unknown();
+        watch_quiet();
+      end
       check_responses();
       check_grant();
       take_requests();

@@ -11,6 +11,7 @@ package rru_ref_pkg;
   localparam int NUM_BUFFERS = 512;
   localparam int LOOKUP_LATENCY = 12;
   localparam int COUNT_STALL = 240;
+  localparam int COUNT_NEAR_STALL = 200;
   localparam int COUNT_MAX = 255;
   localparam int DROP_WINDOW = 64;
 
@@ -103,6 +104,7 @@ package rru_ref_pkg;
 
     int count [NUM_BANKS][NUM_BUFFERS];
     int high_counts;
+    int stalled_counts;
     int max_count;
 
     bit stash_full [NUM_BANKS];
@@ -156,6 +158,7 @@ package rru_ref_pkg;
         desc_slc[f] = 30'd0;
       end
       high_counts = 0;
+      stalled_counts = 0;
       max_count = 0;
       bad_op = 1'b0;
       dropped.delete();
@@ -263,22 +266,26 @@ package rru_ref_pkg;
     function void take_alternative(bit [55:0] expected, bit [55:0] returned);
       int bank;
       bank = expected[14:12];
-      if (expected[11:10] == KIND_RETAINED) begin
-        if (count[bank][expected[23:15]] == 200)
-          high_counts--;
-        count[bank][expected[23:15]]--;
-      end
+      if (expected[11:10] == KIND_RETAINED)
+        set_count(bank, expected[23:15], count[bank][expected[23:15]] - 1);
       if (returned[11:10] == KIND_RETAINED)
         add_count(bank, returned[23:15]);
       note("lookup_took_dropped_entry");
     endfunction
 
+    // Counts at or above the two thresholds are tracked as they change
+    function void set_count(int bank, int buffer, int value);
+      int old;
+      old = count[bank][buffer];
+      high_counts += int'(value >= COUNT_NEAR_STALL) - int'(old >= COUNT_NEAR_STALL);
+      stalled_counts += int'(value >= COUNT_STALL) - int'(old >= COUNT_STALL);
+      count[bank][buffer] = value;
+      if (value > max_count)
+        max_count = value;
+    endfunction
+
     function void add_count(int bank, int buffer);
-      count[bank][buffer]++;
-      if (count[bank][buffer] == 200)
-        high_counts++;
-      if (count[bank][buffer] > max_count)
-        max_count = count[bank][buffer];
+      set_count(bank, buffer, count[bank][buffer] + 1);
     endfunction
 
     // Read complete, returning 0 when the count was zero and the decrement is dropped
@@ -288,9 +295,7 @@ package rru_ref_pkg;
         note("decrement_of_zero");
         return 1'b0;
       end
-      if (count[bank][buffer] == 200)
-        high_counts--;
-      count[bank][buffer]--;
+      set_count(bank, buffer, count[bank][buffer] - 1);
       note("decrement");
       return 1'b1;
     endfunction
