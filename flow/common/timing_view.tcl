@@ -24,15 +24,10 @@ read_sdc $sdc_copy
 file delete $sdc_copy
 set_propagated_clock [all_clocks]
 
-# Margins that the top applies
-# The top derates the view's arcs and adds its own clock uncertainty, so the view carries
-# neither. The macros keep the 5% that their typical-only views need beyond the top's derate.
-set_clock_uncertainty 0 [all_clocks]
-set_timing_derate -early 1.0
-set_timing_derate -late 1.0
-set macro_cells [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64 */fakeregfile_64x64}]
-set_timing_derate -cell_delay -early 0.95 $macro_cells
-set_timing_derate -cell_delay -late 1.05 $macro_cells
+# The bank's 5% derates stay in. The model folds them into the setup and hold arcs of the inputs
+# (hold of lkup_valid at FF: 82.7 ps with them, 73.0 ps without), while its clock-to-output arcs
+# come out the same either way and are derated by the top as its own cells. Clock uncertainty
+# reaches only the model's minimum period (678 ps at FF).
 
 read_spef $::env(VIEW_SPEF)
 write_timing_model -library_name rru_bank_$corner -cell_name rru_bank $::env(VIEW_DIR)/rru_bank_$corner.lib
