@@ -10,8 +10,9 @@ foreach lib $::env(VIEW_LIB_FILES) {
 read_db $::env(VIEW_DB)
 
 # Constraints without driving cells
-# write_timing_model would count the input driver into every arc, the clock port's too, which
-# makes hold at the top look about 25 ps better than flat timing gives.
+# OpenSTA's write_timing_model counts the input driver into every arc, the clock port's too, which
+# makes hold at the top look about 25 ps better than flat timing gives. Our layout tool wrote the
+# same views with and without these lines, and they are left out so that this does not matter.
 set sdc_in [open $::env(CONSTRAINTS_SDC)]
 set sdc_lines [split [read $sdc_in] "\n"]
 close $sdc_in
