@@ -1109,7 +1109,7 @@ package rru_bench_pkg;
       bit taken;
       while (keys.size() < count) begin
         key = 21'(rand32());
-        taken = key == ALL_ONES_KEY || model.find(bank, 8'(bucket), key) >= 0;
+        taken = key == ALL_ONES_KEY || key == 21'd0 || model.find(bank, 8'(bucket), key) >= 0;
         foreach (keys[i])
           if (keys[i][20:0] == key)
             taken = 1'b1;
@@ -1456,108 +1456,161 @@ package rru_bench_pkg;
     endtask
 
     task test_stash();
-      int bank;
-      int bucket;
-      int other_bucket;
-      word_queue_t keys;
-      word_queue_t lpns;
+      int fill;
+      int bucket[NUM_BANKS];
+      word_queue_t keys[NUM_BANKS];
+      word_queue_t lpns[NUM_BANKS];
+      int buffers[NUM_BANKS][$];
+      int pages[NUM_BANKS][$];
+      word_queue_t extra;
       word_queue_t other;
-      int buffers[$];
       int deleted[$];
       bit [31:0] alias_lpn;
       longint start;
-      int fill;
-      bank = 6;
+      int step_index;
+      int place;
+      bit [31:0] word;
       fill = NUM_WAYS + STASH_ENTRIES;
-      bucket = between(0, 250);
-      other_bucket = bucket + 1;
-      for (int b = 100; b < 116; b++)
-        mark(b, b % 3 == 0 ? STATE_RETAINED : STATE_SLC);
-      keys = fresh_keys(bank, bucket, fill + 4);
-      lpns = lpns_in(bank, bucket, keys);
-      for (int i = 0; i < fill + 4; i++)
-        buffers.push_back(100 + i % 16);
 
-      // Ways first, then the stash, each insert followed on the next edge by its lookup
-      wait_quiet("stash setup");
-      start = cycle + 2;
-      for (int i = 0; i < fill; i++) begin
-        void'(push_update(insert_word(lpns[i], buffers[i], i % 4), start + i));
-        void'(push_lookup(lpns[i], start + i + 1));
-      end
-      wait_quiet("stash fill");
-      if (model.stash_used(bank) != STASH_ENTRIES)
-        fail("stash fill: model stash not full");
-      check_bank_mirrors(bank, "stash full");
+      // Every buffer shows its fields in a result
+      for (int b = 0; b < NUM_BUFFERS; b++)
+        mark(b, b % 5 == 0 ? STATE_RETAINED : STATE_SLC);
+      for (int bank = 0; bank < NUM_BANKS; bank++)
+        bucket[bank] = below(NUM_BUCKETS);
 
-      // One more is dropped
-      one_update_train(lpns[fill], insert_word(lpns[fill], buffers[fill], 0), "insert with the stash full");
-      foreach (lpns[i])
-        void'(push_lookup(lpns[i]));
-      wait_quiet("stash lookups");
-      check_bank_mirrors(bank, "stash_full set");
-
-      // Deletes free stash entries, and inserts take the lowest free one
-      deleted = '{10, 15, 20, 30, 39};
-      foreach (deleted[i])
-        one_update_train(lpns[deleted[i]], delete_word(lpns[deleted[i]], buffers[deleted[i]], deleted[i] % 4), "stash delete");
-      check_bank_mirrors(bank, "stash after deletes");
-      one_update_train(lpns[fill], insert_word(lpns[fill], buffers[fill], 1), "insert into a freed stash entry");
-      one_update_train(lpns[12], insert_word(lpns[12], 115, 3), "stash overwrite");
-      one_update_train(lpns[12], delete_word(lpns[12], 115, 2), "stash delete with the wrong page");
-
-      // A freed way is used before the stash
-      one_update_train(lpns[3], delete_word(lpns[3], buffers[3], 3), "way delete");
-      one_update_train(lpns[fill + 1], insert_word(lpns[fill + 1], buffers[fill + 1], 1), "insert into the freed way");
-      check_bank_mirrors(bank, "way preferred to stash");
-
-      // Another bucket shares the stash
-      other = lpns_in(bank, other_bucket, fresh_keys(bank, other_bucket, 10));
-      foreach (other[i])
-        void'(push_update(insert_word(other[i], 101, i % 4)));
-      alias_lpn = lpn_at(bank, other_bucket, keys[25][20:0]);
-      foreach (other[i])
-        void'(push_lookup(other[i]));
-      void'(push_lookup(alias_lpn));
-      void'(push_lookup(lpns[25]));
-      wait_quiet("second bucket");
-      check_bank_mirrors(bank, "stash shared by two buckets");
-
-      // The delete-miss counter saturates
-      for (int i = 0; i < 260; i++) begin
-        bit [31:0] absent;
-        do
-          absent = rand32();
-        while (model.bank_of(absent) != 3'(bank));
-        void'(push_update(delete_word(absent, 0, 0)));
-      end
-      wait_quiet("delete misses");
-      if (model.delete_misses[bank] != 255)
-        fail("stash: delete-miss counter of the model not saturated");
-
-      // Empty everything again
-      start = cycle + 2;
-      for (int i = 0; i < fill + 4; i++) begin
-        int place;
-        place = model.find(bank, 8'(bucket), keys[i][20:0]);
-        if (place >= 0) begin
-          bit [31:0] word;
-          word = model.word_at(bank, 8'(bucket), place);
-          void'(push_update(delete_word(lpns[i], word[10:2], word[1:0])));
-          void'(push_lookup(lpns[i], start + i));
+      // Two rounds, the second with every bucket, key, buffer and page bit inverted, so that
+      // each bit of every way and stash entry holds both values once
+      for (int round = 0; round < 2; round++) begin
+        wait_quiet("stash setup");
+        for (int bank = 0; bank < NUM_BANKS; bank++) begin
+          if (round == 0) begin
+            keys[bank] = fresh_keys(bank, bucket[bank], fill);
+            buffers[bank].delete();
+            pages[bank].delete();
+            for (int i = 0; i < fill; i++) begin
+              buffers[bank].push_back(below(NUM_BUFFERS));
+              pages[bank].push_back(below(4));
+            end
+          end else begin
+            bucket[bank] = 255 - bucket[bank];
+            foreach (keys[bank][i]) begin
+              keys[bank][i] = {11'd0, ~keys[bank][i][20:0]};
+              buffers[bank][i] = 511 - buffers[bank][i];
+              pages[bank][i] = 3 - pages[bank][i];
+            end
+          end
+          lpns[bank] = lpns_in(bank, bucket[bank], keys[bank]);
         end
+
+        // Ways first, then the stash, in every bank at once, each insert followed by its lookup
+        start = cycle + 2;
+        step_index = 0;
+        for (int i = 0; i < fill; i++) begin
+          for (int bank = 0; bank < NUM_BANKS; bank++) begin
+            void'(push_update(insert_word(lpns[bank][i], buffers[bank][i], pages[bank][i]), start + step_index));
+            void'(push_lookup(lpns[bank][i], start + step_index + 1));
+            step_index++;
+          end
+        end
+        wait_quiet("stash fill");
+        for (int bank = 0; bank < NUM_BANKS; bank++)
+          if (model.stash_used(bank) != STASH_ENTRIES)
+            fail($sformatf("stash fill: model stash of bank %0d not full", bank));
+
+        // One more is dropped in each bank
+        for (int bank = 0; bank < NUM_BANKS; bank++) begin
+          extra = lpns_in(bank, bucket[bank], fresh_keys(bank, bucket[bank], 1));
+          one_update_train(extra[0], insert_word(extra[0], below(NUM_BUFFERS), below(4)), "insert with the stash full");
+        end
+        for (int i = 0; i < fill; i++)
+          for (int bank = 0; bank < NUM_BANKS; bank++)
+            void'(push_lookup(lpns[bank][i]));
+        wait_quiet("stash lookups");
+        check_all_mirrors("stash full in every bank");
+
+        if (round == 0) begin
+          for (int bank = 0; bank < NUM_BANKS; bank++) begin
+
+            // Deletes free stash entries, and inserts take the lowest free one
+            deleted = '{NUM_WAYS + 2, NUM_WAYS + 7, NUM_WAYS + 12 + bank, fill - 9, fill - 1};
+            foreach (deleted[i])
+              one_update_train(lpns[bank][deleted[i]], delete_word(lpns[bank][deleted[i]], buffers[bank][deleted[i]],
+                                                                  pages[bank][deleted[i]]), "stash delete");
+            extra = lpns_in(bank, bucket[bank], fresh_keys(bank, bucket[bank], 2));
+            one_update_train(extra[0], insert_word(extra[0], below(NUM_BUFFERS), 1), "insert into a freed stash entry");
+            one_update_train(lpns[bank][NUM_WAYS + 4], insert_word(lpns[bank][NUM_WAYS + 4], 115, 3), "stash overwrite");
+            one_update_train(lpns[bank][NUM_WAYS + 4], delete_word(lpns[bank][NUM_WAYS + 4], 115, 2),
+                             "stash delete with the wrong page");
+
+            // A freed way is used before the stash
+            one_update_train(lpns[bank][3], delete_word(lpns[bank][3], buffers[bank][3], pages[bank][3]), "way delete");
+            one_update_train(extra[1], insert_word(extra[1], below(NUM_BUFFERS), 2), "insert into the freed way");
+
+            // Another bucket shares the stash
+            other = lpns_in(bank, bucket[bank] ^ 1, fresh_keys(bank, bucket[bank] ^ 1, 4));
+            foreach (other[i])
+              void'(push_update(insert_word(other[i], 101, i % 4)));
+            alias_lpn = lpn_at(bank, bucket[bank] ^ 1, keys[bank][NUM_WAYS + 20][20:0]);
+            foreach (other[i])
+              void'(push_lookup(other[i]));
+            void'(push_lookup(alias_lpn));
+            void'(push_lookup(lpns[bank][NUM_WAYS + 20]));
+            wait_quiet("second bucket");
+            foreach (other[i])
+              void'(push_update(delete_word(other[i], 101, i % 4)));
+
+            // The delete-miss counter saturates
+            for (int i = 0; i < 260; i++) begin
+              bit [31:0] absent;
+              do
+                absent = rand32();
+              while (model.bank_of(absent) != 3'(bank));
+              void'(push_update(delete_word(absent, 0, 0)));
+            end
+          end
+          wait_quiet("delete misses");
+          check_all_mirrors("stash after deletes, overwrites and delete misses");
+        end
+
+        // Empty everything again, each delete beside a lookup of its key
+        start = cycle + 2;
+        step_index = 0;
+        for (int i = 0; i < fill; i++) begin
+          for (int bank = 0; bank < NUM_BANKS; bank++) begin
+            place = model.find(bank, 8'(bucket[bank]), keys[bank][i][20:0]);
+            if (place >= 0) begin
+              word = model.word_at(bank, 8'(bucket[bank]), place);
+              void'(push_update(delete_word(lpns[bank][i], word[10:2], word[1:0]), start + step_index));
+              void'(push_lookup(lpns[bank][i], start + step_index + 1));
+              step_index++;
+            end
+          end
+        end
+        wait_quiet("stash empty");
+        for (int bank = 0; bank < NUM_BANKS; bank++) begin
+          for (int w = 0; w < NUM_WAYS; w++) begin
+            word = model.way_word[bank][bucket[bank]][w];
+            if (word != EMPTY_WORD)
+              void'(push_update(delete_word(lpn_at(bank, bucket[bank], word[31:11]), word[10:2], word[1:0])));
+          end
+          for (int s = 0; s < STASH_ENTRIES; s++) begin
+            if (model.stash_valid[bank][s]) begin
+              word = model.stash_word[bank][s];
+              void'(push_update(delete_word(lpn_at(bank, model.stash_bucket[bank][s], word[31:11]), word[10:2], word[1:0])));
+            end
+          end
+        end
+        wait_quiet("stash leftovers");
+        for (int bank = 0; bank < NUM_BANKS; bank++)
+          foreach (lpns[bank][i])
+            void'(push_lookup(lpns[bank][i]));
+        wait_quiet("stash empty lookups");
+        check_all_mirrors("stash empty");
       end
-      foreach (other[i])
-        void'(push_update(delete_word(other[i], 101, i % 4)));
-      wait_quiet("stash empty");
-      foreach (lpns[i])
-        void'(push_lookup(lpns[i]));
-      wait_quiet("stash empty lookups");
-      check_all_mirrors("stash end");
-      require("lookup_hit_stash", 60);
-      require("insert_stash", 34);
-      require("insert_dropped", 1);
-      require("delete_stash", 20);
+      require("lookup_hit_stash", 2 * NUM_BANKS * STASH_ENTRIES);
+      require("insert_stash", 2 * NUM_BANKS * STASH_ENTRIES);
+      require("insert_dropped", 2 * NUM_BANKS);
+      require("delete_stash", 2 * NUM_BANKS * STASH_ENTRIES);
     endtask
 
     task test_counts();
