@@ -81,6 +81,12 @@ set ::env(SIGNOFF_MODE) $mode
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
+# The top's constraints derate every cell by 5%. The banks' SRAMs and regfiles have typical
+# views only, so their arcs take 10% each way, as the bank's own constraints give them.
+set macro_cells [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64 */fakeregfile_64x64}]
+set_timing_derate -cell_delay -early 0.90 $macro_cells
+set_timing_derate -cell_delay -late 1.10 $macro_cells
+
 set report [open $out.rpt w]
 set figures [open $out.tsv w]
 
