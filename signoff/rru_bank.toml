@@ -4,8 +4,8 @@ design = "designs/rru_bank.json"
 
 [files]
 synth = "build/synth/rru_bank/synth.v"
-def = "build/flow/rru_bank/results/asap7/rru_bank/base/3_place.def"
-gds = "build/flow/rru_bank/results/asap7/rru_bank/base/6_final.gds"
+def = "build/views/rru_bank/rru_bank.def"
+gds = "build/views/rru_bank/rru_bank.gds"
 
 [[mode]]
 name = "func"
@@ -27,6 +27,17 @@ model = ["models/fakeregfile_128x64.sv"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
+
+# Status words to the ring
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_status_sync.request", "u_status_sync.acknowledge"]
+reason = "request and acknowledge of the status handshake, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_sync.held"]
+reason = "the held status word is copied on the ring side only once the request has crossed, and stays still until the acknowledge has come back"
 
 [[inserted]]
 hold = { scan_en = 0 }
