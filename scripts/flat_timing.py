@@ -7,12 +7,13 @@
 
 import os
 import shlex
+import shutil
 import sys
 
 MODES = ("func", "shift")
 CORNERS = ("SS", "FF")
 SECTIONS = ("Inputs", "Slack", "Setup endpoints", "Hold endpoints", "Worst setup paths",
-            "Worst hold paths", "Boundary paths", "Worst boundary hold paths")
+            "Worst hold paths", "Boundary paths", "Every boundary path", "Worst boundary hold paths")
 FUNC_SECTIONS = ("Clock taps",)
 RESULTS = "flow/{0}/results/asap7/{0}/base"
 
@@ -34,12 +35,14 @@ def newer(path, than):
 
 
 def signoff_views(build, design):
-    """Sign-off's netlist and extraction of a level, if they are newer than the flow's final layout."""
+    """Sign-off's netlist and extraction of a level, from a finished run that is newer than the
+    flow's final layout. A run in progress has no report yet."""
     folder = os.path.join(build, "signoff", design)
     netlist = os.path.join(folder, "layout", "final.v")
     spefs = {corner: os.path.join(folder, "parasitics", corner + ".spef") for corner in CORNERS}
     final = os.path.join(build, RESULTS.format(design), "6_final.odb")
-    if os.path.exists(netlist) and all(newer(spef, final) for spef in spefs.values()):
+    finished = os.path.exists(os.path.join(folder, "report.json"))
+    if finished and os.path.exists(netlist) and all(newer(spef, final) for spef in spefs.values()):
         return netlist, spefs
     return None
 
@@ -97,6 +100,21 @@ def inputs(build, flat):
     if not top:
         print("MISS  input: no placed top", file=sys.stderr)
         return 1
+
+    # Copies of the routed levels' files, so that a run of the flow or of sign-off that starts
+    # meanwhile cannot change them under the sessions
+    copies = os.path.join(flat, "inputs")
+    os.makedirs(copies, exist_ok=True)
+
+    def keep(level, path):
+        if path.startswith(flat + os.sep):
+            return path
+        copy = os.path.join(copies, level + "_" + os.path.basename(path))
+        shutil.copyfile(path, copy)
+        return copy
+
+    bank = (keep("bank", bank[0]), {corner: keep("bank", spef) for corner, spef in bank[1].items()}) + bank[2:]
+    top = (keep("top", top[0]), {corner: keep("top", spef) for corner, spef in top[1].items()}) + top[2:]
 
     values = {
         "FLAT_BANK_NETLIST": bank[0],

@@ -216,6 +216,25 @@ section "Boundary paths" {
   }
 }
 
+# Every path through a bank port, for the port budgets
+set listed {}
+dict for {key path} $crossing {
+  lassign $path from to slack start stop
+  set check [expr {[lindex $key 0] eq "max" ? "setup" : "hold"}]
+  lappend listed [list $from $to $check $slack [get_full_name $start] [get_full_name $stop]]
+}
+set listed [lsort -real -index 3 $listed]
+set listed [lsort -index 2 $listed]
+set listed [lsort -command pair_order $listed]
+section "Every boundary path" {
+  puts [format "%-10s %-10s %-6s %9s  %s" from to check slack path]
+  foreach path $listed {
+    lassign $path from to check slack start stop
+    puts [format "%-10s %-10s %-6s %9.1f  %s -> %s" $from $to $check $slack $start $stop]
+    figure path $from $to $check [format %.2f $slack] $start $stop
+  }
+}
+
 # The worst hold path of each kind of crossing, in full
 set worst {}
 dict for {pair path} $pairs {
