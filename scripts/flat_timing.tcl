@@ -223,9 +223,7 @@ dict for {key path} $crossing {
   set check [expr {[lindex $key 0] eq "max" ? "setup" : "hold"}]
   lappend listed [list $from $to $check $slack [get_full_name $start] [get_full_name $stop]]
 }
-set listed [lsort -real -index 3 $listed]
-set listed [lsort -index 2 $listed]
-set listed [lsort -command pair_order $listed]
+set listed [lsort -command pair_order [lsort -real -index 3 $listed]]
 section "Every boundary path" {
   puts [format "%-10s %-10s %-6s %9s  %s" from to check slack path]
   foreach path $listed {
