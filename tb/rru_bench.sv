@@ -1270,8 +1270,7 @@ package rru_bench_pkg;
         fail($sformatf("workload granted only %0d releases", grants_seen));
     endtask
 
-    task test_order();
-      int bank;
+    task order_in_bank(int bank);
       int bucket;
       word_queue_t keys;
       word_queue_t lpns;
@@ -1280,9 +1279,7 @@ package rru_bench_pkg;
       bit [31:0] z;
       update_queue_t updates;
       int_queue_t offsets;
-      int_queue_t hops;
-      int_queue_t addresses;
-      bank = 2;
+      bit [31:0] twin;
       bucket = between(0, 255);
       keys = fresh_keys(bank, bucket, 8);
       lpns = lpns_in(bank, bucket, keys);
@@ -1380,10 +1377,105 @@ package rru_bench_pkg;
       offsets = '{3};
       train(alternate(z, y, 8), updates, offsets, "delete beside lookups of a neighbour");
 
-      hops = '{bank_hop(bank), bank_hop(bank)};
-      addresses = '{1, 2};
-      check_mirrors(hops, addresses, "order");
-      require("delete_miss", 3);
+      // The same key and entry in the neighbouring bucket, inserted and deleted beside lookups
+      twin = lpn_at(bank, bucket ^ 1, keys[0][20:0]);
+      one_update_train(x, insert_word(x, 30, 2), "insert before its twin");
+      one_update_train(x, insert_word(twin, 10, 1), "twin insert beside lookups");
+      one_update_train(x, insert_word(twin, 30, 2), "twin overwrite beside lookups");
+      one_update_train(x, delete_word(twin, 30, 2), "twin delete beside lookups");
+      one_update_train(x, insert_word(twin, 30, 2), "twin insert with the same entry");
+      one_update_train(twin, delete_word(x, 30, 2), "delete beside lookups of the twin");
+      one_update_train(twin, insert_word(x, 10, 1), "insert beside lookups of the twin");
+      one_update_train(x, delete_word(twin, 30, 2), "twin delete at the end");
+      one_update_train(twin, delete_word(x, 10, 1), "delete at the end");
+    endtask
+
+    // Bursts of mixed updates to keys of two neighbouring buckets while every cycle looks one
+    // of them up, so the queue fills and each position holds inserts and deletes
+    task queue_bursts(int bank, int rounds);
+      int bucket;
+      word_queue_t keys;
+      word_queue_t lpns;
+      bit [10:0] planned[bit [31:0]];
+      int buffers[4];
+      longint start;
+      int chosen[$];
+      int pick;
+      bit [31:0] lpn;
+      bit [31:0] twin;
+      bit [10:0] entry;
+      int place;
+      bit [31:0] word;
+      buffers = '{10, 20, 30, 31};
+      bucket = 2 * below(NUM_BUCKETS / 2);
+      keys = fresh_keys(bank, bucket, 6);
+      lpns = lpns_in(bank, bucket, keys);
+      foreach (keys[i])
+        lpns.push_back(lpn_at(bank, bucket + 1, keys[i][20:0]));
+      for (int round = 0; round < rounds; round++) begin
+        wait_quiet("queue burst setup");
+        planned.delete();
+        foreach (lpns[i]) begin
+          place = model.find(bank, 8'(bucket + i / 6), keys[i % 6][20:0]);
+          if (place >= 0) begin
+            word = model.word_at(bank, 8'(bucket + i / 6), place);
+            planned[lpns[i]] = word[10:0];
+          end
+        end
+        chosen.delete();
+        repeat (3) chosen.push_back(below(lpns.size()));
+        start = cycle + 2;
+        for (int i = 0; i < 44; i++)
+          void'(push_lookup(lpns[chosen[below(3)]], start + i));
+        for (int j = 0; j < 16; j++) begin
+          pick = chosen[below(3)];
+          lpn = lpns[pick];
+          twin = lpns[(pick + 6) % 12];
+          case (below(4))
+            0, 1: begin
+              entry = {9'(buffers[below(4)]), 2'(below(4))};
+              planned[lpn] = entry;
+              void'(push_update(insert_word(lpn, entry[10:2], entry[1:0]), start + 2 + j));
+            end
+            2: begin
+              if (planned.exists(lpn)) begin
+                entry = planned[lpn];
+                planned.delete(lpn);
+              end else begin
+                entry = {9'(buffers[below(4)]), 2'(below(4))};
+              end
+              void'(push_update(delete_word(lpn, entry[10:2], entry[1:0]), start + 2 + j));
+            end
+            default: begin
+              if (planned.exists(twin))
+                entry = planned[twin];
+              else
+                entry = {9'(buffers[below(4)]), 2'(below(4))};
+              if (planned.exists(lpn) && planned[lpn] == entry)
+                planned.delete(lpn);
+              void'(push_update(delete_word(lpn, entry[10:2], entry[1:0]), start + 2 + j));
+            end
+          endcase
+        end
+      end
+      wait_quiet("queue bursts");
+      foreach (lpns[i]) begin
+        place = model.find(bank, 8'(bucket + i / 6), keys[i % 6][20:0]);
+        if (place >= 0) begin
+          word = model.word_at(bank, 8'(bucket + i / 6), place);
+          void'(push_update(delete_word(lpns[i], word[10:2], word[1:0])));
+        end
+      end
+    endtask
+
+    task test_order();
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        order_in_bank(bank);
+        queue_bursts(bank, 12);
+      end
+      check_all_mirrors("order");
+      require("delete_miss", 3 * NUM_BANKS);
+      require("lookup_hit_upper_way", 3 * NUM_BANKS);
     endtask
 
     task test_allones();
