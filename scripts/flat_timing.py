@@ -110,7 +110,8 @@ def inputs(build, flat):
         if path.startswith(flat + os.sep):
             return path
         copy = os.path.join(copies, level + "_" + os.path.basename(path))
-        shutil.copyfile(path, copy)
+        shutil.copyfile(path, copy + ".new")
+        os.replace(copy + ".new", copy)
         return copy
 
     bank = (keep("bank", bank[0]), {corner: keep("bank", spef) for corner, spef in bank[1].items()}) + bank[2:]
