@@ -2180,6 +2180,79 @@ package rru_bench_pkg;
       require("reserved_op", 1);
     endtask
 
+    // Lookups of all eight ways of one bucket while state updates to the six buffers behind
+    // them arrive in most cycles. The buffers share three descriptor words, so updates merge in
+    // the write buffer, wait behind reads of their word and are forwarded into lookups. Each
+    // phase draws new words and spreads their buffers over the ways anew.
+    task descriptor_in_bank(int bank, int phases, int cycles);
+      int bucket;
+      int words[3];
+      int buffers[6];
+      int way_buffer[NUM_WAYS];
+      word_queue_t lpns;
+      longint start;
+      int current;
+      bit [1:0] state;
+      int other;
+      update_queue_t updates;
+      int_queue_t offsets;
+      word_queue_t reads;
+      bucket = below(NUM_BUCKETS);
+      lpns = lpns_in(bank, bucket, fresh_keys(bank, bucket, NUM_WAYS));
+      for (int phase = 0; phase < phases; phase++) begin
+        words[0] = 8'(rand32()) | 8'h40;
+        do
+          words[1] = 8'(rand32()) & 8'hBF;
+        while (words[1] == words[0]);
+        do
+          words[2] = 8'(rand32());
+        while (words[2] == words[0] || words[2] == words[1]);
+        for (int i = 0; i < 6; i++) begin
+          buffers[i] = 2 * words[i / 2] + i % 2;
+          mark(buffers[i], STATE_SLC);
+        end
+        foreach (lpns[i]) begin
+          way_buffer[i] = buffers[below(6)];
+          void'(push_update(insert_word(lpns[i], way_buffer[i], below(4))));
+        end
+        wait_quiet("descriptor words setup");
+
+        start = cycle + 2;
+        current = 0;
+        for (int i = 0; i < cycles; i++) begin
+          if (percent(50))
+            current = below(NUM_WAYS);
+          void'(push_lookup(lpns[current], start + i));
+          if (percent(60)) begin
+            state = percent(70) ? STATE_SLC : pick_state();
+            void'(push_update(state_word(buffers[below(6)], state, 30'(rand32())), start + i));
+          end
+        end
+        wait_quiet("descriptor words");
+
+        // For each way, an update of its word waits in the second write-buffer entry while the
+        // first entry is held by a lookup of another word, and the way is then read twice
+        for (int way = 0; way < NUM_WAYS; way++) begin
+          other = -1;
+          foreach (way_buffer[i])
+            if (way_buffer[i] / 2 != way_buffer[way] / 2)
+              other = i;
+          if (other >= 0) begin
+            updates.delete();
+            updates.push_back(state_word(way_buffer[other], STATE_SLC, 30'(rand32())));
+            updates.push_back(state_word(way_buffer[way], STATE_SLC, 30'(rand32())));
+            offsets = '{0, 1};
+            reads.delete();
+            repeat (3) reads.push_back(lpns[other]);
+            repeat (4) reads.push_back(lpns[way]);
+            train(reads, updates, offsets, "second write-buffer entry read back");
+          end
+        end
+      end
+      foreach (lpns[i])
+        void'(push_update(delete_word(lpns[i], way_buffer[i], model.way_word[bank][bucket][i][1:0])));
+    endtask
+
     task test_descriptor();
       bit [31:0] a;
       bit [31:0] b;
@@ -2229,6 +2302,9 @@ package rru_bench_pkg;
         void'(push_lookup(i % 2 == 0 ? c : d, start + i));
       end
       wait_quiet("descriptor second word");
+
+      for (int bank = 0; bank < NUM_BANKS; bank++)
+        descriptor_in_bank(bank, 3, 150);
       require("lookup_retained", 40);
       require("lookup_slc", 100);
       require("lookup_idle_buffer", 20);
