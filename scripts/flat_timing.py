@@ -104,7 +104,8 @@ def inputs(build, flat):
     # Copies of the routed levels' files, so that a run of the flow or of sign-off that starts
     # meanwhile cannot change them under the sessions
     copies = os.path.join(flat, "inputs")
-    os.makedirs(copies, exist_ok=True)
+    shutil.rmtree(copies, ignore_errors=True)
+    os.makedirs(copies)
 
     def keep(level, path):
         if path.startswith(flat + os.sep):
