@@ -30,6 +30,13 @@ def read_env(path):
     return values
 
 
+def paired(netlist, spef):
+    """The flow, the views step and sign-off each write a level's netlist and SPEF within seconds
+    of each other. Files further apart come from two runs, one of which is still going."""
+    return (os.path.exists(netlist) and os.path.exists(spef)
+            and abs(os.path.getmtime(netlist) - os.path.getmtime(spef)) < 300)
+
+
 def newer(path, than):
     return os.path.exists(path) and (not os.path.exists(than) or os.path.getmtime(path) > os.path.getmtime(than))
 
@@ -42,7 +49,7 @@ def signoff_views(build, design):
     spefs = {corner: os.path.join(folder, "parasitics", corner + ".spef") for corner in CORNERS}
     final = os.path.join(build, RESULTS.format(design), "6_final.odb")
     finished = os.path.exists(os.path.join(folder, "report.json"))
-    if finished and os.path.exists(netlist) and all(newer(spef, final) for spef in spefs.values()):
+    if finished and all(newer(spef, final) and paired(netlist, spef) for spef in spefs.values()):
         return netlist, spefs
     return None
 
@@ -54,7 +61,7 @@ def bank_inputs(build):
     for folder, name in (("views/rru_bank", "rru_bank"), (RESULTS.format("rru_bank"), "6_final")):
         netlist = os.path.join(build, folder, name + ".v")
         spef = os.path.join(build, folder, name + ".spef")
-        if os.path.exists(netlist) and os.path.exists(spef):
+        if paired(netlist, spef):
             return netlist, dict.fromkeys(CORNERS, spef), "the flow's extraction ({})".format(name)
     return None
 
@@ -67,7 +74,7 @@ def top_inputs(build, flat):
     results = os.path.join(build, RESULTS.format("rru_top"))
     netlist = os.path.join(results, "6_final.v")
     spef = os.path.join(results, "6_final.spef")
-    if os.path.exists(netlist) and os.path.exists(spef):
+    if paired(netlist, spef):
         return netlist, dict.fromkeys(CORNERS, spef), "tree", "", "the flow's extraction (6_final)", "extracted"
     for stage, clock in (("4_cts", "tree"), ("3_place", "ideal")):
         database = os.path.join(results, stage + ".odb")
