@@ -8,6 +8,7 @@ SIGNOFF_OUT := build/signoff-ci
 include tools/flow.mk
 include tools/top.mk
 include scripts/checks.mk
+include scripts/flat.mk
 -include model/model.mk
 -include tb/bench.mk
 
