@@ -1,0 +1,24 @@
+name,figure,value
+rru_bank,bench_cycles,4050
+rru_bank,bench_hot_lookups_per_cycle,0.8412
+rru_bank,bench_hot_update_stall_cycles,14
+rru_bank,bench_hot_updates_per_cycle,0.9424
+rru_bank,bench_lookup_latency_cycles,12
+rru_bank,bench_lookups_per_cycle,1
+rru_bank,bench_peak_count,249
+rru_bank,bench_updates_per_cycle,1
+rru_bank,bench_window_end_ns,4739
+rru_bank,bench_window_start_ns,1211
+rru_bank,cell_area_um2,2749.76
+rru_bank,core_area_um2,11082.4
+rru_bank,die_area_um2,11541.8
+rru_bank,excepted_endpoints,104
+rru_bank,exceptions,7
+rru_bank,hold_slack_ns,0.010635
+rru_bank,max_delays_ns,1.176
+rru_bank,period_ns,1.176
+rru_bank,power_mw,37.8358
+rru_bank,setup_slack_ns,0.110929
+rru_bank,synth_cells,13277
+rru_bank,timed_endpoints,18494
+rru_bank,wire_length_um,116400
