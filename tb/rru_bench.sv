@@ -459,6 +459,7 @@ package rru_bench_pkg;
     bit init_done = 1'b0;
     int reset_low_cycles = 0;
     bit reset_asserted = 1'b0;
+    bit reset_pulsed = 1'b0;
     int since_release = 0;
     bit reset_reported = 1'b0;
     bit port_up[4];
@@ -790,8 +791,14 @@ package rru_bench_pkg;
     function void monitor(core_outputs_t sample);
       seen = sample;
       cycle++;
-      if (ports.rst_n !== 1'b1) begin
+      if (ports.rst_n !== 1'b1 || reset_pulsed) begin
         reset_edge();
+        if (reset_pulsed) begin
+          reset_pulsed = 1'b0;
+          reset_asserted = 1'b0;
+          since_release = 1;
+          model.seed = ring_seed;
+        end
         return;
       end
       reset_asserted = 1'b0;
@@ -1057,6 +1064,17 @@ package rru_bench_pkg;
       ports.rst_n = 1'b0;
       step(hold);
       #(period_ns * 0.36);
+      ports.rst_n = 1'b1;
+      wait_ports_up();
+    endtask
+
+    // A pulse that ends before the next clock edge. That edge is both the first edge of the
+    // reset and the first after its release.
+    task core_reset_pulse();
+      #(period_ns * 0.12);
+      ports.rst_n = 1'b0;
+      reset_pulsed = 1'b1;
+      #(period_ns * 0.3);
       ports.rst_n = 1'b1;
       wait_ports_up();
     endtask
@@ -2034,15 +2052,89 @@ package rru_bench_pkg;
       check_bank_mirrors(bank, "credits");
     endtask
 
+    // Each bank gets an entry for every listed buffer, looked up and deleted again
+    task lookup_buffers(int_queue_t buffers, string what);
+      bit [31:0] lpn;
+      word_queue_t lpns;
+      int_queue_t used;
+      wait_quiet(what);
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        foreach (buffers[i]) begin
+          do
+            lpn = rand32();
+          while (model.bank_of(lpn) != 3'(bank));
+          lpns.push_back(lpn);
+          used.push_back(buffers[i]);
+          void'(push_update(insert_word(lpn, buffers[i], 1)));
+        end
+      end
+      wait_quiet(what);
+      foreach (lpns[i])
+        void'(push_lookup(lpns[i]));
+      wait_quiet(what);
+      foreach (lpns[i])
+        void'(push_update(delete_word(lpns[i], used[i], 1)));
+    endtask
+
+    // The seed copy, checked through the all-ones key, whose entry must land in the stash of
+    // its bank. Every seed bit moves that key, so a wrong core seed leaves the stashes empty.
+    task seed_after_reset(bit [31:0] seed);
+      word_queue_t lpns;
+      write_seed(seed);
+      core_reset();
+      read_seed();
+      mark(511, STATE_SLC);
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        lpns.push_back(lpn_at(bank, below(NUM_BUCKETS), ALL_ONES_KEY));
+        void'(push_update(insert_word(lpns[bank], 511, 3)));
+      end
+      foreach (lpns[i])
+        void'(push_lookup(lpns[i]));
+      repeat (64)
+        void'(push_lookup(rand32()));
+      wait_quiet("seed after reset");
+      check_all_mirrors("all-ones key under the new seed");
+      foreach (lpns[i])
+        void'(push_update(delete_word(lpns[i], 511, 3)));
+    endtask
+
+    // A state update accepted shortly before a short core reset must not survive it
+    task reset_after_state_update(int delay, int hold);
+      int id;
+      int_queue_t buffers;
+      buffers.push_back(2 * below(NUM_BUFFERS / 2));
+      buffers.push_back(buffers[0] + 1);
+      wait_quiet("state update before reset");
+      id = push_update(state_word(buffers[0], STATE_SLC, 30'(rand32())));
+      void'(push_update(state_word(buffers[1], STATE_RETAINED, 30'(rand32()))));
+      while (!accept_cycle.exists(id))
+        step();
+      step(delay);
+      if (hold == 0)
+        core_reset_pulse();
+      else
+        core_reset(hold);
+      lookup_buffers(buffers, "descriptor after reset");
+    endtask
+
     task test_core_reset();
       bit [31:0] seed;
       int stale_banks;
 
-      // Seed from the ring, taken at a core reset without traffic
+      // Seed from the ring, taken at a core reset without traffic, with each bit set once
+      seed = rand32();
+      seed_after_reset(seed);
+      seed_after_reset(~seed);
       seed = rand32();
       write_seed(seed);
       core_reset();
       read_seed();
+
+      // State updates just ahead of short resets
+      for (int delay = 0; delay < 8; delay++)
+        reset_after_state_update(delay, 0);
+      for (int delay = 0; delay < 6; delay++)
+        reset_after_state_update(delay, 1 + delay % 3);
 
       build_pool(160);
       buffer_high = 31;
