@@ -1497,72 +1497,80 @@ package rru_bench_pkg;
     endtask
 
     task test_allones();
-      int bank;
-      int bucket;
-      bit [31:0] k;
+      int bucket[NUM_BANKS];
+      bit [31:0] k[NUM_BANKS];
       word_queue_t others;
       int filler_bucket;
       word_queue_t filler;
+      bit [31:0] new_key;
       update_queue_t updates;
       int_queue_t offsets;
-      bank = 5;
-      bucket = between(0, 200);
-      k = lpn_at(bank, bucket, ALL_ONES_KEY);
       mark(7, STATE_SLC);
       mark(9, STATE_RETAINED);
       mark(511, STATE_SLC);
 
-      // Empty ways carry the all-ones key and must never match it
-      wait_quiet("all-ones setup");
-      void'(push_lookup(k));
-      void'(push_lookup(k));
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        bucket[bank] = between(0, 200);
+        k[bank] = lpn_at(bank, bucket[bank], ALL_ONES_KEY);
 
-      // All-ones insert over a way holding the key
-      void'(push_update(insert_word(k, 7, 1)));
-      one_update_train(k, insert_word(k, 511, 3), "all-ones insert over a way");
-      check_bank_mirrors(bank, "all-ones moved");
-      one_update_train(k, delete_word(k, 511, 3), "delete of the all-ones entry");
-      void'(push_lookup(k));
+        // Empty ways carry the all-ones key and must never match it
+        wait_quiet("all-ones setup");
+        void'(push_lookup(k[bank]));
+        void'(push_lookup(k[bank]));
 
-      // All-ones insert of a new key, then overwritten in the stash
-      one_update_train(k, insert_word(k, 511, 3), "all-ones insert of a new key");
-      one_update_train(k, insert_word(k, 9, 0), "overwrite of the all-ones entry");
-      one_update_train(k, insert_word(k, 511, 3), "all-ones insert over its key in the stash");
-      check_bank_mirrors(bank, "all-ones overwritten in stash");
-      one_update_train(k, delete_word(k, 511, 3), "delete of the overwritten entry");
+        // All-ones insert over a way holding the key
+        void'(push_update(insert_word(k[bank], 7, 1)));
+        one_update_train(k[bank], insert_word(k[bank], 511, 3), "all-ones insert over a way");
+        one_update_train(k[bank], delete_word(k[bank], 511, 3), "delete of the all-ones entry");
+        void'(push_lookup(k[bank]));
 
-      // The key in an upper way
-      others = lpns_in(bank, bucket, fresh_keys(bank, bucket, 6));
-      foreach (others[i])
-        void'(push_update(insert_word(others[i], 7, i % 4)));
-      void'(push_update(insert_word(k, 7, 2)));
-      wait_quiet("all-ones upper way");
-      if (model.find(bank, 8'(bucket), ALL_ONES_KEY) != 6)
-        fail("all-ones setup: key not in way 6");
-      one_update_train(k, insert_word(k, 511, 3), "all-ones insert over way 6");
-      one_update_train(k, delete_word(k, 511, 3), "delete leaves way 6 empty");
+        // All-ones insert of a new key, then overwritten in the stash
+        one_update_train(k[bank], insert_word(k[bank], 511, 3), "all-ones insert of a new key");
+        one_update_train(k[bank], insert_word(k[bank], 9, 0), "overwrite of the all-ones entry");
+        one_update_train(k[bank], insert_word(k[bank], 511, 3), "all-ones insert over its key in the stash");
+      end
+      check_all_mirrors("all-ones entries in the stash");
 
-      // With the stash full the all-ones insert is dropped and the way keeps its entry
-      filler_bucket = bucket + 1;
-      filler = lpns_in(bank, filler_bucket, fresh_keys(bank, filler_bucket, NUM_WAYS + STASH_ENTRIES - model.stash_used(bank)));
-      foreach (filler[i])
-        void'(push_update(insert_word(filler[i], 7, 0)));
-      void'(push_update(insert_word(k, 7, 3)));
-      wait_quiet("all-ones stash fill");
-      if (model.stash_used(bank) != STASH_ENTRIES)
-        fail("all-ones setup: stash not full");
-      one_update_train(k, insert_word(k, 511, 3), "all-ones insert with the stash full");
-      updates.delete();
-      updates.push_back(insert_word(lpn_at(bank, bucket + 2, ALL_ONES_KEY), 511, 3));
-      offsets = '{3};
-      train(alternate(lpn_at(bank, bucket + 2, ALL_ONES_KEY), k, 7), updates, offsets, "all-ones new key with the stash full");
-      check_bank_mirrors(bank, "all-ones dropped");
-      one_update_train(k, delete_word(k, 7, 3), "delete after the dropped insert");
-      require("insert_all_ones_moved", 2);
-      require("insert_all_ones_stash", 1);
-      require("insert_all_ones_dropped", 1);
-      require("insert_dropped", 1);
-      require("insert_overwrite_stash", 2);
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        one_update_train(k[bank], delete_word(k[bank], 511, 3), "delete of the overwritten entry");
+
+        // The key in an upper way
+        others = lpns_in(bank, bucket[bank], fresh_keys(bank, bucket[bank], 6));
+        foreach (others[i])
+          void'(push_update(insert_word(others[i], 7, i % 4)));
+        void'(push_update(insert_word(k[bank], 7, 2)));
+        wait_quiet("all-ones upper way");
+        if (model.find(bank, 8'(bucket[bank]), ALL_ONES_KEY) != 6)
+          fail("all-ones setup: key not in way 6");
+        one_update_train(k[bank], insert_word(k[bank], 511, 3), "all-ones insert over way 6");
+        one_update_train(k[bank], delete_word(k[bank], 511, 3), "delete leaves way 6 empty");
+
+        // With the stash full the all-ones insert is dropped and the way keeps its entry
+        filler_bucket = bucket[bank] + 1;
+        filler = lpns_in(bank, filler_bucket,
+                         fresh_keys(bank, filler_bucket, NUM_WAYS + STASH_ENTRIES - model.stash_used(bank)));
+        foreach (filler[i])
+          void'(push_update(insert_word(filler[i], 7, 0)));
+        void'(push_update(insert_word(k[bank], 7, 3)));
+        wait_quiet("all-ones stash fill");
+        if (model.stash_used(bank) != STASH_ENTRIES)
+          fail("all-ones setup: stash not full");
+        one_update_train(k[bank], insert_word(k[bank], 511, 3), "all-ones insert with the stash full");
+        new_key = lpn_at(bank, bucket[bank] + 2, ALL_ONES_KEY);
+        updates.delete();
+        updates.push_back(insert_word(new_key, 511, 3));
+        offsets = '{3};
+        train(alternate(new_key, k[bank], 7), updates, offsets, "all-ones new key with the stash full");
+      end
+      check_all_mirrors("all-ones inserts dropped");
+
+      for (int bank = 0; bank < NUM_BANKS; bank++)
+        one_update_train(k[bank], delete_word(k[bank], 7, 3), "delete after the dropped insert");
+      require("insert_all_ones_moved", 2 * NUM_BANKS);
+      require("insert_all_ones_stash", NUM_BANKS);
+      require("insert_all_ones_dropped", NUM_BANKS);
+      require("insert_dropped", NUM_BANKS);
+      require("insert_overwrite_stash", 2 * NUM_BANKS);
     endtask
 
     task test_stash();
