@@ -1,0 +1,85 @@
+Kilwinning-RRU runs
+===================
+
+Every run that decided something has a record in this folder, and this table
+gives its figures as the record states them. WNS and TNS are setup at SS, and
+hold is the worst hold slack at FF. Overflow is that of global route, and the
+DRC count is that of the detailed router unless the row says otherwise. A run
+that stopped before a stage shows "not run" for it. Figures on paths through
+the SRAMs and regfiles are estimates, because their views are typical only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 22 15 8 6 10 13 9 14
+
+   * - Run
+     - What it was
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - `bank-place-1 <bank-place-1.rst>`_
+     - first bank placement, 32 stash entries (RTL at faca508)
+     - detailed placement, timed at global placement
+     - +132.7
+     - 0
+     - not run
+     - none
+     - not run
+     - 5,727 um² of cells, taps and macros in a 100.93 x 100.98 um core
+   * - `bank-route-1 <bank-route-1.rst>`_
+     - first bank route to GDS and first whole sign-off, 32 entries (RTL at
+       c4f5ae3)
+     - sign-off, 20 checks passed and eight failed (the bench and the five
+       checks that need it, crossings, record)
+     - +108.6
+     - 0
+     - +6.5
+     - 7 edges, 1 track each
+     - 0
+     - 2,309 um² of cells
+   * - `bank-route-2 <bank-route-2.rst>`_
+     - hold on the extracted routes, with a routed hold check at 15 and at
+       10 ps (10 ps kept)
+     - detailed route
+     - +115.4
+     - 0
+     - +16.0
+     - 5 edges, 1 track each
+     - 0
+     - 2,325 um² of cells, +0.3% in the check
+   * - `bank-route-3 <bank-route-3.rst>`_
+     - 48 stash entries (RTL at 517a1e8) to GDS, views and sign-off
+     - sign-off, 26 checks passed, failed on crossings and record
+     - +110.9
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 2,750 um² of cells, die 107.41 x 107.46 um
+   * - `bank-signoff-1 <bank-signoff-1.rst>`_
+     - sign-off of the bank-route-3 layout with the status crossings listed
+       (commit ea1eee7)
+     - SIGNOFF PASS, 27 checks passed
+     - +110.9
+     - 0
+     - +10.6
+     - 0 (layout of bank-route-3)
+     - sign-off passed, on 36 of 121 windows
+     - 2,749.8 um² of cells, die 11,542 um²
+   * - `top-place-1 <top-place-1.rst>`_
+     - first top placement, banks from the 104 um bank's views (RTL at
+       a9c3bc9)
+     - detailed placement, timed at global placement
+     - +52.7
+     - 0
+     - +40.8 at ideal clocks
+     - 5 edges, 5 tracks in all
+     - not run
+     - 88,390 um² of banks, cells and taps in a 449.12 x 231.12 um die
+
+The TNS of the sign-off rows is 0 because no endpoint has negative slack. The
+top has no clock tree, route or sign-off run on record yet.
