@@ -19,8 +19,7 @@ are for.
 The unit accepts one lookup and one update per cycle at 850 MHz (1.176 ns) and
 returns every result 12 cycles after acceptance, in acceptance order. The host
 read pipeline allows at most 13. We build it in the ASAP7 PDK as eight
-hardened hash banks around a common top, about 207,000 placed cells and 40
-SRAMs in all. What is seen at the ports (bit layouts, order, ring protocol,
+hardened hash banks around a common top, with 40 SRAMs in all. What is seen at the ports (bit layouts, order, ring protocol,
 resets and bank ports) is specified in "Kilwinning-RRU interface", and this
 document does not repeat it.
 
@@ -48,7 +47,7 @@ Partitions and names
    * - lookup latency
      - ``LOOKUP_LATENCY`` = 12 cycles
    * - stash size
-     - ``STASH_ENTRIES`` = 32 (16 to 48 accepted)
+     - ``STASH_ENTRIES`` = 48 (16 to 48 accepted, see `Bank size`_)
 
 The top holds the port registers, the hash, the update decode, one credit
 counter per bank for updates and one for read completes, the lookup stall
@@ -139,21 +138,21 @@ top's port register accepts the lookup.
      - column register above the bank pair
    * - 3
      - bank
-     - input register, stash and pending-update compares start
+     - input register, stash compare starts
    * - 4
      - bank
-     - bucket SRAMs capture the address
+     - bucket SRAMs capture the address, stash match and the queued
+       operations of the bucket and key registered
    * - 5
      - bank
-     - 256-bit bucket word registered, stash and pending-update matches
-       registered
+     - 256-bit bucket word registered, queued operations folded
    * - 6
      - bank
      - eight-way compare and select, descriptor regfile captures the buffer
    * - 7
      - bank
-     - descriptor registered, kind decided, count increment sent for a
-       retained hit
+     - descriptor registered, folded deletes applied, kind decided, count
+       increment sent for a retained hit
    * - 8
      - bank
      - result register at the spine edge (zero when there is no result)
@@ -177,10 +176,15 @@ lookup gets a cycle for that wire apart from the hash at edge 1. Edge 11 gives
 the way back the same allowance. Inside the bank the stages are set by the
 macros. The bucket SRAM's clock to output is 218 ps and its setup 50 ps in the
 typical view. Between edges 5 and 6 the eight-way compare and select must reach
-the descriptor regfile's address pins, which we expect to be the bank's longest
-path. The compare of ways 0 to 3 is placed beside the west SRAM and that of
-ways 4 to 7 beside the east SRAM, so only the match results cross the bank to
-the descriptor read.
+the descriptor regfile's address pins. We expected this to be the bank's
+longest path and planned each half of the compare beside its SRAM. In the
+first bank placement (run bank-place-1) the placer put both halves in the
+middle of the bank, and the path still had 451.8 ps of slack, so no region
+holds them. The worst setup endpoint of the finished bank is the enable of a
+stash clock gate instead, at +103.2 ps (run bank-route-3).
+
+The result fields for a hit, a miss and an entry whose buffer is empty or done
+are given in "Kilwinning-RRU interface, Lookups".
 
 Updates
 =======
@@ -197,22 +201,9 @@ the whole bucket (both SRAMs, all eight ways) followed by a write of the half
 that changes. Both accesses use cycles in which no lookup reaches the bank.
 Updates to one bucket are applied in acceptance order. Reading both halves is
 needed because a key stored in ways 4 to 7 must be found by an insert that
-would otherwise fill an empty way in ways 0 to 3 (design review R10).
-
-The rules are the following.
-
-* An insert overwrites the entry with the same key, in a way or in the stash.
-  Otherwise it fills the lowest empty way, then the lowest free stash entry.
-  With neither free, it is dropped and the bank's sticky ``stash_full`` bit is
-  set.
-* An insert whose entry would encode all ones (key 0x1FFFFF, buffer 511,
-  page 3) cannot go into a way, where it would read as empty. It goes to the
-  stash, and a way that holds the same key is emptied in the same update. If
-  the stash is full, the insert is dropped, ``stash_full`` is set and the way
-  keeps its old entry.
-* A delete carries buffer and page as well as the LPN. It removes the entry
-  only when key, buffer and page all match. Otherwise nothing changes and the
-  bank's delete-miss counter is incremented.
+would otherwise fill an empty way in ways 0 to 3 (design review R10). The
+insert and delete rules, with the all-ones entry and the full match on delete,
+are in "Kilwinning-RRU interface, Updates".
 
 The full match on delete protects a rewritten page. For example, the staging
 manager inserts LPN X in buffer 10, page 1, and the host then rewrites X, so X
@@ -220,18 +211,39 @@ is inserted again in buffer 20, page 2, which overwrites the entry. A late
 delete of the first copy (X, buffer 10, page 1) now finds buffer 20 stored, so
 it changes nothing, and lookups of X keep returning buffer 20.
 
+Applying an operation
+---------------------
+
+The bank reads an operation from its queue in a cycle with no lookup and
+starts the bucket read at the same edge. Two edges later the apply logic has
+the whole bucket and the stash compare, and decides the new bucket half, any
+stash write, and whether the insert is dropped. The changed half is written in
+that cycle if no lookup needs the SRAM. Otherwise the write is held in a
+register and goes to the SRAM at the next edge without a lookup, and no other
+operation is read meanwhile. This saves reading the operation again, which
+would take another pair of free cycles.
+
+Two operations can be in flight. Queue position 0 is applied first, and
+position 1 may start while position 0 is being applied, as long as it works on
+another bucket. An operation that takes or frees a stash entry, or is dropped,
+goes ahead only from position 0, so the stash changes in arrival order. An
+operation that cannot go ahead is read again later. An applied operation is
+marked done and leaves the queue one edge later, which keeps the queue shift
+off the apply path, and the bank returns its credit as it leaves.
+
 Credits
 -------
 
 The top holds a credit counter for each bank's insert and delete queue, and a
 bank returns a credit (``upd_credit``) when an entry leaves its queue.
 ``upd_ready`` is high only while every bank has at least three free credits.
-The margin of three comes from the pipeline. The top learns the target bank one
-edge after acceptance and charges the credit one edge after that, and
-``upd_ready`` is itself a register. So when ``upd_ready`` is computed, up to
-two accepted updates are not charged yet, and the update accepted on that
-ready value is a third. All three can go to one bank (design review R3). Read
-completes use the same rule behind ``rdc_ready``.
+The margin of three comes from the pipeline. An update accepted at edge n is
+charged to its bank at edge n+1, once the hash has named the bank. The
+``upd_ready`` register used at edge n+1 was loaded at edge n from the counters
+as they stood after edge n-1. The updates accepted at n-1, n and n+1 can
+therefore all be uncharged when that ready value was computed, and all three
+can go to one bank (design review R3). Read completes use the same rule behind
+``rdc_ready``.
 
 Wordline state updates
 ----------------------
@@ -242,13 +254,14 @@ the clear, so it takes no credit and never waits.
 
 The descriptor read port is used by lookups at edge 6 and by release checks in
 free cycles. To keep a read and a write from meeting on one regfile word, a
-bank holds descriptor writes in a write buffer of two entries. Writes to the
-same 64-bit word merge into one entry. Each cycle the buffer writes one entry
-whose word is not being read in that cycle, and a descriptor read takes
-pending entries of its word from the buffer. Two entries are enough. They
-always hold different words and only one word is read per cycle, so with both
-full one of them is written, and the write arriving in that cycle finds a
-place. A lookup that reaches the bank at edge k sees the state
+bank delays each state update by three cycles and then holds it in a write
+buffer of two entries. Writes to the same 64-bit word merge into one entry.
+Each cycle the buffer writes one entry whose word is not being read in that
+cycle, and a descriptor read takes pending entries of its word from the
+buffer. Two entries are enough. They always hold different words and only one
+word is read per cycle, so with both full one of them is written, and the
+write arriving in that cycle finds a place. The three-cycle delay lines the write up with the lookups' descriptor
+read, so that a lookup that reaches the bank at edge k sees exactly the state
 updates that reached it before edge k.
 
 Order
@@ -258,15 +271,30 @@ A lookup sees exactly the updates accepted at earlier edges and none accepted
 at the same or a later edge. For example, if an insert of LPN X is accepted at
 edge 100, a lookup of X accepted at edge 100 misses and one accepted at edge
 101 hits, even though the insert will not reach the SRAM for several more
-cycles. The full rule is in "Kilwinning-RRU interface, Order".
+cycles. The full rule is in "Kilwinning-RRU interface, Order", with one
+exception when the stash is full, described below.
 
-A bank keeps the rule at its own input. Each lookup is compared, at the cycle
-of its SRAM read, with the pending inserts and deletes of its bucket and key
-and with the stash, and the result of those updates is forwarded into the
-lookup's compare at edge 6. The forwarding must cover an update until both of
-its SRAM accesses are done, including the stash write and the way write of an
-all-ones insert. Since the top gives lookups and updates the same delay, the
-rule at the bank gives the rule at the ports.
+A bank keeps the rule at its own input. While a lookup is in the bank's input
+register, it is compared with the stash and it takes the queued inserts and
+deletes of its bucket and key. At the next stage these are folded. The
+youngest insert decides the entry, and only the deletes after it can remove it
+again (without an insert, they remove the stored entry). The fold then
+overrides what the bucket and stash return. An operation already marked done
+is left out, because its effect is in the bucket and stash that the lookup
+reads. The fold covers an operation until both of its SRAM accesses and its
+stash write have landed, including the way write of an all-ones insert. Since
+the top gives lookups and updates the same delay, the rule at the bank gives
+the rule at the ports.
+
+A full stash makes the one exception. An insert that needs the stash is
+dropped when it is applied if no entry is free, and the operations ahead of it
+in the queue can take or free entries first. When nothing is pending ahead of
+the insert, it meets exactly the bucket and stash that the lookup sees, so the
+lookup knows whether it will be dropped. With other operations ahead, the
+lookup counts the insert as stored. A lookup of a dropped insert's key can
+therefore return the dropped entry for a short time. The interface allows this
+for 64 cycles after the insert ("Kilwinning-RRU interface, Order"), and the
+bank's ``stash_full`` bit records the drop (design review R15).
 
 Counts
 ======
@@ -278,13 +306,14 @@ update per cycle, back-to-back updates of one buffer included, by forwarding
 the new value from the two stages after the read. When two updates of one word
 are two cycles apart, the second one's read meets the first one's write on one
 edge, and the model returns X. The forwarded value replaces the read data in
-that case, so the X is not used.
+that case, so the X is not used. An increment and a decrement of the same
+count in one read cancel, and that lane is not written.
 
 Increments have priority, because they come from the fixed-latency lookup
 pipeline. A waiting decrement of the same 64-bit word rides along in the
 increment's read-modify-write, so the count of a hot buffer does not climb
-while its decrements wait. Other decrements wait
-in an eight-entry queue and use free cycles. A decrement of a zero count is
+while its decrements wait. Other decrements wait in an eight-entry queue and
+use free cycles. A decrement of a zero count is
 dropped and sets the sticky ``dec_zero`` bit.
 
 High-water mark
@@ -295,14 +324,16 @@ before any decrement lands (design review R1). A bank therefore raises
 ``cnt_high`` while any of its counts is 240 or more, and the top holds
 ``lkup_req_ready`` low while any bank raises it.
 
-The mark of 240 leaves room for the lookups already in flight. From acceptance
-to the count write is about nine edges (increment sent at edge 7, then the
-two-stage read-modify-write). The flag then takes three or four edges to reach
-``lkup_req_ready`` (the bank's output register, the column register and the
-ready register). At one lookup per cycle, at most about 13 more increments of
-one buffer can land after it reaches 240, so the count stays at or below 253.
-The margin to 255 is 15, which leaves two edges for the final stage counts of
-the RTL. The interface states the bound as 15 increments.
+The mark of 240 leaves room for the lookups already in flight. Take the lookup
+accepted at edge 0 whose increment brings a count to 240. The increment reads
+the count regfile at edge 8, and the bank loads ``cnt_high`` at edge 9. The
+column captures it at edge 10 and ``lkup_req_ready`` is loaded low at edge 11,
+so no lookup is accepted from edge 12. Only the 11 lookups accepted at edges 1
+to 11 can still add to the count, which therefore stays at or below 251. The
+interface promises at most 15 more increments, which leaves four to spare.
+The ``counts`` testbench run reads one retained page every cycle with a read
+complete every fourth cycle, and its count peaked at 249 (bench of run
+bank-signoff-1).
 
 Contention and stalls
 =====================
@@ -316,34 +347,37 @@ cycle, leaves none, and its queues would fill and stop ``upd_ready`` and
 
 A bank asks for free cycles with one-cycle ``slot_req`` pulses. For each pulse
 the top drops ``lkup_req_ready`` for one cycle (pulses of several banks in one
-cycle count once), and the resulting bubble reaches every bank a fixed number
-of edges later, through the column register, the ready register and the three
-lookup stages. The bank schedules its waiting operation for that cycle. It
+cycle count once). When a bank loads ``slot_req`` at edge s, the column
+captures it at s+1, ``lkup_req_ready`` is loaded low at s+2, no lookup is
+accepted at s+3, and no bank's input register loads a lookup at s+6. The bank
+then finds its bucket SRAMs, its descriptor read and its count read free one,
+three and five edges after that, and schedules its waiting operation there. It
 requests slots in two cases:
 
-* by age, when its oldest waiting operation has made no progress for eight
-  cycles,
+* by age, when its oldest waiting insert, delete, decrement or release check
+  has made no progress for eight cycles. An insert or delete gets two pulses
+  two cycles apart, for its bucket read and write, and the others get one.
+  The bank then makes no age request for 14 cycles, which lets the last gap of
+  a pair pass the count read.
 * by occupancy, while its insert and delete queue holds five or more
-  operations, two slots (the bucket read and write) for each insert or delete.
+  operations. The bank pulses in two cycles of every three, spaced for a
+  bucket read and its write two edges later. When the queue falls below five,
+  the 14-cycle hold-off starts.
 
-The occupancy rule was added because age alone is too slow for one hot bank
-(design review R14). With age alone, each of the two bucket accesses of an
-insert waits eight cycles and then gets its bubble, so a hot bank applies one
-insert or delete in 18 cycles. With updates spread evenly over the banks, the
-hot bank receives one in eight, and the update port settles at 8/18 = 0.44
-updates per cycle. With the occupancy rule the same hot bank asks for two
-bubbles per operation, which at one update per cycle is a quarter of the
-cycles. The update port then stays close to one per cycle, and lookups fall to
-about three in four cycles. These rates are estimates, and the ``hotbank``
-testbench run measures them.
+The occupancy rule is there because age alone is too slow for one hot bank
+(design review R14). The ``hotbank`` testbench run sends every lookup to one
+bank while an update to any bank is offered every cycle. It measured 0.9424
+updates and 0.8412 lookups per cycle, and ``upd_ready`` was never low for more
+than 14 cycles in a row (bench of run bank-signoff-1). The plan had estimated
+about three lookups in four cycles.
 
 ``lkup_req_ready`` is therefore low in three cases: during a core reset and the
 clear, while any ``cnt_high`` is up, and for each slot request. These are the
 contention cases of the requirements. Outside them an offered lookup is
 accepted in the cycle it is offered, and an accepted lookup returns after 12
-cycles in all cases. Under uniform traffic the queue rarely reaches five, so
-the sustained workload should see one lookup per cycle, which the ``workload``
-run measures.
+cycles in all cases. The ``workload`` run, with uniform traffic, measured 1.0
+lookups and 1.0 updates per cycle and a latency of 12 cycles (bench of run
+bank-signoff-1).
 
 Release
 =======
@@ -362,9 +396,12 @@ holds the token until three conditions are met:
 * its count for the buffer is zero.
 
 The check reads the descriptor and the count in free slots, which the slot
-requests guarantee. When bank 7 passes the token on, the top pulses
-``rls_gnt_valid``. A marked buffer never gains a count, so all eight counts are
-still zero at the grant.
+requests guarantee. The count is read at least two edges after the
+descriptor, so every increment from a lookup that still saw the buffer
+retained has reached the count pipeline by then. A state update of the buffer
+during the check starts it again. When bank 7 passes the token on, the top
+pulses ``rls_gnt_valid``. A marked buffer never gains a count, so all eight
+counts are still zero at the grant.
 
 For example, buffer 37 holds two pages that the host is reading, one hashed to
 bank 2 and one to bank 5, each with one read outstanding. The staging manager
@@ -386,9 +423,9 @@ Configuration ring
 The ring is a chain of 8-bit registers on ``ring_clk``. It runs from the top's
 node through banks 3, 2, 1 and 0, then banks 4, 5, 6 and 7, and back to the
 top's output register, which is ten ring registers in all. It writes the hash
-seed and reads the error bits and counters. Values cross between ``ring_clk``
-and ``clk`` through synchronizer wrappers, with a handshake for multi-bit
-words. Commands and the register map are in "Kilwinning-RRU interface,
+seed and reads the error bits and counters, and the data byte of a write passes
+every node unchanged. Values cross between ``ring_clk`` and ``clk`` through
+synchronizer wrappers, with a handshake for multi-bit words. Commands and the register map are in "Kilwinning-RRU interface,
 Configuration ring".
 
 The core copies the seed only during the clear after a core reset. A seed
@@ -406,6 +443,14 @@ no ASAP7 scan flop has a reset pin (design review R6). The banks receive a
 registered synchronous ``core_rst_n`` from the top on ``clk`` and a registered
 ``ring_rst_n`` on ``ring_clk``.
 
+A core reset takes effect at the first ``clk`` edge after its assertion. The
+top's port registers, ready flags and response outputs take the
+synchronizer's output directly and are reset at that edge. The rest of the top
+follows at the second edge, and the banks' logic at the fourth, because the
+reset passes a register in the top, one in the spine column and one in the
+bank. What the ports show around the first edge is in "Kilwinning-RRU
+interface, Resets" (design review R16).
+
 A core reset alone clears every entry, descriptor, count, queue and credit and
 restarts the clear, while the ring keeps its registers. Counts do not survive
 it, so the host read pipeline must be drained before a core reset alone, and
@@ -419,11 +464,12 @@ Test
 ====
 
 The design has full scan. In the RTL every flop is plain and the scan ports are
-present with their outputs tied low. After the floorplan, the flops are swapped
-for ``SDFHx1``, and after a first global placement they are stitched by
-location. ``SDFHx1`` has only a QN output, so the stitching handles the
-inversion along a chain. There are 18 chains, two in each bank and two in the
-top, as listed in "Kilwinning-RRU interface, Scan".
+present with their outputs tied low. After the floorplan, every flop is swapped
+for the ``SDFH`` scan flop of its drive strength and threshold, and after a
+first global placement the flops are stitched by location. ``SDFH`` has only a
+QN output, so a chain with an odd number of flops gets an inverter at its end
+and every chain passes its data unchanged. There are 18 chains, two in each
+bank and two in the top, as listed in "Kilwinning-RRU interface, Scan".
 
 Shift runs at 100 MHz on both clocks, with both reset ports held deasserted so
 that shifting never clears a flop. No chain mixes ``clk`` and ``ring_clk``, so
@@ -439,82 +485,99 @@ bank outline is therefore sized with the scan flops in, as derived below.
 Floorplan
 =========
 
-The die is about 484 x 248 um. Banks 0 to 3 form the south row from west to
-east at R0, and banks 4 to 7 the north row at R180, bank 4 above bank 0. Each
-bank's spine edge (its north edge in its own frame) faces the spine, a strip
-16 um high between the rows that holds the top's logic, with one column of
-registers above each bank pair.
+Banks 0 to 3 form the south row from west to east at R0, and banks 4 to 7 the
+north row at R180, bank 4 above bank 0. Each bank's spine edge (its north edge
+in its own frame) faces the spine, a strip 16 um high between the rows that
+holds the top's logic, with one column of registers above each bank pair. The
+die follows from the bank's outline, as derived below.
 
 Bank size
 ---------
 
-The bank outline is set from the netlist with scan flops in, so that cells and
-macros fill 56% of the core at global placement.
+The floorplan sets the bank outline from the synthesized netlist, with every
+flop counted at the area of the scan flop that replaces it, so that cells,
+taps and macros fill 56% of a square core at global placement (design review
+R7). The plan sized the bank from an estimate of 24,000 cells, and synthesis
+gave about half of that. The estimate was high for this micro-architecture. We
+add no logic to reach a size, so the bank is smaller than planned, and the
+figures below replace the plan's.
 
-.. list-table:: Bank area at 56% utilization
+.. list-table:: Bank size, plan and signed-off bank
    :header-rows: 1
-   :widths: 50 15 20
+   :widths: 34 30 36
 
    * - Item
-     - Count
-     - Area (um²)
-   * - ``fakeram_256x128`` (16.72 x 84.0 um)
-     - 2
-     - 2,809
-   * - ``fakeregfile_128x64`` (8.36 x 33.6 um)
-     - 2
-     - 562
-   * - ``fakeregfile_64x64`` (8.36 x 28.0 um)
-     - 1
-     - 234
-   * - macros
-     - 5
-     - 3,605
-   * - standard cells with scan flops (estimate)
+     - Plan (replaced)
+     - Signed-off bank
+   * - cells after synthesis
      - about 24,000
-     - 3,550
-   * - cells and macros
-     -
-     - 7,155
-   * - core at 56%
-     -
-     - 12,780
+     - 13,277 (run bank-signoff-1)
+   * - macros (2 ``fakeram_256x128``, 2 ``fakeregfile_128x64``, 1
+       ``fakeregfile_64x64``)
+     - 3,605 um²
+     - 3,605 um²
+   * - standard cell area
+     - 3,550 um² at global placement
+     - 2,749.8 um² finished, with clock tree and hold cells (run
+       bank-route-3)
+   * - core
+     - 113 x 113 um, 12,780 um²
+     - 105.25 x 105.30 um, 11,082 um² (run bank-route-3)
+   * - die
+     - about 113 x 113 um
+     - 107.41 x 107.46 um, with a 1.08 um margin (run bank-route-3)
+   * - utilization
+     - 56% at global placement
+     - 56% at global placement by construction, 57.8% finished (run
+       bank-route-3)
 
-This gives a bank of about 113 x 113 um. The cell area of 3,550 um² is an
-estimate (0.15 um² a cell on average) until the first synthesis with scan. A
-core sized from the same netlist without scan (about 3,170 um² of cells) would
-be 110 um square, and it would reach 59% once the scan flops are swapped in
-(design review R7).
+At 56%, the 11,082 um² core takes 6,206 um² of cells, taps and macros at
+global placement. The macros are 3,605 um² of it, which leaves about 2,600 um²
+for cells and taps. The clock tree and hold repair add about 200 um² after
+that, which brings the finished bank to 57.8%.
 
 The stash moves the size most. Each entry is 41 flops (valid, bucket and
-entry), about 15 um² as scan flops, plus a 29-bit compare of bucket and key.
-The planned 32 entries are 1,312 flops, and these alone are about 13% of the
-bank's cell area.
-Going to 16 or to 48 entries changes the bank side by roughly 2.5 um either
-way (estimate).
+entry) behind its own clock gate, plus a 29-bit compare of bucket and key.
+The synthesis runs behind commit 517a1e8 gave 11,789 cells at 32 entries and
+13,852 at 48 (the signed-off netlist has 13,277), and the core grew from 102
+to 105 um on a side (run bank-route-3), against the plan's estimate of 2.5 um
+for 16 entries. We set ``STASH_ENTRIES`` to 48, the accepted value that
+brings the bank nearest the planned size.
+
+The top's own logic is small too. It came out at 3,793 cells after synthesis,
+against the plan's 15,000 (run top-place-1).
 
 Die size
 --------
 
+East-west the die holds four banks, three 8 um channels and 4 um at each edge.
+North-south it holds two banks, the 16 um spine and 3 um at each edge. The
+floorplan rounds both to whole sites and rows.
+
 .. list-table::
    :header-rows: 1
-   :widths: 20 50 15
+   :widths: 18 42 18 22
 
    * - Direction
      - Sum
-     - Size (um)
+     - Plan (replaced)
+     - Signed-off bank
    * - east-west
-     - four banks (4 x 113), three 8 um channels, 4 um at each edge
-     - 484
+     - 4 x 107.41 + 3 x 8 + 2 x 4
+     - 484 um
+     - 461.65 um
    * - north-south
-     - two banks (2 x 113), the 16 um spine, 3 um at each edge
-     - 248
+     - 2 x 107.46 + 16 + 2 x 3
+     - 248 um
+     - 237.06 um
 
-The ratio is 1.95, close to the 2:1 that the requirements ask for. Channels
-between banks are 8 um (at most 10). The banks cover 85% of the die. The top's
-15,000 cells, at the bank's average cell size, need about 2,250 um², which is
-29% of the spine's 7,744 um². The rest of the spine and the channels hold the
-H-tree buffers and the hold cells of the bank ports.
+The ratio is 1.95, close to the 2:1 that the requirements ask for, and the
+banks cover 84% of the die. Channels between banks are 8 um (at most 10). The
+first top placement, with a bank of 104.27 x 104.49 um, came out at 449.12 x
+231.12 um (run top-place-1). There the top's cells took 973.8 um² at global
+placement and filled 6.4% of the spine, where the plan's 15,000 cells would
+have filled 29%. The rest of the spine and the channels hold the H-tree buffers and the
+hold cells of the bank ports.
 
 Macro placement
 ---------------
@@ -587,23 +650,35 @@ SRAMs are taken at 4.0 mW (``fakeram_256x128``), 2.0 mW
 (``fakeregfile_128x64``) and 1.5 mW (``fakeregfile_64x64``), which is 13.5 mW
 and about 19 mA per bank, and 108 mW for the die.
 
+The signed-off bank draws 37.8 mW on the activity of the ``workload`` run, and
+its static drop is 5.6 mV, 0.80% of the supply against its 1.5% (runs
+bank-route-3 and bank-signoff-1). Both rest on the typical-only SRAM views and
+are estimates. The top's grid has not been analysed yet.
+
 Clocking
 ========
 
 ``clk`` enters at the center of the south edge, rises on M7 up the channel
-between banks 1 and 2 to the center of the spine (about 124 um), and splits on
+between banks 1 and 2 to the center of the spine (about 118 um), and splits on
 M6 along the spine into a three-level H-tree. The first level splits west and
 east, the second reaches the four column points above the bank pairs, and the
 third goes north and south to one tap per bank, at the middle of the bank's
-spine edge. Every tap is 190 um of tree wire from the spine center. The tree's
-buffers are placed by script in the spine and in that channel, with double
-width and double spacing.
+spine edge. On the die derived above, every tap is about 181 um of tree wire
+from the spine center (115 um to the half point, 58 um to the column point and
+8 um across half the spine). The tree's buffers are placed by script in the
+spine and in that channel, with double width and double spacing.
 
 Each bank builds its own tree from its tap. The spine's registers hang on the
 column points through local trees that match the bank's insertion. The macros'
 clock pins hang on the register tree, not on a separate macro tree, so that
 their arrival matches the flops that drive their inputs. ``ring_clk`` gets an
 ordinary tree.
+
+The signed-off bank's tree has 257 ps of insertion at SS and 17 ps of skew,
+and the bank's port registers lie within 9 ps of their mean arrival (run
+bank-route-3). Its 48 stash clock gates sit high in the tree, so their enables
+get 136 ps less time than a flop's data input, which makes one of them the
+bank's worst setup endpoint.
 
 .. list-table:: Clock budget for ``clk``
    :header-rows: 1
@@ -690,16 +765,25 @@ and buffers between the pin and its register.
 The staging manager sits across the die, so the east budgets are the tightest.
 Together they take 640 + 470 = 1,110 ps of the 1,176 ps period outside the
 unit, which leaves 66 ps for a path from an input to an output. We allow none,
-and every ready output comes straight from a register. The bank ports have no
-locked budget. Both sides of each are registered, and their budgets are set
-from flat timing after the first routed assembly.
+and every ready output comes straight from a register.
+
+The bank ports have no locked budget. Both sides of each are registered, and
+the bank's constraints give each side 40% of the period, which is 470 ps on
+``clk`` and 4,000 ps on ``ring_clk``, with minimum delays of 0. The outside
+path (a clock to output, up to about 60 um of spine or channel wire and a
+repeater) needs about 200 ps of its 470. The inside path crosses at most half
+the bank in the roughly 600 ps that are left after the uncertainty and setup.
+These are starting budgets. Flat timing of the routed assembly lists every
+path through a bank port, and the budgets are set again from it.
 
 Hold cells
 ----------
 
-Hold cells must stay under 10% of the cell area at each level, about 355 um²
-in a bank. They are counted by population: macro pins, scan paths, release
-chain hops and bank ports. The macros are the largest population.
+Hold cells must stay under 10% of the cell area at each level, which is
+275 um² in the signed-off bank (the plan's 355 um² rested on the replaced cell
+estimate). They are counted by population: macro pins, scan paths, release
+chain hops, bank ports and other paths. We expected the macros to be the
+largest population.
 
 .. list-table:: Macro input pins per bank (clocks not counted)
    :header-rows: 1
@@ -735,30 +819,65 @@ the other populations. We therefore allow the HB delay cells for hold repair.
 One ``HB4xp67`` per pin (0.102 um², about 40 ps at FF with a light load) costs
 72 um², 2% of the bank's cells.
 
+The flow repairs hold to a margin of 10 ps on estimated wires, and again on the
+extracted routes for any endpoint that comes out under 10 ps there. In the
+signed-off bank the hold cells are 1,566 cells of 97.4 um², 3.5% of the cell
+area (run bank-route-3).
+
+.. list-table:: Hold cells of the signed-off bank by population
+   :header-rows: 1
+   :widths: 50 25
+
+   * - Population
+     - Share of the cell area
+   * - macro pins
+     - 1.10%
+   * - scan paths
+     - 1.82%
+   * - bank ports
+     - 0.39%
+   * - release chain
+     - 0.02%
+   * - other paths
+     - 0.21%
+   * - total
+     - 3.5%
+
+The macro pins cost about half of the 2% planned, and scan paths turned out to
+be the largest population.
+
 Threshold voltages
 ------------------
 
 Synthesis uses LVT and RVT cells. SLVT cells are allowed where timing needs
-them, up to 32% of the cells at each level.
+them, up to 32% of the cells at each level. The signed-off bank has none (run
+bank-route-3).
 
-Open items
-==========
+Status
+======
 
-The following figures are estimates and are replaced by measurements as the
-flow reaches them.
+The bank is signed off. Run bank-signoff-1 gave SIGNOFF PASS with 27 checks
+passed, on the layout of run bank-route-3, with +110.9 ps of setup slack and
++10.6 ps of hold slack. The top has been placed once (run top-place-1), and its
+clock tree, routing and sign-off are in progress, as are flat timing of the
+assembly and the clock tap report.
 
-* The cell counts (24,000 per bank, 15,000 in the top) and the bank cell area
-  of 3,550 um², and with them the 113 um bank and the die size.
-* All macro timing and power, because the macro views are typical only.
-* The 13 in-flight increments against the high-water mark, which depend on the
-  final stage counts of the RTL.
-* The hot-bank rates (0.44 updates per cycle without the occupancy rule, three
-  lookups in four cycles with it).
-* The hold-cell cost per macro pin, and the hold cost of scan, chain hops and
-  bank ports.
-* The cell power for the IR-drop analysis, which comes from the workload run's
-  activity.
+The cell counts, the bank size, the die size, the hold-cell cost, the
+high-water margin and the hot-bank rates above are measured or derived from
+measurements, and they replace the plan's estimates. The following are still
+estimates:
 
-The following are not settled yet: the bank port budgets (set from flat timing
-after the first routed assembly), the number of edges from a bank's slot
-request to its bubble (set by the top RTL), and the scan chain lengths.
+* every timing, power and IR figure on a path through an SRAM or regfile,
+  because the macro views are typical only,
+* the die size, until a top run with the signed-off bank confirms it.
+
+The following are open:
+
+* the H-tree of the top, with its tap spread, insertion and skew across both
+  levels,
+* hold between taps and between taps and the spine, and the top's hold cells
+  and SLVT share,
+* the bank port budgets, to be set again from flat timing,
+* the static IR drop of the top's grid,
+* the bench's mutant score at the top, 16 of 30 mutants caught in a CI run on
+  commit 517a1e8, which is listed as pending.
