@@ -5,17 +5,19 @@ The plan for Kilwinning-RRU was reviewed before design work by reviewers who
 had no part in it and had only the requirements and the plan. They worked
 concrete cases through it, recomputed its budgets, and reported each fault
 with a case that shows it. Findings R1 to R10 come from the first review and
-R11 to R14 from a second review of the plan. Every fix below is part of
-"Kilwinning-RRU specification". A later change to the architecture gets the
-same review before it is built.
+R11 to R14 from a second review of the plan. R15 and R16 were found by the
+testbench after the RTL was written, and the interface was changed as their
+fixes say. They are kept here in the same form. Every fix below is part of
+"Kilwinning-RRU specification" or "Kilwinning-RRU interface".
 
 Severity is high for wrong data, a lost update, a count that wraps or a
 release that hangs, and medium for a missed target or a loss of rate.
 
-The bench runs are runs of the top-level testbench, named by their plusargs,
-and the sign-off bench check runs all of them. The testbench is not in the
-repository yet, so none of these runs has been made, and every row below is
-open until its run passes.
+The bench runs are runs of the top-level testbench, named by their plusargs.
+Sign-off's bench check runs all twelve, and it passed (16 of 16 items) in run
+bank-signoff-1, which gave the figures quoted with a run below. Some runs have
+been extended since then to cover every bank, and the extended runs have not
+been through sign-off yet.
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +36,7 @@ open until its run passes.
      - A bank raises ``cnt_high`` at a count of 240, and the top holds
        ``lkup_req_ready`` low while it is up. A waiting decrement of the same
        word joins the increment's read-modify-write.
-     - bench run ``+test=counts``
+     - bench run ``+test=counts``, peak count 249
    * - R2
      - Every lookup goes to one bank. Its inserts, deletes, decrements and
        release checks never get a slot, its credits run out, and the common
@@ -44,7 +46,8 @@ open until its run passes.
      - A bank requests a slot when its oldest waiting operation has made no
        progress for eight cycles, and the top drops ``lkup_req_ready`` for one
        cycle per request. Wordline state updates take no credit.
-     - bench run ``+test=hotbank``
+     - bench run ``+test=hotbank``, 0.9424 updates per cycle with every
+       lookup in one bank
    * - R3
      - A bank has one free credit and an insert for it is accepted at edge n.
        The bank is known only after the hash, so the registered ``upd_ready``
@@ -80,17 +83,23 @@ open until its run passes.
      - medium
      - Synchronous resets everywhere except the two reset synchronizers, which
        stay off the chains. Both reset ports are held deasserted in ``shift``.
-     - scan shift simulation through every chain on the final netlists, and
-       equivalence of the scan netlist in ``func``. **Open.** Neither is
-       written yet.
+     - ``make check-scan`` and ``check-scan-top`` shift a pattern through
+       every chain at 100 MHz, and ``check-scan-faults`` must fail on the bad
+       netlists in ``tests/cases`` (an SI pin open, one or two flops
+       bypassed, a ``clk`` chain flop clocked by ``ring_clk``). ``make
+       bank-equiv`` proves the placed scan netlist equal to the RTL in
+       ``func``, and sign-off's equivalence check passed on the final bank
+       (run bank-signoff-1). **Open.** No scan shift run on the final
+       netlists is recorded yet.
    * - R7
      - A bank core sized at 56% from a netlist without scan reaches about 59%
        once the ``SDFHx1`` flops (25% larger) are swapped in.
      - medium
      - The outline is sized from the netlist with scan flops in, measured at
        global placement (about 113 um square).
-     - utilization check at global placement in CI. **Open.** The check is
-       written, but CI does not run it yet.
+     - ``make bank-floorplan-check``, in CI. Run bank-place-1 read 56.20%,
+       and the check failed on a netlist with a fifth of its cells removed
+       (52.65%).
    * - R8
      - A bank has 706 macro inputs, each needing about 20 ps more hold at FF
        than a flop gives. At about five buffers a pin, hold cells take 8% of
@@ -99,8 +108,11 @@ open until its run passes.
      - medium
      - HB delay cells are allowed for hold repair, the macros' clock pins hang
        on the register tree, and hold cells are budgeted by population.
-     - hold-cell area script after clock tree and repair, at both levels.
-       **Open.** It is not written yet.
+     - ``make check-hold-cells-bank``: 3.5% of the cell area in the
+       signed-off bank (run bank-route-3), of which macro pins 1.10%, scan
+       paths 1.82%, bank ports 0.39%, release chain 0.02% and other paths
+       0.21%. **Open** at the top (``check-hold-cells-top``) until its hold
+       repair has run.
    * - R9
      - A column of three regfiles (95 um tall) in the middle of a 110 um bank
        leaves about 15 um for the 266 nets of the east SRAM, a detour of about
@@ -108,8 +120,10 @@ open until its run passes.
      - medium
      - The regfiles stand side by side along the bank's far edge, and each half
        of the eight-way compare sits beside its SRAM.
-     - bank congestion map and placed timing of the bucket-to-descriptor path,
-       recorded in ``runs/``. **Open.** No bank placement is recorded yet.
+     - run bank-place-1 records the congestion map (no global-route edge over
+       capacity) and the bucket-to-descriptor path, with 451.8 ps of slack at
+       global placement. The placer put both compare halves in the middle of
+       the bank, which we left as it is with that slack.
    * - R10
      - An insert that reads only one bucket half cannot see an entry with the
        same key in the other half, so an LPN can be stored twice.
@@ -135,7 +149,8 @@ open until its run passes.
      - The macro models return X in that case, so simulation shows it.
        Descriptor writes are held in a merging write buffer that writes only
        words not being read and forwards pending entries into reads.
-     - bench run ``+test=descriptor``
+     - bench run ``+test=descriptor``, which reads all eight ways of a
+       bucket in every bank while state updates fill the write buffer
    * - R13
      - An insert whose entry encodes all ones (key 0x1FFFFF, buffer 511, page
        3) reads as empty if written to a way, so the page is lost. Sent to the
@@ -155,9 +170,42 @@ open until its run passes.
      - A bank also requests slots while its insert and delete queue holds five
        or more operations, two per insert or delete. Lookups may stall under
        this contention.
-     - bench run ``+test=hotbank``
+     - bench run ``+test=hotbank``, 0.9424 updates and 0.8412 lookups per
+       cycle
+   * - R15
+     - With one stash entry free, inserts of keys A and B that both need the
+       stash are queued back to back, and a lookup of B follows. The lookup
+       folds B's insert into its result, but B is dropped when it is applied,
+       because A takes the last entry. The lookup has returned an entry that
+       is never stored, which the order rule forbids.
+     - high
+     - A lookup decides the drop itself when nothing is pending ahead of the
+       insert, and otherwise counts the insert as stored. The interface lets
+       a lookup of a dropped insert's key return either entry for 64 cycles
+       after the insert, and ``stash_full`` records the drop.
+     - bench runs ``+test=stash`` (one insert dropped in every bank with the
+       stash full, with lookups of its key around it) and ``+test=allones``.
+       The reference model accepts either result inside the 64 cycles.
+   * - R16
+     - ``rst_n`` is asserted between two ``clk`` edges while a lookup is
+       offered. The ready and result outputs are registers with a synchronous
+       reset, so at the first edge after the assertion they still show their
+       old values, and the lookup is taken at that edge and then lost. The
+       interface had said the readies are low from the assertion.
+     - high
+     - The interface states that a core reset takes effect at the first
+       ``clk`` edge after its assertion, that a transfer offered at that edge
+       is lost, and that the host and staging manager must be idle around a
+       core reset alone. The top resets its port registers, readies and
+       response outputs at that edge.
+     - bench runs ``+test=core_reset``, ``+test=ring`` and ``+test=random``
+       (core resets in traffic, outputs judged from the second edge, and the
+       exact edge at which the readies rise), and ``make check-xprop`` (every
+       valid, ready and ``ring_out`` output known from the fourth edge after
+       the assertion)
 
 The other bench runs cover the plan as a whole rather than one finding.
-``+test=workload`` measures the sustained rate (one lookup per cycle) and the
-latency, and ``+test=stash``, ``+test=release`` and ``+test=random`` cover the
-stash, the release chain and a random mix of all operations.
+``+test=workload`` measures the sustained rate and the latency (1.0 lookups
+and 1.0 updates per cycle, 12 cycles), and ``+test=stash``, ``+test=release``
+and ``+test=random`` cover the stash, the release chain and a random mix of
+all operations.
