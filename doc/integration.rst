@@ -1,59 +1,76 @@
 Kilwinning-RRU integration notes
 ================================
 
-Kilwinning-RRU is delivered as one hard block, ``rru_top``, of about
-484 x 248 um in ASAP7, with eight hardened banks (``rru_bank``) inside it. It
-runs on ``clk`` at 850 MHz and on ``ring_clk`` at 100 MHz. The lookup ports
-are on the west edge, the staging manager's ports on the east edge, and the
-clocks, resets, configuration ring and scan ports at the center of the south
-edge. The ports and their behavior are specified in "Kilwinning-RRU
-interface", and the design in "Kilwinning-RRU specification".
+Kilwinning-RRU is delivered as one hard block, ``rru_top``, with eight
+hardened banks (``rru_bank``) inside it. With the signed-off bank of 107.41 x
+107.46 um the block comes to about 461.6 x 237.1 um in ASAP7, as derived in
+"Kilwinning-RRU specification, Die size". It runs on ``clk`` at 850 MHz and on
+``ring_clk`` at 100 MHz. The lookup ports are on the west edge, the staging
+manager's ports on the east edge, and the clocks, resets, configuration ring
+and scan ports at the center of the south edge. The ports and their behavior
+are specified in "Kilwinning-RRU interface", and the design in
+"Kilwinning-RRU specification".
 
 Hand-off views
 --------------
 
-.. list-table::
+``make bank-views`` builds the bank's views from the RTL and collects them in
+``build/views/rru_bank/``. Each view is written again only when the finished
+layout is newer. ``make bank-gds`` stops after the GDS.
+
+.. list-table:: Views of ``rru_bank``
    :header-rows: 1
-   :widths: 14 43 43
+   :widths: 14 30 56
 
    * - View
-     - ``rru_top``
-     - ``rru_bank``
+     - File
+     - Contents
    * - GDS
-     - the block, with the eight banks merged in
-     - the bank alone
+     - ``rru_bank.gds``
+     - the finished layout, with every pin shape drawn on the metal of its
+       layer
    * - LEF
-     - abstract for chip placement, supply pins on the M9 straps
+     - ``rru_bank.lef``
      - abstract used by the top, supply pins on M5
    * - Liberty
-     - SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C)
-     - the same three corners
+     - ``rru_bank_SS.lib``, ``rru_bank_TT.lib``, ``rru_bank_FF.lib``
+     - timing model at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V,
+       0 C)
    * - netlist
-     - final, with scan, banks as instances
+     - ``rru_bank.v``
      - final, with scan
+   * - DEF
+     - ``rru_bank.def``
+     - final placement and routing
    * - SPEF
-     - one per corner
-     - one per corner
+     - ``rru_bank.spef``
+     - extraction of the finished layout
    * - SDC
-     - ``func`` and ``shift``
-     - ``func`` and ``shift``
+     - ``rru_bank.sdc``
+     - the bank's constraints, ``func`` and ``shift`` in one file, chosen by
+       the ``SIGNOFF_MODE`` variable
 
-Each Liberty view is written in a session with only its corner loaded, and
-from an SDC without a driving cell, so that the clock port's driver is not
-counted into every arc. With several corners loaded, the fast view would get
-the slow clock-to-output and hide hold misses at the chip level.
+Each Liberty view is written in a session with only its corner loaded. With
+several corners loaded, the fast view would get the slow clock-to-output and
+hide hold misses at the chip level. The views keep the bank's 5% derates,
+which the model folds into the setup and hold arcs of the inputs (the hold of
+``lkup_valid`` at FF is 82.7 ps with them and 73.0 ps without). The
+clock-to-output arcs carry no derate, so the top derates them as its own cells.
+The model leaves out exceptions given with ``-to`` or ``-through``. In the bank
+these are the bounds on the clock crossings, which no port path passes, so the
+views lose nothing by it. The SRAM and regfile arcs inside the bank rest on
+typical-only views, so every figure that passes through them is an estimate.
 
-The Makefile target that builds these views is not written yet, and none of
-the views exists. We plan to collect them under ``build/handoff/rru_top/`` and
-``build/handoff/rru_bank/``. The SDC sources of both levels and both modes are
-in ``constraints/``.
+The top's views are not built yet. Its flow reaches detailed placement (run
+top-place-1), and its clock tree, routing and GDS merge are in progress. The
+targets are listed in the tools notes ("Tools, Make targets") as they land.
+The SDC sources of both levels and both modes are in ``constraints/``.
 
 Clocks and resets
 -----------------
 
 * ``clk`` is the 850 MHz core clock. Inside the block it reaches its registers
-  through an H-tree with at most 595 ps of insertion delay, which the Liberty
-  views include.
+  through an H-tree with at most 595 ps of insertion delay.
 * ``ring_clk`` runs at 100 MHz and has no phase relation to ``clk``. It must
   run whenever a core reset is released, because the clear after the reset
   waits for the hash seed to cross from the ring, and no port becomes ready
@@ -62,12 +79,15 @@ Clocks and resets
   ports must be held deasserted.
 * ``rst_n`` and ``ring_rst_n`` are active low. They can be asserted at any
   time, without reference to a clock, and their release is synchronized
-  inside the block. Every flop other than the synchronizers has a synchronous
-  reset, so the clock of each domain must run while its reset is asserted. The
-  shortest assertion that reaches every flop is set by the reset pipeline in
-  the RTL and is not stated yet.
-* After a core reset, every ready output stays low for at least 256 cycles
-  while the banks clear their memories.
+  inside the block. A core reset takes effect at the first ``clk`` edge after
+  its assertion, and a transfer offered at that edge is lost. Each reset
+  reaches the banks' logic through registers, at the fourth ``clk`` edge or
+  the third ``ring_clk`` edge after the assertion, so each clock must run for
+  at least four edges after its reset is asserted.
+* After a core reset every ready output stays low for at least 256 cycles
+  while the banks clear their memories. In the RTL the four readies rise
+  exactly 265 ``clk`` edges after the release, which the ``core_reset``
+  testbench run checks.
 
 A core reset alone clears every entry, descriptor and count, and the ring
 keeps its registers. The host read pipeline must be drained before it, and the
@@ -117,6 +137,70 @@ with no more than 5 fF, or the budgets change.
 Minimum input delay is 0 on every port. Setup uncertainty is 35 ps and hold
 uncertainty 8 ps.
 
+Bank port budgets
+~~~~~~~~~~~~~~~~~
+
+Inside the block, every bank port is registered in the bank, and its other end
+is a register in the spine column above it or in the neighbour bank across a
+channel. The bank's constraints give each side of the boundary 40% of the
+period, with minimum delays of 0. The reasoning is in "Kilwinning-RRU
+specification, Ports".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Bank ports
+     - Clock
+     - Input delay (ps)
+     - Output delay (ps)
+   * - lookup and result, update and decrement, credits, ``cnt_high``,
+       ``slot_req``, ``init_done``, ``core_rst_n``
+     - ``clk``
+     - 470
+     - 470
+   * - release chain (``chain_in_*``, ``chain_out_*``)
+     - ``clk``
+     - 470
+     - 470
+   * - ``scan_en``, scan chain 0
+     - ``clk``
+     - 470
+     - 470
+   * - ring, ``ring_rst_n``, scan chain 1
+     - ``ring_clk``
+     - 4,000
+     - 4,000
+
+In ``shift`` every bank port gets 4,000 ps. These are starting budgets. The
+bank was signed off against them, and they
+are to be set again from flat timing of the routed assembly, which must show
+that they hold in all eight places.
+
+Flat timing and the tap report
+------------------------------
+
+``make flat-timing`` times the top with its eight banks in one session per
+mode (``func``, ``shift``) and corner (SS, FF), from each level's netlist and
+parasitics. A level's netlist and SPEF are taken only as a pair written by one
+run, and sign-off's extraction is preferred when a finished sign-off run is
+newer than the flow's final layout. A top that is not routed yet is timed
+with estimated parasitics. The banks' SRAMs and regfiles get the 10% derates
+of the bank's own constraints, since their views are typical only. Besides
+slack and the worst paths, each report lists every path through a bank port,
+which is what the bank port budgets are set from. The check fails on a missing
+input or report section, on negative slack, or on a missed clock target.
+
+``make tap-report`` reads the same sessions and gives the arrival at each
+bank's clock tap, the insertion and skew across both levels, and the hold
+slack between taps and between the taps and the spine. It holds them to a tap
+spread of 25 ps, an insertion of 595 ps and a skew of 100 ps.
+
+``make flat-faults`` runs both on bad inputs, which must fail: the bank's
+parasitics missing, bank 5 removed from the top's netlist, the shift clocks
+at 1 GHz, a report without its boundary section and one tap moved 40 ps late.
+No flat timing or tap report of the routed assembly is recorded yet.
+
 Staging manager and host read pipeline
 --------------------------------------
 
@@ -132,6 +216,11 @@ The staging manager must keep these rules:
   buffer or page does not match the stored entry changes nothing.
 * After a core reset, send the inserts and wordline states again.
 
+An insert that finds the stash full is dropped and sets the bank's
+``stash_full`` bit, which the ring reads. For 64 cycles after such an insert a
+lookup of its key may still return the dropped entry ("Kilwinning-RRU
+interface, Order").
+
 The host read pipeline must send one read complete, with ``rdc_bank`` and
 ``rdc_buf`` copied from the result, for every result of kind retained slot,
 and none for other kinds. Results have no back-pressure. A release whose reads
@@ -139,39 +228,48 @@ never complete waits indefinitely.
 
 ``lkup_req_ready`` falls during the clear, while any read reference count is
 at 240 or more, and for single cycles when a bank needs time for its updates.
-In these cases the rate of one lookup per cycle is not kept. An accepted
-lookup always returns after 12 cycles.
+In these cases the rate of one lookup per cycle is not kept. With every lookup
+sent to one bank the testbench measured 0.8412 lookups per cycle (run
+bank-signoff-1). An accepted lookup always returns after 12 cycles.
 
 Scan chains
 -----------
 
 There are 18 chains, stitched by location during layout. No chain mixes the
-two clocks. The reset synchronizer flops are not on any chain. The scan flop
-(``SDFHx1``) has only an inverting output, so a chain can invert its data
-between ``scan_in`` and ``scan_out``.
+two clocks, and the reset synchronizer flops are not on any chain. The scan
+flop has only an inverting output, so a chain with an odd number of flops ends
+in an inverter, and every chain passes its data from ``scan_in`` to
+``scan_out`` unchanged.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 60
+   :widths: 18 14 38 30
 
    * - Chain
      - Clock
      - Flops
+     - Length
    * - 2b (0, 2, ... 14)
      - ``clk``
      - core flops of bank b (``u_bank_b`` chain 0)
+     - 3,239 in the 32-entry bank (run bank-place-1)
    * - 2b+1 (1, 3, ... 15)
      - ``ring_clk``
      - ring flops of bank b (``u_bank_b`` chain 1)
+     - 48 in the 32-entry bank (run bank-place-1)
    * - 16
      - ``clk``
      - core flops of the top
+     - 1,390 (run top-place-1)
    * - 17
      - ``ring_clk``
      - ring flops of the top
+     - 110 (run top-place-1)
 
-The length and inversion of each chain will be listed here once the chains are
-stitched. No chain has been stitched yet.
+The chain lengths of the signed-off 48-entry bank are not recorded yet.
+``make check-scan`` shifts a pattern through every chain of the bank at
+100 MHz and reports where it comes out, and ``make check-scan-top`` does the
+same for the top with the bank's netlist.
 
 Power
 -----
@@ -180,21 +278,25 @@ The block's supply pins are the M9 straps of the top, which drop to the banks
 through M6 and M7 via stacks. The static IR drop limit of 3% of the supply per
 rail is measured from those pins and spent inside the block, 1.5% in the top
 and 1.5% in the banks. Any drop in the chip's grid up to the pins comes on top
-of it. The 40 SRAMs are taken at 108 mW in all. The cell power will come from
-the activity of the sustained workload run and is not known yet.
+of it. The 40 SRAMs are taken at 108 mW in all. The signed-off bank draws
+37.8 mW on the activity of the sustained workload, with a static drop of
+0.80% (runs bank-route-3 and bank-signoff-1), both estimates because of the
+typical-only SRAM views. The top's power and drop are not known yet.
 
 Status
 ------
 
-The block is not signed off, and nothing has been built to layout yet. Until
-the first sign-off run, every figure in the specification is a plan or an
-estimate. The following are open:
+The bank is signed off. Run bank-signoff-1 gave SIGNOFF PASS with 27 checks
+passed, +110.9 ps of setup slack and +10.6 ps of hold slack, on the layout of
+run bank-route-3. Its DRC ran on 36 of the die's 121 windows of 10 um, as the
+sign-off command does for a die of this size.
 
-* the GDS, LEF, Liberty, netlist and SPEF views of both levels, and the
-  Makefile target that builds them,
-* the bank port budgets, which are set from flat timing after the first
-  routed assembly,
-* the timing of the macros, whose views are typical only, so that every
-  figure resting on them is an estimate,
-* the static IR drop and the total power,
-* the scan chain lengths and inversions.
+The block as a whole is not signed off. The following are open:
+
+* the top's clock tree, routing, GDS and sign-off, and the top's LEF, Liberty,
+  netlist and SPEF views with a Makefile target that collects them,
+* flat timing of the routed assembly and the tap report,
+* the bank port budgets, to be set again from flat timing,
+* the top's static IR drop and power,
+* the chain lengths of the 48-entry bank, and a scan shift run on the final
+  netlists of both levels.
