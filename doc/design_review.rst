@@ -85,18 +85,18 @@ been through sign-off yet.
        stay off the chains. Both reset ports are held deasserted in ``shift``.
      - ``make check-scan`` and ``check-scan-top`` shift a pattern through
        every chain at 100 MHz, and ``check-scan-faults`` must fail on the bad
-       netlists in ``tests/cases`` (an SI pin open, one or two flops
-       bypassed, a ``clk`` chain flop clocked by ``ring_clk``). ``make
-       bank-equiv`` proves the placed scan netlist equal to the RTL in
-       ``func``, and sign-off's equivalence check passed on the final bank
-       (run bank-signoff-1). **Open.** No scan shift run on the final
+       netlists that ``tests/cases/scan_fault.tcl`` makes (an SI pin open, one
+       or two flops bypassed, a ``clk`` chain flop clocked by ``ring_clk``).
+       ``make bank-equiv`` proves the placed scan netlist equal to the RTL
+       in ``func``, and sign-off's equivalence check passed on the final
+       bank (run bank-signoff-1). **Open.** No scan shift run on the final
        netlists is recorded yet.
    * - R7
      - A bank core sized at 56% from a netlist without scan reaches about 59%
        once the ``SDFHx1`` flops (25% larger) are swapped in.
      - medium
      - The outline is sized from the netlist with scan flops in, measured at
-       global placement (about 113 um square).
+       global placement (107.41 x 107.46 um in the signed-off bank).
      - ``make bank-floorplan-check``, in CI. Run bank-place-1 read 56.20%,
        and the check failed on a netlist with a fifth of its cells removed
        (52.65%).
@@ -108,8 +108,8 @@ been through sign-off yet.
      - medium
      - HB delay cells are allowed for hold repair, the macros' clock pins hang
        on the register tree, and hold cells are budgeted by population.
-     - ``make check-hold-cells-bank``: 3.5% of the cell area in the
-       signed-off bank (run bank-route-3), of which macro pins 1.10%, scan
+     - ``make check-hold-cells-bank``, which reads 3.5% of the cell area in
+       the signed-off bank (run bank-route-3), made of macro pins 1.10%, scan
        paths 1.82%, bank ports 0.39%, release chain 0.02% and other paths
        0.21%. **Open** at the top (``check-hold-cells-top``) until its hold
        repair has run.
