@@ -171,7 +171,7 @@ top's port register accepts the lookup.
      - ``lkup_rsp`` registers
 
 The column registers at edges 2 and 9 are there for distance. The column of
-the far bank pair (banks 3 and 7) is about 420 um from the west edge, and the
+the far bank pair (banks 3 and 7) is about 400 um from the west edge, and the
 lookup gets a cycle for that wire apart from the hash at edge 1. Edge 11 gives
 the way back the same allowance. Inside the bank the stages are set by the
 macros. The bucket SRAM's clock to output is 218 ps and its setup 50 ps in the
@@ -813,11 +813,12 @@ largest population.
 The macros' views are typical only, with 50 ps of hold on every input, and at
 sign-off a cell with only a typical view is derated by 10%. A macro input then
 needs about 20 ps more hold at FF than a flop's clock to output gives. With
-plain buffers, repair puts about five on each pin (design review R8), 3,530
-cells of 0.073 um² (257 um², 7% of the bank's cells). That leaves only 3% for
-the other populations. We therefore allow the HB delay cells for hold repair.
-One ``HB4xp67`` per pin (0.102 um², about 40 ps at FF with a light load) costs
-72 um², 2% of the bank's cells.
+plain buffers, repair would put about five on each pin (design review R8),
+3,530 cells of 0.073 um² (257 um²), which is 7% of the planned cell area and
+9% of the signed-off bank's. That would leave little for the other
+populations. We therefore allow the HB delay cells for hold repair. One
+``HB4xp67`` per pin (0.102 um², about 40 ps at FF with a light load) costs
+72 um², which is 2% of the planned cell area.
 
 The flow repairs hold to a margin of 10 ps on estimated wires, and again on the
 extracted routes for any endpoint that comes out under 10 ps there. In the
