@@ -844,8 +844,8 @@ area (run bank-route-3).
    * - total
      - 3.5%
 
-The macro pins cost about half of the 2% planned, and scan paths turned out to
-be the largest population.
+The macro pins took about 30 um², less than half of the 72 um² planned, and
+scan paths turned out to be the largest population.
 
 Threshold voltages
 ------------------
