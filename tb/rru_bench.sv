@@ -1120,6 +1120,14 @@ package rru_bench_pkg;
       return model.lpn_for(3'(bank), 8'(bucket), key);
     endfunction
 
+    function bit [31:0] lpn_in_bank(int bank);
+      bit [31:0] lpn;
+      lpn = rand32();
+      while (model.bank_of(lpn) != 3'(bank))
+        lpn = rand32();
+      return lpn;
+    endfunction
+
     // Keys new to a bucket, never the all-ones key
     function word_queue_t fresh_keys(int bank, int bucket, int count);
       word_queue_t keys;
@@ -1678,13 +1686,8 @@ package rru_bench_pkg;
               void'(push_update(delete_word(other[i], 101, i % 4)));
 
             // The delete-miss counter saturates
-            for (int i = 0; i < 260; i++) begin
-              bit [31:0] absent;
-              do
-                absent = rand32();
-              while (model.bank_of(absent) != 3'(bank));
-              void'(push_update(delete_word(absent, 0, 0)));
-            end
+            repeat (260)
+              void'(push_update(delete_word(lpn_in_bank(bank), 0, 0)));
           end
           wait_quiet("delete misses");
           check_all_mirrors("stash after deletes, overwrites and delete misses");
@@ -1731,35 +1734,28 @@ package rru_bench_pkg;
       require("delete_stash", 2 * NUM_BANKS * STASH_ENTRIES);
     endtask
 
-    task test_counts();
-      int bank;
+    // Back-to-back increments, then increments and decrements of one buffer on the same edges
+    task counts_in_bank(int bank, int buffer);
       bit [31:0] page;
-      bit [31:0] hot_page;
-      int hot_bank;
       longint start;
-      longint stall_start;
-      int zero_bank;
-      auto_read_complete = 1'b0;
-      page = rand32();
-      bank = model.bank_of(page);
-      mark(40, STATE_RETAINED);
-      void'(push_update(insert_word(page, 40, 2)));
+      read_item_t read;
+      page = lpn_in_bank(bank);
+      mark(buffer, STATE_RETAINED);
+      void'(push_update(insert_word(page, buffer, 2)));
       wait_quiet("counts setup");
 
-      // Back-to-back increments
       start = cycle + 2;
       for (int i = 0; i < 20; i++)
         void'(push_lookup(page, start + i));
       wait_quiet("back-to-back increments");
-      if (model.count[bank][40] != 20)
+      if (model.count[bank][buffer] != 20)
         fail("counts: twenty increments not seen by the model");
 
-      // Increment and decrement of one buffer on the same edges, every offset inside the bank
+      // Every offset inside the bank
       start = cycle + 2;
       for (int i = 0; i < 30; i++) begin
         void'(push_lookup(page, start + i));
         if (retained_reads.size() != 0) begin
-          read_item_t read;
           read = retained_reads.pop_front();
           void'(push_read_complete(read.bank, read.buffer, start + i));
         end
@@ -1767,7 +1763,6 @@ package rru_bench_pkg;
       while (lookup_queue.size() != 0 || ports.lkup_req_valid) begin
         step();
         if (retained_reads.size() != 0 && read_queue.size() == 0 && !ports.rdc_valid) begin
-          read_item_t read;
           read = retained_reads.pop_front();
           void'(push_read_complete(read.bank, read.buffer));
         end
@@ -1777,58 +1772,77 @@ package rru_bench_pkg;
       // Back-to-back decrements until nothing is held
       take_reads(retained_reads.size(), 1, "back-to-back decrements");
       wait_quiet("decrements");
-      if (model.count[bank][40] != 0)
+      if (model.count[bank][buffer] != 0)
         fail("counts: reads left over after the decrements");
-      mark(40, STATE_DONE);
-      void'(push_release(40));
-      wait_quiet("release after counts");
-      check_all_mirrors("no decrement of zero yet");
+      mark(buffer, STATE_DONE);
+      void'(push_release(buffer));
+    endtask
 
-      // Decrement of a zero count
-      zero_bank = (bank + 3) % NUM_BANKS;
-      void'(push_read_complete(zero_bank, 41));
-      wait_quiet("decrement of zero");
-      check_bank_mirrors(zero_bank, "dec_zero set");
-
-      // A hot retained page read every cycle with slow read completes
-      hot_page = rand32();
-      hot_bank = model.bank_of(hot_page);
-      mark(42, STATE_RETAINED);
-      void'(push_update(insert_word(hot_page, 42, 1)));
+    // A retained page read every cycle with slow read completes, until its count stalls lookups
+    task hot_page_in_bank(int bank, int buffer);
+      bit [31:0] page;
+      longint start;
+      longint stall_start;
+      int peak;
+      page = lpn_in_bank(bank);
+      mark(buffer, STATE_RETAINED);
+      void'(push_update(insert_word(page, buffer, 1)));
       wait_quiet("hot page setup");
-      lookup_list = '{hot_page};
+      lookup_list = '{page};
       lookup_source = SOURCE_LIST;
       start = cycle;
       stall_start = 0;
-      while (cycle - start < 1200 && (stall_start == 0 || cycle - stall_start < 150)) begin
+      peak = 0;
+      while (cycle - start < 1200 && (stall_start == 0 || cycle - stall_start < 60)) begin
         step();
-        if (stall_start == 0 && model.max_count >= COUNT_STALL)
+        if (model.count[bank][buffer] > peak)
+          peak = model.count[bank][buffer];
+        if (stall_start == 0 && peak >= COUNT_STALL)
           stall_start = cycle;
         if (cycle % 4 == 0)
           complete_one_read();
       end
       if (stall_start == 0)
-        fail("hot page: count never reached the stall level");
+        fail($sformatf("hot page: count of bank %0d never reached the stall level", bank));
 
       // The release is asked for while the count is high, and lookups of the page go on
-      mark(42, STATE_DONE);
-      void'(push_release(42));
+      mark(buffer, STATE_DONE);
+      void'(push_release(buffer));
       start = cycle;
-      while (cycle - start < 100) begin
+      while (cycle - start < 40) begin
         step();
         if (cycle % 4 == 0)
           complete_one_read();
       end
       lookup_source = SOURCE_NONE;
-      if (model.max_count < COUNT_STALL || model.max_count > COUNT_MAX)
-        fail($sformatf("hot page count peaked at %0d, the stall must hold it between %0d and %0d",
-                       model.max_count, COUNT_STALL, COUNT_MAX));
-      figure("peak_count", $sformatf("%0d", model.max_count));
+      if (peak < COUNT_STALL || peak > COUNT_MAX)
+        fail($sformatf("hot page count of bank %0d peaked at %0d, the stall must hold it between %0d and %0d",
+                       bank, peak, COUNT_STALL, COUNT_MAX));
       step(20);
-      take_reads(retained_reads.size(), 2, "hot page reads");
+      take_reads(retained_reads.size(), 1, "hot page reads");
       wait_quiet("hot page release");
+    endtask
+
+    task test_counts();
+      auto_read_complete = 1'b0;
+      for (int bank = 0; bank < NUM_BANKS; bank++)
+        counts_in_bank(bank, 40 + 2 * bank);
+      wait_quiet("releases after counts");
+      check_all_mirrors("no decrement of zero yet");
+
+      // Decrement of a zero count in every bank
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        void'(push_read_complete(bank, 41 + 2 * bank));
+        wait_quiet("decrement of zero");
+        if (bank == 3)
+          check_all_mirrors("dec_zero set in banks 0 to 3");
+      end
+
+      for (int bank = 0; bank < NUM_BANKS; bank++)
+        hot_page_in_bank(bank, 60 + bank);
+      figure("peak_count", $sformatf("%0d", model.max_count));
       check_all_mirrors("counts end");
-      require("decrement_of_zero", 1);
+      require("decrement_of_zero", NUM_BANKS);
     endtask
 
     task test_release();
@@ -2068,9 +2082,7 @@ package rru_bench_pkg;
       wait_quiet(what);
       for (int bank = 0; bank < NUM_BANKS; bank++) begin
         foreach (buffers[i]) begin
-          do
-            lpn = rand32();
-          while (model.bank_of(lpn) != 3'(bank));
+          lpn = lpn_in_bank(bank);
           lpns.push_back(lpn);
           used.push_back(buffers[i]);
           void'(push_update(insert_word(lpn, buffers[i], 1)));
