@@ -80,7 +80,8 @@
   "macros": [
     "fakeram_256x128",
     "fakeregfile_128x64",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "rru_bank"
   ],
   "platform": "asap7",
   "flow": {
