@@ -1850,6 +1850,9 @@ package rru_bench_pkg;
       bit [31:0] lpns[3];
       int banks[3];
       longint start;
+      bit [31:0] lpns_held[NUM_BANKS];
+      read_item_t held_reads[$];
+      int chain_buffers[8];
 
       // Release with reads outstanding
       auto_read_complete = 1'b0;
@@ -1908,6 +1911,56 @@ package rru_bench_pkg;
         take_reads(2, 15, "chain reads");
       wait_quiet("chain release");
 
+      // Reads held in every bank, completed one bank at a time in a random order
+      for (int round = 0; round < 3; round++) begin
+        int order[NUM_BANKS];
+        int buffer;
+        buffer = 80 + round;
+        mark(buffer, STATE_RETAINED);
+        for (int bank = 0; bank < NUM_BANKS; bank++) begin
+          order[bank] = bank;
+          lpns_held[bank] = lpn_in_bank(bank);
+          void'(push_update(insert_word(lpns_held[bank], buffer, bank % 4)));
+        end
+        for (int i = NUM_BANKS - 1; i > 0; i--) begin
+          int j;
+          int swap;
+          j = below(i + 1);
+          swap = order[i];
+          order[i] = order[j];
+          order[j] = swap;
+        end
+        wait_quiet("reads in every bank setup");
+        for (int bank = 0; bank < NUM_BANKS; bank++)
+          repeat (1 + (bank + round) % 3) void'(push_lookup(lpns_held[bank]));
+        wait_quiet("reads in every bank");
+        mark(buffer, round == 1 ? STATE_EMPTY : STATE_SLC);
+        void'(push_release(buffer));
+        step(30);
+        foreach (order[i]) begin
+          held_reads = retained_reads;
+          retained_reads.delete();
+          foreach (held_reads[r])
+            if (held_reads[r].bank == 3'(order[i]))
+              void'(push_read_complete(held_reads[r].bank, held_reads[r].buffer, cycle + 12));
+            else
+              retained_reads.push_back(held_reads[r]);
+          step(24);
+        end
+        wait_quiet("release of reads in every bank");
+      end
+
+      // Buffers with every bit set and clear, released back to back
+      for (int i = 0; i < 4; i++) begin
+        chain_buffers[2 * i] = 90 + below(300);
+        chain_buffers[2 * i + 1] = 511 - chain_buffers[2 * i];
+      end
+      foreach (chain_buffers[i])
+        mark(chain_buffers[i], i % 3 == 0 ? STATE_DONE : STATE_SLC);
+      foreach (chain_buffers[i])
+        void'(push_release(chain_buffers[i]));
+      wait_quiet("released buffers with every bit");
+
       // Lookups of the buffer go on across its state change
       auto_read_complete = 1'b1;
       read_delay_min = 5;
@@ -1922,8 +1975,8 @@ package rru_bench_pkg;
       void'(push_update(state_word(73, STATE_DONE, 30'(rand32())), start + 20));
       void'(push_release(73, start + 21));
       wait_quiet("release across the mark");
-      if (grants_seen != 13)
-        fail($sformatf("release test saw %0d grants, 13 expected", grants_seen));
+      if (grants_seen != 24)
+        fail($sformatf("release test saw %0d grants, 24 expected", grants_seen));
     endtask
 
     task test_hotbank();
