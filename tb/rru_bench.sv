@@ -2035,77 +2035,73 @@ package rru_bench_pkg;
         fail($sformatf("hot bank run granted only %0d releases", grants_seen));
     endtask
 
-    task test_credits();
+    task credits_in_bank(int bank);
       word_queue_t lpns;
       word_queue_t held;
-      read_item_t reads_90[$];
+      read_item_t held_reads[$];
+      read_item_t read;
       longint low_start;
-      bit [31:0] lpn;
-      int bank;
       longint start;
+      int slc_buffer;
+      int retained_buffer;
+      int held_buffer;
+      slc_buffer = 100 + 3 * bank;
+      retained_buffer = slc_buffer + 1;
+      held_buffer = slc_buffer + 2;
+      mark(slc_buffer, STATE_SLC);
+      mark(retained_buffer, STATE_RETAINED);
+      repeat (80)
+        lpns.push_back(lpn_in_bank(bank));
+      wait_quiet("credits setup");
 
       // Back-to-back inserts to one bank
-      bank = 4;
-      mark(80, STATE_SLC);
-      mark(81, STATE_RETAINED);
-      while (lpns.size() < 160) begin
-        lpn = rand32();
-        if (model.bank_of(lpn) == bank)
-          lpns.push_back(lpn);
-      end
-      wait_quiet("credits setup");
       low_start = low_cycles[PORT_UPDATE];
-      for (int i = 0; i < 80; i++)
-        void'(push_update(insert_word(lpns[i], 80, i % 4)));
+      for (int i = 0; i < 40; i++)
+        void'(push_update(insert_word(lpns[i], slc_buffer, i % 4)));
       wait_quiet("inserts to one bank");
       if (low_cycles[PORT_UPDATE] == low_start)
-        fail("upd_ready never fell under back-to-back inserts to one bank");
+        fail($sformatf("upd_ready never fell under back-to-back inserts to bank %0d", bank));
 
       // The same with every lookup going to that bank
       low_start = low_cycles[PORT_UPDATE];
       lookup_list = lpns;
       lookup_source = SOURCE_LIST;
-      for (int i = 80; i < 160; i++)
-        void'(push_update(insert_word(lpns[i], i % 2 == 0 ? 80 : 81, i % 4)));
+      for (int i = 40; i < 80; i++)
+        void'(push_update(insert_word(lpns[i], i % 2 == 0 ? slc_buffer : retained_buffer, i % 4)));
       while (update_queue.size() != 0 || ports.upd_valid)
         step();
       lookup_source = SOURCE_NONE;
       wait_quiet("inserts to a hot bank");
       if (low_cycles[PORT_UPDATE] == low_start)
-        fail("upd_ready never fell under inserts to a hot bank");
+        fail($sformatf("upd_ready never fell under inserts to hot bank %0d", bank));
       foreach (lpns[i])
         void'(push_lookup(lpns[i]));
       wait_quiet("credits lookups");
 
-      // Read completes to one bank for one count word while its lookups increment another
+      // Read completes to the bank for one count word while its lookups increment another
       auto_read_complete = 1'b0;
-      mark(90, STATE_RETAINED);
-      held.delete();
-      while (held.size() < 20) begin
-        lpn = rand32();
-        if (model.bank_of(lpn) == bank) begin
-          held.push_back(lpn);
-          void'(push_update(insert_word(lpn, 90, 0)));
-        end
+      mark(held_buffer, STATE_RETAINED);
+      repeat (16) begin
+        held.push_back(lpn_in_bank(bank));
+        void'(push_update(insert_word(held[$], held_buffer, 0)));
       end
       wait_quiet("held reads setup");
-      for (int i = 0; i < 120; i++)
-        void'(push_lookup(held[i % 20]));
+      for (int i = 0; i < 64; i++)
+        void'(push_lookup(held[i % 16]));
       wait_quiet("held reads");
-      reads_90 = retained_reads;
+      held_reads = retained_reads;
       retained_reads.delete();
 
       low_start = low_cycles[PORT_READ_COMPLETE];
       lookup_list.delete();
-      for (int i = 81; i < 160; i += 2)
+      for (int i = 41; i < 80; i += 2)
         lookup_list.push_back(lpns[i]);
       lookup_source = SOURCE_LIST;
       start = cycle;
-      while (cycle - start < 200) begin
+      while (cycle - start < 120) begin
         step();
-        if (reads_90.size() != 0 && read_queue.size() < 2) begin
-          read_item_t read;
-          read = reads_90.pop_front();
+        if (held_reads.size() != 0 && read_queue.size() < 2) begin
+          read = held_reads.pop_front();
           void'(push_read_complete(read.bank, read.buffer));
         end
       end
@@ -2113,19 +2109,26 @@ package rru_bench_pkg;
       while (read_queue.size() != 0 || ports.rdc_valid)
         step();
       if (low_cycles[PORT_READ_COMPLETE] == low_start)
-        fail("rdc_ready never fell under read completes to one hot bank");
-      foreach (reads_90[i])
-        retained_reads.push_back(reads_90[i]);
+        fail($sformatf("rdc_ready never fell under read completes to hot bank %0d", bank));
+      foreach (held_reads[i])
+        retained_reads.push_back(held_reads[i]);
       step(20);
       take_reads(retained_reads.size(), 1, "read completes to one bank");
       wait_quiet("read completes to one bank");
-      mark(81, STATE_DONE);
-      mark(90, STATE_DONE);
-      void'(push_release(81));
-      void'(push_release(90));
+      mark(retained_buffer, STATE_DONE);
+      mark(held_buffer, STATE_DONE);
+      void'(push_release(retained_buffer));
+      void'(push_release(held_buffer));
+      auto_read_complete = 1'b1;
       wait_quiet("credits release");
-      check_bank_mirrors(bank, "credits");
     endtask
+
+    task test_credits();
+      for (int bank = 0; bank < NUM_BANKS; bank++)
+        credits_in_bank(bank);
+      check_all_mirrors("credits");
+    endtask
+
 
     // Each bank gets an entry for every listed buffer, looked up and deleted again
     task lookup_buffers(int_queue_t buffers, string what);
