@@ -1984,47 +1984,62 @@ package rru_bench_pkg;
       longint lookups_start;
       longint updates_start;
       int window;
-      window = 2500;
+      word_queue_t hot[NUM_BANKS];
+      int lowest_updates;
+      int lowest_lookups;
+      int longest_stall;
+      window = 800;
+      lowest_updates = window;
+      lowest_lookups = window;
+      longest_stall = 0;
       build_pool(640);
       for (int b = 0; b < 64; b++)
         mark(b, pick_state());
-      lookup_list.delete();
-      while (lookup_list.size() < 64) begin
-        bit [31:0] lpn;
-        int buffer;
-        lpn = rand32();
-        if (model.bank_of(lpn) == 0) begin
-          lookup_list.push_back(lpn);
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        repeat (32) begin
+          int buffer;
+          hot[bank].push_back(lpn_in_bank(bank));
           buffer = below(16);
-          void'(push_update(insert_word(lpn, buffer, buffer % 4)));
+          void'(push_update(insert_word(hot[bank][$], buffer, buffer % 4)));
         end
       end
       wait_quiet("hot bank setup");
-      lookup_source = SOURCE_LIST;
       update_source = SOURCE_POOL;
-      step(300);
+      lookup_source = SOURCE_LIST;
 
-      window_start = cycle;
-      lookups_start = lookups_accepted;
-      updates_start = updates_accepted;
-      for (int p = 0; p < 4; p++)
-        low_run_max[p] = 0;
-      while (cycle < window_start + window) begin
-        step();
-        if (cycle % 200 == 0)
-          maybe_release();
+      // Each bank in turn takes every lookup under full update traffic
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        lookup_list = hot[bank];
+        step(60);
+        window_start = cycle;
+        lookups_start = lookups_accepted;
+        updates_start = updates_accepted;
+        for (int p = 0; p < 4; p++)
+          low_run_max[p] = 0;
+        while (cycle < window_start + window) begin
+          step();
+          if (cycle % 100 == 0)
+            maybe_release();
+        end
+        if (lookups_accepted - lookups_start < lowest_lookups)
+          lowest_lookups = int'(lookups_accepted - lookups_start);
+        if (updates_accepted - updates_start < lowest_updates)
+          lowest_updates = int'(updates_accepted - updates_start);
+        if (low_run_max[PORT_UPDATE] > longest_stall)
+          longest_stall = low_run_max[PORT_UPDATE];
+
+        // Each queued operation gets its slot within eight cycles and a queue holds eight
+        for (int p = PORT_UPDATE; p <= PORT_READ_COMPLETE; p++)
+          if (low_run_max[p] > HOT_QUEUE_BOUND)
+            fail($sformatf("%s port ready low for %0d cycles in a row under hot bank %0d, bound %0d",
+                           PORT_NAMES[p], low_run_max[p], bank, HOT_QUEUE_BOUND));
+        if ((updates_accepted - updates_start) * 10 < window * 9)
+          fail($sformatf("update port took %0d updates in %0d cycles under hot bank %0d, below 0.9 per cycle",
+                         updates_accepted - updates_start, window, bank));
       end
-      figure("hot_lookups_per_cycle", ratio(lookups_accepted - lookups_start, window));
-      figure("hot_updates_per_cycle", ratio(updates_accepted - updates_start, window));
-      figure("hot_update_stall_cycles", $sformatf("%0d", low_run_max[PORT_UPDATE]));
-      // Each queued operation gets its slot within eight cycles and a queue holds eight
-      for (int p = PORT_UPDATE; p <= PORT_READ_COMPLETE; p++)
-        if (low_run_max[p] > HOT_QUEUE_BOUND)
-          fail($sformatf("%s port ready low for %0d cycles in a row under one hot bank, bound %0d",
-                         PORT_NAMES[p], low_run_max[p], HOT_QUEUE_BOUND));
-      if ((updates_accepted - updates_start) * 10 < window * 9)
-        fail($sformatf("update port took %0d updates in %0d cycles under one hot bank, below 0.9 per cycle",
-                       updates_accepted - updates_start, window));
+      figure("hot_lookups_per_cycle", ratio(lowest_lookups, window));
+      figure("hot_updates_per_cycle", ratio(lowest_updates, window));
+      figure("hot_update_stall_cycles", $sformatf("%0d", longest_stall));
       lookup_source = SOURCE_NONE;
       update_source = SOURCE_NONE;
       wait_idle("hot bank");
