@@ -2292,6 +2292,7 @@ package rru_bench_pkg;
       bit [7:0] value;
       bit [31:0] seed;
       int ids[$];
+      bit [7:0] sent[$];
       int_queue_t hops;
       int_queue_t addresses;
 
@@ -2304,11 +2305,32 @@ package rru_bench_pkg;
       ids.push_back(ring_issue(1'b0, 3, 77, 8'hA5));
       foreach (ids[i])
         ring_wait(ids[i], value);
-      ring_write(0, 4, 8'hFF);
-      ring_write(bank_hop(1), 0, 8'hFF);
+
+      // Writes to every read-only or missing register come back with their data unchanged
+      ids.delete();
+      sent.delete();
+      for (int hop = 0; hop < 16; hop++) begin
+        for (int address = hop == 0 ? 4 : 0; address < 6; address++) begin
+          sent.push_back(8'(rand32()));
+          ids.push_back(ring_issue(1'b1, hop, address, sent[$]));
+        end
+      end
+      foreach (ids[i]) begin
+        ring_wait(ids[i], value);
+        if (value !== sent[i])
+          fail($sformatf("ring write %0d came back with data %h, sent %h", i, value, sent[i]));
+      end
       ring_write(bank_hop(6), 9, 8'h3C);
-      ring_write(12, 1, 8'h77);
       check_all_mirrors("ring after writes to read-only registers");
+
+      // Error bits and counters of every bank
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        void'(push_read_complete(bank, 300 + bank));
+        repeat (bank + 1)
+          void'(push_update(delete_word(lpn_in_bank(bank), bank, 1)));
+      end
+      wait_quiet("errors in every bank");
+      check_all_mirrors("ring after errors in every bank");
 
       seed = rand32();
       write_seed(seed);
