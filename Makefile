@@ -41,3 +41,17 @@ own-checks: check-scan check-xprop check-slvt-bank check-faults
 .PHONY: test
 test: function place-checks own-checks early
 	@echo "All CI checks passed"
+
+# Sign-off of every level
+# Runs every step even when an earlier one fails, and fails at the end if any did. Only one whole
+# sign-off run at a time, since each takes most of the machine's memory at the top.
+SIGNOFF_CHECKS = check-scan check-scan-top check-xprop check-xprop-netlist check-slvt check-hold-cells \
+  check-channels flat-timing tap-report
+.PHONY: signoff views
+views: bank-views top-gds
+signoff: views
+	status=0; \
+	$(SIGNOFF) run signoff/rru_bank.toml --out build/signoff/rru_bank || status=1; \
+	$(SIGNOFF) run signoff/rru_top.toml --out build/signoff/rru_top || status=1; \
+	for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status

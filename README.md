@@ -1,0 +1,102 @@
+# Kilwinning-RRU
+
+Kilwinning-RRU is the read-during-staging redirect unit of a QLC SSD
+controller. Until a QLC wordline has finished its fine pass, the unit tells
+every host read where its logical page lives now: in a retained buffer, in an
+SLC copy, or nowhere staged (a miss). It takes one lookup and one staging
+update per cycle at 850 MHz, answers every lookup exactly 12 cycles later,
+keeps a read reference count per buffer and grants buffer releases once no
+read is outstanding. It is built in the ASAP7 PDK as eight hardened hash
+banks (`rru_bank`, instances `u_bank_0` to `u_bank_7`) around a shared top
+(`rru_top`), with 40 SRAMs.
+
+![The signed-off hash bank: bucket SRAMs on the west and east edges, the three regfiles along the far edge, M4 and M5 wiring](runs/bank-route-3.png)
+
+## Status
+
+The bank is signed off: `signoff` gave SIGNOFF PASS on it
+([runs/bank-signoff-1.rst](runs/bank-signoff-1.rst)). The top is routed and
+its first whole sign-off run is recorded under `runs/`. The unit as a whole
+is not signed off yet. What is still open stands in `signoff/pending` with
+its figure.
+
+RTL freeze: the RTL and the macro models are frozen at commit `517a1e8`
+(`STASH_ENTRIES` = 48). From the netlist with scan flops in, at 56%
+utilization at global placement, the bank's core is about 105.3 x 105.3 um (11,082 um²) and its
+die 107.41 x 107.46 um (runs/bank-route-3.rst). The top's die follows from
+it, see the table below. Later RTL changes need a reason from a report, a
+review or a failing test, named in the commit.
+
+## Targets and results
+
+Each figure names the run that gave it. "bench" is the sign-off bench run at
+the top, "bank sign-off" is [runs/bank-signoff-1.rst](runs/bank-signoff-1.rst).
+
+| Target (the specification's) | Limit | Measured | Run |
+|---|---|---|---|
+| lookups accepted per cycle, sustained workload | at least 1.0 | 1.0 | bench, `+test=workload` |
+| lookup latency without contention | at most 13 cycles | 12 | bench, `+test=workload` |
+| updates accepted per cycle, sustained workload | 1.0 | 1.0 | bench, `+test=workload` |
+| updates per cycle with one hot bank | near 1.0 | 0.9424 | bench, `+test=hotbank` |
+| bank setup slack at 850 MHz, SS, 5% OCV, extracted | at least 0 | +110.9 ps | bank sign-off |
+| bank hold slack, SS and FF | at least 0 | +10.6 ps | bank sign-off |
+| bank utilization at RTL freeze | 56% | 56.2% at global placement, 57.8% routed | runs/bank-place-1.rst, runs/bank-route-3.rst |
+| channels between banks | at most 10 um | 8.0 um | runs/top-place-1.rst, `make check-channels` |
+| hold buffers, share of cell area | under 10% | 3.5% (bank) | runs/bank-route-3.rst, `make check-hold-cells-bank` |
+| SLVT share of cells, each level | at most 32% | 0% (bank), 0% (top) | `make check-slvt` |
+| static IR drop, bank share | at most 1.5% | 0.80% | bank sign-off |
+| H-tree tap arrival spread | at most 25 ps | 1.4 ps (SS), 0.9 ps (FF) | `make tap-report`, not final |
+| clock insertion, clk port to any register | at most 595 ps | 450.8 ps (SS) | `make tap-report`, not final |
+| clock skew across both levels | at most 100 ps | 40.1 ps (SS) | `make tap-report`, not final |
+| flat setup and hold, both modes, SS and FF | at least 0 | setup +110.7 ps, hold +10.6 ps | `make flat-timing`, not final |
+| cells per bank | about 24,000 | 13,277 after synthesis | bank sign-off |
+| cells of the top's own logic | about 15,000 | about 3,800 after synthesis | runs/top-place-1.rst |
+
+The tap and flat figures come from the top's own extraction, not from a
+signed-off top, and move with each top layout. The cell counts are well below
+the estimates. No logic was added to reach a size, and `STASH_ENTRIES` is at
+48, the accepted value nearest the estimate. Figures on paths through the
+SRAMs and regfiles rest on their typical-only views and are estimates.
+
+## Building and testing
+
+The test command, which CI runs through `.ci/run`, is
+
+    make test
+
+It runs `signoff` on the RTL and bench of both levels (with coverage and
+mutants at the top), takes the bank through placement with its checks and
+equivalence, builds the bank's hand-off views, runs the early constraint
+checks of both levels and the project's own checks (scan shift, four-state
+reset check, SLVT share, and each check on its bad input).
+
+Other targets:
+
+| Target | What it does |
+|---|---|
+| `make bank-views` | the bank from RTL to GDS, LEF and one Liberty view per corner under `build/views/rru_bank/` |
+| `make top-place`, `make top-gds` | the top through placement, and to GDS with the banks merged |
+| `make flat-timing`, `make tap-report` | flat timing of the assembly with extracted parasitics, and the hand-off report of tap arrivals and cross-tap hold |
+| `make check-scan`, `check-scan-top`, `check-xprop`, `check-slvt`, `check-hold-cells`, `check-channels`, `check-faults` | the project's own checks |
+| `make model` | the two Murphi protocol models (needs the `rumur` package, not run in CI) |
+| `make signoff` | every level from a clean checkout to GDS, then `signoff` on each level and the project's own checks |
+
+`build/` can be a link to a cache folder. Every result is rebuilt from the
+committed files.
+
+## Tools
+
+The project needs the installed `signoff` command, which is its sign-off:
+only SIGNOFF PASS counts as signed off. Synthesis, layout, simulation and
+equivalence checking run on the team's tools, which `tools/README.rst`
+lists with their versions and the step each one runs. The layout scripts use
+OpenROAD-flow-scripts for ASAP7 (`$FLOW_HOME`), the bench runs in Verilator
+as `signoff` does, and pictures and the GDS merge use OpenROAD and KLayout.
+
+## Documents
+
+- `doc/spec.rst`: the specification, with its floorplan and clocking
+- `doc/interface.rst`: ports, registers and the outcome where requests meet
+- `doc/design_review.rst`: the review findings and what covers each
+- `doc/integration.rst`: notes for chip integration
+- `runs/index.rst`: the table of runs, with a record of each
