@@ -80,6 +80,14 @@ set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
 set_output_delay {*}$ring -max 530 [get_ports $ring_scan_out]
 set_output_delay {*}$ring -min 0 [get_ports $ring_scan_out]
 
+# In synthesis and layout, where scan_en is left free, its own setup is not timed. It changes only while the
+# clocks are stopped between shift and capture, and sign-off holds it constant in each mode.
+# Timed against the core period, its path into each bank's ring_clk flops also fell under the
+# crossing bound below, and repair chased a miss of 250 ps that no mode has.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set_false_path -setup -from [get_ports scan_en]
+}
+
 # Resets
 # rst_n and ring_rst_n are asserted asynchronously and reach only the clear pins of
 # their reset synchronizers, so they carry no input delay. Each is bounded to one period

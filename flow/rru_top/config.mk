@@ -17,8 +17,8 @@ export SYNTH_BLACKBOXES = rru_bank
 export SDC_FILE = $(PROJECT_DIR)/constraints/rru_top.func.sdc
 
 # Libraries
-# LVT comes first, so flops and clock buffers are LVT, as in the bank. Synthesis and every
-# layout step read the slow corner.
+# LVT comes first, so flops and clock buffers are LVT, as in the bank. Synthesis reads the slow
+# corner.
 export ASAP7_USE_VT = LVT RVT
 export CORNER = WC
 
@@ -30,6 +30,15 @@ export BANK_LEF ?= $(BANK_VIEWS)/rru_bank.lef
 export BANK_LIB ?= $(wildcard $(BANK_VIEWS)/rru_bank_SS.lib)
 export ADDITIONAL_LEFS = $(BANK_LEF)
 export ADDITIONAL_LIBS = $(BANK_LIB)
+export ADDITIONAL_GDS = $(BANK_VIEWS)/rru_bank.gds
+export GDS_ALLOW_EMPTY = fake.*
+
+# Setup is repaired at SS and hold at FF, so every layout step reads both corners, each with the
+# bank's view of that corner.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(wildcard $(BANK_VIEWS)/rru_bank_FF.lib)
+export LAYER_PARASITICS_FILE = $(COMMON_FLOW_DIR)/parasitics.tcl
 
 # DFFHQx4 has no scan twin, so it is barred and every flop maps to DFFHQN, which swaps to SDFH.
 # The platform file assigns this list unconditionally, hence the override.
@@ -49,7 +58,10 @@ export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export TAPCELL_TCL = $(COMMON_FLOW_DIR)/tapcell.tcl
 export TAP_DISTANCE = 25
+export POST_TAPCELL_TCL = $(TOP_FLOW_DIR)/clock_sites.tcl
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+# Files that the floorplan and clock tree scripts source
+export HOOK_HELPERS = $(TOP_FLOW_DIR)/banks.tcl $(TOP_FLOW_DIR)/clock_points.tcl
 
 # Routing layers
 # The top routes M2 to M7, and M6 and M7 over the banks. M8 and M9 carry the supply.
@@ -69,3 +81,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_FLOW_DIR)/scan_stitch.tcl
 # The guide groups steer global placement and are released before the detailed placer.
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/release_regions.tcl
+
+# Clock tree, routing and finishing
+# These stages depend on their own file, so a change there leaves the placement as it is.
+include $(TOP_FLOW_DIR)/backend.mk

@@ -90,7 +90,7 @@ proc net_registers {net forward {gates 0}} {
         lappend found $inst
         continue
       }
-      set cell [get_lib_cells -quiet */[$master getName]]
+      set cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
       if {$cell eq ""} continue
       set next_level $level
       if {!([get_property $cell is_buffer] || [get_property $cell is_inverter])} {

@@ -39,12 +39,13 @@ set_io_pin_constraint -pin_names $south -region bottom:[um $channel_west]-[um $c
 
 # Clock pin
 # clk takes the middle of that channel on M7, the layer of the trunk that rises to the spine
-# centre. It is twice the minimum width to match the trunk's wide-wire rule.
+# centre, at the trunk's width. The kit allows only the widths of its width table on M7
+# (0.032, 0.16, 0.288 um and up), so the trunk takes 0.16 um where a plain wire has 0.032.
 set tech [ord::get_db_tech]
-set trunk_width [expr {2 * [[$tech findLayer M7] getWidth]}]
+set trunk_width [expr {round(0.16 * [$block getDbUnitsPerMicron])}]
 set grid [$block findTrackGrid [$tech findLayer M7]]
 lassign [$grid getGridPatternX 0] origin count step
 set middle [expr {($channel_west + $channel_east) / 2}]
 set track [expr {$origin + round(double($middle - $origin) / $step) * $step}]
 place_pin -pin_name clk -layer M7 -location [list [um $track] 0] \
-  -pin_size [list [um $trunk_width] [um [expr {8 * $trunk_width}]]] -force_to_die_boundary
+  -pin_size [list [um $trunk_width] [um [expr {4 * $trunk_width}]]] -force_to_die_boundary
