@@ -80,6 +80,16 @@ the SRAMs and regfiles are estimates, because their views are typical only.
      - 5 edges, 5 tracks in all
      - not run
      - 88,390 um² of banks, cells and taps in a 449.12 x 231.12 um die
+   * - `top-route-1 <top-route-1.rst>`_
+     - first top runs past placement, H-tree to GDS with the signed-off
+       bank's views (RTL at 1ed704f), six layouts, figures of the last
+     - GDS merged with the bank's, no sign-off
+     - +136.5
+     - 0
+     - +12.1
+     - 3 tracks, closed by the detailed router
+     - 0
+     - 93,800 to 93,900 um² of design area, of which the banks 92,300 um²
 
-The TNS of the sign-off rows is 0 because no endpoint has negative slack. The
-top has no clock tree, route or sign-off run on record yet.
+The TNS of the sign-off rows is 0 because no endpoint has negative slack. No
+sign-off run of the top is on record yet.
