@@ -640,7 +640,9 @@ Banks route on M1 to M5 and keep their supply on M1, M2 and M5, with M5 supply
 pins. The top routes on M1 to M7, using M6 and M7 over the banks. Its supply is
 M1 and M2 rails in the spine and channels, with M8 and M9 straps over the die
 that drop to the bank pins through M6 and M7 via stacks. The top's supply pins
-are its M9 straps.
+are its M9 straps. The M8 straps come in pairs at a 12 um pitch, with the two
+straps of a pair 2 um apart, which keeps the middle of the spine free for the
+clock branches (run top-route-1).
 
 The static IR drop is limited to 3% of the supply on each rail. The bank's
 grid hangs from the top's straps, so a cell in a bank sees the top's drop at
@@ -659,26 +661,34 @@ Clocking
 ========
 
 ``clk`` enters at the center of the south edge, rises on M7 up the channel
-between banks 1 and 2 to the center of the spine (about 118 um), and splits on
-M6 along the spine into a three-level H-tree. The first level splits west and
-east, the second reaches the four column points above the bank pairs, and the
-third goes north and south to one tap per bank, at the middle of the bank's
-spine edge. On the die derived above, every tap is about 181 um of tree wire
-from the spine center (115 um to the half point, 58 um to the column point and
-8 um across half the spine). The tree's buffers are placed by script in the
-spine and in that channel, with double width and double spacing.
+between banks 1 and 2 to the center of the spine (118 um), and splits on M6
+along the spine into an H-tree. The first level splits west and east to the
+half points (115 um each way), and the second reaches the four column points
+above the bank pairs (58 um each way). Each column point drives the clock pins
+of the two banks of its column, at the middle of their spine edges 8 um to
+the north and south. The tree's buffers stand on sites that the floorplan
+reserves in the spine and in that channel. The rise is routed 0.16 um wide on
+M7 and the spine branches wide on M6, and the branches of each level are
+matched in length within 2 um.
 
-Each bank builds its own tree from its tap. The spine's registers hang on the
-column points through local trees that match the bank's insertion. The macros'
-clock pins hang on the register tree, not on a separate macro tree, so that
-their arrival matches the flops that drive their inputs. ``ring_clk`` gets an
-ordinary tree.
+Each bank builds its own tree from its clock pin. The spine's registers hang
+on the column points through local trees, which are balanced against the
+bank's insertion as its Liberty view gives it (279 to 293 ps at SS). The
+macros' clock pins hang on the register tree, not on a separate macro tree, so
+that their arrival matches the flops that drive their inputs. ``ring_clk``
+gets an ordinary tree.
 
 The signed-off bank's tree has 257 ps of insertion at SS and 17 ps of skew,
 and the bank's port registers lie within 9 ps of their mean arrival (run
 bank-route-3). Its 48 stash clock gates sit high in the tree, so their enables
 get 136 ps less time than a flop's data input, which makes one of them the
 bank's worst setup endpoint.
+
+On the first routed top the tap arrivals spread 1.4 ps, and the insertion is
+452.8 ps and the skew 42.0 ps across both levels at SS (run top-route-1). In
+that run's earlier layouts the spread reached 19.8 ps, because a spine branch
+detoured around the via stacks of the M8 straps and partly ran at the minimum
+width.
 
 .. list-table:: Clock budget for ``clk``
    :header-rows: 1
@@ -859,9 +869,10 @@ Status
 
 The bank is signed off. Run bank-signoff-1 gave SIGNOFF PASS with 27 checks
 passed, on the layout of run bank-route-3, with +110.9 ps of setup slack and
-+10.6 ps of hold slack. The top has been placed once (run top-place-1), and its
-clock tree, routing and sign-off are in progress, as are flat timing of the
-assembly and the clock tap report.
++10.6 ps of hold slack. The top is routed to a GDS merged with the bank's, with
++136.5 ps of setup slack at SS and +12.1 ps of hold slack at FF in the flow's
+own report (run top-route-1). Its sign-off and flat timing of the assembly
+are in progress.
 
 The cell counts, the bank size, the die size, the hold-cell cost, the
 high-water margin and the hot-bank rates above are measured or derived from
@@ -869,16 +880,13 @@ measurements, and they replace the plan's estimates. The following are still
 estimates:
 
 * every timing, power and IR figure on a path through an SRAM or regfile,
-  because the macro views are typical only,
-* the die size, until a top run with the signed-off bank confirms it.
+  because the macro views are typical only.
 
 The following are open:
 
-* the H-tree of the top, with its tap spread, insertion and skew across both
-  levels,
-* hold between taps and between taps and the spine, and the top's hold cells
-  and SLVT share,
+* sign-off of the top, with its tap spread, insertion and skew judged there,
+* flat timing of the routed assembly, with hold between taps and between taps
+  and the spine,
+* the top's hold cells and SLVT share,
 * the bank port budgets, to be set again from flat timing,
-* the static IR drop of the top's grid,
-* the bench's mutant score at the top, 16 of 30 mutants caught in a CI run on
-  commit 517a1e8, which is listed as pending.
+* the static IR drop of the top's grid.
