@@ -3,7 +3,7 @@ Kilwinning-RRU integration notes
 
 Kilwinning-RRU is delivered as one hard block, ``rru_top``, with eight
 hardened banks (``rru_bank``) inside it. With the signed-off bank of 107.41 x
-107.46 um the block comes to about 461.6 x 237.1 um in ASAP7, as derived in
+107.46 um the block is 461.65 x 237.06 um in ASAP7, as derived in
 "Kilwinning-RRU specification, Die size". It runs on ``clk`` at 850 MHz and on
 ``ring_clk`` at 100 MHz. The lookup ports are on the west edge, the staging
 manager's ports on the east edge, and the clocks, resets, configuration ring
@@ -61,10 +61,13 @@ these are the bounds on the clock crossings, which no port path passes, so the
 views lose nothing by it. The SRAM and regfile arcs inside the bank rest on
 typical-only views, so every figure that passes through them is an estimate.
 
-The top's views are not built yet. Its flow reaches detailed placement (run
-top-place-1), and its clock tree, routing and GDS merge are in progress. The
-targets are listed in the tools notes ("Tools, Make targets") as they land.
-The SDC sources of both levels and both modes are in ``constraints/``.
+``make views`` builds the bank's views and then the top through routing to
+its GDS, merged with the bank's (``make top-gds``). The top's GDS and DEF stay
+in the top flow's results folder. Its LEF, Liberty, netlist and SPEF are not
+collected as hand-off views yet. The first routed top is recorded in run
+top-route-1. The layout targets are listed in the tools notes ("Tools, Make
+targets"), and the SDC sources of both levels and both modes are in
+``constraints/``.
 
 Clocks and resets
 -----------------
@@ -194,7 +197,10 @@ input or report section, on negative slack, or on a missed clock target.
 ``make tap-report`` reads the same sessions and gives the arrival at each
 bank's clock tap, the insertion and skew across both levels, and the hold
 slack between taps and between the taps and the spine. It holds them to a tap
-spread of 25 ps, an insertion of 595 ps and a skew of 100 ps.
+spread of 25 ps, an insertion of 595 ps and a skew of 100 ps. ``make
+top-taps`` gives the same clock figures at SS and FF on the routed top with
+the routed banks, without the flat sessions. On the first routed top it read a spread of 1.4 ps, an insertion of 452.8 ps and
+a skew of 42.0 ps at SS (run top-route-1).
 
 ``make flat-faults`` runs both on bad inputs, which must fail: the bank's
 parasitics missing, bank 5 removed from the top's netlist, the shift clocks
@@ -291,10 +297,12 @@ passed, +110.9 ps of setup slack and +10.6 ps of hold slack, on the layout of
 run bank-route-3. Its DRC ran on 36 of the die's 121 windows of 10 um, as the
 sign-off command does for a die of this size.
 
-The block as a whole is not signed off. The following are open:
+The top is routed to GDS, with +136.5 ps of setup slack at SS and +12.1 ps of
+hold slack at FF in the flow's own report (run top-route-1). No sign-off check
+has run on it. The block as a whole is not signed off. The following are open:
 
-* the top's clock tree, routing, GDS and sign-off, and the top's LEF, Liberty,
-  netlist and SPEF views with a Makefile target that collects them,
+* the top's sign-off, and its LEF, Liberty, netlist and SPEF as hand-off
+  views,
 * flat timing of the routed assembly and the tap report,
 * the bank port budgets, to be set again from flat timing,
 * the top's static IR drop and power,
