@@ -111,8 +111,8 @@ been through sign-off yet.
      - ``make check-hold-cells-bank``, which reads 3.5% of the cell area in
        the signed-off bank (run bank-route-3), made of macro pins 1.10%, scan
        paths 1.82%, bank ports 0.39%, release chain 0.02% and other paths
-       0.21%. **Open** at the top (``check-hold-cells-top``) until its hold
-       repair has run.
+       0.21%. **Open** at the top (``check-hold-cells-top``), whose figure
+       on the routed top is not recorded yet.
    * - R9
      - A column of three regfiles (95 um tall) in the middle of a 110 um bank
        leaves about 15 um for the 266 nets of the east SRAM, a detour of about
