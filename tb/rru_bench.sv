@@ -1416,8 +1416,9 @@ package rru_bench_pkg;
       one_update_train(twin, delete_word(x, 10, 1), "delete at the end");
     endtask
 
-    // Bursts of mixed updates to keys of two neighbouring buckets while every cycle looks one
-    // of them up, so the queue fills and each position holds inserts and deletes
+    // Bursts of mixed updates to keys of two neighbouring buckets, with deletes of absent keys
+    // elsewhere in the bank, while most cycles look one of the keys up. The queue fills, each
+    // position holds inserts and deletes, and the gaps let bucket writes meet lookups.
     task queue_bursts(int bank, int rounds);
       int bucket;
       word_queue_t keys;
@@ -1427,6 +1428,7 @@ package rru_bench_pkg;
       longint start;
       int chosen[$];
       int pick;
+      int offset;
       bit [31:0] lpn;
       bit [31:0] twin;
       bit [10:0] entry;
@@ -1451,13 +1453,16 @@ package rru_bench_pkg;
         chosen.delete();
         repeat (3) chosen.push_back(below(lpns.size()));
         start = cycle + 2;
-        for (int i = 0; i < 44; i++)
-          void'(push_lookup(lpns[chosen[below(3)]], start + i));
+        offset = 0;
+        for (int i = 0; i < 44; i++) begin
+          void'(push_lookup(lpns[chosen[below(3)]], start + offset));
+          offset += percent(30) ? 2 : 1;
+        end
         for (int j = 0; j < 16; j++) begin
           pick = chosen[below(3)];
           lpn = lpns[pick];
           twin = lpns[(pick + 6) % 12];
-          case (below(4))
+          case (below(5))
             0, 1: begin
               entry = {9'(buffers[below(4)]), 2'(below(4))};
               planned[lpn] = entry;
@@ -1472,7 +1477,7 @@ package rru_bench_pkg;
               end
               void'(push_update(delete_word(lpn, entry[10:2], entry[1:0]), start + 2 + j));
             end
-            default: begin
+            3: begin
               if (planned.exists(twin))
                 entry = planned[twin];
               else
@@ -1480,6 +1485,9 @@ package rru_bench_pkg;
               if (planned.exists(lpn) && planned[lpn] == entry)
                 planned.delete(lpn);
               void'(push_update(delete_word(lpn, entry[10:2], entry[1:0]), start + 2 + j));
+            end
+            default: begin
+              void'(push_update(delete_word(lpn_in_bank(bank), buffers[below(4)], 0), start + 2 + j));
             end
           endcase
         end
@@ -1497,7 +1505,7 @@ package rru_bench_pkg;
     task test_order();
       for (int bank = 0; bank < NUM_BANKS; bank++) begin
         order_in_bank(bank);
-        queue_bursts(bank, 12);
+        queue_bursts(bank, 16);
       end
       check_all_mirrors("order");
       require("delete_miss", 3 * NUM_BANKS);
@@ -1845,6 +1853,45 @@ package rru_bench_pkg;
       require("decrement_of_zero", NUM_BANKS);
     endtask
 
+    // A release whose checks must wait for slots, because lookups of one bank take every count
+    // read (retained hits) or every descriptor read (SLC hits). The released buffer shares its
+    // count lane with the hot retained buffer, in another word.
+    task release_beside_hot_lookups(int bank);
+      bit [31:0] retained_page;
+      bit [31:0] slc_page;
+      int hot_buffer;
+      hot_buffer = 128 + 16 * bank + below(8);
+      mark(hot_buffer, STATE_RETAINED);
+      mark(hot_buffer + 8, STATE_DONE);
+      mark(hot_buffer + 1, STATE_SLC);
+      mark(hot_buffer + 9, STATE_EMPTY);
+      retained_page = lpn_in_bank(bank);
+      slc_page = lpn_in_bank(bank);
+      void'(push_update(insert_word(retained_page, hot_buffer, 0)));
+      void'(push_update(insert_word(slc_page, hot_buffer + 1, 1)));
+      wait_quiet("release beside hot lookups setup");
+
+      auto_read_complete = 1'b0;
+      lookup_list = '{retained_page};
+      lookup_source = SOURCE_LIST;
+      step(20);
+      void'(push_release(hot_buffer + 8));
+      step(150);
+      lookup_source = SOURCE_NONE;
+      step(20);
+      take_reads(retained_reads.size(), 1, "reads beside a release");
+      wait_quiet("release beside retained hits");
+      auto_read_complete = 1'b1;
+
+      lookup_list = '{slc_page};
+      lookup_source = SOURCE_LIST;
+      step(20);
+      void'(push_release(hot_buffer + 9));
+      step(300);
+      lookup_source = SOURCE_NONE;
+      wait_quiet("release beside SLC hits");
+    endtask
+
     task test_release();
       bit [31:0] lpn;
       bit [31:0] lpns[3];
@@ -1975,8 +2022,10 @@ package rru_bench_pkg;
       void'(push_update(state_word(73, STATE_DONE, 30'(rand32())), start + 20));
       void'(push_release(73, start + 21));
       wait_quiet("release across the mark");
-      if (grants_seen != 24)
-        fail($sformatf("release test saw %0d grants, 24 expected", grants_seen));
+      for (int bank = 0; bank < NUM_BANKS; bank++)
+        release_beside_hot_lookups(bank);
+      if (grants_seen != 24 + 2 * NUM_BANKS)
+        fail($sformatf("release test saw %0d grants, %0d expected", grants_seen, 24 + 2 * NUM_BANKS));
     endtask
 
     task test_hotbank();
