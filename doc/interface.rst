@@ -414,7 +414,9 @@ Core reset alone (``rst_n``)
   ``rdc_ready`` and ``rls_req_ready`` are low from the first ``clk`` edge after
   the assertion (visible after that edge) until the clear has written all 256
   bucket rows and the seed has been copied, which takes at least 256 cycles
-  after the release. ``lkup_rsp_valid`` and ``rls_gnt_valid`` are low over the
+  after the release. With ``ring_clk`` at 100 MHz the seed copy ends inside the
+  clear, and the testbench sees the ready outputs rise 265 ``clk`` edges after
+  the release. ``lkup_rsp_valid`` and ``rls_gnt_valid`` are low over the
   same time. The outputs are registers with a synchronous reset, so in the
   part of a cycle between the assertion and that first edge they still show
   their old values, and a transfer offered at that edge is lost. Note that
