@@ -5,7 +5,7 @@ patience = 3
 
 [files]
 synth = "build/synth/rru_top/synth.v"
-def = "build/flow/rru_top/results/asap7/rru_top/base/3_place.def"
+def = "build/flow/rru_top/results/asap7/rru_top/base/6_final.def"
 gds = "build/flow/rru_top/results/asap7/rru_top/base/6_final.gds"
 
 [[mode]]
@@ -34,6 +34,35 @@ model = ["models/fakeregfile_128x64.sv"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
+
+# Crossings between clk and ring_clk, and the asynchronous resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["bad_op", "u_seed_sync.acknowledge", "u_seed_sync.request"]
+reason = "the sticky bad_op level and the seed handshake's request and acknowledge, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_seed_sync.held"]
+reason = "the held seed is copied on the core side only once the request has crossed, and stays still until the acknowledge has come back"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset port, asserted asynchronously and released through its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+modes = ["func"]
+reason = "the ring reset port, asserted asynchronously and released through its reset synchronizer"
+
+# The interface leaves these bits of the update word unused.
+[[allow]]
+what = "unread_input"
+names = ["upd_data[75]", "upd_data[76]", "upd_data[77]"]
+reason = "bits 77 to 75 of the update word are unused and ignored (Kilwinning-RRU interface, Updates)"
 
 [[inserted]]
 hold = { scan_en = 0 }
