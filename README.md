@@ -10,15 +10,20 @@ read is outstanding. It is built in the ASAP7 PDK as eight hardened hash
 banks (`rru_bank`, instances `u_bank_0` to `u_bank_7`) around a shared top
 (`rru_top`), with 40 SRAMs.
 
-![The signed-off hash bank: bucket SRAMs on the west and east edges, the three regfiles along the far edge, M4 and M5 wiring](runs/bank-route-3.png)
+![The routed unit: banks 0 to 3 in the south row, 4 to 7 in the north row, the spine between them and the clock rising from the south-centre pin](runs/top-route-1.png)
+
+The signed-off bank on its own is in [runs/bank-route-3.png](runs/bank-route-3.png).
 
 ## Status
 
 The bank is signed off: `signoff` gave SIGNOFF PASS on it
-([runs/bank-signoff-1.rst](runs/bank-signoff-1.rst)). The top is routed and
-its first whole sign-off run is recorded under `runs/`. The unit as a whole
-is not signed off yet. What is still open stands in `signoff/pending` with
-its figure.
+([runs/bank-signoff-1.rst](runs/bank-signoff-1.rst)). The top is routed to a
+GDS with the banks merged, and its first whole sign-off run
+([runs/top-signoff-1.rst](runs/top-signoff-1.rst)) passed slack, clocks,
+electrical, DRC, LVS, routing, power, bench, coverage and mutants, and failed
+static IR drop (5.03% against the top's 1.5% share) and the gate-level runs
+of the configuration ring. The unit is therefore not signed off. Every miss
+stands in `signoff/pending` with its figure and cause.
 
 RTL freeze: the RTL and the macro models are frozen at commit `517a1e8`
 (`STASH_ENTRIES` = 48). From the netlist with scan flops in, at 56%
@@ -30,30 +35,31 @@ review or a failing test, named in the commit.
 ## Targets and results
 
 Each figure names the run that gave it. "bench" is the sign-off bench run at
-the top, "bank sign-off" is [runs/bank-signoff-1.rst](runs/bank-signoff-1.rst).
+the top, "bank sign-off" is [runs/bank-signoff-1.rst](runs/bank-signoff-1.rst) and "top sign-off" is [runs/top-signoff-1.rst](runs/top-signoff-1.rst).
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
 | lookups accepted per cycle, sustained workload | at least 1.0 | 1.0 | bench, `+test=workload` |
 | lookup latency without contention | at most 13 cycles | 12 | bench, `+test=workload` |
 | updates accepted per cycle, sustained workload | 1.0 | 1.0 | bench, `+test=workload` |
-| updates per cycle with one hot bank | near 1.0 | 0.9424 | bench, `+test=hotbank` |
-| bank setup slack at 850 MHz, SS, 5% OCV, extracted | at least 0 | +110.9 ps | bank sign-off |
-| bank hold slack, SS and FF | at least 0 | +10.6 ps | bank sign-off |
+| updates per cycle with one hot bank | near 1.0 | 0.9424 | bench, `+test=hotbank` (bank sign-off) |
+| setup slack at 850 MHz, SS, 5% OCV, extracted | at least 0 | bank +110.9 ps, top +146.7 ps | bank sign-off, top sign-off |
+| hold slack, SS and FF | at least 0 | bank +10.6 ps, top +10.4 ps | bank sign-off, top sign-off |
 | bank utilization at RTL freeze | 56% | 56.2% at global placement, 57.8% routed | runs/bank-place-1.rst, runs/bank-route-3.rst |
 | channels between banks | at most 10 um | 8.0 um | runs/top-place-1.rst, `make check-channels` |
+| H-tree tap arrival spread | at most 25 ps | 1.4 ps (SS) | runs/top-route-1.rst |
+| clock insertion, clk port to any register | at most 595 ps | 452.8 ps (SS) | runs/top-route-1.rst |
+| clock skew across both levels | at most 100 ps | 42.0 ps (SS) | runs/top-route-1.rst |
 | hold buffers, share of cell area | under 10% | 3.5% (bank) | runs/bank-route-3.rst, `make check-hold-cells-bank` |
-| SLVT share of cells, each level | at most 32% | 0% (bank), 0% (top) | `make check-slvt` |
+| SLVT share of cells, each level | at most 32% | 0% (bank), 0% (top) | `make check-slvt` on the placed levels |
 | static IR drop, bank share | at most 1.5% | 0.80% | bank sign-off |
-| H-tree tap arrival spread | at most 25 ps | 1.4 ps (SS), 0.9 ps (FF) | `make tap-report`, not final |
-| clock insertion, clk port to any register | at most 595 ps | 450.8 ps (SS) | `make tap-report`, not final |
-| clock skew across both levels | at most 100 ps | 40.1 ps (SS) | `make tap-report`, not final |
-| flat setup and hold, both modes, SS and FF | at least 0 | setup +110.7 ps, hold +10.6 ps | `make flat-timing`, not final |
+| static IR drop, top share | at most 1.5% | 5.03% (open) | top sign-off |
 | cells per bank | about 24,000 | 13,277 after synthesis | bank sign-off |
-| cells of the top's own logic | about 15,000 | about 3,800 after synthesis | runs/top-place-1.rst |
+| cells of the top's own logic | about 15,000 | 3,784 after synthesis | top sign-off |
 
-The tap and flat figures come from the top's own extraction, not from a
-signed-off top, and move with each top layout. The cell counts are well below
+The tap figures come from the top flow's own extraction, which the flat timing
+script (`make flat-timing`, `make tap-report`) repeats over both levels. The
+cell counts are well below
 the estimates. No logic was added to reach a size, and `STASH_ENTRIES` is at
 48, the accepted value nearest the estimate. Figures on paths through the
 SRAMs and regfiles rest on their typical-only views and are estimates.
@@ -91,7 +97,7 @@ only SIGNOFF PASS counts as signed off. Synthesis, layout, simulation and
 equivalence checking run on the team's tools, which `tools/README.rst`
 lists with their versions and the step each one runs. The layout scripts use
 OpenROAD-flow-scripts for ASAP7 (`$FLOW_HOME`), the bench runs in Verilator
-as `signoff` does, and pictures and the GDS merge use OpenROAD and KLayout.
+as `signoff` does and in the four-state simulator, and pictures and the GDS merge use OpenROAD and KLayout.
 
 ## Documents
 
