@@ -10,7 +10,7 @@ export REPAIR_TCL = $(COMMON_FLOW_DIR)/repair.tcl
 # flow unsets SDC_FILE before this stage, so the path goes under a name of its own.
 export CONSTRAINTS_SDC := $(SDC_FILE)
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_tree.tcl
-export POST_CTS_TCL = $(COMMON_FLOW_DIR)/cts_post.tcl
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/clock_balance.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -clk_nets {clock_tap_0 clock_tap_1 clock_tap_2 clock_tap_3 ring_clk} -max_skew 30
 

@@ -62,9 +62,29 @@ foreach bank $banks {
 set tap_means [dict values $taps]
 set spread [expr {[tcl::mathfunc::max {*}$tap_means] - [tcl::mathfunc::min {*}$tap_means]}]
 
+# Tap net above a spine register's clock pin, found through the local tree's buffers
+proc tap_net_of {pin} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set net [get_nets -of_objects $pin]
+    set name [get_full_name $net]
+    if {[regexp {^clock_tap_\d+$} $name]} {
+      return $name
+    }
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      return ""
+    }
+    set pin [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+    if {[llength $pin] != 1} {
+      return ""
+    }
+  }
+  return ""
+}
+
 # Registers of both levels
-# Each register is counted with its level: the bank it lies in, or the spine. A bank register's
-# arrival less its tap's is that bank's own insertion.
+# Each register is counted with its level: the bank it lies in, or the local tree of a spine
+# column. A bank register's arrival less its tap's is that bank's own insertion.
 set latest {0 ""}
 set mean_low {}
 set mean_high {}
@@ -72,9 +92,10 @@ set ranges {}
 foreach pin [all_registers -rise_clock clk -clock_pins] {
   lassign [arrival $pin] early late mean
   set name [get_full_name $pin]
-  set level spine
   if {[regexp {^(u_bank_\d+)/} $name -> bank]} {
     set level $bank
+  } else {
+    set level "spine [tap_net_of $pin]"
   }
   if {$late > [lindex $latest 0]} {
     set latest [list $late $name]
@@ -95,11 +116,11 @@ foreach pin [all_registers -rise_clock clk -clock_pins] {
 puts "== Register arrivals at $corner (mean, ps)"
 dict for {level range} $ranges {
   lassign $range count low high
-  if {$level eq "spine"} {
-    puts [format "spine      %5d registers %7.1f to %7.1f" $count $low $high]
+  if {[string match spine* $level]} {
+    puts [format "%-21s %5d registers %7.1f to %7.1f" $level $count $low $high]
   } else {
     set tap [dict get $taps $level]
-    puts [format "%-10s %5d registers %7.1f to %7.1f, %5.1f to %5.1f after its tap" $level $count \
+    puts [format "%-21s %5d registers %7.1f to %7.1f, %5.1f to %5.1f after its tap" $level $count \
       $low $high [expr {$low - $tap}] [expr {$high - $tap}]]
   }
 }
