@@ -19,38 +19,34 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
 
 # Straps
-# One M8 pair sits on the middle of the spine and the rest follow at a 12 um pitch, so that
-# every bank's M5 pins are crossed about nine times by each net. The two straps of a pair stand
-# 2 um apart, which leaves a lane without via stacks on M6 along the middle of the spine for both
-# levels of the clock trunk, and the pitch keeps the next pairs 1.4 um inside the banks, clear of
-# the pins on their spine edges. The M9 straps run north-south at 21.6 um and are the block's
-# supply pins. Offsets count from the core's edge.
-set strap_width 1.6
-set strap_spacing 2.0
-set m8_pitch 12.0
+# Each net has two M8 straps of 0.6 um every 12 um, 0.9 um apart, and the pattern is centred on
+# the middle of the spine, where the inner straps of the two nets leave a 3.6 um lane without via
+# stacks on M6 for both levels of the clock trunk. Over the banks every M5 pin is crossed about
+# eighteen times by each net. A strap of 0.6 um takes a full M5 to M8 stack whose M6 pad stays
+# under the kit's 0.64 um; under a 1.6 um strap the pad was 1.5 um tall, and a stack cut down to
+# fewer rows read a static drop of 5% at sign-off. The next straps stand 0.7 um inside the banks,
+# clear of the pins on their spine edges. The M9 straps run north-south at 21.6 um and are the
+# block's supply pins. Offsets count from the core's edge, to a strap's centre line.
 set core_bottom [[$block getCoreArea] yMin]
 set spine_middle [expr {double([[[bank_instance 0] getBBox] yMax] \
   + [[[bank_instance 4] getBBox] yMin]) / 2}]
-set pair [expr {2 * $strap_width + $strap_spacing}]
-# pdngen places a strap by its centre line
-set m8_offset [expr {fmod(($spine_middle - $core_bottom) / $dbu - $pair / 2 + $strap_width / 2, $m8_pitch)}]
-add_pdn_stripe -grid top -layer M8 -width $strap_width -spacing $strap_spacing \
-  -pitch $m8_pitch -offset $m8_offset
-add_pdn_stripe -grid top -layer M9 -width $strap_width -spacing $strap_spacing \
-  -pitch 21.6 -offset 5.4
+set middle [expr {($spine_middle - $core_bottom) / $dbu}]
+foreach first {-3.0 -2.1} {
+  add_pdn_stripe -grid top -layer M8 -width 0.6 -spacing 4.5 -pitch 12.0 \
+    -offset [expr {fmod($middle + $first, 12.0)}]
+}
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 5.4
 
 # Connections
 # The M5 to M8 stacks pass M6 and M7, where pdngen would set the cuts 34 nm apart against the
-# 45 nm of the rules, so the cut pitch is given, and likewise for the M8 to M9 cuts. A stack
-# under a whole 1.6 um strap leaves M6 pads 1.5 um tall, and the kit allows 0.64 um, so each
-# stack keeps six rows of cuts.
+# 45 nm of the rules, so the cut pitch is given, and likewise for the M8 to M9 cuts.
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Banks
 # Each bank's M5 supply pins drop from the M8 straps through via stacks on M6 and M7 alone, which
 # leaves those layers to the top's signals and clock tree.
 define_pdn_grid -name bank -voltage_domains CORE -macro -cells rru_bank
-add_pdn_connect -grid bank -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6
+add_pdn_connect -grid bank -layers {M5 M8} -cut_pitch {0.078 0.078}
