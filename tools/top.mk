@@ -37,7 +37,8 @@ top-place: top-bank-views
 
 # Top layout after placement (laypnr on the stock stages)
 # Each target runs the flow up to one stage, which leaves its database in the results folder
-# and is redone only when its inputs changed.
+# and is redone only when its inputs changed. The stock GDS merge runs on every call, so the
+# final stage is skipped while its GDS is newer than the routed database and the bank's GDS.
 top_stage = $(call orfs,rru_top) -o $(call flow_results,rru_top)/1_2_yosys.v \
   -o $(call flow_results,rru_top)/1_2_yosys.sdc $(1)
 
@@ -49,7 +50,8 @@ top-grt: top-cts
 top-route: top-grt
 	$(call top_stage,route)
 top-final: top-route
-	$(call top_stage,finish)
+	cd $(call flow_results,rru_top) && [ 6_final.gds -nt 5_route.odb ] && [ 6_final.gds -nt $(BANK_VIEWS)/rru_bank.gds ] && \
+	  [ 6_final.gds -nt $(PROJECT_DIR)/flow/rru_top/final_layers.tcl ] || $(call top_stage,finish)
 top-gds: top-final
 	ls -l $(call flow_results,rru_top)/6_final.gds $(call flow_results,rru_top)/6_final.def
 
