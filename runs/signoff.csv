@@ -1,8 +1,8 @@
 name,figure,value
 rru_bank,bench_cycles,4050
-rru_bank,bench_hot_lookups_per_cycle,0.8412
-rru_bank,bench_hot_update_stall_cycles,14
-rru_bank,bench_hot_updates_per_cycle,0.9424
+rru_bank,bench_hot_lookups_per_cycle,0.845
+rru_bank,bench_hot_update_stall_cycles,15
+rru_bank,bench_hot_updates_per_cycle,0.9412
 rru_bank,bench_lookup_latency_cycles,12
 rru_bank,bench_lookups_per_cycle,1
 rru_bank,bench_peak_count,249
