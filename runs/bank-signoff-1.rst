@@ -69,3 +69,13 @@ Two things were not judged here. Timing, power and IR drop through the SRAMs
 and regfiles rest on their typical-only views, so those figures are
 estimates. The DRC deck ran on 36 of the 121 windows of 10 um, as the
 command does for a die of this size.
+
+Repeat with the grown bench
+---------------------------
+
+The bench grew after this run (every bank in turn as the hot bank, stash and
+release cases in every bank). The same layout was run again in full, with
+``--record``, and passed the same 27 checks with the same slack and power.
+Only the bench's hot-bank figures moved, to 0.845 lookups and 0.9412 updates
+per cycle with a longest update stall of 15 cycles, and ``runs/signoff.csv``
+holds the new values.

@@ -42,7 +42,7 @@ the top, "bank sign-off" is [runs/bank-signoff-1.rst](runs/bank-signoff-1.rst) a
 | lookups accepted per cycle, sustained workload | at least 1.0 | 1.0 | bench, `+test=workload` |
 | lookup latency without contention | at most 13 cycles | 12 | bench, `+test=workload` |
 | updates accepted per cycle, sustained workload | 1.0 | 1.0 | bench, `+test=workload` |
-| updates per cycle with one hot bank | near 1.0 | 0.9424 | bench, `+test=hotbank` (bank sign-off) |
+| updates per cycle with one hot bank | near 1.0 | 0.9412 | bench, `+test=hotbank` (bank sign-off, repeat) |
 | setup slack at 850 MHz, SS, 5% OCV, extracted | at least 0 | bank +110.9 ps, top +146.7 ps | bank sign-off, top sign-off |
 | hold slack, SS and FF | at least 0 | bank +10.6 ps, top +10.4 ps | bank sign-off, top sign-off |
 | bank utilization at RTL freeze | 56% | 56.2% at global placement, 57.8% routed | runs/bank-place-1.rst, runs/bank-route-3.rst |
