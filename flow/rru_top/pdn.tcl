@@ -23,10 +23,10 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offse
 # the middle of the spine, where the inner straps of the two nets leave a 3.6 um lane without via
 # stacks on M6 for both levels of the clock trunk. Over the banks every M5 pin is crossed about
 # eighteen times by each net. A strap of 0.6 um takes a full M5 to M8 stack whose M6 pad stays
-# under the kit's 0.64 um; under a 1.6 um strap the pad was 1.5 um tall, and a stack cut down to
-# fewer rows read a static drop of 5% at sign-off. The next straps stand 0.7 um inside the banks,
-# clear of the pins on their spine edges. The M9 straps run north-south at 21.6 um and are the
-# block's supply pins. Offsets count from the core's edge, to a strap's centre line.
+# under the kit's 0.64 um; under a 1.6 um strap the pad was 1.5 um tall. The next straps stand
+# 0.7 um inside the banks, clear of the pins on their spine edges. The M9 straps run north-south
+# at 21.6 um and are the block's supply pins. Offsets count from the core's edge, to a strap's
+# centre line.
 set core_bottom [[$block getCoreArea] yMin]
 set spine_middle [expr {double([[[bank_instance 0] getBBox] yMax] \
   + [[[bank_instance 4] getBBox] yMin]) / 2}]
