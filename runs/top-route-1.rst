@@ -4,7 +4,7 @@ Top route, run 1
 The first runs of the top past placement: the clk H-tree, repair at SS and FF,
 global and detailed route, fill and the GDS merged with the bank's. The banks
 came from the bank's hand-off views (LEF abstract, SS and FF Liberty, GDS), the
-top RTL was that of commit 1ed704f, and every run used 6 threads. Each step
+top RTL was that of commit 517a1e8, and every run used 6 threads. Each step
 below was one ``make top-final`` and ``make top-taps``, and each decided the
 next change to the scripts. All of it is in commit e2528ad.
 
