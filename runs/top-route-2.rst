@@ -43,12 +43,20 @@ those of stock blocks, but read a static drop of 5%::
             fail drop/VDD: 5.0336 % (at most 1.5), 35.2 mV at u_bank_3 (403.752, 56.754)
             fail drop/VSS: 4.9944 % (at most 1.5), 35 mV at u_bank_7 (404.256, 180.193)
 
-The same layout with full stacks read 0.33% by ``--only ir``, and with eight
-rows 4.8%, so the cut-down stacks were the cause. Each net now has two straps
-of 0.6 um every 12 um, 0.9 um apart, and full stacks under them, whose M6 pads
-are 0.6 um tall. That read 0.41%, and a check of the M5 to M9 layers by the
-flow's deck on four windows (channel, spine, column point, over a bank) found
-only the via and spacing rules that stock blocks break.
+We compared stack variants with ``--only ir``. Two of those runs fell in the
+time when the bank's own sign-off run was being written again, found no bank
+power, and read 0.33% (full stacks under 1.6 um straps) and 0.41% (two 0.6 um
+straps a net with full stacks), which misled us. The one run that had the bank
+power, with eight rows, read 4.8%. The straps are now two of 0.6 um a net with
+full stacks, whose M6 pads are 0.6 um tall, which keeps the deck clean and
+widens the clock lane to 3.6 um, but the whole run reads 5.4% and 5.7%.
+
+In both layouts the drop is at the one node that sign-off gives each bank, at
+its centre. VDD is worst in the south row and VSS in the north row (R180),
+whichever way the straps lie, and even the better row reads 14 to 26 mV
+(2.0 to 3.7%). The top's straps and stacks moved it by less than 0.7 points,
+so the cause lies between the stacks and that node, in the bank's own M5 pins,
+and it is left open.
 
 **Local trees apart.** The tree builder balanced each column's local tree
 against the bank pins on its tap, but the four trees came out up to 64 ps
