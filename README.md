@@ -22,10 +22,10 @@ GDS with the banks merged, and its first whole sign-off run
 ([runs/top-signoff-1.rst](runs/top-signoff-1.rst)) passed slack, clocks,
 electrical, DRC, LVS, routing, power, bench, coverage and mutants, and failed
 static IR drop (5.03% against the top's 1.5% share) and the gate-level runs
-of the configuration ring. The supply grid was then given full via stacks,
-which read 0.41% in a run of the IR check alone
-([runs/top-route-2.rst](runs/top-route-2.rst)); a whole run of that layout
-had not finished. The unit is therefore not signed off. Every miss stands in
+of the configuration ring. The supply grid was changed since, but the drop
+still reads 5.4% and 5.7%, at the node that sign-off gives each bank at its
+centre, so the cause lies between the top's via stacks and that node
+([runs/top-route-2.rst](runs/top-route-2.rst)). The unit is therefore not signed off. Every miss stands in
 `signoff/pending` with its figure and cause.
 
 RTL freeze: the RTL and the macro models are frozen at commit `517a1e8`
@@ -56,7 +56,7 @@ the top, "bank sign-off" is [runs/bank-signoff-1.rst](runs/bank-signoff-1.rst) a
 | hold buffers, share of cell area | under 10% | 3.5% (bank) | runs/bank-route-3.rst, `make check-hold-cells-bank` |
 | SLVT share of cells, each level | at most 32% | 0% (bank), 0% (top) | `make check-slvt` on the placed levels |
 | static IR drop, bank share | at most 1.5% | 0.80% | bank sign-off |
-| static IR drop, top share | at most 1.5% | 5.03% in the whole run, 0.41% after the grid change (IR check alone) | top sign-off, runs/top-route-2.rst |
+| static IR drop, top share | at most 1.5% | 5.03%, and 5.4% and 5.7% after the grid change (open) | top sign-off, runs/top-route-2.rst |
 | cells per bank | about 24,000 | 13,277 after synthesis | bank sign-off |
 | cells of the top's own logic | about 15,000 | 3,784 after synthesis | top sign-off |
 
