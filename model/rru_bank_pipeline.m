@@ -423,7 +423,8 @@ begin
 end;
 
 -- The compare cannot tell that a queued insert will find its bucket and the
--- stash full, so it forwards the insert anyway.
+-- stash full, so it forwards the insert, and the queued updates of the same
+-- key after it, anyway. A lookup of such a key is not checked.
 function drop_pending(lpn: lpn_t): boolean;
 begin
   return exists i: 0..UPDATE_DEPTH - 1 do

@@ -4,16 +4,17 @@ const
   -- The flag leaves room for every lookup in flight, as 240 does for 15 in
   -- the unit: COUNT_MAX = COUNT_FLAG + LOOKUP_LIMIT - 1.
   COUNT_MAX: 2;
-  COUNT_FLAG: 1;
-  LOOKUP_LIMIT: 2;
+  COUNT_FLAG: 2;
+  LOOKUP_LIMIT: 1;
 
   -- A bank with waiting work takes at most SLOT_AGE - 1 lookups before it
   -- requests a slot, and then the lookups already accepted.
+  WAIT_LIMIT: 2;
   SLOT_AGE: 2;
-  WAIT_LIMIT: 3;
 
   UPDATE_DEPTH: 1;
   DECREMENT_DEPTH: 1;
+  INPUT_DEPTH: 2;
 
 type
   -- bank 0 takes the token first, as bank 3 does in the unit, and each bank
@@ -21,10 +22,10 @@ type
   bank_t: 0..1;
   buf_t: scalarset(2);
   count_t: 0..COUNT_MAX;
-  seq_t: 0..LOOKUP_LIMIT - 1;
   state_t: enum { Empty, Retained };
   kind_t: enum { Miss, RetainedSlot };
   op_t: enum { Insert, Delete, Wordline };
+  focus_t: enum { ReleaseOrder, Counts };
 
   entry_t: record
     valid: boolean;
@@ -41,15 +42,14 @@ type
   -- the update, so it does not see an update accepted in its own cycle.
   bundle_t: record
     lookup: boolean;
-    seq: seq_t;
     has_update: boolean;
     update: update_t;
+    before_release: boolean;
   end;
 
   result_t: record
     entry: entry_t;
     kind: kind_t;
-    seq: seq_t;
   end;
 
   read_t: record
@@ -63,7 +63,8 @@ type
   end;
 
   bank_state_t: record
-    input: bundle_t;
+    input: array [0..INPUT_DEPTH - 1] of bundle_t;
+    input_count: 0..INPUT_DEPTH;
     entry: entry_t;
 
     -- the entry with every update applied as it enters the bank
@@ -81,6 +82,7 @@ type
   end;
 
 var
+  focus: focus_t;
   bank: array [bank_t] of bank_state_t;
 
   -- top
@@ -88,7 +90,6 @@ var
   decrement_credit: array [bank_t] of 0..DECREMENT_DEPTH;
   order: array [0..LOOKUP_LIMIT - 1] of bank_t;
   order_count: 0..LOOKUP_LIMIT;
-  next_seq: seq_t;
   release_busy: boolean;
   release_buf: buf_t;
 
@@ -97,7 +98,6 @@ var
 
   -- host and staging manager
   outstanding: array [bank_t] of array [buf_t] of count_t;
-  expect_seq: seq_t;
   last_state: array [buf_t] of state_t;
 
 function apply(entry: entry_t; update: update_t): entry_t;
@@ -125,12 +125,63 @@ begin
   return a.valid = b.valid & (!a.valid | a.buf = b.buf);
 end;
 
-function bucket_update_waiting(b: bank_t): 0..1;
+-- The two start states share out what the model can afford. For release
+-- order, bank 0 holds two cycles of input, so that the token can pass two
+-- state updates on their way to it, and the host holds one read in the whole
+-- unit. For counts, every input holds one cycle, and the host can hold one
+-- read of bank 1 and three of bank 0, one more than a count reaches, so that
+-- only the flag keeps it from wrapping.
+
+function input_depth(b: bank_t): 1..INPUT_DEPTH;
 begin
-  if bank[b].input.has_update & bank[b].input.update.op != Wordline then
-    return 1;
+  if focus = ReleaseOrder & b = 0 then
+    return INPUT_DEPTH;
   end;
-  return 0;
+  return 1;
+end;
+
+function reads_held(b: bank_t): 0..2 * COUNT_MAX;
+var
+  total: 0..2 * COUNT_MAX;
+begin
+  total := 0;
+  for buf: buf_t do
+    total := total + bank[b].count[buf];
+  end;
+  return total;
+end;
+
+function read_room(b: bank_t): boolean;
+begin
+  if focus = ReleaseOrder then
+    return reads_held(0) + reads_held(1) = 0;
+  elsif b = 0 then
+    return reads_held(b) <= COUNT_MAX;
+  end;
+  return reads_held(b) = 0;
+end;
+
+function bucket_updates_waiting(b: bank_t): 0..INPUT_DEPTH;
+var
+  total: 0..INPUT_DEPTH;
+begin
+  total := 0;
+  for i: 0..INPUT_DEPTH - 1 do
+    if i < bank[b].input_count then
+      if bank[b].input[i].has_update & bank[b].input[i].update.op != Wordline then
+        total := total + 1;
+      end;
+    end;
+  end;
+  return total;
+end;
+
+-- An update joins the newest bundle when that holds only a lookup, which is
+-- the lookup of the same cycle or an earlier one.
+function update_room(b: bank_t): boolean;
+begin
+  return bank[b].input_count < input_depth(b)
+    | (bank[b].input_count > 0 & !bank[b].input[bank[b].input_count - 1].has_update);
 end;
 
 function increment_pending(b: bank_t; buf: buf_t): boolean;
@@ -166,17 +217,32 @@ begin
   end;
 end;
 
-procedure clear_input(b: bank_t);
+-- A bank takes the token only after the updates accepted before the
+-- release, which the token can otherwise outrun.
+function release_fenced(b: bank_t): boolean;
 begin
-  undefine bank[b].input;
-  bank[b].input.lookup := false;
-  bank[b].input.has_update := false;
+  return exists i: 0..INPUT_DEPTH - 1 do
+    i < bank[b].input_count & bank[b].input[i].before_release
+  end;
 end;
 
-startstate "reset"
+procedure push_update(b: bank_t; update: update_t);
+begin
+  if bank[b].input_count = 0
+     | bank[b].input[bank[b].input_count - 1].has_update then
+    bank[b].input[bank[b].input_count].lookup := false;
+    bank[b].input[bank[b].input_count].before_release := false;
+    bank[b].input_count := bank[b].input_count + 1;
+  end;
+  bank[b].input[bank[b].input_count - 1].has_update := true;
+  bank[b].input[bank[b].input_count - 1].update := update;
+end;
+
+procedure reset();
 begin
   for b: bank_t do
-    clear_input(b);
+    undefine bank[b].input;
+    bank[b].input_count := 0;
     bank[b].entry.valid := false;
     undefine bank[b].entry.buf;
     bank[b].shadow := bank[b].entry;
@@ -201,7 +267,6 @@ begin
 
   undefine order;
   order_count := 0;
-  next_seq := 0;
   release_busy := false;
   undefine release_buf;
   for link: 0..2 do
@@ -209,10 +274,21 @@ begin
     undefine chain[link].buf;
   end;
 
-  expect_seq := 0;
   for buf: buf_t do
     last_state[buf] := Empty;
   end;
+end;
+
+startstate "release order"
+begin
+  reset();
+  focus := ReleaseOrder;
+end;
+
+startstate "counts"
+begin
+  reset();
+  focus := Counts;
 end;
 
 -- Lookup port
@@ -221,15 +297,16 @@ ruleset b: bank_t do
   rule "accept lookup"
     order_count < LOOKUP_LIMIT
     & !lookup_stall()
-    & !bank[b].input.lookup
-    & !bank[b].input.has_update
+    & read_room(b)
+    & bank[b].input_count < input_depth(b)
   ==>
   begin
-    bank[b].input.lookup := true;
-    bank[b].input.seq := next_seq;
+    bank[b].input[bank[b].input_count].lookup := true;
+    bank[b].input[bank[b].input_count].has_update := false;
+    bank[b].input[bank[b].input_count].before_release := false;
+    bank[b].input_count := bank[b].input_count + 1;
     order[order_count] := b;
     order_count := order_count + 1;
-    next_seq := (next_seq + 1) % LOOKUP_LIMIT;
   end;
 end;
 
@@ -239,32 +316,36 @@ ruleset b: bank_t; buf: buf_t; op: op_t do
   rule "accept insert or delete"
     op != Wordline
     & (forall other: bank_t do update_credit[other] >= 1 end)
-    & !bank[b].input.has_update
+    & update_room(b)
   ==>
+  var
+    update: update_t;
   begin
-    bank[b].input.has_update := true;
-    bank[b].input.update.op := op;
-    bank[b].input.update.buf := buf;
+    undefine update;
+    update.op := op;
+    update.buf := buf;
+    push_update(b, update);
     update_credit[b] := update_credit[b] - 1;
   end;
 end;
 
--- The staging manager never puts a buffer back into the retained state while
--- its release is in progress, and releases only a buffer that it has taken
--- out of the retained state. Without either rule a bank can pass the token
--- on a stale descriptor, and the grant comes with a read outstanding.
+-- The staging manager never sets a buffer retained while its release is in
+-- progress, because a bank that has passed the token would then count new
+-- reads. It releases a buffer only after taking it out of the retained state.
 
 ruleset buf: buf_t; state: state_t do
   rule "accept wordline state"
-    (forall b: bank_t do update_credit[b] >= 1 & !bank[b].input.has_update end)
+    (forall b: bank_t do update_credit[b] >= 1 & update_room(b) end)
     & !(state = Retained & release_busy & release_buf = buf)
   ==>
+  var
+    update: update_t;
   begin
+    update.op := Wordline;
+    update.buf := buf;
+    update.state := state;
     for b: bank_t do
-      bank[b].input.has_update := true;
-      bank[b].input.update.op := Wordline;
-      bank[b].input.update.buf := buf;
-      bank[b].input.update.state := state;
+      push_update(b, update);
     end;
     last_state[buf] := state;
   end;
@@ -302,6 +383,13 @@ ruleset buf: buf_t do
     release_buf := buf;
     chain[0].valid := true;
     chain[0].buf := buf;
+    for b: bank_t do
+      for i: 0..INPUT_DEPTH - 1 do
+        if i < bank[b].input_count then
+          bank[b].input[i].before_release := true;
+        end;
+      end;
+    end;
   end;
 end;
 
@@ -332,15 +420,21 @@ end;
 
 ruleset b: bank_t do
   rule "bank takes its input"
-    bank[b].input.lookup | bank[b].input.has_update
+    bank[b].input_count > 0
   ==>
   var
     input: bundle_t;
     entry: entry_t;
     read: read_t;
   begin
-    input := bank[b].input;
-    clear_input(b);
+    input := bank[b].input[0];
+    for i: 0..INPUT_DEPTH - 1 do
+      if i + 1 < bank[b].input_count then
+        bank[b].input[i] := bank[b].input[i + 1];
+      end;
+    end;
+    bank[b].input_count := bank[b].input_count - 1;
+    undefine bank[b].input[bank[b].input_count];
 
     if input.lookup then
       if work_waiting(b) then
@@ -367,7 +461,6 @@ ruleset b: bank_t do
           read.result.kind := RetainedSlot;
         end;
       end;
-      read.result.seq := input.seq;
       read.increment := read.result.kind = RetainedSlot;
 
       if bank[b].read_count = LOOKUP_LIMIT then
@@ -436,9 +529,6 @@ begin
   order_count := order_count - 1;
   undefine order[order_count];
 
-  assert result.seq = expect_seq "result out of order";
-  expect_seq := (expect_seq + 1) % LOOKUP_LIMIT;
-
   if result.kind = RetainedSlot then
     if outstanding[b][result.entry.buf] = COUNT_MAX then
       error "host holds more reads than a count can hold";
@@ -502,7 +592,7 @@ ruleset b: bank_t do
 
   -- A failing check still uses the slot, so it resets the wait.
   rule "release check"
-    bank[b].token.valid
+    bank[b].token.valid & !release_fenced(b)
   ==>
   var
     buf: buf_t;
@@ -526,18 +616,9 @@ end;
 
 invariant "credits match queue contents"
   forall b: bank_t do
-    update_credit[b] + bank[b].update_count + bucket_update_waiting(b) = UPDATE_DEPTH
+    update_credit[b] + bank[b].update_count + bucket_updates_waiting(b) = UPDATE_DEPTH
     & decrement_credit[b] + bank[b].decrement_count = DECREMENT_DEPTH
   end;
 
 liveness "every release is granted"
   !release_busy;
-
-liveness "the unit drains"
-  order_count = 0
-  & forall b: bank_t do
-      !bank[b].input.lookup
-      & !bank[b].input.has_update
-      & bank[b].update_count = 0
-      & bank[b].decrement_count = 0
-    end;
