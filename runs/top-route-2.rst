@@ -106,12 +106,12 @@ sign-off run's own. Area is the top's own cells, without taps and fill.
      - 0
      - 1,266.0 (9,663 cells)
    * - sign-off
-     - not finished
-     -
-     -
-     -
-     -
-     -
+     - +140.6
+     - 0
+     - +13.9
+     - 0
+     - 0 (226 windows)
+     - 1,266.0 (9,663 cells)
 
 Hold cells are 1,081 (70.2 um², 5.5% of the top's cell area), and no cell is
 SLVT. Global route repair also put 2,900 buffers on nets that run over the
@@ -167,18 +167,67 @@ bank's own, and the same in its own report.
 Sign-off
 --------
 
-A whole sign-off run of this final layout was started and had not finished
-when this record was written, so the layout's sign-off figures are not on
-record. The static drop of 0.41% above comes from ``--only ir`` on the layout
-with full stacks, not from a whole run.
+The whole run on the final layout ended in 62 minutes with 25 checks passed::
+
+    PASS  slack        39 of 39 items passed, 107 s
+    PASS  clocks       16 of 16 items passed, 268 s
+    PASS  routing      6 of 6 items passed, 342 s
+    OPEN  ir           0 of 2 items passed, 631 s
+            fail drop/VDD: 5.3587 % (at most 1.5), 37.5 mV at u_bank_3 (403.752, 56.754)
+            fail drop/VSS: 5.7276 % (at most 1.5), 40.1 mV at u_bank_7 (404.256, 180.193)
+    PASS  lvs          7 of 7 items passed, 704 s
+    PASS  drc          3 of 3 items passed, 3690 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF FAIL rru_top (not signed off): 25 passed; failed: structure, crossings; open: gatesim, ir, record
+
+Its configuration was a copy taken before ``signoff/rru_top.toml`` listed the
+unused update bits and the crossings. With the committed configuration,
+``--only structure,crossings`` on the same layout passed both (7 and 6 items),
+so the layout's open items are those of ``signoff/pending``: the static drop,
+the gate-level ring runs and the record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Sign-off figure
+     - Final layout
+     - Limit
+   * - setup slack at SS, TT, FF (``func``)
+     - +140.6, +258.2, +320.3 ps
+     - 0
+   * - hold slack at SS, TT, FF (``func`` and ``shift``)
+     - +48.0, +25.3, +13.9 ps
+     - 0
+   * - clock latency, skew of the top's own registers, port skew
+     - 430 ps, 8.2 ps, 3.2 ps
+     -
+   * - clock slew at the register pins
+     - 23.7 ps
+     - 60 ps
+   * - static drop, VDD and VSS
+     - 5.36%, 5.73%
+     - 1.5%
+   * - power
+     - 308.6 mW
+     -
+   * - DRC markers beyond stock blocks, on 226 of 1,128 windows
+     - 0 (93,747 stock)
+     - 0
+   * - router violations
+     - 0
+     - 0
+   * - top cells, cell area, utilisation
+     - 9,663, 1,266.0 um², 85.96%
+     -
 
 Run times
 ---------
 
 On 6 threads, ``make top-final`` from an empty top took about 2.5 min: the
 tree 12 s, global route 14 s, detailed route with the routed hold check 7 to
-60 s, the GDS merge 14 s. The tap report takes 35 s a corner. The first
-whole sign-off run took 66 minutes, most of it in DRC.
+60 s, the GDS merge 14 s. The tap report takes 35 s a corner. A whole
+sign-off run took 62 to 66 minutes, an hour of it in DRC.
 
 Not checked
 -----------
