@@ -82,7 +82,7 @@ the SRAMs and regfiles are estimates, because their views are typical only.
      - 88,390 um² of banks, cells and taps in a 449.12 x 231.12 um die
    * - `top-route-1 <top-route-1.rst>`_
      - first top runs past placement, H-tree to GDS with the signed-off
-       bank's views (RTL at 1ed704f), six layouts, figures of the last
+       bank's views (RTL at 517a1e8), six layouts, figures of the last
      - GDS merged with the bank's, no sign-off
      - +136.5
      - 0
@@ -90,6 +90,17 @@ the SRAMs and regfiles are estimates, because their views are typical only.
      - 3 tracks, closed by the detailed router
      - 0
      - 93,800 to 93,900 um² of design area, of which the banks 92,300 um²
+   * - `top-route-2 <top-route-2.rst>`_
+     - whole sign-off runs of the top: buffer names, full via stacks under
+       0.6 um straps, balanced local trees
+     - sign-off, 25 checks passed; static drop, gate-level ring runs and the
+       record open; structure and crossings pass with the committed
+       configuration
+     - +140.6
+     - 0
+     - +13.9
+     - 0
+     - 0 (sign-off, 226 of 1,128 windows)
+     - 1,266.0 um² of top cells (9,663), die 109,438 um²
 
-The TNS of the sign-off rows is 0 because no endpoint has negative slack. No
-sign-off run of the top is on record yet.
+The TNS of the sign-off rows is 0 because no endpoint has negative slack.
