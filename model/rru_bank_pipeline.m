@@ -41,7 +41,7 @@ type
   kind_t: enum { Miss, RetainedSlot };
   side_op_t: enum { NoSide, Insert, Delete, Wordline, Decrement, Release };
   phase_t: enum { Idle, Read, Planned };
-  focus_t: enum { Buckets, Counts };
+  focus_t: enum { Buckets, Counts, HotCounts };
   check_phase_t: enum { NoCheck, NeedDescriptor, NeedCount, Counting };
 
   entry_t: record
@@ -504,6 +504,33 @@ begin
   end;
 end;
 
+function count_flag(): 1..COUNT_FLAG + 1;
+begin
+  if focus = HotCounts then
+    return COUNT_FLAG + 1;
+  end;
+  return COUNT_FLAG;
+end;
+
+function hits_in_flight(): 0..2;
+var
+  total: 0..2;
+begin
+  total := 0;
+  if at_descriptor.valid & at_descriptor.found.valid then
+    total := total + 1;
+  end;
+  if at_kind.valid & at_kind.found.valid then
+    total := total + 1;
+  end;
+  return total;
+end;
+
+function hit_room(): boolean;
+begin
+  return reads[0] + reads[1] + hits_in_flight() = 0;
+end;
+
 procedure clear_lookup(var stage: lookup_t);
 begin
   undefine stage;
@@ -580,6 +607,15 @@ startstate "count side"
 begin
   reset();
   focus := Counts;
+end;
+
+-- With the flag at 1 a held read stops every lookup. This start state raises
+-- the flag to 2, so that misses can keep the bank busy while a decrement or a
+-- release check waits, and holds the host to one retained read at a time.
+startstate "hot count side"
+begin
+  reset();
+  focus := HotCounts;
 end;
 
 procedure cycle(look: look_t; side: side_t);
@@ -885,7 +921,7 @@ begin
     | check_wait >= SLOT_AGE
     | (update_count = UPDATE_DEPTH & phase != Read);
 
-  count_high := exists lane: buf_t do count[lane] >= COUNT_FLAG end;
+  count_high := exists lane: buf_t do count[lane] >= count_flag() end;
 end;
 
 ruleset look: look_t; index: bucket_side_t do
@@ -902,8 +938,9 @@ end;
 -- Lookups on the count side: 0 and 1 hit that buffer, 2 misses
 ruleset look: look_t; index: count_side_t do
   rule "count side cycle"
-    focus = Counts
+    focus != Buckets
     & (look = LOOKUP_NONE | (look < 3 & !count_high & !slot_request))
+    & (focus = Counts | look >= 2 | hit_room())
     & side_allowed(count_side(index))
   ==>
   begin
