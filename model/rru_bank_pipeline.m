@@ -133,7 +133,7 @@ var
   phase: phase_t;
   plan: plan_t;
 
-  -- lookup stages: descriptor read, then kind and count issue
+  -- lookup stages: descriptor read, then kind and count op
   at_descriptor: lookup_t;
   at_kind: lookup_t;
 
@@ -628,7 +628,7 @@ var
   state: state_t;
   next_lookup: lookup_t;
   next_kind: lookup_t;
-  issue: count_op_t;
+  next_compute: count_op_t;
   next_write: count_op_t;
   update: update_t;
   reference_plan: plan_t;
@@ -692,8 +692,8 @@ begin
     end;
   end;
 
-  -- Kind stage: result check and count issue
-  clear_count_op(issue);
+  -- Kind stage: result check and count op
+  clear_count_op(next_compute);
   if at_kind.valid then
     if !at_kind.drop_pending then
       assert same_found(at_kind.found, at_kind.expect_found)
@@ -701,25 +701,25 @@ begin
       assert at_kind.kind = at_kind.expect_kind "lookup sees the wrong descriptor state";
     end;
     if at_kind.kind = RetainedSlot then
-      issue.valid := true;
-      issue.increment.valid := true;
-      issue.increment.buf := at_kind.found.buf;
-      issue.decrement.valid := false;
-      issue.check := false;
+      next_compute.valid := true;
+      next_compute.increment.valid := true;
+      next_compute.increment.buf := at_kind.found.buf;
+      next_compute.decrement.valid := false;
+      next_compute.check := false;
       reads[at_kind.found.buf] := reads[at_kind.found.buf] + 1;
     end;
   end;
-  count_port_free := !issue.valid;
+  count_port_free := !next_compute.valid;
 
   -- A waiting decrement rides along with an increment to the same word
-  if decrement_count > 0 & (issue.valid | check_phase != NeedCount) then
-    if !issue.valid then
-      issue.valid := true;
-      issue.increment.valid := false;
-      issue.check := false;
+  if decrement_count > 0 & (next_compute.valid | check_phase != NeedCount) then
+    if !next_compute.valid then
+      next_compute.valid := true;
+      next_compute.increment.valid := false;
+      next_compute.check := false;
     end;
-    issue.decrement.valid := true;
-    issue.decrement.buf := decrements[0];
+    next_compute.decrement.valid := true;
+    next_compute.decrement.buf := decrements[0];
     for i: 0..DECREMENT_DEPTH - 1 do
       if i + 1 < decrement_count then
         decrements[i] := decrements[i + 1];
@@ -730,29 +730,29 @@ begin
     progress_decrement := true;
   end;
 
-  if check_phase = NeedCount & count_port_free & !issue.valid then
-    issue.valid := true;
-    issue.increment.valid := false;
-    issue.decrement.valid := false;
-    issue.check := true;
+  if check_phase = NeedCount & count_port_free & !next_compute.valid then
+    next_compute.valid := true;
+    next_compute.increment.valid := false;
+    next_compute.decrement.valid := false;
+    next_compute.check := true;
     check_phase := Counting;
   end;
 
-  if issue.valid then
+  if next_compute.valid then
     for lane: buf_t do
-      if count_op_touches(issue, lane) then
-        if issue.increment.valid & issue.increment.buf = lane then
+      if count_op_touches(next_compute, lane) then
+        if next_compute.increment.valid & next_compute.increment.buf = lane then
           reference_count[lane] := reference_count[lane] + 1;
         end;
-        if issue.decrement.valid & issue.decrement.buf = lane then
+        if next_compute.decrement.valid & next_compute.decrement.buf = lane then
           reference_count[lane] := reference_count[lane] - 1;
         end;
-        issue.expect[lane] := reference_count[lane];
+        next_compute.expect[lane] := reference_count[lane];
       end;
-      if count_op_touches(issue, lane) | (issue.check & check_buf = lane) then
-        issue.value[lane] := count[lane];
+      if count_op_touches(next_compute, lane) | (next_compute.check & check_buf = lane) then
+        next_compute.value[lane] := count[lane];
         if count_op_touches(at_write, lane) then
-          undefine issue.value[lane];
+          undefine next_compute.value[lane];
         end;
       end;
     end;
@@ -887,7 +887,7 @@ begin
   -- Stage registers
   written := at_write;
   at_write := next_write;
-  at_compute := issue;
+  at_compute := next_compute;
   at_kind := next_kind;
   at_descriptor := next_lookup;
 
