@@ -415,18 +415,7 @@ Only one release is in progress at a time. A release sent before the state
 update waits in bank 3 until the update has been applied, and a release whose
 counts never reach zero waits indefinitely.
 
-Protocol models
-===============
-
-Two Murphi models check the release and ordering rules: ``model/rru_protocol.m``
-follows two banks, two buffers and two LPNs through the update broadcast,
-lookups, read completes and the release chain, and
-``model/rru_bank_pipeline.m`` follows one bank's pipeline cycle by cycle.
-``make model`` builds and runs both with rumur, outside CI. On the models of
-commit c899127 the protocol model explored 7,649,330 states in 183 s on four
-threads with no violation. The pipeline model was stopped after four minutes
-of that run, so its result is not on record, and the write-up of what the
-models leave out and what they found is still to come.
+.. include:: protocol_model.rst
 
 Configuration ring
 ==================
