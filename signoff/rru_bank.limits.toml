@@ -40,3 +40,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# Outline at RTL freeze: the scan netlist at 56% utilization (107.41 x 107.46 um)
+[[goal]]
+figure = "die_area_um2"
+max = 11545

@@ -90,3 +90,14 @@ min = 1.0
 [[goal]]
 figure = "bench_lookup_latency_cycles"
 max = 13
+
+# Sustained workload: one update accepted every cycle beside the lookups
+[[goal]]
+figure = "bench_updates_per_cycle"
+min = 1.0
+
+# Outline at RTL freeze: four banks a row in two rows around the spine, 8 um channels,
+# from the bank outline below (461.65 x 237.06 um)
+[[goal]]
+figure = "die_area_um2"
+max = 109450
