@@ -236,7 +236,8 @@ Delete
 
 Wordline state
   Writes state and SLC address into the descriptor of the buffer in every
-  bank. It takes no credit.
+  bank. It takes no credit. A buffer must not be set retained while a release
+  of it is in progress (see `Release`_).
 
 Reserved
   Dropped. The top's ``bad_op`` error bit is set.
@@ -257,16 +258,34 @@ order). Inserts and deletes of different LPNs commute, except through the
 stash (an earlier insert can take its last free entry), so their order of
 application inside a bank is not visible.
 
-A full stash is an error state, and the rule is looser there. A bank cannot
-tell, at the time of a lookup, whether an insert still waiting in its queue
-will find a free stash entry while other operations that take or free stash
-entries wait ahead of it. A lookup of the key of an insert that is dropped,
-accepted after that insert and at most 64 cycles after it, may therefore
-return either the dropped entry or the entry that the key had before the
-insert. Every other lookup follows the order rule exactly. For example, with
-one stash entry free, inserts of keys A and B that both need the stash
-arrive back to back. B is dropped, and a lookup of B in the next few cycles
-can still return B's entry.
+A full stash is an error state, flagged by ``stash_full``, and the rule is
+looser there. A bank cannot tell, at the time of a lookup, whether an insert
+still waiting in its queue will find a free stash entry while other operations
+that take or free stash entries wait ahead of it. It forwards the queued
+updates of the key in order, with the insert counted as stored. Take an
+insert of key K that is dropped, accepted at edge a, and a lookup of K
+accepted at edge n, later than a and at most 64 cycles after it. The lookup
+may return either of two results:
+
+- the result that the order rule gives, with the insert dropped,
+- the result that the order rule would give if the insert had been stored,
+  with the updates of K accepted after it and before n applied on top in
+  acceptance order.
+
+Every other lookup, and every lookup of K after edge a+64, follows the order
+rule exactly. The state that the bank stores is always the one with the
+insert dropped.
+
+For example, with one stash entry free, inserts of keys A and B that both
+need the stash arrive back to back. B is dropped, and a lookup of B in the
+next few cycles can still return B's entry. In a second example the
+all-ones key of a bucket is stored in a way with buffer D and page Q, and the
+stash is full. An all-ones insert of that key (buffer 511, page 3) is dropped,
+and a delete of the same word follows it. Without the insert the delete finds
+(D, Q), does not match, and counts a delete miss. With the insert it removes
+the entry. A lookup of the key between the two may return (D, Q) or
+(511, 3), a lookup after the delete may return (D, Q) or a miss, and once the
+window has passed every lookup returns (D, Q).
 
 Counts and read completes
 -------------------------
@@ -317,6 +336,14 @@ The staging manager must take the buffer out of the retained state with a
 wordline state update before it sends the release. A release that arrives
 first waits in bank 3 until the state update has been applied. A release whose
 counts never reach zero waits without end. A grant changes no state.
+
+From the edge at which its release request is accepted until its grant, a
+buffer must not be set retained by a wordline state update. The unit's
+behaviour is undefined if the staging manager breaks this rule. A state update
+accepted after the release can reach a bank after the token has left it, so
+no bank can see the violation, and a grant can then come while the host still
+holds a retained read of the buffer. Setting the buffer retained again after
+the grant is allowed.
 
 Configuration ring
 ------------------
