@@ -36,3 +36,17 @@ bench: $(BENCH_BIN)
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# Bad stimulus from tests/cases: the run must exit non-zero with the reference model's error
+BENCH_FAULT_CASE := tests/cases/retain_violation.args
+BENCH_FAULT_MESSAGE := breaks the retain rule
+
+.PHONY: check-bench-fault
+check-faults: check-bench-fault
+check-bench-fault: $(BENCH_BIN)
+	@mkdir -p $(BENCH_DIR)/faults
+	@log=$(BENCH_DIR)/faults/retain_violation.log; \
+	if $(BENCH_BIN) $$(grep -v '^#' $(BENCH_FAULT_CASE)) +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; then \
+	  tail -5 $$log; echo "bench passed a stimulus that breaks the retain rule"; exit 1; \
+	fi; \
+	grep -m1 "$(BENCH_FAULT_MESSAGE)" $$log || { tail -5 $$log; echo "bench failed without flagging the retain rule"; exit 1; }

@@ -26,6 +26,9 @@ package rru_bench_pkg;
   // slot request frees one after eight cycles of waiting, so 256 cycles is generous.
   localparam int RELEASE_BOUND = 256;
 
+  // Long enough for a token to pass all eight banks of a quiet unit several times
+  localparam int TOKEN_HOLD = 100;
+
   localparam int PORT_LOOKUP = 0;
   localparam int PORT_UPDATE = 1;
   localparam int PORT_READ_COMPLETE = 2;
@@ -77,13 +80,16 @@ package rru_bench_pkg;
     bit [8:0] buffer;
   } release_item_t;
 
+  localparam int MAX_ALTERNATIVES = 4;
+
   typedef struct {
+    int serial;
     longint accepted;
     longint due;
     bit [55:0] data;
     bit [31:0] lpn;
-    bit has_alternative;
-    bit [55:0] alternative;
+    int alternative_count;
+    bit [MAX_ALTERNATIVES-1:0][55:0] alternatives;
   } expect_t;
 
   typedef struct {
@@ -150,7 +156,7 @@ package rru_bench_pkg;
       if (errors == 1)
         first_error = message;
       if (errors <= 40)
-        $display("ERROR cycle %0d: %s", cycle, message);
+        $display("ERROR cycle %0d (%0.3f ns): %s", cycle, $realtime, message);
     endfunction
 
     function string ratio(longint numerator, longint denominator);
@@ -472,6 +478,8 @@ package rru_bench_pkg;
     longint releases_accepted = 0;
     longint responses_seen = 0;
     longint grants_seen = 0;
+    longint grant_cycles[$];
+    bit [55:0] result_of[int];
     int max_latency = 0;
     int min_latency = 1000;
 
@@ -516,6 +524,13 @@ package rru_bench_pkg;
       release_clear_since = -1;
       in_release.delete();
       host_entry.delete();
+
+      // A release still queued or offered is taken after the clear, and its buffer stays
+      // out of the random state updates until its grant
+      foreach (release_queue[i])
+        in_release[int'(release_queue[i].buffer)] = 1'b1;
+      if (ports.rls_req_valid)
+        in_release[int'(ports.rls_req_buf)] = 1'b1;
     endfunction
 
     function void reset_edge();
@@ -616,13 +631,17 @@ package rru_bench_pkg;
             max_latency = latency;
           if (latency < min_latency)
             min_latency = latency;
-          if (expected.has_alternative && seen.lkup_rsp_data === expected.alternative) begin
-            model.take_alternative(expected.data, expected.alternative);
-            expected.data = expected.alternative;
+          for (int i = 0; i < expected.alternative_count; i++) begin
+            if (seen.lkup_rsp_data === expected.alternatives[i]) begin
+              model.take_alternative(expected.data, expected.alternatives[i]);
+              expected.data = expected.alternatives[i];
+            end
           end
+          result_of[expected.serial] = seen.lkup_rsp_data;
           if (seen.lkup_rsp_data !== expected.data)
-            fail($sformatf("result for lpn %h accepted at cycle %0d: got %s, expected %s",
-                           expected.lpn, expected.accepted, result_text(seen.lkup_rsp_data), result_text(expected.data)));
+            fail($sformatf("result for lpn %h accepted at cycle %0d: got %s, expected %s%s",
+                           expected.lpn, expected.accepted, result_text(seen.lkup_rsp_data), result_text(expected.data),
+                           allowed_text(expected)));
           if (expected.data[11:10] == KIND_RETAINED)
             retained_response(expected.data);
         end
@@ -641,11 +660,20 @@ package rru_bench_pkg;
         fail($sformatf("lkup_rsp_data %h while lkup_rsp_valid is %b", seen.lkup_rsp_data, seen.lkup_rsp_valid));
     endfunction
 
+    function string allowed_text(expect_t expected);
+      string text;
+      text = "";
+      for (int i = 0; i < expected.alternative_count; i++)
+        text = {text, " or ", result_text(expected.alternatives[i])};
+      return text;
+    endfunction
+
     function void check_grant();
       int wait_cycles;
       if (seen.rls_gnt_valid !== 1'b1)
         return;
       grants_seen++;
+      grant_cycles.push_back(cycle);
       if (!release_pending) begin
         fail($sformatf("grant of buffer %0d with no release in progress", seen.rls_gnt_buf));
         return;
@@ -659,6 +687,7 @@ package rru_bench_pkg;
       if (wait_cycles > max_release_wait)
         max_release_wait = wait_cycles;
       release_pending = 1'b0;
+      model.close_release();
       last_activity = cycle;
       in_release.delete(int'(release_buffer));
     endfunction
@@ -671,12 +700,22 @@ package rru_bench_pkg;
       model.now = cycle;
       if (ports.lkup_req_valid && seen.lkup_req_ready === 1'b1) begin
         predicted = model.lookup(ports.lkup_req_lpn, ports.lkup_req_tag);
+        entry.serial = offered_lookup;
         entry.accepted = cycle;
         entry.due = cycle + LOOKUP_LATENCY + 1;
         entry.data = predicted;
         entry.lpn = ports.lkup_req_lpn;
-        entry.has_alternative = model.alternative_valid;
-        entry.alternative = model.alternative;
+        entry.alternative_count = 0;
+        entry.alternatives = '0;
+        foreach (model.alternatives[i]) begin
+          if (i < MAX_ALTERNATIVES) begin
+            entry.alternatives[i] = model.alternatives[i];
+            entry.alternative_count++;
+          end else begin
+            fail($sformatf("lookup of %h at cycle %0d allows more than %0d results", ports.lkup_req_lpn, cycle,
+                           MAX_ALTERNATIVES + 1));
+          end
+        end
         expect_queue.push_back(entry);
         last_activity = cycle;
         accept_cycle[offered_lookup] = cycle;
@@ -696,16 +735,8 @@ package rru_bench_pkg;
         reads_accepted++;
       end
 
-      if (ports.upd_valid && seen.upd_ready === 1'b1) begin
-        model.apply_update(ports.upd_data);
-        last_activity = cycle;
-        if (ports.upd_data[79:78] == OP_INSERT || ports.upd_data[79:78] == OP_DELETE)
-          last_charge[PORT_UPDATE] = cycle;
-        accept_cycle[offered_update] = cycle;
-        update_taken = 1'b1;
-        updates_accepted++;
-      end
-
+      // A release opens before the state update of its own edge, which must not set its buffer
+      // retained
       if (release_pending && seen.rls_req_ready === 1'b1 && !release_ready_reported) begin
         fail($sformatf("rls_req_ready high while the release of buffer %0d is in progress", release_buffer));
         release_ready_reported = 1'b1;
@@ -716,11 +747,22 @@ package rru_bench_pkg;
           release_buffer = ports.rls_req_buf;
           release_clear_since = -1;
           release_ready_reported = 1'b0;
+          model.open_release(ports.rls_req_buf);
         end
         last_activity = cycle;
         accept_cycle[offered_release] = cycle;
         release_taken = 1'b1;
         releases_accepted++;
+      end
+
+      if (ports.upd_valid && seen.upd_ready === 1'b1) begin
+        model.apply_update(ports.upd_data);
+        last_activity = cycle;
+        if (ports.upd_data[79:78] == OP_INSERT || ports.upd_data[79:78] == OP_DELETE)
+          last_charge[PORT_UPDATE] = cycle;
+        accept_cycle[offered_update] = cycle;
+        update_taken = 1'b1;
+        updates_accepted++;
       end
     endfunction
 
@@ -2646,12 +2688,406 @@ package rru_bench_pkg;
       read_seed();
     endtask
 
+    // Directed cases of the protocol models' findings
+
+    task wait_taken(int serial, string what, int limit = 400);
+      longint start;
+      start = cycle;
+      while (!accept_cycle.exists(serial)) begin
+        step();
+        if (cycle - start > limit) begin
+          fail($sformatf("%s: request never accepted", what));
+          return;
+        end
+      end
+    endtask
+
+    function void check_edge(int serial, longint planned, string what);
+      if (!accept_cycle.exists(serial))
+        fail($sformatf("%s: not accepted, planned for edge %0d", what, planned));
+      else if (accept_cycle[serial] != planned)
+        fail($sformatf("%s: accepted at edge %0d, planned for edge %0d", what, accept_cycle[serial], planned));
+    endfunction
+
+    function string short_result(bit [55:0] result);
+      if (result[11:10] == KIND_MISS)
+        return "miss";
+      return $sformatf("(%0d, %0d)", result[23:15], result[25:24]);
+    endfunction
+
+    function int grants_in(longint first, longint last);
+      int total = 0;
+      foreach (grant_cycles[i])
+        if (grant_cycles[i] >= first && grant_cycles[i] <= last)
+          total++;
+      return total;
+    endfunction
+
+    function longint first_grant_in(longint first, longint last);
+      foreach (grant_cycles[i])
+        if (grant_cycles[i] >= first && grant_cycles[i] <= last)
+          return grant_cycles[i];
+      return -1;
+    endfunction
+
+    // Result of a lookup against the entry and kind that the case calls for
+    task check_result(int serial, int kind, int bank, int buffer, int page, string what);
+      longint start;
+      bit [55:0] result;
+      start = cycle;
+      while (!result_of.exists(serial) && cycle - start < 2 * LOOKUP_LATENCY + 400)
+        step();
+      if (!result_of.exists(serial)) begin
+        fail($sformatf("%s: no result", what));
+        return;
+      end
+      result = result_of[serial];
+      if (result[11:10] != 2'(kind) || result[14:12] != 3'(bank) ||
+          (kind != KIND_MISS && (result[23:15] != 9'(buffer) || result[25:24] != 2'(page))))
+        fail($sformatf("%s: got %s, expected kind %0d bank %0d buf %0d page %0d", what, result_text(result),
+                       kind, bank, kind == KIND_MISS ? 0 : buffer, kind == KIND_MISS ? 0 : page));
+    endtask
+
+    // The held read of (bank, buffer) is sent, and its acceptance edge returned
+    task complete_read(int bank, int buffer, string what, output longint accepted);
+      read_item_t held[$];
+      bit found;
+      int id;
+      found = 1'b0;
+      held = retained_reads;
+      retained_reads.delete();
+      foreach (held[i]) begin
+        if (!found && held[i].bank == 3'(bank) && held[i].buffer == 9'(buffer))
+          found = 1'b1;
+        else
+          retained_reads.push_back(held[i]);
+      end
+      if (!found)
+        fail($sformatf("%s: no read of bank %0d buffer %0d is held", what, bank, buffer));
+      id = push_read_complete(bank, buffer);
+      wait_taken(id, what);
+      accepted = accept_cycle.exists(id) ? accept_cycle[id] : cycle;
+    endtask
+
+    // After the last read complete at edge last_read: no grant at or before it, then one pulse
+    task expect_one_grant(int buffer, longint since, longint last_read, string what);
+      longint start;
+      longint early;
+      early = first_grant_in(since, last_read);
+      if (early >= 0)
+        fail($sformatf("%s: grant of buffer %0d at edge %0d, before the read complete accepted at edge %0d",
+                       what, buffer, early, last_read));
+      start = cycle;
+      while (grants_in(last_read + 1, cycle) == 0 && cycle - start < RELEASE_BOUND)
+        step();
+      step(TOKEN_HOLD);
+      if (grants_in(last_read + 1, cycle) != 1)
+        fail($sformatf("%s: %0d grants of buffer %0d after the read complete at edge %0d, expected exactly 1",
+                       what, grants_in(last_read + 1, cycle), buffer, last_read));
+    endtask
+
+    // Release token ahead of state updates: mark at n, lookup and unmark at n+1, release at n+offset
+    task release_fence_case(bit [31:0] lpn, int bank, int buffer, int page, int offset);
+      string what;
+      longint n;
+      int marked;
+      int unmarked;
+      int looked;
+      int released;
+      longint read_edge;
+      what = $sformatf("release fence, lookup in bank %0d, buffer %0d, release at n+%0d", bank, buffer, offset);
+      mark(buffer, STATE_SLC);
+      void'(push_update(insert_word(lpn, buffer, page)));
+      wait_quiet(what);
+
+      n = cycle + 3;
+      marked = push_update(state_word(buffer, STATE_RETAINED, 30'(rand32())), n);
+      unmarked = push_update(state_word(buffer, STATE_SLC, 30'(rand32())), n + 1);
+      looked = push_lookup(lpn, n + 1);
+      released = push_release(buffer, n + offset);
+      wait_taken(released, what);
+      check_edge(marked, n, {what, ", state retained"});
+      check_edge(unmarked, n + 1, {what, ", state SLC copy"});
+      check_edge(looked, n + 1, {what, ", lookup"});
+      check_edge(released, n + offset, {what, ", release"});
+      check_result(looked, KIND_RETAINED, bank, buffer, page, {what, ", lookup"});
+
+      step(TOKEN_HOLD);
+      complete_read(bank, buffer, what, read_edge);
+      expect_one_grant(buffer, n, read_edge, what);
+      wait_quiet(what);
+    endtask
+
+    // Release before its mark: mark at n, release at n+1, lookups at n+2 and n+3, unmark at n+6
+    task early_release_case(bit [31:0] lpn, int bank, int buffer, int page);
+      string what;
+      longint n;
+      int marked;
+      int unmarked;
+      int looked[2];
+      int released;
+      longint read_edge;
+      longint early;
+      what = $sformatf("release before its mark, lookups in bank %0d, buffer %0d", bank, buffer);
+      mark(buffer, STATE_SLC);
+      void'(push_update(insert_word(lpn, buffer, page)));
+      wait_quiet(what);
+
+      n = cycle + 3;
+      marked = push_update(state_word(buffer, STATE_RETAINED, 30'(rand32())), n);
+      released = push_release(buffer, n + 1);
+      looked[0] = push_lookup(lpn, n + 2);
+      looked[1] = push_lookup(lpn, n + 3);
+      unmarked = push_update(state_word(buffer, STATE_SLC, 30'(rand32())), n + 6);
+      wait_taken(unmarked, what);
+      check_edge(marked, n, {what, ", state retained"});
+      check_edge(released, n + 1, {what, ", release"});
+      check_edge(looked[0], n + 2, {what, ", first lookup"});
+      check_edge(looked[1], n + 3, {what, ", second lookup"});
+      check_edge(unmarked, n + 6, {what, ", state SLC copy"});
+      check_result(looked[0], KIND_RETAINED, bank, buffer, page, {what, ", first lookup"});
+      check_result(looked[1], KIND_RETAINED, bank, buffer, page, {what, ", second lookup"});
+
+      step(TOKEN_HOLD);
+      early = first_grant_in(n, n + 6);
+      if (early >= 0)
+        fail($sformatf("%s: grant at edge %0d, before the state update at edge %0d", what, early, n + 6));
+      complete_read(bank, buffer, what, read_edge);
+      step(TOKEN_HOLD);
+      early = first_grant_in(n, cycle);
+      if (early >= 0)
+        fail($sformatf("%s: grant at edge %0d with one of two reads outstanding", what, early));
+      complete_read(bank, buffer, what, read_edge);
+      expect_one_grant(buffer, n, read_edge, what);
+      wait_quiet(what);
+    endtask
+
+    task test_release_fence();
+      bit [31:0] x;
+      bit [31:0] y;
+      int buffer;
+      longint grants_before;
+      grants_before = grants_seen;
+      auto_read_complete = 1'b0;
+      x = lpn_in_bank(3);
+      y = lpn_in_bank(7);
+      for (int offset = 2; offset <= 6; offset++) begin
+        buffer = below(NUM_BUFFERS);
+        release_fence_case(x, 3, buffer, 0, offset);
+        release_fence_case(y, 7, buffer, 1, offset);
+      end
+      buffer = below(NUM_BUFFERS);
+      early_release_case(x, 3, buffer, 0);
+      early_release_case(y, 7, buffer, 1);
+      if (grants_seen - grants_before != 12)
+        fail($sformatf("release fence test saw %0d grants, 12 expected", grants_seen - grants_before));
+    endtask
+
+    // A release of one buffer waits on a read of bank 7 while another buffer is set retained
+    // and read in bank 3. The second buffer's count is shown through its own release, which
+    // must wait for exactly one read complete.
+    task retain_rule_case(int held_buffer, int other_buffer);
+      string what;
+      bit [31:0] y;
+      bit [31:0] z;
+      int looked;
+      int released;
+      int marked;
+      longint since;
+      longint read_edge;
+      bit [7:0] status;
+      what = $sformatf("retain rule, release of buffer %0d held, buffer %0d set retained", held_buffer, other_buffer);
+      y = lpn_in_bank(7);
+      z = lpn_in_bank(3);
+      mark(held_buffer, STATE_RETAINED);
+      mark(other_buffer, STATE_SLC);
+      void'(push_update(insert_word(y, held_buffer, 1)));
+      void'(push_update(insert_word(z, other_buffer, 2)));
+      wait_quiet(what);
+
+      looked = push_lookup(y);
+      check_result(looked, KIND_RETAINED, 7, held_buffer, 1, {what, ", held read"});
+      mark(held_buffer, STATE_SLC);
+      released = push_release(held_buffer);
+      wait_taken(released, what);
+      since = accept_cycle.exists(released) ? accept_cycle[released] : cycle;
+      step(TOKEN_HOLD / 2);
+
+      marked = push_update(state_word(other_buffer, STATE_RETAINED, 30'(rand32())));
+      wait_taken(marked, what);
+      looked = push_lookup(z);
+      check_result(looked, KIND_RETAINED, 3, other_buffer, 2, {what, ", lookup in bank 3"});
+      if (model.count[3][other_buffer] != 1)
+        fail($sformatf("%s: model count of buffer %0d in bank 3 is %0d, expected 1", what, other_buffer,
+                       model.count[3][other_buffer]));
+      step(TOKEN_HOLD / 2);
+      if (!release_pending)
+        fail($sformatf("%s: release of buffer %0d no longer waits on the read of bank 7", what, held_buffer));
+      complete_read(7, held_buffer, what, read_edge);
+      expect_one_grant(held_buffer, since, read_edge, {what, ", first release"});
+
+      mark(other_buffer, STATE_SLC);
+      released = push_release(other_buffer);
+      wait_taken(released, what);
+      since = accept_cycle.exists(released) ? accept_cycle[released] : cycle;
+      step(TOKEN_HOLD);
+      complete_read(3, other_buffer, what, read_edge);
+      expect_one_grant(other_buffer, since, read_edge, {what, ", release of the retained buffer"});
+      wait_quiet(what);
+
+      // The one read complete found a count of one, so bank 3 has no decrement of zero
+      ring_step(MIRROR_DELAY);
+      ring_read(bank_hop(3), 0, status);
+      if (status[1] !== 1'b0)
+        fail($sformatf("%s: dec_zero of bank 3 set, so its count of buffer %0d was not 1", what, other_buffer));
+    endtask
+
+    task test_retain_rule();
+      int held_buffer;
+      int other_buffer;
+      longint grants_before;
+      grants_before = grants_seen;
+      auto_read_complete = 1'b0;
+      for (int round = 0; round < 2; round++) begin
+        held_buffer = below(NUM_BUFFERS);
+        do
+          other_buffer = below(NUM_BUFFERS);
+        while (other_buffer == held_buffer);
+        retain_rule_case(held_buffer, other_buffer);
+      end
+      check_all_mirrors("retain rule");
+      if (grants_seen - grants_before != 4)
+        fail($sformatf("retain rule test saw %0d grants, 4 expected", grants_seen - grants_before));
+    endtask
+
+    // Bad stimulus: the released buffer is set retained while its release waits on a read,
+    // which the reference model must flag
+    task test_retain_violation();
+      bit [31:0] x;
+      int buffer;
+      int looked;
+      int released;
+      longint read_edge;
+      auto_read_complete = 1'b0;
+      buffer = below(NUM_BUFFERS);
+      x = lpn_in_bank(3);
+      mark(buffer, STATE_RETAINED);
+      void'(push_update(insert_word(x, buffer, 0)));
+      wait_quiet("retain violation setup");
+      looked = push_lookup(x);
+      check_result(looked, KIND_RETAINED, 3, buffer, 0, "retain violation, held read");
+      mark(buffer, STATE_SLC);
+      released = push_release(buffer);
+      wait_taken(released, "retain violation release");
+      step(20);
+      mark(buffer, STATE_RETAINED);
+      step(20);
+      mark(buffer, STATE_SLC);
+      complete_read(3, buffer, "retain violation", read_edge);
+      wait_quiet("retain violation");
+    endtask
+
+    // Delete queued behind a dropped copy. The all-ones key of one bucket stands in a way with
+    // (D, Q), and the stash has one free entry. An all-ones insert of another bucket takes it at
+    // n, the all-ones word of the key is inserted at n+1 and dropped, and deleted at n+2. Bank
+    // lookups on every edge hold the queue while the key is looked up from n+1 to n+8.
+    task delete_after_drop_in_bank(int bank, int entry_buffer, int entry_page);
+      string what;
+      int bucket;
+      int last_bucket;
+      int used_buckets[int];
+      bit [31:0] key_lpn;
+      int fillers;
+      int filler_bucket;
+      longint n;
+      int taken;
+      int dropped_insert;
+      int deleted;
+      int looked[$];
+      int final_lookup;
+      bit [7:0] status;
+      string results;
+      what = $sformatf("delete after drop, bank %0d", bank);
+      bucket = below(NUM_BUCKETS);
+      used_buckets[bucket] = 1;
+      do
+        last_bucket = below(NUM_BUCKETS);
+      while (used_buckets.exists(last_bucket));
+      used_buckets[last_bucket] = 1;
+      key_lpn = lpn_at(bank, bucket, ALL_ONES_KEY);
+
+      void'(push_update(insert_word(key_lpn, entry_buffer, entry_page)));
+      fillers = STASH_ENTRIES - 1 - model.stash_used(bank);
+      for (int i = 0; i < fillers; i++) begin
+        do
+          filler_bucket = below(NUM_BUCKETS);
+        while (used_buckets.exists(filler_bucket));
+        used_buckets[filler_bucket] = 1;
+        void'(push_update(insert_word(lpn_at(bank, filler_bucket, ALL_ONES_KEY), 511, 3)));
+      end
+      wait_quiet(what);
+      if (model.find(bank, 8'(bucket), ALL_ONES_KEY) >= NUM_WAYS || model.find(bank, 8'(bucket), ALL_ONES_KEY) < 0)
+        fail($sformatf("%s: setup left the key of bucket %0d outside the ways", what, bucket));
+      if (model.stash_used(bank) != STASH_ENTRIES - 1)
+        fail($sformatf("%s: setup left %0d stash entries in use, %0d planned", what, model.stash_used(bank),
+                       STASH_ENTRIES - 1));
+
+      n = cycle + 5;
+      for (int offset = -2; offset <= 0; offset++)
+        void'(push_lookup(lpn_in_bank(bank), n + offset));
+      for (int offset = 1; offset <= 8; offset++)
+        looked.push_back(push_lookup(key_lpn, n + offset));
+      taken = push_update(insert_word(lpn_at(bank, last_bucket, ALL_ONES_KEY), 511, 3), n);
+      dropped_insert = push_update(insert_word(key_lpn, 511, 3), n + 1);
+      deleted = push_update(delete_word(key_lpn, 511, 3), n + 2);
+      wait_taken(looked[$], what);
+      check_edge(taken, n, {what, ", insert taking the last stash entry"});
+      check_edge(dropped_insert, n + 1, {what, ", all-ones insert of the key"});
+      check_edge(deleted, n + 2, {what, ", delete of the all-ones word"});
+      foreach (looked[i])
+        check_edge(looked[i], n + 1 + i, $sformatf("%s, lookup of the key at n+%0d", what, 1 + i));
+      wait_quiet(what);
+      results = "";
+      foreach (looked[i])
+        results = {results, $sformatf(" n+%0d %s", 1 + i, result_of.exists(looked[i]) ? short_result(result_of[looked[i]]) : "none")};
+      $display("%s, key lookups:%s", what, results);
+
+      // Once the window is over and the queue has drained, only the way's entry is left
+      step(DROP_WINDOW);
+      final_lookup = push_lookup(key_lpn);
+      check_result(final_lookup, KIND_SLC, bank, entry_buffer, entry_page, {what, ", lookup after the queue drained"});
+      if (!model.stash_full[bank])
+        fail($sformatf("%s: the model kept the all-ones insert of the key", what));
+      ring_step(MIRROR_DELAY);
+      ring_read(bank_hop(bank), 0, status);
+      if (status[0] !== 1'b1)
+        fail($sformatf("%s: stash_full reads %b, expected 1", what, status[0]));
+    endtask
+
+    task test_delete_after_drop();
+      int drops;
+      int misses;
+      drops = model.seen("insert_all_ones_dropped");
+      misses = model.seen("delete_miss");
+      mark(511, STATE_SLC);
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        mark(300 + bank, STATE_SLC);
+        delete_after_drop_in_bank(bank, 300 + bank, bank % 4);
+      end
+      check_all_mirrors("delete after drop");
+      if (model.seen("insert_all_ones_dropped") - drops != NUM_BANKS || model.seen("delete_miss") - misses != NUM_BANKS)
+        fail($sformatf("delete after drop: %0d all-ones inserts dropped and %0d delete misses, %0d of each planned",
+                       model.seen("insert_all_ones_dropped") - drops, model.seen("delete_miss") - misses, NUM_BANKS));
+    endtask
+
     // Summary and verdict
     task finish_run();
       string names[$];
       step(2);
       if (expect_queue.size() != 0)
         fail($sformatf("%0d lookups still without a result at the end", expect_queue.size()));
+      if (model.retain_rule_breaks != 0)
+        fail($sformatf("stimulus set a buffer retained during its release %0d times", model.retain_rule_breaks));
       figures.push_back($sformatf("FIGURE cycles %0d", cycle));
       if (responses_seen != 0 && min_latency != max_latency)
         fail($sformatf("lookup latency varied from %0d to %0d cycles", min_latency, max_latency));
@@ -2693,9 +3129,43 @@ package rru_bench_pkg;
       $display("test %s seed %0d clock %f ns", test_name, run_seed, period_ns);
     endfunction
 
+    // Several tests in one run, each after a core reset that empties the unit and the model
+    task between_tests();
+      lookup_source = SOURCE_NONE;
+      update_source = SOURCE_NONE;
+      lookup_queue.delete();
+      update_queue.delete();
+      read_queue.delete();
+      release_queue.delete();
+      retained_reads.delete();
+      step(24);
+      core_reset();
+      auto_read_complete = 1'b1;
+      step(4);
+    endtask
+
     task run();
+      string names[$];
+      int start;
       power_on();
-      case (test_name)
+      start = 0;
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name[i] == "+") begin
+          names.push_back(test_name.substr(start, i - 1));
+          start = i + 1;
+        end
+      end
+      foreach (names[i]) begin
+        if (i != 0)
+          between_tests();
+        $display("cycle %0d: test %s", cycle, names[i]);
+        run_test(names[i]);
+      end
+      finish_run();
+    endtask
+
+    task run_test(string name);
+      case (name)
         "workload": test_workload();
         "order": test_order();
         "allones": test_allones();
@@ -2708,9 +3178,12 @@ package rru_bench_pkg;
         "ring": test_ring();
         "descriptor": test_descriptor();
         "random": test_random();
-        default: fail($sformatf("unknown test %s", test_name));
+        "release_fence": test_release_fence();
+        "retain_rule": test_retain_rule();
+        "delete_after_drop": test_delete_after_drop();
+        "retain_violation": test_retain_violation();
+        default: fail($sformatf("unknown test %s", name));
       endcase
-      finish_run();
     endtask
 
     function void watchdog_expired();

@@ -82,11 +82,15 @@ package rru_ref_pkg;
                      r[9:0], r[11:10], r[14:12], r[23:15], r[25:24], r[55:26]);
   endfunction
 
+  // A dropped insert, and its key's entry as the later updates of that key leave it when the
+  // insert is taken as stored
   typedef struct {
     int bank;
     bit [7:0] bucket;
     bit [31:0] word;
     longint accepted;
+    bit shadow_present;
+    bit [31:0] shadow_word;
   } dropped_insert_t;
 
   class rru_ref_model;
@@ -112,10 +116,16 @@ package rru_ref_pkg;
     int delete_misses [NUM_BANKS];
     bit bad_op;
 
-    // A lookup of a dropped insert's key shortly after it may also return the dropped entry
+    // A lookup of a dropped insert's key shortly after it may also return the outcome of that
+    // key's later updates applied with the insert stored
     dropped_insert_t dropped[$];
-    bit alternative_valid;
-    bit [55:0] alternative;
+    bit [55:0] alternatives[$];
+
+    // Staging manager rule: no buffer is set retained from the edge that accepts its release
+    // until its grant
+    bit release_open;
+    bit [8:0] release_open_buffer;
+    int retain_rule_breaks;
 
     int unsigned events [string];
 
@@ -162,7 +172,9 @@ package rru_ref_pkg;
       max_count = 0;
       bad_op = 1'b0;
       dropped.delete();
-      alternative_valid = 1'b0;
+      alternatives.delete();
+      release_open = 1'b0;
+      release_open_buffer = 9'd0;
     endfunction
 
     function bit [31:0] lpn_for(bit [2:0] bank, bit [7:0] bucket, bit [20:0] key);
@@ -249,16 +261,24 @@ package rru_ref_pkg;
           add_count(bank, result[23:15]);
       end
 
-      alternative_valid = 1'b0;
+      alternatives.delete();
       foreach (dropped[i]) begin
+        bit [55:0] other;
+        bit known;
         if (dropped[i].bank == bank && dropped[i].bucket == bucket && dropped[i].word[31:11] == hash_key(h) &&
             dropped[i].accepted < now && now - dropped[i].accepted <= DROP_WINDOW) begin
-          alternative_valid = 1'b1;
-          alternative = result_for(tag, bank, dropped[i].word);
+          if (dropped[i].shadow_present)
+            other = result_for(tag, bank, dropped[i].shadow_word);
+          else
+            other = pack_result(tag, KIND_MISS, bank, 9'd0, 2'd0, 30'd0);
+          known = other == result;
+          foreach (alternatives[j])
+            if (alternatives[j] == other)
+              known = 1'b1;
+          if (!known)
+            alternatives.push_back(other);
         end
       end
-      if (alternative_valid && alternative == result)
-        alternative_valid = 1'b0;
       return result;
     endfunction
 
@@ -307,6 +327,12 @@ package rru_ref_pkg;
         OP_INSERT: insert(data[31:0], data[40:32], data[42:41]);
         OP_DELETE: remove(data[31:0], data[40:32], data[42:41]);
         OP_STATE: begin
+          if (data[44:43] == STATE_RETAINED && release_open && data[40:32] == release_open_buffer) begin
+            retain_rule_breaks++;
+            note("retain_rule_broken");
+            $error("stimulus breaks the retain rule: buffer %0d set retained at cycle %0d while its release waits for its grant",
+                   data[40:32], now);
+          end
           desc_state[data[40:32]] = data[44:43];
           desc_slc[data[40:32]] = data[74:45];
           note("state_update");
@@ -326,7 +352,36 @@ package rru_ref_pkg;
       drop.bucket = bucket;
       drop.word = word;
       drop.accepted = now;
+      drop.shadow_present = 1'b1;
+      drop.shadow_word = word;
       dropped.push_back(drop);
+    endfunction
+
+    // Later updates of a dropped insert's key, applied to its stored copy
+    function void shadow_insert(int bank, bit [7:0] bucket, bit [31:0] word);
+      foreach (dropped[i]) begin
+        if (dropped[i].bank == bank && dropped[i].bucket == bucket && dropped[i].word[31:11] == word[31:11]) begin
+          dropped[i].shadow_present = 1'b1;
+          dropped[i].shadow_word = word;
+        end
+      end
+    endfunction
+
+    function void shadow_delete(int bank, bit [7:0] bucket, bit [20:0] key, bit [8:0] buffer, bit [1:0] page);
+      foreach (dropped[i])
+        if (dropped[i].bank == bank && dropped[i].bucket == bucket && dropped[i].word[31:11] == key &&
+            dropped[i].shadow_present && dropped[i].shadow_word[10:0] == {buffer, page})
+          dropped[i].shadow_present = 1'b0;
+    endfunction
+
+    // Release requests and grants as the ports carry them
+    function void open_release(bit [8:0] buffer);
+      release_open = 1'b1;
+      release_open_buffer = buffer;
+    endfunction
+
+    function void close_release();
+      release_open = 1'b0;
     endfunction
 
     function void insert(bit [31:0] lpn, bit [8:0] buffer, bit [1:0] page);
@@ -343,6 +398,7 @@ package rru_ref_pkg;
       key = hash_key(h);
       word = {key, buffer, page};
       place = find(bank, bucket, key);
+      shadow_insert(bank, bucket, word);
 
       // Same key in the stash, overwritten in place
       if (place >= NUM_WAYS) begin
@@ -402,6 +458,7 @@ package rru_ref_pkg;
       bank = hash_bank(h);
       bucket = hash_bucket(h);
       place = find(bank, bucket, hash_key(h));
+      shadow_delete(bank, bucket, hash_key(h), buffer, page);
       if (place >= 0) begin
         word = word_at(bank, bucket, place);
         if (word[10:2] == buffer && word[1:0] == page) begin
