@@ -63,10 +63,10 @@
     "plusargs": [
       "+test=workload",
       "+test=order",
-      "+test=allones",
+      "+test=allones+delete_after_drop",
       "+test=stash",
       "+test=counts",
-      "+test=release",
+      "+test=release+release_fence+retain_rule",
       "+test=hotbank",
       "+test=credits",
       "+test=core_reset",
