@@ -9,6 +9,7 @@ include tools/flow.mk
 include tools/top.mk
 include scripts/checks.mk
 include scripts/flat.mk
+include scripts/gatesim.mk
 -include model/model.mk
 -include tb/bench.mk
 
