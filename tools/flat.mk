@@ -1,6 +1,6 @@
 # Flat timing sessions in laypnr, for scripts/flat.mk: the estimate of an unrouted top, one
-# session for each mode and corner, and the bad inputs of the sessions. Each session's time and
-# peak memory go to a .time file beside its log.
+# session for each mode and corner, the bad inputs of the sessions, and the readback of the bank's
+# port budgets. Each session's time and peak memory go to a .time file beside its log.
 
 FLAT_THREADS ?= 4
 
@@ -53,3 +53,16 @@ flat-fault-period: flat-sessions
 	cp $(FLAT_DIR)/func_*.* $(FLAT_DIR)/shift_FF.* $(FLAT_FAULTS)/period/
 	@$(call flat_expect_miss,python3 $(PROJECT_DIR)/scripts/flat_timing.py check $(FLAT_FAULTS)/period,\
 	  $(FLAT_FAULTS)/period/check.log,shift SS: setup WNS)
+
+# Readback of the bank's port budgets
+# $(1): output folder, $(2): the bank's constraints, with rru_bank.budgets.sdc beside them. One
+# session for each mode reads the routed bank's netlist with the slow libraries and writes the
+# constraints as read.
+budget_readback = set -a && . $(FLAT_DIR)/inputs.env && set +a && mkdir -p $(1) && \
+  for mode in func shift layout; do \
+    BUDGET_MODE=$$mode BUDGET_SDC=$(2) BUDGET_WRITTEN=$(1)/$$mode.sdc BUDGET_NETLIST=$$FLAT_BANK_NETLIST \
+    BUDGET_LIBS="$$FLAT_LIBS_SS" $(LAYPNR) -threads $(FLAT_THREADS) -exit $(PROJECT_DIR)/scripts/port_budgets.tcl \
+      > $(1)/$$mode.log 2>&1 || { tail -5 $(1)/$$mode.log; exit 1; }; \
+    python3 $(PROJECT_DIR)/scripts/port_budgets.py readback $(dir $(2))rru_bank.budgets.sdc $(2) $$mode \
+      $(1)/$$mode.sdc || exit 1; \
+  done
