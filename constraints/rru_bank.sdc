@@ -58,50 +58,67 @@ set_load 5 [all_outputs]
 
 # Port budgets
 # Every bank port is registered in the bank, and its other end is a register in the top's spine
-# column or in the neighbour bank across an 8 um channel. Each side gets 40% of the period:
-# the outside path (clock to Q, at most about 60 um of spine or channel wire and a repeater)
-# needs about 200 ps of the 470, and the inside path from the pin to its register crosses at
-# most half the bank in the remaining 600 ps after uncertainty and setup. These are starting
-# budgets, to be rebudgeted from flat timing of the assembly.
+# column, in the neighbour bank across an 8 um channel, or a top port. The budgets are set from
+# flat timing of the assembly by make port-budgets, for each mode and interface: the largest
+# outside delay of the eight placements plus a margin, and for -min the smallest less a margin,
+# within sign-off's port limits. Layout takes the functional budgets.
 source /opt/signoff/sdc.tcl
-set port_share 0.4
-set core_budget [expr {round($port_share * $core_period)}]
-set ring_budget [expr {round($port_share * $ring_period)}]
 set core_clock [at_mean_arrival clk]
 set ring_clock [at_mean_arrival ring_clk]
 
+# The flow and the views step read copies of this file from other folders, so the budgets are
+# looked for beside it, in the project's constraints folder and beside the flow's own SDC.
+set budget_folders [list [file dirname [info script]] constraints]
+foreach name {SDC_FILE CONSTRAINTS_SDC} {
+  if {[info exists ::env($name)]} {
+    lappend budget_folders [file dirname $::env($name)]
+  }
+}
+foreach folder $budget_folders {
+  if {[file exists [file join $folder rru_bank.budgets.sdc]]} {
+    source [file join $folder rru_bank.budgets.sdc]
+    break
+  }
+}
+if {![info exists port_budgets]} {
+  error "rru_bank.sdc: no rru_bank.budgets.sdc in [join $budget_folders {, }]"
+}
+set budgets [dict get $port_budgets [expr {$sdc_mode eq "shift" ? "shift" : "func"}]]
+
 proc bank_inputs {clock budget ports} {
-  set_input_delay {*}$clock -max $budget $ports
-  set_input_delay {*}$clock -min 0 $ports
+  lassign $budget max min
+  set_input_delay {*}$clock -max $max $ports
+  set_input_delay {*}$clock -min $min $ports
 }
 
 proc bank_outputs {clock budget ports} {
-  set_output_delay {*}$clock -max $budget $ports
-  set_output_delay {*}$clock -min 0 $ports
+  lassign $budget max min
+  set_output_delay {*}$clock -max $max $ports
+  set_output_delay {*}$clock -min $min $ports
 }
 
 # Lookup and result, spine edge
-bank_inputs $core_clock $core_budget [get_ports {lkup_valid lkup_bucket[*] lkup_key[*]}]
-bank_outputs $core_clock $core_budget [get_ports {rslt_kind[*] rslt_buf[*] rslt_page[*] rslt_slc[*]}]
+bank_inputs $core_clock [dict get $budgets lookup] [get_ports {lkup_valid lkup_bucket[*] lkup_key[*]}]
+bank_outputs $core_clock [dict get $budgets result] [get_ports {rslt_kind[*] rslt_buf[*] rslt_page[*] rslt_slc[*]}]
 
 # Update and count decrement, spine edge
-bank_inputs $core_clock $core_budget [get_ports {upd_valid upd_data[*] dec_valid dec_buf[*]}]
-bank_outputs $core_clock $core_budget [get_ports {upd_credit dec_credit}]
+bank_inputs $core_clock [dict get $budgets update] [get_ports {upd_valid upd_data[*] dec_valid dec_buf[*]}]
+bank_outputs $core_clock [dict get $budgets credit] [get_ports {upd_credit dec_credit}]
 
 # Status and core reset, spine edge
-bank_inputs $core_clock $core_budget [get_ports core_rst_n]
-bank_outputs $core_clock $core_budget [get_ports {cnt_high slot_req init_done}]
+bank_inputs $core_clock [dict get $budgets reset] [get_ports core_rst_n]
+bank_outputs $core_clock [dict get $budgets status] [get_ports {cnt_high slot_req init_done}]
 
 # Release chain, in on the east edge and out on the west edge
-bank_inputs $core_clock $core_budget [get_ports {chain_in_valid chain_in_buf[*]}]
-bank_outputs $core_clock $core_budget [get_ports {chain_out_valid chain_out_buf[*]}]
+bank_inputs $core_clock [dict get $budgets chain_in] [get_ports {chain_in_valid chain_in_buf[*]}]
+bank_outputs $core_clock [dict get $budgets chain_out] [get_ports {chain_out_valid chain_out_buf[*]}]
 
 # Configuration ring, in on the east edge and out on the west edge
-bank_inputs $ring_clock $ring_budget [get_ports {ring_in[*] ring_rst_n}]
-bank_outputs $ring_clock $ring_budget [get_ports {ring_out[*]}]
+bank_inputs $ring_clock [dict get $budgets ring_in] [get_ports {ring_in[*] ring_rst_n}]
+bank_outputs $ring_clock [dict get $budgets ring_out] [get_ports {ring_out[*]}]
 
 # Scan, spine edge: chain 0 runs on clk and chain 1 on ring_clk
-bank_inputs $core_clock $core_budget [get_ports {scan_en scan_in[0]}]
-bank_outputs $core_clock $core_budget [get_ports {scan_out[0]}]
-bank_inputs $ring_clock $ring_budget [get_ports {scan_in[1]}]
-bank_outputs $ring_clock $ring_budget [get_ports {scan_out[1]}]
+bank_inputs $core_clock [dict get $budgets scan_in] [get_ports {scan_en scan_in[0]}]
+bank_outputs $core_clock [dict get $budgets scan_out] [get_ports {scan_out[0]}]
+bank_inputs $ring_clock [dict get $budgets ring_scan_in] [get_ports {scan_in[1]}]
+bank_outputs $ring_clock [dict get $budgets ring_scan_out] [get_ports {scan_out[1]}]

@@ -8,13 +8,24 @@
 import os
 import shlex
 import shutil
+import subprocess
 import sys
 
 MODES = ("func", "shift")
 CORNERS = ("SS", "FF")
 SECTIONS = ("Inputs", "Slack", "Setup endpoints", "Hold endpoints", "Worst setup paths",
-            "Worst hold paths", "Boundary paths", "Every boundary path", "Worst boundary hold paths")
+            "Worst hold paths", "Boundary paths", "Placements", "Path groups", "Bank ports", "Worst group paths")
 FUNC_SECTIONS = ("Clock taps",)
+GROUPS = {
+    "inside_bank": "inside a bank",
+    "inside_spine": "inside the spine",
+    "spine_to_bank": "spine to bank",
+    "bank_to_spine": "bank to spine",
+    "chain": "bank to bank, release chain",
+    "ring": "bank to bank, ring",
+    "port": "port to register",
+}
+BANKS = tuple("u_bank_{}".format(index) for index in range(8))
 RESULTS = "flow/{0}/results/asap7/{0}/base"
 
 
@@ -96,6 +107,24 @@ def liberty(*lists):
     return " ".join(files)
 
 
+FLAT_FILES = ("constraints", "scripts/flat.mk", "scripts/flat_timing.py", "scripts/flat_timing.tcl",
+              "scripts/flat_timing.estimate.tcl", "scripts/tap_report.py", "scripts/tap_report.tcl",
+              "scripts/port_budgets.py", "scripts/port_budgets.tcl", "tools/flat.mk")
+
+
+def commit():
+    """The project's commit, marked where the constraints or the flat timing's own files differ from it."""
+    project = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+    def git(*arguments):
+        return subprocess.run(["git", "-C", project] + list(arguments), capture_output=True, text=True,
+                              check=True).stdout.strip()
+
+    head = git("rev-parse", "--short=12", "HEAD")
+    changed = git("status", "--porcelain", "--", *FLAT_FILES)
+    return head + (" with local changes" if changed else "")
+
+
 def inputs(build, flat):
     bank_env = read_env(os.path.join(build, "synth", "rru_bank", "flow.env"))
     top_env = read_env(os.path.join(build, "synth", "rru_top", "flow.env"))
@@ -132,6 +161,7 @@ def inputs(build, flat):
         "FLAT_TOP_DB": top[3],
         "FLAT_TOP_PARASITICS": top[5],
         "FLAT_SOURCES": "top: {}, bank: {}".format(top[4], bank[2]),
+        "FLAT_COMMIT": commit(),
         "FLAT_TOP_LEFS": " ".join(top_env.get(name, "") for name in ("TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS")),
         "FLAT_TOP_RC": top_env.get("LAYER_PARASITICS_FILE") or os.path.join(top_env["PLATFORM_DIR"], "setRC.tcl"),
         "FLAT_RC_RULES": os.path.join(top_env["PLATFORM_DIR"], "rcx_patterns.rules"),
@@ -168,6 +198,8 @@ def check(flat):
     misses = []
     rows = []
     crossings = []
+    groups = {}
+    placements = {}
     sources = []
 
     def miss(text):
@@ -196,6 +228,12 @@ def check(flat):
                 elif figure[0] == "boundary":
                     crossings.append((mode, corner, figure[1], figure[2], figure[3], float(figure[4]),
                                       figure[6], figure[7]))
+                elif figure[0] == "group":
+                    groups[(mode, corner, figure[1], figure[2])] = (float(figure[3]), figure[7], figure[8])
+                elif figure[0] == "placement":
+                    for direction, value in (("into", figure[3]), ("out of", figure[5])):
+                        placements[(mode, corner, figure[1], figure[2], direction)] = \
+                            None if value == "none" else float(value)
             for check_type in ("setup", "hold"):
                 if check_type not in slack:
                     miss("{}: no {} slack".format(session, check_type))
@@ -207,6 +245,25 @@ def check(flat):
                 else:
                     print("ok    {}: {} WNS {:.1f} ps".format(session, check_type, wns))
 
+            # Every group and every placement must be timed, in both checks
+            for group, title in GROUPS.items():
+                for check_type in ("setup", "hold"):
+                    path = groups.get((mode, corner, group, check_type))
+                    if path is None:
+                        miss("{}: no {} path in group '{}'".format(session, check_type, title))
+                    elif path[0] < 0:
+                        miss("{}: {} {:.1f} ps in group '{}' ({} -> {})".format(
+                            session, check_type, path[0], title, path[1], path[2]))
+            for bank in BANKS:
+                for check_type in ("setup", "hold"):
+                    for direction in ("into", "out of"):
+                        value = placements.get((mode, corner, bank, check_type, direction), None)
+                        if value is None:
+                            miss("{}: no {} path {} {}".format(session, check_type, direction, bank))
+                        elif value < 0:
+                            miss("{}: {} {:.1f} ps on a path {} {}".format(
+                                session, check_type, value, direction, bank))
+
     for mode, corner, source, sink, check_type, slack, start, stop in crossings:
         if slack < 0:
             miss("{} {}: {} {} to {} {:.1f} ps ({} -> {})".format(
@@ -216,6 +273,30 @@ def check(flat):
         summary.write("{:<6} {:<6} {:<6} {:>9} {:>11}\n".format("mode", "corner", "check", "WNS", "TNS"))
         for mode, corner, check_type, wns, tns in rows:
             summary.write("{:<6} {:<6} {:<6} {:>9.1f} {:>11.1f}\n".format(mode, corner, check_type, wns, tns))
+        summary.write("\nWorst slack by group (ps)\n")
+        summary.write("{:<28} {:<6} {:>8} {:>8} {:>8} {:>8}\n".format(
+            "group", "check", "func SS", "func FF", "shift SS", "shift FF"))
+        for group, title in GROUPS.items():
+            for check_type in ("setup", "hold"):
+                cells = []
+                for mode in MODES:
+                    for corner in CORNERS:
+                        path = groups.get((mode, corner, group, check_type))
+                        cells.append("{:.1f}".format(path[0]) if path else "none")
+                summary.write("{:<28} {:<6} {:>8} {:>8} {:>8} {:>8}\n".format(title, check_type, *cells))
+        summary.write("\nWorst slack by placement, into and out of each bank (ps)\n")
+        summary.write("{:<9} {:<6} {:>17} {:>17} {:>17} {:>17}\n".format(
+            "bank", "check", "func SS", "func FF", "shift SS", "shift FF"))
+        for bank in BANKS:
+            for check_type in ("setup", "hold"):
+                cells = []
+                for mode in MODES:
+                    for corner in CORNERS:
+                        pair = [placements.get((mode, corner, bank, check_type, direction))
+                                for direction in ("into", "out of")]
+                        cells.append(" / ".join("none" if value is None else "{:.1f}".format(value)
+                                                for value in pair))
+                summary.write("{:<9} {:<6} {:>17} {:>17} {:>17} {:>17}\n".format(bank, check_type, *cells))
         summary.write("\n")
         for text in misses:
             summary.write("MISS  " + text + "\n")

@@ -1,16 +1,17 @@
 #!/usr/bin/env python3
 """Hand-off report of the bank taps and the hold slack between taps, from the flat timing.
 
-    tap_report.py FLAT_DIR    writes FLAT_DIR/tap_report.rst and fails on any missed target
+    tap_report.py FLAT_DIR [SPEC]    writes FLAT_DIR/tap_report.rst and fails on any missed target
 """
 
 import os
+import re
 import sys
 
-# Clock budget for clk (Kilwinning-RRU specification, Clocking), in ps
-SPREAD_LIMIT = 25.0
-INSERTION_LIMIT = 595.0
-SKEW_LIMIT = 100.0
+# The clock budget is read from the specification's table, so that the report follows it
+SPEC = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "doc", "spec.rst")
+BUDGET_TABLE = ".. list-table:: Clock budget for ``clk``"
+BUDGET_ROWS = {"insertion delay": "insertion", "tap arrival spread": "spread", "skew": "skew"}
 
 MODES = ("func", "shift")
 CORNERS = ("SS", "FF")
@@ -28,12 +29,33 @@ def kind_of(source, sink):
     return None
 
 
+def clock_budget(spec):
+    """Limits in ps from the specification's clock budget table, or None where it can't be read."""
+    limits = {}
+    with open(spec) as lines:
+        text = lines.read()
+    at = text.find(BUDGET_TABLE)
+    if at < 0:
+        return None
+    body = []
+    for line in text[at:].splitlines()[1:]:
+        if line.strip() and not line.startswith(" "):
+            break
+        body.append(line)
+    rows = re.findall(r"^   \* - (.+)\n     - (.+)$", "\n".join(body), re.MULTILINE)
+    for figure, limit in rows:
+        found = re.match(r"([\d,.]+) ps$", limit.strip())
+        if figure.strip() in BUDGET_ROWS and found:
+            limits[BUDGET_ROWS[figure.strip()]] = float(found.group(1).replace(",", ""))
+    return limits if len(limits) == len(BUDGET_ROWS) else None
+
+
 def read_session(path):
     session = {"taps": {}, "registers": {}, "hold": {}}
     with open(path) as lines:
         for line in lines:
             figure = line.rstrip("\n").split("\t")
-            if figure[0] in ("top_clock", "top_parasitics", "sources"):
+            if figure[0] in ("top_clock", "top_parasitics", "sources", "commit"):
                 session[figure[0]] = figure[1]
             elif figure[0] == "tap":
                 session["taps"][figure[1]] = (float(figure[2]), float(figure[3]))
@@ -44,7 +66,7 @@ def read_session(path):
             elif figure[0] == "skew":
                 session["skew"] = (float(figure[1]), figure[2], figure[3])
             elif figure[0] == "boundary" and figure[3] == "hold":
-                session["hold"][(figure[1], figure[2])] = (float(figure[4]), figure[6], figure[7])
+                session["hold"][(figure[1], figure[2])] = (float(figure[4]), figure[6], figure[7], int(figure[5]))
     return session
 
 
@@ -64,12 +86,19 @@ def ps(value):
 
 
 def main(arguments):
-    if len(arguments) != 1:
+    if len(arguments) not in (1, 2):
         print(__doc__.strip(), file=sys.stderr)
         return 2
     flat = arguments[0]
+    spec = arguments[1] if len(arguments) == 2 else SPEC
     misses = []
     targets = []
+
+    limits = clock_budget(spec) if os.path.exists(spec) else None
+    if limits is None:
+        print("MISS  no clock budget for clk (insertion delay, tap arrival spread, skew) in {}".format(spec))
+        return 1
+    SPREAD_LIMIT, INSERTION_LIMIT, SKEW_LIMIT = limits["spread"], limits["insertion"], limits["skew"]
 
     def judge(name, limit, corner, value, passes, note=""):
         verdict = "ok" if passes else "MISS"
@@ -150,8 +179,9 @@ def main(arguments):
     first = next(iter(sessions.values()), {})
     lines = ["Clock taps and cross-tap hold", "=============================", ""]
     lines.append("The figures come from the flat timing of the top with its eight banks, at SS and at FF "
-                 "with 5% OCV, one corner a session. Parasitics: {}. ASAP7 has one set of extraction rules, "
-                 "so SS and FF read the same parasitics.".format(first.get("sources", "")))
+                 "with 5% OCV, one corner a session, at commit {}. Parasitics: {}. ASAP7 has one set of "
+                 "extraction rules, so SS and FF read the same parasitics. The limits are those of the "
+                 "specification's clock budget.".format(first.get("commit", "unknown"), first.get("sources", "")))
     lines.append("")
     if ideal:
         lines.append("These figures are not final. The top has no clock tree yet, so every spine register and "
@@ -197,9 +227,12 @@ def main(arguments):
             row = [source, sink, mode]
             for corner in CORNERS:
                 path = sessions.get((mode, corner), {}).get("hold", {}).get((source, sink))
-                row.append(ps(path[0]) if path else "")
+                row += [ps(path[0]), path[3]] if path else ["", ""]
             hold_rows.append(row)
-    lines += table("Hold slack between taps and the spine", ["From", "To", "Mode", "SS (ps)", "FF (ps)"], hold_rows)
+    lines += table("Hold slack between taps and the spine",
+                   ["From", "To", "Mode", "SS (ps)", "SS paths", "FF (ps)", "FF paths"], hold_rows,
+                   "The worst hold slack over every path between two places, and the number of endpoints "
+                   "that such paths reach.")
 
     with open(os.path.join(flat, "tap_report.rst"), "w") as report:
         report.write("\n".join(lines))
