@@ -20,6 +20,7 @@ module rru_tb;
   logic [8:0] rls_gnt_buf;
   logic [7:0] ring_out;
   logic [17:0] scan_out;
+  logic [7:0] ring_in = 8'd0;
 
   rru_top dut (
     .clk (ports.clk),
@@ -44,7 +45,7 @@ module rru_tb;
     .rls_req_buf (ports.rls_req_buf),
     .rls_gnt_valid (rls_gnt_valid),
     .rls_gnt_buf (rls_gnt_buf),
-    .ring_in (ports.ring_in),
+    .ring_in (ring_in),
     .ring_out (ring_out),
     .scan_en (ports.scan_en),
     .scan_in (ports.scan_in),
@@ -71,9 +72,14 @@ module rru_tb;
       bench.monitor(sampled);
   end
 
+  // The ring input is copied into a module variable after the class has written it. Verilator
+  // 5.046 did not re-evaluate two netlist gates that read only ring_in when the class wrote the
+  // interface, so the top's netlists served wrong ring headers.
   always @(negedge ports.ring_clk)
-    if (bench != null && !bench.finished)
+    if (bench != null && !bench.finished) begin
       bench.ring_drive();
+      ring_in = ports.ring_in;
+    end
 
   always @(posedge ports.ring_clk)
     if (bench != null && !bench.finished)
