@@ -8,12 +8,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
 # The straps run north-south on M5, the bank's top layer, where the top's M6 and M7 via stacks
-# land on them. A pitch of 5.376 um (112 M5 tracks) gives up 7% of M5 to supply and keeps
-# every M2 rail within 2.7 um of a via stack.
+# land on them. The top's drop analysis takes each bank's whole current in at the middle row of
+# these straps, so their count sets the current that each of the top's stacks carries there. At
+# a pitch of 5.376 um that was 2.7 mA a strap and 5.4% of drop at the top; a pitch of 2.688 um
+# (56 M5 tracks) halves it and gives up 12% of M5 to supply.
 define_pdn_grid -name core -voltage_domains CORE -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.376 -offset 1.2
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.688 -offset 1.2
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 

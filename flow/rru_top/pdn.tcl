@@ -19,23 +19,27 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
 
 # Straps
-# Each net has two M8 straps of 0.6 um every 12 um, 0.9 um apart, and the pattern is centred on
-# the middle of the spine, where the inner straps of the two nets leave a 3.6 um lane without via
-# stacks on M6 for both levels of the clock trunk. Over the banks every M5 pin is crossed about
-# eighteen times by each net. A strap of 0.6 um takes a full M5 to M8 stack whose M6 pad stays
-# under the kit's 0.64 um; under a 1.6 um strap the pad was 1.5 um tall. The next straps stand
-# 0.7 um inside the banks, clear of the pins on their spine edges. The M9 straps run north-south
-# at 21.6 um and are the block's supply pins. Offsets count from the core's edge, to a strap's
-# centre line.
-set core_bottom [[$block getCoreArea] yMin]
-set spine_middle [expr {double([[[bank_instance 0] getBBox] yMax] \
-  + [[[bank_instance 4] getBBox] yMin]) / 2}]
-set middle [expr {($spine_middle - $core_bottom) / $dbu}]
-foreach first {-3.0 -2.1} {
-  add_pdn_stripe -grid top -layer M8 -width 0.6 -spacing 4.5 -pitch 12.0 \
-    -offset [expr {fmod($middle + $first, 12.0)}]
-}
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 5.4
+# The drop analysis takes each bank's current in at the middle row of the bank's M5 pins, so a
+# VDD and a VSS strap of M8 run along the middle row of each bank row, 0.5 um apart as the rules
+# ask of wires this long, and the stacks under them take that current straight down. The pairs
+# repeat eleven times between the two middle rows (11.22 um), which crosses every bank's pins
+# about nine times a net, keeps the next pairs well inside the banks, clear of the pins on their
+# spine edges, and leaves the middle of the spine without stacks for the clock trunk. A strap of
+# 0.6 um takes a full M5 to M8 stack whose M6 pad stays under the kit's 0.64 um. The M9 straps
+# run north-south at 10.8 um and are the block's supply pins, which keeps the M8 runs between
+# them short. Offsets count from the core's edge, to a strap's centre line.
+set core_bottom [expr {double([[$block getCoreArea] yMin]) / $dbu}]
+set south [[bank_instance 0] getBBox]
+set north [[bank_instance 4] getBBox]
+set south_middle [expr {double([$south yMin] + [$south yMax]) / 2 / $dbu}]
+set north_middle [expr {double([$north yMin] + [$north yMax]) / 2 / $dbu}]
+set m8_width 0.6
+set m8_spacing 0.5
+set m8_pitch [expr {($north_middle - $south_middle) / 11}]
+set m8_first [expr {$south_middle - ($m8_width + $m8_spacing) / 2 - $core_bottom}]
+add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch \
+  -offset [expr {fmod($m8_first, $m8_pitch)}]
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 5.4
 
 # Connections
 # The M5 to M8 stacks pass M6 and M7, where pdngen would set the cuts 34 nm apart against the
