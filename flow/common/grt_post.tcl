@@ -9,10 +9,20 @@ estimate_parasitics -global_routing
 report_repair "global route"
 
 # Slew, capacitance and fanout
-global_route -start_incremental
-repair_design_helper
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+# At the top, the repair also buffers nets into and beside the banks against crosstalk, which no
+# limit asks for: about 2,900 buffers in the spine with no limit broken, for 15 ps of setup slack.
+# Where GRT_REPAIR_DESIGN is "misses", it runs only when the global routes break a limit.
+set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+  + [sta::max_fanout_violation_count]}]
+puts "slew, capacitance and fanout misses on the global routes: $limit_misses"
+if {[env_var_equals GRT_REPAIR_DESIGN misses] && $limit_misses == 0} {
+  puts "repair_design skipped"
+} else {
+  global_route -start_incremental
+  repair_design_helper
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+}
 
 # Setup and hold
 estimate_parasitics -global_routing

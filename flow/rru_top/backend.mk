@@ -20,6 +20,7 @@ export HOLD_SLACK_MARGIN = 10
 # Global route
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW_DIR)/grt_post.tcl
+export GRT_REPAIR_DESIGN = misses
 
 # Detailed route
 # Hold is checked once more on the extracted routes. The flow unsets HOLD_SLACK_MARGIN in this
