@@ -230,6 +230,7 @@ def derive(flat, sdc, limits_path, budgets_path, report_path):
                 least = min(hold, key=lambda row: row["outside"])
                 entry["hold"] = least
                 entry["derived_min"] = step_down(least["outside"] - HOLD_MARGIN)
+                entry["inside_min"] = max(row["inside"] for row in hold)
             else:
                 entry["derived_min"] = 0
 
@@ -330,19 +331,23 @@ def write_report(path, sets, budgets, ports, member, first):
                          entry["derived_max"], entry["max"],
                          ps(entry["inside_max"] - entry["max"]) if "inside_max" in entry else "",
                          ps(hold["outside"]) if hold else "none", hold["bank"] if hold else "",
-                         entry["derived_min"], entry["min"]])
+                         entry["derived_min"], entry["min"],
+                         ps(entry["min"] - entry["inside_min"]) if hold else ""])
         lines += table("Port sets, {}".format(mode),
-                       ["Set", "Dir", "Clock", "Out max", "Placement", "Derived", "-max", "Room",
-                        "Out min", "Placement", "Derived", "-min"], rows)
-    lines += ["Room is what the bank's own paths leave for setup beyond the -max budget, as the flat "
-              "timing measures them.", ""]
+                       ["Set", "Dir", "Clock", "Out max", "Placement", "Derived", "-max", "Setup room",
+                        "Out min", "Placement", "Derived", "-min", "Hold room"], rows)
+    lines += ["Setup room and hold room are what the bank's own paths leave beyond the -max and -min budgets, "
+              "as the flat timing measures them. There the bank's clock carries the derate of the top's tree "
+              "as well, which the bank's own timing does not see, so hold room reads some 10 to 40 ps lower "
+              "than the bank's own hold slack at the same -min. It shows where the bank's margin is thin, "
+              "and the bank's sign-off judges it.", ""]
 
     rows = []
-    for bus in sorted({bus_of(port) for port in member}, key=lambda bus: list(sets).index(
-            member[next(port for port in member if bus_of(port) == bus)])):
-        bits = [port for port in member if bus_of(port) == bus]
-        name = member[bits[0]]
-        row = [bus, name]
+    groups = sorted({(list(sets).index(name), bus_of(port), name) for port, name in member.items()})
+    for index, bus, name in groups:
+        bits = [port for port in member if bus_of(port) == bus and member[port] == name]
+        whole = len(bits) == len([port for port in member if bus_of(port) == bus])
+        row = [bus if whole else " ".join(sorted(bits)), name]
         for mode in MODES:
             entry = budgets[(mode, name)]
             row += [entry["max"], entry["min"]]
