@@ -143,42 +143,308 @@ uncertainty 8 ps.
 Bank port budgets
 ~~~~~~~~~~~~~~~~~
 
-Inside the block, every bank port is registered in the bank, and its other end
-is a register in the spine column above it or in the neighbour bank across a
-channel. The bank's constraints give each side of the boundary 40% of the
-period, with minimum delays of 0. The reasoning is in "Kilwinning-RRU
-specification, Ports".
+Inside the block every bank port is registered in the bank. Its other end is
+a register in the spine column above the bank, a register in the neighbour
+bank across a channel (release chain and ring), or a port of the block (scan).
+The bank's constraints give each interface its input or output delays for each
+mode, and ``make port-budgets`` sets them from flat timing of the assembly and
+writes them into ``constraints/rru_bank.budgets.sdc``, which the bank's
+constraints read. Layout takes the ``func`` budgets.
 
-.. list-table::
+For every pin of every bank, the flat timing takes the worst path through it
+and measures the outside part from the mean clock arrival at that bank's
+registers, which is what the bank's own delays count from. For an input this
+is the arrival at the first cell inside the bank, so the boundary wire counts
+outside. For an output it is the time from the required time at the last cell
+inside the bank to the capture edge. Of the eight placements at SS and FF, the
+largest outside delay gives ``-max`` and the smallest gives ``-min``:
+
+* ``-max`` is the largest outside delay plus 50 ps, rounded up to 5 ps,
+* ``-min`` is the smallest outside delay less 25 ps, rounded down to 5 ps.
+
+The setup margin is for the top's final layout. The specification lets the
+tap spread grow to 25 ps (it is 1.5 ps now), and we allow as much again for
+boundary wires and repeaters that are routed anew. The hold margin covers the
+same growth of the tap spread. Where the bank's sign-off configuration asks
+for more, its port limits are written instead: ``-max`` is at least 470 ps on
+``clk`` and 4,000 ps on ``ring_clk`` in ``func`` and 4,000 ps in ``shift``, and
+``-min`` is at most 0. The target fails when a budget and the bank's own path
+from the pin to its register (or from its register to the pin) do not fit in
+the period, and the smallest setup room left is 65.9 ps, at ``scan_out[0]`` in
+``func``. It also reads the bank's constraints back in each mode and checks
+that every port gets its budget.
+
+For example, the update pins of ``u_bank_4`` see 450.0 ps at SS: the spine
+registers' clock arrives about 20 ps after a bank's mean (410 to 418 ps against
+393 ps), and the rest is the register's clock to output (about 100 ps) and the
+buffers that carry the column's data to both of its banks (about 250 ps). This
+gives 500 ps, 30 ps over the starting budget of 470 ps. The outputs' ``-min``
+goes below 0 for the same reason. A spine register that captures late needs
+the bank's outputs to hold their value for up to 50 ps after the bank's mean
+clock arrival.
+
+.. list-table:: Bank port budgets in ``func`` and the flat slack over all
+   placements, both modes and both corners (ps)
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 20 14 8 8 12 10 14 10
 
-   * - Bank ports
-     - Clock
-     - Input delay (ps)
-     - Output delay (ps)
-   * - lookup and result, update and decrement, credits, ``cnt_high``,
-       ``slot_req``, ``init_done``, ``core_rst_n``
-     - ``clk``
+   * - Port
+     - Interface
+     - ``-max``
+     - ``-min``
+     - Worst placement, setup
+     - Setup slack
+     - Worst placement, hold
+     - Hold slack
+   * - ``lkup_valid``
+     - lookup
      - 470
+     - 0
+     - u_bank_1
+     - 675.8
+     - u_bank_5
+     - 96.8
+   * - ``lkup_bucket``
+     - lookup
      - 470
-   * - release chain (``chain_in_*``, ``chain_out_*``)
-     - ``clk``
+     - 0
+     - u_bank_0
+     - 637.4
+     - u_bank_1
+     - 79.9
+   * - ``lkup_key``
+     - lookup
      - 470
+     - 0
+     - u_bank_0
+     - 648.8
+     - u_bank_6
+     - 75.5
+   * - ``rslt_kind``
+     - result
      - 470
-   * - ``scan_en``, scan chain 0
-     - ``clk``
+     - -25
+     - u_bank_3
+     - 752.6
+     - u_bank_5
+     - 63.8
+   * - ``rslt_buf``
+     - result
      - 470
+     - -25
+     - u_bank_3
+     - 748.1
+     - u_bank_0
+     - 60.6
+   * - ``rslt_page``
+     - result
      - 470
-   * - ring, ``ring_rst_n``, scan chain 1
-     - ``ring_clk``
+     - -25
+     - u_bank_4
+     - 772.2
+     - u_bank_7
+     - 62.1
+   * - ``rslt_slc``
+     - result
+     - 470
+     - -25
+     - u_bank_1
+     - 592.7
+     - u_bank_6
+     - 65.1
+   * - ``upd_valid``
+     - update
+     - 500
+     - 0
+     - u_bank_7
+     - 721.3
+     - u_bank_5
+     - 87.2
+   * - ``upd_data``
+     - update
+     - 500
+     - 0
+     - u_bank_4
+     - 572.5
+     - u_bank_5
+     - 78.4
+   * - ``dec_valid``
+     - update
+     - 500
+     - 0
+     - u_bank_6
+     - 578.1
+     - u_bank_1
+     - 97.3
+   * - ``dec_buf``
+     - update
+     - 500
+     - 0
+     - u_bank_1
+     - 598.8
+     - u_bank_0
+     - 87.8
+   * - ``upd_credit``
+     - credit
+     - 470
+     - -15
+     - u_bank_1
+     - 573.4
+     - u_bank_5
+     - 61.9
+   * - ``dec_credit``
+     - credit
+     - 470
+     - -15
+     - u_bank_1
+     - 649.2
+     - u_bank_2
+     - 60.6
+   * - ``core_rst_n``
+     - reset
+     - 470
+     - 0
+     - u_bank_7
+     - 700.5
+     - u_bank_0
+     - 89.0
+   * - ``cnt_high``
+     - status
+     - 470
+     - -50
+     - u_bank_2
+     - 650.8
+     - u_bank_0
+     - 65.2
+   * - ``slot_req``
+     - status
+     - 470
+     - -50
+     - u_bank_3
+     - 706.4
+     - u_bank_0
+     - 65.0
+   * - ``init_done``
+     - status
+     - 470
+     - -50
+     - u_bank_4
+     - 487.3
+     - u_bank_0 (SS)
+     - 151.7
+   * - ``chain_in_valid``
+     - chain_in
+     - 540
+     - 0
+     - u_bank_4
+     - 693.5
+     - u_bank_5
+     - 91.6
+   * - ``chain_in_buf``
+     - chain_in
+     - 540
+     - 0
+     - u_bank_4
+     - 531.0
+     - u_bank_3
+     - 89.8
+   * - ``chain_out_valid``
+     - chain_out
+     - 470
+     - -35
+     - u_bank_0
+     - 693.5
+     - u_bank_7
+     - 67.4
+   * - ``chain_out_buf``
+     - chain_out
+     - 470
+     - -35
+     - u_bank_0
+     - 531.0
+     - u_bank_7 (SS)
+     - 73.8
+   * - ``ring_in``
+     - ring_in
      - 4,000
+     - 0
+     - u_bank_3
+     - 9,263.3
+     - u_bank_1
+     - 95.4
+   * - ``ring_rst_n``
+     - ring_in
      - 4,000
+     - 0
+     - u_bank_7
+     - 9,120.6
+     - u_bank_1
+     - 164.1
+   * - ``ring_out``
+     - ring_out
+     - 4,000
+     - 0
+     - u_bank_0
+     - 9,281.0
+     - u_bank_2
+     - 95.4
+   * - ``scan_en``
+     - scan_in
+     - 875
+     - 0
+     - no path
+     -
+     - no path
+     -
+   * - ``scan_in[0]``
+     - scan_in
+     - 875
+     - 0
+     - u_bank_4
+     - 211.3
+     - u_bank_2
+     - 53.7
+   * - ``scan_out[0]``
+     - scan_out
+     - 855
+     - 0
+     - u_bank_4
+     - 144.3
+     - u_bank_2
+     - 119.5
+   * - ``scan_in[1]``
+     - ring_scan_in
+     - 4,000
+     - 0
+     - u_bank_7
+     - 4,347.0
+     - u_bank_2
+     - 32.0
+   * - ``scan_out[1]``
+     - ring_scan_out
+     - 4,000
+     - 0
+     - u_bank_0
+     - 4,209.9
+     - u_bank_5
+     - 127.4
 
-In ``shift`` every bank port gets 4,000 ps. These are starting budgets. The
-bank was signed off against them, and they
-are to be set again from flat timing of the routed assembly, which must show
-that they hold in all eight places.
+The worst placement has the largest outside delay for setup and the smallest
+for hold, at SS for setup and at FF for hold unless marked. In ``shift``, every
+port but the scan ports gets 4,000 ps and the same ``-min`` as in ``func``, and
+the scan ports get 5,345 ps (``scan_en``, ``scan_in[0]``), 5,325 ps
+(``scan_out[0]``), 5,595 ps (``scan_in[1]``) and 5,625 ps (``scan_out[1]``).
+
+The scan ports connect straight to ports of the block, so their outside delay
+holds the block's own port budget of 530 ps in ``func`` and 5,000 ps in
+``shift``. That does not fit in the starting budgets of 470 and 4,000 ps, and
+the scan budgets are set above them. ``scan_en`` is held by case analysis in
+both modes, so no path passes it, and it takes the budget of ``scan_in[0]``.
+
+These figures come from the routed top with the flow's extraction and the
+signed-off bank with sign-off's extraction (run flat-2). The top's final layout
+will change them: ``make port-budgets`` sets them again in one command, and the
+bank must then be signed off against the budgets it writes.
 
 Flat timing and the tap report
 ------------------------------
