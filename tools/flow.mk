@@ -58,13 +58,17 @@ $(BUILD_DIR)/synth/%/synth.v: $(PROJECT_DIR)/tools/synth.tcl $(BUILD_DIR)/synth/
 	  $$VERILOG_FILES > $(@D)/ref/reference.log 2>&1 || { tail -20 $(@D)/ref/reference.log; exit 1; }
 
 # Layout through placement
-# The netlist and constraints enter the stock flow only when their content changed; -o keeps the
-# flow from rebuilding them, so a change removes 1_synth.odb and every later stage follows.
+# The netlist and constraints (with the port budgets) enter the stock flow only when their content
+# changed; -o keeps the flow from rebuilding them, so a change removes 1_synth.odb and every later
+# stage follows.
 define place_level
 mkdir -p $(call flow_results,$(1)) $(call flow_reports,$(1))
 . $(call synth_dir,$(1))/flow.env && cd $(call flow_results,$(1)) && \
-if ! cmp -s $(call synth_dir,$(1))/synth.v 1_2_yosys.v || ! cmp -s "$$SDC_FILE" 1_2_yosys.sdc; then \
-  cp $(call synth_dir,$(1))/synth.v 1_2_yosys.v && cp "$$SDC_FILE" 1_2_yosys.sdc && rm -f 1_synth.odb; fi
+budgets=$(PROJECT_DIR)/constraints/$(1).budgets.sdc; [ -f $$budgets ] || budgets=/dev/null; \
+if ! cmp -s $(call synth_dir,$(1))/synth.v 1_2_yosys.v || ! cmp -s "$$SDC_FILE" 1_2_yosys.sdc || \
+    ! cmp -s $$budgets 1_2_budgets.sdc; then \
+  cp $(call synth_dir,$(1))/synth.v 1_2_yosys.v && cp "$$SDC_FILE" 1_2_yosys.sdc && \
+  cp $$budgets 1_2_budgets.sdc && rm -f 1_synth.odb; fi
 $(call orfs,$(1)) -o $(call flow_results,$(1))/1_2_yosys.v -o $(call flow_results,$(1))/1_2_yosys.sdc place
 cd $(call flow_results,$(1)) && for stage in 3_3_place_gp 3_place; do \
   [ $$stage.def -nt $$stage.odb ] || STAGE=$$stage $(LAYPNR) -exit $(PROJECT_DIR)/flow/common/write_views.tcl \
