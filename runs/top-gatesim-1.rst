@@ -127,3 +127,15 @@ only, not from sign-off's random and all-ones starts, and the banks' netlists
 were not run in Verilator. The bench changed under these runs (the design
 file's run names gained ``+delete_after_drop`` and others between the sign-off
 rerun and the own check), and each result holds for the bench it ran with.
+
+Fix
+---
+
+The testbench now drives the top's ``ring_in`` from a module variable that it
+sets right after the bench's ring step on each falling edge of ``ring_clk``
+(commit 019a77b). With it, ``signoff run signoff/rru_top.toml --only gatesim``
+passes every run on both netlists from all four starts
+(``build/tb-ringfix/gatesim``), the RTL bench still passes its 12 runs, and the
+row ``rru_top:gatesim`` is gone from the pending list. The own check stays in
+``make check-faults`` and ``make signoff`` as a second view with the banks as
+netlists.
