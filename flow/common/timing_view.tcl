@@ -8,15 +8,22 @@ foreach lib $::env(VIEW_LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(VIEW_DB)
+set design [[ord::get_db_block] getName]
+if {[info exists ::env(VIEW_FILE)]} {
+  set lib_file $::env(VIEW_FILE)
+} else {
+  set lib_file $::env(VIEW_DIR)/${design}_$corner.lib
+}
 
 # Constraints without driving cells
 # OpenSTA's write_timing_model counts the input driver into every arc, the clock port's too, which
 # makes hold at the top look about 25 ps better than flat timing gives. Our layout tool wrote the
 # same views with and without these lines, and they are left out so that this does not matter.
-set sdc_in [open $::env(CONSTRAINTS_SDC)]
+set sdc_source [expr {[info exists ::env(VIEW_SDC)] ? $::env(VIEW_SDC) : $::env(CONSTRAINTS_SDC)}]
+set sdc_in [open $sdc_source]
 set sdc_lines [split [read $sdc_in] "\n"]
 close $sdc_in
-set sdc_copy $::env(VIEW_DIR)/rru_bank_view_$corner.sdc
+set sdc_copy $lib_file.sdc
 set sdc_out [open $sdc_copy w]
 puts $sdc_out [join [lsearch -all -inline -not -regexp $sdc_lines {^\s*set_driving_cell\s}] "\n"]
 close $sdc_out
@@ -25,10 +32,10 @@ read_sdc $sdc_copy
 file delete $sdc_copy
 set_propagated_clock [all_clocks]
 
-# The bank's 5% derates stay in. The model folds them into the setup and hold arcs of the inputs
-# (hold of lkup_valid at FF: 82.7 ps with them, 73.0 ps without), while its clock-to-output arcs
-# come out the same either way and are derated by the top as its own cells. Clock uncertainty
-# reaches only the model's minimum period (678 ps at FF).
+# The 5% derates stay in. The model folds them into the setup and hold arcs of the inputs (the
+# bank's hold of lkup_valid at FF: 82.7 ps with them, 73.0 ps without), while its clock-to-output
+# arcs come out the same either way and are derated by the level above as its own cells. Clock
+# uncertainty reaches only the model's minimum period (678 ps at FF in the bank).
 
 read_spef $::env(VIEW_SPEF)
-write_timing_model -library_name rru_bank_$corner -cell_name rru_bank $::env(VIEW_DIR)/rru_bank_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $lib_file
