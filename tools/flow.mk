@@ -160,9 +160,10 @@ bank-final-report: bank-final
 	$(call bank_stage_report,6_final.odb,6_final.spef)
 
 # Hand-off views of the bank
-# build/views/rru_bank/ gets the GDS, the LEF abstract, a Liberty view for each corner, each
-# written in a session with that corner alone, and the netlist, DEF, SPEF and constraints of the
-# finished layout. A view is written again only when the layout is newer.
+# build/views/rru_bank/ gets the GDS, the LEF abstract, a SPEF and a Liberty view for each corner,
+# each written in a session with that corner alone, the constraints of each mode, and the netlist,
+# DEF, SPEF and constraints of the finished layout. The recipe is in tools/views.mk, which writes
+# a view again only when the content of its inputs changes.
 BANK_VIEWS = $(BUILD_DIR)/views/rru_bank
 
 .PHONY: bank-gds bank-views
@@ -171,18 +172,7 @@ bank-gds: bank-final
 	[ $(BANK_VIEWS)/rru_bank.gds -nt $(call flow_results,rru_bank)/6_final.gds ] || \
 	  cp $(call flow_results,rru_bank)/6_final.gds $(BANK_VIEWS)/rru_bank.gds
 bank-views: bank-gds
-	. $(call synth_dir,rru_bank)/flow.env && cd $(call flow_results,rru_bank) && \
-	export VIEW_DB=6_final.odb VIEW_SPEF=6_final.spef VIEW_DIR=$(BANK_VIEWS) && \
-	if [ ! $(BANK_VIEWS)/rru_bank.lef -nt 6_final.odb ]; then \
-	  $(LAYPNR) -exit $(PROJECT_DIR)/flow/common/abstract_lef.tcl > $(BANK_VIEWS)/rru_bank_lef.log 2>&1 || exit 1; fi && \
-	for corner in SS TT FF; do \
-	  [ ! $(BANK_VIEWS)/rru_bank_$$corner.lib -nt 6_final.odb ] || continue; \
-	  case $$corner in SS) libs="$$SLOW_LIB_FILES";; TT) libs="$$TC_NLDM_LIB_FILES $$ADDITIONAL_LIBS";; FF) libs="$$FAST_LIB_FILES";; esac; \
-	  VIEW_CORNER=$$corner VIEW_LIB_FILES="$$libs" $(LAYPNR) -exit $(PROJECT_DIR)/flow/common/timing_view.tcl \
-	    > $(BANK_VIEWS)/rru_bank_$$corner.log 2>&1 || exit 1; \
-	done && \
-	cp 6_final.v $(BANK_VIEWS)/rru_bank.v && cp 6_final.def $(BANK_VIEWS)/rru_bank.def && \
-	cp 6_final.spef $(BANK_VIEWS)/rru_bank.spef && cp $$CONSTRAINTS_SDC $(BANK_VIEWS)/rru_bank.sdc
+	$(call write_bank_views,$(call flow_results,rru_bank),$(BANK_VIEWS))
 	ls $(BANK_VIEWS)
 
 # Picture of the routed bank
