@@ -7,6 +7,7 @@ SIGNOFF_OUT := build/signoff-ci
 
 include tools/flow.mk
 include tools/top.mk
+include tools/views.mk
 include scripts/checks.mk
 include scripts/flat.mk
 include scripts/gatesim.mk
@@ -36,7 +37,7 @@ early-top: top-synth bank-views
 # Bank layout through global placement, and the project's own checks on it
 .PHONY: place-checks own-checks
 place-checks: bank-check bank-equiv bank-floorplan-check
-own-checks: check-scan check-xprop check-slvt-bank check-faults
+own-checks: check-scan check-xprop check-slvt-bank check-faults check-views-bank check-views-fault
 
 # Continuous integration
 .PHONY: test
@@ -48,9 +49,8 @@ test: function place-checks own-checks early
 # sign-off run at a time, since each takes most of the machine's memory at the top.
 SIGNOFF_CHECKS = check-scan check-scan-top check-xprop check-xprop-netlist check-slvt check-hold-cells \
   check-channels flat-timing tap-report
-.PHONY: signoff views
-views: bank-views top-gds
-signoff: views
+.PHONY: signoff
+signoff: bank-views top-gds views
 	status=0; \
 	$(SIGNOFF) run signoff/rru_bank.toml --out build/signoff/rru_bank || status=1; \
 	$(SIGNOFF) run signoff/rru_top.toml --out build/signoff/rru_top || status=1; \
