@@ -2,109 +2,110 @@ Kilwinning-RRU integration notes
 ================================
 
 Kilwinning-RRU is delivered as one hard block, ``rru_top``, with eight
-hardened banks (``rru_bank``) inside it. With the signed-off bank of 107.41 x
-107.46 um the block is 461.65 x 237.06 um in ASAP7, as derived in
-"Kilwinning-RRU specification, Die size". It runs on ``clk`` at 850 MHz and on
-``ring_clk`` at 100 MHz. The lookup ports are on the west edge, the staging
-manager's ports on the east edge, and the clocks, resets, configuration ring
-and scan ports at the center of the south edge. The ports and their behavior
-are specified in "Kilwinning-RRU interface", and the design in
-"Kilwinning-RRU specification".
+hardened banks (``rru_bank``, instances ``u_bank_0`` to ``u_bank_7``) inside
+it. With the signed-off bank of 107.41 x 107.46 um the block is 461.65 x
+237.06 um in ASAP7, as derived in "Kilwinning-RRU specification, Die size". It
+runs on ``clk`` at 850 MHz and on ``ring_clk`` at 100 MHz. The lookup ports
+are on the west edge, the staging manager's ports on the east edge, and the
+clocks, resets, configuration ring and scan ports at the middle of the south
+edge. The ports and their behavior are specified in "Kilwinning-RRU
+interface", and the design in "Kilwinning-RRU specification".
 
-Hand-off views
---------------
+Pins
+----
 
-``make bank-views`` builds the bank's views from the RTL and collects them in
-``build/views/rru_bank/``. Each view is written again only when the finished
-layout is newer. ``make bank-gds`` stops after the GDS.
+Coordinates count from the lower left corner of the block. West and east pins
+lie in the band of the spine between the two bank rows, so that their wires
+reach the port registers without crossing a bank. The south pins stand in
+front of the channel between banks 1 and 2, through which their wires rise to
+the spine.
 
-.. list-table:: Views of ``rru_bank``
+.. list-table:: Pins of ``rru_top``
    :header-rows: 1
-   :widths: 14 30 56
+   :widths: 10 44 14 10 22
 
-   * - View
-     - File
-     - Contents
-   * - GDS
-     - ``rru_bank.gds``
-     - the finished layout, with every pin shape drawn on the metal of its
-       layer
-   * - LEF
-     - ``rru_bank.lef``
-     - abstract used by the top, supply pins on M5
-   * - Liberty
-     - ``rru_bank_SS.lib``, ``rru_bank_TT.lib``, ``rru_bank_FF.lib``
-     - timing model at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V,
-       0 C)
-   * - netlist
-     - ``rru_bank.v``
-     - final, with scan
-   * - DEF
-     - ``rru_bank.def``
-     - final placement and routing
-   * - SPEF
-     - ``rru_bank.spef``
-     - extraction of the finished layout
-   * - SDC
-     - ``rru_bank.sdc``
-     - the bank's constraints, ``func`` and ``shift`` in one file, chosen by
-       the ``SIGNOFF_MODE`` variable
+   * - Edge
+     - Ports
+     - Layers
+     - Pins
+     - Span (um)
+   * - west
+     - ``lkup_req_*``, ``lkup_rsp_*``
+     - M4, M6
+     - 101
+     - y 110.5 to 126.4
+   * - east
+     - ``upd_*``, ``rdc_*``, ``rls_req_*``, ``rls_gnt_*``
+     - M4, M6
+     - 117
+     - y 110.5 to 126.4
+   * - south
+     - ``clk``
+     - M7
+     - 1
+     - x 230.72 to 230.88
+   * - south
+     - ``ring_clk``, ``rst_n``, ``ring_rst_n``, ``ring_in``, ``ring_out``,
+       ``scan_en``, ``scan_in``, ``scan_out``
+     - M5
+     - 56
+     - x 226.9 to 234.7
+   * - over the die
+     - ``VDD``, ``VSS``
+     - M9
+     - straps
+     - full height
 
-Each Liberty view is written in a session with only its corner loaded. With
-several corners loaded, the fast view would get the slow clock-to-output and
-hide hold misses at the chip level. The views keep the bank's 5% derates,
-which the model folds into the setup and hold arcs of the inputs (the hold of
-``lkup_valid`` at FF is 82.7 ps with them and 73.0 ps without). The
-clock-to-output arcs carry no derate, so the top derates them as its own cells.
-The model leaves out exceptions given with ``-to`` or ``-through``. In the bank
-these are the bounds on the clock crossings, which no port path passes, so the
-views lose nothing by it. The SRAM and regfile arcs inside the bank rest on
-typical-only views, so every figure that passes through them is an estimate.
+The ``clk`` pin is 0.16 um wide, the width of the trunk behind it, because the
+kit allows only the widths of its table on M7. The spans are those of the
+current layout's LEF abstract, which the views check holds to the edges and
+layers above.
 
-``make views`` builds the bank's views and then the top through routing to
-its GDS, merged with the bank's (``make top-gds``). The top's GDS and DEF stay
-in the top flow's results folder. Its LEF, Liberty, netlist and SPEF are not
-collected as hand-off views yet. The first routed top is recorded in run
-top-route-1. The layout targets are listed in the tools notes ("Tools, Make
-targets"), and the SDC sources of both levels and both modes are in
-``constraints/``.
+Clocks
+------
 
-Clocks and resets
------------------
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 30 38
 
-* ``clk`` is the 850 MHz core clock. Inside the block it reaches its registers
-  through an H-tree with at most 595 ps of insertion delay.
-* ``ring_clk`` runs at 100 MHz and has no phase relation to ``clk``. It must
-  run whenever a core reset is released, because the clear after the reset
-  waits for the hash seed to cross from the ring, and no port becomes ready
-  before that.
-* In ``shift`` both clocks run at 100 MHz with ``scan_en`` high, and both reset
-  ports must be held deasserted.
-* ``rst_n`` and ``ring_rst_n`` are active low. They can be asserted at any
-  time, without reference to a clock, and their release is synchronized
-  inside the block. A core reset takes effect at the first ``clk`` edge after
-  its assertion, and a transfer offered at that edge is lost. Each reset
-  reaches the banks' logic through registers, at the fourth ``clk`` edge or
-  the third ``ring_clk`` edge after the assertion, so each clock must run for
-  at least four edges after its reset is asserted.
-* After a core reset every ready output stays low for at least 256 cycles
-  while the banks clear their memories. In the RTL the four readies rise
-  exactly 265 ``clk`` edges after the release, which the ``core_reset``
-  testbench run checks.
+   * - Clock
+     - Pin
+     - Period
+     - Inside the block
+   * - ``clk``
+     - south, M7
+     - 1,176 ps (850 MHz), 10 ns in ``shift``
+     - H-tree to four column taps, then the banks' own trees and the spine's
+       local trees
+   * - ``ring_clk``
+     - south, M5
+     - 10 ns (100 MHz), asynchronous to ``clk``
+     - an ordinary tree to the ring and scan flops of the top and the banks
 
-A core reset alone clears every entry, descriptor and count, and the ring
-keeps its registers. The host read pipeline must be drained before it, and the
-staging manager must send its state again after it, because counts and
-entries do not survive. A read complete that still arrives for a read from
-before the reset is dropped and sets the bank's ``dec_zero`` bit, which the
-ring reads. A ring reset alone leaves the core running with the seed it last
-copied.
+``clk`` rises on M7 in the channel between banks 1 and 2 to the middle of the
+spine, 118 um up, and splits on M6 into an H-tree: west and east to the half
+points (115 um each way), then to the four column points above the bank pairs
+(58 um each way). Each column point is a tap that drives the clock pins of the
+two banks of its column, at the middle of their spine edges 8 um to the north
+and south, and the local tree of the spine registers in that column. The
+spine's local trees are balanced against the banks' insertion as their Liberty
+views give it.
+
+In the final layout of run top-route-2 the clock arrived at the eight bank
+taps within 138.9 to 140.4 ps at SS (83.3 to 84.2 ps at FF), a spread of
+1.5 ps against the limit of 25 ps. The insertion from the ``clk`` pin to any
+register of either level was 450.2 ps at SS and 248.9 ps at FF (limit 595 ps),
+and the skew across both levels 32.3 ps and 19.2 ps (limit 100 ps). The bank
+registers are 247.0 to 277.7 ps after their tap at SS, and the spine registers
+409.9 to 417.9 ps after the pin. The top's Liberty views carry the insertion
+as the clock tree delay of ``clk``.
 
 Port budgets
 ------------
 
-Budgets count from the mean clock arrival at the port registers. Every port is
-registered at its edge and has no path to an output. The chip must drive each
+Budgets count from the mean clock arrival at the port registers. Every
+functional port is registered at its edge and has no path to an output. The
+scan ports run straight to the ends of the chains. The chip must drive each
 input with at least the strength of ``BUFx2_ASAP7_75t_R`` and load each output
 with no more than 5 fF, or the budgets change.
 
@@ -138,7 +139,10 @@ with no more than 5 fF, or the budgets change.
      - 530 in ``func``, 5,000 in ``shift``
 
 Minimum input delay is 0 on every port. Setup uncertainty is 35 ps and hold
-uncertainty 8 ps.
+uncertainty 8 ps. In ``func``, ``rst_n`` and ``ring_rst_n`` carry no input
+delay. Each is bounded to one period of its own clock and has no hold check.
+In the SDC views each budget names its reference register
+(``-reference_pin``), the one whose clock arrival lies nearest the mean.
 
 Bank port budgets
 ~~~~~~~~~~~~~~~~~
@@ -446,32 +450,300 @@ signed-off bank with sign-off's extraction (run flat-2). The top's final layout
 will change them: ``make port-budgets`` sets them again in one command, and the
 bank must then be signed off against the budgets it writes.
 
+Resets
+------
+
+``rst_n`` (core) and ``ring_rst_n`` (ring) are active low. They can be
+asserted at any time, without reference to a clock, and each is released
+through a reset synchronizer on its own clock. A core reset takes effect at
+the first ``clk`` edge after its assertion, and a transfer offered at that edge
+is lost. Each reset reaches the banks' logic through registers, at the fourth
+``clk`` edge or the third ``ring_clk`` edge after the assertion, so each clock
+must run for at least four edges after its reset is asserted.
+
+At power-up we expect this order:
+
+#. Assert both resets with both clocks running, for at least four edges of
+   each.
+#. Release ``ring_rst_n`` and write the hash seed over the ring. The core
+   copies the seed only during the clear after a core reset, so a seed written
+   later takes effect at the next core reset.
+#. Release ``rst_n``. The banks clear their memories, and every ready output
+   stays low for at least 256 cycles. In the RTL the four readies rise exactly
+   265 ``clk`` edges after the release with ``ring_clk`` at 100 MHz, which the
+   ``core_reset`` testbench run checks. ``ring_clk`` must run until then,
+   because the clear waits for the seed to cross from the ring.
+
+A core reset alone clears every entry, descriptor and count, and the ring
+keeps its registers. The host read pipeline must be drained before it, and the
+staging manager must send its state again after it, because counts and entries
+do not survive. A read complete that still arrives for a read from before the
+reset is dropped and sets the bank's ``dec_zero`` bit. A ring reset alone
+leaves the core running with the seed it last copied. In ``shift`` both reset
+ports must be held deasserted.
+
+Configuration ring
+------------------
+
+The ring is a chain of 8-bit registers on ``ring_clk``, entered at ``ring_in``
+and left at ``ring_out``. It runs from the top's node through banks 3, 2, 1
+and 0, then banks 4, 5, 6 and 7, to the top's output register. A byte on
+``ring_in`` at edge k appears on ``ring_out`` after edge k+9. A command is
+three bytes (header, address, data), and the header's hop count names the
+node: 0 for the top, 1 to 4 for banks 3, 2, 1 and 0, and 5 to 8 for banks 4
+to 7. The byte formats are in "Kilwinning-RRU interface, Configuration ring".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 46 14 16
+
+   * - Node
+     - Address
+     - Register
+     - Access
+     - Reset value
+   * - top
+     - 0 to 3
+     - hash seed, bytes 0 (bits 7:0) to 3 (bits 31:24)
+     - read, write
+     - 0
+   * - top
+     - 4
+     - status: bit 0 ``bad_op``
+     - read
+     - 0
+   * - bank
+     - 0
+     - status: bit 0 ``stash_full``, bit 1 ``dec_zero``
+     - read
+     - 0
+   * - bank
+     - 1
+     - delete-miss counter
+     - read
+     - 0
+   * - bank
+     - 2
+     - stash entries in use
+     - read
+     - 0
+
+The status bits and counters live on ``clk``, are cleared only by a core reset
+and reach their ring copies within about 40 ring cycles.
+
+Scan chains
+-----------
+
+There are 18 chains, stitched by location during layout. No chain mixes the
+two clocks, and the reset synchronizer flops are on none. The scan flop has
+only an inverting output, so a chain with an odd number of flops ends in an
+inverter, and every chain passes its data from ``scan_in`` to ``scan_out``
+unchanged. Shift runs at 100 MHz on both clocks with ``scan_en`` high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 38 26
+
+   * - Chain
+     - Clock
+     - Flops
+     - Length
+   * - 2b (0, 2, ... 14)
+     - ``clk``
+     - core flops of bank b (``u_bank_b`` chain 0)
+     - 4,165
+   * - 2b+1 (1, 3, ... 15)
+     - ``ring_clk``
+     - ring flops of bank b (``u_bank_b`` chain 1)
+     - 48
+   * - 16
+     - ``clk``
+     - core flops of the top
+     - 1,390
+   * - 17
+     - ``ring_clk``
+     - ring flops of the top
+     - 110
+
+The lengths are those of the stitching reports of the layouts that the views
+come from: the bank of run bank-route-3 and the top of run top-route-2 (the
+top's were the same in run top-place-1). A full load therefore takes 4,165
+shifts, 41.7 us at 100 MHz. ``make check-scan`` shifts a pattern through every
+chain of the placed bank and reports where it comes out, and ``make
+check-scan-top`` does the same for the placed top with the bank's netlist.
+
+Power
+-----
+
+The block's supply pins are the M9 straps of the top, 1.6 um wide, VDD and VSS
+alternating across the die and running over its full height. The LEF abstract
+gives their positions, and its ``VDD`` and ``VSS`` pins also show the ends of
+the top's M1, M2 and M8 rails at the die edge, which are not meant for
+connection. The straps drop to the top's M8 straps and through M5 to M8 via
+stacks to the banks' M5 supply pins.
+
+The static IR drop limit of 3% of the supply per rail is measured from the M9
+straps and spent inside the block. Any drop in the chip's grid up to the
+straps comes on top of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 40 24
+
+   * - Level
+     - Share
+     - Static drop
+     - Run
+   * - banks
+     - 1.5%
+     - 0.80% (5.6 mV)
+     - bank-signoff-1
+   * - top
+     - 1.5%
+     - 5.36% on VDD, 5.73% on VSS, open
+     - top-route-2
+
+The top's drop is the sign-off figure of the final layout of run top-route-2,
+and it does not meet its share yet. The signed-off bank draws 37.8 mW on the
+activity of the sustained workload, and the whole block 308.6 mW (run
+top-route-2). Both rest on the typical-only views of the 40 SRAMs, which are
+taken at 108 mW in all, so they are estimates.
+
+Keep-outs and routing layers
+----------------------------
+
+The top routes its signals on M2 to M7, and on M6 and M7 over the banks, which
+route on M1 to M5. The top's supply uses M1 and M2 rails and M5 stripes in
+the spine and the channels, and M8 and M9 straps over the whole die. The LEF
+abstract therefore blocks M1 to M9 over the whole block, and only the pins
+stay open. The chip cannot route across the block on any metal layer, and it
+reaches the signal pins from outside the edges.
+
+Hand-off views
+--------------
+
+``make views`` writes every view from each level's final layout and then
+checks them. Where a level has no final layout in ``build/flow/`` yet, it lays
+that level out first, so the target works from a clean checkout. A layout
+that is there is taken as it stands. After a change to the RTL or to the
+layout scripts, ``make bank-final`` or ``make top-gds`` lays the levels out
+again, and ``make views`` then follows. A view is written again only when the
+content of its inputs changes (the layout's database, the cell libraries, the
+constraints and the script that writes it), and a view that comes out the same
+keeps its file and date. On a built tree ``make views`` takes about two
+minutes, most of it in the checks. The top's views are in
+``build/views/rru_top/``.
+
+.. list-table:: Views of ``rru_top`` in ``build/views/rru_top/``
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - View
+     - File
+     - Contents
+   * - GDS
+     - ``rru_top.gds``
+     - the finished layout with the eight banks merged
+   * - LEF
+     - ``rru_top.lef``
+     - abstract with the signal pins on their edges, M9 supply pins, and every
+       layer blocked over the die
+   * - Liberty
+     - ``rru_top_SS.lib``, ``rru_top_TT.lib``, ``rru_top_FF.lib``
+     - timing model at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V,
+       0 C), the banks by their own views of the same corner
+   * - netlist
+     - ``rru_top.v``
+     - final, with scan, the banks as instances of ``rru_bank``
+   * - SPEF
+     - ``rru_top_SS.spef``, ``rru_top_TT.spef``, ``rru_top_FF.spef``
+     - extraction of the top's own nets at each corner
+   * - SDC
+     - ``rru_top.func.sdc``, ``rru_top.shift.sdc``
+     - the constraints of each mode as the timer reads them
+
+``build/views/rru_bank/`` holds the same views of the bank (``rru_bank.gds``,
+``rru_bank.lef`` with M5 supply pins, ``rru_bank_{SS,TT,FF}.lib``,
+``rru_bank.v``, ``rru_bank_{SS,TT,FF}.spef``, ``rru_bank.func.sdc`` and
+``rru_bank.shift.sdc``), and besides them the flow's own DEF, SPEF and
+constraints (``rru_bank.def``, ``rru_bank.spef``, ``rru_bank.sdc``), which
+sign-off, the tap report and flat timing read. ``make bank-views`` builds the
+bank's alone. For flat timing of the assembly, read the top's netlist with the
+bank's, and each bank's SPEF with ``read_spef -path u_bank_<b>``.
+
+Each Liberty view is written in a session with only its corner loaded. With
+several corners loaded, the fast view would get the slow clock-to-output and
+hide hold misses at the chip level. The views are written from the layout's
+constraints without their driving cells, keep the 5% derates, which the model
+folds into the setup and hold arcs of the inputs, and leave the derates out of
+the clock-to-output arcs, so the chip derates those as its own cells. The model
+leaves out exceptions given with ``-to`` or ``-through``, which in both levels
+are the bounds on the clock crossings. Only ``scan_en`` has paths across them,
+into the ``ring_clk`` flops, so the views give it arcs against ``ring_clk``
+that no mode times, since ``scan_en`` is held constant in each. The bank's
+Liberty views are written from the flow's own extraction, the top's from its
+SPEF view of the same corner.
+
+Each SPEF view is extracted in a session of its own, with the cell libraries
+of its corner, as the flow's final report extracts. The kit's extraction rules
+hold a single model, which the flow uses for every corner, so the three files
+carry the same resistance and capacitance and differ at most in how a few nets
+are split into nodes. The SDC views are read in each mode from the committed
+constraints, with the clocks propagated, and written out whole. They need
+neither the sign-off helper that the source constraints call nor a clock tree
+of their own.
+
+The checks run in OpenSTA, one step a session, and any miss fails the target:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - View
+     - Passes when
+   * - LEF
+     - every port of the netlist has a pin on its planned edge and layer (the
+       tables above for the top, the spine edge on M5 and the chain and ring
+       pins on M4 for the bank), no other signal pin is there, and ``VDD`` and
+       ``VSS`` have shapes on the supply layer
+   * - Liberty
+     - each corner's view reads alone, has every port of the netlist in its
+       direction, and has arcs from its clock at every port that the ``func``
+       SDC times against that clock (inputs that the netlist leaves unread,
+       ``upd_data[77:75]``, aside); and every output's clock to output at FF,
+       timed from the view's own clock tree, is below the same output's at SS
+   * - netlist and SPEF
+     - the netlist links with the corner's libraries, each SPEF reads, and it
+       leaves no driver unannotated that the flow's own SPEF annotates
+   * - SDC
+     - each mode reads on the netlist, defines both clocks, and gives every port
+       other than the clocks a delay or a bound from the port
+   * - top against bank
+     - the top was laid out with the bank's present LEF and Liberty views
+
+``make check-views-fault`` runs the Liberty checks on two bad FF views of the
+bank, which must fail: one cut off halfway, which does not read, and the SS
+view under the FF library's name, whose clock to output is not below SS's. The
+GDS views are copies of the flow's merged GDS and are checked only for being
+there. Their DRC and LVS are sign-off's.
+
 Flat timing and the tap report
 ------------------------------
 
 ``make flat-timing`` times the top with its eight banks in one session per
 mode (``func``, ``shift``) and corner (SS, FF), from each level's netlist and
-parasitics. A level's netlist and SPEF are taken only as a pair written by one
-run, and sign-off's extraction is preferred when a finished sign-off run is
-newer than the flow's final layout. A top that is not routed yet is timed
-with estimated parasitics. The banks' SRAMs and regfiles get the 10% derates
-of the bank's own constraints, since their views are typical only. Besides
-slack and the worst paths, each report lists every path through a bank port,
-which is what the bank port budgets are set from. The check fails on a missing
-input or report section, on negative slack, or on a missed clock target.
+parasitics, and fails on a missing input or report section, on negative slack
+or on a missed clock target. Each report lists every path through a bank port,
+which is what the bank port budgets are set from. ``make tap-report`` reads the
+same sessions and gives the arrival at each bank's clock tap, the insertion and
+skew across both levels, and the hold slack between taps and between the taps
+and the spine. ``make flat-faults`` runs both on bad inputs, which must fail.
 
-``make tap-report`` reads the same sessions and gives the arrival at each
-bank's clock tap, the insertion and skew across both levels, and the hold
-slack between taps and between the taps and the spine. It holds them to a tap
-spread of 25 ps, an insertion of 595 ps and a skew of 100 ps. ``make
-top-taps`` gives the same clock figures at SS and FF on the routed top with
-the routed banks, without the flat sessions. On the first routed top it read a spread of 1.4 ps, an insertion of 452.8 ps and
-a skew of 42.0 ps at SS (run top-route-1).
-
-``make flat-faults`` runs both on bad inputs, which must fail: the bank's
-parasitics missing, bank 5 removed from the top's netlist, the shift clocks
-at 1 GHz, a report without its boundary section and one tap moved 40 ps late.
-No flat timing or tap report of the routed assembly is recorded yet.
+Run flat-2 timed the routed top with the signed-off banks. Every placement
+met setup and hold in both modes, with +110.7 ps of setup at SS and +10.6 ps of
+hold at FF in ``func``, and the tap report read a spread of 1.5 ps, an
+insertion of 448.2 ps and a skew of 32.4 ps at SS. The top will be laid out
+again, so these figures are not final.
 
 Staging manager and host read pipeline
 --------------------------------------
@@ -500,77 +772,24 @@ never complete waits indefinitely.
 
 ``lkup_req_ready`` falls during the clear, while any read reference count is
 at 240 or more, and for single cycles when a bank needs time for its updates.
-In these cases the rate of one lookup per cycle is not kept. With every lookup
-sent to one bank the testbench measured 0.8412 lookups per cycle (run
-bank-signoff-1). An accepted lookup always returns after 12 cycles.
+In these cases the rate of one lookup per cycle is not kept. An accepted
+lookup always returns after 12 cycles.
 
-Scan chains
------------
+What was not checked
+--------------------
 
-There are 18 chains, stitched by location during layout. No chain mixes the
-two clocks, and the reset synchronizer flops are not on any chain. The scan
-flop has only an inverting output, so a chain with an odd number of flops ends
-in an inverter, and every chain passes its data from ``scan_in`` to
-``scan_out`` unchanged.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 14 38 30
-
-   * - Chain
-     - Clock
-     - Flops
-     - Length
-   * - 2b (0, 2, ... 14)
-     - ``clk``
-     - core flops of bank b (``u_bank_b`` chain 0)
-     - 3,239 in the 32-entry bank (run bank-place-1)
-   * - 2b+1 (1, 3, ... 15)
-     - ``ring_clk``
-     - ring flops of bank b (``u_bank_b`` chain 1)
-     - 48 in the 32-entry bank (run bank-place-1)
-   * - 16
-     - ``clk``
-     - core flops of the top
-     - 1,390 (run top-place-1)
-   * - 17
-     - ``ring_clk``
-     - ring flops of the top
-     - 110 (run top-place-1)
-
-The chain lengths of the signed-off 48-entry bank are not recorded yet.
-``make check-scan`` shifts a pattern through every chain of the bank at
-100 MHz and reports where it comes out, and ``make check-scan-top`` does the
-same for the top with the bank's netlist.
-
-Power
------
-
-The block's supply pins are the M9 straps of the top, which drop to the banks
-through M6 and M7 via stacks. The static IR drop limit of 3% of the supply per
-rail is measured from those pins and spent inside the block, 1.5% in the top
-and 1.5% in the banks. Any drop in the chip's grid up to the pins comes on top
-of it. The 40 SRAMs are taken at 108 mW in all. The signed-off bank draws
-37.8 mW on the activity of the sustained workload, with a static drop of
-0.80% (runs bank-route-3 and bank-signoff-1), both estimates because of the
-typical-only SRAM views. The top's power and drop are not known yet.
-
-Status
-------
-
-The bank is signed off. Run bank-signoff-1 gave SIGNOFF PASS with 27 checks
-passed, +110.9 ps of setup slack and +10.6 ps of hold slack, on the layout of
-run bank-route-3. Its DRC ran on 36 of the die's 121 windows of 10 um, as the
-sign-off command does for a die of this size.
-
-The top is routed to GDS, with +136.5 ps of setup slack at SS and +12.1 ps of
-hold slack at FF in the flow's own report (run top-route-1). No sign-off check
-has run on it. The block as a whole is not signed off. The following are open:
-
-* the top's sign-off, and its LEF, Liberty, netlist and SPEF as hand-off
-  views,
-* flat timing of the routed assembly and the tap report,
-* the bank port budgets, to be set again from flat timing,
-* the top's static IR drop and power,
-* the chain lengths of the 48-entry bank, and a scan shift run on the final
-  netlists of both levels.
+* The block is not signed off. In the top's whole sign-off run on the final
+  layout of run top-route-2 the static drop above stayed open, with the
+  gate-level ring runs and the record. The bank is signed off (run
+  bank-signoff-1).
+* The view checks judge the form of each view and its agreement with the
+  netlist, the pin plan and the other corners. They do not judge the timing
+  in the Liberty views against flat timing of the assembly, nor the SPEF views
+  against sign-off's extraction.
+* The obstructions of the LEF abstracts are as the layout tool writes them and
+  are not checked against the layout.
+* No scan shift on the final netlists of the views is on record. ``make
+  check-scan`` and ``make check-scan-top`` take the placed netlists unless
+  another stage is named.
+* Every timing, power and IR figure on a path through an SRAM or regfile rests
+  on their typical-only views and is an estimate.

@@ -93,6 +93,25 @@ Other targets:
 `build/` can be a link to a cache folder. Every result is rebuilt from the
 committed files.
 
+## Hand-off views
+
+`make views` writes the views of both levels from their final layouts and
+checks them, as `doc/integration.rst` describes. Paths are under
+`build/views/`.
+
+| View | Top (`rru_top/`) | Bank (`rru_bank/`) |
+|---|---|---|
+| GDS | `rru_top.gds`, banks merged | `rru_bank.gds` |
+| LEF abstract | `rru_top.lef` | `rru_bank.lef` |
+| Liberty, SS, TT, FF | `rru_top_SS.lib`, `rru_top_TT.lib`, `rru_top_FF.lib` | `rru_bank_SS.lib`, `rru_bank_TT.lib`, `rru_bank_FF.lib` |
+| final netlist | `rru_top.v` | `rru_bank.v` |
+| SPEF, SS, TT, FF | `rru_top_SS.spef`, `rru_top_TT.spef`, `rru_top_FF.spef` | `rru_bank_SS.spef`, `rru_bank_TT.spef`, `rru_bank_FF.spef` |
+| SDC, `func` and `shift` | `rru_top.func.sdc`, `rru_top.shift.sdc` | `rru_bank.func.sdc`, `rru_bank.shift.sdc` |
+
+The bank's folder also keeps the flow's `rru_bank.def`, `rru_bank.spef` and
+`rru_bank.sdc`, which sign-off and flat timing read. The logs and checks of
+each level are in its `logs/` folder.
+
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off:
