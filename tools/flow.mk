@@ -90,6 +90,17 @@ for mode in func shift; do \
 done
 endef
 
+# The same check on one database in one mode, in the current folder, with the level's constraints
+# for that mode unless a file is given
+# $(1): design, $(2): database, $(3): mode, $(4): constraints (optional)
+check_place = . $(call synth_dir,$(1))/flow.env && \
+  sdc=$(or $(strip $(4)),$(PROJECT_DIR)/constraints/$(1).$(3).sdc); [ -f $$sdc ] || sdc=$$SDC_FILE; \
+  SIGNOFF_MODE=$(3) SDC_FILE=$$sdc CHECK_DB=$(2) $(LAYPNR) -exit $(PROJECT_DIR)/flow/common/check_place.tcl
+
+# A bad copy of a placed database, made by tests/cases/place_fault.tcl
+# $(1): fault, $(2): pin, $(3): database read, $(4): database written
+place_fault = FAULT=$(1) FAULT_PIN=$(2) FAULT_IN=$(3) FAULT_OUT=$(4) $(LAYPNR) -exit $(PROJECT_DIR)/tests/cases/place_fault.tcl
+
 # Equivalence of the placed netlist with the RTL
 # eqcheck refuses links and inputs in its own folder, so it runs in the real build folder with
 # its inputs one level down. Scan is held off by scan_en = 0.
