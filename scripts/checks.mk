@@ -49,7 +49,8 @@ CASE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.l
   asap7sc7p5t_28_R_1x_220121a.lef fakeram_256x128.lef)
 
 .PHONY: check-faults check-slvt-fault check-hold-cells-fault check-channels-fault
-check-faults: check-scan-faults check-xprop-fault check-slvt-fault check-hold-cells-fault check-channels-fault
+check-faults: check-scan-faults check-xprop-fault check-slvt-fault check-hold-cells-fault check-channels-fault \
+  check-place-fault-bank
 	@echo "Every check failed on its bad input"
 
 check-slvt-fault:
@@ -64,5 +65,36 @@ check-hold-cells-fault:
 check-channels-fault:
 	@$(call expect_miss,tclsh $(PROJECT_DIR)/scripts/check_channels.tcl $(CHECK_CASES)/top_wide.def \
 	  $(CHECK_CASES)/rru_bank_outline.lef,$(CHECKS_DIR)/faults/channels.log)
+
+# Placed-design check on bad layouts and constraints
+# Each case must fail on the named check. CI places the bank but not the top, so the top's cases
+# run in sign-off on copies of the placed top.
+PLACE_FAULTS = $(CHECKS_DIR)/faults/place
+TOP_PLACE_DB = $(call flow_results,rru_top)/3_place.odb
+
+# $(1): case folder, $(2): the check's command, $(3): the check that must fail
+expect_failed_check = cd $(1) && if ( $(2) ) > check.log 2>&1; then grep "^Check" check.log; echo "passed a bad input"; exit 1; fi; \
+  grep "^Check failed: $(3)" check.log || { grep "^Check\|rror" check.log; echo "failed without a miss on $(3)"; exit 1; }
+
+# $(1): case folder, $(2): fault, $(3): pin, $(4): database
+make_place_fault = rm -rf $(1) && mkdir -p $(1) && cd $(1) && \
+  { $(call place_fault,$(2),$(3),$(4),fault.odb) > fault.log 2>&1 || { cat fault.log; exit 1; }; } && grep "^Fault" fault.log
+
+.PHONY: check-place-fault-bank check-place-faults-top
+check-place-fault-bank: bank-place
+	@$(call make_place_fault,$(PLACE_FAULTS)/bank_pin_edge,pin_edge,lkup_valid,$(call flow_results,rru_bank)/3_place.odb)
+	@$(call expect_failed_check,$(PLACE_FAULTS)/bank_pin_edge,$(call check_place,rru_bank,fault.odb,func),pin sides)
+
+check-place-faults-top: $(BUILD_DIR)/synth/rru_top/flow.env
+	@$(call make_place_fault,$(PLACE_FAULTS)/north_r0,north_r0,,$(TOP_PLACE_DB))
+	@$(call expect_failed_check,$(PLACE_FAULTS)/north_r0,$(call check_place,rru_top,fault.odb,func),bank u_bank_4 placement)
+	@$(call make_place_fault,$(PLACE_FAULTS)/pin_edge,pin_edge,scan_en,$(TOP_PLACE_DB))
+	@$(call expect_failed_check,$(PLACE_FAULTS)/pin_edge,$(call check_place,rru_top,fault.odb,func),pin sides)
+	@rm -rf $(PLACE_FAULTS)/reset_unbounded && mkdir -p $(PLACE_FAULTS)/reset_unbounded/constraints
+	@cp $(PROJECT_DIR)/constraints/rru_top.func.sdc $(PLACE_FAULTS)/reset_unbounded/constraints/
+	@patch -s -p1 -d $(PLACE_FAULTS)/reset_unbounded < $(CHECK_CASES)/reset_unbounded.patch
+	@$(call expect_failed_check,$(PLACE_FAULTS)/reset_unbounded,$(call check_place,rru_top,$(TOP_PLACE_DB),func,\
+	  $(PLACE_FAULTS)/reset_unbounded/constraints/rru_top.func.sdc),unconstrained endpoints)
+	@echo "The placed-design check failed on each bad top"
 
 include $(PROJECT_DIR)/tools/checks.mk
