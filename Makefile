@@ -48,7 +48,7 @@ test: function place-checks own-checks early
 # Runs every step even when an earlier one fails, and fails at the end if any did. Only one whole
 # sign-off run at a time, since each takes most of the machine's memory at the top.
 SIGNOFF_CHECKS = check-scan check-scan-top check-xprop check-xprop-netlist check-slvt check-hold-cells \
-  check-channels flat-timing tap-report top-check check-place-faults-top
+  check-channels flat-timing tap-report top-check check-place-faults-top check-gatesim-top
 .PHONY: signoff
 signoff: bank-views top-gds views
 	status=0; \
