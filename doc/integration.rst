@@ -630,8 +630,8 @@ layout scripts, ``make bank-final`` or ``make top-gds`` lays the levels out
 again, and ``make views`` then follows. A view is written again only when the
 content of its inputs changes (the layout's database, the cell libraries, the
 constraints and the script that writes it), and a view that comes out the same
-keeps its file and date. On a built tree ``make views`` takes about two
-minutes, most of it in the checks. The top's views are in
+keeps its file and date. On a built tree with every view current, ``make
+views`` took 76 s, nearly all of it in the checks. The top's views are in
 ``build/views/rru_top/``.
 
 .. list-table:: Views of ``rru_top`` in ``build/views/rru_top/``
