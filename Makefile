@@ -46,13 +46,14 @@ test: function place-checks own-checks early
 
 # Sign-off of every level
 # Runs every step even when an earlier one fails, and fails at the end if any did. Only one whole
-# sign-off run at a time, since each takes most of the machine's memory at the top.
+# sign-off run at a time, since each takes most of the machine's memory at the top. After a change
+# that moves the main figures, SIGNOFF_RECORD=--record writes them to runs/signoff.csv.
 SIGNOFF_CHECKS = check-scan check-scan-top check-xprop check-xprop-netlist check-slvt check-hold-cells \
   check-channels flat-timing tap-report top-check check-place-faults-top check-gatesim-top
 .PHONY: signoff
 signoff: bank-views top-gds views
 	status=0; \
-	$(SIGNOFF) run signoff/rru_bank.toml --out build/signoff/rru_bank || status=1; \
-	$(SIGNOFF) run signoff/rru_top.toml --out build/signoff/rru_top || status=1; \
+	$(SIGNOFF) run signoff/rru_bank.toml --out build/signoff/rru_bank $(SIGNOFF_RECORD) || status=1; \
+	$(SIGNOFF) run signoff/rru_top.toml --out build/signoff/rru_top $(SIGNOFF_RECORD) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
