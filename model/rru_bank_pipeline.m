@@ -42,7 +42,7 @@ type
   side_op_t: enum { NoSide, Insert, Delete, Wordline, Decrement, Release };
   phase_t: enum { Idle, Read, Planned };
   focus_t: enum { Buckets, Counts, HotCounts };
-  check_phase_t: enum { NoCheck, NeedDescriptor, NeedCount, Counting };
+  check_phase_t: enum { NoCheck, NeedDescriptor, MarkWait, NeedCount, Counting };
 
   entry_t: record
     valid: boolean;
@@ -99,6 +99,7 @@ type
     expect_found: found_t;
     expect_kind: kind_t;
     drop_pending: boolean;
+    dropped_found: found_t;
   end;
 
   lane_t: record
@@ -150,9 +151,11 @@ var
   decrements: array [0..DECREMENT_DEPTH - 1] of buf_t;
   decrement_count: 0..DECREMENT_DEPTH;
 
-  -- release check
+  -- release check; release_lead marks the cycle after a release, in which a
+  -- state update accepted before it can still reach the bank
   check_phase: check_phase_t;
   check_buf: buf_t;
+  release_lead: boolean;
 
   -- outputs the top reacts to in the next cycle
   count_high: boolean;
@@ -424,12 +427,42 @@ end;
 
 -- The compare cannot tell that a queued insert will find its bucket and the
 -- stash full, so it forwards the insert, and the queued updates of the same
--- key after it, anyway. A lookup of such a key is not checked.
+-- key after it, anyway. While such an insert is queued, a lookup of its key
+-- may return either the reference entry or the entry that the reference would
+-- hold had the insert been stored, with the later queued updates of the key
+-- applied on top.
 function drop_pending(lpn: lpn_t): boolean;
 begin
   return exists i: 0..UPDATE_DEPTH - 1 do
     i < update_count & updates[i].lpn = lpn & updates[i].dropped
   end;
+end;
+
+function dropped_view(lpn: lpn_t): found_t;
+var
+  found: found_t;
+  started: boolean;
+begin
+  undefine found;
+  found.valid := false;
+  started := false;
+  for i: 0..UPDATE_DEPTH - 1 do
+    if i < update_count then
+      if updates[i].lpn = lpn & (started | updates[i].dropped) then
+        started := true;
+        if updates[i].op = Insert then
+          found.valid := true;
+          found.buf := updates[i].buf;
+        elsif found.valid then
+          if found.buf = updates[i].buf then
+            found.valid := false;
+            undefine found.buf;
+          end;
+        end;
+      end;
+    end;
+  end;
+  return found;
 end;
 
 function kind_of(found: found_t; state: state_t): kind_t;
@@ -486,7 +519,10 @@ end;
 
 -- What the top and the staging manager may send in this cycle. A release
 -- may come before the mark of its buffer, because the token can outrun the
--- update path, but no buffer under release is set retained again.
+-- update path. The token reaches the first bank two edges ahead of an update
+-- accepted in its own cycle, so a state update accepted one cycle before the
+-- release enters the bank one cycle after the token. Apart from that one,
+-- no buffer under release is set retained.
 function side_allowed(side: side_t): boolean;
 begin
   switch side.op
@@ -494,7 +530,8 @@ begin
     return update_ready();
   case Wordline:
     return update_ready()
-      & !(side.state = Retained & check_phase != NoCheck & check_buf = side.buf);
+      & !(side.state = Retained & check_phase != NoCheck & check_buf = side.buf
+          & !release_lead);
   case Decrement:
     return decrement_count < DECREMENT_DEPTH & reads[side.buf] > 0;
   case Release:
@@ -585,6 +622,7 @@ begin
 
   check_phase := NoCheck;
   undefine check_buf;
+  release_lead := false;
 
   count_high := false;
   slot_request := false;
@@ -636,10 +674,13 @@ var
   progress_update: boolean;
   progress_decrement: boolean;
   progress_check: boolean;
+  as_dropped: boolean;
+  dropped_kind: kind_t;
 begin
   progress_update := false;
   progress_decrement := false;
   progress_check := false;
+  release_lead := false;
 
   -- Count compute stage
   clear_count_op(next_write);
@@ -668,7 +709,8 @@ begin
       end;
     end;
 
-    if at_compute.check then
+    -- a count read from before a restart is dropped
+    if at_compute.check & check_phase = Counting then
       if next_write.value[check_buf] = 0 then
         -- grant
         assert reads[check_buf] = 0 "grant while a read is outstanding";
@@ -685,6 +727,8 @@ begin
         check_phase := NeedDescriptor;
       end;
       progress_check := true;
+    end;
+    if at_compute.check then
       next_write.check := false;
       if !count_op_touches(next_write, 0) & !count_op_touches(next_write, 1) then
         clear_count_op(next_write);
@@ -695,7 +739,18 @@ begin
   -- Kind stage: result check and count op
   clear_count_op(next_compute);
   if at_kind.valid then
-    if !at_kind.drop_pending then
+    as_dropped := false;
+    if at_kind.drop_pending then
+      as_dropped := same_found(at_kind.found, at_kind.dropped_found)
+        & !same_found(at_kind.found, at_kind.expect_found);
+    end;
+    if as_dropped then
+      dropped_kind := Miss;
+      if at_kind.dropped_found.valid then
+        dropped_kind := kind_of(at_kind.dropped_found, reference_state[at_kind.dropped_found.buf]);
+      end;
+      assert at_kind.kind = dropped_kind "lookup sees the wrong descriptor state";
+    else
       assert same_found(at_kind.found, at_kind.expect_found)
         "lookup does not see exactly the earlier updates";
       assert at_kind.kind = at_kind.expect_kind "lookup sees the wrong descriptor state";
@@ -792,15 +847,21 @@ begin
     if lane_written[check_buf] then
       undefine state;
     end;
-    if state != Retained then
+    if state = Retained then
+      check_phase := MarkWait;
+    else
       check_phase := NeedCount;
     end;
     progress_check := true;
   end;
 
-  -- Descriptor write, held while the word is read
+  -- Descriptor write, held while the word is read. A state update of the
+  -- buffer under check starts the check again as it enters the write buffer.
   if pending_write.valid then
     write_buffer[pending_write.buf] := pending_write;
+    if check_phase != NoCheck & check_buf = pending_write.buf then
+      check_phase := NeedDescriptor;
+    end;
   end;
   for lane: buf_t do
     if lane_written[lane] then
@@ -819,6 +880,9 @@ begin
     next_lookup.valid := true;
     if focus = Buckets then
       next_lookup.drop_pending := drop_pending(look);
+      if next_lookup.drop_pending then
+        next_lookup.dropped_found := dropped_view(look);
+      end;
       next_lookup.found := view(look);
       next_lookup.expect_found := find(reference, look);
     else
@@ -882,6 +946,7 @@ begin
   case Release:
     check_phase := NeedDescriptor;
     check_buf := side.buf;
+    release_lead := true;
   end;
 
   -- Stage registers

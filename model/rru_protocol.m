@@ -26,6 +26,7 @@ type
   kind_t: enum { Miss, RetainedSlot };
   op_t: enum { Insert, Delete, Wordline };
   focus_t: enum { ReleaseOrder, Counts };
+  check_t: enum { CheckDescriptor, MarkWait, CheckCount, CountRead };
 
   entry_t: record
     valid: boolean;
@@ -62,6 +63,13 @@ type
     buf: buf_t;
   end;
 
+  -- reads_before: the reads in flight when the check read the descriptor,
+  -- whose increments the count read must see
+  check_state_t: record
+    step: check_t;
+    reads_before: 0..LOOKUP_LIMIT;
+  end;
+
   bank_state_t: record
     input: array [0..INPUT_DEPTH - 1] of bundle_t;
     input_count: 0..INPUT_DEPTH;
@@ -78,6 +86,7 @@ type
     reads: array [0..LOOKUP_LIMIT - 1] of read_t;
     read_count: 0..LOOKUP_LIMIT;
     token: token_t;
+    check: check_state_t;
     wait: 0..WAIT_LIMIT;
   end;
 
@@ -184,10 +193,11 @@ begin
     | (bank[b].input_count > 0 & !bank[b].input[bank[b].input_count - 1].has_update);
 end;
 
-function increment_pending(b: bank_t; buf: buf_t): boolean;
+function increment_pending(b: bank_t; buf: buf_t; first: 0..LOOKUP_LIMIT): boolean;
 begin
   return exists i: 0..LOOKUP_LIMIT - 1 do
-    i < bank[b].read_count
+    i < first
+    & i < bank[b].read_count
     & bank[b].reads[i].increment
     & bank[b].reads[i].result.entry.buf = buf
   end;
@@ -202,11 +212,13 @@ begin
   end;
 end;
 
+-- A check waiting for the mark or for its pass needs no slot.
 function work_waiting(b: bank_t): boolean;
 begin
   return bank[b].update_count > 0
     | bank[b].decrement_count > 0
-    | bank[b].token.valid;
+    | (bank[b].token.valid
+       & (bank[b].check.step = CheckDescriptor | bank[b].check.step = CheckCount));
 end;
 
 function lookup_stall(): boolean;
@@ -217,8 +229,9 @@ begin
   end;
 end;
 
--- A bank takes the token only after the updates accepted before the
--- release, which the token can otherwise outrun.
+-- The token can outrun the updates accepted before the release, so a check
+-- may read the descriptor before they arrive. In the unit it cannot pass
+-- before they arrive, because the check takes longer than their lead.
 function release_fenced(b: bank_t): boolean;
 begin
   return exists i: 0..INPUT_DEPTH - 1 do
@@ -259,6 +272,8 @@ begin
     bank[b].read_count := 0;
     bank[b].token.valid := false;
     undefine bank[b].token.buf;
+    bank[b].check.step := CheckDescriptor;
+    undefine bank[b].check.reads_before;
     bank[b].wait := 0;
 
     update_credit[b] := UPDATE_DEPTH;
@@ -473,6 +488,12 @@ ruleset b: bank_t do
     if input.has_update then
       if input.update.op = Wordline then
         bank[b].descriptor[input.update.buf] := input.update.state;
+
+        -- a state update of the buffer starts the check again
+        if bank[b].token.valid & bank[b].token.buf = input.update.buf then
+          bank[b].check.step := CheckDescriptor;
+          undefine bank[b].check.reads_before;
+        end;
       else
         if bank[b].update_count = UPDATE_DEPTH then
           error "update queue overflow";
@@ -526,6 +547,11 @@ begin
   end;
   bank[b].read_count := bank[b].read_count - 1;
   undefine bank[b].reads[bank[b].read_count];
+  if bank[b].token.valid & bank[b].check.step = CheckCount then
+    if bank[b].check.reads_before > 0 then
+      bank[b].check.reads_before := bank[b].check.reads_before - 1;
+    end;
+  end;
   order_count := order_count - 1;
   undefine order[order_count];
 
@@ -586,29 +612,53 @@ ruleset b: bank_t do
       error "second release token in a bank";
     end;
     bank[b].token := chain[b];
+    bank[b].check.step := CheckDescriptor;
+    undefine bank[b].check.reads_before;
     chain[b].valid := false;
     undefine chain[b].buf;
   end;
 
-  -- A failing check still uses the slot, so it resets the wait.
-  rule "release check"
-    bank[b].token.valid & !release_fenced(b)
+  -- Each read uses a slot, so it resets the wait. A retained descriptor
+  -- leaves the check waiting for a state update of its buffer.
+  rule "release check reads the descriptor"
+    bank[b].token.valid & bank[b].check.step = CheckDescriptor
+  ==>
+  begin
+    if bank[b].descriptor[bank[b].token.buf] = Retained then
+      bank[b].check.step := MarkWait;
+    else
+      bank[b].check.step := CheckCount;
+      bank[b].check.reads_before := bank[b].read_count;
+    end;
+    bank[b].wait := 0;
+  end;
+
+  rule "release check reads the count"
+    bank[b].token.valid & bank[b].check.step = CheckCount
   ==>
   var
     buf: buf_t;
   begin
     buf := bank[b].token.buf;
-    if bank[b].descriptor[buf] != Retained
-       & !increment_pending(b, buf)
+    if !increment_pending(b, buf, bank[b].check.reads_before)
        & bank[b].count[buf] = 0 then
-      if chain[b + 1].valid then
-        error "release token already on the next link";
-      end;
-      chain[b + 1] := bank[b].token;
-      bank[b].token.valid := false;
-      undefine bank[b].token.buf;
+      bank[b].check.step := CountRead;
+      undefine bank[b].check.reads_before;
     end;
     bank[b].wait := 0;
+  end;
+
+  rule "release check passes"
+    bank[b].token.valid & bank[b].check.step = CountRead & !release_fenced(b)
+  ==>
+  begin
+    if chain[b + 1].valid then
+      error "release token already on the next link";
+    end;
+    chain[b + 1] := bank[b].token;
+    bank[b].token.valid := false;
+    undefine bank[b].token.buf;
+    bank[b].check.step := CheckDescriptor;
   end;
 end;
 
