@@ -24,7 +24,18 @@ cycle.
 A bank queues inserts and deletes and forwards them to lookups. It writes
 wordline states into its descriptor replica when they arrive, and it keeps a
 count for each buffer. The increment of a retained hit lands before the
-result goes to the host. Read completes go through a decrement queue that the
+result goes to the host.
+
+The release check takes three steps, as in the bank. It reads the
+descriptor, then reads the count, and then passes the token on. A retained
+descriptor makes it wait for a state update of its buffer, and a count that
+is not zero makes it read the count again. The count read sees the increments
+of the lookups that read the descriptor before the check did. A state update
+of the buffer that reaches the bank during the check starts it again from the
+descriptor read. The token can reach a bank ahead of state updates accepted
+before the release, so the descriptor read may come before them. The pass
+cannot, because in the unit the check takes longer than their lead (see
+`Findings`_), and the model holds the pass until they have arrived. Read completes go through a decrement queue that the
 top keeps for the bank. Queued updates, decrements and release checks need a
 free slot. A bank that has taken two lookups while such work waits makes the
 top stop accepting lookups until the work has had its slot. A message that the
@@ -111,12 +122,20 @@ An insert or delete is applied one at a time. Its whole bucket is read in a
 free SRAM cycle, and the changed way and the stash are written in a later free
 cycle. It stays in the queue, and is forwarded, until that write. A descriptor
 write that meets a read of its word waits in the write buffer. A waiting
-decrement rides along with an increment to the same word. A release check
-reads the descriptor in a free descriptor cycle and the count in a later free
-count cycle. It passes if the descriptor is not retained and the count is
-zero, and otherwise starts again. A regfile read in the cycle that writes the
-same lane returns an undefined value, and the model stops if such a value is
-ever used.
+decrement rides along with an increment to the same word. A regfile read in
+the cycle that writes the same lane returns an undefined value, and the model
+stops if such a value is ever used.
+
+A release check reads the descriptor in a free descriptor cycle and the count
+in a later free count cycle. It passes if the descriptor is not retained and
+the count is zero. With a retained descriptor it waits for a state update of
+its buffer, and with a count above zero it reads the descriptor again. A state
+update of the buffer starts the check again as it enters the write buffer,
+and a count read still in flight is then dropped. The release may arrive in
+the cycle before a state update that was accepted ahead of it, which can set
+the buffer retained. That is the lead of the token over the updates at bank 3,
+where the token is in the input register at edge r+1 for a release accepted at
+edge r, and an update accepted at r-1 at edge r+2.
 
 .. list-table:: Scale of the pipeline model
    :header-rows: 1
@@ -187,7 +206,9 @@ Both models check the following properties in every reachable state.
        the bank input
      - a lookup's entry and kind equal those of a reference table and
        descriptor updated at acceptance, and every count written equals a
-       reference count
+       reference count. While a dropped insert of its key is queued, a lookup
+       may instead return the reference entry with that insert stored and the
+       later queued updates of the key applied, as the interface allows
    * - order
      - inserts and deletes apply in acceptance order, and the same-cycle rule
        holds by construction
@@ -212,7 +233,8 @@ Size and run time
 
 These figures come from ``make model`` on the 15-core build machine with four
 verifier threads, while other jobs ran on it. The liveness property takes most
-of each run.
+of each run. The counts for each start state come from copies of the models
+with the other start states removed, and they add up to the totals.
 
 .. list-table::
    :header-rows: 1
@@ -223,35 +245,40 @@ of each run.
      - Run time
    * - message model
      - release order
-     - 1,297,471
+     - 2,247,141
      -
    * -
      - counts
-     - 6,069,356
+     - 9,391,012
      -
    * -
      - both
-     - 7,366,827
-     - 166 s
+     - 11,638,153
+     - 254 s
    * - pipeline model
      - bucket side
      - 2,109,732
      -
    * -
      - count side
-     - 1,209,044
+     - 1,519,816
      -
    * -
      - hot count side
-     - 56,028
+     - 48,216
      -
    * -
      - all three
-     - 3,374,804
-     - 157 s
+     - 3,677,764
+     - 227 s
 
-Repeated runs took up to 177 s and 200 s, depending on the other load.
-Generating and compiling each verifier takes about 15 s more.
+Direct runs of the same verifiers under a heavier load took 295 s and 259 s.
+Generating and compiling each verifier takes about 15 s more. Before the
+release check was split into its steps with the restart, the models had
+7,366,827 and 3,374,804 states and took 166 s and 157 s. The hot count side
+shrank from 56,028 states, probably because a check that finds the buffer
+retained now waits for a state update instead of reading the descriptor
+again.
 
 What the models leave out
 -------------------------
@@ -273,6 +300,10 @@ What the models leave out
   never needs a slot request of its own.
 * The bank's refinement that decides the drop of an insert when nothing is
   queued ahead of it. The pipeline model forwards every queued insert.
+* In the pipeline model, the first descriptor read of a check that starts
+  right after a state update. The model reads one cycle later after the token
+  than the bank does, so it always sees that update, where the bank relies on
+  the restart.
 * A slot request per needed slot. Both models request a slot in every cycle in
   which work has waited too long, which gives more bubbles, never fewer.
 
@@ -290,12 +321,40 @@ Release token ahead of state updates
    set retained, with no mark between. The token reached bank 0 before the
    retained state did and passed on the older state. A lookup then took a
    retained slot in bank 0 after the token had left. With two cycles of input
-   in bank 0 the same failure followed from a legal sequence. We fixed it in
-   the model by letting a bank check the token only after every update
-   accepted before the release has reached it. In the unit the restart of the
-   check on a state update of its buffer, described under Release, plays that
-   part. It is enough only if no check can finish before such an update
-   reaches the write buffer.
+   in bank 0 the same failure followed from a legal sequence. The model first
+   let a bank check the token only after every update accepted before the
+   release had reached it. In the unit the check does start earlier, and the
+   restart on a state update of its buffer has to cover the gap.
+
+   The RTL needs no change, because no check can pass before such an update
+   reaches the write buffer. Take bank 3 and a release accepted at edge r.
+   The token is in the bank's input register at r+1, the check leaves idle at
+   r+2 and makes its first descriptor read at r+3 at the earliest. The
+   descriptor is in its register at r+4, the count read follows at r+6, its
+   result at r+7, and the token is passed at r+8 at the earliest. A state
+   update accepted at edge u is in the bank's input register at u+3, leaves
+   the three-cycle delay in the cycle after u+6, where it restarts a check of
+   its buffer, and is in the write buffer at u+7. For u = r-1 that is the
+   cycle after r+5, while the check is still running. An update accepted at
+   r-4 or earlier is in the write buffer by the first read at r+3, and the
+   read forwards it. The restart takes priority over a passing count
+   result in the same cycle. Every later bank gets the token at least eight
+   edges later and the updates at the same edge as bank 3.
+
+   A directed simulation of the top confirmed it. It set a buffer retained,
+   looked up X or Y with the mark one to three cycles later, and sent the
+   release zero to six cycles after the mark, with and without lookups of a
+   third page of bank 3 in every cycle (84 cases), and ran the second
+   directed test below once. Of 680 checks in the eight banks, 37 made their
+   first descriptor read before an earlier state update of their buffer had
+   arrived. None passed on such a read, every lookup of X or Y returned a
+   retained slot, and no grant came before the read complete. With the
+   restart removed from a copy of the RTL, the first case already failed:
+   bank 3 passed the token on a read that missed the retained state, and the
+   grant came with the read of X outstanding. The simulation is not part of
+   the repository, and the directed tests below are for the testbench
+   (``+test=release_fence``). Both models now check the restart as the bank
+   does it.
 
    Directed test: insert X and Y. At edge n send wordline state (B, retained).
    At edge n+1 send a lookup of X together with wordline state (B, SLC copy).
@@ -317,8 +376,12 @@ Buffer set retained during its release
    passed bank 0, and the grant came with that read outstanding. No bank can
    catch this, because the state update comes after the release. The model
    therefore takes it as a rule for the staging manager: a buffer is never set
-   retained between its release request and the grant. The interface does not
-   say so yet.
+   retained between its release request and the grant. The interface now
+   states the rule under Release and leaves the unit's behaviour undefined
+   when it is broken. The RTL is unchanged. Without the rule the message model
+   fails as before. The pipeline model passes without it, because in one bank
+   the restart catches the state update before the pass. Only a bank that the
+   token has already left cannot.
 
    Directed test: the testbench's staging manager keeps this rule, and its
    reference model flags any stimulus that breaks it. Keep the release of B
@@ -332,8 +395,9 @@ Dropped insert forwarded to a lookup
    an all-ones insert in bucket 0 took the stash, and the all-ones insert in
    bucket 1 in the next cycle was dropped when applied. A lookup of the second
    key in the cycle after its insert was forwarded the insert and hit buffer
-   511, where the interface asks for a miss. The pipeline model does not check
-   a lookup while a dropped insert of its key is queued. The bench run
+   511, where the interface asks for a miss. While a dropped insert of its
+   key is queued, the pipeline model now checks a lookup against the
+   exception in the interface (see the next finding). The bench run
    ``+test=stash`` covers the case.
 
 Delete queued behind a dropped copy
@@ -341,21 +405,30 @@ Delete queued behind a dropped copy
    full. An all-ones insert of that key was dropped, so the way kept buffer 0,
    and a delete of the all-ones word followed it in the queue. A lookup of the
    key was forwarded the insert and then the delete, and missed. The interface
-   ("Kilwinning-RRU interface, Order") allows only the dropped entry or the
-   entry before the insert. In the unit the bank decides the drop itself when
-   nothing is queued ahead of the insert, so the case needs one more
+   ("Kilwinning-RRU interface, Order") then allowed only the dropped entry or
+   the entry before the insert. In the unit the bank decides the drop itself
+   when nothing is queued ahead of the insert, so the case needs one more
    operation ahead of it.
+
+   The exception now allows the result of the later queued updates of the key
+   applied with or without the dropped insert, for the same 64 cycles, so the
+   miss is allowed and the fold is unchanged. A directed simulation of the
+   test below in bank 5 (D = 20, Q = 1, buffers 20 and 511 in the SLC copy
+   state so that a hit shows its buffer) returned (511, 3) for the lookup at
+   n+2, which does not see the delete, and a miss at n+3 to n+11. After the
+   queue had drained the lookup returned (20, 1), ``stash_full`` was set,
+   the stash held 48 entries, and the delete-miss counter had gone from 0 to
+   1, since the delete met (D, Q) when it was applied.
 
    Directed test: in bank b, store the all-ones key of bucket u with buffer D
    and page Q (not 511 and 3), and fill the stash to one free entry. At edge n
    insert an all-ones entry of another bucket of bank b, which takes the last
    entry. At n+1 insert the all-ones word for the key of bucket u (buffer 511,
    page 3). At n+2 delete the same word. Send a lookup to bank b at every edge,
-   so that the queue waits, and look up the key of bucket u at n+3 to n+8. The
-   interface allows (D, Q) or (511, 3) and then (D, Q) once the queue has
-   drained, and ``stash_full`` is set. A miss means that either the exception
-   in the interface must also allow the result of later deletes of the key, or
-   the fold must change.
+   so that the queue waits, and look up the key of bucket u at n+2 to n+8.
+   The interface allows (D, Q) or (511, 3) at n+2, and (D, Q) or a miss from
+   n+3 on. Once the queue has drained the lookup returns (D, Q), ``stash_full``
+   is set and the delete-miss counter has grown by one.
 
 Decisions
 ---------
@@ -363,8 +436,12 @@ Decisions
 The models had to settle these points, which the plan leaves open. The RTL and
 the testbench must keep them or show that the unit does not need them.
 
-* A bank checks the token only after every update accepted before the release
-  has reached it (first finding).
+* A bank may read the descriptor for the token before every update accepted
+  before the release has reached it. A state update of the buffer starts the
+  check again, and the check cannot pass before those updates arrive (first
+  finding).
+* The staging manager never sets a buffer retained between its release
+  request and the grant (second finding).
 * The increment of a retained hit lands before its result leaves the unit.
   Otherwise a read complete can overtake it, the decrement meets a zero count,
   and the count never returns to zero. The increment starts at edge 7 and the
@@ -382,7 +459,8 @@ the testbench must keep them or show that the unit does not need them.
   unknown word for any read during a write, the count forwarding must cover
   the whole word.
 * Queued inserts and deletes are forwarded in order, the youngest insert
-  counting as stored. This gives the two stash-full findings.
+  counting as stored. This gives the two stash-full findings, which the
+  exception in the interface covers.
 
 Checks seen to fail
 -------------------
@@ -441,9 +519,26 @@ not kept in the repository.
    * - release check blind to the descriptor
      - pipeline
      - grant while a retained hit is in flight
-   * - no fence before the release check
+   * - no restart of the check on a state update of its buffer
      - message
      - grant while a retained result is in flight
+   * - no restart of the check on a state update of its buffer
+     - pipeline
+     - grant while a lookup can still take a retained slot
+   * - check that passes before the updates accepted ahead of the release
+       have arrived
+     - message
+     - grant while a retained result is in flight
+   * - staging manager that sets a buffer retained during its release
+     - message
+     - grant while a retained result is in flight
+   * - exception as it stood, with only the dropped entry or the entry
+       before the insert
+     - pipeline
+     - lookup does not see exactly the earlier updates
+   * - fold that skips a delete queued behind a dropped insert
+     - pipeline
+     - lookup does not see exactly the earlier updates
    * - result before its increment lands
      - message
      - decrement of a zero count
@@ -457,7 +552,9 @@ not kept in the repository.
      - message
      - invariant "credits match queue contents"
 
-With the fence in place, a release check blind to the descriptor passes the
-message model. Its staging manager sends a release only after the mark, and
-the fence then ensures that the bank sees that mark. The pipeline model lets a
-release come first and catches it.
+The rows on the release check blind to pending increments, to the count and
+to the descriptor were repeated on the models with the restart, with the same
+results. A release check blind to the descriptor still passes the message
+model (11,762,745 states). Its staging manager sends a release only after the
+mark, and the restart and the timing of the pass then ensure that the bank
+sees that mark. The pipeline model lets a release come first and catches it.
