@@ -7,8 +7,10 @@ concrete cases through it, recomputed its budgets, and reported each fault
 with a case that shows it. Findings R1 to R10 come from the first review and
 R11 to R14 from a second review of the plan. R15 and R16 were found by the
 testbench after the RTL was written, and the interface was changed as their
-fixes say. They are kept here in the same form. Every fix below is part of
-"Kilwinning-RRU specification" or "Kilwinning-RRU interface".
+fixes say. R17 to R19 were found by the protocol models ("Kilwinning-RRU
+specification, Protocol model, Findings"). They are kept here in the same
+form. Every fix below is part of "Kilwinning-RRU specification" or
+"Kilwinning-RRU interface".
 
 Severity is high for wrong data, a lost update, a count that wraps or a
 release that hangs, and medium for a missed target or a loss of rate.
@@ -203,6 +205,55 @@ been through sign-off yet.
        exact edge at which the readies rise), and ``make check-xprop`` (every
        valid, ready and ``ring_out`` output known from the fourth edge after
        the assertion)
+   * - R17
+     - B is set retained at edge n, a lookup of X and the mark of B arrive
+       at n+1, and the release of B at r = n+2. The token reaches bank 3 two
+       edges ahead of an update accepted in the same cycle, and the check's
+       first descriptor read at r+3 misses the state updates accepted at r-3
+       to r-1. A check that passed on that read would let the lookup's
+       increment land after the count read, and the grant would come with
+       the read of X outstanding.
+     - high
+     - No RTL change. Every state update of the buffer restarts the check as
+       it leaves the bank's three-cycle delay. The last update accepted
+       before the release does so in the cycle after r+5, and the check
+       cannot pass before r+8. The models now restart the check in the same
+       way, and both fail without the restart.
+     - bench run ``+test=release_fence`` (both directed tests of the
+       finding), chained in ``+test=release+release_fence+retain_rule``
+   * - R18
+     - The release of B is accepted and waits on a read of Y. B is then set
+       retained and X is inserted with buffer B. A lookup of X in bank 3 takes
+       a retained slot after the token has left bank 3, and the grant comes
+       with that read outstanding. No bank can see it, because the state
+       update arrives after the token has passed.
+     - high
+     - The interface forbids setting a buffer retained between its release
+       request and its grant, and leaves the unit's behaviour undefined when
+       this is broken. The message model keeps the rule as an assumption on
+       the staging manager.
+     - bench run ``+test=retain_rule``, chained in
+       ``+test=release+release_fence+retain_rule``, and its bad-input case
+       ``+test=retain_violation``, in which the reference model must flag the
+       stimulus and the run must fail
+   * - R19
+     - The all-ones key of a bucket stands in a way with buffer D and page Q,
+       and the stash is full. An all-ones insert of that key is queued behind
+       another insert, so the lookup counts it as stored, and a delete of the
+       all-ones word follows. A lookup of the key after the delete misses,
+       which the full-stash exception did not allow. The delete itself meets
+       (D, Q), changes nothing and counts a delete miss.
+     - high
+     - No RTL change. The exception in "Kilwinning-RRU interface, Order" now
+       allows the result of the later queued updates of the key applied with
+       or without the dropped insert, for the same 64 cycles. Once the queue
+       has drained the lookup returns (D, Q), and ``stash_full`` is set.
+     - bench run ``+test=delete_after_drop`` in every bank, chained in
+       ``+test=allones+delete_after_drop``
+
+The runs named for R17 to R19 passed in bench-only sign-off runs of the top
+and of the bank (16 of 16 items each). They have not been through a whole
+sign-off run yet.
 
 The other bench runs cover the plan as a whole rather than one finding.
 ``+test=workload`` measures the sustained rate and the latency (1.0 lookups

@@ -291,10 +291,15 @@ dropped when it is applied if no entry is free, and the operations ahead of it
 in the queue can take or free entries first. When nothing is pending ahead of
 the insert, it meets exactly the bucket and stash that the lookup sees, so the
 lookup knows whether it will be dropped. With other operations ahead, the
-lookup counts the insert as stored. A lookup of a dropped insert's key can
-therefore return the dropped entry for a short time. The interface allows this
-for 64 cycles after the insert ("Kilwinning-RRU interface, Order"), and the
-bank's ``stash_full`` bit records the drop (design review R15).
+lookup counts the insert as stored, and applies the later queued updates of
+the key on top of it. For a short time a lookup of a dropped insert's key can
+therefore return the result as if the insert had been stored. For example, an
+all-ones insert of a key that stands in a way with buffer 20 is dropped, and a
+delete of the all-ones word follows it. A lookup between the two can return
+the all-ones entry, and one after the delete can miss, although the delete
+will meet buffer 20 and leave it. The interface allows either result for 64
+cycles after the insert ("Kilwinning-RRU interface, Order"), and the bank's
+``stash_full`` bit records the drop (design review R15 and R19).
 
 Counts
 ======
@@ -403,6 +408,14 @@ during the check starts it again. When bank 7 passes the token on, the top
 pulses ``rls_gnt_valid``. A marked buffer never gains a count, so all eight
 counts are still zero at the grant.
 
+The restart also keeps the token from outrunning the marks. The token reaches
+bank 3 two edges ahead of an update accepted in the same cycle, so the check
+can read the descriptor before the last state updates sent ahead of the
+release have arrived. For a release accepted at edge r, each of them restarts
+the check in the cycle after edge r+5 at the latest, as it leaves the bank's
+three-cycle delay, and the check cannot pass before edge r+8 (design review
+R17).
+
 For example, buffer 37 holds two pages that the host is reading, one hashed to
 bank 2 and one to bank 5, each with one read outstanding. The staging manager
 sets buffer 37 to SLC copy and sends the release. Lookups of those pages now
@@ -414,6 +427,12 @@ grant follows.
 Only one release is in progress at a time. A release sent before the state
 update waits in bank 3 until the update has been applied, and a release whose
 counts never reach zero waits indefinitely.
+
+The staging manager must not set a buffer retained while its release is in
+progress. A bank that has already passed the token would count the new reads
+without holding the token back, so the grant could come with reads
+outstanding. No bank can see this, and the interface leaves the unit's
+behaviour undefined in that case (design review R18).
 
 .. include:: protocol_model.rst
 
