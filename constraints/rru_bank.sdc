@@ -85,6 +85,16 @@ if {![info exists port_budgets]} {
 }
 set budgets [dict get $port_budgets [expr {$sdc_mode eq "shift" ? "shift" : "func"}]]
 
+# Layout times the shift paths at the functional period, but only shift mode judges their setup,
+# at 10 ns. The functional budgets of chain 0 (875 and 855 ps) come from paths that func mode
+# switches off, and at 1176 ps they failed every scan_en endpoint by 100 ps, which repair chased
+# through the whole bank. Layout keeps 40% of the period on these ports, and their -min as given.
+if {$sdc_mode eq "layout"} {
+  foreach group {scan_in scan_out} {
+    dict set budgets $group [list [expr {round(0.4 * $core_period)}] [lindex [dict get $budgets $group] 1]]
+  }
+}
+
 proc bank_inputs {clock budget ports} {
   lassign $budget max min
   set_input_delay {*}$clock -max $max $ports

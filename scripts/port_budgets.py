@@ -38,6 +38,10 @@ class Misses:
         print("MISS  " + text)
 
 
+CORE_PERIOD_PS = 1176
+LAYOUT_SCAN_SETS = ("scan_in", "scan_out")
+
+
 def port_pattern(pattern):
     """A get_ports pattern as a regular expression: brackets stand for themselves."""
     return re.compile(re.escape(pattern).replace(r"\*", ".*").replace(r"\?", ".") + "$")
@@ -406,6 +410,9 @@ def readback(budgets_path, sdc, mode, written):
             miss("{}: no {} budget of port set {}".format(budgets_path, wanted, name))
             continue
         expected = dict(zip(("max", "min"), budgets[(wanted, name)]))
+        # Layout keeps 40% of the core period on chain 0's ports (see the bank's constraints)
+        if mode == "layout" and name in LAYOUT_SCAN_SETS:
+            expected["max"] = round(0.4 * CORE_PERIOD_PS)
         members = [port for kind, port in ports if kind == direction
                    and any(port_pattern(pattern).match(port) for pattern in patterns)]
         if not members:
