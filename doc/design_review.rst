@@ -8,8 +8,8 @@ with a case that shows it. Findings R1 to R10 come from the first review and
 R11 to R14 from a second review of the plan. R15 and R16 were found by the
 testbench after the RTL was written, and the interface was changed as their
 fixes say. R17 to R19 were found by the protocol models ("Kilwinning-RRU
-specification, Protocol model, Findings"). They are kept here in the same
-form. Every fix below is part of "Kilwinning-RRU specification" or
+specification, Protocol model, Findings"). R20 to R23 were found in the layout
+and sign-off runs. They are kept here in the same form. Every fix below is part of "Kilwinning-RRU specification" or
 "Kilwinning-RRU interface".
 
 Severity is high for wrong data, a lost update, a count that wraps or a
@@ -250,6 +250,49 @@ been through sign-off yet.
        has drained the lookup returns (D, Q), and ``stash_full`` is set.
      - bench run ``+test=delete_after_drop`` in every bank, chained in
        ``+test=allones+delete_after_drop``
+   * - R20
+     - The top's static drop read 5.36% on VDD and 5.73% on VSS against its
+       1.5% share. The analysis takes each bank's current in at the middle
+       row of the bank's M5 supply pins, and the nearest stack of the top
+       stood 3.55 um away on a 0.12 um pin, which alone took about 29 mV
+       of the 37.5 mV (runs/top-ir-1.rst).
+     - medium
+     - The bank's M5 straps stand at 2.688 um (40 pins a net), the top's M8
+       straps run in VDD and VSS pairs along each bank row's middle row at
+       11.22 um, and the M9 straps at 10.8 um.
+     - sign-off's ``ir`` check at the top (1.13% and 1.31% on the first
+       layout with the new grid)
+   * - R21
+     - The top's repair on the global routes put about 2,900 buffers into the
+       spine, on nets that run into or beside the banks, against crosstalk.
+       No net broke a slew, load or fanout limit before it, and setup lost
+       15 ps.
+     - medium
+     - The repair on the global routes runs at the top only when the routes
+       break a limit. Slew, load and fanout are still judged by sign-off's
+       ``electrical`` check on the extracted top.
+     - the global route log's count of limit misses, and ``electrical``
+   * - R22
+     - With the port budgets from flat timing, the bank's layout constraints
+       took chain 0's functional budgets (875 and 855 ps), which come from
+       paths that functional mode switches off. Every ``scan_en`` endpoint
+       then missed setup by 100 ps in the flow, and repair chased it through
+       the bank, while sign-off passed.
+     - medium
+     - Layout keeps 40% of the period on chain 0's ports. Shift mode judges
+       their setup at 10 ns.
+     - the budget readback in ``make port-budgets`` and the bank flow's stage
+       reports
+   * - R23
+     - Sign-off's gate-level runs of the top served wrong ring headers in nine
+       of twelve runs, on both netlists. The simulator did not re-evaluate two
+       gates of the top's ring node that read only ``ring_in`` when the
+       bench's class wrote the interface (runs/top-gatesim-1.rst).
+     - medium
+     - The bench drives ``ring_in`` from a module variable set after its ring
+       step. The design did not change.
+     - sign-off's ``gatesim`` check, and ``make check-gatesim-top`` with the
+       banks as their final netlists
 
 The runs named for R17 to R19 passed in bench-only sign-off runs of the top
 and of the bank (16 of 16 items each). They have not been through a whole
