@@ -67,7 +67,7 @@
       "+test=stash",
       "+test=counts",
       "+test=release+release_fence+retain_rule",
-      "+test=hotbank",
+      "+test=hotbank+slots",
       "+test=credits",
       "+test=core_reset",
       "+test=ring",

@@ -7,7 +7,7 @@ BENCH_PERIOD_NS ?= 1.176
 
 # One run per entry, named as the sign-off bench check names them (plusargs joined by commas)
 BENCH_RUNS := test=workload test=order test=allones+delete_after_drop test=stash test=counts \
-  test=release+release_fence+retain_rule test=hotbank test=credits test=core_reset test=ring \
+  test=release+release_fence+retain_rule test=hotbank+slots test=credits test=core_reset test=ring \
   test=descriptor test=random,seed=7
 
 BENCH_SOURCES := $(filter-out $$%,$(shell cat tb/files.f))

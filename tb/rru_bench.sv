@@ -2141,6 +2141,75 @@ package rru_bench_pkg;
         fail($sformatf("hot bank run granted only %0d releases", grants_seen));
     endtask
 
+    // Lookup ready, sampled at each edge, with the cycles at which it was low
+    task watch_lookup_ready(int cycles, output int_queue_t lows, output int longest);
+      int run;
+      lows.delete();
+      longest = 0;
+      run = 0;
+      for (int i = 0; i < cycles; i++) begin
+        step();
+        if (seen.lkup_req_ready !== 1'b1) begin
+          lows.push_back(i);
+          run++;
+          if (run > longest)
+            longest = run;
+        end else begin
+          run = 0;
+        end
+      end
+    endtask
+
+    // Slot requests of one hot bank, read at lkup_req_ready. A lone insert that has waited
+    // eight cycles gets two pulses two cycles apart. A burst that fills the queue past four
+    // gets pulses in two cycles of every three, so the port is never low three cycles running.
+    task slots_in_bank(int bank);
+      string what;
+      word_queue_t hot;
+      bit [31:0] lpn;
+      int inserted;
+      int_queue_t lows;
+      int longest;
+      what = $sformatf("slot requests of bank %0d", bank);
+      repeat (16)
+        hot.push_back(lpn_in_bank(bank));
+      lookup_list = hot;
+      lookup_source = SOURCE_LIST;
+      step(40);
+      watch_lookup_ready(40, lows, longest);
+      if (lows.size() != 0)
+        fail($sformatf("%s: lookup ready low in %0d cycles with nothing waiting", what, lows.size()));
+
+      // Age request of one insert
+      lpn = lpn_in_bank(bank);
+      inserted = push_update(insert_word(lpn, below(NUM_BUFFERS), below(4)));
+      wait_taken(inserted, what);
+      watch_lookup_ready(60, lows, longest);
+      if (lows.size() != 2)
+        fail($sformatf("%s: one insert made %0d lookup ready low cycles, expected 2", what, lows.size()));
+      else if (lows[1] - lows[0] != 2)
+        fail($sformatf("%s: the pulses of one insert came %0d cycles apart, expected 2", what, lows[1] - lows[0]));
+
+      // Occupancy requests of a burst of six
+      for (int i = 0; i < 6; i++) begin
+        lpn = lpn_in_bank(bank);
+        void'(push_update(insert_word(lpn, below(NUM_BUFFERS), below(4))));
+      end
+      watch_lookup_ready(150, lows, longest);
+      if (longest > 2)
+        fail($sformatf("%s: lookup ready low %0d cycles running under a full queue, at most 2 expected", what, longest));
+      if (lows.size() < 8)
+        fail($sformatf("%s: six queued inserts made only %0d lookup ready low cycles", what, lows.size()));
+      lookup_source = SOURCE_NONE;
+      wait_quiet(what);
+    endtask
+
+    task test_slots();
+      for (int bank = 0; bank < NUM_BANKS; bank++)
+        slots_in_bank(bank);
+      check_all_mirrors("slot requests");
+    endtask
+
     task credits_in_bank(int bank);
       word_queue_t lpns;
       word_queue_t held;
@@ -3182,6 +3251,7 @@ package rru_bench_pkg;
         "retain_rule": test_retain_rule();
         "delete_after_drop": test_delete_after_drop();
         "retain_violation": test_retain_violation();
+        "slots": test_slots();
         default: fail($sformatf("unknown test %s", name));
       endcase
     endtask
