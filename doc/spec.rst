@@ -656,12 +656,14 @@ Layers and power
 ----------------
 
 Banks route on M1 to M5 and keep their supply on M1, M2 and M5, with M5 supply
-pins. The top routes on M1 to M7, using M6 and M7 over the banks. Its supply is
-M1 and M2 rails in the spine and channels, with M8 and M9 straps over the die
-that drop to the bank pins through M6 and M7 via stacks. The top's supply pins
-are its M9 straps. The M8 straps come in pairs at a 12 um pitch, with the two
-straps of a pair 2 um apart, which keeps the middle of the spine free for the
-clock branches (run top-route-1).
+pins at a 2.688 um pitch. The top routes on M1 to M7, using M6 and M7 over the
+banks. Its supply is M1 and M2 rails in the spine and channels, with M8 and M9
+straps over the die that drop to the bank pins through M6 and M7 via stacks.
+The top's supply pins are its M9 straps, which run north-south at 10.8 um. The
+M8 straps run east-west in VDD and VSS pairs, 0.5 um apart, along the middle
+row of each bank row and every 11.22 um from there, which crosses each bank's
+pins about nine times a net and keeps the middle of the spine free for the
+clock branches.
 
 The static IR drop is limited to 3% of the supply on each rail. The bank's
 grid hangs from the top's straps, so a cell in a bank sees the top's drop at
@@ -671,10 +673,15 @@ SRAMs are taken at 4.0 mW (``fakeram_256x128``), 2.0 mW
 (``fakeregfile_128x64``) and 1.5 mW (``fakeregfile_64x64``), which is 13.5 mW
 and about 19 mA per bank, and 108 mW for the die.
 
-The signed-off bank draws 37.8 mW on the activity of the ``workload`` run, and
-its static drop is 5.6 mV, 0.80% of the supply against its 1.5% (runs
-bank-route-3 and bank-signoff-1). Both rest on the typical-only SRAM views and
-are estimates. The top's grid has not been analysed yet.
+The analysis of the top takes each bank's whole current in at the middle row
+of the bank's M5 pins. With the M5 pins at 5.376 um and M8 pairs that missed
+that row, each pin carried 2.7 mA to a stack up to 3.55 um away and the top
+read 5.4% (design review R20). The pitches above halve each pin's share and put
+a stack pair on that row. The bank draws its current along the whole strap, so
+the grid has more margin than the analysis shows. The signed-off bank draws
+37.8 mW on the activity of the ``workload`` run, and its static drop is 0.80%
+of the supply against its 1.5% (run bank-signoff-1, before the new pitch).
+Both rest on the typical-only SRAM views and are estimates.
 
 Clocking
 ========
