@@ -102,5 +102,36 @@ the SRAMs and regfiles are estimates, because their views are typical only.
      - 0
      - 0 (sign-off, 226 of 1,128 windows)
      - 1,266.0 um² of top cells (9,663), die 109,438 um²
+   * - `top-gatesim-1 <top-gatesim-1.rst>`_
+     - the top's gate-level ring runs: cause in the simulator, bench drives
+       ``ring_in`` from a module variable
+     - sign-off ``gatesim`` alone, both top netlists
+     - not timed
+     - not timed
+     - ring paths +14.7 at FF
+     - not run
+     - not run
+     - no change
+   * - `top-ir-1 <top-ir-1.rst>`_
+     - where the top's drop is taken, and grid variants on the top-route-2
+       layout
+     - sign-off ``ir`` alone on each variant
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - drop 5.36% and 5.73% as routed, 1.13% and 1.31% with the committed
+       grid
+   * - `flat-2 <flat-2.rst>`_
+     - flat timing by group and placement, bank port budgets, tap report
+       (commit c79a84c)
+     - flat timing of top-route-2 with the signed-off bank
+     - +110.7
+     - 0
+     - +10.6
+     - not run
+     - not run
+     - tap spread 1.5 ps, skew 32.4 ps at SS
 
 The TNS of the sign-off rows is 0 because no endpoint has negative slack.
