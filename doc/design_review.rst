@@ -303,3 +303,70 @@ The other bench runs cover the plan as a whole rather than one finding.
 and 1.0 updates per cycle, 12 cycles), and ``+test=stash``, ``+test=release``
 and ``+test=random`` cover the stash, the release chain and a random mix of
 all operations.
+
+Mutants
+=======
+
+Sign-off's mutant check left eight survivors in the top's draw (27 of 30 and
+15 of 20 caught). We read each mutated line to see what the mutant changes and
+then looked for the difference at a port or in a ring register. Two of them
+change the slot requests that the specification defines, and the ``slots``
+run, chained in ``+test=hotbank+slots``, now catches both. It sends every
+lookup to one bank and reads that bank's slot requests at ``lkup_req_ready``:
+a lone insert must give exactly two low cycles, two cycles apart, and a burst
+of six inserts must never hold the port low for three cycles running. After
+it the same draw caught 28 of 30 and 16 of 20.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Mutant
+     - Change
+     - Caught by, or why no port shows it
+   * - 9
+     - bank 0 slot requests, occupancy phase never advances
+     - ``slots``: bank 0 pulses in every cycle while its queue is full, and
+       the port was low 12 cycles running
+   * - 91
+     - bank 2 slot requests, the second pulse of a pair is lost
+     - ``slots``: the two low cycles of one insert came 15 cycles apart
+   * - 13
+     - bank 4 ring node, ``writing`` inverted
+     - Not observable. The inverted bit also feeds the register's hold path,
+       so it toggles after the header and is back to the true value in the
+       data phase, the only phase that uses it.
+   * - 29
+     - column 1, reset value of ``lkup_bucket_out`` bit 4
+     - Not observable. The register loads the hashed bucket on every edge
+       after the reset, and the banks use the bucket only with a lookup
+       valid, which the reset clears.
+   * - 93
+     - bank 4 descriptor delay, reset of the second stage's valid lost
+     - Not observable. An update in that stage survives the reset, but by
+       the time it arrives its fields hold the zeros of the spine registers'
+       reset, so it writes the cleared descriptor into buffer 0.
+   * - 99
+     - bank 5, a queued all-ones insert that will be dropped is not seen as
+       dropped by lookups
+     - Not caught. Lookups of the key then count the insert as stored, which
+       the full-stash exception ("Kilwinning-RRU interface, Order") allows
+       for 64 cycles, and the stored state is unchanged. A failure needs the
+       insert to stay queued past 64 cycles, and we did not build such a case.
+   * - 102
+     - bank 5 descriptor write buffer, a placed entry 1 also writes its low
+       half
+     - Not observable. The low half's valid bit is cleared on the same edge,
+       so neither the regfile write mask nor forwarding uses that data before
+       an update of that half rewrites it.
+   * - 109
+     - bank 1 release check, buffer register loaded on every edge
+     - Not observable. The register then follows bank 2's check buffer,
+       which changes only when bank 2 takes a new token. Only one release is
+       in progress at a time, so bank 1 holds the right buffer for as long as
+       it checks.
+
+The figures come from bench-only and mutant-only sign-off runs of the top
+(bench 16 of 16 items, coverage 100% of lines and branches, mutants 28 of 30
+and 16 of 20) and a bench-only run of the bank (16 of 16). The reasons for the
+six uncaught mutants come from reading the RTL, not from a proof.
