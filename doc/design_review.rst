@@ -305,7 +305,7 @@ and ``+test=random`` cover the stash, the release chain and a random mix of
 all operations.
 
 Mutants
-=======
+-------
 
 Sign-off's mutant check left eight survivors in the top's draw (27 of 30 and
 15 of 20 caught). We read each mutated line to see what the mutant changes and
