@@ -9,16 +9,39 @@ rru_bank,bench_peak_count,249
 rru_bank,bench_updates_per_cycle,1
 rru_bank,bench_window_end_ns,4739
 rru_bank,bench_window_start_ns,1211
-rru_bank,cell_area_um2,2749.76
+rru_bank,cell_area_um2,2786.98
 rru_bank,core_area_um2,11082.4
 rru_bank,die_area_um2,11541.8
 rru_bank,excepted_endpoints,104
 rru_bank,exceptions,7
-rru_bank,hold_slack_ns,0.010635
+rru_bank,hold_slack_ns,0.013907
 rru_bank,max_delays_ns,1.176
 rru_bank,period_ns,1.176
-rru_bank,power_mw,37.8358
-rru_bank,setup_slack_ns,0.110929
+rru_bank,power_mw,37.8392
+rru_bank,setup_slack_ns,0.037421
 rru_bank,synth_cells,13277
 rru_bank,timed_endpoints,18494
-rru_bank,wire_length_um,116400
+rru_bank,wire_length_um,117185
+rru_top,bench_cycles,4050
+rru_top,bench_hot_lookups_per_cycle,0.845
+rru_top,bench_hot_update_stall_cycles,15
+rru_top,bench_hot_updates_per_cycle,0.9412
+rru_top,bench_lookup_latency_cycles,12
+rru_top,bench_lookups_per_cycle,1
+rru_top,bench_peak_count,249
+rru_top,bench_updates_per_cycle,1
+rru_top,bench_window_end_ns,4739
+rru_top,bench_window_start_ns,1211
+rru_top,cell_area_um2,995.202
+rru_top,core_area_um2,109189
+rru_top,die_area_um2,109438
+rru_top,excepted_endpoints,148
+rru_top,exceptions,16
+rru_top,hold_slack_ns,0.015743
+rru_top,max_delays_ns,11.176
+rru_top,period_ns,1.176
+rru_top,power_mw,307.689
+rru_top,setup_slack_ns,0.143412
+rru_top,synth_cells,3783
+rru_top,timed_endpoints,8394
+rru_top,wire_length_um,184547
