@@ -91,14 +91,15 @@ and south, and the local tree of the spine registers in that column. The
 spine's local trees are balanced against the banks' insertion as their Liberty
 views give it.
 
-In the final layout of run top-route-2 the clock arrived at the eight bank
-taps within 138.9 to 140.4 ps at SS (83.3 to 84.2 ps at FF), a spread of
-1.5 ps against the limit of 25 ps. The insertion from the ``clk`` pin to any
-register of either level was 450.2 ps at SS and 248.9 ps at FF (limit 595 ps),
-and the skew across both levels 32.3 ps and 19.2 ps (limit 100 ps). The bank
-registers are 247.0 to 277.7 ps after their tap at SS, and the spine registers
-409.9 to 417.9 ps after the pin. The top's Liberty views carry the insertion
-as the clock tree delay of ``clk``.
+In the layout of run release-1 the clock arrived at the eight bank taps within
+140.0 to 141.4 ps at SS (95.2 to 96.3 ps at FF, early arrivals), a spread of
+1.5 ps at SS and 1.1 ps at FF against the limit of 25 ps. The insertion from
+the ``clk`` pin to any register or macro clock pin of either level was
+453.5 ps at SS and 270.7 ps at FF (limit 595 ps), and the skew across both
+levels 27.0 ps and 24.4 ps (limit 100 ps). The bank registers are 242.7 to
+268.4 ps after their tap at SS, and the spine registers 395.2 to 421.7 ps
+after the pin. The top's Liberty views carry the insertion as the clock tree
+delay of ``clk``.
 
 Port budgets
 ------------
@@ -445,10 +446,14 @@ holds the block's own port budget of 530 ps in ``func`` and 5,000 ps in
 the scan budgets are set above them. ``scan_en`` is held by case analysis in
 both modes, so no path passes it, and it takes the budget of ``scan_in[0]``.
 
-These figures come from the routed top with the flow's extraction and the
-signed-off bank with sign-off's extraction (run flat-2). The top's final layout
-will change them: ``make port-budgets`` sets them again in one command, and the
-bank must then be signed off against the budgets it writes.
+These figures come from the routed top of run top-route-2 with the flow's
+extraction and the signed-off bank with sign-off's extraction (run flat-2).
+The bank of release-1 was laid out and signed off against these budgets, and
+the flat timing of release-1 met setup and hold on every path across the
+boundary in all eight placements, both modes and both corners (the section
+"Flat timing and the tap report" below). ``make port-budgets`` sets them
+again in one command, and the bank must then be signed off against the
+budgets it writes.
 
 Resets
 ------
@@ -565,9 +570,9 @@ unchanged. Shift runs at 100 MHz on both clocks with ``scan_en`` high.
      - ring flops of the top
      - 110
 
-The lengths are those of the stitching reports of the layouts that the views
-come from: the bank of run bank-route-3 and the top of run top-route-2 (the
-top's were the same in run top-place-1). A full load therefore takes 4,165
+The lengths are those of the stitching reports of the layouts of run
+release-1, which the views come from (the same as in runs bank-route-3 and
+top-route-2). A full load therefore takes 4,165
 shifts, 41.7 us at 100 MHz. ``make check-scan`` shifts a pattern through every
 chain of the placed bank and reports where it comes out, and ``make
 check-scan-top`` does the same for the placed top with the bank's netlist.
@@ -596,18 +601,20 @@ straps comes on top of it.
      - Run
    * - banks
      - 1.5%
-     - 0.80% (5.6 mV)
-     - bank-signoff-1
+     - 0.45% (3.1 mV)
+     - release-1
    * - top
      - 1.5%
-     - 5.36% on VDD, 5.73% on VSS, open
-     - top-route-2
+     - 1.13% on VDD (7.9 mV), 1.31% on VSS (9.2 mV)
+     - release-1
 
-The top's drop is the sign-off figure of the final layout of run top-route-2,
-and it does not meet its share yet. The signed-off bank draws 37.8 mW on the
-activity of the sustained workload, and the whole block 308.6 mW (run
-top-route-2). Both rest on the typical-only views of the 40 SRAMs, which are
-taken at 108 mW in all, so they are estimates.
+The top's analysis takes each bank's current in at the middle row of the
+bank's M5 pins, and the top's M8 straps run in a VDD and VSS pair along that
+row of each bank row (design review R20). A chip grid that feeds the block
+should keep the M9 straps as they are and join them from above. The bank draws
+37.8 mW on the activity of the sustained workload, and the whole block
+307.7 mW (run release-1). Both rest on the typical-only views of the 40 SRAMs,
+which are taken at 108 mW in all, so they are estimates.
 
 Keep-outs and routing layers
 ----------------------------
@@ -739,11 +746,13 @@ same sessions and gives the arrival at each bank's clock tap, the insertion and
 skew across both levels, and the hold slack between taps and between the taps
 and the spine. ``make flat-faults`` runs both on bad inputs, which must fail.
 
-Run flat-2 timed the routed top with the signed-off banks. Every placement
-met setup and hold in both modes, with +110.7 ps of setup at SS and +10.6 ps of
-hold at FF in ``func``, and the tap report read a spread of 1.5 ps, an
-insertion of 448.2 ps and a skew of 32.4 ps at SS. The top will be laid out
-again, so these figures are not final.
+Run release-1 timed the final top with its final banks, both with sign-off's
+extraction. Every placement met setup and hold in both modes and corners, with
++94.6 ps of setup at SS and +13.9 ps of hold at FF in ``func``. Across the
+bank boundary the worst setup slack was +517.8 ps (bank to spine) and the worst
+hold slack +54.7 ps at FF (bank to spine), and the tap report read a spread of
+1.5 ps, an insertion of 453.5 ps and a skew of 27.0 ps at SS
+(runs/release-1.rst).
 
 Staging manager and host read pipeline
 --------------------------------------
@@ -778,10 +787,10 @@ lookup always returns after 12 cycles.
 What was not checked
 --------------------
 
-* The block is not signed off. In the top's whole sign-off run on the final
-  layout of run top-route-2 the static drop above stayed open, with the
-  gate-level ring runs and the record. The bank is signed off (run
-  bank-signoff-1).
+* Both levels are signed off (run release-1).
+* The hot-bank update rate meets the bench's bound of 0.9 only on the seed
+  that sign-off runs (0.9412 updates per cycle). Seeds 3, 4 and 8 gave 696 to
+  719 updates in 800 cycles under hot bank 2 or 6.
 * The view checks judge the form of each view and its agreement with the
   netlist, the pin plan and the other corners. They do not judge the timing
   in the Liberty views against flat timing of the assembly, nor the SPEF views
