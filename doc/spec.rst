@@ -678,10 +678,11 @@ of the bank's M5 pins. With the M5 pins at 5.376 um and M8 pairs that missed
 that row, each pin carried 2.7 mA to a stack up to 3.55 um away and the top
 read 5.4% (design review R20). The pitches above halve each pin's share and put
 a stack pair on that row. The bank draws its current along the whole strap, so
-the grid has more margin than the analysis shows. The signed-off bank draws
-37.8 mW on the activity of the ``workload`` run, and its static drop is 0.80%
-of the supply against its 1.5% (run bank-signoff-1, before the new pitch).
-Both rest on the typical-only SRAM views and are estimates.
+the grid has more margin than the analysis shows. The bank draws 37.8 mW on
+the activity of the ``workload`` run, and its static drop is 0.45% of the
+supply against its 1.5%; the top's is 1.13% on VDD and 1.31% on VSS against
+its 1.5% (run release-1). Both rest on the typical-only SRAM views and are
+estimates.
 
 Clocking
 ========
