@@ -133,5 +133,25 @@ the SRAMs and regfiles are estimates, because their views are typical only.
      - not run
      - not run
      - tap spread 1.5 ps, skew 32.4 ps at SS
+   * - `signoff-2 <signoff-2.rst>`_
+     - first whole ``make signoff`` from a clean checkout (commit d8da274):
+       new grid, no crosstalk buffers, budgets from flat timing
+     - SIGNOFF PASS on both levels (28 and 29 checks), project checks pass
+     - bank +31.1, top +138.9
+     - 0
+     - bank +14.4, top +9.3
+     - 1 track, closed by the detailed router
+     - 0 at both levels
+     - top 6,641 placed cells, die 109,438 um²
+   * - `release-1 <release-1.rst>`_
+     - release 1.0: whole ``make signoff`` from a clean checkout (commit
+       cebe781), then the release runs
+     - SIGNOFF PASS on both levels (28 and 29 checks), project checks pass
+     - bank +37.4, top +143.4
+     - 0
+     - bank +13.9, top +15.7
+     - 1 track, closed by the detailed router
+     - 0 at both levels
+     - bank 17,045 and top 6,600 placed cells, dies 11,542 and 109,438 um²
 
 The TNS of the sign-off rows is 0 because no endpoint has negative slack.
