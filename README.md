@@ -10,62 +10,90 @@ read is outstanding. It is built in the ASAP7 PDK as eight hardened hash
 banks (`rru_bank`, instances `u_bank_0` to `u_bank_7`) around a shared top
 (`rru_top`), with 40 SRAMs.
 
-![The routed unit: banks 0 to 3 in the south row, 4 to 7 in the north row, the spine between them and the clock rising from the south-centre pin](runs/top-route-1.png)
-
-The signed-off bank on its own is in [runs/bank-route-3.png](runs/bank-route-3.png).
+![The routed unit: banks 0 to 3 in the south row, 4 to 7 in the north row, the spine between them and the clock rising from the south-centre pin](runs/release-1.png)
 
 ## Status
 
-The bank is signed off: `signoff` gave SIGNOFF PASS on it
-([runs/bank-signoff-1.rst](runs/bank-signoff-1.rst)). The top is routed to a
-GDS with the banks merged, and its first whole sign-off run
-([runs/top-signoff-1.rst](runs/top-signoff-1.rst)) passed slack, clocks,
-electrical, DRC, LVS, routing, power, bench, coverage and mutants, and failed
-static IR drop (5.03% against the top's 1.5% share) and the gate-level runs
-of the configuration ring. The supply grid was changed since, but the drop
-still reads 5.4% and 5.7%, at the node that sign-off gives each bank at its
-centre, so the cause lies between the top's via stacks and that node
-([runs/top-route-2.rst](runs/top-route-2.rst)). The unit is therefore not signed off. Every miss stands in
-`signoff/pending` with its figure and cause.
+Both levels are signed off. One `make signoff` from a clean checkout of
+commit `cebe781` gave SIGNOFF PASS on `rru_bank` (28 checks) and on
+`rru_top` (29 checks), and every project check of that target passed: scan
+shift through all 18 chains, the four-state reset checks, SLVT share,
+hold-cell area, channel widths, flat timing of both levels, the tap report,
+the top's placed-design check and the gate-level runs with the banks as
+netlists ([runs/release-1.rst](runs/release-1.rst)). Its record of the main figures is commit `6200331`, on which
+`signoff run --release` then passed on the bank (29 checks) and on the top
+(30 checks, with `levels`, `goals` and `record`).
+`signoff/pending` is empty.
 
-RTL freeze: the RTL and the macro models are frozen at commit `517a1e8`
-(`STASH_ENTRIES` = 48). From the netlist with scan flops in, at 56%
-utilization at global placement, the bank's core is about 105.3 x 105.3 um (11,082 um²) and its
-die 107.41 x 107.46 um (runs/bank-route-3.rst). The top's die follows from
-it, see the table below. Later RTL changes need a reason from a report, a
-review or a failing test, named in the commit.
+Release 1.0 is commit `6200331`.
+
+What stays open or was found weak, with its best figure:
+
+- The cell counts are far below the first estimates (see below). No logic
+  was added to reach a size.
+- The hot-bank run meets the bench's 0.9 bound on seed 1, the seed that
+  sign-off runs (0.9412 updates per cycle). On seeds 3, 4 and 8 the same run
+  gave 696 to 719 updates in 800 cycles under hot bank 2 or 6, which misses
+  it. Whether the bound or the design is wrong was not looked at.
+- Six mutants survive because no port or ring register shows them, and one
+  (99) only gives results that the full-stash exception allows
+  (`doc/design_review.rst`, Mutants).
+- The analysis of the top takes each bank's current in at the middle row of
+  its M5 pins, and the grid puts a stack pair on that row (design review
+  R20). The top reads 1.13% on VDD and 1.31% on VSS against its 1.5% share.
+- Sign-off's power check gave each bank 0 W, without a message, when the
+  bank's own run was not beside the top's output folder, and ir then passed
+  at 0.41%. `make signoff` writes both runs under `build/signoff/`, where the
+  bank's own figure is used (runs/top-ir-1.rst).
+- Figures on paths through the SRAMs and regfiles, and the power and drop,
+  rest on their typical-only views and are estimates.
 
 ## Targets and results
 
-Each figure names the run that gave it. "bench" is the sign-off bench run at
-the top, "bank sign-off" is [runs/bank-signoff-1.rst](runs/bank-signoff-1.rst) and "top sign-off" is [runs/top-signoff-1.rst](runs/top-signoff-1.rst).
+Each figure names its run. "release-1" is the whole sign-off run of the
+release commit ([runs/release-1.rst](runs/release-1.rst)); the bench figures
+are those of its sign-off bench at the top.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| lookups accepted per cycle, sustained workload | at least 1.0 | 1.0 | bench, `+test=workload` |
-| lookup latency without contention | at most 13 cycles | 12 | bench, `+test=workload` |
-| updates accepted per cycle, sustained workload | 1.0 | 1.0 | bench, `+test=workload` |
-| updates per cycle with one hot bank | near 1.0 | 0.9412 | bench, `+test=hotbank` (bank sign-off, repeat) |
-| setup slack at 850 MHz, SS, 5% OCV, extracted | at least 0 | bank +110.9 ps, top +146.7 ps | bank sign-off, top sign-off |
-| hold slack, SS and FF | at least 0 | bank +10.6 ps, top +10.4 ps | bank sign-off, top sign-off |
-| bank utilization at RTL freeze | 56% | 56.2% at global placement, 57.8% routed | runs/bank-place-1.rst, runs/bank-route-3.rst |
-| channels between banks | at most 10 um | 8.0 um | runs/top-place-1.rst, `make check-channels` |
-| H-tree tap arrival spread | at most 25 ps | 1.4 ps (SS) | runs/top-route-1.rst |
-| clock insertion, clk port to any register | at most 595 ps | 452.8 ps (SS) | runs/top-route-1.rst |
-| clock skew across both levels | at most 100 ps | 42.0 ps (SS) | runs/top-route-1.rst |
-| hold buffers, share of cell area | under 10% | 3.5% (bank) | runs/bank-route-3.rst, `make check-hold-cells-bank` |
-| SLVT share of cells, each level | at most 32% | 0% (bank), 0% (top) | `make check-slvt` on the placed levels |
-| static IR drop, bank share | at most 1.5% | 0.80% | bank sign-off |
-| static IR drop, top share | at most 1.5% | 5.03%, and 5.4% and 5.7% after the grid change (open) | top sign-off, runs/top-route-2.rst |
-| cells per bank | about 24,000 | 13,277 after synthesis | bank sign-off |
-| cells of the top's own logic | about 15,000 | 3,784 after synthesis | top sign-off |
+| lookups accepted per cycle, sustained workload | at least 1.0 | 1.0 | release-1, `+test=workload` |
+| lookup latency without contention | at most 13 cycles | 12 | release-1, `+test=workload` |
+| updates accepted per cycle, sustained workload | at least 1.0 | 1.0 | release-1, `+test=workload` |
+| updates per cycle with one hot bank | near 1.0 | 0.9412 (seed 1) | release-1, `+test=hotbank+slots` |
+| setup slack at 850 MHz, SS, 5% OCV, extracted | at least 0 | bank +37.4 ps, top +143.4 ps | release-1 |
+| hold slack, SS and FF | at least 0 | bank +13.9 ps, top +15.7 ps | release-1 |
+| flat timing of both levels, every mode and corner | at least 0 | setup +94.6 ps (SS), hold +13.9 ps (FF) | release-1, `make flat-timing` |
+| H-tree tap arrival spread | at most 25 ps | 1.5 ps at SS, 1.1 ps at FF | release-1, `make tap-report` |
+| clock insertion, clk port to any register | at most 595 ps | 453.5 ps at SS | release-1, `make tap-report` |
+| clock skew across both levels | at most 100 ps | 27.0 ps at SS, 24.4 ps at FF | release-1, `make tap-report` |
+| static IR drop, bank share | at most 1.5% | 0.45% | release-1 |
+| static IR drop, top share | at most 1.5% | 1.13% on VDD and 1.31% on VSS | release-1 |
+| bank outline | at most 11,545 um² | 11,541.8 um² (107.41 x 107.46 um) | release-1 |
+| top outline | at most 109,450 um² | 109,437.8 um² (461.65 x 237.06 um) | release-1 |
+| bank utilization | 56% at RTL freeze | 58.2% routed | release-1 |
+| channels between banks | at most 10 um | 7.99 to 8.03 um | release-1, `make check-channels` |
+| hold buffers, share of cell area | under 10% | bank 4.93%, top 5.60% | release-1, `make check-hold-cells` |
+| SLVT share of cells, each level | at most 32% | 0% and 0% | release-1, `make check-slvt` |
+| power at the workload's activity | none | bank 37.8 mW, top 307.7 mW for the whole block | release-1 |
+| coverage, lines and branches | 100% | 100% and 100% | release-1 |
+| mutants caught at the top, all and control | at least 85% and 70% | 93.3% and 80% | release-1 |
 
-The tap figures come from the top flow's own extraction, which the flat timing
-script (`make flat-timing`, `make tap-report`) repeats over both levels. The
-cell counts are well below
-the estimates. No logic was added to reach a size, and `STASH_ENTRIES` is at
-48, the accepted value nearest the estimate. Figures on paths through the
-SRAMs and regfiles rest on their typical-only views and are estimates.
+## Planned size
+
+The first estimates were 24,000 cells a bank and 15,000 in the top, about
+207,000 placed cells in all. The design is far smaller, and `STASH_ENTRIES`
+stands at 48, the accepted value nearest the estimate.
+
+| Level | Estimate | After synthesis | Placed (no fill, decap or tap) | Run |
+|---|---|---|---|---|
+| bank | 24,000 | 13,274 | 17,045 | release-1 |
+| top's own logic | 15,000 | 3,779 | 6,600 | release-1 |
+| both levels | 207,000 | 109,971 | 142,960 | release-1 |
+
+RTL freeze was declared at commit `517a1e8`. Since then the RTL has not
+changed; the closure changed the bank's and the top's supply grids, the
+bank's port budgets and the top's repair on its global routes (design review
+R20 to R22), and the outline is fixed in the scripts.
 
 ## Building and testing
 
@@ -83,15 +111,18 @@ Other targets:
 
 | Target | What it does |
 |---|---|
-| `make bank-views` | the bank from RTL to GDS, LEF and one Liberty view per corner under `build/views/rru_bank/` |
+| `make bank-views` | the bank from RTL to GDS and its views under `build/views/rru_bank/` |
 | `make top-place`, `make top-gds` | the top through placement, and to GDS with the banks merged |
-| `make flat-timing`, `make tap-report` | flat timing of the assembly with extracted parasitics, and the hand-off report of tap arrivals and cross-tap hold |
-| `make check-scan`, `check-scan-top`, `check-xprop`, `check-slvt`, `check-hold-cells`, `check-channels`, `check-faults` | the project's own checks |
+| `make views` | every hand-off view of both levels, checked (see below) |
+| `make flat-timing`, `make tap-report` | flat timing of both levels with extracted parasitics, by group and by bank placement, and the report of tap arrivals, insertion, skew and hold between taps and the spine |
+| `make port-budgets` | the bank's port budgets from flat timing, written to `constraints/rru_bank.budgets.sdc` and read back in each mode |
+| `make check-scan`, `check-scan-top`, `check-xprop`, `check-slvt`, `check-hold-cells`, `check-channels`, `top-check`, `check-gatesim-top`, `check-faults` | the project's own checks, and each on its bad inputs |
 | `make model` | the two Murphi protocol models (needs the `rumur` package, not run in CI) |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff` on each level and the project's own checks |
+| `make signoff` | every level from a clean checkout to GDS and views, then `signoff` on each level and the project's own checks; `SIGNOFF_RECORD=--record` writes the main figures to `runs/signoff.csv` |
 
 `build/` can be a link to a cache folder. Every result is rebuilt from the
-committed files.
+committed files. Never run `make -n signoff`: its recursive make lines run for
+real.
 
 ## Hand-off views
 
