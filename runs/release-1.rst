@@ -107,7 +107,9 @@ commit cebe781 (excerpt)::
 
 Every placement met setup and hold across the boundary in both modes and
 corners; the worst hold into or out of a bank was +49.7 ps at FF (into
-``u_bank_2``). The tap report (excerpt)::
+``u_bank_2``). The whole summary is in release-1-flat.txt and the whole tap
+report, with every tap's arrival and the hold between each pair of taps and
+the spine, in release-1-taps.rst. The tap report (excerpt)::
 
     tap arrival spread         25 ps  SS     1.5        ok
     insertion                  595 ps SS     453.5      ok
