@@ -3,7 +3,7 @@ top-ir-1: where the top's static drop is taken, and the grid that fixes it
 
 Layout: the routed top of runs/top-route-2.rst (build/flow/rru_top/.../6_final.def) with the
 banks of runs/bank-signoff-1.rst. Each variant below rebuilds only the supply grid on that layout
-(a scratch laypnr session reads the DEF, deletes VDD and VSS, runs pdngen with the variant and
+(a scratch session of the router reads the DEF, deletes VDD and VSS, runs pdngen with the variant and
 writes a DEF), and `signoff run ... --only ir` judges it with each bank at its own run's 37.84 mW.
 Signal routes were not redone for the variants, so the variants say nothing about DRC.
 
