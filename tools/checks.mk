@@ -35,6 +35,18 @@ check-scan-top:
 	@$(call layout_views,$(basename $(SCAN_BANK_NETLIST)).def)
 	@$(call scan_shift,$(CHECKS_DIR)/scan/rru_top,rru_top,$(SCAN_TOP_NETLIST) $(SCAN_BANK_NETLIST))
 
+# Scan shift on the final netlists, with the clock tree, hold cells and repair that the tester and
+# integration see. Sign-off runs these; CI keeps the placed runs above.
+SCAN_FINAL_BANK_NETLIST = $(call flow_results,rru_bank)/6_final.v
+SCAN_FINAL_TOP_NETLIST = $(call flow_results,rru_top)/6_final.v
+
+.PHONY: check-scan-final check-scan-top-final
+check-scan-final:
+	@$(call scan_shift,$(CHECKS_DIR)/scan-final/rru_bank,rru_bank,$(SCAN_FINAL_BANK_NETLIST))
+
+check-scan-top-final:
+	@$(call scan_shift,$(CHECKS_DIR)/scan-final/rru_top,rru_top,$(SCAN_FINAL_TOP_NETLIST) $(SCAN_FINAL_BANK_NETLIST))
+
 # Bad chains from the bank's netlist: one SI pin left open, one or two flops bypassed, one flop
 # on the other clock
 SCAN_FAULTS = open bypass-1 bypass-2 clock

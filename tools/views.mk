@@ -173,8 +173,8 @@ check-views-top: views-top
 	  { echo "MISS  the top was laid out with other bank views: run make top-gds"; exit 1; }
 	@$(call check_level_views,rru_top,$(call view_results,rru_top),$(VIEWS_DIR)/rru_top)
 
-# The Liberty checks on bad copies of the bank's views, which must fail: the FF view cut off
-# halfway, and the SS view passed off as the FF view
+# The view checks on bad copies of the bank's views, which must fail: the FF view cut off
+# halfway, the SS view passed off as the FF view, and a LEF with a supply pin shape on M1
 VIEW_FAULTS = truncate corner
 VIEW_FAULTS_DIR = $(BUILD_DIR)/checks/faults/views
 
@@ -188,4 +188,8 @@ check-views-fault: views-bank
 	    $(call view_check,rru_bank,$$folder) || exit 1; done; \
 	    env CHECK_STEP=corners CHECK_CORNERS="SS FF" $(call view_check,rru_bank,$$folder),$$folder/check.log); \
 	done
-	@echo "The view checks failed on each bad Liberty view"
+	@folder=$(VIEW_FAULTS_DIR)/supply; rm -rf $$folder && mkdir -p $$folder/logs && \
+	  cp $(VIEWS_DIR)/rru_bank/rru_bank.v $$folder/ && \
+	  tclsh $(CHECK_CASES)/view_fault.tcl supply $(VIEWS_DIR)/rru_bank $$folder/rru_bank.lef || exit 1; \
+	  $(call expect_miss,env CHECK_STEP=lef $(call view_check,rru_bank,$$folder),$$folder/check.log)
+	@echo "The view checks failed on each bad Liberty view and on a supply pin off the supply layer"
