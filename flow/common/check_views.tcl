@@ -233,15 +233,24 @@ switch -- $step {
     result [expr {![llength $extra]}] "[llength $extra] signal pins beyond the netlist's ports[first_names $extra]"
 
     # Supply pins
+    # Only the supply layer may carry supply pin shapes, since a router at the next level
+    # connects to any shape of a pin.
     set layer [dict get $supply_layers $design]
     foreach {net use} {VDD POWER VSS GROUND} {
       set count 0
+      set other_layers {}
       if {[dict exists $pins $net] && [lindex [dict get $pins $net] 0] eq $use} {
         foreach shape [lindex [dict get $pins $net] 1] {
-          incr count [expr {[lindex $shape 0] eq $layer}]
+          if {[lindex $shape 0] eq $layer} {
+            incr count
+          } else {
+            dict incr other_layers [lindex $shape 0]
+          }
         }
       }
       result [expr {$count > 0}] "$net is a $use pin with $count shapes on $layer"
+      result [expr {![dict size $other_layers]}] \
+        "$net has pin shapes only on $layer[first_names [lmap {name number} $other_layers {format "%s %d" $name $number}]]"
     }
   }
 
