@@ -87,7 +87,8 @@
   "flow": {
     "config": "flow/rru_bank/config.mk",
     "sdc": [
-      "constraints/rru_bank.sdc"
+      "constraints/rru_bank.sdc",
+      "constraints/rru_bank.budgets.sdc"
     ]
   },
   "goal": {

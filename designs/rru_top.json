@@ -87,7 +87,8 @@
   "flow": {
     "config": "flow/rru_top/config.mk",
     "sdc": [
-      "constraints/rru_top.func.sdc"
+      "constraints/rru_top.func.sdc",
+      "constraints/rru_top.shift.sdc"
     ]
   },
   "goal": {

@@ -9,11 +9,11 @@ gds = "build/views/rru_bank/rru_bank.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/rru_bank.sdc"]
+sdc = ["constraints/rru_bank.budgets.sdc", "constraints/rru_bank.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/rru_bank.sdc"]
+sdc = ["constraints/rru_bank.budgets.sdc", "constraints/rru_bank.sdc"]
 
 # Project-written models: the platform ships none with the macros' pins
 [[macro]]
