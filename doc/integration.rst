@@ -576,15 +576,20 @@ top-route-2). A full load therefore takes 4,165
 shifts, 41.7 us at 100 MHz. ``make check-scan`` shifts a pattern through every
 chain of the placed bank and reports where it comes out, and ``make
 check-scan-top`` does the same for the placed top with the bank's netlist.
+``make check-scan-final`` and ``make check-scan-top-final`` shift through the
+final netlists, with the clock tree, hold cells and repair that a tester sees,
+and run in ``make signoff``.
 
 Power
 -----
 
 The block's supply pins are the M9 straps of the top, 1.6 um wide, VDD and VSS
 alternating across the die and running over its full height. The LEF abstract
-gives their positions, and its ``VDD`` and ``VSS`` pins also show the ends of
-the top's M1, M2 and M8 rails at the die edge, which are not meant for
-connection. The straps drop to the top's M8 straps and through M5 to M8 via
+gives their positions, and its ``VDD`` and ``VSS`` pins have shapes on M9
+only. The ends of the top's M1, M2 and M8 rails at the die edge are left out of
+the pins and lie under the obstruction of those layers, so that a router at
+the next level cannot join them. ``make check-views`` fails a supply pin shape
+on any layer other than M9 at the top and M5 in the bank. The straps drop to the top's M8 straps and through M5 to M8 via
 stacks to the banks' M5 supply pins.
 
 The static IR drop limit of 3% of the supply per rail is measured from the M9
