@@ -44,13 +44,59 @@ check-channels: $(BUILD_DIR)/synth/rru_top/flow.env
 	@. $(BUILD_DIR)/synth/rru_top/flow.env && tclsh $(PROJECT_DIR)/scripts/check_channels.tcl \
 	  $(call flow_results,rru_top)/$(CHANNEL_STAGE).def $$ADDITIONAL_LEFS
 
+# Bank Liberty views against the bank's layout
+# Each view is timed alone and the layout at the same corner, from the final netlist with the SPEF
+# view of that corner, at a clock slew, data slew (ps) and output load (fF) per corner. The slews
+# are index points of the views near what the top presents. The layout's sessions are kept for the
+# bad input and run again only when their inputs change.
+BANK_VIEWS = $(VIEWS_DIR)/rru_bank
+BANK_LIBERTY_DIR = $(CHECKS_DIR)/bank_liberty
+BANK_LIBERTY_SS = 20 40 5
+BANK_LIBERTY_FF = 10 20 5
+BANK_LIBERTY_TOLERANCE = 2
+BANK_LIBERTY_LAYOUT = $(foreach corner,SS FF,$(foreach mode,func shift,$(BANK_LIBERTY_DIR)/layout_$(mode)_$(corner).tsv))
+STA ?= sta
+
+# One session at one corner, into a TSV with its log beside it
+# $(1): corner, $(2): TSV, $(3): the side's variables
+bank_liberty_session = conditions_SS="$(BANK_LIBERTY_SS)" conditions_FF="$(BANK_LIBERTY_FF)" && \
+  conditions=conditions_$(1) && rm -f $(2) && \
+  env LIBERTY_CORNER=$(1) LIBERTY_CONDITIONS="$${!conditions}" LIBERTY_OUT=$(2) $(3) \
+  $(STA) -no_init -no_splash -threads 1 -exit $(PROJECT_DIR)/scripts/check_bank_liberty.tcl > $(basename $(2)).log 2>&1; \
+  [ -s $(2) ] || { grep -h "^MISS" $(basename $(2)).log || tail -3 $(basename $(2)).log; echo "MISS  no arcs from $(2)"; }
+
+# Views at both corners from a folder, and the comparison with the layout
+# $(1): folder of rru_bank_SS.lib and rru_bank_FF.lib, $(2): output folder
+bank_liberty_check = for corner in SS FF; do \
+    $(call bank_liberty_session,$$corner,$(2)/view_$$corner.tsv,LIBERTY_SIDE=view LIBERTY_VIEW=$(1)/rru_bank_$$corner.lib); \
+  done; \
+  python3 $(PROJECT_DIR)/scripts/check_bank_liberty.py $(BANK_LIBERTY_TOLERANCE) $(BANK_LIBERTY_DIR) $(2)
+
+# Four sessions of the layout at a thread each, the shift sessions for the scan ports alone
+$(BANK_LIBERTY_DIR)/layout.done: $(BUILD_DIR)/synth/rru_bank/flow.env $(PROJECT_DIR)/scripts/check_bank_liberty.tcl \
+  $(PROJECT_DIR)/scripts/checks.mk \
+  $(addprefix $(BANK_VIEWS)/,rru_bank.v rru_bank_SS.spef rru_bank_FF.spef rru_bank.func.sdc rru_bank.shift.sdc)
+	@rm -f $@ && mkdir -p $(@D)
+	@. $(BUILD_DIR)/synth/rru_bank/flow.env && libs_SS=$$SLOW_LIB_FILES && libs_FF=$$FAST_LIB_FILES && \
+	for corner in SS FF; do for mode in func shift; do \
+	  libs=libs_$$corner && ports='*' && { [ $$mode = func ] || ports='scan_*'; } && \
+	  { $(call bank_liberty_session,$$corner,$(@D)/layout_$${mode}_$$corner.tsv,LIBERTY_SIDE=layout LIBERTY_MODE=$$mode \
+	    LIBERTY_PORTS="$$ports" LIBERTY_CELL_LIBS="$${!libs}" LIBERTY_NETLIST=$(BANK_VIEWS)/rru_bank.v \
+	    LIBERTY_SPEF=$(BANK_VIEWS)/rru_bank_$$corner.spef LIBERTY_SDC=$(BANK_VIEWS)/rru_bank.$$mode.sdc); } & \
+	done; done; wait
+	@ls $(BANK_LIBERTY_LAYOUT) > /dev/null && touch $@
+
+.PHONY: check-bank-liberty
+check-bank-liberty: views-bank $(BANK_LIBERTY_DIR)/layout.done
+	@$(call bank_liberty_check,$(BANK_VIEWS),$(BANK_LIBERTY_DIR))
+
 # Bad inputs
 CASE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
   asap7sc7p5t_28_R_1x_220121a.lef fakeram_256x128.lef)
 
 .PHONY: check-faults check-slvt-fault check-hold-cells-fault check-channels-fault
 check-faults: check-scan-faults check-xprop-fault check-slvt-fault check-hold-cells-fault check-channels-fault \
-  check-place-fault-bank
+  check-place-fault-bank check-bank-liberty-fault
 	@echo "Every check failed on its bad input"
 
 check-slvt-fault:
@@ -65,6 +111,15 @@ check-hold-cells-fault:
 check-channels-fault:
 	@$(call expect_miss,tclsh $(PROJECT_DIR)/scripts/check_channels.tcl $(CHECK_CASES)/top_wide.def \
 	  $(CHECK_CASES)/rru_bank_outline.lef,$(CHECKS_DIR)/faults/channels.log)
+
+# The SS view with the clock to output of slot_req made 30 ps smaller, beside the real FF view
+BANK_LIBERTY_FAULT = $(CHECKS_DIR)/faults/bank_liberty
+
+.PHONY: check-bank-liberty-fault
+check-bank-liberty-fault: views-bank $(BANK_LIBERTY_DIR)/layout.done
+	@rm -rf $(BANK_LIBERTY_FAULT) && mkdir -p $(BANK_LIBERTY_FAULT) && cp $(BANK_VIEWS)/rru_bank_FF.lib $(BANK_LIBERTY_FAULT)/
+	@tclsh $(CHECK_CASES)/liberty_fault.tcl $(BANK_VIEWS)/rru_bank_SS.lib slot_req $(BANK_LIBERTY_FAULT)/rru_bank_SS.lib
+	@$(call expect_miss,$(call bank_liberty_check,$(BANK_LIBERTY_FAULT),$(BANK_LIBERTY_FAULT)),$(BANK_LIBERTY_FAULT)/check.log)
 
 # Placed-design check on bad layouts and constraints
 # Each case must fail on the named check. CI places the bank but not the top, so the top's cases
