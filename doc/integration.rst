@@ -739,6 +739,84 @@ view under the FF library's name, whose clock to output is not below SS's. The
 GDS views are copies of the flow's merged GDS and are checked only for being
 there. Their DRC and LVS are sign-off's.
 
+Bank timing views against the layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top is timed with the bank's Liberty views as they are written, and
+sign-off never compares them with the bank's layout. ``make
+check-bank-liberty`` does, for the SS and FF views. Each view is read alone,
+with one instance in a small wrapper. The bank's final netlist is timed with
+its SPEF view of the same corner and its own constraints, in ``func`` for every
+port but the scan ports and in ``shift`` for those. In ``shift`` we lift the
+case analysis on ``scan_en``, because the views were written with ``scan_en``
+free and its arcs exist only then. Both sides are timed the way the views were
+written: an ideal ramp at every port, no clock uncertainty, data leaving the
+port at the clock edge, and the 5% derates kept for setup and hold but left
+out of the clock to output.
+
+For each input the check takes the setup and hold against each clock, and for
+each output the late and early clock to output, counted from the clock edge at
+the clock port. A view is optimistic where it gives a smaller setup, hold or
+late clock to output than the layout, or a larger early clock to output, which
+the top's hold checks use. The check prints one row for each port group and
+corner, with the pin and arc of least margin. It prints a ``MISS`` line for
+every arc that is optimistic by more than the tolerance, for an arc that one
+side has and the other lacks, and for a group with no pins, and it fails on a
+view or session that does not read. ``make views`` runs it after the view
+checks. ``make check-bank-liberty-fault`` gives it an SS view in which the
+clock to output of ``slot_req`` is 30 ps smaller, and it must fail there.
+
+The comparison runs at one set of conditions per corner. The slews are index
+points of the views' setup and hold tables, chosen near what the top presents
+to the bank pins in its present views, and the load is that of the bank's
+constraints.
+
+.. list-table:: Conditions of the comparison and what the top presents
+   :header-rows: 1
+   :widths: 10 18 18 22 32
+
+   * - Corner
+     - Clock slew (ps)
+     - Data slew (ps)
+     - Output load (fF)
+     - At the bank pins in the top
+   * - SS
+     - 20
+     - 40
+     - 5 beyond the pin
+     - clocks 16.9 to 19.7 ps, data 17.1 to 81.4 ps, 1.0 to 15.1 fF in all
+   * - FF
+     - 10
+     - 20
+     - 5 beyond the pin
+     - clocks 8.7 to 10.2 ps, data 8.9 to 41.5 ps, 1.1 to 15.2 fF in all
+
+The tolerance is 2 ps. At index points the setup and hold tables are read
+without interpolation, but the top reads every table between its points, and
+the clock-to-output tables have clock slew points at 0, 40 and 80 ps only. A
+quadratic through three neighbouring points of each table estimates what
+linear interpolation misses at the top's conditions. At SS this is at most
+0.53 ps on the clock slew axis of a clock to output (``rslt_slc[9]``), 0.29 ps
+on its load axis at 5 fF (``rslt_slc[14]``) and 0.37 ps on the data slew axis
+of a setup or hold (``lkup_valid`` at 60 ps), and at FF half of that or less. A
+clock to output can take the first two together, 0.8 ps. We allow a little
+over twice that, since the curvature itself comes from the tables' few points.
+The views round their values to 0.01 ps.
+
+The derates need no allowance of their own, because the layout is timed with
+them where the view holds them. Timed with its 5% late derate, the layout's
+clock to output at SS comes out 21.1 to 34.1 ps above the view (at
+``upd_credit`` and ``init_done``, 5% of 423 and 690 ps), which is what the
+top's own derate on the bank's arcs covers. The SPEF views carry the same
+resistance and capacitance as the flow's SPEF that the Liberty views were
+written from, so they need none either.
+
+In the first run of the check, every group passed at both corners. The largest
+optimism was 0.66 ps at SS and 0.34 ps at FF, both on the late clock to output
+of ``rslt_slc[14]``, and the largest difference the other way 1.04 ps, on the
+early clock to output of ``rslt_slc[26]`` at SS. The setup and hold arcs agreed
+within 0.1 ps of optimism.
+
 Flat timing and the tap report
 ------------------------------
 
