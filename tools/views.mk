@@ -106,6 +106,7 @@ endef
 
 .PHONY: views views-bank views-top
 views: check-views
+views: check-bank-liberty
 
 views-bank: $(BUILD_DIR)/synth/rru_bank/flow.env
 	$(call missing_layout,rru_bank,bank-final)
