@@ -48,7 +48,8 @@ test: function place-checks own-checks early
 # Runs every step even when an earlier one fails, and fails at the end if any did. Only one whole
 # sign-off run at a time, since each takes most of the machine's memory at the top. After a change
 # that moves the main figures, SIGNOFF_RECORD=--record writes them to runs/signoff.csv.
-SIGNOFF_CHECKS = check-scan check-scan-top check-xprop check-xprop-netlist check-slvt check-hold-cells \
+SIGNOFF_CHECKS = check-scan check-scan-top check-scan-final check-scan-top-final check-xprop check-xprop-netlist \
+  check-slvt check-hold-cells check-bank-liberty \
   check-channels flat-timing tap-report top-check check-place-faults-top check-gatesim-top
 .PHONY: signoff
 signoff: bank-views top-gds views
