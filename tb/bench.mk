@@ -51,3 +51,25 @@ check-bench-fault: $(BENCH_BIN)
 	  tail -5 $$log; echo "bench passed a stimulus that breaks the retain rule"; exit 1; \
 	fi; \
 	grep -m1 "$(BENCH_FAULT_MESSAGE)" $$log || { tail -5 $$log; echo "bench failed without flagging the retain rule"; exit 1; }
+
+# Bad RTL from tests/cases: each patch goes into a copy of rtl/, and the run named in its header
+# must end in BENCH FAIL with the message named there
+BENCH_RTL_FAULTS := queued_drop_seen_stored release_ready_early
+
+.PHONY: check-bench-rtl-faults
+check-faults: check-bench-rtl-faults
+check-bench-rtl-faults: $(addprefix $(BENCH_DIR)/faults/,$(addsuffix .checked,$(BENCH_RTL_FAULTS)))
+
+$(BENCH_DIR)/faults/%.checked: tests/cases/%.patch tb/files.f $(BENCH_SOURCES)
+	@rm -rf $(BENCH_DIR)/faults/$* && mkdir -p $(BENCH_DIR)/faults/$*
+	@cp -r rtl $(BENCH_DIR)/faults/$*/ && patch -s -p1 -d $(BENCH_DIR)/faults/$* < $<
+	@sed 's#^rtl/#$(BENCH_DIR)/faults/$*/rtl/#' tb/files.f > $(BENCH_DIR)/faults/$*/files.f
+	@verilator --binary --timing -j $(BENCH_THREADS) -f $(BENCH_DIR)/faults/$*/files.f --top-module rru_tb \
+	  -Wno-fatal -Wno-lint -Wno-style --Mdir $(BENCH_DIR)/faults/$*/obj_dir -o rru_tb > $(BENCH_DIR)/faults/$*/build.log 2>&1 \
+	  || (tail -20 $(BENCH_DIR)/faults/$*/build.log; exit 1)
+	@run=$$(sed -n 's/^run: //p' $<); expect=$$(sed -n 's/^expect: //p' $<); log=$(BENCH_DIR)/faults/$*/run.log; \
+	[ -n "$$run" ] && [ -n "$$expect" ] || { echo "$<: no run or expect line"; exit 1; }; \
+	$(BENCH_DIR)/faults/$*/obj_dir/rru_tb $$run +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	grep -q '^BENCH FAIL' $$log || { tail -5 $$log; echo "$*: the bench passed bad RTL"; exit 1; }; \
+	grep -m1 "$$expect" $$log || { tail -5 $$log; echo "$*: the bench failed without \"$$expect\""; exit 1; }
+	@touch $@

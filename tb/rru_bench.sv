@@ -3060,12 +3060,11 @@ package rru_bench_pkg;
     // (D, Q), and the stash has one free entry. An all-ones insert of another bucket takes it at
     // n, the all-ones word of the key is inserted at n+1 and dropped, and deleted at n+2. Bank
     // lookups on every edge hold the queue while the key is looked up from n+1 to n+8.
-    task delete_after_drop_in_bank(int bank, int entry_buffer, int entry_page);
+    task delete_after_drop_in_bank(int bank, int entry_buffer, int entry_page, output bit [31:0] key_lpn,
+                                   ref int used_buckets[int]);
       string what;
       int bucket;
       int last_bucket;
-      int used_buckets[int];
-      bit [31:0] key_lpn;
       int fillers;
       int filler_bucket;
       longint n;
@@ -3077,6 +3076,7 @@ package rru_bench_pkg;
       bit [7:0] status;
       string results;
       what = $sformatf("delete after drop, bank %0d", bank);
+      used_buckets.delete();
       bucket = below(NUM_BUCKETS);
       used_buckets[bucket] = 1;
       do
@@ -3133,20 +3133,83 @@ package rru_bench_pkg;
         fail($sformatf("%s: stash_full reads %b, expected 1", what, status[0]));
     endtask
 
+    // A dropped all-ones insert behind three operations in a hot bank, with every lookup on its
+    // key. The queue stays below five, so only age requests serve it, one operation in about 18
+    // cycles, and the insert is applied more than DROP_WINDOW cycles after its acceptance at a.
+    // Lookups may count it as stored only while an operation ahead of it waits, up to about
+    // a+50. Once it stands first they must see the drop, although it is still queued. The
+    // margin is small: the insert leaves the queue at about a+72, so only the lookups from a+65
+    // to a+68 would show a bank that keeps counting it as stored.
+    localparam int SLOW_AHEAD = 3;
+    localparam int SLOW_LOOKUPS = 130;
+
+    task drop_behind_slow_queue(int bank, bit [31:0] key_lpn, int entry_buffer, int entry_page,
+                                ref int used_buckets[int]);
+      string what;
+      int filler_bucket;
+      word_queue_t keys;
+      longint start;
+      int looked[$];
+      int dropped_insert;
+      longint accepted;
+      longint last_stored;
+      longint first_dropped;
+      what = $sformatf("drop behind a slow queue, bank %0d", bank);
+      if (model.stash_used(bank) != STASH_ENTRIES)
+        fail($sformatf("%s: %0d stash entries in use, the case needs a full stash", what, model.stash_used(bank)));
+
+      start = cycle + 5;
+      for (int i = 0; i < SLOW_LOOKUPS; i++)
+        looked.push_back(push_lookup(key_lpn, start + i));
+      for (int i = 0; i < SLOW_AHEAD; i++) begin
+        do
+          filler_bucket = below(NUM_BUCKETS);
+        while (used_buckets.exists(filler_bucket));
+        used_buckets[filler_bucket] = 1;
+        keys = fresh_keys(bank, filler_bucket, 1);
+        void'(push_update(insert_word(lpn_at(bank, filler_bucket, keys[0][20:0]), entry_buffer, i), start + 30 + i));
+      end
+      dropped_insert = push_update(insert_word(key_lpn, 511, 3), start + 30 + SLOW_AHEAD);
+      wait_taken(looked[$], what, 2 * SLOW_LOOKUPS);
+      wait_quiet(what);
+      check_edge(dropped_insert, start + 30 + SLOW_AHEAD, {what, ", all-ones insert of the key"});
+
+      // Edges, counted from the insert, of the last lookup that took it as stored and of the
+      // first that saw the drop
+      accepted = accept_cycle[dropped_insert];
+      last_stored = -1;
+      first_dropped = -1;
+      foreach (looked[i]) begin
+        if (!result_of.exists(looked[i]) || accept_cycle[looked[i]] <= accepted)
+          continue;
+        if (result_of[looked[i]][23:15] == 9'd511)
+          last_stored = accept_cycle[looked[i]] - accepted;
+        else if (first_dropped < 0)
+          first_dropped = accept_cycle[looked[i]] - accepted;
+      end
+      $display("%s: key lookups took the insert as stored up to edge a+%0d, saw the drop from a+%0d",
+               what, last_stored, first_dropped);
+      check_result(push_lookup(key_lpn), KIND_SLC, bank, entry_buffer, entry_page, {what, ", lookup after the queue drained"});
+    endtask
+
     task test_delete_after_drop();
       int drops;
       int misses;
+      bit [31:0] key_lpn;
+      int used_buckets[int];
       drops = model.seen("insert_all_ones_dropped");
       misses = model.seen("delete_miss");
       mark(511, STATE_SLC);
       for (int bank = 0; bank < NUM_BANKS; bank++) begin
         mark(300 + bank, STATE_SLC);
-        delete_after_drop_in_bank(bank, 300 + bank, bank % 4);
+        delete_after_drop_in_bank(bank, 300 + bank, bank % 4, key_lpn, used_buckets);
+        drop_behind_slow_queue(bank, key_lpn, 300 + bank, bank % 4, used_buckets);
       end
       check_all_mirrors("delete after drop");
-      if (model.seen("insert_all_ones_dropped") - drops != NUM_BANKS || model.seen("delete_miss") - misses != NUM_BANKS)
-        fail($sformatf("delete after drop: %0d all-ones inserts dropped and %0d delete misses, %0d of each planned",
-                       model.seen("insert_all_ones_dropped") - drops, model.seen("delete_miss") - misses, NUM_BANKS));
+      if (model.seen("insert_all_ones_dropped") - drops != 2 * NUM_BANKS || model.seen("delete_miss") - misses != NUM_BANKS)
+        fail($sformatf("delete after drop: %0d all-ones inserts dropped and %0d delete misses, %0d and %0d planned",
+                       model.seen("insert_all_ones_dropped") - drops, model.seen("delete_miss") - misses,
+                       2 * NUM_BANKS, NUM_BANKS));
     endtask
 
     // Summary and verdict
