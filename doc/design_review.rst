@@ -317,6 +317,23 @@ a lone insert must give exactly two low cycles, two cycles apart, and a burst
 of six inserts must never hold the port low for three cycles running. After
 it the same draw caught 28 of 30 and 16 of 20.
 
+Mutant 99 shows only when a dropped all-ones insert is still queued after the
+full-stash window of 64 cycles ("Kilwinning-RRU interface, Order") and nothing
+waits ahead of it. A hot bank gives that case. We measured the queue with a
+probe inside the banks, in a simulation apart from the bench. Over seeds 1 to
+16 of the ``hotbank`` run, an insert or delete stayed up to 77 cycles in its
+bank's queue, while the operations ahead of a newly queued one had all left
+within 59 cycles. The window therefore covers the time for which the bank
+may count a dropped insert as stored, but not the time that the insert itself
+waits. The ``delete_after_drop`` run now ends in each bank with a directed
+case. With the stash full, every lookup goes to the bank's all-ones key, three
+inserts of other buckets are queued, and the all-ones insert of the key
+follows them at edge a and is dropped. The queue stays below five, so only age
+requests serve it, one operation in about 18 cycles. The lookups take the
+insert as stored up to a+50 and see the drop from a+52, and the insert leaves
+the queue at about a+72. With mutant 99 they take it as stored up to a+68, and
+the lookups at a+65 and later fail. Note that this margin is four cycles.
+
 .. list-table::
    :header-rows: 1
    :widths: 8 30 62
@@ -331,6 +348,11 @@ it the same draw caught 28 of 30 and 16 of 20.
    * - 91
      - bank 2 slot requests, the second pulse of a pair is lost
      - ``slots``: the two low cycles of one insert came 15 cycles apart
+   * - 99
+     - bank 5, a queued all-ones insert that will be dropped is not seen as
+       dropped by lookups
+     - ``delete_after_drop``: the lookups of the key from a+65 to a+68
+       return (511, 3), after the window, where the bank has to see the drop
    * - 13
      - bank 4 ring node, ``writing`` inverted
      - Not observable. The inverted bit also feeds the register's hold path,
@@ -346,13 +368,6 @@ it the same draw caught 28 of 30 and 16 of 20.
      - Not observable. An update in that stage survives the reset, but by
        the time it arrives its fields hold the zeros of the spine registers'
        reset, so it writes the cleared descriptor into buffer 0.
-   * - 99
-     - bank 5, a queued all-ones insert that will be dropped is not seen as
-       dropped by lookups
-     - Not caught. Lookups of the key then count the insert as stored, which
-       the full-stash exception ("Kilwinning-RRU interface, Order") allows
-       for 64 cycles, and the stored state is unchanged. A failure needs the
-       insert to stay queued past 64 cycles, and we did not build such a case.
    * - 102
      - bank 5 descriptor write buffer, a placed entry 1 also writes its low
        half
@@ -364,9 +379,24 @@ it the same draw caught 28 of 30 and 16 of 20.
      - Not observable. The register then follows bank 2's check buffer,
        which changes only when bank 2 takes a new token. Only one release is
        in progress at a time, so bank 1 holds the right buffer for as long as
-       it checks.
+       it checks. The bench holds the ports to that rule in every run.
+
+The reason for 109 rests on a rule of the interface, that only one release is
+in progress at a time. Every run fails if ``rls_req_ready`` is high between a
+release's acceptance and its grant, if a grant comes with no release in
+progress, or if it names another buffer. The release run fails on a copy of
+the top whose ``rls_req_ready`` rises again one cycle after an acceptance, so
+that a second token can enter the chain. The reasons for 13, 29, 93 and 102
+rest on details inside the design (a register's hold path, a reset value that
+the next edge overwrites, zero fields in the spine registers, a valid bit
+cleared on the same edge) and on no rule of the interface, so no port
+assertion stands behind them.
+
+Both bad inputs run in ``make check-faults``: the mutant 99 change in every
+bank must fail ``+test=allones+delete_after_drop``, and the early
+``rls_req_ready`` must fail ``+test=release+release_fence+retain_rule``.
 
 The figures come from bench-only and mutant-only sign-off runs of the top
-(bench 16 of 16 items, coverage 100% of lines and branches, mutants 28 of 30
-and 16 of 20) and a bench-only run of the bank (16 of 16). The reasons for the
-six uncaught mutants come from reading the RTL, not from a proof.
+(bench 16 of 16 items, mutants 28 of 30 and 17 of 20) and a bench-only run of
+the bank (16 of 16). The five uncaught mutants are 13, 29, 93, 102 and 109, and
+their reasons come from reading the RTL, not from a proof.
