@@ -9,7 +9,7 @@ R11 to R14 from a second review of the plan. R15 and R16 were found by the
 testbench after the RTL was written, and the interface was changed as their
 fixes say. R17 to R19 were found by the protocol models ("Kilwinning-RRU
 specification, Protocol model, Findings"). R20 to R23 were found in the layout
-and sign-off runs. They are kept here in the same form. Every fix below is part of "Kilwinning-RRU specification" or
+and sign-off runs, and R24 to R27 in the review of release 1.1's change. They are kept here in the same form. Every fix below is part of "Kilwinning-RRU specification" or
 "Kilwinning-RRU interface".
 
 Severity is high for wrong data, a lost update, a count that wraps or a
@@ -293,6 +293,76 @@ been through sign-off yet.
        step. The design did not change.
      - sign-off's ``gatesim`` check, and ``make check-gatesim-top`` with the
        banks as their final netlists
+
+Release 1.1
+-----------
+
+Release 1.1 changes the bank's occupancy slot requests (see "Kilwinning-RRU
+specification, Contention and stalls"). Before the RTL patch was written, the
+change and the rule as worded in the documents went to one reviewer who had
+only the requirements, the specification and the change. The reviewer built a
+model of the queue and slot logic of eight banks with an apply engine written
+from the specification, so the rates quoted below come from that model and
+not from the design. Cases that found no fault: every kind of update at the
+hot bank (each takes one queue place and a read and a write of its bucket,
+and the fold never reads the occupancy), the count's high-water margin (slot
+requests only remove accepted lookups, so the 240 mark and the 15 increments
+in flight are unchanged), release checks and decrements under a hot bank (each
+occupancy episode pulses in its first cycle and the hold-off loads only when
+an episode ends), the release fence, lookup latency, a core reset at the edge
+where the queue holds four with an operation leaving, credits, and pulses of
+several banks in one cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R24
+     - The rule was worded as four or more operations "not counting one that
+       leaves", but the RTL line ``valid[3] && !remove`` makes no request in
+       a cycle in which an operation leaves, even with five to eight queued.
+       Eight inserts to one bank in consecutive cycles give two low cycles of
+       ``lkup_req_ready`` where the wording gives four.
+     - medium
+     - The documents now state the rule as the RTL has it: four or more
+       operations and none leaving at that edge. It meets the rates on every
+       stream (run hotbank-1), and the wording's variant took more lookups in
+       the reviewer's model.
+     - the ECO bench's ``slots`` burst check
+   * - R25
+     - The hot-bank rates were promised without a traffic condition. An
+       insert or delete at the hot bank takes two cycles without a lookup
+       there, so lookups can't exceed 1 - 2fU. With 20% of updates going to
+       the hot bank as inserts and deletes, the model gave 0.676 lookups and
+       0.811 updates per cycle.
+     - medium
+     - The interface states the rates for a hot bank that receives at most
+       12% of all updates as inserts and deletes, and the specification
+       derives the 13.9% beyond which no slot rule can give both.
+     - the ECO bench's ``hotbank`` streams, 7.8 to 12.2% (run hotbank-1)
+   * - R26
+     - Six inserts to one bank in consecutive cycles under uniform traffic
+       reach four with none leaving and cost one lookup, where release 1.0
+       needed seven. The specification said a queue touching four costs no
+       lookup. In the model, uniform lookups fell from 0.9997 to 0.9980 per
+       cycle over 400,000 cycles.
+     - low
+     - The specification says which bursts cost a lookup. The ``workload``
+       run keeps 1.0 lookups and 1.0 updates per cycle.
+     - ``+test=workload`` on the ECO's RTL
+   * - R27
+     - The new text credited release 1.0's and release 1.1's figures to one
+       run, and release 1.0's first-stream figures differ from those the
+       older text quoted (0.9412 and 0.8450 against 0.9424 and 0.8412).
+     - low
+     - The specification names the run of each figure and says that the
+       older figures came before R17 to R19.
+     - runs hotbank-1 and bank-signoff-1
 
 The runs named for R17 to R19 passed in bench-only sign-off runs of the top
 and of the bank (16 of 16 items each). They have not been through a whole

@@ -315,7 +315,15 @@ Lookup stalls
   the oldest operation in its queues (insert, delete, decrement or release
   check) has made no progress for eight cycles, and requests the slots that
   an insert or delete needs (a read and a write of its bucket) while its
-  insert and delete queue holds five or more operations.
+  insert and delete queue holds four or more operations and none leaves the
+  queue at that edge. This is the rule of release 1.1; in release 1.0 it was
+  five or more operations, whether or not one left.
+
+Under release 1.1's rule, while every lookup goes to one bank and an update is
+offered every cycle, with at most 12% of all updates going to that bank as
+inserts and deletes, lookups are accepted at 0.75 per cycle or more and
+updates at 0.9 per cycle or more. Each insert or delete there takes two cycles
+without a lookup at that bank, so above 13.9% the two rates can't both hold.
 
 Outside these cases ``lkup_req_ready`` is high, and the latency is exactly 12
 cycles.

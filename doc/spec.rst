@@ -364,17 +364,42 @@ requests slots in two cases:
   two cycles apart, for its bucket read and write, and the others get one.
   The bank then makes no age request for 14 cycles, which lets the last gap of
   a pair pass the count read.
-* by occupancy, while its insert and delete queue holds five or more
-  operations. The bank pulses in two cycles of every three, spaced for a
-  bucket read and its write two edges later. When the queue falls below five,
-  the 14-cycle hold-off starts.
+* by occupancy, while its insert and delete queue holds four or more
+  operations and none leaves the queue at that edge. The bank pulses in two
+  cycles of every three, spaced for a bucket read and its write two edges
+  later. When the condition ends, the phase restarts and the 14-cycle hold-off
+  starts.
+
+This is the rule of release 1.1. Release 1.0 requested slots by occupancy only
+while the queue held five or more operations. Five is already the top's credit
+limit, since ``upd_ready`` needs three of a bank's eight places free, so the
+port had stopped before the first requested gap reached the bank, and a hot
+bank that received more than about 9% of all updates as inserts and deletes
+fell below 0.9 updates per cycle (run hotbank-1). At four the first requests go
+out with one place to spare. No request is made in a cycle in which an
+operation leaves, even with five or more queued, so a queue that passes
+through four as it drains under uniform traffic costs no lookup, and the
+uniform workload keeps 1.0 lookups per cycle. A burst of six or more inserts
+to one bank in consecutive cycles still costs a lookup, as seven did before.
 
 The occupancy rule is there because age alone is too slow for one hot bank
-(design review R14). The ``hotbank`` testbench run sends every lookup to one
-bank while an update to any bank is offered every cycle. It measured 0.9424
-updates and 0.8412 lookups per cycle, and ``upd_ready`` was never low for more
-than 14 cycles in a row (bench of run bank-signoff-1). The plan had estimated
-about three lookups in four cycles.
+(design review R14). An age request pair comes at most every 16 cycles, one
+insert or delete in 16, while a hot bank can receive one in ten of all
+updates. The ``hotbank`` testbench run sends every lookup to one bank while an
+update to any bank is offered every cycle. Under release 1.0's rule its first
+stream measured 0.9412 updates and 0.8450 lookups per cycle at the RTL of
+release 1.0 (0.9424 and 0.8412 in run bank-signoff-1, before the changes of
+design review R17 to R19), but four of sixteen streams fell to between 0.8475
+and 0.8988 updates (run hotbank-1). Under release 1.1's rule the sixteen
+streams gave at least 0.9400 updates and 0.7625 lookups per cycle in RTL
+simulation (run hotbank-1), so a hot bank leaves a little over three lookups
+in four cycles, which is the plan's estimate.
+
+These rates depend on the mix. Each insert or delete at the hot bank takes two
+cycles without a lookup there, so with a share f of all updates going to it as
+inserts and deletes, lookups can't exceed 1 - 2fU at an update rate U. In the
+``hotbank`` streams f is 7.8 to 12.2%. Both 0.9 updates and 0.75 lookups per
+cycle need f below 13.9%, and no slot rule can give them beyond that.
 
 ``lkup_req_ready`` is therefore low in three cases: during a core reset and the
 clear, while any ``cnt_high`` is up, and for each slot request. These are the
