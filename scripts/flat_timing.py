@@ -28,6 +28,11 @@ GROUPS = {
 BANKS = tuple("u_bank_{}".format(index) for index in range(8))
 RESULTS = "flow/{0}/results/asap7/{0}/base"
 
+# An ECO's flat timing reads the patched bank's own sign-off run and flow variant.
+BANK_RUN = os.environ.get("FLAT_BANK_RUN", "rru_bank")
+TOP_RUN = os.environ.get("FLAT_TOP_RUN", "rru_top")
+BANK_RESULTS = RESULTS[:-len("base")].format("rru_bank") + os.environ.get("FLAT_BANK_VARIANT", "base")
+
 
 def read_env(path):
     """Variables of a flow.env file, which holds lines of the form: export NAME='value'."""
@@ -52,13 +57,13 @@ def newer(path, than):
     return os.path.exists(path) and (not os.path.exists(than) or os.path.getmtime(path) > os.path.getmtime(than))
 
 
-def signoff_views(build, design):
+def signoff_views(build, run, results):
     """Sign-off's netlist and extraction of a level, from a finished run that is newer than the
     flow's final layout. A run in progress has no report yet."""
-    folder = os.path.join(build, "signoff", design)
+    folder = os.path.join(build, "signoff", run)
     netlist = os.path.join(folder, "layout", "final.v")
     spefs = {corner: os.path.join(folder, "parasitics", corner + ".spef") for corner in CORNERS}
-    final = os.path.join(build, RESULTS.format(design), "6_final.odb")
+    final = os.path.join(build, results, "6_final.odb")
     finished = os.path.exists(os.path.join(folder, "report.json"))
     if finished and all(newer(spef, final) and paired(netlist, spef) for spef in spefs.values()):
         return netlist, spefs
@@ -66,10 +71,11 @@ def signoff_views(build, design):
 
 
 def bank_inputs(build):
-    views = signoff_views(build, "rru_bank")
+    views = signoff_views(build, BANK_RUN, BANK_RESULTS)
     if views:
         return views[0], views[1], "sign-off extraction"
-    for folder, name in (("views/rru_bank", "rru_bank"), (RESULTS.format("rru_bank"), "6_final")):
+    views_folder = "views/" + BANK_RUN
+    for folder, name in ((views_folder, "rru_bank"), (BANK_RESULTS, "6_final")):
         netlist = os.path.join(build, folder, name + ".v")
         spef = os.path.join(build, folder, name + ".spef")
         if paired(netlist, spef):
@@ -79,7 +85,7 @@ def bank_inputs(build):
 
 def top_inputs(build, flat):
     """Netlist, parasitics, clock and, for an unrouted top, the database to estimate from."""
-    views = signoff_views(build, "rru_top")
+    views = signoff_views(build, TOP_RUN, RESULTS.format("rru_top"))
     if views:
         return views[0], views[1], "tree", "", "sign-off extraction", "extracted"
     results = os.path.join(build, RESULTS.format("rru_top"))
