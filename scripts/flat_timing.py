@@ -29,9 +29,9 @@ BANKS = tuple("u_bank_{}".format(index) for index in range(8))
 RESULTS = "flow/{0}/results/asap7/{0}/base"
 
 # An ECO's flat timing reads the patched bank's own sign-off run and flow variant.
-BANK_RUN = os.environ.get("FLAT_BANK_RUN", "rru_bank")
-TOP_RUN = os.environ.get("FLAT_TOP_RUN", "rru_top")
-BANK_RESULTS = RESULTS[:-len("base")].format("rru_bank") + os.environ.get("FLAT_BANK_VARIANT", "base")
+BANK_RUN = os.environ.get("FLAT_BANK_RUN") or "rru_bank"
+TOP_RUN = os.environ.get("FLAT_TOP_RUN") or "rru_top"
+BANK_RESULTS = RESULTS[:-len("base")].format("rru_bank") + (os.environ.get("FLAT_BANK_VARIANT") or "base")
 
 
 def read_env(path):
