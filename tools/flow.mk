@@ -41,21 +41,26 @@ $(BUILD_DIR)/synth/%/flow.env: flow-variables
 # Synthesis
 # The reference for eqcheck is written beside the netlist, without the scan outputs, which the
 # RTL ties low and the stitched netlist drives.
+# $(1): design, $(2): output folder, $(3): RTL files, as a shell word list
+define synthesize
+mkdir -p $(2)/ref
+. $(call synth_dir,$(1))/flow.env && \
+SYNTH_DESIGN=$(1) SYNTH_OUT=$(2) SYNTH_THREADS=$(FLOW_THREADS) \
+SYNTH_LIBS="$$LIB_FILES" SYNTH_LEFS="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" \
+SYNTH_DONT_USE="$$DONT_USE_CELLS" SYNTH_BLACKBOXES="$$SYNTH_BLACKBOXES" \
+SYNTH_RTL="$(3)" SYNTH_SDC="$$SDC_FILE" SYNTH_SDC_DIR=/opt/signoff \
+$(GATESYN) $(PROJECT_DIR)/tools/synth.tcl > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
+grep -h "FLOW-040\|PROOF-001" $(2)/synth.log
+. $(call synth_dir,$(1))/flow.env && \
+$(GATESYN) ref --top $(1) --threads $(FLOW_THREADS) --lib "$$LIB_FILES" \
+  $$(for box in $$SYNTH_BLACKBOXES; do echo --blackbox $$box; done) \
+  --remove-port scan_out --findings $(2)/ref/findings.txt -o $(2)/ref/reference.v \
+  $(3) > $(2)/ref/reference.log 2>&1 || { tail -20 $(2)/ref/reference.log; exit 1; }
+endef
+
 $(BUILD_DIR)/synth/%/synth.v: $(PROJECT_DIR)/tools/synth.tcl $(BUILD_DIR)/synth/%/flow.env $(RTL_SOURCES) \
     $(wildcard $(PROJECT_DIR)/constraints/*.sdc)
-	. $(@D)/flow.env && \
-	SYNTH_DESIGN=$* SYNTH_OUT=$(@D) SYNTH_THREADS=$(FLOW_THREADS) \
-	SYNTH_LIBS="$$LIB_FILES" SYNTH_LEFS="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" \
-	SYNTH_DONT_USE="$$DONT_USE_CELLS" SYNTH_BLACKBOXES="$$SYNTH_BLACKBOXES" \
-	SYNTH_RTL="$$VERILOG_FILES" SYNTH_SDC="$$SDC_FILE" SYNTH_SDC_DIR=/opt/signoff \
-	$(GATESYN) $(PROJECT_DIR)/tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
-	grep -h "FLOW-040\|PROOF-001" $(@D)/synth.log
-	mkdir -p $(@D)/ref
-	. $(@D)/flow.env && \
-	$(GATESYN) ref --top $* --threads $(FLOW_THREADS) --lib "$$LIB_FILES" \
-	  $$(for box in $$SYNTH_BLACKBOXES; do echo --blackbox $$box; done) \
-	  --remove-port scan_out --findings $(@D)/ref/findings.txt -o $(@D)/ref/reference.v \
-	  $$VERILOG_FILES > $(@D)/ref/reference.log 2>&1 || { tail -20 $(@D)/ref/reference.log; exit 1; }
+	$(call synthesize,$*,$(@D),$$VERILOG_FILES)
 
 # Layout through placement
 # The netlist and constraints (with the port budgets) enter the stock flow only when their content
