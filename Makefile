@@ -8,6 +8,7 @@ SIGNOFF_OUT := build/signoff-ci
 include tools/flow.mk
 include tools/top.mk
 include tools/views.mk
+include tools/eco.mk
 include scripts/checks.mk
 include scripts/flat.mk
 include scripts/gatesim.mk
