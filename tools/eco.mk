@@ -3,7 +3,7 @@
 # Include after tools/flow.mk and tools/views.mk. Targets: eco-tree, eco-synth, eco-bank and
 # eco-bank-views.
 
-ECO_VARIANT = eco1
+ECO_VARIANT ?= eco1
 ECO_DIR = $(BUILD_DIR)/eco
 ECO_TREE = $(ECO_DIR)/tree
 ECO_SYNTH = $(ECO_DIR)/synth/rru_bank
@@ -59,7 +59,7 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_SYNTH)/synth.v $(ECO_START)/6_final.odb $(PROJ
 	  --prefix $(ECO_VARIANT) --work $(ECO_DIR)/cones --tcl $(ECO_DIR)/cones/patch.tcl --report $(ECO_REPORTS)/cones.txt
 	. $(call synth_dir,rru_bank)/flow.env && \
 	  eval "$$($(call orfs,rru_bank) -s flow-variable-REPAIR_TCL flow-variable-ROUTE_HOLD_MARGIN flow-variable-RCX_RULES)" && \
-	  cd $(ECO_RESULTS) && ECO_START=$(ECO_START)/6_final.odb ECO_SPEF=$(ECO_START)/6_final.spef ECO_PATCH_TCL=$(ECO_DIR)/cones/patch.tcl \
+	  cd $(ECO_RESULTS) && ECO_NAME=$(ECO_VARIANT) ECO_START=$(ECO_START)/6_final.odb ECO_SPEF=$(ECO_START)/6_final.spef ECO_PATCH_TCL=$(ECO_DIR)/cones/patch.tcl \
 	  ECO_RESULTS_DIR=$(ECO_RESULTS) ECO_REPORTS_DIR=$(ECO_REPORTS) ECO_REPORT=$(ECO_REPORTS)/eco.txt \
 	  $(LAYPNR) -threads $(ECO_THREADS) -exit $(PROJECT_DIR)/flow/rru_bank/eco.tcl > $(ECO_REPORTS)/eco.log 2>&1 || \
 	  { tail -20 $(ECO_REPORTS)/eco.log; exit 1; }
@@ -72,3 +72,8 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_SYNTH)/synth.v $(ECO_START)/6_final.odb $(PROJ
 eco-bank-views: eco-bank
 	$(call write_bank_views,$(ECO_RESULTS),$(ECO_VIEWS))
 	ls $(ECO_VIEWS)
+
+# Scan shift through the chains of the patched bank, new flops included
+.PHONY: eco-bank-scan
+eco-bank-scan: eco-bank
+	@$(call scan_shift,$(CHECKS_DIR)/scan/rru_bank_$(ECO_VARIANT),rru_bank,$(ECO_RESULTS)/6_final.v)
