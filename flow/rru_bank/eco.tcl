@@ -122,7 +122,7 @@ proc pin_net {inst_name pin_name} {
   }
   set net [$iterm getNet]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $::block "eco1_[regsub -all {[^A-Za-z0-9]+} $inst_name _]_$pin_name"]
+    set net [odb::dbNet_create $::block "$::env(ECO_NAME)_[regsub -all {[^A-Za-z0-9]+} $inst_name _]_$pin_name"]
     $iterm connect $net
   }
   return $net
@@ -237,11 +237,11 @@ dict for {peer names} $groups {
   set enable_net [[$peer_inst findITerm SE] getNet]
   set chain_net [[$peer_inst findITerm SI] getNet]
   if {[llength $names] % 2} {
-    set inverter [odb::dbInst_create $block [$db findMaster INVx2_ASAP7_75t_R] "eco1_scan_inverter_$inserted"]
+    set inverter [odb::dbInst_create $block [$db findMaster INVx2_ASAP7_75t_R] "$::env(ECO_NAME)_scan_inverter_$inserted"]
     dict set new_cells [$inverter getName] $inverter
     [$inverter findITerm A] connect $chain_net
     touch $chain_net
-    set chain_net [odb::dbNet_create $block "eco1_scan_$inserted"]
+    set chain_net [odb::dbNet_create $block "$::env(ECO_NAME)_scan_$inserted"]
     [$inverter findITerm Y] connect $chain_net
   }
   foreach name $names {
@@ -521,7 +521,7 @@ foreach filler $fillers {
   }
   incr restored
 }
-filler_placement -prefix ECO1_FILLER_ [dict keys $filler_masters]
+filler_placement -prefix [string toupper $::env(ECO_NAME)]_FILLER_ [dict keys $filler_masters]
 global_connect
 
 # Figures
