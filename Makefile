@@ -12,6 +12,7 @@ include tools/eco.mk
 include scripts/checks.mk
 include scripts/flat.mk
 include scripts/gatesim.mk
+include tools/eco_top.mk
 -include model/model.mk
 -include tb/bench.mk
 
