@@ -117,6 +117,7 @@ Other targets:
 | `make flat-timing`, `make tap-report` | flat timing of both levels with extracted parasitics, by group and by bank placement, and the report of tap arrivals, insertion, skew and hold between taps and the spine |
 | `make port-budgets` | the bank's port budgets from flat timing, written to `constraints/rru_bank.budgets.sdc` and read back in each mode |
 | `make check-scan`, `check-scan-top`, `check-xprop`, `check-slvt`, `check-hold-cells`, `check-channels`, `top-check`, `check-gatesim-top`, `check-faults` | the project's own checks, and each on its bad inputs |
+| `make eco-bank`, `make eco-bank-views`, `make eco-bank-scan` | the ECO of the released bank: `eco/*.patch` applied to a copy of `rtl/`, `tb/` and `designs/` in `build/eco/tree/`, synthesized with the release's settings, the changed cones copied into the routed release as the flow variant `eco1`, its views in `build/views/rru_bank_eco1/`, and scan shift on its netlist; `signoff/rru_bank_eco1.toml` judges it |
 | `make model` | the two Murphi protocol models (needs the `rumur` package, not run in CI) |
 | `make signoff` | every level from a clean checkout to GDS and views, then `signoff` on each level and the project's own checks; `SIGNOFF_RECORD=--record` writes the main figures to `runs/signoff.csv` |
 
