@@ -44,3 +44,36 @@ eco-port-budgets:
 	if diff $(ECO_FLAT_DIR)/budgets.release $(ECO_FLAT_DIR)/budgets.eco; then \
 	  echo "The budgets derived with the ECO bank equal the release's"; \
 	else echo "The budgets derived with the ECO bank differ from the release's (lines above)"; fi
+
+# Own checks of the ECO bank: its views (LEF, Liberty, parasitics, constraints), its Liberty
+# views against its layout, and hold-cell area and SLVT share
+.PHONY: eco-check-views eco-bank-liberty eco-bank-cells
+eco-check-views: eco-bank-views
+	@$(call check_level_views,rru_bank,$(ECO_RESULTS),$(ECO_VIEWS))
+
+eco-bank-liberty: eco-bank-views
+	$(MAKE) --no-print-directory -o views-bank check-bank-liberty BANK_VIEWS=$(ECO_VIEWS) \
+	  BANK_LIBERTY_DIR=$(ECO_DIR)/checks/bank_liberty
+
+eco-bank-cells: eco-bank
+	@. $(BUILD_DIR)/synth/rru_bank/flow.env && tclsh $(PROJECT_DIR)/scripts/check_hold_cells.tcl rru_bank \
+	  $(ECO_RESULTS)/6_final.def $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS
+	@tclsh $(PROJECT_DIR)/scripts/check_slvt.tcl rru_bank $(ECO_RESULTS)/6_final.def
+
+# The patched bench on release 1.0's RTL
+# Its hot-bank run must fail the 0.9 updates per cycle bound, which shows that the streams see the
+# fault that the ECO mends.
+ECO_RELEASED = $(ECO_DIR)/released
+
+.PHONY: eco-bench-released
+eco-bench-released:
+	@rm -rf $(ECO_RELEASED) && mkdir -p $(ECO_RELEASED)
+	@cp -r $(PROJECT_DIR)/rtl $(PROJECT_DIR)/tb $(ECO_RELEASED)/ && patch -s -p1 -d $(ECO_RELEASED) < $(PROJECT_DIR)/eco/bench.patch
+	@sed 's#^\(rtl\|tb\)/#$(ECO_RELEASED)/\1/#' $(PROJECT_DIR)/tb/files.f > $(ECO_RELEASED)/files.f
+	@verilator --binary --timing -j 4 -f $(ECO_RELEASED)/files.f --top-module rru_tb -Wno-fatal -Wno-lint -Wno-style \
+	  --Mdir $(ECO_RELEASED)/obj_dir -o rru_tb > $(ECO_RELEASED)/build.log 2>&1 || { tail -20 $(ECO_RELEASED)/build.log; exit 1; }
+	@$(ECO_RELEASED)/obj_dir/rru_tb +test=hotbank+slots +period_ns=1.176 > $(ECO_RELEASED)/run.log 2>&1; \
+	grep "below 0.9 per cycle" $(ECO_RELEASED)/run.log | head -20; \
+	grep -q '^BENCH FAIL' $(ECO_RELEASED)/run.log || { tail -5 $(ECO_RELEASED)/run.log; echo "MISS  the patched bench passed release 1.0's RTL"; exit 1; }; \
+	grep -q "below 0.9 per cycle" $(ECO_RELEASED)/run.log || { tail -5 $(ECO_RELEASED)/run.log; echo "MISS  the patched bench failed release 1.0's RTL without a stream below 0.9"; exit 1; }; \
+	echo "ok    the patched bench fails release 1.0's RTL on the hot-bank streams"
