@@ -19,12 +19,17 @@ include tools/eco_top.mk
 # Function checks by the sign-off command
 # The bank is tested where it stands, by the top's bench. Coverage and mutants run once, at the
 # top, whose RTL holds every bank module.
-.PHONY: function function-top function-bank
-function: function-top function-bank
+.PHONY: function function-top function-bank function-eco
+function: function-top function-bank function-eco
 function-top:
 	$(SIGNOFF) run signoff/rru_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/rru_top
 function-bank:
 	$(SIGNOFF) run signoff/rru_bank.toml --only lock,design,bench --out $(SIGNOFF_OUT)/rru_bank
+
+# Release 1.1's ECO: the patched tree's bench and mutants in the ECO bank's configuration, and the
+# patched bench on release 1.0's RTL, whose hot-bank run must fail
+function-eco: eco-tree eco-bench-released
+	$(SIGNOFF) run signoff/rru_bank_eco1.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/rru_bank_eco1
 
 # Early constraint checks
 # The bank on its placed DEF, the top on its synthesized netlist with the bank's views.
@@ -59,4 +64,17 @@ signoff: bank-views top-gds views
 	$(SIGNOFF) run signoff/rru_bank.toml --out build/signoff/rru_bank $(SIGNOFF_RECORD) || status=1; \
 	$(SIGNOFF) run signoff/rru_top.toml --out build/signoff/rru_top $(SIGNOFF_RECORD) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
+
+# Sign-off of release 1.1's ECO
+# Release 1.0's layouts first, then the patched bank on the released bank's routed database and the
+# top with it, sign-off of both ECO configurations, and the project's own checks of the ECO.
+ECO_CHECKS = eco-bank-scan eco-check-views eco-bank-liberty eco-bank-cells eco-flat-timing eco-tap-report \
+  eco-port-budgets eco-bench-released
+.PHONY: eco
+eco: bank-views top-gds eco-top-gds
+	status=0; \
+	$(SIGNOFF) run signoff/rru_bank_eco1.toml --out build/signoff/rru_bank_eco1 $(SIGNOFF_RECORD) || status=1; \
+	$(SIGNOFF) run signoff/rru_top_eco1.toml --out build/signoff/rru_top_eco1 $(SIGNOFF_RECORD) || status=1; \
+	for check in $(ECO_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status

@@ -26,7 +26,7 @@ except = [
   "_22143_", "_22144_", "_22163_", "_22164_", "_22166_", "_22167_", "_22671_", "_22672_",
   "_22673_",
 ]
-reason = "the gates of the release's slot and occupancy cones that the patch replaced, removed once nothing read them; eco.txt of the stage lists them"
+reason = "the gates of the release's slot and occupancy cones that the patch replaced, removed once nothing read them; eco.txt of the stage lists them. The new cells, named after the flow variant, move no start cell, so the check takes no entry for them (it fails an entry that matches no change), and the patch adds no flop, so the clock tree keeps every sink"
 
 [[goal]]
 figure = "bench_hot_updates_per_cycle"
