@@ -13,7 +13,8 @@ ECO_FLAT_DIR = $(ECO_DIR)/flat
 .PHONY: eco-top-gds
 eco-top-gds: eco-bank-views
 	$(call missing_layout,rru_top,top-gds)
-	mkdir -p $(ECO_TOP_RESULTS) $(dir $(ECO_TOP_GDS))
+	mkdir -p $(ECO_TOP_RESULTS) $(dir $(ECO_TOP_GDS)) $(subst /results/,/logs/,$(ECO_TOP_RESULTS)) \
+	  $(subst /results/,/reports/,$(ECO_TOP_RESULTS)) $(subst /results/,/objects/,$(ECO_TOP_RESULTS))
 	cmp -s $(call flow_results,rru_top)/6_final.def $(ECO_TOP_RESULTS)/6_final.def || \
 	  cp $(call flow_results,rru_top)/6_final.def $(ECO_TOP_RESULTS)/6_final.def
 	$(call orfs,rru_top) FLOW_VARIANT=$(ECO_VARIANT) BANK_VIEWS=$(ECO_VIEWS) do-gds
