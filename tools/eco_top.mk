@@ -61,20 +61,29 @@ eco-bank-cells: eco-bank
 	  $(ECO_RESULTS)/6_final.def $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS
 	@tclsh $(PROJECT_DIR)/scripts/check_slvt.tcl rru_bank $(ECO_RESULTS)/6_final.def
 
-# The patched bench on release 1.0's RTL
-# Its hot-bank run must fail the 0.9 updates per cycle bound, which shows that the streams see the
-# fault that the ECO mends.
-ECO_RELEASED = $(ECO_DIR)/released
+# The patched bench on bad RTL
+# On release 1.0's RTL its hot-bank streams must fail the 0.9 updates per cycle bound, which shows
+# that the streams see the fault that the ECO mends. On release 1.1's RTL with occupancy requests
+# also at five or more with one leaving, the burst of the slots run must fail.
+# $(1): folder, $(2): patches after eco/bench.patch, $(3): run, $(4): message of the expected miss
+define eco_bench_case
+rm -rf $(1) && mkdir -p $(1)
+cp -r $(PROJECT_DIR)/rtl $(PROJECT_DIR)/tb $(1)/ && \
+  for patch in $(PROJECT_DIR)/eco/bench.patch $(2); do patch -s -p1 -d $(1) < $$patch || exit 1; done
+sed 's#^\(rtl\|tb\)/#$(1)/\1/#' $(PROJECT_DIR)/tb/files.f > $(1)/files.f
+verilator --binary --timing -j 4 -f $(1)/files.f --top-module rru_tb -Wno-fatal -Wno-lint -Wno-style \
+  --Mdir $(1)/obj_dir -o rru_tb > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
+$(1)/obj_dir/rru_tb $(3) +period_ns=1.176 > $(1)/run.log 2>&1; \
+grep "$(4)" $(1)/run.log | head -20; \
+grep -q '^BENCH FAIL' $(1)/run.log || { tail -5 $(1)/run.log; echo "MISS  the patched bench passed $(notdir $(1))"; exit 1; }; \
+grep -q "$(4)" $(1)/run.log || { tail -5 $(1)/run.log; echo "MISS  the patched bench failed $(notdir $(1)) without \"$(4)\""; exit 1; }; \
+echo "ok    the patched bench fails $(notdir $(1)) with \"$(4)\""
+endef
 
-.PHONY: eco-bench-released
+.PHONY: eco-bench-released eco-bench-fault
 eco-bench-released:
-	@rm -rf $(ECO_RELEASED) && mkdir -p $(ECO_RELEASED)
-	@cp -r $(PROJECT_DIR)/rtl $(PROJECT_DIR)/tb $(ECO_RELEASED)/ && patch -s -p1 -d $(ECO_RELEASED) < $(PROJECT_DIR)/eco/bench.patch
-	@sed 's#^\(rtl\|tb\)/#$(ECO_RELEASED)/\1/#' $(PROJECT_DIR)/tb/files.f > $(ECO_RELEASED)/files.f
-	@verilator --binary --timing -j 4 -f $(ECO_RELEASED)/files.f --top-module rru_tb -Wno-fatal -Wno-lint -Wno-style \
-	  --Mdir $(ECO_RELEASED)/obj_dir -o rru_tb > $(ECO_RELEASED)/build.log 2>&1 || { tail -20 $(ECO_RELEASED)/build.log; exit 1; }
-	@$(ECO_RELEASED)/obj_dir/rru_tb +test=hotbank+slots +period_ns=1.176 > $(ECO_RELEASED)/run.log 2>&1; \
-	grep "below 0.9 per cycle" $(ECO_RELEASED)/run.log | head -20; \
-	grep -q '^BENCH FAIL' $(ECO_RELEASED)/run.log || { tail -5 $(ECO_RELEASED)/run.log; echo "MISS  the patched bench passed release 1.0's RTL"; exit 1; }; \
-	grep -q "below 0.9 per cycle" $(ECO_RELEASED)/run.log || { tail -5 $(ECO_RELEASED)/run.log; echo "MISS  the patched bench failed release 1.0's RTL without a stream below 0.9"; exit 1; }; \
-	echo "ok    the patched bench fails release 1.0's RTL on the hot-bank streams"
+	@$(call eco_bench_case,$(ECO_DIR)/released,,+test=hotbank+slots,below 0.9 per cycle)
+
+eco-bench-fault:
+	@$(call eco_bench_case,$(ECO_DIR)/occupancy_five_leaving,$(PROJECT_DIR)/eco/rtl.patch \
+	  $(PROJECT_DIR)/tests/cases/occupancy_five_leaving.patch,+test=slots,lookup ready low at edges 13 15 16 18)
