@@ -28,7 +28,7 @@ function-bank:
 
 # Release 1.1's ECO: the patched tree's bench and mutants in the ECO bank's configuration, and the
 # patched bench on release 1.0's RTL, whose hot-bank run must fail
-function-eco: eco-tree eco-bench-released
+function-eco: eco-tree eco-bench-released eco-bench-fault
 	$(SIGNOFF) run signoff/rru_bank_eco1.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/rru_bank_eco1
 
 # Early constraint checks
@@ -70,7 +70,7 @@ signoff: bank-views top-gds views
 # Release 1.0's layouts first, then the patched bank on the released bank's routed database and the
 # top with it, sign-off of both ECO configurations, and the project's own checks of the ECO.
 ECO_CHECKS = eco-bank-scan eco-check-views eco-bank-liberty eco-bank-cells eco-flat-timing eco-tap-report \
-  eco-port-budgets eco-bench-released
+  eco-port-budgets eco-bench-released eco-bench-fault
 .PHONY: eco
 eco: bank-views top-gds eco-top-gds
 	status=0; \
