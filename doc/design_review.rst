@@ -470,3 +470,16 @@ The figures come from bench-only and mutant-only sign-off runs of the top
 (bench 16 of 16 items, mutants 28 of 30 and 17 of 20) and a bench-only run of
 the bank (16 of 16). The five uncaught mutants are 13, 29, 93, 102 and 109, and
 their reasons come from reading the RTL, not from a proof.
+
+Under release 1.1's rule the directed case of ``delete_after_drop`` no longer
+catches mutant 99. Three operations ahead of the dropped insert make four
+queued, so occupancy requests now drain the queue by about edge a+20, and with
+fewer than four queued only age requests serve it, one operation in about 18
+cycles, so the insert is applied by about a+52. In either case it leaves
+before the full-stash window of 64 cycles ends, and what the mutant changes
+stays within what the interface allows. The ECO's mutant draws (bench-only
+and mutant-only sign-off runs on the patched tree) caught 28 of 30 and 16 of
+20 at the top and 28 of 30 and 19 of 20 in the bank's configuration, and 99
+is among the top's survivors. We have not built a case that keeps a queued
+insert past 64 cycles under release 1.1, and we have not proved that none
+exists.
