@@ -18,17 +18,24 @@ include tools/eco_top.mk
 
 # Function checks by the sign-off command
 # The bank is tested where it stands, by the top's bench. Coverage and mutants run once, at the
-# top, whose RTL holds every bank module.
-.PHONY: function function-top function-bank function-eco
-function: function-top function-bank function-eco
+# top, whose RTL holds every bank module. The ECO bank's bench and mutants on the patched tree run
+# beside them.
+.PHONY: function function-top function-bank function-eco function-eco-signoff
+function: eco-tree
+	mkdir -p $(SIGNOFF_OUT)
+	status=0; \
+	$(MAKE) --no-print-directory -o eco-tree function-eco-signoff > $(SIGNOFF_OUT)/function-eco.log 2>&1 & eco=$$!; \
+	$(MAKE) --no-print-directory -o eco-tree function-top function-bank function-eco || status=1; \
+	wait $$eco || status=1; cat $(SIGNOFF_OUT)/function-eco.log; exit $$status
 function-top:
 	$(SIGNOFF) run signoff/rru_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/rru_top
 function-bank:
 	$(SIGNOFF) run signoff/rru_bank.toml --only lock,design,bench --out $(SIGNOFF_OUT)/rru_bank
 
-# Release 1.1's ECO: the patched tree's bench and mutants in the ECO bank's configuration, and the
-# patched bench on release 1.0's RTL, whose hot-bank run must fail
+# Release 1.1's ECO: the patched tree's bench and mutants in the ECO bank's configuration, beside
+# the top's, and the patched bench on bad RTL (release 1.0's, and a wrong occupancy rule)
 function-eco: eco-tree eco-bench-released eco-bench-fault
+function-eco-signoff: eco-tree
 	$(SIGNOFF) run signoff/rru_bank_eco1.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/rru_bank_eco1
 
 # Early constraint checks
