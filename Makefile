@@ -61,7 +61,8 @@ test: function place-checks own-checks early
 # Sign-off of every level
 # Runs every step even when an earlier one fails, and fails at the end if any did. Only one whole
 # sign-off run at a time, since each takes most of the machine's memory at the top. After a change
-# that moves the main figures, SIGNOFF_RECORD=--record writes them to runs/signoff.csv.
+# that moves the main figures, SIGNOFF_RECORD=--record writes them to runs/signoff.csv. Release
+# 1.0's levels come first, then release 1.1's ECO on them, as make eco runs it alone.
 SIGNOFF_CHECKS = check-scan check-scan-top check-scan-final check-scan-top-final check-xprop check-xprop-netlist \
   check-slvt check-hold-cells check-bank-liberty \
   check-channels flat-timing tap-report top-check check-place-faults-top check-gatesim-top
@@ -71,6 +72,7 @@ signoff: bank-views top-gds views
 	$(SIGNOFF) run signoff/rru_bank.toml --out build/signoff/rru_bank $(SIGNOFF_RECORD) || status=1; \
 	$(SIGNOFF) run signoff/rru_top.toml --out build/signoff/rru_top $(SIGNOFF_RECORD) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	$(MAKE) --no-print-directory eco || status=1; \
 	exit $$status
 
 # Sign-off of release 1.1's ECO
