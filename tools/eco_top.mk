@@ -71,7 +71,7 @@ rm -rf $(1) && mkdir -p $(1)
 cp -r $(PROJECT_DIR)/rtl $(PROJECT_DIR)/tb $(1)/ && \
   for patch in $(PROJECT_DIR)/eco/bench.patch $(2); do patch -s -p1 -d $(1) < $$patch || exit 1; done
 sed 's#^\(rtl\|tb\)/#$(1)/\1/#' $(PROJECT_DIR)/tb/files.f > $(1)/files.f
-verilator --binary --timing -j 4 -f $(1)/files.f --top-module rru_tb -Wno-fatal -Wno-lint -Wno-style \
+FLOW_HOME=$(FLOW_HOME) verilator --binary --timing -j 4 -f $(1)/files.f --top-module rru_tb -Wno-fatal -Wno-lint -Wno-style \
   --Mdir $(1)/obj_dir -o rru_tb > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
 $(1)/obj_dir/rru_tb $(3) +period_ns=1.176 > $(1)/run.log 2>&1; \
 grep "$(4)" $(1)/run.log | head -20; \
