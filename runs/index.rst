@@ -153,5 +153,25 @@ the SRAMs and regfiles are estimates, because their views are typical only.
      - 1 track, closed by the detailed router
      - 0 at both levels
      - bank 17,045 and top 6,600 placed cells, dies 11,542 and 109,438 um²
+   * - `hotbank-1 <hotbank-1.rst>`_
+     - hot-bank update rate on sixteen streams, release 1.0's RTL and the
+       planned occupancy rule (RTL simulation)
+     - bench runs, no layout
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - updates 0.8475 to 0.9413 per cycle, 0.9400 or more with the rule
+   * - `release-1.0.1 <release-1.0.1.rst>`_
+     - release 1.0.1: whole ``make signoff`` from a clean checkout (commit
+       31b0434), then the release runs
+     - SIGNOFF PASS on both levels (29 and 30 checks), project checks pass
+     - bank +37.4, top +143.4
+     - 0
+     - bank +13.9, top +15.7
+     - 1 track, closed by the detailed router
+     - 0 at both levels
+     - the layouts of release-1
 
 The TNS of the sign-off rows is 0 because no endpoint has negative slack.
