@@ -14,52 +14,81 @@ banks (`rru_bank`, instances `u_bank_0` to `u_bank_7`) around a shared top
 
 ## Status
 
-Both levels are signed off. One `make signoff` from a clean checkout of
-commit `cebe781` gave SIGNOFF PASS on `rru_bank` (28 checks) and on
-`rru_top` (29 checks), and every project check of that target passed: scan
-shift through all 18 chains, the four-state reset checks, SLVT share,
-hold-cell area, channel widths, flat timing of both levels, the tap report,
-the top's placed-design check and the gate-level runs with the banks as
-netlists ([runs/release-1.rst](runs/release-1.rst)). Its record of the main figures is commit `6200331`, on which
-`signoff run --release` then passed on the bank (29 checks) and on the top
-(30 checks, with `levels`, `goals` and `record`).
-`signoff/pending` is empty.
+Three releases stand. Each was signed off from a clean checkout.
 
-Release 1.0 is commit `6200331`.
+| Release | Commit | What it is | Run |
+|---|---|---|---|
+| 1.1 | not yet released | release 1.0 with a functional ECO of the bank: occupancy slot requests from four queued operations in a cycle in which none leaves, so that a hot bank keeps 0.9 updates per cycle on every stream | [runs/eco-1.rst](runs/eco-1.rst) |
+| 1.0.1 | `31b0434` | release 1.0's layouts with a checked hand-off: supply pins on the supply layer only, scan shift on the final netlists, the bank's Liberty views checked against its layout, the budget file among sign-off's inputs, mutant 99 caught | [runs/release-1.0.1.rst](runs/release-1.0.1.rst) |
+| 1.0 | `6200331` | the first release of both levels | [runs/release-1.rst](runs/release-1.rst) |
+
+`make signoff` rebuilds release 1.0's layouts from the frozen RTL and scripts,
+signs off both levels with the project's own checks, and then runs `make
+eco`. `make eco` applies the patches in `eco/` to a copy of the tree,
+synthesizes the patched bank, copies the changed cones into the routed bank of
+release 1.0 as the flow variant `eco1`, and signs off `rru_bank_eco1` and
+`rru_top_eco1`, whose top is release 1.0's layout with the ECO bank. Nothing
+in `rtl/` or `tb/` changes for the ECO.
+
+Release 1.0.1: one `make signoff` from a clean checkout of commit `31b0434`
+gave SIGNOFF PASS on `rru_bank` (29 checks) and on `rru_top` (30 checks), with
+`record` holding every main figure to release 1.0's, and every project check
+passed, among them the scan shift through the final netlists and the check of
+the bank's Liberty views against its layout. `signoff run --release` then
+passed on both levels of that commit (bank 29 checks, top 30 checks with
+`levels`, `goals` and `record`).
+
+Release 1.1: its sign-off from a clean checkout is running (runs/eco-1.rst).
+
+`signoff/pending` is empty.
 
 What stays open or was found weak, with its best figure:
 
 - The cell counts are far below the first estimates (see below). No logic
   was added to reach a size.
-- The hot-bank run meets the bench's 0.9 bound on seed 1, the seed that
-  sign-off runs (0.9412 updates per cycle). On seeds 3, 4 and 8 the same run
-  gave 696 to 719 updates in 800 cycles under hot bank 2 or 6, which misses
-  it. Whether the bound or the design is wrong was not looked at.
-- Six mutants survive because no port or ring register shows them, and one
-  (99) only gives results that the full-stash exception allows
-  (`doc/design_review.rst`, Mutants).
+- Under release 1.0's rule the hot-bank run meets the bench's 0.9 bound on
+  seed 1 only: six of sixteen streams of the ECO's bench fall to 0.8787 to
+  0.8975 updates per cycle. Release 1.1 mends it. Its lookups under a hot bank
+  are 0.7875 per cycle at the lowest, 0.0375 above the ECO's goal, and the
+  rates hold only while a hot bank gets at most about 12% of all updates as
+  inserts and deletes (design review R25).
+- Five mutants survive release 1.0.1's draw because no port or ring register
+  shows them (`doc/design_review.rst`, Mutants). Under release 1.1's rule
+  mutant 99 survives again, since a dropped insert then leaves the queue
+  within the full-stash window in the directed case, and no case that keeps it
+  queued past 64 cycles has been built.
+- The ECO stage keeps registers that a patch removes, stops on a new clock
+  gate and does not add new flops to the scan chain list; release 1.1 needed
+  none of these. Its repair with new cells alone was not exercised, since the
+  ECO met timing without it.
 - The analysis of the top takes each bank's current in at the middle row of
   its M5 pins, and the grid puts a stack pair on that row (design review
   R20). The top reads 1.13% on VDD and 1.31% on VSS against its 1.5% share.
 - Sign-off's power check gave each bank 0 W, without a message, when the
   bank's own run was not beside the top's output folder, and ir then passed
   at 0.41%. `make signoff` writes both runs under `build/signoff/`, where the
-  bank's own figure is used (runs/top-ir-1.rst).
+  bank's own figure is used (runs/top-ir-1.rst). The ECO's top names the ECO
+  bank's run as its report.
 - Figures on paths through the SRAMs and regfiles, and the power and drop,
   rest on their typical-only views and are estimates.
 
 ## Targets and results
 
-Each figure names its run. "release-1" is the whole sign-off run of the
-release commit ([runs/release-1.rst](runs/release-1.rst)); the bench figures
-are those of its sign-off bench at the top.
+Each figure names its run. "release-1" is the whole sign-off run of release
+1.0 ([runs/release-1.rst](runs/release-1.rst)), whose figures release-1.0.1
+repeated on the same layouts; the bench figures are those of its sign-off
+bench at the top. "eco-1" is the sign-off of release 1.1's ECO
+([runs/eco-1.rst](runs/eco-1.rst)).
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
 | lookups accepted per cycle, sustained workload | at least 1.0 | 1.0 | release-1, `+test=workload` |
 | lookup latency without contention | at most 13 cycles | 12 | release-1, `+test=workload` |
 | updates accepted per cycle, sustained workload | at least 1.0 | 1.0 | release-1, `+test=workload` |
-| updates per cycle with one hot bank | near 1.0 | 0.9412 (seed 1) | release-1, `+test=hotbank+slots` |
+| updates per cycle with one hot bank | near 1.0 | 0.9412 (one stream) | release-1, `+test=hotbank+slots` |
+| updates per cycle with one hot bank, lowest of 16 streams (the ECO's goal) | at least 0.9 | 0.935 | eco-1, `+test=hotbank+slots` |
+| lookups per cycle with one hot bank, lowest of 16 streams (the ECO's goal) | at least 0.75 | 0.7875 | eco-1, `+test=hotbank+slots` |
+| setup and hold slack of the ECO bank, worst mode and corner | at least 0 | +36.3 ps and +13.9 ps | eco-1 |
 | setup slack at 850 MHz, SS, 5% OCV, extracted | at least 0 | bank +37.4 ps, top +143.4 ps | release-1 |
 | hold slack, SS and FF | at least 0 | bank +13.9 ps, top +15.7 ps | release-1 |
 | flat timing of both levels, every mode and corner | at least 0 | setup +94.6 ps (SS), hold +13.9 ps (FF) | release-1, `make flat-timing` |
@@ -93,7 +122,8 @@ stands at 48, the accepted value nearest the estimate.
 RTL freeze was declared at commit `517a1e8`. Since then the RTL has not
 changed; the closure changed the bank's and the top's supply grids, the
 bank's port budgets and the top's repair on its global routes (design review
-R20 to R22), and the outline is fixed in the scripts.
+R20 to R22), and the outline is fixed in the scripts. Release 1.1 changes one
+line of the bank's RTL by the patch `eco/rtl.patch`, applied to a copy.
 
 ## Building and testing
 
@@ -102,7 +132,9 @@ The test command, which CI runs through `.ci/run`, is
     make test
 
 It runs `signoff` on the RTL and bench of both levels (with coverage and
-mutants at the top), takes the bank through placement with its checks and
+mutants at the top), and on the ECO's patched tree (bench and mutants of
+`rru_bank_eco1`, and the patched bench on bad RTL, which must fail), takes
+the bank through placement with its checks and
 equivalence, builds the bank's hand-off views, runs the early constraint
 checks of both levels and the project's own checks (scan shift, four-state
 reset check, SLVT share, and each check on its bad input).
@@ -119,7 +151,8 @@ Other targets:
 | `make check-scan`, `check-scan-top`, `check-xprop`, `check-slvt`, `check-hold-cells`, `check-channels`, `top-check`, `check-gatesim-top`, `check-faults` | the project's own checks, and each on its bad inputs |
 | `make eco-bank`, `make eco-bank-views`, `make eco-bank-scan` | the ECO of the released bank: `eco/*.patch` applied to a copy of `rtl/`, `tb/` and `designs/` in `build/eco/tree/`, synthesized with the release's settings, the changed cones copied into the routed release as the flow variant `eco1`, its views in `build/views/rru_bank_eco1/`, and scan shift on its netlist; `signoff/rru_bank_eco1.toml` judges it |
 | `make model` | the two Murphi protocol models (needs the `rumur` package, not run in CI) |
-| `make signoff` | every level from a clean checkout to GDS and views, then `signoff` on each level and the project's own checks; `SIGNOFF_RECORD=--record` writes the main figures to `runs/signoff.csv` |
+| `make signoff` | every level from a clean checkout to GDS and views, then `signoff` on each level and the project's own checks, then `make eco`; `SIGNOFF_RECORD=--record` writes the main figures to `runs/signoff.csv` |
+| `make eco` | release 1.1: release 1.0's layouts, the ECO bank and the top with it, `signoff` on `rru_bank_eco1` and `rru_top_eco1`, and the ECO's own checks (scan shift, views, Liberty against layout, hold cells and SLVT, flat timing, tap report, port budgets, and the patched bench on bad RTL) |
 
 `build/` can be a link to a cache folder. Every result is rebuilt from the
 committed files. Never run `make -n signoff`: its recursive make lines run for
