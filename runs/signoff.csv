@@ -22,6 +22,29 @@ rru_bank,setup_slack_ns,0.037421
 rru_bank,synth_cells,13277
 rru_bank,timed_endpoints,18494
 rru_bank,wire_length_um,117185
+rru_bank_eco1,bench_cycles,4050
+rru_bank_eco1,bench_hot_lookups_per_cycle,0.7875
+rru_bank_eco1,bench_hot_update_stall_cycles,15
+rru_bank_eco1,bench_hot_updates_per_cycle,0.935
+rru_bank_eco1,bench_lookup_latency_cycles,12
+rru_bank_eco1,bench_lookups_per_cycle,1
+rru_bank_eco1,bench_peak_count,249
+rru_bank_eco1,bench_updates_per_cycle,1
+rru_bank_eco1,bench_window_end_ns,4739
+rru_bank_eco1,bench_window_start_ns,1211
+rru_bank_eco1,cell_area_um2,2787.75
+rru_bank_eco1,core_area_um2,11082.4
+rru_bank_eco1,die_area_um2,11541.8
+rru_bank_eco1,excepted_endpoints,104
+rru_bank_eco1,exceptions,7
+rru_bank_eco1,hold_slack_ns,0.013907
+rru_bank_eco1,max_delays_ns,1.176
+rru_bank_eco1,period_ns,1.176
+rru_bank_eco1,power_mw,37.84
+rru_bank_eco1,setup_slack_ns,0.036326
+rru_bank_eco1,synth_cells,13387
+rru_bank_eco1,timed_endpoints,18494
+rru_bank_eco1,wire_length_um,117496
 rru_top,bench_cycles,4050
 rru_top,bench_hot_lookups_per_cycle,0.845
 rru_top,bench_hot_update_stall_cycles,15
@@ -45,3 +68,26 @@ rru_top,setup_slack_ns,0.143412
 rru_top,synth_cells,3783
 rru_top,timed_endpoints,8394
 rru_top,wire_length_um,184547
+rru_top_eco1,bench_cycles,4050
+rru_top_eco1,bench_hot_lookups_per_cycle,0.7875
+rru_top_eco1,bench_hot_update_stall_cycles,15
+rru_top_eco1,bench_hot_updates_per_cycle,0.935
+rru_top_eco1,bench_lookup_latency_cycles,12
+rru_top_eco1,bench_lookups_per_cycle,1
+rru_top_eco1,bench_peak_count,249
+rru_top_eco1,bench_updates_per_cycle,1
+rru_top_eco1,bench_window_end_ns,4739
+rru_top_eco1,bench_window_start_ns,1211
+rru_top_eco1,cell_area_um2,995.202
+rru_top_eco1,core_area_um2,109189
+rru_top_eco1,die_area_um2,109438
+rru_top_eco1,excepted_endpoints,148
+rru_top_eco1,exceptions,16
+rru_top_eco1,hold_slack_ns,0.015743
+rru_top_eco1,max_delays_ns,11.176
+rru_top_eco1,period_ns,1.176
+rru_top_eco1,power_mw,307.696
+rru_top_eco1,setup_slack_ns,0.143512
+rru_top_eco1,synth_cells,3783
+rru_top_eco1,timed_endpoints,8394
+rru_top_eco1,wire_length_um,184547
