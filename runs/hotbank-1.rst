@@ -430,3 +430,9 @@ stalls") still state five or more operations, and design review R14 and the spec
 0.9424 and 0.8412 from run bank-signoff-1, where the released RTL now gives 0.9412 and 0.8450 on
 seed 1. These change with the ECO. Neither the equivalence checker nor synthesis has seen the
 change, and the figures come from the RTL only.
+
+The review of the change (design review R24) found that the wording "not counting a leaving
+operation" differs from the proposed line ``valid[3] && !remove`` at five or more operations
+with one leaving, where the line makes no request. The line stayed, and the documents now state
+the rule as four or more operations with none leaving at that edge. Run eco-1 took it through
+synthesis, the ECO stage and sign-off.

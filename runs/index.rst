@@ -173,5 +173,16 @@ the SRAMs and regfiles are estimates, because their views are typical only.
      - 1 track, closed by the detailed router
      - 0 at both levels
      - the layouts of release-1
+   * - `eco-1 <eco-1.rst>`_
+     - release 1.1: ``make eco`` from a clean checkout (commit 42b23f8), the
+       bank's ECO on release 1.0's routed bank, then the release runs
+     - SIGNOFF PASS on the ECO bank (29 checks); the ECO top failed only
+       ``frozen`` on its start, fixed at 602cb06; the release runs pass (30 and 31 checks)
+     - bank +36.3, top +143.5
+     - 0
+     - bank +13.9, top +15.7
+     - not run (62 cells placed, 172 nets rerouted)
+     - 0 at both levels
+     - bank 17,058 placed cells, 62 added and 49 removed
 
 The TNS of the sign-off rows is 0 because no endpoint has negative slack.
