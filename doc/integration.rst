@@ -867,21 +867,51 @@ at 240 or more, and for single cycles when a bank needs time for its updates.
 In these cases the rate of one lookup per cycle is not kept. An accepted
 lookup always returns after 12 cycles.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with a functional ECO of the bank. A bank now
+requests free lookup cycles by occupancy while four or more inserts and
+deletes wait and none leaves at that edge, where release 1.0 waited for
+five ("Kilwinning-RRU interface, Lookup stalls"). At the block's ports this
+shows only as a different pattern of single low cycles of ``lkup_req_ready``
+while a bank is busy. Under one hot bank the block then accepts at least 0.9
+updates and 0.75 lookups per cycle, as long as that bank receives at most
+about 12% of all updates as inserts and deletes, and a burst of six or more
+inserts to one bank under uniform traffic can cost one lookup.
+
+The layouts are release 1.0's but for the bank's ECO. Its pins, pin order,
+outline, macros, supply grid, clock tree and every cell of release 1.0 stay
+where they were (sign-off's ``frozen`` check, run eco-1): 62 cells were added
+and 49 removed in the slot and occupancy logic. The top's own database did
+not change. Integration takes the ECO bank's views from
+``build/views/rru_bank_eco1/`` and the top's merged GDS from
+``build/eco/top/rru_top.gds``. The top's LEF, netlist, SPEF and SDC views are
+those of release 1.0, since they come from the top's unchanged database, and
+its Liberty views were not written again with the ECO bank.
+
+The bank's port budgets are release 1.0's. Flat timing of the top with eight
+ECO banks met setup and hold in every mode and corner (+93.7 ps of setup at
+SS and +13.9 ps of hold at FF in ``func``), the tap report read the same
+spread, insertion and skew as release 1.0, and the ECO bank's Liberty views
+agree with its layout within 0.73 ps (run eco-1). Budgets derived again from
+that flat timing differ from those derived from release 1.0.1's by 5 ps on
+``scan_in`` alone.
+
 What was not checked
 --------------------
 
-* Both levels are signed off (run release-1).
-* The hot-bank update rate meets the bench's bound of 0.9 only on the seed
-  that sign-off runs (0.9412 updates per cycle). Seeds 3, 4 and 8 gave 696 to
-  719 updates in 800 cycles under hot bank 2 or 6.
+* Both levels are signed off in releases 1.0, 1.0.1 and 1.1 (runs
+  release-1, release-1.0.1 and eco-1).
+* Under release 1.0's rule the hot-bank update rate falls below 0.9 per cycle
+  on six of the sixteen streams of release 1.1's bench (0.8787 at the
+  lowest). Release 1.1 keeps 0.935 or more.
 * The view checks judge the form of each view and its agreement with the
-  netlist, the pin plan and the other corners. They do not judge the timing
-  in the Liberty views against flat timing of the assembly, nor the SPEF views
-  against sign-off's extraction.
+  netlist, the pin plan and the other corners, and the bank's Liberty views
+  against the bank's own timing of its layout. They do not judge the Liberty
+  views against flat timing of the assembly, nor the SPEF views against
+  sign-off's extraction.
 * The obstructions of the LEF abstracts are as the layout tool writes them and
   are not checked against the layout.
-* No scan shift on the final netlists of the views is on record. ``make
-  check-scan`` and ``make check-scan-top`` take the placed netlists unless
-  another stage is named.
 * Every timing, power and IR figure on a path through an SRAM or regfile rests
   on their typical-only views and is an estimate.

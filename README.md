@@ -14,11 +14,11 @@ banks (`rru_bank`, instances `u_bank_0` to `u_bank_7`) around a shared top
 
 ## Status
 
-Three releases stand. Each was signed off from a clean checkout.
+Three releases stand.
 
 | Release | Commit | What it is | Run |
 |---|---|---|---|
-| 1.1 | not yet released | release 1.0 with a functional ECO of the bank: occupancy slot requests from four queued operations in a cycle in which none leaves, so that a hot bank keeps 0.9 updates per cycle on every stream | [runs/eco-1.rst](runs/eco-1.rst) |
+| 1.1 | `602cb06` | release 1.0 with a functional ECO of the bank: occupancy slot requests from four queued operations in a cycle in which none leaves, so that a hot bank keeps 0.9 updates per cycle on every stream | [runs/eco-1.rst](runs/eco-1.rst) |
 | 1.0.1 | `31b0434` | release 1.0's layouts with a checked hand-off: supply pins on the supply layer only, scan shift on the final netlists, the bank's Liberty views checked against its layout, the budget file among sign-off's inputs, mutant 99 caught | [runs/release-1.0.1.rst](runs/release-1.0.1.rst) |
 | 1.0 | `6200331` | the first release of both levels | [runs/release-1.rst](runs/release-1.rst) |
 
@@ -38,7 +38,16 @@ the bank's Liberty views against its layout. `signoff run --release` then
 passed on both levels of that commit (bank 29 checks, top 30 checks with
 `levels`, `goals` and `record`).
 
-Release 1.1: its sign-off from a clean checkout is running (runs/eco-1.rst).
+Release 1.1: `make eco` from a clean checkout of commit `42b23f8` gave
+SIGNOFF PASS on `rru_bank_eco1` (29 checks, `frozen` and the hot-bank goals
+among them), and every own check of the ECO passed: scan shift, views,
+Liberty against layout, hold cells and SLVT, flat timing of the top with the
+ECO banks, the tap report, and the patched bench failing on release 1.0's RTL.
+`rru_top_eco1` failed only `frozen`, whose start was the top's unchanged DEF,
+which sign-off refuses as a start. With the start moved to the release's
+netlist, its record committed as `602cb06`, `signoff run --release` passed on
+both ECO configurations of that commit (bank 30 checks, top 31 checks with
+`frozen`, `levels`, `goals` and `record`).
 
 `signoff/pending` is empty.
 
@@ -172,6 +181,10 @@ checks them, as `doc/integration.rst` describes. Paths are under
 | final netlist | `rru_top.v` | `rru_bank.v` |
 | SPEF, SS, TT, FF | `rru_top_SS.spef`, `rru_top_TT.spef`, `rru_top_FF.spef` | `rru_bank_SS.spef`, `rru_bank_TT.spef`, `rru_bank_FF.spef` |
 | SDC, `func` and `shift` | `rru_top.func.sdc`, `rru_top.shift.sdc` | `rru_bank.func.sdc`, `rru_bank.shift.sdc` |
+
+Release 1.1's bank has the same views in `build/views/rru_bank_eco1/`, and
+the top's GDS merged with it is `build/eco/top/rru_top.gds`; the top's other
+views are release 1.0's, since its own layout did not change.
 
 The bank's folder also keeps the flow's `rru_bank.def`, `rru_bank.spef` and
 `rru_bank.sdc`, which sign-off and flat timing read. The logs and checks of
