@@ -50,6 +50,14 @@ with ``frozen``, ``goals`` (the ECO's hot-bank goals beside the locked
 limits) and ``record`` (25 of 25) passing on both, and ``levels`` (1 of 1)
 at the top, which read the ECO bank's run.
 
+A second ``make eco``, from a fresh clone of commit 1c5d913 (the README's
+commit of release 1.1) with an empty ``build/``, ran from 06:05 to 06:55 (50
+minutes, beside a CI run) and passed end to end with the same figures::
+
+    SIGNOFF PASS rru_bank_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS rru_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+    make eco exit 0
+
 The ECO stage
 -------------
 

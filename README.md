@@ -47,7 +47,9 @@ ECO banks, the tap report, and the patched bench failing on release 1.0's RTL.
 which sign-off refuses as a start. With the start moved to the release's
 netlist, its record committed as `602cb06`, `signoff run --release` passed on
 both ECO configurations of that commit (bank 30 checks, top 31 checks with
-`frozen`, `levels`, `goals` and `record`).
+`frozen`, `levels`, `goals` and `record`). A second `make eco` from a clean
+checkout of commit `1c5d913` then passed end to end with the same figures
+(both configurations SIGNOFF PASS, every own check of the ECO passed).
 
 `signoff/pending` is empty.
 
