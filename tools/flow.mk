@@ -41,17 +41,18 @@ $(BUILD_DIR)/synth/%/flow.env: flow-variables
 # Synthesis
 # The reference for eqcheck is written beside the netlist, without the scan outputs, which the
 # RTL ties low and the stitched netlist drives.
-# $(1): design, $(2): output folder, $(3): RTL files, as a shell word list
+# $(1): design, $(2): output folder, $(3): RTL files, as a shell word list, $(4): the flow
+# variables (the level's own unless given). SYNTH_EXTRA_DONT_USE bars more cells in synthesis only.
 define synthesize
 mkdir -p $(2)/ref
-. $(call synth_dir,$(1))/flow.env && \
+. $(or $(4),$(call synth_dir,$(1))/flow.env) && \
 SYNTH_DESIGN=$(1) SYNTH_OUT=$(2) SYNTH_THREADS=$(FLOW_THREADS) \
 SYNTH_LIBS="$$LIB_FILES" SYNTH_LEFS="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" \
-SYNTH_DONT_USE="$$DONT_USE_CELLS" SYNTH_BLACKBOXES="$$SYNTH_BLACKBOXES" \
+SYNTH_DONT_USE="$$DONT_USE_CELLS $(SYNTH_EXTRA_DONT_USE)" SYNTH_BLACKBOXES="$$SYNTH_BLACKBOXES" \
 SYNTH_RTL="$(3)" SYNTH_SDC="$$SDC_FILE" SYNTH_SDC_DIR=/opt/signoff \
 $(GATESYN) $(PROJECT_DIR)/tools/synth.tcl > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
 grep -h "FLOW-040\|PROOF-001" $(2)/synth.log
-. $(call synth_dir,$(1))/flow.env && \
+. $(or $(4),$(call synth_dir,$(1))/flow.env) && \
 $(GATESYN) ref --top $(1) --threads $(FLOW_THREADS) --lib "$$LIB_FILES" \
   $$(for box in $$SYNTH_BLACKBOXES; do echo --blackbox $$box; done) \
   --remove-port scan_out --findings $(2)/ref/findings.txt -o $(2)/ref/reference.v \
@@ -66,19 +67,22 @@ $(BUILD_DIR)/synth/%/synth.v: $(PROJECT_DIR)/tools/synth.tcl $(BUILD_DIR)/synth/
 # The netlist and constraints (with the port budgets) enter the stock flow only when their content
 # changed; -o keeps the flow from rebuilding them, so a change removes 1_synth.odb and every later
 # stage follows.
-define place_level
-mkdir -p $(call flow_results,$(1)) $(call flow_reports,$(1))
-. $(call synth_dir,$(1))/flow.env && cd $(call flow_results,$(1)) && \
-budgets=$(PROJECT_DIR)/constraints/$(1).budgets.sdc; [ -f $$budgets ] || budgets=/dev/null; \
-if ! cmp -s $(call synth_dir,$(1))/synth.v 1_2_yosys.v || ! cmp -s "$$SDC_FILE" 1_2_yosys.sdc || \
+# $(1): design, $(2): synthesis folder, $(3): results, $(4): reports, $(5): flow command,
+# $(6): port budgets
+define place_level_in
+mkdir -p $(3) $(4)
+. $(2)/flow.env && cd $(3) && \
+budgets=$(6); [ -f $$budgets ] || budgets=/dev/null; \
+if ! cmp -s $(2)/synth.v 1_2_yosys.v || ! cmp -s "$$SDC_FILE" 1_2_yosys.sdc || \
     ! cmp -s $$budgets 1_2_budgets.sdc; then \
-  cp $(call synth_dir,$(1))/synth.v 1_2_yosys.v && cp "$$SDC_FILE" 1_2_yosys.sdc && \
+  cp $(2)/synth.v 1_2_yosys.v && cp "$$SDC_FILE" 1_2_yosys.sdc && \
   cp $$budgets 1_2_budgets.sdc && rm -f 1_synth.odb; fi
-$(call orfs,$(1)) -o $(call flow_results,$(1))/1_2_yosys.v -o $(call flow_results,$(1))/1_2_yosys.sdc place
-cd $(call flow_results,$(1)) && for stage in 3_3_place_gp 3_place; do \
+$(5) -o $(3)/1_2_yosys.v -o $(3)/1_2_yosys.sdc place
+cd $(3) && for stage in 3_3_place_gp 3_place; do \
   [ $$stage.def -nt $$stage.odb ] || STAGE=$$stage $(LAYPNR) -exit $(PROJECT_DIR)/flow/common/write_views.tcl \
-    > $(call flow_reports,$(1))/views_$$stage.log || exit 1; done
+    > $(4)/views_$$stage.log || exit 1; done
 endef
+place_level = $(call place_level_in,$(1),$(call synth_dir,$(1)),$(call flow_results,$(1)),$(call flow_reports,$(1)),$(call orfs,$(1)),$(PROJECT_DIR)/constraints/$(1).budgets.sdc)
 
 # Checks of the placed design
 # Unconstrained endpoints, names that match nothing, macro placement and supply connections,
@@ -159,13 +163,15 @@ bank-final: bank-route
 # Timing at SS and FF, clocks, hold cells and SLVT cells of a saved stage
 # Each report reads the parasitics that its stage has: placement estimates after the tree,
 # global routes, and the extracted SPEF of the finished layout.
-define bank_stage_report
-. $(call synth_dir,rru_bank)/flow.env && cd $(call flow_results,rru_bank) && \
-STAGE_DB=$(1) STAGE_PARASITICS=$(2) $(LAYPNR) -exit $(PROJECT_DIR)/flow/common/report_stage.tcl \
-  > $(call flow_reports,rru_bank)/report_$(basename $(1)).log 2>&1 && \
-grep -A2 "^== Slack" $(call flow_reports,rru_bank)/report_$(basename $(1)).log && \
-grep "^cells \|^hold cells\|^SLVT cells" $(call flow_reports,rru_bank)/report_$(basename $(1)).log
+# $(1): synthesis folder, $(2): results, $(3): reports, $(4): database, $(5): parasitics
+define stage_report_in
+. $(1)/flow.env && cd $(2) && \
+STAGE_DB=$(4) STAGE_PARASITICS=$(5) $(LAYPNR) -exit $(PROJECT_DIR)/flow/common/report_stage.tcl \
+  > $(3)/report_$(basename $(4)).log 2>&1 && \
+grep -A2 "^== Slack" $(3)/report_$(basename $(4)).log && \
+grep "^cells \|^hold cells\|^SLVT cells" $(3)/report_$(basename $(4)).log
 endef
+bank_stage_report = $(call stage_report_in,$(call synth_dir,rru_bank),$(call flow_results,rru_bank),$(call flow_reports,rru_bank),$(1),$(2))
 
 .PHONY: bank-cts-report bank-grt-report bank-final-report
 bank-cts-report: bank-cts

@@ -51,21 +51,23 @@ copy_view() { \
 endef
 
 # Cell libraries of a level at one corner, into libs, from the level's flow variables
-# The bank's typical corner takes the macros' views, the top's the bank's own.
+# The bank's typical corner takes the macros' views, the top's the bank's own (from $(2), else
+# the release's bank views).
 corner_libs = case $$corner in \
   SS) libs="$$SLOW_LIB_FILES";; \
   FF) libs="$$FAST_LIB_FILES";; \
-  TT) libs="$$TC_NLDM_LIB_FILES $(if $(filter rru_top,$(1)),$(VIEWS_DIR)/rru_bank/rru_bank_TT.lib,$$ADDITIONAL_LIBS)";; \
+  TT) libs="$$TC_NLDM_LIB_FILES $(if $(filter rru_top,$(1)),$(or $(2),$(VIEWS_DIR)/rru_bank)/rru_bank_TT.lib,$$ADDITIONAL_LIBS)";; \
   esac
 
 # Views of a level
 # $(1): level, $(2): final layout folder, $(3): views folder, $(4): SPEF of the Liberty views,
-# with $$corner for the corner
+# with $$corner for the corner, and for another configuration of the level, $(5): its flow
+# variables, $(6): the name of its constraints files, $(7): the bank views that a top reads
 # A SPEF, Liberty and SDC file for each corner and mode, each in a session of its own. The GDS
 # and netlist are the flow's own.
 define write_views
 mkdir -p $(3)/logs
-@. $(call synth_dir,$(1))/flow.env && cd $(2) && $(view_helpers) && \
+@. $(or $(5),$(call synth_dir,$(1))/flow.env) && cd $(2) && $(view_helpers) && \
 status=0; \
 copy_view 6_final.gds $(3)/$(1).gds || status=1; \
 copy_view 6_final.v $(3)/$(1).v || status=1; \
@@ -73,7 +75,7 @@ view $(3)/$(1).lef "6_final.odb $(VIEW_SCRIPTS)/abstract_lef.tcl" \
   env VIEW_DB=6_final.odb VIEW_FILE=$(3)/$(1).lef.new \
   $(LAYPNR) -threads $(VIEW_THREADS) -exit $(VIEW_SCRIPTS)/abstract_lef.tcl || status=1; \
 for corner in $(VIEW_CORNERS); do \
-  $(call corner_libs,$(1)); \
+  $(call corner_libs,$(1),$(7)); \
   view $(3)/$(1)_$$corner.spef "6_final.odb $$libs $$PLATFORM_DIR/rcx_patterns.rules $(VIEW_SCRIPTS)/extract_view.tcl" \
     env VIEW_DB=6_final.odb VIEW_LIB_FILES="$$libs" VIEW_RC_MODEL=0 VIEW_RCX_RULES=$$PLATFORM_DIR/rcx_patterns.rules \
     VIEW_FILE=$(3)/$(1)_$$corner.spef.new \
@@ -84,7 +86,7 @@ for corner in $(VIEW_CORNERS); do \
     $(LAYPNR) -threads $(VIEW_THREADS) -exit $(VIEW_SCRIPTS)/timing_view.tcl || status=1; \
 done; \
 for mode in $(VIEW_MODES); do \
-  sdc=$(PROJECT_DIR)/constraints/$(1).$$mode.sdc; [ -f $$sdc ] || sdc=$$CONSTRAINTS_SDC; \
+  sdc=$(PROJECT_DIR)/constraints/$(or $(6),$(1)).$$mode.sdc; [ -f $$sdc ] || sdc=$$CONSTRAINTS_SDC; \
   view $(3)/$(1).$$mode.sdc "6_final.odb $$SLOW_LIB_FILES $(3)/$(1)_SS.spef $(VIEW_CONSTRAINTS) $(VIEW_SCRIPTS)/constraints_view.tcl" \
     env SIGNOFF_MODE=$$mode VIEW_DB=6_final.odb VIEW_LIB_FILES="$$SLOW_LIB_FILES" VIEW_SPEF=$(3)/$(1)_SS.spef \
     VIEW_SDC=$$sdc VIEW_FILE=$(3)/$(1).$$mode.sdc.new \
@@ -96,9 +98,10 @@ endef
 # The bank keeps the flow's DEF, SPEF and constraints beside its views, as sign-off, the tap report
 # and flat timing read them. Its Liberty views stay on the flow's own extraction, which the top
 # was laid out with; on ASAP7 the corner files carry the same single model.
+# $(1): final layout folder, $(2): views folder, $(3): flow variables (the release's unless given)
 define write_bank_views
-$(call write_views,rru_bank,$(1),$(2),6_final.spef)
-@. $(call synth_dir,rru_bank)/flow.env && cd $(1) && $(view_helpers) && \
+$(call write_views,rru_bank,$(1),$(2),6_final.spef,$(3))
+@. $(or $(3),$(call synth_dir,rru_bank)/flow.env) && cd $(1) && $(view_helpers) && \
 copy_view 6_final.def $(2)/rru_bank.def && copy_view 6_final.spef $(2)/rru_bank.spef && \
 copy_view $$CONSTRAINTS_SDC $(2)/rru_bank.sdc
 @rm -f $(addprefix $(2)/rru_bank_,lef.log SS.log TT.log FF.log)
