@@ -13,6 +13,7 @@ include scripts/checks.mk
 include scripts/flat.mk
 include scripts/gatesim.mk
 include tools/eco_top.mk
+include tools/grade.mk
 -include model/model.mk
 -include tb/bench.mk
 

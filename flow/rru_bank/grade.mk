@@ -1,0 +1,25 @@
+# Hash bank, 1 GHz grade (flow variant 1ghz): release 1.1's RTL laid out again at 1.000 ns
+
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# Design
+# Release 1.1's RTL is the frozen RTL with the ECO's patch, in the patched tree beside the
+# project (make eco-tree).
+GRADE_TREE ?= $(PROJECT_DIR)/build/eco/tree
+export VERILOG_FILES = $(sort $(wildcard $(GRADE_TREE)/rtl/common/*.sv)) \
+                       $(sort $(wildcard $(GRADE_TREE)/rtl/bank/*.sv))
+export SDC_FILE = $(PROJECT_DIR)/constraints/rru_bank_1ghz.sdc
+export CONSTRAINTS_SDC := $(SDC_FILE)
+export GRADE_CONFIG = $(BANK_FLOW_DIR)/grade.mk
+
+# Libraries
+# Synthesis maps to LVT and RVT as in the release (tools/grade.mk bars SLVT there). Layout may
+# size into SLVT, where the slow corner needs it.
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# Floorplan
+# The grade drops into the chip floorplan of the release, so the outline is the release's
+# (107.406 x 107.460 um with a 1.08 um margin), not derived from the netlist.
+export PRE_FLOORPLAN_TCL =
+export DIE_AREA = 0 0 107.406 107.460
+export CORE_AREA = 1.080 1.080 106.326 106.380
