@@ -21,7 +21,8 @@ returns every result 12 cycles after acceptance, in acceptance order. The host
 read pipeline allows at most 13. We build it in the ASAP7 PDK as eight
 hardened hash banks around a common top, with 40 SRAMs in all. What is seen at the ports (bit layouts, order, ring protocol,
 resets and bank ports) is specified in "Kilwinning-RRU interface", and this
-document does not repeat it.
+document does not repeat it. A grade of release 1.1 at
+1 GHz is specified in `The 1 GHz grade`_.
 
 Partitions and names
 ====================
@@ -915,6 +916,261 @@ Threshold voltages
 Synthesis uses LVT and RVT cells. SLVT cells are allowed where timing needs
 them, up to 32% of the cells at each level. The signed-off bank has none (run
 bank-route-3).
+
+The 1 GHz grade
+===============
+
+The 1 GHz grade is release 1.1 (the frozen RTL with ``eco/rtl.patch``) laid
+out again for ``clk`` at 1,000 MHz. Its function, die and pins are the
+release's, so it drops into the same chip floorplan, and the rest of this
+specification holds for it except where this section says otherwise. The
+period is 1.000 ns, 176 ps shorter than the release's. The unit still accepts
+one lookup and one update per cycle, now 1,000 million lookups a second, and
+returns every result after 12 cycles.
+
+.. list-table:: Targets of the 1 GHz grade
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Item
+     - Target
+   * - ``clk`` in ``func``
+     - 1.000 ns (1,000 MHz)
+   * - ``ring_clk``, and every clock in ``shift``
+     - 10 ns
+   * - clock uncertainty
+     - 35 ps for setup, 8 ps for hold
+   * - corners
+     - SS (0.63 V, 100 C) and FF (0.77 V, 0 C), with 5% OCV
+   * - port budgets of the top
+     - as released, in ps (530 in and out on the lookup ports, 640 on the
+       update, read-complete and release request inputs, 470 on the release
+       grant and the east edge's ready outputs, 5,000 on the ring)
+   * - lookups and updates
+     - one of each per cycle (1,000 M lookups/s)
+   * - lookup latency
+     - at most 13 cycles
+   * - one hot bank, every stream
+     - at least 0.9 updates and 0.75 lookups per cycle
+   * - SRAM power for static drop, at the release's accesses per cycle
+     - 4.7 mW (``fakeram_256x128``), 2.35 mW (``fakeregfile_128x64``),
+       1.76 mW (``fakeregfile_64x64``)
+   * - static drop
+     - 3% per rail, 1.0% in the bank and 2.0% in the top
+   * - supply pins
+     - as released (the top's M9 straps, the bank's M5 pins)
+   * - SLVT cells
+     - at most 32% at each level
+   * - hold cells
+     - under 10% of the cell area at each level
+   * - ``clk`` tree
+     - tap spread 25 ps, insertion 595 ps, skew 100 ps
+   * - channels between banks
+     - at most 10 um
+   * - outlines
+     - as released (bank 107.41 x 107.46 um, die 461.65 x 237.06 um)
+   * - pins
+     - as released, positions and order at both levels
+   * - bank utilization
+     - at most 60% at global placement
+
+The rates per cycle belong to the RTL, which the grade does not change.
+Release 1.1's lowest streams gave 0.935 updates and 0.7875 lookups per cycle
+(run eco-1). Inside the top, the port budgets now leave 435 ps on the lookup
+ports, 325 ps on the east inputs and 495 ps on the east outputs. The east
+budgets add up to more than the period (640 + 470 = 1,110 ps), which needs no
+change, because every ready output comes straight from a register.
+
+Bank port budgets at 1.000 ns
+-----------------------------
+
+In the release the bank's port budgets were set from flat timing of the
+routed assembly ("Kilwinning-RRU integration notes, Bank port budgets"). The
+grade's bank is laid out before its top, so its budgets are set beforehand.
+They stay in picoseconds. Most of each budget is flight across the spine or a
+channel and the clock to output of the register at the other end, and a faster
+clock shortens neither, so the whole 176 ps comes out of the part inside the
+bank. As in `Ports`_, "inside" is what is left of the period after the budget
+and the 35 ps setup uncertainty. The ``-min`` budgets and every ``shift``
+budget stay as released, since they do not depend on the period.
+
+.. list-table:: Bank port budgets in ``func``, ``-max`` (ps)
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Groups
+     - Release
+     - Grade
+     - Inside, release
+     - Inside, grade
+   * - ``lookup``, ``result``, ``credit``, ``reset``, ``status``,
+       ``chain_out``
+     - 470
+     - 470
+     - 671
+     - 495
+   * - ``update``
+     - 500
+     - 500
+     - 641
+     - 465
+   * - ``chain_in``
+     - 540
+     - 540
+     - 601
+     - 425
+   * - ``ring_in``, ``ring_out``, ``ring_scan_in``, ``ring_scan_out``
+       (``ring_clk``, 10 ns)
+     - 4,000
+     - 4,000
+     - 5,965
+     - 5,965
+   * - chain 0 in (``scan_in[0]``, ``scan_en``)
+     - 875
+     - 800
+     - 266
+     - 165
+   * - chain 0 out (``scan_out[0]``)
+     - 855
+     - 780
+     - 286
+     - 185
+
+Every group but chain 0's scan ports keeps its release budget. The bank's
+side of these ports is a register and the buffers between it and the pin, and
+it keeps 425 ps or more. In the release's flat timing these paths met setup
+at SS by 626.6 ps from the spine, 517.8 ps to it and 525.1 ps on the release
+chain (run release-1). With the same outside delays and 176 ps less, they keep
+at least 341.8 ps.
+
+Chain 0's scan ports are the exception. Their budgets hold the top's own
+530 ps on its scan ports and the top's wire to the far bank. At ``u_bank_4``
+their outside delays were 821.2 ps in and 801.8 ps out at SS (run flat-2), so
+that wire took about 290 and 270 ps. Kept at 875 and 855 ps, the budgets would
+leave the bank 90 and 110 ps at 1.000 ns. The grade splits them as 800 ps in
+and 780 ps out instead. The bank gets 165 and 185 ps, with the ends of its
+chain placed beside its scan ports, and the top must bring its scan wires to
+the far banks down to about 270 and 250 ps (800 - 530 and 780 - 530) by
+buffering. Unlike the budgets from flat timing, these leave no margin for the
+top's final layout. ``scan_en`` takes the input budget, as in the release.
+
+Paths inside the bank
+---------------------
+
+Every path between the bank's registers and macros loses the same 176 ps.
+The release's worst ones come out as follows.
+
+.. list-table:: Worst setup paths inside the bank, at SS
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Path
+     - Slack at 1.176 ns (ps)
+     - Run
+     - At 1.000 ns (ps)
+   * - enable of a stash clock gate
+     - +103.2
+     - bank-route-3
+     - about -73
+   * - write data of the east bucket SRAM
+     - +120.4
+     - flat-2
+     - about -56
+   * - count update, forwarded between updates of one buffer
+     - +132.7 at global placement
+     - bank-place-1
+     - about -43
+   * - compare and select to the descriptor read address
+     - +451.8 at global placement
+     - bank-place-1
+     - about +276
+
+The 48 stash clock gates take the clock about 136 ps ahead of the last
+register (run bank-route-3), and their enables lose that time, which is why
+they lead the list. The count update cannot be pipelined, because the
+pipeline takes one update per cycle and forwards each new value to the next
+update of the same word (see `Counts`_). The serial lookup path keeps ample
+room.
+
+The grade closes these paths in layout. Synthesis keeps to LVT and RVT as in
+the release, and the layout may swap cells to SLVT by slack, only where the
+SS corner needs them and within the 32% share. Repair sizes the cells on the
+failing paths. Each stash clock gate is placed beside the flops of its own
+entry, so that the clock tree can take it lower and its enable gets back part
+of the 136 ps.
+
+Clock tree and hold
+-------------------
+
+The ``clk`` tree keeps the release's bars of 25 ps tap spread, 595 ps
+insertion and 100 ps skew (see `Clocking`_). The release measured 1.5, 453.5
+and 27.0 ps at SS (run release-1). The OCV on a path whose clocks part at the
+root still costs about 60 ps, which is now 6% of the period, and such a path
+has 1,000 - 35 - 60 = 905 ps before skew. Hold does not depend on the period,
+and the hold uncertainty stays at 8 ps, so hold repair is as in the release,
+where hold cells took 4.93% of the bank's cell area and 5.60% of the top's
+(run release-1).
+
+Static drop
+-----------
+
+The supply currents grow with the clock. The SRAM powers above are the
+release's scaled to 1 GHz at the same accesses per cycle, 15.86 mW and about
+23 mA per bank and 127 mW for the die, and the dynamic power of the cells
+scales about with the frequency, by 1.176. The release's drops, scaled by the
+same factor, give these estimates:
+
+.. list-table:: Static drop at 1 GHz, estimated from run release-1
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Level
+     - Release
+     - Estimate at 1 GHz
+     - Release share
+     - Grade share
+   * - bank
+     - 0.45%
+     - 0.53%
+     - 1.5%
+     - 1.0%
+   * - top, VDD
+     - 1.13%
+     - 1.33%
+     - 1.5%
+     - 2.0%
+   * - top, VSS
+     - 1.31%
+     - 1.54%
+     - 1.5%
+     - 2.0%
+
+The top's VSS would exceed the release's 1.5% share, while the bank would use
+about a third of its own. The grade therefore splits the 3% per rail as 1.0%
+for the bank (7.0 mV at 0.7 V) and 2.0% for the top (14.0 mV). The supply pins
+stay where they are, the top's on its M9 straps and the bank's on M5, so a
+chip grid built for the release needs no change. Leakage does not scale with
+the clock, so the estimates are a little high, and like the release's figures
+they rest on the typical-only SRAM views.
+
+Bank utilization
+----------------
+
+The grade's bank keeps the release's outline and its 11,082 um² core, since
+the die and the bank places are fixed. The floorplan therefore no longer sizes
+the outline from the netlist (see `Bank size`_), and the bank needs a
+utilization bound of its own. The release's netlist filled 56% of that core at
+RTL freeze. Synthesis at 1.000 ns gives a larger netlist, and we allow it 4%
+more, taken on the whole filled area although the macros do not grow, and one
+point for sizing at global placement. That gives 56% x 1.04 + 1 = 59.2%, so the
+grade's bank must fill at most 60% of its core at global placement, and the
+placed-design check must hold it to this bound in place of the release's 56%
+within one point.
+
+The grade's first layout, in the flow's own reports and not in sign-off,
+filled 57.70% of the 11,082.4 um² core after the clock tree, with 15,907
+cells, and 58.47% at the end, with 17,231 cells. Sign-off figures will follow
+in the grade's run record.
 
 Status
 ======
