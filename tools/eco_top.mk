@@ -1,7 +1,8 @@
 # The top with the bank of the ECO: its merged GDS from the release's top layout and the ECO
 # bank's GDS (the stock merge in laypnr's flow, as a flow variant of the top), and flat timing,
-# the tap report and the port budgets of the assembly. Include after tools/eco.mk and
-# scripts/flat.mk. Targets: eco-top-gds, eco-flat-timing, eco-tap-report, eco-port-budgets.
+# the tap report and the port budgets of the assembly, and the top's views with the ECO bank.
+# Include after tools/eco.mk and scripts/flat.mk. Targets: eco-top-gds, eco-flat-timing,
+# eco-tap-report, eco-port-budgets, eco-top-views, eco-check-top-views, eco-compare-top-views.
 
 ECO_TOP_RESULTS = $(BUILD_DIR)/flow/rru_top/results/asap7/rru_top/$(ECO_VARIANT)
 ECO_TOP_GDS = $(ECO_DIR)/top/rru_top.gds
@@ -87,3 +88,64 @@ eco-bench-released:
 eco-bench-fault:
 	@$(call eco_bench_case,$(ECO_DIR)/occupancy_five_leaving,$(PROJECT_DIR)/eco/rtl.patch \
 	  $(PROJECT_DIR)/tests/cases/occupancy_five_leaving.patch,+test=slots,lookup ready low at edges 13 15 16 18)
+
+# Hand-off views of the top with the ECO bank
+# The top's own layout is the release's, so the final folder links its database, netlist and
+# SPEF beside the merged GDS of the ECO. The flow variables of the variant give every corner's
+# session the ECO bank's Liberty view, not only the TT one.
+ECO_TOP_VIEWS = $(VIEWS_DIR)/rru_top_$(ECO_VARIANT)
+ECO_TOP_FINAL = $(ECO_DIR)/top/final
+ECO_TOP_ENV = $(ECO_DIR)/top/flow.env
+
+$(ECO_TOP_ENV): flow-variables
+	mkdir -p $(@D)
+	$(call orfs,rru_top) FLOW_VARIANT=$(ECO_VARIANT) BANK_VIEWS=$(ECO_VIEWS) \
+	  -s $(addprefix flow-variable-,$(FLOW_VARIABLES)) > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: eco-top-views
+eco-top-views: eco-top-gds $(ECO_TOP_ENV)
+	mkdir -p $(ECO_TOP_FINAL)
+	cd $(ECO_TOP_FINAL) && for file in 6_final.odb 6_final.v 6_final.spef; do \
+	  ln -sfn $(call flow_results,rru_top)/$$file $$file; done && ln -sfn $(ECO_TOP_GDS) 6_final.gds
+	$(call write_views,rru_top,$(ECO_TOP_FINAL),$(ECO_TOP_VIEWS),$(ECO_TOP_VIEWS)/rru_top_$$corner.spef,\
+	  $(ECO_TOP_ENV),,$(ECO_VIEWS))
+
+# Checks of the ECO top's views
+# The level's checks take the flow variables from the level's synthesis folder and the bank's TT
+# view from the release's views. They run in a make of their own with both pointed at the ECO,
+# because variables set for a target also apply to all of its prerequisites. The release's top
+# layout holds for the ECO only while the ECO bank's LEF is the one that it was laid out with.
+.PHONY: eco-check-top-views eco-check-top-views-only
+eco-check-top-views: eco-top-views
+	@$(MAKE) --no-print-directory eco-check-top-views-only
+
+eco-check-top-views-only: synth_dir = $(if $(filter rru_top,$(1)),$(ECO_DIR)/top,$(BUILD_DIR)/synth/$(1))
+eco-check-top-views-only: corner_libs = case $$corner in SS) libs="$$SLOW_LIB_FILES";; \
+  FF) libs="$$FAST_LIB_FILES";; TT) libs="$$TC_NLDM_LIB_FILES $(ECO_VIEWS)/rru_bank_TT.lib";; esac
+eco-check-top-views-only:
+	@cd $(ECO_VIEWS) && grep " rru_bank.lef$$" $(call flow_results,rru_top)/bank_views.sha256 | sha256sum --check --status && \
+	  echo "ok    the ECO bank's LEF is the one that the top was laid out with" || \
+	  { echo "MISS  the ECO bank's LEF is not the one that the top was laid out with"; exit 1; }
+	@$(call check_level_views,rru_top,$(ECO_TOP_FINAL),$(ECO_TOP_VIEWS))
+
+# The ECO top's views against the release's, byte for byte, and the Liberty views arc by arc
+ECO_TOP_COMPARE = $(ECO_DIR)/checks/top_views
+ECO_TOP_VIEW_FILES = rru_top.gds rru_top.v rru_top.lef $(foreach corner,$(VIEW_CORNERS),rru_top_$(corner).spef) \
+  $(foreach corner,$(VIEW_CORNERS),rru_top_$(corner).lib) $(foreach mode,$(VIEW_MODES),rru_top.$(mode).sdc)
+
+.PHONY: eco-compare-top-views
+eco-compare-top-views: eco-top-views views-top
+	@mkdir -p $(ECO_TOP_COMPARE)
+	@status=0; \
+	for file in $(ECO_TOP_VIEW_FILES); do \
+	  if [ ! -s $(ECO_TOP_VIEWS)/$$file ] || [ ! -s $(VIEWS_DIR)/rru_top/$$file ]; then echo "MISS  $$file missing"; status=1; \
+	  elif cmp -s $(ECO_TOP_VIEWS)/$$file $(VIEWS_DIR)/rru_top/$$file; then echo "equal $$file"; \
+	  else echo "other $$file"; fi; \
+	done; \
+	for corner in $(VIEW_CORNERS); do \
+	  python3 $(PROJECT_DIR)/scripts/compare_liberty.py $(VIEWS_DIR)/rru_top/rru_top_$$corner.lib \
+	    $(ECO_TOP_VIEWS)/rru_top_$$corner.lib > $(ECO_TOP_COMPARE)/liberty_$$corner.txt || status=1; \
+	  cat $(ECO_TOP_COMPARE)/liberty_$$corner.txt; \
+	done; \
+	exit $$status
