@@ -80,7 +80,7 @@ signoff: bank-views top-gds views
 # Release 1.0's layouts first, then the patched bank on the released bank's routed database and the
 # top with it, sign-off of both ECO configurations, and the project's own checks of the ECO.
 ECO_CHECKS = eco-bank-scan eco-check-views eco-bank-liberty eco-bank-cells eco-flat-timing eco-tap-report \
-  eco-port-budgets eco-bench-released eco-bench-fault
+  eco-port-budgets eco-bench-released eco-bench-fault eco-check-top-views
 .PHONY: eco
 eco: bank-views top-gds eco-top-gds
 	status=0; \
