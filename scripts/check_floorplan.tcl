@@ -19,6 +19,15 @@ proc result {name ok detail} {
 # A miss larger than that means the outline no longer follows the netlist.
 set utilization_target 56.0
 set utilization_tolerance 1.0
+
+# A configuration that keeps the release's outline (CHECK_OUTLINE=release) must set it in its
+# flow settings, and its cells are held under a bound instead (Kilwinning-RRU specification,
+# The 1 GHz grade, Bank utilization).
+set release_die {0 0 107.406 107.460}
+set release_core {1.080 1.080 106.326 106.380}
+set outline_utilization_limit 60.0
+set fixed_outline [expr {[info exists ::env(CHECK_OUTLINE)] && $::env(CHECK_OUTLINE) eq "release"}]
+
 set top_layer M5
 set supply_layers {M1 M2 M5}
 set chain_clocks {0 clk 1 ring_clk}
@@ -39,15 +48,38 @@ proc um {value} {
   expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
 }
 
-# Flow settings
-set settings {}
-set config_file [open $::env(FLOW_CONFIG)]
-foreach line [split [read $config_file] "\n"] {
-  if {[regexp {^\s*(?:override\s+)?(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
-    dict set settings $name $value
+# Four numbers of a box in um, each within half a nanometre of the plan
+proc same_box {numbers planned} {
+  if {![string is list $numbers] || [llength $numbers] != 4} {
+    return 0
   }
+  foreach value $numbers plan $planned {
+    if {![string is double -strict $value] || abs($value - $plan) > 0.0005} {
+      return 0
+    }
+  }
+  return 1
 }
-close $config_file
+
+# Flow settings
+# A settings file may include config.mk from its own folder. Includes through other variables,
+# such as backend.mk, are not read.
+set settings {}
+proc read_settings {path} {
+  set config_file [open $path]
+  foreach line [split [read $config_file] "\n"] {
+    if {[regexp {^\s*-?include\s+(.+?)\s*$} $line -> included]} {
+      set included [string map [list {$(dir $(lastword $(MAKEFILE_LIST)))} "[file dirname $path]/"] $included]
+      if {![string match {*$(*} $included]} {
+        read_settings $included
+      }
+    } elseif {[regexp {^\s*(?:override\s+)?(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
+      dict set ::settings $name $value
+    }
+  }
+  close $config_file
+}
+read_settings $::env(FLOW_CONFIG)
 proc setting {name} {
   if {[dict exists $::settings $name]} { dict get $::settings $name } else { return "(unset)" }
 }
@@ -61,9 +93,24 @@ foreach layer $pin_layers {
   }
 }
 result "flow pin layers" $low_enough "IO_PLACER_H and IO_PLACER_V: $pin_layers"
-result "flow utilization setting" [expr {abs(100 * [setting BANK_UTILIZATION] - $utilization_target) < 0.01}] \
-  "BANK_UTILIZATION [setting BANK_UTILIZATION]"
+if {$fixed_outline} {
+  set detail "[file tail $::env(FLOW_CONFIG)] gives DIE_AREA [setting DIE_AREA], CORE_AREA [setting CORE_AREA]"
+  append detail ", PRE_FLOORPLAN_TCL '[setting PRE_FLOORPLAN_TCL]' (release die $release_die, core $release_core)"
+  result "flow outline setting" [expr {[same_box [setting DIE_AREA] $release_die] \
+    && [same_box [setting CORE_AREA] $release_core] && [setting PRE_FLOORPLAN_TCL] eq ""}] $detail
+} else {
+  result "flow utilization setting" [expr {abs(100 * [setting BANK_UTILIZATION] - $utilization_target) < 0.01}] \
+    "BANK_UTILIZATION [setting BANK_UTILIZATION]"
+}
 result "flow scan chains" [expr {[string map {: " "} [setting SCAN_CHAINS]] eq $chain_clocks}] "SCAN_CHAINS [setting SCAN_CHAINS]"
+
+# Outline
+if {$fixed_outline} {
+  set found_die [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { format %.3f [um $value] }]
+  set found_core [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { format %.3f [um $value] }]
+  result "outline" [expr {[same_box $found_die $release_die] && [same_box $found_core $release_core]}] \
+    "die $found_die, core $found_core (release die $release_die, core $release_core)"
+}
 
 # Utilization
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
@@ -77,9 +124,15 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100 * $used / $core_area}]
-result "utilization" [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
-  [format "%.2f%% of a %.1f x %.1f um core (target %.0f%% within %.1f)" $utilization [um [$core dx]] [um [$core dy]] \
-    $utilization_target $utilization_tolerance]
+if {$fixed_outline} {
+  result "utilization" [expr {$utilization <= $outline_utilization_limit}] \
+    [format "%.2f%% of the fixed %.1f x %.1f um core (at most %.0f%%)" $utilization [um [$core dx]] [um [$core dy]] \
+      $outline_utilization_limit]
+} else {
+  result "utilization" [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
+    [format "%.2f%% of a %.1f x %.1f um core (target %.0f%% within %.1f)" $utilization [um [$core dx]] [um [$core dy]] \
+      $utilization_target $utilization_tolerance]
+}
 result "scan flops in" [expr {$plain_flops == 0}] "$plain_flops plain flops left"
 
 # Macros

@@ -113,6 +113,10 @@ check "check_setup" [expr {![llength $other]}] [expr {[llength $other] ? [join $
 # The bank's SRAMs and regfiles keep R0 or MY so that their M4 pins stay horizontal. The top's
 # banks stand in two rows around the spine, the north row turned R180 so that every bank's own
 # north edge, where its spine pins are, faces the spine. Bank b owns scan chains 2b and 2b+1.
+#
+# A configuration that keeps the release's outline (CHECK_OUTLINE=release) sets it as DIE_AREA
+# and CORE_AREA in its flow settings. Its bank then has a utilization bound in place of the
+# target (Kilwinning-RRU specification, The 1 GHz grade, Bank utilization).
 set plans {
   rru_bank {
     top_layer M5
@@ -120,6 +124,8 @@ set plans {
     utilization {56.0 1.0}
     macro_orientations {R0 MY}
     scan_chains {0 clk 1 ring_clk}
+    outline {die {0 0 107.406 107.460} core {1.080 1.080 106.326 106.380}}
+    outline_utilization 60.0
   }
   rru_top {
     top_layer M7
@@ -129,6 +135,7 @@ set plans {
     spine_height 16
     scan_chains {16 clk 17 ring_clk}
     bank_chains 2
+    outline {die {0 0 461.646 237.060} core {0 0.270 461.646 236.790}}
   }
 }
 if {![dict exists $plans $design]} {
@@ -137,6 +144,7 @@ if {![dict exists $plans $design]} {
   exit 1
 }
 set plan [dict get $plans $design]
+set fixed_outline [expr {[info exists ::env(CHECK_OUTLINE)] && $::env(CHECK_OUTLINE) eq "release"}]
 
 set dbu [$block getDbUnitsPerMicron]
 set tech [[ord::get_db] getTech]
@@ -148,14 +156,29 @@ proc microns {value} {
 }
 
 # Flow settings
+# CHECK_FLOW_CONFIG names another settings file of the level, which may include config.mk from
+# its own folder. Includes through other variables, such as backend.mk, are not read.
 set settings {}
-set config_file [open [file join $flow_dir config.mk]]
-foreach line [split [read $config_file] "\n"] {
-  if {[regexp {^\s*(?:override\s+)?(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
-    dict set settings $name $value
+proc read_settings {path} {
+  set config_file [open $path]
+  foreach line [split [read $config_file] "\n"] {
+    if {[regexp {^\s*-?include\s+(.+?)\s*$} $line -> included]} {
+      set included [string map [list {$(dir $(lastword $(MAKEFILE_LIST)))} "[file dirname $path]/"] $included]
+      if {![string match {*$(*} $included]} {
+        read_settings $included
+      }
+    } elseif {[regexp {^\s*(?:override\s+)?(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
+      dict set ::settings $name $value
+    }
   }
+  close $config_file
 }
-close $config_file
+if {[info exists ::env(CHECK_FLOW_CONFIG)]} {
+  set config_path $::env(CHECK_FLOW_CONFIG)
+} else {
+  set config_path [file join $flow_dir config.mk]
+}
+read_settings $config_path
 proc setting {name} {
   if {[dict exists $::settings $name]} { dict get $::settings $name } else { return "(unset)" }
 }
@@ -167,10 +190,37 @@ if {$design eq "rru_top"} {
   check "flow channels" [expr {[setting BANK_CHANNEL] == [dict get $plan bank_channel] \
     && [setting SPINE_HEIGHT] == [dict get $plan spine_height]}] \
     "BANK_CHANNEL [setting BANK_CHANNEL], SPINE_HEIGHT [setting SPINE_HEIGHT]"
-} else {
+} elseif {!$fixed_outline} {
   lassign [dict get $plan utilization] target tolerance
   check "flow utilization setting" [expr {abs(100 * [setting BANK_UTILIZATION] - $target) < 0.01}] \
     "BANK_UTILIZATION [setting BANK_UTILIZATION]"
+}
+
+# Fixed outline
+# Settings and database must both give the release's die and core, and no outline script may
+# derive another.
+proc same_box {numbers planned} {
+  if {![string is list $numbers] || [llength $numbers] != 4} {
+    return 0
+  }
+  foreach value $numbers plan $planned {
+    if {![string is double -strict $value] || abs($value - $plan) > 0.0005} {
+      return 0
+    }
+  }
+  return 1
+}
+if {$fixed_outline} {
+  set planned_die [dict get $plan outline die]
+  set planned_core [dict get $plan outline core]
+  set detail "[file tail $config_path]: DIE_AREA [setting DIE_AREA], CORE_AREA [setting CORE_AREA]"
+  append detail ", PRE_FLOORPLAN_TCL '[setting PRE_FLOORPLAN_TCL]', plan die $planned_die, core $planned_core"
+  check "flow outline setting" [expr {[same_box [setting DIE_AREA] $planned_die] \
+    && [same_box [setting CORE_AREA] $planned_core] && [setting PRE_FLOORPLAN_TCL] eq ""}] $detail
+  set found_die [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { format %.3f [microns $value] }]
+  set found_core [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { format %.3f [microns $value] }]
+  check "outline" [expr {[same_box $found_die $planned_die] && [same_box $found_core $planned_core]}] \
+    "die $found_die, core $found_core, plan die $planned_die, core $planned_core"
 }
 
 # Macros
@@ -503,6 +553,12 @@ if {$design eq "rru_top"} {
   set utilization [expr {100 * $cell_area / ($core_area - $macro_area)}]
   check "utilization" [expr {$utilization <= $limit}] \
     [format "%.2f%% of the core outside the banks (%.1f um2 of cells), limit %.0f%%" $utilization $cell_area $limit]
+} elseif {$fixed_outline} {
+  set limit [dict get $plan outline_utilization]
+  set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
+  check "utilization" [expr {$utilization <= $limit}] \
+    [format "%.2f%% of the fixed %.1f x %.1f um core, limit %.0f%%" $utilization \
+      [microns [$core dx]] [microns [$core dy]] $limit]
 } else {
   set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
   check "utilization" [expr {abs($utilization - $target) <= $tolerance}] \

@@ -2,6 +2,9 @@
 #
 #   FAULT=north_r0   bank 4 of the top turned to R0 where it stands, in the north row
 #   FAULT=pin_edge   the pin FAULT_PIN moved straight across the die to the opposite edge
+#   FAULT=die        the die grown by FAULT_GROW um at its east edge
+#   FAULT=crowd      unplaced buffers added until cells and macros fill FAULT_UTILIZATION percent
+#                    of the core
 #
 # The router reads FAULT_IN and writes the bad database to FAULT_OUT.
 
@@ -50,6 +53,36 @@ switch $::env(FAULT) {
     $bpin setPlacementStatus PLACED
     puts [format "Fault: pin %s moved to (%.3f, %.3f) um on %s" [$bterm getName] \
       [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$layer getName]]
+  }
+  die {
+    set die [$block getDieArea]
+    set grow [expr {round($::env(FAULT_GROW) * $dbu)}]
+    $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + $grow}] [$die yMax]]
+    set die [$block getDieArea]
+    puts [format "Fault: die grown to %.3f x %.3f um" [expr {double([$die dx]) / $dbu}] \
+      [expr {double([$die dy]) / $dbu}]]
+  }
+  crowd {
+    set core [$block getCoreArea]
+    set core_area [expr {double([$core dx]) * [$core dy]}]
+    set used 0.0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master getType] ne "CORE_SPACER"} {
+        set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+      }
+    }
+    set master [[ord::get_db] findMaster BUFx24_ASAP7_75t_R]
+    set area [expr {double([$master getWidth]) * [$master getHeight]}]
+    set target [expr {$::env(FAULT_UTILIZATION) / 100.0 * $core_area}]
+    set added 0
+    while {$used < $target} {
+      odb::dbInst_create $block $master crowd_$added
+      set used [expr {$used + $area}]
+      incr added
+    }
+    puts [format "Fault: %d buffers of %.3f um2 added, cells and macros on %.2f%% of the core" $added \
+      [expr {$area / $dbu / $dbu}] [expr {100 * $used / $core_area}]]
   }
   default {
     error "place_fault: unknown fault $::env(FAULT)"
