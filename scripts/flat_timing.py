@@ -28,10 +28,14 @@ GROUPS = {
 BANKS = tuple("u_bank_{}".format(index) for index in range(8))
 RESULTS = "flow/{0}/results/asap7/{0}/base"
 
-# An ECO's flat timing reads the patched bank's own sign-off run and flow variant.
+# An ECO's flat timing reads the patched bank's own sign-off run and flow variant, and a grade's
+# also the top's flow variant and the flow variables of its own synthesis (FLAT_SYNTH, a folder
+# under the build folder).
 BANK_RUN = os.environ.get("FLAT_BANK_RUN") or "rru_bank"
 TOP_RUN = os.environ.get("FLAT_TOP_RUN") or "rru_top"
 BANK_RESULTS = RESULTS[:-len("base")].format("rru_bank") + (os.environ.get("FLAT_BANK_VARIANT") or "base")
+TOP_RESULTS = RESULTS[:-len("base")].format("rru_top") + (os.environ.get("FLAT_TOP_VARIANT") or "base")
+SYNTH = os.environ.get("FLAT_SYNTH") or "synth"
 
 
 def read_env(path):
@@ -85,10 +89,10 @@ def bank_inputs(build):
 
 def top_inputs(build, flat):
     """Netlist, parasitics, clock and, for an unrouted top, the database to estimate from."""
-    views = signoff_views(build, TOP_RUN, RESULTS.format("rru_top"))
+    views = signoff_views(build, TOP_RUN, TOP_RESULTS)
     if views:
         return views[0], views[1], "tree", "", "sign-off extraction", "extracted"
-    results = os.path.join(build, RESULTS.format("rru_top"))
+    results = os.path.join(build, TOP_RESULTS)
     netlist = os.path.join(results, "6_final.v")
     spef = os.path.join(results, "6_final.spef")
     if paired(netlist, spef):
@@ -132,8 +136,8 @@ def commit():
 
 
 def inputs(build, flat):
-    bank_env = read_env(os.path.join(build, "synth", "rru_bank", "flow.env"))
-    top_env = read_env(os.path.join(build, "synth", "rru_top", "flow.env"))
+    bank_env = read_env(os.path.join(build, SYNTH, "rru_bank", "flow.env"))
+    top_env = read_env(os.path.join(build, SYNTH, "rru_top", "flow.env"))
     bank = bank_inputs(build)
     top = top_inputs(build, flat)
     if not bank:
