@@ -3,6 +3,11 @@
 
     port_budgets.py derive FLAT_DIR SDC LIMITS BUDGETS REPORT   writes the budgets and their tables
     port_budgets.py readback BUDGETS SDC MODE WRITTEN            compares the bank's delays as read with them
+    port_budgets.py cover FLAT_DIR SDC BUDGETS [DERIVED]         judges given budgets against the flat timing
+
+Options, before the command:
+    --period PS          core clock period in func (1176)
+    --layout-sets NAMES  port sets that layout keeps at 40% of that period (scan_in,scan_out)
 """
 
 import math
@@ -40,6 +45,7 @@ class Misses:
 
 CORE_PERIOD_PS = 1176
 LAYOUT_SCAN_SETS = ("scan_in", "scan_out")
+options = {"period": CORE_PERIOD_PS, "layout_sets": LAYOUT_SCAN_SETS}
 
 
 def port_pattern(pattern):
@@ -149,6 +155,16 @@ def read_sessions(flat, miss):
     return sessions
 
 
+def check_period(sessions, miss):
+    """Budgets derived at one period do not hold at another, so the functional sessions must run clk
+    at the core period given."""
+    for corner in CORNERS:
+        period = sessions.get(("func", corner), {}).get("periods", {}).get("clk")
+        if period is not None and abs(period - options["period"]) > 0.05:
+            miss("func {}: the flat timing has clk at {:g} ps, the core period is {} ps".format(
+                corner, period, options["period"]))
+
+
 def step_up(value):
     return int(math.ceil(value / STEP) * STEP)
 
@@ -163,6 +179,7 @@ def derive(flat, sdc, limits_path, budgets_path, report_path):
     sets = read_port_sets(sdc, miss)
     limits = read_limits(limits_path, root, miss)
     sessions = read_sessions(flat, miss)
+    check_period(sessions, miss)
     if miss.lines:
         print("Port budgets: {} misses, nothing written".format(len(miss.lines)))
         return 1
@@ -411,8 +428,8 @@ def readback(budgets_path, sdc, mode, written):
             continue
         expected = dict(zip(("max", "min"), budgets[(wanted, name)]))
         # Layout keeps 40% of the core period on chain 0's ports (see the bank's constraints)
-        if mode == "layout" and name in LAYOUT_SCAN_SETS:
-            expected["max"] = round(0.4 * CORE_PERIOD_PS)
+        if mode == "layout" and name in options["layout_sets"]:
+            expected["max"] = round(0.4 * options["period"])
         members = [port for kind, port in ports if kind == direction
                    and any(port_pattern(pattern).match(port) for pattern in patterns)]
         if not members:
@@ -432,11 +449,106 @@ def readback(budgets_path, sdc, mode, written):
     return 0
 
 
+def read_budgets(path, miss):
+    """{(mode, set): (max, min)} of a budgets file."""
+    budgets = {}
+    if not os.path.exists(path):
+        miss("{} is missing".format(path))
+        return budgets
+    with open(path) as lines:
+        for line in lines:
+            found = BUDGET_LINE.match(line.strip())
+            if found:
+                budgets[(found.group(1), found.group(2))] = (int(found.group(3)), int(found.group(4)))
+    if not budgets:
+        miss("{}: no budgets".format(path))
+    return budgets
+
+
+def cover(flat, sdc, budgets_path, derived_path=None):
+    """Each port set's budgets against the outside delays of all eight placements at SS and FF: the
+    largest must stay within -max and the smallest at or above -min. The flat slack of every path
+    through the set's pins must also be met."""
+    miss = Misses()
+    sets = read_port_sets(sdc, miss)
+    budgets = read_budgets(budgets_path, miss)
+    derived = read_budgets(derived_path, miss) if derived_path else {}
+    sessions = read_sessions(flat, miss)
+    check_period(sessions, miss)
+    if miss.lines:
+        print("Budget cover: {} misses before the sets were judged".format(len(miss.lines)))
+        return 1
+
+    header = ("mode", "set", "-max", "derived", "largest out", "placement", "-min", "derived",
+              "smallest out", "placement", "setup slack", "hold slack")
+    rows = []
+    for mode in MODES:
+        for name, (direction, clock, patterns) in sets.items():
+            if (mode, name) not in budgets:
+                miss("{} {}: no budget in {}".format(mode, name, budgets_path))
+                continue
+            most, least = budgets[(mode, name)]
+            found = {check: [] for check in CHECKS}
+            for corner in CORNERS:
+                for (bank, port, kind, check), row in sessions[(mode, corner)]["ports"].items():
+                    if row and kind == direction and any(port_pattern(pattern).match(port) for pattern in patterns):
+                        found[check].append(dict(row, bank=bank, corner=corner, port=port))
+            if not found["setup"] and not found["hold"]:
+                miss("{} {}: no flat path through any of its pins".format(mode, name))
+                continue
+            row = [mode, name, most, derived.get((mode, name), ("none",))[0]]
+            if found["setup"]:
+                worst = max(found["setup"], key=lambda path: path["outside"])
+                row += [ps(worst["outside"]), "{} {} {}".format(worst["port"], worst["bank"], worst["corner"])]
+                if worst["outside"] > most:
+                    miss("{} {}: outside delay {:.1f} ps at {}/{} ({}) exceeds -max {} ps".format(
+                        mode, name, worst["outside"], worst["bank"], worst["port"], worst["corner"], most))
+            else:
+                row += ["no path", ""]
+            row += [least, derived.get((mode, name), (None, "none"))[1]]
+            if found["hold"]:
+                worst = min(found["hold"], key=lambda path: path["outside"])
+                row += [ps(worst["outside"]), "{} {} {}".format(worst["port"], worst["bank"], worst["corner"])]
+                if worst["outside"] < least:
+                    miss("{} {}: outside delay {:.1f} ps at {}/{} ({}) is below -min {} ps".format(
+                        mode, name, worst["outside"], worst["bank"], worst["port"], worst["corner"], least))
+            else:
+                row += ["no path", ""]
+            for check in CHECKS:
+                if not found[check]:
+                    row.append("")
+                    continue
+                worst = min(found[check], key=lambda path: path["slack"])
+                row.append(ps(worst["slack"]))
+                if worst["slack"] < 0:
+                    miss("{} {}: {} slack {:.1f} ps through {}/{} ({}, {} -> {})".format(
+                        mode, name, check, worst["slack"], worst["bank"], worst["port"], worst["corner"],
+                        worst["start"], worst["stop"]))
+            rows.append(row)
+
+    print("\n".join(table("Budgets of {} against the flat timing (ps)".format(budgets_path), list(header), rows)))
+    if miss.lines:
+        print("Budget cover: {} misses".format(len(miss.lines)))
+        return 1
+    print("Budget cover: every port set within its budgets, and every path through the bank ports met")
+    return 0
+
+
 def main(arguments):
+    while arguments and arguments[0].startswith("--"):
+        if len(arguments) < 2 or arguments[0] not in ("--period", "--layout-sets"):
+            break
+        if arguments[0] == "--period":
+            options["period"] = int(arguments[1])
+        else:
+            options["layout_sets"] = tuple(arguments[1].split(","))
+        arguments = arguments[2:]
     if len(arguments) == 6 and arguments[0] == "derive":
         return derive(*arguments[1:])
     if len(arguments) == 5 and arguments[0] == "readback" and arguments[3] in ("func", "shift", "layout"):
         return readback(*arguments[1:])
+    if len(arguments) in (4, 5) and arguments[0] == "cover":
+        return cover(*arguments[1:])
     print(__doc__.strip(), file=sys.stderr)
     return 2
 
