@@ -14,7 +14,8 @@ dict set port_budgets func chain_in {540 0}
 dict set port_budgets func chain_out {470 -35}
 dict set port_budgets func ring_in {4000 0}
 dict set port_budgets func ring_out {4000 0}
-dict set port_budgets func scan_in {800 0}
+dict set port_budgets func scan_enable {720 0}
+dict set port_budgets func scan_in {720 0}
 dict set port_budgets func scan_out {780 0}
 dict set port_budgets func ring_scan_in {4000 0}
 dict set port_budgets func ring_scan_out {4000 0}
@@ -30,6 +31,7 @@ dict set port_budgets shift chain_in {4000 0}
 dict set port_budgets shift chain_out {4000 -35}
 dict set port_budgets shift ring_in {4000 0}
 dict set port_budgets shift ring_out {4000 0}
+dict set port_budgets shift scan_enable {5345 0}
 dict set port_budgets shift scan_in {5345 0}
 dict set port_budgets shift scan_out {5325 0}
 dict set port_budgets shift ring_scan_in {5595 0}

@@ -86,13 +86,13 @@ if {![info exists port_budgets]} {
 set budgets [dict get $port_budgets [expr {$sdc_mode eq "shift" ? "shift" : "func"}]]
 
 # Layout times the shift paths at the functional period, but only shift mode judges their setup,
-# at 10 ns. The functional budgets of chain 0 come from paths that func mode switches off, and in
-# the release they failed every scan_en endpoint by 100 ps, which repair chased through the whole
-# bank. Layout keeps 40% of the period on these ports, and their -min as given.
+# at 10 ns. scan_en reaches every flop and func mode holds it constant, so its functional budget
+# would have repair chase a miss that no mode has (100 ps at every endpoint in the release).
+# Layout keeps 40% of the period on it, and its -min as given. scan_in[0] and scan_out[0] keep
+# their functional budgets, since func mode times them; in the release's layout they had 40% too,
+# and hold repair then put 200 ps on the scan input that func mode could not afford at 1 GHz.
 if {$sdc_mode eq "layout"} {
-  foreach group {scan_in scan_out} {
-    dict set budgets $group [list [expr {round(0.4 * $core_period)}] [lindex [dict get $budgets $group] 1]]
-  }
+  dict set budgets scan_enable [list [expr {round(0.4 * $core_period)}] [lindex [dict get $budgets scan_enable] 1]]
 }
 
 proc bank_inputs {clock budget ports} {
@@ -128,7 +128,8 @@ bank_inputs $ring_clock [dict get $budgets ring_in] [get_ports {ring_in[*] ring_
 bank_outputs $ring_clock [dict get $budgets ring_out] [get_ports {ring_out[*]}]
 
 # Scan, spine edge: chain 0 runs on clk and chain 1 on ring_clk
-bank_inputs $core_clock [dict get $budgets scan_in] [get_ports {scan_en scan_in[0]}]
+bank_inputs $core_clock [dict get $budgets scan_enable] [get_ports {scan_en}]
+bank_inputs $core_clock [dict get $budgets scan_in] [get_ports {scan_in[0]}]
 bank_outputs $core_clock [dict get $budgets scan_out] [get_ports {scan_out[0]}]
 bank_inputs $ring_clock [dict get $budgets ring_scan_in] [get_ports {scan_in[1]}]
 bank_outputs $ring_clock [dict get $budgets ring_scan_out] [get_ports {scan_out[1]}]

@@ -23,3 +23,10 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export PRE_FLOORPLAN_TCL =
 export DIE_AREA = 0 0 107.406 107.460
 export CORE_AREA = 1.080 1.080 106.326 106.380
+
+# Pins
+# Every signal pin is fixed where release 1.0 put it (flow/common/release_pins.tcl), so the grade
+# keeps the pin positions and order, and the flow's pin placement leaves them.
+export FOOTPRINT_TCL = $(COMMON_FLOW_DIR)/release_pins.tcl
+export RELEASE_PINS_DEF ?= $(PROJECT_DIR)/build/flow/rru_bank/results/asap7/rru_bank/base/6_final.def
+export IO_CONSTRAINTS =

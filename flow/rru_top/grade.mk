@@ -25,3 +25,10 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export PRE_FLOORPLAN_TCL =
 export DIE_AREA = 0 0 461.646 237.060
 export CORE_AREA = 0 0.270 461.646 236.790
+
+# Pins
+# Every signal pin is fixed where release 1.0 put it (flow/common/release_pins.tcl), so the grade
+# keeps the pin positions and order, and the flow's pin placement leaves them.
+export FOOTPRINT_TCL = $(COMMON_FLOW_DIR)/release_pins.tcl
+export RELEASE_PINS_DEF ?= $(PROJECT_DIR)/build/flow/rru_top/results/asap7/rru_top/base/6_final.def
+export IO_CONSTRAINTS =
