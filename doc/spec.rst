@@ -1027,9 +1027,9 @@ budget stay as released, since they do not depend on the period.
      - 5,965
    * - chain 0 in (``scan_in[0]``, ``scan_en``)
      - 875
-     - 800
+     - 720
      - 266
-     - 165
+     - 245
    * - chain 0 out (``scan_out[0]``)
      - 855
      - 780
@@ -1046,13 +1046,23 @@ at least 341.8 ps.
 Chain 0's scan ports are the exception. Their budgets hold the top's own
 530 ps on its scan ports and the top's wire to the far bank. At ``u_bank_4``
 their outside delays were 821.2 ps in and 801.8 ps out at SS (run flat-2), so
-that wire took about 290 and 270 ps. Kept at 875 and 855 ps, the budgets would
-leave the bank 90 and 110 ps at 1.000 ns. The grade splits them as 800 ps in
-and 780 ps out instead. The bank gets 165 and 185 ps, with the ends of its
+that wire took about 290 and 270 ps, unbuffered. Kept at 875 and 855 ps, the
+budgets would leave the bank 90 and 110 ps at 1.000 ns. The grade sets them to
+720 ps in and 780 ps out. The bank gets 245 and 185 ps, with the ends of its
 chain placed beside its scan ports, and the top must bring its scan wires to
-the far banks down to about 270 and 250 ps (800 - 530 and 780 - 530) by
-buffering. Unlike the budgets from flat timing, these leave no margin for the
-top's final layout. ``scan_en`` takes the input budget, as in the release.
+the far banks down to about 190 and 250 ps (720 - 530 and 780 - 530) by
+buffering. In the grade's first top layout the buffered input wire to the far
+banks took about 120 ps at global route (run grade-1).
+
+The input gets the larger share because its first flop needs hold cells. The
+port's ``-min`` is 0, which the specification's port limits fix, and the
+flop is clocked after the bank's mean clock arrival at FF but before it at SS,
+so the delay that hold needs at FF costs about twice as much at SS. With
+800 ps the grade's first bank layout missed setup there by 83.8 ps in
+sign-off, behind 200 ps of hold cells (run grade-1). ``scan_en`` takes the
+input budget too. Layout keeps 40% of the period on ``scan_en`` alone, since
+it reaches every flop and ``func`` holds it constant, and gives ``scan_in[0]``
+and ``scan_out[0]`` their functional budgets.
 
 Paths inside the bank
 ---------------------
