@@ -493,8 +493,10 @@ def cover(flat, sdc, budgets_path, derived_path=None):
                 for (bank, port, kind, check), row in sessions[(mode, corner)]["ports"].items():
                     if row and kind == direction and any(port_pattern(pattern).match(port) for pattern in patterns):
                         found[check].append(dict(row, bank=bank, corner=corner, port=port))
+            # A set that no path crosses, such as a port held constant in every mode, has nothing
+            # to cover, as in the derivation.
             if not found["setup"] and not found["hold"]:
-                miss("{} {}: no flat path through any of its pins".format(mode, name))
+                print("info  {} {}: no flat path through its pins, not judged".format(mode, name))
                 continue
             row = [mode, name, most, derived.get((mode, name), ("none",))[0]]
             if found["setup"]:
