@@ -14,6 +14,7 @@ include scripts/flat.mk
 include scripts/gatesim.mk
 include tools/eco_top.mk
 include tools/grade.mk
+include tools/grade_checks.mk
 -include model/model.mk
 -include tb/bench.mk
 
@@ -63,7 +64,8 @@ test: function place-checks own-checks early
 # Runs every step even when an earlier one fails, and fails at the end if any did. Only one whole
 # sign-off run at a time, since each takes most of the machine's memory at the top. After a change
 # that moves the main figures, SIGNOFF_RECORD=--record writes them to runs/signoff.csv. Release
-# 1.0's levels come first, then release 1.1's ECO on them, as make eco runs it alone.
+# 1.0's levels come first, then release 1.1's ECO on them, as make eco runs it alone, and the
+# 1 GHz grade last, as make grade runs it alone.
 SIGNOFF_CHECKS = check-scan check-scan-top check-scan-final check-scan-top-final check-xprop check-xprop-netlist \
   check-slvt check-hold-cells check-bank-liberty \
   check-channels flat-timing tap-report top-check check-place-faults-top check-gatesim-top
@@ -74,6 +76,7 @@ signoff: bank-views top-gds views
 	$(SIGNOFF) run signoff/rru_top.toml --out build/signoff/rru_top $(SIGNOFF_RECORD) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	$(MAKE) --no-print-directory eco || status=1; \
+	$(MAKE) --no-print-directory grade || status=1; \
 	exit $$status
 
 # Sign-off of release 1.1's ECO
@@ -87,4 +90,16 @@ eco: bank-views top-gds eco-top-gds
 	$(SIGNOFF) run signoff/rru_bank_eco1.toml --out build/signoff/rru_bank_eco1 $(SIGNOFF_RECORD) || status=1; \
 	$(SIGNOFF) run signoff/rru_top_eco1.toml --out build/signoff/rru_top_eco1 $(SIGNOFF_RECORD) || status=1; \
 	for check in $(ECO_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
+
+# Sign-off of the 1 GHz grade
+# Release 1.0's layouts come first, since the grade keeps their pins and its frozen check starts
+# from them. Then both levels of the grade from synthesis, their views, sign-off of both grade
+# configurations, and the project's own checks of the grade.
+.PHONY: grade
+grade: bank-final top-gds grade-bank-views grade-top-views
+	status=0; \
+	$(SIGNOFF) run signoff/rru_bank_1ghz.toml --out build/signoff/rru_bank_1ghz $(SIGNOFF_RECORD) || status=1; \
+	$(SIGNOFF) run signoff/rru_top_1ghz.toml --out build/signoff/rru_top_1ghz $(SIGNOFF_RECORD) || status=1; \
+	for check in $(GRADE_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
