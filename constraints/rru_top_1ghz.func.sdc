@@ -80,6 +80,19 @@ set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
 set_output_delay {*}$ring -max 530 [get_ports $ring_scan_out]
 set_output_delay {*}$ring -min 0 [get_ports $ring_scan_out]
 
+# Layout reserves
+# Flat timing counts the core inputs from the mean clock arrival of every port register, the
+# banks' included, which at FF comes before the spine's own (by about 14 ps in the grade's first
+# layout, run grade-1). Layout therefore holds them to a -min of -20 ps. The scan ports' wires to
+# each bank also carry the bank's chain 0 budgets, and layout keeps 60 ps of the 530 ps in
+# reserve on them, so that every placement stays within those budgets with margin.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set_input_delay {*}$core -min -20 $lookup_in
+  set_input_delay {*}$core -min -20 $staging_in
+  set_input_delay {*}$core -max 590 [get_ports $core_scan_in]
+  set_output_delay {*}$core -max 590 [get_ports $core_scan_out]
+}
+
 # In synthesis and layout, where scan_en is left free, its own setup is not timed. It changes only while the
 # clocks are stopped between shift and capture, and sign-off holds it constant in each mode.
 # Timed against the core period, its path into each bank's ring_clk flops also fell under the
