@@ -84,12 +84,14 @@ set_output_delay {*}$ring -min 0 [get_ports $ring_scan_out]
 # Flat timing counts the core inputs from the mean clock arrival of every port register, the
 # banks' included, which at FF comes before the spine's own (by about 14 ps in the grade's first
 # layout, run grade-1). Layout therefore holds them to a -min of -20 ps. The scan ports' wires to
-# each bank also carry the bank's chain 0 budgets, and layout keeps 60 ps of the 530 ps in
-# reserve on them, so that every placement stays within those budgets with margin.
+# each bank also carry the bank's chain 0 budgets, and layout keeps 90 ps of the 530 ps in
+# reserve on the inputs and 60 ps on the outputs, so that every placement stays within those
+# budgets with margin. The inputs need more, because the bank's first chain flop takes hold
+# cells that cost it about twice as much at SS as they give at FF.
 if {![info exists ::env(SIGNOFF_MODE)]} {
   set_input_delay {*}$core -min -20 $lookup_in
   set_input_delay {*}$core -min -20 $staging_in
-  set_input_delay {*}$core -max 590 [get_ports $core_scan_in]
+  set_input_delay {*}$core -max 620 [get_ports $core_scan_in]
   set_output_delay {*}$core -max 590 [get_ports $core_scan_out]
 }
 
