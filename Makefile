@@ -22,12 +22,12 @@ include tools/grade_checks.mk
 # The bank is tested where it stands, by the top's bench. Coverage and mutants run once, at the
 # top, whose RTL holds every bank module. The ECO bank's bench and mutants on the patched tree run
 # beside them.
-.PHONY: function function-top function-bank function-eco function-eco-signoff
+.PHONY: function function-top function-bank function-eco function-eco-signoff function-grade
 function: eco-tree
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
 	$(MAKE) --no-print-directory -o eco-tree function-eco-signoff > $(SIGNOFF_OUT)/function-eco.log 2>&1 & eco=$$!; \
-	$(MAKE) --no-print-directory -o eco-tree function-top function-bank function-eco || status=1; \
+	$(MAKE) --no-print-directory -o eco-tree function-top function-bank function-eco function-grade || status=1; \
 	wait $$eco || status=1; cat $(SIGNOFF_OUT)/function-eco.log; exit $$status
 function-top:
 	$(SIGNOFF) run signoff/rru_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/rru_top
@@ -39,6 +39,12 @@ function-bank:
 function-eco: eco-tree eco-bench-released eco-bench-fault
 function-eco-signoff: eco-tree
 	$(SIGNOFF) run signoff/rru_bank_eco1.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/rru_bank_eco1
+
+# The 1 GHz grade runs release 1.1's RTL and bench, which the ECO's runs above test; its own
+# configurations are checked against the sources here.
+function-grade: eco-tree
+	$(SIGNOFF) run signoff/rru_bank_1ghz.toml --only lock,design --out $(SIGNOFF_OUT)/rru_bank_1ghz
+	$(SIGNOFF) run signoff/rru_top_1ghz.toml --only lock,design --out $(SIGNOFF_OUT)/rru_top_1ghz
 
 # Early constraint checks
 # The bank on its placed DEF, the top on its synthesized netlist with the bank's views.
@@ -53,7 +59,8 @@ early-top: top-synth bank-views
 # Bank layout through global placement, and the project's own checks on it
 .PHONY: place-checks own-checks
 place-checks: bank-check bank-equiv bank-floorplan-check
-own-checks: check-scan check-xprop check-slvt-bank check-faults check-views-bank check-views-fault
+own-checks: check-scan check-xprop check-slvt-bank check-faults check-views-bank check-views-fault \
+  check-grade-limits check-grade-limits-fault
 
 # Continuous integration
 .PHONY: test

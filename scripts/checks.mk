@@ -152,4 +152,19 @@ check-place-faults-top: $(BUILD_DIR)/synth/rru_top/flow.env
 	  $(PLACE_FAULTS)/reset_unbounded/constraints/rru_top.func.sdc),unconstrained endpoints)
 	@echo "The placed-design check failed on each bad top"
 
+# Limits of the 1 GHz grade against each level's locked limits
+# The grade may change only the core period, the SRAM powers and the drop share; the bad input
+# widens the bank's outline goal, which must fail.
+.PHONY: check-grade-limits check-grade-limits-fault
+check-grade-limits:
+	python3 $(PROJECT_DIR)/scripts/check_grade_limits.py $(PROJECT_DIR)/signoff/rru_bank.limits.toml \
+	  $(PROJECT_DIR)/signoff/rru_bank_1ghz.limits.toml
+	python3 $(PROJECT_DIR)/scripts/check_grade_limits.py $(PROJECT_DIR)/signoff/rru_top.limits.toml \
+	  $(PROJECT_DIR)/signoff/rru_top_1ghz.limits.toml
+check-grade-limits-fault:
+	@if python3 $(PROJECT_DIR)/scripts/check_grade_limits.py $(PROJECT_DIR)/signoff/rru_bank.limits.toml \
+	    $(CHECK_CASES)/rru_bank_1ghz_outline.limits.toml | grep "^MISS"; then \
+	  echo "The grade limits check failed on its bad input, as it must"; \
+	else echo "The grade limits check passed a bad input"; exit 1; fi
+
 include $(PROJECT_DIR)/tools/checks.mk
