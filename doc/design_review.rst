@@ -9,8 +9,10 @@ R11 to R14 from a second review of the plan. R15 and R16 were found by the
 testbench after the RTL was written, and the interface was changed as their
 fixes say. R17 to R19 were found by the protocol models ("Kilwinning-RRU
 specification, Protocol model, Findings"). R20 to R23 were found in the layout
-and sign-off runs, and R24 to R27 in the review of release 1.1's change. They are kept here in the same form. Every fix below is part of "Kilwinning-RRU specification" or
-"Kilwinning-RRU interface".
+and sign-off runs, and R24 to R27 in the review of release 1.1's change. The
+1 GHz grade has findings of its own, G1 to G9, in its section below. They are
+kept here in the same form. Every fix below is part of "Kilwinning-RRU
+specification" or "Kilwinning-RRU interface".
 
 Severity is high for wrong data, a lost update, a count that wraps or a
 release that hangs, and medium for a missed target or a loss of rate.
@@ -374,6 +376,120 @@ and 1.0 updates per cycle, 12 cycles), and ``+test=stash``, ``+test=release``
 and ``+test=random`` cover the stash, the release chain and a random mix of
 all operations.
 
+The 1 GHz grade
+---------------
+
+The grade's plan was reviewed twice. The first review read the requirements,
+the plan's section on the grade and release 1.1's figures, with nothing run,
+and recomputed the budgets at 1.000 ns (G1 to G5). The plan was fixed for each
+case before the grade was laid out. The second review had only the
+requirements, the specification's section "The 1 GHz grade" as first written
+and the release's run records, and worked cases through it (G6 to G9). The
+grade needs no RTL change, so no patch of its own exists and no equivalence
+proof beyond the sign-off's was needed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Port budgets stay in picoseconds, so the whole 176 ps comes out of the
+       part inside each level. The top's ``scan_out[8]`` from bank 4's last
+       chain flop (+144 ps at 850 MHz) misses by about 30 ps, and the bank's
+       chain 0 port paths by 18 and 85 ps.
+     - high
+     - Chain ends beside their ports (the release's stitching already put
+       them there), the top's long scan nets buffered by layout with a
+       reserve of 90 ps (inputs) and 60 ps (outputs) on the scan ports, and
+       the bank's port budgets set before layout and derived again from the
+       grade's flat timing.
+     - runs grade-1 (placed and routed timing of the port groups) and
+       release-1.2 (flat timing in all eight placements, ``make
+       grade-port-budgets``)
+   * - G2
+     - With currents growing with the clock, the top's drop goes from 1.31%
+       to about 1.54% on VSS, over its 1.5% share, and the known remedies
+       move supply pins that the grade keeps.
+     - medium
+     - The 3% per rail is shared as 1.0% bank and 2.0% top for the grade,
+       with the supply pins where they are.
+     - the grade's ``ir`` check at each level (run release-1.2)
+   * - G3
+     - The plan aimed at the serial lookup path. The first endpoints to fail
+       are the stash clock gate enables (about -73 ps), the east bucket
+       SRAM's write data (about -56 ps) and the same-buffer count update
+       (about -43 ps).
+     - medium
+     - SLVT and sizing by slack in layout repair (synthesis keeps to LVT and
+       RVT). The stash gates closed without being moved: the gate enables
+       and the count update kept more than 50 ps in every routed layout, and
+       the SRAMs' write data came second only to the scan ports.
+     - run grade-1 (paths by class), the grade's sign-off ``slack``
+   * - G4
+     - The locked testbench cannot judge an RTL change alone: mutant 99 and
+       five others survive it.
+     - medium
+     - No RTL change was made. A case for mutant 99 was sought outside the
+       locked files and not found (see Mutants).
+     - sign-off ``rtl`` and ``equiv`` of the grade's netlists against
+       release 1.1's RTL
+   * - G5
+     - The flow sized the bank's outline from its netlist at 56%, and the
+       placed-design check held 56 +/- 1%, so a larger grade netlist changes
+       the outline or fails the check.
+     - low
+     - The grade sets the release's outlines explicitly, and the placed
+       checks hold it to them and to its own utilization bound of 60% at
+       global placement ("Kilwinning-RRU specification, The 1 GHz grade").
+     - ``make grade-check-place``, ``grade-floorplan-check`` and their bad
+       inputs in ``grade-place-faults``; sign-off ``frozen`` (outline, pins,
+       pin order)
+   * - G6
+     - The specification listed no path of the top at 1.000 ns. Taking
+       176 ps from release 1's figures, the flat group inside the spine goes
+       from +172.6 to -3.4 ps and the top's sign-off worst from +143.4 to
+       -32.6 ps.
+     - high
+     - The top was laid out again at 1.000 ns with SLVT open to its repair,
+       and its own paths closed there. The specification now gives the top's
+       and the flat figures of the grade.
+     - the grade top's sign-off ``slack`` and flat timing by group (run
+       release-1.2)
+   * - G7
+     - Chain 0's input budget of 720 ps misses on the plan's own numbers:
+       the first layout needed 248.8 ps inside, and 720 ps leaves 245 ps.
+     - medium
+     - Layout now gives ``scan_in[0]`` its functional budget, so hold
+       repair no longer pads it freely, and the budget comes from flat timing
+       (790 ps) with the top keeping a reserve on its scan inputs.
+     - the grade bank's sign-off ``slack`` on ``scan_in[0]``, ``make
+       grade-port-budgets`` (run release-1.2)
+   * - G8
+     - The bank path table of the specification came from runs older than
+       the release, and its worst row (+103.2 ps) was not release 1.1's worst
+       (+36.3 ps in sign-off).
+     - medium
+     - The specification's table gives the grade's own worst paths by class
+       from its routed layouts.
+     - run grade-1 (paths by class)
+   * - G9
+     - The grade kept budgets set before layout, while the hand-off asks for
+       budgets rebudgeted from flat timing, and nothing checked the grade's
+       flat outside delays against them.
+     - medium
+     - ``make grade-port-budgets`` derives the budgets from the grade's flat
+       timing and fails where any placement's outside delay falls outside
+       the committed budgets. The committed budgets came from the grade's
+       own flat timing (third layouts), and run release-1.2 compares them
+       with those derived from its final layouts.
+     - ``make grade-port-budgets`` and its bad inputs in
+       ``grade-flat-faults`` (run release-1.2)
+
 Mutants
 -------
 
@@ -480,6 +596,18 @@ before the full-stash window of 64 cycles ends, and what the mutant changes
 stays within what the interface allows. The ECO's mutant draws (bench-only
 and mutant-only sign-off runs on the patched tree) caught 28 of 30 and 16 of
 20 at the top and 28 of 30 and 19 of 20 in the bank's configuration, and 99
-is among the top's survivors. We have not built a case that keeps a queued
-insert past 64 cycles under release 1.1, and we have not proved that none
-exists.
+is among the top's survivors.
+
+For the grade we looked for traffic that keeps a dropped insert queued past
+the full-stash window under release 1.1's rule, and found none, so mutant 99
+of the top's draw stays a survivor for that reason. A fourth queued operation
+now starts occupancy requests, and with three or fewer the bank gets a pair of
+free edges about every 18 cycles, enough for one operation, so the insert
+leaves about 3 x 18 cycles after it was accepted. With a probe inside the
+banks (a scratch copy of the tree, not part of the project) we measured at most
+59 cycles in 80 hot-bank streams and at most 55 in 760 directed cases in bank
+5 with decrements, idle cycles and lookups to another bank, where release
+1.0's rule gave 74. With the mutant in every bank, the directed case's
+lookups took the insert as stored up to a+51, which the interface allows. The
+reasoning comes from reading the RTL and a cycle trace of one bank, not from a
+proof, and the 59 cycles are the worst seen, not a bound.
