@@ -104,7 +104,7 @@ eco: bank-views top-gds eco-top-gds
 # from them. Then both levels of the grade from synthesis, their views, sign-off of both grade
 # configurations, and the project's own checks of the grade.
 .PHONY: grade
-grade: bank-final top-gds grade-bank-views grade-top-views
+grade: bank-views top-gds grade-bank-views grade-top-views
 	status=0; \
 	$(SIGNOFF) run signoff/rru_bank_1ghz.toml --out build/signoff/rru_bank_1ghz $(SIGNOFF_RECORD) || status=1; \
 	$(SIGNOFF) run signoff/rru_top_1ghz.toml --out build/signoff/rru_top_1ghz $(SIGNOFF_RECORD) || status=1; \
