@@ -888,7 +888,9 @@ not change. Integration takes the ECO bank's views from
 ``build/views/rru_bank_eco1/`` and the top's merged GDS from
 ``build/eco/top/rru_top.gds``. The top's LEF, netlist, SPEF and SDC views are
 those of release 1.0, since they come from the top's unchanged database, and
-its Liberty views were not written again with the ECO bank.
+its Liberty views now come from ``build/views/rru_top_eco1/``, timed with the
+ECO bank (``make eco-top-views``), and differ from release 1.0's by at most
+0.2 ps on the scan ports.
 
 The bank's port budgets are release 1.0's. Flat timing of the top with eight
 ECO banks met setup and hold in every mode and corner (+93.7 ps of setup at

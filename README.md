@@ -184,9 +184,17 @@ checks them, as `doc/integration.rst` describes. Paths are under
 | SPEF, SS, TT, FF | `rru_top_SS.spef`, `rru_top_TT.spef`, `rru_top_FF.spef` | `rru_bank_SS.spef`, `rru_bank_TT.spef`, `rru_bank_FF.spef` |
 | SDC, `func` and `shift` | `rru_top.func.sdc`, `rru_top.shift.sdc` | `rru_bank.func.sdc`, `rru_bank.shift.sdc` |
 
-Release 1.1's bank has the same views in `build/views/rru_bank_eco1/`, and
-the top's GDS merged with it is `build/eco/top/rru_top.gds`; the top's other
-views are release 1.0's, since its own layout did not change.
+The folders above hold release 1.0's views. Release 1.1's bank has the same
+views in `build/views/rru_bank_eco1/`, and release 1.1's top in
+`build/views/rru_top_eco1/` (`make eco-top-views`). The top's own layout did
+not change in release 1.1, so its netlist, LEF abstract, SPEF files and SDC
+files there are byte for byte release 1.0's. Its GDS is the merge with the ECO
+bank, and its Liberty views were timed with the ECO bank's Liberty view at
+each corner; they differ from release 1.0's by at most 0.2 ps, on the scan
+ports whose paths run through the banks (`make eco-compare-top-views`). The
+1 GHz grade (release 1.2) has its own views of both levels in
+`build/views/rru_bank_1ghz/` and `build/views/rru_top_1ghz/` (`make
+grade-bank-views grade-top-views`).
 
 The bank's folder also keeps the flow's `rru_bank.def`, `rru_bank.spef` and
 `rru_bank.sdc`, which sign-off and flat timing read. The logs and checks of
