@@ -15,6 +15,7 @@ include scripts/gatesim.mk
 include tools/eco_top.mk
 include tools/grade.mk
 include tools/grade_checks.mk
+include tools/grade_power.mk
 -include model/model.mk
 -include tb/bench.mk
 
