@@ -253,7 +253,8 @@ grade_budget_readback = set -a && . $(GRADE_FLAT_DIR)/inputs.env && set +a && mk
   done
 
 # Bad inputs of the changed scripts
-# The inputs of a grade whose top has no layout in the grade's variant, budgets derived and read
+# The inputs of a grade whose top has neither a layout in the grade's variant nor a sign-off run
+# (which would give its extraction), budgets derived and read
 # back at the release's period, and committed budgets with the lookup set at 300 ps.
 GRADE_FLAT_FAULTS = $(GRADE_FLAT_DIR)/faults
 
@@ -262,7 +263,7 @@ grade-flat-faults:
 	@$(grade_flat_sessions)
 	@rm -rf $(GRADE_FLAT_FAULTS) && mkdir -p $(GRADE_FLAT_FAULTS)/input $(GRADE_FLAT_FAULTS)/period \
 	  $(GRADE_FLAT_FAULTS)/cover
-	@$(call flat_expect_miss,$(GRADE_FLAT_INPUTS) FLAT_TOP_VARIANT=none python3 $(PROJECT_DIR)/scripts/flat_timing.py \
+	@$(call flat_expect_miss,$(GRADE_FLAT_INPUTS) FLAT_TOP_VARIANT=none FLAT_TOP_RUN=rru_top_none python3 $(PROJECT_DIR)/scripts/flat_timing.py \
 	  inputs $(BUILD_DIR) $(GRADE_FLAT_FAULTS)/input,$(GRADE_FLAT_FAULTS)/input/check.log,no placed top)
 	@$(call flat_expect_miss,cd $(PROJECT_DIR) && python3 scripts/port_budgets.py derive $(GRADE_FLAT_DIR) $(GRADE_BANK_SDC) \
 	  signoff/rru_bank_$(GRADE_VARIANT).toml $(GRADE_FLAT_FAULTS)/period/budgets.sdc $(GRADE_FLAT_FAULTS)/period/budgets.rst,\
