@@ -22,6 +22,29 @@ rru_bank,setup_slack_ns,0.037421
 rru_bank,synth_cells,13277
 rru_bank,timed_endpoints,18494
 rru_bank,wire_length_um,117185
+rru_bank_1ghz,bench_cycles,4060
+rru_bank_1ghz,bench_hot_lookups_per_cycle,0.7875
+rru_bank_1ghz,bench_hot_update_stall_cycles,13
+rru_bank_1ghz,bench_hot_updates_per_cycle,0.935
+rru_bank_1ghz,bench_lookup_latency_cycles,12
+rru_bank_1ghz,bench_lookups_per_cycle,1
+rru_bank_1ghz,bench_peak_count,249
+rru_bank_1ghz,bench_updates_per_cycle,1
+rru_bank_1ghz,bench_window_end_ns,4040
+rru_bank_1ghz,bench_window_start_ns,1040
+rru_bank_1ghz,cell_area_um2,2741.62
+rru_bank_1ghz,core_area_um2,11082.4
+rru_bank_1ghz,die_area_um2,11541.8
+rru_bank_1ghz,excepted_endpoints,104
+rru_bank_1ghz,exceptions,7
+rru_bank_1ghz,hold_slack_ns,0.006875
+rru_bank_1ghz,max_delays_ns,1
+rru_bank_1ghz,period_ns,1
+rru_bank_1ghz,power_mw,44.4732
+rru_bank_1ghz,setup_slack_ns,0.017971
+rru_bank_1ghz,synth_cells,13135
+rru_bank_1ghz,timed_endpoints,18494
+rru_bank_1ghz,wire_length_um,121759
 rru_bank_eco1,bench_cycles,4050
 rru_bank_eco1,bench_hot_lookups_per_cycle,0.7875
 rru_bank_eco1,bench_hot_update_stall_cycles,15
@@ -68,6 +91,29 @@ rru_top,setup_slack_ns,0.143412
 rru_top,synth_cells,3783
 rru_top,timed_endpoints,8394
 rru_top,wire_length_um,184547
+rru_top_1ghz,bench_cycles,4060
+rru_top_1ghz,bench_hot_lookups_per_cycle,0.7875
+rru_top_1ghz,bench_hot_update_stall_cycles,13
+rru_top_1ghz,bench_hot_updates_per_cycle,0.935
+rru_top_1ghz,bench_lookup_latency_cycles,12
+rru_top_1ghz,bench_lookups_per_cycle,1
+rru_top_1ghz,bench_peak_count,249
+rru_top_1ghz,bench_updates_per_cycle,1
+rru_top_1ghz,bench_window_end_ns,4040
+rru_top_1ghz,bench_window_start_ns,1040
+rru_top_1ghz,cell_area_um2,1070
+rru_top_1ghz,core_area_um2,109189
+rru_top_1ghz,die_area_um2,109438
+rru_top_1ghz,excepted_endpoints,148
+rru_top_1ghz,exceptions,16
+rru_top_1ghz,hold_slack_ns,0.014267
+rru_top_1ghz,max_delays_ns,11
+rru_top_1ghz,period_ns,1
+rru_top_1ghz,power_mw,362.034
+rru_top_1ghz,setup_slack_ns,0.013451
+rru_top_1ghz,synth_cells,3772
+rru_top_1ghz,timed_endpoints,8394
+rru_top_1ghz,wire_length_um,181857
 rru_top_eco1,bench_cycles,4050
 rru_top_eco1,bench_hot_lookups_per_cycle,0.7875
 rru_top_eco1,bench_hot_update_stall_cycles,15
