@@ -126,3 +126,10 @@ grade-top-final-report: grade-top-final
 grade-top-views: grade-top-gds $(GRADE_DIR)/synth/rru_top/flow.env
 	$(call write_views,rru_top,$(call grade_results,rru_top),$(GRADE_TOP_VIEWS),$(GRADE_TOP_VIEWS)/rru_top_$$corner.spef,\
 	  $(call grade_synth_dir,rru_top)/flow.env,rru_top_1ghz,$(GRADE_BANK_VIEWS))
+
+# Pictures of the grade's routed top and its clock tree (openroad)
+.PHONY: grade-top-route-picture
+grade-top-route-picture: grade-top-gds
+	. $(call grade_synth_dir,rru_top)/flow.env && cd $(call grade_results,rru_top) && QT_QPA_PLATFORM=offscreen \
+	  PICTURE_DEF=6_final.def PICTURE_DIR=$(call grade_reports,rru_top) \
+	  $(OPENROAD) -exit -no_init $(PROJECT_DIR)/flow/rru_top/picture_route.tcl > $(call grade_reports,rru_top)/picture_route.log 2>&1
