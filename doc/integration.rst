@@ -900,6 +900,44 @@ agree with its layout within 0.73 ps (run eco-1). Budgets derived again from
 that flat timing differ from those derived from release 1.0.1's by 5 ps on
 ``scan_in`` alone.
 
+The 1 GHz grade
+---------------
+
+Release 1.2 is a speed grade of release 1.1: the same function, die, pins and
+supply pins, with ``clk`` at 1.000 ns. It drops into the floorplan of the
+release, since both levels keep release 1.0's outlines, pin positions and pin
+order (sign-off's ``frozen``, run release-1.2). What differs for
+integration:
+
+* Clocks: ``clk`` is 1.000 ns in ``func``. ``ring_clk`` and scan shift stay at
+  10 ns, uncertainty at 35 ps setup and 8 ps hold. The block's port budgets
+  are the release's in picoseconds (530, 640 and 470 ps, 5 ns on the ring),
+  so the chip's side of each port keeps its time and the block's side gives
+  up the 176 ps. The core-to-ring crossings are bounded to one core period,
+  now 1.000 ns.
+* Threshold mix: synthesis maps to LVT and RVT as before, and layout repair
+  took SLVT where the slow corner needed it: 0.7% of the bank's cells and
+  4.9% of the top's (run release-1.2), against the specification's 32%.
+  SLVT costs 14 uW of the block's leakage at TT.
+* Power and drop: 362.0 mW for the block at the workload's activity at TT,
+  44.5 mW a bank, 17.7% above release 1.1's 307.7 mW. The SRAM powers for the
+  drop analysis are 4.7, 2.35 and 1.76 mW, estimates at the same accesses per
+  cycle. The 3% per rail is shared as 1.0% for the bank and 2.0% for the top,
+  and the grade reads 0.48% and 1.54%. A chip grid built for the release's
+  supply pins fits the grade.
+* Clock tree: insertion 419.9 ps at SS, tap spread 2.4 ps and skew 32.5 ps
+  (``make grade-tap-report``).
+* Bank port budgets: ``constraints/rru_bank_1ghz.budgets.sdc``, derived from
+  the grade's flat timing. Flat timing of both levels with sign-off's
+  extraction meets setup by 30.3 ps and hold by 14.3 ps in every mode and
+  corner, and every placement stays within the budgets.
+
+The grade's views are in ``build/views/rru_bank_1ghz/`` and
+``build/views/rru_top_1ghz/`` (``make grade-bank-views grade-top-views``),
+with the same files as the release's; the top's GDS there has the grade's
+banks merged. Use them as a set: the grade's top Liberty views were timed with the grade's banks, and the
+release's views must not be mixed with them.
+
 What was not checked
 --------------------
 

@@ -1064,6 +1064,65 @@ input budget too. Layout keeps 40% of the period on ``scan_en`` alone, since
 it reaches every flop and ``func`` holds it constant, and gives ``scan_in[0]``
 and ``scan_out[0]`` their functional budgets.
 
+These budgets served the grade's first two layouts. Its flat timing then set
+them again, as the release's did, by ``make grade-port-budgets``: the largest
+outside delay of the eight placements plus 50 ps, and the smallest less 25 ps,
+within sign-off's port limits. The committed budgets come from the third
+layouts (run grade-1) and are these in ``func``:
+
+.. list-table:: The grade's bank port budgets from flat timing, ``func`` (ps)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Set
+     - ``-max``
+     - ``-min``
+     - Inside
+   * - ``lookup``, ``update``, ``reset``
+     - 470
+     - 0
+     - 495
+   * - ``result``, ``credit``, ``status``, ``chain_out``
+     - 470
+     - -25, -35, -40, -35
+     - 495
+   * - ``chain_in``
+     - 605
+     - 0
+     - 360
+   * - ``scan_in``
+     - 790
+     - 0
+     - 175
+   * - ``scan_out``
+     - 830
+     - 0
+     - 135
+
+The chain input takes 605 ps because a bank may use its whole chain output
+budget, 495 ps inside, and the neighbour's input must allow that, whatever
+either bank's layout does. The budgets derived from layouts that used less
+(475 ps) were broken by the next bank layout (run grade-1). The scan ports
+keep the shares that the flat timing gave. To keep the top's scan wires
+within them, the top's layout holds its scan inputs to 620 ps and its scan
+outputs to 590 ps instead of 530 ps. The final layouts stay within these
+budgets in every placement (run release-1.2).
+
+Paths of the top
+----------------
+
+The top keeps its port budgets in picoseconds as well, so its own port paths
+lose the whole 176 ps: the east inputs keep 325 ps for the input buffer and
+the wire to their registers. The release's spine paths had +172.6 ps in flat
+timing (run release-1), which would leave about -3 ps. The grade lays the top
+out again at 1.000 ns with SLVT open to its repair, as in the bank. In run
+release-1.2 the top's worst setup paths were the update port's inputs into
+their registers on the east edge (+13.5 ps in sign-off), and flat timing kept
++101.3 ps inside the spine and +30.3 ps from the ports. In flat timing the
+top's inputs count from the mean clock arrival of every port register, the
+banks' included, which at FF comes about 14 ps before the spine's own, so
+the top's layout holds its core inputs to a ``-min`` of -20 ps.
+
 Paths inside the bank
 ---------------------
 
@@ -1105,9 +1164,15 @@ room.
 The grade closes these paths in layout. Synthesis keeps to LVT and RVT as in
 the release, and the layout may swap cells to SLVT by slack, only where the
 SS corner needs them and within the 32% share. Repair sizes the cells on the
-failing paths. Each stash clock gate is placed beside the flops of its own
-entry, so that the clock tree can take it lower and its enable gets back part
-of the 136 ps.
+failing paths. Moving each stash clock gate beside the flops of its own entry
+was planned as well, so that the clock tree could take it lower, but the
+grade's routed layouts did not need it. The table above was worked out before
+layout from the release's runs. In the grade's own routed layouts the order
+came out otherwise (run grade-1): the scan input to the first chain flop came
+first (+19.8 ps in the flow), then the bucket SRAMs' write data (+33.5 ps and
+more) and the scan output (+44.1 ps), while the stash gate enables and the
+count update kept more than 50 ps. SLVT took 0.7% to 4.3% of the bank's
+cells.
 
 Clock tree and hold
 -------------------
@@ -1174,37 +1239,25 @@ RTL freeze. Synthesis at 1.000 ns gives a larger netlist, and we allow it 4%
 more, taken on the whole filled area although the macros do not grow, and one
 point for sizing at global placement. That gives 56% x 1.04 + 1 = 59.2%, so the
 grade's bank must fill at most 60% of its core at global placement, and the
-placed-design check must hold it to this bound in place of the release's 56%
-within one point.
+placed-design check holds it to this bound in place of the release's 56%
+within one point (``make grade-check-place``, ``grade-floorplan-check``).
 
-The grade's first layout, in the flow's own reports and not in sign-off,
-filled 57.70% of the 11,082.4 um² core after the clock tree, with 15,907
-cells, and 58.47% at the end, with 17,231 cells. Sign-off figures will follow
-in the grade's run record.
+In run release-1.2 the grade's bank filled 56.42% of its core at global
+placement and 57.76% routed, with 15,603 cells (sign-off's figure).
 
 Status
 ======
 
-The bank is signed off. Run bank-signoff-1 gave SIGNOFF PASS with 27 checks
-passed, on the layout of run bank-route-3, with +110.9 ps of setup slack and
-+10.6 ps of hold slack. The top is routed to a GDS merged with the bank's, with
-+136.5 ps of setup slack at SS and +12.1 ps of hold slack at FF in the flow's
-own report (run top-route-1). Its sign-off and flat timing of the assembly
-are in progress.
+Release 1.0 is signed off at both levels (SIGNOFF PASS on ``rru_bank`` and
+``rru_top``, with flat timing and the tap report, run release-1), and release
+1.0.1 repeated it from a clean checkout (run release-1.0.1). Release 1.1, the
+bank's functional ECO, is signed off in its own configurations
+``rru_bank_eco1`` and ``rru_top_eco1`` (run eco-1). The 1 GHz grade, release
+1.2, is signed off in ``rru_bank_1ghz`` and ``rru_top_1ghz`` (run
+release-1.2). The README keeps the table of targets against results.
 
 The cell counts, the bank size, the die size, the hold-cell cost, the
 high-water margin and the hot-bank rates above are measured or derived from
-measurements, and they replace the plan's estimates. The following are still
-estimates:
-
-* every timing, power and IR figure on a path through an SRAM or regfile,
-  because the macro views are typical only.
-
-The following are open:
-
-* sign-off of the top, with its tap spread, insertion and skew judged there,
-* flat timing of the routed assembly, with hold between taps and between taps
-  and the spine,
-* the top's hold cells and SLVT share,
-* the bank port budgets, to be set again from flat timing,
-* the static IR drop of the top's grid.
+measurements, and they replace the plan's estimates. Every timing, power and
+IR figure on a path through an SRAM or regfile is still an estimate, because
+the macro views are typical only.

@@ -184,5 +184,28 @@ the SRAMs and regfiles are estimates, because their views are typical only.
      - not run (62 cells placed, 172 nets rerouted)
      - 0 at both levels
      - bank 17,058 placed cells, 62 added and 49 removed
+   * - `grade-1 <grade-1.rst>`_
+     - the 1 GHz grade's layouts, first to fourth (commits d656f71 to
+       1203c5f), with the bank's sign-off and flat timing of the second
+     - routed at both levels; bank sign-off of the first failed ``frozen``
+       (pins moved) and ``slack`` (scan ports, -83.8 ps), of the second
+       passed but for ``record``; flat timing met from the fourth
+     - fourth, flow: bank +19.8, top +15.8, flat +32.1
+     - 0
+     - fourth, flow: bank +7.2, top +14.1, flat +14.1
+     - not read
+     - 0 in sign-off of the second at both levels
+     - bank 15,603 placed cells, top 7,134
+   * - `release-1.2 <release-1.2.rst>`_
+     - release 1.2, the 1 GHz grade: ``make grade`` from a clean checkout
+       (commit 679d1a0), then the release runs
+     - SIGNOFF PASS on ``rru_bank_1ghz`` (29 checks) and ``rru_top_1ghz``
+       (30 checks), every own check but one bad input, fixed at 0ae0f8c
+     - bank +18.0, top +13.5, flat +30.3
+     - 0
+     - bank +6.9, top +14.3, flat +14.3
+     - bank 8 gcell edges (2 horizontal), top 0
+     - 0 at both levels
+     - bank 15,603 placed cells, top 7,134
 
 The TNS of the sign-off rows is 0 because no endpoint has negative slack.

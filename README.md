@@ -14,10 +14,11 @@ banks (`rru_bank`, instances `u_bank_0` to `u_bank_7`) around a shared top
 
 ## Status
 
-Three releases stand.
+Four releases stand.
 
 | Release | Commit | What it is | Run |
 |---|---|---|---|
+| 1.2 | (record commit, see below) | the 1 GHz grade of release 1.1: the same RTL, bench, die and pins laid out again at 1.000 ns (1,000 M lookups/s) | [runs/release-1.2.rst](runs/release-1.2.rst) |
 | 1.1 | `602cb06` | release 1.0 with a functional ECO of the bank: occupancy slot requests from four queued operations in a cycle in which none leaves, so that a hot bank keeps 0.9 updates per cycle on every stream | [runs/eco-1.rst](runs/eco-1.rst) |
 | 1.0.1 | `31b0434` | release 1.0's layouts with a checked hand-off: supply pins on the supply layer only, scan shift on the final netlists, the bank's Liberty views checked against its layout, the budget file among sign-off's inputs, mutant 99 caught | [runs/release-1.0.1.rst](runs/release-1.0.1.rst) |
 | 1.0 | `6200331` | the first release of both levels | [runs/release-1.rst](runs/release-1.rst) |
@@ -51,6 +52,20 @@ both ECO configurations of that commit (bank 30 checks, top 31 checks with
 checkout of commit `1c5d913` then passed end to end with the same figures
 (both configurations SIGNOFF PASS, every own check of the ECO passed).
 
+Release 1.2, the 1 GHz grade: `make grade` from a clean checkout of commit
+`679d1a0` gave SIGNOFF PASS on `rru_bank_1ghz` (29 checks) and `rru_top_1ghz`
+(30 checks), each against a limits file that equals its level's locked one
+but for the core period (1.000 ns), the SRAM powers and the share of the
+static drop (`make check-grade-limits`), with `frozen` holding both levels to
+release 1.0's outline, pins and pin order. Every own check of the grade
+passed, flat timing with sign-off's extraction among them, but one bad-input
+check, which a later commit mended (run release-1.2). `make grade` builds
+release 1.0's layouts first, since the grade takes their pins. The grade's
+settings are the flow variant `1ghz` (`flow/<level>/grade.mk`,
+`constraints/*_1ghz*.sdc`); the frozen scripts and settings of releases 1.0
+and 1.1 did not change, and `make signoff` now ends with `make grade`. How the
+grade's settings were found is in [runs/grade-1.rst](runs/grade-1.rst).
+
 `signoff/pending` is empty.
 
 What stays open or was found weak, with its best figure:
@@ -64,10 +79,21 @@ What stays open or was found weak, with its best figure:
   rates hold only while a hot bank gets at most about 12% of all updates as
   inserts and deletes (design review R25).
 - Five mutants survive release 1.0.1's draw because no port or ring register
-  shows them (`doc/design_review.rst`, Mutants). Under release 1.1's rule
-  mutant 99 survives again, since a dropped insert then leaves the queue
-  within the full-stash window in the directed case, and no case that keeps it
-  queued past 64 cycles has been built.
+  shows them (`doc/design_review.rst`, Mutants). Under release 1.1's rule,
+  and so in the grade, mutant 99 survives again: no traffic we tried kept a
+  dropped insert queued past the 64-cycle window (59 cycles at most in 80
+  hot-bank streams and 760 directed cases), so what the mutant changes stays
+  within what the interface allows. This rests on measurement and reading,
+  not on a proof. The testbench is locked from release 1.1 on, so no locked
+  test changed for the grade.
+- The grade's budgets were derived from its third layouts' flat timing. In
+  its final layouts every placement stays within them, but derived again
+  there, `scan_out`'s `-min` comes out at -5 ps against the committed 0: the
+  smallest outside delay (about 20 ps) covers it with 20 ps instead of the
+  25 ps hold margin (run release-1.2).
+- The grade's tightest paths: the bank's scan input into its first chain flop
+  (+18.0 ps setup, +6.9 ps hold in sign-off) and the top's east inputs into
+  their registers (+13.5 ps).
 - The ECO stage keeps registers that a patch removes, stops on a new clock
   gate and does not add new flops to the scan chain list; release 1.1 needed
   none of these. Its repair with new cells alone was not exercised, since the
@@ -118,6 +144,30 @@ bench at the top. "eco-1" is the sign-off of release 1.1's ECO
 | coverage, lines and branches | 100% | 100% and 100% | release-1 |
 | mutants caught at the top, all and control | at least 85% and 70% | 93.3% and 80% | release-1 |
 
+### The 1 GHz grade (release 1.2)
+
+The grade's own targets ("Kilwinning-RRU specification, The 1 GHz grade"),
+each measured in run release-1.2 ([runs/release-1.2.rst](runs/release-1.2.rst)),
+whose record also sets them beside release 1.1's.
+
+| Target | Limit | Measured |
+|---|---|---|
+| core clock, `func` | 1.000 ns | 1.000 ns, both levels signed off |
+| lookups and updates per cycle, latency | 1.0, 1.0, at most 13 cycles | 1.0, 1.0, 12 cycles |
+| hot bank, lowest of 16 streams | at least 0.9 updates, 0.75 lookups | 0.935, 0.7875 |
+| setup and hold slack, bank, SS and FF | at least 0 | +18.0 ps, +6.9 ps |
+| setup and hold slack, top, SS and FF | at least 0 | +13.5 ps, +14.3 ps |
+| flat timing, every mode and corner | at least 0 | setup +30.3 ps (SS), hold +14.3 ps (FF) |
+| bank port budgets, all eight placements | every outside delay within budget | within, `make grade-port-budgets` |
+| tap spread, insertion, skew | 25, 595, 100 ps | 2.4, 419.9, 32.5 ps at SS |
+| static drop, bank and top | at most 1.0% and 2.0% | 0.48% and 1.54% |
+| SLVT share, bank and top | at most 32% | 0.7% and 4.9% |
+| hold cells, bank and top | under 10% of cell area | 2.25% and 5.71% |
+| bank utilization, fixed core | at most 60% at global placement | 56.4% (57.8% routed) |
+| outlines, pin positions and order | release 1.0's | equal at both levels (`frozen`) |
+| channels between banks | at most 10 um | 7.99 to 8.03 um |
+| power at the workload's activity, TT | none | bank 44.5 mW, block 362.0 mW (850 MHz: 37.8 and 307.7) |
+
 ## Planned size
 
 The first estimates were 24,000 cells a bank and 15,000 in the top, about
@@ -161,8 +211,10 @@ Other targets:
 | `make port-budgets` | the bank's port budgets from flat timing, written to `constraints/rru_bank.budgets.sdc` and read back in each mode |
 | `make check-scan`, `check-scan-top`, `check-xprop`, `check-slvt`, `check-hold-cells`, `check-channels`, `top-check`, `check-gatesim-top`, `check-faults` | the project's own checks, and each on its bad inputs |
 | `make eco-bank`, `make eco-bank-views`, `make eco-bank-scan` | the ECO of the released bank: `eco/*.patch` applied to a copy of `rtl/`, `tb/` and `designs/` in `build/eco/tree/`, synthesized with the release's settings, the changed cones copied into the routed release as the flow variant `eco1`, its views in `build/views/rru_bank_eco1/`, and scan shift on its netlist; `signoff/rru_bank_eco1.toml` judges it |
+| `make grade` | release 1.2, the 1 GHz grade: release 1.0's layouts, both levels of the grade from synthesis of the patched tree at 1.000 ns to GDS (flow variant `1ghz`), their views, `signoff` on `rru_bank_1ghz` and `rru_top_1ghz`, and the grade's own checks (`GRADE_CHECKS`: placed design in the release's outline, scan shift, four-state reset, channels, hold cells, SLVT, views, the bank's Liberty against its layout, flat timing at 1.000 ns, tap report, port budgets from flat timing, and their bad inputs) |
+| `make grade-slvt-leakage`, `make grade-top-route-picture` | the leakage that SLVT costs in each grade level at SS and TT, and pictures of the grade's routed top |
 | `make model` | the two Murphi protocol models (needs the `rumur` package, not run in CI) |
-| `make signoff` | every level from a clean checkout to GDS and views, then `signoff` on each level and the project's own checks, then `make eco`; `SIGNOFF_RECORD=--record` writes the main figures to `runs/signoff.csv` |
+| `make signoff` | every level from a clean checkout to GDS and views, then `signoff` on each level and the project's own checks, then `make eco` and `make grade`; `SIGNOFF_RECORD=--record` writes the main figures to `runs/signoff.csv` |
 | `make eco` | release 1.1: release 1.0's layouts, the ECO bank and the top with it, `signoff` on `rru_bank_eco1` and `rru_top_eco1`, and the ECO's own checks (scan shift, views, Liberty against layout, hold cells and SLVT, flat timing, tap report, port budgets, and the patched bench on bad RTL) |
 
 `build/` can be a link to a cache folder. Every result is rebuilt from the
