@@ -403,11 +403,13 @@ proof beyond the sign-off's was needed.
        chain flop (+144 ps at 850 MHz) misses by about 30 ps, and the bank's
        chain 0 port paths by 18 and 85 ps.
      - high
-     - Chain ends beside their ports (the release's stitching already put
-       them there), the top's long scan nets buffered by layout with a
-       reserve of 90 ps (inputs) and 60 ps (outputs) on the scan ports, and
-       the bank's port budgets set before layout and derived again from the
-       grade's flat timing.
+     - The top's long scan nets buffered by layout with a reserve of 90 ps
+       (inputs) and 60 ps (outputs) on the scan ports, and the bank's port
+       budgets set before layout and derived again from the grade's flat
+       timing. The stitching already puts chain 0's last flop beside
+       ``scan_out[0]`` (2 um in run release-1.2), but its first flop lies
+       55 um from ``scan_in[0]``; the input closed without moving it
+       (+18.0 ps in sign-off).
      - runs grade-1 (placed and routed timing of the port groups) and
        release-1.2 (flat timing in all eight placements, ``make
        grade-port-budgets``)

@@ -1048,10 +1048,9 @@ Chain 0's scan ports are the exception. Their budgets hold the top's own
 their outside delays were 821.2 ps in and 801.8 ps out at SS (run flat-2), so
 that wire took about 290 and 270 ps, unbuffered. Kept at 875 and 855 ps, the
 budgets would leave the bank 90 and 110 ps at 1.000 ns. The grade sets them to
-720 ps in and 780 ps out. The bank gets 245 and 185 ps, with the ends of its
-chain placed beside its scan ports, and the top must bring its scan wires to
-the far banks down to about 190 and 250 ps (720 - 530 and 780 - 530) by
-buffering. In the grade's first top layout the buffered input wire to the far
+720 ps in and 780 ps out. The bank gets 245 and 185 ps, and the top must
+bring its scan wires to the far banks down to about 190 and 250 ps (720 - 530
+and 780 - 530) by buffering. In the grade's first top layout the buffered input wire to the far
 banks took about 120 ps at global route (run grade-1).
 
 The input gets the larger share because its first flop needs hold cells. The

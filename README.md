@@ -18,7 +18,7 @@ Four releases stand.
 
 | Release | Commit | What it is | Run |
 |---|---|---|---|
-| 1.2 | (record commit, see below) | the 1 GHz grade of release 1.1: the same RTL, bench, die and pins laid out again at 1.000 ns (1,000 M lookups/s) | [runs/release-1.2.rst](runs/release-1.2.rst) |
+| 1.2 | `c291e40` | the 1 GHz grade of release 1.1: the same RTL, bench, die and pins laid out again at 1.000 ns (1,000 M lookups/s) | [runs/release-1.2.rst](runs/release-1.2.rst) |
 | 1.1 | `602cb06` | release 1.0 with a functional ECO of the bank: occupancy slot requests from four queued operations in a cycle in which none leaves, so that a hot bank keeps 0.9 updates per cycle on every stream | [runs/eco-1.rst](runs/eco-1.rst) |
 | 1.0.1 | `31b0434` | release 1.0's layouts with a checked hand-off: supply pins on the supply layer only, scan shift on the final netlists, the bank's Liberty views checked against its layout, the budget file among sign-off's inputs, mutant 99 caught | [runs/release-1.0.1.rst](runs/release-1.0.1.rst) |
 | 1.0 | `6200331` | the first release of both levels | [runs/release-1.rst](runs/release-1.rst) |
