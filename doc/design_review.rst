@@ -613,3 +613,31 @@ banks (a scratch copy of the tree, not part of the project) we measured at most
 lookups took the insert as stored up to a+51, which the interface allows. The
 reasoning comes from reading the RTL and a cycle trace of one bank, not from a
 proof, and the 59 cycles are the worst seen, not a bound.
+
+The bank's configuration draws its mutants inside ``u_bank_0`` and runs them
+under the top's bench. Its draw in the grade's release runs (run release-1.2)
+left three survivors, which this section had not named before:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Mutant
+     - Change
+     - Status
+   * - 7
+     - bank 0 ring node, register 0's address decode always hits
+     - A read of a missing bank register returns the status byte, where the
+       interface gives 0 ("Kilwinning-RRU interface, Configuration ring").
+       The locked bench does not read a missing register while a status bit
+       is set.
+   * - 22
+     - bank 0, bit 4 of a folded insert's entry stuck at 1 in the compare
+       against the second pending word
+     - The pending flag of a lookup that meets a queued insert can be set
+       wrongly.
+   * - 106
+     - bank 0 descriptor write buffer, the reset of the second entry's
+       valid bit lost
+     - A descriptor held in the second entry at a core reset can be written
+       after the reset.

@@ -198,9 +198,12 @@ the SRAMs and regfiles are estimates, because their views are typical only.
      - bank 15,603 placed cells, top 7,134
    * - `release-1.2 <release-1.2.rst>`_
      - release 1.2, the 1 GHz grade: ``make grade`` from a clean checkout
-       (commit 679d1a0), then the release runs
+       (commit 679d1a0), again from one of ca1c67c, then the release runs
+       at ca1c67c
      - SIGNOFF PASS on ``rru_bank_1ghz`` (29 checks) and ``rru_top_1ghz``
-       (30 checks), every own check but one bad input, fixed at 0ae0f8c
+       (30 checks), every own check but one bad input, fixed at 0ae0f8c;
+       at ca1c67c every own check passed, ``record`` 25 of 25 at both
+       levels, and the release runs passed (bank 30, top 31 checks)
      - bank +18.0, top +13.5, flat +30.3
      - 0
      - bank +6.9, top +14.3, flat +14.3

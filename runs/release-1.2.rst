@@ -190,3 +190,50 @@ Other checks
 
 Release runs
 ------------
+
+The first release runs used the build of the run above, at the record commit
+c291e40. ``rru_bank_1ghz`` passed (30 checks, ``record`` 25 of 25), and the
+top's run was cut off in its DRC check when the machine was replaced, which
+also took the build. Both release runs were therefore made again from a new
+build.
+
+A fresh clone of commit ca1c67c (the record commit plus documents and the
+picture target) with an empty ``build/`` ran ``make grade`` without
+``--record`` from 10:35 to 11:23 (48 minutes, 8 threads), with a CI run beside
+it for 18 of those minutes. This time ``record`` held every main figure of
+both levels to those committed in c291e40, and every own check of the grade
+passed, the bad inputs of the flat timing among them::
+
+    SIGNOFF PASS rru_bank_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS rru_top_1ghz: 31 passed; not applicable: antenna, rebuilt, faults
+    PASS  record       25 of 25 items passed          (each level)
+    Budget cover: every port set within its budgets, and every path through the bank ports met
+
+Sign-off's slack, power and drop came out equal to those above (bank
++17.971 ps and +6.875 ps, top +13.451 ps and +14.267 ps, 44.47 and 362.03 mW,
+0.481% and 1.540%), and the derived budgets equal to the table above.
+
+``signoff run signoff/rru_<level>_1ghz.toml --release`` then ran on both
+configurations of ca1c67c in that build, the bank with 4 threads and the top
+with 8, side by side, from 11:30 (bank 23 minutes, top 34)::
+
+    SIGNOFF PASS rru_bank_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS rru_top_1ghz: 31 passed; not applicable: antenna, rebuilt, faults
+
+    rru_bank_1ghz  frozen 4 of 4, goals 3 of 3, record 25 of 25, drc 3 of 3 (1,272 s)
+    rru_top_1ghz   frozen 4 of 4, levels 1 of 1, goals 6 of 6, record 25 of 25, drc 3 of 3 (2,030 s)
+    rru_top_1ghz   note: the deck ran on 226 of the die's 1128 windows; --seed draws others
+    hot bank       bench_hot_updates_per_cycle=0.935 bench_hot_lookups_per_cycle=0.7875
+
+The mutant draws of the release runs::
+
+    rru_bank_1ghz  all 28 of 30 caught (1 other proved equivalent), control 19 of 20
+                   survivors 7 (u_ring_node.address_hit[0] stuck at 1), 22 (fold_insert_entry[4]
+                   stuck at 1 in the lookup's pending compare), 106 (entry_valid[1] reset)
+    rru_top_1ghz   all 28 of 30, control 16 of 20
+                   survivors 13, 29, 93, 99, 102, 109
+
+The top's survivors are those that "Kilwinning-RRU design review, Mutants"
+explains. The bank configuration's three (mutants of ``u_bank_0`` under the
+top's bench) had not been named in the review before this run, and are listed
+there now.

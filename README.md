@@ -18,7 +18,7 @@ Four releases stand.
 
 | Release | Commit | What it is | Run |
 |---|---|---|---|
-| 1.2 | `c291e40` | the 1 GHz grade of release 1.1: the same RTL, bench, die and pins laid out again at 1.000 ns (1,000 M lookups/s) | [runs/release-1.2.rst](runs/release-1.2.rst) |
+| 1.2 | `ca1c67c` | the 1 GHz grade of release 1.1: the same RTL, bench, die and pins laid out again at 1.000 ns (1,000 M lookups/s); its record is commit `c291e40` | [runs/release-1.2.rst](runs/release-1.2.rst) |
 | 1.1 | `602cb06` | release 1.0 with a functional ECO of the bank: occupancy slot requests from four queued operations in a cycle in which none leaves, so that a hot bank keeps 0.9 updates per cycle on every stream | [runs/eco-1.rst](runs/eco-1.rst) |
 | 1.0.1 | `31b0434` | release 1.0's layouts with a checked hand-off: supply pins on the supply layer only, scan shift on the final netlists, the bank's Liberty views checked against its layout, the budget file among sign-off's inputs, mutant 99 caught | [runs/release-1.0.1.rst](runs/release-1.0.1.rst) |
 | 1.0 | `6200331` | the first release of both levels | [runs/release-1.rst](runs/release-1.rst) |
@@ -59,7 +59,12 @@ but for the core period (1.000 ns), the SRAM powers and the share of the
 static drop (`make check-grade-limits`), with `frozen` holding both levels to
 release 1.0's outline, pins and pin order. Every own check of the grade
 passed, flat timing with sign-off's extraction among them, but one bad-input
-check, which a later commit mended (run release-1.2). `make grade` builds
+check, which a later commit mended. Its record was committed as `c291e40`. A
+second `make grade` from a clean checkout of `ca1c67c`, without `--record`,
+passed both levels with `record` at 25 of 25 (every main figure equal) and
+every own check, and `signoff run --release` then passed on `rru_bank_1ghz`
+(30 checks, `frozen`, `goals` and `record` among them) and `rru_top_1ghz`
+(31 checks, with `levels` as well) at that commit (run release-1.2). `make grade` builds
 release 1.0's layouts first, since the grade takes their pins. The grade's
 settings are the flow variant `1ghz` (`flow/<level>/grade.mk`,
 `constraints/*_1ghz*.sdc`); the frozen scripts and settings of releases 1.0
