@@ -12,6 +12,7 @@ include tools/eco.mk
 include scripts/checks.mk
 include scripts/flat.mk
 include scripts/gatesim.mk
+include scripts/mutant_cases.mk
 include tools/eco_top.mk
 include tools/grade.mk
 include tools/grade_checks.mk
@@ -61,7 +62,7 @@ early-top: top-synth bank-views
 .PHONY: place-checks own-checks
 place-checks: bank-check bank-equiv bank-floorplan-check
 own-checks: check-scan check-xprop check-slvt-bank check-faults check-views-bank check-views-fault \
-  check-grade-limits check-grade-limits-fault
+  check-grade-limits check-grade-limits-fault check-mutant-cases
 
 # Continuous integration
 .PHONY: test

@@ -616,28 +616,45 @@ proof, and the 59 cycles are the worst seen, not a bound.
 
 The bank's configuration draws its mutants inside ``u_bank_0`` and runs them
 under the top's bench. Its draw in the grade's release runs (run release-1.2)
-left three survivors, which this section had not named before:
+left three survivors, which this section had not named before. The locked
+bench cannot change, so a second bench outside it
+(``tests/bench/rru_mutant_cases_tb.sv``) has a directed case for each, judged
+against the interface. ``make check-mutant-cases`` runs it on the patched tree,
+which must pass with 100 seeds, and on a copy with each mutant in bank 0 only
+(``tests/cases/mutant_*.patch``), which must fail its case. It runs in CI.
+Sign-off's own mutant check runs the locked bench alone, so its draw still
+lists the three as survivors. Naming the new bench in the released
+configurations would change them after the release.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 40 52
+   :widths: 8 30 62
 
    * - Mutant
      - Change
-     - Status
+     - Caught by
    * - 7
      - bank 0 ring node, register 0's address decode always hits
-     - A read of a missing bank register returns the status byte, where the
-       interface gives 0 ("Kilwinning-RRU interface, Configuration ring").
-       The locked bench does not read a missing register while a status bit
-       is set.
+     - ``ring_missing_register``: with ``dec_zero`` set by a read complete of
+       a zero count, reads of bank 0's missing addresses 0x03, 0x80 and 0xFF
+       return 0x02 where the interface gives 0 ("Kilwinning-RRU interface,
+       Configuration ring")
    * - 22
      - bank 0, bit 4 of a folded insert's entry stuck at 1 in the compare
        against the second pending word
-     - The pending flag of a lookup that meets a queued insert can be set
-       wrongly.
+     - ``fold_pending_conflict``: a lookup that meets a queued insert misses
+       the descriptor write pending in the buffer's second entry, and the
+       regfile reads and writes one word on the same edge. The lookup of the
+       inserted key returns kind 0 with every field 0 where kind 2 (SLC copy)
+       is expected ("Kilwinning-RRU interface, Order").
    * - 106
      - bank 0 descriptor write buffer, the reset of the second entry's
        valid bit lost
-     - A descriptor held in the second entry at a core reset can be written
-       after the reset.
+     - ``descriptor_reset``: after the power-up reset, one entry per buffer
+       is stored and looked up, and each must show a cleared descriptor. The
+       mutant shows only where random power-up values set the entry's valid
+       bit (about one seed in four with Verilator 5.046), so the check runs
+       up to 100 seeds and stops at the first that fails. A core reset under
+       traffic shows it as well, but the interface requires the clients to be
+       idle around a core reset ("Kilwinning-RRU interface, Resets"), so no
+       case does that.

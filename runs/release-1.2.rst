@@ -235,5 +235,7 @@ The mutant draws of the release runs::
 
 The top's survivors are those that "Kilwinning-RRU design review, Mutants"
 explains. The bank configuration's three (mutants of ``u_bank_0`` under the
-top's bench) had not been named in the review before this run, and are listed
-there now.
+top's bench) had not been named in the review before this run. They are listed
+there now, and a bench outside the locked files has a case that catches each
+on a copy with the mutant (``make check-mutant-cases``), which sign-off's
+mutant check does not run.

@@ -91,6 +91,14 @@ What stays open or was found weak, with its best figure:
   within what the interface allows. This rests on measurement and reading,
   not on a proof. The testbench is locked from release 1.1 on, so no locked
   test changed for the grade.
+- The bank configuration's draw (mutants in `u_bank_0` under the top's
+  bench) left mutants 7, 22 and 106 alive in the grade's release runs, and
+  they had not been listed before. A second bench outside the locked files
+  now catches each on a copy with the mutant (`make check-mutant-cases`, in
+  CI), but sign-off's mutant check runs the locked bench alone and still
+  counts them as survivors. Mutant 106 shows only from random power-up
+  values, about one seed in four with this machine's Verilator, so the
+  check tries up to 100 seeds.
 - The grade's budgets were derived from its third layouts' flat timing. In
   its final layouts every placement stays within them, but derived again
   there, `scan_out`'s `-min` comes out at -5 ps against the committed 0: the
@@ -215,6 +223,7 @@ Other targets:
 | `make flat-timing`, `make tap-report` | flat timing of both levels with extracted parasitics, by group and by bank placement, and the report of tap arrivals, insertion, skew and hold between taps and the spine |
 | `make port-budgets` | the bank's port budgets from flat timing, written to `constraints/rru_bank.budgets.sdc` and read back in each mode |
 | `make check-scan`, `check-scan-top`, `check-xprop`, `check-slvt`, `check-hold-cells`, `check-channels`, `top-check`, `check-gatesim-top`, `check-faults` | the project's own checks, and each on its bad inputs |
+| `make check-mutant-cases` | a bench outside the locked files with a directed case for each of the bank configuration's surviving mutants 7, 22 and 106: passes on the patched tree, fails on a copy with each mutant |
 | `make eco-bank`, `make eco-bank-views`, `make eco-bank-scan` | the ECO of the released bank: `eco/*.patch` applied to a copy of `rtl/`, `tb/` and `designs/` in `build/eco/tree/`, synthesized with the release's settings, the changed cones copied into the routed release as the flow variant `eco1`, its views in `build/views/rru_bank_eco1/`, and scan shift on its netlist; `signoff/rru_bank_eco1.toml` judges it |
 | `make grade` | release 1.2, the 1 GHz grade: release 1.0's layouts, both levels of the grade from synthesis of the patched tree at 1.000 ns to GDS (flow variant `1ghz`), their views, `signoff` on `rru_bank_1ghz` and `rru_top_1ghz`, and the grade's own checks (`GRADE_CHECKS`: placed design in the release's outline, scan shift, four-state reset, channels, hold cells, SLVT, views, the bank's Liberty against its layout, flat timing at 1.000 ns, tap report, port budgets from flat timing, and their bad inputs) |
 | `make grade-slvt-leakage`, `make grade-top-route-picture` | the leakage that SLVT costs in each grade level at SS and TT, and pictures of the grade's routed top |
