@@ -239,3 +239,7 @@ top's bench) had not been named in the review before this run. They are listed
 there now, and a bench outside the locked files has a case that catches each
 on a copy with the mutant (``make check-mutant-cases``), which sign-off's
 mutant check does not run.
+
+CI (``.ci/run`` on a clean clone with an empty HOME) passed at ca1c67c in 18
+minutes, beside the ``make grade`` above, and at 5a3f80d, which adds the
+directed mutant cases, in 16 minutes.

@@ -211,7 +211,9 @@ mutants at the top), and on the ECO's patched tree (bench and mutants of
 the bank through placement with its checks and
 equivalence, builds the bank's hand-off views, runs the early constraint
 checks of both levels and the project's own checks (scan shift, four-state
-reset check, SLVT share, and each check on its bad input).
+reset check, SLVT share, the grade's limits files, the directed cases for the
+bank's surviving mutants, and each check on its bad input). On a clean clone
+of commit 5a3f80d with an empty HOME, `.ci/run` passed in 16 minutes.
 
 Other targets:
 
