@@ -243,3 +243,19 @@ mutant check does not run.
 CI (``.ci/run`` on a clean clone with an empty HOME) passed at ca1c67c in 18
 minutes, beside the ``make grade`` above, and at 5a3f80d, which adds the
 directed mutant cases, in 16 minutes.
+
+Whole sign-off
+--------------
+
+``make signoff`` from a clean clone of 5a3f80d with an empty ``build/``, run
+from 12:51 to 14:30 (99 minutes, without ``--record``), rebuilt release 1.0,
+release 1.1's ECO on it and the grade, and signed off all six
+configurations, each with ``record`` 25 of 25 against the committed figures.
+Every own check of the three releases passed, the bad inputs included::
+
+    SIGNOFF PASS rru_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rru_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS rru_bank_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS rru_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS rru_bank_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS rru_top_1ghz: 31 passed; not applicable: antenna, rebuilt, faults

@@ -64,7 +64,10 @@ second `make grade` from a clean checkout of `ca1c67c`, without `--record`,
 passed both levels with `record` at 25 of 25 (every main figure equal) and
 every own check, and `signoff run --release` then passed on `rru_bank_1ghz`
 (30 checks, `frozen`, `goals` and `record` among them) and `rru_top_1ghz`
-(31 checks, with `levels` as well) at that commit (run release-1.2). `make grade` builds
+(31 checks, with `levels` as well) at that commit. A whole `make signoff`
+from a clean checkout of `5a3f80d` then passed all six configurations of
+releases 1.0, 1.1 and 1.2 with `record` at 25 of 25 on each, and every own
+check (run release-1.2). `make grade` builds
 release 1.0's layouts first, since the grade takes their pins. The grade's
 settings are the flow variant `1ghz` (`flow/<level>/grade.mk`,
 `constraints/*_1ghz*.sdc`); the frozen scripts and settings of releases 1.0
