@@ -203,7 +203,8 @@ the SRAMs and regfiles are estimates, because their views are typical only.
      - SIGNOFF PASS on ``rru_bank_1ghz`` (29 checks) and ``rru_top_1ghz``
        (30 checks), every own check but one bad input, fixed at 0ae0f8c;
        at ca1c67c every own check passed, ``record`` 25 of 25 at both
-       levels, and the release runs passed (bank 30, top 31 checks)
+       levels, and the release runs passed (bank 30, top 31 checks);
+       ``make signoff`` at 5a3f80d passed all six configurations
      - bank +18.0, top +13.5, flat +30.3
      - 0
      - bank +6.9, top +14.3, flat +14.3
