@@ -54,7 +54,7 @@ def read_lef_pins(paths):
 
 
 class Netlist:
-    """A flat gate-level module as gatesyn writes it: named connections, no assigns."""
+    """A flat gate-level module as synthesis writes it: named connections, no assigns."""
 
     def __init__(self, path, lef_pins):
         self.inputs = []
