@@ -17,6 +17,8 @@ include tools/eco_top.mk
 include tools/grade.mk
 include tools/grade_checks.mk
 include tools/grade_power.mk
+include tools/compact.mk
+include tools/compact_checks.mk
 -include model/model.mk
 -include tb/bench.mk
 
@@ -24,12 +26,12 @@ include tools/grade_power.mk
 # The bank is tested where it stands, by the top's bench. Coverage and mutants run once, at the
 # top, whose RTL holds every bank module. The ECO bank's bench and mutants on the patched tree run
 # beside them.
-.PHONY: function function-top function-bank function-eco function-eco-signoff function-grade
+.PHONY: function function-top function-bank function-eco function-eco-signoff function-grade function-compact
 function: eco-tree
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
 	$(MAKE) --no-print-directory -o eco-tree function-eco-signoff > $(SIGNOFF_OUT)/function-eco.log 2>&1 & eco=$$!; \
-	$(MAKE) --no-print-directory -o eco-tree function-top function-bank function-eco function-grade || status=1; \
+	$(MAKE) --no-print-directory -o eco-tree function-top function-bank function-eco function-grade function-compact || status=1; \
 	wait $$eco || status=1; cat $(SIGNOFF_OUT)/function-eco.log; exit $$status
 function-top:
 	$(SIGNOFF) run signoff/rru_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/rru_top
@@ -48,6 +50,12 @@ function-grade: eco-tree
 	$(SIGNOFF) run signoff/rru_bank_1ghz.toml --only lock,design --out $(SIGNOFF_OUT)/rru_bank_1ghz
 	$(SIGNOFF) run signoff/rru_top_1ghz.toml --only lock,design --out $(SIGNOFF_OUT)/rru_top_1ghz
 
+# The compact derivative runs the same RTL and bench again; its configurations are checked against
+# the sources here.
+function-compact: eco-tree
+	$(SIGNOFF) run signoff/rru_bank_compact.toml --only lock,design --out $(SIGNOFF_OUT)/rru_bank_compact
+	$(SIGNOFF) run signoff/rru_top_compact.toml --only lock,design --out $(SIGNOFF_OUT)/rru_top_compact
+
 # Early constraint checks
 # The bank on its placed DEF, the top on its synthesized netlist with the bank's views.
 .PHONY: early early-bank early-top
@@ -62,7 +70,7 @@ early-top: top-synth bank-views
 .PHONY: place-checks own-checks
 place-checks: bank-check bank-equiv bank-floorplan-check
 own-checks: check-scan check-xprop check-slvt-bank check-faults check-views-bank check-views-fault \
-  check-grade-limits check-grade-limits-fault check-mutant-cases
+  check-grade-limits check-grade-limits-fault check-compact-limits check-compact-limits-fault check-mutant-cases
 
 # Continuous integration
 .PHONY: test

@@ -28,6 +28,17 @@ set release_core {1.080 1.080 106.326 106.380}
 set outline_utilization_limit 60.0
 set fixed_outline [expr {[info exists ::env(CHECK_OUTLINE)] && $::env(CHECK_OUTLINE) eq "release"}]
 
+# The compact derivative (CHECK_OUTLINE=compact) derives its outline from the netlist as the
+# release does, by its own flow settings (flow/rru_bank/compact.mk), at 70% in place of 56% and
+# with the same tolerance, and its die is held to the derivative's area goal
+# (signoff/rru_bank_compact.limits.toml).
+set compact_outline [expr {[info exists ::env(CHECK_OUTLINE)] && $::env(CHECK_OUTLINE) eq "compact"}]
+set compact_die_area_limit 9350.0
+if {$compact_outline} {
+  set utilization_target 70.0
+}
+set unknown_outline [expr {[info exists ::env(CHECK_OUTLINE)] && $::env(CHECK_OUTLINE) ni {"" release compact}}]
+
 set top_layer M5
 set supply_layers {M1 M2 M5}
 set chain_clocks {0 clk 1 ring_clk}
@@ -36,6 +47,10 @@ set east_ports {chain_in_* ring_in*}
 set west_ports {chain_out_* ring_out*}
 set centre_ports {clk ring_clk core_rst_n ring_rst_n}
 set centre_window 0.05
+
+if {$unknown_outline} {
+  result "outline mode" 0 "CHECK_OUTLINE '$::env(CHECK_OUTLINE)' is neither release nor compact"
+}
 
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
@@ -86,6 +101,15 @@ if {$fixed_outline} {
   result "flow utilization setting" [expr {abs(100 * [setting BANK_UTILIZATION] - $utilization_target) < 0.01}] \
     "BANK_UTILIZATION [setting BANK_UTILIZATION]"
 }
+if {$compact_outline} {
+  # The outline script of the level sizes the core from the netlist, and no fixed die or core
+  # stands in its place.
+  set detail "[file tail $::env(FLOW_CONFIG)] gives PRE_FLOORPLAN_TCL '[setting PRE_FLOORPLAN_TCL]', DIE_AREA [setting DIE_AREA]"
+  append detail ", CORE_AREA [setting CORE_AREA], OUTLINE_MARGIN [setting OUTLINE_MARGIN] (plan outline.tcl without a fixed die or core)"
+  result "flow outline setting" [expr {[file tail [setting PRE_FLOORPLAN_TCL]] eq "outline.tcl" \
+    && [setting DIE_AREA] eq "(unset)" && [setting CORE_AREA] eq "(unset)" \
+    && [string is double -strict [setting OUTLINE_MARGIN]]}] $detail
+}
 result "flow scan chains" [expr {[string map {: " "} [setting SCAN_CHAINS]] eq $chain_clocks}] "SCAN_CHAINS [setting SCAN_CHAINS]"
 
 # Outline
@@ -94,6 +118,31 @@ if {$fixed_outline} {
   set found_core [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { format %.3f [um $value] }]
   result "outline" [expr {[same_box $found_die $release_die] && [same_box $found_core $release_core]}] \
     "die $found_die, core $found_core (release die $release_die, core $release_core)"
+}
+if {$compact_outline} {
+  # outline.tcl puts the die at the origin and the core OUTLINE_MARGIN inside it on every side,
+  # and makes the core square to within a site and a row.
+  set found_die [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { format %.3f [um $value] }]
+  set found_core [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { format %.3f [um $value] }]
+  set margin [setting OUTLINE_MARGIN]
+  set planned_core {}
+  if {[string is double -strict $margin]} {
+    set planned_core [list $margin $margin [expr {[um [$die xMax]] - $margin}] [expr {[um [$die yMax]] - $margin}]]
+  }
+  set row_height 0
+  set site_width 0
+  foreach row [$block getRows] {
+    set row_height [[$row getSite] getHeight]
+    set site_width [[$row getSite] getWidth]
+    break
+  }
+  set square [expr {abs([$core dx] - [$core dy]) < max($row_height, $site_width)}]
+  result "outline" [expr {[$die xMin] == 0 && [$die yMin] == 0 && [same_box $found_core $planned_core] && $square}] \
+    [format "die %s, core %s, %.3f x %.3f um (plan: a square core %s um inside the die)" $found_die $found_core \
+      [um [$core dx]] [um [$core dy]] $margin]
+  set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+  result "die area" [expr {$die_area <= $compact_die_area_limit}] \
+    [format "%.1f um2 (%.3f x %.3f um), at most %.0f um2" $die_area [um [$die dx]] [um [$die dy]] $compact_die_area_limit]
 }
 
 # Utilization

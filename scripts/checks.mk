@@ -167,4 +167,23 @@ check-grade-limits-fault:
 	  echo "The grade limits check failed on its bad input, as it must"; \
 	else echo "The grade limits check passed a bad input"; exit 1; fi
 
+# Limits of the compact derivative (release 1.3) against each level's locked limits
+# The derivative may change only the drop share, and the die area goal only downwards. The bad
+# inputs raise the bank's die goal above the release's and lower the top's setup uncertainty;
+# each must name a miss and fail.
+.PHONY: check-compact-limits check-compact-limits-fault
+check-compact-limits:
+	python3 $(PROJECT_DIR)/scripts/check_grade_limits.py --compact $(PROJECT_DIR)/signoff/rru_bank.limits.toml \
+	  $(PROJECT_DIR)/signoff/rru_bank_compact.limits.toml
+	python3 $(PROJECT_DIR)/scripts/check_grade_limits.py --compact $(PROJECT_DIR)/signoff/rru_top.limits.toml \
+	  $(PROJECT_DIR)/signoff/rru_top_compact.limits.toml
+check-compact-limits-fault:
+	@$(call expect_miss,python3 $(PROJECT_DIR)/scripts/check_grade_limits.py --compact \
+	  $(PROJECT_DIR)/signoff/rru_bank.limits.toml $(CHECK_CASES)/rru_bank_compact_die.limits.toml,\
+	  $(CHECKS_DIR)/faults/compact_limits_die.log)
+	@$(call expect_miss,python3 $(PROJECT_DIR)/scripts/check_grade_limits.py --compact \
+	  $(PROJECT_DIR)/signoff/rru_top.limits.toml $(CHECK_CASES)/rru_top_compact_uncertainty.limits.toml,\
+	  $(CHECKS_DIR)/faults/compact_limits_uncertainty.log)
+	@echo "The compact limits check failed on each bad input, as it must"
+
 include $(PROJECT_DIR)/tools/checks.mk

@@ -117,6 +117,13 @@ check "check_setup" [expr {![llength $other]}] [expr {[llength $other] ? [join $
 # A configuration that keeps the release's outline (CHECK_OUTLINE=release) sets it as DIE_AREA
 # and CORE_AREA in its flow settings. Its bank then has a utilization bound in place of the
 # target (Kilwinning-RRU specification, The 1 GHz grade, Bank utilization).
+#
+# The compact derivative (CHECK_OUTLINE=compact) derives its outline as the release does, from
+# its own flow settings (compact.mk): the bank from the netlist at 70% within the same tolerance,
+# the top from the bank's abstract. Each die is held to the derivative's area goal
+# (signoff/<level>_compact.limits.toml), the top's channels to at most 10 um, and the top's pins
+# are release 1.0's moved with their edges (compact_pins.tcl), on the sides of the level's pin
+# script.
 set plans {
   rru_bank {
     top_layer M5
@@ -126,6 +133,7 @@ set plans {
     scan_chains {0 clk 1 ring_clk}
     outline {die {0 0 107.406 107.460} core {1.080 1.080 106.326 106.380}}
     outline_utilization 60.0
+    compact {utilization {70.0 1.0} die_area 9350}
   }
   rru_top {
     top_layer M7
@@ -136,6 +144,7 @@ set plans {
     scan_chains {16 clk 17 ring_clk}
     bank_chains 2
     outline {die {0 0 461.646 237.060} core {0 0.270 461.646 236.790}}
+    compact {die_area 90300 channel_max 10 footprint compact_pins.tcl}
   }
 }
 if {![dict exists $plans $design]} {
@@ -145,6 +154,10 @@ if {![dict exists $plans $design]} {
 }
 set plan [dict get $plans $design]
 set fixed_outline [expr {[info exists ::env(CHECK_OUTLINE)] && $::env(CHECK_OUTLINE) eq "release"}]
+set compact_outline [expr {[info exists ::env(CHECK_OUTLINE)] && $::env(CHECK_OUTLINE) eq "compact"}]
+if {[info exists ::env(CHECK_OUTLINE)] && $::env(CHECK_OUTLINE) ni {"" release compact}} {
+  check "outline mode" 0 "CHECK_OUTLINE '$::env(CHECK_OUTLINE)' is neither release nor compact"
+}
 
 set dbu [$block getDbUnitsPerMicron]
 set tech [[ord::get_db] getTech]
@@ -176,7 +189,11 @@ if {$design eq "rru_top"} {
     && [setting SPINE_HEIGHT] == [dict get $plan spine_height]}] \
     "BANK_CHANNEL [setting BANK_CHANNEL], SPINE_HEIGHT [setting SPINE_HEIGHT]"
 } elseif {!$fixed_outline} {
-  lassign [dict get $plan utilization] target tolerance
+  if {$compact_outline} {
+    lassign [dict get $plan compact utilization] target tolerance
+  } else {
+    lassign [dict get $plan utilization] target tolerance
+  }
   check "flow utilization setting" [expr {abs(100 * [setting BANK_UTILIZATION] - $target) < 0.01}] \
     "BANK_UTILIZATION [setting BANK_UTILIZATION]"
 }
@@ -206,6 +223,48 @@ if {$fixed_outline} {
   set found_core [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { format %.3f [microns $value] }]
   check "outline" [expr {[same_box $found_die $planned_die] && [same_box $found_core $planned_core]}] \
     "die $found_die, core $found_core, plan die $planned_die, core $planned_core"
+}
+
+# Derived outline of the compact derivative
+# The level's outline script sizes the die, with no fixed die or core in the settings. The bank's
+# core lies OUTLINE_MARGIN inside its die on every side, and the top's core fills its die but for
+# one row at the south and north edges (outline.tcl of each level); the top's die size is checked
+# against its banks below. The top's pins come from compact_pins.tcl alone.
+if {$compact_outline} {
+  set detail "[file tail $config_path]: PRE_FLOORPLAN_TCL '[setting PRE_FLOORPLAN_TCL]', DIE_AREA [setting DIE_AREA]"
+  append detail ", CORE_AREA [setting CORE_AREA], plan outline.tcl without a fixed die or core"
+  check "flow outline setting" [expr {[file tail [setting PRE_FLOORPLAN_TCL]] eq "outline.tcl" \
+    && [setting DIE_AREA] eq "(unset)" && [setting CORE_AREA] eq "(unset)"}] $detail
+  if {$design eq "rru_top"} {
+    set footprint [dict get $plan compact footprint]
+    check "flow pin setting" [expr {[file tail [setting FOOTPRINT_TCL]] eq $footprint \
+      && [setting IO_CONSTRAINTS] eq ""}] \
+      "FOOTPRINT_TCL '[setting FOOTPRINT_TCL]', IO_CONSTRAINTS '[setting IO_CONSTRAINTS]', plan $footprint alone"
+  }
+  set found_die [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { format %.3f [microns $value] }]
+  set found_core [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { format %.3f [microns $value] }]
+  set planned_core {}
+  if {$design eq "rru_top"} {
+    foreach row [$block getRows] {
+      set row_um [microns [[$row getSite] getHeight]]
+      set planned_core [list 0 $row_um [microns [$die xMax]] [expr {[microns [$die yMax]] - $row_um}]]
+      break
+    }
+    set plan_text "one row inside the die at the south and north edges"
+  } else {
+    set margin [setting OUTLINE_MARGIN]
+    if {[string is double -strict $margin]} {
+      set planned_core [list $margin $margin [expr {[microns [$die xMax]] - $margin}] \
+        [expr {[microns [$die yMax]] - $margin}]]
+    }
+    set plan_text "OUTLINE_MARGIN $margin um inside the die"
+  }
+  check "outline" [expr {[$die xMin] == 0 && [$die yMin] == 0 && [same_box $found_core $planned_core]}] \
+    "die $found_die, core $found_core, plan core $plan_text"
+  set die_limit [dict get $plan compact die_area]
+  set die_area [expr {[microns [$die dx]] * [microns [$die dy]]}]
+  check "die area" [expr {$die_area <= $die_limit}] [format "%.1f um2, %.3f x %.3f um, aspect %.2f, at most %.0f um2" \
+    $die_area [microns [$die dx]] [microns [$die dy]] [expr {double([$die dx]) / [$die dy]}] $die_limit]
 }
 
 # Macros
@@ -349,6 +408,20 @@ if {$design eq "rru_top"} {
       }
     }
     check "$row row channels" $ok "[join $widths {, }] um, plan [microns $channel] um"
+  }
+  if {$compact_outline} {
+    set channel_max [dict get $plan compact channel_max]
+    set all_widths {}
+    foreach {row indices orientation} [dict get $plan bank_rows] {
+      for {set i 1} {$i < [llength $indices]} {incr i} {
+        set gap [expr {[[[bank_instance [lindex $indices $i]] getBBox] xMin] \
+          - [[[bank_instance [lindex $indices $i-1]] getBBox] xMax]}]
+        lappend all_widths [microns $gap]
+      }
+    }
+    check "channels at most $channel_max um" [expr {[llength $all_widths] \
+      && [tcl::mathfunc::max {*}$all_widths] <= $channel_max}] \
+      "[join [lmap width $all_widths { format %.3f $width }] {, }] um between the banks of both rows"
   }
   set spine_gap [expr {[[[bank_instance 4] getBBox] yMin] - [[[bank_instance 0] getBBox] yMax]}]
   check "spine height" [expr {abs($spine_gap - $spine) <= 2 * $shift_y}] \
