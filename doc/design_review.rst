@@ -93,8 +93,11 @@ been through sign-off yet.
        or two flops bypassed, a ``clk`` chain flop clocked by ``ring_clk``).
        ``make bank-equiv`` proves the placed scan netlist equal to the RTL
        in ``func``, and sign-off's equivalence check passed on the final
-       bank (run bank-signoff-1). **Open.** No scan shift run on the final
-       netlists is recorded yet.
+       bank (run bank-signoff-1). Closed in release 1.0.1 by ``make
+       check-scan-final`` and ``check-scan-top-final``, which shift through
+       every chain of the final netlists with the clock tree, hold cells and
+       repair. Both passed on 2 bank chains and 18 top chains, 256 of 256
+       bits each (run release-1.0.1).
    * - R7
      - A bank core sized at 56% from a netlist without scan reaches about 59%
        once the ``SDFHx1`` flops (25% larger) are swapped in.
@@ -115,8 +118,9 @@ been through sign-off yet.
      - ``make check-hold-cells-bank``, which reads 3.5% of the cell area in
        the signed-off bank (run bank-route-3), made of macro pins 1.10%, scan
        paths 1.82%, bank ports 0.39%, release chain 0.02% and other paths
-       0.21%. **Open** at the top (``check-hold-cells-top``), whose figure
-       on the routed top is not recorded yet.
+       0.21%. Closed at the top in run release-1, where
+       ``check-hold-cells-top`` read 5.60% of the top's cell area (4.93%
+       in the bank).
    * - R9
      - A column of three regfiles (95 um tall) in the middle of a 110 um bank
        leaves about 15 um for the 266 nets of the east SRAM, a detour of about

@@ -310,6 +310,25 @@ All passed in this run (``make eco``):
   streams below 0.9. ``eco-bench-fault``: it fails the variant that also
   requests at five or more with one leaving, on the burst check.
 
+Views of the ECO top
+--------------------
+
+The ECO top's views are in ``build/views/rru_top_eco1/`` (``make
+eco-top-views``). The top's own layout did not change in release 1.1, so its
+netlist, LEF abstract, SPEF files and SDC files there are byte for byte
+release 1.0's. Its GDS is the merge with the ECO bank, and its Liberty views
+were timed with the ECO bank's Liberty view at each corner. They differ from
+release 1.0's by at most 0.2 ps, on the scan ports whose paths run through the
+banks (``make eco-compare-top-views``).
+
+Left open
+---------
+
+The ECO stage keeps registers that a patch removes, stops on a new clock gate
+and does not add new flops to the scan chain list. Release 1.1 needed none of
+these. Its repair with new cells alone was not exercised, since the ECO met
+timing without it.
+
 Not run here: the protocol models (``make model``) on release 1.1's rule, and
 a case that keeps a dropped insert queued past 64 cycles under release 1.1
 (design review, Mutants).

@@ -25,6 +25,8 @@ runs on the machine::
 
 with ``levels`` (1 of 1), ``goals`` (4 of 4) and ``record`` (25 of 25)
 passing at the top, and ``record`` (25 of 25) on the bank.
+Every project check passed as well, among them the scan shift through the
+final netlists and the check of the bank's Liberty views against its layout.
 
 What changed against release 1.0
 --------------------------------
@@ -37,7 +39,7 @@ What changed against release 1.0
       rru_bank inputs: constraints/rru_bank.budgets.sdc, constraints/rru_bank.sdc
       rru_top inputs:  constraints/rru_top.func.sdc, constraints/rru_top.shift.sdc
 
-  The ``/opt/signoff/sdc.tcl`` helper that both levels' constraints source
+  The ``/opt/signoff/sdc.tcl`` script that both levels' constraints source
   lies outside the project and is not among the inputs.
 - Supply pins of the abstracts. The top's LEF had VDD and VSS shapes on M1,
   M2 and M8 at the die edge (3,586 in all). They are now left out of the pins

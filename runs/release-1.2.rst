@@ -8,6 +8,13 @@ variant ``1ghz``, in release 1.0's outlines and with its pins. Run grade-1
 records how the grade's settings were found. This run built the grade from
 them.
 
+The grade's settings are the flow variant ``1ghz`` (``flow/<level>/grade.mk``
+and ``constraints/*_1ghz*.sdc``). The frozen scripts and settings of releases
+1.0 and 1.1 did not change, and ``make signoff`` now ends with ``make
+grade``. Each level of the grade is judged against a limits file that equals
+its level's locked one but for the core period (1.000 ns), the SRAM powers
+and the share of the static drop, which ``make check-grade-limits`` checks.
+
 A fresh clone of commit 679d1a0 with an empty ``build/`` ran ``make grade
 SIGNOFF_RECORD=--record`` from 09:10 to 10:05 (55 minutes, 8 threads), with a
 CI run beside it for 22 of those minutes. It laid out release 1.0's bank and
@@ -259,3 +266,17 @@ Every own check of the three releases passed, the bad inputs included::
     SIGNOFF PASS rru_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
     SIGNOFF PASS rru_bank_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS rru_top_1ghz: 31 passed; not applicable: antenna, rebuilt, faults
+
+Left open
+---------
+
+Under release 1.1's rule, and so in the grade, mutant 99 of the top's draw
+survives. No traffic we tried kept a dropped insert queued past the 64-cycle
+window (59 cycles at most in 80 hot-bank streams and 760 directed cases), so
+what the mutant changes stays within what the interface allows. This rests on
+measurement and reading, not on a proof. The testbench is locked from release
+1.1 on, so no locked test changed for the grade.
+
+Mutant 106 of the bank configuration shows only from random power-up values,
+about one seed in four with this machine's Verilator, so ``make
+check-mutant-cases`` tries up to 100 seeds.

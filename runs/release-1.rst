@@ -24,6 +24,41 @@ and the release runs at commit 6200331, from 00:08 to 00:40::
 with ``levels`` (1 of 1), ``goals`` (4 of 4, outline and update rate) and
 ``record`` (25 of 25) passing at the top.
 
+Release summary
+---------------
+
+Release 1.0 is the first release of both levels. RTL freeze was declared at
+commit 517a1e8, and the RTL has not changed since. The closure changed the
+bank's and the top's supply grids, the bank's port budgets and the top's
+repair on its global routes (design review R20 to R22), and the outline is
+fixed in the scripts. ``make signoff`` rebuilds these layouts from the frozen
+RTL and scripts and signs off both levels with the project's own checks.
+
+The first estimates were 24,000 cells a bank and 15,000 in the top, about
+207,000 placed cells in all. The design is far smaller, and ``STASH_ENTRIES``
+stands at 48, the accepted value nearest the estimate. No logic was added to
+reach a size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - After synthesis
+     - Placed (no fill, decap or tap)
+   * - bank
+     - 24,000
+     - 13,274
+     - 17,045
+   * - top's own logic
+     - 15,000
+     - 3,779
+     - 6,600
+   * - both levels
+     - 207,000
+     - 109,971
+     - 142,960
+
 Sign-off figures
 ----------------
 
@@ -125,4 +160,4 @@ Not checked
 The SRAM and regfile views are typical only, so every figure on a path
 through them, and the power and drop, are estimates. The hot-bank run passes
 on the seed that sign-off runs; three other seeds missed the bench's 0.9
-bound (README, Status).
+bound (README, Open items).
