@@ -22,7 +22,8 @@ read pipeline allows at most 13. We build it in the ASAP7 PDK as eight
 hardened hash banks around a common top, with 40 SRAMs in all. What is seen at the ports (bit layouts, order, ring protocol,
 resets and bank ports) is specified in "Kilwinning-RRU interface", and this
 document does not repeat it. A grade of release 1.1 at
-1 GHz is specified in `The 1 GHz grade`_.
+1 GHz is specified in `The 1 GHz grade`_, and a smaller layout of release 1.1
+in `The compact derivative`_.
 
 Partitions and names
 ====================
@@ -1243,6 +1244,361 @@ within one point (``make grade-check-place``, ``grade-floorplan-check``).
 
 In run release-1.2 the grade's bank filled 56.42% of its core at global
 placement and 57.76% routed, with 15,603 cells (sign-off's figure).
+
+The compact derivative
+======================
+
+Release 1.3 is a compact derivative of release 1.1. It is the same design (the
+frozen RTL with ``eco/rtl.patch``, the locked testbench, ``clk`` at 850 MHz)
+laid out again with the bank filled to 70% of its core at global placement
+instead of 56%. Utilization is counted as in `Bank size`_, as the area of
+cells, taps, port buffers and macros over the core, with every flop at the
+area of its scan flop. The smaller bank gives a smaller die with the same pins
+on the same edges in the same order, so the chip floorplan can take the block
+in a smaller slot. The derivative is the flow variant ``compact``, with the
+configurations ``rru_bank_compact`` and ``rru_top_compact``, and
+``make compact`` builds it. Releases 1.0 to 1.2 stay as they are. The rest
+of this specification holds for the derivative except where this section says
+otherwise.
+
+.. list-table:: Targets of the compact derivative
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - Release 1.1
+     - Derivative
+   * - function and testbench
+     - the frozen RTL with the ECO's patch, the locked testbench
+     - the same
+   * - ``clk`` in ``func``
+     - 1.176 ns (850 MHz)
+     - the same
+   * - ``ring_clk``, and every clock in ``shift``
+     - 10 ns
+     - the same
+   * - clock uncertainty
+     - 35 ps for setup, 8 ps for hold
+     - the same
+   * - corners
+     - SS (0.63 V, 100 C) and FF (0.77 V, 0 C), with 5% OCV
+     - the same
+   * - port budgets of the top
+     - 530 ps on the lookup ports, 640 ps on the east inputs, 470 ps on the
+       east outputs, 5,000 ps on the ring
+     - the same
+   * - bank utilization at global placement
+     - 56%, within one point
+     - 70%, within one point
+   * - bank core and die
+     - 105.25 x 105.30 um and 107.41 x 107.46 um (11,541.8 um²)
+     - a square core of about 94 um, die at most 9,350 um²
+   * - die
+     - 461.65 x 237.06 um (109,437.8 um²)
+     - four banks, three 8 um channels and 4 um at each edge by two banks,
+       the 16 um spine and 3 um at each edge, at most 90,300 um²
+   * - aspect ratio
+     - 1.95
+     - about 1.94
+   * - pins
+     - release 1.0's edges and order at both levels
+     - the same edges, and the same order on each edge, with the top's pins
+       of release 1.0 moved by one offset for each edge and fixed
+   * - macro placement
+     - bucket SRAMs on the west and east edges, regfiles side by side on the
+       far edge
+     - the same arrangement
+   * - routing layers
+     - bank M1 to M5, top M1 to M7, supply on M8 and M9
+     - the same
+   * - static drop
+     - 3% per rail, 1.5% in the bank and 1.5% in the top
+     - 3% per rail, 1.0% in the bank and 2.0% in the top
+   * - SRAM power for static drop
+     - 4.0 mW (``fakeram_256x128``), 2.0 mW (``fakeregfile_128x64``),
+       1.5 mW (``fakeregfile_64x64``)
+     - the same
+   * - ``clk`` tree
+     - tap spread 25 ps, insertion 595 ps, skew 100 ps
+     - the same
+   * - hold cells
+     - under 10% of the cell area at each level
+     - the same
+   * - SLVT cells
+     - at most 32% at each level
+     - the same
+   * - channels between banks
+     - at most 10 um
+     - the same
+   * - one hot bank, every stream
+     - at least 0.9 updates and 0.75 lookups per cycle
+     - the same
+
+Sign-off's ``frozen`` check compares the ports and the pin order of both
+levels with release 1.0's routed DEF. The sizes below are derived from the
+derivative's first floorplan and from release 1.1's layouts. What only the
+derivative's own layouts can give (its final utilization, drops and slack)
+is left to its run records.
+
+Bank outline
+------------
+
+The floorplan sizes the bank from the netlist as the release does, now for
+70%. In the derivative's first floorplan it counted 4,213 flops as scan flops
+(the 4,165 and 48 of the two chains) and found 2,482.4 um² of cells,
+15.2 um² of port buffers, about 74.2 um² of taps and 3,604.8 um² of macros,
+6,176.6 um² in all. At 70% this needs 6,176.6 / 0.70 = 8,823.7 um² of core,
+a square of 93.93 um, which rounds up to 1,740 sites and 348 rows, 93.96 x
+93.96 um (8,828.5 um²). With the 1.08 um margin the die is 96.12 x 96.12 um.
+That is 9,239 um² against the goal of 9,350 um², and 20% less than release
+1.1's bank.
+
+Die outline
+-----------
+
+The die is built as in `Die size`_ around the smaller bank, and the floorplan
+rounds it up to whole sites and rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 18 22
+
+   * - Direction
+     - Sum
+     - Release 1.1
+     - Derivative
+   * - east-west
+     - 4 x 96.12 + 3 x 8 + 2 x 4 = 416.48 um
+     - 461.65 um
+     - 416.50 um
+   * - north-south
+     - 2 x 96.12 + 16 + 2 x 3 = 214.24 um
+     - 237.06 um
+     - 214.38 um
+
+The die is 89,290 um² against the goal of 90,300 um², 18% less than the
+release's, and its aspect ratio is 416.50 / 214.38 = 1.94. The banks cover
+83% of it. The spine and the channels keep their widths and lose about a tenth
+of their length.
+
+Macros and row density
+----------------------
+
+The macros keep the arrangement and the 1.08 um halos of `Macro placement`_.
+A bucket SRAM (``fakeram_256x128``) is 16.72 x 84.00 um, a descriptor regfile
+(``fakeregfile_128x64``) 8.36 x 33.60 um and the count regfile
+(``fakeregfile_64x64``) 8.36 x 28.00 um. The macros do not shrink, so the room
+around them does.
+
+.. list-table:: Room around the macros
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Item
+     - Release 1.1
+     - Derivative
+   * - core above the SRAMs (core height - 84.00)
+     - 21.30 um
+     - 9.96 um
+   * - between the SRAMs' halos (core width - 2 x 16.72 - 2 x 1.08)
+     - 69.65 um
+     - 58.36 um
+   * - each gap beside a regfile ((core width - 2 x 16.72 - 3 x 8.36) / 4)
+     - 11.68 um
+     - 8.86 um
+   * - rows that the macros and halos leave
+     - 7,018 um²
+     - 4,764 um²
+   * - cells, taps and port buffers at global placement
+     - 2,601 um²
+     - 2,571.8 um²
+   * - row density
+     - 37.1%
+     - 54.0%
+
+The macros and their halos take 4,064 um² of either core, counting each halo
+only where it lies inside the core (2 x 17.80 x 85.08 um² for the SRAMs,
+2 x 10.52 x 34.68 and 10.52 x 29.08 um² for the regfiles). The release's
+cells, taps and port buffers are its 56% of 11,082 um² less the macros.
+
+Row density, not utilization, judges how hard the bank will be to route.
+Utilization goes from 56% to 70%, but the rows go from 37% to 54% full. The
+macros and halos keep their size, the bank routes on M1 to M5 only, and the
+same nets cross a gap 11 um narrower and a strip above the SRAMs less than
+half as high. The 266 nets of the east SRAM are an example (design review R9).
+Placement density is therefore set from the row density, with room above it
+for the cells that repair and the clock tree add. In release 1.1 these took
+the bank from 56% at global placement to 58.2% routed (run release-1.2), about
+240 um², which is five points of the derivative's rows.
+
+Hold room at the macro pins
+---------------------------
+
+Each macro input needs about 20 ps more hold at FF than a flop gives (see
+`Hold cells`_). The release's macro placement keeps a soft blockage along
+each pin edge, just outside the halo, with the area of five ``BUFx2``
+(0.0729 um²) for each input. That is a strip 5 x 138 x 0.0729 / 84.00 =
+0.60 um wide beside an SRAM, 5 x 144 x 0.0729 / 33.60 = 1.56 um beside a
+descriptor regfile and 5 x 142 x 0.0729 / 28.00 = 1.85 um beside the count
+regfile, 257 um² in all. Hold repair used much less of it. We counted the hold
+cells (instances ``hold<N>``, 91% of them ``HB1xp67``) on release 1.1's final
+DEF, from the outer edge of each macro's halo outward and with the cell's
+centre within the macro's height.
+
+.. list-table:: Hold cells beside the macro pins in release 1.1's routed bank
+   :header-rows: 1
+   :widths: 34 14 16 16 20
+
+   * - Macro
+     - Pin edge
+     - Within 6 um
+     - Within 10 um
+     - Area within 10 um (um²)
+   * - west bucket SRAM
+     - east
+     - 112
+     - 134
+     - 8.7
+   * - east bucket SRAM
+     - west
+     - 308
+     - 464
+     - 27.2
+   * - count regfile
+     - east
+     - 80
+     - 85
+     - 5.0
+   * - descriptor regfile 0
+     - east
+     - 22
+     - 83
+     - 4.8
+   * - descriptor regfile 1
+     - west
+     - 71
+     - 83
+     - 4.8
+
+The two descriptor regfiles face each other across 11.68 um, so the 83 cells
+at 10 um are the same cells for both. In all, 766 of the bank's 2,268 hold
+cells (45.7 of 137.4 um²) stand within 10 um of a macro, 18% of the room
+reserved for them. The east SRAM took the most, 464 cells or 3.4 for each
+input.
+
+The derivative sizes the room from this use instead of five buffers for each
+input. A macro gets room for the hold cells that the busiest macro of its kind
+took for each input, twice over, at the area of ``HB1xp67`` in the kit's LEF
+(0.216 x 0.270 um, 0.0583 um²): 3.4 cells for each input at a bucket SRAM and
+0.6 at a regfile. A bucket SRAM gets 2 x 138 x 3.4 x 0.0583 = 54.7 um², a strip
+0.65 um wide, a descriptor regfile 2 x 144 x 0.6 x 0.0583 = 10.1 um² (0.30 um)
+and the count regfile 9.9 um² (0.35 um). The reserve falls from 257 to
+140 um², and the 117 um² returned are 2.5% of the derivative's rows. The
+blockages stay soft, so they keep global placement out and the legalizer can
+still put hold cells in them.
+
+Pins on the shorter edges
+-------------------------
+
+The bank's pin script spreads the spine-edge groups over the edge with the
+clock group, 2 um wide, at the middle. West of it stand scan, update and
+lookup (111 pins) and east of it result, decrement and status (57 pins). The
+longer side sets the pitch, (W / 2 - 1 - 2) / 111 for an edge W long with 2 um
+kept free at each corner. The release's 107.41 um edge gives 0.457 um (9.5 M5
+tracks), and the derivative's 96.12 um edge 0.406 um (8.5 tracks). The release
+chain and the ring keep their band on the east and west edges, from 2 um above
+the SRAMs' halo to 2 um below the top. It starts at 1.08 + 84.00 + 1.08 + 2 =
+88.16 um as before but ends at 94.12 um instead of 105.46 um, so the 18 pins
+of each edge share 5.96 um instead of 17.30 um. Both edges use the same band,
+and neighbours still meet straight across the channel.
+
+The top takes release 1.0's pins and moves every pin of an edge by one
+offset (``flow/rru_top/compact_pins.tcl``):
+
+* west and east pins down with the spine, by the fall in bank height,
+  107.46 - 96.12 = 11.34 um (11.35 um from where the release's floorplan put
+  bank 4 on the tracks),
+* east pins also west onto the new east edge, by 461.65 - 416.50 = 45.14 um,
+* south pins west with the channel between banks 1 and 2, by twice the
+  difference in bank width, 2 x (107.41 - 96.12) = 22.58 um.
+
+Each pin is then put on the nearest track of its layer and fixed. Every pin
+of an edge moves by the same offset, and the pins of one layer keep their
+spacing on its tracks, so the order on each edge is kept. For example, the
+west and east pins spanned y 110.5 to 126.4 um in the release's spine (110.48
+to 126.47 um) and span about 99.2 to 115.1 um in the derivative's (99.12 to
+115.12 um). The ``clk`` pin stays at the middle of its channel (x about
+208.2 um), where the H-tree needs it.
+
+Supply grid and drop
+--------------------
+
+The supply grid keeps the pitches of `Layers and power`_. The top's analysis
+feeds each bank's current in at the middle row of the bank's M5 supply pins,
+where the stacks from the top's M8 pairs land, one on each M5 strap of the
+net. The bank's straps start 1.2 um into the core and repeat every 2.688 um,
+so a core W wide has 1 + floor((W - 1.2 - 0.312) / 2.688) straps a net, where
+0.312 um is the width of a VDD and VSS pair. That is 39 in the release's
+105.25 um core, as its final DEF shows, and 35 in a 93.96 um core. The bank
+draws about the same current as before, since its netlist, clock and SRAM
+powers are the same, so each stack carries 39 / 35 = 1.11 times as much.
+
+The release's top read 1.13% on VDD and 1.31% on VSS (run release-1). Scaled
+by 1.11 that gives 1.26% and 1.46%, and VSS would come within 0.04 points of
+the 1.5% share. The derivative therefore shares the 3% per rail as the 1 GHz
+grade does, 1.0% for the bank (7.0 mV) and 2.0% for the top (14.0 mV), with
+the supply pins on the same layers. The bank's own drop was 0.45% (runs
+release-1 and eco-1). The same current in a core 1.26 times smaller (11,082
+against 8,828 um²) and 11% more on each strap give an estimate of 0.45% x 1.26
+x 1.11 = 0.63%, which we expect to stay under 0.7%. Both drops are checked on
+the placed layouts, before routing. Like the release's figures, they rest on
+the typical-only SRAM views and are estimates.
+
+Clock tree lengths
+------------------
+
+``clk`` keeps the tree of `Clocking`_, and its lengths follow the die. The
+points come from the bank clock pins and the ``clk`` pin
+(``flow/rru_top/clock_points.tcl``). The trunk rises from the south edge past
+a bank row and half the spine, 3 + 96.12 + 8 = 107.1 um where the release's
+trunk rose 118.5 um. The half points stand one bank and one channel from the
+centre, 96.12 + 8 = 104.1 um against 115.4 um, and the column points half of
+that from them, 52.1 um against 57.7 um. The last 8 um to the bank clock pins
+stay. From the pin to a bank clock pin that is 271.3 um against 299.6 um, 9%
+shorter, so the insertion should fall a little. The bars for tap spread,
+insertion and skew stay as released.
+
+Bank port budgets of the derivative
+-----------------------------------
+
+The derivative starts from release 1.1's bank port budgets
+(``constraints/rru_bank_compact.budgets.sdc``) with one change, made before
+layout. At 1.176 ns, ``chain_out`` at 470 ps lets a bank spend 1,176 - 35 -
+470 = 671 ps between its clock and the pin. The release's ``chain_in`` of
+540 ps was set from flat timing, 53 ps above the largest outside delay
+measured (486.9 ps at ``u_bank_4``, run flat-2). A compact bank whose
+``chain_out`` path came out 60 ps longer, still well within its own budget,
+would break its neighbour's ``chain_in`` (546.9 ps against 540 ps). The 1 GHz
+grade met the same case (see `Bank port budgets at 1.000 ns`_). So
+``chain_in`` is set from the 671 ps that ``chain_out`` allows plus the hop
+across the channel, about 30 ps, which gives 700 ps. That leaves 1,176 - 35 -
+700 = 441 ps inside the bank, where the release's bank used about 120 ps
+(1,176 - 35 - 486.9 - 531.0, from the slack at ``u_bank_4`` in "Kilwinning-RRU
+integration notes, Bank port budgets"). Every other budget, the ``-min``
+values and the ``shift`` budgets stay as released for the first layouts. All
+bank port budgets are then derived again from the derivative's flat timing in
+all eight placements, with the release's margins, and the bank is signed off
+against them.
+
+If 70% cannot be signed off
+---------------------------
+
+The 70% is a goal that only the layouts can confirm. If a level fails sign-off
+there, we make three different attempts at 70%, each changing one thing for a
+reason found in the congestion map or the failing paths. If all three fail,
+the utilization is lowered to the highest at which both levels sign off,
+chosen from the same congestion map and paths, and that layout is released
+with the missed goal listed among its results.
 
 Status
 ======
