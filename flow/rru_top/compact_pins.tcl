@@ -49,6 +49,20 @@ dict for {edge offset} $offsets {
     [expr {double([lindex $offset 0]) / $dbu}] [expr {double([lindex $offset 1]) / $dbu}]]
 }
 
+# Pin bands
+# West and east pins must stay within the spine's height and south pins within the channel
+# between banks 1 and 2. floorplan.tcl may still move each bank by up to half an M4 or M5 track
+# (24 nm) to put its pins on the top's tracks, and release 1.0's outermost pins stood 24 nm inside
+# its bands, so a pin that a pure offset would leave within 24 nm of a band's end is moved inward
+# by whole tracks.
+set allowance 24
+set bank_0_top [expr {round($::env(DIE_EDGE_Y) * $dbu) + [$bank getHeight]}]
+set bank_1_east [expr {$bank_2_x - $channel}]
+set bands [dict create \
+  west  [list [expr {$bank_0_top + $allowance}] [expr {$bank_4_y - $allowance}]] \
+  east  [list [expr {$bank_0_top + $allowance}] [expr {$bank_4_y - $allowance}]] \
+  south [list [expr {$bank_1_east + $allowance}] [expr {$bank_2_x - $allowance}]]]
+
 # Nearest track of a layer to a coordinate across the layer's direction
 proc on_track {layer centre} {
   set grid [[ord::get_db_block] findTrackGrid $layer]
@@ -58,6 +72,28 @@ proc on_track {layer centre} {
     lassign [$grid getGridPatternX 0] origin count step
   }
   expr {$origin + round(double($centre - $origin) / $step) * $step}
+}
+
+# A pin's position along its edge, moved inward by whole tracks of its layer until its shape lies
+# in the band
+proc inside_band {layer position low high band} {
+  set grid [[ord::get_db_block] findTrackGrid $layer]
+  if {[$layer getDirection] eq "HORIZONTAL"} {
+    lassign [$grid getGridPatternY 0] origin count step
+  } else {
+    lassign [$grid getGridPatternX 0] origin count step
+  }
+  lassign $band band_low band_high
+  while {$position + $high > $band_high} {
+    set position [expr {$position - $step}]
+  }
+  while {$position + $low < $band_low} {
+    set position [expr {$position + $step}]
+  }
+  if {$position + $high > $band_high} {
+    error "compact_pins: no track of [$layer getName] fits in the band $band_low to $band_high"
+  }
+  list $position
 }
 
 # Pins
@@ -98,6 +134,10 @@ foreach entry [regexp -all -inline {\n\s*- [^;]*;} $pins_section] {
   set y [expr {$y + $dy}]
   if {$edge in {west east}} {
     set y [expr {[on_track $layer [expr {$y + ($y1 + $y2) / 2}]] - ($y1 + $y2) / 2}]
+    lassign [inside_band $layer $y $y1 $y2 [dict get $bands $edge]] y
+  } elseif {$edge eq "south"} {
+    set x [expr {[on_track $layer [expr {$x + ($x1 + $x2) / 2}]] - ($x1 + $x2) / 2}]
+    lassign [inside_band $layer $x $x1 $x2 [dict get $bands $edge]] x
   } else {
     set x [expr {[on_track $layer [expr {$x + ($x1 + $x2) / 2}]] - ($x1 + $x2) / 2}]
   }
