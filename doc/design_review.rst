@@ -662,3 +662,138 @@ configurations would change them after the release.
        traffic shows it as well, but the interface requires the clients to be
        idle around a core reset ("Kilwinning-RRU interface, Resets"), so no
        case does that.
+
+The compact derivative
+----------------------
+
+The plan of release 1.3 ("Kilwinning-RRU specification, The compact
+derivative") was reviewed twice, with nothing run. The first review had the
+requirements, the plan and release 1.1's figures (C1 to C4), and the plan was
+fixed for each of its cases. The second review had the same
+inputs with the section as fixed, recomputed the derivative's sizes, budgets
+and drops, and worked cases through them (D1 to D4). The fixes of D1 to D4 are
+not yet in the specification. Figures on the drop rest on the typical-only
+SRAM views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The top's analysis feeds each bank's current in at the middle row of
+       its M5 pins, where the stacks equal the bank's M5 straps per net, 39 in
+       the release and 35 in a 94.2 um core. Each stack carries 1.54 mA
+       instead of 1.38 mA, and the top's VSS drop goes from 1.31% to about
+       1.46% against 1.5% (estimates). The plan's "fewer M8 crossings" was
+       wrong, because the M8 pitch is the row distance over 11 and every bank
+       keeps nine.
+     - medium
+     - The 3% per rail is split as 1.0% in the bank and 2.0% in the top, as
+       in the 1 GHz grade. The bank's own drop is expected near 0.7%.
+     - the drop of both levels checked on the placed layouts before routing
+   * - C2
+     - Macros and halos do not shrink, so the cell density in the remaining
+       rows rises from 37.7% to about 56.5%, and a placement density of 0.60
+       leaves about 3.5 points for repair and the move of the compare halves.
+       The release already had 7 global-route edges one track over at 37.7%.
+     - medium
+     - The routing risk is judged on row density, the hold room at the macro
+       pins is sized from the hold cells that the release used there, and the
+       placement density is set from the row density with room for repair.
+     - the placement density set from the row density before the first
+       global route
+   * - C3
+     - At 1.176 ns ``chain_out`` at 470 ps lets a bank spend 671 ps inside,
+       while ``chain_in`` at 540 ps is 53 ps above the largest outside delay
+       measured (486.9 ps at ``u_bank_4``). A compact bank whose
+       ``chain_out`` path is 60 ps longer, still within its own budget,
+       breaks its neighbour's ``chain_in``, as happened in the grade.
+     - low
+     - ``chain_in`` is set from ``chain_out``'s allowance plus the hop (about
+       700 ps) before the bank is laid out, and the budgets are then derived
+       from the derivative's flat timing.
+     - the bank's port budgets derived from the derivative's flat timing in
+       all eight placements
+   * - C4
+     - The top's pin script gives regions only, and release 1.0's order came
+       from the placer following registers that move in a new die. The
+       grade's script fixes release 1.0's coordinates, which lie outside a
+       417.4 um die on the east. Either way sign-off's ``frozen`` check fails
+       on the pin order.
+     - low
+     - Release 1.0's pins are moved by one offset per edge (west and east
+       down with the spine, east onto the new edge, south west with the
+       channel) and fixed.
+     - sign-off's ``frozen`` check of ports and pin order at the top
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The grid keeps the release's M8 pitch of 11.22 um. The middle rows of
+       the two bank rows now stand 112.12 um apart, 9.99 pitches where the
+       release had 11.00, so the pairs counted from each row land at y 107.16
+       and 107.08 um, on the spine's middle (107.12 um), where the H-tree's
+       M6 branches run. The release kept its nearest pairs 5.6 um off the
+       middle, and a branch that detoured around M8 stacks there spread the
+       taps 19.8 ps in the early layouts of run top-route-1.
+     - medium
+     - The M8 pitch is the distance between the bank rows' middle rows over
+       11, which is 10.19 um here (the release's 11.22 um is 123.46 / 11).
+       Every bank keeps nine crossings, and the nearest pairs stand 5.10 um
+       from the spine's middle.
+     - the placed top's M8 pairs checked against the spine's middle, and the
+       tap spread of the routed top (at most 25 ps)
+   * - D2
+     - ``chain_in`` is set from ``chain_out``'s 671 ps plus a hop of about
+       30 ps, which is 701 ps, so the 700 ps chosen is 1 ps short and keeps
+       none of the 50 ps margin that budgets from flat timing keep. A bank
+       that uses its ``chain_out`` budget breaks its neighbour's input. The
+       grade allowed 110 ps above ``chain_out``'s inside (605 against
+       495 ps).
+     - low
+     - ``chain_in`` at 780 ps (671 + 110), which leaves 361 ps inside the
+       bank, three times the 123 ps that the release's bank used at
+       ``u_bank_4``. ``chain_out`` at 470 ps still covers that inside and a
+       hop of up to 109 ps.
+     - the bank's sign-off on ``chain_in``, and flat timing of the release
+       chain in all eight placements
+   * - D3
+     - After the first layouts every bank port budget is derived again from
+       flat timing with the release's margins, the largest outside delay plus
+       50 ps. In the release that gave ``chain_in`` 540 ps, 161 ps under the
+       701 ps that ``chain_out`` still allows. A bank laid out again against
+       the derived budgets, as the attempts after a failure at 70% are, can
+       break its neighbour's input, as the grade's derived 475 ps were
+       broken.
+     - low
+     - After the derivation ``chain_in`` is kept at no less than
+       ``chain_out``'s allowance plus the hop, as the grade kept 605 ps, and
+       the derivation fails where it is not.
+     - the derivation of the derivative's budgets from flat timing, and a bad
+       input with ``chain_in`` below that sum
+   * - D4
+     - The row density divides by 4,764 um² of rows, but the 140 um² of soft
+       blockage at the macro pins keeps global placement out, so the placer
+       sees 2,571.8 / 4,624 um² = 55.6%, not 54.0%. A setting five points
+       above 54.0% leaves 3.4 points (157 um²) for the 240 um² that repair
+       and the clock tree added in the release. That growth (56% to 58.2%)
+       is run release-1's. Run release-1.2, which the plan cites, grew from
+       56.42% to 57.76%.
+     - low
+     - Row density is taken over the rows less the soft blockages (55.6%),
+       and the placement density is set at least 5.2 points above it (0.61).
+       The growth is cited to run release-1.
+     - the placement density checked against the row density less the
+       blockages before the first global route
