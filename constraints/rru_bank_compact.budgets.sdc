@@ -1,8 +1,9 @@
 # Bank port budgets of the compact derivative, in ps as {-max -min}. They start from release 1.1's
 # (flat timing of release 1.0.1's assembly), with chain_in set before layout from what chain_out
 # allows a neighbour. chain_out at 470 ps lets a bank spend 1176 - 35 - 470 = 671 ps from its clock
-# to the pin, and the hop across the channel adds about 30 ps, so chain_in takes 700 ps. The 441 ps
-# that chain_in leaves inside the bank, plus the hop, then stay within chain_out's 470 ps.
+# to the pin, and the hop across the channel adds about 30 ps, so a neighbour may arrive 701 ps
+# after the clock. chain_in takes that and the 50 ps margin that derived budgets carry, rounded up
+# to 780 ps, which still leaves 361 ps inside the bank, three times what release 1.0's bank used.
 # make compact-port-budgets derives every group again from the derivative's flat timing.
 
 # func
@@ -19,7 +20,7 @@ dict set port_budgets func reset {470 0}
 # status: largest outside delay 330.2 at u_bank_2 (SS), smallest -21.5 at u_bank_0 (SS)
 dict set port_budgets func status {470 -50}
 # chain_in: largest outside delay 486.9 at u_bank_4 (SS), smallest 76.9 at u_bank_3 (FF)
-dict set port_budgets func chain_in {700 0}
+dict set port_budgets func chain_in {780 0}
 # chain_out: largest outside delay 328.7 at u_bank_0 (SS), smallest -9.1 at u_bank_7 (SS)
 dict set port_budgets func chain_out {470 -35}
 # ring_in: largest outside delay 774.5 at u_bank_7 (SS), smallest 86.0 at u_bank_1 (FF)
