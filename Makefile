@@ -82,7 +82,7 @@ test: function place-checks own-checks early
 # sign-off run at a time, since each takes most of the machine's memory at the top. After a change
 # that moves the main figures, SIGNOFF_RECORD=--record writes them to runs/signoff.csv. Release
 # 1.0's levels come first, then release 1.1's ECO on them, as make eco runs it alone, and the
-# 1 GHz grade last, as make grade runs it alone.
+# 1 GHz grade and the compact derivative last, as make grade and make compact run them alone.
 SIGNOFF_CHECKS = check-scan check-scan-top check-scan-final check-scan-top-final check-xprop check-xprop-netlist \
   check-slvt check-hold-cells check-bank-liberty \
   check-channels flat-timing tap-report top-check check-place-faults-top check-gatesim-top
@@ -94,6 +94,7 @@ signoff: bank-views top-gds views
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	$(MAKE) --no-print-directory eco || status=1; \
 	$(MAKE) --no-print-directory grade || status=1; \
+	$(MAKE) --no-print-directory compact || status=1; \
 	exit $$status
 
 # Sign-off of release 1.1's ECO
@@ -119,4 +120,16 @@ grade: bank-views top-gds grade-bank-views grade-top-views
 	$(SIGNOFF) run signoff/rru_bank_1ghz.toml --out build/signoff/rru_bank_1ghz $(SIGNOFF_RECORD) || status=1; \
 	$(SIGNOFF) run signoff/rru_top_1ghz.toml --out build/signoff/rru_top_1ghz $(SIGNOFF_RECORD) || status=1; \
 	for check in $(GRADE_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
+
+# Sign-off of the compact derivative
+# Release 1.0's layouts come first, since the derivative takes the top's pins from them and its
+# frozen check starts from them. Then both levels of the derivative from synthesis, their views,
+# sign-off of both configurations, and the project's own checks of the derivative.
+.PHONY: compact
+compact: bank-views top-gds compact-bank-views compact-top-views
+	status=0; \
+	$(SIGNOFF) run signoff/rru_bank_compact.toml --out build/signoff/rru_bank_compact $(SIGNOFF_RECORD) || status=1; \
+	$(SIGNOFF) run signoff/rru_top_compact.toml --out build/signoff/rru_top_compact $(SIGNOFF_RECORD) || status=1; \
+	for check in $(COMPACT_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
