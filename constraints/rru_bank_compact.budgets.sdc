@@ -2,8 +2,8 @@
 # (flat timing of release 1.0.1's assembly), with chain_in set before layout from what chain_out
 # allows a neighbour. chain_out at 470 ps lets a bank spend 1176 - 35 - 470 = 671 ps from its clock
 # to the pin, and the hop across the channel adds about 30 ps, so a neighbour may arrive 701 ps
-# after the clock. chain_in takes that and the 50 ps margin that derived budgets carry, rounded up
-# to 780 ps, which still leaves 361 ps inside the bank, three times what release 1.0's bank used.
+# after the clock. chain_in takes 780 ps, more than that and the 50 ps margin that derived budgets
+# carry, which still leaves 361 ps inside the bank, three times what release 1.0's bank used.
 # make compact-port-budgets derives every group again from the derivative's flat timing.
 
 # func

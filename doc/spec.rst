@@ -1390,7 +1390,24 @@ A bucket SRAM (``fakeram_256x128``) is 16.72 x 84.00 um, a descriptor regfile
 (``fakeregfile_64x64``) 8.36 x 28.00 um. The macros do not shrink, so the room
 around them does.
 
-.. list-table:: Room around the macros
+The release leaves four equal gaps between the SRAMs and the regfiles. The
+derivative sizes them by the pin edges that open into them. The gaps that the
+west SRAM's, the count regfile's and the east SRAM's pin edges face get one
+share each, and the channel between the descriptor regfiles, which takes both
+their pin edges (424 pins), gets two. A share is (93.96 - 2 x 16.72 - 3 x
+8.36) / 5 = 7.09 um, and the descriptor channel is 14.18 um wide. With four
+equal gaps that channel had 6.7 um of rows, and the first detailed route left 440
+violations along descriptor regfile 0's pin edge (run compact-1).
+
+Each regfile is then moved by up to one M3 track so that no M3 track crosses
+its pin column. The regfiles' M4 pins are 24 nm wide, and every fourth one
+lies level with one of the regfile's own M4 supply straps, 24 nm inside the
+edge. A via dropped onto a pin from an M3 track can break spacing to that
+strap, as it did on descriptor regfile 1's ``rdata_out[0]`` (run compact-1).
+With the column between two tracks, the router reaches the pins along M4 from
+the channel.
+
+.. list-table:: Room around the macros, as planned
    :header-rows: 1
    :widths: 52 24 24
 
@@ -1403,33 +1420,50 @@ around them does.
    * - between the SRAMs' halos (core width - 2 x 16.72 - 2 x 1.08)
      - 69.65 um
      - 58.36 um
-   * - each gap beside a regfile ((core width - 2 x 16.72 - 3 x 8.36) / 4)
-     - 11.68 um
-     - 8.86 um
+   * - gaps beside the regfiles (core width - 2 x 16.72 - 3 x 8.36, in four
+       equal gaps in the release and five shares in the derivative)
+     - 11.68 um each
+     - 7.09 um, and 14.18 um between the descriptor regfiles
    * - rows that the macros and halos leave
      - 7,018 um²
      - 4,764 um²
    * - cells, taps and port buffers at global placement
      - 2,601 um²
      - 2,571.8 um²
-   * - row density
+   * - row density, planned
      - 37.1%
      - 54.0%
 
-The macros and their halos take 4,064 um² of either core, counting each halo
+The plan's figures count the rows and cells from the floorplan's areas. The
+macros and their halos take 4,064 um² of either core, counting each halo
 only where it lies inside the core (2 x 17.80 x 85.08 um² for the SRAMs,
 2 x 10.52 x 34.68 and 10.52 x 29.08 um² for the regfiles). The release's
 cells, taps and port buffers are its 56% of 11,082 um² less the macros.
 
 Row density, not utilization, judges how hard the bank will be to route.
-Utilization goes from 56% to 70%, but the rows go from 37% to 54% full. The
-macros and halos keep their size, the bank routes on M1 to M5 only, and the
-same nets cross a gap 11 um narrower and a strip above the SRAMs less than
-half as high. The 266 nets of the east SRAM are an example (design review R9).
-Placement density is therefore set from the row density, with room above it
-for the cells that repair and the clock tree add. In release 1.1 these took
-the bank from 56% at global placement to 58.2% routed (run release-1.2), about
-240 um², which is five points of the derivative's rows.
+Utilization goes from 56% to 70%, and on the derivative's first global
+placement the rows were 55.5% full, against 37.6% in release 1.0's bank
+measured the same way (run compact-1). The macros and halos keep their size,
+the bank routes on M1 to M5 only, and the same nets cross a gap 11 um narrower
+and a strip above the SRAMs less than half as high. The 266 nets of the east
+SRAM are an example (design review R9). Repair brought the rows to 60.2% at
+global route in the first placement, and the routed bank fills 59.3% of its
+rows (run compact-1). The placement density is 0.62, just above the rows'
+density after repair, so global placement spreads the cells about as evenly as
+they will stand after repair. Over the rows less the soft hold-room blockages
+the row density is higher (design review D4), and 0.62 is above the 0.61 that
+the review asks for there.
+
+Global placement steers the compare halves. Left alone, the placer put the
+east half's read registers in the middle of the bank, 28 um from their SRAM
+(run compact-1). Each half's 128 read registers (``bucket_word``) and the
+gates that feed only its SRAM's write data (456 and 447 gates in the first
+compact floorplan) are therefore held by guide regions to a 10 um strip along
+their SRAM's pins. The regions are released after global placement
+(``flow/rru_top/release_regions.tcl``), so the detailed placer and repair can
+use those rows freely. The count logic is left free, because holding it in its
+channel or above the count regfile made the global-route overflow worse (1,134
+and 808 tracks against 21, run compact-1).
 
 Hold room at the macro pins
 ---------------------------
@@ -1533,7 +1567,13 @@ to 126.47 um) and span about 99.2 to 115.1 um in the derivative's (99.12 to
 Supply grid and drop
 --------------------
 
-The supply grid keeps the pitches of `Layers and power`_. The top's analysis
+The supply grid keeps the layers, widths and pitches of `Layers and power`_
+except the top's M8 pitch, which is derived from the die rather than kept. It
+is the distance between the middle rows of the two bank rows over 11, which is
+112.12 / 11 = 10.19 um in the derivative's die (123.46 / 11 = 11.22 um in the
+release). Every bank keeps nine M8 crossings, and the nearest pairs stand
+about 5.1 um from the spine's middle, where the H-tree's M6 branches run, as
+the release's stood 5.6 um from it (design review D1). The top's analysis
 feeds each bank's current in at the middle row of the bank's M5 supply pins,
 where the stacks from the top's M8 pairs land, one on each M5 strap of the
 net. The bank's straps start 1.2 um into the core and repeat every 2.688 um,
@@ -1550,9 +1590,10 @@ grade does, 1.0% for the bank (7.0 mV) and 2.0% for the top (14.0 mV), with
 the supply pins on the same layers. The bank's own drop was 0.45% (runs
 release-1 and eco-1). The same current in a core 1.26 times smaller (11,082
 against 8,828 um²) and 11% more on each strap give an estimate of 0.45% x 1.26
-x 1.11 = 0.63%, which we expect to stay under 0.7%. Both drops are checked on
-the placed layouts, before routing. Like the release's figures, they rest on
-the typical-only SRAM views and are estimates.
+x 1.11 = 0.63%, which we expect to stay under 0.7%. Sign-off's drop check
+extracts the routed nets and cannot run on a placed layout, so both levels'
+drops are read at the sign-off of the routed levels. Like the release's
+figures, they rest on the typical-only SRAM views and are estimates.
 
 Clock tree lengths
 ------------------
@@ -1572,23 +1613,27 @@ Bank port budgets of the derivative
 -----------------------------------
 
 The derivative starts from release 1.1's bank port budgets
-(``constraints/rru_bank_compact.budgets.sdc``) with one change, made before
-layout. At 1.176 ns, ``chain_out`` at 470 ps lets a bank spend 1,176 - 35 -
+(``constraints/rru_bank_compact.budgets.sdc``) with one change, to
+``chain_in``. At 1.176 ns, ``chain_out`` at 470 ps lets a bank spend 1,176 - 35 -
 470 = 671 ps between its clock and the pin. The release's ``chain_in`` of
 540 ps was set from flat timing, 53 ps above the largest outside delay
 measured (486.9 ps at ``u_bank_4``, run flat-2). A compact bank whose
 ``chain_out`` path came out 60 ps longer, still well within its own budget,
 would break its neighbour's ``chain_in`` (546.9 ps against 540 ps). The 1 GHz
-grade met the same case (see `Bank port budgets at 1.000 ns`_). So
-``chain_in`` is set from the 671 ps that ``chain_out`` allows plus the hop
-across the channel, about 30 ps, which gives 700 ps. That leaves 1,176 - 35 -
-700 = 441 ps inside the bank, where the release's bank used about 120 ps
+grade met the same case (see `Bank port budgets at 1.000 ns`_). A neighbour
+may arrive 671 ps after the clock plus the hop across the channel, about
+30 ps, which makes 701 ps. ``chain_in`` is set to 780 ps, which keeps the 50 ps
+margin of derived budgets above that and leaves 1,176 - 35 - 780 = 361 ps
+inside the bank (design review D2). The release's bank used about 120 ps there
 (1,176 - 35 - 486.9 - 531.0, from the slack at ``u_bank_4`` in "Kilwinning-RRU
 integration notes, Bank port budgets"). Every other budget, the ``-min``
-values and the ``shift`` budgets stay as released for the first layouts. All
-bank port budgets are then derived again from the derivative's flat timing in
-all eight placements, with the release's margins, and the bank is signed off
-against them.
+values and the ``shift`` budgets stay as released, and the bank is signed off
+against these committed budgets. Once the top is laid out, every bank port
+budget is derived again from the derivative's flat timing in all eight
+placements, with the release's margins, to show that the committed budgets
+cover every placement. Whatever
+the derivation gives, the committed ``chain_in`` is kept at no less than
+``chain_out``'s allowance plus the hop, 701 ps (design review D3).
 
 If 70% cannot be signed off
 ---------------------------

@@ -100,8 +100,8 @@ bucket in the middle of the bank. The gates that feed only one SRAM's write
 data (456 and 447 of them) were then held with their half. A partial
 placement blockage at half density over that band changed nothing in global
 placement (the same figures to the track), so it was dropped. The placement
-density stays at 0.62, the rows' density after repair (60.2% at global route
-in the first placement) rounded up. At 0.60 the overflow was 25 against 21.
+density stays at 0.62, just above the rows' density after repair (60.2% at
+global route in the first placement). At 0.60 the overflow was 25 against 21.
 
 Detailed route
 --------------

@@ -1,5 +1,5 @@
-# Compact bank macros: the release's arrangement, hold room sized from the release's hold cells,
-# and guide regions for the compare halves and the count logic
+# Compact bank macros: the release's arrangement with channels sized by their pin edges, hold room
+# sized from the release's hold cells, and guide regions for the compare halves
 
 source [file join [file dirname [info script]] macro_place.tcl]
 
