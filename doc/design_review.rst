@@ -671,9 +671,9 @@ derivative") was reviewed twice, with nothing run. The first review had the
 requirements, the plan and release 1.1's figures (C1 to C4), and the plan was
 fixed for each of its cases. The second review had the same
 inputs with the section as fixed, recomputed the derivative's sizes, budgets
-and drops, and worked cases through them (D1 to D4). The fixes of D1 to D4 are
-not yet in the specification. Figures on the drop rest on the typical-only
-SRAM views and are estimates.
+and drops, and worked cases through them (D1 to D4), and the specification
+was fixed again. Figures on the drop rest on the typical-only SRAM views and
+are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -695,7 +695,9 @@ SRAM views and are estimates.
      - medium
      - The 3% per rail is split as 1.0% in the bank and 2.0% in the top, as
        in the 1 GHz grade. The bank's own drop is expected near 0.7%.
-     - the drop of both levels checked on the placed layouts before routing
+     - sign-off's drop check of both levels (run release-1.3). It extracts
+       the routed nets and stopped on the placed bank ("extraction found no
+       routed net"), so the drops were read on the routed levels
    * - C2
      - Macros and halos do not shrink, so the cell density in the remaining
        rows rises from 37.7% to about 56.5%, and a placement density of 0.60
@@ -705,8 +707,9 @@ SRAM views and are estimates.
      - The routing risk is judged on row density, the hold room at the macro
        pins is sized from the hold cells that the release used there, and the
        placement density is set from the row density with room for repair.
-     - the placement density set from the row density before the first
-       global route
+     - run compact-1: row density measured at the first global placement
+       (55.5%), hold room from the release's hold cells, density 0.62 before
+       the closure's global routes
    * - C3
      - At 1.176 ns ``chain_out`` at 470 ps lets a bank spend 671 ps inside,
        while ``chain_in`` at 540 ps is 53 ps above the largest outside delay
@@ -717,8 +720,8 @@ SRAM views and are estimates.
      - ``chain_in`` is set from ``chain_out``'s allowance plus the hop (about
        700 ps) before the bank is laid out, and the budgets are then derived
        from the derivative's flat timing.
-     - the bank's port budgets derived from the derivative's flat timing in
-       all eight placements
+     - ``chain_in`` at 780 ps (D2), and ``make compact-port-budgets``, in which
+       every placement stays within the committed budgets (run compact-2)
    * - C4
      - The top's pin script gives regions only, and release 1.0's order came
        from the placer following registers that move in a new die. The
@@ -729,7 +732,8 @@ SRAM views and are estimates.
      - Release 1.0's pins are moved by one offset per edge (west and east
        down with the spine, east onto the new edge, south west with the
        channel) and fixed.
-     - sign-off's ``frozen`` check of ports and pin order at the top
+     - sign-off's ``frozen`` check of ports and pin order at both levels
+       (runs compact-2 and release-1.3)
 
 .. list-table::
    :header-rows: 1
@@ -753,8 +757,9 @@ SRAM views and are estimates.
        11, which is 10.19 um here (the release's 11.22 um is 123.46 / 11).
        Every bank keeps nine crossings, and the nearest pairs stand 5.10 um
        from the spine's middle.
-     - the placed top's M8 pairs checked against the spine's middle, and the
-       tap spread of the routed top (at most 25 ps)
+     - the top's grid script already derives the M8 pitch this way
+       (``flow/rru_top/pdn.tcl``), so only the specification changed; tap
+       spread 4.1 ps at SS (run compact-2)
    * - D2
      - ``chain_in`` is set from ``chain_out``'s 671 ps plus a hop of about
        30 ps, which is 701 ps, so the 700 ps chosen is 1 ps short and keeps
@@ -767,8 +772,8 @@ SRAM views and are estimates.
        bank, three times the 123 ps that the release's bank used at
        ``u_bank_4``. ``chain_out`` at 470 ps still covers that inside and a
        hop of up to 109 ps.
-     - the bank's sign-off on ``chain_in``, and flat timing of the release
-       chain in all eight placements
+     - constraints/rru_bank_compact.budgets.sdc; flat timing and the budget
+       check of the release chain in all eight placements (run compact-2)
    * - D3
      - After the first layouts every bank port budget is derived again from
        flat timing with the release's margins, the largest outside delay plus
@@ -779,10 +784,10 @@ SRAM views and are estimates.
        broken.
      - low
      - After the derivation ``chain_in`` is kept at no less than
-       ``chain_out``'s allowance plus the hop, as the grade kept 605 ps, and
-       the derivation fails where it is not.
-     - the derivation of the derivative's budgets from flat timing, and a bad
-       input with ``chain_in`` below that sum
+       ``chain_out``'s allowance plus the hop, as the grade kept 605 ps.
+     - the committed ``chain_in`` stays at 780 ps where the derivation gave
+       580 to 660 ps (run compact-2). The derivation itself was not made to
+       fail below the sum, and no bad input was written for it
    * - D4
      - The row density divides by 4,764 um² of rows, but the 140 um² of soft
        blockage at the macro pins keeps global placement out, so the placer
@@ -795,5 +800,4 @@ SRAM views and are estimates.
      - Row density is taken over the rows less the soft blockages (55.6%),
        and the placement density is set at least 5.2 points above it (0.61).
        The growth is cited to run release-1.
-     - the placement density checked against the row density less the
-       blockages before the first global route
+     - density 0.62 set before the closure's global routes (run compact-1)
