@@ -45,6 +45,29 @@ rru_bank_1ghz,setup_slack_ns,0.017971
 rru_bank_1ghz,synth_cells,13135
 rru_bank_1ghz,timed_endpoints,18494
 rru_bank_1ghz,wire_length_um,121759
+rru_bank_compact,bench_cycles,4050
+rru_bank_compact,bench_hot_lookups_per_cycle,0.7875
+rru_bank_compact,bench_hot_update_stall_cycles,15
+rru_bank_compact,bench_hot_updates_per_cycle,0.935
+rru_bank_compact,bench_lookup_latency_cycles,12
+rru_bank_compact,bench_lookups_per_cycle,1
+rru_bank_compact,bench_peak_count,249
+rru_bank_compact,bench_updates_per_cycle,1
+rru_bank_compact,bench_window_end_ns,4739
+rru_bank_compact,bench_window_start_ns,1211
+rru_bank_compact,cell_area_um2,2769.86
+rru_bank_compact,core_area_um2,8828.48
+rru_bank_compact,die_area_um2,9239.05
+rru_bank_compact,excepted_endpoints,104
+rru_bank_compact,exceptions,7
+rru_bank_compact,hold_slack_ns,0.010118
+rru_bank_compact,max_delays_ns,1.176
+rru_bank_compact,period_ns,1.176
+rru_bank_compact,power_mw,37.8912
+rru_bank_compact,setup_slack_ns,0.018764
+rru_bank_compact,synth_cells,13387
+rru_bank_compact,timed_endpoints,18494
+rru_bank_compact,wire_length_um,120029
 rru_bank_eco1,bench_cycles,4050
 rru_bank_eco1,bench_hot_lookups_per_cycle,0.7875
 rru_bank_eco1,bench_hot_update_stall_cycles,15
@@ -114,6 +137,29 @@ rru_top_1ghz,setup_slack_ns,0.013451
 rru_top_1ghz,synth_cells,3772
 rru_top_1ghz,timed_endpoints,8394
 rru_top_1ghz,wire_length_um,181857
+rru_top_compact,bench_cycles,4050
+rru_top_compact,bench_hot_lookups_per_cycle,0.7875
+rru_top_compact,bench_hot_update_stall_cycles,15
+rru_top_compact,bench_hot_updates_per_cycle,0.935
+rru_top_compact,bench_lookup_latency_cycles,12
+rru_top_compact,bench_lookups_per_cycle,1
+rru_top_compact,bench_peak_count,249
+rru_top_compact,bench_updates_per_cycle,1
+rru_top_compact,bench_window_end_ns,4739
+rru_top_compact,bench_window_start_ns,1211
+rru_top_compact,cell_area_um2,1009.32
+rru_top_compact,core_area_um2,89064.8
+rru_top_compact,die_area_um2,89289.7
+rru_top_compact,excepted_endpoints,148
+rru_top_compact,exceptions,16
+rru_top_compact,hold_slack_ns,0.015178
+rru_top_compact,max_delays_ns,11.176
+rru_top_compact,period_ns,1.176
+rru_top_compact,power_mw,308.055
+rru_top_compact,setup_slack_ns,0.142261
+rru_top_compact,synth_cells,3782
+rru_top_compact,timed_endpoints,8394
+rru_top_compact,wire_length_um,167670
 rru_top_eco1,bench_cycles,4050
 rru_top_eco1,bench_hot_lookups_per_cycle,0.7875
 rru_top_eco1,bench_hot_update_stall_cycles,15
