@@ -938,6 +938,48 @@ with the same files as the release's; the top's GDS there has the grade's
 banks merged. Use them as a set: the grade's top Liberty views were timed with the grade's banks, and the
 release's views must not be mixed with them.
 
+The compact derivative
+----------------------
+
+Release 1.3 is release 1.1 laid out again in a smaller slot: the same
+function, clocks, port budgets at the block's pins and supply layers, with
+the bank at 70% utilization ("Kilwinning-RRU specification, The compact
+derivative"). The chip connects to the same pins in the same order, but the
+block is smaller and the pins stand elsewhere. What differs for integration:
+
+* Outline: the die is 416.502 x 214.380 um (89,290 um², against 461.646 x
+  237.060 um), aspect ratio 1.94. Each bank is 96.120 x 96.120 um (9,239 um²)
+  instead of 107.406 x 107.460 um, and the channels and the spine keep their
+  widths (8 and 16 um).
+* Pins: every signal pin keeps its layer, shape, edge and its order along
+  the edge (sign-off's ``frozen``, ports and pin order against release 1.0's
+  routed DEF). West and east pins are 11.348 um lower, with the spine. East
+  pins stand on the new east edge, 45.144 um west of the release's. South
+  pins, clocks, resets, ring and scan, are 22.576 um further west, in front of
+  the channel between banks 1 and 2, and ``clk`` stays at the middle of that
+  channel on M7. A pin that the offset would have left within 24 nm of the
+  spine's ends was moved inward by whole tracks. The supply pins are the M9
+  straps of the smaller die at the same pitch.
+* Drop: the 3% per rail is shared as 1.0% for the bank and 2.0% for the top,
+  as in the 1 GHz grade, because each bank's current now reaches it through
+  35 M5 straps per net instead of 39. The derivative reads 0.31% in the bank
+  and 1.43% in the top (run release-1.3), at 37.9 mW a bank and 308.1 mW for
+  the block, both estimates on the SRAMs' typical-only views.
+* Clock tree: insertion 432.4 ps at SS, tap spread 3.8 ps and skew 40.7 ps
+  (``make compact-tap-report``). Flat timing of both levels with sign-off's
+  extraction meets setup by 87.1 ps and hold by 10.0 ps in every mode and
+  corner.
+* Bank port budgets: ``constraints/rru_bank_compact.budgets.sdc``. They differ
+  from the release's in ``chain_in`` (780 ps, set from what ``chain_out``
+  allows a neighbour), update (580 ps), ``chain_out`` (-65 ps), and the
+  ``-min`` of result, status and credit, and every placement of the
+  derivative's assembly stays within them (``make compact-port-budgets``).
+
+The derivative's views are in ``build/views/rru_bank_compact/`` and
+``build/views/rru_top_compact/`` (``make compact-bank-views
+compact-top-views``), with the same files as the release's. Use them as a
+set, and never with another release's views.
+
 What was not checked
 --------------------
 

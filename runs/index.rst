@@ -211,5 +211,40 @@ the SRAMs and regfiles are estimates, because their views are typical only.
      - bank 8 gcell edges (2 horizontal), top 0
      - 0 at both levels
      - bank 15,603 placed cells, top 7,134
+   * - `compact-1 <compact-1.rst>`_
+     - the compact bank at 70%, from the release's settings to a clean route
+       (commits 899c0bf to 1f5352b), judged at global route
+     - routed; the first detailed route left 440 violations at descriptor
+       0's pins and the second 2, the third was clean
+     - last, flow: bank +20.5
+     - 0
+     - last, flow: bank +7.9
+     - 72 tracks at first, 9 in the last
+     - 440, 2, then 0
+     - bank 9,239.1 um² die, 16,166 placed cells
+   * - `compact-2 <compact-2.rst>`_
+     - the compact assembly, four tops (commits 34fd201 to 4ab6271), flat
+       timing and the bank's port budgets
+     - routed at both levels; the budget check failed on the second and
+       third assembly and passed on the fourth
+     - fourth, flow: flat +81.3
+     - 0
+     - fourth, flow: flat +10.2
+     - top 2 tracks in the first
+     - 0 at both levels
+     - die 89,290 um²
+   * - `release-1.3 <release-1.3.rst>`_
+     - release 1.3, the compact derivative: ``make compact`` from a clean
+       checkout (commit 4ab6271) with ``--record``, then the release runs at
+       200c34f
+     - SIGNOFF PASS on ``rru_bank_compact`` (29 checks) and
+       ``rru_top_compact`` (30 checks) and every own check; release runs
+       below
+     - bank +18.8, top +142.3, flat +87.1
+     - 0
+     - bank +10.1, top +15.2, flat +10.0
+     - bank 7 tracks, top 0
+     - 0 at both levels
+     - bank 9,239.1 um², die 89,290 um²
 
 The TNS of the sign-off rows is 0 because no endpoint has negative slack.

@@ -20,12 +20,15 @@ banks (`rru_bank`, instances `u_bank_0` to `u_bank_7`) around a shared top
 | 1.0.1 | `31b0434` | none | release 1.0's layouts with a checked hand-off (supply pins on the supply layer only, scan shift on the final netlists, the bank's Liberty views checked against its layout, the budget file among sign-off's inputs, mutant 99 caught) | [release-1.0.1](runs/release-1.0.1.rst) |
 | 1.1 | `602cb06` | `602cb06` | release 1.0 with a functional ECO of the bank (occupancy slot requests from four queued operations in a cycle in which none leaves), so that a hot bank keeps 0.9 updates per cycle on every stream | [eco-1](runs/eco-1.rst) |
 | 1.2 | `ca1c67c` | `c291e40` | the 1 GHz grade of release 1.1, with the same RTL, bench, die and pins laid out again at 1.000 ns (1,000 M lookups/s) | [release-1.2](runs/release-1.2.rst) |
+| 1.3 | `200c34f` | `200c34f` | the compact derivative of release 1.1: the same RTL, bench, clocks and pin order in a die 18.4% smaller, the bank at 70% utilization | [release-1.3](runs/release-1.3.rst) |
 
 Each release was built from a clean checkout, and `signoff run --release`
 passed on its levels at the commit above. A whole `make signoff` from a
 clean checkout of `5a3f80d` then passed all six configurations of releases
 1.0, 1.1 and 1.2 with `record` at 25 of 25 on each, and every own check (run
-release-1.2). `signoff/pending` is empty.
+release-1.2). Release 1.3's `make compact` from a clean checkout passed both
+of its configurations and every own check of the derivative (run
+release-1.3). `signoff/pending` is empty.
 
 ## Targets and results
 
@@ -83,6 +86,28 @@ release-1.2, whose record also sets them beside release 1.1's.
 | channels between banks | at most 10 um | 7.99 to 8.03 um |
 | power at the workload's activity, TT | none | bank 44.5 mW, block 362.0 mW (850 MHz: 37.8 and 307.7) |
 
+The compact derivative (release 1.3) keeps release 1.1's targets and has
+outline goals of its own ("Kilwinning-RRU specification, The compact
+derivative"). Every figure below was measured in run release-1.3, whose
+record sets them beside release 1.1's.
+
+| Target | Limit | Measured |
+|---|---|---|
+| bank outline | at most 9,350 um², 70% utilization within 1.0 at global placement | 9,239.1 um² (96.12 x 96.12 um), 70.62% (72.76% routed) |
+| die outline | at most 90,300 um², aspect about 2:1 | 89,290 um² (416.50 x 214.38 um), 1.94 |
+| pin sides and order | release 1.0's at both levels | equal at both levels (`frozen`) |
+| setup and hold slack, bank, SS and FF | at least 0 | +18.8 ps, +10.1 ps |
+| setup and hold slack, top, SS and FF | at least 0 | +142.3 ps, +15.2 ps |
+| flat timing, every mode and corner | at least 0 | setup +87.1 ps (SS), hold +10.0 ps (FF) |
+| bank port budgets, all eight placements | every outside delay within budget | within, `make compact-port-budgets` |
+| tap spread, insertion, skew | 25, 595, 100 ps | 3.8, 432.4, 40.7 ps at SS |
+| static drop, bank and top | at most 1.0% and 2.0% | 0.31% and 1.43% |
+| hold cells, bank and top | under 10% of cell area | 3.41% and 6.82% |
+| SLVT share, bank and top | at most 32% | 0 and 1 cells |
+| channels between banks | at most 10 um | 7.99 to 8.04 um |
+| hot bank, lowest of 16 streams | at least 0.9 updates, 0.75 lookups | 0.935, 0.7875 |
+| power at the workload's activity, TT | none | bank 37.9 mW, block 308.1 mW |
+
 ## Building and testing
 
 The test command, which CI runs through `.ci/run`, is
@@ -95,8 +120,10 @@ mutants at the top), and on the ECO's patched tree (bench and mutants of
 takes the bank through placement with its checks and equivalence, builds the
 bank's hand-off views, runs the early constraint checks of both levels and
 the project's own checks (scan shift, four-state reset check, SLVT share, the
-grade's limits files, the directed cases for the bank's surviving mutants,
-and each check on its bad input). On a clean clone of commit 5a3f80d with an
+limits files of the grade and of the compact derivative, the directed cases
+for the bank's surviving mutants, and each check on its bad input). The
+configurations of the grade and of the derivative are read against their
+sources. On a clean clone of commit 5a3f80d with an
 empty HOME, `.ci/run` passed in 16 minutes.
 
 | Target | What it does |
@@ -111,9 +138,10 @@ empty HOME, `.ci/run` passed in 16 minutes.
 | `make eco-bank`, `make eco-bank-views`, `make eco-bank-scan` | the ECO of the released bank: `eco/*.patch` applied to a copy of `rtl/`, `tb/` and `designs/` in `build/eco/tree/`, synthesized with the release's settings, the changed cones copied into the routed release as the flow variant `eco1`, its views in `build/views/rru_bank_eco1/`, and scan shift on its netlist; `signoff/rru_bank_eco1.toml` judges it |
 | `make eco` | release 1.1: release 1.0's layouts, the ECO bank and the top with it (release 1.0's top layout with the ECO bank), `signoff` on `rru_bank_eco1` and `rru_top_eco1`, and the ECO's own checks (scan shift, views, Liberty against layout, hold cells and SLVT, flat timing, tap report, port budgets, and the patched bench on bad RTL) |
 | `make grade` | release 1.2, the 1 GHz grade: release 1.0's layouts first (the grade takes their pins), both levels of the grade from synthesis of the patched tree at 1.000 ns to GDS (flow variant `1ghz`, set in `flow/<level>/grade.mk` and `constraints/*_1ghz*.sdc`), their views, `signoff` on `rru_bank_1ghz` and `rru_top_1ghz`, and the grade's own checks (`GRADE_CHECKS`: placed design in the release's outline, scan shift, four-state reset, channels, hold cells, SLVT, views, the bank's Liberty against its layout, flat timing at 1.000 ns, tap report, port budgets from flat timing, and their bad inputs) |
+| `make compact` | release 1.3, the compact derivative: release 1.0's layouts first (the derivative takes the top's pins and its `frozen` start from them), both levels of the derivative from synthesis of the patched tree at 1.176 ns to GDS (flow variant `compact`, set in `flow/<level>/compact.mk` and `constraints/rru_bank_compact*.sdc`), their views, `signoff` on `rru_bank_compact` and `rru_top_compact`, and the derivative's own checks (`COMPACT_CHECKS`: placed design at 70% and in its outline, scan shift, four-state reset, channels, hold cells, SLVT, views, the bank's Liberty against its layout, flat timing, tap report, port budgets, and their bad inputs) |
 | `make grade-slvt-leakage`, `make grade-top-route-picture` | the leakage that SLVT costs in each grade level at SS and TT, and pictures of the grade's routed top |
 | `make model` | the two Murphi protocol models (needs the `rumur` package, not run in CI) |
-| `make signoff` | release 1.0's levels rebuilt from the frozen RTL and scripts to GDS and views, `signoff` on each level and the project's own checks, then `make eco` and `make grade`; `SIGNOFF_RECORD=--record` writes the main figures to `runs/signoff.csv` |
+| `make signoff` | release 1.0's levels rebuilt from the frozen RTL and scripts to GDS and views, `signoff` on each level and the project's own checks, then `make eco`, `make grade` and `make compact`; `SIGNOFF_RECORD=--record` writes the main figures to `runs/signoff.csv` |
 
 Nothing in `rtl/` or `tb/` changes for the ECO, whose patches are applied to
 a copy. `build/` can be a link to a cache folder, and every result is rebuilt
@@ -140,7 +168,9 @@ and checks are in its `logs/` folder.
 These folders hold release 1.0's views. Release 1.1's are in
 `build/views/rru_bank_eco1/` and `build/views/rru_top_eco1/` (`make
 eco-top-views`), and release 1.2's in `build/views/rru_bank_1ghz/` and
-`build/views/rru_top_1ghz/` (`make grade-bank-views grade-top-views`).
+`build/views/rru_top_1ghz/` (`make grade-bank-views grade-top-views`), and
+release 1.3's in `build/views/rru_bank_compact/` and
+`build/views/rru_top_compact/` (`make compact-bank-views compact-top-views`).
 Release 1.1's top differs from release 1.0's only in its GDS, merged with the
 ECO bank, and in its Liberty views, by at most 0.2 ps (`make
 eco-compare-top-views`).
@@ -194,6 +224,15 @@ KLayout.
   bank's own run was not beside the top's output folder, and ir then passed
   at 0.41% (run top-ir-1). `make signoff` writes both runs under
   `build/signoff/`, and the ECO's top names the ECO bank's run as its report.
+- The compact bank's tightest paths are the scan input into its first chain
+  flop (+18.8 ps) and the count update. Its bank port budgets keep the
+  stricter of the committed and derived values, so they hold for the
+  assemblies laid out, but the top is timed against the bank's Liberty views
+  rather than the budgets, and a group's outside delay moved by up to 60 ps
+  between assemblies (run compact-2).
+- Sign-off's drop check extracts routed nets, so the derivative's drops,
+  planned to be checked before routing, were read on the routed levels only
+  (run compact-1).
 - Figures on paths through the SRAMs and regfiles, and the power and drop,
   rest on their typical-only views and are estimates.
 
