@@ -238,8 +238,8 @@ the SRAMs and regfiles are estimates, because their views are typical only.
        checkout (commit 4ab6271) with ``--record``, then the release runs at
        200c34f
      - SIGNOFF PASS on ``rru_bank_compact`` (29 checks) and
-       ``rru_top_compact`` (30 checks) and every own check; release runs
-       below
+       ``rru_top_compact`` (30 checks) and every own check; the release runs
+       at 200c34f passed (bank 30, top 31 checks, ``record`` 25 of 25)
      - bank +18.8, top +142.3, flat +87.1
      - 0
      - bank +10.1, top +15.2, flat +10.0

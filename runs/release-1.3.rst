@@ -27,10 +27,39 @@ Its main figures were committed as 200c34f, the record commit of release 1.3.
 The layouts came out cell for cell as those of the fourth assembly of run
 compact-2 (1,534 hold cells in the bank and 1,059 in the top in both).
 
+Release 1.0's bank and top, rebuilt inside the same ``make compact``, came
+out byte for byte as in the whole ``make signoff`` of 5a3f80d (run
+release-1.2): DEF, netlist, LEF and Liberty, the GDS differing only in its
+time stamps. The grade's and the ECO's layouts were not rebuilt in this
+release, and a whole ``make signoff`` was not run. Their scripts, constraints
+and settings did not change; the placed-design and floorplan checks that
+they share gained the derivative's option and gave the same output on
+releases 1.0 and 1.2's databases.
+
 Release runs
 ------------
 
-Release runs: see below.
+``signoff run --release`` then ran on both configurations at the record
+commit 200c34f, in the same build, side by side (bank with 4 jobs, top with
+8, while CI ran beside them)::
+
+    PASS  frozen       2 of 2 items passed, 91 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS rru_bank_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS  frozen       2 of 2 items passed, 88 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS rru_top_compact: 31 passed; not applicable: antenna, rebuilt, faults
+
+The bank's run took 12 minutes and the top's 18. The mutant draws left the
+same survivors as release 1.2's: 7, 22 and 106 in the bank's configuration
+(28 of 30 and 19 of 20 caught, one mutant proved equivalent), which ``make
+check-mutant-cases`` catches, and 13, 29, 93, 99, 102 and 109 in the top's
+(28 of 30 and 16 of 20), which the design review lists with their reasons.
+``.ci/run`` passed on a clean clone of c94a83e with an empty HOME in 13
+minutes.
 
 Release 1.1 against the derivative
 ----------------------------------
