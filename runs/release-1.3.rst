@@ -136,11 +136,26 @@ the derivative is from the build above, sign-off's unless marked "flow".
      - 93.3% and 95%, 93.3% and 80%
 
 The bank's setup margin fell by 17.5 ps and its hold margin by 3.8 ps. Its
-worst paths are now the scan input into the first chain flop and the count
-update. The top's drop rose by 0.13 points on VDD and 0.12 on VSS, to 1.43%
+worst path in sign-off is the scan input into the first chain flop. The top's drop rose by 0.13 points on VDD and 0.12 on VSS, to 1.43%
 on VSS against the plan's estimate of about 1.46% for 35 stacks a bank
 instead of 39 (design review C1), and stays under its 2.0% share. All drop figures rest on the SRAMs' typical-only
 views and are estimates.
+
+The released bank's worst setup path in each class that the plan named,
+read at SS on the flow's extraction with the layout constraints (scan ports
+at 40% of the period, so sign-off's ``func`` reading of ``scan_in[0]``, +18.8
+ps, is tighter)::
+
+    scan input port                     185.2 ps  scan_en -> u_ring_node.address[2]$_DFFE_PP_/SE
+    scan output port                    461.1 ps  u_stash.g_entry[21].entry_word[27]$_DFF_P_/QN -> scan_out[0]
+    lookup into descriptor read         190.1 ps  bucket_word[234]$_DFF_P_/QN -> u_desc.g_regfile[1].u_regfile.u_macro/raddr_in[5]
+    compare into stage 5                 90.5 ps  u_queue.valid[0]$_DFF_P_/QN -> compare_entry[9]$_DFF_P_/D
+    bucket write data                    83.5 ps  bucket_word[66]$_DFF_P_/QN -> g_half[0].u_ram.u_macro/wd_in[1]
+    count update                         81.3 ps  u_count.u_regfile.u_macro/rdata_out[25] -> u_count.high_counts[9]$_DFF_P_/D
+    release chain in                    125.5 ps  chain_in_buf[4] -> token_buffer[4]$_DFF_P_/D
+    release chain out                   217.2 ps  u_release.buffer[6]$_DFFE_PP_/QN -> chain_out_buf[6]
+    response merge (result ports)       328.5 ps  rslt_slc[23]$_SDFF_PP0_/QN -> rslt_slc[23]
+    stash clock gates                    81.7 ps  bucket_word[66]$_DFF_P_/QN -> u_stash.g_entry[19].u_gate.u_cell/ENA
 
 .. image:: release-1.3.png
    :width: 520px
@@ -151,9 +166,9 @@ views and are estimates.
 Left open
 ---------
 
-- The bank's tightest paths are the scan input into its first chain flop
-  (+18.8 ps) and the count update into ``u_count.high_counts`` (+20.5 ps by
-  the flow).
+- The bank's tightest path in sign-off is the scan input into its first
+  chain flop (+18.8 ps). The count update, the bucket write data and the
+  stash clock gates follow at about +81 to +84 ps by the flow.
 - Sign-off's drop check could not run on the placed levels, so both drops
   were read only once routed.
 - The port budgets keep the stricter of the values committed and derived, so

@@ -224,8 +224,8 @@ KLayout.
   bank's own run was not beside the top's output folder, and ir then passed
   at 0.41% (run top-ir-1). `make signoff` writes both runs under
   `build/signoff/`, and the ECO's top names the ECO bank's run as its report.
-- The compact bank's tightest paths are the scan input into its first chain
-  flop (+18.8 ps) and the count update. Its bank port budgets keep the
+- The compact bank's tightest path is the scan input into its first chain
+  flop (+18.8 ps in sign-off). Its bank port budgets keep the
   stricter of the committed and derived values, so they hold for the
   assemblies laid out, but the top is timed against the bank's Liberty views
   rather than the budgets, and a group's outside delay moved by up to 60 ps
