@@ -163,6 +163,12 @@ the cell area) and no SLVT cell. Global route left 9 tracks of overflow on
 M2, M4 and M5, each in an area under 103% of what the router can fill, and
 the detailed route was clean.
 
+In the released bank (run release-1.3) the compare halves' read registers
+stand beside their SRAMs, with medians 3.6 um from the west SRAM's pin edge
+(x 21.4 um) and 4.9 um from the east one's (x 73.4 um against 78.32 um),
+against 28 um for the east half in the first placement. The count logic,
+left free, has its median at x 34.8 um, in the channel its pins face.
+
 .. image:: compact-1-place-congestion.png
    :width: 320px
 
