@@ -702,7 +702,7 @@ hold a single model, which the flow uses for every corner, so the three files
 carry the same resistance and capacitance and differ at most in how a few nets
 are split into nodes. The SDC views are read in each mode from the committed
 constraints, with the clocks propagated, and written out whole. They need
-neither the sign-off helper that the source constraints call nor a clock tree
+neither the sign-off script that the source constraints call nor a clock tree
 of their own.
 
 The checks run in OpenSTA, one step a session, and any miss fails the target:
