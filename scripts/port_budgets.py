@@ -8,6 +8,8 @@
 Options, before the command:
     --period PS          core clock period in func (1176)
     --layout-sets NAMES  port sets that layout keeps at 40% of that period (scan_in,scan_out)
+    --floor SET=PS       lowest -max in func that cover accepts for a set, as for chain_in, which
+                         must hold for a neighbour that uses its whole chain_out budget (repeatable)
 """
 
 import math
@@ -45,7 +47,7 @@ class Misses:
 
 CORE_PERIOD_PS = 1176
 LAYOUT_SCAN_SETS = ("scan_in", "scan_out")
-options = {"period": CORE_PERIOD_PS, "layout_sets": LAYOUT_SCAN_SETS}
+options = {"period": CORE_PERIOD_PS, "layout_sets": LAYOUT_SCAN_SETS, "floors": {}}
 
 
 def port_pattern(pattern):
@@ -475,6 +477,11 @@ def cover(flat, sdc, budgets_path, derived_path=None):
     derived = read_budgets(derived_path, miss) if derived_path else {}
     sessions = read_sessions(flat, miss)
     check_period(sessions, miss)
+    for name, floor in options["floors"].items():
+        if ("func", name) not in budgets:
+            miss("func {}: no budget in {} to hold to its floor".format(name, budgets_path))
+        elif budgets[("func", name)][0] < floor:
+            miss("func {}: -max {} ps is below its floor of {} ps".format(name, budgets[("func", name)][0], floor))
     if miss.lines:
         print("Budget cover: {} misses before the sets were judged".format(len(miss.lines)))
         return 1
@@ -538,10 +545,15 @@ def cover(flat, sdc, budgets_path, derived_path=None):
 
 def main(arguments):
     while arguments and arguments[0].startswith("--"):
-        if len(arguments) < 2 or arguments[0] not in ("--period", "--layout-sets"):
+        if len(arguments) < 2 or arguments[0] not in ("--period", "--layout-sets", "--floor"):
             break
         if arguments[0] == "--period":
             options["period"] = int(arguments[1])
+        elif arguments[0] == "--floor":
+            name, _, value = arguments[1].partition("=")
+            if not name or not value.isdigit():
+                break
+            options["floors"][name] = int(value)
         else:
             options["layout_sets"] = tuple(arguments[1].split(","))
         arguments = arguments[2:]
