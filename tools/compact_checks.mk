@@ -242,8 +242,12 @@ COMPACT_PERIOD = 1176
 COMPACT_LAYOUT_SETS ?= scan_in,scan_out
 COMPACT_BANK_SDC = $(PROJECT_DIR)/constraints/rru_bank_$(COMPACT_VARIANT).sdc
 COMPACT_BANK_BUDGETS = $(PROJECT_DIR)/constraints/rru_bank_$(COMPACT_VARIANT).budgets.sdc
+# chain_in must hold for a neighbour that uses its whole chain_out budget: 1176 - 35 - 470 = 671 ps
+# inside that bank and about 30 ps across the channel (Kilwinning-RRU specification, The compact
+# derivative), so cover fails on a committed chain_in below 701 ps.
+COMPACT_CHAIN_FLOOR = 701
 compact_port_budgets = cd $(PROJECT_DIR) && python3 scripts/port_budgets.py --period $(COMPACT_PERIOD) \
-  --layout-sets $(COMPACT_LAYOUT_SETS)
+  --layout-sets $(COMPACT_LAYOUT_SETS) --floor chain_in=$(COMPACT_CHAIN_FLOOR)
 
 .PHONY: compact-port-budgets
 compact-port-budgets:
@@ -271,8 +275,8 @@ compact_budget_readback = set -a && . $(COMPACT_FLAT_DIR)/inputs.env && set +a &
 # Bad inputs of the changed scripts
 # The inputs of a derivative whose top has neither a layout in the derivative's variant nor a
 # sign-off run (which would give its extraction), budgets derived and read back at the grade's
-# period (1000 ps) in place of the derivative's 1176, and committed budgets with the lookup set at
-# 300 ps.
+# period (1000 ps) in place of the derivative's 1176, committed budgets with the lookup set at
+# 300 ps, and committed budgets with chain_in at the release's 540 ps, below its floor.
 COMPACT_FLAT_FAULTS = $(COMPACT_FLAT_DIR)/faults
 COMPACT_WRONG_PERIOD = 1000
 
@@ -296,4 +300,8 @@ compact-flat-faults:
 	  > $(COMPACT_FLAT_FAULTS)/cover/budgets.sdc
 	@$(call flat_expect_miss,$(compact_port_budgets) cover $(COMPACT_FLAT_DIR) $(COMPACT_BANK_SDC) \
 	  $(COMPACT_FLAT_FAULTS)/cover/budgets.sdc,$(COMPACT_FLAT_FAULTS)/cover/check.log,func lookup: outside delay .* exceeds -max 300 ps)
+	@sed 's/^dict set port_budgets func chain_in {[0-9]*/dict set port_budgets func chain_in {540/' $(COMPACT_BANK_BUDGETS) \
+	  > $(COMPACT_FLAT_FAULTS)/cover/chain_floor.sdc
+	@$(call flat_expect_miss,$(compact_port_budgets) cover $(COMPACT_FLAT_DIR) $(COMPACT_BANK_SDC) \
+	  $(COMPACT_FLAT_FAULTS)/cover/chain_floor.sdc,$(COMPACT_FLAT_FAULTS)/cover/chain_floor.log,func chain_in: -max 540 ps is below its floor of 701 ps)
 	@echo "Flat timing inputs, budget derivation, readback and cover failed on each bad input"
