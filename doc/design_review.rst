@@ -784,10 +784,12 @@ are estimates.
        broken.
      - low
      - After the derivation ``chain_in`` is kept at no less than
-       ``chain_out``'s allowance plus the hop, as the grade kept 605 ps.
+       ``chain_out``'s allowance plus the hop, as the grade kept 605 ps, and
+       the budget check fails where it is not.
      - the committed ``chain_in`` stays at 780 ps where the derivation gave
-       580 to 660 ps (run compact-2). The derivation itself was not made to
-       fail below the sum, and no bad input was written for it
+       580 to 660 ps (run compact-2). ``make compact-port-budgets`` holds it
+       to 701 ps, and ``make compact-flat-faults`` fails it on a copy at
+       540 ps
    * - D4
      - The row density divides by 4,764 um² of rows, but the 140 um² of soft
        blockage at the macro pins keeps global placement out, so the placer
