@@ -235,11 +235,12 @@ the SRAMs and regfiles are estimates, because their views are typical only.
      - die 89,290 um²
    * - `release-1.3 <release-1.3.rst>`_
      - release 1.3, the compact derivative: ``make compact`` from a clean
-       checkout (commit 4ab6271) with ``--record``, then the release runs at
-       200c34f
+       checkout (commit 4ab6271) with ``--record``, the release runs at
+       200c34f, and a whole ``make signoff`` at 903d0c2
      - SIGNOFF PASS on ``rru_bank_compact`` (29 checks) and
        ``rru_top_compact`` (30 checks) and every own check; the release runs
-       at 200c34f passed (bank 30, top 31 checks, ``record`` 25 of 25)
+       at 200c34f passed (bank 30, top 31 checks, ``record`` 25 of 25);
+       ``make signoff`` at 903d0c2 passed all eight configurations
      - bank +18.8, top +142.3, flat +87.1
      - 0
      - bank +10.1, top +15.2, flat +10.0

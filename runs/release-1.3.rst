@@ -30,11 +30,10 @@ compact-2 (1,534 hold cells in the bank and 1,059 in the top in both).
 Release 1.0's bank and top, rebuilt inside the same ``make compact``, came
 out byte for byte as in the whole ``make signoff`` of 5a3f80d (run
 release-1.2): DEF, netlist, LEF and Liberty, the GDS differing only in its
-time stamps. The grade's and the ECO's layouts were not rebuilt in this
-release, and a whole ``make signoff`` was not run. Their scripts, constraints
-and settings did not change; the placed-design and floorplan checks that
-they share gained the derivative's option and gave the same output on
-releases 1.0 and 1.2's databases.
+time stamps. The scripts, constraints and settings of releases 1.0 to 1.2
+did not change; the placed-design and floorplan checks that they share gained
+the derivative's option and gave the same output on releases 1.0 and 1.2's
+databases.
 
 Release runs
 ------------
@@ -162,6 +161,29 @@ ps, is tighter)::
 
 .. image:: release-1.3-bank.png
    :width: 320px
+
+Whole sign-off
+--------------
+
+A whole ``make signoff`` from a clean checkout of 903d0c2 with an empty
+``build/``, without ``--record``, ran from 17:11 to 18:57 (106 minutes). It
+rebuilt releases 1.0, 1.1, 1.2 and 1.3 and gave SIGNOFF PASS on all eight
+configurations, with ``record`` at 25 of 25 on each, and every own check
+with its bad inputs passed::
+
+    SIGNOFF PASS rru_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rru_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS rru_bank_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS rru_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS rru_bank_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS rru_top_1ghz: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS rru_bank_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS rru_top_compact: 31 passed; not applicable: antenna, rebuilt, faults
+
+The budget check's floor on ``chain_in`` (design review D3) came after that
+commit. In the same build at d4f679e, ``make compact-port-budgets`` passed
+with it and ``make compact-flat-faults`` failed the copy with ``chain_in`` at
+540 ps, as it must.
 
 Left open
 ---------

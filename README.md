@@ -24,11 +24,9 @@ banks (`rru_bank`, instances `u_bank_0` to `u_bank_7`) around a shared top
 
 Each release was built from a clean checkout, and `signoff run --release`
 passed on its levels at the commit above. A whole `make signoff` from a
-clean checkout of `5a3f80d` then passed all six configurations of releases
-1.0, 1.1 and 1.2 with `record` at 25 of 25 on each, and every own check (run
-release-1.2). Release 1.3's `make compact` from a clean checkout passed both
-of its configurations and every own check of the derivative (run
-release-1.3). `signoff/pending` is empty.
+clean checkout of `903d0c2` then passed all eight configurations of releases
+1.0 to 1.3 with `record` at 25 of 25 on each, and every own check with its
+bad inputs, in 106 minutes (run release-1.3). `signoff/pending` is empty.
 
 ## Targets and results
 
