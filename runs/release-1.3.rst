@@ -58,7 +58,7 @@ same survivors as release 1.2's: 7, 22 and 106 in the bank's configuration
 check-mutant-cases`` catches, and 13, 29, 93, 99, 102 and 109 in the top's
 (28 of 30 and 16 of 20), which the design review lists with their reasons.
 ``.ci/run`` passed on a clean clone of c94a83e with an empty HOME in 13
-minutes.
+minutes, and again on one of ead2725 in 14.
 
 Release 1.1 against the derivative
 ----------------------------------

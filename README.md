@@ -121,8 +121,8 @@ the project's own checks (scan shift, four-state reset check, SLVT share, the
 limits files of the grade and of the compact derivative, the directed cases
 for the bank's surviving mutants, and each check on its bad input). The
 configurations of the grade and of the derivative are read against their
-sources. On a clean clone of commit c94a83e with an
-empty HOME, `.ci/run` passed in 13 minutes.
+sources. On a clean clone of commit ead2725 with an
+empty HOME, `.ci/run` passed in 14 minutes.
 
 | Target | What it does |
 |---|---|
