@@ -6,8 +6,12 @@
 # compact-bank-grt-report, compact-bank-final-report), and the same for the top, with compact-top-gds
 # and compact-top-views.
 
-COMPACT_VARIANT := compact
-COMPACT_DIR = $(BUILD_DIR)/compact
+# A later release that lays the derivative out again (release 1.4, flow variant spare) runs these
+# targets with COMPACT_VARIANT set to its variant: its layouts, views, flow variables and checks go
+# under its own name, from flow/<level>/<variant>.mk, and its synthesis folder holds a copy of the
+# derivative's netlist, which is not synthesized again.
+COMPACT_VARIANT ?= compact
+COMPACT_DIR = $(BUILD_DIR)/$(COMPACT_VARIANT)
 COMPACT_THREADS ?= $(FLOW_THREADS)
 
 compact_synth_dir = $(COMPACT_DIR)/synth/$(1)
@@ -16,7 +20,7 @@ COMPACT_TOP_VIEWS = $(VIEWS_DIR)/rru_top_$(COMPACT_VARIANT)
 compact_results = $(BUILD_DIR)/flow/$(1)/results/asap7/$(1)/$(COMPACT_VARIANT)
 compact_reports = $(BUILD_DIR)/flow/$(1)/reports/asap7/$(1)/$(COMPACT_VARIANT)
 compact_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(PROJECT_DIR)/flow/common/stages.mk \
-  DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/compact.mk FLOW_VARIANT=$(COMPACT_VARIANT) COMPACT_TREE=$(ECO_TREE) \
+  DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/$(COMPACT_VARIANT).mk FLOW_VARIANT=$(COMPACT_VARIANT) COMPACT_TREE=$(ECO_TREE) \
   BANK_VIEWS=$(COMPACT_BANK_VIEWS) \
   WORK_HOME=$(BUILD_DIR)/flow/$(1) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(COMPACT_THREADS) \
   SYNTH_NETLIST_FILES=$(call compact_synth_dir,$(1))/synth.v
@@ -33,11 +37,18 @@ $(COMPACT_DIR)/synth/%/flow.env: flow-variables eco-tree
 # Synthesis at 1.176 ns
 # SLVT stays out of synthesis, as in the release, so that layout brings it in only where the slow
 # corner needs it.
+ifeq ($(COMPACT_VARIANT),compact)
 $(COMPACT_DIR)/synth/%/synth.v: SYNTH_EXTRA_DONT_USE = *_SL
 $(COMPACT_DIR)/synth/%/synth.v: $(PROJECT_DIR)/tools/synth.tcl $(COMPACT_DIR)/synth/%/flow.env \
     $(wildcard $(ECO_TREE)/rtl/*/*.sv) $(wildcard $(PROJECT_DIR)/constraints/*_compact*.sdc) \
     $(PROJECT_DIR)/constraints/rru_top.func.sdc
 	$(call synthesize,$*,$(@D),$$VERILOG_FILES,$(@D)/flow.env)
+else
+# A later variant takes the derivative's netlist as it is; a missing netlist stops here (make compact
+# builds it).
+$(COMPACT_DIR)/synth/%/synth.v: $(BUILD_DIR)/compact/synth/%/synth.v $(COMPACT_DIR)/synth/%/flow.env
+	cmp -s $< $@ || cp $< $@
+endif
 
 # Bank layout
 .PHONY: compact-bank-synth compact-bank-place compact-bank-cts compact-bank-grt compact-bank-route compact-bank-final

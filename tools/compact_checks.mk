@@ -29,11 +29,13 @@ compact-checks:
 # to 70% within one point, each die to the derivative's area goal, the top's channels to at most
 # 10 um and its pins to release 1.0's moved with their edges (CHECK_OUTLINE=compact). The bank's
 # modes read its own constraints, the top's the release's constraints of each mode.
+# A later variant may leave cells out of the utilization (COMPACT_CHECK_EXCLUDE, a name pattern).
 # $(1): level, $(2): database, $(3): mode, $(4): settings (the level's compact.mk unless given)
+COMPACT_CHECK_EXCLUDE ?=
 compact_check_place = . $(call compact_env,$(1)) && \
   sdc=$(PROJECT_DIR)/constraints/$(1)_$(COMPACT_VARIANT).$(3).sdc; [ -f $$sdc ] || sdc=$(PROJECT_DIR)/constraints/$(1).$(3).sdc; \
   [ -f $$sdc ] || sdc=$$SDC_FILE; \
-  CHECK_OUTLINE=compact CHECK_FLOW_CONFIG=$(or $(strip $(4)),$(PROJECT_DIR)/flow/$(1)/compact.mk) \
+  CHECK_OUTLINE=compact $(if $(COMPACT_CHECK_EXCLUDE),CHECK_EXCLUDE='$(COMPACT_CHECK_EXCLUDE)' )CHECK_FLOW_CONFIG=$(or $(strip $(4)),$(PROJECT_DIR)/flow/$(1)/$(COMPACT_VARIANT).mk) \
   SIGNOFF_MODE=$(3) SDC_FILE=$$sdc CHECK_DB=$(strip $(2)) $(LAYPNR) -exit $(PROJECT_DIR)/flow/common/check_place.tcl
 
 # $(1): level
@@ -63,7 +65,7 @@ compact_check_floorplan = CHECK_OUTLINE=compact CHECK_DB=$(strip $(1)) FLOW_CONF
 compact-floorplan-check:
 	@mkdir -p $(COMPACT_CHECKS_DIR)/place/rru_bank
 	@cd $(COMPACT_CHECKS_DIR)/place/rru_bank && \
-	  $(call compact_check_floorplan,$(COMPACT_BANK_RESULTS)/3_3_place_gp.odb,$(PROJECT_DIR)/flow/rru_bank/compact.mk) \
+	  $(call compact_check_floorplan,$(COMPACT_BANK_RESULTS)/3_3_place_gp.odb,$(PROJECT_DIR)/flow/rru_bank/$(COMPACT_VARIANT).mk) \
 	  > check_floorplan.log 2>&1; status=$$?; grep "^ok\|^MISS\|^Floorplan" check_floorplan.log || tail -3 check_floorplan.log; \
 	  exit $$status
 
@@ -95,13 +97,13 @@ compact-place-faults-bank:
 	  $(COMPACT_BANK_RESULTS)/3_place.odb,func,$(PROJECT_DIR)/flow/rru_bank/config.mk),flow utilization setting)
 	@$(call compact_place_fault,$(COMPACT_PLACE_FAULTS)/floorplan_die,die FAULT_GROW=1.08,$(COMPACT_BANK_RESULTS)/3_3_place_gp.odb)
 	@$(call flat_expect_miss,cd $(COMPACT_PLACE_FAULTS)/floorplan_die && $(call compact_check_floorplan,fault.odb,\
-	  $(PROJECT_DIR)/flow/rru_bank/compact.mk),$(COMPACT_PLACE_FAULTS)/floorplan_die/check.log,outline: die)
+	  $(PROJECT_DIR)/flow/rru_bank/$(COMPACT_VARIANT).mk),$(COMPACT_PLACE_FAULTS)/floorplan_die/check.log,outline: die)
 	@$(call compact_place_fault,$(COMPACT_PLACE_FAULTS)/floorplan_die_area,die FAULT_GROW=2.16,$(COMPACT_BANK_RESULTS)/3_3_place_gp.odb)
 	@$(call flat_expect_miss,cd $(COMPACT_PLACE_FAULTS)/floorplan_die_area && $(call compact_check_floorplan,fault.odb,\
-	  $(PROJECT_DIR)/flow/rru_bank/compact.mk),$(COMPACT_PLACE_FAULTS)/floorplan_die_area/check.log,die area)
+	  $(PROJECT_DIR)/flow/rru_bank/$(COMPACT_VARIANT).mk),$(COMPACT_PLACE_FAULTS)/floorplan_die_area/check.log,die area)
 	@$(call compact_place_fault,$(COMPACT_PLACE_FAULTS)/floorplan_crowd,crowd FAULT_UTILIZATION=72,$(COMPACT_BANK_RESULTS)/3_3_place_gp.odb)
 	@$(call flat_expect_miss,cd $(COMPACT_PLACE_FAULTS)/floorplan_crowd && $(call compact_check_floorplan,fault.odb,\
-	  $(PROJECT_DIR)/flow/rru_bank/compact.mk),$(COMPACT_PLACE_FAULTS)/floorplan_crowd/check.log,utilization)
+	  $(PROJECT_DIR)/flow/rru_bank/$(COMPACT_VARIANT).mk),$(COMPACT_PLACE_FAULTS)/floorplan_crowd/check.log,utilization)
 	@mkdir -p $(COMPACT_PLACE_FAULTS)/floorplan_settings
 	@$(call flat_expect_miss,cd $(COMPACT_PLACE_FAULTS)/floorplan_settings && $(call compact_check_floorplan,\
 	  $(COMPACT_BANK_RESULTS)/3_3_place_gp.odb,$(PROJECT_DIR)/flow/rru_bank/config.mk),\
@@ -202,7 +204,7 @@ compact-bank-liberty:
 # read the release's top constraints at 1.176 ns.
 COMPACT_FLAT_DIR = $(COMPACT_DIR)/flat
 COMPACT_FLAT_INPUTS = FLAT_BANK_RUN=rru_bank_$(COMPACT_VARIANT) FLAT_BANK_VARIANT=$(COMPACT_VARIANT) \
-  FLAT_TOP_RUN=rru_top_$(COMPACT_VARIANT) FLAT_TOP_VARIANT=$(COMPACT_VARIANT) FLAT_SYNTH=compact/synth
+  FLAT_TOP_RUN=rru_top_$(COMPACT_VARIANT) FLAT_TOP_VARIANT=$(COMPACT_VARIANT) FLAT_SYNTH=$(COMPACT_VARIANT)/synth
 
 .PHONY: compact-flat-sessions compact-flat-timing compact-tap-report
 compact-flat-sessions: private FLAT_DIR = $(COMPACT_FLAT_DIR)
@@ -240,8 +242,9 @@ compact-tap-report:
 # release.
 COMPACT_PERIOD = 1176
 COMPACT_LAYOUT_SETS ?= scan_in,scan_out
-COMPACT_BANK_SDC = $(PROJECT_DIR)/constraints/rru_bank_$(COMPACT_VARIANT).sdc
-COMPACT_BANK_BUDGETS = $(PROJECT_DIR)/constraints/rru_bank_$(COMPACT_VARIANT).budgets.sdc
+# A later variant of the derivative keeps the derivative's bank constraints and budgets.
+COMPACT_BANK_SDC = $(PROJECT_DIR)/constraints/rru_bank_compact.sdc
+COMPACT_BANK_BUDGETS = $(PROJECT_DIR)/constraints/rru_bank_compact.budgets.sdc
 # chain_in must hold for a neighbour that uses its whole chain_out budget: 1176 - 35 - 470 = 671 ps
 # inside that bank and about 30 ps across the channel (Kilwinning-RRU specification, The compact
 # derivative), so cover fails on a committed chain_in below 701 ps.
