@@ -19,6 +19,7 @@ include tools/grade_checks.mk
 include tools/grade_power.mk
 include tools/compact.mk
 include tools/compact_checks.mk
+include tools/spare_checks.mk
 -include model/model.mk
 -include tb/bench.mk
 
@@ -95,6 +96,7 @@ signoff: bank-views top-gds views
 	$(MAKE) --no-print-directory eco || status=1; \
 	$(MAKE) --no-print-directory grade || status=1; \
 	$(MAKE) --no-print-directory compact || status=1; \
+	$(MAKE) --no-print-directory spare || status=1; \
 	exit $$status
 
 # Sign-off of release 1.1's ECO
@@ -132,4 +134,20 @@ compact: bank-views top-gds compact-bank-views compact-top-views
 	$(SIGNOFF) run signoff/rru_bank_compact.toml --out build/signoff/rru_bank_compact $(SIGNOFF_RECORD) || status=1; \
 	$(SIGNOFF) run signoff/rru_top_compact.toml --out build/signoff/rru_top_compact $(SIGNOFF_RECORD) || status=1; \
 	for check in $(COMPACT_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
+
+# Sign-off of the spare-cell release (release 1.4)
+# Release 1.0's and release 1.3's layouts come first: the spare-cell release takes release 1.3's
+# netlists, and its frozen check starts from release 1.3's routed DEF. Then both levels laid out
+# again with spare groups (the derivative's targets with COMPACT_VARIANT=spare), their views,
+# sign-off of both configurations, the derivative's own checks on the new layouts, and the spare
+# checks.
+.PHONY: spare
+spare: bank-views top-gds compact-bank-views compact-top-views
+	status=0; \
+	$(MAKE) --no-print-directory COMPACT_VARIANT=spare compact-bank-views compact-top-views || exit 1; \
+	$(SIGNOFF) run signoff/rru_bank_spare.toml --out build/signoff/rru_bank_spare $(SIGNOFF_RECORD) || status=1; \
+	$(SIGNOFF) run signoff/rru_top_spare.toml --out build/signoff/rru_top_spare $(SIGNOFF_RECORD) || status=1; \
+	$(MAKE) --no-print-directory COMPACT_VARIANT=spare compact-checks || status=1; \
+	$(MAKE) --no-print-directory spare-checks || status=1; \
 	exit $$status
