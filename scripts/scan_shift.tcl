@@ -84,9 +84,27 @@ proc flop_counts {module} {
   dict for {name inst} [dict get $body insts] {
     lassign $inst cell pins
     if {![string match SDFH* $cell]} continue
+    if {[spare_flop $name $pins]} {
+      dict incr ::spare_flops $module
+      continue
+    }
     dict incr counts [clock_port $body [net_name [dict get $pins CLK]]]
   }
   return $counts
+}
+
+# Spare flops stay off the chains (Kilwinning-RRU specification, Spare cells). Only a flop that
+# is named as a spare and whose scan enable a tie cell holds is left out of the chain length.
+set spare_flops {}
+proc spare_flop {name pins} {
+  if {![string match spare_g* $name] || ![dict exists $pins SE]} {
+    return 0
+  }
+  set net [net_name [dict get $pins SE]]
+  if {![dict exists $::drivers $net]} {
+    return 0
+  }
+  string match TIE* [lindex [dict get $::drivers $net] 0]
 }
 
 proc chain_plan {module} {
@@ -133,6 +151,9 @@ proc add_chains {module offset where} {
   if {[dict exists $counts ""]} {
     puts "MISS  [dict get $counts ""] scan flops in $where whose clock reaches no port"
     incr misses
+  }
+  if {[dict exists $::spare_flops $module]} {
+    puts "[dict get $::spare_flops $module] spare flops in $where stay off the chains"
   }
 }
 
