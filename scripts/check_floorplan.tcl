@@ -148,10 +148,17 @@ if {$compact_outline} {
 # Utilization
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set used 0.0
+set excluded 0.0
+set exclude [expr {[info exists ::env(CHECK_EXCLUDE)] ? $::env(CHECK_EXCLUDE) : ""}]
 set plain_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {$exclude ne "" && [string match $exclude [$inst getName]]} {
+    set excluded [expr {$excluded + $area}]
+    continue
+  }
+  set used [expr {$used + $area}]
   if {[regexp {^DFFHQ} [$master getName]]} {
     incr plain_flops
   }
@@ -163,8 +170,9 @@ if {$fixed_outline} {
       $outline_utilization_limit]
 } else {
   result "utilization" [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
-    [format "%.2f%% of a %.1f x %.1f um core (target %.0f%% within %.1f)" $utilization [um [$core dx]] [um [$core dy]] \
-      $utilization_target $utilization_tolerance]
+    [format "%.2f%% of a %.1f x %.1f um core (target %.0f%% within %.1f)%s" $utilization [um [$core dx]] [um [$core dy]] \
+      $utilization_target $utilization_tolerance [expr {$exclude eq "" ? "" : [format ", without %s (%.1f um2), %.2f%% with them" \
+      $exclude $excluded [expr {$utilization + 100 * $excluded / $core_area}]]}]]
 }
 result "scan flops in" [expr {$plain_flops == 0}] "$plain_flops plain flops left"
 
@@ -367,9 +375,14 @@ proc is_inverter {inst} {
   regexp {^(INV|CKINV)} [[$inst getMaster] getName]
 }
 
+# Spare flops and clock gates (CHECK_EXCLUDE) keep SE tied low and stay off the chains.
 set scan_flops 0
+set excluded_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {$exclude ne "" && [string match $exclude [$inst getName]]} {
+    incr excluded_flops
+  } else {
     incr scan_flops
   }
 }
@@ -480,7 +493,8 @@ foreach {index clock} $chain_clocks {
       "[$last getName][expr {$crossing ? " takes data from the other clock" : ""}]"
   }
 }
-result "scan coverage" [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops on the chains"
+result "scan coverage" [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops on the chains[expr \
+  {$exclude ne "" ? ", $excluded_flops $exclude flops off them" : ""}]"
 
 # Scan enable
 # Every scan flop and every clock gate takes SE from scan_en, through its buffer tree.
@@ -504,13 +518,27 @@ while {[llength $enable_nets]} {
   }
 }
 set gates 0
+set excluded_gates 0
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {$exclude ne "" && [string match $exclude [$inst getName]]} {
+    incr excluded_gates
+  } else {
     incr gates
   }
 }
-result "scan enable" [expr {[dict size $reached] == $scan_flops + $gates}] \
-  "[dict size $reached] of [expr {$scan_flops + $gates}] SE pins (flops and clock gates) on scan_en, $tree_buffers tree buffers"
+set enabled_spares 0
+if {$exclude ne ""} {
+  foreach name [dict keys $reached] {
+    if {[string match $exclude $name]} {
+      dict unset reached $name
+      incr enabled_spares
+    }
+  }
+}
+result "scan enable" [expr {[dict size $reached] == $scan_flops + $gates && !$enabled_spares}] \
+  "[dict size $reached] of [expr {$scan_flops + $gates}] SE pins (flops and clock gates) on scan_en, $tree_buffers tree buffers[expr \
+  {$exclude ne "" ? ", [expr {$excluded_flops + $excluded_gates}] $exclude SE pins apart, $enabled_spares of them on scan_en" : ""}]"
 
 if {$misses} {
   puts "Floorplan check: $misses misses"

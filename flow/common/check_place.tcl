@@ -105,9 +105,33 @@ if {[llength $no_input_delay]} {
   lappend setup_lines "Warning: input ports missing set_input_delay that time no endpoint: [join $no_input_delay {, }]"
 }
 set other [lsearch -all -inline -not [lsearch -all -inline $setup_lines "Warning*"] "*unconstrained endpoint*"]
+
+# Cells named by CHECK_EXCLUDE (the spare groups) have their flops behind a clock gate whose
+# enables are tied low, which the timer reads as no clock at all. Their clock pins are counted
+# apart, and any other unclocked pin still fails.
+set exclude [expr {[info exists ::env(CHECK_EXCLUDE)] ? $::env(CHECK_EXCLUDE) : ""}]
+set excluded_pins {}
+if {$exclude ne ""} {
+  set unclocked {}
+  set listing 0
+  foreach line $setup_lines {
+    if {[regexp {^Warning: There (?:are|is) \d+ unclocked register} $line]} {
+      set listing 1
+    } elseif {$listing && [regexp {^\s+(\S+)\s*$} $line -> pin]} {
+      lappend unclocked $pin
+    } else {
+      set listing 0
+    }
+  }
+  set excluded_pins [lsearch -all -inline $unclocked "$exclude/*"]
+  if {[llength $unclocked] && [llength $excluded_pins] == [llength $unclocked]} {
+    set other [lsearch -all -inline -not -regexp $other {^Warning: There (?:are|is) \d+ unclocked register}]
+  }
+}
 check "unconstrained endpoints" [expr {![llength $unconstrained]}] [expr {[llength $unconstrained] ? [join $unconstrained {; }] \
   : [llength $bounded] ? "none, and bounded by a path delay alone: [join $bounded {, }]" : "none"}]
-check "check_setup" [expr {![llength $other]}] [expr {[llength $other] ? [join $other {; }] : "clean"}]
+check "check_setup" [expr {![llength $other]}] [expr {[llength $other] ? [join $other {; }] : "clean"}][expr \
+  {$exclude ne "" ? ", [llength $excluded_pins] unclocked clock pins of $exclude cells left out" : ""}]
 
 # Level plans
 # The bank's SRAMs and regfiles keep R0 or MY so that their M4 pins stay horizontal. The top's
@@ -591,18 +615,30 @@ check "grid layers" [expr {[lsort [dict keys $grid_layers]] eq [lsort $supply_la
   "[lsort [dict keys $grid_layers]], plan [lsort $supply_layers]"
 
 # Utilization
-# Fill cells are left out, so that a finished layout reads as placed.
+# Fill cells are left out, so that a finished layout reads as placed. Cells whose names match
+# CHECK_EXCLUDE (spare_g* for the spare groups) are left out as well, and their share is added
+# to the line.
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set cell_area 0.0
 set macro_area 0.0
+set excluded_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
+  } elseif {$exclude ne "" && [string match $exclude [$inst getName]]} {
+    set excluded_area [expr {$excluded_area + $area}]
   } elseif {[$master getType] ne "CORE_SPACER"} {
     set cell_area [expr {$cell_area + $area}]
   }
+}
+proc with_excluded {utilization base} {
+  if {$::exclude eq ""} {
+    return ""
+  }
+  format ", without %s (%.1f um2), %.2f%% with them" $::exclude $::excluded_area \
+    [expr {$utilization + 100 * $::excluded_area / $base}]
 }
 if {$design eq "rru_top"} {
   # The top's cells live around the banks, so they are measured against the core less the banks
@@ -610,18 +646,19 @@ if {$design eq "rru_top"} {
   set limit [expr {100 * [setting PLACE_DENSITY]}]
   set utilization [expr {100 * $cell_area / ($core_area - $macro_area)}]
   check "utilization" [expr {$utilization <= $limit}] \
-    [format "%.2f%% of the core outside the banks (%.1f um2 of cells), limit %.0f%%" $utilization $cell_area $limit]
+    [format "%.2f%% of the core outside the banks (%.1f um2 of cells), limit %.0f%%%s" $utilization $cell_area $limit \
+      [with_excluded $utilization [expr {$core_area - $macro_area}]]]
 } elseif {$fixed_outline} {
   set limit [dict get $plan outline_utilization]
   set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
   check "utilization" [expr {$utilization <= $limit}] \
-    [format "%.2f%% of the fixed %.1f x %.1f um core, limit %.0f%%" $utilization \
-      [microns [$core dx]] [microns [$core dy]] $limit]
+    [format "%.2f%% of the fixed %.1f x %.1f um core, limit %.0f%%%s" $utilization \
+      [microns [$core dx]] [microns [$core dy]] $limit [with_excluded $utilization $core_area]]
 } else {
   set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
   check "utilization" [expr {abs($utilization - $target) <= $tolerance}] \
-    [format "%.2f%% of a %.1f x %.1f um core, target %.0f%% within %.1f" $utilization \
-      [microns [$core dx]] [microns [$core dy]] $target $tolerance]
+    [format "%.2f%% of a %.1f x %.1f um core, target %.0f%% within %.1f%s" $utilization \
+      [microns [$core dx]] [microns [$core dy]] $target $tolerance [with_excluded $utilization $core_area]]
 }
 
 # Scan chains
@@ -694,8 +731,12 @@ proc next_stage {net port} {
 }
 
 set scan_flops 0
+set excluded_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {$exclude ne "" && [string match $exclude [$inst getName]]} {
+    incr excluded_flops
+  } else {
     incr scan_flops
   }
 }
@@ -763,7 +804,8 @@ foreach index [lsort -integer $chain_indices] {
     check "scan chain $index" 0 "not in the plan, $flops flops, $path"
   }
 }
-check "scan coverage" [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops on the chains"
+check "scan coverage" [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops on the chains[expr \
+  {$exclude ne "" ? ", $excluded_flops $exclude flops off them" : ""}]"
 
 # Supplies
 # Every supply pin of every instance is on a supply net, and each supply net is one connected grid.
