@@ -59,7 +59,7 @@ compact-check-place-top:
 	$(call compact_check_level,rru_top)
 
 # $(1): database, $(2): settings
-compact_check_floorplan = CHECK_OUTLINE=compact CHECK_DB=$(strip $(1)) FLOW_CONFIG=$(strip $(2)) \
+compact_check_floorplan = CHECK_OUTLINE=compact $(if $(COMPACT_CHECK_EXCLUDE),CHECK_EXCLUDE='$(COMPACT_CHECK_EXCLUDE)' )CHECK_DB=$(strip $(1)) FLOW_CONFIG=$(strip $(2)) \
   $(LAYPNR) -exit $(PROJECT_DIR)/scripts/check_floorplan.tcl
 
 compact-floorplan-check:
