@@ -71,7 +71,9 @@ early-top: top-synth bank-views
 .PHONY: place-checks own-checks
 place-checks: bank-check bank-equiv bank-floorplan-check
 own-checks: check-scan check-xprop check-slvt-bank check-faults check-views-bank check-views-fault \
-  check-grade-limits check-grade-limits-fault check-compact-limits check-compact-limits-fault check-mutant-cases
+  check-grade-limits check-grade-limits-fault check-compact-limits check-compact-limits-fault check-mutant-cases \
+  spare-ci
+spare-ci: bank-place
 
 # Continuous integration
 .PHONY: test
