@@ -1645,6 +1645,260 @@ the utilization is lowered to the highest at which both levels sign off,
 chosen from the same congestion map and paths, and that layout is released
 with the missed goal listed among its results.
 
+Spare cells
+===========
+
+Release 1.4 is release 1.3 laid out again with small groups of spare cells
+spread over both levels, so that a fix after tape-out can rewire spares on the
+metal layers alone. No earlier release has spares, and a fix there would need
+new base layers. The flow variant is ``spare``, with the configurations
+``rru_bank_spare`` and ``rru_top_spare``, and ``make spare`` builds it.
+Releases 1.0 to 1.3 stay as they are. The rest of this specification, with
+`The compact derivative`_, holds for release 1.4 except where this section
+says otherwise.
+
+.. list-table:: Targets of the spare-cell release
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Target
+   * - function and testbench
+     - release 1.3's, from the same synthesis netlists
+   * - clocks and limits
+     - release 1.3's limits files unchanged, ``clk`` at 850 MHz, static drop
+       split as 1.0% in the bank and 2.0% in the top, die goals of
+       9,350 um² (bank) and 90,300 um²
+   * - bank and die outline
+     - 96.12 x 96.12 um and 416.50 x 214.38 um, taken as given and held by
+       sign-off's ``frozen`` check
+   * - pins
+     - release 1.3's shapes, edges and order, with ``frozen`` keeping ports,
+       pins, pin order and outline against release 1.3's routed DEF of the
+       level
+   * - macros, supply grid, H-tree, constraints and port budgets
+     - release 1.3's
+   * - bank utilization at global placement
+     - 70% within one point without the spare cells, and the total reported
+   * - spare groups
+     - about 21 in the bank and 9 in the top, all of the mix below
+   * - sizing case
+     - a six-bit counter, its compare and its clock gate in three groups near
+       the count logic, with a fourth to spare
+   * - holding and names
+     - all spare cells FIRM and dont_touch, named ``spare_g<NN>_<cell>``
+   * - hand-off
+     - the spare map in "Kilwinning-RRU integration notes, Spare cells"
+
+The spare group
+---------------
+
+The groups are alike, with 22 LVT cells each (the faster of the two
+thresholds that synthesis uses).
+
+.. list-table:: Cells of one spare group
+   :header-rows: 1
+   :widths: 60 15 25
+
+   * - Cell
+     - Count
+     - Width each (um)
+   * - ``ICGx1_ASAP7_75t_L`` (clock gate with CLK, ENA, SE and GCLK)
+     - 1
+     - 0.972
+   * - ``SDFHx1_ASAP7_75t_L`` (scan flop with D, SI, SE, CLK and QN only)
+     - 2
+     - 1.350
+   * - ``NAND2x1_ASAP7_75t_L`` and ``NOR2x1_ASAP7_75t_L``
+     - 4 each
+     - 0.324
+   * - ``AOI22x1_ASAP7_75t_L`` and ``OAI22x1_ASAP7_75t_L``
+     - 1 each
+     - 0.540
+   * - ``XOR2x1_ASAP7_75t_L``
+     - 2
+     - 0.648
+   * - ``INVx1_ASAP7_75t_L`` and ``TIELOx1_ASAP7_75t_L`` (ties)
+     - 2 and 3
+     - 0.162
+   * - ``BUFx2_ASAP7_75t_L``
+     - 2
+     - 0.270
+
+A group takes 9.990 um of row, which is 2.697 um² at the row height of
+0.27 um. The 40 inputs besides the three clock pins are all tied low. A tie
+cell drives at most 16 of them, which keeps each tie net inside its group and
+takes three ties. Neither the limits nor the constraints set a fanout bar. The
+outputs are left open, except the clock gate's GCLK, which clocks the group's
+two flops.
+
+Clocking, holding and scan
+--------------------------
+
+Each group's clock gate has its CLK on the clock net of its place (``clk``, or
+``ring_clk`` for the top's ring-node group) before the tree is built, with ENA
+and SE tied low. The tree builder then hangs the gate on the register tree
+like any other sink, so the tree is built and balanced with the spares in it,
+and a later fix rewires only enables and data (design review S1). In a first
+trial with one group in the bank (``spare_g00``, beside the queue), the tree
+builder gave the clock gate a leaf buffer of its own, ``clkbuf_leaf_52_clk``,
+a ``BUFx6f`` that drives only the CLK of ``spare_g00_icg``. Timing setup, the
+tree, repair and fill kept the group, and sign-off's placement, grid, size and
+structure checks passed.
+
+The spare cells are placed FIRM. The detailed placer, repair and the tree
+builder work around such a cell and do not move it, and as it is dont_touch,
+no repair removes or resizes it. The flops and the clock gate get their
+dont_touch only once the tree stands (``flow/common/spare_cts_post.tcl``),
+because the tree builder reconnects the clock pin of every sink and stops on a
+sink that is dont_touch. The gated clock nets are held at the same point, and
+the tie nets from placement on.
+
+The scan swap and the stitching of the chains come before the second global
+placement (see `Test`_), after which the groups are made. The spare flops keep
+SE and SI tied low and stay off the chains, and a fix that uses one leaves it
+off them unless the fix's record says otherwise.
+
+Where the groups stand
+----------------------
+
+The groups are placed by ``flow/common/spare_place.tcl`` after global
+placement, once the derivative's guide regions are released. Named places come
+first (design review S5). The point of a named register set is its register
+nearest to the set's mean position, which puts a set that global placement
+split in two at one of its halves. A group fills free sites in up to three
+rows near its point, at most 3.8 um of each, clear of fixed cells, macros and
+all blockages (the hold room and the channels among them).
+
+The bank's named places, all on ``clk``, are the queue (registers
+``u_queue.*``), the count logic (``u_count.*``), the ``chain_in`` end
+(registers that the ``chain_in*`` ports reach through at most three gates) and
+the ``chain_out`` end (registers that drive ``chain_out*`` through at most
+three gates). A distance grid covers the rest. Its lattice has a pitch of
+19 um from the core's corner, and each lattice square that holds rows gets a
+group at the row site nearest to its point, unless a group already stands
+within a third of the pitch. A cover pass then adds a group at any row site
+still more than 15 um from a group in a straight line. The pitch follows from
+that reach. No point of a square is more than 19 / √2 = 13.4 um from its
+middle, which leaves 1.6 um for the group's offset from the point.
+
+The top has no grid (design review S4), since its cells lie along the spine
+and up the trunk's channel. It gets one group at each of nine places: the west
+port registers, the east port registers, the credit logic (``g_credit*``), the
+release logic (``release_*`` and ``rls_*`` registers), the ring node
+(``u_ring_node.*``, on ``ring_clk``) and each of the four spine columns
+(``g_column[k].*``).
+
+Two trials on release 1.3's bank after global placement gave 21 and 22
+groups, four named and the rest from the grid with no cover group, and left no
+row site farther than about 14.7 um from a group. The top got its nine. The
+final layouts' figures will replace these. The bank's 21 groups are 56.6 um²,
+about 2.2% of its 2,630 um² of cells, taps and port buffers at global
+placement (70.62% of the 8,828.5 um² core, less 3,604.8 um² of macros). The
+top's nine are 24.3 um², about 2.7% of its 906.6 um² of cells (5,520 cells,
+taps and end caps aside). Both are above the plan's estimate of about 1.5%.
+The top is held to places rather than to a share, as design review S4 asks.
+
+The bank's 70% within one point is counted as release 1.3 counts it (see
+`Bank size`_), without the ``spare_g*`` cells (design review S2). The total
+with the spares is reported with no limit. It is about 0.65 points higher
+(71.29% in the trial with 22 groups).
+
+Sizing case
+-----------
+
+The groups are sized by a typical small fix (design review S3), a six-bit
+counter with a synchronous clear (the kit's scan flops have no reset), its
+compare against a constant terminal count ``tc``, and its clock gate, which
+passes the clock when the counter is enabled (``en``) or cleared (``clr``). It
+takes the count group and the two groups nearest to it, and the third nearest
+stays spare. In the trial with 22 groups the three nearest stood 11.1 to
+16.9 um from the count logic's centre register. The spare map gives the final
+group numbers.
+
+The flops have only QN, so bit i is read as its complement n\ :sub:`i`. With
+the carry c\ :sub:`i` (one when all bits below i are one), the next count
+q\ :sub:`i` xor c\ :sub:`i` is the complement of n\ :sub:`i` xor
+c\ :sub:`i`, and one NOR2 with ``clr`` both clears the bit and restores the
+polarity. The three clock gates take the same enable, which gates the six
+flops together and leaves the clock nets as the tree built them. ::
+
+    g      = not (en nor clr)         ENA of the three clock gates
+    q0     = not n0                   also the carry into bit 1
+    d0     = clr nor q0
+    di     = clr nor (ni xor ci)      bits 1 to 5
+    c2     = n0 nor n1
+    c(i+1) = (not ci) nor ni          i = 2, 3, 4
+    tc     = (not (a nor b)) nor c    a, b, c = NAND2 of each pair of bits
+
+The compare takes bit i as n\ :sub:`i` where the terminal count has a 0 and as
+its complement where it has a 1. Bit 0 has q0 already, and another bit gets its
+complement from a NAND2 with its inputs joined. The last NOR is an AOI22 with
+its inputs paired.
+
+.. list-table:: Sizing case on three groups, terminal count all ones
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - Group
+     - Function
+     - Cells
+   * - count group
+     - bits 0 and 1, ``g``, q0, d0, d1, c2, a, inverter of bit 1
+     - clock gate, 2 flops, 4 NOR2, 2 INV, XOR2, 2 NAND2
+   * - nearest
+     - bits 2 and 3, d2, d3, not c2, c3, not c3, c4, b, inverters of bits
+       2 and 3
+     - clock gate, 2 flops, 4 NOR2, 2 INV, 2 XOR2, 3 NAND2
+   * - second nearest
+     - bits 4 and 5, d4, d5, not c4, c5, c, a nor b and its inverse,
+       ``tc``, inverters of bits 4 and 5
+     - clock gate, 2 flops, 4 NOR2, 2 INV, 2 XOR2, 3 NAND2, AOI22
+   * - third nearest
+     - none
+     - all 22 cells
+
+A terminal count of all ones needs the most inverters, and each 0 in it frees
+a NAND2. The case fits in three groups, but it uses all their NOR2s and INVs.
+Left over are 4 NAND2, an XOR2, 2 AOI22, 3 OAI22 and the BUFs, with the
+fourth group whole. A fix with more NOR logic near the count logic would reach
+into the fourth group.
+
+Names and checks
+----------------
+
+A spare cell is named ``spare_g<NN>_<cell>`` with a two-digit group number,
+for example ``spare_g03_nand21`` (the second NAND2 of group 3),
+``spare_g03_icg``, ``spare_g03_dff0`` and ``spare_g03_tielo2``. Its nets are
+``spare_g<NN>_low<k>`` (ties) and ``spare_g<NN>_gclk``. The top's RTL already
+has registers named ``spare_valid`` and ``spare_data`` in its spare wire stage,
+so scripts and checks select spare cells by ``spare_g*`` and not by
+``spare*`` alone.
+
+The release's spare checks (``make spare-checks``) cover these in both levels:
+
+* the count and mix of the groups, and the bank's distance grid,
+* each named set's distance from its centre register to its nearest groups,
+  with the set's group within 10 um, and in the bank the four nearest (the
+  sizing case's three and one to spare) within 30 um, while the top's four
+  nearest are reported,
+* the ties (cells named ``spare_g*``, at most 16 inputs each) and open outputs,
+* each gate on a net of the clock tree and each flop on its group's gate,
+* FIRM and dont_touch on all spare cells, and the names.
+
+The placed-design check counts the utilization without the ``spare_g*`` cells.
+
+Metal-only changes
+------------------
+
+A fix after this release is the next release's work on this release's routed
+database. Its patch is mapped onto ``spare_g*`` instances and rewired on the
+metal layers, and sign-off's ``frozen`` check with ``base_layers`` compares the
+result with this release's routed DEF. Note that the spares are powered like
+any other cell. Their flops and gates draw leakage, each clock gate loads the
+tree and switches at its CLK pin, and they count in power, static drop and the
+total utilization.
+
 Status
 ======
 
