@@ -27,12 +27,14 @@ include tools/spare_checks.mk
 # The bank is tested where it stands, by the top's bench. Coverage and mutants run once, at the
 # top, whose RTL holds every bank module. The ECO bank's bench and mutants on the patched tree run
 # beside them.
-.PHONY: function function-top function-bank function-eco function-eco-signoff function-grade function-compact
+.PHONY: function function-top function-bank function-eco function-eco-signoff function-grade function-compact \
+  function-spare
 function: eco-tree
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
 	$(MAKE) --no-print-directory -o eco-tree function-eco-signoff > $(SIGNOFF_OUT)/function-eco.log 2>&1 & eco=$$!; \
-	$(MAKE) --no-print-directory -o eco-tree function-top function-bank function-eco function-grade function-compact || status=1; \
+	$(MAKE) --no-print-directory -o eco-tree function-top function-bank function-eco function-grade function-compact \
+	  function-spare || status=1; \
 	wait $$eco || status=1; cat $(SIGNOFF_OUT)/function-eco.log; exit $$status
 function-top:
 	$(SIGNOFF) run signoff/rru_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/rru_top
@@ -56,6 +58,11 @@ function-grade: eco-tree
 function-compact: eco-tree
 	$(SIGNOFF) run signoff/rru_bank_compact.toml --only lock,design --out $(SIGNOFF_OUT)/rru_bank_compact
 	$(SIGNOFF) run signoff/rru_top_compact.toml --only lock,design --out $(SIGNOFF_OUT)/rru_top_compact
+
+# So does the spare-cell release.
+function-spare: eco-tree
+	$(SIGNOFF) run signoff/rru_bank_spare.toml --only lock,design --out $(SIGNOFF_OUT)/rru_bank_spare
+	$(SIGNOFF) run signoff/rru_top_spare.toml --only lock,design --out $(SIGNOFF_OUT)/rru_top_spare
 
 # Early constraint checks
 # The bank on its placed DEF, the top on its synthesized netlist with the bank's views.
