@@ -31,7 +31,13 @@ report_repair "detailed route"
 if {[worst_slack -min -corner fast] < $margin || [worst_slack -min -corner slow] < $margin} {
   set before [placements $block]
   global_route -start_incremental
-  repair_hold $margin
+  # By default the repair also pads ends that meet the margin narrowly. ROUTE_HOLD_MISSED_ONLY
+  # limits it to the ends that miss, so that a small miss stays a small change.
+  if {[info exists ::env(ROUTE_HOLD_MISSED_ONLY)] && $::env(ROUTE_HOLD_MISSED_ONLY)} {
+    repair_hold $margin -hold_missed_only
+  } else {
+    repair_hold $margin
+  }
   detailed_placement
 
   # Nets of new, resized and moved cells

@@ -3,10 +3,10 @@
 # The platform bars every *xp* cell, and with them the HB delay cells. An HB cell adds about
 # 40 ps at FF in the area of one small buffer, where plain buffers would take several for each
 # macro input, so hold repair may use them. Setup repair and sizing may not.
-proc repair_hold {margin} {
+proc repair_hold {margin args} {
   set delay_cells [get_lib_cells */HB*xp67_*]
   unset_dont_use $delay_cells
-  repair_timing -hold -hold_margin $margin -verbose
+  repair_timing -hold -hold_margin $margin {*}$args -verbose
   set_dont_use $delay_cells
 }
 
