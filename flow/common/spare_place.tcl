@@ -35,7 +35,7 @@ set ::spare_mix {
   buf   BUFx2_ASAP7_75t_L   2
 }
 set ::spare_tie_master TIELOx1_ASAP7_75t_L
-set ::spare_row_span [expr {round(3.8 * $::spare_dbu)}]
+set ::spare_row_span [expr {round($::env(SPARE_ROW_SPAN) * $::spare_dbu)}]
 
 # Row obstacles
 # Every fixed or firm instance, and every blockage (the hold room and channels among them),
@@ -67,6 +67,42 @@ proc spare_collect_obstacles {} {
   foreach blockage [$::spare_block getBlockages] {
     set box [$blockage getBBox]
     spare_add_obstacle [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+
+# Pin fronts
+# A macro's signal pins open into a channel or strip that already carries the bank's densest
+# routing, and a first layout with groups in the regfile channel left a spacing violation at a
+# regfile pin. A band of SPARE_PIN_CLEARANCE um in front of each macro's pin edge therefore takes
+# no group. The pin edge is the one nearest to the mean of the macro's signal pins.
+proc spare_pin_fronts {clearance} {
+  set reach [expr {round($clearance * $::spare_dbu)}]
+  foreach inst [$::spare_block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set sx 0.0
+    set sy 0.0
+    set pins 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} continue
+      set pin [$iterm getBBox]
+      set sx [expr {$sx + ([$pin xMin] + [$pin xMax]) / 2.0}]
+      set sy [expr {$sy + ([$pin yMin] + [$pin yMax]) / 2.0}]
+      incr pins
+    }
+    if {!$pins} continue
+    set box [$inst getBBox]
+    set cx [expr {$sx / $pins}]
+    set cy [expr {$sy / $pins}]
+    set edges [list west [expr {$cx - [$box xMin]}] east [expr {[$box xMax] - $cx}] \
+      south [expr {$cy - [$box yMin]}] north [expr {[$box yMax] - $cy}]]
+    set edge [lindex [lsort -real -stride 2 -index 1 $edges] 0]
+    switch $edge {
+      west {spare_add_obstacle [expr {[$box xMin] - $reach}] [$box yMin] [$box xMin] [$box yMax]}
+      east {spare_add_obstacle [$box xMax] [$box yMin] [expr {[$box xMax] + $reach}] [$box yMax]}
+      south {spare_add_obstacle [$box xMin] [expr {[$box yMin] - $reach}] [$box xMax] [$box yMin]}
+      north {spare_add_obstacle [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $reach}]}
+    }
+    puts [format "Spare pin front: %s, %s edge, %.1f um kept free" [$inst getName] $edge $clearance]
   }
 }
 
@@ -378,6 +414,9 @@ proc spare_samples {} {
 
 set ::spare_row_list [spare_rows]
 spare_collect_obstacles
+if {$::env(SPARE_PIN_CLEARANCE) > 0} {
+  spare_pin_fronts $::env(SPARE_PIN_CLEARANCE)
+}
 set ::spare_centres {}
 set limit [expr {[info exists ::env(SPARE_GROUP_LIMIT)] ? $::env(SPARE_GROUP_LIMIT) : 1000000}]
 set group 0
@@ -437,6 +476,10 @@ if {$::env(SPARE_GRID) > 0 && $group < $limit} {
     lassign $worst sx sy
     spare_group $group cover $clock_net $sx $sy
     incr group
+    if {[spare_nearest $sx $sy] > $reach} {
+      error [format "spare_place: no room for a group within %.1f um of the row site at %.2f %.2f" \
+        $::env(SPARE_REACH) [expr {double($sx) / $::spare_dbu}] [expr {double($sy) / $::spare_dbu}]]
+    }
   }
   set farthest 0
   foreach sample $samples {

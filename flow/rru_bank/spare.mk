@@ -18,7 +18,19 @@ export SPARE_GRID_CLOCK = clk
 # The limits set no fanout bar and the constraints none either; 16 inputs a tie cell keep each tie
 # net within one group.
 export SPARE_TIE_FANOUT = 16
+# Groups keep 3 um clear of each macro's pin edge. A group fills four rows of at most 2.7 um, so
+# that one still fits in the 3.5 um left between the west SRAM's pin band and the count regfile,
+# where the grid needs it.
+export SPARE_PIN_CLEARANCE = 3
+export SPARE_ROW_SPAN = 2.7
 export HOOK_HELPERS += $(COMMON_FLOW_DIR)/spare_place.tcl $(SPARE_BEFORE_TCL) $(SPARE_PLACES_TCL)
+
+# Hold on the extracted routes
+# The routed hold repair pads every end that meets its 10 ps margin narrowly too. In the first two
+# spare layouts a miss of 0.2 and of 1.2 ps at one end brought 666 and 662 hold cells and over
+# 1,300 nets routed again, where release 1.3's bank needed no routed repair at all. Here it mends
+# only the ends that miss.
+export ROUTE_HOLD_MISSED_ONLY = 1
 
 # The flops and clock gates of the groups are held once the tree stands, and then the bank's own
 # post-tree steps run.

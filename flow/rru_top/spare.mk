@@ -17,7 +17,14 @@ export SPARE_GRID = 0
 export SPARE_REACH = 15
 export SPARE_GRID_CLOCK = clk
 export SPARE_TIE_FANOUT = 16
+# The banks' pins lie along every edge, and the top's groups stand at named places, so the top
+# keeps no band at the bank pins.
+export SPARE_PIN_CLEARANCE = 0
+export SPARE_ROW_SPAN = 2.7
 export HOOK_HELPERS += $(COMMON_FLOW_DIR)/spare_place.tcl $(SPARE_BEFORE_TCL) $(SPARE_PLACES_TCL)
+
+# Hold on the extracted routes: only the ends that miss are mended, as in the bank
+export ROUTE_HOLD_MISSED_ONLY = 1
 
 # The groups' flops and clock gates are held once the tree stands; then the top's column balance
 # and post-tree steps run.
