@@ -137,3 +137,23 @@ spare-ci:
 	@$(call spare_ci_case,untied,untied,ties)
 	@$(call spare_ci_case,grid_hole,grid_hole,distance grid)
 	@echo "The spare check failed on each bad input"
+
+# Clock arrival at the spare flops
+# A report, not a check: laypnr times each level's final layout at SS and FF with its views'
+# extraction, with the spare gates' enables moved off their ties in the session only, and prints
+# the spare flops' clock arrival beside the registers' of the same clock.
+SPARE_CLOCK_DIR = $(SPARE_CHECKS_DIR)/clock
+
+.PHONY: spare-clock-report
+spare-clock-report:
+	@mkdir -p $(SPARE_CLOCK_DIR)
+	@status=0; for level in rru_bank rru_top; do for corner in SS FF; do \
+	  . $(BUILD_DIR)/spare/synth/$$level/flow.env; \
+	  sdc=$(PROJECT_DIR)/constraints/rru_bank_compact.sdc; [ $$level = rru_bank ] || sdc=$(PROJECT_DIR)/constraints/rru_top.func.sdc; \
+	  libs=$$SLOW_LIB_FILES; [ $$corner = SS ] || libs=$$FAST_LIB_FILES; \
+	  CORNER_LIB_FILES="$$libs" CHECK_DB=$(BUILD_DIR)/flow/$$level/results/asap7/$$level/spare/6_final.odb \
+	    CHECK_SDC=$$sdc CHECK_SPEF=$(VIEWS_DIR)/$${level}_spare/$${level}_$$corner.spef CHECK_CORNER=$$corner \
+	    $(LAYPNR) -exit -no_init $(PROJECT_DIR)/flow/common/spare_clock_arrival.tcl \
+	    > $(SPARE_CLOCK_DIR)/$${level}_$$corner.log 2>&1 || status=1; \
+	  echo "$$level: $$(grep '^Clock' $(SPARE_CLOCK_DIR)/$${level}_$$corner.log || tail -2 $(SPARE_CLOCK_DIR)/$${level}_$$corner.log)"; \
+	done; done; exit $$status
