@@ -217,25 +217,54 @@ proc spare_group {group place clock_net x y} {
     }
   }
 
-  # Placement: rows near the point, filled in turn to the row span
-  set placed 0
-  set rows [spare_rows_near $x $y [expr {20 * $::spare_dbu}]]
-  set pending $insts
-  foreach row $rows {
-    if {![llength $pending]} break
-    # Cells for this row, up to the span
-    set width 0
-    set take {}
-    foreach inst $pending {
-      set cell_width [[$inst getMaster] getWidth]
-      if {[llength $take] && $width + $cell_width > $::spare_row_span} break
-      lappend take $inst
-      incr width $cell_width
+  # Placement: the cells split into chunks of at most the row span, one chunk a row, in
+  # consecutive rows from the first row near the point where every chunk finds room
+  set chunks {}
+  set chunk {}
+  set width 0
+  foreach inst $insts {
+    set cell_width [[$inst getMaster] getWidth]
+    if {[llength $chunk] && $width + $cell_width > $::spare_row_span} {
+      lappend chunks [list $chunk $width]
+      set chunk {}
+      set width 0
     }
-    set x0 [spare_segment $row $x $width [expr {8 * $::spare_dbu}]]
-    if {$x0 eq ""} continue
+    lappend chunk $inst
+    incr width $cell_width
+  }
+  lappend chunks [list $chunk $width]
+
+  set reach [expr {8 * $::spare_dbu}]
+  set found {}
+  foreach anchor [spare_rows_near $x $y [expr {20 * $::spare_dbu}]] {
+    set row_y [lindex $anchor 1]
+    set height [expr {[lindex $anchor 3] - $row_y}]
+    set found {}
+    foreach item $chunks {
+      lassign $item chunk width
+      set spot {}
+      foreach row $::spare_row_list {
+        if {[lindex $row 1] != $row_y} continue
+        set x0 [spare_segment $row $x $width $reach]
+        if {$x0 ne ""} {
+          set spot [list $row $x0]
+          break
+        }
+      }
+      if {$spot eq ""} break
+      lappend found [concat $spot [list $chunk]]
+      incr row_y $height
+    }
+    if {[llength $found] == [llength $chunks]} break
+  }
+  if {[llength $found] != [llength $chunks]} {
+    error [format "spare_place: group %d (%s) found no room in %d consecutive rows near %.2f %.2f" $group $place \
+      [llength $chunks] [expr {double($x) / $::spare_dbu}] [expr {double($y) / $::spare_dbu}]]
+  }
+  foreach spot $found {
+    lassign $spot row x0 chunk
     lassign $row rx0 ry0 rx1 ry1 orient
-    foreach inst $take {
+    foreach inst $chunk {
       $inst setOrient $orient
       $inst setLocation $x0 $ry0
       $inst setPlacementStatus FIRM
@@ -243,11 +272,6 @@ proc spare_group {group place clock_net x y} {
       spare_add_obstacle $x0 $ry0 $x1 $ry1
       set x0 $x1
     }
-    set pending [lrange $pending [llength $take] end]
-  }
-  if {[llength $pending]} {
-    error [format "spare_place: group %d (%s) found no room for %d cells near %.2f %.2f" $group $place \
-      [llength $pending] [expr {double($x) / $::spare_dbu}] [expr {double($y) / $::spare_dbu}]]
   }
 
   # Everything but the clock pins' owners is held from here on
@@ -268,7 +292,7 @@ proc spare_group {group place clock_net x y} {
   }
   set cx [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
   set cy [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-  lappend ::spare_centres [list $cx $cy]
+  lappend ::spare_centres [list $cx $cy [$clock_net getName]]
   puts [format "Spare group %02d (%s, %s): %d cells at %.2f %.2f" $group $place [$clock_net getName] \
     [llength $insts] [expr {double($cx) / $::spare_dbu}] [expr {double($cy) / $::spare_dbu}]]
 }
@@ -422,7 +446,8 @@ set limit [expr {[info exists ::env(SPARE_GROUP_LIMIT)] ? $::env(SPARE_GROUP_LIM
 set group 0
 
 # Named places
-foreach place [spare_places] {
+set places [spare_places]
+foreach place $places {
   if {$group >= $limit} break
   lassign $place name clock x y
   spare_group $group $name [$::spare_block findNet $clock] [expr {round($x * $::spare_dbu)}] \
@@ -487,5 +512,34 @@ if {$::env(SPARE_GRID) > 0 && $group < $limit} {
     set farthest [expr {max($farthest, [spare_nearest $sx $sy])}]
   }
   puts [format "Spare grid: farthest row site %.2f um from a group" [expr {$farthest / $::spare_dbu}]]
+}
+
+# Sizing cover
+# A fix of the size that the groups are sized for takes three groups, and one more stays spare, so
+# each place named in SPARE_SIZING_SETS gets groups of its own until SPARE_SIZING_GROUPS groups on
+# its clock stand within SPARE_SIZING_REACH um of its point.
+set sizing_count $::env(SPARE_SIZING_GROUPS)
+set sizing_reach [expr {$::env(SPARE_SIZING_REACH) * $::spare_dbu}]
+foreach place $places {
+  lassign $place name clock x y
+  if {$name ni $::env(SPARE_SIZING_SETS)} continue
+  set px [expr {round($x * $::spare_dbu)}]
+  set py [expr {round($y * $::spare_dbu)}]
+  while {$group < $limit} {
+    set within 0
+    foreach centre $::spare_centres {
+      lassign $centre cx cy group_clock
+      if {$group_clock eq $clock && hypot($cx - $px, $cy - $py) <= $sizing_reach} {
+        incr within
+      }
+    }
+    if {$within >= $sizing_count} break
+    spare_group $group "$name sizing" [$::spare_block findNet $clock] $px $py
+    incr group
+    lassign [lindex $::spare_centres end] cx cy
+    if {hypot($cx - $px, $cy - $py) > $sizing_reach} {
+      error [format "spare_place: no room for a group within %.1f um of %s" $::env(SPARE_SIZING_REACH) $name]
+    }
+  }
 }
 puts "Spare groups: $group"

@@ -23,6 +23,11 @@ export SPARE_TIE_FANOUT = 16
 # where the grid needs it.
 export SPARE_PIN_CLEARANCE = 3
 export SPARE_ROW_SPAN = 2.7
+# Each place of clk logic gets four groups on clk within 30 um, three for the sizing case and one
+# to spare. The ring node's own group serves smaller fixes on ring_clk.
+export SPARE_SIZING_SETS = queue count chain_in chain_out
+export SPARE_SIZING_GROUPS = 4
+export SPARE_SIZING_REACH = 30
 export HOOK_HELPERS += $(COMMON_FLOW_DIR)/spare_place.tcl $(SPARE_BEFORE_TCL) $(SPARE_PLACES_TCL)
 
 # Hold on the extracted routes

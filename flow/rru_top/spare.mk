@@ -21,6 +21,11 @@ export SPARE_TIE_FANOUT = 16
 # keeps no band at the bank pins.
 export SPARE_PIN_CLEARANCE = 0
 export SPARE_ROW_SPAN = 2.7
+# The credit and release logic, where a counter is the likeliest fix at the top, get four groups
+# on clk within 30 um, three for the sizing case and one to spare.
+export SPARE_SIZING_SETS = credit release
+export SPARE_SIZING_GROUPS = 4
+export SPARE_SIZING_REACH = 30
 export HOOK_HELPERS += $(COMMON_FLOW_DIR)/spare_place.tcl $(SPARE_BEFORE_TCL) $(SPARE_PLACES_TCL)
 
 # Hold on the extracted routes: only the ends that miss are mended, as in the bank
