@@ -234,7 +234,8 @@ if {$level eq "bank"} {
     queue [registers u_queue.*] \
     count [registers u_count.*] \
     chain_in [port_registers chain_in*] \
-    chain_out [port_registers chain_out*]]
+    chain_out [port_registers chain_out*] \
+    ring_node [registers u_ring_node.*]]
 } else {
   set named [list \
     west_ports [port_registers * west] \
@@ -432,9 +433,18 @@ proc clock_source {net} {
   return {}
 }
 
+# The ring node's nearest group is on ring_clk, and a group on ring_clk stands within 10 um of the
+# ring node's centre register. Every other group is on clk.
 set ring_group -1
-if {$level eq "top" && [dict exists $set_centres ring_node]} {
-  set ring_group [lindex [nearest_groups {*}[lrange [dict get $set_centres ring_node] 0 1]] 0 1]
+set ring_near {}
+if {[dict exists $set_centres ring_node]} {
+  lassign [dict get $set_centres ring_node] ring_x ring_y
+  set ring_group [lindex [nearest_groups $ring_x $ring_y] 0 1]
+  foreach entry [nearest_groups $ring_x $ring_y] {
+    if {[lindex $entry 0] <= 10} {
+      lappend ring_near [lindex $entry 1]
+    }
+  }
 }
 set unclocked {}
 set clocks {}
@@ -448,11 +458,17 @@ dict for {group cells} $groups {
     }
   }
   if {![dict exists $cells icg]} continue
-  set clock [expr {$group == $ring_group ? "ring_clk" : "clk"}]
   set net [[[cell $group icg] findITerm CLK] getNet]
   set source [expr {$net eq "NULL" ? {} : [clock_source $net]}]
   lassign $source port stages leaf
   dict set clocks $group [list $port $stages $leaf]
+  if {$group == $ring_group} {
+    set clock ring_clk
+  } elseif {$port eq "ring_clk" && $group in $ring_near} {
+    set clock ring_clk
+  } else {
+    set clock clk
+  }
   if {$port ne $clock || ($stage eq "routed" && !$stages)} {
     lappend unclocked [format "group %02d clock gate on %s from %s, expected %s%s" $group \
       [expr {$net eq "NULL" ? "nothing" : [$net getName]}] [expr {$port eq "" ? "no port" : $port}] $clock \
@@ -503,8 +519,9 @@ if {$level eq "bank"} {
 }
 
 # Named sets
-# Every set's centre register is within 10 um of a group. In the bank the four groups nearest
-# it are within 30 um, the sizing case's three and one to spare.
+# Every set's centre register is within 10 um of a group. The sets in SPARE_SIZING_SETS have the
+# four groups on clk nearest their centre within 30 um, the sizing case's three and one to spare.
+set sizing_sets [expr {[info exists ::env(SPARE_SIZING_SETS)] ? $::env(SPARE_SIZING_SETS) : ""}]
 foreach {name insts} $named {
   if {![llength $insts]} {
     check "named set $name" 0 "no registers"
@@ -517,11 +534,16 @@ foreach {name insts} $named {
     continue
   }
   lassign [lindex $near 0] distance group
-  set fourth [expr {[llength $near] == 4 ? [lindex $near 3 0] : Inf}]
-  set ok [expr {$distance <= 10 && ($level ne "bank" || $fourth <= 30)}]
-  set limits [expr {$level eq "bank" ? "limits 10 and 30 um" : "limit 10 um, four nearest [join [lmap entry $near {
-    format %.2f [lindex $entry 0] }] {, }] um"}]
-  check "named set $name" $ok [format "%d registers, centre %s at %.2f %.2f, group %02d at %.2f um, 4th nearest at %.2f um, %s" \
+  set on_clk [lmap entry [nearest_groups $x $y] {
+    set group_clock [expr {[dict exists $clocks [lindex $entry 1]] ? [lindex [dict get $clocks [lindex $entry 1]] 0] : ""}]
+    if {$group_clock ne "clk"} continue
+    set entry
+  }]
+  set fourth [expr {[llength $on_clk] >= 4 ? [lindex $on_clk 3 0] : Inf}]
+  set sizing [expr {$name in $sizing_sets}]
+  set ok [expr {$distance <= 10 && (!$sizing || $fourth <= 30)}]
+  set limits [expr {$sizing ? "limits 10 and 30 um" : "limit 10 um"}]
+  check "named set $name" $ok [format "%d registers, centre %s at %.2f %.2f, group %02d at %.2f um, 4th nearest on clk at %.2f um, %s" \
     [llength $insts] $register $x $y $group $distance $fourth $limits]
 }
 

@@ -8,7 +8,8 @@
 #   FAULT=clock_tie    spare_g00_dff0/CLK moved onto the tie net spare_g00_low0
 #   FAULT=placed       spare_g00_inv0 set PLACED
 #   FAULT=clock_swap   the clock gates of the two groups in FAULT_GROUPS trade clock nets
-#   FAULT=grid_hole    the group farthest from its nearest neighbour moved 40 um along x
+#   FAULT=grid_hole    every group within 20 um of the standard cell nearest the core's middle moved
+#                      40 um along x
 #   FAULT=set_hole     every group within FAULT_RADIUS um (10 unless given) of the centre register
 #                      of the registers matching FAULT_SET, and at least the nearest one, moved
 #                      40 um along x
@@ -194,24 +195,34 @@ switch $::env(FAULT) {
     puts "Fault: clock gates of groups $first and $second moved to [[lindex $nets 1] getName] and [[lindex $nets 0] getName]"
   }
   grid_hole {
-    set groups [spare_groups]
-    set loneliest -1
-    set widest 0
-    dict for {group insts} $groups {
-      lassign [centre $insts] x y
-      set nearest Inf
-      dict for {other other_insts} $groups {
-        if {$other == $group} continue
-        lassign [centre $other_insts] ox oy
-        set nearest [expr {min($nearest, hypot($x - $ox, $y - $oy))}]
-      }
-      if {$nearest > $widest} {
-        set loneliest $group
-        set widest $nearest
+    # The standard cell nearest the middle of the core, with every group within 20 um of it moved
+    # away, stands at least 20 um from any group.
+    set core [$block getCoreArea]
+    set mx [expr {([$core xMin] + [$core xMax]) / 2.0}]
+    set my [expr {([$core yMin] + [$core yMax]) / 2.0}]
+    set target {}
+    set best Inf
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master getType] ne "CORE" || [string match spare_g* [$inst getName]]} continue
+      if {[regexp {^(TAP|PHY|FILLER|DECAP)} [$inst getName]]} continue
+      set box [$inst getBBox]
+      set distance [expr {hypot(([$box xMin] + [$box xMax]) / 2.0 - $mx, ([$box yMin] + [$box yMax]) / 2.0 - $my)}]
+      if {$distance < $best} {
+        set best $distance
+        set target $inst
       }
     }
-    puts [format "Fault: group %02d is %.2f um from its nearest neighbour" $loneliest [expr {$widest / $dbu}]]
-    move_group $loneliest [dict get $groups $loneliest]
+    set box [$target getBBox]
+    set tx [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set ty [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    puts [format "Fault: groups within 20 um of %s at %.2f %.2f moved" [$target getName] [expr {$tx / $dbu}] [expr {$ty / $dbu}]]
+    dict for {group insts} [spare_groups] {
+      lassign [centre $insts] x y
+      if {hypot($x - $tx, $y - $ty) <= 20 * $dbu} {
+        move_group $group $insts
+      }
+    }
   }
   set_hole {
     # Centre register of the set, as the check finds it
