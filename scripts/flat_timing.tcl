@@ -178,6 +178,11 @@ foreach clock {clk ring_clk} {
     if {$place in {port spine} || [string match fake* [get_property [$pin instance] ref_name]]} {
       continue
     }
+    # Spare flops (Kilwinning-RRU specification, Spare cells) sit behind clock gates whose
+    # enables are tied low, so they carry no arrival.
+    if {[regexp {(^|/)spare_g\d+_} [get_full_name $pin]]} {
+      continue
+    }
     dict lappend arrivals $place [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
   }
   foreach bank $banks {

@@ -23,9 +23,11 @@ set latest_late {}
 set latest_mean {}
 set earliest_mean {}
 foreach pin [all_registers -rise_clock clk -clock_pins] {
+  set name [get_full_name $pin]
+  # Spare flops sit behind clock gates whose enables are tied low and carry no arrival.
+  if {[regexp {(^|/)spare_g\d+_} $name]} continue
   lassign [arrivals $pin] early late mean
   set place [place_of $pin]
-  set name [get_full_name $pin]
   if {$latest_late eq "" || $late > [lindex $latest_late 0]} {
     set latest_late [list $late $name]
   }
