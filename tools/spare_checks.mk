@@ -12,8 +12,10 @@ SPARE_DB_STAGE = routed
 # The check's own limits: every cell of the bank's logic within 15 um of a group, and the
 # release's group count at each level.
 SPARE_CHECK_REACH = 15
-SPARE_BANK_GROUPS = 22
-SPARE_TOP_GROUPS = 9
+SPARE_BANK_GROUPS = 23
+SPARE_TOP_GROUPS = 14
+SPARE_BANK_SIZING = queue count chain_in chain_out
+SPARE_TOP_SIZING = credit release
 
 # The spare variant's placed-design checks hold the bank to its utilization without the spare
 # groups, which are placed after the outline is sized.
@@ -21,7 +23,8 @@ COMPACT_CHECK_EXCLUDE = $(if $(filter spare,$(COMPACT_VARIANT)),spare_g*)
 
 # $(1): level, $(2): database, $(3): stage (placed or routed), $(4): the expected count, as
 # SPARE_GROUPS=N or SPARE_MIN_GROUPS=N, and other variables
-spare_check = CHECK_DB=$(strip $(2)) SPARE_LEVEL=$(1) SPARE_STAGE=$(3) SPARE_REACH=$(SPARE_CHECK_REACH) $(4) \
+spare_check = CHECK_DB=$(strip $(2)) SPARE_LEVEL=$(1) SPARE_STAGE=$(3) SPARE_REACH=$(SPARE_CHECK_REACH) \
+  SPARE_SIZING_SETS="$(if $(filter bank,$(1)),$(SPARE_BANK_SIZING),$(SPARE_TOP_SIZING))" $(4) \
   $(LAYPNR) -exit -no_init $(PROJECT_DIR)/flow/common/check_spares.tcl
 
 # $(1): folder, $(2): the check's command
@@ -115,7 +118,8 @@ spare-check-faults:
 # named sets are checked in full.
 SPARE_CI_DIR = $(BUILD_DIR)/spare/ci
 SPARE_CI_MIN_GROUPS = 20
-SPARE_SETTINGS = SPARE_BEFORE_TCL SPARE_PLACES_TCL SPARE_GRID SPARE_REACH SPARE_GRID_CLOCK SPARE_TIE_FANOUT
+SPARE_SETTINGS = SPARE_BEFORE_TCL SPARE_PLACES_TCL SPARE_GRID SPARE_REACH SPARE_GRID_CLOCK SPARE_TIE_FANOUT \
+  SPARE_PIN_CLEARANCE SPARE_ROW_SPAN SPARE_SIZING_SETS SPARE_SIZING_GROUPS SPARE_SIZING_REACH
 
 spare_ci_case = $(call spare_fault_case,$(1),$(2),$(3),bank,$(SPARE_CI_DIR)/placed.odb,placed,\
   SPARE_MIN_GROUPS=$(SPARE_CI_MIN_GROUPS))
