@@ -159,4 +159,18 @@ spare: bank-views top-gds compact-bank-views compact-top-views
 	$(SIGNOFF) run signoff/rru_top_spare.toml --out build/signoff/rru_top_spare $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) --no-print-directory COMPACT_VARIANT=spare compact-checks || status=1; \
 	$(MAKE) --no-print-directory spare-checks || status=1; \
+	$(MAKE) --no-print-directory spare-clock-report spare-pictures || status=1; \
 	exit $$status
+
+# Pictures of both levels of the spare-cell release with the groups marked
+# PYTHON_EXE names a Python that has the klayout module.
+PYTHON_EXE ?= python3
+SPARE_PICTURES = $(BUILD_DIR)/spare/pictures
+.PHONY: spare-pictures
+spare-pictures:
+	mkdir -p $(SPARE_PICTURES)
+	. $(BUILD_DIR)/spare/synth/rru_bank/flow.env && $(PYTHON_EXE) scripts/picture_spares.py \
+	  $(VIEWS_DIR)/rru_bank_spare/rru_bank.def $(SPARE_PICTURES)/rru_bank.png 480 $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS
+	. $(BUILD_DIR)/spare/synth/rru_top/flow.env && $(PYTHON_EXE) scripts/picture_spares.py \
+	  $(BUILD_DIR)/flow/rru_top/results/asap7/rru_top/spare/6_final.def $(SPARE_PICTURES)/rru_top.png 900 \
+	  $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS
