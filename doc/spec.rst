@@ -522,7 +522,9 @@ that shifting never clears a flop. No chain mixes ``clk`` and ``ring_clk``, so
 no lockup latches are needed. The reset synchronizer flops are kept off the
 chains, and no chain ends on the first stage of a synchronizer. Clock gates are
 ``ICGx1`` behind ``rru_clock_gate``, with ``SE`` on ``scan_en``, and
-``scan_en`` is distributed by a buffer tree.
+``scan_en`` is distributed by a buffer tree. From release 1.4 on the spare
+flops and spare clock gates are the one exception. Their ``SE`` is tied low and
+they stay off the chains (see `Spare cells`_).
 
 The swap makes each flop 25% larger (0.3645 um² for ``SDFHx1`` against 0.2916
 um² for ``DFFHQNx1``), which adds 11 to 13% to the cell area of a bank. The
@@ -1652,10 +1654,10 @@ Release 1.4 is release 1.3 laid out again with small groups of spare cells
 spread over both levels, so that a fix after tape-out can rewire spares on the
 metal layers alone. No earlier release has spares, and a fix there would need
 new base layers. The flow variant is ``spare``, with the configurations
-``rru_bank_spare`` and ``rru_top_spare``, and ``make spare`` builds it.
-Releases 1.0 to 1.3 stay as they are. The rest of this specification, with
-`The compact derivative`_, holds for release 1.4 except where this section
-says otherwise.
+``rru_bank_spare`` and ``rru_top_spare``, and ``make spare`` builds it from
+release 1.3's netlists. Releases 1.0 to 1.3 stay as they are. The rest of this
+specification, with `The compact derivative`_, holds for release 1.4 except
+where this section says otherwise.
 
 .. list-table:: Targets of the spare-cell release
    :header-rows: 1
@@ -1677,14 +1679,16 @@ says otherwise.
        pins, pin order and outline against release 1.3's routed DEF of the
        level
    * - macros, supply grid, H-tree, constraints and port budgets
-     - release 1.3's
+     - release 1.3's, with flat timing and the budget check of all eight
+       placements run again on this release's layouts
    * - bank utilization at global placement
-     - 70% within one point without the spare cells, and the total reported
+     - 70% within one point without the spare cells, with the total reported
    * - spare groups
-     - about 21 in the bank and 9 in the top, all of the mix below
+     - 23 in the bank and 14 in the top, all of the mix below
    * - sizing case
-     - a six-bit counter, its compare and its clock gate in three groups near
-       the count logic, with a fourth to spare
+     - a six-bit counter with its reset, compare and clock gate in three
+       groups, with a fourth on the same clock within 30 um, at every place of
+       ``clk`` control logic named below
    * - holding and names
      - all spare cells FIRM and dont_touch, named ``spare_g<NN>_<cell>``
    * - hand-off
@@ -1693,37 +1697,53 @@ says otherwise.
 The spare group
 ---------------
 
-The groups are alike, with 22 LVT cells each (the faster of the two
-thresholds that synthesis uses).
+The groups are alike, with 22 LVT cells each. LVT is the faster of the two
+thresholds that synthesis uses, and a fix often lands on a tight path.
 
 .. list-table:: Cells of one spare group
    :header-rows: 1
-   :widths: 60 15 25
+   :widths: 46 14 14 26
 
    * - Cell
+     - Name
      - Count
      - Width each (um)
    * - ``ICGx1_ASAP7_75t_L`` (clock gate with CLK, ENA, SE and GCLK)
+     - ``icg``
      - 1
      - 0.972
    * - ``SDFHx1_ASAP7_75t_L`` (scan flop with D, SI, SE, CLK and QN only)
+     - ``dff0``, ``dff1``
      - 2
      - 1.350
-   * - ``NAND2x1_ASAP7_75t_L`` and ``NOR2x1_ASAP7_75t_L``
-     - 4 each
+   * - ``NAND2x1_ASAP7_75t_L``
+     - ``nand20`` to ``nand23``
+     - 4
+     - 0.324
+   * - ``NOR2x1_ASAP7_75t_L``
+     - ``nor20`` to ``nor23``
+     - 4
      - 0.324
    * - ``AOI22x1_ASAP7_75t_L`` and ``OAI22x1_ASAP7_75t_L``
+     - ``aoi22``, ``oai22``
      - 1 each
      - 0.540
    * - ``XOR2x1_ASAP7_75t_L``
+     - ``xor20``, ``xor21``
      - 2
      - 0.648
-   * - ``INVx1_ASAP7_75t_L`` and ``TIELOx1_ASAP7_75t_L`` (ties)
-     - 2 and 3
+   * - ``INVx1_ASAP7_75t_L``
+     - ``inv0``, ``inv1``
+     - 2
      - 0.162
    * - ``BUFx2_ASAP7_75t_L``
+     - ``buf0``, ``buf1``
      - 2
      - 0.270
+   * - ``TIELOx1_ASAP7_75t_L``
+     - ``tielo0`` to ``tielo2``
+     - 3
+     - 0.162
 
 A group takes 9.990 um of row, which is 2.697 um² at the row height of
 0.27 um. The 40 inputs besides the three clock pins are all tied low. A tie
@@ -1732,19 +1752,32 @@ takes three ties. Neither the limits nor the constraints set a fanout bar. The
 outputs are left open, except the clock gate's GCLK, which clocks the group's
 two flops.
 
+A spare cell is named ``spare_g<NN>_<cell>``, with the group's two-digit
+number and the cell's name from the table (for example ``spare_g03_nand21``,
+the second NAND2 of group 3). Its nets are ``spare_g<NN>_low<k>`` (ties) and
+``spare_g<NN>_gclk``. Groups are numbered from 00 without gaps in the order in
+which they are placed: the named places first, then the grid, then the cover.
+The top's RTL already has registers named ``spare_valid`` and ``spare_data``
+in its spare wire stage, so scripts and checks select spare cells by
+``spare_g*`` and never by ``spare*`` alone.
+
 Clocking, holding and scan
 --------------------------
 
 Each group's clock gate has its CLK on the clock net of its place (``clk``, or
-``ring_clk`` for the top's ring-node group) before the tree is built, with ENA
-and SE tied low. The tree builder then hangs the gate on the register tree
-like any other sink, so the tree is built and balanced with the spares in it,
-and a later fix rewires only enables and data (design review S1). In a first
-trial with one group in the bank (``spare_g00``, beside the queue), the tree
-builder gave the clock gate a leaf buffer of its own, ``clkbuf_leaf_52_clk``,
-a ``BUFx6f`` that drives only the CLK of ``spare_g00_icg``. Timing setup, the
-tree, repair and fill kept the group, and sign-off's placement, grid, size and
-structure checks passed.
+``ring_clk`` for a ring node's group) before the tree is built, with ENA and SE
+tied low. The tree builder then takes the gate as a sink, so the tree is built
+and balanced with the spares in it, and a later fix rewires only enables and
+data (design review S1). In a first trial with one group in the bank
+(``spare_g00``, beside the queue), every sign-off check but the record passed
+and the scan shift of the final netlist passed once the spare flops were
+counted apart (run spare-trial). With every group in, the builder hangs the
+spare gates on leaves of their own, two or three gates to a leaf, and the
+spare flops are clocked within the spread of the registers of their clock
+(``make spare-clock-report``). The timer reads a gate whose enables are tied
+low as closed, so the flops behind it are unclocked to the flow's own timing
+and to the project's placed-design check, which counts them apart. Sign-off's
+``constrained`` and ``slack`` checks passed with them in (run spare-trial).
 
 The spare cells are placed FIRM. The detailed placer, repair and the tree
 builder work around such a cell and do not move it, and as it is dont_touch,
@@ -1755,32 +1788,40 @@ sink that is dont_touch. The gated clock nets are held at the same point, and
 the tie nets from placement on.
 
 The scan swap and the stitching of the chains come before the second global
-placement (see `Test`_), after which the groups are made. The spare flops keep
-SE and SI tied low and stay off the chains, and a fix that uses one leaves it
-off them unless the fix's record says otherwise.
+placement (see `Test`_), after which the groups are made, so no spare flop is
+swapped or stitched. The spare flops keep SE and SI tied low and stay off the
+chains. The scan shift check, the placed-design check and the floorplan check
+count a flop named ``spare_g*`` with its SE on a tie apart and report it, and
+every other flop must still be on a chain (design review P4). A fix that uses
+a spare flop leaves it off the chains unless its own record says otherwise.
 
 Where the groups stand
 ----------------------
 
 The groups are placed by ``flow/common/spare_place.tcl`` after global
-placement, once the derivative's guide regions are released. Named places come
-first (design review S5). The point of a named register set is its register
-nearest to the set's mean position, which puts a set that global placement
-split in two at one of its halves. A group fills free sites in up to three
-rows near its point, at most 3.8 um of each, clear of fixed cells, macros and
-all blockages (the hold room and the channels among them).
+placement, once the derivative's guide regions are released, so
+``3_3_place_gp`` already holds them. A named place comes first (design review
+S5). The point of a named register set is its register nearest to the set's
+mean position, which puts a set that global placement split in two at one of
+its halves. A group fills four consecutive rows near its point, at most 2.7 um
+of each, clear of fixed cells, macros and all blockages (the hold room and the
+channels among them). In the bank it also keeps 3 um clear of each macro's pin
+edge, because a group 1.4 um from a descriptor regfile's pins left a spacing
+violation at a pin in run spare-1.
 
-The bank's named places, all on ``clk``, are the queue (registers
-``u_queue.*``), the count logic (``u_count.*``), the ``chain_in`` end
-(registers that the ``chain_in*`` ports reach through at most three gates) and
-the ``chain_out`` end (registers that drive ``chain_out*`` through at most
-three gates). A distance grid covers the rest. Its lattice has a pitch of
-19 um from the core's corner, and each lattice square that holds rows gets a
-group at the row site nearest to its point, unless a group already stands
-within a third of the pitch. A cover pass then adds a group at any row site
-still more than 15 um from a group in a straight line. The pitch follows from
-that reach. No point of a square is more than 19 / √2 = 13.4 um from its
-middle, which leaves 1.6 um for the group's offset from the point.
+The bank's named places are the queue (registers ``u_queue.*``), the count
+logic (``u_count.*``), the ``chain_in`` end (registers that the ``chain_in*``
+ports reach through at most three gates), the ``chain_out`` end (registers
+that drive ``chain_out*`` through at most three gates), all on ``clk``, and
+the ring node (``u_ring_node.*``) on ``ring_clk`` (design review P1). A
+distance grid covers the rest. Its lattice has a pitch of 19 um from the
+core's corner, and each lattice square that holds rows gets a group at the row
+site nearest to its point, unless a group already stands within a third of
+the pitch. A cover pass then adds a group at any row site still more than
+15 um from a group in a straight line, and stops with an error where it
+cannot. The reach, not the pitch, is the rule: a group can stand several um
+from its lattice point, so the cover pass and the check are what hold it
+(design review P2).
 
 The top has no grid (design review S4), since its cells lie along the spine
 and up the trunk's channel. It gets one group at each of nine places: the west
@@ -1789,20 +1830,26 @@ release logic (``release_*`` and ``rls_*`` registers), the ring node
 (``u_ring_node.*``, on ``ring_clk``) and each of the four spine columns
 (``g_column[k].*``).
 
-Two trials on release 1.3's bank after global placement gave 21 and 22
-groups, four named and the rest from the grid with no cover group, and left no
-row site farther than about 14.7 um from a group. The top got its nine. The
-final layouts' figures will replace these. The bank's 21 groups are 56.6 um²,
-about 2.2% of its 2,630 um² of cells, taps and port buffers at global
-placement (70.62% of the 8,828.5 um² core, less 3,604.8 um² of macros). The
-top's nine are 24.3 um², about 2.7% of its 906.6 um² of cells (5,520 cells,
-taps and end caps aside). Both are above the plan's estimate of about 1.5%.
-The top is held to places rather than to a share, as design review S4 asks.
+Finally every place of ``clk`` control logic where a counter-size fix is
+likely gets groups of its own until four groups on ``clk`` stand within 30 um
+of its point: the bank's queue, count logic and both chain ends, and the top's
+credit and release logic (design reviews P2 and P5). On release 1.3's
+placement this gives 23 groups in the bank (5 named, 18 grid) and 14 in the
+top (9 named, 3 more at the credit logic and 2 at the release logic). The
+bank's 23 are 62.0 um², about 2.4% of its 2,630 um² of cells, taps and port
+buffers at global placement (70.62% of the 8,828.5 um² core, less 3,604.8 um²
+of macros). The top's 14 are 37.8 um², about 4.2% of its 906.6 um² of cells
+(5,520 cells, taps and end caps aside). Both are above the plan's estimate of
+about 1.5%, which held neither level's count of groups. The ring nodes'
+groups serve fixes of a gate or two registers on ``ring_clk``; a counter on
+``ring_clk`` would take groups on ``clk`` and a new crossing, and is out of
+the case.
 
 The bank's 70% within one point is counted as release 1.3 counts it (see
-`Bank size`_), without the ``spare_g*`` cells (design review S2). The total
-with the spares is reported with no limit. It is about 0.65 points higher
-(71.29% in the trial with 22 groups).
+`Bank size`_), without the ``spare_g*`` cells (design review S2), on
+``3_3_place_gp`` and on the placed design. The total with the spares is
+reported with no limit. It is about 0.7 points higher. The placement density
+stays at release 1.3's 0.62 (design review P6).
 
 Sizing case
 -----------
@@ -1810,31 +1857,32 @@ Sizing case
 The groups are sized by a typical small fix (design review S3), a six-bit
 counter with a synchronous clear (the kit's scan flops have no reset), its
 compare against a constant terminal count ``tc``, and its clock gate, which
-passes the clock when the counter is enabled (``en``) or cleared (``clr``). It
-takes the count group and the two groups nearest to it, and the third nearest
-stays spare. In the trial with 22 groups the three nearest stood 11.1 to
-16.9 um from the count logic's centre register. The spare map gives the final
-group numbers.
+passes the clock when the counter is enabled (``en``) or cleared. The block's
+synchronous reset (``rst_n``, active low) joins the clear (design review P7),
+so the counter clears on ``clr`` or in reset. It takes the place's own group
+and the two groups on ``clk`` nearest to it, and the third nearest stays
+spare. The spare map gives the group numbers.
 
 The flops have only QN, so bit i is read as its complement n\ :sub:`i`. With
 the carry c\ :sub:`i` (one when all bits below i are one), the next count
 q\ :sub:`i` xor c\ :sub:`i` is the complement of n\ :sub:`i` xor
-c\ :sub:`i`, and one NOR2 with ``clr`` both clears the bit and restores the
+c\ :sub:`i`, and one NOR2 with the clear both clears the bit and restores the
 polarity. The three clock gates take the same enable, which gates the six
 flops together and leaves the clock nets as the tree built them. ::
 
-    g      = not (en nor clr)         ENA of the three clock gates
+    k      = (not clr) nand rst_n     clear, from clr or reset
+    g      = not (en nor k)           ENA of the three clock gates
     q0     = not n0                   also the carry into bit 1
-    d0     = clr nor q0
-    di     = clr nor (ni xor ci)      bits 1 to 5
+    d0     = k nor q0
+    di     = k nor (ni xor ci)        bits 1 to 5
     c2     = n0 nor n1
     c(i+1) = (not ci) nor ni          i = 2, 3, 4
     tc     = (not (a nor b)) nor c    a, b, c = NAND2 of each pair of bits
 
 The compare takes bit i as n\ :sub:`i` where the terminal count has a 0 and as
 its complement where it has a 1. Bit 0 has q0 already, and another bit gets its
-complement from a NAND2 with its inputs joined. The last NOR is an AOI22 with
-its inputs paired.
+complement from a NAND2 with its inputs joined. ``not clr`` is a NAND2 with
+its inputs joined as well. The last NOR is an AOI22 with its inputs paired.
 
 .. list-table:: Sizing case on three groups, terminal count all ones
    :header-rows: 1
@@ -1843,9 +1891,10 @@ its inputs paired.
    * - Group
      - Function
      - Cells
-   * - count group
-     - bits 0 and 1, ``g``, q0, d0, d1, c2, a, inverter of bit 1
-     - clock gate, 2 flops, 4 NOR2, 2 INV, XOR2, 2 NAND2
+   * - the place's group
+     - bits 0 and 1, ``k``, ``not clr``, ``g``, q0, d0, d1, c2, a, inverter
+       of bit 1
+     - clock gate, 2 flops, 4 NOR2, 2 INV, XOR2, 4 NAND2
    * - nearest
      - bits 2 and 3, d2, d3, not c2, c3, not c3, c4, b, inverters of bits
        2 and 3
@@ -1858,35 +1907,36 @@ its inputs paired.
      - none
      - all 22 cells
 
-A terminal count of all ones needs the most inverters, and each 0 in it frees
-a NAND2. The case fits in three groups, but it uses all their NOR2s and INVs.
-Left over are 4 NAND2, an XOR2, 2 AOI22, 3 OAI22 and the BUFs, with the
-fourth group whole. A fix with more NOR logic near the count logic would reach
-into the fourth group.
+A terminal count of all ones needs the most inverters, and each 0 among bits 1
+to 5 frees a NAND2. The case fits in three groups, but it uses all their NOR2s
+and INVs. Left over are 2 NAND2, an XOR2, 2 AOI22, 3 OAI22 and the BUFs, with
+the fourth group whole. A fix with more NOR logic would reach into the fourth
+group. At the top only the credit and release logic have four groups within
+30 um. A counter elsewhere in the spine takes groups from more than one place,
+up to 104 um apart between columns.
 
-Names and checks
-----------------
+Checks
+------
 
-A spare cell is named ``spare_g<NN>_<cell>`` with a two-digit group number,
-for example ``spare_g03_nand21`` (the second NAND2 of group 3),
-``spare_g03_icg``, ``spare_g03_dff0`` and ``spare_g03_tielo2``. Its nets are
-``spare_g<NN>_low<k>`` (ties) and ``spare_g<NN>_gclk``. The top's RTL already
-has registers named ``spare_valid`` and ``spare_data`` in its spare wire stage,
-so scripts and checks select spare cells by ``spare_g*`` and not by
-``spare*`` alone.
+The release's spare checks (``make spare-checks``) cover these in both levels,
+on the final layouts, each with bad inputs that fail:
 
-The release's spare checks (``make spare-checks``) cover these in both levels:
-
-* the count and mix of the groups, and the bank's distance grid,
-* each named set's distance from its centre register to its nearest groups,
-  with the set's group within 10 um, and in the bank the four nearest (the
-  sizing case's three and one to spare) within 30 um, while the top's four
-  nearest are reported,
+* the count (23 and 14) and the mix of the groups, and the names,
+* the bank's distance grid: every standard cell within 15 um of a group's
+  centre (the middle of the group's cells' bounding box),
+* each named set's centre register within 10 um of a group, and at the places
+  of the sizing case the four groups on ``clk`` nearest to it within 30 um,
 * the ties (cells named ``spare_g*``, at most 16 inputs each) and open outputs,
-* each gate on a net of the clock tree and each flop on its group's gate,
-* FIRM and dont_touch on all spare cells, and the names.
+* each gate on a net of its clock's tree (a ring node's nearest group on
+  ``ring_clk``, and no group on ``ring_clk`` away from a ring node) and each
+  flop on its group's gate,
+* FIRM and dont_touch on all spare cells.
 
-The placed-design check counts the utilization without the ``spare_g*`` cells.
+CI places the groups into its own placed bank of release 1.0 and runs the same
+checks at placement (``make spare-ci``). The placed-design and floorplan checks
+count the utilization without the ``spare_g*`` cells. Flat timing of both
+levels, the tap report and the bank's port budgets of all eight placements run
+on this release's layouts as on release 1.3's (design review P3).
 
 Metal-only changes
 ------------------
