@@ -803,3 +803,163 @@ are estimates.
        and the placement density is set at least 5.2 points above it (0.61).
        The growth is cited to run release-1.
      - density 0.62 set before the closure's global routes (run compact-1)
+
+Spare cells
+-----------
+
+The plan of release 1.4 ("Kilwinning-RRU specification, Spare cells") was
+reviewed twice, with nothing run. The first review had the requirements, the
+plan and release 1.3's figures (S1 to S5), and the plan was fixed for each of
+its cases before any layout. The second review had the requirements, the
+specification's section as first written and release 1.3's figures, worked the
+section through with the kit's LEF and Liberty and a model of the placement
+rules, and showed P1 to P8. It also recomputed and found to hold the group's
+cells, widths and area, the three ties, the row fit, the bank's and top's
+spare area, the utilization with and without spares, the sizing case's
+equations and cell counts, the hold cost of a path into a spare flop (about
+4 ps at FF), the spare gates' load on the bank's tree (about 2.3%) and their
+power (about 0.35 mW for the block), and that ``spare_g*`` does not match the
+top's ``spare_valid`` and ``spare_data``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - With every spare flop's and clock gate's clock pin tied low, the bank
+       has 40 to 60 register clock pins that no clock reaches, which the
+       timing setup check reports and no constraint can hide. A later fix
+       would have to add an unbalanced branch to a routed clock leaf beside
+       +10.1 ps of hold.
+     - high
+     - Each group's clock gate takes its clock from the tree with its enables
+       tied low and clocks the group's flops, so the tree is built with them.
+       Tried with one group first.
+     - run spare-trial (one group: every sign-off check but the record
+       passed), ``make spare-clock-report`` (spare flops within their clock's
+       spread), the clock pins check of ``make spare-checks``
+   * - S2
+     - The bank places the same netlist at 70.62%, and the groups add about
+       half a point, so a count with spares falls outside 70% within one
+       point.
+     - medium
+     - The window applies without ``spare_g*`` cells and the total is
+       reported. The placed-design and floorplan checks take that option.
+     - ``make COMPACT_VARIANT=spare compact-check-place
+       compact-floorplan-check``, and ``make spare-check-faults``, in which the
+       placed-design check with the spares counted fails at 71.3%
+   * - S3
+     - Three groups of the first mix fit a six-bit counter with no margin, and
+       the project's only ECO stage copies logic in as new cells, which
+       ``base_layers`` forbids.
+     - high
+     - The mix gains a NAND2, a NOR2 and an XOR2. The specification maps the
+       case gate by gate with a group to spare. The metal-only stage is the
+       next release's work.
+     - the specification's sizing case (with P7), and the four-groups rule of
+       ``make spare-checks`` at every sizing place
+   * - S4
+     - The top's cells lie along a 16 um spine and up the trunk's channel, so
+       a 15 um reach would need about 20 groups there.
+     - medium
+     - The grid applies to the bank. The top's groups go to named places,
+       whose distances are checked.
+     - the named-set checks of ``make spare-checks`` at the top
+   * - S5
+     - Groups fixed at release 1.3's register positions before global
+       placement hold nothing in place, and the release chain's ends stand
+       90 um apart.
+     - medium
+     - Groups are placed after global placement where the named register sets
+       landed, and the final placement is checked for each set's distance.
+     - the named-set checks of ``make spare-checks`` and their bad input
+       (the queue's groups moved away)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Every group of the bank is on ``clk``, yet each bank has 48 flops on
+       ``ring_clk``. A fix to the ring registers would need ring logic on
+       ``clk`` (a new crossing) or a gate's CLK moved to another tree, which
+       S1's rule forbids.
+     - medium
+     - The bank's ring node is a named place with a group on ``ring_clk``.
+     - the clock pins check of ``make spare-checks`` (the ring node's nearest
+       group on ``ring_clk``, and the bad input that swaps two gates' clocks)
+   * - P2
+     - A ``chain_in`` set centred at (88, 90) um has its four nearest groups at
+       0, 22.0, 31.9 and 40.7 um, because the lattice column over the east
+       SRAM gets no group and the set's own group suppresses the corner's.
+       In 7 of 18 squares the group stands 4.7 to 8.9 um from its point,
+       beyond the 1.6 um that the pitch's derivation allowed.
+     - medium
+     - Each sizing place gets groups of its own until four groups on its clock
+       stand within 30 um. The reach rests on the cover pass and the check,
+       not on the pitch.
+     - ``flow/common/spare_place.tcl`` (sizing cover), the four-groups rule
+       and the distance grid of ``make spare-checks`` with their bad inputs
+   * - P3
+     - The budgets stay release 1.3's while both trees change, and release
+       1.3's record shows outside delays moving by up to 60 ps between
+       assemblies against a 50 ps margin.
+     - medium
+     - Flat timing, the tap report and the budget check of all eight
+       placements run on this release's layouts.
+     - ``make COMPACT_VARIANT=spare compact-flat-timing compact-tap-report
+       compact-port-budgets`` (run release-1.4)
+   * - P4
+     - The spares leave 354 flops off the chains and 177 clock gates with SE
+       tied low, while the specification and the chain checks assume every
+       flop on a chain and every gate's SE on ``scan_en``.
+     - medium
+     - The Test section states the exception. The scan shift, placed-design
+       and floorplan checks count flops and gates named ``spare_g*`` with a
+       tied SE apart, and every other flop must still be on a chain.
+     - ``make COMPACT_VARIANT=spare compact-scan-final compact-scan-top-final
+       compact-check-place compact-floorplan-check``, and the scan shift of
+       ``make spare-check-faults`` with one spare flop renamed, which fails
+   * - P5
+     - Each top place has one group, so no place at the top can take the
+       sizing case, and the credit logic holds 16 counters.
+     - medium
+     - The credit and release logic get four groups on ``clk`` within 30 um,
+       and the specification states that a counter elsewhere in the spine
+       takes groups from several places.
+     - the four-groups rule of ``make spare-checks`` at the top's credit and
+       release logic
+   * - P6
+     - The spares take the placement-density margin: routed row density over
+       the unblocked rows goes from 0.612 to about 0.625, above the 0.62
+       setting.
+     - low
+     - None. The density stays 0.62, since the routed banks closed with 4 to
+       11 global-route overflow edges against release 1.3's 7, and with no
+       violation.
+     - runs spare-2 to spare-4 and release-1.4
+   * - P7
+     - The sizing case's counter has no reset, which the Resets section asks
+       for, and "each 0 frees a NAND2" is false for bit 0.
+     - low
+     - The reset joins the clear at the cost of two NAND2, and the left-over
+       list and the wording are fixed.
+     - the specification's sizing case
+   * - P8
+     - The cell names, the numbering and the stage at which the spares are
+       counted are not stated, and CI stops before the groups exist.
+     - low
+     - The specification gives a name for each cell, the numbering rule and
+       ``3_3_place_gp`` as the first stage that holds the groups. CI places
+       the groups into its own placed bank and checks them.
+     - ``make spare-ci`` in CI
