@@ -91,6 +91,29 @@ rru_bank_eco1,setup_slack_ns,0.036326
 rru_bank_eco1,synth_cells,13387
 rru_bank_eco1,timed_endpoints,18494
 rru_bank_eco1,wire_length_um,117496
+rru_bank_spare,bench_cycles,4050
+rru_bank_spare,bench_hot_lookups_per_cycle,0.7875
+rru_bank_spare,bench_hot_update_stall_cycles,15
+rru_bank_spare,bench_hot_updates_per_cycle,0.935
+rru_bank_spare,bench_lookup_latency_cycles,12
+rru_bank_spare,bench_lookups_per_cycle,1
+rru_bank_spare,bench_peak_count,249
+rru_bank_spare,bench_updates_per_cycle,1
+rru_bank_spare,bench_window_end_ns,4739
+rru_bank_spare,bench_window_start_ns,1211
+rru_bank_spare,cell_area_um2,2837.24
+rru_bank_spare,core_area_um2,8828.48
+rru_bank_spare,die_area_um2,9239.05
+rru_bank_spare,excepted_endpoints,104
+rru_bank_spare,exceptions,7
+rru_bank_spare,hold_slack_ns,0.010454
+rru_bank_spare,max_delays_ns,1.176
+rru_bank_spare,period_ns,1.176
+rru_bank_spare,power_mw,37.961
+rru_bank_spare,setup_slack_ns,0.052982
+rru_bank_spare,synth_cells,13387
+rru_bank_spare,timed_endpoints,18494
+rru_bank_spare,wire_length_um,120870
 rru_top,bench_cycles,4050
 rru_top,bench_hot_lookups_per_cycle,0.845
 rru_top,bench_hot_update_stall_cycles,15
@@ -183,3 +206,26 @@ rru_top_eco1,setup_slack_ns,0.143512
 rru_top_eco1,synth_cells,3783
 rru_top_eco1,timed_endpoints,8394
 rru_top_eco1,wire_length_um,184547
+rru_top_spare,bench_cycles,4050
+rru_top_spare,bench_hot_lookups_per_cycle,0.7875
+rru_top_spare,bench_hot_update_stall_cycles,15
+rru_top_spare,bench_hot_updates_per_cycle,0.935
+rru_top_spare,bench_lookup_latency_cycles,12
+rru_top_spare,bench_lookups_per_cycle,1
+rru_top_spare,bench_peak_count,249
+rru_top_spare,bench_updates_per_cycle,1
+rru_top_spare,bench_window_end_ns,4739
+rru_top_spare,bench_window_start_ns,1211
+rru_top_spare,cell_area_um2,1059.21
+rru_top_spare,core_area_um2,89064.8
+rru_top_spare,die_area_um2,89289.7
+rru_top_spare,excepted_endpoints,148
+rru_top_spare,exceptions,16
+rru_top_spare,hold_slack_ns,0.007282
+rru_top_spare,max_delays_ns,11.176
+rru_top_spare,period_ns,1.176
+rru_top_spare,power_mw,308.8
+rru_top_spare,setup_slack_ns,0.143776
+rru_top_spare,synth_cells,3782
+rru_top_spare,timed_endpoints,8394
+rru_top_spare,wire_length_um,167283
