@@ -28,8 +28,10 @@ export SPARE_SIZING_GROUPS = 4
 export SPARE_SIZING_REACH = 30
 export HOOK_HELPERS += $(COMMON_FLOW_DIR)/spare_place.tcl $(SPARE_BEFORE_TCL) $(SPARE_PLACES_TCL)
 
-# Hold on the extracted routes: only the ends that miss are mended, as in the bank
-export ROUTE_HOLD_MISSED_ONLY = 1
+# Hold on the extracted routes
+# The top keeps release 1.3's routed repair, which pads the ends near its margin as well. It adds
+# a few dozen cells here (37 in run spare-1, 50 in release 1.3), and without it the top's hold
+# fell to +7.3 ps in sign-off (ring_in[7] into the ring node) against +15.2 ps in release 1.3.
 
 # The groups' flops and clock gates are held once the tree stands; then the top's column balance
 # and post-tree steps run.
