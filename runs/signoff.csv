@@ -216,16 +216,16 @@ rru_top_spare,bench_peak_count,249
 rru_top_spare,bench_updates_per_cycle,1
 rru_top_spare,bench_window_end_ns,4739
 rru_top_spare,bench_window_start_ns,1211
-rru_top_spare,cell_area_um2,1059.21
+rru_top_spare,cell_area_um2,1061.88
 rru_top_spare,core_area_um2,89064.8
 rru_top_spare,die_area_um2,89289.7
 rru_top_spare,excepted_endpoints,148
 rru_top_spare,exceptions,16
-rru_top_spare,hold_slack_ns,0.007282
+rru_top_spare,hold_slack_ns,0.012581
 rru_top_spare,max_delays_ns,11.176
 rru_top_spare,period_ns,1.176
-rru_top_spare,power_mw,308.8
+rru_top_spare,power_mw,308.803
 rru_top_spare,setup_slack_ns,0.143776
 rru_top_spare,synth_cells,3782
 rru_top_spare,timed_endpoints,8394
-rru_top_spare,wire_length_um,167283
+rru_top_spare,wire_length_um,167310
