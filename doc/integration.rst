@@ -980,6 +980,91 @@ The derivative's views are in ``build/views/rru_bank_compact/`` and
 compact-top-views``), with the same files as the release's. Use them as a
 set, and never with another release's views.
 
+Spare cells
+-----------
+
+Release 1.4 is release 1.3 with groups of spare cells at both levels, so that
+a fix after tape-out can be made on the metal layers alone ("Kilwinning-RRU
+specification, Spare cells"). For integration it is release 1.3: the same
+die and bank outlines, the same pins in the same places and order (sign-off's
+``frozen`` check of ports, pins, pin order and outline against release 1.3's
+routed DEF passed at both levels), the same supply pins, clocks, port budgets
+and views. What differs:
+
+* Cells: 23 groups of 22 cells in each bank (62.0 um²) and 14 in the top
+  (37.8 um²), FIRM and dont_touch, named ``spare_g<NN>_<cell>``. Every input
+  is tied low through the group's own ``TIELOx1`` cells, every output but the
+  clock gate's is open, and the flops are off the scan chains.
+* Timing (run release-1.4): bank +53.0 ps setup and +10.5 ps hold in sign-off,
+  top +143.8 ps and +12.6 ps, flat timing +52.2 ps and +10.4 ps, against
+  +18.8/+10.1, +142.3/+15.2 and +87.1/+10.0 ps in release 1.3. The taps spread
+  2.1 ps at SS, insertion is 431.3 ps and skew 42.0 ps.
+* Power and drop (estimates on the SRAMs' typical-only views): 37.96 mW a
+  bank and 308.8 mW for the block, drop 0.31% and 1.43% at worst.
+
+The views are in ``build/views/rru_bank_spare/`` and
+``build/views/rru_top_spare/`` (``make COMPACT_VARIANT=spare
+compact-bank-views compact-top-views``, or ``make spare``), with the same files
+as release 1.3's. Use them as a set.
+
+Spare map
+~~~~~~~~~
+
+Each group is listed with its place, the clock of its gate, the centre of its
+cells and the leaf of the clock tree that drives its gate. A place names the
+register sets whose centre register lies within 10 um of the group, so a grid
+group beside a set carries the set's name too; a ring node's own group is the
+one on ``ring_clk``. The tables were written by ``make spare-map``
+(``flow/common/check_spares.tcl``) from the routed databases of run
+release-1.4.
+
+.. include:: spare_map/rru_bank.rst
+
+.. include:: spare_map/rru_top.rst
+
+Using the spares
+~~~~~~~~~~~~~~~~
+
+A metal-only change is made on this release's routed database and leaves
+every base layer as it is: the same cells in the same places, fill included,
+which sign-off's ``frozen`` check with ``base_layers`` holds against this
+release's routed DEF. Only wires and vias change. A fix takes the groups
+nearest to the logic it changes, from the spare map.
+
+* Gates: an input of a spare gate is cut from its group's tie net
+  (``spare_g<NN>_low<k>``) and wired to its new signal, and the gate's open
+  output is wired to its loads. The net that used to drive those loads is cut
+  there. An input that the fix does not use stays on its tie.
+* Flops: a spare flop's D comes off the tie and takes the new data. Its clock
+  is there already, through the group's clock gate, which the tree builder
+  balanced with the registers around it (``make spare-clock-report``: at SS
+  the bank's spare flops see 243.3 to 266.1 ps against 235.8 to 266.8 ps for
+  the other registers on ``clk``). To clock it, the gate's ENA is rewired
+  from the tie to the fix's enable, or to a logic one, which one of the
+  group's inverters on the tie net gives. SE stays on the tie. The flop has
+  only QN, so the fix takes the complement of its state, as the sizing case
+  in the specification shows.
+* Scan: the spare flops stay off the chains, so a fix that uses one does not
+  change the chain lengths that the scan shift check expects. A fix that
+  stitches one in must say so in its own record.
+* Clocks: never move a clock gate's CLK to another net; a ring node's groups
+  are the only ones on ``ring_clk``.
+
+What differs from release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare cells raise the bank's utilization at global placement from
+70.62% to 71.32% (70.62% without them, as release 1.3 counts it) and its row
+density from 55.46% to 56.77%. The bank's clock tree has 396 buffers on seven
+levels against 252 on six, because the leaves now meet the tree builder's
+slew target (38.2 ps at the worst register against 46.1 ps); the spare gates
+themselves cost three buffers. The bank's hold repair on the extracted routes
+mends only the ends that miss, where release 1.3's pads all ends near the
+margin; it added one hold cell. The bank's worst internal path ends at
+``u_count.high_counts[8]`` and meets setup by 53.0 ps. The bank's Liberty
+views differ from release 1.3's by the new timing of its layout, and the top
+is timed against them.
+
 What was not checked
 --------------------
 
