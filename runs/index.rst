@@ -247,5 +247,29 @@ the SRAMs and regfiles are estimates, because their views are typical only.
      - bank 7 tracks, top 0
      - 0 at both levels
      - bank 9,239.1 um², die 89,290 um²
+   * - `spare-1 <spare-1.rst>`_
+     - spare groups in release 1.3's layout (commits 853d5e2 to 8cd14ff):
+       one group in the bank, then every group at both levels, the pin
+       clearance, the routed hold repair and the review's fixes
+     - routed at both levels; one layout left a spacing violation at a
+       regfile pin, the later ones were clean; both levels signed off in
+       spare-3
+     - spare-3: bank +34.7, top +118.9, flat +34.0
+     - 0
+     - spare-3: bank +8.9, top +9.8, flat +9.8
+     - bank 5 to 11 tracks, top 1 to 2
+     - 1, then 0
+     - bank 22 to 23 groups (59.3 to 62.0 um²), top 9 to 14
+   * - `release-1.4 <release-1.4.rst>`_
+     - release 1.4, spare cells: ``make spare`` from a clean checkout
+       (commit 8013855) with ``--record``, the release runs at 4eba1b7
+     - SIGNOFF PASS on ``rru_bank_spare`` (29 checks) and ``rru_top_spare``
+       (30 checks) and every own check and spare check
+     - bank +53.0, top +143.8, flat +52.2
+     - 0
+     - bank +10.5, top +12.6, flat +10.4
+     - bank 11 tracks, top 1
+     - 0 at both levels
+     - bank 9,239.1 um², die 89,290 um², 23 and 14 spare groups
 
 The TNS of the sign-off rows is 0 because no endpoint has negative slack.

@@ -21,12 +21,15 @@ banks (`rru_bank`, instances `u_bank_0` to `u_bank_7`) around a shared top
 | 1.1 | `602cb06` | `602cb06` | release 1.0 with a functional ECO of the bank (occupancy slot requests from four queued operations in a cycle in which none leaves), so that a hot bank keeps 0.9 updates per cycle on every stream | [eco-1](runs/eco-1.rst) |
 | 1.2 | `ca1c67c` | `c291e40` | the 1 GHz grade of release 1.1, with the same RTL, bench, die and pins laid out again at 1.000 ns (1,000 M lookups/s) | [release-1.2](runs/release-1.2.rst) |
 | 1.3 | `200c34f` | `200c34f` | the compact derivative of release 1.1: the same RTL, bench, clocks and pin order in a die 18.4% smaller, the bank at 70% utilization | [release-1.3](runs/release-1.3.rst) |
+| 1.4 | `4eba1b7` | `4eba1b7` | release 1.3 laid out again with spare cells at both levels (23 groups a bank, 14 in the top) in the same outline and pins, ready for metal-only changes | [release-1.4](runs/release-1.4.rst) |
 
 Each release was built from a clean checkout, and `signoff run --release`
 passed on its levels at the commit above. A whole `make signoff` from a
-clean checkout of `903d0c2` then passed all eight configurations of releases
-1.0 to 1.3 with `record` at 25 of 25 on each, and every own check with its
-bad inputs, in 106 minutes (run release-1.3). `signoff/pending` is empty.
+clean checkout of `903d0c2` passed all eight configurations of releases 1.0
+to 1.3 with `record` at 25 of 25 on each, and every own check with its bad
+inputs, in 106 minutes (run release-1.3). `make spare` rebuilt releases 1.0
+and 1.3 byte for byte before release 1.4 (run release-1.4).
+`signoff/pending` is empty.
 
 ## Targets and results
 
@@ -62,49 +65,32 @@ of release 1.1's ECO.
 | coverage, lines and branches | 100% | 100% and 100% | release-1 |
 | mutants caught at the top, all and control | at least 85% and 70% | 93.3% and 80% | release-1 |
 
-The 1 GHz grade (release 1.2) has targets of its own ("Kilwinning-RRU
-specification, The 1 GHz grade"). Every figure below was measured in run
-release-1.2, whose record also sets them beside release 1.1's.
+The 1 GHz grade (release 1.2) and the compact derivative (release 1.3) have
+targets of their own ("Kilwinning-RRU specification, The 1 GHz grade" and
+"The compact derivative"), and their run records set each measured figure
+beside release 1.1's: [release-1.2](runs/release-1.2.rst) (both levels at
+1.000 ns, flat setup +30.3 ps and hold +14.3 ps) and
+[release-1.3](runs/release-1.3.rst) (a die of 89,290 um², 18.4% smaller, the
+bank at 70.62%, flat setup +87.1 ps and hold +10.0 ps).
+
+The spare-cell release (release 1.4) keeps release 1.3's targets, limits,
+outlines and pins ("Kilwinning-RRU specification, Spare cells"). Every figure
+below was measured in run release-1.4, whose record sets them beside release
+1.3's.
 
 | Target | Limit | Measured |
 |---|---|---|
-| core clock, `func` | 1.000 ns | 1.000 ns, both levels signed off |
-| lookups and updates per cycle, latency | 1.0, 1.0, at most 13 cycles | 1.0, 1.0, 12 cycles |
-| hot bank, lowest of 16 streams | at least 0.9 updates, 0.75 lookups | 0.935, 0.7875 |
-| setup and hold slack, bank, SS and FF | at least 0 | +18.0 ps, +6.9 ps |
-| setup and hold slack, top, SS and FF | at least 0 | +13.5 ps, +14.3 ps |
-| flat timing, every mode and corner | at least 0 | setup +30.3 ps (SS), hold +14.3 ps (FF) |
-| bank port budgets, all eight placements | every outside delay within budget | within, `make grade-port-budgets` |
-| tap spread, insertion, skew | 25, 595, 100 ps | 2.4, 419.9, 32.5 ps at SS |
-| static drop, bank and top | at most 1.0% and 2.0% | 0.48% and 1.54% |
-| SLVT share, bank and top | at most 32% | 0.7% and 4.9% |
-| hold cells, bank and top | under 10% of cell area | 2.25% and 5.71% |
-| bank utilization, fixed core | at most 60% at global placement | 56.4% (57.8% routed) |
-| outlines, pin positions and order | release 1.0's | equal at both levels (`frozen`) |
-| channels between banks | at most 10 um | 7.99 to 8.03 um |
-| power at the workload's activity, TT | none | bank 44.5 mW, block 362.0 mW (850 MHz: 37.8 and 307.7) |
-
-The compact derivative (release 1.3) keeps release 1.1's targets and has
-outline goals of its own ("Kilwinning-RRU specification, The compact
-derivative"). Every figure below was measured in run release-1.3, whose
-record sets them beside release 1.1's.
-
-| Target | Limit | Measured |
-|---|---|---|
-| bank outline | at most 9,350 um², 70% utilization within 1.0 at global placement | 9,239.1 um² (96.12 x 96.12 um), 70.62% (72.76% routed) |
-| die outline | at most 90,300 um², aspect about 2:1 | 89,290 um² (416.50 x 214.38 um), 1.94 |
-| pin sides and order | release 1.0's at both levels | equal at both levels (`frozen`) |
-| setup and hold slack, bank, SS and FF | at least 0 | +18.8 ps, +10.1 ps |
-| setup and hold slack, top, SS and FF | at least 0 | +142.3 ps, +15.2 ps |
-| flat timing, every mode and corner | at least 0 | setup +87.1 ps (SS), hold +10.0 ps (FF) |
-| bank port budgets, all eight placements | every outside delay within budget | within, `make compact-port-budgets` |
-| tap spread, insertion, skew | 25, 595, 100 ps | 3.8, 432.4, 40.7 ps at SS |
+| outlines, pins and pin order | release 1.3's | equal at both levels (`frozen`: ports, pins, pin order, outline) |
+| spare groups, bank and top | the specification's mix, places and grid | 23 and 14 groups (62.0 and 37.8 um²), every spare check passed |
+| bank utilization at global placement | 70% within 1.0 without spares | 70.62% without, 71.32% with them |
+| setup and hold slack, bank and top | at least 0 | bank +53.0 ps and +10.5 ps, top +143.8 ps and +12.6 ps |
+| flat timing, every mode and corner | at least 0 | setup +52.2 ps (SS), hold +10.4 ps (FF) |
+| bank port budgets, all eight placements | every outside delay within budget | within, `make COMPACT_VARIANT=spare compact-port-budgets` |
+| tap spread, insertion, skew | 25, 595, 100 ps | 2.1, 431.3, 42.0 ps at SS |
 | static drop, bank and top | at most 1.0% and 2.0% | 0.31% and 1.43% |
-| hold cells, bank and top | under 10% of cell area | 3.41% and 6.82% |
-| SLVT share, bank and top | at most 32% | 0 and 1 cells |
-| channels between banks | at most 10 um | 7.99 to 8.04 um |
+| hold cells, bank and top | under 10% of cell area | 3.34% and 7.03% |
 | hot bank, lowest of 16 streams | at least 0.9 updates, 0.75 lookups | 0.935, 0.7875 |
-| power at the workload's activity, TT | none | bank 37.9 mW, block 308.1 mW |
+| power at the workload's activity, TT | none | bank 38.0 mW, block 308.8 mW |
 
 ## Building and testing
 
@@ -120,9 +106,10 @@ bank's hand-off views, runs the early constraint checks of both levels and
 the project's own checks (scan shift, four-state reset check, SLVT share, the
 limits files of the grade and of the compact derivative, the directed cases
 for the bank's surviving mutants, and each check on its bad input). The
-configurations of the grade and of the derivative are read against their
-sources. On a clean clone of commit ead2725 with an
-empty HOME, `.ci/run` passed in 14 minutes.
+configurations of the grade, the derivative and the spare-cell release are read against their
+sources, and the spare checks run on groups placed into CI's own bank. On a
+clean clone of commit 8cd14ff with an empty HOME, `.ci/run` passed in 16
+minutes.
 
 | Target | What it does |
 |---|---|
@@ -137,9 +124,10 @@ empty HOME, `.ci/run` passed in 14 minutes.
 | `make eco` | release 1.1: release 1.0's layouts, the ECO bank and the top with it (release 1.0's top layout with the ECO bank), `signoff` on `rru_bank_eco1` and `rru_top_eco1`, and the ECO's own checks (scan shift, views, Liberty against layout, hold cells and SLVT, flat timing, tap report, port budgets, and the patched bench on bad RTL) |
 | `make grade` | release 1.2, the 1 GHz grade: release 1.0's layouts first (the grade takes their pins), both levels of the grade from synthesis of the patched tree at 1.000 ns to GDS (flow variant `1ghz`, set in `flow/<level>/grade.mk` and `constraints/*_1ghz*.sdc`), their views, `signoff` on `rru_bank_1ghz` and `rru_top_1ghz`, and the grade's own checks (`GRADE_CHECKS`: placed design in the release's outline, scan shift, four-state reset, channels, hold cells, SLVT, views, the bank's Liberty against its layout, flat timing at 1.000 ns, tap report, port budgets from flat timing, and their bad inputs) |
 | `make compact` | release 1.3, the compact derivative: release 1.0's layouts first (the derivative takes the top's pins and its `frozen` start from them), both levels of the derivative from synthesis of the patched tree at 1.176 ns to GDS (flow variant `compact`, set in `flow/<level>/compact.mk` and `constraints/rru_bank_compact*.sdc`), their views, `signoff` on `rru_bank_compact` and `rru_top_compact`, and the derivative's own checks (`COMPACT_CHECKS`: placed design at 70% and in its outline, scan shift, four-state reset, channels, hold cells, SLVT, views, the bank's Liberty against its layout, flat timing, tap report, port budgets, and their bad inputs) |
+| `make spare` | release 1.4, the spare-cell release: releases 1.0 and 1.3 first (release 1.4 takes release 1.3's netlists and its `frozen` start), both levels laid out again with spare groups (flow variant `spare`, set in `flow/<level>/spare.mk`), their views, `signoff` on `rru_bank_spare` and `rru_top_spare`, the derivative's own checks on the new layouts, the spare checks with their bad inputs (`make spare-checks`), the spare maps, the spare flops' clock arrival and pictures; CI runs `make spare-ci` on its own placed bank |
 | `make grade-slvt-leakage`, `make grade-top-route-picture` | the leakage that SLVT costs in each grade level at SS and TT, and pictures of the grade's routed top |
 | `make model` | the two Murphi protocol models (needs the `rumur` package, not run in CI) |
-| `make signoff` | release 1.0's levels rebuilt from the frozen RTL and scripts to GDS and views, `signoff` on each level and the project's own checks, then `make eco`, `make grade` and `make compact`; `SIGNOFF_RECORD=--record` writes the main figures to `runs/signoff.csv` |
+| `make signoff` | release 1.0's levels rebuilt from the frozen RTL and scripts to GDS and views, `signoff` on each level and the project's own checks, then `make eco`, `make grade`, `make compact` and `make spare`; `SIGNOFF_RECORD=--record` writes the main figures to `runs/signoff.csv` |
 
 Nothing in `rtl/` or `tb/` changes for the ECO, whose patches are applied to
 a copy. `build/` can be a link to a cache folder, and every result is rebuilt
@@ -168,7 +156,10 @@ These folders hold release 1.0's views. Release 1.1's are in
 eco-top-views`), and release 1.2's in `build/views/rru_bank_1ghz/` and
 `build/views/rru_top_1ghz/` (`make grade-bank-views grade-top-views`), and
 release 1.3's in `build/views/rru_bank_compact/` and
-`build/views/rru_top_compact/` (`make compact-bank-views compact-top-views`).
+`build/views/rru_top_compact/` (`make compact-bank-views compact-top-views`),
+and release 1.4's in `build/views/rru_bank_spare/` and
+`build/views/rru_top_spare/` (`make spare`), with its spare maps in the
+integration notes.
 Release 1.1's top differs from release 1.0's only in its GDS, merged with the
 ECO bank, and in its Liberty views, by at most 0.2 ps (`make
 eco-compare-top-views`).
@@ -231,6 +222,15 @@ KLayout.
 - Sign-off's drop check extracts routed nets, so the derivative's drops,
   planned to be checked before routing, were read on the routed levels only
   (run compact-1).
+- Release 1.4's spares were sized on paper: the sizing case is mapped gate
+  by gate in the specification, and no metal-only change has been made on
+  the release. At the top only the credit and release logic have four groups
+  within 30 um, and the ring nodes' groups serve fixes of a gate or two
+  registers on `ring_clk` (design review P5, P1).
+- Release 1.4's bank tree has 396 buffers on seven levels against release
+  1.3's 252 on six, and its worst internal path in flat timing fell from
+  +87.1 to +52.2 ps. The spare gates themselves cost three buffers; the rest
+  follows the placement (run spare-1).
 - Figures on paths through the SRAMs and regfiles, and the power and drop,
   rest on their typical-only views and are estimates.
 
