@@ -142,7 +142,11 @@ flow's own reports) or named by its check.
 
 The spares add 0.70 points to the bank's utilization and 1.31 points to its row
 density, which the router absorbed with four more overflow edges of one track
-and a clean detailed route. The bank's setup improved because its tightest
+and a clean detailed route. The RUDY maps of the two placed banks
+(``flow/common/picture.tcl`` on ``3_place.def``) show the same pattern, and
+the overflow edges of both lie in the same place, at x 47 to 50 um and y 34
+to 47 um, where the channel between the descriptor regfiles opens above
+regfile 0's pin edge. The bank's setup improved because its tightest
 sign-off item, the scan input into the first chain flop, moved from +18.8 to
 +34.7 ps in run spare-3 and is no longer the worst; its worst path now runs
 from the count regfile into ``high_counts[8]``. Flat timing's worst internal
