@@ -262,9 +262,12 @@ the SRAMs and regfiles are estimates, because their views are typical only.
      - bank 22 to 23 groups (59.3 to 62.0 um²), top 9 to 14
    * - `release-1.4 <release-1.4.rst>`_
      - release 1.4, spare cells: ``make spare`` from a clean checkout
-       (commit 8013855) with ``--record``, the release runs at 4eba1b7
+       (commit 8013855) with ``--record``, the release runs at 4eba1b7, and
+       a whole ``make signoff`` at 1b8c059
      - SIGNOFF PASS on ``rru_bank_spare`` (29 checks) and ``rru_top_spare``
-       (30 checks) and every own check and spare check
+       (30 checks) and every own check and spare check; the release runs
+       passed (bank 30, top 31 checks, ``record`` 25 of 25); ``make
+       signoff`` at 1b8c059 passed all ten configurations
      - bank +53.0, top +143.8, flat +52.2
      - 0
      - bank +10.5, top +12.6, flat +10.4

@@ -68,6 +68,18 @@ configuration, which ``make check-mutant-cases`` catches, and 13, 29, 93, 99,
 on a clean clone of 8cd14ff with an empty HOME in 16 minutes, beside the
 first release build.
 
+Whole sign-off
+--------------
+
+``make signoff`` then ran from a clean checkout of 1b8c059 with an empty
+``build/`` in 141 minutes (8 threads). It rebuilt releases 1.0 to 1.4 and gave
+SIGNOFF PASS on all ten configurations (rru_bank 29, rru_top 30,
+rru_bank_eco1 30, rru_top_eco1 31, rru_bank_1ghz 30, rru_top_1ghz 31,
+rru_bank_compact 30, rru_top_compact 31, rru_bank_spare 30, rru_top_spare 31
+checks), ``record`` 25 of 25 on each, and every own check with its bad
+inputs. Release 1.4's routed DEFs came out byte for byte as in the release
+build above.
+
 Release 1.3 against release 1.4
 -------------------------------
 

@@ -25,11 +25,9 @@ banks (`rru_bank`, instances `u_bank_0` to `u_bank_7`) around a shared top
 
 Each release was built from a clean checkout, and `signoff run --release`
 passed on its levels at the commit above. A whole `make signoff` from a
-clean checkout of `903d0c2` passed all eight configurations of releases 1.0
-to 1.3 with `record` at 25 of 25 on each, and every own check with its bad
-inputs, in 106 minutes (run release-1.3). `make spare` rebuilt releases 1.0
-and 1.3 byte for byte before release 1.4 (run release-1.4).
-`signoff/pending` is empty.
+clean checkout of `1b8c059` passed all ten configurations of releases 1.0
+to 1.4 with `record` at 25 of 25 on each, and every own check with its bad
+inputs, in 141 minutes (run release-1.4). `signoff/pending` is empty.
 
 ## Targets and results
 
