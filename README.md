@@ -106,7 +106,7 @@ limits files of the grade and of the compact derivative, the directed cases
 for the bank's surviving mutants, and each check on its bad input). The
 configurations of the grade, the derivative and the spare-cell release are read against their
 sources, and the spare checks run on groups placed into CI's own bank. On a
-clean clone of commit 8cd14ff with an empty HOME, `.ci/run` passed in 16
+clean clone of commit 2bf88f1 with an empty HOME, `.ci/run` passed in 13
 minutes.
 
 | Target | What it does |
