@@ -13,6 +13,7 @@ include scripts/checks.mk
 include scripts/flat.mk
 include scripts/gatesim.mk
 include scripts/mutant_cases.mk
+include scripts/window.mk
 include tools/eco_top.mk
 include tools/grade.mk
 include tools/grade_checks.mk
@@ -79,7 +80,7 @@ early-top: top-synth bank-views
 place-checks: bank-check bank-equiv bank-floorplan-check
 own-checks: check-scan check-xprop check-slvt-bank check-faults check-views-bank check-views-fault \
   check-grade-limits check-grade-limits-fault check-compact-limits check-compact-limits-fault check-mutant-cases \
-  spare-ci
+  spare-ci window-ci
 spare-ci: bank-place
 
 # Continuous integration

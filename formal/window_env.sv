@@ -1,0 +1,422 @@
+// The full-stash window as a property of rru_bank (Kilwinning-RRU specification,
+// The full-stash window; Kilwinning-RRU interface, Order and Lookup stalls).
+//
+// An insert accepted at the top's update port at edge a is loaded into its bank's
+// queue at edge a+4. A lookup accepted at edge a+65 reads the queue at edge a+68,
+// and from then on it must see a drop by a full stash, which the bank can tell only
+// once nothing waits ahead of the insert (the fold's first flag). The property: for
+// every insert, the state after edge load+LIMIT has no operation pending (queued and
+// not done) ahead of it, with LIMIT = 64 for the interface's window.
+//
+// The environment is the top as one bank sees it, with everything that the interface
+// leaves free left free: which cycles offer a lookup, an update, a read complete or a
+// release, and all their data. It adds only what the top does: lookups stop for the
+// bank's own slot requests and for cnt_high, updates and read completes stay within
+// the top's credit counters, one release is in the bank at a time, and nothing is
+// offered before the core runs. Lookups, updates and read completes keep the top's
+// latencies (update accepted at a reaches the bank's input register at a+3; a slot
+// request loaded at s leaves the input register empty at s+6; a cnt_high loaded at
+// t stops lookups there from t+6). The memories and the stash are black boxes whose
+// outputs take any value in any cycle (memory_blackbox.sv).
+module rru_window_env #(
+    parameter int LIMIT = 64,
+    parameter int REACH = 0,
+    parameter int REACH_WAIT = 40,
+    parameter int OWN_BEHIND = 0
+) (
+    input  logic        clk,
+
+    input  logic        lkup_offer,
+    input  logic [7:0]  lkup_bucket,
+    input  logic [20:0] lkup_key,
+    input  logic        upd_offer,
+    input  logic [1:0]  upd_offer_op,
+    input  logic [71:0] upd_fields,
+    input  logic        rdc_offer,
+    input  logic [8:0]  rdc_buf,
+    input  logic        rls_offer,
+    input  logic [8:0]  rls_buf,
+    input  logic        watch
+);
+
+    // Reset: the core reset is low for the first four cycles.
+    logic [2:0] boot = 3'd0;
+    logic       core_rst_n;
+
+    always_ff @(posedge clk) begin
+        if (boot != 3'd4) begin
+            boot <= boot + 3'd1;
+        end
+    end
+
+    assign core_rst_n = boot == 3'd4;
+
+    // The bank
+    logic [1:0]  upd_port_op;
+    logic [1:0]  upd_op_hash;
+    logic [1:0]  upd_op_column;
+    logic        bank_lkup_valid;
+    logic        bank_upd_valid;
+    logic        bank_dec_valid;
+    logic        bank_chain_in_valid;
+    logic [1:0]  rslt_kind;
+    logic [8:0]  rslt_buf;
+    logic [1:0]  rslt_page;
+    logic [29:0] rslt_slc;
+    logic        upd_credit;
+    logic        dec_credit;
+    logic        cnt_high;
+    logic        slot_req;
+    logic        init_done;
+    logic        chain_out_valid;
+    logic [8:0]  chain_out_buf;
+    logic [7:0]  ring_out;
+    logic [1:0]  scan_out;
+
+    // The ring clock is tied to the core clock: nothing on ring_clk reaches the
+    // queue, the slot requests or the count and release units.
+    rru_bank u_bank (
+        .clk             (clk),
+        .ring_clk        (clk),
+        .core_rst_n      (core_rst_n),
+        .ring_rst_n      (core_rst_n),
+        .lkup_valid      (bank_lkup_valid),
+        .lkup_bucket     (lkup_bucket),
+        .lkup_key        (lkup_key),
+        .rslt_kind       (rslt_kind),
+        .rslt_buf        (rslt_buf),
+        .rslt_page       (rslt_page),
+        .rslt_slc        (rslt_slc),
+        .upd_valid       (bank_upd_valid),
+        .upd_data        ({upd_op_column, upd_fields}),
+        .upd_credit      (upd_credit),
+        .dec_valid       (bank_dec_valid),
+        .dec_buf         (rdc_buf),
+        .dec_credit      (dec_credit),
+        .cnt_high        (cnt_high),
+        .slot_req        (slot_req),
+        .init_done       (init_done),
+        .chain_in_valid  (bank_chain_in_valid),
+        .chain_in_buf    (rls_buf),
+        .chain_out_valid (chain_out_valid),
+        .chain_out_buf   (chain_out_buf),
+        .ring_in         (8'd0),
+        .ring_out        (ring_out),
+        .scan_en         (1'b0),
+        .scan_in         (2'b00),
+        .scan_out        (scan_out)
+    );
+
+    // The top as this bank sees it
+    // Column registers of the bank's outputs, the run flag and the ready registers.
+    logic       init_done_column;
+    logic       running;
+    logic       cnt_high_column;
+    logic       slot_req_column;
+    logic       upd_refund;
+    logic       dec_refund;
+    logic       lkup_ready;
+    logic       upd_ready;
+    logic       rdc_ready;
+    logic [3:0] upd_free;
+    logic [3:0] dec_free;
+
+    // Port, hash or route, and column registers of each request
+    logic       lkup_port;
+    logic       lkup_hash;
+    logic       lkup_column;
+    logic       upd_port;
+    logic       upd_hash;
+    logic       upd_column;
+    logic       rdc_port;
+    logic       dec_route;
+    logic       dec_column;
+
+    always_ff @(posedge clk) begin
+        if (!core_rst_n) begin
+            init_done_column <= 1'b0;
+            running <= 1'b0;
+            cnt_high_column <= 1'b0;
+            slot_req_column <= 1'b0;
+            upd_refund <= 1'b0;
+            dec_refund <= 1'b0;
+            lkup_ready <= 1'b0;
+            upd_ready <= 1'b0;
+            rdc_ready <= 1'b0;
+            lkup_port <= 1'b0;
+            lkup_hash <= 1'b0;
+            lkup_column <= 1'b0;
+            upd_port <= 1'b0;
+            upd_hash <= 1'b0;
+            upd_column <= 1'b0;
+            rdc_port <= 1'b0;
+            dec_route <= 1'b0;
+            dec_column <= 1'b0;
+        end else begin
+            init_done_column <= init_done;
+            running <= init_done_column;
+            cnt_high_column <= cnt_high;
+            slot_req_column <= slot_req;
+            upd_refund <= upd_credit;
+            dec_refund <= dec_credit;
+            lkup_ready <= running && !cnt_high_column && !slot_req_column;
+            upd_ready <= running && upd_free >= 4'd3;
+            rdc_ready <= running && dec_free >= 4'd3;
+
+            lkup_port <= lkup_offer && lkup_ready;
+            lkup_hash <= lkup_port;
+            lkup_column <= lkup_hash;
+            // An insert or delete is charged at the hash stage (below); a wordline
+            // state update takes no credit.
+            upd_port <= upd_offer && upd_ready;
+            upd_hash <= upd_port;
+            upd_column <= upd_hash;
+            rdc_port <= rdc_offer && rdc_ready;
+            dec_route <= rdc_port;
+            dec_column <= dec_route;
+        end
+    end
+
+    // The operation of the update, chosen freely in the cycle in which it is
+    // offered, is carried with it to the bank; its other fields are free when it
+    // reaches the bank. A reserved operation never reaches a bank.
+    always_ff @(posedge clk) begin
+        upd_port_op <= upd_offer_op;
+        upd_op_hash <= upd_port_op;
+        upd_op_column <= upd_op_hash;
+    end
+
+    always_comb begin
+        assume (upd_offer_op != 2'd3);
+    end
+
+    always_ff @(posedge clk) begin
+        if (!running) begin
+            upd_free <= 4'd8;
+            dec_free <= 4'd8;
+        end else begin
+            upd_free <= upd_free - {3'd0, upd_port && !upd_port_op[1]} + {3'd0, upd_refund};
+            dec_free <= dec_free - {3'd0, rdc_port} + {3'd0, dec_refund};
+        end
+    end
+
+    assign bank_lkup_valid = lkup_column;
+    assign bank_upd_valid = upd_column;
+    assign bank_dec_valid = dec_column;
+
+    // Release: a token enters the bank only while no other is in it; the next
+    // release can follow once the bank has passed the last one on.
+    logic token_in_bank;
+
+    always_ff @(posedge clk) begin
+        if (!core_rst_n) begin
+            token_in_bank <= 1'b0;
+        end else if (bank_chain_in_valid) begin
+            token_in_bank <= 1'b1;
+        end else if (chain_out_valid) begin
+            token_in_bank <= 1'b0;
+        end
+    end
+
+    assign bank_chain_in_valid = rls_offer && running && !token_in_bank && !chain_out_valid;
+
+    // The watched insert
+    // One insert, chosen freely, is followed from its load into the queue.
+    logic       tracked;
+    logic       finished;
+    logic [2:0] position;
+    logic [7:0] age;
+    logic [7:0] ahead_mask;
+    logic       pending_ahead;
+    logic       open;
+    logic [2:0] load_index;
+    logic       insert_loaded;
+
+    always_comb begin
+        load_index = 3'd0;
+        for (int index = 0; index < 8; index++) begin
+            if (u_bank.u_queue.load[index]) begin
+                load_index = 3'(index);
+            end
+        end
+        insert_loaded = u_bank.u_queue.push && !u_bank.u_queue.push_delete && |u_bank.u_queue.load;
+        ahead_mask = (8'd1 << position) - 8'd1;
+        pending_ahead = |(u_bank.u_queue.valid & ~u_bank.u_queue.done & ahead_mask);
+        // Followed until it is done: a done operation has left the fold.
+        open = tracked && !finished && !u_bank.u_queue.done[position];
+    end
+
+    always_ff @(posedge clk) begin
+        if (!core_rst_n) begin
+            tracked <= 1'b0;
+            finished <= 1'b0;
+            position <= 3'd0;
+            age <= 8'd0;
+        end else if (!tracked) begin
+            if (watch && insert_loaded) begin
+                tracked <= 1'b1;
+                position <= load_index;
+                age <= 8'd0;
+            end
+        end else begin
+            if (age != 8'hFF) begin
+                age <= age + 8'd1;
+            end
+            if (u_bank.u_queue.done[position]) begin
+                finished <= 1'b1;
+            end
+            if (u_bank.u_queue.shift[position]) begin
+                position <= position - 3'd1;
+            end
+        end
+    end
+
+    // Properties
+    always_comb begin
+`ifdef WINDOW_OWN
+        // The followed insert's own wait: from its load until it is done, with or
+        // without operations ahead of it (run apart with WINDOW_OWN; not a rule of
+        // the interface, but what a lookup that treats every queued insert as stored
+        // would need).
+        if (core_rst_n && open) begin
+            assert (age < 8'(LIMIT));
+        end
+`ifdef WINDOW_OWN_DROP
+        // The followed insert is an all-ones insert that the full stash drops: its
+        // entry is all ones, and when it is applied the stash has no free entry and
+        // does not hold its key. Every other operation meets the stash freely.
+        if (!tracked && watch && insert_loaded) begin
+            assume (&u_bank.u_queue.push_key && &u_bank.u_queue.push_entry);
+        end
+        if (open && u_bank.apply_valid && u_bank.apply_index == position[0] && position <= 3'd1) begin
+            assume (&u_bank.apply_entry && !u_bank.stash_free && !u_bank.apply_stash_hit);
+        end
+`endif
+`ifdef WINDOW_OWN_BEHIND
+        // A search aid, not a rule: the followed insert enters behind at least
+        // OWN_BEHIND operations.
+        if (!tracked && watch && insert_loaded) begin
+            assume (load_index >= 3'(OWN_BEHIND));
+        end
+`endif
+`elsif WINDOW_REACH
+`else
+        if (core_rst_n && open) begin
+            // The window
+            assert (!(age >= 8'(LIMIT) && pending_ahead));
+            // The followed insert is in the queue while it is followed.
+            assert (u_bank.u_queue.valid[position]);
+        end
+`endif
+`ifdef WINDOW_INVARIANTS
+        // Invariants for the induction (WINDOW_INVARIANTS): what every state reached
+        // from reset keeps, so that the inductive step starts from no state that
+        // reset cannot reach in these respects. Each is checked like the window.
+        // The core reset has reached every register from step 2 on.
+        if (boot == 3'd4) begin
+        if (tracked) begin
+            assert (u_bank.core_reset_n && u_bank.init_done);
+        end
+        assert (u_bank.u_slots.update_age <= 4'd8 && u_bank.u_slots.decrement_age <= 4'd8
+            && u_bank.u_slots.check_age <= 4'd8);
+        assert (u_bank.u_slots.hold <= 5'(u_bank.u_slots.HOLD_CYCLES) && u_bank.u_slots.phase <= 2'd2);
+        for (int index = 0; index < 8; index++) begin
+            if (index < 7 && u_bank.u_queue.valid[index + 1]) begin
+                assert (u_bank.u_queue.valid[index]);
+            end
+            if (u_bank.u_queue.started[index] || u_bank.u_queue.done[index]) begin
+                assert (u_bank.u_queue.valid[index] && u_bank.u_queue.started[index] && index <= 1);
+            end
+            // An operation read and not done is in the read, apply or held stage.
+            if (u_bank.u_queue.started[index] && !u_bank.u_queue.done[index]) begin
+                assert (u_bank.read_op_valid && u_bank.read_op_index == index[0]
+                    || u_bank.apply_valid && u_bank.apply_index == index[0]
+                    || u_bank.held_valid && u_bank.held_index == index[0]);
+            end
+        end
+        // Position 1 is read only after position 0, and position 0, the oldest,
+        // never has to be read again.
+        if (u_bank.u_queue.started[1]) begin
+            assert (u_bank.u_queue.started[0]);
+        end
+        if (u_bank.read_op_valid) begin
+            assert (u_bank.u_queue.started[u_bank.read_op_index] && !u_bank.u_queue.done[u_bank.read_op_index]);
+        end
+        if (u_bank.apply_valid) begin
+            assert (u_bank.u_queue.started[u_bank.apply_index] && !u_bank.u_queue.done[u_bank.apply_index]);
+        end
+        if (u_bank.held_valid) begin
+            assert (u_bank.u_queue.started[u_bank.held_index] && !u_bank.u_queue.done[u_bank.held_index]);
+        end
+        if (u_bank.read_op_valid && u_bank.apply_valid) begin
+            assert (u_bank.read_op_index != u_bank.apply_index);
+        end
+        if (u_bank.read_op_valid && u_bank.held_valid) begin
+            assert (u_bank.read_op_index != u_bank.held_index);
+        end
+        if (u_bank.apply_valid && u_bank.held_valid) begin
+            assert (u_bank.apply_index != u_bank.held_index);
+        end
+        end
+`endif
+`ifdef WINDOW_ENV_CHECKS
+        // The top's credits keep the queue from overflowing (a check of this
+        // environment, run in a task of its own: counting the credits makes every
+        // step of the window's search slower).
+        if (core_rst_n && u_bank.u_queue.push) begin
+            assert (|u_bank.u_queue.load);
+        end
+`endif
+    end
+
+`ifdef WINDOW_REACH
+    // Reach targets. Each is asserted never to happen, in a run of its own
+    // (REACH = 1 to 4), and the search must find a trace that breaks it: this shows
+    // that the search from reset reaches the cases that it is seeded with, and
+    // long waits after them.
+    //   1: a first operation enters an empty queue while a decrement or a release
+    //      check is one cycle from coming due;
+    //   2: a release check is restarted by a state update while its request waits;
+    //   3: the followed insert still has an operation pending ahead of it at
+    //      REACH_WAIT cycles, after case 1 at or before its load;
+    //   4: the same, after case 2 during its wait.
+    logic first_into_empty;
+    logic other_about_due;
+    logic check_restart;
+    logic seen_first_into_empty;
+    logic seen_check_restart;
+
+    assign first_into_empty = u_bank.u_queue.push && u_bank.u_queue.valid == 8'd0;
+    assign other_about_due = u_bank.u_slots.decrement_age == 4'd7 || u_bank.u_slots.check_age == 4'd7;
+    assign check_restart = u_bank.u_release.restart && u_bank.u_release.state != 3'd0
+        && u_bank.u_slots.check_age != 4'd0;
+
+    always_ff @(posedge clk) begin
+        if (!core_rst_n) begin
+            seen_first_into_empty <= 1'b0;
+            seen_check_restart <= 1'b0;
+        end else begin
+            if (!tracked && first_into_empty && other_about_due) begin
+                seen_first_into_empty <= 1'b1;
+            end
+            if (tracked && check_restart) begin
+                seen_check_restart <= 1'b1;
+            end
+        end
+    end
+
+    always_comb begin
+        if (core_rst_n) begin
+            case (REACH)
+                1: assert (!(first_into_empty && other_about_due));
+                2: assert (!check_restart);
+                3: assert (!(open && pending_ahead && age == 8'(REACH_WAIT) && seen_first_into_empty));
+                4: assert (!(open && pending_ahead && age == 8'(REACH_WAIT) && seen_check_restart));
+                default: begin
+                end
+            endcase
+        end
+    end
+`endif
+
+endmodule

@@ -1,0 +1,29 @@
+# The full-stash window property of rru_bank (Kilwinning-RRU specification, The full-stash
+# window), in SymbiYosys: ABC for the bounded searches, Yices for k-induction. Needs the
+# ECO include (tools/eco.mk) first, for eco-tree and ECO_TREE.
+#
+#   window-property  on release 1.4's RTL: the proof by k-induction, the bound, the worst
+#                    wait, the bounded searches, the bad inputs and the reach targets
+#                    (formal/window.jobs)
+#   window-ci        the proof, the bounded search, two bad inputs and one reach target
+#                    (formal/window_ci.jobs)
+#
+# Each job runs one solver on one core; WINDOW_JOBS of them run side by side.
+
+WINDOW_DIR = $(BUILD_DIR)/window
+WINDOW_JOBS ?= 8
+
+# $(1): job list, $(2): output folder
+window_run = rm -rf $(2) && mkdir -p $(2)/trees/hold_off && cp -r $(ECO_TREE)/rtl $(2)/trees/hold_off/ && \
+  (cd $(2)/trees/hold_off && patch -s -p1 --forward --no-backup-if-mismatch --reject-file=- \
+    < $(PROJECT_DIR)/tests/cases/window_hold_off.patch) && \
+  sed -e "s\#@RELEASE14@\#$(ECO_TREE)/rtl\#" -e "s\#@RELEASE10@\#$(PROJECT_DIR)/rtl\#" \
+    -e "s\#@HOLDOFF@\#$(2)/trees/hold_off/rtl\#" $(1) > $(2)/jobs && \
+  python3 $(PROJECT_DIR)/scripts/window_property.py --template $(PROJECT_DIR)/formal/window.sby.in \
+    --formal $(PROJECT_DIR)/formal --out $(2) --jobs $(WINDOW_JOBS) $(2)/jobs
+
+.PHONY: window-property window-ci
+window-property: eco-tree
+	@$(call window_run,$(PROJECT_DIR)/formal/window.jobs,$(WINDOW_DIR)/property)
+window-ci: eco-tree
+	@$(call window_run,$(PROJECT_DIR)/formal/window_ci.jobs,$(WINDOW_DIR)/ci)
