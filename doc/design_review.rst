@@ -543,8 +543,10 @@ the lookups at a+65 and later fail. Note that this margin is four cycles.
    * - 99
      - bank 5, a queued all-ones insert that will be dropped is not seen as
        dropped by lookups
-     - ``delete_after_drop``: the lookups of the key from a+65 to a+68
-       return (511, 3), after the window, where the bank has to see the drop
+     - ``delete_after_drop`` on release 1.0: the lookups of the key from
+       a+65 to a+68 return (511, 3), after the window, where the bank has to
+       see the drop. From release 1.1 on it survives, and a proof shows why
+       (below)
    * - 13
      - bank 4 ring node, ``writing`` inverted
      - Not observable. The inverted bit also feeds the register's hold path,
@@ -615,8 +617,23 @@ banks (a scratch copy of the tree, not part of the project) we measured at most
 5 with decrements, idle cycles and lookups to another bank, where release
 1.0's rule gave 74. With the mutant in every bank, the directed case's
 lookups took the insert as stored up to a+51, which the interface allows. The
-reasoning comes from reading the RTL and a cycle trace of one bank, not from a
-proof, and the 59 cycles are the worst seen, not a bound.
+reasoning came from reading the RTL and a cycle trace of one bank, not from a
+proof, and the 59 cycles were the worst seen, not a bound.
+
+A property now decides both ("Kilwinning-RRU specification, The full-stash
+window", run window-1). On release 1.1's RTL, which releases 1.2 to 1.4
+share, k-induction proves that no operation is pending ahead of an insert 52
+cycles after its load (edge a+4), and a bounded search reaches 51, so every
+lookup accepted from a+53 on sees a drop: the window is kept with 12 cycles
+to spare, and this item is closed. Mutant 99 differs from the RTL only while
+a dropped all-ones insert is queued and not done, and k-induction proves that
+such an insert is done within 62 cycles of its load (61 is reached). A
+lookup accepted at a+65 or later reads the queue at load+64 and never finds
+it, so the mutant's results stay inside what the interface allows, and
+mutant 99 survives for that proved reason. Both properties break on release
+1.0's RTL (the window at step 84, the dropped insert still queued at 64
+cycles at step 83), which is why release 1.0.1's directed case caught the
+mutant there.
 
 The bank's configuration draws its mutants inside ``u_bank_0`` and runs them
 under the top's bench. Its draw in the grade's release runs (run release-1.2)
@@ -963,3 +980,82 @@ top's ``spare_valid`` and ``spare_data``.
        ``3_3_place_gp`` as the first stage that holds the groups. CI places
        the groups into its own placed bank and checks them.
      - ``make spare-ci`` in CI
+
+The metal-only change
+---------------------
+
+The plan of release 1.5 (release 1.4's bank with a fix of the full-stash
+window rewired onto its spares, "Kilwinning-RRU specification, The
+full-stash window") had one review before anything ran, with the
+requirements, the plan and the project's RTL, interface, specification and
+spare maps. It showed five faults (M1 to M5), and the plan was changed for
+each. The plan's first step, the property, then proved that release 1.4's
+bank keeps the window (run window-1), so no fix was made, and the faults
+that concern the fix (M1, M4, M5) were not exercised.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The ECO's make include applies every patch in ``eco/`` to the one tree
+       that releases 1.1 to 1.4 synthesize, so a window patch there would go
+       into releases 1.1 to 1.4, ``make spare`` would lay out a release 1.4
+       that was never taped out, and the directed case could no longer fail
+       on release 1.4's RTL.
+     - high
+     - The fix's patch would get its own folder and tree (release 1.0's RTL,
+       release 1.1's patch, then the fix), with the existing tree pinned to
+       release 1.1's patch.
+     - Not exercised: no patch was written, and ``eco/`` holds release 1.1's
+       two patches alone.
+   * - M2
+     - A property on the queue and slot modules alone cannot be decided:
+       neither sees lookups or gaps, and a gap becomes progress only through
+       the read start, the apply, the held write, the in-order rule for stash
+       operations, the count unit's pops and the release unit's check
+       requests.
+     - high
+     - The property runs on ``rru_bank`` with the memory wrappers and the
+       stash as black boxes. The environment drops a lookup only at the
+       bank's own slot gaps (input register empty at s+6 after a request
+       loaded at s) and adds what the interface allows; the measure runs from
+       the insert's load at a+4 to the last operation ahead of it being done,
+       against 64 cycles.
+     - ``formal/window_env.sv``, ``make window-property``: proved by
+       k-induction, 51 cycles reached and 52 proved (run window-1)
+   * - M3
+     - The plan's case did not exist: with three operations ahead the queue
+       holds four and occupancy requests drain it, so at most two wait ahead
+       under the age rule, and the estimate of 29 cycles an operation (87 in
+       all) was wrong.
+     - high
+     - The estimate was removed and the property decides. Its search is
+       seeded with a first operation entering an empty queue while a
+       decrement or a release check is one cycle from coming due, and with
+       release checks restarted by state updates.
+     - the reach targets of ``make window-property`` (all four reached), and
+       the worst trace, which has two operations ahead (run window-1)
+   * - M4
+     - The fix's flops would not shift: with their group's clock gate's scan
+       enable tied low, the gate closes in shift whenever the fix's enable is
+       low, and wiring it to ``scan_en`` fails the floorplan check's
+       scan-enable item.
+     - high
+     - Each used gate's scan enable would go to ``scan_en`` with its flops,
+       and the floorplan check would accept it for the mapping's groups only.
+     - Not exercised: no spare was used.
+   * - M5
+     - A group used only for gates cut into existing nets keeps its gate's
+       enable tied and would count as unused, and flat timing and the tap
+       report, which leave every ``spare_g*`` pin out by name, would miss the
+       fix's flops.
+     - medium
+     - The used cells would be read from the committed mapping, and each
+       check and script would leave out only the unused ones.
+     - Not exercised: no spare was used.

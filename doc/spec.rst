@@ -303,6 +303,140 @@ will meet buffer 20 and leave it. The interface allows either result for 64
 cycles after the insert ("Kilwinning-RRU interface, Order"), and the bank's
 ``stash_full`` bit records the drop (design review R15 and R19).
 
+The full-stash window
+=====================
+
+The exception above holds only while the operations ahead of a queued insert
+leave in time. A lookup of a dropped insert's key may take the insert as
+stored for at most 64 cycles after the insert's acceptance at edge a
+("Kilwinning-RRU interface, Order"), and the bank can tell that an insert is
+dropped only once nothing is pending ahead of it in the queue. The insert is
+loaded into the queue at edge a+4, and a lookup accepted at edge a+65 reads
+the queue at edge a+68. So the window is kept if, for every insert, no
+operation ahead of it is pending (queued and not yet done) in the queue's
+state after edge load+64. Release 1.0's rule broke this (74 cycles in a
+directed case), and for release 1.1's rule the design review had measured at
+most 59 cycles, the worst seen, not a bound. The window is now decided by a
+property of ``rru_bank`` on the RTL of releases 1.1 to 1.4 (release 1.0's
+RTL with release 1.1's patch).
+
+The property runs in SymbiYosys, with ABC's bounded search and with
+k-induction in Yices (``formal/window_env.sv``, ``formal/window.sby.in``,
+``make window-property``). Its top, ``rru_window_env``, holds the bank and
+the top as one bank sees it:
+
+- Lookups, updates and read completes are offered freely in any cycle, with
+  any data, and reach the bank with the top's latencies (an update accepted
+  at edge a is in the bank's input register at a+3). The top's ready
+  registers stop them: no lookup reaches the input register at s+6 after a
+  slot request loaded at s, nor from t+6 after a ``cnt_high`` loaded at t;
+  updates and read completes stay within copies of the top's credit counters
+  (eight places, ready at three or more free); nothing is offered before the
+  core runs. A wordline state update takes no credit.
+- A release token enters the bank whenever no other token is in it, which
+  allows more than the interface's one release at a time through all eight
+  banks.
+- The memory wrappers (bucket SRAMs, count and descriptor regfiles) and the
+  stash are black boxes whose outputs take any value in every cycle, so every
+  memory and stash content is covered, a full stash included. The values
+  that reach the queue, the slot requests and the count and release units
+  only as data are cut in the same way: the bucket compare, the descriptor
+  read, a lookup's found flag and entry after the fold (so any lookup may
+  increment any count), ``cnt_high`` and the release check's zero count. The
+  reduced model also cuts the operation's entry, the delete's way compare,
+  the head of the decrement queue and the release check's compares with
+  state updates and decrements, which leaves about 300 registers. Every cut
+  adds behaviour and removes none, so what holds on the model holds for the
+  bank.
+- The clear after reset, 256 cycles in which the top offers nothing and
+  every memory is a black box, is shortened to two cycles by the reset value
+  of the clear row. The ring clock is tied to the core clock (nothing on
+  ``ring_clk`` reaches the queue) and ``scan_en`` is low.
+
+One insert, chosen freely, is followed from its load: its position moves down
+as the queue shifts, and the property fails if, at ``LIMIT`` cycles after the
+load, an operation ahead of it is still pending, with ``LIMIT`` at 64 for the
+window. For the proofs, 16 invariants are asserted beside it
+(``WINDOW_INVARIANTS``) and proved with it: the slot request ages at most 8,
+the hold-off at most 14 and the occupancy phase at most 2; the top's credits,
+which add up to eight places between the counter, the way to the bank, the
+queue and the way back; the queue's valid bits packed from position 0;
+started and done only at positions 0 and 1, position 1 read only after
+position 0; and every started operation that is not done in exactly one of
+the read, apply and held stages. They keep the inductive step away from
+states that reset cannot reach.
+
+The same model bounds a second time, the dropped insert's own wait
+(``WINDOW_OWN_DROP``): the followed insert is the all-ones word, and when it
+is applied the stash has no free entry and does not hold its key, so it is
+dropped, while every other operation meets the stash freely. Mutant 99 of the
+top's draw, whose lookups take a queued all-ones insert as stored even when
+nothing is pending ahead of it, differs from the RTL only while such an
+insert is queued and not done.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 30 24
+
+   * - Job (``make window-property``)
+     - Result
+     - Run
+   * - the window, 64 cycles, k-induction at depth 72
+     - proved
+     - window-1
+   * - 52 cycles, k-induction at depth 72
+     - proved
+     - window-1
+   * - 51 cycles, bounded search from reset
+     - reached, the assertion fails at step 71
+     - window-1
+   * - the window, bounded search from reset, reduced model and model with
+       data
+     - holds for 140 steps on each
+     - window-1
+   * - a dropped all-ones insert done 64 and 62 cycles after its load,
+       k-induction at depth 90
+     - proved
+     - window-1
+   * - a dropped all-ones insert still queued 61 cycles after its load,
+       bounded search
+     - reached, step 81
+     - window-1
+   * - bad input: release 1.0's RTL (occupancy requests from five queued)
+     - the window breaks at step 84 in the search and in the proof's base
+       case; a dropped all-ones insert is still queued at 64 cycles (step 83)
+     - window-1
+   * - bad input: release 1.4's RTL with a hold-off of 22 cycles
+       (``tests/cases/window_hold_off.patch``)
+     - breaks at step 84, in the search and in the proof's base case
+     - window-1
+   * - reached: a first operation entering an empty queue while a decrement
+       or a release check is one cycle from coming due; a release check
+       restarted by a state update while it waits; waits of 44 cycles after
+       each
+     - reached, all four
+     - window-1
+
+So no operation is pending ahead of an insert 52 cycles after its load, and
+51 cycles is reached: every lookup accepted from edge a+53 on sees a drop,
+12 cycles inside the window. A dropped all-ones insert is itself applied
+within 62 cycles of its load, so a lookup accepted at a+65 or later never
+finds it queued. The worst trace has two operations ahead of the insert,
+since a fourth queued operation starts occupancy requests (design review
+M3). For each of them, a single request of another queue comes due one cycle
+before the operation's own (a decrement for the first, a release check
+restarted by state updates for the second), takes the 14-cycle hold-off and
+resets the operation's age. The operation is then read in an idle cycle, its
+bucket write meets a lookup and is held, and the held write waits for a free
+edge: the first one's comes from another idle cycle, the second one's from
+the occupancy requests of a queue that fills behind the insert, 51 cycles
+after its load. Release 1.0's rule let three operations wait ahead by age
+alone.
+
+``make window-ci`` runs the proofs of the window and of the dropped insert's
+wait, the bounded search of the window, two bad inputs and one reach target
+in CI (run window-1).
+
 Counts
 ======
 
@@ -1958,7 +2092,9 @@ Release 1.0 is signed off at both levels (SIGNOFF PASS on ``rru_bank`` and
 bank's functional ECO, is signed off in its own configurations
 ``rru_bank_eco1`` and ``rru_top_eco1`` (run eco-1). The 1 GHz grade, release
 1.2, is signed off in ``rru_bank_1ghz`` and ``rru_top_1ghz`` (run
-release-1.2). The README keeps the table of targets against results.
+release-1.2). The full-stash window is proved for the RTL of releases 1.1 to
+1.4, and a dropped all-ones insert is proved to leave the queue inside it
+(run window-1). The README keeps the table of targets against results.
 
 The cell counts, the bank size, the die size, the hold-cell cost, the
 high-water margin and the hot-bank rates above are measured or derived from

@@ -21,8 +21,7 @@
 module rru_window_env #(
     parameter int LIMIT = 64,
     parameter int REACH = 0,
-    parameter int REACH_WAIT = 40,
-    parameter int OWN_BEHIND = 0
+    parameter int REACH_WAIT = 40
 ) (
     input  logic        clk,
 
@@ -274,10 +273,10 @@ module rru_window_env #(
     // Properties
     always_comb begin
 `ifdef WINDOW_OWN
-        // The followed insert's own wait: from its load until it is done, with or
-        // without operations ahead of it (run apart with WINDOW_OWN; not a rule of
-        // the interface, but what a lookup that treats every queued insert as stored
-        // would need).
+        // The followed insert's own wait, from its load until it is done (WINDOW_OWN,
+        // run apart). With WINDOW_OWN_DROP it bounds how long a dropped all-ones
+        // insert stays queued, the only time in which a bank whose lookups take such
+        // an insert as stored (mutant 99 of the top's draw) differs from the RTL.
         if (core_rst_n && open) begin
             assert (age < 8'(LIMIT));
         end
@@ -292,13 +291,6 @@ module rru_window_env #(
             assume (&u_bank.apply_entry && !u_bank.stash_free && !u_bank.apply_stash_hit);
         end
 `endif
-`ifdef WINDOW_OWN_BEHIND
-        // A search aid, not a rule: the followed insert enters behind at least
-        // OWN_BEHIND operations.
-        if (!tracked && watch && insert_loaded) begin
-            assume (load_index >= 3'(OWN_BEHIND));
-        end
-`endif
 `elsif WINDOW_REACH
 `else
         if (core_rst_n && open) begin
@@ -309,62 +301,73 @@ module rru_window_env #(
         end
 `endif
 `ifdef WINDOW_INVARIANTS
-        // Invariants for the induction (WINDOW_INVARIANTS): what every state reached
-        // from reset keeps, so that the inductive step starts from no state that
-        // reset cannot reach in these respects. Each is checked like the window.
-        // The core reset has reached every register from step 2 on.
+        // Invariants for the induction: what every state reached from reset keeps, so
+        // that the inductive step starts from no state that reset cannot reach in these
+        // respects. Each is proved with the property. The core reset has reached every
+        // register from step 2 on.
         if (boot == 3'd4) begin
-        if (tracked) begin
-            assert (u_bank.core_reset_n && u_bank.init_done);
-        end
-        assert (u_bank.u_slots.update_age <= 4'd8 && u_bank.u_slots.decrement_age <= 4'd8
-            && u_bank.u_slots.check_age <= 4'd8);
-        assert (u_bank.u_slots.hold <= 5'(u_bank.u_slots.HOLD_CYCLES) && u_bank.u_slots.phase <= 2'd2);
-        for (int index = 0; index < 8; index++) begin
-            if (index < 7 && u_bank.u_queue.valid[index + 1]) begin
-                assert (u_bank.u_queue.valid[index]);
+            if (tracked) begin
+                assert (u_bank.core_reset_n && u_bank.init_done);
             end
-            if (u_bank.u_queue.started[index] || u_bank.u_queue.done[index]) begin
-                assert (u_bank.u_queue.valid[index] && u_bank.u_queue.started[index] && index <= 1);
+            // Slot requests: ages saturate at 8, the hold-off starts at HOLD_CYCLES,
+            // the occupancy phase counts to 2.
+            assert (u_bank.u_slots.update_age <= 4'd8 && u_bank.u_slots.decrement_age <= 4'd8
+                && u_bank.u_slots.check_age <= 4'd8);
+            assert (u_bank.u_slots.hold <= 5'(u_bank.u_slots.HOLD_CYCLES)
+                && u_bank.u_slots.phase <= 2'd2);
+            // The top's credits: nothing is queued or on its way before the core runs,
+            // and then every place is free in the top's counter, charged and on its way
+            // to the bank, in the queue, or freed and on its way back.
+            if (!running) begin
+                assert (u_bank.u_queue.valid == 8'd0 && !upd_port && !upd_hash && !upd_column
+                    && !u_bank.update_valid && !u_bank.upd_credit && !upd_refund);
+            end else begin
+                assert (init_done_column && u_bank.init_done);
+                assert (32'(upd_free) + 32'($countones(u_bank.u_queue.valid))
+                    + 32'(upd_hash && !upd_op_hash[1]) + 32'(upd_column && !upd_op_column[1])
+                    + 32'(u_bank.update_valid && !u_bank.update_op[1])
+                    + 32'(u_bank.upd_credit) + 32'(upd_refund) == 32'd8);
             end
-            // An operation read and not done is in the read, apply or held stage.
-            if (u_bank.u_queue.started[index] && !u_bank.u_queue.done[index]) begin
-                assert (u_bank.read_op_valid && u_bank.read_op_index == index[0]
-                    || u_bank.apply_valid && u_bank.apply_index == index[0]
-                    || u_bank.held_valid && u_bank.held_index == index[0]);
+            // The queue: valid from position 0 up, started and done only at positions 0
+            // and 1, position 1 read only after position 0, and every operation read
+            // and not done in the read, apply or held stage, one stage each.
+            for (int index = 0; index < 8; index++) begin
+                if (index < 7 && u_bank.u_queue.valid[index + 1]) begin
+                    assert (u_bank.u_queue.valid[index]);
+                end
+                if (u_bank.u_queue.started[index] || u_bank.u_queue.done[index]) begin
+                    assert (u_bank.u_queue.valid[index] && u_bank.u_queue.started[index] && index <= 1);
+                end
+                if (u_bank.u_queue.started[index] && !u_bank.u_queue.done[index]) begin
+                    assert (u_bank.read_op_valid && u_bank.read_op_index == index[0]
+                        || u_bank.apply_valid && u_bank.apply_index == index[0]
+                        || u_bank.held_valid && u_bank.held_index == index[0]);
+                end
             end
-        end
-        // Position 1 is read only after position 0, and position 0, the oldest,
-        // never has to be read again.
-        if (u_bank.u_queue.started[1]) begin
-            assert (u_bank.u_queue.started[0]);
-        end
-        if (u_bank.read_op_valid) begin
-            assert (u_bank.u_queue.started[u_bank.read_op_index] && !u_bank.u_queue.done[u_bank.read_op_index]);
-        end
-        if (u_bank.apply_valid) begin
-            assert (u_bank.u_queue.started[u_bank.apply_index] && !u_bank.u_queue.done[u_bank.apply_index]);
-        end
-        if (u_bank.held_valid) begin
-            assert (u_bank.u_queue.started[u_bank.held_index] && !u_bank.u_queue.done[u_bank.held_index]);
-        end
-        if (u_bank.read_op_valid && u_bank.apply_valid) begin
-            assert (u_bank.read_op_index != u_bank.apply_index);
-        end
-        if (u_bank.read_op_valid && u_bank.held_valid) begin
-            assert (u_bank.read_op_index != u_bank.held_index);
-        end
-        if (u_bank.apply_valid && u_bank.held_valid) begin
-            assert (u_bank.apply_index != u_bank.held_index);
-        end
-        end
-`endif
-`ifdef WINDOW_ENV_CHECKS
-        // The top's credits keep the queue from overflowing (a check of this
-        // environment, run in a task of its own: counting the credits makes every
-        // step of the window's search slower).
-        if (core_rst_n && u_bank.u_queue.push) begin
-            assert (|u_bank.u_queue.load);
+            if (u_bank.u_queue.started[1]) begin
+                assert (u_bank.u_queue.started[0]);
+            end
+            if (u_bank.read_op_valid) begin
+                assert (u_bank.u_queue.started[u_bank.read_op_index]
+                    && !u_bank.u_queue.done[u_bank.read_op_index]);
+            end
+            if (u_bank.apply_valid) begin
+                assert (u_bank.u_queue.started[u_bank.apply_index]
+                    && !u_bank.u_queue.done[u_bank.apply_index]);
+            end
+            if (u_bank.held_valid) begin
+                assert (u_bank.u_queue.started[u_bank.held_index]
+                    && !u_bank.u_queue.done[u_bank.held_index]);
+            end
+            if (u_bank.read_op_valid && u_bank.apply_valid) begin
+                assert (u_bank.read_op_index != u_bank.apply_index);
+            end
+            if (u_bank.read_op_valid && u_bank.held_valid) begin
+                assert (u_bank.read_op_index != u_bank.held_index);
+            end
+            if (u_bank.apply_valid && u_bank.held_valid) begin
+                assert (u_bank.apply_index != u_bank.held_index);
+            end
         end
 `endif
     end

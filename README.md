@@ -62,6 +62,7 @@ of release 1.1's ECO.
 | power at the workload's activity | none | bank 37.8 mW, top 307.7 mW for the whole block | release-1 |
 | coverage, lines and branches | 100% | 100% and 100% | release-1 |
 | mutants caught at the top, all and control | at least 85% and 70% | 93.3% and 80% | release-1 |
+| full-stash window: a lookup may take a dropped insert as stored, cycles after its acceptance | at most 64 | at most 52, proved for releases 1.1 to 1.4 (release 1.0's rule breaks it) | window-1, `make window-property` |
 
 The 1 GHz grade (release 1.2) and the compact derivative (release 1.3) have
 targets of their own ("Kilwinning-RRU specification, The 1 GHz grade" and
@@ -103,9 +104,10 @@ takes the bank through placement with its checks and equivalence, builds the
 bank's hand-off views, runs the early constraint checks of both levels and
 the project's own checks (scan shift, four-state reset check, SLVT share, the
 limits files of the grade and of the compact derivative, the directed cases
-for the bank's surviving mutants, and each check on its bad input). The
-configurations of the grade, the derivative and the spare-cell release are read against their
-sources, and the spare checks run on groups placed into CI's own bank. On a
+for the bank's surviving mutants, the proofs of the full-stash window, and
+each check on its bad input). The configurations of the grade, the derivative
+and the spare-cell release are read against their sources, and the spare
+checks run on groups placed into CI's own bank. On a
 clean clone of commit 2bf88f1 with an empty HOME, `.ci/run` passed in 13
 minutes.
 
@@ -118,6 +120,7 @@ minutes.
 | `make port-budgets` | the bank's port budgets from flat timing, written to `constraints/rru_bank.budgets.sdc` and read back in each mode |
 | `make check-scan`, `check-scan-top`, `check-xprop`, `check-slvt`, `check-hold-cells`, `check-channels`, `top-check`, `check-gatesim-top`, `check-faults` | the project's own checks, and each on its bad inputs |
 | `make check-mutant-cases` | a bench outside the locked files with a directed case for each of the bank configuration's surviving mutants 7, 22 and 106, which passes on the patched tree and fails on a copy with each mutant |
+| `make window-property`, `make window-ci` | the full-stash window and the dropped insert's own wait as properties of `rru_bank` in SymbiYosys: proofs by k-induction, bounds, bounded searches, bad inputs and reach targets (`formal/`); CI runs the second |
 | `make eco-bank`, `make eco-bank-views`, `make eco-bank-scan` | the ECO of the released bank: `eco/*.patch` applied to a copy of `rtl/`, `tb/` and `designs/` in `build/eco/tree/`, synthesized with the release's settings, the changed cones copied into the routed release as the flow variant `eco1`, its views in `build/views/rru_bank_eco1/`, and scan shift on its netlist; `signoff/rru_bank_eco1.toml` judges it |
 | `make eco` | release 1.1: release 1.0's layouts, the ECO bank and the top with it (release 1.0's top layout with the ECO bank), `signoff` on `rru_bank_eco1` and `rru_top_eco1`, and the ECO's own checks (scan shift, views, Liberty against layout, hold cells and SLVT, flat timing, tap report, port budgets, and the patched bench on bad RTL) |
 | `make grade` | release 1.2, the 1 GHz grade: release 1.0's layouts first (the grade takes their pins), both levels of the grade from synthesis of the patched tree at 1.000 ns to GDS (flow variant `1ghz`, set in `flow/<level>/grade.mk` and `constraints/*_1ghz*.sdc`), their views, `signoff` on `rru_bank_1ghz` and `rru_top_1ghz`, and the grade's own checks (`GRADE_CHECKS`: placed design in the release's outline, scan shift, four-state reset, channels, hold cells, SLVT, views, the bank's Liberty against its layout, flat timing at 1.000 ns, tap report, port budgets from flat timing, and their bad inputs) |
@@ -151,13 +154,12 @@ and checks are in its `logs/` folder.
 
 These folders hold release 1.0's views. Release 1.1's are in
 `build/views/rru_bank_eco1/` and `build/views/rru_top_eco1/` (`make
-eco-top-views`), and release 1.2's in `build/views/rru_bank_1ghz/` and
-`build/views/rru_top_1ghz/` (`make grade-bank-views grade-top-views`), and
+eco-top-views`), release 1.2's in `build/views/rru_bank_1ghz/` and
+`build/views/rru_top_1ghz/` (`make grade-bank-views grade-top-views`),
 release 1.3's in `build/views/rru_bank_compact/` and
-`build/views/rru_top_compact/` (`make compact-bank-views compact-top-views`),
-and release 1.4's in `build/views/rru_bank_spare/` and
-`build/views/rru_top_spare/` (`make spare`), with its spare maps in the
-integration notes.
+`build/views/rru_top_compact/` (`make compact-bank-views compact-top-views`)
+and release 1.4's in `build/views/rru_*_spare/` (`make spare`), with its
+spare maps in the integration notes.
 Release 1.1's top differs from release 1.0's only in its GDS, merged with the
 ECO bank, and in its Liberty views, by at most 0.2 ps (`make
 eco-compare-top-views`).
@@ -171,7 +173,8 @@ equivalence checking run on the team's tools, which
 each one runs. The layout scripts use OpenROAD-flow-scripts for ASAP7
 (`$FLOW_HOME`), the bench runs in Verilator as `signoff` does and in the
 four-state simulator, and pictures and the GDS merge use OpenROAD and
-KLayout.
+KLayout. The full-stash window's properties run in SymbiYosys with ABC and
+Yices.
 
 ## Open items
 
@@ -186,10 +189,9 @@ KLayout.
   12% of all updates as inserts and deletes (design review R25).
 - Five mutants survive release 1.0.1's draw because no port or ring register
   shows them ([design review](doc/design_review.rst), Mutants). Mutant 99
-  survives again from release 1.1 on, because no traffic we tried kept a
-  dropped insert queued past the 64-cycle window (59 cycles at most in 80
-  hot-bank streams and 760 directed cases). This rests on measurement and
-  reading, not on a proof.
+  survives again from release 1.1 on, and a proof shows why: a dropped
+  all-ones insert is applied within 62 cycles of its load, before the
+  64-cycle window ends (run window-1). The other four rest on reading.
 - Mutants 7, 22 and 106 of the bank configuration's draw survive sign-off's
   mutant check in the grade's release runs, which runs the locked bench alone.
   `make check-mutant-cases` (in CI) catches each, trying up to 100 seeds for
@@ -199,8 +201,7 @@ KLayout.
   delay (about 20 ps) covers it with 20 ps instead of the 25 ps hold margin
   (run release-1.2).
 - The grade's tightest paths are the bank's scan input into its first chain
-  flop (+18.0 ps setup, +6.9 ps hold in sign-off) and the top's east inputs
-  into their registers (+13.5 ps).
+  flop (+18.0 ps setup, +6.9 ps hold) and the top's east inputs (+13.5 ps).
 - The ECO stage keeps registers that a patch removes, stops on a new clock
   gate and does not add new flops to the scan chain list. Its repair with new
   cells alone was not exercised (run eco-1).
@@ -208,9 +209,8 @@ KLayout.
   each bank's current in at the middle row of its M5 pins, where the grid
   puts a stack pair (design review R20).
 - Sign-off's power check gave each bank 0 W, without a message, when the
-  bank's own run was not beside the top's output folder, and ir then passed
-  at 0.41% (run top-ir-1). `make signoff` writes both runs under
-  `build/signoff/`, and the ECO's top names the ECO bank's run as its report.
+  bank's own run was not beside the top's output folder (run top-ir-1);
+  `make signoff` writes both runs under `build/signoff/`.
 - The compact bank's tightest path is the scan input into its first chain
   flop (+18.8 ps in sign-off). Its bank port budgets keep the
   stricter of the committed and derived values, so they hold for the
