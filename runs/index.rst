@@ -274,5 +274,18 @@ the SRAMs and regfiles are estimates, because their views are typical only.
      - bank 11 tracks, top 1
      - 0 at both levels
      - bank 9,239.1 um², die 89,290 um², 23 and 14 spare groups
+   * - `window-1 <window-1.rst>`_
+     - the full-stash window as a property of ``rru_bank`` on release 1.4's
+       RTL: ``make window-property`` from a clean checkout of 470add0
+     - proved by k-induction: nothing pending ahead of an insert 52 cycles
+       after its load (51 reached), a dropped all-ones insert done within 62
+       (61 reached); both break on release 1.0's RTL and on a 22-cycle
+       hold-off
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - no layout
 
 The TNS of the sign-off rows is 0 because no endpoint has negative slack.
