@@ -1,8 +1,5 @@
-// Black boxes for the full-stash window property (Kilwinning-RRU specification, The
-// full-stash window). The property runs on rru_bank with these modules left empty; the
-// formal script turns every output of a black box into a free value in every cycle,
-// which covers any memory content and any stash content, full included. The port lists
-// follow the modules of the same names in rtl/.
+// Memories and stash as black boxes for the full-stash window property; every output
+// takes any value in every cycle
 
 (* blackbox *)
 module rru_ram_bucket (

@@ -1,23 +1,7 @@
-// The full-stash window as a property of rru_bank (Kilwinning-RRU specification,
-// The full-stash window; Kilwinning-RRU interface, Order and Lookup stalls).
-//
-// An insert accepted at the top's update port at edge a is loaded into its bank's
-// queue at edge a+4. A lookup accepted at edge a+65 reads the queue at edge a+68,
-// and from then on it must see a drop by a full stash, which the bank can tell only
-// once nothing waits ahead of the insert (the fold's first flag). The property: for
-// every insert, the state after edge load+LIMIT has no operation pending (queued and
-// not done) ahead of it, with LIMIT = 64 for the interface's window.
-//
-// The environment is the top as one bank sees it, with everything that the interface
-// leaves free left free: which cycles offer a lookup, an update, a read complete or a
-// release, and all their data. It adds only what the top does: lookups stop for the
-// bank's own slot requests and for cnt_high, updates and read completes stay within
-// the top's credit counters, one release is in the bank at a time, and nothing is
-// offered before the core runs. Lookups, updates and read completes keep the top's
-// latencies (update accepted at a reaches the bank's input register at a+3; a slot
-// request loaded at s leaves the input register empty at s+6; a cnt_high loaded at
-// t stops lookups there from t+6). The memories and the stash are black boxes whose
-// outputs take any value in any cycle (memory_blackbox.sv).
+// Full-stash window of rru_bank, with the top as one bank sees it. We follow one insert
+// from its load into the queue (edge a+4 for an update accepted at a) and check that no
+// operation ahead of it is still pending LIMIT cycles later, 64 for the interface's
+// window, since a lookup accepted at a+65 reads the queue at a+68.
 module rru_window_env #(
     parameter int LIMIT = 64,
     parameter int REACH = 0,
@@ -38,7 +22,7 @@ module rru_window_env #(
     input  logic        watch
 );
 
-    // Reset: the core reset is low for the first four cycles.
+    // Core reset, low for four cycles
     logic [2:0] boot = 3'd0;
     logic       core_rst_n;
 
@@ -72,8 +56,7 @@ module rru_window_env #(
     logic [7:0]  ring_out;
     logic [1:0]  scan_out;
 
-    // The ring clock is tied to the core clock: nothing on ring_clk reaches the
-    // queue, the slot requests or the count and release units.
+    // Nothing on ring_clk reaches the queue, so it runs on clk here.
     rru_bank u_bank (
         .clk             (clk),
         .ring_clk        (clk),
@@ -106,8 +89,7 @@ module rru_window_env #(
         .scan_out        (scan_out)
     );
 
-    // The top as this bank sees it
-    // Column registers of the bank's outputs, the run flag and the ready registers.
+    // Top: column, ready and credit registers
     logic       init_done_column;
     logic       running;
     logic       cnt_high_column;
@@ -120,7 +102,7 @@ module rru_window_env #(
     logic [3:0] upd_free;
     logic [3:0] dec_free;
 
-    // Port, hash or route, and column registers of each request
+    // Request pipelines, port to column
     logic       lkup_port;
     logic       lkup_hash;
     logic       lkup_column;
@@ -165,8 +147,7 @@ module rru_window_env #(
             lkup_port <= lkup_offer && lkup_ready;
             lkup_hash <= lkup_port;
             lkup_column <= lkup_hash;
-            // An insert or delete is charged at the hash stage (below); a wordline
-            // state update takes no credit.
+            // Inserts and deletes are charged at the hash stage, wordline updates never.
             upd_port <= upd_offer && upd_ready;
             upd_hash <= upd_port;
             upd_column <= upd_hash;
@@ -176,9 +157,7 @@ module rru_window_env #(
         end
     end
 
-    // The operation of the update, chosen freely in the cycle in which it is
-    // offered, is carried with it to the bank; its other fields are free when it
-    // reaches the bank. A reserved operation never reaches a bank.
+    // Update operation, chosen at the port and carried to the bank
     always_ff @(posedge clk) begin
         upd_port_op <= upd_offer_op;
         upd_op_hash <= upd_port_op;
@@ -203,8 +182,7 @@ module rru_window_env #(
     assign bank_upd_valid = upd_column;
     assign bank_dec_valid = dec_column;
 
-    // Release: a token enters the bank only while no other is in it; the next
-    // release can follow once the bank has passed the last one on.
+    // Release tokens, one in the bank at a time
     logic token_in_bank;
 
     always_ff @(posedge clk) begin
@@ -219,8 +197,7 @@ module rru_window_env #(
 
     assign bank_chain_in_valid = rls_offer && running && !token_in_bank && !chain_out_valid;
 
-    // The watched insert
-    // One insert, chosen freely, is followed from its load into the queue.
+    // Followed insert
     logic       tracked;
     logic       finished;
     logic [2:0] position;
@@ -241,7 +218,7 @@ module rru_window_env #(
         insert_loaded = u_bank.u_queue.push && !u_bank.u_queue.push_delete && |u_bank.u_queue.load;
         ahead_mask = (8'd1 << position) - 8'd1;
         pending_ahead = |(u_bank.u_queue.valid & ~u_bank.u_queue.done & ahead_mask);
-        // Followed until it is done: a done operation has left the fold.
+        // A done operation has left the fold, so the insert is followed until then.
         open = tracked && !finished && !u_bank.u_queue.done[position];
     end
 
@@ -273,17 +250,14 @@ module rru_window_env #(
     // Properties
     always_comb begin
 `ifdef WINDOW_OWN
-        // The followed insert's own wait, from its load until it is done (WINDOW_OWN,
-        // run apart). With WINDOW_OWN_DROP it bounds how long a dropped all-ones
-        // insert stays queued, the only time in which a bank whose lookups take such
-        // an insert as stored (mutant 99 of the top's draw) differs from the RTL.
+        // Own wait of the followed insert. Mutant 99 of the top's draw differs from
+        // the RTL only while a dropped all-ones insert is queued, so WINDOW_OWN_DROP
+        // bounds that time.
         if (core_rst_n && open) begin
             assert (age < 8'(LIMIT));
         end
 `ifdef WINDOW_OWN_DROP
-        // The followed insert is an all-ones insert that the full stash drops: its
-        // entry is all ones, and when it is applied the stash has no free entry and
-        // does not hold its key. Every other operation meets the stash freely.
+        // All-ones insert, dropped when applied (other operations meet any stash)
         if (!tracked && watch && insert_loaded) begin
             assume (&u_bank.u_queue.push_key && &u_bank.u_queue.push_entry);
         end
@@ -294,30 +268,26 @@ module rru_window_env #(
 `elsif WINDOW_REACH
 `else
         if (core_rst_n && open) begin
-            // The window
+            // Window
             assert (!(age >= 8'(LIMIT) && pending_ahead));
-            // The followed insert is in the queue while it is followed.
+            // Followed insert still queued
             assert (u_bank.u_queue.valid[position]);
         end
 `endif
 `ifdef WINDOW_INVARIANTS
-        // Invariants for the induction: what every state reached from reset keeps, so
-        // that the inductive step starts from no state that reset cannot reach in these
-        // respects. Each is proved with the property. The core reset has reached every
-        // register from step 2 on.
+        // Invariants of every state that reset reaches, so that the inductive step
+        // starts from no other. The core reset has reached every register by step 2.
         if (boot == 3'd4) begin
             if (tracked) begin
                 assert (u_bank.core_reset_n && u_bank.init_done);
             end
-            // Slot requests: ages saturate at 8, the hold-off starts at HOLD_CYCLES,
-            // the occupancy phase counts to 2.
+            // Slot request counters
             assert (u_bank.u_slots.update_age <= 4'd8 && u_bank.u_slots.decrement_age <= 4'd8
                 && u_bank.u_slots.check_age <= 4'd8);
             assert (u_bank.u_slots.hold <= 5'(u_bank.u_slots.HOLD_CYCLES)
                 && u_bank.u_slots.phase <= 2'd2);
-            // The top's credits: nothing is queued or on its way before the core runs,
-            // and then every place is free in the top's counter, charged and on its way
-            // to the bank, in the queue, or freed and on its way back.
+            // Credits: each of the eight places is free, on its way in, queued or on
+            // its way back
             if (!running) begin
                 assert (u_bank.u_queue.valid == 8'd0 && !upd_port && !upd_hash && !upd_column
                     && !u_bank.update_valid && !u_bank.upd_credit && !upd_refund);
@@ -328,9 +298,7 @@ module rru_window_env #(
                     + 32'(u_bank.update_valid && !u_bank.update_op[1])
                     + 32'(u_bank.upd_credit) + 32'(upd_refund) == 32'd8);
             end
-            // The queue: valid from position 0 up, started and done only at positions 0
-            // and 1, position 1 read only after position 0, and every operation read
-            // and not done in the read, apply or held stage, one stage each.
+            // Queue and read, apply and held stages
             for (int index = 0; index < 8; index++) begin
                 if (index < 7 && u_bank.u_queue.valid[index + 1]) begin
                     assert (u_bank.u_queue.valid[index]);
@@ -373,16 +341,10 @@ module rru_window_env #(
     end
 
 `ifdef WINDOW_REACH
-    // Reach targets. Each is asserted never to happen, in a run of its own
-    // (REACH = 1 to 4), and the search must find a trace that breaks it: this shows
-    // that the search from reset reaches the cases that it is seeded with, and
-    // long waits after them.
-    //   1: a first operation enters an empty queue while a decrement or a release
-    //      check is one cycle from coming due;
-    //   2: a release check is restarted by a state update while its request waits;
-    //   3: the followed insert still has an operation pending ahead of it at
-    //      REACH_WAIT cycles, after case 1 at or before its load;
-    //   4: the same, after case 2 during its wait.
+    // Reach targets, each asserted never to happen in a run of its own, so that the
+    // search must find it: 1 a first operation into an empty queue with a decrement or
+    // check one cycle from due, 2 a release check restarted while it waits, 3 and 4 a
+    // wait of REACH_WAIT cycles after case 1 or with case 2 during it.
     logic first_into_empty;
     logic other_about_due;
     logic check_restart;

@@ -1,19 +1,11 @@
-# The full-stash window property of rru_bank (Kilwinning-RRU specification, The full-stash
-# window), in SymbiYosys: ABC for the bounded searches, Yices for k-induction. Needs the
-# ECO include (tools/eco.mk) first, for eco-tree and ECO_TREE.
-#
-#   window-property  on release 1.4's RTL: the proof by k-induction, the bound, the worst
-#                    wait, the bounded searches, the bad inputs and the reach targets
-#                    (formal/window.jobs)
-#   window-ci        the proof, the bounded search, two bad inputs and one reach target
-#                    (formal/window_ci.jobs)
-#
-# Each job runs one solver on one core; WINDOW_JOBS of them run side by side.
+# Full-stash window property of rru_bank (Kilwinning-RRU specification, The full-stash
+# window). Include after tools/eco.mk, for eco-tree and ECO_TREE. Each job runs one
+# solver on one core.
 
 WINDOW_DIR = $(BUILD_DIR)/window
 WINDOW_JOBS ?= 8
 
-# $(1): job list, $(2): output folder
+# Jobs of list $(1) into folder $(2)
 window_run = rm -rf $(2) && mkdir -p $(2)/trees/hold_off && cp -r $(ECO_TREE)/rtl $(2)/trees/hold_off/ && \
   (cd $(2)/trees/hold_off && patch -s -p1 --forward --no-backup-if-mismatch --reject-file=- \
     < $(PROJECT_DIR)/tests/cases/window_hold_off.patch) && \

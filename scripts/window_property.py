@@ -1,22 +1,9 @@
 #!/usr/bin/env python3
-"""Runs the full-stash window property of rru_bank (Kilwinning-RRU specification, The
-full-stash window).
+"""Runs the jobs of the full-stash window property and checks each outcome.
 
-Each job fills in the SymbiYosys template formal/window.sby.in for one RTL tree, one set of
-reader options and one depth, runs one task (bmc, bmc_data: bounded search from reset on
-the reduced model or on the one that keeps data; induction, induction_data: unbounded
-proof by k-induction at the depth) and compares the outcome with what the job expects:
-
-  holds    the task passed: no trace to the depth (bmc, bmc_data), or the property proved
-           by k-induction (induction, induction_data)
-  breaks   the task failed with a trace; the step of the failed assertion is reported
-
-Any other end (an error, a time-out, an unknown answer, a missing status line) fails the
-job. The summary holds one line a job and ends with WINDOW PASS only when every job met
-its expectation.
-
-Usage: window_property.py --template T --formal DIR --out DIR [--jobs N] JOBFILE
-JOBFILE lines: name|task|tree|options|depth|expect|timeout_s|note
+A job is name|task|tree|options|depth|expect|timeout_s|note. It expects "holds" (no
+trace in the depth, or a proof by k-induction) or "breaks" (a trace). Any other end,
+a time-out or an error included, fails the job.
 """
 
 import argparse

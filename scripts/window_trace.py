@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Prints a trace of the full-stash window property as a table, one row a clock cycle.
-
-Reads the VCD that SymbiYosys writes for a failed assertion (formal/window_env.sv as the
-top) and prints the environment's and the bank's signals that show why an insert waits:
-the requests that reach the bank, the queue's valid, started and done bits, the slot
-requests with the ages and the hold-off, and the followed insert's age and position.
+"""Prints a trace of the full-stash window property as a table, one row a cycle.
 
 Usage: window_trace.py TRACE.vcd [FIRST_STEP]
 """
