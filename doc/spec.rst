@@ -328,11 +328,11 @@ the top as one bank sees it:
 - Lookups, updates and read completes are offered freely in any cycle, with
   any data, and reach the bank with the top's latencies (an update accepted
   at edge a is in the bank's input register at a+3). The top's ready
-  registers stop them: no lookup reaches the input register at s+6 after a
-  slot request loaded at s, nor from t+6 after a ``cnt_high`` loaded at t;
-  updates and read completes stay within copies of the top's credit counters
-  (eight places, ready at three or more free); nothing is offered before the
-  core runs. A wordline state update takes no credit.
+  registers stop them. No lookup reaches the input register at s+6 after a
+  slot request loaded at s, nor from t+6 after a ``cnt_high`` loaded at t.
+  Updates and read completes stay within copies of the top's credit counters
+  (eight places, ready at three or more free), and nothing is offered before
+  the core runs. A wordline state update takes no credit.
 - A release token enters the bank whenever no other token is in it, which
   allows more than the interface's one release at a time through all eight
   banks.
@@ -357,14 +357,14 @@ One insert, chosen freely, is followed from its load: its position moves down
 as the queue shifts, and the property fails if, at ``LIMIT`` cycles after the
 load, an operation ahead of it is still pending, with ``LIMIT`` at 64 for the
 window. For the proofs, 16 invariants are asserted beside it
-(``WINDOW_INVARIANTS``) and proved with it: the slot request ages at most 8,
-the hold-off at most 14 and the occupancy phase at most 2; the top's credits,
-which add up to eight places between the counter, the way to the bank, the
-queue and the way back; the queue's valid bits packed from position 0;
-started and done only at positions 0 and 1, position 1 read only after
-position 0; and every started operation that is not done in exactly one of
-the read, apply and held stages. They keep the inductive step away from
-states that reset cannot reach.
+(``WINDOW_INVARIANTS``) and proved with it, which keeps the inductive step
+away from states that reset cannot reach. The slot request ages stay at most
+8, the hold-off at most 14 and the occupancy phase at most 2. The top's
+credits add up to eight places between the counter, the way to the bank, the
+queue and the way back. The queue's valid bits are packed from position 0,
+started and done bits appear only at positions 0 and 1, position 1 is read
+only after position 0, and every started operation that is not done sits in
+exactly one of the read, apply and held stages.
 
 The same model bounds a second time, the dropped insert's own wait
 (``WINDOW_OWN_DROP``): the followed insert is the all-ones word, and when it
