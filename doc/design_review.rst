@@ -635,6 +635,10 @@ mutant 99 survives for that proved reason. Both properties break on release
 cycles at step 83), which is why release 1.0.1's directed case caught the
 mutant there.
 
+The 59 cycles above came from a probe outside the project whose measuring
+points were not kept, so they cannot be set beside the proof's 51 cycles,
+which count from the insert's load to the last operation ahead being done.
+
 The bank's configuration draws its mutants inside ``u_bank_0`` and runs them
 under the top's bench. Its draw in the grade's release runs (run release-1.2)
 left three survivors, which this section had not named before. The locked

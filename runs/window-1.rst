@@ -161,6 +161,10 @@ Tried and not kept
 What the property does not cover
 --------------------------------
 
+The design review's 59 cycles, measured in simulation with a probe outside
+the project, cannot be set beside the 51 cycles here, because the probe's
+measuring points were not kept.
+
 The model is the RTL, not a netlist; each release's equivalence checks tie
 its netlists to the same RTL. The clear after reset is shortened to two
 cycles (the top offers nothing during it and every memory is a black box),
