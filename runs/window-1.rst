@@ -158,6 +158,18 @@ Tried and not kept
   FAIL: 3 of 4 jobs as expected``, which shows the script failing a job that
   cannot run.
 
+Cross-check in simulation
+-------------------------
+
+A probe bound into ``rru_bank_queue`` in a scratch copy of the patched tree
+(not part of the project) followed every insert through the locked bench's
+``hotbank`` run in Verilator: seeds 1 to 16, and seeds 1 to 5 with
+``+hot_streams=16``, 21 runs, all BENCH PASS. The longest time with an
+operation pending ahead of an insert was 40 cycles after its load, and the
+longest stay of any insert 56 cycles, in every bank. Both are within what the
+model allows (51, and 61 for a dropped all-ones insert), since the bench's
+traffic is one of the environment's choices.
+
 What the property does not cover
 --------------------------------
 
