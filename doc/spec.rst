@@ -314,9 +314,9 @@ dropped only once nothing is pending ahead of it in the queue. The insert is
 loaded into the queue at edge a+4, and a lookup accepted at edge a+65 reads
 the queue at edge a+68. So the window is kept if, for every insert, no
 operation ahead of it is pending (queued and not yet done) in the queue's
-state after edge load+64. Release 1.0's rule broke this (74 cycles in a
-directed case), and for release 1.1's rule the design review had measured at
-most 59 cycles, the worst seen, not a bound. The window is now decided by a
+state after edge load+64. Release 1.0's rule broke this, and for release
+1.1's rule the design review had measured at most 59 cycles in simulation,
+the worst seen, not a bound (design review, Mutants). The window is now decided by a
 property of ``rru_bank`` on the RTL of releases 1.1 to 1.4 (release 1.0's
 RTL with release 1.1's patch).
 
