@@ -96,7 +96,7 @@ test: function place-checks own-checks early
 # 1 GHz grade and the compact derivative last, as make grade and make compact run them alone.
 SIGNOFF_CHECKS = check-scan check-scan-top check-scan-final check-scan-top-final check-xprop check-xprop-netlist \
   check-slvt check-hold-cells check-bank-liberty \
-  check-channels flat-timing tap-report top-check check-place-faults-top check-gatesim-top
+  check-channels flat-timing tap-report top-check check-place-faults-top check-gatesim-top window-property
 .PHONY: signoff
 signoff: bank-views top-gds views
 	status=0; \

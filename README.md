@@ -128,7 +128,7 @@ minutes.
 | `make spare` | release 1.4, the spare-cell release: releases 1.0 and 1.3 first (release 1.4 takes release 1.3's netlists and its `frozen` start), both levels laid out again with spare groups (flow variant `spare`, set in `flow/<level>/spare.mk`), their views, `signoff` on `rru_bank_spare` and `rru_top_spare`, the derivative's own checks on the new layouts, the spare checks with their bad inputs (`make spare-checks`), the spare maps, the spare flops' clock arrival and pictures; CI runs `make spare-ci` on its own placed bank |
 | `make grade-slvt-leakage`, `make grade-top-route-picture` | the leakage that SLVT costs in each grade level at SS and TT, and pictures of the grade's routed top |
 | `make model` | the two Murphi protocol models (needs the `rumur` package, not run in CI) |
-| `make signoff` | release 1.0's levels rebuilt from the frozen RTL and scripts to GDS and views, `signoff` on each level and the project's own checks, then `make eco`, `make grade`, `make compact` and `make spare`; `SIGNOFF_RECORD=--record` writes the main figures to `runs/signoff.csv` |
+| `make signoff` | release 1.0's levels rebuilt from the frozen RTL and scripts to GDS and views, `signoff` on each level and the project's own checks (the full-stash window's properties among them), then `make eco`, `make grade`, `make compact` and `make spare`; `SIGNOFF_RECORD=--record` writes the main figures to `runs/signoff.csv` |
 
 Nothing in `rtl/` or `tb/` changes for the ECO, whose patches are applied to
 a copy. `build/` can be a link to a cache folder, and every result is rebuilt
