@@ -1063,3 +1063,52 @@ that concern the fix (M1, M4, M5) were not exercised.
      - The used cells would be read from the committed mapping, and each
        check and script would leave out only the unused ones.
      - Not exercised: no spare was used.
+
+The property itself was then reviewed once, with the project's RTL,
+interface and specification, for any way in which the model allows less than
+the top and the interface, which would make the proofs unsound. The review
+matched the environment to the top edge for edge, found every cut to add
+behaviour, and reran the window's proof and its worst trace. It found no
+such way, and showed four lesser faults (W1 to W4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - A job that must break passed on any failed assertion. With the window
+       assertion made vacuous and another one failing, job ``worst`` still
+       ended ``ok``.
+     - medium
+     - The assertions carry labels, each job names the one that must break,
+       and the script fails a trace that breaks another.
+     - a job naming the wrong assertion for ``worst`` fails (``WINDOW FAIL:
+       0 of 1``), and every job of run window-2 names its own
+   * - W2
+     - The mutant 99 argument assumed that a drop which a lookup predicts is
+       the drop at the insert's apply, since the stash is a black box.
+     - medium
+     - A third property proves that once nothing is pending ahead of the
+       insert, no other operation takes or frees a stash entry before it is
+       done, and the stash changes only by such writes.
+     - job ``stash_order`` and its bad input ``stash_order_fault`` (run
+       window-2)
+   * - W3
+     - The clear was said to be cut to two cycles, but ``init_done`` rises
+       three cycles after reset in the trace.
+     - low
+     - The specification and the template say three.
+     - the specification's text
+   * - W4
+     - The model takes one core reset from power-up, with the ring reset
+       tied to it, so a core reset in mid-run and a ring reset alone are not
+       in it.
+     - low
+     - The specification states the limit and its reason (idle clients
+       around a core reset, nothing on the ring reaching the queue).
+     - the specification's text

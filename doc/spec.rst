@@ -349,9 +349,12 @@ the top as one bank sees it:
   adds behaviour and removes none, so what holds on the model holds for the
   bank.
 - The clear after reset, 256 cycles in which the top offers nothing and
-  every memory is a black box, is shortened to two cycles by the reset value
-  of the clear row. The ring clock is tied to the core clock (nothing on
-  ``ring_clk`` reaches the queue) and ``scan_en`` is low.
+  every memory is a black box, is shortened to three cycles by the reset
+  value of the clear row. The core reset is taken once, from power-up, with
+  the ring reset tied to it, since the interface asks for idle clients around
+  a core reset ("Kilwinning-RRU interface, Resets") and nothing on the ring
+  reaches the queue. For the same reason the ring clock is tied to the core
+  clock, and ``scan_en`` is low.
 
 One insert, chosen freely, is followed from its load: its position moves down
 as the queue shifts, and the property fails if, at ``LIMIT`` cycles after the
@@ -367,12 +370,18 @@ only after position 0, and every started operation that is not done sits in
 exactly one of the read, apply and held stages.
 
 The same model bounds a second time, the dropped insert's own wait
-(``WINDOW_OWN_DROP``): the followed insert is the all-ones word, and when it
+(``WINDOW_OWN_DROP``). The followed insert is the all-ones word, and when it
 is applied the stash has no free entry and does not hold its key, so it is
 dropped, while every other operation meets the stash freely. Mutant 99 of the
 top's draw, whose lookups take a queued all-ones insert as stored even when
 nothing is pending ahead of it, differs from the RTL only while such an
-insert is queued and not done.
+insert is queued and not done, and only where the RTL's lookup predicts the
+drop. A third property (``WINDOW_STASH_ORDER``) shows that the prediction
+holds. Once nothing is pending ahead of the insert, no other operation takes
+or frees a stash entry until the insert is done, because those operations go
+ahead only from the oldest place. The stash entries change only by such
+writes, so the stash that the lookup compared is the one that the insert
+meets when it is applied.
 
 .. list-table::
    :header-rows: 1
@@ -402,6 +411,12 @@ insert is queued and not done.
        bounded search
      - reached, step 81
      - window-1
+   * - no stash entry taken or freed by another operation between a lookup
+       that sees nothing ahead of an insert and the insert's apply,
+       k-induction at depth 40; bad input with allocations that do not wait
+       to be the oldest (``tests/cases/window_stash_order.patch``)
+     - proved; the bad input breaks at step 19
+     - window-2
    * - bad input: release 1.0's RTL (occupancy requests from five queued)
      - the window breaks at step 84 in the search and in the proof's base
        case; a dropped all-ones insert is still queued at 64 cycles (step 83)
@@ -433,9 +448,11 @@ the occupancy requests of a queue that fills behind the insert, 51 cycles
 after its load. Release 1.0's rule let three operations wait ahead by age
 alone.
 
-``make window-ci`` runs the proofs of the window and of the dropped insert's
-wait, the bounded search of the window, two bad inputs and one reach target
-in CI (run window-1).
+Each job names the assertion that its trace must break, so a trace that
+breaks another one fails the job. ``make window-ci`` runs the proofs of the
+window, of the dropped insert's wait and of the stash order, the bounded
+search of the window, two bad inputs and one reach target in CI (run
+window-2).
 
 Counts
 ======

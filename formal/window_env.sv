@@ -254,7 +254,7 @@ module rru_window_env #(
         // the RTL only while a dropped all-ones insert is queued, so WINDOW_OWN_DROP
         // bounds that time.
         if (core_rst_n && open) begin
-            assert (age < 8'(LIMIT));
+            own_wait: assert (age < 8'(LIMIT));
         end
 `ifdef WINDOW_OWN_DROP
         // All-ones insert, dropped when applied (other operations meet any stash)
@@ -265,13 +265,21 @@ module rru_window_env #(
             assume (&u_bank.apply_entry && !u_bank.stash_free && !u_bank.apply_stash_hit);
         end
 `endif
+`elsif WINDOW_STASH_ORDER
+        // Once nothing is pending ahead of the followed insert, no other operation
+        // takes or frees a stash entry before it is done, so the stash that a lookup
+        // compares then is the one that the insert meets when it is applied.
+        if (core_rst_n && open && !pending_ahead && u_bank.apply_valid
+                && !(position <= 3'd1 && u_bank.apply_index == position[0])) begin
+            stash_order: assert (!u_bank.stash_allocate && !u_bank.stash_release);
+        end
 `elsif WINDOW_REACH
 `else
         if (core_rst_n && open) begin
             // Window
-            assert (!(age >= 8'(LIMIT) && pending_ahead));
+            window_kept: assert (!(age >= 8'(LIMIT) && pending_ahead));
             // Followed insert still queued
-            assert (u_bank.u_queue.valid[position]);
+            followed_queued: assert (u_bank.u_queue.valid[position]);
         end
 `endif
 `ifdef WINDOW_INVARIANTS
@@ -373,10 +381,10 @@ module rru_window_env #(
     always_comb begin
         if (core_rst_n) begin
             case (REACH)
-                1: assert (!(first_into_empty && other_about_due));
-                2: assert (!check_restart);
-                3: assert (!(open && pending_ahead && age == 8'(REACH_WAIT) && seen_first_into_empty));
-                4: assert (!(open && pending_ahead && age == 8'(REACH_WAIT) && seen_check_restart));
+                1: reach_first: assert (!(first_into_empty && other_about_due));
+                2: reach_restart: assert (!check_restart);
+                3: reach_first_wait: assert (!(open && pending_ahead && age == 8'(REACH_WAIT) && seen_first_into_empty));
+                4: reach_restart_wait: assert (!(open && pending_ahead && age == 8'(REACH_WAIT) && seen_check_restart));
                 default: begin
                 end
             endcase

@@ -178,7 +178,7 @@ the project, cannot be set beside the 51 cycles here, because the probe's
 measuring points were not kept.
 
 The model is the RTL, not a netlist; each release's equivalence checks tie
-its netlists to the same RTL. The clear after reset is shortened to two
+its netlists to the same RTL. The clear after reset is shortened to three
 cycles (the top offers nothing during it and every memory is a black box),
 the ring clock is tied to the core clock and ``scan_en`` is low. The memories,
 the stash and the cut data take any value in any cycle, and a release token

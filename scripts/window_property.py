@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 """Runs the jobs of the full-stash window property and checks each outcome.
 
-A job is name|task|tree|options|depth|expect|timeout_s|note. It expects "holds" (no
-trace in the depth, or a proof by k-induction) or "breaks" (a trace). Any other end,
-a time-out or an error included, fails the job.
+A job is name|task|tree|options|depth|expect|assertion|timeout_s|note. It expects
+"holds" (no trace in the depth, or a proof by k-induction) or "breaks" (a trace in
+which the named assertion fails, and no other). Any other end, a time-out or an error
+included, fails the job.
 """
 
 import argparse
@@ -28,14 +29,16 @@ def read_jobs(path):
             if not line or line.startswith("#"):
                 continue
             fields = line.split("|")
-            if len(fields) != 8:
-                sys.exit(f"{path}:{number}: expected 8 fields, found {len(fields)}")
-            name, task, tree, options, depth, expect, timeout, note = fields
+            if len(fields) != 9:
+                sys.exit(f"{path}:{number}: expected 9 fields, found {len(fields)}")
+            name, task, tree, options, depth, expect, assertion, timeout, note = fields
             if task not in TASKS or expect not in ("holds", "breaks"):
                 sys.exit(f"{path}:{number}: task must be one of {', '.join(TASKS)}, "
                          "expect holds or breaks")
+            if expect == "breaks" and not re.fullmatch(r"[a-z_]+", assertion):
+                sys.exit(f"{path}:{number}: a job that breaks names its assertion")
             jobs.append(dict(name=name, task=task, tree=tree, options=options, depth=int(depth),
-                             expect=expect, timeout=int(timeout), note=note))
+                             expect=expect, assertion=assertion, timeout=int(timeout), note=note))
     if not jobs:
         sys.exit(f"{path}: no jobs")
     return jobs
@@ -74,6 +77,8 @@ def run_job(job, template, formal, out):
     found = re.search(r"failed assertion .* step (\d+)", text)
     if found:
         step = int(found.group(1))
+    # Assertions that fail in a trace from reset; an inductive step's trace has no step
+    failed = set(re.findall(r"failed assertion rru_window_env\.(\S+) at \S+ step \d+", text))
     searched = re.findall(r"No output asserted in (\d+) frames", text)
     if not status:
         return dict(job, outcome="error", step=step, seconds=seconds,
@@ -98,7 +103,11 @@ def run_job(job, template, formal, out):
                         detail=f"passed without a proof by induction in {log}")
         detail = f"proved by induction at depth {job['depth']}"
     elif outcome == "breaks":
-        detail = f"trace, assertion fails at step {step}"
+        if failed != {job["assertion"]}:
+            return dict(job, outcome="error", step=step, seconds=seconds,
+                        detail=f"the trace breaks {', '.join(sorted(failed)) or 'no named assertion'}, "
+                               f"not {job['assertion']}")
+        detail = f"trace, {job['assertion']} fails at step {step}"
     return dict(job, outcome=outcome, step=step, seconds=seconds, detail=detail)
 
 

@@ -189,9 +189,9 @@ Yices.
   12% of all updates as inserts and deletes (design review R25).
 - Five mutants survive release 1.0.1's draw because no port or ring register
   shows them ([design review](doc/design_review.rst), Mutants). Mutant 99
-  survives again from release 1.1 on, and a proof shows why: a dropped
-  all-ones insert is applied within 62 cycles of its load, before the
-  64-cycle window ends (run window-1). The other four rest on reading.
+  survives from release 1.1 on, and proofs show why: a dropped all-ones
+  insert meets the stash its lookups saw and leaves within 62 cycles of its
+  load (runs window-1, window-2). The other four rest on reading.
 - Mutants 7, 22 and 106 of the bank configuration's draw survive sign-off's
   mutant check in the grade's release runs, which runs the locked bench alone.
   `make check-mutant-cases` (in CI) catches each, trying up to 100 seeds for
