@@ -287,5 +287,16 @@ the SRAMs and regfiles are estimates, because their views are typical only.
      - not run
      - not run
      - no layout
+   * - `window-2 <window-2.rst>`_
+     - the same after the property's review (W1 to W4): labelled assertions,
+       the stash-order property; clean checkout of dc07bcc
+     - 19 of 19 jobs as expected, every figure of window-1 again, the stash
+       order proved and broken by its bad input
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - no layout
 
 The TNS of the sign-off rows is 0 because no endpoint has negative slack.
