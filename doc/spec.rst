@@ -316,9 +316,9 @@ the queue at edge a+68. So the window is kept if, for every insert, no
 operation ahead of it is pending (queued and not yet done) in the queue's
 state after edge load+64. Release 1.0's rule broke this, and for release
 1.1's rule the design review had measured at most 59 cycles in simulation,
-the worst seen, not a bound (design review, Mutants). The window is now decided by a
-property of ``rru_bank`` on the RTL of releases 1.1 to 1.4 (release 1.0's
-RTL with release 1.1's patch).
+the worst seen, not a bound (design review, Mutants). The window is now
+decided by a property of ``rru_bank`` on the RTL of releases 1.1 to 1.4
+(release 1.0's RTL with release 1.1's patch).
 
 The property runs in SymbiYosys, with ABC's bounded search and with
 k-induction in Yices (``formal/window_env.sv``, ``formal/window.sby.in``,
@@ -379,9 +379,9 @@ insert is queued and not done, and only where the RTL's lookup predicts the
 drop. A third property (``WINDOW_STASH_ORDER``) shows that the prediction
 holds. Once nothing is pending ahead of the insert, no other operation takes
 or frees a stash entry until the insert is done, because those operations go
-ahead only from the oldest place. The stash entries change only by such
-writes, so the stash that the lookup compared is the one that the insert
-meets when it is applied.
+ahead only from the oldest place. Only such writes take or free an entry,
+and an overwrite keeps its entry's key, so the stash that the lookup
+compared is the one that the insert meets when it is applied.
 
 .. list-table::
    :header-rows: 1
