@@ -627,7 +627,9 @@ cycles after its load (edge a+4), and a bounded search reaches 51, so every
 lookup accepted from a+53 on sees a drop: the window is kept with 12 cycles
 to spare, and this item is closed. Mutant 99 differs from the RTL only while
 a dropped all-ones insert is queued and not done, and k-induction proves that
-such an insert is done within 62 cycles of its load (61 is reached). A
+such an insert is done within 62 cycles of its load (61 is reached), and
+that the drop a lookup predicts is the one that the insert meets (W2 below,
+run window-2). A
 lookup accepted at a+65 or later reads the queue at load+64 and never finds
 it, so the mutant's results stay inside what the interface allows, and
 mutant 99 survives for that proved reason. Both properties break on release
