@@ -108,7 +108,7 @@ for the bank's surviving mutants, the proofs of the full-stash window, and
 each check on its bad input). The configurations of the grade, the derivative
 and the spare-cell release are read against their sources, and the spare
 checks run on groups placed into CI's own bank. On a
-clean clone of commit 470add0 with an empty HOME, `.ci/run` passed in 14
+clean clone of commit dc07bcc with an empty HOME, `.ci/run` passed in 14
 minutes.
 
 | Target | What it does |
