@@ -990,9 +990,10 @@ top's ``spare_valid`` and ``spare_data``.
 The metal-only change
 ---------------------
 
-The plan of release 1.5 (release 1.4's bank with a fix of the full-stash
-window rewired onto its spares, "Kilwinning-RRU specification, The
-full-stash window") had one review before anything ran, with the
+The plan of the metal-only change (planned, not made: release 1.4's bank
+with a fix of the full-stash window rewired onto its spares,
+"Kilwinning-RRU specification, The full-stash window") had one review
+before anything ran, with the
 requirements, the plan and the project's RTL, interface, specification and
 spare maps. It showed five faults (M1 to M5), and the plan was changed for
 each. The plan's first step, the property, then proved that release 1.4's
