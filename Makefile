@@ -21,6 +21,7 @@ include tools/grade_power.mk
 include tools/compact.mk
 include tools/compact_checks.mk
 include tools/spare_checks.mk
+include tools/wide.mk
 -include model/model.mk
 -include tb/bench.mk
 

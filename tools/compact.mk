@@ -12,6 +12,16 @@
 # derivative's netlist, which is not synthesized again.
 COMPACT_VARIANT ?= compact
 COMPACT_DIR = $(BUILD_DIR)/$(COMPACT_VARIANT)
+
+# The wide-bucket derivative (release 1.5, flow variant wide) synthesizes its own tree, the
+# derivative's (tools/wide.mk); every other variant reads release 1.1's.
+ifeq ($(COMPACT_VARIANT),wide)
+COMPACT_SOURCE_TREE = $(BUILD_DIR)/wide/tree
+COMPACT_TREE_TARGET = wide-tree
+else
+COMPACT_SOURCE_TREE = $(ECO_TREE)
+COMPACT_TREE_TARGET = eco-tree
+endif
 COMPACT_THREADS ?= $(FLOW_THREADS)
 
 compact_synth_dir = $(COMPACT_DIR)/synth/$(1)
@@ -20,7 +30,7 @@ COMPACT_TOP_VIEWS = $(VIEWS_DIR)/rru_top_$(COMPACT_VARIANT)
 compact_results = $(BUILD_DIR)/flow/$(1)/results/asap7/$(1)/$(COMPACT_VARIANT)
 compact_reports = $(BUILD_DIR)/flow/$(1)/reports/asap7/$(1)/$(COMPACT_VARIANT)
 compact_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(PROJECT_DIR)/flow/common/stages.mk \
-  DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/$(COMPACT_VARIANT).mk FLOW_VARIANT=$(COMPACT_VARIANT) COMPACT_TREE=$(ECO_TREE) \
+  DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/$(COMPACT_VARIANT).mk FLOW_VARIANT=$(COMPACT_VARIANT) COMPACT_TREE=$(COMPACT_SOURCE_TREE) \
   BANK_VIEWS=$(COMPACT_BANK_VIEWS) \
   WORK_HOME=$(BUILD_DIR)/flow/$(1) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(COMPACT_THREADS) \
   SYNTH_NETLIST_FILES=$(call compact_synth_dir,$(1))/synth.v
@@ -29,7 +39,7 @@ compact_stage = $(call compact_orfs,$(1)) -o $(call compact_results,$(1))/1_2_yo
 
 # Flow variables of a level in the derivative, replaced only when their content changes
 .PRECIOUS: $(COMPACT_DIR)/synth/%/flow.env
-$(COMPACT_DIR)/synth/%/flow.env: flow-variables eco-tree
+$(COMPACT_DIR)/synth/%/flow.env: flow-variables $(COMPACT_TREE_TARGET)
 	mkdir -p $(@D)
 	$(call compact_orfs,$*) -s $(addprefix flow-variable-,$(FLOW_VARIABLES)) > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -37,10 +47,11 @@ $(COMPACT_DIR)/synth/%/flow.env: flow-variables eco-tree
 # Synthesis at 1.176 ns
 # SLVT stays out of synthesis, as in the release, so that layout brings it in only where the slow
 # corner needs it.
-ifeq ($(COMPACT_VARIANT),compact)
+ifneq ($(filter compact wide,$(COMPACT_VARIANT)),)
 $(COMPACT_DIR)/synth/%/synth.v: SYNTH_EXTRA_DONT_USE = *_SL
 $(COMPACT_DIR)/synth/%/synth.v: $(PROJECT_DIR)/tools/synth.tcl $(COMPACT_DIR)/synth/%/flow.env \
-    $(wildcard $(ECO_TREE)/rtl/*/*.sv) $(wildcard $(PROJECT_DIR)/constraints/*_compact*.sdc) \
+    $(wildcard $(COMPACT_SOURCE_TREE)/rtl/*/*.sv) $(wildcard $(PROJECT_DIR)/constraints/*_compact*.sdc) \
+    $(wildcard $(PROJECT_DIR)/constraints/*_$(COMPACT_VARIANT).sdc) \
     $(PROJECT_DIR)/constraints/rru_top.func.sdc
 	$(call synthesize,$*,$(@D),$$VERILOG_FILES,$(@D)/flow.env)
 else
@@ -52,7 +63,7 @@ endif
 
 # Bank layout
 .PHONY: compact-bank-synth compact-bank-place compact-bank-cts compact-bank-grt compact-bank-route compact-bank-final
-compact-bank-synth: eco-tree
+compact-bank-synth: $(COMPACT_TREE_TARGET)
 	@$(MAKE) --no-print-directory $(call compact_synth_dir,rru_bank)/synth.v
 compact-bank-place: compact-bank-synth
 	$(call place_level_in,rru_bank,$(call compact_synth_dir,rru_bank),$(call compact_results,rru_bank),\
@@ -95,7 +106,7 @@ COMPACT_TOP_BANK_SUMS = $(call compact_results,rru_top)/bank_views.sha256
 
 .PHONY: compact-top-synth compact-top-bank-views compact-top-place compact-top-cts compact-top-grt compact-top-route \
   compact-top-final compact-top-gds
-compact-top-synth: eco-tree compact-bank-views
+compact-top-synth: $(COMPACT_TREE_TARGET) compact-bank-views
 	@$(MAKE) --no-print-directory $(call compact_synth_dir,rru_top)/synth.v
 compact-top-bank-views: compact-bank-views
 	mkdir -p $(call compact_results,rru_top)

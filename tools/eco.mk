@@ -7,7 +7,9 @@ ECO_VARIANT ?= eco1
 ECO_DIR = $(BUILD_DIR)/eco
 ECO_TREE = $(ECO_DIR)/tree
 ECO_SYNTH = $(ECO_DIR)/synth/rru_bank
-ECO_PATCH ?= $(or $(wildcard $(PROJECT_DIR)/eco/*.patch),$(ECO_DIR)/dev/rtl.patch)
+# Release 1.1's two patches, by name: a patch kept elsewhere (the wide-bucket derivative's in
+# wide/) never reaches the tree of releases 1.1 to 1.4.
+ECO_PATCH ?= $(PROJECT_DIR)/eco/rtl.patch $(PROJECT_DIR)/eco/bench.patch
 
 # The routed release that the ECO starts from, with its 6_final.odb, .spef and .sdc
 ECO_START ?= $(call flow_results,rru_bank)
