@@ -39,6 +39,12 @@ sdc = ["constraints/rru_bank_compact.budgets.sdc", "constraints/rru_bank_wide.sd
 name = "fakeram7_256x256"
 model = ["models/fakeram7_256x256.sv"]
 
+# Release 1.4's bucket SRAM, which the derivative does not have: named only so that the frozen
+# start, release 1.4's routed DEF, can be read
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]

@@ -21,7 +21,7 @@ report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -dig
 # that addresses both descriptor regfiles, so the path is reported in its two cycles: SRAM to the
 # word registers, and from those registers through the compare to the read address.
 puts "== Bucket SRAM to word registers"
-set buckets [get_cells -hierarchical -filter "ref_name == fakeram_256x128"]
+set buckets [get_cells -hierarchical -filter "ref_name =~ fakeram*"]
 set bucket_outputs [get_pins -of_objects $buckets -filter "direction == output"]
 report_checks -path_delay max -through $bucket_outputs -digits 3
 puts "== Word registers to descriptor read address"
