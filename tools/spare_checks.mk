@@ -4,9 +4,12 @@
 # Include after tools/compact_checks.mk. Nothing here builds a level, and a missing database fails
 # its check.
 
-SPARE_CHECKS_DIR = $(CHECKS_DIR)/spare_groups
-SPARE_BANK_DB = $(BUILD_DIR)/flow/rru_bank/results/asap7/rru_bank/spare/6_final.odb
-SPARE_TOP_DB = $(BUILD_DIR)/flow/rru_top/results/asap7/rru_top/spare/6_final.odb
+# SPARE_VARIANT=wide runs the same checks on the wide-bucket derivative (release 1.5), whose bank
+# carries release 1.4's groups on its own placement and whose top is release 1.4's.
+SPARE_VARIANT ?= spare
+SPARE_CHECKS_DIR = $(CHECKS_DIR)/$(if $(filter spare,$(SPARE_VARIANT)),spare_groups,$(SPARE_VARIANT)_spare_groups)
+SPARE_BANK_DB = $(BUILD_DIR)/flow/rru_bank/results/asap7/rru_bank/$(SPARE_VARIANT)/6_final.odb
+SPARE_TOP_DB = $(BUILD_DIR)/flow/rru_top/results/asap7/rru_top/$(SPARE_VARIANT)/6_final.odb
 SPARE_DB_STAGE = routed
 
 # The check's own limits: every cell of the bank's logic within 15 um of a group, and the
@@ -19,7 +22,7 @@ SPARE_TOP_SIZING = credit release
 
 # The spare variant's placed-design checks hold the bank to its utilization without the spare
 # groups, which are placed after the outline is sized.
-COMPACT_CHECK_EXCLUDE = $(if $(filter spare,$(COMPACT_VARIANT)),spare_g*)
+COMPACT_CHECK_EXCLUDE = $(if $(filter spare wide,$(COMPACT_VARIANT)),spare_g*)
 
 # $(1): level, $(2): database, $(3): stage (placed or routed), $(4): the expected count, as
 # SPARE_GROUPS=N or SPARE_MIN_GROUPS=N, and other variables
@@ -48,7 +51,7 @@ spare-check-groups-top:
 
 # Spare map
 # Each level's groups as a table, written by the check from the final layout.
-SPARE_MAP_DIR = $(BUILD_DIR)/spare/map
+SPARE_MAP_DIR = $(BUILD_DIR)/$(SPARE_VARIANT)/map
 
 .PHONY: spare-map
 spare-map:
@@ -71,7 +74,7 @@ spare-map:
 # it on chain 0.
 SPARE_FAULTS = $(SPARE_CHECKS_DIR)/faults
 SPARE_RING_GROUPS = 00 04
-SPARE_BANK_PLACED = $(BUILD_DIR)/flow/rru_bank/results/asap7/rru_bank/spare/3_place.odb
+SPARE_BANK_PLACED = $(BUILD_DIR)/flow/rru_bank/results/asap7/rru_bank/$(SPARE_VARIANT)/3_place.odb
 
 # $(1): case folder, $(2): fault and its variables, $(3): database read
 spare_fault = rm -rf $(1) && mkdir -p $(1) && cd $(1) && \
@@ -87,7 +90,7 @@ spare_bank_case = $(call spare_fault_case,$(1),$(2),$(3),bank,$(SPARE_BANK_DB),$
   SPARE_GROUPS=$(SPARE_BANK_GROUPS))
 
 .PHONY: spare-check-faults
-spare-check-faults: COMPACT_VARIANT = spare
+spare-check-faults: COMPACT_VARIANT = $(SPARE_VARIANT)
 spare-check-faults: COMPACT_CHECK_EXCLUDE =
 spare-check-faults:
 	@$(call spare_bank_case,missing,missing FAULT_CELL=spare_g00_nand23,count and mix)
@@ -105,7 +108,7 @@ spare-check-faults:
 	@$(call expect_failed_check,$(SPARE_FAULTS)/with_spares,$(call compact_check_place,rru_bank,\
 	  $(SPARE_BANK_PLACED),func),utilization)
 	@mkdir -p $(SPARE_FAULTS)/scan && sed 's/\<spare_g00_dff0\>/held_g00_dff0/g' \
-	  $(BUILD_DIR)/flow/rru_bank/results/asap7/rru_bank/spare/6_final.v > $(SPARE_FAULTS)/scan/rru_bank.v
+	  $(BUILD_DIR)/flow/rru_bank/results/asap7/rru_bank/$(SPARE_VARIANT)/6_final.v > $(SPARE_FAULTS)/scan/rru_bank.v
 	@$(call flat_expect_miss,$(call scan_shift,$(SPARE_FAULTS)/scan/run,rru_bank,$(SPARE_FAULTS)/scan/rru_bank.v),\
 	  $(SPARE_FAULTS)/scan/check.log,chain 0 on clk)
 	@echo "The spare check failed on each bad input, the spare bank's utilization with its groups counted, and scan shift with a spare flop renamed"
@@ -147,16 +150,17 @@ spare-ci:
 # extraction, with the spare gates' enables moved off their ties in the session only, and prints
 # the spare flops' clock arrival beside the registers' of the same clock.
 SPARE_CLOCK_DIR = $(SPARE_CHECKS_DIR)/clock
+SPARE_BANK_SDC = $(PROJECT_DIR)/constraints/rru_bank_$(if $(filter spare,$(SPARE_VARIANT)),compact,$(SPARE_VARIANT)).sdc
 
 .PHONY: spare-clock-report
 spare-clock-report:
 	@mkdir -p $(SPARE_CLOCK_DIR)
 	@status=0; for level in rru_bank rru_top; do for corner in SS FF; do \
-	  . $(BUILD_DIR)/spare/synth/$$level/flow.env; \
-	  sdc=$(PROJECT_DIR)/constraints/rru_bank_compact.sdc; [ $$level = rru_bank ] || sdc=$(PROJECT_DIR)/constraints/rru_top.func.sdc; \
+	  . $(BUILD_DIR)/$(SPARE_VARIANT)/synth/$$level/flow.env; \
+	  sdc=$(SPARE_BANK_SDC); [ $$level = rru_bank ] || sdc=$(PROJECT_DIR)/constraints/rru_top.func.sdc; \
 	  libs=$$SLOW_LIB_FILES; [ $$corner = SS ] || libs=$$FAST_LIB_FILES; \
-	  CORNER_LIB_FILES="$$libs" CHECK_DB=$(BUILD_DIR)/flow/$$level/results/asap7/$$level/spare/6_final.odb \
-	    CHECK_SDC=$$sdc CHECK_SPEF=$(VIEWS_DIR)/$${level}_spare/$${level}_$$corner.spef CHECK_CORNER=$$corner \
+	  CORNER_LIB_FILES="$$libs" CHECK_DB=$(BUILD_DIR)/flow/$$level/results/asap7/$$level/$(SPARE_VARIANT)/6_final.odb \
+	    CHECK_SDC=$$sdc CHECK_SPEF=$(VIEWS_DIR)/$${level}_$(SPARE_VARIANT)/$${level}_$$corner.spef CHECK_CORNER=$$corner \
 	    $(LAYPNR) -exit -no_init $(PROJECT_DIR)/flow/common/spare_clock_arrival.tcl \
 	    > $(SPARE_CLOCK_DIR)/$${level}_$$corner.log 2>&1 || status=1; \
 	  echo "$$level: $$(grep '^Clock' $(SPARE_CLOCK_DIR)/$${level}_$$corner.log || tail -2 $(SPARE_CLOCK_DIR)/$${level}_$$corner.log)"; \
