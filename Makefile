@@ -22,6 +22,7 @@ include tools/compact.mk
 include tools/compact_checks.mk
 include tools/spare_checks.mk
 include tools/wide.mk
+include scripts/kept_top.mk
 -include model/model.mk
 -include tb/bench.mk
 
