@@ -31,14 +31,16 @@ include scripts/kept_top.mk
 # top, whose RTL holds every bank module. The ECO bank's bench and mutants on the patched tree run
 # beside them.
 .PHONY: function function-top function-bank function-eco function-eco-signoff function-grade function-compact \
-  function-spare
-function: eco-tree
+  function-spare function-wide function-wide-signoff
+function: eco-tree wide-tree
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
 	$(MAKE) --no-print-directory -o eco-tree function-eco-signoff > $(SIGNOFF_OUT)/function-eco.log 2>&1 & eco=$$!; \
-	$(MAKE) --no-print-directory -o eco-tree function-top function-bank function-eco function-grade function-compact \
-	  function-spare || status=1; \
-	wait $$eco || status=1; cat $(SIGNOFF_OUT)/function-eco.log; exit $$status
+	$(MAKE) --no-print-directory -o wide-tree function-wide-signoff > $(SIGNOFF_OUT)/function-wide.log 2>&1 & wide=$$!; \
+	$(MAKE) --no-print-directory -o eco-tree -o wide-tree function-top function-bank function-eco function-grade \
+	  function-compact function-spare function-wide || status=1; \
+	wait $$eco || status=1; wait $$wide || status=1; \
+	cat $(SIGNOFF_OUT)/function-eco.log $(SIGNOFF_OUT)/function-wide.log; exit $$status
 function-top:
 	$(SIGNOFF) run signoff/rru_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/rru_top
 function-bank:
@@ -67,6 +69,13 @@ function-spare: eco-tree
 	$(SIGNOFF) run signoff/rru_bank_spare.toml --only lock,design --out $(SIGNOFF_OUT)/rru_bank_spare
 	$(SIGNOFF) run signoff/rru_top_spare.toml --only lock,design --out $(SIGNOFF_OUT)/rru_top_spare
 
+# The wide-bucket derivative (release 1.5): its bank's bench, coverage and mutants on the
+# derivative's tree, beside the others, and its top's configuration checked against the sources
+function-wide-signoff: wide-tree
+	$(SIGNOFF) run signoff/rru_bank_wide.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/rru_bank_wide
+function-wide: wide-tree
+	$(SIGNOFF) run signoff/rru_top_wide.toml --only lock,design --out $(SIGNOFF_OUT)/rru_top_wide
+
 # Early constraint checks
 # The bank on its placed DEF, the top on its synthesized netlist with the bank's views.
 .PHONY: early early-bank early-top
@@ -82,7 +91,7 @@ early-top: top-synth bank-views
 place-checks: bank-check bank-equiv bank-floorplan-check
 own-checks: check-scan check-xprop check-slvt-bank check-faults check-views-bank check-views-fault \
   check-grade-limits check-grade-limits-fault check-compact-limits check-compact-limits-fault check-mutant-cases \
-  spare-ci window-ci
+  spare-ci window-ci check-wide-mutant-cases
 spare-ci: bank-place
 
 # Continuous integration

@@ -60,3 +60,53 @@ check-mutant-cases: eco-tree
 	  fi; \
 	done; \
 	exit $$status
+
+# The wide-bucket derivative
+# Needs the derivative's include (tools/wide.mk) for wide-tree and WIDE_TREE. Its draw leaves the
+# same three mutants of bank 0 (7, 22 and 107 there), so the same patches and cases apply. The
+# 256-bit bucket SRAM's model takes the place of the 128-bit one in the file list.
+WIDE_MUTANT_CASES_DIR = $(BUILD_DIR)/wide/mutant_cases
+
+wide_mutant_cases_build = sed -e '/^tb\//d' -e "s\#^rtl/\#$(1)/rtl/\#" \
+  -e "s\#^models/fakeram_256x128\.sv\#models/fakeram7_256x256.sv\#" -e "s\#^models/\#$(PROJECT_DIR)/models/\#" \
+  $(PROJECT_DIR)/tb/files.f > $(1)/files.f && echo $(MUTANT_CASES_BENCH) >> $(1)/files.f && \
+  FLOW_HOME=$(FLOW_HOME) TMPDIR=/tmp verilator --binary --timing -j $(MUTANT_CASES_THREADS) -f $(1)/files.f \
+  --top-module rru_mutant_cases_tb -Wno-fatal -Wno-lint -Wno-style --Mdir $(1)/obj_dir -o bench \
+  > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
+
+.PHONY: check-wide-mutant-cases
+check-wide-mutant-cases: wide-tree
+	@rm -rf $(WIDE_MUTANT_CASES_DIR) && mkdir -p $(WIDE_MUTANT_CASES_DIR)/tree
+	@cp -r $(WIDE_TREE)/rtl $(WIDE_MUTANT_CASES_DIR)/tree/
+	@$(call wide_mutant_cases_build,$(WIDE_MUTANT_CASES_DIR)/tree)
+	@failed=""; \
+	for seed in $(MUTANT_CASES_SEEDS); do \
+	  $(call mutant_cases_run,$(WIDE_MUTANT_CASES_DIR)/tree,$$seed) || failed="$$failed $$seed"; \
+	done; \
+	if [ -n "$$failed" ]; then \
+	  first=$$(echo $$failed | cut -d" " -f1); \
+	  grep "^MISMATCH\|^FAIL\|Fatal" $(WIDE_MUTANT_CASES_DIR)/tree/run_$$first.log | head -10; \
+	  echo "MISS  the derivative's tree fails the mutant cases with seeds$$failed"; exit 1; \
+	fi; \
+	echo "ok    the derivative's tree passes the mutant cases with $(words $(MUTANT_CASES_SEEDS)) seeds"
+	@status=0; \
+	for patch in $(MUTANT_CASES_PATCHES); do \
+	  name=$$(basename $$patch .patch); copy=$(WIDE_MUTANT_CASES_DIR)/$$name; \
+	  expect=$$(sed -n 's/^case: //p' $$patch); \
+	  [ -n "$$expect" ] || { echo "MISS  $$name: no case line in $$patch"; status=1; continue; }; \
+	  mkdir -p $$copy && cp -r $(WIDE_TREE)/rtl $$copy/ && patch -s -p1 -d $$copy < $$patch || { status=1; continue; }; \
+	  ( $(call wide_mutant_cases_build,$$copy) ) || { status=1; continue; }; \
+	  caught=""; \
+	  for seed in $(MUTANT_CASES_SEEDS); do \
+	    if ! $(call mutant_cases_run,$$copy,$$seed) && grep -q "^FAIL $$expect " $$copy/run_$$seed.log; then \
+	      caught=$$seed; break; \
+	    fi; \
+	  done; \
+	  if [ -n "$$caught" ]; then \
+	    grep -m 2 "^MISMATCH $$expect " $$copy/run_$$caught.log; \
+	    echo "ok    $$name fails case $$expect on the derivative's tree (seed $$caught)"; \
+	  else \
+	    echo "MISS  $$name passes case $$expect with every seed on the derivative's tree"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
