@@ -1,11 +1,13 @@
 // Full-stash window of rru_bank, with the top as one bank sees it. We follow one insert
 // from its load into the queue (edge a+4 for an update accepted at a) and check that no
 // operation ahead of it is still pending LIMIT cycles later, 64 for the interface's
-// window, since a lookup accepted at a+65 reads the queue at a+68.
+// window, since a lookup accepted at a+65 reads the queue at a+68. With WINDOW_ROW
+// the same model checks the wide-bucket bank's whole-row writes against one bucket.
 module rru_window_env #(
     parameter int LIMIT = 64,
     parameter int REACH = 0,
-    parameter int REACH_WAIT = 40
+    parameter int REACH_WAIT = 40,
+    parameter int ROW_CHECK = 3
 ) (
     input  logic        clk,
 
@@ -273,6 +275,7 @@ module rru_window_env #(
                 && !(position <= 3'd1 && u_bank.apply_index == position[0])) begin
             stash_order: assert (!u_bank.stash_allocate && !u_bank.stash_release);
         end
+`elsif WINDOW_ROW
 `elsif WINDOW_REACH
 `else
         if (core_rst_n && open) begin
@@ -347,6 +350,113 @@ module rru_window_env #(
         end
 `endif
     end
+
+`ifdef WINDOW_ROW
+    // Whole-row writes of the bucket row that the SRAM keeps
+    // A write that meets a lookup is written from the held row later, so its
+    // changed ways and the image it read are kept beside the held row.
+    logic         row_write;
+    logic         writer_index;
+    logic [7:0]   writer_changed;
+    logic [255:0] writer_image;
+    logic [7:0]   held_changed;
+    logic [255:0] held_image;
+    logic [255:0] kept_ways;
+
+    assign row_write = !u_bank.clearing && u_bank.u_ram.ce && u_bank.u_ram.we
+        && u_bank.u_ram.addr == u_bank.u_ram.row;
+
+    always_ff @(posedge clk) begin
+        if (u_bank.apply_valid && u_bank.apply_hold && !u_bank.held_valid) begin
+            held_changed <= u_bank.u_apply.target;
+            held_image <= u_bank.u_apply.ways;
+        end
+    end
+
+    always_comb begin
+        writer_index = u_bank.held_valid ? u_bank.held_index : u_bank.apply_index;
+        writer_changed = u_bank.held_valid ? held_changed : u_bank.u_apply.target;
+        writer_image = u_bank.held_valid ? held_image : u_bank.u_apply.ways;
+        for (int way = 0; way < 8; way++) begin
+            kept_ways[32*way +: 32] = {32{!writer_changed[way]}};
+        end
+    end
+
+    // Ways left alone kept, image read current
+    always_comb begin
+        if (core_rst_n && row_write) begin
+            if ((ROW_CHECK & 1) != 0) begin
+                row_kept: assert (((u_bank.u_ram.wdata ^ u_bank.u_ram.content) & kept_ways) == '0);
+            end
+            if ((ROW_CHECK & 2) != 0) begin
+                row_image: assert (writer_image == u_bank.u_ram.content);
+            end
+        end
+    end
+
+    // Reach targets, each asserted never to happen in a run of its own, every one a
+    // write of the row after an earlier write of it: 1 from the held row, 2 by an
+    // operation read again, 3 three cycles after the earlier one, so by the next
+    // operation on the bucket, 4 by position 1 read while position 0 was in flight.
+    logic [1:0] retried;
+    logic [1:0] retried_marked;
+    logic [1:0] read_beside;
+    logic [1:0] beside_marked;
+    logic       row_written;
+    logic [3:0] row_since;
+
+    always_comb begin
+        retried_marked = retried;
+        beside_marked = read_beside;
+        if (u_bank.apply_valid && !u_bank.apply_accept) begin
+            retried_marked[u_bank.apply_index] = 1'b1;
+        end
+        if (u_bank.read_start && u_bank.candidate_index && !u_bank.u_queue.done[0]) begin
+            beside_marked[1] = 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!core_rst_n) begin
+            retried <= 2'b00;
+            read_beside <= 2'b00;
+            row_written <= 1'b0;
+            row_since <= 4'd0;
+        end else begin
+            for (int index = 0; index < 2; index++) begin
+                if (u_bank.u_queue.load[index]) begin
+                    retried[index] <= 1'b0;
+                    read_beside[index] <= 1'b0;
+                end else if (u_bank.u_queue.shift[index]) begin
+                    retried[index] <= index == 0 && retried_marked[1];
+                    read_beside[index] <= index == 0 && beside_marked[1];
+                end else begin
+                    retried[index] <= retried_marked[index];
+                    read_beside[index] <= beside_marked[index];
+                end
+            end
+            if (row_write) begin
+                row_written <= 1'b1;
+                row_since <= 4'd0;
+            end else if (row_since != 4'hF) begin
+                row_since <= row_since + 4'd1;
+            end
+        end
+    end
+
+    always_comb begin
+        if (core_rst_n && row_write && row_written) begin
+            case (REACH)
+                1: reach_held: assert (!u_bank.held_valid);
+                2: reach_retried: assert (!retried[writer_index]);
+                3: reach_next: assert (row_since > 4'd2);
+                4: reach_beside: assert (!(writer_index && read_beside[1]));
+                default: begin
+                end
+            endcase
+        end
+    end
+`endif
 
 `ifdef WINDOW_REACH
     // Reach targets, each asserted never to happen in a run of its own, so that the

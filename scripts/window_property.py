@@ -4,7 +4,8 @@
 A job is name|task|tree|options|depth|expect|assertion|timeout_s|note. It expects
 "holds" (no trace in the depth, or a proof by k-induction) or "breaks" (a trace in
 which the named assertion fails, and no other). Any other end, a time-out or an error
-included, fails the job.
+included, fails the job. A template's @MEMORY@ becomes the black box file whose bucket
+SRAM has the ports of the tree's own bucket SRAM wrapper.
 """
 
 import argparse
@@ -44,7 +45,35 @@ def read_jobs(path):
     return jobs
 
 
-def run_job(job, template, formal, out):
+def bucket_ports(path):
+    """Port lists of the rru_ram_bucket modules in a file, one tuple each."""
+    with open(path) as handle:
+        text = re.sub(r"//[^\n]*", "", handle.read())
+    headers = re.findall(r"\bmodule\s+rru_ram_bucket\s*\((.*?)\);", text, re.S)
+    return [tuple(" ".join(port.split()) for port in header.split(",")) for header in headers]
+
+
+def memory_box(tree, formal):
+    """The one black box file of formal/ that fits the tree's bucket SRAM, or an error."""
+    wrapper = os.path.join(tree, "common", "rru_ram_bucket.sv")
+    if not os.path.isfile(wrapper):
+        return None, f"missing {wrapper}"
+    wanted = bucket_ports(wrapper)
+    if len(wanted) != 1:
+        return None, f"{wrapper}: expected one rru_ram_bucket, found {len(wanted)}"
+    boxes = []
+    for name in sorted(os.listdir(formal)):
+        if name.startswith("memory_blackbox") and name.endswith(".sv"):
+            found = bucket_ports(os.path.join(formal, name))
+            if found and all(ports == wanted[0] for ports in found):
+                boxes.append(name)
+    if len(boxes) != 1:
+        return None, (f"{len(boxes)} black box files in {formal} fit the bucket SRAM of {wrapper}"
+                      f"{': ' + ', '.join(boxes) if boxes else ''}")
+    return boxes[0], None
+
+
+def run_job(job, template, formal, out, prop):
     folder = os.path.join(out, job["name"])
     shutil.rmtree(folder, ignore_errors=True)
     os.makedirs(folder)
@@ -52,18 +81,24 @@ def run_job(job, template, formal, out):
         if not os.path.isfile(os.path.join(job["tree"], needed)):
             return dict(job, outcome="error", step=None, seconds=0.0,
                         detail=f"missing {job['tree']}/{needed}")
+    memory = None
+    if "@MEMORY@" in template:
+        memory, problem = memory_box(job["tree"], formal)
+        if problem:
+            return dict(job, outcome="error", step=None, seconds=0.0, detail=problem)
     text = (template.replace("@TREE@", os.path.abspath(job["tree"]))
             .replace("@FORMAL@", os.path.abspath(formal))
+            .replace("@MEMORY@", memory or "")
             .replace("@OPTIONS@", job["options"])
             .replace("@DEPTH@", str(job["depth"])))
-    sby = os.path.join(folder, "window.sby")
+    sby = os.path.join(folder, f"{prop}.sby")
     with open(sby, "w") as handle:
         handle.write(text)
     log = os.path.join(folder, "sby.log")
     start = time.time()
     try:
         with open(log, "w") as handle:
-            result = subprocess.run(["sby", "-f", "window.sby", job["task"]], cwd=folder,
+            result = subprocess.run(["sby", "-f", f"{prop}.sby", job["task"]], cwd=folder,
                                     stdout=handle, stderr=subprocess.STDOUT, timeout=job["timeout"])
         code = result.returncode
     except subprocess.TimeoutExpired:
@@ -88,7 +123,7 @@ def run_job(job, template, formal, out):
         return dict(job, outcome="error", step=None, seconds=seconds,
                     detail=f"a failure without a failed assertion's step in {log}")
     if outcome == "breaks" and not os.path.isfile(
-            os.path.join(folder, f"window_{job['task']}", "engine_0", "trace.vcd")):
+            os.path.join(folder, f"{prop}_{job['task']}", "engine_0", "trace.vcd")):
         return dict(job, outcome="error", step=step, seconds=seconds,
                     detail="a failure without a trace")
     detail = ""
@@ -117,6 +152,8 @@ def main():
     parser.add_argument("--formal", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--property", default="window",
+                        help="name of the sby file, its task folders and the summary line")
     parser.add_argument("jobfile")
     args = parser.parse_args()
 
@@ -126,7 +163,8 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     results = []
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        futures = [pool.submit(run_job, job, template, args.formal, args.out) for job in jobs]
+        futures = [pool.submit(run_job, job, template, args.formal, args.out, args.property)
+                   for job in jobs]
         for future in futures:
             results.append(future.result())
 
@@ -138,7 +176,8 @@ def main():
         lines.append(f"{'ok  ' if met else 'MISS'}  {result['name']:<22} {result['task']:<14} "
                      f"expect {result['expect']:<6} got {result['outcome']:<7} "
                      f"{result['seconds']:7.0f} s  {result['detail']}  ({result['note']})")
-    lines.append(f"WINDOW {'PASS' if failed == 0 else 'FAIL'}: {len(results) - failed} of "
+    verdict = "PASS" if failed == 0 else "FAIL"
+    lines.append(f"{args.property.upper()} {verdict}: {len(results) - failed} of "
                  f"{len(results)} jobs as expected")
     summary = os.path.join(args.out, "summary.txt")
     with open(summary, "w") as handle:
