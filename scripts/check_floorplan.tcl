@@ -37,7 +37,22 @@ set compact_die_area_limit 9350.0
 if {$compact_outline} {
   set utilization_target 70.0
 }
-set unknown_outline [expr {[info exists ::env(CHECK_OUTLINE)] && $::env(CHECK_OUTLINE) ni {"" release compact}}]
+# The wide-bucket derivative (CHECK_OUTLINE=wide) keeps release 1.4's outline, which its settings
+# (flow/rru_bank/wide.mk) give as DIE_AREA and CORE_AREA, and its cells are held under 72.0% at
+# global placement without the spare groups, beside release 1.4's 70.62% (Kilwinning-RRU
+# specification, The wide-bucket derivative). Its one bucket SRAM stands MY in the south-west
+# corner with its pins east, and the regfiles along the south edge are packed against the east
+# edge: descriptor 1 R0 at the edge, descriptor 0 MY and the count regfile MY west of them. The
+# free width is split in fifths, two for the SRAM's channel, one for the count regfile's and two
+# for the descriptors'.
+set wide_outline [expr {[info exists ::env(CHECK_OUTLINE)] && $::env(CHECK_OUTLINE) eq "wide"}]
+set wide_die {0 0 96.120 96.120}
+set wide_core {1.080 1.080 95.040 95.040}
+set wide_utilization_limit 72.0
+set wide_release_utilization 70.62
+set wide_channel_shares {SRAM 2 count 1 descriptor 2}
+set wide_channel_tolerance 1.0
+set unknown_outline [expr {[info exists ::env(CHECK_OUTLINE)] && $::env(CHECK_OUTLINE) ni {"" release compact wide}}]
 
 set top_layer M5
 set supply_layers {M1 M2 M5}
@@ -49,7 +64,7 @@ set centre_ports {clk ring_clk core_rst_n ring_rst_n}
 set centre_window 0.05
 
 if {$unknown_outline} {
-  result "outline mode" 0 "CHECK_OUTLINE '$::env(CHECK_OUTLINE)' is neither release nor compact"
+  result "outline mode" 0 "CHECK_OUTLINE '$::env(CHECK_OUTLINE)' is not release, compact or wide"
 }
 
 read_db $::env(CHECK_DB)
@@ -97,6 +112,11 @@ if {$fixed_outline} {
   append detail ", PRE_FLOORPLAN_TCL '[setting PRE_FLOORPLAN_TCL]' (release die $release_die, core $release_core)"
   result "flow outline setting" [expr {[same_box [setting DIE_AREA] $release_die] \
     && [same_box [setting CORE_AREA] $release_core] && [setting PRE_FLOORPLAN_TCL] eq ""}] $detail
+} elseif {$wide_outline} {
+  set detail "[file tail $::env(FLOW_CONFIG)] gives DIE_AREA [setting DIE_AREA], CORE_AREA [setting CORE_AREA]"
+  append detail ", PRE_FLOORPLAN_TCL '[setting PRE_FLOORPLAN_TCL]' (release 1.4's die $wide_die, core $wide_core)"
+  result "flow outline setting" [expr {[same_box [setting DIE_AREA] $wide_die] \
+    && [same_box [setting CORE_AREA] $wide_core] && [setting PRE_FLOORPLAN_TCL] eq ""}] $detail
 } else {
   result "flow utilization setting" [expr {abs(100 * [setting BANK_UTILIZATION] - $utilization_target) < 0.01}] \
     "BANK_UTILIZATION [setting BANK_UTILIZATION]"
@@ -113,6 +133,12 @@ if {$compact_outline} {
 result "flow scan chains" [expr {[string map {: " "} [setting SCAN_CHAINS]] eq $chain_clocks}] "SCAN_CHAINS [setting SCAN_CHAINS]"
 
 # Outline
+if {$wide_outline} {
+  set found_die [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { format %.3f [um $value] }]
+  set found_core [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { format %.3f [um $value] }]
+  result "outline" [expr {[same_box $found_die $wide_die] && [same_box $found_core $wide_core]}] \
+    "die $found_die, core $found_core (release 1.4's die $wide_die, core $wide_core)"
+}
 if {$fixed_outline} {
   set found_die [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { format %.3f [um $value] }]
   set found_core [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { format %.3f [um $value] }]
@@ -164,7 +190,12 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100 * $used / $core_area}]
-if {$fixed_outline} {
+if {$wide_outline} {
+  result "utilization" [expr {$utilization <= $wide_utilization_limit}] \
+    [format "%.2f%% of the fixed %.1f x %.1f um core%s (at most %.1f%%, release 1.4 %.2f%% without the spare groups)" \
+      $utilization [um [$core dx]] [um [$core dy]] [expr {$exclude eq "" ? "" : [format ", without %s (%.1f um2), %.2f%% with them" \
+      $exclude $excluded [expr {$utilization + 100 * $excluded / $core_area}]]}] $wide_utilization_limit $wide_release_utilization]
+} elseif {$fixed_outline} {
   result "utilization" [expr {$utilization <= $outline_utilization_limit}] \
     [format "%.2f%% of the fixed %.1f x %.1f um core (at most %.0f%%)" $utilization [um [$core dx]] [um [$core dy]] \
       $outline_utilization_limit]
@@ -183,10 +214,10 @@ foreach inst [$block getInsts] {
     dict set macros [$inst getName] $inst
   }
 }
-proc macros_of {master} {
+proc macros_of {pattern} {
   set found {}
   dict for {name inst} $::macros {
-    if {[[$inst getMaster] getName] eq $master} {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
       lappend found $inst
     }
   }
@@ -198,9 +229,10 @@ dict for {name inst} $macros {
   result "macro $name orientation" [expr {[$inst getOrient] in {R0 MY}}] [$inst getOrient]
 }
 
-set buckets [macros_of fakeram_256x128]
+# Bucket SRAMs are the macros whose masters are SRAMs of the kit (fakeram*), whatever their size.
+set buckets [macros_of fakeram*]
 set regfiles [concat [macros_of fakeregfile_128x64] [macros_of fakeregfile_64x64]]
-result "macro count" [expr {[llength $buckets] == 2 && [llength $regfiles] == 3}] \
+result "macro count" [expr {[llength $buckets] == ($wide_outline ? 1 : 2) && [llength $regfiles] == 3}] \
   "[llength $buckets] bucket SRAMs, [llength $regfiles] regfiles"
 set west_ok 0
 set east_ok 0
@@ -213,14 +245,25 @@ foreach inst $buckets {
     set east_ok 1
   }
 }
-result "bucket SRAM on the west edge, pins east" $west_ok "MY within 0.5 um of the core's west edge"
-result "bucket SRAM on the east edge, pins west" $east_ok "R0 within 0.5 um of the core's east edge"
+if {$wide_outline} {
+  set sram [lindex $buckets 0]
+  set south_ok [expr {[llength $buckets] == 1 && [[$sram getBBox] yMin] - [$core yMin] <= $slack}]
+  result "bucket SRAM in the south-west corner, pins east" [expr {$west_ok && $south_ok}] \
+    "MY within 0.5 um of the core's west and south edges"
+} else {
+  result "bucket SRAM on the west edge, pins east" $west_ok "MY within 0.5 um of the core's west edge"
+  result "bucket SRAM on the east edge, pins west" $east_ok "R0 within 0.5 um of the core's east edge"
+}
 set sram_x0 [tcl::mathfunc::min {*}[lmap inst $buckets { [$inst getBBox] xMax }]]
 set sram_x1 [tcl::mathfunc::max {*}[lmap inst $buckets { [$inst getBBox] xMin }]]
 foreach inst $regfiles {
   set box [$inst getBBox]
   set far_edge [expr {[$box yMin] - [$core yMin] <= $slack}]
-  set between [expr {[$box xMin] > $sram_x0 && [$box xMax] < $sram_x1}]
+  if {$wide_outline} {
+    set between [expr {[$box xMin] > $sram_x0 && [$box xMax] <= [$core xMax]}]
+  } else {
+    set between [expr {[$box xMin] > $sram_x0 && [$box xMax] < $sram_x1}]
+  }
   result "regfile [$inst getName] on the far edge" [expr {$far_edge && $between}] \
     [format "south edge at %.2f um, x %.2f to %.2f um" [um [$box yMin]] [um [$box xMin]] [um [$box xMax]]]
 }
@@ -234,9 +277,56 @@ for {set i 1} {$i < [llength $ordered]} {incr i} {
 result "regfile pin channels" [expr {[llength $channels] == 2 && [tcl::mathfunc::min {*}$channels] >= 5.0}] \
   "channels of [join [lmap width $channels { format %.2f $width }] { and }] um between the regfiles"
 
+# Regfiles packed east in the wide-bucket derivative
+# From west to east: the SRAM, its channel, the count regfile, the count channel, descriptor 0,
+# the descriptor channel and descriptor 1 against the east edge. Each channel is its share of the
+# free width within 1 um, since the macro script moves each macro onto the M3 tracks and then by
+# whole tracks until its pin edge is clear of the core's M5 straps. Release 1.3's order would
+# leave the SRAM one share.
+if {$wide_outline && [llength $buckets] == 1 && [llength $regfiles] == 3} {
+  set descriptors [lsort [lmap inst [macros_of fakeregfile_128x64] { $inst getName }]]
+  set descriptor_0 [dict get $macros [lindex $descriptors 0]]
+  set descriptor_1 [dict get $macros [lindex $descriptors 1]]
+  set count [lindex [macros_of fakeregfile_64x64] 0]
+  set order [list $sram MY $count MY $descriptor_0 MY $descriptor_1 R0]
+  set placed_ok 1
+  set previous [$core xMin]
+  foreach {inst orientation} $order {
+    if {[$inst getOrient] ne $orientation || [[$inst getBBox] xMin] < $previous} {
+      set placed_ok 0
+    }
+    set previous [[$inst getBBox] xMax]
+  }
+  set east_gap [expr {[$core xMax] - [[$descriptor_1 getBBox] xMax]}]
+  result "regfiles packed east" [expr {$placed_ok && $east_gap <= $slack}] \
+    [format "SRAM %s, count %s, descriptor 0 %s and descriptor 1 %s %s, descriptor 1 %.2f um from the core's east edge" \
+      {*}[lmap {inst orientation} $order { $inst getOrient }] [expr {$placed_ok ? "in turn from west to east" : "out of order"}] \
+      [um $east_gap]]
+  set free [$core dx]
+  foreach {inst orientation} $order {
+    set free [expr {$free - [[$inst getMaster] getWidth]}]
+  }
+  set share [expr {$free / 5.0}]
+  set widths [dict create \
+    SRAM [expr {[[$count getBBox] xMin] - [[$sram getBBox] xMax]}] \
+    count [expr {[[$descriptor_0 getBBox] xMin] - [[$count getBBox] xMax]}] \
+    descriptor [expr {[[$descriptor_1 getBBox] xMin] - [[$descriptor_0 getBBox] xMax]}]]
+  set shares_ok 1
+  set shown {}
+  dict for {channel shares} $wide_channel_shares {
+    set width [dict get $widths $channel]
+    if {abs($width - $shares * $share) > $wide_channel_tolerance * $dbu} {
+      set shares_ok 0
+    }
+    lappend shown [format "%s channel %.2f um (plan %d x %.2f)" $channel [um $width] $shares [um $share]]
+  }
+  result "channel shares" $shares_ok "[join $shown {, }], within $wide_channel_tolerance um"
+}
+
 # Keep-outs
 # No row comes within the halo of a macro, and a soft blockage lies along each macro's pin edge,
-# which global placement keeps free for the hold cells.
+# which global placement keeps free for the hold cells. The wide-bucket derivative's SRAM keeps
+# its room from its lowest input pin up, since its outputs below face the capture flops.
 set strips [lmap blockage [$block getBlockages] {
   if {[$blockage isSoft]} { set blockage } else { continue }
 }]
@@ -252,15 +342,27 @@ dict for {name inst} $macros {
   }
   result "halo of $name" [expr {$near_rows == 0}] "$near_rows rows within [um $halo] um"
   set pin_x [expr {[$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
+  set strip_from [$box yMin]
+  set strip_text "soft blockage along the pin edge"
+  if {$wide_outline && $inst in $buckets} {
+    set lowest [[$inst getMaster] getHeight]
+    foreach mterm [[$inst getMaster] getMTerms] {
+      if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT" && ![regexp {clk$} [$mterm getName]]} {
+        set lowest [expr {min($lowest, [[$mterm getBBox] yMin])}]
+      }
+    }
+    set strip_from [expr {[$box yMin] + $lowest}]
+    set strip_text [format "soft blockage along the pin edge from its lowest input at %.2f um up" [um $strip_from]]
+  }
   set strip_found 0
   foreach strip $strips {
     set strip_box [$strip getBBox]
     set touches [expr {abs([$strip_box xMin] - $pin_x) <= $halo + $slack || abs([$strip_box xMax] - $pin_x) <= $halo + $slack}]
-    if {$touches && [$strip_box yMin] <= [$box yMin] && [$strip_box yMax] >= [$box yMax]} {
+    if {$touches && [$strip_box yMin] <= $strip_from && [$strip_box yMax] >= [$box yMax]} {
       set strip_found 1
     }
   }
-  result "hold-cell strip at the pins of $name" $strip_found "soft blockage along the pin edge"
+  result "hold-cell strip at the pins of $name" $strip_found $strip_text
 }
 
 # Pins

@@ -82,10 +82,22 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # The top's constraints derate every cell by 5%. The banks' SRAMs and regfiles have typical
-# views only, so their arcs take 10% each way, as the bank's own constraints give them.
-set macro_cells [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64 */fakeregfile_64x64}]
+# views only, so their arcs take 10% each way, as the bank's own constraints give them. They are
+# found as the memory instances of the netlist, not by name, so that every bucket SRAM is derated.
+set memories [get_cells -hierarchical -quiet -filter "is_memory"]
+if {![llength $memories]} {
+  puts "MISS derate no memory instance in the banks"
+  exit 1
+}
+set macro_cells [get_lib_cells -of_objects $memories]
 set_timing_derate -cell_delay -early 0.90 $macro_cells
 set_timing_derate -cell_delay -late 1.10 $macro_cells
+
+# The wide-bucket derivative's bank constraints derate the macros' setup and hold checks too.
+if {[info exists ::env(FLAT_BANK_VARIANT)] && $::env(FLAT_BANK_VARIANT) eq "wide"} {
+  set_timing_derate -cell_check -early 1.10 $macro_cells
+  set_timing_derate -cell_check -late 1.10 $macro_cells
+}
 
 set report [open $out.rpt w]
 set figures [open $out.tsv w]

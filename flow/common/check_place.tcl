@@ -148,6 +148,12 @@ check "check_setup" [expr {![llength $other]}] [expr {[llength $other] ? [join $
 # (signoff/<level>_compact.limits.toml), the top's channels to at most 10 um, and the top's pins
 # are release 1.0's moved with their edges (compact_pins.tcl), on the sides of the level's pin
 # script.
+#
+# The wide-bucket derivative (CHECK_OUTLINE=wide) lays its bank out in release 1.4's outline,
+# which its settings give as DIE_AREA and CORE_AREA with no outline script, and with release
+# 1.4's pins copied from that release's routed DEF (RELEASE_PINS_DEF) by wide_pins.tcl alone. In a
+# fixed outline utilization is an outcome, so it is held under 72.0% without the spare groups and
+# shown beside release 1.4's 70.62% (Kilwinning-RRU specification, The wide-bucket derivative).
 set plans {
   rru_bank {
     top_layer M5
@@ -158,6 +164,13 @@ set plans {
     outline {die {0 0 107.406 107.460} core {1.080 1.080 106.326 106.380}}
     outline_utilization 60.0
     compact {utilization {70.0 1.0} die_area 9350}
+    wide {
+      outline {die {0 0 96.120 96.120} core {1.080 1.080 95.040 95.040}}
+      utilization 72.0
+      release_utilization 70.62
+      footprint wide_pins.tcl
+      pin_strip 12
+    }
   }
   rru_top {
     top_layer M7
@@ -179,8 +192,13 @@ if {![dict exists $plans $design]} {
 set plan [dict get $plans $design]
 set fixed_outline [expr {[info exists ::env(CHECK_OUTLINE)] && $::env(CHECK_OUTLINE) eq "release"}]
 set compact_outline [expr {[info exists ::env(CHECK_OUTLINE)] && $::env(CHECK_OUTLINE) eq "compact"}]
-if {[info exists ::env(CHECK_OUTLINE)] && $::env(CHECK_OUTLINE) ni {"" release compact}} {
-  check "outline mode" 0 "CHECK_OUTLINE '$::env(CHECK_OUTLINE)' is neither release nor compact"
+set wide_outline [expr {[info exists ::env(CHECK_OUTLINE)] && $::env(CHECK_OUTLINE) eq "wide"}]
+if {[info exists ::env(CHECK_OUTLINE)] && $::env(CHECK_OUTLINE) ni {"" release compact wide}} {
+  check "outline mode" 0 "CHECK_OUTLINE '$::env(CHECK_OUTLINE)' is not release, compact or wide"
+}
+if {$wide_outline && ![dict exists $plan wide]} {
+  check "outline mode" 0 "no wide plan for $design"
+  set wide_outline 0
 }
 
 set dbu [$block getDbUnitsPerMicron]
@@ -212,7 +230,7 @@ if {$design eq "rru_top"} {
   check "flow channels" [expr {[setting BANK_CHANNEL] == [dict get $plan bank_channel] \
     && [setting SPINE_HEIGHT] == [dict get $plan spine_height]}] \
     "BANK_CHANNEL [setting BANK_CHANNEL], SPINE_HEIGHT [setting SPINE_HEIGHT]"
-} elseif {!$fixed_outline} {
+} elseif {!$fixed_outline && !$wide_outline} {
   if {$compact_outline} {
     lassign [dict get $plan compact utilization] target tolerance
   } else {
@@ -289,6 +307,23 @@ if {$compact_outline} {
   set die_area [expr {[microns [$die dx]] * [microns [$die dy]]}]
   check "die area" [expr {$die_area <= $die_limit}] [format "%.1f um2, %.3f x %.3f um, aspect %.2f, at most %.0f um2" \
     $die_area [microns [$die dx]] [microns [$die dy]] [expr {double([$die dx]) / [$die dy]}] $die_limit]
+}
+
+# Release 1.4's outline and pins in the wide-bucket derivative
+if {$wide_outline} {
+  set planned_die [dict get $plan wide outline die]
+  set planned_core [dict get $plan wide outline core]
+  set detail "[file tail $config_path]: DIE_AREA [setting DIE_AREA], CORE_AREA [setting CORE_AREA]"
+  append detail ", PRE_FLOORPLAN_TCL '[setting PRE_FLOORPLAN_TCL]', plan die $planned_die, core $planned_core"
+  check "flow outline setting" [expr {[same_box [setting DIE_AREA] $planned_die] \
+    && [same_box [setting CORE_AREA] $planned_core] && [setting PRE_FLOORPLAN_TCL] eq ""}] $detail
+  set footprint [dict get $plan wide footprint]
+  check "flow pin setting" [expr {[file tail [setting FOOTPRINT_TCL]] eq $footprint && [setting IO_CONSTRAINTS] eq ""}] \
+    "FOOTPRINT_TCL '[setting FOOTPRINT_TCL]', IO_CONSTRAINTS '[setting IO_CONSTRAINTS]', plan $footprint alone"
+  set found_die [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { format %.3f [microns $value] }]
+  set found_core [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { format %.3f [microns $value] }]
+  check "outline" [expr {[same_box $found_die $planned_die] && [same_box $found_core $planned_core]}] \
+    "die $found_die, core $found_core, plan die $planned_die, core $planned_core"
 }
 
 # Macros
@@ -519,7 +554,45 @@ foreach {name value} $settings {
 proc read_pin_plan {file} {
   source $file
 }
-set plan_error [catch {read_pin_plan [file join $flow_dir pins.tcl]} message]
+
+# The wide-bucket derivative's plan is every signal pin of release 1.4's routed DEF, with its
+# layer and shape as they stand there.
+proc read_release_pins {file} {
+  set def [open $file]
+  set text [read $def]
+  close $def
+  if {![regexp {\nUNITS DISTANCE MICRONS (\d+) ;} $text -> units] || $units != [[ord::get_db_block] getDbUnitsPerMicron]} {
+    error "$file has no UNITS line of this database's units"
+  }
+  if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> section]} {
+    error "no PINS section in $file"
+  }
+  foreach entry [regexp -all -inline {\n\s*- [^;]*;} $section] {
+    if {[string match "*+ SPECIAL*" $entry]} continue
+    if {![regexp {^\s*- (\S+)} $entry -> name]
+        || ![regexp {\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N} $entry -> x y]
+        || [llength [set shapes [regexp -all -inline {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $entry]]] != 6} {
+      error "unparsed pin in $file: [string trim $entry]"
+    }
+    lassign $shapes - layer x0 y0 x1 y1
+    dict set ::pin_plan [string map {"\\" ""} $name] \
+      [list shape $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
+  }
+}
+
+if {$wide_outline} {
+  if {[info exists ::env(RELEASE_PINS_DEF)]} {
+    set release_pins $::env(RELEASE_PINS_DEF)
+  } else {
+    set release_pins [string map [list {$(PROJECT_DIR)} [file normalize [file join $flow_dir .. ..]]] \
+      [setting RELEASE_PINS_DEF]]
+  }
+  set plan_error [catch {read_release_pins $release_pins} message]
+  set plan_source "release 1.4's [file tail $release_pins] (RELEASE_PINS_DEF)"
+} else {
+  set plan_error [catch {read_pin_plan [file join $flow_dir pins.tcl]} message]
+  set plan_source "[file tail $flow_dir]/pins.tcl"
+}
 foreach command {set_io_pin_constraint place_pin} {
   rename ::$command {}
   if {[llength [info commands ::planned_$command]]} {
@@ -527,7 +600,7 @@ foreach command {set_io_pin_constraint place_pin} {
   }
 }
 check "pin plan" [expr {!$plan_error && [dict size $pin_plan]}] \
-  [expr {$plan_error ? $message : "[dict size $pin_plan] pins placed by [file tail $flow_dir]/pins.tcl"}]
+  [expr {$plan_error ? $message : "[dict size $pin_plan] pins placed by $plan_source"}]
 
 proc pin_side {x0 y0 x1 y1} {
   set die [[ord::get_db_block] getDieArea]
@@ -554,15 +627,23 @@ foreach bterm [$block getBTerms] {
   if {[$layer getRoutingLevel] > $top_level} {
     lappend high "$name on [$layer getName]"
   }
-  if {![dict exists $pin_plan $name]} {
+  if {![dict exists $pin_plan $name] && ![dict exists $pin_plan [string map {"\\" ""} $name]]} {
     lappend unplanned $name
     continue
   }
   set side [pin_side [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
   set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-  set entry [dict get $pin_plan $name]
-  if {[lindex $entry 0] eq "span"} {
+  set entry [dict get $pin_plan [expr {[dict exists $pin_plan $name] ? $name : [string map {"\\" ""} $name]}]]
+  if {[lindex $entry 0] eq "shape"} {
+    lassign $entry kind planned_layer x0 y0 x1 y1
+    set planned_side [pin_side $x0 $y0 $x1 $y1]
+    if {[$layer getName] ne $planned_layer || $side ne $planned_side
+        || [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] ne [list $x0 $y0 $x1 $y1]} {
+      lappend wrong [format "%s on %s %s at (%.3f, %.3f) (plan %s %s at (%.3f, %.3f))" $name $side [$layer getName] \
+        $x $y $planned_side $planned_layer [microns [expr {($x0 + $x1) / 2}]] [microns [expr {($y0 + $y1) / 2}]]]
+    }
+  } elseif {[lindex $entry 0] eq "span"} {
     lassign $entry kind planned_side low high_end
     set along [expr {$side in {west east} ? $y : $x}]
     if {$side ne $planned_side || $along < $low || $along > $high_end} {
@@ -583,6 +664,14 @@ foreach bterm [$block getBTerms] {
   }
 }
 check "pins placed" [expr {![llength $unplaced]}] "[llength $unplaced] without a shape[expr {[llength $unplaced] ? ": [lrange $unplaced 0 4]" : ""}]"
+if {$wide_outline} {
+  set ports [lmap bterm [$block getBTerms] { string map {"\\" ""} [$bterm getName] }]
+  foreach name [dict keys $pin_plan] {
+    if {$name ni $ports} {
+      lappend wrong "$name is a pin of release 1.4 but not of this design"
+    }
+  }
+}
 if {[llength $wrong] || [llength $unplanned]} {
   set detail "[llength $wrong] off their plan, [llength $unplanned] not in the plan"
   if {[llength $wrong]} {
@@ -591,6 +680,8 @@ if {[llength $wrong] || [llength $unplanned]} {
   if {[llength $unplanned]} {
     append detail ", unplanned [lrange $unplanned 0 4]"
   }
+} elseif {$wide_outline} {
+  set detail "every signal pin on release 1.4's layer, edge and shape"
 } else {
   set detail "every signal pin on its planned edge and span"
 }
@@ -654,11 +745,65 @@ if {$design eq "rru_top"} {
   check "utilization" [expr {$utilization <= $limit}] \
     [format "%.2f%% of the fixed %.1f x %.1f um core, limit %.0f%%%s" $utilization \
       [microns [$core dx]] [microns [$core dy]] $limit [with_excluded $utilization $core_area]]
+} elseif {$wide_outline} {
+  set limit [dict get $plan wide utilization]
+  set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
+  check "utilization" [expr {$utilization <= $limit}] \
+    [format "%.2f%% of the fixed %.1f x %.1f um core%s, limit %.1f%%, release 1.4 %.2f%% without the spare groups" \
+      $utilization [microns [$core dx]] [microns [$core dy]] [with_excluded $utilization $core_area] $limit \
+      [dict get $plan wide release_utilization]]
 } else {
   set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
   check "utilization" [expr {abs($utilization - $target) <= $tolerance}] \
     [format "%.2f%% of a %.1f x %.1f um core, target %.0f%% within %.1f%s" $utilization \
       [microns [$core dx]] [microns [$core dy]] $target $tolerance [with_excluded $utilization $core_area]]
+}
+
+# Row density at the SRAM's pin edge
+# A figure for the run records, not a check: the share of the rows taken by cells in the SRAM's
+# channel (from its pin edge to the count regfile, below the regfiles' top), where the capture
+# flops stand, and in a strip along the pin edge above the regfiles, where the write logic and
+# the hold cells of wd_in stand.
+proc boxes_area {x0 y0 x1 y1 box} {
+  set width [expr {min($x1, [$box xMax]) - max($x0, [$box xMin])}]
+  set height [expr {min($y1, [$box yMax]) - max($y0, [$box yMin])}]
+  expr {$width > 0 && $height > 0 ? double($width) * $height : 0.0}
+}
+proc row_density {x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  set rows 0.0
+  foreach row [$block getRows] {
+    set rows [expr {$rows + [boxes_area $x0 $y0 $x1 $y1 [$row getBBox]]}]
+  }
+  set cells 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_SPACER" || ![$inst isPlaced]} continue
+    set cells [expr {$cells + [boxes_area $x0 $y0 $x1 $y1 [$inst getBBox]]}]
+  }
+  if {$rows == 0} {
+    return "no rows"
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  format "%.1f%% of %.1f um2 of rows (x %.2f to %.2f um, y %.2f to %.2f um)" [expr {100 * $cells / $rows}] \
+    [expr {$rows / $dbu / $dbu}] [expr {double($x0) / $dbu}] [expr {double($x1) / $dbu}] [expr {double($y0) / $dbu}] \
+    [expr {double($y1) / $dbu}]
+}
+if {$wide_outline} {
+  set srams [lmap inst $macros { if {[string match fakeram* [[$inst getMaster] getName]]} { set inst } else continue }]
+  set regfiles [lmap inst $macros { if {[string match fakeregfile* [[$inst getMaster] getName]]} { set inst } else continue }]
+  set counts [lmap inst $regfiles { if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} { set inst } else continue }]
+  if {[llength $srams] != 1 || [llength $counts] != 1 || [[lindex $srams 0] getOrient] ne "MY"} {
+    check "row density regions" 0 "[llength $srams] bucket SRAMs and [llength $counts] count regfiles, plan one of each, the SRAM MY"
+  } else {
+    set sram_box [[lindex $srams 0] getBBox]
+    set regfile_top [tcl::mathfunc::max {*}[lmap inst $regfiles { [$inst getBBox] yMax }]]
+    set pin_edge [$sram_box xMax]
+    set channel [row_density $pin_edge [$core yMin] [[[lindex $counts 0] getBBox] xMin] $regfile_top]
+    set strip_width [expr {round([dict get $plan wide pin_strip] * $dbu)}]
+    set strip [row_density $pin_edge $regfile_top [expr {$pin_edge + $strip_width}] [$sram_box yMax]]
+    puts "Row density: SRAM channel $channel; [dict get $plan wide pin_strip] um strip along the pin edge above the regfiles $strip"
+  }
 }
 
 # Scan chains

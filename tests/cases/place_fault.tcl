@@ -5,6 +5,7 @@
 #   FAULT=die        the die grown by FAULT_GROW um at its east edge
 #   FAULT=crowd      unplaced buffers added until cells and macros fill FAULT_UTILIZATION percent
 #                    of the core
+#   FAULT=macro_move the macros of master FAULT_MASTER moved FAULT_MOVE um east (west if negative)
 #
 # The router reads FAULT_IN and writes the bad database to FAULT_OUT.
 
@@ -83,6 +84,24 @@ switch $::env(FAULT) {
     }
     puts [format "Fault: %d buffers of %.3f um2 added, cells and macros on %.2f%% of the core" $added \
       [expr {$area / $dbu / $dbu}] [expr {100 * $used / $core_area}]]
+  }
+  macro_move {
+    set move [expr {round($::env(FAULT_MOVE) * $dbu)}]
+    set moved 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne $::env(FAULT_MASTER)} continue
+      lassign [$inst getLocation] x y
+      set status [$inst getPlacementStatus]
+      $inst setPlacementStatus PLACED
+      $inst setLocation [expr {$x + $move}] $y
+      $inst setPlacementStatus $status
+      puts [format "Fault: %s moved from %.3f to %.3f um" [$inst getName] [expr {double($x) / $dbu}] \
+        [expr {double($x + $move) / $dbu}]]
+      incr moved
+    }
+    if {!$moved} {
+      error "place_fault: no macro of master $::env(FAULT_MASTER)"
+    }
   }
   default {
     error "place_fault: unknown fault $::env(FAULT)"
