@@ -22,7 +22,9 @@ include tools/compact.mk
 include tools/compact_checks.mk
 include tools/spare_checks.mk
 include tools/wide.mk
+include tools/wide_checks.mk
 include scripts/kept_top.mk
+include scripts/row.mk
 -include model/model.mk
 -include tb/bench.mk
 
@@ -91,7 +93,7 @@ early-top: top-synth bank-views
 place-checks: bank-check bank-equiv bank-floorplan-check
 own-checks: check-scan check-xprop check-slvt-bank check-faults check-views-bank check-views-fault \
   check-grade-limits check-grade-limits-fault check-compact-limits check-compact-limits-fault check-mutant-cases \
-  spare-ci window-ci check-wide-mutant-cases
+  spare-ci window-ci check-wide-mutant-cases row-ci
 spare-ci: bank-place
 
 # Continuous integration
@@ -107,7 +109,8 @@ test: function place-checks own-checks early
 # 1 GHz grade and the compact derivative last, as make grade and make compact run them alone.
 SIGNOFF_CHECKS = check-scan check-scan-top check-scan-final check-scan-top-final check-xprop check-xprop-netlist \
   check-slvt check-hold-cells check-bank-liberty \
-  check-channels flat-timing tap-report top-check check-place-faults-top check-gatesim-top window-property
+  check-channels flat-timing tap-report top-check check-place-faults-top check-gatesim-top window-property \
+  row-property
 .PHONY: signoff
 signoff: bank-views top-gds views
 	status=0; \
