@@ -29,9 +29,10 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # Derates
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-# The SRAM and regfile views are typical only, so their own arcs get 10% each way. The macros are
-# found by query, as the memory instances of the netlist, not by name, so that a bucket SRAM of
-# any width takes the derate. The bank has four: the bucket SRAM and three regfiles.
+# The SRAM and regfile views are typical only, so their arcs and their setup and hold checks get
+# 10% each way (the checks 55 ps where the views give 50). The macros are found by query, as the
+# memory instances of the netlist, not by name, so that a bucket SRAM of any width takes the
+# derate. The bank has four: the bucket SRAM and three regfiles.
 set macro_instances [get_cells -hierarchical -quiet -filter "is_memory"]
 if {[llength $macro_instances] != 4} {
   error "rru_bank_wide.sdc: expected four memory instances, found [llength $macro_instances]"
@@ -39,6 +40,8 @@ if {[llength $macro_instances] != 4} {
 set macro_cells [get_lib_cells -of_objects $macro_instances]
 set_timing_derate -cell_delay -early 0.90 $macro_cells
 set_timing_derate -cell_delay -late 1.10 $macro_cells
+set_timing_derate -cell_check -early 1.10 $macro_cells
+set_timing_derate -cell_check -late 1.10 $macro_cells
 
 # Clock crossings
 # clk and ring_clk are asynchronous. Every crossing ends in a two-flop synchronizer or in a

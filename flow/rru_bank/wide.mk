@@ -33,3 +33,16 @@ export IO_CONSTRAINTS =
 export MACRO_PLACEMENT_TCL = $(BANK_FLOW_DIR)/wide_macros.tcl
 export HOOK_HELPERS = $(COMMON_FLOW_DIR)/spare_place.tcl $(SPARE_BEFORE_TCL) $(SPARE_PLACES_TCL)
 export WIDE_WRITE_STRIP = 12
+
+# Clock tree
+# The top keeps release 1.4's trees and budgets, so the bank's insertion at its port registers
+# must stay within 20 ps of release 1.4's at SS and FF (make wide-check-insertion). In the second
+# wide layout the tree builder made clusters of about 31 sinks where release 1.4's had 13, and clk
+# came 51 ps late at SS. Clusters of at most 20 sinks bring it within 4 ps (13, 10 and 16 gave
+# +16, +43 and +29 ps). The ring_clk registers now stand near their port, and its tree came 57 ps
+# early at SS, so it gets two buffers at its root.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -sink_clustering_size 20
+export POST_CTS_TCL = $(BANK_FLOW_DIR)/wide_cts_post.tcl
+export WIDE_POST_CTS_TCL = $(COMMON_FLOW_DIR)/spare_cts_post.tcl
+export WIDE_CLOCK_PADS = ring_clk BUFx4_ASAP7_75t_L 2
+export HOOK_HELPERS += $(BANK_FLOW_DIR)/wide_cts_post.tcl

@@ -37,8 +37,8 @@ lassign $descriptors descriptor_0 descriptor_1
 set count [lindex $counts 0]
 
 # Pins between M3 tracks
-# The macros' M4 pins are 24 nm wide at the edge, and about every third one lies level with one of
-# the macro's own M4 supply straps, 48 nm inside. As in release 1.3, each macro is set so that
+# The macros' M4 pins are 24 nm wide at the edge, and about one in four lies level with one of the
+# macro's own M4 supply straps, which end 48 nm inside. As in release 1.3, each macro is set so that
 # its pin column falls between two M3 tracks, and the router reaches the pins along M4 from the
 # channel, with no via beside a strap.
 set m3_grid [$block findTrackGrid [[$db getTech] findLayer M3]]
@@ -57,6 +57,51 @@ proc clear_up {inst x orientation} {
   set phase [expr {([pin_column $inst $x $orientation] - $m3_origin - 6) % $m3_step}]
   expr {$phase ? $x + $m3_step - $phase : $x}
 }
+# Supply straps clear of the pin edges
+# The core's M5 straps (pdn.tcl: 0.12 um wide, VSS 1.2 um from the core's west edge, VDD 0.072 um
+# east of it, every 2.688 um) drop vias onto the macros' own M4 straps, which end 48 nm inside
+# the pin edge. In the first wide layout a VDD strap stood over descriptor regfile 0's pin column,
+# and its via's M4 ended 27 nm from the wires into the pins level with it, where the rule asks for
+# 40 nm. A macro is therefore moved by whole M3 tracks until every strap lies either 0.1 um inside
+# its pin edge or 40 nm outside it.
+set strap_width [expr {round(0.12 * $dbu)}]
+set strap_pitch [expr {round(2.688 * $dbu)}]
+set strap_starts [list [expr {[$core xMin] + round(1.2 * $dbu) - $strap_width / 2}] \
+  [expr {[$core xMin] + round(1.2 * $dbu) + $strap_width / 2 + round(0.072 * $dbu)}]]
+proc straps_clear {inst x orientation} {
+  global strap_width strap_pitch strap_starts
+  set width [[$inst getMaster] getWidth]
+  set edge [expr {$orientation eq "MY" ? $x + $width : $x}]
+  set inward [expr {$orientation eq "MY" ? -1 : 1}]
+  foreach start $strap_starts {
+    for {set s0 [expr {$start + (($edge - $start) / $strap_pitch - 1) * $strap_pitch}]} \
+        {$s0 < $edge + 2 * $strap_pitch} {incr s0 $strap_pitch} {
+      set s1 [expr {$s0 + $strap_width}]
+      if {$inward < 0} {
+        set clear [expr {$s1 <= $edge - 100 || $s0 >= $edge + 40}]
+      } else {
+        set clear [expr {$s0 >= $edge + 100 || $s1 <= $edge - 40}]
+      }
+      if {!$clear} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+proc step_clear {inst x orientation step} {
+  for {set moves 0} {$moves < 20 && ![straps_clear $inst $x $orientation]} {incr moves} {
+    set x [expr {$x + $step}]
+  }
+  if {![straps_clear $inst $x $orientation]} {
+    error "wide_macros: no place for [$inst getName] with its pin edge clear of the M5 straps"
+  }
+  if {$moves} {
+    puts "Macro: [$inst getName] moved [microns [expr {$moves * $step}]] um to clear the M5 straps"
+  }
+  return $x
+}
+
 proc put {inst x orientation} {
   set block [ord::get_db_block]
   set y [[$block getCoreArea] yMin]
@@ -81,13 +126,13 @@ foreach inst [concat $buckets $descriptors $counts] {
 }
 set share [expr {$free_width / 5.0}]
 
-put $bucket [clear_up $bucket [$core xMin] MY] MY
+put $bucket [step_clear $bucket [clear_up $bucket [$core xMin] MY] MY $m3_step] MY
 set x [expr {[$core xMax] - [[$descriptor_1 getMaster] getWidth]}]
-put $descriptor_1 [clear_down $descriptor_1 $x R0] R0
+put $descriptor_1 [step_clear $descriptor_1 [clear_down $descriptor_1 $x R0] R0 -$m3_step] R0
 set x [expr {round([[$descriptor_1 getBBox] xMin] - 2 * $share) - [[$descriptor_0 getMaster] getWidth]}]
-put $descriptor_0 [clear_down $descriptor_0 $x MY] MY
+put $descriptor_0 [step_clear $descriptor_0 [clear_down $descriptor_0 $x MY] MY -$m3_step] MY
 set x [expr {round([[$descriptor_0 getBBox] xMin] - $share) - [[$count getMaster] getWidth]}]
-put $count [clear_down $count $x MY] MY
+put $count [step_clear $count [clear_down $count $x MY] MY -$m3_step] MY
 puts [format "Channels: bucket SRAM %s um, count %s um, descriptors %s um (share %s um)" \
   [microns [expr {[[$count getBBox] xMin] - [[$bucket getBBox] xMax]}]] \
   [microns [expr {[[$descriptor_0 getBBox] xMin] - [[$count getBBox] xMax]}]] \
@@ -217,5 +262,5 @@ guide_region capture [list [expr {[$box xMax] + $halo}] [$core yMin] [expr {[[$c
 set write_cells [concat [input_cone $bucket {^wd_in} 8] [insts_matching {^held_data\[\d+\]}]]
 set write_x0 [expr {[dict get $hold_edge $bucket]}]
 set write_width [expr {round($::env(WIDE_WRITE_STRIP) * $dbu)}]
-set write_y0 [expr {max([[$descriptor_0 getBBox] yMax], [[$count getBBox] yMax]) + $halo}]
+set write_y0 [expr {max([[$descriptor_0 getBBox] yMax] + $halo, $band_top)}]
 guide_region write [list $write_x0 $write_y0 [expr {$write_x0 + $write_width}] [$box yMax]] $write_cells
