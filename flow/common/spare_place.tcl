@@ -481,6 +481,19 @@ if {$::env(SPARE_GRID) > 0 && $group < $limit} {
       lassign $best sx sy
       # A named place's group close by serves the square
       if {[llength $::spare_centres] && [spare_nearest $sx $sy] < $pitch / 3} continue
+      # With SPARE_GRID_SKIP_SERVED, so does a square whose every row site is already within reach
+      if {[info exists ::env(SPARE_GRID_SKIP_SERVED)] && $::env(SPARE_GRID_SKIP_SERVED)} {
+        set served 1
+        foreach sample $samples {
+          lassign $sample tx ty
+          if {abs($tx - $gx) > $pitch / 2 || abs($ty - $gy) > $pitch / 2} continue
+          if {[spare_nearest $tx $ty] > $reach} {
+            set served 0
+            break
+          }
+        }
+        if {$served} continue
+      }
       spare_group $group grid $clock_net $sx $sy
       incr group
     }
@@ -540,6 +553,31 @@ foreach place $places {
     if {hypot($cx - $px, $cy - $py) > $sizing_reach} {
       error [format "spare_place: no room for a group within %.1f um of %s" $::env(SPARE_SIZING_REACH) $name]
     }
+  }
+}
+# Count
+# With SPARE_GROUP_COUNT, groups are added at the row site farthest from any group until the
+# count is reached, so that a level keeps a given number of groups when its grid needs fewer.
+if {[info exists ::env(SPARE_GROUP_COUNT)] && $::env(SPARE_GROUP_COUNT) ne ""} {
+  if {$group > $::env(SPARE_GROUP_COUNT)} {
+    error "spare_place: $group groups placed, more than SPARE_GROUP_COUNT $::env(SPARE_GROUP_COUNT)"
+  }
+  set clock_net [$::spare_block findNet $::env(SPARE_GRID_CLOCK)]
+  set samples [spare_samples]
+  while {$group < $::env(SPARE_GROUP_COUNT)} {
+    set worst {}
+    set worst_distance -1
+    foreach sample $samples {
+      lassign $sample sx sy
+      set distance [spare_nearest $sx $sy]
+      if {$distance > $worst_distance} {
+        set worst $sample
+        set worst_distance $distance
+      }
+    }
+    lassign $worst sx sy
+    spare_group $group fill $clock_net $sx $sy
+    incr group
   }
 }
 puts "Spare groups: $group"

@@ -34,6 +34,16 @@ export MACRO_PLACEMENT_TCL = $(BANK_FLOW_DIR)/wide_macros.tcl
 export HOOK_HELPERS = $(COMMON_FLOW_DIR)/spare_place.tcl $(SPARE_BEFORE_TCL) $(SPARE_PLACES_TCL)
 export WIDE_WRITE_STRIP = 12
 
+# Spare groups
+# Release 1.4's mix and count: 23 groups. On the derivative's placement the queue's registers
+# gather 9 um west of where release 1.4's did, so its group no longer stands within a third of the
+# pitch of the grid point beside it, and the grid placed a 24th group there (capping the count at
+# 23 then left the north-east corner 27 um from a group). A grid square whose row sites all lie
+# within reach of the groups already placed is left out instead, which covers the bank with 20
+# groups, and the other three go to the row sites farthest from a group.
+export SPARE_GRID_SKIP_SERVED = 1
+export SPARE_GROUP_COUNT = 23
+
 # Clock tree
 # The top keeps release 1.4's trees and budgets, so the bank's insertion at its port registers
 # must stay within 20 ps of release 1.4's at SS and FF (make wide-check-insertion). In the second
