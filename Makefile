@@ -121,6 +121,7 @@ signoff: bank-views top-gds views
 	$(MAKE) --no-print-directory grade || status=1; \
 	$(MAKE) --no-print-directory compact || status=1; \
 	$(MAKE) --no-print-directory spare || status=1; \
+	$(MAKE) --no-print-directory wide || status=1; \
 	exit $$status
 
 # Sign-off of release 1.1's ECO
@@ -176,6 +177,31 @@ spare: bank-views top-gds compact-bank-views compact-top-views
 	$(MAKE) --no-print-directory spare-checks || status=1; \
 	$(MAKE) --no-print-directory spare-clock-report spare-pictures || status=1; \
 	exit $$status
+
+# Sign-off of the wide-bucket derivative (release 1.5)
+# Release 1.4 comes first: the derivative keeps its pins, budgets, insertion and top, and its
+# frozen checks start from release 1.4's routed DEFs. Then the derivative's bank from synthesis,
+# its views, release 1.4's top with the GDS merged again, sign-off of both configurations, and the
+# derivative's own checks.
+WIDE_CHECKS = wide-checks wide-kept-top wide-spare-checks wide-pictures
+.PHONY: wide wide-spare-checks
+wide: bank-views top-gds compact-bank-views compact-top-views
+	status=0; \
+	$(MAKE) --no-print-directory COMPACT_VARIANT=spare compact-bank-views compact-top-views || exit 1; \
+	$(MAKE) --no-print-directory wide-top-views || exit 1; \
+	$(SIGNOFF) run signoff/rru_bank_wide.toml --out build/signoff/rru_bank_wide $(SIGNOFF_RECORD) || status=1; \
+	$(SIGNOFF) run signoff/rru_top_wide.toml --out build/signoff/rru_top_wide $(SIGNOFF_RECORD) || status=1; \
+	for check in $(WIDE_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
+wide-spare-checks:
+	$(MAKE) --no-print-directory SPARE_VARIANT=wide COMPACT_VARIANT=wide spare-checks spare-clock-report
+
+# Picture of the derivative's bank with its SRAM, the SRAM's channel and the regfiles marked
+.PHONY: wide-pictures
+wide-pictures:
+	mkdir -p $(BUILD_DIR)/wide/pictures
+	. $(BUILD_DIR)/wide/synth/rru_bank/flow.env && $(PYTHON_EXE) scripts/picture_wide.py \
+	  $(VIEWS_DIR)/rru_bank_wide/rru_bank.def $(BUILD_DIR)/wide/pictures/rru_bank.png 700 $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS
 
 # Pictures of both levels of the spare-cell release with the groups marked
 # PYTHON_EXE names a Python that has the klayout module.

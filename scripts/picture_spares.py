@@ -100,4 +100,5 @@ def main():
     print("picture_spares: %d spare groups, %d cells drawn to %s" % (len(groups), len(parts), png))
 
 
-main()
+if __name__ == "__main__":
+    main()
