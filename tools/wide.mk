@@ -39,7 +39,7 @@ wide-bank-views:
 # when its content changed, so that the merge follows the start and the bank.
 WIDE_TOP_START = $(BUILD_DIR)/flow/rru_top/results/asap7/rru_top/spare
 WIDE_TOP_RESULTS = $(BUILD_DIR)/flow/rru_top/results/asap7/rru_top/wide
-WIDE_TOP_FILES = 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef
+WIDE_TOP_FILES = 3_place.odb 3_place.def 3_place.v 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef
 
 .PHONY: wide-top-gds wide-top-merge wide-top-views
 wide-top-gds: wide-bank-views
