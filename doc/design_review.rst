@@ -686,6 +686,25 @@ configurations would change them after the release.
        idle around a core reset ("Kilwinning-RRU interface, Resets"), so no
        case does that.
 
+The wide-bucket derivative's bank configuration draws its mutants inside
+``u_bank_0`` of the derivative's tree and runs them under the top's bench, as
+release 1.4's does. The draw caught 28 of 30 (one more proved equivalent) and
+19 of 20, as release 1.4's did, and line and branch coverage stayed at 100%
+(656 lines and 233 branches, where release 1.4 had 658 and 237, because the two
+half writes and their data selects are gone). Three of the drawn mutants lie
+in the code that the derivative changed, and the locked bench caught each: bit
+61 of the SRAM's write data inverted (13), the apply's term of
+``bucket_write`` inverted (100), and the apply's ``write`` stuck at 0 (109).
+The survivors are release 1.4's three, with 106 now numbered 107. Each lies in
+code that the derivative leaves alone, and no bucket write reaches it. ``make
+check-wide-mutant-cases`` runs the directed cases above on the derivative's
+tree, which must pass with 100 seeds, and on a copy with each mutant in bank 0
+(the same ``tests/cases/mutant_*.patch``), which must fail its case: mutant 7
+fails ``ring_missing_register`` and mutant 22 ``fold_pending_conflict`` at seed
+1, and mutant 107 fails ``descriptor_reset`` first at seed 8. The derivative's
+top draw left 13, 28, 93, 99, 102 and 109, release 1.4's top survivors with 29
+now numbered 28, and their reasons above stand.
+
 The compact derivative
 ----------------------
 
@@ -1115,3 +1134,192 @@ such way, and showed four lesser faults (W1 to W4).
      - The specification states the limit and its reason (idle clients
        around a core reset, nothing on the ring reaching the queue).
      - the specification's text
+
+The wide-bucket derivative
+--------------------------
+
+The plan of release 1.5 ("Kilwinning-RRU specification, The wide-bucket
+derivative") had one review before anything ran, with the requirements, the
+plan, the project's RTL, specification, macro placement scripts and run
+records, and the kit's views of the new macro. It found the whole-row write
+ordering sound and showed B1 to B5, and the plan was changed for each. A
+second review had only the requirements, the specification's section as first
+written and release 1.4's figures, and worked concrete cases through the
+derivative by hand: operations on one bucket and on two at positions 0 and 1
+with lookups at each cycle, a delete in way 6 beside a held write, the clear
+against a first insert, the floorplan and utilization arithmetic, the clock
+and drop budgets. It found the whole-row rules, the clear, the macro areas,
+pin pitch, strap count, capture band, hold room, utilization estimate, drop
+and clock budgets to hold, and showed V1 to V16. The layout itself showed one
+fault that neither review had (L1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - With release 1.3's regfile order the count regfile's back faces 202 of
+       the 256 ``rd_out`` pins across one share (7.13 um), which leaves 108
+       um² of rows for 202 capture flops and at least 202 nets north.
+     - medium
+     - The regfiles are packed against the east core edge, so the SRAM's
+       channel is two shares wide, with a guide region for the capture band.
+     - ``flow/rru_bank/wide_macros.tcl``, the floorplan check's channel shares
+       (``make wide-floorplan-check``, with a bad input that moves the count
+       regfile), run release-1.5 (routed with no violation)
+   * - B2
+     - The constraints and flat timing derate ``*/fakeram_256x128`` by name,
+       so the new macro would be timed at 218 ps on its capture arc, or the
+       pattern would match nothing.
+     - medium
+     - The macros are found by query (memory instances), with their checks
+       derated too.
+     - ``make wide-check-derate`` (every macro at 1.10, 0.90 and 55 ps checks;
+       release 1.3's constraints fail it), flat timing's MISS on a bank
+       without memories
+   * - B3
+     - The new macro's power cannot go into the compact limits files, which
+       ``make check-compact-limits`` holds and releases 1.3 and 1.4 read.
+     - medium
+     - Locked limits files of the derivative's own.
+     - ``signoff/rru_bank_wide.limits.toml`` and ``rru_top_wide.limits.toml``
+       from the lock, ``make check-compact-limits`` unchanged
+   * - B4
+     - The top's outside delays and spine trees are fixed to release 1.4's
+       bank, so new budgets or a different insertion would break hold at the
+       boundary, and a new top would break its own ``frozen`` check.
+     - low to medium
+     - The bank reads release 1.4's budget file, and its port-register
+       insertion stays within 20 ps of release 1.4's at SS and FF.
+     - ``make wide-check-insertion`` (after the tree and on the final bank,
+       with a 0 ps limit and an added clock buffer as bad inputs), flat timing
+       and the budget cover of all eight placements (run release-1.5)
+   * - B5
+     - In a fixed outline utilization is an outcome, about 70.97% against the
+       compact check's 70% within one point.
+     - low
+     - The placed-design check holds the derivative at no more than 72.0%
+       without spares.
+     - ``make wide-check-place-bank`` (CHECK_OUTLINE=wide, with a bank filled
+       to 72.27% as bad input), run release-1.5
+   * - L1
+     - In the first wide layout a VDD strap of the core grid stood over
+       descriptor regfile 0's pin column. Its via onto the regfile's M4
+       strap ended 27 nm from the wires into the pins level with it, and the
+       top's DRC found 20 M4.S.2 markers (40 nm), which the bank's own sampled
+       windows had missed.
+     - high
+     - The macro script moves a macro by whole M3 tracks until every M5 strap
+       lies 0.1 um inside its pin edge or 40 nm outside it.
+     - ``flow/rru_bank/wide_macros.tcl``, the top's DRC in runs wide-1 and
+       release-1.5
+   * - V1
+     - The channel widths stated after the strap move (13.82, 7.16, 14.63 um)
+       contradict a move of descriptor regfile 0 alone, and the capture band
+       was sized on 14.25 um.
+     - medium
+     - The specification gives every macro's final position and channel
+       width (the count regfile moves with regfile 0) and sizes the band on
+       13.82 um.
+     - the specification's table, the floorplan check's shares
+   * - V2
+     - A mean over both clocks could pass with ``ring_clk`` 57 ps early, the
+       mean bounds no single register, and release 1.4's reference figures
+       were not stated.
+     - medium
+     - Means per clock, release 1.4's figures in a table, and flat timing of
+       all eight placements as the deciding check for single paths.
+     - ``make wide-check-insertion`` (per clock), flat timing in run
+       release-1.5
+   * - V3
+     - "Exactly four" memories cannot hold in flat timing (32) or at the top
+       (none, the bank is an abstract).
+     - medium
+     - The count is stated for each context; flat timing fails on none.
+     - the specification, ``scripts/flat_timing.tcl``
+   * - V4
+     - "10% each way" on checks read as late 1.10 and early 0.90 gives hold
+       45 ps, and 218 ps was wrong for release 1.3's constraints (228.9 ps).
+     - medium
+     - A table of the four factors and figures, hold at ``-cell_check -early
+       1.10``.
+     - ``make wide-check-derate``
+   * - V5
+     - How 8.0 mW enters the drop was unstated, while the bank's power figure
+       reads the Liberty tables of one SRAM.
+     - medium
+     - Stated: the drop takes the locked ``macro_mw``, and the power figure
+       falls by about one SRAM.
+     - sign-off's ir check of ``rru_bank_wide`` (run release-1.5)
+   * - V6
+     - The row property shows that each write's image is current, not that
+       each change lands: a held row discarded while its operation is marked
+       done would pass both assertions.
+     - medium
+     - A third assertion that each change of the followed bucket reaches the
+       SRAM, with a bad input that drops a held row.
+     - ``make row-property`` (see the specification's results)
+   * - V7
+     - The pin edge had no pass criterion, and the strap pair beside the pins
+       was not described.
+     - medium
+     - The criterion and the straps at the pin edge are stated.
+     - the specification, runs wide-1 and release-1.5 (no overflow without
+       free tracks, no router violation, DRC clean)
+   * - V8
+     - The kept-top check compared neither Liberty pins nor strap counts.
+     - medium
+     - Strap counts are compared shape for shape. Liberty pin by pin is not
+       compared; the top's sign-off and flat timing read the new views.
+     - ``make wide-kept-top``, run release-1.5
+   * - V9
+     - The two guide regions could overlap by up to 8.8 x 11.8 um.
+     - low
+     - The write strip starts at the capture band's top.
+     - ``flow/rru_bank/wide_macros.tcl``
+   * - V10
+     - The utilization estimate counted flops only.
+     - low
+     - The apply already forms all eight new ways, so the held row adds flops
+       only; the measured figure is given.
+     - run release-1.5 (placed-design check)
+   * - V11
+     - The hold room was sized from release 1.4's cells at 50 ps checks,
+       while the derivative's checks are 55 ps.
+     - low
+     - Left as sized; the routed bank's hold cells at ``wd_in`` are
+       reported against it.
+     - run release-1.5
+   * - V12
+     - Design review B1's 68% applied release 1.3's hold strip beside outputs.
+     - low
+     - B1 rests on the 202 nets through the gap as well.
+     - this table
+   * - V13
+     - The spare group count was unstated, and the SRAM covers four whole
+       grid squares.
+     - low
+     - Release 1.4's count, 23, by leaving out served grid squares and
+       filling the farthest sites.
+     - ``make wide-spare-checks`` (count and mix, grid, named sets)
+   * - V14
+     - The write-data path to 256 bits had no estimate.
+     - low
+     - Its slack is reported from sign-off and flat timing.
+     - run release-1.5
+   * - V15
+     - The section called ``frozen`` working while Status called it pending,
+       and some figures named no run.
+     - low
+     - Aligned, with runs named.
+     - the specification
+   * - V16
+     - No attempt rule before the fallback to a new top.
+     - low
+     - Three different, well-founded attempts, as elsewhere.
+     - the specification

@@ -2279,10 +2279,48 @@ straps, which end 48 nm inside the pin edge. A strap within about 0.1 um of a
 pin column puts such a via's M4 within 40 nm of the wires into the pins level
 with it, which breaks M4 spacing (M4.S.2). In the first wide layout a VDD strap
 stood over descriptor regfile 0's pin column, and the top's DRC found 20
-markers there. The script therefore moves a macro by whole M3 tracks until
+markers there (run wide-1). The script therefore moves a macro by whole M3 tracks until
 every strap lies at least 0.1 um inside its pin edge or 40 nm outside it.
-Descriptor regfile 0 moves 0.36 um west, which leaves the channels 13.82 um
-(SRAM), 7.16 um (count) and 14.63 um (descriptors).
+Descriptor regfile 0 moves 0.36 um west, and the count regfile, which is
+placed one share west of it, moves with it. The SRAM itself moves one M3
+track (0.02 um) east onto the grid.
+
+.. list-table:: Macros and channels of the wide bank as placed (core from x = 1.08 um)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Macro or channel
+     - West edge (um)
+     - East edge (um)
+     - Width (um)
+   * - bucket SRAM (MY)
+     - 1.10
+     - 34.35
+     - 33.25
+   * - SRAM channel
+     - 34.35
+     - 48.16
+     - 13.82
+   * - count regfile (MY)
+     - 48.16
+     - 56.52
+     - 8.36
+   * - count channel
+     - 56.52
+     - 63.68
+     - 7.16
+   * - descriptor regfile 0 (MY)
+     - 63.68
+     - 72.04
+     - 8.36
+   * - descriptor channel
+     - 72.04
+     - 86.67
+     - 14.63
+   * - descriptor regfile 1 (R0)
+     - 86.67
+     - 95.03
+     - 8.36
 
 Before the M3 shift, the core holds from west to east the SRAM (0 to 33.25 um),
 its channel (to 47.50 um), the count regfile (to 55.86 um), its channel (to
@@ -2304,10 +2342,10 @@ The pin edge
 
 The 256 ``bucket_word`` flops capture ``rd_out``. A guide region, the capture
 band, holds them in the SRAM's channel beside those pins, between the halos
-(14.25 - 2 x 1.08 = 12.09 um) and from the core's south edge to the top
-``rd_out`` pin and a halo (36.79 + 1.08 = 37.87 um). As scan flops (``SDFHx1``,
-1.350 x 0.270 um, 0.3645 um²) they take 256 x 0.3645 = 93.3 um² of the band's
-12.09 x 37.87 = 458 um², 20% of it. The rest is left for repair and for the
+(13.82 - 2 x 1.08 = 11.66 um) and from the core's south edge to the top
+``rd_out`` pin and a halo (36.79 + 1.08 = 37.87 um, 38.98 um from the die's
+edge). As scan flops (``SDFHx1``, 1.350 x 0.270 um, 0.3645 um²) they take 256
+x 0.3645 = 93.3 um² of the band's 11.66 x 37.87 = 442 um², 21% of it. The rest is left for repair and for the
 nets that leave the pin edge. The region is released after global placement, as
 in release 1.3. The eight ways' compare is left to the placer, between the band
 and the descriptor regfiles' address pins, and the east-west wiring between two
@@ -2318,9 +2356,10 @@ um (descriptors) and 29.08 um (count), and the SRAM 85.08 um, so the upper half
 of the pin edge (``wd_in`` from 39.74 um, then address, enables and clock)
 faces rows 93.96 - 33.25 - 1.08 = 59.63 um wide. A second guide region holds
 the held row and the gates that form the SRAM's write data there, in a strip
-beside the pin edge just past the hold room, from the regfiles' tops to the
-SRAM's (``WIDE_WRITE_STRIP``, 12 um, set in ``flow/rru_bank/wide.mk``). It is
-released after global placement like the capture band.
+12 um wide (``WIDE_WRITE_STRIP``) beside the pin edge just past the hold room,
+from the capture band's top (38.98 um) to the SRAM's (85.08 um), so that the
+two regions do not overlap. It is released after global placement like the
+capture band.
 
 The hold room is sized from release 1.4's use. On release 1.4's final DEF of
 the bank, the 276 inputs of the two bucket SRAMs are driven through 97 hold
@@ -2339,8 +2378,14 @@ The pin edge is the bank's first routing risk. 512 signals leave 76.4 um of it
 at three-track pitch, ``rd_out`` into the SRAM's channel and the capture band,
 ``wd_in`` into the open region with the write logic and the hold room, on M1 to
 M5 only, where release 1.3 spread as many over two edges at twice the pitch.
-The edge is judged at global route, and by a detailed route of the placed bank,
-before the rest of the flow is settled.
+The first core strap pair west of the pin edge (VSS 31.79 to 31.91 um and VDD
+31.98 to 32.10 um from the die's edge, on M5) lies over the SRAM's own M4
+straps and is joined to them there, 2.2 um inside the pin edge, and the next
+pair stands 0.13 um outside it, in the halo, where no rail is joined to it. The edge is judged at
+global route, and by a detailed route of the placed bank, before the rest of
+the flow is settled. It passes when global routing ends with no gcell edge
+over its capacity that has no free track, the detailed route has no
+violation, and sign-off's DRC finds nothing at the pin edge.
 
 Utilization
 -----------
@@ -2354,8 +2399,19 @@ saves 3,604.8 - 3,588.9 = 16.0 um², 0.18 points. We therefore expect about
 one point by 0.04 points only. The placed-design check holds the derivative at
 no more than 72.0% at global placement without spares instead, as the 1 GHz
 grade was held at 60% (design review B5). The placement density stays at 0.62.
-The spare groups go on the grid and at the named places of the new placement,
-and the sizing case is checked against their distances there.
+The held row needs no more than the flops, because the apply already formed
+all eight new ways.
+
+The spare groups keep release 1.4's mix and its count of 23, on the grid and at
+the named places of the new placement, and the sizing case is checked against
+their distances there. The queue's registers gather about 9 um west of where
+release 1.4's did, so the queue's group no longer serves the grid square beside
+it and the grid alone would place 24 groups. The derivative's placement
+therefore leaves out a grid square whose row sites are all within reach of the
+groups placed so far (``SPARE_GRID_SKIP_SERVED``), which covers the bank with
+20 groups, and puts the other three at the row sites farthest from a group
+(``SPARE_GROUP_COUNT``). Both settings are off for release 1.4, whose layouts
+rebuild unchanged.
 
 Timing and the kept top
 -----------------------
@@ -2364,13 +2420,48 @@ The bank's constraints give the typical-only macro views 10% each way.
 Release 1.4's constraints name the macros' cells, which the new SRAM does not
 match, so it would be timed at 218 ps from clock to output instead of 239.8 ps
 (design review B2). ``constraints/rru_bank_wide.sdc`` finds the macros by
-query, as the netlist's memory instances, and stops with an error unless it
-finds exactly four. It also derates the macros' setup and hold checks, so every
-macro input needs 55 ps where the views give 50. Release 1.4's constraints
-derated the delay arcs only. ``make wide-check-derate`` reads the arcs and
-checks of every macro through the constraints, and fails on release 1.3's
-constraints, which leave the new SRAM at 1.05 and 0.95. Flat timing of the
-derivative derates the memories the same way.
+query, as the netlist's memory instances (``is_memory``), and stops with an
+error unless it finds exactly four. It also derates the macros' setup and hold
+checks, so every macro input needs 55 ps where the views give 50. Release
+1.4's constraints derated the delay arcs only.
+
+.. list-table:: Macro timing under the derivative's constraints
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Arc or check
+     - View (ps)
+     - Factor
+     - Timed (ps)
+   * - clock to output, late
+     - 218
+     - 1.10 (``-cell_delay -late``)
+     - 239.8
+   * - clock to output, early
+     - 218
+     - 0.90 (``-cell_delay -early``)
+     - 196.2
+   * - setup
+     - 50
+     - 1.10 (``-cell_check -late``)
+     - 55
+   * - hold
+     - 50
+     - 1.10 (``-cell_check -early``)
+     - 55
+
+``make wide-check-derate`` reads these four figures for every macro found in
+the database, and fails on release 1.3's constraints, under which the new SRAM
+takes only the 5% of every cell (228.9 ps and 207.1 ps, 50 ps checks). Flat
+timing of the derivative finds the memories by the same query, 32 of them in
+the eight banks, fails if it finds none, and derates their checks too. At the
+top, where the bank is a Liberty abstract, no memory is seen and none is
+needed: the bank's Liberty views are written from the bank's own constraints.
+
+The SRAM's 8.0 mW enters the static drop through the locked limits
+(``macro_mw``). The bank's power figure reads the Liberty view, whose tables
+are those of the 128-bit macro, so it counts one SRAM where release 1.4 counted
+two, and it falls by about that much.
 
 The top's outside delays cannot move, because its layout is kept. The bank
 therefore reads release 1.4's budget file as it stands, and flat timing in all
@@ -2381,26 +2472,51 @@ at its port registers must therefore stay within 20 ps of release 1.4's at SS
 and at FF, checked once the bank's tree is built and again on the final bank.
 The 20 ps is a third of the smallest cross-boundary hold margin, +61.3 ps at FF
 from a bank to the spine in the compact derivative (run compact-2), rounded
-down (design review B4). ``make wide-check-insertion`` compares the mean clock
-arrival at the bank's port registers (the registers that end the paths from its
-data inputs and start the paths to its data outputs, 183 on ``clk`` and 20 on
-``ring_clk``, the same set by name as release 1.4's) after the tree and on the
-final bank, at SS and FF.
+down (design review B4). ``make wide-check-insertion`` compares, for each
+clock on its own, the mean clock arrival at the bank's port registers (the
+registers that end the paths from its data inputs and start the paths to its
+data outputs, 183 on ``clk`` and 20 on ``ring_clk``, the same set by name as
+release 1.4's) after the tree and on the final bank, at SS and FF. The mean
+does not bound a single register, so flat timing of the kept top with the
+derivative's bank in all eight placements decides every path through the
+ports.
+
+.. list-table:: Release 1.4's mean insertion at the bank's port registers (ps)
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Stage
+     - ``clk`` SS
+     - ``clk`` FF
+     - ``ring_clk`` SS
+     - ``ring_clk`` FF
+   * - after the tree (placement estimates)
+     - 237.6
+     - 128.9
+     - 150.0
+     - 81.1
+   * - final bank (extracted)
+     - 229.6
+     - 125.5
+     - 144.4
+     - 78.5
 
 The derivative's registers do not stand where release 1.4's did, so its trees
 come out differently. With the tree builder's own clustering, ``clk`` came 51
-ps late at SS, in clusters of about 31 sinks where release 1.4's had 13, and
-``ring_clk``, whose registers now stand near its port, came 57 ps early.
-Clusters of at most 20 sinks bring ``clk`` within a few picoseconds, and two
-``BUFx4`` at the root of ``ring_clk`` add the delay that its shorter tree
-lacks. Every sink of a clock moves by the same pad, so no path inside the bank
-changes.
+ps late at SS after the tree, in clusters of about 31 sinks where release
+1.4's had 13, and ``ring_clk``, whose registers now stand near its port, came
+57 ps early (run wide-1). Clusters of at most 20 sinks bring ``clk`` within a
+few picoseconds, and two ``BUFx4`` at the root of ``ring_clk`` add the delay
+that its shorter tree lacks. Every sink of a clock moves by the same pad, so no
+path inside the bank changes.
 
 The top's layout is release 1.4's and does not change. It is signed off again
 with the derivative bank's views (LEF, Liberty at SS, TT and FF, netlist and
 SPEF), and its GDS is merged with the derivative bank's. Its ``frozen`` check
 keeps ports, pins, pin order, outline, netlist and base layers against release
-1.4's routed DEF of the top. This holds only while the bank's abstract keeps
+1.4's routed DEF of the top, but the check stops when its start is the final
+layout's own bytes, so it is pending with ``make wide-kept-top`` in its place
+(see Status). This holds only while the bank's abstract keeps
 release 1.4's outline, pins and M5 supply pins. ``make wide-kept-top`` checks
 that the top's routed DEF and netlist are release 1.4's bytes, that the merged
 GDS equals release 1.4's outside the bank cell, and that the bank's abstract
@@ -2411,8 +2527,9 @@ they may move by up to 0.1 um (14 nm in the derivative). The bank's own
 release 1.4's routed DEF with ``fakeram_256x128`` named as a macro of the
 configuration that is not placed.
 
-If the bank cannot keep its budgets or its insertion, the top is laid out again
-with the spare variant's scripts as a new top layout. A new layout changes the
+If the bank cannot keep its budgets or its insertion after three different,
+well-founded attempts, the top is laid out again with the spare variant's
+scripts as a new top layout. A new layout changes the
 top's netlist and base layers, so its ``frozen`` check keeps ports, pins, pin
 order and outline only, and its run record states the reason.
 
@@ -2430,7 +2547,8 @@ release-1.2). The full-stash window is proved for the RTL of releases 1.1 to
 (run window-1). Release 1.5, the wide-bucket derivative, is signed off in
 ``rru_bank_wide``, and ``rru_top_wide`` passes every check but ``frozen``,
 which cannot compare a top kept byte for byte with itself and is pending with
-``make wide-kept-top`` in its place (run release-1.5). The README keeps the table of targets against results.
+``make wide-kept-top`` in its place (run release-1.5). The README keeps the
+table of targets against results.
 
 The cell counts, the bank size, the die size, the hold-cell cost, the
 high-water margin and the hot-bank rates above are measured or derived from
