@@ -114,6 +114,29 @@ rru_bank_spare,setup_slack_ns,0.052982
 rru_bank_spare,synth_cells,13387
 rru_bank_spare,timed_endpoints,18494
 rru_bank_spare,wire_length_um,120870
+rru_bank_wide,bench_cycles,4050
+rru_bank_wide,bench_hot_lookups_per_cycle,0.7875
+rru_bank_wide,bench_hot_update_stall_cycles,15
+rru_bank_wide,bench_hot_updates_per_cycle,0.935
+rru_bank_wide,bench_lookup_latency_cycles,12
+rru_bank_wide,bench_lookups_per_cycle,1
+rru_bank_wide,bench_peak_count,249
+rru_bank_wide,bench_updates_per_cycle,1
+rru_bank_wide,bench_window_end_ns,4739
+rru_bank_wide,bench_window_start_ns,1211
+rru_bank_wide,cell_area_um2,2828.01
+rru_bank_wide,core_area_um2,8828.48
+rru_bank_wide,die_area_um2,9239.05
+rru_bank_wide,excepted_endpoints,104
+rru_bank_wide,exceptions,7
+rru_bank_wide,hold_slack_ns,0.009788
+rru_bank_wide,max_delays_ns,1.176
+rru_bank_wide,period_ns,1.176
+rru_bank_wide,power_mw,35.7594
+rru_bank_wide,setup_slack_ns,0.042106
+rru_bank_wide,synth_cells,13552
+rru_bank_wide,timed_endpoints,18982
+rru_bank_wide,wire_length_um,117815
 rru_top,bench_cycles,4050
 rru_top,bench_hot_lookups_per_cycle,0.845
 rru_top,bench_hot_update_stall_cycles,15
@@ -229,3 +252,26 @@ rru_top_spare,setup_slack_ns,0.143776
 rru_top_spare,synth_cells,3782
 rru_top_spare,timed_endpoints,8394
 rru_top_spare,wire_length_um,167310
+rru_top_wide,bench_cycles,4050
+rru_top_wide,bench_hot_lookups_per_cycle,0.7875
+rru_top_wide,bench_hot_update_stall_cycles,15
+rru_top_wide,bench_hot_updates_per_cycle,0.935
+rru_top_wide,bench_lookup_latency_cycles,12
+rru_top_wide,bench_lookups_per_cycle,1
+rru_top_wide,bench_peak_count,249
+rru_top_wide,bench_updates_per_cycle,1
+rru_top_wide,bench_window_end_ns,4739
+rru_top_wide,bench_window_start_ns,1211
+rru_top_wide,cell_area_um2,1061.88
+rru_top_wide,core_area_um2,89064.8
+rru_top_wide,die_area_um2,89289.7
+rru_top_wide,excepted_endpoints,148
+rru_top_wide,exceptions,16
+rru_top_wide,hold_slack_ns,0.012581
+rru_top_wide,max_delays_ns,11.176
+rru_top_wide,period_ns,1.176
+rru_top_wide,power_mw,291.199
+rru_top_wide,setup_slack_ns,0.143772
+rru_top_wide,synth_cells,3782
+rru_top_wide,timed_endpoints,8394
+rru_top_wide,wire_length_um,167310
