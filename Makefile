@@ -25,6 +25,7 @@ include tools/wide.mk
 include tools/wide_checks.mk
 include scripts/kept_top.mk
 include scripts/row.mk
+include scripts/path_classes.mk
 -include model/model.mk
 -include tb/bench.mk
 
