@@ -1065,6 +1065,47 @@ margin; it added one hold cell. The bank's worst internal path ends at
 views differ from release 1.3's by the new timing of its layout, and the top
 is timed against them.
 
+Wide-bucket derivative (release 1.5)
+------------------------------------
+
+Release 1.5 is release 1.4 for a memory set with a 256-word by 256-bit SRAM,
+``fakeram7_256x256``, so each bank holds one bucket SRAM where release 1.4 had
+two ``fakeram_256x128`` ("Kilwinning-RRU specification, The wide-bucket
+derivative"). For integration it is release 1.4. The top's routed DEF and
+netlist are release 1.4's bytes, and its GDS differs only inside the bank
+cell (``make wide-kept-top``). The bank keeps its outline, every signal pin's
+shape, edge and order (sign-off's ``frozen`` check against release 1.4's
+routed DEF), and its 35 M5 straps a net at the same x and width, whose lowest
+ends moved by up to 14 nm. The budget file is release 1.4's, and the mean
+clock arrival at the bank's port registers is within 2.6 ps of release 1.4's
+at SS and FF on both clocks (run release-1.5). What differs:
+
+* Memories: four a bank and 32 in the unit. Each bank holds
+  ``u_ram.u_macro`` (``fakeram7_256x256``, 33.25 x 84.00 um, in the
+  south-west corner of the bank's core at (1.10, 1.08) um, mirrored so its
+  pins face east), ``u_desc.g_regfile[0].u_regfile.u_macro`` and
+  ``u_desc.g_regfile[1].u_regfile.u_macro`` (``fakeregfile_128x64``) and
+  ``u_count.u_regfile.u_macro`` (``fakeregfile_64x64``), the regfiles along
+  the south edge against the east core edge. A memory test plan lists the
+  256 x 256 array in place of the two 256 x 128 halves, with the same
+  addresses (one bucket a word, ways 0 to 7 from bit 0 up).
+* Timing (run release-1.5): bank +42.1 ps setup and +9.8 ps hold in
+  sign-off, top +143.8 ps and +12.6 ps (release 1.4's), flat timing +83.4 ps
+  and +9.9 ps. The bank's macro checks are timed at 55 ps.
+* Power and drop (estimates on typical-only views): 35.8 mW a bank and 291.2
+  mW for the block at the workload's activity, drop 0.42% in the bank and
+  1.35% at the top at worst.
+* Spares: 23 groups a bank, as in release 1.4, on the new placement. The
+  bank's spare map of release 1.5 follows, written by ``make SPARE_VARIANT=wide
+  spare-map`` from the routed database of run release-1.5. The top's groups
+  are release 1.4's, in the map above.
+
+.. include:: spare_map/wide/rru_bank.rst
+
+The bank's views are in ``build/views/rru_bank_wide/`` and the top's in
+``build/views/rru_top_wide/`` (``make wide``), with the same files as release
+1.4's.
+
 What was not checked
 --------------------
 

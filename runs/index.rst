@@ -300,3 +300,26 @@ the SRAMs and regfiles are estimates, because their views are typical only.
      - no layout
 
 The TNS of the sign-off rows is 0 because no endpoint has negative slack.
+   * - `wide-1 <wide-1.rst>`_
+     - the wide-bucket bank's first layouts: the strap via at a regfile's pin
+       column (M4.S.2 at the top), the clock trees against release 1.4's
+       insertion, the spare count
+     - four layouts to views and sign-off of both levels
+     - +69.2, +38.2 and +42.1 (bank)
+     - 0
+     - +11.3, +9.7 and +9.8 (bank)
+     - 1 to 3 edges, one track each, free tracks
+     - 0 (router); 20 M4.S.2 markers in the top's sign-off DRC of layout 1,
+       none later
+     - bank 9,239.1 um², 70.70% at global placement
+   * - `release-1.5 <release-1.5.rst>`_
+     - release 1.5, the wide-bucket derivative: ``make wide`` from a clean
+       checkout of 632ad15
+     - both levels signed off: the bank PASS, the top OPEN on ``frozen``
+       (pending, tool)
+     - bank +42.1, top +143.8, flat +83.4
+     - 0
+     - bank +9.8, top +12.6, flat +9.9
+     - 3 edges, one track each, free tracks
+     - 0
+     - bank 9,239.1 um², die 89,290 um²

@@ -1,0 +1,174 @@
+release-1.5: the wide-bucket derivative
+=======================================
+
+``make wide SIGNOFF_RECORD=--record`` ran from a clean checkout of commit
+632ad15 with an empty ``build/`` in 32 minutes 31 seconds (8 threads for
+layout). It built releases 1.0, 1.3 and 1.4 again, the derivative's bank from
+synthesis of its tree (release 1.0's RTL, release 1.1's two patches,
+``wide/rtl.patch``), and release 1.4's top with its GDS merged around the
+derivative's bank, then signed off both configurations and ran every own
+check of the derivative. The locked limits' rsync changed nothing. The record
+is commit 240a458::
+
+    SIGNOFF PASS rru_bank_wide: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN rru_top_wide (not signed off): 29 passed; open: frozen; not applicable: antenna, rebuilt, faults, record
+
+The top's ``frozen`` check stops when its start is the final layout's own
+bytes, which it is here, since release 1.5 keeps release 1.4's routed top. It
+stands on the pending list with a reason that starts with ``tool:``, and
+``make wide-kept-top`` stands in::
+
+    ok   6_final.def: the same bytes
+    ok   6_final.v: the same bytes
+    ok   merged GDS outside the bank: 24 cells compared, 0 differ
+    ok   abstract outline: ('96.12', '96.12') and ('96.12', '96.12')
+    ok   abstract signal pins: 208 pins, the same shapes
+    ok   abstract supply pins: 70 shapes, same layer, x, width and top end, lowest ends within 14 nm
+    Kept top checks: 0 failed
+
+That is how the bank's abstract was checked against release 1.4's: the
+outline and every signal pin are the same, and the 35 M5 straps a net keep
+their layer, x, width and top end. The lowest ends of some straps moved by 14
+nm, where the rows under them now end at another macro. The top's own
+sign-off then read the new abstract and views (DRC, LVS, drop, slack and
+``levels`` passed), and flat timing of all eight placements met every path
+through the bank ports.
+
+``signoff run --release`` at commit 240a458 in that build: see the end of this
+record.
+
+.. image:: release-1.5-bank.png
+
+The routed bank: the bucket SRAM (blue), the regfiles (green), the SRAM's
+channel framed in orange with the 256 capture flops, and the spare groups in
+red.
+
+.. list-table:: Release 1.4 against release 1.5
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Release 1.4
+     - Release 1.5
+   * - macros, a bank and in the unit
+     - 5 and 40
+     - 4 and 32
+   * - macro area, a bank
+     - 3,604.8 um²
+     - 3,588.9 um²
+   * - bank cells after synthesis, registers
+     - 13,387, 4,213
+     - 13,552, 4,340
+   * - bank cell area (sign-off)
+     - 2,837.2 um²
+     - 2,828.0 um²
+   * - bank utilization at global placement, without and with spares
+     - 70.62% and 71.32%
+     - 70.70% and 71.41% (at most 72.0%)
+   * - row density at the pin edge (placed)
+     - not measured (two pin edges)
+     - SRAM channel 25.1% of 393.6 um², 12 um strip above the regfiles 39.5% of 547.8 um²
+   * - global-route overflow of the bank, after repair
+     - 11 edges, one track each, with free tracks
+     - 3 edges, one track each, with free tracks
+   * - router violations, bank and top
+     - 0 and 0
+     - 0 and 0
+   * - bank setup, worst mode and corner
+     - +53.0 ps
+     - +42.1 ps (``update_valid`` to ``scan_out[0]``, SS)
+   * - bank hold
+     - +10.5 ps
+     - +9.8 ps (``upd_data[45]``, FF)
+   * - top setup and hold
+     - +143.8 ps, +12.6 ps
+     - +143.8 ps (``upd_data[43]``), +12.6 ps (``ring_in[0]``)
+   * - flat timing, setup (SS) and hold (FF)
+     - +52.2 ps, +10.4 ps
+     - +83.4 ps, +9.9 ps
+   * - capture (SRAM output to ``bucket_word``), setup SS and hold FF
+     - +828.3 ps, +166.4 ps
+     - +824.9 ps, +169.1 ps
+   * - compare (``bucket_word`` to the descriptor read address)
+     - +168.8 ps, +50.9 ps
+     - +254.8 ps, +74.6 ps
+   * - write data (into ``wd_in``)
+     - +70.1 ps, +23.3 ps
+     - +72.3 ps, +24.3 ps
+   * - ports, in and out (setup SS, hold FF)
+     - +63.0 / +62.2 ps, +9.8 / +36.4 ps
+     - +51.1 / +33.1 ps, +9.9 / +41.5 ps
+   * - TNS, every mode and corner
+     - 0
+     - 0
+   * - hold cells, bank and top
+     - 3.34% and 7.03%
+     - 1.93% and 7.03%
+   * - hold cells on the bucket SRAM's inputs (``wd_in``, others)
+     - 85 and 12 (two SRAMs)
+     - 259 and 9
+   * - port-register insertion, ``clk`` SS and FF (final)
+     - 229.6 ps, 125.5 ps
+     - 232.0 ps, 122.8 ps
+   * - port-register insertion, ``ring_clk`` SS and FF (final)
+     - 144.4 ps, 78.5 ps
+     - 144.3 ps, 78.4 ps
+   * - static drop, bank (VDD, VSS)
+     - 0.31%, 0.25%
+     - 0.42%, 0.39% (at most 1.0%)
+   * - static drop, top (VDD, VSS)
+     - 1.26%, 1.43%
+     - 1.19%, 1.35% (at most 2.0%)
+   * - power at the workload's activity, TT
+     - bank 38.0 mW, block 308.8 mW
+     - bank 35.8 mW, block 291.2 mW
+   * - tap spread, insertion, skew at SS
+     - 2.1, 431.3, 42.0 ps
+     - 2.1, 430.7, 36.0 ps
+   * - spare groups, bank and top
+     - 23 and 14
+     - 23 and 14 (every spare check passed)
+   * - hot bank, lowest of 16 streams
+     - 0.935 updates, 0.7875 lookups
+     - 0.935, 0.7875
+   * - full-stash window
+     - at most 52 cycles, proved
+     - at most 52 cycles, proved on the derivative's tree
+
+The path classes come from ``make wide-path-classes`` on the views of both
+releases (the project's own timing of the final netlists with their SPEF,
+func mode). The overflow and the router come from the flow's logs.
+
+The bank's worst setup is now the output budget at the end of scan chain 0
+(``update_valid`` to ``scan_out[0]``), 29 ps tighter than release 1.4's worst
+port path, and its worst hold an input register of the update port, as in
+release 1.4. The compare gained 86 ps at SS. The eight ways' compare now
+stands between one capture band and the descriptor regfiles, and the
+east-west wiring between two halves is gone, which we read from the placement
+and did not trace path by path. The write data keeps its slack, though the
+held row and the write select now drive 256 bits. The macros' checks are
+derated to 55 ps, and the hold repair put 259 cells on ``wd_in`` where
+release 1.4 put 85, more than the 197 that the hold room was sized for
+(design review V11). The bank's hold cells fell from 3.34% to 1.93% of its
+cell area even so.
+
+The bank's power fell by 2.2 mW because its Liberty-based figure counts one
+SRAM's tables where release 1.4 counted two. The drop reads the locked 8.0 mW
+for the SRAM in one corner, and the bank's rose from 0.31% to 0.42%, at the
+count regfile beside it. The top's fell with the banks' power.
+
+Own checks in the same build, each with its bad inputs (``make wide`` runs
+them): placed design and floorplan in release 1.4's outline, the macros'
+derate, the port-register insertion after the tree and on the final bank,
+scan shift through every chain of both final netlists (2 in the bank, 18 in
+the top), the four-state reset check, channels (7.99 to 8.04 um), hold cells,
+SLVT (none), views and the bank's Liberty against its layout, flat timing in
+every mode and corner with the tap report and cross-tap hold, the port
+budgets of all eight placements read back, the kept top, the spare checks
+and the spare map, and the picture above.
+
+Not run in this session: the whole ``make signoff``, which now ends with
+``make wide``. Its parts ran: releases 1.0, 1.3 and 1.4 rebuilt inside
+``make wide``, and release 1.4's routed DEFs, bank LEF, Liberty and netlist
+came out byte for byte after the spare placement gained the derivative's two
+settings (run wide-1).

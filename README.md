@@ -8,7 +8,7 @@ update per cycle at 850 MHz, answers every lookup exactly 12 cycles later,
 keeps a read reference count per buffer and grants buffer releases once no
 read is outstanding. It is built in the ASAP7 PDK as eight hardened hash
 banks (`rru_bank`, instances `u_bank_0` to `u_bank_7`) around a shared top
-(`rru_top`), with 40 SRAMs.
+(`rru_top`), with 40 SRAMs (32 in release 1.5).
 
 ![The routed unit: banks 0 to 3 in the south row, 4 to 7 in the north row, the spine between them and the clock rising from the south-centre pin](runs/release-1.png)
 
@@ -22,12 +22,16 @@ banks (`rru_bank`, instances `u_bank_0` to `u_bank_7`) around a shared top
 | 1.2 | `ca1c67c` | `c291e40` | the 1 GHz grade of release 1.1, with the same RTL, bench, die and pins laid out again at 1.000 ns (1,000 M lookups/s) | [release-1.2](runs/release-1.2.rst) |
 | 1.3 | `200c34f` | `200c34f` | the compact derivative of release 1.1: the same RTL, bench, clocks and pin order in a die 18.4% smaller, the bank at 70% utilization | [release-1.3](runs/release-1.3.rst) |
 | 1.4 | `4eba1b7` | `4eba1b7` | release 1.3 laid out again with spare cells at both levels (23 groups a bank, 14 in the top) in the same outline and pins, ready for metal-only changes | [release-1.4](runs/release-1.4.rst) |
+| 1.5 | `632ad15` | `240a458` | the wide-bucket derivative: release 1.4 with one 256x256 bucket SRAM a bank and whole-row writes, the bank laid out again in release 1.4's outline, pins and spare count, release 1.4's top kept | [release-1.5](runs/release-1.5.rst) |
 
 Each release was built from a clean checkout, and `signoff run --release`
-passed on its levels at the commit above. A whole `make signoff` from a
-clean checkout of `1b8c059` passed all ten configurations of releases 1.0
-to 1.4 with `record` at 25 of 25 on each, and every own check with its bad
-inputs, in 141 minutes (run release-1.4). `signoff/pending` is empty.
+passed on its levels at the commit above, except release 1.5's top, which is
+SIGNOFF OPEN: its `frozen` check stops on a start that is the final layout's
+own bytes, and release 1.5 keeps release 1.4's routed top. That is the one row
+of `signoff/pending` (reason `tool:`), and `make wide-kept-top` stands in. A
+whole `make signoff` from a clean checkout of `1b8c059` passed all ten
+configurations of releases 1.0 to 1.4 in 141 minutes (run release-1.4); it
+now ends with `make wide` and has not been run whole since.
 
 ## Targets and results
 
@@ -73,23 +77,28 @@ beside release 1.1's: [release-1.2](runs/release-1.2.rst) (both levels at
 bank at 70.62%, flat setup +87.1 ps and hold +10.0 ps).
 
 The spare-cell release (release 1.4) keeps release 1.3's targets, limits,
-outlines and pins ("Kilwinning-RRU specification, Spare cells"). Every figure
-below was measured in run release-1.4, whose record sets them beside release
-1.3's.
+outlines and pins ("Kilwinning-RRU specification, Spare cells"), with 23 spare
+groups a bank and 14 in the top, bank +53.0 ps setup and +10.5 ps hold, flat
++52.2 ps and +10.4 ps, and drops of 0.31% and 1.43%
+([release-1.4](runs/release-1.4.rst)).
+
+The wide-bucket derivative (release 1.5) keeps release 1.4's targets, outlines,
+pins, budgets and top ("Kilwinning-RRU specification, The wide-bucket
+derivative"), with limits files of its own. Every figure below was measured in
+run release-1.5, whose record sets them beside release 1.4's.
 
 | Target | Limit | Measured |
 |---|---|---|
-| outlines, pins and pin order | release 1.3's | equal at both levels (`frozen`: ports, pins, pin order, outline) |
-| spare groups, bank and top | the specification's mix, places and grid | 23 and 14 groups (62.0 and 37.8 um²), every spare check passed |
-| bank utilization at global placement | 70% within 1.0 without spares | 70.62% without, 71.32% with them |
-| setup and hold slack, bank and top | at least 0 | bank +53.0 ps and +10.5 ps, top +143.8 ps and +12.6 ps |
-| flat timing, every mode and corner | at least 0 | setup +52.2 ps (SS), hold +10.4 ps (FF) |
-| bank port budgets, all eight placements | every outside delay within budget | within, `make COMPACT_VARIANT=spare compact-port-budgets` |
-| tap spread, insertion, skew | 25, 595, 100 ps | 2.1, 431.3, 42.0 ps at SS |
-| static drop, bank and top | at most 1.0% and 2.0% | 0.31% and 1.43% |
-| hold cells, bank and top | under 10% of cell area | 3.34% and 7.03% |
+| bank outline, pins, pin order; the top's layout | release 1.4's | the same (bank `frozen` passed; top: `make wide-kept-top`, its `frozen` pending) |
+| whole-row writes keep every earlier write | proved | proved by k-induction (`make row-property`), stale-half bad input breaks it |
+| full-stash window | at most 64 cycles | at most 52, proved on the derivative's tree |
+| bank utilization at global placement | at most 72.0% without spares | 70.70% without, 71.41% with them |
+| port-register insertion against release 1.4's, SS and FF | within 20 ps | within 2.6 ps on `clk` and `ring_clk` |
+| setup and hold slack, bank and top | at least 0 | bank +42.1 ps and +9.8 ps, top +143.8 ps and +12.6 ps |
+| flat timing, every mode and corner | at least 0 | setup +83.4 ps (SS), hold +9.9 ps (FF) |
+| static drop, bank and top | at most 1.0% and 2.0% | 0.42% and 1.35% |
+| spare groups, bank and top | release 1.4's mix and count | 23 and 14, every spare check passed |
 | hot bank, lowest of 16 streams | at least 0.9 updates, 0.75 lookups | 0.935, 0.7875 |
-| power at the workload's activity, TT | none | bank 38.0 mW, block 308.8 mW |
 
 ## Building and testing
 
@@ -107,9 +116,10 @@ limits files of the grade and of the compact derivative, the directed cases
 for the bank's surviving mutants, the proofs of the full-stash window, and
 each check on its bad input). The configurations of the grade, the derivative
 and the spare-cell release are read against their sources, and the spare
-checks run on groups placed into CI's own bank. On a
-clean clone of commit dc07bcc with an empty HOME, `.ci/run` passed in 14
-minutes.
+checks run on groups placed into CI's own bank. The wide-bucket derivative's
+bench, coverage and mutants, its mutant cases and its whole-row property run
+too. On a clean clone of commit 632ad15 with an empty HOME, `.ci/run` passed
+in 20 minutes.
 
 | Target | What it does |
 |---|---|
@@ -126,9 +136,10 @@ minutes.
 | `make grade` | release 1.2, the 1 GHz grade: release 1.0's layouts first (the grade takes their pins), both levels of the grade from synthesis of the patched tree at 1.000 ns to GDS (flow variant `1ghz`, set in `flow/<level>/grade.mk` and `constraints/*_1ghz*.sdc`), their views, `signoff` on `rru_bank_1ghz` and `rru_top_1ghz`, and the grade's own checks (`GRADE_CHECKS`: placed design in the release's outline, scan shift, four-state reset, channels, hold cells, SLVT, views, the bank's Liberty against its layout, flat timing at 1.000 ns, tap report, port budgets from flat timing, and their bad inputs) |
 | `make compact` | release 1.3, the compact derivative: release 1.0's layouts first (the derivative takes the top's pins and its `frozen` start from them), both levels of the derivative from synthesis of the patched tree at 1.176 ns to GDS (flow variant `compact`, set in `flow/<level>/compact.mk` and `constraints/rru_bank_compact*.sdc`), their views, `signoff` on `rru_bank_compact` and `rru_top_compact`, and the derivative's own checks (`COMPACT_CHECKS`: placed design at 70% and in its outline, scan shift, four-state reset, channels, hold cells, SLVT, views, the bank's Liberty against its layout, flat timing, tap report, port budgets, and their bad inputs) |
 | `make spare` | release 1.4, the spare-cell release: releases 1.0 and 1.3 first (release 1.4 takes release 1.3's netlists and its `frozen` start), both levels laid out again with spare groups (flow variant `spare`, set in `flow/<level>/spare.mk`), their views, `signoff` on `rru_bank_spare` and `rru_top_spare`, the derivative's own checks on the new layouts, the spare checks with their bad inputs (`make spare-checks`), the spare maps, the spare flops' clock arrival and pictures; CI runs `make spare-ci` on its own placed bank |
+| `make wide` | release 1.5, the wide-bucket derivative: releases 1.0, 1.3 and 1.4 first, the derivative's bank from synthesis of its tree (`wide/rtl.patch` on release 1.1's) to GDS (flow variant `wide`, `flow/rru_bank/wide.mk`), release 1.4's top with its GDS merged again, `signoff` on `rru_bank_wide` and `rru_top_wide`, and the derivative's checks (`make wide-checks`, `wide-kept-top`, `wide-spare-checks`, a picture); `make row-property` and `make check-wide-mutant-cases` test its RTL |
 | `make grade-slvt-leakage`, `make grade-top-route-picture` | the leakage that SLVT costs in each grade level at SS and TT, and pictures of the grade's routed top |
 | `make model` | the two Murphi protocol models (needs the `rumur` package, not run in CI) |
-| `make signoff` | release 1.0's levels rebuilt from the frozen RTL and scripts to GDS and views, `signoff` on each level and the project's own checks (the full-stash window's properties among them), then `make eco`, `make grade`, `make compact` and `make spare`; `SIGNOFF_RECORD=--record` writes the main figures to `runs/signoff.csv` |
+| `make signoff` | release 1.0's levels rebuilt from the frozen RTL and scripts to GDS and views, `signoff` on each level and the project's own checks (the full-stash window's properties among them), then `make eco`, `make grade`, `make compact`, `make spare` and `make wide`; `SIGNOFF_RECORD=--record` writes the main figures to `runs/signoff.csv` |
 
 Nothing in `rtl/` or `tb/` changes for the ECO, whose patches are applied to
 a copy. `build/` can be a link to a cache folder, and every result is rebuilt
@@ -158,8 +169,9 @@ eco-top-views`), release 1.2's in `build/views/rru_bank_1ghz/` and
 `build/views/rru_top_1ghz/` (`make grade-bank-views grade-top-views`),
 release 1.3's in `build/views/rru_bank_compact/` and
 `build/views/rru_top_compact/` (`make compact-bank-views compact-top-views`)
-and release 1.4's in `build/views/rru_*_spare/` (`make spare`), with its
-spare maps in the integration notes.
+release 1.4's in `build/views/rru_*_spare/` (`make spare`) and release 1.5's
+in `build/views/rru_*_wide/` (`make wide`), with their spare maps in the
+integration notes.
 Release 1.1's top differs from release 1.0's only in its GDS, merged with the
 ECO bank, and in its Liberty views, by at most 0.2 ps (`make
 eco-compare-top-views`).
@@ -173,8 +185,8 @@ equivalence checking run on the team's tools, which
 each one runs. The layout scripts use OpenROAD-flow-scripts for ASAP7
 (`$FLOW_HOME`), the bench runs in Verilator as `signoff` does and in the
 four-state simulator, and pictures and the GDS merge use OpenROAD and
-KLayout. The full-stash window's properties run in SymbiYosys with ABC and
-Yices.
+KLayout. The full-stash window's and the whole-row write's properties run in
+SymbiYosys with ABC and Yices.
 
 ## Open items
 
@@ -192,16 +204,12 @@ Yices.
   survives from release 1.1 on, and proofs show why: a dropped all-ones
   insert meets the stash its lookups saw and leaves within 62 cycles of its
   load (runs window-1, window-2). The other four rest on reading.
-- Mutants 7, 22 and 106 of the bank configuration's draw survive sign-off's
-  mutant check in the grade's release runs, which runs the locked bench alone.
-  `make check-mutant-cases` (in CI) catches each, trying up to 100 seeds for
-  106, which shows only from random power-up values (run release-1.2).
-- Derived again from the grade's final flat timing, the `-min` budget of
-  `scan_out` comes out at -5 ps against the committed 0. The smallest outside
-  delay (about 20 ps) covers it with 20 ps instead of the 25 ps hold margin
-  (run release-1.2).
-- The grade's tightest paths are the bank's scan input into its first chain
-  flop (+18.0 ps setup, +6.9 ps hold) and the top's east inputs (+13.5 ps).
+- Mutants 7, 22 and 106 of the bank's draw (107 in release 1.5's) survive the
+  locked bench; `make check-mutant-cases` and `check-wide-mutant-cases` (in
+  CI) catch each, trying up to 100 seeds for the last (run release-1.2).
+- The grade's `scan_out` `-min` budget derives at -5 ps against the committed
+  0, and its tightest paths are the bank's scan input (+18.0 ps setup, +6.9
+  ps hold) and the top's east inputs (+13.5 ps) (run release-1.2).
 - The ECO stage keeps registers that a patch removes, stops on a new clock
   gate and does not add new flops to the scan chain list. Its repair with new
   cells alone was not exercised (run eco-1).
@@ -209,26 +217,22 @@ Yices.
   each bank's current in at the middle row of its M5 pins, where the grid
   puts a stack pair (design review R20).
 - Sign-off's power check gave each bank 0 W, without a message, when the
-  bank's own run was not beside the top's output folder (run top-ir-1);
-  `make signoff` writes both runs under `build/signoff/`.
-- The compact bank's tightest path is the scan input into its first chain
-  flop (+18.8 ps in sign-off). Its bank port budgets keep the
-  stricter of the committed and derived values, so they hold for the
-  assemblies laid out, but the top is timed against the bank's Liberty views
-  rather than the budgets, and a group's outside delay moved by up to 60 ps
-  between assemblies (run compact-2).
+  bank's run was not beside the top's (run top-ir-1).
+- The compact derivative's port budgets keep the stricter of the committed and
+  derived values, but the top is timed against the bank's Liberty views, and a
+  group's outside delay moved by up to 60 ps between assemblies (run compact-2).
 - Sign-off's drop check extracts routed nets, so the derivative's drops,
   planned to be checked before routing, were read on the routed levels only
   (run compact-1).
-- Release 1.4's spares were sized on paper: the sizing case is mapped gate
-  by gate in the specification, and no metal-only change has been made on
-  the release. At the top only the credit and release logic have four groups
-  within 30 um, and the ring nodes' groups serve fixes of a gate or two
-  registers on `ring_clk` (design review P5, P1).
-- Release 1.4's bank tree has 396 buffers on seven levels against release
-  1.3's 252 on six, and its worst internal path in flat timing fell from
-  +87.1 to +52.2 ps. The spare gates themselves cost three buffers; the rest
-  follows the placement (run spare-1).
+- The spares are sized on paper (the sizing case is mapped gate by gate in the
+  specification), and no metal-only change has been made. At the top only the
+  credit and release logic have four groups within 30 um (design review P5).
+- Release 1.5's top is SIGNOFF OPEN on `frozen` alone (see Releases). The
+  kept-top check compares the bank's abstract pin by pin but not its Liberty
+  views, which the top's sign-off and flat timing read (design review V8).
+- Release 1.5's bank put 259 hold cells on the SRAM's `wd_in`, over the 197
+  that its hold room was sized for, and its worst hold is +9.8 ps. Its spare
+  count of 23 needs two placement settings of its own (run wide-1).
 - Figures on paths through the SRAMs and regfiles, and the power and drop,
   rest on their typical-only views and are estimates.
 
