@@ -34,8 +34,16 @@ sign-off then read the new abstract and views (DRC, LVS, drop, slack and
 ``levels`` passed), and flat timing of all eight placements met every path
 through the bank ports.
 
-``signoff run --release`` at commit 240a458 in that build: see the end of this
-record.
+``signoff run --release`` at commit 240a458 in the same build::
+
+    SIGNOFF PASS rru_bank_wide: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF FAIL rru_top_wide (not signed off): 30 passed; failed: frozen; not applicable: antenna, rebuilt, faults
+
+The bank passed every bar with ``record`` at 25 of 25 (5 minutes 19
+seconds). The top passed every check but ``frozen`` (``record`` 25 of 25,
+``levels`` on the bank's run), and the release bars admit no open item, so
+release 1.5's top is not released by sign-off's own bar: its one failure is
+the pending ``tool:`` row above (11 minutes 50 seconds).
 
 .. image:: release-1.5-bank.png
 

@@ -25,9 +25,10 @@ banks (`rru_bank`, instances `u_bank_0` to `u_bank_7`) around a shared top
 | 1.5 | `632ad15` | `240a458` | the wide-bucket derivative: release 1.4 with one 256x256 bucket SRAM a bank and whole-row writes, the bank laid out again in release 1.4's outline, pins and spare count, release 1.4's top kept | [release-1.5](runs/release-1.5.rst) |
 
 Each release was built from a clean checkout, and `signoff run --release`
-passed on its levels at the commit above, except release 1.5's top, which is
-SIGNOFF OPEN: its `frozen` check stops on a start that is the final layout's
-own bytes, and release 1.5 keeps release 1.4's routed top. That is the one row
+passed on its levels at the commit above, except release 1.5's top (SIGNOFF
+OPEN, and FAIL under `--release`): its `frozen` check stops on a start that
+is the final layout's own bytes, and release 1.5 keeps release 1.4's routed
+top. That is the one row
 of `signoff/pending` (reason `tool:`), and `make wide-kept-top` stands in. A
 whole `make signoff` from a clean checkout of `1b8c059` passed all ten
 configurations of releases 1.0 to 1.4 in 141 minutes (run release-1.4); it
