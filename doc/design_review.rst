@@ -1274,8 +1274,11 @@ fault that neither review had (L1).
    * - V8
      - The kept-top check compared neither Liberty pins nor strap counts.
      - medium
-     - Strap counts are compared shape for shape. Liberty pin by pin is not
-       compared; the top's sign-off and flat timing read the new views.
+     - Strap counts are compared shape for shape. The bank's Liberty views
+       were set beside release 1.4's with ``scripts/compare_liberty.py`` at
+       SS and FF: the same pins and the same 379 arcs, every table changed by
+       the new layout (794 of 1,116 at other indices), so no pin-by-pin bound
+       is checked; the top's sign-off and flat timing read the new views.
      - ``make wide-kept-top``, run release-1.5
    * - V9
      - The two guide regions could overlap by up to 8.8 x 11.8 um.
