@@ -119,8 +119,8 @@ each check on its bad input). The configurations of the grade, the derivative
 and the spare-cell release are read against their sources, and the spare
 checks run on groups placed into CI's own bank. The wide-bucket derivative's
 bench, coverage and mutants, its mutant cases and its whole-row property run
-too. On a clean clone of commit 632ad15 with an empty HOME, `.ci/run` passed
-in 20 minutes.
+too. On a clean clone of commit 7f838f2 with an empty HOME, `.ci/run` passed
+in 12 minutes (20 at 632ad15, beside the release build).
 
 | Target | What it does |
 |---|---|
