@@ -1263,7 +1263,9 @@ fault that neither review had (L1).
      - medium
      - A third assertion that each change of the followed bucket reaches the
        SRAM, with a bad input that drops a held row.
-     - ``make row-property`` (see the specification's results)
+     - ``make row-property``: ``row_landed`` proved at depth 30 and searched
+       to 60 steps; the bad input ``tests/cases/wide_lost_held.patch`` breaks
+       it at step 20 while ``row_kept`` and ``row_image`` hold on it
    * - V7
      - The pin edge had no pass criterion, and the strap pair beside the pins
        was not described.

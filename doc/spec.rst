@@ -2235,14 +2235,25 @@ the cycle after a read of ``B`` and any value for any other read. On every
 write of ``B`` after the clear, each way that the writing operation does not
 change (the apply's ``target``, kept with the held row for a held write) must
 equal ``B``'s content before the write (``row_kept``), and so must the image
-from which the operation made its change (``row_image``). Both are proved by
-k-induction at depth 30, and a bounded search from reset holds for 80 steps.
+from which the operation made its change (``row_image``). A third assertion
+(``row_landed``) follows each change of ``B`` by its queue position: in the
+first cycle that its operation is marked done or leaves the queue, ``B`` must
+hold the change's new ways, so a write that is held and then lost fails even
+though every image is current. All three are proved by k-induction at depth
+30; bounded searches from reset hold for 80 steps (``row_kept`` and
+``row_image``) and 60 steps (``row_landed``).
 The search reaches each case that matters: a write held behind lookups, an
 operation refused while a write is held and read again, two operations on one
 bucket back to back, and position 1 working on another bucket. The bad input
 (``tests/cases/wide_stale_half.patch``) lets position 1 start on position 0's
 bucket before ``done[0]``, and it writes back a way as read before position
-0's write: both assertions break at step 19.
+0's write: ``row_kept`` and ``row_image`` break at step 19. A second bad input
+(``tests/cases/wide_lost_held.patch``) lets an apply that writes nothing take
+the SRAM's write port in the cycle of a held write, so the held row is lost
+while its operation is marked done: ``row_landed`` breaks at step 20, in the
+search and in the proof, while ``row_kept`` and ``row_image`` hold for 60 steps
+on it, which is why the third assertion is there. The CI subset
+(``make row-ci``) runs the proof and both bad inputs.
 
 The full-stash window property runs on the derivative's tree as well, with the
 256-bit wrapper black-boxed, and gives release 1.4's figures: the window of 64

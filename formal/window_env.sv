@@ -394,6 +394,71 @@ module rru_window_env #(
         end
     end
 
+    // Changes of the row, followed by queue position
+    // A change is taken when the apply accepts an operation that writes the row.
+    // Its write, direct or held, lands at the edge that marks the operation done,
+    // so no other write of the row comes between, and the row must equal the new
+    // ways of the change in the first cycle that the operation is done or leaves
+    // the queue.
+    logic              change_accepted;
+    logic              change_position;
+    logic [1:0]        change_open;
+    logic [1:0][255:0] change_row;
+    logic [1:0]        change_due;
+    logic              change_lost;
+
+    always_comb begin
+        change_accepted = u_bank.apply_valid && u_bank.apply_accept && |u_bank.u_apply.target
+            && u_bank.apply_bucket == u_bank.u_ram.row;
+        change_position = u_bank.apply_index && !u_bank.index_shifts;
+        change_lost = 1'b0;
+        for (int index = 0; index < 2; index++) begin
+            change_due[index] = change_open[index] && (u_bank.u_queue.done[index]
+                || u_bank.remove && u_bank.remove_index == index[0]);
+            if (change_due[index] && u_bank.u_ram.content != change_row[index]) begin
+                change_lost = 1'b1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!core_rst_n) begin
+            change_open <= 2'b00;
+        end else begin
+            if (u_bank.index_shifts) begin
+                change_open <= {1'b0, change_open[1] && !change_due[1]};
+                change_row[0] <= change_row[1];
+            end else begin
+                change_open <= change_open & ~change_due;
+            end
+            if (change_accepted) begin
+                change_open[change_position] <= 1'b1;
+                change_row[change_position] <= u_bank.new_ways;
+            end
+        end
+    end
+
+    // Accepted changes landed
+    always_comb begin
+        if (core_rst_n && (ROW_CHECK & 4) != 0) begin
+            row_landed: assert (!change_lost);
+        end
+    end
+
+`ifdef WINDOW_INVARIANTS
+    // An open change is done, or held at its position for the row
+    always_comb begin
+        if (boot == 3'd4) begin
+            for (int index = 0; index < 2; index++) begin
+                if (change_open[index]) begin
+                    assert (u_bank.u_queue.done[index] || u_bank.held_valid
+                        && u_bank.held_index == index[0] && u_bank.held_bucket == u_bank.u_ram.row);
+                end
+            end
+        end
+    end
+`endif
+
     // Reach targets, each asserted never to happen in a run of its own, every one a
     // write of the row after an earlier write of it: 1 from the held row, 2 by an
     // operation read again, 3 three cycles after the earlier one, so by the next

@@ -298,8 +298,6 @@ the SRAMs and regfiles are estimates, because their views are typical only.
      - not run
      - not run
      - no layout
-
-The TNS of the sign-off rows is 0 because no endpoint has negative slack.
    * - `wide-1 <wide-1.rst>`_
      - the wide-bucket bank's first layouts: the strap via at a regfile's pin
        column (M4.S.2 at the top), the clock trees against release 1.4's
@@ -323,3 +321,15 @@ The TNS of the sign-off rows is 0 because no endpoint has negative slack.
      - 3 edges, one track each, free tracks
      - 0
      - bank 9,239.1 um², die 89,290 um²
+   * - `row-1 <row-1.rst>`_
+     - the whole-row write property of the wide-bucket derivative
+       (``make row-property``, ``make row-ci``)
+     - 13 of 13 jobs as expected: proved at depth 30, bad inputs broken
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+
+The TNS of the sign-off rows is 0 because no endpoint has negative slack.

@@ -4,11 +4,15 @@
 
 ROW_DIR = $(WIDE_DIR)/row
 
-# Jobs of list $(1) into folder $(2), with the bad tree beside them
-row_run = rm -rf $(2) && mkdir -p $(2)/trees/stale_half && cp -r $(WIDE_TREE)/rtl $(2)/trees/stale_half/ && \
-  (cd $(2)/trees/stale_half && patch -s -p1 --forward --no-backup-if-mismatch --reject-file=- \
-    < $(PROJECT_DIR)/tests/cases/wide_stale_half.patch) && \
-  sed -e "s\#@WIDE@\#$(WIDE_TREE)/rtl\#" -e "s\#@STALEHALF@\#$(2)/trees/stale_half/rtl\#" $(1) > $(2)/jobs && \
+# Bad trees, each the derivative's RTL with tests/cases/wide_<name>.patch
+ROW_BAD = stale_half lost_held
+
+# Jobs of list $(1) into folder $(2), with the bad trees beside them
+row_run = rm -rf $(2) && for bad in $(ROW_BAD); do mkdir -p $(2)/trees/$$bad && cp -r $(WIDE_TREE)/rtl $(2)/trees/$$bad/ && \
+  (cd $(2)/trees/$$bad && patch -s -p1 --forward --no-backup-if-mismatch --reject-file=- \
+    < $(PROJECT_DIR)/tests/cases/wide_$$bad.patch) || exit 1; done && \
+  sed -e "s\#@WIDE@\#$(WIDE_TREE)/rtl\#" -e "s\#@STALEHALF@\#$(2)/trees/stale_half/rtl\#" \
+    -e "s\#@LOSTHELD@\#$(2)/trees/lost_held/rtl\#" $(1) > $(2)/jobs && \
   python3 $(PROJECT_DIR)/scripts/window_property.py --template $(PROJECT_DIR)/formal/row.sby.in \
     --formal $(PROJECT_DIR)/formal --out $(2) --jobs $(WINDOW_JOBS) --property row $(2)/jobs
 

@@ -91,7 +91,7 @@ run release-1.5, whose record sets them beside release 1.4's.
 | Target | Limit | Measured |
 |---|---|---|
 | bank outline, pins, pin order; the top's layout | release 1.4's | the same (bank `frozen` passed; top: `make wide-kept-top`, its `frozen` pending) |
-| whole-row writes keep every earlier write | proved | proved by k-induction (`make row-property`), stale-half bad input breaks it |
+| whole-row writes keep every earlier write | proved | proved by k-induction (`make row-property`, run row-1), stale-half and lost-held bad inputs break it |
 | full-stash window | at most 64 cycles | at most 52, proved on the derivative's tree |
 | bank utilization at global placement | at most 72.0% without spares | 70.70% without, 71.41% with them |
 | port-register insertion against release 1.4's, SS and FF | within 20 ps | within 2.6 ps on `clk` and `ring_clk` |
