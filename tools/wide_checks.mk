@@ -297,3 +297,21 @@ wide-flat-faults:
 	@$(call flat_expect_miss,$(compact_port_budgets) cover $(COMPACT_FLAT_DIR) $(COMPACT_BANK_SDC) \
 	  $(WIDE_FLAT_FAULTS)/chain_floor.sdc,$(WIDE_FLAT_FAULTS)/chain_floor.log,func chain_in: -max 540 ps is below its floor of 701 ps)
 	@echo "Budget cover failed on each bad budget of the derivative"
+
+# Trial route of the placed bank
+# Global and detailed routing (laypnr) of the bank as placed, before the clock tree, read at the
+# SRAM's pin edge (flow/rru_bank/route_placed.tcl): overflow and router violations in all, in the
+# SRAM's channel and in the 12 um strip along the pin edge above the regfiles. A figure for the run
+# records, not a check; the flow's own route of the finished bank is unchanged by it.
+WIDE_ROUTE_THREADS ?= 8
+# The strip of the placed-design check's row density (flow/common/check_place.tcl)
+WIDE_ROUTE_STRIP = 12
+.PHONY: wide-route-placed
+wide-route-placed:
+	rm -rf $(WIDE_CHECKS_DIR)/route_placed && mkdir -p $(WIDE_CHECKS_DIR)/route_placed
+	. $(WIDE_BANK_ENV) && TRIAL_DB=$(WIDE_BANK_RESULTS)/3_place.odb TRIAL_DIR=$(WIDE_CHECKS_DIR)/route_placed \
+	  TRIAL_STRIP=$(WIDE_ROUTE_STRIP) \
+	  $(LAYPNR) -threads $(WIDE_ROUTE_THREADS) -exit $(PROJECT_DIR)/flow/rru_bank/route_placed.tcl \
+	  > $(WIDE_CHECKS_DIR)/route_placed/route_placed.log 2>&1 || { tail -20 $(WIDE_CHECKS_DIR)/route_placed/route_placed.log; exit 1; }
+	grep "GRT-9010\|GRT-9011" $(WIDE_CHECKS_DIR)/route_placed/route_placed.log
+	cat $(WIDE_CHECKS_DIR)/route_placed/route_placed.txt
