@@ -182,9 +182,9 @@ spare: bank-views top-gds compact-bank-views compact-top-views
 # Sign-off of the wide-bucket derivative (release 1.5)
 # Release 1.4 comes first: the derivative keeps its pins, budgets, insertion and top, and its
 # frozen checks start from release 1.4's routed DEFs. Then the derivative's bank from synthesis,
-# its views, release 1.4's top with the GDS merged again, sign-off of both configurations, and the
-# derivative's own checks.
-WIDE_CHECKS = wide-checks wide-kept-top wide-spare-checks wide-pictures
+# its views, release 1.4's top with the GDS merged again, sign-off of both configurations, the
+# derivative's own checks, a trial route of its placed bank and a picture.
+WIDE_CHECKS = wide-checks wide-kept-top wide-spare-checks wide-route-placed wide-pictures
 .PHONY: wide wide-spare-checks
 wide: bank-views top-gds compact-bank-views compact-top-views
 	status=0; \
