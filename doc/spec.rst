@@ -2396,7 +2396,12 @@ pair stands 0.13 um outside it, in the halo, where no rail is joined to it. The 
 global route, and by a detailed route of the placed bank, before the rest of
 the flow is settled. It passes when global routing ends with no gcell edge
 over its capacity that has no free track, the detailed route has no
-violation, and sign-off's DRC finds nothing at the pin edge.
+violation, and sign-off's DRC finds nothing at the pin edge. The trial route
+of release 1.5's placed bank (``make wide-route-placed``, run release-1.5)
+left 3 edges one track over the adjusted capacity, each with free tracks and
+none in the SRAM's channel or the strip above the regfiles, and the router
+ended with no violation. It ran after the release build, not before the clock
+tree was settled.
 
 Utilization
 -----------

@@ -180,3 +180,49 @@ Not run in this session: the whole ``make signoff``, which now ends with
 ``make wide``, and release 1.4's routed DEFs, bank LEF, Liberty and netlist
 came out byte for byte after the spare placement gained the derivative's two
 settings (run wide-1).
+
+Rebuilt on a new machine
+------------------------
+
+The build above was lost with its machine. ``make wide`` ran again from a
+clean checkout of f3ef44a with an empty ``build/`` in 54 minutes 15 seconds,
+beside ``make row-property`` (run row-1) and CI on the same 15 cores, and
+ended with exit 0. The locked limits' rsync changed nothing. Sign-off was now
+version 1.6d::
+
+    SIGNOFF PASS rru_bank_wide: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF OPEN rru_top_wide (not signed off): 30 passed; open: frozen; not applicable: antenna, rebuilt, faults
+
+``record`` now runs without ``--record`` and passed on both levels against
+the rows of 240a458 in ``runs/signoff.csv``. The top's ``frozen`` check was
+tried again under 1.6d and stops as before::
+
+    OPEN  frozen       0 of 1 items passed, 4 s
+            error run: frozen.start is the final layout itself
+
+so the ``tool:`` row of ``signoff/pending`` stands, and ``make wide-kept-top``
+passed again with its three bad inputs failing. The bank picture that
+``make wide`` drew is byte for byte the committed ``release-1.5-bank.png``.
+Every own check of ``make wide`` passed, and each bad input failed.
+
+Trial route of the placed bank (``make wide-route-placed``, at 4070a67 in the
+same build, 8 threads): the router's global and detailed route of the bank as
+placed, before the clock tree, with the platform's layers and adjustment and
+no repair::
+
+    [INFO GRT-9010] 3 gcell edges exceed the adjusted capacity by 3 tracks; all have free tracks.
+    [INFO GRT-9011] Tightest area (45.6, 42.2) (47.9, 44.5) um: 103% of what detailed routing can fill; 0.0% of the die is above 100%.
+    Region channel: x 34.35 to 48.16 um, y 1.08 to 34.70 um
+    Region strip: x 34.35 to 46.35 um, y 34.70 to 85.10 um
+    Global route overflowing cells: 3 in all, 0 in the SRAM channel, 0 in the strip
+    Router violations: 0 in all, 0 in the SRAM channel, 0 in the strip
+
+At the SRAM's pin edge the placed bank routes clean: no overflowing cell and
+no router violation in its channel or in the strip above the regfiles. The
+three edges one track over are elsewhere: two beside the north pins at x 31.4
+um (``ring_out[7]`` and ``clk`` among their nets) and one at (73.0, 34.2) um
+on the descriptor regfiles' top edge. So the global route is not free of overflow,
+at placement as after repair, though every edge keeps free tracks and the
+detailed route is clean. This trial route was run after the release build,
+not before its clock tree was settled as the plan asked; the placement it
+reads is the release's own.

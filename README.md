@@ -27,8 +27,8 @@ banks (`rru_bank`, instances `u_bank_0` to `u_bank_7`) around a shared top
 Each release was built from a clean checkout, and `signoff run --release`
 passed on its levels at the commit above, except release 1.5's top (SIGNOFF
 OPEN, and FAIL under `--release`): its `frozen` check stops on a start that
-is the final layout's own bytes, and release 1.5 keeps release 1.4's routed
-top. That is the one row
+is the final layout's own bytes (again under signoff 1.6d), and release 1.5
+keeps release 1.4's routed top. That is the one row
 of `signoff/pending` (reason `tool:`), and `make wide-kept-top` stands in. A
 whole `make signoff` from a clean checkout of `1b8c059` passed all ten
 configurations of releases 1.0 to 1.4 in 141 minutes (run release-1.4); it
@@ -137,7 +137,7 @@ in 12 minutes (20 at 632ad15, beside the release build).
 | `make grade` | release 1.2, the 1 GHz grade: release 1.0's layouts first (the grade takes their pins), both levels of the grade from synthesis of the patched tree at 1.000 ns to GDS (flow variant `1ghz`, set in `flow/<level>/grade.mk` and `constraints/*_1ghz*.sdc`), their views, `signoff` on `rru_bank_1ghz` and `rru_top_1ghz`, and the grade's own checks (`GRADE_CHECKS`: placed design in the release's outline, scan shift, four-state reset, channels, hold cells, SLVT, views, the bank's Liberty against its layout, flat timing at 1.000 ns, tap report, port budgets from flat timing, and their bad inputs) |
 | `make compact` | release 1.3, the compact derivative: release 1.0's layouts first (the derivative takes the top's pins and its `frozen` start from them), both levels of the derivative from synthesis of the patched tree at 1.176 ns to GDS (flow variant `compact`, set in `flow/<level>/compact.mk` and `constraints/rru_bank_compact*.sdc`), their views, `signoff` on `rru_bank_compact` and `rru_top_compact`, and the derivative's own checks (`COMPACT_CHECKS`: placed design at 70% and in its outline, scan shift, four-state reset, channels, hold cells, SLVT, views, the bank's Liberty against its layout, flat timing, tap report, port budgets, and their bad inputs) |
 | `make spare` | release 1.4, the spare-cell release: releases 1.0 and 1.3 first (release 1.4 takes release 1.3's netlists and its `frozen` start), both levels laid out again with spare groups (flow variant `spare`, set in `flow/<level>/spare.mk`), their views, `signoff` on `rru_bank_spare` and `rru_top_spare`, the derivative's own checks on the new layouts, the spare checks with their bad inputs (`make spare-checks`), the spare maps, the spare flops' clock arrival and pictures; CI runs `make spare-ci` on its own placed bank |
-| `make wide` | release 1.5, the wide-bucket derivative: releases 1.0, 1.3 and 1.4 first, the derivative's bank from synthesis of its tree (`wide/rtl.patch` on release 1.1's) to GDS (flow variant `wide`, `flow/rru_bank/wide.mk`), release 1.4's top with its GDS merged again, `signoff` on `rru_bank_wide` and `rru_top_wide`, and the derivative's checks (`make wide-checks`, `wide-kept-top`, `wide-spare-checks`, a picture); `make row-property` and `make check-wide-mutant-cases` test its RTL |
+| `make wide` | release 1.5, the wide-bucket derivative: releases 1.0, 1.3 and 1.4 first, the derivative's bank from synthesis of its tree (`wide/rtl.patch` on release 1.1's) to GDS (flow variant `wide`, `flow/rru_bank/wide.mk`), release 1.4's top with its GDS merged again, `signoff` on `rru_bank_wide` and `rru_top_wide`, and the derivative's checks (`make wide-checks`, `wide-kept-top`, `wide-spare-checks`, a trial route of the placed bank `wide-route-placed`, a picture); `make row-property` and `make check-wide-mutant-cases` test its RTL |
 | `make grade-slvt-leakage`, `make grade-top-route-picture` | the leakage that SLVT costs in each grade level at SS and TT, and pictures of the grade's routed top |
 | `make model` | the two Murphi protocol models (needs the `rumur` package, not run in CI) |
 | `make signoff` | release 1.0's levels rebuilt from the frozen RTL and scripts to GDS and views, `signoff` on each level and the project's own checks (the full-stash window's properties among them), then `make eco`, `make grade`, `make compact`, `make spare` and `make wide`; `SIGNOFF_RECORD=--record` writes the main figures to `runs/signoff.csv` |
@@ -233,7 +233,9 @@ SymbiYosys with ABC and Yices.
   views, which the top's sign-off and flat timing read (design review V8).
 - Release 1.5's bank put 259 hold cells on the SRAM's `wd_in`, over the 197
   that its hold room was sized for, and its worst hold is +9.8 ps. Its spare
-  count of 23 needs two placement settings of its own (run wide-1).
+  count of 23 needs two placement settings of its own (run wide-1). Its global
+  route leaves 3 edges one track over, with free tracks, placed and routed
+  (none at the SRAM's pin edge; the router ends clean; run release-1.5).
 - Figures on paths through the SRAMs and regfiles, and the power and drop,
   rest on their typical-only views and are estimates.
 
