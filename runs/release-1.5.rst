@@ -226,3 +226,17 @@ at placement as after repair, though every edge keeps free tracks and the
 detailed route is clean. This trial route was run after the release build,
 not before its clock tree was settled as the plan asked; the placement it
 reads is the release's own.
+
+``signoff run --release`` at 4070a67 in the same build (signoff 1.6d), each
+with its own ``--out``::
+
+    SIGNOFF PASS rru_bank_wide: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF FAIL rru_top_wide (not signed off): 30 passed; failed: frozen; not applicable: antenna, rebuilt, faults
+
+The bank passed with ``goals`` 3 of 3 and ``record`` 25 of 25 (10 minutes 24
+seconds); the top passed ``levels``, ``goals`` 6 of 6 and ``record`` 25 of 25,
+and failed ``frozen`` alone, the pending ``tool:`` row (26 minutes 13
+seconds, beside CI). CI (``.ci/run`` on a clean clone of 4070a67 with an empty
+HOME) passed in 45 minutes 11 seconds while ``make wide``, the release runs and
+``make row-property`` shared the machine; alone it took 12 to 21 minutes
+before.

@@ -27,7 +27,7 @@ banks (`rru_bank`, instances `u_bank_0` to `u_bank_7`) around a shared top
 Each release was built from a clean checkout, and `signoff run --release`
 passed on its levels at the commit above, except release 1.5's top (SIGNOFF
 OPEN, and FAIL under `--release`): its `frozen` check stops on a start that
-is the final layout's own bytes (again under signoff 1.6d), and release 1.5
+is the final layout's own bytes (again under signoff 1.6d at 4070a67), and release 1.5
 keeps release 1.4's routed top. That is the one row
 of `signoff/pending` (reason `tool:`), and `make wide-kept-top` stands in. A
 whole `make signoff` from a clean checkout of `1b8c059` passed all ten
