@@ -120,7 +120,7 @@ and the spare-cell release are read against their sources, and the spare
 checks run on groups placed into CI's own bank. The wide-bucket derivative's
 bench, coverage and mutants, its mutant cases and its whole-row property run
 too. On a clean clone of commit 7f838f2 with an empty HOME, `.ci/run` passed
-in 12 minutes (20 at 632ad15, beside the release build).
+in 12 minutes (20 at 632ad15 and 45 at 4070a67, each beside a release build).
 
 | Target | What it does |
 |---|---|
