@@ -208,10 +208,12 @@ Every own check of ``make wide`` passed, and each bad input failed.
 Trial route of the placed bank (``make wide-route-placed``, at 4070a67 in the
 same build, 8 threads): the router's global and detailed route of the bank as
 placed, before the clock tree, with the platform's layers and adjustment and
-no repair::
+no repair. The global route left 3 gcell edges over their adjusted capacity
+by one track each, all with free tracks, and its tightest area, (45.6, 42.2)
+to (47.9, 44.5) um, at 103% of what detailed routing can fill (the router's
+log lines are in the tools' README, "Log excerpts"). The trial route's own
+report::
 
-    [INFO GRT-9010] 3 gcell edges exceed the adjusted capacity by 3 tracks; all have free tracks.
-    [INFO GRT-9011] Tightest area (45.6, 42.2) (47.9, 44.5) um: 103% of what detailed routing can fill; 0.0% of the die is above 100%.
     Region channel: x 34.35 to 48.16 um, y 1.08 to 34.70 um
     Region strip: x 34.35 to 46.35 um, y 34.70 to 85.10 um
     Global route overflowing cells: 3 in all, 0 in the SRAM channel, 0 in the strip
@@ -226,6 +228,23 @@ at placement as after repair, though every edge keeps free tracks and the
 detailed route is clean. This trial route was run after the release build,
 not before its clock tree was settled as the plan asked; the placement it
 reads is the release's own.
+
+The three edges were read on a new machine, in a build of their own from a
+clean checkout of 5b536f6 (``make wide-bank-place`` at 4 threads, then ``make
+wide-route-placed`` at 4 threads), which gave the same report as above. The two
+horizontal edges lie at x 31.35 to 31.92 um, y 92.91 to 94.62 um, in the rows
+under release 1.4's north pins of the update and lookup ports (between x 26
+and 37 um, 98 pins on M5 at a 0.096 um pitch, from ``upd_valid`` at 27.66 um
+to ``lkup_key[8]`` at 36.97 um), with a capacity of 11 and 13 tracks and a use of 12 and 14;
+their nets are the port nets of ``upd_data`` and ``lkup_*``, ``clk`` and
+``ring_out[7]``. The vertical edge at x 72.96 to 73.53 um, y 34.20 to 34.77 um
+lies on the regfiles' top edge (capacity 21, use 22). The router ends its
+rounds of rerouting once every edge left over has free tracks: it stopped
+after its sixth round, and a copy of the trial route's script that asked for
+up to 100 rounds (not committed) stopped at the same round with the same three
+edges. The pins are release 1.4's and are kept. No change of the placement was
+tried for these edges in this release, so the overflow stays on the README's
+list of open items.
 
 ``signoff run --release`` at 4070a67 in the same build (signoff 1.6d), each
 with its own ``--out``::
