@@ -242,9 +242,16 @@ lies on the regfiles' top edge (capacity 21, use 22). The router ends its
 rounds of rerouting once every edge left over has free tracks: it stopped
 after its sixth round, and a copy of the trial route's script that asked for
 up to 100 rounds (not committed) stopped at the same round with the same three
-edges. The pins are release 1.4's and are kept. No change of the placement was
-tried for these edges in this release, so the overflow stays on the README's
-list of open items.
+edges. The two horizontal edges are the crossings of the pair of M5 supply straps at
+x 31.79 to 32.10 um (VSS and VDD, release 1.4's supply pins), whose via stacks
+down to every rail take horizontal tracks from the gcells beside them; the
+port nets of the pin run cross the straps there. One trial in the same build
+(not committed) put a hard placement blockage under the pin run (x 27.5 to
+37.0 um, y 92.9 um to the core's top): the crowding moved 4 to 8 um south, to
+the crossings of the same pair and of the pair at x 34.48 to 34.79 um, with 5
+edges one track over, so it was not taken. What limits the figure is the port
+nets crossing those via stacks under release 1.4's pins and supply pins, which
+the release keeps; the overflow stays on the README's list of open items.
 
 ``signoff run --release`` at 4070a67 in the same build (signoff 1.6d), each
 with its own ``--out``::
