@@ -234,8 +234,9 @@ SymbiYosys with ABC and Yices.
 - Release 1.5's bank put 259 hold cells on the SRAM's `wd_in`, over the 197
   that its hold room was sized for, and its worst hold is +9.8 ps. Its spare
   count of 23 needs two placement settings of its own (run wide-1). Its global
-  route leaves 3 edges one track over, with free tracks, placed and routed
-  (none at the SRAM's pin edge; the router ends clean; run release-1.5).
+  route leaves 3 edges one track over, with free tracks, placed and routed,
+  two where port nets cross release 1.4's M5 supply straps under its north
+  pins (none at the SRAM's pin edge; the router ends clean; run release-1.5).
 - Figures on paths through the SRAMs and regfiles, and the power and drop,
   rest on their typical-only views and are estimates.
 
