@@ -175,11 +175,11 @@ every mode and corner with the tap report and cross-tap hold, the port
 budgets of all eight placements read back, the kept top, the spare checks
 and the spare map, and the picture above.
 
-Not run in this session: the whole ``make signoff``, which now ends with
-``make wide``. Its parts ran: releases 1.0, 1.3 and 1.4 rebuilt inside
-``make wide``, and release 1.4's routed DEFs, bank LEF, Liberty and netlist
-came out byte for byte after the spare placement gained the derivative's two
-settings (run wide-1).
+The whole ``make signoff`` was not run in the release build. Its parts ran:
+releases 1.0, 1.3 and 1.4 rebuilt inside ``make wide``, and release 1.4's
+routed DEFs, bank LEF, Liberty and netlist came out byte for byte after the
+spare placement gained the derivative's two settings (run wide-1). It ran
+whole later; see "Whole sign-off" below.
 
 Rebuilt on a new machine
 ------------------------
@@ -266,3 +266,36 @@ seconds, beside CI). CI (``.ci/run`` on a clean clone of 4070a67 with an empty
 HOME) passed in 45 minutes 11 seconds while ``make wide``, the release runs and
 ``make row-property`` shared the machine; alone it took 12 to 21 minutes
 before.
+
+Whole sign-off
+--------------
+
+``make signoff`` (``SIGNOFF_RECORD`` empty, 8 threads for layout) ran from a
+clean checkout of 5b536f6 with an empty ``build/`` on the new machine, under
+signoff 1.6d, from 19:21 to 00:11 (290 minutes 13 seconds; CI and the trial
+route's reading above shared the machine in its first hour), and ended with
+exit 0. It rebuilt releases 1.0 to 1.5 and gave::
+
+    SIGNOFF PASS rru_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rru_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS rru_bank_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS rru_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS rru_bank_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS rru_top_1ghz: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS rru_bank_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS rru_top_compact: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS rru_bank_spare: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS rru_top_spare: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS rru_bank_wide: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF OPEN rru_top_wide (not signed off): 30 passed; open: frozen; not applicable: antenna, rebuilt, faults
+
+``record`` passed 25 of 25 on all twelve configurations against the committed
+rows of ``runs/signoff.csv``. The top of release 1.5 stopped on ``frozen`` as
+before (the ``tool:`` row), and ``make wide-kept-top`` passed. Every own check
+of every release passed with its bad inputs failing, among them ``make
+window-property`` (26 of 26 jobs as expected) and ``make row-property`` (13 of
+13). The pictures of release 1.4's levels and of release 1.5's bank came out
+byte for byte as committed, and the trial route of the placed bank gave the
+report above. The run took twice the 141 minutes of run release-1.4's whole
+sign-off, for two more configurations, the window and row properties and the
+derivative's checks, all run one after another.

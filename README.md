@@ -30,9 +30,9 @@ OPEN, and FAIL under `--release`): its `frozen` check stops on a start that
 is the final layout's own bytes (again under signoff 1.6d at 4070a67), and release 1.5
 keeps release 1.4's routed top. That is the one row
 of `signoff/pending` (reason `tool:`), and `make wide-kept-top` stands in. A
-whole `make signoff` from a clean checkout of `1b8c059` passed all ten
-configurations of releases 1.0 to 1.4 in 141 minutes (run release-1.4); it
-now ends with `make wide` and has not been run whole since.
+whole `make signoff` from a clean checkout of `5b536f6` passed eleven
+configurations of releases 1.0 to 1.5, and release 1.5's top on all but
+`frozen`, in 290 minutes with exit 0 (run release-1.5, "Whole sign-off").
 
 ## Targets and results
 
