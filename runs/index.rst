@@ -313,8 +313,8 @@ the SRAMs and regfiles are estimates, because their views are typical only.
    * - `release-1.5 <release-1.5.rst>`_
      - release 1.5, the wide-bucket derivative: ``make wide`` from a clean
        checkout of 632ad15
-     - both levels signed off: the bank PASS, the top OPEN on ``frozen``
-       (pending, tool)
+     - the bank signed off (PASS); the top OPEN on ``frozen`` (pending,
+       tool), not signed off; whole ``make signoff`` at 5b536f6 the same
      - bank +42.1, top +143.8, flat +83.4
      - 0
      - bank +9.8, top +12.6, flat +9.9

@@ -120,7 +120,8 @@ and the spare-cell release are read against their sources, and the spare
 checks run on groups placed into CI's own bank. The wide-bucket derivative's
 bench, coverage and mutants, its mutant cases and its whole-row property run
 too. On a clean clone of commit 7f838f2 with an empty HOME, `.ci/run` passed
-in 12 minutes (20 at 632ad15 and 45 at 4070a67, each beside a release build).
+in 12 minutes (20 at 632ad15, 45 at 4070a67 and 39 at 5b536f6, each beside a
+release build or the whole sign-off).
 
 | Target | What it does |
 |---|---|
