@@ -545,12 +545,20 @@ package rru_bench_pkg;
       reset_low_cycles++;
       since_release = 0;
 
-      // Power-on state is judged only once the reset has had a few edges to act. Later, the
-      // outputs may still show their old values at the first edge after the assertion.
+      // Power-on state is judged only once the reset has had a few edges to act. At the first
+      // edge after a later assertion every ready must already be low, so that no transfer is
+      // accepted, while a result or grant loaded before the assertion may still show.
       if (!init_done && reset_low_cycles <= 8)
         return;
-      if (reset_low_cycles == 1)
+      if (reset_low_cycles == 1) begin
+        if (seen.lkup_req_ready !== 1'b0 || seen.upd_ready !== 1'b0 || seen.rdc_ready !== 1'b0 ||
+            seen.rls_req_ready !== 1'b0) begin
+          fail($sformatf("ready high at the first edge of core reset: lookup %b update %b read complete %b release %b",
+                         seen.lkup_req_ready, seen.upd_ready, seen.rdc_ready, seen.rls_req_ready));
+          reset_reported = 1'b1;
+        end
         return;
+      end
       if (reset_reported)
         return;
       if (seen.lkup_req_ready !== 1'b0 || seen.upd_ready !== 1'b0 || seen.rdc_ready !== 1'b0 ||
