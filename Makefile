@@ -23,6 +23,8 @@ include tools/compact_checks.mk
 include tools/spare_checks.mk
 include tools/wide.mk
 include tools/wide_checks.mk
+include tools/eco2.mk
+include scripts/eco2.mk
 include scripts/kept_top.mk
 include scripts/row.mk
 include scripts/path_classes.mk
