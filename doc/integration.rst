@@ -470,20 +470,23 @@ At power-up we expect this order:
 
 #. Assert both resets with both clocks running, for at least four edges of
    each.
-#. Release ``ring_rst_n`` and write the hash seed over the ring. The core
-   copies the seed only during the clear after a core reset, so a seed written
-   later takes effect at the next core reset.
+#. Release ``ring_rst_n`` and write the hash seed over the ring. A command may
+   start from the fourth ``ring_clk`` edge after ``ring_rst_n`` is released.
+   The core copies the seed only during the clear after a core reset, so a
+   seed written later takes effect at the next core reset.
 #. Release ``rst_n``. The banks clear their memories, and every ready output
-   stays low for at least 256 cycles. In the RTL the four readies rise exactly
-   265 ``clk`` edges after the release with ``ring_clk`` at 100 MHz, which the
-   ``core_reset`` testbench run checks. ``ring_clk`` must run until then,
-   because the clear waits for the seed to cross from the ring.
+   stays low for at least 256 cycles. In the RTL, with ``ring_clk`` at 100 MHz,
+   the readies are loaded high at the 264th ``clk`` edge after the release, so
+   the first transfer is accepted at the 265th, which the ``core_reset``
+   testbench run checks. ``ring_clk`` must run, and ``ring_rst_n`` be
+   released, until then, because the clear waits for the seed to cross from
+   the ring.
 
 A core reset alone clears every entry, descriptor and count, and the ring
 keeps its registers. The host read pipeline must be drained before it, and the
 staging manager must send its state again after it, because counts and entries
-do not survive. A read complete that still arrives for a read from before the
-reset is dropped and sets the bank's ``dec_zero`` bit. A ring reset alone
+do not survive. A read complete for a zero count is dropped and sets the
+bank's ``dec_zero`` bit. A ring reset alone
 leaves the core running with the seed it last copied. In ``shift`` both reset
 ports must be held deasserted.
 

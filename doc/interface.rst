@@ -338,7 +338,8 @@ descriptor for the buffer has a state other than retained, every increment
 from a lookup that read that descriptor while it was retained has been
 applied, and its count for the buffer is zero. When bank 7 passes it,
 ``rls_gnt_valid`` pulses with ``rls_gnt_buf``. Only one release is in progress
-at a time.
+at a time. ``rls_req_ready`` is high again in the cycle in which
+``rls_gnt_valid`` pulses.
 
 The staging manager must take the buffer out of the retained state with a
 wordline state update before it sends the release. A release that arrives
@@ -362,9 +363,10 @@ The ring is a chain of 8-bit registers on ``ring_clk``: the top's node, banks
 after edge k+9. Each node passes every byte on, changed only as below. The
 data byte of a write passes unchanged.
 
-A command is three bytes on consecutive cycles: header, address, data. Between
-commands ``ring_in`` is 0x00. Bytes with bit 7 clear outside a command are
-idle bytes.
+A command is three bytes on consecutive cycles: header, address, data.
+Commands may follow one another with no idle byte between them. Bytes with bit
+7 clear outside a command are idle bytes. A command may start from the fourth
+``ring_clk`` edge after ``ring_rst_n`` is released.
 
 .. list-table::
    :header-rows: 1
@@ -433,8 +435,9 @@ Hash seed
 The seed registers live on ``ring_clk``. The core copies the seed only during
 the clear after a core reset, from a transfer that starts after the reset
 ends, so a seed written at any other time takes effect at the next core reset
-and never changes the hash under stored entries. ``ring_clk`` must run for the
-clear to finish.
+and never changes the hash under stored entries. A seed written during the
+clear can be copied with only some of its bytes new. ``ring_clk`` must run,
+and ``ring_rst_n`` be released, for the clear to finish.
 
 Resets
 ------
@@ -450,8 +453,8 @@ Core reset alone (``rst_n``)
   the assertion (visible after that edge) until the clear has written all 256
   bucket rows and the seed has been copied, which takes at least 256 cycles
   after the release. With ``ring_clk`` at 100 MHz the seed copy ends inside the
-  clear, and the testbench sees the ready outputs rise 265 ``clk`` edges after
-  the release. ``lkup_rsp_valid`` and ``rls_gnt_valid`` are low over the
+  clear, and the readies are loaded high at the 264th ``clk`` edge after the
+  release, so the first transfer is accepted at the 265th. ``lkup_rsp_valid`` and ``rls_gnt_valid`` are low over the
   same time. The outputs are registers with a synchronous reset, so in the
   part of a cycle between the assertion and that first edge they still show
   their old values, and a transfer offered at that edge is lost. Note that
@@ -463,7 +466,9 @@ Core reset alone (``rst_n``)
 
 Ring reset alone (``ring_rst_n``)
   The ring's registers (seed bytes, node state, ``ring_out``) return to 0. The
-  core keeps the seed that it last copied, and lookups and updates go on.
+  core keeps the seed that it last copied, and lookups and updates go on. A
+  ring reset during the clear leaves the core's seed undefined until the next
+  core reset.
 
 First cycle after a reset
   A request offered in the first cycle in which its ready is high is accepted

@@ -447,9 +447,9 @@ the testbench must keep them or show that the unit does not need them.
   and the count never returns to zero. The increment starts at edge 7 and the
   result leaves at edge 12, so the count pipeline must land it within five
   edges.
-* A failing release check counts as progress, because it used its slot. A
-  release waiting on reads therefore slows a hot bank by one cycle in nine and
-  does not stop it.
+* A failing release check waits for a state update (buffer retained) or a
+  decrement (count above zero) of its buffer before it reads again, so a
+  release waiting on reads takes no slot from a hot bank.
 * At the count slot an increment goes first and carries a waiting decrement.
   A release check that has read its descriptor takes a free count slot before
   a decrement that would go alone.
