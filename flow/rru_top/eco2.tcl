@@ -17,6 +17,9 @@
 # MAX_ROUTING_LAYER and MIN_CLK_ROUTING_LAYER), ECO_THREADS and ECO_COPY_REACH.
 
 set ports {lkup_req_ready upd_ready rdc_ready rls_req_ready}
+# The mended RTL names each flag apart from its port, and each flag register takes its RTL name,
+# since the netlist's register names are what the comparison with the RTL pairs first.
+set flags {lkup_req_ready lkup_ready_flag upd_ready upd_ready_flag rdc_ready rdc_ready_flag rls_req_ready rls_ready_flag}
 set sync_register {u_core_reset_sync.rst_n$_DFF_PN0_}
 
 read_db $::env(ECO_START_DB)
@@ -207,10 +210,16 @@ foreach port $ports {
   reconnect $head A $gated
   $nand setDoNotTouch 1
   $inverter setDoNotTouch 1
+  set flag_register [[driver_of [[$flag_inverter findITerm A] getNet]] getInst]
+  set flag_name "[dict get $flags $port]\$_SDFF_PP0_"
+  if {[$block findInst $flag_name] ne "NULL"} {
+    eco_fail "$port: an instance $flag_name exists already"
+  }
+  $flag_register rename $flag_name
   $gated_n setDoNotTouch 1
   $gated setDoNotTouch 1
-  puts $changes [format "%s: flag %s from %s, copy %s from %s (%d buffers from the synchronizer, %.1f um away), %s and %s into %s" \
-    $port [$flag_net getName] [$flag_inverter getName] [$sync_net getName] [[[driver_of $sync_net] getInst] getName] \
+  puts $changes [format "%s: flag register renamed %s, flag %s from %s, copy %s from %s (%d buffers from the synchronizer, %.1f um away), %s and %s into %s" \
+    $port $flag_name [$flag_net getName] [$flag_inverter getName] [$sync_net getName] [[[driver_of $sync_net] getInst] getName] \
     $best_depth [expr {$best_near / $dbu}] [$nand getName] [$inverter getName] [$head getName]]
 }
 
