@@ -53,11 +53,14 @@ $(ECO2_SYNTH)/synth.v: $(PROJECT_DIR)/tools/synth.tcl $(ECO2_SYNTH)/flow.env $(w
 
 # The change on the routed top
 # Redone when the digest of its inputs changes: release 1.4's routed top, the change's script, the
-# variant's settings and release 1.5's bank GDS, which the merge takes.
+# variant's settings and release 1.5's bank GDS, which the merge takes. Release 1.4's top and
+# release 1.5's bank views must be built first (make eco2 does): a rebuild of the bank's views
+# here would write its GDS again, and the bank's own sign-off would then judge other bytes than the
+# top's.
 ECO2_INPUTS = $(ECO2_START)/6_final.odb $(ECO2_START)/6_final.sdc $(PROJECT_DIR)/flow/rru_top/eco2.tcl \
   $(PROJECT_DIR)/flow/rru_top/eco2.mk $(PROJECT_DIR)/flow/rru_top/final_layers.tcl $(ECO2_SYNTH)/flow.env \
   $(ECO2_BANK_VIEWS)/rru_bank.gds $(ECO2_BANK_VIEWS)/rru_bank.lef
-eco2-top: wide-bank-views $(ECO2_SYNTH)/flow.env
+eco2-top: $(ECO2_SYNTH)/flow.env
 	@mkdir -p $(ECO2_RESULTS)
 	@sha256sum $(ECO2_INPUTS) > $(ECO2_RESULTS)/eco2_inputs.sha256.new
 	@if cmp -s $(ECO2_RESULTS)/eco2_inputs.sha256.new $(ECO2_RESULTS)/eco2_inputs.sha256 && \
