@@ -2,7 +2,8 @@
 # change on release 1.4's routed top (laypnr running flow/rru_top/eco2.tcl, then the stock flow's
 # final report and GDS merge around release 1.5's bank), the mended top's synthesis (gatesyn) that
 # sign-off compares the result with, and its views. Include after tools/flow.mk, tools/views.mk,
-# tools/compact.mk and tools/wide.mk. Targets: eco2-tree, eco2-synth, eco2-top and eco2-top-views.
+# tools/compact.mk and tools/wide.mk. Targets: eco2-tree, eco2-synth, eco2-top, eco2-top-views and the
+# checks eco2-check-views-top, eco2-scan-top-final and eco2-xprop-netlist.
 
 ECO2_DIR = $(BUILD_DIR)/eco2
 ECO2_TREE = $(ECO2_DIR)/tree
@@ -82,3 +83,25 @@ eco2-top: $(ECO2_SYNTH)/flow.env
 eco2-top-views: eco2-top eco2-synth
 	$(call write_views,rru_top,$(ECO2_RESULTS),$(ECO2_TOP_VIEWS),$(ECO2_TOP_VIEWS)/rru_top_$$corner.spef,\
 	  $(ECO2_SYNTH)/flow.env,rru_top,$(ECO2_BANK_VIEWS))
+
+# Release 1.6's own checks on the changed top
+# Its views by the release's recipe, with release 1.5's bank view at TT; scan shift on its final
+# netlist with release 1.5's bank netlist; and the four-state reset check on the same netlists.
+ECO2_BANK_RESULTS = $(BUILD_DIR)/flow/rru_bank/results/asap7/rru_bank/wide
+ECO2_CHECKS_DIR = $(ECO2_DIR)/checks
+
+.PHONY: eco2-check-views-top eco2-scan-top-final eco2-xprop-netlist
+eco2-check-views-top: private synth_dir = $(ECO2_DIR)/synth/$(1)
+eco2-check-views-top: private corner_libs = case $$corner in \
+  SS) libs="$$SLOW_LIB_FILES";; \
+  FF) libs="$$FAST_LIB_FILES";; \
+  TT) libs="$$TC_NLDM_LIB_FILES $(ECO2_BANK_VIEWS)/rru_bank_TT.lib";; \
+  esac
+eco2-check-views-top:
+	@$(call check_level_views,rru_top,$(ECO2_RESULTS),$(ECO2_TOP_VIEWS))
+eco2-scan-top-final:
+	@$(call scan_shift,$(ECO2_CHECKS_DIR)/scan-final,rru_top,$(ECO2_RESULTS)/6_final.v $(ECO2_BANK_RESULTS)/6_final.v)
+eco2-xprop-netlist:
+	@tclsh $(PROJECT_DIR)/scripts/netlist_files.tcl $(ECO2_CHECKS_DIR)/xprop-netlist $(ECO2_RESULTS)/6_final.v \
+	  $(ECO2_BANK_RESULTS)/6_final.v
+	@$(call xprop,$(ECO2_CHECKS_DIR)/xprop-netlist/run,-f $(ECO2_CHECKS_DIR)/xprop-netlist/netlist.f)
