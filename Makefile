@@ -36,16 +36,18 @@ include scripts/path_classes.mk
 # top, whose RTL holds every bank module. The ECO bank's bench and mutants on the patched tree run
 # beside them.
 .PHONY: function function-top function-bank function-eco function-eco-signoff function-grade function-compact \
-  function-spare function-wide function-wide-signoff
-function: eco-tree wide-tree
+  function-spare function-wide function-wide-signoff function-eco2 function-eco2-signoff
+function: eco-tree wide-tree eco2-tree
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
 	$(MAKE) --no-print-directory -o eco-tree function-eco-signoff > $(SIGNOFF_OUT)/function-eco.log 2>&1 & eco=$$!; \
 	$(MAKE) --no-print-directory -o wide-tree function-wide-signoff > $(SIGNOFF_OUT)/function-wide.log 2>&1 & wide=$$!; \
-	$(MAKE) --no-print-directory -o eco-tree -o wide-tree function-top function-bank function-eco function-grade \
-	  function-compact function-spare function-wide || status=1; \
-	wait $$eco || status=1; wait $$wide || status=1; \
-	cat $(SIGNOFF_OUT)/function-eco.log $(SIGNOFF_OUT)/function-wide.log; exit $$status
+	$(MAKE) --no-print-directory -o wide-tree -o eco2-tree function-eco2-signoff > $(SIGNOFF_OUT)/function-eco2.log 2>&1 & \
+	  eco2=$$!; \
+	$(MAKE) --no-print-directory -o eco-tree -o wide-tree -o eco2-tree function-top function-bank function-eco \
+	  function-grade function-compact function-spare function-wide function-eco2 || status=1; \
+	wait $$eco || status=1; wait $$wide || status=1; wait $$eco2 || status=1; \
+	cat $(SIGNOFF_OUT)/function-eco.log $(SIGNOFF_OUT)/function-wide.log $(SIGNOFF_OUT)/function-eco2.log; exit $$status
 function-top:
 	$(SIGNOFF) run signoff/rru_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/rru_top
 function-bank:
@@ -81,6 +83,13 @@ function-wide-signoff: wide-tree
 function-wide: wide-tree
 	$(SIGNOFF) run signoff/rru_top_wide.toml --only lock,design --out $(SIGNOFF_OUT)/rru_top_wide
 
+# Release 1.6: the bench, coverage and mutants on the mended tree in the bank's configuration, which
+# runs the top's RTL, beside the others, and the top's configuration checked against the sources
+function-eco2-signoff: eco2-tree
+	$(SIGNOFF) run signoff/rru_bank_eco2.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/rru_bank_eco2
+function-eco2: eco2-tree
+	$(SIGNOFF) run signoff/rru_top_eco2.toml --only lock,design --out $(SIGNOFF_OUT)/rru_top_eco2
+
 # Early constraint checks
 # The bank on its placed DEF, the top on its synthesized netlist with the bank's views.
 .PHONY: early early-bank early-top
@@ -108,8 +117,9 @@ test: function place-checks own-checks early
 # Runs every step even when an earlier one fails, and fails at the end if any did. Only one whole
 # sign-off run at a time, since each takes most of the machine's memory at the top. After a change
 # that moves the main figures, SIGNOFF_RECORD=--record writes them to runs/signoff.csv. Release
-# 1.0's levels come first, then release 1.1's ECO on them, as make eco runs it alone, and the
-# 1 GHz grade and the compact derivative last, as make grade and make compact run them alone.
+# 1.0's levels come first, then release 1.1's ECO on them, as make eco runs it alone, and then the
+# 1 GHz grade, the compact derivative, the spare-cell release, the wide-bucket derivative and
+# release 1.6, as their own targets run them alone.
 SIGNOFF_CHECKS = check-scan check-scan-top check-scan-final check-scan-top-final check-xprop check-xprop-netlist \
   check-slvt check-hold-cells check-bank-liberty \
   check-channels flat-timing tap-report top-check check-place-faults-top check-gatesim-top window-property \
@@ -125,6 +135,7 @@ signoff: bank-views top-gds views
 	$(MAKE) --no-print-directory compact || status=1; \
 	$(MAKE) --no-print-directory spare || status=1; \
 	$(MAKE) --no-print-directory wide || status=1; \
+	$(MAKE) --no-print-directory eco2 || status=1; \
 	exit $$status
 
 # Sign-off of release 1.1's ECO
@@ -198,6 +209,23 @@ wide: bank-views top-gds compact-bank-views compact-top-views
 	exit $$status
 wide-spare-checks:
 	$(MAKE) --no-print-directory SPARE_VARIANT=wide COMPACT_VARIANT=wide spare-checks spare-clock-report
+
+# Sign-off of release 1.6
+# Release 1.5 comes first, built once: release 1.6 is its bank as it stands and release 1.4's routed
+# top with the core-reset mend made on its spare cells. Then the change, the top's views, sign-off
+# of both configurations, the bank's before the top's, whose levels check reads it, and release
+# 1.6's own checks.
+ECO2_CHECKS = eco2-reset-paths eco2-check-views-top eco2-scan-top-final eco2-xprop-netlist
+.PHONY: eco2
+eco2: bank-views top-gds compact-bank-views compact-top-views
+	status=0; \
+	$(MAKE) --no-print-directory COMPACT_VARIANT=spare compact-bank-views compact-top-views || exit 1; \
+	$(MAKE) --no-print-directory wide-top-views || exit 1; \
+	$(MAKE) --no-print-directory eco2-top-views || exit 1; \
+	$(SIGNOFF) run signoff/rru_bank_eco2.toml --out build/signoff/rru_bank_eco2 $(SIGNOFF_RECORD) || status=1; \
+	$(SIGNOFF) run signoff/rru_top_eco2.toml --out build/signoff/rru_top_eco2 $(SIGNOFF_RECORD) || status=1; \
+	for check in $(ECO2_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
 
 # Picture of the derivative's bank with its SRAM, the SRAM's channel and the regfiles marked
 .PHONY: wide-pictures
