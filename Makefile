@@ -215,7 +215,7 @@ wide-spare-checks:
 # top with the core-reset mend made on its spare cells. Then the change, the top's views, sign-off
 # of both configurations, the bank's before the top's, whose levels check reads it, and release
 # 1.6's own checks.
-ECO2_CHECKS = eco2-reset-paths eco2-check-views-top eco2-scan-top-final eco2-xprop-netlist
+ECO2_CHECKS = eco2-reset-paths eco2-check-views-top eco2-scan-top-final eco2-xprop-netlist eco2-pictures
 .PHONY: eco2
 eco2: bank-views top-gds compact-bank-views compact-top-views
 	status=0; \

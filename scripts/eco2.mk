@@ -1,5 +1,5 @@
-# Release 1.6's own checks. Include after tools/eco2.mk and scripts/checks.mk. Target:
-# eco2-reset-paths.
+# Release 1.6's own checks and pictures. Include after tools/eco2.mk and scripts/checks.mk. Targets:
+# eco2-reset-paths and eco2-pictures.
 
 # Delay from rst_n to each ready output, at SS and FF, in sta (scripts/reset_paths.tcl)
 # Release 1.6's top must have a path to each ready within the constraints' bound; release 1.4's
@@ -22,3 +22,12 @@ eco2-reset-paths: eco2-top-views
 	@$(call expect_miss,$(call reset_paths,$(BUILD_DIR)/spare/synth/rru_top/flow.env,$(ECO2_START),\
 	  $(VIEWS_DIR)/rru_top_spare,SS),$(ECO2_RESET_DIR)/release-1.4.log)
 	@echo "The reset-path check missed on release 1.4's top, whose readies come from registers"
+
+# Pictures of the changed top's west and east edges, with the spares that the change took
+PYTHON_EXE ?= python3
+.PHONY: eco2-pictures
+eco2-pictures:
+	mkdir -p $(ECO2_DIR)/pictures
+	. $(ECO2_SYNTH)/flow.env && QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) $(PROJECT_DIR)/scripts/picture_eco2.py \
+	  $(ECO2_RESULTS)/6_final.def $(ECO2_REPORTS)/eco2_changes.txt $(ECO2_DIR)/pictures/release-1.6 \
+	  $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS
