@@ -91,6 +91,29 @@ rru_bank_eco1,setup_slack_ns,0.036326
 rru_bank_eco1,synth_cells,13387
 rru_bank_eco1,timed_endpoints,18494
 rru_bank_eco1,wire_length_um,117496
+rru_bank_eco2,bench_cycles,4050
+rru_bank_eco2,bench_hot_lookups_per_cycle,0.7875
+rru_bank_eco2,bench_hot_update_stall_cycles,15
+rru_bank_eco2,bench_hot_updates_per_cycle,0.935
+rru_bank_eco2,bench_lookup_latency_cycles,12
+rru_bank_eco2,bench_lookups_per_cycle,1
+rru_bank_eco2,bench_peak_count,249
+rru_bank_eco2,bench_updates_per_cycle,1
+rru_bank_eco2,bench_window_end_ns,4739
+rru_bank_eco2,bench_window_start_ns,1211
+rru_bank_eco2,cell_area_um2,2828.01
+rru_bank_eco2,core_area_um2,8828.48
+rru_bank_eco2,die_area_um2,9239.05
+rru_bank_eco2,excepted_endpoints,104
+rru_bank_eco2,exceptions,7
+rru_bank_eco2,hold_slack_ns,0.009788
+rru_bank_eco2,max_delays_ns,1.176
+rru_bank_eco2,period_ns,1.176
+rru_bank_eco2,power_mw,35.7594
+rru_bank_eco2,setup_slack_ns,0.042106
+rru_bank_eco2,synth_cells,13552
+rru_bank_eco2,timed_endpoints,18982
+rru_bank_eco2,wire_length_um,117815
 rru_bank_spare,bench_cycles,4050
 rru_bank_spare,bench_hot_lookups_per_cycle,0.7875
 rru_bank_spare,bench_hot_update_stall_cycles,15
@@ -229,6 +252,29 @@ rru_top_eco1,setup_slack_ns,0.143512
 rru_top_eco1,synth_cells,3783
 rru_top_eco1,timed_endpoints,8394
 rru_top_eco1,wire_length_um,184547
+rru_top_eco2,bench_cycles,4050
+rru_top_eco2,bench_hot_lookups_per_cycle,0.7875
+rru_top_eco2,bench_hot_update_stall_cycles,15
+rru_top_eco2,bench_hot_updates_per_cycle,0.935
+rru_top_eco2,bench_lookup_latency_cycles,12
+rru_top_eco2,bench_lookups_per_cycle,1
+rru_top_eco2,bench_peak_count,249
+rru_top_eco2,bench_updates_per_cycle,1
+rru_top_eco2,bench_window_end_ns,4739
+rru_top_eco2,bench_window_start_ns,1211
+rru_top_eco2,cell_area_um2,1061.88
+rru_top_eco2,core_area_um2,89064.8
+rru_top_eco2,die_area_um2,89289.7
+rru_top_eco2,excepted_endpoints,148
+rru_top_eco2,exceptions,16
+rru_top_eco2,hold_slack_ns,0.012581
+rru_top_eco2,max_delays_ns,11.176
+rru_top_eco2,period_ns,1.176
+rru_top_eco2,power_mw,291.2
+rru_top_eco2,setup_slack_ns,0.142621
+rru_top_eco2,synth_cells,3784
+rru_top_eco2,timed_endpoints,8394
+rru_top_eco2,wire_length_um,167440
 rru_top_spare,bench_cycles,4050
 rru_top_spare,bench_hot_lookups_per_cycle,0.7875
 rru_top_spare,bench_hot_update_stall_cycles,15
