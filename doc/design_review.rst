@@ -6,8 +6,7 @@ had no part in it and had only the requirements and the plan. They worked
 concrete cases through it, recomputed its budgets, and reported each fault
 with a case that shows it. Findings R1 to R10 come from the first review and
 R11 to R14 from a second review of the plan. R15 and R16 were found by the
-testbench after the RTL was written, and the interface was changed as their
-fixes say. R17 to R19 were found by the protocol models ("Kilwinning-RRU
+testbench after the RTL was written, and their fixes are as the table says. R17 to R19 were found by the protocol models ("Kilwinning-RRU
 specification, Protocol model, Findings"). R20 to R23 were found in the layout
 and sign-off runs, and R24 to R27 in the review of release 1.1's change. The
 1 GHz grade has findings of its own, G1 to G9, in its section below. They are
@@ -201,16 +200,23 @@ been through sign-off yet.
        old values, and the lookup is taken at that edge and then lost. The
        interface had said the readies are low from the assertion.
      - high
-     - The interface states that a core reset takes effect at the first
-       ``clk`` edge after its assertion, that a transfer offered at that edge
-       is lost, and that the host and staging manager must be idle around a
-       core reset alone. The top resets its port registers, readies and
-       response outputs at that edge.
-     - bench runs ``+test=core_reset``, ``+test=ring`` and ``+test=random``
-       (core resets in traffic, outputs judged from the second edge, and the
-       exact edge at which the readies rise), and ``make check-xprop`` (every
-       valid, ready and ``ring_out`` output known from the fourth edge after
-       the assertion)
+     - Each ready output is its flag gated by the core reset synchronizer's
+       output, which the assertion clears at once, so the readies are low from
+       the assertion and no transfer is accepted at the first edge
+       ("Kilwinning-RRU specification, Resets"). The top's port registers,
+       flags and response outputs are reset at that edge. This is release
+       1.6's change of the top; releases 1.0 to 1.5 keep the flags on the
+       pins.
+     - the locked bench's check at the first edge of a core reset (every
+       ready low there) in runs ``+test=core_reset``, ``+test=ring``,
+       ``+test=random +seed=7``, ``+test=hotbank+slots``,
+       ``+test=allones+delete_after_drop`` and
+       ``+test=release+release_fence+retain_rule``, with results and grants
+       judged from the second edge and the exact edge at which the readies
+       rise; it passes on release 1.6 (``rru_bank_eco2``, ``rru_top_eco2``,
+       run release-1.6) and fails on releases 1.0 to 1.5, whose rows stand in
+       ``signoff/pending``; and ``make check-xprop`` (every valid, ready and
+       ``ring_out`` output known from the fourth edge after the assertion)
    * - R17
      - B is set retained at edge n, a lookup of X and the mark of B arrive
        at n+1, and the release of B at r = n+2. The token reaches bank 3 two
@@ -681,10 +687,11 @@ configurations would change them after the release.
        is stored and looked up, and each must show a cleared descriptor. The
        mutant shows only where random power-up values set the entry's valid
        bit (about one seed in four with Verilator 5.046), so the check runs
-       up to 100 seeds and stops at the first that fails. A core reset under
-       traffic shows it as well, but the interface requires the clients to be
-       idle around a core reset ("Kilwinning-RRU interface, Resets"), so no
-       case does that.
+       up to 100 seeds and stops at the first that fails. By reading, a core
+       reset while the second entry holds a write would show it as well. The
+       case makes none, and the locked bench's core resets in traffic did not
+       reach that state in release 1.6's draw, where the mutant survives as
+       107 (``rru_bank_eco2``, run release-1.6).
 
 The wide-bucket derivative's bank configuration draws its mutants inside
 ``u_bank_0`` of the derivative's tree and runs them under the top's bench, as
@@ -703,7 +710,10 @@ tree, which must pass with 100 seeds, and on a copy with each mutant in bank 0
 fails ``ring_missing_register`` and mutant 22 ``fold_pending_conflict`` at seed
 1, and mutant 107 fails ``descriptor_reset`` first at seed 8. The derivative's
 top draw left 13, 28, 93, 99, 102 and 109, release 1.4's top survivors with 29
-now numbered 28, and their reasons above stand.
+now numbered 28, and their reasons above stand. Release 1.6's top draw left
+the same six changes as 13, 28, 93, 98, 101 and 108 (28 of 30 and 16 of 20),
+and its bank configuration's draw 7, 22 and 107 (run release-1.6). Its bank
+RTL is release 1.5's, which ``make check-wide-mutant-cases`` runs.
 
 The compact derivative
 ----------------------
@@ -1131,8 +1141,10 @@ such way, and showed four lesser faults (W1 to W4).
        tied to it, so a core reset in mid-run and a ring reset alone are not
        in it.
      - low
-     - The specification states the limit and its reason (idle clients
-       around a core reset, nothing on the ring reaching the queue).
+     - The specification states the limit and its reason (a later core
+       reset takes no transfer from its assertion on and leaves a state that
+       the model reaches from power-up; nothing on the ring reaches the
+       queue).
      - the specification's text
 
 The wide-bucket derivative

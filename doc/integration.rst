@@ -105,7 +105,9 @@ Port budgets
 ------------
 
 Budgets count from the mean clock arrival at the port registers. Every
-functional port is registered at its edge and has no path to an output. The
+functional port is registered at its edge and has no path to an output, but
+``rst_n``, which reaches the four readies through the core reset
+synchronizer's clear in release 1.6 (see "Release 1.6" below). The
 scan ports run straight to the ends of the chains. The chip must drive each
 input with at least the strength of ``BUFx2_ASAP7_75t_R`` and load each output
 with no more than 5 fF, or the budgets change.
@@ -461,8 +463,14 @@ Resets
 ``rst_n`` (core) and ``ring_rst_n`` (ring) are active low. They can be
 asserted at any time, without reference to a clock, and each is released
 through a reset synchronizer on its own clock. A core reset takes effect at
-the first ``clk`` edge after its assertion, and a transfer offered at that edge
-is lost. Each reset reaches the banks' logic through registers, at the fourth
+the first ``clk`` edge after its assertion. The four ready outputs are low from
+the assertion, so a transfer offered at that edge is not accepted and stays
+with its requester: each ready is its flag gated by the output of the core
+reset synchronizer, which the assertion clears at once (the delay from
+``rst_n`` to the ready pins is under "Release 1.6" below). Releases 1.0 to 1.5
+keep the ready flags on the pins, so there the readies are still high at that
+edge and a transfer offered at it is accepted and then lost. Each reset
+reaches the banks' logic through registers, at the fourth
 ``clk`` edge or the third ``ring_clk`` edge after the assertion, so each clock
 must run for at least four edges after its reset is asserted.
 
@@ -1108,6 +1116,65 @@ at SS and FF on both clocks (run release-1.5). What differs:
 The bank's views are in ``build/views/rru_bank_wide/`` and the top's in
 ``build/views/rru_top_wide/`` (``make wide``), with the same files as release
 1.4's.
+
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5 with the core-reset mend of the top: each of the
+four ready outputs is its flag gated by the output of the core reset
+synchronizer ("Kilwinning-RRU specification, Resets"), so the readies are low
+from the assertion of ``rst_n`` and no transfer is accepted at the first
+``clk`` edge of a core reset. The bank is release 1.5's, its views the same
+files. The top is release 1.4's routed top changed on the metal layers alone:
+every cell keeps its place and master, and sign-off's ``frozen`` check holds
+ports, pins, pin order, outline, placement, base layers and the clock tree
+against release 1.4's routed DEF. The change took eight spare cells and routed
+19 nets again:
+
+.. list-table:: Spare cells that release 1.6 uses
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Port
+     - NAND2 (flag, copy of the synchronizer's output)
+     - INV (to the port's hold and output buffers)
+   * - ``lkup_req_ready``
+     - ``spare_g00_nand20``
+     - ``spare_g00_inv1``
+   * - ``upd_ready``
+     - ``spare_g12_nand23``
+     - ``spare_g12_inv1``
+   * - ``rdc_ready``
+     - ``spare_g12_nand22``
+     - ``spare_g12_inv0``
+   * - ``rls_req_ready``
+     - ``spare_g12_nand21``
+     - ``spare_g01_inv1``
+
+Every other spare of the top's map above is still free, with its inputs tied
+low. The four flag registers now carry the mended RTL's names
+(``lkup_ready_flag``, ``upd_ready_flag``, ``rdc_ready_flag`` and
+``rls_ready_flag``, each with the suffix ``$_SDFF_PP0_``) in the same places.
+
+``rst_n`` reaches the ready pins through the synchronizer's asynchronous
+clear, which sign-off's timing does not follow. ``make eco2-reset-paths``
+times these paths with clear arcs on (run release-1.6). The readies fall at
+most 531.7 ps after ``rst_n`` at SS (``rls_req_ready``; 496.0 ps for
+``lkup_req_ready``) and 276.7 ps at FF, within the constraints' bound of one
+period from ``rst_n`` less each ready's output delay, with 115.0 ps to spare.
+The registers that take the transfers are cleared by paths of 653.1 to 730.6
+ps at SS. With the output delays of the constraints (530 ps for
+``lkup_req_ready``, 470 ps for the others), a requester sees every ready low at
+a ``clk`` edge once ``rst_n`` fell at least 1,026.0 ps before it at SS. Where
+``rst_n`` falls later in the cycle before that edge, the requester can still
+take a ready as high there, and the transfer is then lost, as it is at every
+assertion time in releases 1.0 to 1.5. The testbench, which runs the RTL
+without delays, judges the readies at the first edge after any assertion.
+
+* Timing: the changed top met setup by +142.6 ps and hold by +12.6 ps in
+  sign-off (run release-1.6); the bank's figures are release 1.5's.
+* Views: the top's are in ``build/views/rru_top_eco2/`` (``make eco2``), the
+  bank's in ``build/views/rru_bank_wide/``.
 
 What was not checked
 --------------------

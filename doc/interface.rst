@@ -3,7 +3,9 @@ Kilwinning-RRU interface
 
 The unit answers host lookups with the current location of a staged logical
 page, applies staging updates, keeps read reference counts and grants buffer
-releases. Every top port is registered at its edge. All signals on ``clk`` are
+releases. Every top port is registered at its edge, and the four ready
+outputs are their registered flags gated by the core reset synchronizer's
+output (see `Resets`_). All signals on ``clk`` are
 sampled on its rising edge. In the timing statements below, edge 0 is the
 rising edge at which a request is accepted (``valid`` and ``ready`` both high),
 and "visible after edge n" means the output register is loaded at edge n, so a
@@ -449,20 +451,22 @@ Core reset alone (``rst_n``)
   Every entry, stash entry, descriptor, count, queue, credit, error bit and
   counter returns to its empty or zero value, and lookups in flight are lost
   (no ``lkup_rsp_valid`` for them). ``lkup_req_ready``, ``upd_ready``,
-  ``rdc_ready`` and ``rls_req_ready`` are low from the first ``clk`` edge after
-  the assertion (visible after that edge) until the clear has written all 256
-  bucket rows and the seed has been copied, which takes at least 256 cycles
-  after the release. With ``ring_clk`` at 100 MHz the seed copy ends inside the
-  clear, and the readies are loaded high at the 264th ``clk`` edge after the
-  release, so the first transfer is accepted at the 265th. ``lkup_rsp_valid`` and ``rls_gnt_valid`` are low over the
-  same time. The outputs are registers with a synchronous reset, so in the
-  part of a cycle between the assertion and that first edge they still show
-  their old values, and a transfer offered at that edge is lost. Note that
-  the host and the staging manager must be idle around a core reset alone in
-  any case. The ring keeps its registers. The host read
-  pipeline must be drained and the staging state sent again, because counts
-  do not survive. A read complete for a zero count after the reset is dropped
-  and sets ``dec_zero``.
+  ``rdc_ready`` and ``rls_req_ready`` are low from the assertion (once it
+  has passed the core reset synchronizer's clear to the pins, a delay given
+  in "Kilwinning-RRU integration notes, Release 1.6"), so no transfer is
+  accepted at the first ``clk`` edge after it or later, until the
+  clear has written all 256 bucket rows and the seed has been copied, which
+  takes at least 256 cycles after the release. A requester keeps a transfer
+  that was not accepted and offers it again once its ready is high. With
+  ``ring_clk`` at 100 MHz the seed copy ends inside the clear, and the
+  readies are loaded high at the 264th ``clk`` edge after the release, so the
+  first transfer is accepted at the 265th. ``lkup_rsp_valid`` and
+  ``rls_gnt_valid`` are registers with a synchronous reset: a result or grant
+  loaded at the edge before the assertion still shows until the first edge
+  after it, and from then on both are low until the clear ends. The ring keeps
+  its registers. The host read pipeline must be drained and the staging state
+  sent again, because counts do not survive. A read complete for a zero count
+  after the reset is dropped and sets ``dec_zero``.
 
 Ring reset alone (``ring_rst_n``)
   The ring's registers (seed bytes, node state, ``ring_out``) return to 0. The

@@ -351,10 +351,14 @@ the top as one bank sees it:
 - The clear after reset, 256 cycles in which the top offers nothing and
   every memory is a black box, is shortened to three cycles by the reset
   value of the clear row. The core reset is taken once, from power-up, with
-  the ring reset tied to it, since the interface asks for idle clients around
-  a core reset ("Kilwinning-RRU interface, Resets") and nothing on the ring
-  reaches the queue. For the same reason the ring clock is tied to the core
-  clock, and ``scan_en`` is low.
+  the ring reset tied to it. A later core reset takes no transfer from its
+  assertion on (the readies are low from it, see `Resets`_), ends every
+  operation and insert taken before it, returns every register of the bank
+  that has a reset to its reset value at the fourth ``clk`` edge and restarts
+  the clear, while the registers without a reset and the memories, which are
+  black boxes here, may hold anything, as they may at power-up in the model.
+  The state after it is therefore one that the model reaches from power-up. Nothing on the ring reaches the queue, so the ring clock is tied
+  to the core clock, and ``scan_en`` is low.
 
 One insert, chosen freely, is followed from its load: its position moves down
 as the queue shifts, and the property fails if, at ``LIMIT`` cycles after the
@@ -642,11 +646,13 @@ registered synchronous ``core_rst_n`` from the top on ``clk`` and a registered
 
 A core reset takes effect at the first ``clk`` edge after its assertion. The
 top's port registers, ready flags and response outputs take the
-synchronizer's output directly and are reset at that edge. The rest of the top
-follows at the second edge, and the banks' logic at the fourth, because the
-reset passes a register in the top, one in the spine column and one in the
-bank. What the ports show around the first edge is in "Kilwinning-RRU
-interface, Resets" (design review R16).
+synchronizer's output directly and are reset at that edge. Each ready output is
+its flag gated by the synchronizer's output, which the assertion clears at
+once, so the readies are low from the assertion and no transfer is accepted at
+that edge (design review R16). The rest of the top follows at the second edge,
+and the banks' logic at the fourth, because the reset passes a register in the
+top, one in the spine column and one in the bank. What the ports show around
+the first edge is in "Kilwinning-RRU interface, Resets".
 
 A core reset alone clears every entry, descriptor, count, queue and credit and
 restarts the clear, while the ring keeps its registers. Counts do not survive
@@ -2549,6 +2555,52 @@ scripts as a new top layout. A new layout changes the
 top's netlist and base layers, so its ``frozen`` check keeps ports, pins, pin
 order and outline only, and its run record states the reason.
 
+The core-reset mend
+===================
+
+Release 1.6 is release 1.5 with one change of the top: each ready output is
+its flag gated by the core reset synchronizer's output (see `Resets`_). The
+change is ``eco2/rtl.patch``, applied after release 1.1's two patches and the
+wide-bucket derivative's, and it touches no bank file and no file of the
+bench. Releases 1.0 to 1.5 stay as they are.
+
+The change is made on release 1.4's routed top (the top of release 1.5) as a
+metal-only change on its spare cells (see `Metal-only changes`_), by
+``flow/rru_top/eco2.tcl`` in the flow variant ``eco2``. For each ready port it
+follows the port's hold and output buffers back to the flag's inverter and
+puts a spare NAND2 and a spare INV between the two, the NAND2 taking the flag
+and a copy of the synchronizer's output from its buffer tree. The copy is the
+one with the fewest buffers before it among those driven within 60 um of the
+NAND2, so that the ready falls soon after ``rst_n``. The four flag registers
+take the RTL's new names in place. Only the nets that change are routed
+again, and the final report and GDS merge run as in release 1.5, around
+release 1.5's bank.
+
+.. list-table:: Targets of release 1.6
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Target
+   * - function and testbench
+     - the locked bench on the mended tree, every ready low at the first
+       ``clk`` edge of a core reset
+   * - limits, outline, pins, bank
+     - the wide-bucket derivative's limits files; release 1.5's bank as it
+       stands, signed off again with the mended bench (``rru_bank_eco2``)
+   * - the change
+     - metal layers only: ``frozen`` keeps ports, pins, pin order, outline,
+       placement, base layers and the clock tree against release 1.4's
+       routed DEF, the four renamed flag registers excepted from placement
+       and clock tree
+   * - delay from ``rst_n`` to the ready pins
+     - within the constraints' bound of one period less each ready's output
+       delay, timed with clear arcs on (``make eco2-reset-paths``), which
+       fails on release 1.4's top
+   * - checks
+     - sign-off of ``rru_bank_eco2`` and ``rru_top_eco2``, and the top's
+       views, scan shift and four-state reset check on the changed netlist
+
 Status
 ======
 
@@ -2563,8 +2615,12 @@ release-1.2). The full-stash window is proved for the RTL of releases 1.1 to
 (run window-1). Release 1.5, the wide-bucket derivative, is signed off in
 ``rru_bank_wide``, and ``rru_top_wide`` passes every check but ``frozen``,
 which cannot compare a top kept byte for byte with itself and is pending with
-``make wide-kept-top`` in its place (run release-1.5). The README keeps the
-table of targets against results.
+``make wide-kept-top`` in its place (run release-1.5). The locked bench now
+also judges every ready at the first ``clk`` edge of a core reset, which the
+top of every release up to 1.5 fails, so each of their configurations has
+rows on the pending list. Release 1.6, the core-reset mend, is signed off in
+``rru_bank_eco2`` and ``rru_top_eco2`` (run release-1.6). The README keeps
+the table of targets against results.
 
 The cell counts, the bank size, the die size, the hold-cell cost, the
 high-water margin and the hot-bank rates above are measured or derived from
