@@ -321,6 +321,17 @@ the SRAMs and regfiles are estimates, because their views are typical only.
      - 3 edges, one track each, free tracks
      - 0
      - bank 9,239.1 um², die 89,290 um²
+   * - `release-1.6 <release-1.6.rst>`_
+     - release 1.6, the core-reset mend: ``make eco2`` from a clean checkout
+       of a3b7158 (metal-only change of release 1.4's routed top, release
+       1.5's bank)
+     - both levels signed off (PASS, and PASS under ``--release``)
+     - top +142.6, bank +42.1
+     - 0
+     - top +12.6, bank +9.8
+     - not run (19 nets routed again incrementally)
+     - 0
+     - die 89,290 um², 8 spare cells taken
    * - `row-1 <row-1.rst>`_
      - the whole-row write property of the wide-bucket derivative
        (``make row-property``, ``make row-ci``)

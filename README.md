@@ -8,7 +8,7 @@ update per cycle at 850 MHz, answers every lookup exactly 12 cycles later,
 keeps a read reference count per buffer and grants buffer releases once no
 read is outstanding. It is built in the ASAP7 PDK as eight hardened hash
 banks (`rru_bank`, instances `u_bank_0` to `u_bank_7`) around a shared top
-(`rru_top`), with 40 SRAMs (32 in release 1.5).
+(`rru_top`), with 40 SRAMs (32 in releases 1.5 and 1.6).
 
 ![The routed unit: banks 0 to 3 in the south row, 4 to 7 in the north row, the spine between them and the clock rising from the south-centre pin](runs/release-1.png)
 
@@ -23,16 +23,26 @@ banks (`rru_bank`, instances `u_bank_0` to `u_bank_7`) around a shared top
 | 1.3 | `200c34f` | `200c34f` | the compact derivative of release 1.1: the same RTL, bench, clocks and pin order in a die 18.4% smaller, the bank at 70% utilization | [release-1.3](runs/release-1.3.rst) |
 | 1.4 | `4eba1b7` | `4eba1b7` | release 1.3 laid out again with spare cells at both levels (23 groups a bank, 14 in the top) in the same outline and pins, ready for metal-only changes | [release-1.4](runs/release-1.4.rst) |
 | 1.5 | `632ad15` | `240a458` | the wide-bucket derivative: release 1.4 with one 256x256 bucket SRAM a bank and whole-row writes, the bank laid out again in release 1.4's outline, pins and spare count, release 1.4's top kept | [release-1.5](runs/release-1.5.rst) |
+| 1.6 | `a3b7158` | `832b908` | release 1.5 with the core-reset mend: each ready output gated by the core reset synchronizer's output, so that no transfer is accepted at the first clk edge of a core reset, made on release 1.4's routed top as a metal-only change on eight spare cells; release 1.5's bank as it stands | [release-1.6](runs/release-1.6.rst) |
 
 Each release was built from a clean checkout, and `signoff run --release`
 passed on its levels at the commit above, except release 1.5's top (SIGNOFF
 OPEN, and FAIL under `--release`): its `frozen` check stops on a start that
-is the final layout's own bytes (again under signoff 1.6d at 4070a67), and release 1.5
-keeps release 1.4's routed top. That is the one row
-of `signoff/pending` (reason `tool:`), and `make wide-kept-top` stands in. A
-whole `make signoff` from a clean checkout of `5b536f6` passed eleven
-configurations of releases 1.0 to 1.5, and release 1.5's top on all but
-`frozen`, in 290 minutes with exit 0 (run release-1.5, "Whole sign-off").
+is the final layout's own bytes (again under signoff 1.6d in run
+release-1.6), and release 1.5 keeps release 1.4's routed top. That row of
+`signoff/pending` has a reason that starts with `tool:`, and `make
+wide-kept-top` stands in. A whole `make signoff` from a clean checkout of
+`5b536f6` passed eleven configurations of releases 1.0 to 1.5, and release
+1.5's top on all but `frozen`, in 290 minutes with exit 0 (run release-1.5,
+"Whole sign-off").
+
+The locked testbench now also judges every ready at the first `clk` edge of a
+core reset, where the top of releases 1.0 to 1.5 still shows its ready flags
+and accepts a transfer that the same edge then loses. Their RTL stays as
+released, so each of their twelve configurations fails six bench runs (five
+in the 1 GHz grade), coverage, mutants and the netlist runs of the bench, and
+those rows stand in `signoff/pending` as misses of those releases. Release 1.6 mends it; its two
+configurations pass every check (run release-1.6).
 
 ## Targets and results
 
@@ -101,6 +111,18 @@ run release-1.5, whose record sets them beside release 1.4's.
 | spare groups, bank and top | release 1.4's mix and count | 23 and 14, every spare check passed |
 | hot bank, lowest of 16 streams | at least 0.9 updates, 0.75 lookups | 0.935, 0.7875 |
 
+Release 1.6 keeps release 1.5's limits, bank and top layout but for the
+metal-only change ("Kilwinning-RRU specification, The core-reset mend").
+Every figure below was measured in run release-1.6.
+
+| Target | Limit | Measured |
+|---|---|---|
+| every ready low at the first `clk` edge of a core reset | locked bench | passed in every run of the bench, at both levels and on the netlists (`rru_bank_eco2`, `rru_top_eco2`) |
+| the change on release 1.4's routed top | metal layers only | `frozen` passed: ports, pins, pin order, outline, placement, base layers, clock tree (four renamed flag registers excepted from placement and clock tree) |
+| delay from `rst_n` to the ready pins | within one period less the output delay | at most 531.7 ps at SS and 276.7 ps at FF, 115.0 ps to spare (`make eco2-reset-paths`) |
+| setup and hold slack of the changed top | at least 0 | +142.6 ps and +12.6 ps |
+| static drop of the changed top | at most 2.0% | 1.35% |
+
 ## Building and testing
 
 The test command, which CI runs through `.ci/run`, is
@@ -119,7 +141,7 @@ each check on its bad input). The configurations of the grade, the derivative
 and the spare-cell release are read against their sources, and the spare
 checks run on groups placed into CI's own bank. The wide-bucket derivative's
 bench, coverage and mutants, its mutant cases and its whole-row property run
-too. On a clean clone of commit 7f838f2 with an empty HOME, `.ci/run` passed
+too, and so do release 1.6's bench, coverage and mutants on the mended tree. On a clean clone of commit 7f838f2 with an empty HOME, `.ci/run` passed
 in 12 minutes (20 at 632ad15, 45 at 4070a67 and 39 at 5b536f6, each beside a
 release build or the whole sign-off).
 
@@ -139,9 +161,10 @@ release build or the whole sign-off).
 | `make compact` | release 1.3, the compact derivative: release 1.0's layouts first (the derivative takes the top's pins and its `frozen` start from them), both levels of the derivative from synthesis of the patched tree at 1.176 ns to GDS (flow variant `compact`, set in `flow/<level>/compact.mk` and `constraints/rru_bank_compact*.sdc`), their views, `signoff` on `rru_bank_compact` and `rru_top_compact`, and the derivative's own checks (`COMPACT_CHECKS`: placed design at 70% and in its outline, scan shift, four-state reset, channels, hold cells, SLVT, views, the bank's Liberty against its layout, flat timing, tap report, port budgets, and their bad inputs) |
 | `make spare` | release 1.4, the spare-cell release: releases 1.0 and 1.3 first (release 1.4 takes release 1.3's netlists and its `frozen` start), both levels laid out again with spare groups (flow variant `spare`, set in `flow/<level>/spare.mk`), their views, `signoff` on `rru_bank_spare` and `rru_top_spare`, the derivative's own checks on the new layouts, the spare checks with their bad inputs (`make spare-checks`), the spare maps, the spare flops' clock arrival and pictures; CI runs `make spare-ci` on its own placed bank |
 | `make wide` | release 1.5, the wide-bucket derivative: releases 1.0, 1.3 and 1.4 first, the derivative's bank from synthesis of its tree (`wide/rtl.patch` on release 1.1's) to GDS (flow variant `wide`, `flow/rru_bank/wide.mk`), release 1.4's top with its GDS merged again, `signoff` on `rru_bank_wide` and `rru_top_wide`, and the derivative's checks (`make wide-checks`, `wide-kept-top`, `wide-spare-checks`, a trial route of the placed bank `wide-route-placed`, a picture); `make row-property` and `make check-wide-mutant-cases` test its RTL |
+| `make eco2` | release 1.6, the core-reset mend: release 1.5 first, built once, then the metal-only change of release 1.4's routed top (flow variant `eco2`, `flow/rru_top/eco2.tcl`, `eco2/rtl.patch` on release 1.5's tree), the top's views, `signoff` on `rru_bank_eco2` and then `rru_top_eco2`, and release 1.6's checks (`eco2-reset-paths`, `eco2-check-views-top`, `eco2-scan-top-final`, `eco2-xprop-netlist`, pictures) |
 | `make grade-slvt-leakage`, `make grade-top-route-picture` | the leakage that SLVT costs in each grade level at SS and TT, and pictures of the grade's routed top |
 | `make model` | the two Murphi protocol models (needs the `rumur` package, not run in CI) |
-| `make signoff` | release 1.0's levels rebuilt from the frozen RTL and scripts to GDS and views, `signoff` on each level and the project's own checks (the full-stash window's properties among them), then `make eco`, `make grade`, `make compact`, `make spare` and `make wide`; `SIGNOFF_RECORD=--record` writes the main figures to `runs/signoff.csv` |
+| `make signoff` | release 1.0's levels rebuilt from the frozen RTL and scripts to GDS and views, `signoff` on each level and the project's own checks (the full-stash window's properties among them), then `make eco`, `make grade`, `make compact`, `make spare`, `make wide` and `make eco2`; `SIGNOFF_RECORD=--record` writes the main figures to `runs/signoff.csv` |
 
 Nothing in `rtl/` or `tb/` changes for the ECO, whose patches are applied to
 a copy. `build/` can be a link to a cache folder, and every result is rebuilt
@@ -173,7 +196,8 @@ release 1.3's in `build/views/rru_bank_compact/` and
 `build/views/rru_top_compact/` (`make compact-bank-views compact-top-views`)
 release 1.4's in `build/views/rru_*_spare/` (`make spare`) and release 1.5's
 in `build/views/rru_*_wide/` (`make wide`), with their spare maps in the
-integration notes.
+integration notes, and release 1.6's top in `build/views/rru_top_eco2/` (`make
+eco2`), beside release 1.5's bank views.
 Release 1.1's top differs from release 1.0's only in its GDS, merged with the
 ECO bank, and in its Liberty views, by at most 0.2 ps (`make
 eco-compare-top-views`).
@@ -187,8 +211,9 @@ equivalence checking run on the team's tools, which
 each one runs. The layout scripts use OpenROAD-flow-scripts for ASAP7
 (`$FLOW_HOME`), the bench runs in Verilator as `signoff` does and in the
 four-state simulator, and pictures and the GDS merge use OpenROAD and
-KLayout. The full-stash window's and the whole-row write's properties run in
-SymbiYosys with ABC and Yices.
+KLayout. The delay from `rst_n` to the readies of release 1.6 is timed in
+OpenSTA (`sta`). The full-stash window's and the whole-row write's properties
+run in SymbiYosys with ABC and Yices.
 
 ## Open items
 
@@ -240,6 +265,23 @@ SymbiYosys with ABC and Yices.
   pins (none at the SRAM's pin edge; the router ends clean; run release-1.5).
 - Figures on paths through the SRAMs and regfiles, and the power and drop,
   rest on their typical-only views and are estimates.
+- Releases 1.0 to 1.5 fail the locked bench's check of the readies at the
+  first `clk` edge of a core reset (six runs, coverage, mutants and the
+  netlist runs in each configuration, listed in `signoff/pending`; the 1 GHz
+  grade's random run passes it, so its two configurations list five runs);
+  their RTL stays as released, and only release 1.6 has the mend. Each of the
+  twelve configurations was seen OPEN on exactly those checks in runs of the
+  function checks and the netlist runs (run release-1.6); their whole
+  sign-off was not run again.
+- In release 1.6 the readies fall within 531.7 ps of `rst_n` at SS, so a
+  requester with the constraints' output delay sees them low at an edge only
+  once `rst_n` fell at least 1,026.0 ps before it. A later assertion can
+  still let a transfer be taken at that edge and lost ("Kilwinning-RRU
+  integration notes, Release 1.6"); sign-off's timing does not follow the
+  synchronizer's clear arc, and `make eco2-reset-paths` times it.
+- Every `make` of release 1.5's bank views writes the bank's GDS again with new
+  bytes. `make eco2` therefore builds them once before the change and the two
+  sign-off runs, since the top's `levels` check ties the bank's run to its GDS.
 
 ## Documents
 
