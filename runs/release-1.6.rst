@@ -187,3 +187,11 @@ window's proof was not run again: its model of the top is unchanged by the
 mend, whose effect lies in the first cycle of a core reset, and the model
 takes one reset from power-up ("Kilwinning-RRU specification, The full-stash
 window").
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit cf2754e with an empty HOME: "All CI
+checks passed" in 14 minutes 11 seconds, with ``rru_bank_eco2``'s bench,
+coverage and mutants on the mended tree (5 of 5 run checks passed) and the
+older configurations' function checks OPEN on their pending rows.

@@ -141,9 +141,10 @@ each check on its bad input). The configurations of the grade, the derivative
 and the spare-cell release are read against their sources, and the spare
 checks run on groups placed into CI's own bank. The wide-bucket derivative's
 bench, coverage and mutants, its mutant cases and its whole-row property run
-too, and so do release 1.6's bench, coverage and mutants on the mended tree. On a clean clone of commit 7f838f2 with an empty HOME, `.ci/run` passed
-in 12 minutes (20 at 632ad15, 45 at 4070a67 and 39 at 5b536f6, each beside a
-release build or the whole sign-off).
+too, and so do release 1.6's bench, coverage and mutants on the mended tree.
+On a clean clone of commit cf2754e with an empty HOME, `.ci/run` passed in 14
+minutes (12 at 7f838f2 alone; 20 at 632ad15, 45 at 4070a67 and 39 at 5b536f6,
+each beside a release build or the whole sign-off).
 
 | Target | What it does |
 |---|---|
