@@ -25,6 +25,8 @@ include tools/wide.mk
 include tools/wide_checks.mk
 include tools/eco2.mk
 include scripts/eco2.mk
+include tools/eco3.mk
+include scripts/eco3.mk
 include scripts/kept_top.mk
 include scripts/row.mk
 include scripts/path_classes.mk
@@ -36,18 +38,25 @@ include scripts/path_classes.mk
 # top, whose RTL holds every bank module. The ECO bank's bench and mutants on the patched tree run
 # beside them.
 .PHONY: function function-top function-bank function-eco function-eco-signoff function-grade function-compact \
-  function-spare function-wide function-wide-signoff function-eco2 function-eco2-signoff
-function: eco-tree wide-tree eco2-tree
+  function-spare function-wide function-wide-signoff function-eco2 function-eco2-signoff function-eco3 \
+  function-eco3-signoff function-plan-signoff
+function: eco-tree wide-tree eco2-tree eco3-tree plan-tree
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
 	$(MAKE) --no-print-directory -o eco-tree function-eco-signoff > $(SIGNOFF_OUT)/function-eco.log 2>&1 & eco=$$!; \
 	$(MAKE) --no-print-directory -o wide-tree function-wide-signoff > $(SIGNOFF_OUT)/function-wide.log 2>&1 & wide=$$!; \
 	$(MAKE) --no-print-directory -o wide-tree -o eco2-tree function-eco2-signoff > $(SIGNOFF_OUT)/function-eco2.log 2>&1 & \
 	  eco2=$$!; \
-	$(MAKE) --no-print-directory -o eco-tree -o wide-tree -o eco2-tree function-top function-bank function-eco \
-	  function-grade function-compact function-spare function-wide function-eco2 || status=1; \
-	wait $$eco || status=1; wait $$wide || status=1; wait $$eco2 || status=1; \
-	cat $(SIGNOFF_OUT)/function-eco.log $(SIGNOFF_OUT)/function-wide.log $(SIGNOFF_OUT)/function-eco2.log; exit $$status
+	$(MAKE) --no-print-directory -o wide-tree -o eco2-tree -o eco3-tree function-eco3-signoff \
+	  > $(SIGNOFF_OUT)/function-eco3.log 2>&1 & eco3=$$!; \
+	$(MAKE) --no-print-directory -o eco-tree -o wide-tree -o eco2-tree -o eco3-tree -o plan-tree function-plan-signoff \
+	  > $(SIGNOFF_OUT)/function-plan.log 2>&1 & plan=$$!; \
+	$(MAKE) --no-print-directory -o eco-tree -o wide-tree -o eco2-tree -o eco3-tree -o plan-tree function-top function-bank \
+	  function-eco function-grade function-compact function-spare function-wide function-eco2 function-eco3 || status=1; \
+	wait $$eco || status=1; wait $$wide || status=1; wait $$eco2 || status=1; wait $$eco3 || status=1; \
+	wait $$plan || status=1; \
+	cat $(SIGNOFF_OUT)/function-eco.log $(SIGNOFF_OUT)/function-wide.log $(SIGNOFF_OUT)/function-eco2.log \
+	  $(SIGNOFF_OUT)/function-eco3.log $(SIGNOFF_OUT)/function-plan.log; exit $$status
 function-top:
 	$(SIGNOFF) run signoff/rru_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/rru_top
 function-bank:
@@ -90,6 +99,17 @@ function-eco2-signoff: eco2-tree
 function-eco2: eco2-tree
 	$(SIGNOFF) run signoff/rru_top_eco2.toml --only lock,design --out $(SIGNOFF_OUT)/rru_top_eco2
 
+# Releases 1.7 and 1.8: the bench, coverage and mutants on each mended tree in its bank's
+# configuration, which runs the top's RTL, beside the others, and both tops' configurations checked
+# against the sources
+function-eco3-signoff: eco3-tree
+	$(SIGNOFF) run signoff/rru_bank_eco3.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/rru_bank_eco3
+function-plan-signoff: plan-tree
+	$(SIGNOFF) run signoff/rru_bank_plan.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/rru_bank_plan
+function-eco3: eco3-tree plan-tree
+	$(SIGNOFF) run signoff/rru_top_eco3.toml --only lock,design --out $(SIGNOFF_OUT)/rru_top_eco3
+	$(SIGNOFF) run signoff/rru_top_plan.toml --only lock,design --out $(SIGNOFF_OUT)/rru_top_plan
+
 # Early constraint checks
 # The bank on its placed DEF, the top on its synthesized netlist with the bank's views.
 .PHONY: early early-bank early-top
@@ -118,8 +138,8 @@ test: function place-checks own-checks early
 # sign-off run at a time, since each takes most of the machine's memory at the top. After a change
 # that moves the main figures, SIGNOFF_RECORD=--record writes them to runs/signoff.csv. Release
 # 1.0's levels come first, then release 1.1's ECO on them, as make eco runs it alone, and then the
-# 1 GHz grade, the compact derivative, the spare-cell release, the wide-bucket derivative and
-# release 1.6, as their own targets run them alone.
+# 1 GHz grade, the compact derivative, the spare-cell release, the wide-bucket derivative, release
+# 1.6 and releases 1.7 and 1.8, as their own targets run them alone.
 SIGNOFF_CHECKS = check-scan check-scan-top check-scan-final check-scan-top-final check-xprop check-xprop-netlist \
   check-slvt check-hold-cells check-bank-liberty \
   check-channels flat-timing tap-report top-check check-place-faults-top check-gatesim-top window-property \
@@ -136,6 +156,7 @@ signoff: bank-views top-gds views
 	$(MAKE) --no-print-directory spare || status=1; \
 	$(MAKE) --no-print-directory wide || status=1; \
 	$(MAKE) --no-print-directory eco2 || status=1; \
+	$(MAKE) --no-print-directory eco3 || status=1; \
 	exit $$status
 
 # Sign-off of release 1.1's ECO
@@ -225,6 +246,29 @@ eco2: bank-views top-gds compact-bank-views compact-top-views
 	$(SIGNOFF) run signoff/rru_bank_eco2.toml --out build/signoff/rru_bank_eco2 $(SIGNOFF_RECORD) || status=1; \
 	$(SIGNOFF) run signoff/rru_top_eco2.toml --out build/signoff/rru_top_eco2 $(SIGNOFF_RECORD) || status=1; \
 	for check in $(ECO2_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
+
+# Sign-off of releases 1.7 and 1.8
+# Release 1.6 comes first, built once: both releases take its routed top with the port registers'
+# reset mend made on its spare cells, release 1.7 around release 1.5's bank and release 1.8 around
+# release 1.4's. Then the change, both tops' views, sign-off of the four configurations, each bank's
+# before its top, whose levels check reads it, and the releases' own checks: the reset window (with
+# release 1.6's top as its bad input), views, scan shift, the four-state check, flat timing and the
+# tap report of each, and pictures.
+ECO3_CHECKS = reset-window eco3-check-views-top plan-check-views-top eco3-scan-top-final plan-scan-top-final \
+  eco3-xprop-netlist plan-xprop-netlist eco3-flat-timing eco3-tap-report plan-flat-timing plan-tap-report eco3-pictures
+.PHONY: eco3
+eco3: bank-views top-gds compact-bank-views compact-top-views
+	status=0; \
+	$(MAKE) --no-print-directory COMPACT_VARIANT=spare compact-bank-views compact-top-views || exit 1; \
+	$(MAKE) --no-print-directory wide-top-views || exit 1; \
+	$(MAKE) --no-print-directory eco2-top-views || exit 1; \
+	$(MAKE) --no-print-directory eco3-top-views plan-top-views || exit 1; \
+	$(SIGNOFF) run signoff/rru_bank_eco3.toml --out build/signoff/rru_bank_eco3 $(SIGNOFF_RECORD) || status=1; \
+	$(SIGNOFF) run signoff/rru_top_eco3.toml --out build/signoff/rru_top_eco3 $(SIGNOFF_RECORD) || status=1; \
+	$(SIGNOFF) run signoff/rru_bank_plan.toml --out build/signoff/rru_bank_plan $(SIGNOFF_RECORD) || status=1; \
+	$(SIGNOFF) run signoff/rru_top_plan.toml --out build/signoff/rru_top_plan $(SIGNOFF_RECORD) || status=1; \
+	for check in $(ECO3_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
 # Picture of the derivative's bank with its SRAM, the SRAM's channel and the regfiles marked
