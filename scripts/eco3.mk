@@ -4,14 +4,16 @@
 # Can a port register be cleared at an edge at which its ready can still be taken as high?
 # (scripts/reset_window.tcl, in sta, at SS and FF.) The changed top of releases 1.7 and 1.8 must
 # pass with no row in signoff/pending. Release 1.6's top is the bad input: it must miss, and its
-# row (rru_top_eco2:reset_window) must stand in signoff/pending, since release 1.6 keeps its fault.
+# row must stand in signoff/pending, since release 1.6 keeps its fault. The row's key,
+# reset_window:rru_top_eco2, is the project's own: sign-off takes a key that starts with a
+# configuration's name as one of its own checks.
 RESET_WINDOW_DIR = $(ECO3_DIR)/reset_window
 reset_window = . $(1) && case $(strip $(4)) in SS) libs="$$SLOW_LIB_FILES";; FF) libs="$$FAST_LIB_FILES";; esac; \
   mkdir -p $(strip $(5)) && RESET_LIBS="$$libs" RESET_NETLIST=$(strip $(2))/6_final.v \
   RESET_SPEF=$(strip $(3))/rru_top_$(strip $(4)).spef RESET_SDC=$(PROJECT_DIR)/constraints/rru_top.func.sdc \
   SIGNOFF_MODE=func RESET_CORNER=$(strip $(4)) RESET_OUT=$(strip $(5)) $(STA) -no_init -exit $(PROJECT_DIR)/scripts/reset_window.tcl
 # A pending row for a configuration: $(1) the configuration
-reset_window_row = grep -q '^$(1):reset_window ' $(PROJECT_DIR)/signoff/pending
+reset_window_row = grep -q '^reset_window:$(1) ' $(PROJECT_DIR)/signoff/pending
 
 .PHONY: reset-window reset-window-bad
 reset-window:
