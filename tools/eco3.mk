@@ -102,7 +102,7 @@ eco3-top: $(ECO3_SYNTH)/flow.env
 PLAN_INPUTS = $(ECO3_RESULTS)/6_1_fill.odb $(ECO3_RESULTS)/6_1_fill.sdc $(PROJECT_DIR)/flow/rru_top/plan.mk \
   $(PROJECT_DIR)/flow/rru_top/final_layers.tcl $(ECO3_SYNTH)/flow.env \
   $(PLAN_BANK_VIEWS)/rru_bank.gds $(PLAN_BANK_VIEWS)/rru_bank.lef
-plan-top: eco3-top
+plan-top: eco3-top plan-tree
 	@mkdir -p $(PLAN_RESULTS)
 	@sha256sum $(PLAN_INPUTS) > $(PLAN_RESULTS)/plan_inputs.sha256.new
 	@if cmp -s $(PLAN_RESULTS)/plan_inputs.sha256.new $(PLAN_RESULTS)/plan_inputs.sha256 && \
