@@ -44,19 +44,17 @@ function: eco-tree wide-tree eco2-tree eco3-tree plan-tree
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
 	$(MAKE) --no-print-directory -o eco-tree function-eco-signoff > $(SIGNOFF_OUT)/function-eco.log 2>&1 & eco=$$!; \
-	$(MAKE) --no-print-directory -o wide-tree function-wide-signoff > $(SIGNOFF_OUT)/function-wide.log 2>&1 & wide=$$!; \
-	$(MAKE) --no-print-directory -o wide-tree -o eco2-tree function-eco2-signoff > $(SIGNOFF_OUT)/function-eco2.log 2>&1 & \
-	  eco2=$$!; \
-	$(MAKE) --no-print-directory -o wide-tree -o eco2-tree -o eco3-tree function-eco3-signoff \
-	  > $(SIGNOFF_OUT)/function-eco3.log 2>&1 & eco3=$$!; \
-	$(MAKE) --no-print-directory -o eco-tree -o wide-tree -o eco2-tree -o eco3-tree -o plan-tree function-plan-signoff \
-	  > $(SIGNOFF_OUT)/function-plan.log 2>&1 & plan=$$!; \
+	{ $(MAKE) --no-print-directory -o wide-tree function-wide-signoff > $(SIGNOFF_OUT)/function-wide.log 2>&1; \
+	  wide=$$?; $(MAKE) --no-print-directory -o eco-tree -o wide-tree -o eco2-tree -o eco3-tree -o plan-tree \
+	  function-plan-signoff > $(SIGNOFF_OUT)/function-plan.log 2>&1 && exit $$wide; } & wide=$$!; \
+	{ $(MAKE) --no-print-directory -o wide-tree -o eco2-tree function-eco2-signoff > $(SIGNOFF_OUT)/function-eco2.log 2>&1; \
+	  eco2=$$?; $(MAKE) --no-print-directory -o wide-tree -o eco2-tree -o eco3-tree function-eco3-signoff \
+	  > $(SIGNOFF_OUT)/function-eco3.log 2>&1 && exit $$eco2; } & eco2=$$!; \
 	$(MAKE) --no-print-directory -o eco-tree -o wide-tree -o eco2-tree -o eco3-tree -o plan-tree function-top function-bank \
 	  function-eco function-grade function-compact function-spare function-wide function-eco2 function-eco3 || status=1; \
-	wait $$eco || status=1; wait $$wide || status=1; wait $$eco2 || status=1; wait $$eco3 || status=1; \
-	wait $$plan || status=1; \
-	cat $(SIGNOFF_OUT)/function-eco.log $(SIGNOFF_OUT)/function-wide.log $(SIGNOFF_OUT)/function-eco2.log \
-	  $(SIGNOFF_OUT)/function-eco3.log $(SIGNOFF_OUT)/function-plan.log; exit $$status
+	wait $$eco || status=1; wait $$wide || status=1; wait $$eco2 || status=1; \
+	cat $(SIGNOFF_OUT)/function-eco.log $(SIGNOFF_OUT)/function-wide.log $(SIGNOFF_OUT)/function-plan.log \
+	  $(SIGNOFF_OUT)/function-eco2.log $(SIGNOFF_OUT)/function-eco3.log; exit $$status
 function-top:
 	$(SIGNOFF) run signoff/rru_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/rru_top
 function-bank:
