@@ -198,23 +198,35 @@ been through sign-off yet.
        offered. The ready and result outputs are registers with a synchronous
        reset, so at the first edge after the assertion they still show their
        old values, and the lookup is taken at that edge and then lost. The
-       interface had said the readies are low from the assertion.
+       interface had said the readies are low from the assertion. Timing of
+       release 1.6's layout found the second half: there the readies fall
+       from the assertion, but the registers that take the transfers were
+       still cleared at the first edge by the same synchronizer output, which
+       reaches them sooner than a ready's fall reaches a requester within its
+       output delay, so for ``rst_n`` falling late in a cycle a transfer that
+       the requester counts as accepted is lost.
      - high
      - Each ready output is its flag gated by the core reset synchronizer's
        output, which the assertion clears at once, so the readies are low from
-       the assertion and no transfer is accepted at the first edge
-       ("Kilwinning-RRU specification, Resets"). The top's port registers,
-       flags and response outputs are reset at that edge. This is release
-       1.6's change of the top; releases 1.0 to 1.5 keep the flags on the
-       pins.
-     - the locked bench's check at the first edge of a core reset (every
+       the assertion. The registers that take a transfer at a port take the
+       flag and are reset one edge later, from ``core_rst_n``, so none is
+       cleared at an edge at which its ready can still be taken as high
+       ("Kilwinning-RRU specification, Resets"). The flags and response
+       outputs are reset at the first edge. Releases 1.7 and 1.8 have both
+       changes; release 1.6 has the gated readies only, and releases 1.0 to
+       1.5 keep the flags on the pins.
+     - ``make reset-window`` (the latest fall of each ready against its
+       output delay and the earliest clear of each of its port's registers,
+       at SS and FF on the changed top, with release 1.6's top as the bad
+       input, which misses at all four ports); the locked bench's check at
+       the first edge of a core reset (every
        ready low there) in runs ``+test=core_reset``, ``+test=ring``,
        ``+test=random +seed=7``, ``+test=hotbank+slots``,
        ``+test=allones+delete_after_drop`` and
        ``+test=release+release_fence+retain_rule``, with results and grants
        judged from the second edge and the exact edge at which the readies
-       rise; it passes on release 1.6 (``rru_bank_eco2``, ``rru_top_eco2``,
-       run release-1.6) and fails on releases 1.0 to 1.5, whose rows stand in
+       rise; it passes on releases 1.6, 1.7 and 1.8 (runs release-1.6 and
+       release-1.7) and fails on releases 1.0 to 1.5, whose rows stand in
        ``signoff/pending``; and ``make check-xprop`` (every valid, ready and
        ``ring_out`` output known from the fourth edge after the assertion)
    * - R17

@@ -107,7 +107,7 @@ Port budgets
 Budgets count from the mean clock arrival at the port registers. Every
 functional port is registered at its edge and has no path to an output, but
 ``rst_n``, which reaches the four readies through the core reset
-synchronizer's clear in release 1.6 (see "Release 1.6" below). The
+synchronizer's clear from release 1.6 on (see `Resets`_ below). The
 scan ports run straight to the ends of the chains. The chip must drive each
 input with at least the strength of ``BUFx2_ASAP7_75t_R`` and load each output
 with no more than 5 fF, or the budgets change.
@@ -464,12 +464,43 @@ Resets
 asserted at any time, without reference to a clock, and each is released
 through a reset synchronizer on its own clock. A core reset takes effect at
 the first ``clk`` edge after its assertion. The four ready outputs are low from
-the assertion, so a transfer offered at that edge is not accepted and stays
-with its requester: each ready is its flag gated by the output of the core
-reset synchronizer, which the assertion clears at once (the delay from
-``rst_n`` to the ready pins is under "Release 1.6" below). Releases 1.0 to 1.5
-keep the ready flags on the pins, so there the readies are still high at that
-edge and a transfer offered at it is accepted and then lost. Each reset
+the assertion: each ready is its flag gated by the output of the core reset
+synchronizer, which the assertion clears at once. With the constraints' output
+delays and setup uncertainty, a requester surely sees a ready low at a ``clk``
+edge when ``rst_n`` fell at least this long before it (``make reset-window``,
+run release-1.7, releases 1.7 and 1.8):
+
+.. list-table:: Least time from ``rst_n`` falling to a ``clk`` edge at which a
+   requester surely sees the ready low
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Ready
+     - SS (ps)
+     - FF (ps)
+   * - ``lkup_req_ready``
+     - 1,061.2
+     - 819.0
+   * - ``upd_ready``
+     - 1,006.4
+     - 768.2
+   * - ``rdc_ready``
+     - 1,027.8
+     - 777.0
+   * - ``rls_req_ready``
+     - 1,037.8
+     - 782.2
+
+Where ``rst_n`` falls later, a requester may still take a ready as high at
+that edge. In releases 1.7 and 1.8 the registers that take the transfer are
+cleared only at the edge after it, so the transfer is taken and then lost with
+the work in flight, as are transfers accepted before the assertion; a transfer
+that the requester does not count as accepted is never lost, and none offered
+at a later edge is accepted. In release 1.6 those registers are cleared at the
+first edge, so a transfer that the requester counts as accepted there can
+vanish without having been taken (see "Release 1.6" below). Releases 1.0 to
+1.5 keep the ready flags on the pins, so there the readies are still high at
+that edge and a transfer offered at it is accepted and then lost. Each reset
 reaches the banks' logic through registers, at the fourth
 ``clk`` edge or the third ``ring_clk`` edge after the assertion, so each clock
 must run for at least four edges after its reset is asserted.
@@ -1120,11 +1151,11 @@ The bank's views are in ``build/views/rru_bank_wide/`` and the top's in
 Release 1.6
 -----------
 
-Release 1.6 is release 1.5 with the core-reset mend of the top: each of the
-four ready outputs is its flag gated by the output of the core reset
+Release 1.6 is release 1.5 with the first half of the core-reset mend of the
+top (the second half is in releases 1.7 and 1.8 below): each of the four ready
+outputs is its flag gated by the output of the core reset
 synchronizer ("Kilwinning-RRU specification, Resets"), so the readies are low
-from the assertion of ``rst_n`` and no transfer is accepted at the first
-``clk`` edge of a core reset. The bank is release 1.5's, its views the same
+from the assertion of ``rst_n``. The bank is release 1.5's, its views the same
 files. The top is release 1.4's routed top changed on the metal layers alone:
 every cell keeps its place and master, and sign-off's ``frozen`` check holds
 ports, pins, pin order, outline, placement, base layers and the clock tree
@@ -1163,18 +1194,72 @@ most 531.7 ps after ``rst_n`` at SS (``rls_req_ready``; 496.0 ps for
 ``lkup_req_ready``) and 276.7 ps at FF, within the constraints' bound of one
 period from ``rst_n`` less each ready's output delay, with 115.0 ps to spare.
 The registers that take the transfers are cleared by paths of 653.1 to 730.6
-ps at SS. With the output delays of the constraints (530 ps for
-``lkup_req_ready``, 470 ps for the others), a requester sees every ready low at
-a ``clk`` edge once ``rst_n`` fell at least 1,026.0 ps before it at SS. Where
-``rst_n`` falls later in the cycle before that edge, the requester can still
-take a ready as high there, and the transfer is then lost, as it is at every
-assertion time in releases 1.0 to 1.5. The testbench, which runs the RTL
-without delays, judges the readies at the first edge after any assertion.
+ps at SS. A requester can still take a ready as high at an edge for which
+those registers are already cleared: ``make reset-window`` finds, at SS, that
+the lookup port's registers may be cleared for ``rst_n`` falling more than
+443.5 ps before the edge while ``lkup_req_ready`` is surely low only from
+1,061.0 ps, and likewise at the three other ports and at FF (run
+release-1.7, bad input). A transfer counted as accepted in that span is lost.
+Release 1.6 keeps this fault, and its row ``reset_window:rru_top_eco2``
+stands in ``signoff/pending``; releases 1.7 and 1.8 mend it. The testbench,
+which runs the RTL without delays, judges the readies at the first edge after
+any assertion.
 
 * Timing: the changed top met setup by +142.6 ps and hold by +12.6 ps in
   sign-off (run release-1.6); the bank's figures are release 1.5's.
 * Views: the top's are in ``build/views/rru_top_eco2/`` (``make eco2``), the
   bank's in ``build/views/rru_bank_wide/``.
+
+Releases 1.7 and 1.8
+--------------------
+
+Releases 1.7 and 1.8 have the whole core-reset mend: the ready outputs gated
+as in release 1.6, and the registers that take a transfer at a port (the
+lookup, update and read-complete port registers and the release request's
+valid, buffer and busy registers) reset one edge later, from ``core_rst_n``
+("Kilwinning-RRU specification, Resets"). Release 1.7 is the wide-bucket
+derivative: release 1.5's bank as it stands. Release 1.8 is release 1.1's RTL
+with the requirements' memory plan: release 1.4's bank as it stands. Both
+have the same top, release 1.6's routed top changed again on the metal layers
+alone. Against release 1.6 every cell keeps its place, master and name; against
+release 1.4 the four ready flag registers carry their new names. 145 gate
+inputs moved from the synchronizer's tree to ``core_rst_n``, and 30 nets were
+routed again. The change took nine spare cells:
+
+.. list-table:: Spare cells that releases 1.7 and 1.8 use
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Spare
+     - Use
+   * - ``spare_g00_buf0``, ``spare_g00_buf1``
+     - ``core_rst_n`` to the lookup port's registers (22 and 21 gate inputs)
+   * - ``spare_g12_buf1``, ``spare_g12_buf0``, ``spare_g01_buf1``,
+       ``spare_g01_buf0``, ``spare_g03_buf1``
+     - ``core_rst_n`` to the update, read-complete and release registers
+       (21, 21, 21, 21 and 18 gate inputs)
+   * - ``spare_g12_aoi22``, ``spare_g03_inv1``
+     - the release's busy term without the reset, to the ready flag's NOR2
+
+With release 1.6's eight, seventeen spares of the top's map are in use, and
+every other one is still free with its inputs tied low.
+
+* Reset window: at SS and FF, no register that takes a transfer can be
+  cleared at an edge at which its ready can still be taken as high; the
+  earliest such clear needs ``rst_n`` to fall at least 534.9 ps (SS) and
+  579.2 ps (FF) more before the edge than the ready needs (run release-1.7).
+* Timing: the changed top met setup by +104.6 ps and hold by +12.6 ps in
+  sign-off, around either bank (release 1.6: +142.6 ps); the worst setup path
+  is the release request's valid into ``release_busy``, whose hold buffer now
+  also drives the spare AOI22. Flat timing of all eight placements passed
+  (release 1.7: setup +83.4 ps, hold +10.0 ps; release 1.8: +52.2 ps,
+  +10.4 ps), and so did the tap report. The banks' figures are release 1.5's
+  and release 1.4's.
+* Power and drop: 291.2 mW and 1.35% for release 1.7, 308.8 mW and 1.43% for
+  release 1.8 (typical-only macro views, estimates).
+* Views: ``build/views/rru_top_eco3/`` and ``build/views/rru_top_plan/``
+  (``make eco3``), the banks' in ``build/views/rru_bank_wide/`` and
+  ``build/views/rru_bank_spare/``.
 
 What was not checked
 --------------------

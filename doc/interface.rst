@@ -451,13 +451,18 @@ Core reset alone (``rst_n``)
   Every entry, stash entry, descriptor, count, queue, credit, error bit and
   counter returns to its empty or zero value, and lookups in flight are lost
   (no ``lkup_rsp_valid`` for them). ``lkup_req_ready``, ``upd_ready``,
-  ``rdc_ready`` and ``rls_req_ready`` are low from the assertion (once it
-  has passed the core reset synchronizer's clear to the pins, a delay given
-  in "Kilwinning-RRU integration notes, Release 1.6"), so no transfer is
-  accepted at the first ``clk`` edge after it or later, until the
-  clear has written all 256 bucket rows and the seed has been copied, which
-  takes at least 256 cycles after the release. A requester keeps a transfer
-  that was not accepted and offers it again once its ready is high. With
+  ``rdc_ready`` and ``rls_req_ready`` are low from the assertion, once it
+  has passed the core reset synchronizer's clear to the pins, and stay low
+  until the clear has written all 256 bucket rows and the seed has been
+  copied, which takes at least 256 cycles after the release. A requester
+  surely sees them low at a ``clk`` edge when ``rst_n`` fell at least the
+  time given in "Kilwinning-RRU integration notes, Resets" before it. Where
+  ``rst_n`` falls later, a requester may still take a ready as high at that
+  first edge: the registers that take the transfer at that port are cleared
+  only at the edge after it, so they hold the transfer, which is then lost
+  with the lookups in flight (no result, no effect of the update or read
+  complete, no grant). A transfer that is not accepted stays with its
+  requester, which offers it again once its ready is high. With
   ``ring_clk`` at 100 MHz the seed copy ends inside the clear, and the
   readies are loaded high at the 264th ``clk`` edge after the release, so the
   first transfer is accepted at the 265th. ``lkup_rsp_valid`` and

@@ -645,14 +645,22 @@ registered synchronous ``core_rst_n`` from the top on ``clk`` and a registered
 ``ring_rst_n`` on ``ring_clk``.
 
 A core reset takes effect at the first ``clk`` edge after its assertion. The
-top's port registers, ready flags and response outputs take the
-synchronizer's output directly and are reset at that edge. Each ready output is
-its flag gated by the synchronizer's output, which the assertion clears at
-once, so the readies are low from the assertion and no transfer is accepted at
-that edge (design review R16). The rest of the top follows at the second edge,
-and the banks' logic at the fourth, because the reset passes a register in the
-top, one in the spine column and one in the bank. What the ports show around
-the first edge is in "Kilwinning-RRU interface, Resets".
+top's ready flags and response outputs take the synchronizer's output directly
+and are reset at that edge. Each ready output is its flag gated by the
+synchronizer's output, which the assertion clears at once, so the readies are
+low from the assertion (design review R16). The registers that take a transfer
+at a port (the lookup, update and read-complete port registers, and the
+release request's valid, buffer and busy registers) take the flag, not the
+gated ready, and are reset with the rest of the top at the second edge, from
+the registered ``core_rst_n``. So no register that takes a transfer is cleared
+at an edge at which a requester can still take its ready as high, wherever in
+the cycle ``rst_n`` falls: a transfer taken at the first edge is lost with the
+work in flight, and none is lost that the requester does not count as
+accepted and the unit has not taken. ``make reset-window`` checks this on the
+layout at SS and FF (see `The core-reset mend`_). The banks' logic follows at
+the fourth edge, because the reset passes a register in the top, one in the
+spine column and one in the bank. What the ports show around the first edge is
+in "Kilwinning-RRU interface, Resets".
 
 A core reset alone clears every entry, descriptor, count, queue and credit and
 restarts the clear, while the ring keeps its registers. Counts do not survive
@@ -2601,6 +2609,67 @@ release 1.5's bank.
      - sign-off of ``rru_bank_eco2`` and ``rru_top_eco2``, and the top's
        views, scan shift and four-state reset check on the changed netlist
 
+The port registers' reset
+--------------------------
+
+Releases 1.7 and 1.8 add the second half of the mend. In release 1.6 the
+registers that take a transfer at a port were still cleared by the
+synchronizer's output at the first edge, and at SS that clear could reach
+them for an assertion some 440 ps before the edge, where a requester could
+still take the ready as high until some 1,060 ps before it (run release-1.7,
+bad input). The change is ``eco3/rtl.patch``, applied after release 1.6's:
+the three port blocks and the release request's valid, buffer and busy
+registers take ``core_rst_n``; the ready flags, the grant and the lookup
+response keep the synchronizer's output. It touches no bank file and no file
+of the bench.
+
+It is made on release 1.6's routed top as a metal-only change on its spare
+cells, by ``flow/rru_top/eco3.tcl`` in the flow variant ``eco3``. On the
+synchronizer's buffer tree it finds every gate input whose gate reaches only
+the registers above (145: an AND2 for each of 140 data bits, an AND3 for each
+of three valids, and the release's AND3 and AO32), fails on any gate that
+reaches them and other logic but the release's shared terms, and moves each
+input to a copy of ``core_rst_n`` made by a spare BUF at its edge, at most 24
+inputs to a BUF, each BUF fed from the copy of ``core_rst_n`` nearest to it.
+The release's busy term also feeds the ready flag's NOR2; that input takes
+the busy term from a spare AOI22 and INV instead, built from the same four
+signals without the reset, so that the flag keeps its function. No cell moves
+and no register is renamed. Only the nets that change are routed again.
+
+Release 1.7 finishes the changed top around release 1.5's bank, as release
+1.6 did. Release 1.8 finishes the same changed database (flow variant
+``plan``) around release 1.4's bank, so that release 1.1's RTL, with the
+requirements' memory plan of two 256x128 bucket SRAMs a bank, has the mend.
+Its top is release 1.4's routed top with both metal-only changes.
+
+.. list-table:: Targets of releases 1.7 and 1.8
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Target
+   * - function and testbench
+     - the locked bench on each mended tree with no pending row, every ready
+       low at the first ``clk`` edge of a core reset
+   * - limits, outline, pins, bank
+     - release 1.7: the wide-bucket derivative's limits files and release
+       1.5's bank as it stands (``rru_bank_eco3``); release 1.8: release
+       1.3's limits files and release 1.4's bank as it stands
+       (``rru_bank_plan``), each signed off again with the mended bench
+   * - the change
+     - metal layers only: ``frozen`` keeps ports, pins, pin order, outline,
+       placement, base layers and the clock tree, release 1.7 against
+       release 1.6's routed DEF, release 1.8 against release 1.4's with the
+       four renamed flag registers excepted from placement and clock tree
+   * - reset window
+     - for every assertion time, at SS and FF, a port's registers can be
+       cleared at an edge only where a requester surely sees its ready low
+       there (``make reset-window``), which fails on release 1.6's top
+   * - checks
+     - sign-off of the four configurations; the tops' views, scan shift and
+       four-state reset check on the changed netlist with each release's
+       bank; flat timing and the tap report of each release
+
 Status
 ======
 
@@ -2618,9 +2687,13 @@ which cannot compare a top kept byte for byte with itself and is pending with
 ``make wide-kept-top`` in its place (run release-1.5). The locked bench now
 also judges every ready at the first ``clk`` edge of a core reset, which the
 top of every release up to 1.5 fails, so each of their configurations has
-rows on the pending list. Release 1.6, the core-reset mend, is signed off in
-``rru_bank_eco2`` and ``rru_top_eco2`` (run release-1.6). The README keeps
-the table of targets against results.
+rows on the pending list. Release 1.6, the ready outputs' half of the
+core-reset mend, is signed off in ``rru_bank_eco2`` and ``rru_top_eco2`` (run
+release-1.6), and fails the reset window, which is on the pending list as
+well. Releases 1.7 (the wide-bucket derivative) and 1.8 (release 1.1's RTL)
+have the whole mend and are signed off in ``rru_bank_eco3``,
+``rru_top_eco3``, ``rru_bank_plan`` and ``rru_top_plan`` (run release-1.7).
+The README keeps the table of targets against results.
 
 The cell counts, the bank size, the die size, the hold-cell cost, the
 high-water margin and the hot-bank rates above are measured or derived from
