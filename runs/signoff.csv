@@ -114,6 +114,52 @@ rru_bank_eco2,setup_slack_ns,0.042106
 rru_bank_eco2,synth_cells,13552
 rru_bank_eco2,timed_endpoints,18982
 rru_bank_eco2,wire_length_um,117815
+rru_bank_eco3,bench_cycles,4050
+rru_bank_eco3,bench_hot_lookups_per_cycle,0.7875
+rru_bank_eco3,bench_hot_update_stall_cycles,15
+rru_bank_eco3,bench_hot_updates_per_cycle,0.935
+rru_bank_eco3,bench_lookup_latency_cycles,12
+rru_bank_eco3,bench_lookups_per_cycle,1
+rru_bank_eco3,bench_peak_count,249
+rru_bank_eco3,bench_updates_per_cycle,1
+rru_bank_eco3,bench_window_end_ns,4739
+rru_bank_eco3,bench_window_start_ns,1211
+rru_bank_eco3,cell_area_um2,2828.01
+rru_bank_eco3,core_area_um2,8828.48
+rru_bank_eco3,die_area_um2,9239.05
+rru_bank_eco3,excepted_endpoints,104
+rru_bank_eco3,exceptions,7
+rru_bank_eco3,hold_slack_ns,0.009788
+rru_bank_eco3,max_delays_ns,1.176
+rru_bank_eco3,period_ns,1.176
+rru_bank_eco3,power_mw,35.7592
+rru_bank_eco3,setup_slack_ns,0.042106
+rru_bank_eco3,synth_cells,13552
+rru_bank_eco3,timed_endpoints,18982
+rru_bank_eco3,wire_length_um,117815
+rru_bank_plan,bench_cycles,4050
+rru_bank_plan,bench_hot_lookups_per_cycle,0.7875
+rru_bank_plan,bench_hot_update_stall_cycles,15
+rru_bank_plan,bench_hot_updates_per_cycle,0.935
+rru_bank_plan,bench_lookup_latency_cycles,12
+rru_bank_plan,bench_lookups_per_cycle,1
+rru_bank_plan,bench_peak_count,249
+rru_bank_plan,bench_updates_per_cycle,1
+rru_bank_plan,bench_window_end_ns,4739
+rru_bank_plan,bench_window_start_ns,1211
+rru_bank_plan,cell_area_um2,2837.24
+rru_bank_plan,core_area_um2,8828.48
+rru_bank_plan,die_area_um2,9239.05
+rru_bank_plan,excepted_endpoints,104
+rru_bank_plan,exceptions,7
+rru_bank_plan,hold_slack_ns,0.010454
+rru_bank_plan,max_delays_ns,1.176
+rru_bank_plan,period_ns,1.176
+rru_bank_plan,power_mw,37.9608
+rru_bank_plan,setup_slack_ns,0.052982
+rru_bank_plan,synth_cells,13387
+rru_bank_plan,timed_endpoints,18494
+rru_bank_plan,wire_length_um,120870
 rru_bank_spare,bench_cycles,4050
 rru_bank_spare,bench_hot_lookups_per_cycle,0.7875
 rru_bank_spare,bench_hot_update_stall_cycles,15
@@ -275,6 +321,52 @@ rru_top_eco2,setup_slack_ns,0.142621
 rru_top_eco2,synth_cells,3784
 rru_top_eco2,timed_endpoints,8394
 rru_top_eco2,wire_length_um,167440
+rru_top_eco3,bench_cycles,4050
+rru_top_eco3,bench_hot_lookups_per_cycle,0.7875
+rru_top_eco3,bench_hot_update_stall_cycles,15
+rru_top_eco3,bench_hot_updates_per_cycle,0.935
+rru_top_eco3,bench_lookup_latency_cycles,12
+rru_top_eco3,bench_lookups_per_cycle,1
+rru_top_eco3,bench_peak_count,249
+rru_top_eco3,bench_updates_per_cycle,1
+rru_top_eco3,bench_window_end_ns,4739
+rru_top_eco3,bench_window_start_ns,1211
+rru_top_eco3,cell_area_um2,1061.88
+rru_top_eco3,core_area_um2,89064.8
+rru_top_eco3,die_area_um2,89289.7
+rru_top_eco3,excepted_endpoints,148
+rru_top_eco3,exceptions,16
+rru_top_eco3,hold_slack_ns,0.012581
+rru_top_eco3,max_delays_ns,11.176
+rru_top_eco3,period_ns,1.176
+rru_top_eco3,power_mw,291.198
+rru_top_eco3,setup_slack_ns,0.104583
+rru_top_eco3,synth_cells,3789
+rru_top_eco3,timed_endpoints,8394
+rru_top_eco3,wire_length_um,167677
+rru_top_plan,bench_cycles,4050
+rru_top_plan,bench_hot_lookups_per_cycle,0.7875
+rru_top_plan,bench_hot_update_stall_cycles,15
+rru_top_plan,bench_hot_updates_per_cycle,0.935
+rru_top_plan,bench_lookup_latency_cycles,12
+rru_top_plan,bench_lookups_per_cycle,1
+rru_top_plan,bench_peak_count,249
+rru_top_plan,bench_updates_per_cycle,1
+rru_top_plan,bench_window_end_ns,4739
+rru_top_plan,bench_window_start_ns,1211
+rru_top_plan,cell_area_um2,1061.88
+rru_top_plan,core_area_um2,89064.8
+rru_top_plan,die_area_um2,89289.7
+rru_top_plan,excepted_endpoints,148
+rru_top_plan,exceptions,16
+rru_top_plan,hold_slack_ns,0.012581
+rru_top_plan,max_delays_ns,11.176
+rru_top_plan,period_ns,1.176
+rru_top_plan,power_mw,308.802
+rru_top_plan,setup_slack_ns,0.10459
+rru_top_plan,synth_cells,3789
+rru_top_plan,timed_endpoints,8394
+rru_top_plan,wire_length_um,167677
 rru_top_spare,bench_cycles,4050
 rru_top_spare,bench_hot_lookups_per_cycle,0.7875
 rru_top_spare,bench_hot_update_stall_cycles,15
