@@ -725,7 +725,13 @@ top draw left 13, 28, 93, 99, 102 and 109, release 1.4's top survivors with 29
 now numbered 28, and their reasons above stand. Release 1.6's top draw left
 the same six changes as 13, 28, 93, 98, 101 and 108 (28 of 30 and 16 of 20),
 and its bank configuration's draw 7, 22 and 107 (run release-1.6). Its bank
-RTL is release 1.5's, which ``make check-wide-mutant-cases`` runs.
+RTL is release 1.5's, which ``make check-wide-mutant-cases`` runs. Release
+1.7's draws left the same: 13, 28, 93, 98, 101 and 108 at the top and 7, 22
+and 107 in the bank configuration. Release 1.8's top draw left the same six
+changes with 28 numbered 29, and its bank configuration's draw 7, 22 and 106,
+release 1.4's three, which ``make check-mutant-cases`` runs (run
+release-1.7). None of the survivors lies in the reset of the port registers,
+whose timing the reset window judges on the layout.
 
 The compact derivative
 ----------------------

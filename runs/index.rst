@@ -332,6 +332,18 @@ the SRAMs and regfiles are estimates, because their views are typical only.
      - not run (19 nets routed again incrementally)
      - 0
      - die 89,290 um², 8 spare cells taken
+   * - `release-1.7 <release-1.7.rst>`_
+     - releases 1.7 and 1.8, the port registers' reset: ``make eco3`` from a
+       clean checkout of fbe1f70 (metal-only change of release 1.6's routed
+       top, around release 1.5's bank and around release 1.4's)
+     - all four configurations signed off (PASS); reset window met at SS
+       and FF, missed on release 1.6's top
+     - top +104.6 (both), flat +83.4 and +52.2
+     - 0
+     - top +12.6 (both), flat +10.0 and +10.4
+     - not run (30 nets routed again incrementally)
+     - 0
+     - die 89,290 um², 9 more spare cells taken
    * - `row-1 <row-1.rst>`_
      - the whole-row write property of the wide-bucket derivative
        (``make row-property``, ``make row-ci``)

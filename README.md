@@ -8,7 +8,7 @@ update per cycle at 850 MHz, answers every lookup exactly 12 cycles later,
 keeps a read reference count per buffer and grants buffer releases once no
 read is outstanding. It is built in the ASAP7 PDK as eight hardened hash
 banks (`rru_bank`, instances `u_bank_0` to `u_bank_7`) around a shared top
-(`rru_top`), with 40 SRAMs (32 in releases 1.5 and 1.6).
+(`rru_top`), with 40 SRAMs (32 in releases 1.5, 1.6 and 1.7).
 
 ![The routed unit: banks 0 to 3 in the south row, 4 to 7 in the north row, the spine between them and the clock rising from the south-centre pin](runs/release-1.png)
 
@@ -23,7 +23,9 @@ banks (`rru_bank`, instances `u_bank_0` to `u_bank_7`) around a shared top
 | 1.3 | `200c34f` | `200c34f` | the compact derivative of release 1.1: the same RTL, bench, clocks and pin order in a die 18.4% smaller, the bank at 70% utilization | [release-1.3](runs/release-1.3.rst) |
 | 1.4 | `4eba1b7` | `4eba1b7` | release 1.3 laid out again with spare cells at both levels (23 groups a bank, 14 in the top) in the same outline and pins, ready for metal-only changes | [release-1.4](runs/release-1.4.rst) |
 | 1.5 | `632ad15` | `240a458` | the wide-bucket derivative: release 1.4 with one 256x256 bucket SRAM a bank and whole-row writes, the bank laid out again in release 1.4's outline, pins and spare count, release 1.4's top kept | [release-1.5](runs/release-1.5.rst) |
-| 1.6 | `a3b7158` | `832b908` | release 1.5 with the core-reset mend: each ready output gated by the core reset synchronizer's output, so that no transfer is accepted at the first clk edge of a core reset, made on release 1.4's routed top as a metal-only change on eight spare cells; release 1.5's bank as it stands | [release-1.6](runs/release-1.6.rst) |
+| 1.6 | `a3b7158` | `832b908` | release 1.5 with the first half of the core-reset mend: each ready output gated by the core reset synchronizer's output, made on release 1.4's routed top as a metal-only change on eight spare cells; release 1.5's bank as it stands. Its port registers are still cleared at the first clk edge (reset window pending) | [release-1.6](runs/release-1.6.rst) |
+| 1.7 | `fbe1f70` | `997ceea` | release 1.6 with the whole core-reset mend: the registers that take a transfer at a port reset one edge later, from the registered core reset, so that none is cleared at an edge at which its ready can still be taken as high; made on release 1.6's routed top as a metal-only change on nine more spare cells; release 1.5's bank as it stands | [release-1.7](runs/release-1.7.rst) |
+| 1.8 | `fbe1f70` | `997ceea` | release 1.1's RTL (the requirements' memory plan, 40 SRAMs) with release 1.7's top: release 1.4's bank as it stands around release 1.4's routed top with both metal-only changes | [release-1.7](runs/release-1.7.rst) |
 
 Each release was built from a clean checkout, and `signoff run --release`
 passed on its levels at the commit above, except release 1.5's top (SIGNOFF
@@ -41,8 +43,12 @@ core reset, where the top of releases 1.0 to 1.5 still shows its ready flags
 and accepts a transfer that the same edge then loses. Their RTL stays as
 released, so each of their twelve configurations fails six bench runs (five
 in the 1 GHz grade), coverage, mutants and the netlist runs of the bench, and
-those rows stand in `signoff/pending` as misses of those releases. Release 1.6 mends it; its two
-configurations pass every check (run release-1.6).
+those rows stand in `signoff/pending` as misses of those releases. Release 1.6 gates the
+readies, and its two configurations pass every sign-off check (run release-1.6), but its port
+registers are still cleared at the first edge, where a requester can still take a ready as high
+when `rst_n` falls late in the cycle: `make reset-window` misses on its top, and its row
+`reset_window:rru_top_eco2` stands in `signoff/pending`. Releases 1.7 and 1.8 have the whole
+mend, and their four configurations pass every check with no pending row (run release-1.7).
 
 ## Targets and results
 
@@ -123,6 +129,20 @@ Every figure below was measured in run release-1.6.
 | setup and hold slack of the changed top | at least 0 | +142.6 ps and +12.6 ps |
 | static drop of the changed top | at most 2.0% | 1.35% |
 
+Releases 1.7 and 1.8 keep the limits, bank and top layout of releases 1.5 and
+1.4 but for the metal-only changes ("Kilwinning-RRU specification, The
+core-reset mend"). Every figure below was measured in run release-1.7.
+
+| Target | Limit | Release 1.7 | Release 1.8 |
+|---|---|---|---|
+| every ready low at the first `clk` edge of a core reset | locked bench, no pending row | passed in every run of the bench, at both levels and on the netlists | the same |
+| no port register cleared at an edge at which its ready can still be taken as high | every assertion time, SS and FF (`make reset-window`) | earliest possible clear 534.9 ps (SS) and 579.2 ps (FF) beyond the latest sure fall of the ready, at the tightest port | the same top |
+| the change | metal layers only | `frozen` passed against release 1.6: ports, pins, pin order, outline, placement, base layers, clock tree | `frozen` passed against release 1.4, the four renamed flag registers excepted from placement and clock tree |
+| setup and hold slack of the changed top | at least 0 | +104.6 ps and +12.6 ps | +104.6 ps and +12.6 ps |
+| flat timing, both levels, every mode and corner | at least 0 | setup +83.4 ps, hold +10.0 ps | setup +52.2 ps, hold +10.4 ps |
+| static drop of the changed top | at most 2.0% | 1.35% | 1.43% |
+| power, whole block | none | 291.2 mW | 308.8 mW |
+
 ## Building and testing
 
 The test command, which CI runs through `.ci/run`, is
@@ -141,9 +161,10 @@ each check on its bad input). The configurations of the grade, the derivative
 and the spare-cell release are read against their sources, and the spare
 checks run on groups placed into CI's own bank. The wide-bucket derivative's
 bench, coverage and mutants, its mutant cases and its whole-row property run
-too, and so do release 1.6's bench, coverage and mutants on the mended tree.
-On a clean clone of commit cf2754e with an empty HOME, `.ci/run` passed in 14
-minutes (12 at 7f838f2 alone; 20 at 632ad15, 45 at 4070a67 and 39 at 5b536f6,
+too, and so do the bench, coverage and mutants of releases 1.6, 1.7 and 1.8 on their mended
+trees. The reset window needs the routed tops and runs in `make eco3`, not in CI.
+On a clean clone of commit fbe1f70 with an empty HOME, `.ci/run` passed in 17
+minutes beside the release build of releases 1.7 and 1.8 (14 at cf2754e; 12 at 7f838f2 alone; 20 at 632ad15, 45 at 4070a67 and 39 at 5b536f6,
 each beside a release build or the whole sign-off).
 
 | Target | What it does |
@@ -163,9 +184,10 @@ each beside a release build or the whole sign-off).
 | `make spare` | release 1.4, the spare-cell release: releases 1.0 and 1.3 first (release 1.4 takes release 1.3's netlists and its `frozen` start), both levels laid out again with spare groups (flow variant `spare`, set in `flow/<level>/spare.mk`), their views, `signoff` on `rru_bank_spare` and `rru_top_spare`, the derivative's own checks on the new layouts, the spare checks with their bad inputs (`make spare-checks`), the spare maps, the spare flops' clock arrival and pictures; CI runs `make spare-ci` on its own placed bank |
 | `make wide` | release 1.5, the wide-bucket derivative: releases 1.0, 1.3 and 1.4 first, the derivative's bank from synthesis of its tree (`wide/rtl.patch` on release 1.1's) to GDS (flow variant `wide`, `flow/rru_bank/wide.mk`), release 1.4's top with its GDS merged again, `signoff` on `rru_bank_wide` and `rru_top_wide`, and the derivative's checks (`make wide-checks`, `wide-kept-top`, `wide-spare-checks`, a trial route of the placed bank `wide-route-placed`, a picture); `make row-property` and `make check-wide-mutant-cases` test its RTL |
 | `make eco2` | release 1.6, the core-reset mend: release 1.5 first, built once, then the metal-only change of release 1.4's routed top (flow variant `eco2`, `flow/rru_top/eco2.tcl`, `eco2/rtl.patch` on release 1.5's tree), the top's views, `signoff` on `rru_bank_eco2` and then `rru_top_eco2`, and release 1.6's checks (`eco2-reset-paths`, `eco2-check-views-top`, `eco2-scan-top-final`, `eco2-xprop-netlist`, pictures) |
+| `make eco3` | releases 1.7 and 1.8, the whole core-reset mend: release 1.6 first, built once, then the metal-only change of release 1.6's routed top (flow variant `eco3`, `flow/rru_top/eco3.tcl`, `eco3/rtl.patch` after release 1.6's patch; `plan` finishes the same database around release 1.4's bank), both tops' views, `signoff` on `rru_bank_eco3`, `rru_top_eco3`, `rru_bank_plan` and `rru_top_plan`, and their checks (`reset-window` with release 1.6's top as its bad input, views, scan shift, four-state reset, flat timing and tap report of each, pictures) |
 | `make grade-slvt-leakage`, `make grade-top-route-picture` | the leakage that SLVT costs in each grade level at SS and TT, and pictures of the grade's routed top |
 | `make model` | the two Murphi protocol models (needs the `rumur` package, not run in CI) |
-| `make signoff` | release 1.0's levels rebuilt from the frozen RTL and scripts to GDS and views, `signoff` on each level and the project's own checks (the full-stash window's properties among them), then `make eco`, `make grade`, `make compact`, `make spare`, `make wide` and `make eco2`; `SIGNOFF_RECORD=--record` writes the main figures to `runs/signoff.csv` |
+| `make signoff` | release 1.0's levels rebuilt from the frozen RTL and scripts to GDS and views, `signoff` on each level and the project's own checks (the full-stash window's properties among them), then `make eco`, `make grade`, `make compact`, `make spare`, `make wide`, `make eco2` and `make eco3`; `SIGNOFF_RECORD=--record` writes the main figures to `runs/signoff.csv` |
 
 Nothing in `rtl/` or `tb/` changes for the ECO, whose patches are applied to
 a copy. `build/` can be a link to a cache folder, and every result is rebuilt
@@ -197,8 +219,10 @@ release 1.3's in `build/views/rru_bank_compact/` and
 `build/views/rru_top_compact/` (`make compact-bank-views compact-top-views`)
 release 1.4's in `build/views/rru_*_spare/` (`make spare`) and release 1.5's
 in `build/views/rru_*_wide/` (`make wide`), with their spare maps in the
-integration notes, and release 1.6's top in `build/views/rru_top_eco2/` (`make
-eco2`), beside release 1.5's bank views.
+integration notes, release 1.6's top in `build/views/rru_top_eco2/` (`make
+eco2`), beside release 1.5's bank views, and the top of releases 1.7 and 1.8 in
+`build/views/rru_top_eco3/` and `build/views/rru_top_plan/` (`make eco3`),
+beside release 1.5's and release 1.4's bank views.
 Release 1.1's top differs from release 1.0's only in its GDS, merged with the
 ECO bank, and in its Liberty views, by at most 0.2 ps (`make
 eco-compare-top-views`).
@@ -212,8 +236,8 @@ equivalence checking run on the team's tools, which
 each one runs. The layout scripts use OpenROAD-flow-scripts for ASAP7
 (`$FLOW_HOME`), the bench runs in Verilator as `signoff` does and in the
 four-state simulator, and pictures and the GDS merge use OpenROAD and
-KLayout. The delay from `rst_n` to the readies of release 1.6 is timed in
-OpenSTA (`sta`). The full-stash window's and the whole-row write's properties
+KLayout. The delay from `rst_n` to the readies of release 1.6 and the reset
+window of releases 1.6 to 1.8 are timed in OpenSTA (`sta`). The full-stash window's and the whole-row write's properties
 run in SymbiYosys with ABC and Yices.
 
 ## Open items
@@ -270,16 +294,33 @@ run in SymbiYosys with ABC and Yices.
   first `clk` edge of a core reset (six runs, coverage, mutants and the
   netlist runs in each configuration, listed in `signoff/pending`; the 1 GHz
   grade's random run passes it, so its two configurations list five runs);
-  their RTL stays as released, and only release 1.6 has the mend. Each of the
+  their RTL stays as released; release 1.6 has the gated readies, and releases 1.7 and 1.8 the whole mend. Each of the
   twelve configurations was seen OPEN on exactly those checks in runs of the
   function checks and the netlist runs (run release-1.6); their whole
   sign-off was not run again.
-- In release 1.6 the readies fall within 531.7 ps of `rst_n` at SS, so a
-  requester with the constraints' output delay sees them low at an edge only
-  once `rst_n` fell at least 1,026.0 ps before it. A later assertion can
-  still let a transfer be taken at that edge and lost ("Kilwinning-RRU
-  integration notes, Release 1.6"); sign-off's timing does not follow the
-  synchronizer's clear arc, and `make eco2-reset-paths` times it.
+- Release 1.6 keeps its port registers' clear at the first edge: for `rst_n`
+  falling from about 440 to 1,060 ps before an edge at SS, a transfer that the
+  requester counts as accepted there is lost (`make reset-window`, its row in
+  `signoff/pending`). Releases 1.7 and 1.8 mend it. In them a requester still
+  sees a ready low at an edge only once `rst_n` fell at least 1,006.4 to
+  1,061.2 ps before it at SS ("Kilwinning-RRU integration notes, Resets"); a
+  transfer taken at an edge after a later assertion is lost with the work in
+  flight. Sign-off's timing does not follow the synchronizer's clear arc, so
+  the reset window is the project's own check in sta. It takes a register as
+  possibly cleared from the end of its hold window, and follows a clear
+  through at most one register (it fails where a ready is not surely low one
+  period after the assertion, which bounds the longer ones). It was not
+  simulated with delays: the locked bench runs the RTL and the netlists
+  without them.
+- Releases 1.7 and 1.8 lose 38.0 ps of the top's setup slack against release
+  1.6 (+104.6 ps): the release request's valid now drives the spare AOI22
+  through the same hold buffer into `release_busy`. The spare checks were not
+  run on the changed top, whose seventeen used spares now drive nets, and the
+  full-stash window's proof was not run again (its RTL changes only in the
+  reset of the port registers).
+- The whole `make signoff`, which now ends with `make eco3`, was not run again
+  after releases 1.6 to 1.8; each of their targets ran alone from a clean
+  checkout (runs release-1.6 and release-1.7).
 - Every `make` of release 1.5's bank views writes the bank's GDS again with new
   bytes. `make eco2` therefore builds them once before the change and the two
   sign-off runs, since the top's `levels` check ties the bank's run to its GDS.
