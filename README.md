@@ -277,8 +277,10 @@ run in SymbiYosys with ABC and Yices.
   planned to be checked before routing, were read on the routed levels only
   (run compact-1).
 - The spares are sized on paper (the sizing case is mapped gate by gate in the
-  specification), and no metal-only change has been made. At the top only the
-  credit and release logic have four groups within 30 um (design review P5).
+  specification). The metal-only changes of releases 1.6 to 1.8 took NAND2,
+  INV, BUF and AOI22 spares beside the port registers only, and the sizing
+  case has not been made. At the top only the credit and release logic have
+  four groups within 30 um (design review P5).
 - Release 1.5's top is SIGNOFF OPEN on `frozen` alone (see Releases). The
   kept-top check compares the bank's abstract pin by pin but not its Liberty
   views, which the top's sign-off and flat timing read (design review V8).
