@@ -220,8 +220,9 @@ signoff`` was not run again.
 CI
 --
 
-``.ci/run`` on a clean clone of commit fbe1f70 with an empty HOME: "All CI
-checks passed" in 17 minutes 1 second, beside the release build, with the
+``.ci/run`` on a clean clone of commit 9e83a98 with an empty HOME: "All CI
+checks passed" in 15 minutes 39 seconds (at fbe1f70, beside the release
+build, in 17 minutes 1 second), with the
 bench, coverage and mutants of ``rru_bank_eco3`` and ``rru_bank_plan`` on
 their mended trees. A first CI run, at c4f8d5d with six function runs side
 by side, lost release 1.0's bench and coverage to an error of the sign-off

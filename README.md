@@ -163,8 +163,8 @@ checks run on groups placed into CI's own bank. The wide-bucket derivative's
 bench, coverage and mutants, its mutant cases and its whole-row property run
 too, and so do the bench, coverage and mutants of releases 1.6, 1.7 and 1.8 on their mended
 trees. The reset window needs the routed tops and runs in `make eco3`, not in CI.
-On a clean clone of commit fbe1f70 with an empty HOME, `.ci/run` passed in 17
-minutes beside the release build of releases 1.7 and 1.8 (14 at cf2754e; 12 at 7f838f2 alone; 20 at 632ad15, 45 at 4070a67 and 39 at 5b536f6,
+On a clean clone of commit 9e83a98 with an empty HOME, `.ci/run` passed in 16
+minutes (17 at fbe1f70 beside the release build of releases 1.7 and 1.8; 14 at cf2754e; 12 at 7f838f2 alone; 20 at 632ad15, 45 at 4070a67 and 39 at 5b536f6,
 each beside a release build or the whole sign-off).
 
 | Target | What it does |
