@@ -354,5 +354,17 @@ the SRAMs and regfiles are estimates, because their views are typical only.
      - not run
      - not run
      - not run
+   * - `hot-goals-1 <hot-goals-1.rst>`_
+     - whole sign-off of the twelve configurations of releases 1.0 to 1.5,
+       side by side in clean clones, with the hot-bank goals and record
+       figures that their failing hot-bank run leaves unmeasured listed as
+       misses (e940793, dea5a7f)
+     - sign-off, every configuration OPEN on its pending rows
+     - within 2% of the record (the releases' layouts)
+     - 0
+     - within 2% of the record
+     - not run
+     - 0 (drc passed)
+     - the releases' own
 
 The TNS of the sign-off rows is 0 because no endpoint has negative slack.

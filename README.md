@@ -43,7 +43,14 @@ core reset, where the top of releases 1.0 to 1.5 still shows its ready flags
 and accepts a transfer that the same edge then loses. Their RTL stays as
 released, so each of their twelve configurations fails six bench runs (five
 in the 1 GHz grade), coverage, mutants and the netlist runs of the bench, and
-those rows stand in `signoff/pending` as misses of those releases. Release 1.6 gates the
+those rows stand in `signoff/pending` as misses of those releases. Sign-off
+takes no figure from a failing run, so the hot-bank run's figures are not
+measured in them either: the ten configurations of releases 1.1 to 1.5 miss
+their two hot-bank goals, and all twelve miss the record's three hot-bank
+figures. The failing hot-bank run prints the same values as before (0.9350
+updates and 0.7875 lookups per cycle against the goals of 0.9 and 0.75 in
+releases 1.1 to 1.5; run hot-goals-1), and these rows stand in
+`signoff/pending` too. Release 1.6 gates the
 readies, and its two configurations pass every sign-off check (run release-1.6), but its port
 registers are still cleared at the first edge, where a requester can still take a ready as high
 when `rst_n` falls late in the cycle: `make reset-window` misses on its top, and its row
@@ -296,10 +303,15 @@ run in SymbiYosys with ABC and Yices.
   first `clk` edge of a core reset (six runs, coverage, mutants and the
   netlist runs in each configuration, listed in `signoff/pending`; the 1 GHz
   grade's random run passes it, so its two configurations list five runs);
-  their RTL stays as released; release 1.6 has the gated readies, and releases 1.7 and 1.8 the whole mend. Each of the
-  twelve configurations was seen OPEN on exactly those checks in runs of the
-  function checks and the netlist runs (run release-1.6); their whole
-  sign-off was not run again.
+  their RTL stays as released; release 1.6 has the gated readies, and releases 1.7 and 1.8 the whole mend. Since
+  sign-off takes no figure from a failing run, the hot-bank run's figures go
+  unmeasured in them: the two hot-bank goals of releases 1.1 to 1.5 and the
+  record's three hot-bank figures of all twelve configurations are listed
+  too, with the values that the failing run prints (the same as when these
+  releases were signed off). In whole sign-off runs of the twelve
+  configurations, side by side in separate clones (run hot-goals-1), each was
+  OPEN on exactly these rows; the whole `make signoff` was not run as one
+  command.
 - Release 1.6 keeps its port registers' clear at the first edge: for `rst_n`
   falling from about 440 to 1,060 ps before an edge at SS, a transfer that the
   requester counts as accepted there is lost (`make reset-window`, its row in
