@@ -14,10 +14,17 @@ COMPACT_VARIANT ?= compact
 COMPACT_DIR = $(BUILD_DIR)/$(COMPACT_VARIANT)
 
 # The wide-bucket derivative (release 1.5, flow variant wide) synthesizes its own tree, the
-# derivative's (tools/wide.mk); every other variant reads release 1.1's.
+# derivative's (tools/wide.mk), and so do the banks of releases 1.9 and 1.10 (flow variants eco4
+# and plan4, scripts/eco4.mk); every other variant reads release 1.1's.
 ifeq ($(COMPACT_VARIANT),wide)
 COMPACT_SOURCE_TREE = $(BUILD_DIR)/wide/tree
 COMPACT_TREE_TARGET = wide-tree
+else ifeq ($(COMPACT_VARIANT),eco4)
+COMPACT_SOURCE_TREE = $(BUILD_DIR)/eco4/tree
+COMPACT_TREE_TARGET = eco4-tree
+else ifeq ($(COMPACT_VARIANT),plan4)
+COMPACT_SOURCE_TREE = $(BUILD_DIR)/eco4/plan-tree
+COMPACT_TREE_TARGET = eco4-plan-tree
 else
 COMPACT_SOURCE_TREE = $(ECO_TREE)
 COMPACT_TREE_TARGET = eco-tree
@@ -47,11 +54,11 @@ $(COMPACT_DIR)/synth/%/flow.env: flow-variables $(COMPACT_TREE_TARGET)
 # Synthesis at 1.176 ns
 # SLVT stays out of synthesis, as in the release, so that layout brings it in only where the slow
 # corner needs it.
-ifneq ($(filter compact wide,$(COMPACT_VARIANT)),)
+ifneq ($(filter compact wide eco4 plan4,$(COMPACT_VARIANT)),)
 $(COMPACT_DIR)/synth/%/synth.v: SYNTH_EXTRA_DONT_USE = *_SL
 $(COMPACT_DIR)/synth/%/synth.v: $(PROJECT_DIR)/tools/synth.tcl $(COMPACT_DIR)/synth/%/flow.env \
     $(wildcard $(COMPACT_SOURCE_TREE)/rtl/*/*.sv) $(wildcard $(PROJECT_DIR)/constraints/*_compact*.sdc) \
-    $(wildcard $(PROJECT_DIR)/constraints/*_$(COMPACT_VARIANT).sdc) \
+    $(wildcard $(PROJECT_DIR)/constraints/*_$(COMPACT_VARIANT).sdc) $(wildcard $(PROJECT_DIR)/constraints/*_wide.sdc) \
     $(PROJECT_DIR)/constraints/rru_top.func.sdc
 	$(call synthesize,$*,$(@D),$$VERILOG_FILES,$(@D)/flow.env)
 else
