@@ -62,3 +62,86 @@ eco4-top-views: eco4-top eco3-synth
 plan4-top-views: plan4-top eco3-synth
 	$(call write_views,rru_top,$(PLAN4_RESULTS),$(PLAN4_TOP_VIEWS),$(PLAN4_TOP_VIEWS)/rru_top_$$corner.spef,\
 	  $(ECO3_SYNTH)/flow.env,rru_top,$(PLAN4_BANK_VIEWS))
+
+# Own checks of both releases
+# The banks: scan shift through every chain of the final netlist, the views by the release's
+# recipe, the Liberty views against the layout, hold cells and SLVT share, and the clock insertion
+# at the port registers against release 1.4's bank, which the kept tops' trees were balanced
+# against (the wide-bucket derivative's check, tools/wide_checks.mk, with the new bank in place of
+# release 1.5's).
+ECO4_CHECKS_DIR = $(CHECKS_DIR)/eco4
+eco4_bank_sdc = $(if $(filter eco4,$(1)),$(PROJECT_DIR)/constraints/rru_bank_wide.sdc,$(PROJECT_DIR)/constraints/rru_bank_compact.sdc)
+
+.PHONY: eco4-bank-checks plan4-bank-checks
+eco4-bank-checks plan4-bank-checks: %-bank-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory COMPACT_VARIANT=$* compact-scan-final compact-check-views-bank compact-bank-liberty || status=1; \
+	. $(BUILD_DIR)/$*/synth/rru_bank/flow.env && tclsh $(PROJECT_DIR)/scripts/check_hold_cells.tcl rru_bank \
+	  $(BUILD_DIR)/flow/rru_bank/results/asap7/rru_bank/$*/6_final.def $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS || status=1; \
+	tclsh $(PROJECT_DIR)/scripts/check_slvt.tcl rru_bank $(BUILD_DIR)/flow/rru_bank/results/asap7/rru_bank/$*/6_final.def || status=1; \
+	for stage in cts final; do \
+	  $(MAKE) --no-print-directory wide-check-insertion-$$stage WIDE_BANK_RESULTS=$(BUILD_DIR)/flow/rru_bank/results/asap7/rru_bank/$* \
+	    WIDE_BANK_ENV=$(BUILD_DIR)/$*/synth/rru_bank/flow.env WIDE_BANK_SDC=$(call eco4_bank_sdc,$*) \
+	    WIDE_BANK_VIEWS=$(VIEWS_DIR)/rru_bank_$* WIDE_INSERTION_DIR=$(ECO4_CHECKS_DIR)/$*/insertion || status=1; \
+	done; \
+	$(MAKE) --no-print-directory wide-insertion-table WIDE_INSERTION_DIR=$(ECO4_CHECKS_DIR)/$*/insertion || status=1; \
+	exit $$status
+
+# The tops: views with the release's bank view at TT, scan shift and the four-state reset check on
+# the final netlists with the release's bank netlist
+.PHONY: eco4-check-views-top plan4-check-views-top eco4-scan-top-final plan4-scan-top-final eco4-xprop-netlist \
+  plan4-xprop-netlist
+eco4-check-views-top plan4-check-views-top: private synth_dir = $(ECO3_DIR)/synth/$(1)
+eco4-check-views-top: private corner_libs = case $$corner in \
+  SS) libs="$$SLOW_LIB_FILES";; \
+  FF) libs="$$FAST_LIB_FILES";; \
+  TT) libs="$$TC_NLDM_LIB_FILES $(ECO4_BANK_VIEWS)/rru_bank_TT.lib";; \
+  esac
+plan4-check-views-top: private corner_libs = case $$corner in \
+  SS) libs="$$SLOW_LIB_FILES";; \
+  FF) libs="$$FAST_LIB_FILES";; \
+  TT) libs="$$TC_NLDM_LIB_FILES $(PLAN4_BANK_VIEWS)/rru_bank_TT.lib";; \
+  esac
+eco4-check-views-top:
+	@$(call check_level_views,rru_top,$(ECO4_RESULTS),$(ECO4_TOP_VIEWS))
+plan4-check-views-top:
+	@$(call check_level_views,rru_top,$(PLAN4_RESULTS),$(PLAN4_TOP_VIEWS))
+eco4-scan-top-final:
+	@$(call scan_shift,$(ECO4_CHECKS_DIR)/eco4/scan-final,rru_top,$(ECO4_RESULTS)/6_final.v $(ECO4_BANK_RESULTS)/6_final.v)
+plan4-scan-top-final:
+	@$(call scan_shift,$(ECO4_CHECKS_DIR)/plan4/scan-final,rru_top,$(PLAN4_RESULTS)/6_final.v $(PLAN4_BANK_RESULTS)/6_final.v)
+eco4-xprop-netlist:
+	@tclsh $(PROJECT_DIR)/scripts/netlist_files.tcl $(ECO4_CHECKS_DIR)/eco4/xprop-netlist $(ECO4_RESULTS)/6_final.v \
+	  $(ECO4_BANK_RESULTS)/6_final.v
+	@$(call xprop,$(ECO4_CHECKS_DIR)/eco4/xprop-netlist/run,-f $(ECO4_CHECKS_DIR)/eco4/xprop-netlist/netlist.f)
+plan4-xprop-netlist:
+	@tclsh $(PROJECT_DIR)/scripts/netlist_files.tcl $(ECO4_CHECKS_DIR)/plan4/xprop-netlist $(PLAN4_RESULTS)/6_final.v \
+	  $(PLAN4_BANK_RESULTS)/6_final.v
+	@$(call xprop,$(ECO4_CHECKS_DIR)/plan4/xprop-netlist/run,-f $(ECO4_CHECKS_DIR)/plan4/xprop-netlist/netlist.f)
+
+# Flat timing of each release's top with its eight banks, and the tap report, read from the
+# releases' sign-off runs (run them after sign-off), as for releases 1.7 and 1.8
+ECO4_FLAT_DIR = $(ECO4_DIR)/flat
+PLAN4_FLAT_DIR = $(ECO4_DIR)/plan4-flat
+ECO4_FLAT_INPUTS = FLAT_BANK_RUN=rru_bank_eco4 FLAT_BANK_VARIANT=eco4 FLAT_TOP_RUN=rru_top_eco4 \
+  FLAT_TOP_VARIANT=eco4 FLAT_SYNTH=wide/synth
+PLAN4_FLAT_INPUTS = FLAT_BANK_RUN=rru_bank_plan4 FLAT_BANK_VARIANT=plan4 FLAT_TOP_RUN=rru_top_plan4 \
+  FLAT_TOP_VARIANT=plan4 FLAT_SYNTH=spare/synth
+
+.PHONY: eco4-flat-timing plan4-flat-timing eco4-tap-report plan4-tap-report
+eco4-flat-timing: private FLAT_DIR = $(ECO4_FLAT_DIR)
+eco4-flat-timing:
+	@$(call eco3_flat_sessions,$(ECO4_FLAT_DIR),$(ECO4_FLAT_INPUTS))
+	python3 $(PROJECT_DIR)/scripts/flat_timing.py check $(ECO4_FLAT_DIR)
+plan4-flat-timing: private FLAT_DIR = $(PLAN4_FLAT_DIR)
+plan4-flat-timing:
+	@$(call eco3_flat_sessions,$(PLAN4_FLAT_DIR),$(PLAN4_FLAT_INPUTS))
+	python3 $(PROJECT_DIR)/scripts/flat_timing.py check $(PLAN4_FLAT_DIR)
+eco4-tap-report: private FLAT_DIR = $(ECO4_FLAT_DIR)
+eco4-tap-report:
+	@[ -s $(ECO4_FLAT_DIR)/func_SS.tsv ] || $(call eco3_flat_sessions,$(ECO4_FLAT_DIR),$(ECO4_FLAT_INPUTS))
+	python3 $(PROJECT_DIR)/scripts/tap_report.py $(ECO4_FLAT_DIR)
+plan4-tap-report: private FLAT_DIR = $(PLAN4_FLAT_DIR)
+plan4-tap-report:
+	@[ -s $(PLAN4_FLAT_DIR)/func_SS.tsv ] || $(call eco3_flat_sessions,$(PLAN4_FLAT_DIR),$(PLAN4_FLAT_INPUTS))
+	python3 $(PROJECT_DIR)/scripts/tap_report.py $(PLAN4_FLAT_DIR)
