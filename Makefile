@@ -27,6 +27,8 @@ include tools/eco2.mk
 include scripts/eco2.mk
 include tools/eco3.mk
 include scripts/eco3.mk
+include scripts/eco4.mk
+include tools/eco4.mk
 include scripts/kept_top.mk
 include scripts/row.mk
 include scripts/path_classes.mk
@@ -39,22 +41,28 @@ include scripts/path_classes.mk
 # beside them.
 .PHONY: function function-top function-bank function-eco function-eco-signoff function-grade function-compact \
   function-spare function-wide function-wide-signoff function-eco2 function-eco2-signoff function-eco3 \
-  function-eco3-signoff function-plan-signoff
-function: eco-tree wide-tree eco2-tree eco3-tree plan-tree
+  function-eco3-signoff function-plan-signoff function-eco4 function-eco4-signoff function-plan4-signoff
+function: eco-tree wide-tree eco2-tree eco3-tree plan-tree eco4-tree eco4-plan-tree
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
 	$(MAKE) --no-print-directory -o eco-tree function-eco-signoff > $(SIGNOFF_OUT)/function-eco.log 2>&1 & eco=$$!; \
 	{ $(MAKE) --no-print-directory -o wide-tree function-wide-signoff > $(SIGNOFF_OUT)/function-wide.log 2>&1; \
 	  wide=$$?; $(MAKE) --no-print-directory -o eco-tree -o wide-tree -o eco2-tree -o eco3-tree -o plan-tree \
-	  function-plan-signoff > $(SIGNOFF_OUT)/function-plan.log 2>&1 && exit $$wide; } & wide=$$!; \
+	  function-plan-signoff > $(SIGNOFF_OUT)/function-plan.log 2>&1 || wide=1; \
+	  $(MAKE) --no-print-directory -o eco-tree -o wide-tree -o eco2-tree -o eco3-tree -o plan-tree -o eco4-tree \
+	  -o eco4-plan-tree function-plan4-signoff > $(SIGNOFF_OUT)/function-plan4.log 2>&1 && exit $$wide; } & wide=$$!; \
 	{ $(MAKE) --no-print-directory -o wide-tree -o eco2-tree function-eco2-signoff > $(SIGNOFF_OUT)/function-eco2.log 2>&1; \
 	  eco2=$$?; $(MAKE) --no-print-directory -o wide-tree -o eco2-tree -o eco3-tree function-eco3-signoff \
-	  > $(SIGNOFF_OUT)/function-eco3.log 2>&1 && exit $$eco2; } & eco2=$$!; \
-	$(MAKE) --no-print-directory -o eco-tree -o wide-tree -o eco2-tree -o eco3-tree -o plan-tree function-top function-bank \
-	  function-eco function-grade function-compact function-spare function-wide function-eco2 function-eco3 || status=1; \
+	  > $(SIGNOFF_OUT)/function-eco3.log 2>&1 || eco2=1; \
+	  $(MAKE) --no-print-directory -o wide-tree -o eco2-tree -o eco3-tree -o eco4-tree function-eco4-signoff \
+	  > $(SIGNOFF_OUT)/function-eco4.log 2>&1 && exit $$eco2; } & eco2=$$!; \
+	$(MAKE) --no-print-directory -o eco-tree -o wide-tree -o eco2-tree -o eco3-tree -o plan-tree -o eco4-tree \
+	  -o eco4-plan-tree function-top function-bank function-eco function-grade function-compact function-spare \
+	  function-wide function-eco2 function-eco3 function-eco4 || status=1; \
 	wait $$eco || status=1; wait $$wide || status=1; wait $$eco2 || status=1; \
 	cat $(SIGNOFF_OUT)/function-eco.log $(SIGNOFF_OUT)/function-wide.log $(SIGNOFF_OUT)/function-plan.log \
-	  $(SIGNOFF_OUT)/function-eco2.log $(SIGNOFF_OUT)/function-eco3.log; exit $$status
+	  $(SIGNOFF_OUT)/function-plan4.log $(SIGNOFF_OUT)/function-eco2.log $(SIGNOFF_OUT)/function-eco3.log \
+	  $(SIGNOFF_OUT)/function-eco4.log; exit $$status
 function-top:
 	$(SIGNOFF) run signoff/rru_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/rru_top
 function-bank:
@@ -108,6 +116,15 @@ function-eco3: eco3-tree plan-tree
 	$(SIGNOFF) run signoff/rru_top_eco3.toml --only lock,design --out $(SIGNOFF_OUT)/rru_top_eco3
 	$(SIGNOFF) run signoff/rru_top_plan.toml --only lock,design --out $(SIGNOFF_OUT)/rru_top_plan
 
+# Releases 1.9 and 1.10: the same runs on the trees with the slot request mend
+function-eco4-signoff: eco4-tree
+	$(SIGNOFF) run signoff/rru_bank_eco4.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/rru_bank_eco4
+function-plan4-signoff: eco4-plan-tree
+	$(SIGNOFF) run signoff/rru_bank_plan4.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/rru_bank_plan4
+function-eco4: eco4-tree eco4-plan-tree
+	$(SIGNOFF) run signoff/rru_top_eco4.toml --only lock,design --out $(SIGNOFF_OUT)/rru_top_eco4
+	$(SIGNOFF) run signoff/rru_top_plan4.toml --only lock,design --out $(SIGNOFF_OUT)/rru_top_plan4
+
 # Early constraint checks
 # The bank on its placed DEF, the top on its synthesized netlist with the bank's views.
 .PHONY: early early-bank early-top
@@ -123,7 +140,7 @@ early-top: top-synth bank-views
 place-checks: bank-check bank-equiv bank-floorplan-check
 own-checks: check-scan check-xprop check-slvt-bank check-faults check-views-bank check-views-fault \
   check-grade-limits check-grade-limits-fault check-compact-limits check-compact-limits-fault check-mutant-cases \
-  spare-ci window-ci check-wide-mutant-cases row-ci
+  spare-ci window-ci check-wide-mutant-cases row-ci hot-share hot-share-bad
 spare-ci: bank-place
 
 # Continuous integration
@@ -137,7 +154,7 @@ test: function place-checks own-checks early
 # that moves the main figures, SIGNOFF_RECORD=--record writes them to runs/signoff.csv. Release
 # 1.0's levels come first, then release 1.1's ECO on them, as make eco runs it alone, and then the
 # 1 GHz grade, the compact derivative, the spare-cell release, the wide-bucket derivative, release
-# 1.6 and releases 1.7 and 1.8, as their own targets run them alone.
+# 1.6, releases 1.7 and 1.8 and releases 1.9 and 1.10, as their own targets run them alone.
 SIGNOFF_CHECKS = check-scan check-scan-top check-scan-final check-scan-top-final check-xprop check-xprop-netlist \
   check-slvt check-hold-cells check-bank-liberty \
   check-channels flat-timing tap-report top-check check-place-faults-top check-gatesim-top window-property \
@@ -155,6 +172,7 @@ signoff: bank-views top-gds views
 	$(MAKE) --no-print-directory wide || status=1; \
 	$(MAKE) --no-print-directory eco2 || status=1; \
 	$(MAKE) --no-print-directory eco3 || status=1; \
+	$(MAKE) --no-print-directory eco4 || status=1; \
 	exit $$status
 
 # Sign-off of release 1.1's ECO
@@ -267,6 +285,31 @@ eco3: bank-views top-gds compact-bank-views compact-top-views
 	$(SIGNOFF) run signoff/rru_bank_plan.toml --out build/signoff/rru_bank_plan $(SIGNOFF_RECORD) || status=1; \
 	$(SIGNOFF) run signoff/rru_top_plan.toml --out build/signoff/rru_top_plan $(SIGNOFF_RECORD) || status=1; \
 	for check in $(ECO3_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
+
+# Sign-off of releases 1.9 and 1.10
+# Releases 1.7 and 1.8 come first, built once: both new releases keep release 1.7's changed top
+# database as it stands. Then each bank laid out again with the slot request mend, its views, the
+# top finished around it and the top's views, sign-off of the four configurations, each bank's
+# before its top, and the releases' own checks: the hot-share test and its bad inputs, the banks'
+# checks, views, scan shift and the four-state check of the tops, flat timing and the tap report.
+ECO4_CHECKS = hot-share hot-share-bad eco4-bank-checks plan4-bank-checks eco4-check-views-top plan4-check-views-top \
+  eco4-scan-top-final plan4-scan-top-final eco4-xprop-netlist plan4-xprop-netlist eco4-flat-timing eco4-tap-report \
+  plan4-flat-timing plan4-tap-report
+.PHONY: eco4
+eco4: bank-views top-gds compact-bank-views compact-top-views
+	status=0; \
+	$(MAKE) --no-print-directory COMPACT_VARIANT=spare compact-bank-views compact-top-views || exit 1; \
+	$(MAKE) --no-print-directory wide-top-views || exit 1; \
+	$(MAKE) --no-print-directory eco2-top-views || exit 1; \
+	$(MAKE) --no-print-directory eco3-top-views plan-top-views || exit 1; \
+	$(MAKE) --no-print-directory eco4-bank-views plan4-bank-views || exit 1; \
+	$(MAKE) --no-print-directory eco4-top-views plan4-top-views || exit 1; \
+	$(SIGNOFF) run signoff/rru_bank_eco4.toml --out build/signoff/rru_bank_eco4 $(SIGNOFF_RECORD) || status=1; \
+	$(SIGNOFF) run signoff/rru_top_eco4.toml --out build/signoff/rru_top_eco4 $(SIGNOFF_RECORD) || status=1; \
+	$(SIGNOFF) run signoff/rru_bank_plan4.toml --out build/signoff/rru_bank_plan4 $(SIGNOFF_RECORD) || status=1; \
+	$(SIGNOFF) run signoff/rru_top_plan4.toml --out build/signoff/rru_top_plan4 $(SIGNOFF_RECORD) || status=1; \
+	for check in $(ECO4_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
 # Picture of the derivative's bank with its SRAM, the SRAM's channel and the regfiles marked
