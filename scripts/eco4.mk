@@ -99,11 +99,21 @@ hot-share: hot-share-benches
 	exit $$status
 
 # Bad inputs: releases 1.7 and 1.8 (slot requests as released) must fall below the rates on the
-# evenly spaced streams at 11% and 12%, a slot unit that takes every bank as starved must fall below
+# evenly spaced streams at 11% and 12%, and their rows must stand in signoff/pending under the
+# project's own key hot_share (sign-off takes a key that starts with a configuration's name as one
+# of its own checks), while the mended banks have none; a slot unit that takes every bank as starved must fall below
 # release 1.7 under uniform traffic, and a run that expects a latency of 13 cycles must report
 # latency errors.
 hot-share-bad: hot-share-benches
 	@status=0; \
+	for config in rru_bank_eco3 rru_bank_plan; do \
+	  grep -q "^hot_share:$$config " $(PROJECT_DIR)/signoff/pending || \
+	    { echo "MISS  signoff/pending lacks the hot_share row of $$config, which keeps the released slot requests"; status=1; }; \
+	done; \
+	for config in rru_bank_eco4 rru_bank_plan4; do \
+	  ! grep -q "^hot_share:$$config " $(PROJECT_DIR)/signoff/pending || \
+	    { echo "MISS  signoff/pending has a hot_share row for $$config, which passes"; status=1; }; \
+	done; \
 	for tree in eco3 plan; do for share in 110 120; do \
 	  log=$(HOT_SHARE_DIR)/$$tree/bad-even-$$share.log; \
 	  if $(HOT_SHARE_DIR)/$$tree/obj_dir/bench +stream=even +share=$$share +windows=8 > $$log 2>&1; then \
