@@ -1,6 +1,7 @@
-# Releases 1.9 and 1.10: the slot request mend of the bank (eco4/rtl.patch), its trees and the
-# hot-share test. Include after tools/eco3.mk. Targets: eco4-tree, eco4-plan-tree, hot-share and
-# hot-share-bad.
+# Releases 1.9 and 1.10: the slot request mend of the bank (eco4/rtl.patch), its trees, the
+# hot-share test and the directed cases for the mutants that the locked bench leaves alive in the
+# new banks' draws. Include after tools/eco3.mk. Targets: eco4-tree, eco4-plan-tree, hot-share,
+# hot-share-bad and check-eco4-mutant-cases.
 
 ECO4_DIR = $(BUILD_DIR)/eco4
 ECO4_TREE = $(ECO4_DIR)/tree
@@ -132,4 +133,36 @@ hot-share-bad: hot-share-benches
 	elif grep -q "^MISMATCH cycle [0-9]*: result due in cycle" $$log; then \
 	  echo "ok    a run expecting 13 cycles of latency fails: $$(grep -m1 '^MISMATCH' $$log)"; \
 	else tail -3 $$log; echo "MISS  the latency bad input failed in another way"; status=1; fi; \
+	exit $$status
+
+# Directed cases for the new banks' surviving mutants
+# The hot-share bench's directed streams (age: age requests of a bank that is never starved; ride:
+# decrements riding along with the increments of a hot buffer) must pass on both mended trees, and
+# each mutant (tests/cases/eco4_mutant_*.patch, whose case line names its stream) must fail its
+# stream on both.
+ECO4_MUTANT_PATCHES = $(sort $(wildcard $(PROJECT_DIR)/tests/cases/eco4_mutant_*.patch))
+
+.PHONY: check-eco4-mutant-cases
+check-eco4-mutant-cases: hot-share-benches
+	@status=0; \
+	for tree in eco4 eco4-plan; do for case in age ride; do \
+	  log=$(HOT_SHARE_DIR)/$$tree/$$case.log; \
+	  if $(HOT_SHARE_DIR)/$$tree/obj_dir/bench +stream=$$case > $$log 2>&1 && grep -q "^HOT SHARE PASS stream $$case" $$log; then \
+	    echo "ok    $$tree passes the $$case case: $$(grep "^$$case:" $$log)"; \
+	  else grep "^MISMATCH\|FAIL" $$log | head -3; echo "MISS  $$tree fails the $$case case"; status=1; fi; \
+	done; done; \
+	for patch in $(ECO4_MUTANT_PATCHES); do \
+	  name=$$(basename $$patch .patch); case=$$(sed -n 's/^case: //p' $$patch); \
+	  [ -n "$$case" ] || { echo "MISS  $$name: no case line"; status=1; continue; }; \
+	  for pair in eco4:$(ECO4_TREE):fakeram7_256x256 eco4-plan:$(ECO4_PLAN_TREE):fakeram_256x128; do \
+	    tree=$${pair%%:*}; rest=$${pair#*:}; source=$${rest%:*}; model=$${rest#*:}; copy=$$name-$$tree; \
+	    ( $(call hot_share_copy,$$copy,$$source,$$model,$$patch) ) || { status=1; continue; }; \
+	    log=$(HOT_SHARE_DIR)/$$copy/$$case.log; \
+	    if $(HOT_SHARE_DIR)/$$copy/obj_dir/bench +stream=$$case > $$log 2>&1; then \
+	      echo "MISS  $$name passes the $$case case on the $$tree tree"; status=1; \
+	    elif grep -q "^HOT SHARE FAIL stream $$case" $$log; then \
+	      echo "ok    $$name fails the $$case case on the $$tree tree: $$(grep -m1 '^MISMATCH' $$log)"; \
+	    else tail -3 $$log; echo "MISS  $$name failed in another way on the $$tree tree"; status=1; fi; \
+	  done; \
+	done; \
 	exit $$status

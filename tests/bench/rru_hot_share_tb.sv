@@ -8,6 +8,13 @@
 //   +stream=even     update n goes to the hot bank when floor(share * n) steps up
 //   +stream=random   each update goes to the hot bank with probability share
 //   +stream=uniform  lookups and updates spread over the eight banks
+//   +stream=age      directed: bank 0 gets a lookup in every cycle but one in 12, so it is never
+//                    starved, and one insert every 48 cycles, whose held write can then wait 10
+//                    cycles; each insert must make the bank request slots by age
+//   +stream=ride     directed: every lookup reads one retained entry of bank 0, and a read
+//                    complete follows each result; each decrement must ride along with an
+//                    increment of the same count word, so no lookup may be refused before the
+//                    count can reach 240
 //   +share=N         share of all updates at the hot bank, in tenths of a percent (default 110)
 //   +windows=N       measured windows of 5,000 cycles (default 8)
 //   +warmup=N        cycles before the first window (default 1000)
@@ -136,6 +143,8 @@ module rru_hot_share_tb;
   int unsigned hot_ops_taken = 0;
   int unsigned update_number = 0;
   bit running = 1'b0;
+  bit directed = 1'b0;
+  int unsigned refused = 0;
   bit hot_insert_next = 1'b1;
   logic [79:0] hot_inserted [$];
   int errors = 0;
@@ -200,6 +209,8 @@ module rru_hot_share_tb;
         lookups_taken <= lookups_taken + 1;
         due.push_back(cycle + latency + 1);
       end
+      if (lkup_req_valid && !lkup_req_ready)
+        refused <= refused + 1;
       if (upd_valid && upd_ready) begin
         updates_taken <= updates_taken + 1;
         if (upd_data[31:0] != 32'd0 && upd_data[79:78] != OP_WORDLINE && bank_of(upd_data[31:0]) == 3'd0)
@@ -227,14 +238,85 @@ module rru_hot_share_tb;
 
   always @(negedge clk) begin
     if (running) begin
-      if (lkup_req_valid && lkup_req_ready) begin
+      if (lkup_req_valid && lkup_req_ready && stream != "ride") begin
         lkup_req_lpn <= next_lookup();
         lkup_req_tag <= lkup_req_tag + 10'd1;
       end
-      if (upd_valid && upd_ready)
+      if (upd_valid && upd_ready && !directed)
         upd_data <= next_update();
     end
   end
+
+  // Read completes of the ride case, one for each result of kind retained
+  logic [11:0] completes [$];
+  int unsigned completes_taken = 0;
+
+  always @(posedge clk) begin
+    if (running && rdc_valid && rdc_ready) begin
+      void'(completes.pop_front());
+      completes_taken <= completes_taken + 1;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (running && stream == "ride" && lkup_rsp_valid && lkup_rsp_data[11:10] == 2'd1)
+      completes.push_back({lkup_rsp_data[14:12], lkup_rsp_data[23:15]});
+    rdc_valid <= running && completes.size() != 0;
+    rdc_bank <= completes.size() != 0 ? completes[0][11:9] : '0;
+    rdc_buf <= completes.size() != 0 ? completes[0][8:0] : '0;
+  end
+
+  // One update, held until it is taken
+  task automatic offer_update(input logic [79:0] word);
+    int unsigned taken_before;
+    taken_before = updates_taken;
+    upd_data = word;
+    upd_valid = 1'b1;
+    while (updates_taken == taken_before)
+      @(negedge clk);
+    upd_valid = 1'b0;
+  endtask
+
+  // Age requests of a bank that is never starved
+  task automatic case_age(output int inserts, output int unsigned refused_after);
+    int unsigned start;
+    fork
+      forever begin
+        lkup_req_valid = cycle % 12 != 11;
+        @(negedge clk);
+      end
+    join_none
+    repeat (100) @(negedge clk);
+    start = refused;
+    inserts = 0;
+    for (int index = 0; index < 20; index++) begin
+      offer_update(pack(OP_INSERT, 30'd0, 2'd0, 2'($urandom()), 9'($urandom()), random_lpn(3'd0, 1'b0)));
+      inserts++;
+      repeat (47) @(negedge clk);
+    end
+    refused_after = refused - start;
+  endtask
+
+  // Decrements that ride along with the increments of a hot buffer
+  // Every lookup increments the buffer's count, and the read completes can't keep up (the credit
+  // loop takes about 0.7 per cycle), so the count climbs, but it can't reach 240 within 230 cycles
+  // of the first lookup. Until then every waiting decrement pops with an increment of its word and
+  // never waits eight cycles, so no slot is requested and no lookup may be refused.
+  task automatic case_ride(output int unsigned refused_after);
+    logic [31:0] lpn;
+    int unsigned start;
+    lpn = random_lpn(3'd0, 1'b0);
+    offer_update(pack(OP_INSERT, 30'd0, 2'd0, 2'd1, 9'd5, lpn));
+    offer_update(pack(OP_WORDLINE, 30'd0, 2'd1, 2'd0, 9'd5, 32'd0));
+    repeat (40) @(negedge clk);
+    start = refused;
+    lkup_req_lpn = lpn;
+    lkup_req_valid = 1'b1;
+    repeat (230) @(negedge clk);
+    refused_after = refused - start;
+    lkup_req_valid = 1'b0;
+    repeat (60) @(negedge clk);
+  endtask
 
 `ifdef HOT_SHARE_TRACE
   // Trace of the hot bank's queue, slot requests and bucket stages, for the cycles named by
@@ -287,7 +369,7 @@ module rru_hot_share_tb;
     void'($value$plusargs("judge_share=%d", judge_share));
     void'($value$plusargs("hot_lookups=%d", hot_lookups));
     void'($value$plusargs("latency=%d", latency));
-    if (stream != "even" && stream != "random" && stream != "uniform")
+    if (stream != "even" && stream != "random" && stream != "uniform" && stream != "age" && stream != "ride")
       $fatal(1, "FAIL unknown stream %s", stream);
     void'($urandom(seed));
     $display("HOT SHARE stream %s share %0d.%0d%% windows %0d warmup %0d seed %0d", stream, share / 10, share % 10,
@@ -305,6 +387,41 @@ module rru_hot_share_tb;
       end
       if (waited >= 2000)
         $fatal(1, "FAIL ready never rose after the reset");
+    end
+
+    // Directed cases
+    if (stream == "age" || stream == "ride") begin
+      int inserts;
+      int unsigned refused_after;
+      directed = 1'b1;
+      lkup_req_lpn = next_lookup();
+      running = 1'b1;
+      if (stream == "age") begin
+        case_age(inserts, refused_after);
+        $display("age: %0d inserts, %0d lookups refused", inserts, refused_after);
+        if (refused_after < 2 * inserts)
+          fail($sformatf("%0d inserts at a bank that is never starved made only %0d lookups refused, two for each expected",
+                         inserts, refused_after));
+      end else begin
+        case_ride(refused_after);
+        $display("ride: %0d read completes taken, %0d lookups refused", completes_taken, refused_after);
+        if (refused_after != 0)
+          fail($sformatf("%0d lookups refused while every decrement could ride along", refused_after));
+        if (completes_taken < 150)
+          fail($sformatf("only %0d read completes were taken", completes_taken));
+      end
+      lkup_req_valid = 1'b0;
+      disable fork;
+      repeat (latency + 4) @(negedge clk);
+      running = 1'b0;
+      if (due.size() != 0)
+        fail($sformatf("%0d results never came", due.size()));
+      if (errors != 0) begin
+        $display("HOT SHARE FAIL stream %s: %0d errors", stream, errors);
+        $fatal(1, "hot share failed");
+      end
+      $display("HOT SHARE PASS stream %s", stream);
+      $finish;
     end
 
     // Offer a lookup and an update in every cycle from here on
