@@ -4,3 +4,8 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))wide.mk
 export ECO4_CONFIG = $(BANK_FLOW_DIR)/eco4.mk
 
+
+# Route fix on the finished bank (macro_edge_route.tcl)
+# Sign-off's routing check of the first layout found one M4 spacing fault, a via of net1149 beside
+# the east pin edge of u_desc.g_regfile[0], between the regfile's M4 obstruction and its outline.
+export ROUTE_FIX_NETS = net1149
