@@ -21,9 +21,41 @@ ECO4_BANK_SYNTH = $(BUILD_DIR)/eco4/synth/rru_bank
 PLAN4_BANK_SYNTH = $(BUILD_DIR)/plan4/synth/rru_bank
 
 # The banks
-.PHONY: eco4-bank-views plan4-bank-views
+# Release 1.9's bank is finished by the flow, its route fix runs on the result (laypnr running
+# flow/rru_bank/macro_edge_route.tcl on the flow's 6_final.odb, kept as 6_final_route.odb), and
+# the final report and GDS merge run again on the fixed database before the views. The fix is
+# redone when the flow's database, the script or the variant's settings change.
+.PHONY: eco4-bank-views plan4-bank-views eco4-bank-route-fix
 eco4-bank-views: eco4-tree
+	$(MAKE) --no-print-directory COMPACT_VARIANT=eco4 compact-bank-final
+	$(MAKE) --no-print-directory eco4-bank-route-fix
 	$(MAKE) --no-print-directory COMPACT_VARIANT=eco4 compact-bank-views
+
+ECO4_BANK_REPORTS = $(BUILD_DIR)/flow/rru_bank/reports/asap7/rru_bank/eco4
+ECO4_BANK_LOGS = $(BUILD_DIR)/flow/rru_bank/logs/asap7/rru_bank/eco4
+eco4_bank_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(PROJECT_DIR)/flow/common/stages.mk \
+  DESIGN_CONFIG=$(PROJECT_DIR)/flow/rru_bank/eco4.mk FLOW_VARIANT=eco4 COMPACT_TREE=$(ECO4_TREE) \
+  BANK_VIEWS=$(ECO4_BANK_VIEWS) WORK_HOME=$(BUILD_DIR)/flow/rru_bank OPENROAD_EXE=$(LAYPNR) NUM_CORES=4 \
+  SYNTH_NETLIST_FILES=$(ECO4_BANK_SYNTH)/synth.v
+
+eco4-bank-route-fix:
+	@cd $(ECO4_BANK_RESULTS) && sha256sum 6_final.odb $(PROJECT_DIR)/flow/rru_bank/macro_edge_route.tcl \
+	  $(PROJECT_DIR)/flow/rru_bank/eco4.mk > route_fix.sha256.new && \
+	if cmp -s route_fix.sha256.new route_fix.sha256; then rm route_fix.sha256.new; \
+	  echo "eco4: the bank's route fix is up to date"; else \
+	  { [ -f route_fix.sha256 ] && [ "$$(head -1 route_fix.sha256)" = "$$(head -1 route_fix.sha256.new)" ] || \
+	    cp 6_final.odb 6_final_route.odb; } && \
+	  . $(ECO4_BANK_SYNTH)/flow.env && ROUTE_FIX_IN=6_final_route.odb ROUTE_FIX_OUT=6_1_fill.odb \
+	    ROUTE_FIX_REPORT=$(ECO4_BANK_REPORTS)/route_fix_drc.rpt ROUTE_FIX_THREADS=4 \
+	    $(LAYPNR) -exit $(PROJECT_DIR)/flow/rru_bank/macro_edge_route.tcl > $(ECO4_BANK_LOGS)/route_fix.log 2>&1 || \
+	    { tail -20 $(ECO4_BANK_LOGS)/route_fix.log; exit 1; }; \
+	  grep "^macro_edge_route" $(ECO4_BANK_LOGS)/route_fix.log; \
+	  $(eco4_bank_orfs) do-6_report > $(ECO4_BANK_LOGS)/route_fix_report.log 2>&1 || \
+	    { tail -20 $(ECO4_BANK_LOGS)/route_fix_report.log; exit 1; }; \
+	  $(eco4_bank_orfs) do-gds > $(ECO4_BANK_LOGS)/route_fix_gds.log 2>&1 || \
+	    { tail -20 $(ECO4_BANK_LOGS)/route_fix_gds.log; exit 1; }; \
+	  sha256sum 6_final.odb $(PROJECT_DIR)/flow/rru_bank/macro_edge_route.tcl \
+	    $(PROJECT_DIR)/flow/rru_bank/eco4.mk > route_fix.sha256; rm -f route_fix.sha256.new; fi
 plan4-bank-views: eco4-plan-tree
 	$(MAKE) --no-print-directory COMPACT_VARIANT=plan4 compact-bank-views
 
