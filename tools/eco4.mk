@@ -45,7 +45,8 @@ eco4-bank-route-fix:
 	  echo "eco4: the bank's route fix is up to date"; else \
 	  { [ -f route_fix.sha256 ] && [ "$$(head -1 route_fix.sha256)" = "$$(head -1 route_fix.sha256.new)" ] || \
 	    cp 6_final.odb 6_final_route.odb; } && \
-	  . $(ECO4_BANK_SYNTH)/flow.env && ROUTE_FIX_IN=6_final_route.odb ROUTE_FIX_OUT=6_1_fill.odb \
+	  . $(ECO4_BANK_SYNTH)/flow.env && eval "$$($(eco4_bank_orfs) -s flow-variable-ROUTE_FIX_NETS)" && \
+	  ROUTE_FIX_IN=6_final_route.odb ROUTE_FIX_OUT=6_1_fill.odb \
 	    ROUTE_FIX_REPORT=$(ECO4_BANK_REPORTS)/route_fix_drc.rpt ROUTE_FIX_THREADS=4 \
 	    $(LAYPNR) -exit $(PROJECT_DIR)/flow/rru_bank/macro_edge_route.tcl > $(ECO4_BANK_LOGS)/route_fix.log 2>&1 || \
 	    { tail -20 $(ECO4_BANK_LOGS)/route_fix.log; exit 1; }; \
