@@ -8,7 +8,8 @@ with a case that shows it. Findings R1 to R10 come from the first review and
 R11 to R14 from a second review of the plan. R15 and R16 were found by the
 testbench after the RTL was written, and their fixes are as the table says. R17 to R19 were found by the protocol models ("Kilwinning-RRU
 specification, Protocol model, Findings"). R20 to R23 were found in the layout
-and sign-off runs, and R24 to R27 in the review of release 1.1's change. The
+and sign-off runs, R24 to R27 in the review of release 1.1's change, and R28
+in simulation of releases 1.7 and 1.8 with evenly spaced hot-bank streams. The
 1 GHz grade has findings of its own, G1 to G9, in its section below. They are
 kept here in the same form. Every fix below is part of "Kilwinning-RRU
 specification" or "Kilwinning-RRU interface".
@@ -387,6 +388,25 @@ several banks in one cycle.
      - The specification names the run of each figure and says that the
        older figures came before R17 to R19.
      - runs hotbank-1 and bank-signoff-1
+   * - R28
+     - Every lookup goes to one bank, and 11% of all updates go to it, evenly
+       spaced, alternately as an insert of a new key and a delete of the
+       oldest such entry. Lookups fall to 0.7096 per cycle (0.6800 at 12%),
+       where the interface promises 0.75 up to 12%. With three queued nothing
+       is requested, since the 14-cycle hold-off starts again after every
+       occupancy episode, and the occupancy pattern's phase restarts whenever
+       an operation leaves. Reads then start in the first of two adjacent
+       gaps, their writes meet a lookup and are held, and the operation
+       behind is read and refused. Each insert or delete took 2.62 gaps.
+     - medium
+     - A starved bank (a lookup or its own gap in its input register for 16
+       cycles running) asks for a pair of gaps two cycles apart for each
+       insert or delete whose read has not started, beyond the pairs on their
+       way, with pairs at least four cycles apart. Elsewhere the age and
+       occupancy rules stand (releases 1.9 and 1.10).
+     - ``make hot-share`` (even streams at 10 to 12%, random at 12%), which
+       fails on releases 1.7 and 1.8 (``make hot-share-bad``); bench run
+       ``+test=hotbank+slots``
 
 The runs named for R17 to R19 passed in bench-only sign-off runs of the top
 and of the bank (16 of 16 items each). They have not been through a whole

@@ -313,19 +313,33 @@ Lookup stalls
 
 - during a core reset and the clear that follows it,
 - while any count is at 240 or more,
-- for one cycle for each slot request of a bank. A bank requests a slot when
-  the oldest operation in its queues (insert, delete, decrement or release
-  check) has made no progress for eight cycles, and requests the slots that
-  an insert or delete needs (a read and a write of its bucket) while its
-  insert and delete queue holds four or more operations and none leaves the
-  queue at that edge. This is the rule of release 1.1; in release 1.0 it was
-  five or more operations, whether or not one left.
+- for one cycle for each slot request of a bank.
 
-Under release 1.1's rule, while every lookup goes to one bank and an update is
-offered every cycle, with at most 12% of all updates going to that bank as
-inserts and deletes, lookups are accepted at 0.75 per cycle or more and
-updates at 0.9 per cycle or more. Each insert or delete there takes two cycles
-without a lookup at that bank, so above 13.9% the two rates can't both hold.
+A bank requests slots by age and by occupancy. It requests a slot when the
+oldest operation in its queues (insert, delete, decrement or release check)
+has made no progress for eight cycles, and requests the slots that an insert
+or delete needs (a read and a write of its bucket) while its insert and
+delete queue holds four or more operations and none leaves the queue at that
+edge. A bank is starved once its input register has held a lookup or one of
+its own requested gaps for 16 cycles running. A starved bank makes neither of
+those requests. It requests two slots two cycles apart for each queued insert
+or delete whose read has not started, beyond the pairs it has already
+requested, and starts such pairs at least four cycles apart. Decrements and
+release checks of a starved bank keep their request by age. This is the rule
+of releases 1.9 and 1.10. Releases 1.1 to 1.8 have no starved rule, and
+release 1.0 requested by occupancy only from five or more operations, whether
+or not one left.
+
+While every lookup goes to one bank and an update is offered every cycle,
+with at most 12% of all updates going to that bank as inserts and deletes,
+lookups are accepted at 0.75 per cycle or more and updates at 0.9 per cycle
+or more. Each insert or delete there takes two cycles without a lookup at
+that bank, so with a share f of the updates and an update rate U, lookups
+can't exceed 1 - 2fU per cycle. A starved bank reaches that rate (0.78 at 11%
+and 0.76 at 12% with every update accepted). Above 13.9% the two rates can't
+both hold. Releases 1.1 to 1.8
+miss the lookup rate from about 11%: with the inserts and deletes evenly
+spaced they accept 0.7096 lookups per cycle at 11% and 0.6800 at 12%.
 
 Outside these cases ``lkup_req_ready`` is high, and the latency is exactly 12
 cycles.

@@ -514,7 +514,7 @@ captures it at s+1, ``lkup_req_ready`` is loaded low at s+2, no lookup is
 accepted at s+3, and no bank's input register loads a lookup at s+6. The bank
 then finds its bucket SRAMs, its descriptor read and its count read free one,
 three and five edges after that, and schedules its waiting operation there. It
-requests slots in two cases:
+requests slots in three cases:
 
 * by age, when its oldest waiting insert, delete, decrement or release check
   has made no progress for eight cycles. An insert or delete gets two pulses
@@ -526,37 +526,52 @@ requests slots in two cases:
   cycles of every three, spaced for a bucket read and its write two edges
   later. When the condition ends, the phase restarts and the 14-cycle hold-off
   starts.
+* while starved, that is once its input register has held a lookup or one of
+  its own gaps for 16 cycles running. The bank then makes neither of the
+  requests above for its inserts and deletes. It asks for a pair of pulses two
+  cycles apart for each queued insert or delete whose read has not started,
+  beyond the pairs already on their way (those loaded in the last six cycles
+  and this one), and starts pairs at least four cycles apart. Decrements,
+  release checks and a held write with no gap on its way get one pulse by
+  age, followed by the hold-off.
 
-This is the rule of release 1.1. Release 1.0 requested slots by occupancy only
-while the queue held five or more operations. Five is already the top's credit
-limit, since ``upd_ready`` needs three of a bank's eight places free, so the
-port had stopped before the first requested gap reached the bank, and a hot
-bank that received more than about 9% of all updates as inserts and deletes
-fell below 0.9 updates per cycle (run hotbank-1). At four the first requests go
-out with one place to spare. No request is made in a cycle in which an
-operation leaves, even with five or more queued, so a queue that passes
-through four as it drains under uniform traffic costs no lookup, and the
-uniform workload keeps 1.0 lookups per cycle. A burst of six or more inserts
-to one bank in consecutive cycles still costs a lookup, as seven did before.
+This is the rule of releases 1.9 and 1.10. Four queued operations start the
+occupancy requests with one place to spare, since ``upd_ready`` needs three of
+a bank's eight places free, and at five the port would already have stopped
+before the first requested gap reached the bank (release 1.0's rule, run
+hotbank-1). No occupancy request is made in a cycle in which an operation
+leaves, so a queue that passes through four as it drains under uniform
+traffic costs no lookup, and the uniform workload keeps 1.0 lookups per
+cycle. A burst of six or more inserts to one bank in consecutive cycles still
+costs a lookup.
 
-The occupancy rule is there because age alone is too slow for one hot bank
-(design review R14). An age request pair comes at most every 16 cycles, one
-insert or delete in 16, while a hot bank can receive one in ten of all
-updates. The ``hotbank`` testbench run sends every lookup to one bank while an
-update to any bank is offered every cycle. Under release 1.0's rule its first
-stream measured 0.9412 updates and 0.8450 lookups per cycle at the RTL of
-release 1.0 (0.9424 and 0.8412 in run bank-signoff-1, before the changes of
-design review R17 to R19), but four of sixteen streams fell to between 0.8475
-and 0.8988 updates (run hotbank-1). Under release 1.1's rule the sixteen
-streams gave at least 0.9400 updates and 0.7625 lookups per cycle in RTL
-simulation (run hotbank-1), so a hot bank leaves a little over three lookups
-in four cycles, which is the plan's estimate.
+Age and occupancy requests suit a bank that still sees free cycles, and they
+are the whole rule of releases 1.1 to 1.8. At a hot bank they fall short
+(design review R28). With three queued nothing asks, since the hold-off
+starts again after every occupancy episode, and the occupancy pattern keeps
+no phase with the bank's reads: a read that starts in the first of two
+adjacent gaps meets a lookup with its write, and the operation behind it is
+read and then refused while that write is held. The starved rule gives a hot
+bank the gaps that its queue needs and no others. A read that starts in the
+first gap of a pair finds the second gap at its write, and since no two gaps
+are adjacent no second read starts behind it, so every insert or delete
+costs two lookups. The 16 cycles keep a bank that still sees some free
+cycles on the rules above, which serve it as before.
 
 These rates depend on the mix. Each insert or delete at the hot bank takes two
 cycles without a lookup there, so with a share f of all updates going to it as
-inserts and deletes, lookups can't exceed 1 - 2fU at an update rate U. In the
-``hotbank`` streams f is 7.8 to 12.2%. Both 0.9 updates and 0.75 lookups per
-cycle need f below 13.9%, and no slot rule can give them beyond that.
+inserts and deletes, lookups can't exceed 1 - 2fU at an update rate U. Both
+0.9 updates and 0.75 lookups per cycle need f below 13.9%, and no slot rule
+can give them beyond that. A starved bank reaches the bound. The ``hotbank``
+testbench run sends every lookup to one bank while an update to any bank is
+offered every cycle, with f at 7.8 to 12.2% over sixteen streams, and its
+worst stream gave 0.9887 updates and 0.7575 lookups per cycle (run
+release-1.9), where 1 - 2fU is 0.759. The hot-share test (``make hot-share``)
+spaces the inserts and deletes evenly at 10 to 12% of the updates and also
+draws them at random at 12%. Every 5,000-cycle window gave at least 0.7796
+lookups per cycle at 11% and 0.7598 at 12%, with 0.9988 updates per cycle or
+more on the even streams and 0.9860 on the random ones (run release-1.9).
+Releases 1.1 to 1.8 gave 0.7096 and 0.6800 lookups on the same even streams.
 
 ``lkup_req_ready`` is therefore low in three cases: during a core reset and the
 clear, while any ``cnt_high`` is up, and for each slot request. These are the
@@ -2669,6 +2684,57 @@ Its top is release 1.4's routed top with both metal-only changes.
      - sign-off of the four configurations; the tops' views, scan shift and
        four-state reset check on the changed netlist with each release's
        bank; flat timing and the tap report of each release
+
+The slot request mend
+=====================
+
+Releases 1.9 and 1.10 add the starved rule to the bank's slot requests (see
+`Contention and stalls`_). The change is ``eco4/rtl.patch``, applied to the
+trees of releases 1.7 and 1.8: the slot unit gains the starved rule, the
+queue counts its operations whose read has not started, and the bank passes
+that count and its input register's lookup flag to the slot unit. It touches
+no top file and no file of the bench, and both trees end with the same slot
+unit and queue. Releases 1.0 to 1.8 stay as they are.
+
+The change adds registers, so each bank is laid out again rather than
+changed on its spare cells. Release 1.9's bank runs release 1.5's settings
+(flow variant ``eco4``) and release 1.10's runs release 1.4's (flow variant
+``plan4``), each in its release's die and core with the pins copied from it,
+so that the abstract is the same and the tops of releases 1.7 and 1.8 stay as
+they are. Their changed database is finished around each new bank, as release
+1.8's was around release 1.4's bank.
+
+.. list-table:: Targets of releases 1.9 and 1.10
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Target
+   * - hot bank, every lookup to it, inserts and deletes at most 12% of the
+       updates
+     - at least 0.75 lookups and 0.9 updates per cycle in every 5,000-cycle
+       window, evenly spaced at 10, 11, 11.5 and 12% and drawn at random at
+       12% (``make hot-share``), which fails on releases 1.7 and 1.8
+   * - uniform traffic and latency
+     - no fewer lookups or updates than releases 1.7 and 1.8 with the same
+       stimulus, and every lookup returned after 12 cycles; the locked
+       bench's ``workload`` run at 1.0 and 1.0 per cycle
+   * - function and testbench
+     - the locked bench, coverage and mutants on each mended tree, with no
+       pending row
+   * - limits, outline, pins
+     - release 1.9: the wide-bucket derivative's limits files; release 1.10:
+       release 1.3's; ``frozen`` keeps ports, pins, pin order and outline
+       against the bank it replaces; the tops keep the frozen checks of
+       releases 1.7 and 1.8
+   * - clock insertion at the bank's port registers
+     - within 20 ps of release 1.4's at SS and FF, as for the wide-bucket
+       derivative, since the tops' trees were balanced against it
+   * - checks
+     - sign-off of the four configurations; the banks' scan shift, views,
+       Liberty views against the layout, hold cells and SLVT share; the tops'
+       views, scan shift and four-state reset check with each new bank; flat
+       timing and the tap report of each release
 
 Status
 ======
