@@ -4,6 +4,11 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))wide.mk
 export ECO4_CONFIG = $(BANK_FLOW_DIR)/eco4.mk
 
+# Clock tree
+# Release 1.5's two pads at the root of ring_clk made this bank's ring_clk port registers 54.6 ps
+# later than release 1.4's at SS in the first layout (clk 12.4 ps), so the pads are left out.
+export WIDE_CLOCK_PADS = ring_clk BUFx4_ASAP7_75t_L 0
+
 
 # Route fix on the finished bank (macro_edge_route.tcl)
 # Sign-off's routing check of the first layout found one M4 spacing fault, a via of net1149 beside

@@ -16,3 +16,12 @@ export CORE_AREA = 1.080 1.080 95.040 95.040
 export FOOTPRINT_TCL = $(BANK_FLOW_DIR)/wide_pins.tcl
 export RELEASE_PINS_DEF = $(PROJECT_DIR)/build/flow/rru_bank/results/asap7/rru_bank/spare/6_final.def
 export IO_CONSTRAINTS =
+
+# Clock tree
+# The first layout's ring_clk port registers came 36.4 ps earlier than release 1.4's at SS (clk
+# 6.0 ps), against 20 ps allowed, so ring_clk gets one pad at its root, as release 1.5's bank got
+# two (wide_cts_post.tcl, before release 1.4's post-tree steps).
+export POST_CTS_TCL = $(BANK_FLOW_DIR)/wide_cts_post.tcl
+export WIDE_POST_CTS_TCL = $(COMMON_FLOW_DIR)/spare_cts_post.tcl
+export WIDE_CLOCK_PADS = ring_clk BUFx4_ASAP7_75t_L 1
+export HOOK_HELPERS += $(BANK_FLOW_DIR)/wide_cts_post.tcl
