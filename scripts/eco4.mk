@@ -166,3 +166,19 @@ check-eco4-mutant-cases: hot-share-benches
 	  done; \
 	done; \
 	exit $$status
+
+# Full-stash window of releases 1.9 and 1.10 (Kilwinning-RRU specification, The full-stash window)
+# The window's properties and invariants as for releases 1.1 to 1.8 (formal/, scripts/window.mk),
+# on both mended trees. The starved rule's own registers are left free in the induction, which can
+# only widen what it must prove.
+ECO4_WINDOW_DIR = $(ECO4_DIR)/window
+eco4_window_run = rm -rf $(2) && mkdir -p $(2) && \
+  sed -e "s\#@ECO4PLAN@\#$(ECO4_PLAN_TREE)/rtl\#" -e "s\#@ECO4@\#$(ECO4_TREE)/rtl\#" $(1) > $(2)/jobs && \
+  python3 $(PROJECT_DIR)/scripts/window_property.py --template $(PROJECT_DIR)/formal/window.sby.in \
+    --formal $(PROJECT_DIR)/formal --out $(2)/out --jobs $(WINDOW_JOBS) $(2)/jobs
+
+.PHONY: window-eco4 window-eco4-ci
+window-eco4: eco4-tree eco4-plan-tree
+	@$(call eco4_window_run,$(PROJECT_DIR)/formal/window_eco4.jobs,$(ECO4_WINDOW_DIR)/property)
+window-eco4-ci: eco4-tree eco4-plan-tree
+	@$(call eco4_window_run,$(PROJECT_DIR)/formal/window_eco4_ci.jobs,$(ECO4_WINDOW_DIR)/ci)
