@@ -140,7 +140,7 @@ early-top: top-synth bank-views
 place-checks: bank-check bank-equiv bank-floorplan-check
 own-checks: check-scan check-xprop check-slvt-bank check-faults check-views-bank check-views-fault \
   check-grade-limits check-grade-limits-fault check-compact-limits check-compact-limits-fault check-mutant-cases \
-  spare-ci window-ci check-wide-mutant-cases row-ci hot-share hot-share-bad check-eco4-mutant-cases
+  spare-ci window-ci check-wide-mutant-cases row-ci hot-share hot-share-bad check-eco4-mutant-cases window-eco4-ci
 spare-ci: bank-place
 
 # Continuous integration
@@ -293,7 +293,7 @@ eco3: bank-views top-gds compact-bank-views compact-top-views
 # top finished around it and the top's views, sign-off of the four configurations, each bank's
 # before its top, and the releases' own checks: the hot-share test and its bad inputs, the banks'
 # checks, views, scan shift and the four-state check of the tops, flat timing and the tap report.
-ECO4_CHECKS = hot-share hot-share-bad check-eco4-mutant-cases eco4-bank-checks plan4-bank-checks eco4-check-views-top plan4-check-views-top \
+ECO4_CHECKS = hot-share hot-share-bad check-eco4-mutant-cases window-eco4 eco4-bank-checks plan4-bank-checks eco4-check-views-top plan4-check-views-top \
   eco4-scan-top-final plan4-scan-top-final eco4-xprop-netlist plan4-xprop-netlist eco4-flat-timing eco4-tap-report \
   plan4-flat-timing plan4-tap-report
 .PHONY: eco4
