@@ -435,6 +435,25 @@ compared is the one that the insert meets when it is applied.
        each
      - reached, all four
      - window-1
+   * - releases 1.9 and 1.10 (``make window-eco4``): the window, 64 cycles,
+       k-induction at depth 72, with the invariants above and the starved
+       rule's registers left free
+     - proved on both trees
+     - release-1.9
+   * - releases 1.9 and 1.10: 51 cycles, bounded search from reset
+     - reached, the assertion fails at step 71
+     - release-1.9
+   * - releases 1.9 and 1.10: 52 cycles, k-induction at depth 72
+     - undecided (the induction step fails), not claimed
+     - release-1.9
+   * - releases 1.9 and 1.10: a dropped all-ones insert done 64 cycles after
+       its load, k-induction at depth 90
+     - breaks in the base case at step 88 on both trees (the insert is still
+       queued), a listed miss
+     - release-1.9
+   * - releases 1.9 and 1.10: the stash order, k-induction at depth 40
+     - proved on both trees
+     - release-1.9
 
 So no operation is pending ahead of an insert 52 cycles after its load, and
 51 cycles is reached: every lookup accepted from edge a+53 on sees a drop,
@@ -451,6 +470,12 @@ edge: the first one's comes from another idle cycle, the second one's from
 the occupancy requests of a queue that fills behind the insert, 51 cycles
 after its load. Release 1.0's rule let three operations wait ahead by age
 alone.
+
+On the RTL of releases 1.9 and 1.10 the window holds too, so every lookup
+accepted from a+65 on sees nothing pending ahead of the insert and decides a
+drop itself, and the stash order holds, so its decision is the insert's. The
+dropped insert itself can stay queued beyond 64 cycles there, so mutant 99's
+reason above does not carry over to these releases.
 
 Each job names the assertion that its trace must break, so a trace that
 breaks another one fails the job. ``make window-ci`` runs the proofs of the
@@ -568,8 +593,8 @@ offered every cycle, with f at 7.8 to 12.2% over sixteen streams, and its
 worst stream gave 0.9887 updates and 0.7575 lookups per cycle (run
 release-1.9), where 1 - 2fU is 0.759. The hot-share test (``make hot-share``)
 spaces the inserts and deletes evenly at 10 to 12% of the updates and also
-draws them at random at 12%. Every 5,000-cycle window gave at least 0.7796
-lookups per cycle at 11% and 0.7598 at 12%, with 0.9988 updates per cycle or
+draws them at random at 12%. Every 5,000-cycle window gave at least 0.7798
+lookups per cycle at 11% and 0.7598 at 12%, with 0.9984 updates per cycle or
 more on the even streams and 0.9860 on the random ones (run release-1.9).
 Releases 1.1 to 1.8 gave 0.7096 and 0.6800 lookups on the same even streams.
 
