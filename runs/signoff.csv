@@ -137,6 +137,29 @@ rru_bank_eco3,setup_slack_ns,0.042106
 rru_bank_eco3,synth_cells,13552
 rru_bank_eco3,timed_endpoints,18982
 rru_bank_eco3,wire_length_um,117815
+rru_bank_eco4,bench_cycles,4050
+rru_bank_eco4,bench_hot_lookups_per_cycle,0.7575
+rru_bank_eco4,bench_hot_update_stall_cycles,7
+rru_bank_eco4,bench_hot_updates_per_cycle,0.9887
+rru_bank_eco4,bench_lookup_latency_cycles,12
+rru_bank_eco4,bench_lookups_per_cycle,1
+rru_bank_eco4,bench_peak_count,249
+rru_bank_eco4,bench_updates_per_cycle,1
+rru_bank_eco4,bench_window_end_ns,4739
+rru_bank_eco4,bench_window_start_ns,1211
+rru_bank_eco4,cell_area_um2,2855.19
+rru_bank_eco4,core_area_um2,8828.48
+rru_bank_eco4,die_area_um2,9239.05
+rru_bank_eco4,excepted_endpoints,104
+rru_bank_eco4,exceptions,7
+rru_bank_eco4,hold_slack_ns,0.010674
+rru_bank_eco4,max_delays_ns,1.176
+rru_bank_eco4,period_ns,1.176
+rru_bank_eco4,power_mw,35.7931
+rru_bank_eco4,setup_slack_ns,0.016449
+rru_bank_eco4,synth_cells,13594
+rru_bank_eco4,timed_endpoints,19046
+rru_bank_eco4,wire_length_um,118757
 rru_bank_plan,bench_cycles,4050
 rru_bank_plan,bench_hot_lookups_per_cycle,0.7875
 rru_bank_plan,bench_hot_update_stall_cycles,15
@@ -160,6 +183,29 @@ rru_bank_plan,setup_slack_ns,0.052982
 rru_bank_plan,synth_cells,13387
 rru_bank_plan,timed_endpoints,18494
 rru_bank_plan,wire_length_um,120870
+rru_bank_plan4,bench_cycles,4050
+rru_bank_plan4,bench_hot_lookups_per_cycle,0.7575
+rru_bank_plan4,bench_hot_update_stall_cycles,7
+rru_bank_plan4,bench_hot_updates_per_cycle,0.9887
+rru_bank_plan4,bench_lookup_latency_cycles,12
+rru_bank_plan4,bench_lookups_per_cycle,1
+rru_bank_plan4,bench_peak_count,249
+rru_bank_plan4,bench_updates_per_cycle,1
+rru_bank_plan4,bench_window_end_ns,4739
+rru_bank_plan4,bench_window_start_ns,1211
+rru_bank_plan4,cell_area_um2,2835.84
+rru_bank_plan4,core_area_um2,8828.48
+rru_bank_plan4,die_area_um2,9239.05
+rru_bank_plan4,excepted_endpoints,104
+rru_bank_plan4,exceptions,7
+rru_bank_plan4,hold_slack_ns,0.010251
+rru_bank_plan4,max_delays_ns,1.176
+rru_bank_plan4,period_ns,1.176
+rru_bank_plan4,power_mw,38.1247
+rru_bank_plan4,setup_slack_ns,0.019153
+rru_bank_plan4,synth_cells,13485
+rru_bank_plan4,timed_endpoints,18558
+rru_bank_plan4,wire_length_um,124815
 rru_bank_spare,bench_cycles,4050
 rru_bank_spare,bench_hot_lookups_per_cycle,0.7875
 rru_bank_spare,bench_hot_update_stall_cycles,15
@@ -344,6 +390,29 @@ rru_top_eco3,setup_slack_ns,0.104583
 rru_top_eco3,synth_cells,3789
 rru_top_eco3,timed_endpoints,8394
 rru_top_eco3,wire_length_um,167677
+rru_top_eco4,bench_cycles,4050
+rru_top_eco4,bench_hot_lookups_per_cycle,0.7575
+rru_top_eco4,bench_hot_update_stall_cycles,7
+rru_top_eco4,bench_hot_updates_per_cycle,0.9887
+rru_top_eco4,bench_lookup_latency_cycles,12
+rru_top_eco4,bench_lookups_per_cycle,1
+rru_top_eco4,bench_peak_count,249
+rru_top_eco4,bench_updates_per_cycle,1
+rru_top_eco4,bench_window_end_ns,4739
+rru_top_eco4,bench_window_start_ns,1211
+rru_top_eco4,cell_area_um2,1061.88
+rru_top_eco4,core_area_um2,89064.8
+rru_top_eco4,die_area_um2,89289.7
+rru_top_eco4,excepted_endpoints,148
+rru_top_eco4,exceptions,16
+rru_top_eco4,hold_slack_ns,0.012581
+rru_top_eco4,max_delays_ns,11.176
+rru_top_eco4,period_ns,1.176
+rru_top_eco4,power_mw,291.456
+rru_top_eco4,setup_slack_ns,0.104669
+rru_top_eco4,synth_cells,3789
+rru_top_eco4,timed_endpoints,8394
+rru_top_eco4,wire_length_um,167677
 rru_top_plan,bench_cycles,4050
 rru_top_plan,bench_hot_lookups_per_cycle,0.7875
 rru_top_plan,bench_hot_update_stall_cycles,15
@@ -367,6 +436,29 @@ rru_top_plan,setup_slack_ns,0.10459
 rru_top_plan,synth_cells,3789
 rru_top_plan,timed_endpoints,8394
 rru_top_plan,wire_length_um,167677
+rru_top_plan4,bench_cycles,4050
+rru_top_plan4,bench_hot_lookups_per_cycle,0.7575
+rru_top_plan4,bench_hot_update_stall_cycles,7
+rru_top_plan4,bench_hot_updates_per_cycle,0.9887
+rru_top_plan4,bench_lookup_latency_cycles,12
+rru_top_plan4,bench_lookups_per_cycle,1
+rru_top_plan4,bench_peak_count,249
+rru_top_plan4,bench_updates_per_cycle,1
+rru_top_plan4,bench_window_end_ns,4739
+rru_top_plan4,bench_window_start_ns,1211
+rru_top_plan4,cell_area_um2,1061.88
+rru_top_plan4,core_area_um2,89064.8
+rru_top_plan4,die_area_um2,89289.7
+rru_top_plan4,excepted_endpoints,148
+rru_top_plan4,exceptions,16
+rru_top_plan4,hold_slack_ns,0.012581
+rru_top_plan4,max_delays_ns,11.176
+rru_top_plan4,period_ns,1.176
+rru_top_plan4,power_mw,310.118
+rru_top_plan4,setup_slack_ns,0.104746
+rru_top_plan4,synth_cells,3789
+rru_top_plan4,timed_endpoints,8394
+rru_top_plan4,wire_length_um,167677
 rru_top_spare,bench_cycles,4050
 rru_top_spare,bench_hot_lookups_per_cycle,0.7875
 rru_top_spare,bench_hot_update_stall_cycles,15
