@@ -1261,6 +1261,52 @@ every other one is still free with its inputs tied low.
   (``make eco3``), the banks' in ``build/views/rru_bank_wide/`` and
   ``build/views/rru_bank_spare/``.
 
+Releases 1.9 and 1.10
+---------------------
+
+Releases 1.9 and 1.10 change only the bank's slot requests. A starved bank,
+one whose input register has held a lookup or one of its own gaps for 16
+cycles running, asks for a pair of gaps for each insert or delete whose read
+has not started, and no other requests for them ("Kilwinning-RRU interface,
+Lookup stalls"). At the block's ports this shows as a pattern of single low
+cycles of ``lkup_req_ready`` under one hot bank, two for each insert or
+delete there. With every lookup going to one bank and at most 12% of the
+updates going to it as inserts and deletes, the block accepts at least 0.75
+lookups and 0.9 updates per cycle. Under uniform traffic, and at any bank that
+still sees free cycles of its own, the slot requests are those of releases
+1.1 to 1.8, so the uniform workload keeps 1.0 lookups and 1.0 updates per
+cycle and every lookup still returns after 12 cycles.
+
+Release 1.9 is release 1.7 with the mend, and release 1.10 is release 1.8
+with it. Each bank is laid out again in the die, core and pins of the bank it
+replaces, so its LEF abstract is the same file as before (release 1.5's and
+release 1.4's), and the tops of releases 1.7 and 1.8 stay as they are, with
+their routed DEF, netlist and SPEF. Only the tops' merged GDS and Liberty
+views change. Release 1.9's bank had one net routed again after the flow, off
+the edge of a regfile's M4 obstruction (``flow/rru_bank/macro_edge_route.tcl``).
+
+* Banks: release 1.9's met setup by +16.4 ps and hold by +10.7 ps in
+  sign-off (release 1.5's: +42.1 ps and +9.8 ps), release 1.10's by +19.2 ps
+  and +10.3 ps (release 1.4's: +53.0 ps and +10.5 ps), at 73.5% utilization
+  in the same die. Their port registers' clock insertion stays within 12.3
+  ps of release 1.4's bank on ``clk`` and 14.6 ps on ``ring_clk`` at SS and
+  FF, which the tops' trees were balanced against. Release 1.9's bank takes
+  no pad at the root of ``ring_clk`` and release 1.10's one.
+* Power and drop of the banks: 35.8 mW and 0.42% (release 1.9), 38.1 mW and
+  0.31% (release 1.10), at the workload's activity (typical-only macro
+  views, estimates).
+* Tops: release 1.9's met setup by +104.7 ps and hold by +12.6 ps in
+  sign-off, release 1.10's the same, as releases 1.7 and 1.8 did. Drop 1.35%
+  and 1.44%, power of the block 291.5 mW and 310.1 mW. Flat timing of all
+  eight placements passed (release 1.10: setup +84.7 ps, hold +7.1 ps;
+  release 1.9: setup +54.5 ps, hold +10.7 ps), and so did the tap report.
+* Views: ``build/views/rru_bank_eco4/`` and ``build/views/rru_top_eco4/``
+  (release 1.9), ``build/views/rru_bank_plan4/`` and
+  ``build/views/rru_top_plan4/`` (release 1.10), from ``make eco4``. The
+  spare groups of the new banks are placed as in releases 1.4 and 1.5, but
+  their maps were not written again and the spare checks were not run on
+  them.
+
 What was not checked
 --------------------
 

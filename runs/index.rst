@@ -366,5 +366,17 @@ the SRAMs and regfiles are estimates, because their views are typical only.
      - not run
      - 0 (drc passed)
      - the releases' own
+   * - `release-1.9 <release-1.9.rst>`_
+     - releases 1.9 and 1.10: the slot request mend, both banks laid out again
+       (one net routed again off a regfile edge, ring_clk pads set by the
+       first layouts' insertion), release 1.7's top finished around each
+       (da984cf, record 0b9243b)
+     - sign-off, four configurations PASS
+     - bank +16.4 / +19.2, top +104.7
+     - 0
+     - bank +10.7 / +10.3, top +12.6
+     - not run
+     - 0 (drc passed)
+     - banks at 73.5% in release 1.4's die
 
 The TNS of the sign-off rows is 0 because no endpoint has negative slack.

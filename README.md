@@ -8,7 +8,7 @@ update per cycle at 850 MHz, answers every lookup exactly 12 cycles later,
 keeps a read reference count per buffer and grants buffer releases once no
 read is outstanding. It is built in the ASAP7 PDK as eight hardened hash
 banks (`rru_bank`, instances `u_bank_0` to `u_bank_7`) around a shared top
-(`rru_top`), with 40 SRAMs (32 in releases 1.5, 1.6 and 1.7).
+(`rru_top`), with 40 SRAMs (32 in releases 1.5, 1.6, 1.7 and 1.9).
 
 ![The routed unit: banks 0 to 3 in the south row, 4 to 7 in the north row, the spine between them and the clock rising from the south-centre pin](runs/release-1.png)
 
@@ -26,6 +26,8 @@ banks (`rru_bank`, instances `u_bank_0` to `u_bank_7`) around a shared top
 | 1.6 | `a3b7158` | `832b908` | release 1.5 with the first half of the core-reset mend: each ready output gated by the core reset synchronizer's output, made on release 1.4's routed top as a metal-only change on eight spare cells; release 1.5's bank as it stands. Its port registers are still cleared at the first clk edge (reset window pending) | [release-1.6](runs/release-1.6.rst) |
 | 1.7 | `fbe1f70` | `997ceea` | release 1.6 with the whole core-reset mend: the registers that take a transfer at a port reset one edge later, from the registered core reset, so that none is cleared at an edge at which its ready can still be taken as high; made on release 1.6's routed top as a metal-only change on nine more spare cells; release 1.5's bank as it stands | [release-1.7](runs/release-1.7.rst) |
 | 1.8 | `fbe1f70` | `997ceea` | release 1.1's RTL (the requirements' memory plan, 40 SRAMs) with release 1.7's top: release 1.4's bank as it stands around release 1.4's routed top with both metal-only changes | [release-1.7](runs/release-1.7.rst) |
+| 1.9 | `da984cf` | `0b9243b` | release 1.7 with the slot request mend of the bank (a starved bank asks for one pair of gaps for each insert or delete), its bank laid out again in release 1.5's outline and pins, release 1.7's top as it stands | [release-1.9](runs/release-1.9.rst) |
+| 1.10 | `da984cf` | `0b9243b` | release 1.8 with the same mend, its bank laid out again in release 1.4's outline and pins, release 1.8's top as it stands | [release-1.9](runs/release-1.9.rst) |
 
 Each release was built from a clean checkout, and `signoff run --release`
 passed on its levels at the commit above, except release 1.5's top (SIGNOFF
@@ -57,6 +59,23 @@ when `rst_n` falls late in the cycle: `make reset-window` misses on its top, and
 `reset_window:rru_top_eco2` stands in `signoff/pending`. Releases 1.7 and 1.8 have the whole
 mend, and their four configurations pass every check with no pending row (run release-1.7).
 
+Releases 1.1 to 1.8 keep release 1.1's slot requests, which fall short of the
+interface's hot-bank lookup rate: with every lookup going to one bank and 11%
+or 12% of the updates going to it as inserts and deletes, evenly spaced, they
+accept 0.7096 and 0.6800 lookups per cycle against 0.75 (`make hot-share-bad`
+on the trees of releases 1.7 and 1.8, whose rows `hot_share:rru_bank_eco3`
+and `hot_share:rru_bank_plan` stand in `signoff/pending`; releases 1.1 to 1.6
+have the same bank logic and were not run). Release 1.0's rule gave 0.7716
+and 0.7640 lookups with 0.9278 and 0.9044 updates per cycle on the same
+streams. Releases 1.9 and 1.10 mend it ("Kilwinning-RRU interface, Lookup
+stalls"): a starved bank asks for one pair of gaps for each insert or delete,
+and each bank is laid out again around the change. Their four
+configurations are SIGNOFF PASS with their own checks passing, but for the
+dropped all-ones insert's own wait, which is listed in `signoff/pending` (run
+release-1.9). They were built step by step in one build from the layouts of
+releases 1.0 to 1.8 made at `7e99230`, not by one `make eco4` from a clean
+checkout.
+
 ## Targets and results
 
 Each figure names its run. "release-1" is the whole sign-off run of release
@@ -70,8 +89,10 @@ of release 1.1's ECO.
 | lookup latency without contention | at most 13 cycles | 12 | release-1, `+test=workload` |
 | updates accepted per cycle, sustained workload | at least 1.0 | 1.0 | release-1, `+test=workload` |
 | updates per cycle with one hot bank | near 1.0 | 0.9412 (one stream) | release-1, `+test=hotbank+slots` |
-| updates per cycle with one hot bank, lowest of 16 streams (the ECO's goal) | at least 0.9 | 0.935 | eco-1, `+test=hotbank+slots` |
-| lookups per cycle with one hot bank, lowest of 16 streams (the ECO's goal) | at least 0.75 | 0.7875 | eco-1, `+test=hotbank+slots` |
+| updates per cycle with one hot bank, lowest of 16 streams (the ECO's goal) | at least 0.9 | 0.935 (releases 1.1 to 1.8), 0.9887 (releases 1.9 and 1.10) | eco-1 and release-1.9, `+test=hotbank+slots` |
+| lookups per cycle with one hot bank, lowest of 16 streams (the ECO's goal) | at least 0.75 | 0.7875 (releases 1.1 to 1.8), 0.7575 (releases 1.9 and 1.10, where 1 - 2fU is 0.759 on that stream) | eco-1 and release-1.9, `+test=hotbank+slots` |
+| lookups per cycle with one hot bank taking at most 12% of the updates as inserts and deletes, every 5,000-cycle window (the interface's rate) | at least 0.75 | releases 1.9 and 1.10: 0.7798 at 11% and 0.7598 at 12% evenly spaced, 0.7624 at random; releases 1.1 to 1.8: 0.7096 and 0.6800 | release-1.9, `make hot-share` and `hot-share-bad` |
+| updates per cycle on the same streams | at least 0.9 | releases 1.9 and 1.10: 0.9984 evenly spaced, 0.9860 at random | release-1.9, `make hot-share` |
 | setup and hold slack of the ECO bank, worst mode and corner | at least 0 | +36.3 ps and +13.9 ps | eco-1 |
 | setup slack at 850 MHz, SS, 5% OCV, extracted | at least 0 | bank +37.4 ps, top +143.4 ps | release-1 |
 | hold slack, SS and FF | at least 0 | bank +13.9 ps, top +15.7 ps | release-1 |
@@ -90,7 +111,7 @@ of release 1.1's ECO.
 | power at the workload's activity | none | bank 37.8 mW, top 307.7 mW for the whole block | release-1 |
 | coverage, lines and branches | 100% | 100% and 100% | release-1 |
 | mutants caught at the top, all and control | at least 85% and 70% | 93.3% and 80% | release-1 |
-| full-stash window: a lookup may take a dropped insert as stored, cycles after its acceptance | at most 64 | at most 52, proved for releases 1.1 to 1.4 (release 1.0's rule breaks it) | window-1, `make window-property` |
+| full-stash window: a lookup may take a dropped insert as stored, cycles after its acceptance | at most 64 | at most 52, proved for releases 1.1 to 1.4 (release 1.0's rule breaks it); 64 proved for releases 1.9 and 1.10, where 51 is reached and 52 is undecided | window-1, `make window-property`; release-1.9, `make window-eco4` |
 
 The 1 GHz grade (release 1.2) and the compact derivative (release 1.3) have
 targets of their own ("Kilwinning-RRU specification, The 1 GHz grade" and
@@ -150,6 +171,25 @@ core-reset mend"). Every figure below was measured in run release-1.7.
 | static drop of the changed top | at most 2.0% | 1.35% | 1.43% |
 | power, whole block | none | 291.2 mW | 308.8 mW |
 
+Releases 1.9 and 1.10 keep the limits, outlines, pins and tops of releases
+1.7 and 1.8 ("Kilwinning-RRU specification, The slot request mend"). Every
+figure below was measured in run release-1.9.
+
+| Target | Limit | Release 1.9 | Release 1.10 |
+|---|---|---|---|
+| hot bank at 10 to 12% of the updates, every 5,000-cycle window | at least 0.75 lookups and 0.9 updates per cycle | 0.7598 and 0.9860 at the lowest (`make hot-share`) | the same |
+| uniform traffic, against releases 1.7 and 1.8 | no fewer lookups or updates | 62,963 and 62,973 over three seeds, the same as before | the same |
+| locked bench, coverage, mutants | pass, 100%, 85% and 70% | 16 of 16, 100%, 93.3% and 80% | the same |
+| bank outline, pins, pin order | the bank it replaces | `frozen` passed, LEF abstract the same file | the same |
+| port-register insertion against release 1.4's bank, SS and FF | within 20 ps | `clk` +12.3 ps, `ring_clk` +10.0 ps at the most | `clk` -5.6 ps, `ring_clk` -14.6 ps at the most |
+| bank setup and hold slack in sign-off | at least 0 | +16.4 ps and +10.7 ps | +19.2 ps and +10.3 ps |
+| top setup and hold slack in sign-off | at least 0 | +104.7 ps and +12.6 ps | +104.7 ps and +12.6 ps |
+| flat timing, every mode and corner | at least 0 | setup +54.5 ps (SS), hold +10.7 ps (FF) | setup +84.7 ps (SS), hold +7.1 ps (FF) |
+| tap spread, insertion, skew at SS | 25 ps, 595 ps, 100 ps | 1.7 ps, 454.9 ps, 49.6 ps | 1.7 ps, 430.9 ps, 42.6 ps |
+| static drop, bank and top | at most 1.0% and 2.0% | 0.42% and 1.35% | 0.31% and 1.44% |
+| power, whole block | none | 291.5 mW | 310.1 mW |
+| full-stash window | at most 64 cycles | proved; a dropped insert's own wait of 64 breaks (listed) | the same |
+
 ## Building and testing
 
 The test command, which CI runs through `.ci/run`, is
@@ -168,8 +208,9 @@ each check on its bad input). The configurations of the grade, the derivative
 and the spare-cell release are read against their sources, and the spare
 checks run on groups placed into CI's own bank. The wide-bucket derivative's
 bench, coverage and mutants, its mutant cases and its whole-row property run
-too, and so do the bench, coverage and mutants of releases 1.6, 1.7 and 1.8 on their mended
-trees. The reset window needs the routed tops and runs in `make eco3`, not in CI.
+too, and so do the bench, coverage and mutants of releases 1.6 to 1.10 on their mended
+trees, the hot-share test with its bad inputs and the directed cases for the new banks'
+surviving mutants. The reset window needs the routed tops and runs in `make eco3`, not in CI.
 On a clean clone of commit 9e83a98 with an empty HOME, `.ci/run` passed in 16
 minutes (17 at fbe1f70 beside the release build of releases 1.7 and 1.8; 14 at cf2754e; 12 at 7f838f2 alone; 20 at 632ad15, 45 at 4070a67 and 39 at 5b536f6,
 each beside a release build or the whole sign-off).
@@ -192,9 +233,11 @@ each beside a release build or the whole sign-off).
 | `make wide` | release 1.5, the wide-bucket derivative: releases 1.0, 1.3 and 1.4 first, the derivative's bank from synthesis of its tree (`wide/rtl.patch` on release 1.1's) to GDS (flow variant `wide`, `flow/rru_bank/wide.mk`), release 1.4's top with its GDS merged again, `signoff` on `rru_bank_wide` and `rru_top_wide`, and the derivative's checks (`make wide-checks`, `wide-kept-top`, `wide-spare-checks`, a trial route of the placed bank `wide-route-placed`, a picture); `make row-property` and `make check-wide-mutant-cases` test its RTL |
 | `make eco2` | release 1.6, the core-reset mend: release 1.5 first, built once, then the metal-only change of release 1.4's routed top (flow variant `eco2`, `flow/rru_top/eco2.tcl`, `eco2/rtl.patch` on release 1.5's tree), the top's views, `signoff` on `rru_bank_eco2` and then `rru_top_eco2`, and release 1.6's checks (`eco2-reset-paths`, `eco2-check-views-top`, `eco2-scan-top-final`, `eco2-xprop-netlist`, pictures) |
 | `make eco3` | releases 1.7 and 1.8, the whole core-reset mend: release 1.6 first, built once, then the metal-only change of release 1.6's routed top (flow variant `eco3`, `flow/rru_top/eco3.tcl`, `eco3/rtl.patch` after release 1.6's patch; `plan` finishes the same database around release 1.4's bank), both tops' views, `signoff` on `rru_bank_eco3`, `rru_top_eco3`, `rru_bank_plan` and `rru_top_plan`, and their checks (`reset-window` with release 1.6's top as its bad input, views, scan shift, four-state reset, flat timing and tap report of each, pictures) |
+| `make eco4` | releases 1.9 and 1.10, the slot request mend: releases 1.7 and 1.8 first, built once, then each bank from synthesis of its mended tree (`eco4/rtl.patch` on the trees of releases 1.7 and 1.8) to GDS in its release's die, core and pins (flow variants `eco4` and `plan4`), release 1.7's changed top finished around each, their views, `signoff` on `rru_bank_eco4`, `rru_top_eco4`, `rru_bank_plan4` and `rru_top_plan4`, and their checks (`hot-share` and `hot-share-bad`, `check-eco4-mutant-cases`, the banks' checks with the clock insertion against release 1.4's bank, the tops' views, scan shift and four-state reset check, flat timing and tap report of each) |
+| `make hot-share`, `make hot-share-bad` | the hot-share test (`tests/bench/rru_hot_share_tb.sv`, in Verilator) on the mended trees: every lookup to one bank, inserts and deletes there evenly spaced at 10 to 12% of the updates and at random at 12%, each 5,000-cycle window judged against 0.75 lookups and 0.9 updates per cycle and every latency against 12 cycles, and uniform traffic against releases 1.7 and 1.8; its bad inputs are the trees of releases 1.7 and 1.8, a slot unit that takes every bank as starved, and a wrong latency |
 | `make grade-slvt-leakage`, `make grade-top-route-picture` | the leakage that SLVT costs in each grade level at SS and TT, and pictures of the grade's routed top |
 | `make model` | the two Murphi protocol models (needs the `rumur` package, not run in CI) |
-| `make signoff` | release 1.0's levels rebuilt from the frozen RTL and scripts to GDS and views, `signoff` on each level and the project's own checks (the full-stash window's properties among them), then `make eco`, `make grade`, `make compact`, `make spare`, `make wide`, `make eco2` and `make eco3`; `SIGNOFF_RECORD=--record` writes the main figures to `runs/signoff.csv` |
+| `make signoff` | release 1.0's levels rebuilt from the frozen RTL and scripts to GDS and views, `signoff` on each level and the project's own checks (the full-stash window's properties among them), then `make eco`, `make grade`, `make compact`, `make spare`, `make wide`, `make eco2`, `make eco3` and `make eco4`; `SIGNOFF_RECORD=--record` writes the main figures to `runs/signoff.csv` |
 
 Nothing in `rtl/` or `tb/` changes for the ECO, whose patches are applied to
 a copy. `build/` can be a link to a cache folder, and every result is rebuilt
@@ -229,7 +272,10 @@ in `build/views/rru_*_wide/` (`make wide`), with their spare maps in the
 integration notes, release 1.6's top in `build/views/rru_top_eco2/` (`make
 eco2`), beside release 1.5's bank views, and the top of releases 1.7 and 1.8 in
 `build/views/rru_top_eco3/` and `build/views/rru_top_plan/` (`make eco3`),
-beside release 1.5's and release 1.4's bank views.
+beside release 1.5's and release 1.4's bank views. Releases 1.9 and 1.10 have
+theirs in `build/views/rru_bank_eco4/` and `build/views/rru_top_eco4/`, and
+in `build/views/rru_bank_plan4/` and `build/views/rru_top_plan4/` (`make
+eco4`).
 Release 1.1's top differs from release 1.0's only in its GDS, merged with the
 ECO bank, and in its Liberty views, by at most 0.2 ps (`make
 eco-compare-top-views`).
@@ -244,7 +290,8 @@ each one runs. The layout scripts use OpenROAD-flow-scripts for ASAP7
 (`$FLOW_HOME`), the bench runs in Verilator as `signoff` does and in the
 four-state simulator, and pictures and the GDS merge use OpenROAD and
 KLayout. The delay from `rst_n` to the readies of release 1.6 and the reset
-window of releases 1.6 to 1.8 are timed in OpenSTA (`sta`). The full-stash window's and the whole-row write's properties
+window of releases 1.6 to 1.8 are timed in OpenSTA (`sta`). The hot-share test and the
+directed mutant cases run in Verilator. The full-stash window's and the whole-row write's properties
 run in SymbiYosys with ABC and Yices.
 
 ## Open items
@@ -255,9 +302,34 @@ run in SymbiYosys with ABC and Yices.
   accepted value nearest the estimate (run release-1).
 - Release 1.0's rule meets the bench's 0.9 hot-bank bound on seed 1 only (six
   of sixteen streams at 0.8787 to 0.8975 updates per cycle). Release 1.1
-  mends it, but its lowest hot-bank lookup rate (0.7875) is only 0.0375 above
-  the ECO's goal, and the rates hold only while a hot bank gets at most about
-  12% of all updates as inserts and deletes (design review R25).
+  mends it. Releases 1.9 and 1.10 accept more updates on the same streams
+  (0.9887 at the lowest) and so fewer lookups (0.7575, 0.0075 above the
+  ECO's goal), at the bound 1 - 2fU of their worst stream, whose share of
+  12.2% lies above the interface's 12%. The rates hold only while a hot bank
+  gets at most about 12% of all updates as inserts and deletes (design review
+  R25).
+- The starved rule of releases 1.9 and 1.10 starts after 16 cycles without a
+  free cycle of the bank's own. A bank that still sees some free cycles (for
+  example 90% of the lookups) keeps release 1.1's age and occupancy rules,
+  whose rates there were measured by hand only and are held to no target. The
+  locked bench's burst check fixes the occupancy rule's timing, so it stays
+  as it was (run release-1.9).
+- On the RTL of releases 1.9 and 1.10 the full-stash window of 64 cycles is
+  proved (`make window-eco4`), but a dropped all-ones insert can itself stay
+  queued beyond 64 cycles after its load (the proof's base case breaks at
+  step 88 on both trees; its rows `window_drop:rru_bank_eco4` and
+  `window_drop:rru_bank_plan4` stand in `signoff/pending`, and `make
+  window-eco4` fails on them). Lookups are unaffected, since from then on
+  nothing is pending ahead of the insert and the lookup decides the drop
+  itself, but mutant 99's proved reason does not carry over. The trace was
+  not analysed. The tightest window bound (52 cycles for releases 1.1 to
+  1.8) was not decided for them: 51 is reached and the induction at 52 fails
+  with the starved rule's registers left free.
+- One mutant of each new bank's draw (the slot unit's reset of its pair
+  starts, 107 in ``rru_bank_plan4``'s draw and 108 in ``rru_bank_eco4``'s)
+  survives for a reason found by reading only: stale pair starts shift out
+  within seven cycles, inside the 256-cycle clear, while ``lkup_req_ready``
+  is low anyway. The spare checks were not run on the new banks' groups.
 - Five mutants survive release 1.0.1's draw because no port or ring register
   shows them ([design review](doc/design_review.rst), Mutants). Mutant 99
   survives from release 1.1 on, and proofs show why: a dropped all-ones
@@ -332,9 +404,11 @@ run in SymbiYosys with ABC and Yices.
   run on the changed top, whose seventeen used spares now drive nets, and the
   full-stash window's proof was not run again (its RTL changes only in the
   reset of the port registers).
-- The whole `make signoff`, which now ends with `make eco3`, was not run again
-  after releases 1.6 to 1.8; each of their targets ran alone from a clean
-  checkout (runs release-1.6 and release-1.7).
+- The whole `make signoff`, which now ends with `make eco4`, was not run again
+  after releases 1.6 to 1.10. The targets of releases 1.6 to 1.8 ran alone
+  from a clean checkout (runs release-1.6 and release-1.7). `make eco4` was
+  not run as one command: its steps ran one by one in one build (run
+  release-1.9).
 - Every `make` of release 1.5's bank views writes the bank's GDS again with new
   bytes. `make eco2` therefore builds them once before the change and the two
   sign-off runs, since the top's `levels` check ties the bank's run to its GDS.
