@@ -2784,7 +2784,13 @@ release-1.6), and fails the reset window, which is on the pending list as
 well. Releases 1.7 (the wide-bucket derivative) and 1.8 (release 1.1's RTL)
 have the whole mend and are signed off in ``rru_bank_eco3``,
 ``rru_top_eco3``, ``rru_bank_plan`` and ``rru_top_plan`` (run release-1.7).
-The README keeps the table of targets against results.
+Releases 1.9 (the wide-bucket derivative) and 1.10 (release 1.1's RTL) have
+the slot request mend, with each bank laid out again, and are signed off in
+``rru_bank_eco4``, ``rru_top_eco4``, ``rru_bank_plan4`` and
+``rru_top_plan4`` (run release-1.9); the full-stash window is proved for
+them, and the dropped all-ones insert's own wait of 64 cycles breaks and is
+on the pending list. Releases 1.1 to 1.8 miss the interface's hot-bank
+lookup rate. The README keeps the table of targets against results.
 
 The cell counts, the bank size, the die size, the hold-cell cost, the
 high-water margin and the hot-bank rates above are measured or derived from
